@@ -1,0 +1,249 @@
+Cuyuni-DCU design review
+========================
+
+Before design work the specification was reviewed by reviewers who had no part in writing it and who
+worked from it alone. They ran concrete cases through it and recomputed its budgets. Each fault they
+could show is listed below with its failing case, its severity, the fix now in the
+specification, and the bench run or physical run that covers it. Bench runs are the testbench runs by
+their ``+test=`` name. The placed run is the flow through global placement with its density and
+global-route congestion reports.
+
+
+First review: serious findings
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two stores to one line in consecutive cycles: the second is accepted while the first still holds
+       the line, and one of them is lost. A store leaving the pipeline finds the pending store write
+       still full because the fill path had the bank. A store miss has no buffer and nowhere to wait.
+     - serious
+     - Two-entry store queue with same-line merging at its tail. The pending store write comes first
+       in the bank priority, so it is written in the cycle after it is loaded. A store lookup is
+       granted only with a line-fill buffer free and reserved for it.
+     - store_load
+   * - R2
+     - Loads of one line in cycles 0 and 1 both miss. The second compares the buffers before the first
+       has allocated, so the line gets two buffers and two fills, and a later store to it is lost or
+       the line sits in both ways.
+     - serious
+     - Allocation compares again with every buffer, one allocated in the cycle before included.
+     - miss_backpressure
+   * - R3
+     - A store to line X, a store to line Y, then a load of X: the load reads the bank before the X
+       store is written, and at its ALN the pending store write already holds Y, so it returns old
+       bytes.
+     - serious
+     - Each load compares with the pending store write in every cycle from RAM to ALN and keeps the
+       newest matching line.
+     - store_load
+   * - R4
+     - A full-line store miss fills its buffer, which is written and freed before its fill beats
+       arrive. The beats then land in the next line to use that buffer.
+     - serious
+     - A buffer is freed only when its fill write is done and both beats have returned.
+     - miss_backpressure
+   * - R5
+     - A store at RAM, its way not yet known, hits the line that the fill path is evicting and then
+       writes its merged old line over the new one. A store miss matched to a buffer merges after that
+       buffer's fill write.
+     - serious
+     - Before a victim read the fill path compares the set with every store of the bank from ARB to
+       MRG and with the pending store write.
+     - store_load
+   * - R6
+     - ``rst_n`` alone in the middle of a fill: the bus interface unit still holds beat 1 for buffer 0,
+       which after reset belongs to a new miss to another line, and installs it as that line's data.
+     - serious
+     - ``rst_n`` resets the whole ``clk`` domain, the bus interface unit's fill and eviction channels
+       included. The integration notes require it and the testbench's model obeys it.
+     - reset_clk
+   * - R7
+     - A store merges into a word with a single-bit error and seals the error under fresh check bits. A
+       dirty line with a double-bit error is evicted as good data.
+     - serious
+     - Old words are corrected before the merge. An uncorrectable word keeps the poison pattern. Fill
+       and eviction beats carry a poison bit.
+     - ecc_errors
+   * - R8
+     - A tag parity error flips the dirty bit of a dirty way: the way is invalidated and the modified
+       line is dropped with no flag. A flipped tag bit evicts the line to a wrong address.
+     - serious
+     - Every tag parity error raises the error flag and is logged, parity is checked on every entry,
+       the entry is rewritten as valid 0, dirty 1 and skipped by replacement, and parity is checked
+       again at the victim read.
+     - parity_errors
+   * - R9
+     - Both ways locked, or allocation off: a full buffer has no fill write, is never freed, and every
+       later miss retries for ever. A way lock change crossing bit by bit passes through the setting
+       that locks both ways.
+     - serious
+     - A full buffer with no replaceable way completes without a fill write, raises ``ld_wake``, stays
+       hittable and evicts stored bytes as a dirty line. Settings cross as one word with a handshake.
+     - ring_settings
+   * - R10
+     - ``mbist_en`` rises while a load is in ARB: the load gets memory-test data with status hit, and
+       the initialization after the test drops dirty lines. Errors injected through the bus are wiped
+       by that initialization.
+     - serious
+     - ``mbist_en`` is a request answered by ``mbist_ready`` after a drain and a write-back of dirty
+       lines. The initialization can be skipped by the retain setting, which error injection uses.
+     - mbist
+   * - R11
+     - A 60 um west column must hold the ring node and the memory-test registers (about 44,000 um²,
+       73% local density) and carry about 207 memory-test nets on 270 tracks.
+     - serious
+     - West column widened to 110 um. Ring node moved to the west end of the north band.
+     - placed run
+
+
+First review: minor findings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - m1
+     - The stack of rows, channels and bands is 1,432.7 um against a 1,430 um core.
+     - minor
+     - Core of 2,160 x 1,440 um with 85 um channels. The stack is now 1,417.7 um.
+     - placed run
+   * - m2
+     - SRAM timing was quoted at the smallest clock slew. A_CLK's Liberty ends at 0.595 ns, and at
+       larger slew DOUT reaches 5.73 ns derated and the input hold 1.38 ns.
+     - minor
+     - Macro clock pins held to 0.2 ns slew, and the budgets restated.
+     - placed run
+   * - m3
+     - The ARB budget left out the macro setup of 0.5 to 1.0 ns.
+     - minor
+     - ARB budget restated as 5.5 ns.
+     - placed run
+   * - m4
+     - SEL distances were understated (the far bit is 1.85 mm away, the select fan-out 1.2 ns).
+     - minor
+     - SEL restated at about 4.5 ns against 6.94 ns.
+     - placed run
+   * - m5
+     - The ECC macros sit side by side, so their way select is not local.
+     - minor
+     - The 237 um hop is budgeted in SEL.
+     - placed run
+   * - m6
+     - The space beside the tag and ECC rows is closed to the north and south by the full-width rows.
+     - minor
+     - Only the spine and the west column count as north-south capacity. The pockets take local logic
+       reached through channel T.
+     - placed run
+   * - m7
+     - LRU is about 2,100 cells, not 1,200.
+     - minor
+     - Estimate table re-split with the total unchanged.
+     - placed run
+   * - m8
+     - No macro halo was stated. A 40 um default leaves 10 um of rows in a 90 um channel.
+     - minor
+     - Halos of 20 um on pin edges and 10 um elsewhere, leaving 45 um of rows in an 85 um channel.
+     - placed run
+   * - m9
+     - Same-line stores could never merge into the pending store write, which gives one store every
+       six cycles to one line.
+     - minor
+     - Same-line stores merge in the store queue.
+     - store_load
+   * - m10
+     - The fill write did not say that it sets dirty for a buffer with stored bytes.
+     - minor
+     - Stated.
+     - miss_backpressure
+   * - m11
+     - Two buffers for one set both chose the LRU way at allocation and overwrote each other.
+     - minor
+     - The way is chosen at the victim read.
+     - miss_backpressure
+   * - m12
+     - Error events from two loads in one cycle overran a toggle handshake, and a reset of one side
+       left it out of step.
+     - minor
+     - Counts and the first uncorrectable address are kept in ``clk`` and cross as snapshots. The
+       handshake realigns after either reset.
+     - ecc_errors, reset_ring
+   * - m13
+     - A ring message arriving during ``ring_rst_n`` alone is lost halfway through the node.
+     - minor
+     - ``ring_rst_n`` resets the whole ring node.
+     - reset_ring
+
+
+Second review
+-------------
+
+A second review of the corrected specification found five more cases. Each is fixed, and its rule
+now stands in the specification where it belongs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Buffer after its fill write
+     - A buffer that made its fill write early, before its beats returned, still matched lookups. A
+       later store merged into the buffer instead of the line in the array, or a load took the buffer's
+       bytes while a newer store stood in the array, so a store was lost or a load read old data.
+     - serious
+     - After its fill write a buffer matches only loads whose bank read came before that write. For
+       later lookups and allocations it does not match, and it absorbs its remaining beats, which are
+       dropped.
+     - miss_backpressure
+   * - Kept buffers and their number
+     - With one buffer, a crossing load whose two lines are both kept (both ways locked or allocation
+       off) finds one line in the buffer and misses the other. The miss takes the buffer from the kept
+       line, the reissue misses the first line again, and the load never completes. With more buffers
+       any other miss could take a kept line the same way before its load returned.
+     - serious
+     - ``LFB_COUNT`` is 2 or 3. A kept buffer is released when a load that used it returns hit, or when
+       a new miss needs a buffer and the kept one completed at least 64 cycles before.
+     - ring_settings
+   * - Poison pattern
+     - A fixed check-bit pattern gives a syndrome that depends on the data, so for some values a
+       poisoned word reads as correctable and is silently "corrected".
+     - serious
+     - A poisoned word is written with its computed check bits XOR 8'h03. The syndrome is then 8'h03,
+       of even weight, which the odd-column code always reads as uncorrectable.
+     - ecc_errors
+   * - Fill write before the victim's tag check
+     - With the fill write in the cycle after the victim read, the victim's tag entry was overwritten
+       before its check. A marked entry or one failing parity was replaced without being logged, and a
+       dirty line with a flipped bit was dropped.
+     - serious
+     - Victim read in cycle *n*, tag and parity checked at *n+2*, fill write granted at *n+2* at the
+       earliest, with no store lookup or pending store write to that set in between. A marked or
+       failing victim entry is marked and the way is chosen again, or the buffer completes without a
+       fill write.
+     - parity_errors
+   * - Poison in the line-fill buffer
+     - A poisoned fill beat had nowhere to be kept in the buffer. The fill write gave the bad word fresh
+       check bits, so the poison was lost, and a store that overwrote the whole word could not clear it.
+     - serious
+     - A buffer keeps a poison bit per 64-bit word, set by a poisoned beat and cleared only when stores
+       overwrite the whole word. Loads of a poisoned word get the error flag, the fill write writes it
+       with the poison pattern, and the victim line carries it to ``evict_poison``.
+     - ecc_errors

@@ -1,0 +1,498 @@
+Cuyuni-DCU specification
+========================
+
+Cuyuni-DCU is the L1 data cache of the core. It holds 16 KB in two ways of 16-byte lines, is
+write-back and write-allocate, and is split into an even and an odd bank by address bit 4, with 256
+sets per bank. The core issues two loads and one store per cycle. Two loads that use different banks
+both complete, and a load of up to 16 bytes that crosses a line reads both banks in the same access and
+is never split. The block is hardened flat in IHP SG13G2 at 140 MHz, with 14 SRAM macros and about
+30,000 standard cells.
+
+What is seen at the ports and in the ring's registers, cycle by cycle, is given in the note
+*Cuyuni-DCU interface*. This note gives the design behind it, the floorplan and the clocking. Where a
+rule is stated in the interface note we do not repeat its numbers here.
+
+
+Organization
+------------
+
+The address splits into a 19-bit tag (``addr[31:13]``), the set index (``addr[12:5]``), the bank
+(``addr[4]``) and the byte offset (``addr[3:0]``). Every macro sits behind a wrapper module
+(``sram_tag``, ``sram_data``, ``sram_ecc``) that also carries its BIST pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - use
+     - macro
+     - per bank
+     - size (um)
+   * - tags of both ways
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 1
+     - 596.48 x 118.78
+   * - data, way 0 and 1, bytes 0-7 and 8-15
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 784.48 x 118.78
+   * - SEC-DED bits, way 0 and 1
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 2
+     - 236.8 x 118.78
+
+* A tag word holds both ways' entries of one set. An entry is the tag, a valid bit, a dirty bit and
+  three parity bits over seven bits each. A write to one way uses the bit mask, so the other way is
+  never rewritten.
+* Each 64-bit half line has 8 check bits of a (72,64) SEC-DED code with odd-weight (Hsiao) columns. The
+  ECC macro of a way keeps the low word's bits in [7:0] and the high word's in [15:8].
+* LRU is one flop per set and bank (512 flops). The way lock from the register ring takes a locked way
+  out of replacement.
+* The number of line-fill buffers is the parameter ``LFB_COUNT``, 2 by default. It may be 2 or 3,
+  chosen after trial synthesis to bring the cell count nearest 30,000. One buffer is not enough,
+  because a crossing load whose two lines are both kept needs two buffers to complete.
+
+
+Load pipeline
+-------------
+
+Every request port is registered at the boundary. A load accepted in cycle *t* returns its data in
+cycle *t+5* and its replay and error flags in *t+6*.
+
+=======  ======  ===================================================================================
+cycle    stage   work
+=======  ======  ===================================================================================
+*t*      REQ     ports into the request registers
+*t+1*    ARB     crossing detect, bank routing, even index advance, fixed priority, macro address and
+                 enables
+*t+2*    RAM     macro access, both ways read, DOUT captured in flops at the macro pins, line-fill buffer
+                 and pending store write compare
+*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update, line-fill
+                 buffer allocation, selected lines registered near the aligners
+*t+4*    ALN     per load, substitute the pending store line or a line-fill buffer line, rotate the
+                 32-byte window, zero the bytes past the size, ECC syndrome beside it
+*t+5*    OUT     data and status on the ports from flops
+*t+6*            replay and error flags
+=======  ======  ===================================================================================
+
+* A crossing load needs both banks. When it starts on an odd line, the even bank reads the next line,
+  whose address is the line address plus one with the carry into the set index and the tag. A crossing
+  load that does not get both banks is retried as a whole and takes neither bank.
+* From RAM to ALN each load compares its lines with the pending store write in every cycle and keeps the
+  newest matching line. ALN substitutes it, so the load sees every store written after its own bank
+  read.
+* A load returns retry when it loses arbitration, when it overlaps a store accepted before it that has
+  not reached the pending store write by its ALN, when its line-fill buffer lacks bytes it needs, or
+  when it misses and finds too few free buffers. A miss allocates a buffer and returns miss. The core
+  reissues both after ``ld_wake`` or a fixed delay.
+* The ECC check runs at ALN beside the aligner, so data at *t+5* is never corrected. An error in a used
+  word raises replay or error in the next cycle.
+
+
+Stores
+------
+
+A store carries a line address, 16 byte enables and 128 bits of data, so it never crosses a line.
+Because ECC covers 64-bit words, a store that does not fill whole words is a read-modify-write.
+
+* Stores wait in a two-entry store queue, so ``st_ready`` can come from a flop and fall a cycle late
+  without loss. A store to the line at the queue's tail merges into that entry, so back-to-back stores
+  to one line cost one lookup.
+* The store lookup reads the tag and both ways of its bank like a load. Its syndromes are computed at
+  SEL, and the old words are corrected in an added merge stage (MRG) before the new bytes go in, since
+  stores have no latency target. New check bits are then made, and the line goes to the one pending
+  store write with its set, way and the tag entry that sets the dirty bit. The pending store write is
+  written in the next cycle.
+* A store lookup is granted only when a line-fill buffer is free and reserved for it, so a store miss
+  never waits inside the pipeline. A store miss merges its bytes into the reserved buffer, and fill
+  beats never overwrite stored bytes.
+* A store to a line that an older store still holds between ARB and the pending store write waits in
+  the queue.
+* A word that fails uncorrectably and that the store does not overwrite whole is never given fresh check
+  bits. It is written with the poison pattern (see Errors).
+
+
+Arbitration
+-----------
+
+Each bank grants one access per cycle, at ARB, in this fixed order.
+
+1. Pending store write, which is therefore written in the cycle after it is loaded.
+2. Fill path: victim read, fill write, repair, and the memory-test and release walks.
+3. Store lookup.
+4. Load 0.
+5. Load 1.
+
+Loads come last because they alone have a retry path. Load 1 is refused a bank whenever load 0 asks for
+it, granted or not, which keeps the grant logic to one level in the one-cycle ARB stage.
+
+The fill path starts a victim read only when the victim line is empty, the pending store write does not
+need that bank in that cycle or the next, and no store from ARB to MRG nor the pending store write is on
+the same set. Between the victim read and its fill write no store lookup or pending store write to that
+set is granted.
+
+
+Fill path
+---------
+
+A line-fill buffer holds the line address, 128 data bits with a valid bit per byte, a stored-bytes flag,
+a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
+
+* An allocation compares the line again with every buffer, one allocated in the previous cycle
+  included, and allocates only when none matches. On a match a load retries and a store merges.
+* ``fill_req`` carries the line address and the buffer number. Fill data returns as two 64-bit beats
+  tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit,
+  which only a store that overwrites the whole word clears.
+* When a buffer is full, the fill path reads the victim set in cycle *n*. The tag entries and their
+  parity are checked at *n+2*, and the way is chosen then: an invalid replaceable way first, else the
+  LRU way, else the other way, where a way is replaceable when it is not locked, not marked and passes
+  parity. A victim entry found marked or failing parity is marked and the way is chosen again. With no
+  replaceable way the buffer completes without a fill write.
+* The fill write is granted at *n+2* at the earliest, after the victim's tag check, so a marked or bad
+  entry is never overwritten blindly. A valid dirty victim goes to the one victim line and leaves on the
+  eviction port as two beats with its address and a poison bit each.
+* The fill write writes the line with fresh check bits. Poisoned words get the poison pattern. The line
+  is written dirty when the buffer holds stored bytes or a poisoned word, so that poison from memory is
+  never dropped with a clean line and a load of it is flagged as an error, not replayed.
+* After its fill write a buffer matches only loads whose bank read came before that write. For later
+  lookups and allocations it does not match, and it only absorbs its remaining beats, which are
+  dropped. It is freed when both beats have returned.
+* When no way can be replaced, or allocation was off when the buffer was allocated, the full buffer
+  completes without a fill write and is kept. It raises ``ld_wake`` and stays hittable. It is released
+  when a load that used it returns hit, or when a new miss needs a buffer and the kept one completed at
+  least 64 cycles before. A crossing load with both lines kept therefore completes. A kept buffer with
+  stored bytes leaves through the victim line as a dirty line.
+* A fill waits while the victim line is busy. A miss to a line that sits in the victim line is not
+  requested until its eviction has been accepted.
+
+
+Errors
+------
+
+The code, the poison pattern and the flag rules are given in the interface note, section Errors. The
+design points are these.
+
+* The poison pattern is the computed check bits XOR 8'h03. Its syndrome has even weight, so with
+  odd-weight columns every data value reads as uncorrectable and the error stays visible to every later
+  read.
+* Victim data passes an SEC-DED corrector on the way out. An uncorrectable word is evicted with its
+  poison bit set and logged.
+* A correctable error seen by a load raises replay, and the line is repaired through the fill path
+  (read, correct, evict if dirty, invalidate). An uncorrectable error in a clean line invalidates it. In
+  a dirty line it raises the load's error flag and the word stays poisoned.
+* Every tag parity error raises the error flag and is logged, whatever the dirty bit reads, and parity is
+  checked on every entry, valid or not. The entry is rewritten as valid 0, dirty 1, which lookups miss
+  and replacement skips until a ring command clears it. Parity is checked again at the victim read, and
+  a failing victim is not evicted but logged.
+* Error events (up to three of each kind per cycle) go to saturating counters in ``clk`` with the line
+  address of the first uncorrectable error.
+
+
+Register ring
+-------------
+
+The ring node runs on ``ring_clk`` and sits at the west end of the north band. It holds the enables
+(allocation, ECC check, tag parity check, retain after memory test), the way lock and the error logs.
+
+* Settings cross to ``clk`` as one word with a four-phase request and acknowledge handshake, never bit
+  by bit, and the word is sent again after every handshake. Commands ride along with the next word and
+  act once.
+* Error counts and the first uncorrectable address are kept in ``clk`` and cross to ``ring_clk`` as
+  snapshots by the same kind of handshake, repeated continuously. The sending side of each handshake
+  waits two cycles after its reset before its first request, so the handshake realigns after either
+  reset.
+* ``ring_rst_n`` resets the whole ring node, so no message is held in it across a reset.
+
+
+Memory test and scan
+--------------------
+
+The memory-test bus from the chip's memory-test controller drives the macros' BIST ports on ``clk``. It
+is registered at the west edge and then fanned out through the west column.
+
+* ``mbist_en`` is a request answered by ``mbist_ready``. Before ``mbist_ready`` rises the block closes
+  its request ports, drains the pipeline, the store queue, the pending store write, the line-fill
+  buffers and the victim line, and writes back every dirty line by walking the sets.
+* When ``mbist_en`` falls, the tags are initialized again before any access, unless the retain setting
+  is on. Retain is how the testbench injects ECC and parity errors through the bus.
+* Read data is taken from the same DOUT capture flops as functional reads, selected by macro number and
+  registered out.
+* Scan is full and muxed (``sg13g2_sdfrbpq``). Chains are stitched by location, seven on ``clk`` and one
+  on ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+  ``test_mode`` bypasses the reset synchronizers.
+
+
+Clocks, resets and modes
+------------------------
+
+==============  ===================================  ================================================
+name            kind                                 use
+==============  ===================================  ================================================
+``clk``         clock, 7.142 ns                      everything but the ring node, the macros' A_CLK
+                                                     and A_BIST_CLK
+``ring_clk``    clock, 50 ns, asynchronous to clk    ring node and its settings
+``rst_n``       reset, active low                    the ``clk`` domain
+``ring_rst_n``  reset, active low                    the ring node alone
+==============  ===================================  ================================================
+
+* The modes are func and shift. In shift, ``clk`` and ``ring_clk`` run at 50 ns, and ``scan_en`` and
+  ``test_mode`` are 1.
+* Both resets are asserted asynchronously and released through a two-flop synchronizer in their own
+  clock. After ``rst_n`` the tag initializer writes every set of both banks invalid in 256 cycles, with
+  every ready low.
+* ``rst_n`` resets the whole ``clk`` domain, which includes the bus interface unit's fill and eviction
+  channels to this block. The bus interface unit takes the same ``rst_n`` and drops its outstanding
+  transfers in it. ``rst_n`` alone drops every line-fill buffer, the victim line, the store queue and
+  the pending store write, and dirty lines in the arrays are lost with the tags.
+* ``ring_rst_n`` alone returns the settings to their defaults, which ``clk`` receives through the
+  handshake.
+* The minimum reset lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles (200 ns) for
+  ``ring_rst_n``. Asserted together, each is held for at least 4 ``ring_clk`` cycles. Four cycles cover
+  the two-flop synchronizers of a domain with margin, and the bus interface unit's own reset of its
+  channels. With both asserted the slower clock sets the length, so that the handshakes see both sides
+  in reset at once.
+
+
+Targets
+-------
+
+The targets of the specification apply at the slow corner (1.08 V, 125 C) with OCV, and hold also at
+the fast corner.
+
+=======================================  ==============================================================
+target                                   value
+=======================================  ==============================================================
+``clk``                                  140 MHz (7.142 ns)
+``ring_clk``                             20 MHz, asynchronous
+scan shift                               20 MHz
+modes                                    func and shift
+setup uncertainty                        200 ps
+hold uncertainty                         40 ps (ECO revision 60 ps)
+maximum transition, core nets            0.9 ns (ECO revision 0.6 ns)
+maximum transition, clock nets           0.6 ns in both revisions
+insertion delay                          at most 3.0 ns
+hold buffers                             at most 10% of cell area
+input delay                              loads 3.2 ns, store 2.9 ns, fill 2.5 ns
+output delay                             load data and flags 3.6 ns, eviction 2.5 ns
+ring ports                               40% of the ring clock's period (20 ns)
+static IR drop                           at most 3% per rail
+outline                                  about 3:2 at 53% utilization
+test                                     full scan and clock gating
+load throughput                          2.0 loads per cycle (``FIGURE loads_per_cycle``)
+load latency                             data at the port within 5 cycles of the request
+=======================================  ==============================================================
+
+The other north outputs take 3.6 ns and the other south ports 2.5 ns. The memory-test and scan ports
+take 3.2 ns in and 3.6 ns out in func, and 40% of 50 ns in shift. Budgets count from the mean clock
+arrival at the registers.
+
+The ECO revision adds or resizes cells on the routed database with the clock tree, macros and pins
+frozen. It moves at most 2% of the instances, keeps setup WNS non-negative and stays equivalent to the
+frozen RTL.
+
+
+Floorplan
+---------
+
+Every macro has its pins on one long edge and blocks Metal1 to Metal4, so the floorplan pairs the macro
+rows across channels and keeps every north-south signal in the spine or the west column.
+
+Size
+~~~~
+
+The macros take 999,650 um² (8 x 93,180 for data, 2 x 70,850 for tags, 4 x 28,127 for ECC). Standard
+cells are estimated at 620,000 um² after scan, clock tree and repair, about 20.7 um² per cell at 30,000
+cells. At 53% utilization the core needs 1,619,650 / 0.53 = 3.06 mm², which at 3:2 is 2,141 x 1,427 um.
+
+The stack of rows sets the height. Six macro rows (6 x 118.78 = 712.7 um), three channels of 85 um, two
+back-to-back gaps of 10 um, a 240 um north band and a 190 um south band add up to 1,417.7 um. We
+round the core up to 2,160 x 1,440 um (3,110,400 um², 52.1% utilization), which leaves 22.3 um of
+height, given to the south band. The die adds a 10 um margin on every side for the pins, 2,180 x
+1,460 um.
+
+Rows and channels
+~~~~~~~~~~~~~~~~~
+
+Heights are measured from the south edge of the core, before snapping to the placement grid.
+
+==========================================  =================  =========  ===========
+region                                      y (um)             height     orientation
+==========================================  =================  =========  ===========
+north band                                  1,200.00-1,440.00  240.00
+row 1: data way 0 low                       1,081.22-1,200.00  118.78     R0
+channel A                                   996.22-1,081.22    85.00
+row 2: data way 1 low                       877.44-996.22      118.78     MX
+back-to-back gap                            867.44-877.44      10.00
+row 3: tag                                  748.66-867.44      118.78     R0
+channel T                                   663.66-748.66      85.00
+row 4: ECC way 0 and way 1, side by side    544.88-663.66      118.78     MX
+back-to-back gap                            534.88-544.88      10.00
+row 5: data way 0 high                      416.10-534.88      118.78     R0
+channel B                                   331.10-416.10      85.00
+row 6: data way 1 high                      212.32-331.10      118.78     MX
+south band                                  0.00-212.32        212.32
+==========================================  =================  =========  ===========
+
+In R0 a macro's pins face south and in MX north, so each pair of rows faces its channel. Way 0 and way 1
+pins of the same data bit face each other across channel A or B, and the data way select is a local 2:1
+mux beside the DOUT capture flops. The tag and ECC rows face channel T. The two ECC macros sit side by
+side, so their way select carries a hop of one ECC macro width (237 um), which is budgeted in SEL.
+
+==========================  ==================  =========
+column                      x (um)              width
+==========================  ==================  =========
+west column                 0-110               110.00
+even bank                   120.00-904.48       784.48
+spine                       904.48-1,365.52     461.04
+odd bank                    1,365.52-2,150.00   784.48
+==========================  ==================  =========
+
+The odd bank is the mirror image of the even bank about the spine's centre line (MY and R180). The tag
+and the ECC macros sit against the spine. The pockets beside them (178 um beside the tag and 301 um
+beside the ECC macros, after halos) are closed to the north and south by the full-width data rows and
+are reached only through channel T, so they take the LRU flops of their bank.
+
+Halos are 20 um on a macro's pin edge and 10 um on the other edges. A channel of 85 um therefore keeps
+45 um of rows for the capture flops and way select (11 rows of 3.78 um), the 10 um back-to-back gaps
+hold no cells and carry the grid, and the spine keeps 441 um of rows between its halos.
+
+Bands and routing
+~~~~~~~~~~~~~~~~~
+
+Over a macro only Metal5 is free, and it runs east-west. Every north-south signal uses the spine or the
+west column, which have Metal2 and Metal4 at a 0.48 um pitch.
+
+* The north band holds the request registers, arbitration, the store pipeline, the aligners and the
+  output flops, with the ring node at its west end.
+* The south band holds the line-fill buffers, the victim line, the victim corrector and the bus
+  interface unit ports.
+* The west column holds the memory-test registers and scan ports and carries the memory-test fan-out,
+  about 207 nets on 458 vertical tracks (45%).
+* The spine carries the selected lines from the channels to the aligners, the write data from the
+  pending store write and the line-fill buffers, and the addresses and enables, about 1,000 nets on
+  1,840 vertical tracks (estimate).
+
+==========================  ============  ================  ================  ===========
+region                      cells (est.)  cell area (um²)   free area (um²)   density
+==========================  ============  ================  ================  ===========
+north band                  13,500        279,000           496,800           56%
+channels A and B            4,500         93,000            141,200           66%
+channel T and pockets       3,300         68,200            204,300           33%
+south band                  4,500         93,000            437,000           21%
+west column                 1,500         31,000            108,600           29%
+spine (buffers, repair)     2,700         55,800            435,600           13%
+total                       30,000        620,000           1,823,600         34%
+==========================  ============  ================  ================  ===========
+
+The channels are the densest region, because the capture flops must sit within 150 um of the DOUT pins.
+The spine is nearly empty of cells and keeps its tracks for the north-south buses and the clock trunk.
+
+Pins
+~~~~
+
+===========  ======  ============================================================================
+edge         pins    ports
+===========  ======  ============================================================================
+north        519     ``clk``, ``rst_n``, both load ports, ``ld_wake``, the store port
+south        198     fill request, fill data, eviction
+west         294     ring, memory-test bus, scan and ``test_mode``
+===========  ======  ============================================================================
+
+North and south pins use the vertical layers Metal2 and Metal4, and are centred on the spine, where
+the aligners and the line-fill buffers sit. West pins use Metal3 and Metal5, the ring pins at the north
+end of the west edge next to the ring node. ``clk`` enters at the north edge on the spine's centre line.
+
+
+Clock plan
+----------
+
+``clk`` enters at the north edge on the spine's centre line. The trunk runs south down the spine, with a
+branch east and west into each channel and each band. The macros' clock pins sit at the middle of their
+long edge, in the channels.
+
+* The macros are clocked about 0.8 ns before the flops' mean arrival, from a separate branch with fewer
+  stages. Their DOUT appears 5.2 to 5.45 ns after the clock at the slow corner, and their inputs need
+  about 1.0 ns of hold there, so the early clock helps both RAM and hold. ARB gives that time up.
+* Slew at the macros' clock pins is held to 0.2 ns. A_CLK's Liberty tables end at 0.595 ns, and at
+  larger slew DOUT reaches 5.73 ns derated and the input hold 1.38 ns.
+* Insertion delay is at most 3.0 ns at the slow corner and clock-net transitions at most 0.6 ns. We aim
+  at a mean flop arrival of about 2.2 ns and the macros at about 1.4 ns. The longest branch, from the
+  north edge down the spine to channel B and across to the far macro clock pin, is about 1.7 mm.
+* Clock gates (``clock_gate``, ``sg13g2_slgcp_1``) gate wide register groups that load rarely, such as
+  the line-fill buffers, the victim line, the store queue and the pending store write. ``ring_clk`` has its own small tree at the west end of the north band.
+
+
+Timing budgets
+--------------
+
+The budgets are for the slow corner. 6.94 ns is the period less the 0.2 ns setup uncertainty.
+
+=========================  ===============================================  ==========================================
+stage                      budget (ns)                                      planned
+=========================  ===============================================  ==========================================
+REQ, load port to flop     7.142 - 3.2 - 0.2 = 3.74                          input buffer and wire
+REQ, store port to flop    7.142 - 2.9 - 0.2 = 4.04                          input buffer and wire
+REQ, fill port to flop     7.142 - 2.5 - 0.2 = 4.44                          south band flops
+ARB to macro pins          6.94 - 0.8 (early clock) - 0.6 (macro setup)      about 4.0
+                           = 5.5
+RAM, DOUT to capture flop  6.94 + 0.8 - 5.7 (derated) = 2.0                  flops within 150 um of the pins
+SEL                        6.94                                             compare 1.0, select fan-out 1.2, up to
+                                                                            1.85 mm to the north band, about 4.5
+ALN                        6.94                                             about 3.0
+MRG                        6.94                                             correct, merge, new check bits, about 3.5
+OUT, flop to load port     7.142 - 3.6 - 0.2 = 3.34                          flop at the north edge
+eviction, flop to port     7.142 - 2.5 - 0.2 = 4.44                          flop at the south edge
+ring ports                 50 - 20 - 0.2 = 29.8                             ring node flops
+=========================  ===============================================  ==========================================
+
+Hold at the macro inputs is the tight side. With the macro clock 0.8 ns early, the path from a flop to
+a macro input must take at least 1.0 - 0.8 + 0.04 = 0.24 ns at the slow corner, and the hold fix adds
+buffers on the macro inputs where it does not. Hold buffers are capped at 10% of cell area, about 62,000 um².
+
+Area estimate
+~~~~~~~~~~~~~
+
+=================================================  ================
+unit                                               cells (estimate)
+=================================================  ================
+request registers and arbitration                  2,500
+tag banks                                          1,200
+data banks (capture, way select, write drivers)    4,500
+aligners                                           4,000
+store pipeline and pending store write             4,000
+ECC check and correct                              2,500
+fill path (2 buffers, victim line, BIU ports)      3,500
+LRU                                                2,100
+register ring node and crossings                   1,500
+memory-test interface                              1,500
+buffers and repair                                 2,700
+total                                              30,000
+=================================================  ================
+
+
+Power grid
+----------
+
+The block has one supply pair. The grid is built from these layers.
+
+* Metal1 rails along every standard-cell row.
+* Metal5 straps, horizontal, over the standard-cell regions and across the macros' Metal4 supply pins
+  along their pin edge, joined to them by vias. Elsewhere over the macros Metal5 stays free for signals.
+* TopMetal1 straps, vertical, across the whole core, including over the macros.
+* TopMetal2 straps, horizontal, which are also the block's supply pins for the chip grid above.
+
+Static IR drop is at most 3% per rail, as the specification requires. The chip's own grid adds its drop
+above our pins, so chip integration must keep its share within the chip's budget.
+
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come first. The self-checking testbench is
+written from the interface note by an engineer other than the RTL's author and checks every response
+against the model. It runs as twelve bench runs: workload, crossing, store_load, miss_backpressure,
+ecc_errors, parity_errors, ring_settings, reset_clk, reset_ring, reset_both, mbist and random. The
+workload run measures the throughput target and gives the activity for power. Two Murphi models, run by
+``make model``, check the bus interface unit messages with the line-fill buffers, the victim line and
+the resets, and the pipeline with its arbitration, store queue, pending store write, bypass and fill
+path.
