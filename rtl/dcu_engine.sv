@@ -1,0 +1,487 @@
+// Fill path controller: victim reads and fill writes, repairs, tag marking and the set walks.
+module dcu_engine
+    import dcu_pkg::*;
+#(
+    parameter int LFB_COUNT = 2
+) (
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          enable,
+    input  logic [1:0]                    way_lock,
+
+    // LINE-FILL BUFFERS
+    input  logic [LFB_COUNT-1:0]          lfb_fill_ready,
+    input  logic [LFB_COUNT-1:0]          lfb_no_alloc,
+    input  logic [LFB_COUNT-1:0]          lfb_stored,
+    input  logic [LFB_COUNT-1:0]          lfb_writeback,
+    input  logic [LFB_COUNT-1:0][27:0]    lfb_line,
+    input  logic [LFB_COUNT-1:0][127:0]   lfb_data,
+    input  logic [LFB_COUNT-1:0][1:0]     lfb_poison,
+    output logic [LFB_COUNT-1:0]          engine_take,
+    output logic [LFB_COUNT-1:0]          engine_written,
+    output logic [LFB_COUNT-1:0]          engine_keep,
+    output logic [LFB_COUNT-1:0]          engine_writeback_done,
+
+    // REPLACEMENT STATE
+    output logic                          lru_bank,
+    output logic [7:0]                    lru_set,
+    input  logic                          lru_way,
+    output logic                          fill_update,
+    output logic                          fill_bank,
+    output logic [7:0]                    fill_set,
+    output logic                          fill_way,
+
+    // REPAIR AND MARK REQUESTS
+    input  logic [1:0]                    repair_request,
+    input  logic [1:0][27:0]              repair_line,
+    input  logic [1:0]                    repair_way,
+    input  logic [1:0]                    mark_request,
+    input  logic [1:0][7:0]               mark_set,
+
+    // SET WALKS
+    input  logic                          drain_walk_request,
+    output logic                          drain_walk_done,
+    input  logic                          release_command,
+
+    // BANK ACCESS
+    output logic                          request_valid,
+    output logic                          request_bank,
+    output logic [7:0]                    request_set,
+    output logic [1:0]                    request_kind,
+    output logic                          request_way,
+    output logic                          request_choose,
+    output logic [1:0]                    request_tag_mask,
+    output logic [47:0]                   request_entry,
+    output logic [127:0]                  request_data,
+    output logic [15:0]                   request_ecc,
+    input  logic                          grant,
+
+    // ALN STAGE OF THE ENGINE'S READ
+    input  logic [1:0]                    aln_engine,
+    input  logic [1:0]                    aln_way,
+    input  logic [1:0]                    aln_victim_none,
+    input  logic [1:0][1:0][23:0]         aln_entry,
+    input  logic [1:0][1:0]               aln_parity_error,
+    input  logic [1:0][127:0]             view_data,
+    input  logic [1:0][15:0]              view_syndrome,
+
+    // STORES IN FLIGHT AND THE SET LOCK
+    input  logic [4:0]                    store_valid,
+    input  logic [4:0][27:0]              store_line,
+    output logic                          lock_valid,
+    output logic                          lock_bank,
+    output logic [7:0]                    lock_set,
+
+    // VICTIM LINE
+    input  logic                          victim_busy,
+    output logic                          victim_load_array,
+    output logic                          victim_quiet,
+    output logic [27:0]                   victim_array_line,
+    output logic [127:0]                  victim_array_data,
+    output logic [15:0]                   victim_array_syndrome,
+    output logic                          victim_load_buffer,
+    output logic [27:0]                   victim_buffer_line,
+    output logic [127:0]                  victim_buffer_data,
+    output logic [1:0]                    victim_buffer_poison,
+
+    output logic                          event_parity,
+    output logic                          idle
+);
+
+    localparam logic [1:0] KIND_READ = 2'd0;
+    localparam logic [1:0] KIND_TAG_WRITE = 2'd1;
+    localparam logic [1:0] KIND_LINE_WRITE = 2'd2;
+
+    localparam logic [2:0] STATE_IDLE = 3'd0;
+    localparam logic [2:0] STATE_READ = 3'd1;
+    localparam logic [2:0] STATE_RAM = 3'd2;
+    localparam logic [2:0] STATE_SEL = 3'd3;
+    localparam logic [2:0] STATE_CHECK = 3'd4;
+    localparam logic [2:0] STATE_WRITE = 3'd5;
+
+    localparam logic [2:0] OP_FILL = 3'd0;
+    localparam logic [2:0] OP_REPAIR = 3'd1;
+    localparam logic [2:0] OP_MARK = 3'd2;
+    localparam logic [2:0] OP_DRAIN = 3'd3;
+    localparam logic [2:0] OP_RELEASE = 3'd4;
+
+    logic [2:0]                state;
+    logic                      start;
+    logic [2:0]                op;
+    logic                      bank;
+    logic [7:0]                set;
+    logic                      way;
+    logic [LFB_COUNT-1:0]      buffer;
+    logic [18:0]               target_tag;
+    logic [1:0]                write_kind;
+    logic [1:0]                write_mask;
+    logic [47:0]               write_entry;
+    logic [15:0]               write_ecc;
+    logic                      fill_keep;
+
+    logic                      mark_pending;
+    logic                      mark_bank;
+    logic [7:0]                mark_pending_set;
+    logic                      repair_pending;
+    logic [27:0]               repair_pending_line;
+    logic                      repair_pending_way;
+
+    logic                      walk_active;
+    logic                      walk_drain;
+    logic [9:0]                walk_index;
+    logic                      release_pending;
+
+    logic [LFB_COUNT-1:0]      fill_pick;
+    logic [LFB_COUNT-1:0]      writeback_pick;
+    logic [27:0]               fill_line;
+    logic                      fill_no_alloc;
+    logic                      start_writeback;
+    logic                      start_fill;
+    logic [4:0]                store_conflict;
+    logic                      hazard;
+    logic                      needs_victim;
+
+    logic                      check_way;
+    logic [23:0]               check_entry;
+    logic [1:0]                failing;
+    logic [1:0]                marked;
+    logic                      check_none;
+    logic                      repair_match;
+    logic                      drain_dirty;
+    logic                      fill_dirty;
+    logic [1:0][23:0]          new_entry;
+    logic [1:0]                new_mask;
+    logic                      line_write;
+    logic [127:0]              buffer_data;
+    logic [1:0]                buffer_poison;
+    logic [1:0][7:0]           buffer_check;
+    logic [127:0]              writeback_data;
+    logic [1:0]                writeback_poison;
+    logic [27:0]               writeback_line;
+
+    assign start = (state == STATE_IDLE) & enable;
+
+    // PENDING REQUESTS
+    // One repair and one mark wait at a time; a request arriving while one waits is
+    // dropped, and the next access that sees the same error raises it again.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_pending <= 1'b0;
+            repair_pending <= 1'b0;
+        end else begin
+            if (start & mark_pending) begin
+                mark_pending <= 1'b0;
+            end else if (~mark_pending & (|mark_request)) begin
+                mark_pending <= 1'b1;
+            end
+            if (start & ~mark_pending & repair_pending) begin
+                repair_pending <= 1'b0;
+            end else if (~repair_pending & (|repair_request)) begin
+                repair_pending <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (~mark_pending) begin
+            mark_bank <= ~mark_request[0];
+            mark_pending_set <= mark_request[0] ? mark_set[0] : mark_set[1];
+        end
+        if (~repair_pending) begin
+            repair_pending_line <= repair_request[0] ? repair_line[0] : repair_line[1];
+            repair_pending_way <= repair_request[0] ? repair_way[0] : repair_way[1];
+        end
+    end
+
+    // CANDIDATES
+    always_comb begin
+        fill_pick = '0;
+        writeback_pick = '0;
+        for (int index = LFB_COUNT - 1; index >= 0; index--) begin
+            if (lfb_fill_ready[index]) begin
+                fill_pick = '0;
+                fill_pick[index] = 1'b1;
+            end
+            if (lfb_writeback[index]) begin
+                writeback_pick = '0;
+                writeback_pick[index] = 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        fill_line = '0;
+        fill_no_alloc = 1'b0;
+        buffer_data = '0;
+        buffer_poison = 2'b00;
+        writeback_line = '0;
+        writeback_data = '0;
+        writeback_poison = 2'b00;
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            fill_line |= fill_pick[index] ? lfb_line[index] : 28'h0;
+            fill_no_alloc |= fill_pick[index] & lfb_no_alloc[index];
+            buffer_data |= buffer[index] ? lfb_data[index] : 128'h0;
+            buffer_poison |= buffer[index] ? lfb_poison[index] : 2'b00;
+            writeback_line |= writeback_pick[index] ? lfb_line[index] : 28'h0;
+            writeback_data |= writeback_pick[index] ? lfb_data[index] : 128'h0;
+            writeback_poison |= writeback_pick[index] ? lfb_poison[index] : 2'b00;
+        end
+    end
+
+    assign start_writeback = start & ~mark_pending & ~repair_pending & (|writeback_pick) & ~victim_busy;
+    assign start_fill = start & ~mark_pending & ~repair_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick);
+
+    // HAZARDS
+    // A victim read waits for every store of the set from RAM to the pending store write.
+    always_comb begin
+        for (int index = 0; index < 5; index++) begin
+            store_conflict[index] = store_valid[index] & (store_line[index][8:0] == {set, bank});
+        end
+    end
+
+    assign hazard = |store_conflict;
+    assign needs_victim = (op == OP_FILL) | (op == OP_REPAIR) | (op == OP_DRAIN);
+
+    // CHECK OF THE ENTRIES READ
+    // The bank chose the way at SEL: the victim for a fill, else the operation's own way.
+    // Every entry failing parity is marked by the same tag write.
+    assign check_way = aln_way[bank];
+    assign check_entry = aln_entry[bank][check_way];
+    assign check_none = aln_victim_none[bank];
+    assign failing = aln_parity_error[bank];
+
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            marked[index] = ~failing[index] & ~aln_entry[bank][index][19] & aln_entry[bank][index][20];
+        end
+    end
+
+    assign repair_match = ~failing[check_way] & check_entry[19] & (check_entry[18:0] == target_tag);
+    assign drain_dirty = ~failing[check_way] & check_entry[19] & check_entry[20];
+    assign fill_dirty = |(buffer & lfb_stored) | (|buffer_poison);
+
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            new_entry[index] = ENTRY_MARKED;
+            new_mask[index] = failing[index];
+            if (check_way == index[0]) begin
+                if ((op == OP_FILL) & ~check_none) begin
+                    new_entry[index] = make_entry(target_tag, 1'b1, fill_dirty);
+                    new_mask[index] = 1'b1;
+                end
+                if ((op == OP_REPAIR) & repair_match) begin
+                    new_entry[index] = 24'h0;
+                    new_mask[index] = 1'b1;
+                end
+                if ((op == OP_DRAIN) & drain_dirty) begin
+                    new_entry[index] = make_entry(check_entry[18:0], 1'b1, 1'b0);
+                    new_mask[index] = 1'b1;
+                end
+            end
+            if ((op == OP_RELEASE) & marked[index]) begin
+                new_entry[index] = 24'h0;
+                new_mask[index] = 1'b1;
+            end
+        end
+    end
+
+    assign line_write = (op == OP_FILL) & ~check_none;
+
+    // STATE MACHINE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STATE_IDLE;
+            op <= OP_FILL;
+            walk_active <= 1'b0;
+            walk_drain <= 1'b0;
+            walk_index <= 10'h0;
+            drain_walk_done <= 1'b0;
+            buffer <= '0;
+            fill_keep <= 1'b0;
+            release_pending <= 1'b0;
+        end else begin
+            if (~drain_walk_request) begin
+                drain_walk_done <= 1'b0;
+            end
+            if (release_command) begin
+                release_pending <= 1'b1;
+            end
+
+            case (state)
+                STATE_IDLE: begin
+                    if (~enable) begin
+                        state <= STATE_IDLE;
+                    end else if (mark_pending) begin
+                        op <= OP_MARK;
+                        state <= STATE_READ;
+                    end else if (repair_pending) begin
+                        op <= OP_REPAIR;
+                        state <= STATE_READ;
+                    end else if ((|writeback_pick) & ~victim_busy) begin
+                        state <= STATE_IDLE;
+                    end else if (|fill_pick) begin
+                        buffer <= fill_pick;
+                        op <= OP_FILL;
+                        if (~fill_no_alloc & ~(&way_lock)) begin
+                            state <= STATE_READ;
+                        end
+                    end else if (walk_active) begin
+                        op <= walk_drain ? OP_DRAIN : OP_RELEASE;
+                        state <= STATE_READ;
+                        walk_index <= walk_index + (walk_drain ? 10'd1 : 10'd2);
+                        if (walk_index >= (walk_drain ? 10'h3ff : 10'h3fe)) begin
+                            walk_active <= 1'b0;
+                        end
+                    end else if (walk_drain) begin
+                        drain_walk_done <= 1'b1;
+                        walk_drain <= 1'b0;
+                    end else if (drain_walk_request & ~drain_walk_done) begin
+                        walk_active <= 1'b1;
+                        walk_drain <= 1'b1;
+                        walk_index <= 10'h0;
+                    end else if (release_pending & ~release_command) begin
+                        walk_active <= 1'b1;
+                        walk_index <= 10'h0;
+                        release_pending <= 1'b0;
+                    end
+                end
+
+                STATE_READ: begin
+                    if (grant) begin
+                        state <= STATE_RAM;
+                    end
+                end
+
+                STATE_RAM: begin
+                    state <= STATE_SEL;
+                end
+
+                STATE_SEL: begin
+                    state <= STATE_CHECK;
+                end
+
+                STATE_CHECK: begin
+                    fill_keep <= (op == OP_FILL) & check_none;
+                    state <= ((|new_mask) | line_write) ? STATE_WRITE : STATE_IDLE;
+                end
+
+                STATE_WRITE: begin
+                    if (grant) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+
+                default: begin
+                    state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // OPERATION ADDRESS, WAY AND WRITE
+    always_ff @(posedge clk) begin
+        case (state)
+            STATE_IDLE: begin
+                if (mark_pending) begin
+                    bank <= mark_bank;
+                    set <= mark_pending_set;
+                end else if (repair_pending) begin
+                    bank <= repair_pending_line[0];
+                    set <= repair_pending_line[8:1];
+                    way <= repair_pending_way;
+                    target_tag <= repair_pending_line[27:9];
+                end else if (~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
+                    bank <= fill_line[0];
+                    set <= fill_line[8:1];
+                    target_tag <= fill_line[27:9];
+                end else if (walk_active) begin
+                    bank <= walk_index[1];
+                    set <= walk_index[9:2];
+                    way <= walk_index[0];
+                end
+            end
+
+            STATE_CHECK: begin
+                way <= check_way;
+                write_kind <= line_write ? KIND_LINE_WRITE : KIND_TAG_WRITE;
+                write_mask <= new_mask;
+                write_entry <= {new_entry[1], new_entry[0]};
+            end
+
+            default: begin
+            end
+        endcase
+    end
+
+    // BANK ACCESS
+    assign request_valid = ((state == STATE_READ) & ~hazard & (~needs_victim | ~victim_busy)) | (state == STATE_WRITE);
+    assign request_bank = bank;
+    assign request_set = set;
+    assign request_kind = (state == STATE_WRITE) ? write_kind : KIND_READ;
+    assign request_way = (state == STATE_READ & op == OP_FILL) ? lru_way : way;
+    assign request_choose = (op == OP_FILL);
+    assign request_tag_mask = write_mask;
+    assign request_entry = write_entry;
+    assign lru_bank = bank;
+    assign lru_set = set;
+
+    // Fill write data gets fresh check bits, and a poisoned word gets the poison pattern.
+    // The buffer is final once its victim read is checked, so the check bits are
+    // registered then to keep the encoder off the macro input path.
+    for (genvar half = 0; half < 2; half++) begin : g_encode
+        ecc_encode u_encode (
+            .data  (buffer_data[half*64 +: 64]),
+            .check (buffer_check[half])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == STATE_CHECK) begin
+            write_ecc[7:0] <= buffer_check[0] ^ (buffer_poison[0] ? ECC_POISON : 8'h00);
+            write_ecc[15:8] <= buffer_check[1] ^ (buffer_poison[1] ? ECC_POISON : 8'h00);
+        end
+    end
+
+    assign request_ecc = write_ecc;
+    assign request_data = buffer_data;
+
+    // SET LOCK
+    assign lock_valid = (state != STATE_IDLE);
+    assign lock_bank = bank;
+    assign lock_set = set;
+
+    // LINE-FILL BUFFER HAND-OFF
+    assign engine_take = start_fill ? fill_pick : '0;
+    assign engine_keep = ((start_fill & (fill_no_alloc | (&way_lock))) ? fill_pick : '0) |
+                         ((state == STATE_CHECK & op == OP_FILL & check_none & ~(|new_mask)) ? buffer : '0) |
+                         ((state == STATE_WRITE & grant & op == OP_FILL & fill_keep) ? buffer : '0);
+    assign engine_written = (state == STATE_WRITE & grant & op == OP_FILL & ~fill_keep) ? buffer : '0;
+    assign engine_writeback_done = start_writeback ? writeback_pick : '0;
+
+    assign fill_update = state == STATE_WRITE & grant & op == OP_FILL & ~fill_keep;
+    assign fill_bank = bank;
+    assign fill_set = set;
+    assign fill_way = way;
+
+    // VICTIM LINE
+    // The engine's read is at ALN in the check cycle, so the line is taken from there.
+    assign victim_load_array = (state == STATE_CHECK) &
+                               (((op == OP_FILL) & ~check_none & check_entry[19] & check_entry[20]) |
+                                ((op == OP_REPAIR) & repair_match & check_entry[20]) |
+                                ((op == OP_DRAIN) & drain_dirty));
+    assign victim_quiet = (op == OP_REPAIR);
+    assign victim_array_line = {check_entry[18:0], set, bank};
+    assign victim_array_data = view_data[bank];
+    assign victim_array_syndrome = view_syndrome[bank];
+    assign victim_load_buffer = start_writeback;
+    assign victim_buffer_line = writeback_line;
+    assign victim_buffer_data = writeback_data;
+    assign victim_buffer_poison = writeback_poison;
+
+    // The check cycle must meet the engine's own read at ALN
+    engine_check_aligned: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | aln_engine[bank]);
+
+    assign event_parity = (state == STATE_CHECK) & (|failing) & (op != OP_MARK);
+    assign idle = (state == STATE_IDLE) & ~mark_pending & ~repair_pending & ~walk_active & ~release_pending;
+
+endmodule

@@ -1,0 +1,460 @@
+// Line-fill buffers with allocation, store merge, fill request and fill beat ports.
+module dcu_fill #(
+    parameter int LFB_COUNT = 2
+) (
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          scan_en,
+    input  logic                          alloc_enable,
+    input  logic                          drain,
+
+    // FILL REQUEST PORT
+    output logic                          fill_req_valid,
+    input  logic                          fill_req_ready,
+    output logic [27:0]                   fill_req_addr,
+    output logic [1:0]                    fill_req_id,
+
+    // FILL BEAT PORT
+    input  logic                          fill_valid,
+    output logic                          fill_ready,
+    input  logic [1:0]                    fill_id,
+    input  logic                          fill_beat,
+    input  logic                          fill_poison,
+    input  logic [63:0]                   fill_data,
+
+    // BUFFER STATE FOR LOOKUPS
+    output logic [LFB_COUNT-1:0]          lfb_live,
+    output logic [LFB_COUNT-1:0][27:0]    lfb_line,
+    output logic [LFB_COUNT-1:0][127:0]   lfb_data,
+    output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid,
+    output logic [LFB_COUNT-1:0][1:0]     lfb_poison,
+    input  logic [LFB_COUNT-1:0]          lfb_referenced,
+    output logic                          lfb_busy,
+
+    // STORE RESERVATION AND MERGE
+    input  logic                          reserve_request,
+    output logic                          reserve_valid,
+    output logic [LFB_COUNT-1:0]          reserve_onehot,
+    input  logic                          store_grant,
+    input  logic                          store_miss,
+    input  logic                          store_hit,
+    input  logic [27:0]                   store_line,
+    input  logic [15:0]                   store_be,
+    input  logic [127:0]                  store_data,
+    input  logic [LFB_COUNT-1:0]          store_reserved,
+
+    // LOAD ALLOCATION AND RELEASE
+    input  logic [1:0][1:0]               load_alloc_request,   // [load][first, second line]
+    input  logic [1:0][1:0][27:0]         load_alloc_line,
+    output logic [1:0]                    load_alloc_granted,
+    input  logic [LFB_COUNT-1:0]          load_read_hit,
+
+    // FILL PATH
+    output logic [LFB_COUNT-1:0]          lfb_fill_ready,
+    output logic [LFB_COUNT-1:0]          lfb_no_alloc,
+    output logic [LFB_COUNT-1:0]          lfb_stored,
+    output logic [LFB_COUNT-1:0]          lfb_writeback,
+    input  logic [LFB_COUNT-1:0]          engine_take,
+    input  logic [LFB_COUNT-1:0]          engine_written,
+    input  logic [LFB_COUNT-1:0]          engine_keep,
+    input  logic [LFB_COUNT-1:0]          engine_writeback_done,
+    input  logic [1:0]                    victim_valid,
+    input  logic [1:0][27:0]              victim_line,
+    output logic                          ld_wake
+);
+
+    localparam logic [6:0] KEEP_AGE = 7'd64;
+
+    logic [LFB_COUNT-1:0]        valid;
+    logic [LFB_COUNT-1:0]        reserved;
+    logic [LFB_COUNT-1:0]        req_sent;
+    logic [LFB_COUNT-1:0]        no_alloc;
+    logic [LFB_COUNT-1:0]        handled;
+    logic [LFB_COUNT-1:0]        retired;
+    logic [LFB_COUNT-1:0]        kept;
+    logic [LFB_COUNT-1:0]        writeback;
+    logic [LFB_COUNT-1:0][1:0]   beat_done;
+    logic [LFB_COUNT-1:0][1:0]   beat_poison;
+    logic [LFB_COUNT-1:0][15:0]  stored_bytes;
+    logic [LFB_COUNT-1:0][6:0]   age;
+    logic [LFB_COUNT-1:0]        data_clock;
+
+    logic                        beat_valid;
+    logic [1:0]                  beat_id;
+    logic                        beat_half;
+    logic                        beat_poison_in;
+    logic [63:0]                 beat_data;
+    logic [LFB_COUNT-1:0]        beat_write;
+
+    logic [LFB_COUNT-1:0]        free;
+    logic [LFB_COUNT-1:0]        reserve_pick;
+    logic [LFB_COUNT-1:0]        store_match;
+    logic [LFB_COUNT-1:0]        store_target;
+    logic [LFB_COUNT-1:0]        store_allocate;
+    logic [LFB_COUNT-1:0]        free_for_loads;
+    logic [3:0]                  slot_request;
+    logic [3:0][27:0]            slot_line;
+    logic [3:0]                  slot_conflict;
+    logic [1:0]                  load_conflict;
+    logic [1:0][1:0]             load_need;
+    logic [1:0]                  free_count;
+    logic                        load0_ok;
+    logic                        load1_ok;
+    logic [3:0]                  slot_take;
+    logic [3:0]                  slot_left;
+    logic [LFB_COUNT-1:0]        load_allocate;
+    logic [LFB_COUNT-1:0][27:0]  load_allocate_line;
+    logic [3:0]                  slot_assigned;
+    logic [3:0][1:0]             slot_index;
+    logic [LFB_COUNT-1:0]        allocate;
+    logic                        buffer_wanted;
+    logic [LFB_COUNT-1:0]        old_kept;
+    logic [LFB_COUNT-1:0]        release_kept;
+    logic [LFB_COUNT-1:0]        release_now;
+    logic [LFB_COUNT-1:0]        freed;
+
+    logic [LFB_COUNT-1:0][1:0]   order;
+    logic [1:0]                  order_count;
+    logic [LFB_COUNT-1:0][1:0]   order_next;
+    logic [1:0]                  order_count_next;
+    logic [1:0]                  head_id;
+    logic                        head_blocked;
+    logic                        request_load;
+
+    // FILL BEAT REGISTER
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_ready <= 1'b0;
+            beat_valid <= 1'b0;
+        end else begin
+            fill_ready <= 1'b1;
+            beat_valid <= fill_valid & fill_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fill_valid & fill_ready) begin
+            beat_id <= fill_id;
+            beat_half <= fill_beat;
+            beat_poison_in <= fill_poison;
+            beat_data <= fill_data;
+        end
+    end
+
+    // Beats for a buffer that is not waiting for them are dropped
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            beat_write[index] = beat_valid & (beat_id == index[1:0]) & valid[index] & req_sent[index];
+        end
+    end
+
+    // STORE RESERVATION
+    // A reservation is taken from registered state only, ahead of this cycle's load allocations.
+    assign free = ~valid & ~reserved;
+
+    always_comb begin
+        reserve_pick = '0;
+        for (int index = LFB_COUNT - 1; index >= 0; index--) begin
+            if (free[index]) begin
+                reserve_pick = '0;
+                reserve_pick[index] = 1'b1;
+            end
+        end
+        if (~reserve_request | reserve_valid) begin
+            reserve_pick = '0;
+        end
+    end
+
+    // STORE MERGE AND ALLOCATION
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            store_match[index] = valid[index] & ~retired[index] & (lfb_line[index] == store_line);
+        end
+    end
+
+    assign store_allocate = (store_miss & ~(|store_match)) ? store_reserved : '0;
+    assign store_target = store_miss ? ((|store_match) ? store_match : store_reserved) : '0;
+
+    // LOAD ALLOCATION
+    // Slots in order: load 0 first and second line, load 1 first and second line. Each
+    // line compares again with every buffer, including those written at the last edge
+    // and the store allocating now. A load gets all of its lines or none.
+    assign free_for_loads = free & ~reserve_pick;
+    assign slot_request = {load_alloc_request[1], load_alloc_request[0]};
+    assign slot_line = {load_alloc_line[1][1], load_alloc_line[1][0], load_alloc_line[0][1], load_alloc_line[0][0]};
+
+    always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+            slot_conflict[slot] = store_miss & (store_line == slot_line[slot]);
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                slot_conflict[slot] |= valid[index] & ~retired[index] & (lfb_line[index] == slot_line[slot]);
+            end
+        end
+        free_count = 2'd0;
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            free_count += {1'b0, free_for_loads[index]};
+        end
+        for (int load = 0; load < 2; load++) begin
+            load_conflict[load] = |(slot_conflict[load*2 +: 2] & slot_request[load*2 +: 2]);
+            load_need[load] = {1'b0, slot_request[load*2]} + {1'b0, slot_request[load*2+1]};
+        end
+    end
+
+    assign load0_ok = (load_need[0] != 2'd0) & ~load_conflict[0] & (free_count >= load_need[0]);
+    assign load1_ok = (load_need[1] != 2'd0) & ~load_conflict[1] &
+                      ((free_count - (load0_ok ? load_need[0] : 2'd0)) >= load_need[1]);
+    assign slot_take = slot_request & {{2{load1_ok}}, {2{load0_ok}}};
+
+    always_comb begin
+        slot_left = slot_take;
+        slot_assigned = 4'h0;
+        slot_index = '0;
+        load_allocate = '0;
+        load_allocate_line = '0;
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            for (int slot = 0; slot < 4; slot++) begin
+                if (free_for_loads[index] & ~load_allocate[index] & slot_left[slot]) begin
+                    load_allocate[index] = 1'b1;
+                    load_allocate_line[index] = slot_line[slot];
+                    slot_left[slot] = 1'b0;
+                    slot_assigned[slot] = 1'b1;
+                    slot_index[slot] = index[1:0];
+                end
+            end
+        end
+    end
+
+    assign load_alloc_granted[0] = load0_ok;
+    assign load_alloc_granted[1] = load1_ok;
+    assign allocate = store_allocate | load_allocate;
+
+    // KEPT BUFFER RELEASE
+    // A kept buffer goes when a load has returned hit from it, when the memory test drains,
+    // or when a miss or a store lookup finds no free buffer and the kept one is old enough.
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            old_kept[index] = kept[index] & ~retired[index] & ~writeback[index] & (age[index] == KEEP_AGE);
+        end
+    end
+
+    assign buffer_wanted = ((|slot_request) & ~load0_ok & ~load1_ok & ~(|free_for_loads)) |
+                           (reserve_request & ~reserve_valid & ~(|free));
+    assign release_kept = kept & ~retired & ~writeback & (load_read_hit | {LFB_COUNT{drain}});
+    assign release_now = (release_kept | (buffer_wanted ? old_kept : '0)) & ~store_target;
+
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            freed[index] = valid[index] & retired[index] & (&beat_done[index]) & ~lfb_referenced[index];
+        end
+    end
+
+    // BUFFER STATE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid <= '0;
+            reserved <= '0;
+            req_sent <= '0;
+            no_alloc <= '0;
+            handled <= '0;
+            retired <= '0;
+            kept <= '0;
+            writeback <= '0;
+            reserve_valid <= 1'b0;
+            reserve_onehot <= '0;
+            beat_done <= '0;
+            beat_poison <= '0;
+            stored_bytes <= '0;
+            age <= '0;
+        end else begin
+            if (|reserve_pick) begin
+                reserve_valid <= 1'b1;
+                reserve_onehot <= reserve_pick;
+            end else if (store_grant | ~reserve_request) begin
+                reserve_valid <= 1'b0;
+            end
+
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                if (reserve_pick[index]) begin
+                    reserved[index] <= 1'b1;
+                end else if ((store_miss | store_hit) & store_reserved[index]) begin
+                    reserved[index] <= 1'b0;
+                end else if (reserve_valid & ~reserve_request & reserve_onehot[index]) begin
+                    reserved[index] <= 1'b0;
+                end
+
+                if (allocate[index]) begin
+                    valid[index] <= 1'b1;
+                    req_sent[index] <= 1'b0;
+                    no_alloc[index] <= ~alloc_enable;
+                    handled[index] <= 1'b0;
+                    retired[index] <= 1'b0;
+                    kept[index] <= 1'b0;
+                    writeback[index] <= 1'b0;
+                    beat_done[index] <= 2'b00;
+                    beat_poison[index] <= 2'b00;
+                    stored_bytes[index] <= store_allocate[index] ? store_be : 16'h0;
+                    age[index] <= 7'h0;
+                end else begin
+                    if (freed[index]) begin
+                        valid[index] <= 1'b0;
+                    end
+                    if (request_load & (head_id == index[1:0])) begin
+                        req_sent[index] <= 1'b1;
+                    end
+                    if (engine_take[index]) begin
+                        handled[index] <= 1'b1;
+                    end
+                    if (engine_written[index] | release_now[index]) begin
+                        retired[index] <= 1'b1;
+                    end
+                    if (engine_keep[index]) begin
+                        kept[index] <= 1'b1;
+                    end
+                    if (engine_keep[index] & lfb_stored[index]) begin
+                        writeback[index] <= 1'b1;
+                    end else if (store_target[index] & kept[index]) begin
+                        writeback[index] <= 1'b1;
+                    end else if (engine_writeback_done[index]) begin
+                        writeback[index] <= 1'b0;
+                    end
+                    if (beat_write[index]) begin
+                        beat_done[index][beat_half] <= 1'b1;
+                        beat_poison[index][beat_half] <= beat_poison_in;
+                    end
+                    if (store_target[index]) begin
+                        stored_bytes[index] <= stored_bytes[index] | store_be;
+                    end
+                    if (kept[index] & (age[index] != KEEP_AGE)) begin
+                        age[index] <= age[index] + 7'h1;
+                    end
+                end
+            end
+        end
+    end
+
+    // BUFFER DATA
+    // Stored bytes are newer than memory, so a fill beat never overwrites them.
+    for (genvar index = 0; index < LFB_COUNT; index++) begin : g_data
+        logic [27:0]  line;
+        logic [127:0] data;
+        logic [15:0]  byte_valid;
+
+        clock_gate u_data_gate (
+            .clk         (clk),
+            .enable      (allocate[index] | store_target[index] | beat_write[index]),
+            .test_enable (scan_en),
+            .gated_clk   (data_clock[index])
+        );
+
+        always_ff @(posedge data_clock[index]) begin
+            if (allocate[index]) begin
+                line <= store_allocate[index] ? store_line : load_allocate_line[index];
+                byte_valid <= store_allocate[index] ? store_be : 16'h0;
+            end else begin
+                byte_valid <= byte_valid | (store_target[index] ? store_be : 16'h0) |
+                              (beat_write[index] ? (beat_half ? 16'hff00 : 16'h00ff) : 16'h0);
+            end
+            for (int byte_index = 0; byte_index < 16; byte_index++) begin
+                if (store_target[index] & store_be[byte_index]) begin
+                    data[byte_index*8 +: 8] <= store_data[byte_index*8 +: 8];
+                end else if (beat_write[index] & (beat_half == byte_index[3]) & ~stored_bytes[index][byte_index] & ~allocate[index]) begin
+                    data[byte_index*8 +: 8] <= beat_data[(byte_index%8)*8 +: 8];
+                end
+            end
+        end
+
+        assign lfb_line[index] = line;
+        assign lfb_data[index] = data;
+        assign lfb_byte_valid[index] = byte_valid;
+    end
+
+    // BUFFER STATE OUTPUTS
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            lfb_live[index] = valid[index] & ~retired[index];
+            lfb_poison[index][0] = beat_poison[index][0] & ~(&stored_bytes[index][7:0]);
+            lfb_poison[index][1] = beat_poison[index][1] & ~(&stored_bytes[index][15:8]);
+            lfb_stored[index] = |stored_bytes[index];
+            lfb_fill_ready[index] = lfb_live[index] & (&lfb_byte_valid[index]) & ~handled[index] & ~kept[index];
+        end
+    end
+
+    assign lfb_no_alloc = no_alloc;
+    assign lfb_writeback = writeback & kept & ~retired;
+    assign lfb_busy = |(valid | reserved);
+
+    // FILL REQUEST ORDER
+    // Buffer numbers wait in allocation order. A line still in the victim line or on the
+    // eviction port is not requested until its eviction has been accepted, so the memory
+    // returns the written-back data.
+    assign head_id = order[0];
+
+    always_comb begin
+        head_blocked = 1'b0;
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            if (head_id == index[1:0]) begin
+                head_blocked = (victim_valid[0] & (victim_line[0] == lfb_line[index])) |
+                               (victim_valid[1] & (victim_line[1] == lfb_line[index]));
+            end
+        end
+    end
+
+    assign request_load = (order_count != 2'd0) & ~head_blocked & (~fill_req_valid | fill_req_ready);
+
+    always_comb begin
+        order_next = order;
+        order_count_next = order_count;
+        if (request_load) begin
+            for (int position = 0; position < LFB_COUNT - 1; position++) begin
+                order_next[position] = order[position+1];
+            end
+            order_count_next = order_count - 2'd1;
+        end
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            if (store_allocate[index]) begin
+                order_next[order_count_next] = index[1:0];
+                order_count_next = order_count_next + 2'd1;
+            end
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+            if (slot_assigned[slot]) begin
+                order_next[order_count_next] = slot_index[slot];
+                order_count_next = order_count_next + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order <= '0;
+            order_count <= 2'd0;
+            fill_req_valid <= 1'b0;
+            fill_req_addr <= 28'h0;
+            fill_req_id <= 2'd0;
+        end else begin
+            order <= order_next;
+            order_count <= order_count_next;
+            if (request_load) begin
+                fill_req_valid <= 1'b1;
+                fill_req_id <= head_id;
+                for (int index = 0; index < LFB_COUNT; index++) begin
+                    if (head_id == index[1:0]) begin
+                        fill_req_addr <= lfb_line[index];
+                    end
+                end
+            end else if (fill_req_ready) begin
+                fill_req_valid <= 1'b0;
+            end
+        end
+    end
+
+    // WAKE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ld_wake <= 1'b0;
+        end else begin
+            ld_wake <= |(engine_written | engine_keep);
+        end
+    end
+
+endmodule

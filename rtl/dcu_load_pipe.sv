@@ -1,0 +1,345 @@
+// One load port: request register, pipeline tracking, status, alignment and response flags.
+module dcu_load_pipe #(
+    parameter int LFB_COUNT = 2
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic                      scan_en,
+
+    // PORT
+    input  logic                      port_valid,
+    input  logic [31:0]               port_addr,
+    input  logic [3:0]                port_size,
+    input  logic                      port_ready,
+    output logic                      rsp_valid,
+    output logic [127:0]              rsp_data,
+    output logic [1:0]                rsp_status,
+    output logic                      rsp_replay,
+    output logic                      rsp_error,
+
+    // ARB STAGE
+    output logic                      arb_valid,
+    output logic [1:0]                arb_needs,
+    output logic [1:0][7:0]           arb_index,
+    output logic [1:0][27:0]          arb_line,
+    input  logic                      arb_grant,
+    input  logic [2:0]                store_valid,
+    input  logic [2:0][27:0]          store_line,
+    input  logic [2:0][15:0]          store_be,
+
+    // ALN STAGE, PER BANK
+    input  logic [1:0]                aln_hit,
+    input  logic [1:0][LFB_COUNT-1:0] aln_lfb_hit,
+    input  logic [1:0][1:0]           aln_parity_error,
+    input  logic [1:0]                aln_dirty,
+    input  logic [1:0]                aln_way,
+    input  logic [1:0][27:0]          aln_line,
+    input  logic [1:0][127:0]         view_data,
+    input  logic [1:0][1:0]           view_correctable,
+    input  logic [1:0][1:0]           view_uncorrectable,
+
+    // LINE-FILL BUFFERS
+    input  logic [LFB_COUNT-1:0][15:0] lfb_byte_valid,
+    input  logic [LFB_COUNT-1:0][1:0] lfb_poison,
+    output logic [1:0]                alloc_request,    // first line, second line
+    output logic [1:0][27:0]          alloc_line,
+    input  logic                      alloc_granted,
+    output logic [LFB_COUNT-1:0]      lfb_read_hit,
+
+    // REPAIR AND ERROR EVENTS
+    output logic                      repair_request,
+    output logic [27:0]               repair_line,
+    output logic                      repair_way,
+    output logic                      event_corrected,
+    output logic                      event_uncorrectable,
+    output logic [27:0]               event_line
+);
+
+    localparam logic [1:0] STATUS_HIT = 2'b00;
+    localparam logic [1:0] STATUS_MISS = 2'b01;
+    localparam logic [1:0] STATUS_RETRY = 2'b10;
+
+    logic              req_valid;
+    logic [31:0]       req_addr;
+    logic [3:0]        req_size;
+    logic              req_cross;
+    logic [7:0]        req_even_index;
+    logic [4:0]        port_end;
+    logic              port_cross;
+    logic [27:0]       req_next_line;
+    logic [4:0]        req_end;
+    logic [15:0]       req_first_mask;
+    logic [15:0]       req_second_mask;
+    logic [1:0][15:0]  req_bank_mask;
+    logic [2:0]        overlap_hit;
+
+    logic              ram_valid;
+    logic              ram_granted;
+    logic              ram_overlap;
+    logic [4:0]        ram_addr;
+    logic [3:0]        ram_size;
+    logic              ram_cross;
+    logic              sel_valid;
+    logic              sel_granted;
+    logic              sel_overlap;
+    logic [4:0]        sel_addr;
+    logic [3:0]        sel_size;
+    logic              sel_cross;
+    logic              aln_valid;
+    logic              aln_granted;
+    logic              aln_overlap;
+    logic [4:0]        aln_addr;
+    logic [3:0]        aln_size;
+    logic              aln_cross;
+
+    logic [4:0]        aln_end;
+    logic [15:0]       first_mask;
+    logic [15:0]       second_mask;
+    logic [1:0][15:0]  bank_mask;
+    logic [1:0]        needs;
+    logic [1:0][1:0]   word_used;
+    logic [1:0][15:0]  lfb_valid_selected;
+    logic [1:0][1:0]   lfb_poison_selected;
+    logic [1:0]        line_miss;
+    logic [1:0]        line_short;
+    logic              first_bank;
+    logic [1:0]        status;
+    logic [127:0]      aligned;
+    logic              data_clock;
+    logic [1:0]        used_correctable;
+    logic [1:0]        used_uncorrectable;
+    logic              lfb_poison_used;
+    logic              parity_seen;
+    logic              repair_bank;
+    logic              error_bank;
+
+    logic              out_correctable;
+    logic              out_uncorrectable_clean;
+    logic              out_uncorrectable_dirty;
+    logic              out_error;
+    logic [27:0]       out_repair_line;
+    logic              out_repair_way;
+    logic [27:0]       out_error_line;
+
+    // REQ STAGE
+    // Crossing and the even bank's index are settled here to keep ARB shallow.
+    assign port_end = {1'b0, port_addr[3:0]} + {1'b0, port_size};
+    assign port_cross = port_end > 5'd15;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_valid <= 1'b0;
+        end else begin
+            req_valid <= port_valid & port_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        req_addr <= port_addr;
+        req_size <= port_size;
+        req_cross <= port_cross;
+        req_even_index <= port_addr[12:5] + {7'h00, port_addr[4] & port_cross};
+    end
+
+    // ARB STAGE
+    assign req_next_line = req_addr[31:4] + 28'h1;
+    assign arb_valid = req_valid;
+    assign arb_needs[0] = req_valid & (~req_addr[4] | req_cross);
+    assign arb_needs[1] = req_valid & (req_addr[4] | req_cross);
+    assign arb_index[0] = req_even_index;
+    assign arb_index[1] = req_addr[12:5];
+    assign arb_line[0] = req_addr[4] ? req_next_line : req_addr[31:4];
+    assign arb_line[1] = req_addr[4] ? req_addr[31:4] : req_next_line;
+
+    // A store accepted before this load that shares a byte with it and cannot reach the
+    // pending store write by ALN
+    assign req_end = {1'b0, req_addr[3:0]} + {1'b0, req_size};
+
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            req_first_mask[index] = (index >= int'(req_addr[3:0])) & (req_end[4] | (index <= int'(req_end[3:0])));
+            req_second_mask[index] = req_end[4] & (index <= int'(req_end[3:0]));
+        end
+    end
+
+    assign req_bank_mask[0] = req_addr[4] ? req_second_mask : req_first_mask;
+    assign req_bank_mask[1] = req_addr[4] ? req_first_mask : req_second_mask;
+
+    always_comb begin
+        for (int index = 0; index < 3; index++) begin
+            overlap_hit[index] = store_valid[index] &
+                                 ((arb_needs[0] & (store_line[index] == arb_line[0]) & (|(store_be[index] & req_bank_mask[0]))) |
+                                  (arb_needs[1] & (store_line[index] == arb_line[1]) & (|(store_be[index] & req_bank_mask[1]))));
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_valid <= 1'b0;
+            sel_valid <= 1'b0;
+            aln_valid <= 1'b0;
+        end else begin
+            ram_valid <= req_valid;
+            sel_valid <= ram_valid;
+            aln_valid <= sel_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ram_granted <= arb_grant;
+        ram_overlap <= |overlap_hit;
+        ram_addr <= req_addr[4:0];
+        ram_size <= req_size;
+        ram_cross <= req_cross;
+        sel_granted <= ram_granted;
+        sel_overlap <= ram_overlap;
+        sel_addr <= ram_addr;
+        sel_size <= ram_size;
+        sel_cross <= ram_cross;
+        aln_granted <= sel_granted;
+        aln_overlap <= sel_overlap;
+        aln_addr <= sel_addr;
+        aln_size <= sel_size;
+        aln_cross <= sel_cross;
+    end
+
+    // ALN STAGE: BYTES NEEDED PER BANK
+    assign aln_end = {1'b0, aln_addr[3:0]} + {1'b0, aln_size};
+
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            first_mask[index] = (index >= int'(aln_addr[3:0])) & (aln_end[4] | (index <= int'(aln_end[3:0])));
+            second_mask[index] = aln_end[4] & (index <= int'(aln_end[3:0]));
+        end
+    end
+
+    assign bank_mask[0] = aln_addr[4] ? second_mask : first_mask;
+    assign bank_mask[1] = aln_addr[4] ? first_mask : second_mask;
+    assign needs[0] = ~aln_addr[4] | aln_cross;
+    assign needs[1] = aln_addr[4] | aln_cross;
+
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            word_used[bank][0] = needs[bank] & (|bank_mask[bank][7:0]);
+            word_used[bank][1] = needs[bank] & (|bank_mask[bank][15:8]);
+            lfb_valid_selected[bank] = 16'h0;
+            lfb_poison_selected[bank] = 2'b00;
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                lfb_valid_selected[bank] |= aln_lfb_hit[bank][index] ? lfb_byte_valid[index] : 16'h0;
+                lfb_poison_selected[bank] |= aln_lfb_hit[bank][index] ? lfb_poison[index] : 2'b00;
+            end
+            line_miss[bank] = needs[bank] & ~aln_hit[bank] & ~(|aln_lfb_hit[bank]);
+            line_short[bank] = needs[bank] & ~aln_hit[bank] & (|(bank_mask[bank] & ~lfb_valid_selected[bank]));
+        end
+    end
+
+    // ALN STAGE: STATUS AND ALLOCATION
+    // Every missed line is allocated in the same cycle, in address order, or none is.
+    assign first_bank = aln_addr[4];
+    assign alloc_request[0] = aln_valid & aln_granted & line_miss[first_bank];
+    assign alloc_request[1] = aln_valid & aln_granted & line_miss[~first_bank];
+    assign alloc_line[0] = aln_line[first_bank];
+    assign alloc_line[1] = aln_line[~first_bank];
+
+    always_comb begin
+        if (~aln_granted) begin
+            status = STATUS_RETRY;
+        end else if (|line_miss) begin
+            status = alloc_granted ? STATUS_MISS : STATUS_RETRY;
+        end else if (aln_overlap) begin
+            status = STATUS_RETRY;
+        end else if (|line_short) begin
+            status = STATUS_RETRY;
+        end else begin
+            status = STATUS_HIT;
+        end
+    end
+
+    always_comb begin
+        lfb_read_hit = '0;
+        for (int bank = 0; bank < 2; bank++) begin
+            lfb_read_hit |= (aln_valid & (status == STATUS_HIT) & needs[bank]) ? aln_lfb_hit[bank] : '0;
+        end
+    end
+
+    dcu_aligner u_aligner (
+        .bank_view  (view_data),
+        .first_bank (aln_addr[4]),
+        .offset     (aln_addr[3:0]),
+        .size       (aln_size),
+        .data       (aligned)
+    );
+
+    // ALN STAGE: ERRORS IN THE WORDS USED
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            used_correctable[bank] = |(view_correctable[bank] & word_used[bank]);
+            used_uncorrectable[bank] = |(view_uncorrectable[bank] & word_used[bank]);
+        end
+    end
+
+    assign lfb_poison_used = |(lfb_poison_selected[0] & word_used[0]) | |(lfb_poison_selected[1] & word_used[1]);
+    assign parity_seen = aln_granted & ((needs[0] & (|aln_parity_error[0])) | (needs[1] & (|aln_parity_error[1])));
+    assign repair_bank = ~(used_correctable[0] | (used_uncorrectable[0] & ~aln_dirty[0]));
+    assign error_bank = ~used_uncorrectable[0];
+
+    // OUT STAGE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rsp_valid <= 1'b0;
+            rsp_status <= STATUS_HIT;
+            out_correctable <= 1'b0;
+            out_uncorrectable_clean <= 1'b0;
+            out_uncorrectable_dirty <= 1'b0;
+            out_error <= 1'b0;
+        end else begin
+            rsp_valid <= aln_valid;
+            rsp_status <= aln_valid ? status : STATUS_HIT;
+            out_correctable <= aln_valid & (status == STATUS_HIT) & (|used_correctable);
+            out_uncorrectable_clean <= aln_valid & (status == STATUS_HIT) & (|(used_uncorrectable & ~aln_dirty));
+            out_uncorrectable_dirty <= aln_valid & (status == STATUS_HIT) & (|(used_uncorrectable & aln_dirty));
+            out_error <= aln_valid & (((status == STATUS_HIT) & lfb_poison_used) | parity_seen);
+        end
+    end
+
+    // The data register also loads the zero that follows each response
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (aln_valid | rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            rsp_data <= 128'h0;
+        end else begin
+            rsp_data <= (aln_valid & (status == STATUS_HIT)) ? aligned : 128'h0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_repair_line <= aln_line[repair_bank];
+        out_repair_way <= aln_way[repair_bank];
+        out_error_line <= aln_line[error_bank];
+    end
+
+    // RESPONSE FLAGS, ONE CYCLE AFTER THE RESPONSE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rsp_replay <= 1'b0;
+            rsp_error <= 1'b0;
+        end else begin
+            rsp_replay <= out_correctable | out_uncorrectable_clean;
+            rsp_error <= out_uncorrectable_dirty | out_error;
+        end
+    end
+
+    assign repair_request = out_correctable | out_uncorrectable_clean;
+    assign repair_line = out_repair_line;
+    assign repair_way = out_repair_way;
+    assign event_corrected = out_correctable;
+    assign event_uncorrectable = out_uncorrectable_clean | out_uncorrectable_dirty;
+    assign event_line = out_error_line;
+
+endmodule

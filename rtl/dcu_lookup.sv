@@ -1,0 +1,300 @@
+// One bank's access pipeline from RAM to ALN with the pending-store bypass and LFB match.
+module dcu_lookup #(
+    parameter int LFB_COUNT = 2
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 scan_en,
+    input  logic                 ecc_enable,
+
+    // ARB STAGE
+    input  logic                 read_load0,
+    input  logic                 read_load1,
+    input  logic                 read_store,
+    input  logic                 read_engine,
+    input  logic [27:0]          access_line,
+    input  logic                 access_way,
+    input  logic                 access_choose,
+
+    // LINE-FILL BUFFERS
+    input  logic [LFB_COUNT-1:0] lfb_live,
+    input  logic [LFB_COUNT-1:0][27:0] lfb_line,
+    input  logic [LFB_COUNT-1:0][127:0] lfb_data,
+    output logic [LFB_COUNT-1:0] lfb_referenced,
+
+    // PENDING STORE WRITE AND MERGE STAGE
+    input  logic                 psw_valid,
+    input  logic [27:0]          psw_line,
+    input  logic [127:0]         psw_data,
+    input  logic                 merge_to_psw,
+    input  logic [27:0]          merge_line,
+
+    // SEL STAGE, TO AND FROM THE BANK
+    output logic [18:0]          lookup_tag,
+    output logic                 force_way_valid,
+    output logic                 force_way,
+    output logic                 choose_victim,
+    input  logic                 victim_none,
+    input  logic [1:0]           hit,
+    input  logic [1:0]           parity_error,
+    input  logic [1:0][23:0]     entry,
+    input  logic                 selected_way,
+    input  logic [127:0]         line_data,
+    input  logic [15:0]          line_ecc,
+    output logic                 lru_update,
+    output logic [7:0]           lru_set,
+    output logic                 lru_way,
+
+    // ALN STAGE
+    output logic                 aln_load0,
+    output logic                 aln_load1,
+    output logic                 aln_store,
+    output logic                 aln_engine,
+    output logic [27:0]          aln_line,
+    output logic                 aln_hit,
+    output logic                 aln_way,
+    output logic                 aln_victim_none,
+    output logic                 aln_dirty,
+    output logic [1:0][23:0]     aln_entry,
+    output logic [1:0]           aln_parity_error,
+    output logic [LFB_COUNT-1:0] aln_lfb_hit,
+    output logic [127:0]         view_data,
+    output logic [15:0]          view_syndrome,
+    output logic [1:0]           view_correctable,
+    output logic [1:0]           view_uncorrectable
+);
+
+    logic                 ram_load0;
+    logic                 ram_load1;
+    logic                 ram_store;
+    logic                 ram_engine;
+    logic [27:0]          ram_line;
+    logic                 ram_way;
+    logic                 ram_choose;
+    logic                 ram_lookup;
+    logic [LFB_COUNT-1:0] ram_lfb_match;
+    logic                 ram_psw_match;
+
+    logic                 sel_load0;
+    logic                 sel_load1;
+    logic                 sel_store;
+    logic                 sel_engine;
+    logic [27:0]          sel_line;
+    logic                 sel_way;
+    logic                 sel_choose;
+    logic                 sel_lookup;
+    logic [LFB_COUNT-1:0] sel_lfb_hit;
+    logic                 sel_bypass;
+    logic [127:0]         bypass_data;
+    logic                 sel_psw_match;
+    logic                 sel_merge_match;
+    logic [127:0]         sel_line_data;
+    logic                 bypass_clock;
+    logic                 line_clock;
+
+    logic                 aln_lookup;
+    logic                 aln_psw;
+    logic                 aln_dirty_entry;
+    logic                 aln_from_psw;
+    logic [127:0]         bank_line_data;
+    logic [15:0]          bank_line_ecc;
+    logic [127:0]         lfb_selected;
+    logic [15:0]          syndrome;
+
+    // RAM STAGE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_load0 <= 1'b0;
+            ram_load1 <= 1'b0;
+            ram_store <= 1'b0;
+            ram_engine <= 1'b0;
+        end else begin
+            ram_load0 <= read_load0;
+            ram_load1 <= read_load1;
+            ram_store <= read_store;
+            ram_engine <= read_engine;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ram_line <= access_line;
+        ram_way <= access_way;
+        ram_choose <= access_choose;
+    end
+
+    assign ram_lookup = ram_load0 | ram_load1 | ram_store;
+
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            ram_lfb_match[index] = ram_lookup & lfb_live[index] & (lfb_line[index] == ram_line);
+        end
+    end
+
+    assign ram_psw_match = ram_lookup & psw_valid & (psw_line == ram_line);
+
+    // SEL STAGE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sel_load0 <= 1'b0;
+            sel_load1 <= 1'b0;
+            sel_store <= 1'b0;
+            sel_engine <= 1'b0;
+            sel_lfb_hit <= '0;
+            sel_bypass <= 1'b0;
+        end else begin
+            sel_load0 <= ram_load0;
+            sel_load1 <= ram_load1;
+            sel_store <= ram_store;
+            sel_engine <= ram_engine;
+            sel_lfb_hit <= ram_lfb_match;
+            sel_bypass <= ram_psw_match;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sel_line <= ram_line;
+        sel_way <= ram_way;
+        sel_choose <= ram_choose;
+    end
+
+    // The pending store write is written at the end of this load's RAM cycle, after its
+    // bank read, so its line is held here until SEL.
+    clock_gate u_bypass_gate (
+        .clk         (clk),
+        .enable      (ram_psw_match),
+        .test_enable (scan_en),
+        .gated_clk   (bypass_clock)
+    );
+
+    always_ff @(posedge bypass_clock) begin
+        bypass_data <= psw_data;
+    end
+
+    assign sel_lookup = sel_load0 | sel_load1 | sel_store;
+    assign lookup_tag = sel_line[27:9];
+    assign force_way_valid = sel_engine & ~sel_choose;
+    assign force_way = sel_way;
+    assign choose_victim = sel_engine & sel_choose;
+
+    assign sel_psw_match = sel_lookup & psw_valid & (psw_line == sel_line);
+    assign sel_merge_match = sel_lookup & merge_to_psw & (merge_line == sel_line);
+
+    always_comb begin
+        if (sel_psw_match) begin
+            sel_line_data = psw_data;
+        end else if (sel_bypass) begin
+            sel_line_data = bypass_data;
+        end else begin
+            sel_line_data = line_data;
+        end
+    end
+
+    // LRU UPDATE
+    assign lru_update = sel_lookup & (|hit);
+    assign lru_set = sel_line[8:1];
+    assign lru_way = ~selected_way;
+
+    // ALN STAGE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aln_load0 <= 1'b0;
+            aln_load1 <= 1'b0;
+            aln_store <= 1'b0;
+            aln_engine <= 1'b0;
+            aln_hit <= 1'b0;
+            aln_lfb_hit <= '0;
+            aln_psw <= 1'b0;
+            aln_parity_error <= 2'b00;
+        end else begin
+            aln_load0 <= sel_load0;
+            aln_load1 <= sel_load1;
+            aln_store <= sel_store;
+            aln_engine <= sel_engine;
+            aln_hit <= sel_lookup & (|hit);
+            aln_lfb_hit <= sel_lfb_hit;
+            aln_psw <= sel_merge_match;
+            aln_parity_error <= (sel_lookup | sel_engine) ? parity_error : 2'b00;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        aln_line <= sel_line;
+        aln_way <= selected_way;
+        aln_victim_none <= victim_none;
+        aln_dirty_entry <= entry[selected_way][20] | sel_psw_match | sel_bypass;
+        aln_from_psw <= sel_psw_match | sel_bypass;
+        aln_entry <= entry;
+    end
+
+    clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (sel_lookup | sel_engine),
+        .test_enable (scan_en),
+        .gated_clk   (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+        bank_line_data <= sel_line_data;
+        bank_line_ecc <= line_ecc;
+    end
+
+    // BANK VIEW
+    // The newest copy wins: the pending store write, then a line-fill buffer, then the array.
+    always_comb begin
+        lfb_selected = '0;
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            lfb_selected |= aln_lfb_hit[index] ? lfb_data[index] : 128'h0;
+        end
+    end
+
+    assign aln_lookup = aln_load0 | aln_load1 | aln_store;
+    assign aln_dirty = aln_dirty_entry | aln_psw;
+
+    always_comb begin
+        if (aln_psw) begin
+            view_data = psw_data;
+        end else if (|aln_lfb_hit) begin
+            view_data = lfb_selected;
+        end else begin
+            view_data = bank_line_data;
+        end
+    end
+
+    ecc_check u_check_low (
+        .data     (bank_line_data[63:0]),
+        .check    (bank_line_ecc[7:0]),
+        .syndrome (syndrome[7:0])
+    );
+
+    ecc_check u_check_high (
+        .data     (bank_line_data[127:64]),
+        .check    (bank_line_ecc[15:8]),
+        .syndrome (syndrome[15:8])
+    );
+
+    // Words taken from the pending store write or a line-fill buffer are not checked
+    assign view_syndrome = (ecc_enable & ~aln_psw & ~aln_from_psw & ~(|aln_lfb_hit)) ? syndrome : 16'h0;
+
+    // ERROR CLASS PER WORD
+    ecc_decode u_decode_low (
+        .syndrome      (view_syndrome[7:0]),
+        .flip          (),
+        .correctable   (view_correctable[0]),
+        .uncorrectable (view_uncorrectable[0])
+    );
+
+    ecc_decode u_decode_high (
+        .syndrome      (view_syndrome[15:8]),
+        .flip          (),
+        .correctable   (view_correctable[1]),
+        .uncorrectable (view_uncorrectable[1])
+    );
+
+    // LFB REFERENCES
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            lfb_referenced[index] = ram_lfb_match[index] | (sel_lookup & sel_lfb_hit[index]) | (aln_lookup & aln_lfb_hit[index]);
+        end
+    end
+
+endmodule

@@ -1,0 +1,148 @@
+// Victim line with its SEC-DED corrector and the eviction port.
+module dcu_victim (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // LOAD FROM THE ARRAY OR A LINE-FILL BUFFER
+    input  logic         load_array,
+    input  logic         load_quiet,
+    input  logic [27:0]  array_line,
+    input  logic [127:0] array_data,
+    input  logic [15:0]  array_syndrome,
+    input  logic         load_buffer,
+    input  logic [27:0]  buffer_line,
+    input  logic [127:0] buffer_data,
+    input  logic [1:0]   buffer_poison,
+    output logic         busy,
+    output logic [1:0]   held_valid,
+    output logic [1:0][27:0] held_line,
+
+    // EVICTION PORT
+    output logic         evict_valid,
+    input  logic         evict_ready,
+    output logic [27:0]  evict_addr,
+    output logic         evict_beat,
+    output logic         evict_poison,
+    output logic [63:0]  evict_data,
+
+    // ERROR EVENTS
+    output logic         event_corrected,
+    output logic         event_uncorrectable,
+    output logic [27:0]  event_line
+);
+
+    logic         victim_valid;
+    logic         next_beat;
+    logic [27:0]  victim_line;
+    logic [127:0] victim_data;
+    logic [15:0]  victim_syndrome;
+    logic [1:0]   victim_poison;
+    logic         victim_clock;
+    logic         load;
+    logic         victim_quiet;
+    logic         beat0_corrected;
+    logic         beat0_poison;
+
+    logic         send;
+    logic [7:0]   beat_syndrome;
+    logic [63:0]  flip;
+    logic         correctable;
+    logic         uncorrectable;
+    logic [63:0]  corrected;
+    logic         beat_poison;
+
+    // VICTIM LINE
+    assign load = load_array | load_buffer;
+
+    clock_gate u_victim_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (victim_clock)
+    );
+
+    always_ff @(posedge victim_clock) begin
+        victim_line <= load_array ? array_line : buffer_line;
+        victim_data <= load_array ? array_data : buffer_data;
+        victim_syndrome <= load_array ? array_syndrome : 16'h0;
+        victim_poison <= load_array ? 2'b00 : buffer_poison;
+    end
+
+    assign send = victim_valid & (~evict_valid | evict_ready);
+
+    always_ff @(posedge clk) begin
+        if (load) begin
+            victim_quiet <= load_array & load_quiet;
+        end
+        if (send & ~next_beat) begin
+            beat0_corrected <= correctable;
+            beat0_poison <= beat_poison;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            victim_valid <= 1'b0;
+            next_beat <= 1'b0;
+        end else if (load) begin
+            victim_valid <= 1'b1;
+            next_beat <= 1'b0;
+        end else if (send) begin
+            victim_valid <= ~next_beat;
+            next_beat <= ~next_beat;
+        end
+    end
+
+    // CORRECTOR
+    assign beat_syndrome = next_beat ? victim_syndrome[15:8] : victim_syndrome[7:0];
+
+    ecc_decode u_decode (
+        .syndrome      (beat_syndrome),
+        .flip          (flip),
+        .correctable   (correctable),
+        .uncorrectable (uncorrectable)
+    );
+
+    assign corrected = (next_beat ? victim_data[127:64] : victim_data[63:0]) ^ flip;
+    assign beat_poison = uncorrectable | victim_poison[next_beat];
+
+    // EVICTION PORT
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            evict_valid <= 1'b0;
+            evict_beat <= 1'b0;
+            evict_poison <= 1'b0;
+        end else if (send) begin
+            evict_valid <= 1'b1;
+            evict_beat <= next_beat;
+            evict_poison <= beat_poison;
+        end else if (evict_ready) begin
+            evict_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            evict_addr <= 28'h0;
+            evict_data <= 64'h0;
+        end else if (send) begin
+            evict_addr <= victim_line;
+            evict_data <= corrected;
+        end
+    end
+
+    assign busy = victim_valid;
+    assign held_valid = {evict_valid, victim_valid};
+    assign held_line[0] = victim_line;
+    assign held_line[1] = evict_addr;
+
+    // One count per eviction. A repair does not count again the error that caused it.
+    assign event_corrected = send & next_beat & (correctable | beat0_corrected) & ~victim_quiet;
+    assign event_uncorrectable = send & next_beat & (beat_poison | beat0_poison);
+    assign event_line = victim_line;
+
+    // The fill path loads the victim line only while it is empty
+    victim_load_empty: assert property (@(posedge clk) !rst_n | ~load | ~victim_valid);
+
+endmodule
