@@ -1,0 +1,77 @@
+module dcu_port_monitor
+  import dcu_tb_pkg::*;
+  import dcu_ref_model_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ld0_ready,
+  input  logic ld1_ready,
+  input  logic st_ready,
+  input  logic ld_wake,
+  input  logic mbist_en,
+  input  logic mbist_ready
+);
+
+  bit      in_reset;
+  longint  release_cycle;
+  bit      mbist_since_release;
+  bit      open;                 // load ports opened and nothing closed them since
+  logic    en_last_cycle;
+  longint  closed_until;         // readies must stay 0 up to this cycle
+
+  initial begin
+    in_reset = 1'b1;
+    release_cycle = 0;
+    mbist_since_release = 1'b0;
+    open = 1'b0;
+    en_last_cycle = 1'b0;
+    closed_until = 0;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (ld_wake) model.report("ld_wake: 1 in reset");
+      if (mbist_en) mbist_since_release = 1'b1;
+      in_reset = 1'b1;
+      open = 1'b0;
+      model.disturb();
+    end else begin
+      if (in_reset) begin
+        release_cycle = model.cycle;
+        mbist_since_release = 1'b0;
+        closed_until = model.cycle + TAG_INIT_CYCLES;
+      end
+      in_reset = 1'b0;
+
+      // ports closed by the tag initialization
+      if (model.cycle <= closed_until && (ld0_ready || ld1_ready || st_ready || mbist_ready))
+        model.report($sformatf("ready during tag initialization: ld0 %b ld1 %b st %b mbist %b, %0d cycles after release",
+                               ld0_ready, ld1_ready, st_ready, mbist_ready, model.cycle - release_cycle));
+      if (mbist_en) mbist_since_release = 1'b1;
+      if (!mbist_since_release && model.cycle == release_cycle + PORTS_OPEN_CYCLES + 1 && !ld0_ready)
+        model.report($sformatf("ld0_ready: ports not open %0d cycles after the release of rst_n", PORTS_OPEN_CYCLES));
+
+      // memory test closes the ports from the cycle after mbist_en is sampled
+      if (en_last_cycle && (ld0_ready || ld1_ready || st_ready))
+        model.report($sformatf("ready in the cycle after mbist_en was 1: ld0 %b ld1 %b st %b", ld0_ready, ld1_ready,
+                               st_ready));
+      if (en_last_cycle && !mbist_en && !model.retain) closed_until = model.cycle + TAG_INIT_CYCLES;
+      if (en_last_cycle) open = 1'b0;
+
+      // once open, the load ports stay open
+      if (open && (!ld0_ready || !ld1_ready))
+        model.report($sformatf("load ready fell outside reset and memory test: ld0 %b ld1 %b", ld0_ready, ld1_ready));
+      if (!open && ld0_ready && ld1_ready && !mbist_en && !en_last_cycle) open = 1'b1;
+      if (ld0_ready != ld1_ready)
+        model.report($sformatf("ld0_ready %b and ld1_ready %b differ", ld0_ready, ld1_ready));
+
+      if (!ld0_ready || !ld1_ready) model.disturb();
+      if (ld_wake) begin
+        model.wakes++;
+        model.disturb();
+      end
+    end
+    en_last_cycle = mbist_en;
+  end
+
+endmodule

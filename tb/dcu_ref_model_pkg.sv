@@ -1,0 +1,464 @@
+package dcu_ref_model_pkg;
+  import dcu_tb_pkg::*;
+
+  typedef struct {
+    longint     seq;
+    line_data_t data;
+  } version_t;
+
+  typedef struct {
+    longint      cycle;
+    logic [15:0] enables;
+  } store_note_t;
+
+  class dcu_ref_model;
+
+    longint      cycle;
+    int unsigned memory_seed;
+    int          error_count;
+    string       first_error;
+    int          error_limit;
+    bit          trace;
+
+    // SETTINGS IN THE CLK DOMAIN
+    bit          alloc_enable;
+    bit          ecc_enable;
+    bit          parity_enable;
+    bit [1:0]    way_lock;
+    bit          retain;
+    bit          settings_settled;   // no settings word is crossing
+    bit          errors_injected;    // residency and quiet rules are off
+    bit          kept_possible;      // a line-fill buffer may be kept from earlier settings
+
+    // BACKING MEMORY OF THE BUS INTERFACE UNIT
+    line_data_t  backing_data [line_t];
+    bit [1:0]    backing_poison [line_t];
+    longint      backing_seq [line_t];
+
+    // MEMORY SEEN BY THE CORE
+    version_t    history [line_t][$];  // newest last
+    longint      store_seq;
+    store_note_t store_notes [line_t][$];
+    longint      poison_cycle [word_key_t];  // loads accepted from this cycle on must see error
+    bit          poison_maybe [word_key_t];  // loads may see error
+    int          ecc_fault [word_key_t];     // injected error in the cached copy: 1 single, 2 double
+    logic [63:0] ecc_flip [word_key_t];      // bits flipped by that error
+    bit          parity_fault [set_key_t];   // injected tag parity error in the set
+
+    // CACHE CONTENT SEEN FROM THE PORTS
+    bit          requested [line_t];         // fetched or stored since the tags were last cleared
+    longint      request_cycle [line_t];
+    int unsigned resident_epoch [line_t];
+    int unsigned set_epoch [set_key_t];
+    longint      disturb_cycles [$];
+
+    // COUNTS
+    longint      loads_accepted;
+    longint      hits;
+    longint      misses;
+    longint      retries;
+    longint      stores_accepted;
+    longint      fill_requests;
+    longint      evictions;
+    longint      wakes;
+
+    function new();
+      cycle = 0;
+      memory_seed = 1;
+      error_count = 0;
+      first_error = "";
+      error_limit = 12;
+      trace = 1'b0;
+      alloc_enable = 1'b1;
+      ecc_enable = 1'b1;
+      parity_enable = 1'b1;
+      way_lock = 2'b00;
+      retain = 1'b0;
+      settings_settled = 1'b1;
+      errors_injected = 1'b0;
+      kept_possible = 1'b0;
+      store_seq = 0;
+      loads_accepted = 0;
+      hits = 0;
+      misses = 0;
+      retries = 0;
+      stores_accepted = 0;
+      fill_requests = 0;
+      evictions = 0;
+      wakes = 0;
+    endfunction
+
+    // ERRORS
+    function void report(string text);
+      error_count++;
+      if (error_count == 1) first_error = text;
+      if (error_count <= error_limit) $display("ERROR cycle %0d %s", cycle, text);
+    endfunction
+
+    function void trace_note(string text);
+      if (trace) $display("TRACE %0d %s", cycle, text);
+    endfunction
+
+    // BACKING MEMORY
+    function line_data_t backing_line(line_t line);
+      if (backing_data.exists(line)) return backing_data[line];
+      return initial_line(line, memory_seed);
+    endfunction
+
+    function bit [1:0] backing_poison_of(line_t line);
+      if (backing_poison.exists(line)) return backing_poison[line];
+      return 2'b00;
+    endfunction
+
+    function longint backing_seq_of(line_t line);
+      if (backing_seq.exists(line)) return backing_seq[line];
+      return 0;
+    endfunction
+
+    // MEMORY SEEN BY THE CORE
+    function line_data_t core_line(line_t line);
+      if (history.exists(line) && history[line].size() > 0) return history[line][$].data;
+      return backing_line(line);
+    endfunction
+
+    function logic [7:0] core_byte(logic [31:0] addr);
+      line_data_t data;
+      data = core_line(addr[31:4]);
+      return data[8*addr[3:0] +: 8];
+    endfunction
+
+    function void start_history(line_t line);
+      version_t version;
+      if (history.exists(line) && history[line].size() > 0) return;
+      version.seq = backing_seq_of(line);
+      version.data = backing_line(line);
+      history[line].push_back(version);
+    endfunction
+
+    // A store rewrites its whole line, which repairs or poisons a faulty word it does not cover.
+    function void apply_store(line_t line, logic [15:0] enables, line_data_t data, longint accept_cycle);
+      version_t version;
+      store_note_t note;
+      stores_accepted++;
+      trace_note($sformatf("store line %h be %h data %h accepted %0d", line, enables, data, accept_cycle));
+      touch_set(line, 1'b1);
+      if (enables == 16'h0000) return;
+      // A store that misses allocates a line-fill buffer, which loads can hit before its fill request leaves.
+      requested[line] = 1'b1;
+      start_history(line);
+      store_seq++;
+      version.seq = store_seq;
+      version.data = merge_bytes(core_line(line), enables, data);
+      history[line].push_back(version);
+      while (history[line].size() > 24) void'(history[line].pop_front());
+      note.cycle = accept_cycle;
+      note.enables = enables;
+      store_notes[line].push_back(note);
+      while (store_notes[line].size() > 16) void'(store_notes[line].pop_front());
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (enables[8*word +: 8] == 8'hFF) begin
+          // A whole-word store gives fresh check bits and clears the poison.
+          if (poison_cycle.exists(key)) poison_cycle.delete(key);
+          if (poison_maybe.exists(key)) poison_maybe.delete(key);
+          if (ecc_fault.exists(key)) ecc_fault.delete(key);
+        end else if (ecc_fault.exists(key) && ecc_enable) begin
+          if (ecc_fault[key] == 2) poison_cycle[key] = accept_cycle + 1;
+          ecc_fault.delete(key);
+        end
+      end
+    endfunction
+
+    function logic [15:0] stores_since(line_t line, longint from_cycle);
+      logic [15:0] covered;
+      covered = 16'h0000;
+      if (!store_notes.exists(line)) return covered;
+      foreach (store_notes[line][i]) begin
+        if (store_notes[line][i].cycle >= from_cycle) covered |= store_notes[line][i].enables;
+      end
+      return covered;
+    endfunction
+
+    // CACHE CONTENT
+    function void disturb();
+      if (disturb_cycles.size() == 0 || disturb_cycles[$] != cycle) disturb_cycles.push_back(cycle);
+      while (disturb_cycles.size() > 64) void'(disturb_cycles.pop_front());
+    endfunction
+
+    function bit disturbed_between(longint first, longint last);
+      foreach (disturb_cycles[i]) begin
+        if (disturb_cycles[i] >= first && disturb_cycles[i] <= last) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function int unsigned epoch_of(set_key_t key);
+      if (set_epoch.exists(key)) return set_epoch[key];
+      return 0;
+    endfunction
+
+    // Any request that may allocate in a set can replace the other lines there.
+    function void touch_set(line_t line, bit keep_line);
+      set_key_t key;
+      bit was_resident;
+      key = set_key(line);
+      was_resident = keep_line && is_resident(line);
+      set_epoch[key] = epoch_of(key) + 1;
+      if (was_resident) resident_epoch[line] = set_epoch[key];
+    endfunction
+
+    function bit is_resident(line_t line);
+      if (!resident_epoch.exists(line)) return 1'b0;
+      return resident_epoch[line] == epoch_of(set_key(line));
+    endfunction
+
+    function bit normal_settings_now();
+      return settings_settled && alloc_enable && way_lock == 2'b00;
+    endfunction
+
+    function bit normal_settings();
+      return normal_settings_now() && !errors_injected && !kept_possible;
+    endfunction
+
+    // A hit makes the line resident unless its set was touched after the lookup.
+    function void note_hit(line_t line, int unsigned epoch);
+      if (!normal_settings() || parity_fault.exists(set_key(line))) return;
+      if (epoch_of(set_key(line)) == epoch) resident_epoch[line] = epoch;
+    endfunction
+
+    function void forget_residents();
+      resident_epoch.delete();
+    endfunction
+
+    function void fill_request(line_t line);
+      fill_requests++;
+      trace_note($sformatf("fill request line %h", line));
+      requested[line] = 1'b1;
+      request_cycle[line] = cycle;
+      touch_set(line, 1'b0);
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (ecc_fault.exists(key)) ecc_fault.delete(key);
+      end
+    endfunction
+
+    function longint last_request_cycle(line_t line);
+      if (request_cycle.exists(line)) return request_cycle[line];
+      return -1;
+    endfunction
+
+    function void fill_beat(line_t line, logic word, logic poison, longint requested_in);
+      word_key_t key;
+      logic [15:0] stored;
+      key = word_key(line, word);
+      if (!poison) return;
+      stored = stores_since(line, requested_in);
+      if (stored[8*word +: 8] == 8'hFF) return;
+      if (!poison_cycle.exists(key)) poison_cycle[key] = cycle + 1;
+    endfunction
+
+    // Tags are empty after a reset or a memory test without retain.
+    function void clear_tags();
+      errors_injected = 1'b0;
+      requested.delete();
+      forget_residents();
+      ecc_fault.delete();
+      parity_fault.delete();
+    endfunction
+
+    // rst_n alone loses every dirty line, so the core sees the backing memory again.
+    function void reset_clk_domain();
+      history.delete();
+      store_notes.delete();
+      poison_cycle.delete();
+      poison_maybe.delete();
+      foreach (backing_poison[line]) begin
+        for (int word = 0; word < 2; word++) begin
+          if (backing_poison[line][word]) poison_cycle[word_key(line, word[0])] = cycle;
+        end
+      end
+      clear_tags();
+      kept_possible = 1'b0;
+      disturb();
+    endfunction
+
+    // EVICTION
+    function void evict_line(line_t line, line_data_t data, logic [1:0] poison);
+      int match;
+      longint newest_seq;
+      evictions++;
+      trace_note($sformatf("eviction line %h data %h poison %b", line, data, poison));
+      start_history(line);
+      match = -1;
+      for (int i = history[line].size() - 1; i >= 0; i--) begin
+        bit same;
+        same = 1'b1;
+        for (int word = 0; word < 2; word++) begin
+          if (!poison[word] && data[64*word +: 64] != history[line][i].data[64*word +: 64]) same = 1'b0;
+        end
+        if (same) begin
+          match = i;
+          break;
+        end
+      end
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (poison[word] && !poison_cycle.exists(key) && !poison_maybe.exists(key) && !ecc_fault.exists(key))
+          report($sformatf("evict: line %h word %0d has evict_poison 1 but the word was never bad", line, word));
+        if (!poison[word] && poison_cycle.exists(key) && poison_cycle[key] < cycle - 8 && match >= 0
+            && match == history[line].size() - 1)
+          report($sformatf("evict: line %h word %0d is poisoned but evict_poison is 0", line, word));
+      end
+      if (match < 0) begin
+        report($sformatf("evict: line %h data %h matches no state of the line (newest %h)", line, data,
+                         history[line][$].data));
+        return;
+      end
+      if (history[line][match].seq < backing_seq_of(line)) begin
+        report($sformatf("evict: line %h goes back to an older state than memory holds", line));
+        return;
+      end
+      if (history[line][match].seq == backing_seq_of(line) && poison == 2'b00)
+        report($sformatf("evict: line %h is evicted with no store since its last write-back", line));
+      backing_data[line] = data;
+      backing_poison[line] = poison;
+      backing_seq[line] = history[line][match].seq;
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (poison[word]) begin
+          if (match == history[line].size() - 1) begin
+            if (!poison_cycle.exists(key)) poison_cycle[key] = cycle;
+          end else begin
+            poison_maybe[key] = 1'b1;
+          end
+        end
+      end
+      while (history[line].size() > 1 && history[line][0].seq < backing_seq[line]) void'(history[line].pop_front());
+    endfunction
+
+    // INJECTED ERRORS
+    function void inject_ecc_fault(line_t line, logic word, logic [63:0] flips, int kind);
+      word_key_t key;
+      key = word_key(line, word);
+      ecc_flip[key] = flips;
+      ecc_fault[key] = kind;
+      errors_injected = 1'b1;
+    endfunction
+
+    // An uncorrectable word in a dirty line stays poisoned for every later load.
+    function void make_poison(line_t line, logic word);
+      word_key_t key;
+      key = word_key(line, word);
+      if (ecc_fault.exists(key)) ecc_fault.delete(key);
+      poison_cycle[key] = cycle;
+      errors_injected = 1'b1;
+    endfunction
+
+    function void inject_parity_fault(line_t line);
+      parity_fault[set_key(line)] = 1'b1;
+      errors_injected = 1'b1;
+    endfunction
+
+    // A dirty bit set by the memory-test bus makes the unchanged line due for write-back.
+    function void mark_dirty(line_t line);
+      version_t version;
+      start_history(line);
+      store_seq++;
+      version.seq = store_seq;
+      version.data = core_line(line);
+      history[line].push_back(version);
+    endfunction
+
+    // With the ECC check off a load returns the word exactly as the array holds it.
+    function line_data_t raw_flips(line_t line);
+      line_data_t flips;
+      flips = '0;
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (ecc_fault.exists(key) && ecc_flip.exists(key)) flips[64*word +: 64] = ecc_flip[key];
+      end
+      return flips;
+    endfunction
+
+    // LOAD EXPECTATION
+    function void expect_load(ref load_record_t record);
+      logic [3:0] offset;
+      int last;
+      offset = record.addr[3:0];
+      last = int'(offset) + int'(record.size);
+      record.line0 = record.addr[31:4];
+      record.line1 = record.line0 + 28'h1;
+      record.crossing = (last > 15);
+      record.banks = record.crossing ? 2'b11 : (bank_of(record.line0) ? 2'b10 : 2'b01);
+      record.words0 = 2'b00;
+      record.words1 = 2'b00;
+      record.data = '0;
+      for (int i = 0; i <= int'(record.size); i++) begin
+        int position;
+        line_t line;
+        line_data_t line_data;
+        position = int'(offset) + i;
+        line = position > 15 ? record.line1 : record.line0;
+        line_data = core_line(line);
+        if (!ecc_enable) line_data = line_data ^ raw_flips(line);
+        record.data[8*i +: 8] = line_data[8*(position % 16) +: 8];
+        if (position > 15) record.words1[(position - 16) / 8] = 1'b1;
+        else record.words0[position / 8] = 1'b1;
+      end
+      record.resident = is_resident(record.line0) && (!record.crossing || is_resident(record.line1));
+      record.epoch0 = epoch_of(set_key(record.line0));
+      record.epoch1 = epoch_of(set_key(record.line1));
+      record.poison_required = 1'b0;
+      record.error_allowed = 1'b0;
+      record.replay_allowed = 1'b0;
+      record.parity_allowed = 1'b0;
+      for (int part = 0; part < 2; part++) begin
+        line_t line;
+        logic [1:0] words;
+        line = part == 0 ? record.line0 : record.line1;
+        words = part == 0 ? record.words0 : record.words1;
+        if (part == 1 && !record.crossing) continue;
+        if (parity_fault.exists(set_key(line))) record.parity_allowed = 1'b1;
+        for (int word = 0; word < 2; word++) begin
+          word_key_t key;
+          if (!words[word]) continue;
+          key = word_key(line, word[0]);
+          if (poison_cycle.exists(key)) begin
+            if (poison_cycle[key] <= record.accept_cycle) record.poison_required = 1'b1;
+            if (poison_cycle[key] <= record.accept_cycle + LOAD_LATENCY + 1) record.error_allowed = 1'b1;
+          end
+          if (poison_maybe.exists(key)) record.error_allowed = 1'b1;
+          if (ecc_fault.exists(key) && (ecc_enable || !settings_settled)) begin
+            record.error_allowed = 1'b1;
+            record.replay_allowed = 1'b1;
+          end
+        end
+      end
+    endfunction
+
+    // A load keeps its residency only when nothing touched its sets before its lookup.
+    function bit still_resident(load_record_t record);
+      if (!record.resident) return 1'b0;
+      if (epoch_of(set_key(record.line0)) != record.epoch0) return 1'b0;
+      if (record.crossing && epoch_of(set_key(record.line1)) != record.epoch1) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void touched_lines(ref line_t lines[$]);
+      lines.delete();
+      foreach (history[line]) lines.push_back(line);
+      foreach (backing_data[line]) begin
+        if (!history.exists(line)) lines.push_back(line);
+      end
+    endfunction
+
+  endclass
+
+  dcu_ref_model model = new();
+
+endpackage

@@ -1,0 +1,228 @@
+module dcu_ring_agent
+  import dcu_tb_pkg::*;
+  import dcu_ref_model_pkg::*;
+  import dcu_traffic_pkg::*;
+(
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  output logic        ring_in_valid,
+  output logic [31:0] ring_in_data,
+  input  logic        ring_out_valid,
+  input  logic [31:0] ring_out_data
+);
+
+  localparam real DRIVE_DELAY = 2.0;
+
+  typedef struct {
+    logic [31:0] message;
+    int          tag;
+  } command_t;
+
+  longint      ring_cycle;
+  logic [15:0] control;              // ring copy of the settings
+  logic [15:0] way_lock;
+  bit          log_known [8];
+  logic [15:0] log_value [8];
+
+  command_t    commands [$];
+  bit          sent [int];
+  logic [16:0] responses [int];     // answered, value
+  int          next_tag;
+
+  bit          driving;
+  command_t    current;
+
+  // message sampled at the last edge
+  bit          last_valid;
+  logic [31:0] last_message;
+  int          last_tag;
+  bit          last_may_be_lost;
+  bit          last_lost;
+
+  bit          in_reset;
+  longint      release_cycle;
+  longint      messages_checked;
+  realtime     last_write_time;        // sampling time of the last settings write
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_cycle = 0;
+    control = CONTROL_DEFAULT;
+    way_lock = 16'h0000;
+    next_tag = 0;
+    driving = 1'b0;
+    last_valid = 1'b0;
+    last_message = '0;
+    last_tag = -1;
+    last_may_be_lost = 1'b0;
+    last_lost = 1'b0;
+    in_reset = 1'b1;
+    release_cycle = 0;
+    messages_checked = 0;
+    last_write_time = 0;
+    for (int i = 0; i < 8; i++) begin
+      log_known[i] = 1'b0;
+      log_value[i] = 16'h0000;
+    end
+  end
+
+  // DRIVE
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    #(DRIVE_DELAY);
+    ring_in_valid = driving;
+    ring_in_data = driving ? current.message : 32'h0;
+  end
+
+  task automatic send(input logic [31:0] message, output int tag);
+    command_t command;
+    tag = next_tag;
+    next_tag++;
+    command.message = message;
+    command.tag = tag;
+    commands.push_back(command);
+    while (!sent.exists(tag)) @(negedge ring_clk);
+    sent.delete(tag);
+  endtask
+
+  task automatic write_register(input logic [7:0] register, input logic [15:0] value);
+    int tag;
+    send(ring_message(KIND_WRITE, RING_NODE, register, value), tag);
+  endtask
+
+  task automatic read_register(input logic [7:0] register, output logic [15:0] value);
+    bit answered;
+    read_answered(register, value, answered);
+    if (!answered) model.report($sformatf("ring: read of register %h was lost", register));
+  endtask
+
+  task automatic read_answered(input logic [7:0] register, output logic [15:0] value, output bit answered);
+    int tag;
+    send(ring_message(KIND_READ, RING_NODE, register, 16'h0000), tag);
+    while (!responses.exists(tag)) @(negedge ring_clk);
+    answered = responses[tag][16];
+    value = responses[tag][15:0];
+    responses.delete(tag);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  function automatic void expect_log(logic [7:0] register, logic [15:0] value);
+    log_known[register[2:0]] = 1'b1;
+    log_value[register[2:0]] = value;
+  endfunction
+
+  function automatic void forget_logs();
+    for (int i = 0; i < 8; i++) log_known[i] = 1'b0;
+  endfunction
+
+  function automatic logic [15:0] register_value(logic [7:0] register);
+    case (register)
+      REG_CONTROL:  return control & 16'h000F;
+      REG_WAY_LOCK: return way_lock & 16'h0003;
+      REG_COMMAND:  return 16'h0000;
+      REG_CORRECTED, REG_UNCORRECTABLE, REG_PARITY, REG_FIRST_LOW, REG_FIRST_HIGH:
+        return log_value[register[2:0]];
+      default:      return 16'h0000;
+    endcase
+  endfunction
+
+  // The error logs are checked only where the test knows them.
+  function automatic bit register_known(logic [7:0] register);
+    if (register >= REG_CORRECTED && register <= REG_FIRST_HIGH) return log_known[register[2:0]];
+    return 1'b1;
+  endfunction
+
+  function automatic void release_command(bit lost);
+    if (last_tag < 0) return;
+    if (last_message[31:30] == KIND_READ) responses[last_tag] = lost ? 17'h00000 : {1'b1, ring_out_data[15:0]};
+    sent[last_tag] = 1'b1;
+  endfunction
+
+  function automatic void check_output();
+    logic [31:0] expected;
+    logic [15:0] value;
+    if (!last_valid || last_lost) begin
+      if (ring_out_valid || ring_out_data != 32'h0)
+        model.report($sformatf("ring: out valid %b data %h in ring cycle %0d with no message due", ring_out_valid,
+                               ring_out_data, ring_cycle));
+      if (last_valid) release_command(1'b1);
+      return;
+    end
+    if (!ring_out_valid && ring_out_data != 32'h0)
+      model.report($sformatf("ring: out data %h while out valid is 0", ring_out_data));
+    if (!ring_out_valid && last_may_be_lost) begin
+      release_command(1'b1);
+      return;
+    end
+    messages_checked++;
+    expected = last_message;
+    if (last_message[31:30] == KIND_READ && last_message[29:24] == RING_NODE) begin
+      value = register_value(last_message[23:16]);
+      expected = {KIND_RESPONSE, RING_NODE, last_message[23:16], value};
+    end
+    if (!ring_out_valid) begin
+      model.report($sformatf("ring: message %h sampled in ring cycle %0d was not passed on", last_message,
+                             ring_cycle - 1));
+    end else if (ring_out_data[31:16] != expected[31:16]
+                 || (register_known(last_message[23:16]) && ring_out_data[15:0] != expected[15:0])) begin
+      model.report($sformatf("ring: out %h for message %h, expected %h", ring_out_data, last_message, expected));
+    end
+    release_command(!ring_out_valid);
+  endfunction
+
+  function automatic logic [31:0] noise();
+    logic [5:0] node;
+    logic [1:0] kind;
+    kind = 2'($urandom_range(3, 0));
+    node = 6'($urandom_range(63, 0));
+    if (node == RING_NODE && (kind == KIND_READ || kind == KIND_WRITE)) node = node + 6'h01;
+    return ring_message(kind, node, 8'($urandom), 16'($urandom));
+  endfunction
+
+  // SAMPLE
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n) begin
+      if (ring_out_valid || ring_out_data != 32'h0)
+        model.report($sformatf("ring: out valid %b data %h in ring_rst_n", ring_out_valid, ring_out_data));
+      if (last_valid) release_command(1'b1);
+      control = CONTROL_DEFAULT;
+      way_lock = 16'h0000;
+      in_reset = 1'b1;
+      last_valid = ring_in_valid;
+      last_message = ring_in_data;
+      last_tag = driving ? current.tag : -1;
+      last_lost = 1'b1;
+      last_may_be_lost = 1'b1;
+    end else begin
+      if (in_reset) release_cycle = ring_cycle;
+      in_reset = 1'b0;
+      check_output();
+      last_valid = ring_in_valid;
+      last_message = ring_in_data;
+      last_tag = driving ? current.tag : -1;
+      last_lost = 1'b0;
+      last_may_be_lost = ring_cycle <= release_cycle + RING_LOST_CYCLES;
+      if (ring_in_valid && ring_in_data[31:30] == KIND_WRITE && ring_in_data[29:24] == RING_NODE) begin
+        if (last_may_be_lost)
+          model.report("ring: bench error, settings written before the node leaves reset");
+        last_write_time = $realtime;
+        if (ring_in_data[23:16] == REG_CONTROL) control = ring_in_data[15:0] & 16'h000F;
+        if (ring_in_data[23:16] == REG_WAY_LOCK) way_lock = ring_in_data[15:0] & 16'h0003;
+      end
+    end
+    driving = 1'b0;
+    if (commands.size() > 0) begin
+      current = commands.pop_front();
+      driving = 1'b1;
+    end else if (traffic.chance(traffic.ring_noise_percent)) begin
+      current.message = noise();
+      current.tag = -1;
+      driving = 1'b1;
+    end
+  end
+
+endmodule

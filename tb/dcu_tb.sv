@@ -1,0 +1,1799 @@
+module dcu_tb;
+  import dcu_tb_pkg::*;
+  import dcu_ref_model_pkg::*;
+  import dcu_traffic_pkg::*;
+
+  localparam real DRIVE_DELAY = 0.5;
+  localparam real RING_DRIVE_DELAY = 2.0;
+
+  // RUN SETTINGS
+  string       test_name;
+  int unsigned seed;
+  real         clk_period_ns;
+  real         ring_period_ns;
+  real         ring_phase_ns;
+  longint      cycle_limit;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // NORTH EDGE
+  logic         ld0_valid;
+  logic [31:0]  ld0_addr;
+  logic [3:0]   ld0_size;
+  logic         ld0_ready;
+  logic         ld0_rsp_valid;
+  logic [127:0] ld0_rsp_data;
+  logic [1:0]   ld0_rsp_status;
+  logic         ld0_rsp_replay;
+  logic         ld0_rsp_error;
+  logic         ld1_valid;
+  logic [31:0]  ld1_addr;
+  logic [3:0]   ld1_size;
+  logic         ld1_ready;
+  logic         ld1_rsp_valid;
+  logic [127:0] ld1_rsp_data;
+  logic [1:0]   ld1_rsp_status;
+  logic         ld1_rsp_replay;
+  logic         ld1_rsp_error;
+  logic         ld_wake;
+  logic         st_valid;
+  logic         st_ready;
+  logic [31:4]  st_addr;
+  logic [15:0]  st_be;
+  logic [127:0] st_data;
+
+  // SOUTH EDGE
+  logic         fill_req_valid;
+  logic         fill_req_ready;
+  logic [31:4]  fill_req_addr;
+  logic [1:0]   fill_req_id;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [1:0]   fill_id;
+  logic         fill_beat;
+  logic         fill_poison;
+  logic [63:0]  fill_data;
+  logic         evict_valid;
+  logic         evict_ready;
+  logic [31:4]  evict_addr;
+  logic         evict_beat;
+  logic         evict_poison;
+  logic [63:0]  evict_data;
+
+  // WEST EDGE
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         mbist_en;
+  logic         mbist_ready;
+  logic [3:0]   mbist_sel;
+  logic [7:0]   mbist_addr;
+  logic [63:0]  mbist_wdata;
+  logic [63:0]  mbist_wmask;
+  logic         mbist_we;
+  logic         mbist_re;
+  logic [63:0]  mbist_rdata;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         test_mode;
+
+  // DESIGN
+  dcu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ld0_valid      (ld0_valid),
+    .ld0_addr       (ld0_addr),
+    .ld0_size       (ld0_size),
+    .ld0_ready      (ld0_ready),
+    .ld0_rsp_valid  (ld0_rsp_valid),
+    .ld0_rsp_data   (ld0_rsp_data),
+    .ld0_rsp_status (ld0_rsp_status),
+    .ld0_rsp_replay (ld0_rsp_replay),
+    .ld0_rsp_error  (ld0_rsp_error),
+    .ld1_valid      (ld1_valid),
+    .ld1_addr       (ld1_addr),
+    .ld1_size       (ld1_size),
+    .ld1_ready      (ld1_ready),
+    .ld1_rsp_valid  (ld1_rsp_valid),
+    .ld1_rsp_data   (ld1_rsp_data),
+    .ld1_rsp_status (ld1_rsp_status),
+    .ld1_rsp_replay (ld1_rsp_replay),
+    .ld1_rsp_error  (ld1_rsp_error),
+    .ld_wake        (ld_wake),
+    .st_valid       (st_valid),
+    .st_ready       (st_ready),
+    .st_addr        (st_addr),
+    .st_be          (st_be),
+    .st_data        (st_data),
+    .fill_req_valid (fill_req_valid),
+    .fill_req_ready (fill_req_ready),
+    .fill_req_addr  (fill_req_addr),
+    .fill_req_id    (fill_req_id),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_id        (fill_id),
+    .fill_beat      (fill_beat),
+    .fill_poison    (fill_poison),
+    .fill_data      (fill_data),
+    .evict_valid    (evict_valid),
+    .evict_ready    (evict_ready),
+    .evict_addr     (evict_addr),
+    .evict_beat     (evict_beat),
+    .evict_poison   (evict_poison),
+    .evict_data     (evict_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .mbist_en       (mbist_en),
+    .mbist_ready    (mbist_ready),
+    .mbist_sel      (mbist_sel),
+    .mbist_addr     (mbist_addr),
+    .mbist_wdata    (mbist_wdata),
+    .mbist_wmask    (mbist_wmask),
+    .mbist_we       (mbist_we),
+    .mbist_re       (mbist_re),
+    .mbist_rdata    (mbist_rdata),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .test_mode      (test_mode)
+  );
+
+  // AGENTS
+  dcu_load_agent #(.PORT(0)) u_load0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid       (ld0_valid),
+    .addr        (ld0_addr),
+    .size        (ld0_size),
+    .ready       (ld0_ready),
+    .rsp_valid   (ld0_rsp_valid),
+    .rsp_data    (ld0_rsp_data),
+    .rsp_status  (ld0_rsp_status),
+    .rsp_replay  (ld0_rsp_replay),
+    .rsp_error   (ld0_rsp_error),
+    .ld_wake     (ld_wake),
+    .first_valid (1'b0),
+    .first_ready (1'b0),
+    .first_addr  (32'h0),
+    .first_size  (4'h0)
+  );
+
+  dcu_load_agent #(.PORT(1)) u_load1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid       (ld1_valid),
+    .addr        (ld1_addr),
+    .size        (ld1_size),
+    .ready       (ld1_ready),
+    .rsp_valid   (ld1_rsp_valid),
+    .rsp_data    (ld1_rsp_data),
+    .rsp_status  (ld1_rsp_status),
+    .rsp_replay  (ld1_rsp_replay),
+    .rsp_error   (ld1_rsp_error),
+    .ld_wake     (ld_wake),
+    .first_valid (ld0_valid),
+    .first_ready (ld0_ready),
+    .first_addr  (ld0_addr),
+    .first_size  (ld0_size)
+  );
+
+  dcu_store_agent u_store (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (st_valid),
+    .ready (st_ready),
+    .addr  (st_addr),
+    .be    (st_be),
+    .data  (st_data)
+  );
+
+  dcu_biu_model u_biu (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fill_req_valid (fill_req_valid),
+    .fill_req_ready (fill_req_ready),
+    .fill_req_addr  (fill_req_addr),
+    .fill_req_id    (fill_req_id),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_id        (fill_id),
+    .fill_beat      (fill_beat),
+    .fill_poison    (fill_poison),
+    .fill_data      (fill_data),
+    .evict_valid    (evict_valid),
+    .evict_ready    (evict_ready),
+    .evict_addr     (evict_addr),
+    .evict_beat     (evict_beat),
+    .evict_poison   (evict_poison),
+    .evict_data     (evict_data)
+  );
+
+  dcu_ring_agent u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  dcu_mbist_agent u_mbist (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .mbist_en    (mbist_en),
+    .mbist_ready (mbist_ready),
+    .mbist_sel   (mbist_sel),
+    .mbist_addr  (mbist_addr),
+    .mbist_wdata (mbist_wdata),
+    .mbist_wmask (mbist_wmask),
+    .mbist_we    (mbist_we),
+    .mbist_re    (mbist_re),
+    .mbist_rdata (mbist_rdata)
+  );
+
+  dcu_port_monitor u_monitor (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ld0_ready   (ld0_ready),
+    .ld1_ready   (ld1_ready),
+    .st_ready    (st_ready),
+    .ld_wake     (ld_wake),
+    .mbist_en    (mbist_en),
+    .mbist_ready (mbist_ready)
+  );
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    test_mode = 1'b0;
+    test_name = "workload";
+    seed = 1;
+    clk_period_ns = 7.142;
+    ring_period_ns = 50.3;
+    cycle_limit = 120000;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($test$plusargs("trace")) model.trace = 1'b1;
+    void'($value$plusargs("max_errors=%d", model.error_limit));
+    model.memory_seed = seed;
+    // The ring clock starts at an odd phase and its period is no multiple of clk, so its edges sweep the clk cycle.
+    ring_phase_ns = 3.3 + 0.37 * real'(seed % 11);
+    fork
+      forever begin
+        #(clk_period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(ring_phase_ns);
+        forever begin
+          #(ring_period_ns / 2.0);
+          ring_clk = ~ring_clk;
+        end
+      end
+    join_none
+  end
+
+  always @(posedge clk) begin
+    model.cycle++;
+    if (model.error_count >= model.error_limit) finish_run();
+    if (model.cycle >= cycle_limit) begin
+      model.report($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+  end
+
+  // RUN END
+  function automatic void finish_run();
+    $display("SUMMARY test %s seed %0d cycles %0d loads %0d hits %0d misses %0d retries %0d stores %0d fills %0d evictions %0d wakes %0d",
+             test_name, seed, model.cycle, model.loads_accepted, model.hits, model.misses, model.retries,
+             model.stores_accepted, model.fill_requests, model.evictions, model.wakes);
+    $display("FIGURE cycles %0d", model.cycle);
+    if (model.error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, first: %s", model.error_count, model.first_error);
+    $finish;
+  endfunction
+
+  function automatic void step(input string name);
+    $display("STEP cycle %0d %s", model.cycle, name);
+  endfunction
+
+  // WAITING
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic wait_open(input int timeout);
+    for (int i = 0; i < timeout; i++) begin
+      @(negedge clk);
+      if (ld0_ready && rst_n) begin
+        cycles(1);
+        return;
+      end
+    end
+    model.report($sformatf("ports did not open within %0d cycles", timeout));
+    cycles(1);
+  endtask
+
+  function automatic bit bench_idle();
+    return u_load0.idle() && u_load1.idle() && u_store.idle() && u_biu.idle() && !evict_valid && !fill_req_valid;
+  endfunction
+
+  // Waits until every agent is idle and the south ports have been quiet for a while.
+  task automatic drain(input int timeout);
+    int quiet_cycles;
+    quiet_cycles = 0;
+    traffic.quiet();
+    for (int i = 0; i < timeout; i++) begin
+      @(negedge clk);
+      if (bench_idle()) quiet_cycles++;
+      else quiet_cycles = 0;
+      if (quiet_cycles >= 48) begin
+        cycles(1);
+        return;
+      end
+    end
+    model.report($sformatf("drain: traffic did not settle within %0d cycles (idle: load0 %b load1 %b store %b biu %b, evict_valid %b fill_req_valid %b)",
+                           timeout, u_load0.idle(), u_load1.idle(), u_store.idle(), u_biu.idle(), evict_valid,
+                           fill_req_valid));
+    if (!u_biu.idle()) model.report($sformatf("drain: bus interface unit %s", u_biu.describe()));
+    cycles(1);
+  endtask
+
+  // RESETS
+  task automatic clk_reset(input int length);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    model.reset_clk_domain();
+    repeat (length) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    // The clk side asks the ring for its settings before the ports open.
+    model.alloc_enable = u_ring.control[0];
+    model.ecc_enable = u_ring.control[1];
+    model.parity_enable = u_ring.control[2];
+    model.retain = u_ring.control[3];
+    model.way_lock = u_ring.way_lock[1:0];
+    model.settings_settled = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int length);
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_rst_n = 1'b0;
+    model.settings_settled = 1'b0;
+    repeat (length) @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Both resets at once, each held for the longer minimum.
+  task automatic both_reset();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    model.reset_clk_domain();
+    model.settings_settled = 1'b0;
+    repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    model.alloc_enable = 1'b1;
+    model.ecc_enable = 1'b1;
+    model.parity_enable = 1'b1;
+    model.retain = 1'b0;
+    model.way_lock = 2'b00;
+    model.settings_settled = 1'b1;
+  endtask
+
+  task automatic start_run();
+    #(1.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (RESET_RING_CYCLES + 1) @(posedge ring_clk);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    model.reset_clk_domain();
+    wait_open(PORTS_OPEN_CYCLES + 40);
+    u_ring.wait_cycles(RING_LOST_CYCLES + 2);
+  endtask
+
+  // SETTINGS
+  task automatic settle_ring();
+    u_ring.wait_cycles(RING_SETTLE_CYCLES + 1);
+    cycles(2);
+  endtask
+
+  task automatic set_control(input logic [15:0] value);
+    model.settings_settled = 1'b0;
+    model.forget_residents();
+    u_ring.write_register(REG_CONTROL, value);
+    settle_ring();
+    model.alloc_enable = value[0];
+    model.ecc_enable = value[1];
+    model.parity_enable = value[2];
+    model.retain = value[3];
+    if (!value[0]) model.kept_possible = 1'b1;
+    model.settings_settled = 1'b1;
+  endtask
+
+  task automatic set_way_lock(input logic [1:0] lock);
+    model.settings_settled = 1'b0;
+    model.forget_residents();
+    u_ring.write_register(REG_WAY_LOCK, {14'h0, lock});
+    settle_ring();
+    model.way_lock = lock;
+    if (lock != 2'b00) model.kept_possible = 1'b1;
+    model.settings_settled = 1'b1;
+  endtask
+
+  task automatic send_command(input logic [15:0] value);
+    u_ring.write_register(REG_COMMAND, value);
+    settle_ring();
+  endtask
+
+  task automatic check_register(input logic [7:0] register, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    u_ring.read_register(register, value);
+    if (value !== expected)
+      model.report($sformatf("ring: %s register %h reads %h, expected %h", what, register, value, expected));
+  endtask
+
+  // LOADS
+  task automatic load(input int port, input logic [31:0] addr, input logic [3:0] size, output load_result_t result);
+    if (port == 0) u_load0.load(addr, size, result);
+    else u_load1.load(addr, size, result);
+  endtask
+
+  task automatic load_hit(input int port, input logic [31:0] addr, input logic [3:0] size, output load_result_t result);
+    if (port == 0) u_load0.load_until_hit(addr, size, 60, result);
+    else u_load1.load_until_hit(addr, size, 60, result);
+  endtask
+
+  task automatic line_hit(input int port, input line_t line);
+    load_result_t result;
+    load_hit(port, {line, 4'h0}, 4'hF, result);
+  endtask
+
+  function automatic string status_name(logic [1:0] status);
+    case (status)
+      STATUS_HIT:   return "hit";
+      STATUS_MISS:  return "miss";
+      STATUS_RETRY: return "retry";
+      default:      return "none";
+    endcase
+  endfunction
+
+  function automatic void expect_status(input string what, input load_result_t result, input logic [1:0] status);
+    if (result.status != status)
+      model.report($sformatf("%s: status %s, expected %s", what, status_name(result.status), status_name(status)));
+  endfunction
+
+  // Loads a line that is not in the cache, once, and waits for its fill to complete.
+  task automatic load_miss(input int port, input line_t line, input string what);
+    load_result_t result;
+    cycles(45);
+    load(port, {line, 4'h0}, 4'hF, result);
+    expect_status(what, result, STATUS_MISS);
+    u_load0.wait_wake_or(200);
+    cycles(4);
+  endtask
+
+  task automatic expect_load(input int port, input line_t line, input logic [1:0] status, input string what);
+    load_result_t result;
+    cycles(45);
+    load(port, {line, 4'h0}, 4'hF, result);
+    expect_status(what, result, status);
+    if (status == STATUS_MISS) begin
+      u_load0.wait_wake_or(200);
+      cycles(4);
+    end
+  endtask
+
+  // Loads every line the model knows and checks it.
+  task automatic sweep();
+    line_t lines [$];
+    model.touched_lines(lines);
+    traffic.quiet();
+    for (int i = 0; i < lines.size(); i++) begin
+      u_load0.post({lines[i], 4'h0}, 4'hF);
+      if (i % 4 == 3) begin
+        while (!u_load0.idle()) @(negedge clk);
+      end
+    end
+    while (!u_load0.idle()) @(negedge clk);
+  endtask
+
+  // ADDRESSES
+  int unsigned fresh_count = 0;
+
+  // A line of its own, far from every pool.
+  function automatic line_t fresh_line(input logic bank);
+    fresh_count++;
+    return make_line(19'h60000 + 19'(fresh_count), 8'($urandom), bank);
+  endfunction
+
+  function automatic line_t fresh_in_set(input line_t like);
+    fresh_count++;
+    return make_line(19'h60000 + 19'(fresh_count), set_of(like), bank_of(like));
+  endfunction
+
+  function automatic line_data_t random_line();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // RUNS
+  initial begin
+    start_run();
+    case (test_name)
+      "workload":          run_workload();
+      "crossing":          run_crossing();
+      "store_load":        run_store_load();
+      "miss_backpressure": run_miss_backpressure();
+      "ecc_errors":        run_ecc_errors();
+      "parity_errors":     run_parity_errors();
+      "ring_settings":     run_ring_settings();
+      "reset_clk":         run_reset_clk();
+      "reset_ring":        run_reset_ring();
+      "reset_both":        run_reset_both();
+      "mbist":             run_mbist();
+      "random":            run_random();
+      default:             model.report($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // MEASUREMENT
+  bit     measuring = 1'b0;
+  longint window_issue_cycles = 0;
+  longint window_hits = 0;
+  longint window_first = 0;
+  longint window_last = 0;
+
+  always @(negedge clk) begin
+    if (measuring && ld0_valid && ld1_valid) window_issue_cycles++;
+    for (int port = 0; port < 2; port++) begin
+      logic         valid;
+      logic [1:0]   status;
+      valid = port == 0 ? ld0_rsp_valid : ld1_rsp_valid;
+      status = port == 0 ? ld0_rsp_status : ld1_rsp_status;
+      if (valid && status == STATUS_HIT && model.cycle - LOAD_LATENCY >= window_first
+          && model.cycle - LOAD_LATENCY <= window_last)
+        window_hits++;
+    end
+  end
+
+  // MIXED TRAFFIC
+  task automatic mixed(input int load_percent, input int store_percent, input int cross_percent, input int backpressure);
+    traffic.load_percent[0] = load_percent;
+    traffic.load_percent[1] = load_percent;
+    traffic.store_percent = store_percent;
+    traffic.cross_percent = cross_percent;
+    traffic.fill_req_ready_percent = 100 - backpressure;
+    traffic.fill_beat_percent = 100 - backpressure;
+    traffic.evict_ready_percent = 100 - backpressure;
+  endtask
+
+  function automatic void pool(input logic [18:0] tag_base, input int tags, input logic [7:0] set_base, input int sets);
+    traffic.shared_lines.delete();
+    traffic.store_lines.delete();
+    traffic.load_lines[0].delete();
+    traffic.load_lines[1].delete();
+    traffic.add_lines(traffic.shared_lines, tag_base, tags, set_base, sets, 2);
+  endfunction
+
+  // WORKLOAD
+  task automatic run_workload();
+    line_t even [$];
+    line_t odd [$];
+    real   figure;
+
+    step("mixed traffic on every port");
+    pool(19'h01000, 4, 8'd10, 24);
+    mixed(70, 30, 10, 20);
+    traffic.ring_noise_percent = 30;
+    cycles(2500);
+    drain(20000);
+
+    step("hot lines, one per set in each bank");
+    for (int set = 0; set < 64; set++) begin
+      even.push_back(make_line(19'h02000, 8'd128 + 8'(set), 1'b0));
+      odd.push_back(make_line(19'h02000, 8'd128 + 8'(set), 1'b1));
+    end
+    foreach (even[i]) u_load0.post({even[i], 4'h0}, 4'hF);
+    foreach (odd[i]) u_load1.post({odd[i], 4'h0}, 4'hF);
+    drain(20000);
+    cycles(60);
+
+    step("both ports hit in different banks in every cycle");
+    traffic.load_lines[0] = even;
+    traffic.load_lines[1] = odd;
+    traffic.cross_percent = 0;
+    traffic.wide_percent = 30;
+    traffic.load_percent[0] = 100;
+    traffic.load_percent[1] = 100;
+    window_first = model.cycle + 2;
+    window_last = model.cycle + 2 + 1600;
+    window_issue_cycles = 0;
+    window_hits = 0;
+    measuring = 1'b1;
+    cycles(1000);
+    traffic.load_lines[0] = odd;
+    traffic.load_lines[1] = even;
+    cycles(602);
+    traffic.quiet();
+    measuring = 1'b0;
+    cycles(12);
+    figure = real'(window_hits) / real'(window_issue_cycles);
+    $display("FIGURE loads_per_cycle %0.3f", figure);
+    if (window_issue_cycles < 1000)
+      model.report($sformatf("workload: only %0d cycles with both ports issuing", window_issue_cycles));
+    if (figure < 2.0)
+      model.report($sformatf("workload: %0d hits over %0d cycles, below the specification's 2.0 loads per cycle",
+                             window_hits, window_issue_cycles));
+    drain(4000);
+
+    step("mixed traffic again, with crossing loads and ring messages");
+    pool(19'h01000, 4, 8'd10, 24);
+    traffic.load_lines[0] = even;
+    mixed(80, 40, 15, 10);
+    cycles(2500);
+    drain(20000);
+    sweep();
+  endtask
+
+  // RANDOM
+  task automatic run_random();
+    for (int phase = 0; phase < 8; phase++) begin
+      pool(19'h03000 + 19'(phase * 64), 2 + phase % 4, 8'($urandom), 4 + 4 * (phase % 3));
+      mixed(30 + 10 * (phase % 6), 10 + 10 * (phase % 5), 5 * (phase % 4), 15 * (phase % 4));
+      traffic.wide_percent = 10 * (phase % 4);
+      traffic.store_full_percent = 10 + 10 * (phase % 3);
+      traffic.ring_noise_percent = 10 * (phase % 5);
+      cycles(900);
+      if (phase == 3) begin
+        set_way_lock(2'b01);
+        cycles(300);
+        set_way_lock(2'b00);
+      end
+      if (phase == 5) begin
+        set_control(CONTROL_DEFAULT & ~CONTROL_ALLOC);
+        cycles(300);
+        set_control(CONTROL_DEFAULT);
+      end
+    end
+    drain(20000);
+    sweep();
+  endtask
+
+  // CROSSING
+  task automatic cross_pair(input logic [31:0] addr0, input logic [3:0] size0, input logic [31:0] addr1,
+                            input logic [3:0] size1);
+    load_result_t first;
+    load_result_t second;
+    fork
+      load(0, addr0, size0, first);
+      load(1, addr1, size1, second);
+    join
+    cycles(2);
+  endtask
+
+  task automatic run_crossing();
+    load_result_t result;
+    line_t        carry;
+    line_t        lines [$];
+
+    step("tag carry out of the last odd set, and the wrap past the last line");
+    carry = make_line(19'h12345, 8'hFF, 1'b1);
+    load_hit(0, {carry, 4'h9}, 4'hA, result);
+    load_hit(1, {carry, 4'hF}, 4'hF, result);
+    load_hit(0, {28'hFFFFFFF, 4'h8}, 4'hF, result);
+    load_hit(1, {28'hFFFFFFF, 4'h1}, 4'hF, result);
+
+    step("crossing from even and from odd lines, every offset");
+    for (int offset = 1; offset < 16; offset++) begin
+      line_t even_line;
+      line_t odd_line;
+      even_line = make_line(19'h12000, 8'(offset), 1'b0);
+      odd_line = make_line(19'h12000, 8'(offset), 1'b1);
+      load_hit(offset % 2, {even_line, 4'(offset)}, 4'(16 - offset + $urandom_range(offset - 1, 0)), result);
+      load_hit(1 - offset % 2, {odd_line, 4'(offset)}, 4'hF, result);
+    end
+
+    step("load 0 and load 1 in one cycle, on resident lines");
+    drain(4000);
+    cycles(50);
+    for (int round = 0; round < 2; round++) begin
+      line_t even_line;
+      line_t odd_line;
+      even_line = make_line(19'h12000, 8'd3, 1'b0);
+      odd_line = make_line(19'h12000, 8'd3, 1'b1);
+      cross_pair({even_line, 4'h8}, 4'hF, {odd_line, 4'h0}, 4'h3);
+      cross_pair({even_line, 4'h8}, 4'hF, {even_line, 4'h0}, 4'h3);
+      cross_pair({even_line, 4'h0}, 4'h3, {even_line, 4'h8}, 4'hF);
+      cross_pair({odd_line, 4'h0}, 4'h3, {even_line, 4'h8}, 4'hF);
+      cross_pair({even_line, 4'h4}, 4'hF, {even_line, 4'hC}, 4'h7);
+      cross_pair({even_line, 4'h0}, 4'h7, {even_line, 4'h8}, 4'h7);
+      cross_pair({even_line, 4'h0}, 4'h7, {odd_line, 4'h8}, 4'h7);
+      cycles(50);
+    end
+
+    step("crossing-heavy traffic with stores taking banks");
+    pool(19'h13000, 3, 8'd40, 8);
+    mixed(60, 20, 60, 20);
+    cycles(2500);
+    drain(20000);
+    sweep();
+  endtask
+
+  // STORE AND LOAD ON ONE LINE
+  task automatic run_store_load();
+    load_result_t result;
+
+    step("load 0 to 7 cycles after a store, with a second store behind it");
+    pool(19'h21000, 3, 8'd60, 4);
+    for (int distance = 0; distance < 8; distance++) begin
+      for (int port = 0; port < 2; port++) begin
+        line_t first;
+        line_t second;
+        first = traffic.pick(traffic.shared_lines);
+        second = $urandom_range(1, 0) ? fresh_in_set(first) : traffic.pick(traffic.shared_lines);
+        line_hit(port, first);
+        u_store.post(first, 16'($urandom) | 16'h0101, random_line());
+        u_store.post(second, 16'($urandom), random_line());
+        cycles(distance + 1);
+        load_hit(port, {first, 4'($urandom_range(15, 0))}, 4'($urandom_range(15, 0)), result);
+        cycles(4);
+      end
+    end
+
+    step("back-to-back stores to one line, and to one set, under fill traffic");
+    for (int round = 0; round < 6; round++) begin
+      line_t target;
+      target = fresh_line(round % 2);
+      mixed(30, 0, 0, 40);
+      for (int i = 0; i < 4; i++) u_store.post(target, 16'($urandom), random_line());
+      for (int i = 0; i < 4; i++) u_store.post(fresh_in_set(target), 16'($urandom), random_line());
+      u_store.post(target, 16'hFFFF, random_line());
+      cycles(20);
+      load_hit(round % 2, {target, 4'h0}, 4'hF, result);
+    end
+    drain(20000);
+
+    step("stores to the victim set in each cycle around a fill");
+    for (int offset = 0; offset < 14; offset++) begin
+      line_t resident_a;
+      line_t resident_b;
+      line_t incoming;
+      resident_a = fresh_line(offset % 2);
+      resident_b = fresh_in_set(resident_a);
+      incoming = fresh_in_set(resident_a);
+      line_hit(0, resident_a);
+      line_hit(1, resident_b);
+      u_store.store(resident_a, 16'h00F0, random_line());
+      u_store.store(resident_b, 16'h0F00, random_line());
+      cycles(4);
+      fork
+        line_hit(0, incoming);
+        begin
+          cycles(offset);
+          u_store.post(resident_a, 16'($urandom), random_line());
+          u_store.post(resident_b, 16'($urandom), random_line());
+          u_store.post(incoming, 16'($urandom), random_line());
+        end
+      join
+      line_hit(1, resident_a);
+      line_hit(0, resident_b);
+      line_hit(1, incoming);
+    end
+
+    step("store-heavy traffic on few sets");
+    pool(19'h22000, 4, 8'd90, 6);
+    mixed(50, 60, 10, 15);
+    traffic.store_full_percent = 15;
+    cycles(3000);
+    drain(20000);
+    sweep();
+  endtask
+
+  // MISSES WITH BACK-PRESSURE
+  task automatic run_miss_backpressure();
+    load_result_t result;
+    line_t        lines [$];
+
+    step("misses against a slow bus interface unit");
+    pool(19'h31000, 8, 8'd20, 6);
+    mixed(60, 25, 10, 75);
+    cycles(3000);
+    drain(30000);
+
+    step("two misses to one line, one cycle apart, on each pair of ports");
+    mixed(0, 0, 0, 50);
+    for (int pair = 0; pair < 4; pair++) begin
+      line_t target;
+      int first_port;
+      int second_port;
+      target = fresh_line(pair % 2);
+      first_port = pair / 2;
+      second_port = pair % 2;
+      fork
+        load(first_port, {target, 4'h0}, 4'h7, result);
+        begin
+          cycles(1);
+          load_hit(second_port, {target, 4'h8}, 4'h7, result);
+        end
+      join
+      line_hit(first_port, target);
+    end
+
+    step("a full-line store miss whose buffer is written before its beats arrive, then reuse of the buffer");
+    for (int round = 0; round < 3; round++) begin
+      line_t stored;
+      line_t other;
+      line_t third;
+      stored = fresh_line(round % 2);
+      other = fresh_line(1 - round % 2);
+      third = fresh_line(round % 2);
+      traffic.fill_beat_percent = 0;
+      u_store.store(stored, 16'hFFFF, random_line());
+      cycles(30);
+      line_hit(0, stored);
+      u_store.store(stored, 16'h0FF0, random_line());
+      fork
+        line_hit(1, other);
+        line_hit(0, third);
+        begin
+          cycles(60);
+          traffic.fill_beat_percent = 100;
+        end
+      join
+      line_hit(1, stored);
+
+      // evict the stored line and fetch it again while its first beats may still be out
+      traffic.fill_beat_percent = 0;
+      u_store.store(stored, 16'hFFFF, random_line());
+      cycles(20);
+      u_store.store(fresh_in_set(stored), 16'hFFFF, random_line());
+      u_store.store(fresh_in_set(stored), 16'hFFFF, random_line());
+      cycles(40);
+      fork
+        line_hit(0, stored);
+        begin
+          cycles(80);
+          traffic.fill_beat_percent = 100;
+        end
+      join
+    end
+    drain(20000);
+
+    step("replacement order: invalid way first, then the LRU way");
+    begin
+      line_t a;
+      line_t b;
+      line_t c;
+      a = fresh_line(1'b0);
+      b = fresh_in_set(a);
+      c = fresh_in_set(a);
+      mixed(0, 0, 0, 0);
+      cycles(50);
+      load_miss(0, a, "replacement: first line");
+      load_miss(0, b, "replacement: second line");
+      expect_load(1, a, STATUS_HIT, "replacement: first line after the second fill");
+      load_miss(1, c, "replacement: third line");
+      expect_load(0, a, STATUS_HIT, "replacement: recently used line kept");
+      expect_load(0, b, STATUS_MISS, "replacement: least recently used line replaced");
+      expect_load(1, c, STATUS_MISS, "replacement: line filled before the last fill");
+      expect_load(0, b, STATUS_HIT, "replacement: refilled line");
+    end
+    drain(20000);
+    sweep();
+  endtask
+
+
+  // BEHAVIOUR CHECKS
+  // Fetches a line until it hits, then loads it again: a second hit means the line was written to the array.
+  task automatic check_installed(input line_t line, input bit expected, input string what);
+    load_result_t result;
+    line_hit(0, line);
+    cycles(45);
+    load(0, {line, 4'h0}, 4'hF, result);
+    if (expected && result.status != STATUS_HIT)
+      model.report($sformatf("%s: line %h not kept in the array, second load %s", what, line,
+                             status_name(result.status)));
+    if (!expected && result.status != STATUS_MISS)
+      model.report($sformatf("%s: line %h was written to the array, second load %s", what, line,
+                             status_name(result.status)));
+    if (result.status == STATUS_MISS) line_hit(0, line);
+  endtask
+
+  // Presents a load on each port and possibly a store while rst_n is low, so they meet the first open cycle.
+  task automatic first_access_after_reset(input int length, input bit with_store, input bit settled = 1'b1);
+    line_t        first;
+    line_t        second;
+    line_t        stored;
+    load_result_t result0;
+    load_result_t result1;
+    first = fresh_line(1'b0);
+    second = fresh_line(1'b1);
+    stored = fresh_line($urandom_range(1, 0));
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    model.reset_clk_domain();
+    traffic.quiet();
+    fork
+      u_load0.load({first, 4'h0}, 4'hF, result0);
+      u_load1.load({second, 4'h4}, 4'h7, result1);
+      if (with_store) u_store.store(stored, 16'($urandom), random_line());
+      begin
+        repeat (length) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+        model.alloc_enable = u_ring.control[0];
+        model.ecc_enable = u_ring.control[1];
+        model.parity_enable = u_ring.control[2];
+        model.retain = u_ring.control[3];
+        model.way_lock = u_ring.way_lock[1:0];
+        model.settings_settled = settled;
+      end
+    join
+    if (!with_store) begin
+      expect_status("first load 0 after rst_n", result0, STATUS_MISS);
+      expect_status("first load 1 after rst_n", result1, STATUS_MISS);
+    end
+    line_hit(0, first);
+    line_hit(1, second);
+    if (with_store) line_hit(0, stored);
+  endtask
+
+  // RESET OF THE CLK DOMAIN ALONE
+  task automatic run_reset_clk();
+    pool(19'h41000, 4, 8'd30, 6);
+
+    step("in mid-traffic, at random points");
+    for (int round = 0; round < 4; round++) begin
+      mixed(60, 30, 10, 30);
+      cycles($urandom_range(600, 100));
+      first_access_after_reset(RESET_CLK_CYCLES, round % 2);
+    end
+
+    step("with a fill beat delivered and the other still out");
+    for (int round = 0; round < 3; round++) begin
+      mixed(60, 20, 10, 50);
+      for (int i = 0; i < 4000 && !u_biu.half_delivered(); i++) cycles(1);
+      if (!u_biu.half_delivered()) model.report("reset_clk: no fill with one beat out was seen");
+      first_access_after_reset(RESET_CLK_CYCLES, 1'b0);
+    end
+
+    step("between the beats of an eviction");
+    for (int round = 0; round < 3; round++) begin
+      mixed(60, 50, 10, 0);
+      traffic.evict_ready_percent = 30;
+      for (int i = 0; i < 6000 && !u_biu.evict_open; i++) cycles(1);
+      if (!u_biu.evict_open) model.report("reset_clk: no eviction between its beats was seen");
+      first_access_after_reset(RESET_CLK_CYCLES, 1'b1);
+    end
+
+    step("1 to 8 cycles after a store, while it is in the pipeline or the pending store write");
+    for (int distance = 1; distance <= 8; distance++) begin
+      line_t target;
+      target = traffic.pick(traffic.shared_lines);
+      mixed(40, 0, 0, 0);
+      line_hit(0, target);
+      u_store.store(target, 16'($urandom), random_line());
+      cycles(distance - 1);
+      first_access_after_reset(RESET_CLK_CYCLES, 1'b0);
+    end
+
+    step("in each cycle of a settings transfer: the clk side must come back with the ring's word");
+    for (int offset = 0; offset < 72; offset++) begin
+      logic [1:0] lock;
+      realtime    reset_time;
+      lock = offset % 2 ? 2'b11 : 2'b00;
+      traffic.quiet();
+      model.settings_settled = 1'b0;
+      model.forget_residents();
+      fork
+        u_ring.write_register(REG_WAY_LOCK, {14'h0, lock});
+        begin
+          cycles(offset);
+          reset_time = $realtime;
+          first_access_after_reset(RESET_CLK_CYCLES, 1'b0, 1'b0);
+        end
+      join
+      // A write sampled before the reset must be in place when the ports open, a later one within the transfer bound.
+      if (u_ring.last_write_time + ring_period_ns >= reset_time) settle_ring();
+      model.way_lock = lock;
+      if (lock != 2'b00) model.kept_possible = 1'b1;
+      model.settings_settled = 1'b1;
+      check_installed(fresh_line(offset % 4 < 2), lock == 2'b00, "way lock after rst_n");
+    end
+    set_way_lock(2'b00);
+
+    mixed(50, 30, 10, 20);
+    cycles(800);
+    drain(20000);
+    sweep();
+  endtask
+
+  // RESET OF THE RING ALONE
+  task automatic run_reset_ring();
+    line_t       poisoned;
+    logic [15:0] count;
+    logic [15:0] value;
+    bit          answered;
+
+    step("an uncorrectable count to carry over the ring resets");
+    poisoned = fresh_line(1'b0);
+    traffic.poison_lines[poisoned] = 2'b01;
+    for (int i = 0; i < 4; i++) begin
+      load_result_t result;
+      load(0, {poisoned, 4'h0}, 4'h7, result);
+      u_load0.wait_wake_or(60);
+      cycles(4);
+    end
+    traffic.poison_lines.delete();
+    settle_ring();
+    u_ring.read_register(REG_UNCORRECTABLE, count);
+    if (count == 16'h0000) model.report("reset_ring: loads of a poisoned word in the array were not counted");
+    check_register(REG_FIRST_LOW, poisoned[15:0], "first uncorrectable address");
+    check_register(REG_FIRST_HIGH, {1'b1, 3'b000, poisoned[27:16]}, "first uncorrectable address");
+
+    step("in each ring cycle of a settings transfer, with traffic going on");
+    pool(19'h42000, 4, 8'd30, 6);
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [15:0] written;
+      mixed(40, 20, 10, 20);
+      written = offset % 2 ? (CONTROL_DEFAULT & ~CONTROL_ALLOC) : CONTROL_DEFAULT;
+      model.settings_settled = 1'b0;
+      model.forget_residents();
+      fork
+        u_ring.write_register(REG_CONTROL, written);
+        begin
+          u_ring.wait_cycles(offset);
+          ring_reset(RESET_RING_CYCLES);
+        end
+      join
+
+      // the first ring cycles after the release may lose messages, the fourth must not
+      for (int i = 0; i < RING_LOST_CYCLES + 2; i++) begin
+        u_ring.read_answered(REG_CONTROL, value, answered);
+        if (answered && value != CONTROL_DEFAULT)
+          model.report($sformatf("reset_ring: control reads %h after ring_rst_n", value));
+      end
+      u_ring.read_register(REG_CORRECTED, value);
+      settle_ring();
+      model.alloc_enable = 1'b1;
+      model.ecc_enable = 1'b1;
+      model.parity_enable = 1'b1;
+      model.retain = 1'b0;
+      model.way_lock = 2'b00;
+      model.settings_settled = 1'b1;
+      check_register(REG_CONTROL, CONTROL_DEFAULT, "control after ring_rst_n");
+      check_register(REG_UNCORRECTABLE, count, "uncorrectable count kept over ring_rst_n");
+      traffic.quiet();
+      cycles(60);
+      check_installed(fresh_line(offset % 2), 1'b1, "allocation after ring_rst_n");
+    end
+
+    drain(20000);
+    sweep();
+  endtask
+
+  // BOTH RESETS
+  task automatic run_reset_both();
+    for (int round = 0; round < 6; round++) begin
+      pool(19'h43000 + 19'(round * 16), 3, 8'($urandom), 6);
+      mixed(20 + 10 * round, 10 + 5 * round, 10, 10 * round);
+      cycles($urandom_range(1500, 100));
+      case (round % 3)
+        0: set_way_lock(2'b11);
+        1: set_control(CONTROL_DEFAULT & ~CONTROL_ALLOC);
+        default: begin
+          set_way_lock(2'b01);
+          set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+        end
+      endcase
+      cycles($urandom_range(300, 0));
+      fork
+        begin
+          line_t        first;
+          line_t        second;
+          load_result_t result0;
+          load_result_t result1;
+          first = fresh_line(1'b0);
+          second = fresh_line(1'b1);
+          cycles(1);
+          fork
+            u_load0.load({first, 4'h0}, 4'hF, result0);
+            u_load1.load({second, 4'h0}, 4'hF, result1);
+          join
+          expect_status("first load 0 after both resets", result0, STATUS_MISS);
+          expect_status("first load 1 after both resets", result1, STATUS_MISS);
+        end
+        begin
+          traffic.quiet();
+          both_reset();
+        end
+      join
+      check_register(REG_CONTROL, CONTROL_DEFAULT, "control after both resets");
+      check_register(REG_WAY_LOCK, 16'h0000, "way_lock after both resets");
+      check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count after both resets");
+      cycles(60);
+      check_installed(fresh_line(round % 2), 1'b1, "allocation after both resets");
+    end
+    mixed(50, 30, 10, 20);
+    cycles(800);
+    drain(20000);
+    sweep();
+  endtask
+
+  // SETTINGS THROUGH THE RING
+  task automatic run_ring_settings();
+    load_result_t result;
+
+    step("reset values, unused bits and other registers");
+    check_register(REG_CONTROL, CONTROL_DEFAULT, "control reset value");
+    check_register(REG_WAY_LOCK, 16'h0000, "way_lock reset value");
+    check_register(REG_CORRECTED, 16'h0000, "corrected count reset value");
+    check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count reset value");
+    check_register(REG_PARITY, 16'h0000, "parity count reset value");
+    check_register(REG_FIRST_LOW, 16'h0000, "first error reset value");
+    check_register(REG_FIRST_HIGH, 16'h0000, "first error reset value");
+    check_register(REG_COMMAND, 16'h0000, "command");
+    check_register(8'h08, 16'h0000, "unused register");
+    check_register(8'hFF, 16'h0000, "unused register");
+    u_ring.write_register(8'h40, 16'hFFFF);
+    check_register(8'h40, 16'h0000, "unused register after a write");
+    u_ring.write_register(REG_CONTROL, 16'hFFF7);
+    check_register(REG_CONTROL, 16'h0007, "control unused bits");
+    u_ring.write_register(REG_WAY_LOCK, 16'hFFFC);
+    check_register(REG_WAY_LOCK, 16'h0000, "way_lock unused bits");
+    u_ring.write_register(REG_COMMAND, COMMAND_CLEAR);
+    check_register(REG_COMMAND, 16'h0000, "command after a write");
+    settle_ring();
+
+    step("way 0 locked: the line in way 0 stays, the others share way 1");
+    for (int locked = 0; locked < 2; locked++) begin
+      line_t a;
+      line_t b;
+      line_t c;
+      line_t d;
+      a = fresh_line(locked[0]);
+      b = fresh_in_set(a);
+      c = fresh_in_set(a);
+      d = fresh_in_set(a);
+      load_miss(0, a, "way lock: first line");
+      load_miss(1, b, "way lock: second line");
+      set_way_lock(locked == 0 ? 2'b01 : 2'b10);
+      load_miss(0, c, "way lock: third line");
+      expect_load(1, locked == 0 ? a : b, STATUS_HIT, "way lock: line in the locked way");
+      expect_load(0, locked == 0 ? b : a, STATUS_MISS, "way lock: line in the free way replaced");
+      expect_load(1, c, STATUS_MISS, "way lock: line in the free way replaced again");
+      expect_load(0, locked == 0 ? a : b, STATUS_HIT, "way lock: line in the locked way");
+      set_way_lock(2'b00);
+    end
+
+    step("both ways locked: hits go on, new lines are kept in their buffer once");
+    begin
+      line_t a;
+      line_t fresh;
+      a = fresh_line(1'b1);
+      line_hit(0, a);
+      set_way_lock(2'b11);
+      fresh = fresh_in_set(a);
+      check_installed(fresh, 1'b0, "both ways locked");
+      expect_load(1, a, STATUS_HIT, "both ways locked: resident line");
+      set_way_lock(2'b00);
+    end
+
+    step("allocation off while misses are out: buffers allocated before keep their fill write");
+    begin
+      line_t early0;
+      line_t early1;
+      line_t late;
+      early0 = fresh_line(1'b0);
+      early1 = fresh_line(1'b1);
+      late = fresh_line(1'b0);
+      traffic.fill_beat_percent = 0;
+      load(0, {early0, 4'h0}, 4'hF, result);
+      expect_status("allocation off: early miss", result, STATUS_MISS);
+      load(1, {early1, 4'h0}, 4'hF, result);
+      expect_status("allocation off: early miss", result, STATUS_MISS);
+      set_control(CONTROL_DEFAULT & ~CONTROL_ALLOC);
+      traffic.fill_beat_percent = 100;
+      cycles(40);
+      check_installed(early0, 1'b1, "allocation off: buffer allocated with allocation on");
+      check_installed(early1, 1'b1, "allocation off: buffer allocated with allocation on");
+      check_installed(late, 1'b0, "allocation off");
+
+      // a crossing load whose two lines are both kept
+      load_hit(0, {fresh_line(1'b1), 4'h9}, 4'hC, result);
+
+      // kept buffers released by a later miss after 64 cycles
+      load_miss(0, fresh_line(1'b0), "allocation off: kept line");
+      load_miss(1, fresh_line(1'b1), "allocation off: kept line");
+      cycles(KEPT_RELEASE_CYCLES + 10);
+      line_hit(0, fresh_line(1'b0));
+
+      // stored bytes in a kept buffer leave as a dirty line
+      begin
+        line_t stored;
+        stored = fresh_line(1'b1);
+        u_store.store(stored, 16'h3C3C, random_line());
+        cycles(40);
+        line_hit(1, stored);
+        cycles(40);
+        line_hit(0, stored);
+      end
+      set_control(CONTROL_DEFAULT);
+    end
+
+    step("traffic with settings changing under it");
+    pool(19'h51000, 4, 8'd70, 6);
+    mixed(50, 25, 10, 20);
+    for (int round = 0; round < 6; round++) begin
+      cycles(300);
+      if (round % 2 == 0) set_way_lock(2'(round / 2 + 1));
+      else set_control(round == 3 ? (CONTROL_DEFAULT & ~CONTROL_ALLOC) : CONTROL_DEFAULT);
+    end
+    set_way_lock(2'b00);
+    set_control(CONTROL_DEFAULT);
+    drain(20000);
+
+    step("error logs clear on command and stay zero without errors");
+    send_command(COMMAND_CLEAR | COMMAND_RELEASE);
+    check_register(REG_CORRECTED, 16'h0000, "corrected count");
+    check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count");
+    check_register(REG_PARITY, 16'h0000, "parity count");
+    check_register(REG_FIRST_HIGH, 16'h0000, "first error");
+    sweep();
+  endtask
+
+  // MEMORY TEST
+  task automatic mbist_enter();
+    bit granted;
+    u_mbist.enter(20000, granted);
+    if (granted) check_written_back();
+    if (granted && model.normal_settings_now()) model.kept_possible = 1'b0;
+  endtask
+
+  task automatic mbist_leave();
+    u_mbist.leave();
+    if (!model.retain) model.clear_tags();
+    wait_open(PORTS_OPEN_CYCLES + 40);
+  endtask
+
+  // Every store accepted before mbist_ready must be in the backing memory by then.
+  function automatic void check_written_back();
+    line_t lines [$];
+    model.touched_lines(lines);
+    foreach (lines[i]) begin
+      line_data_t core;
+      line_data_t backing;
+      core = model.core_line(lines[i]);
+      backing = model.backing_line(lines[i]);
+      for (int word = 0; word < 2; word++) begin
+        if (model.poison_cycle.exists(word_key(lines[i], word[0]))) continue;
+        if (core[64*word +: 64] != backing[64*word +: 64])
+          model.report($sformatf("mbist: line %h word %0d not written back when mbist_ready rose", lines[i], word));
+      end
+    end
+    if (!u_load0.inflight_empty() || !u_load1.inflight_empty())
+      model.report("mbist: mbist_ready rose with loads still in the pipeline");
+  endfunction
+
+  // Finds the way of a resident line and checks its tag entry, data and check bits.
+  task automatic inspect_line(input line_t line, input bit expect_dirty, output int way);
+    logic [63:0] tag_word;
+    logic [63:0] data_word;
+    logic [63:0] check_word;
+    logic [23:0] entry;
+    line_data_t  expected;
+    way = -1;
+    u_mbist.read(macro_number(bank_of(line), MACRO_TAG), set_of(line), tag_word);
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      entry = tag_word[24*candidate +: 24];
+      if (entry[19] && entry[18:0] == tag_of(line)) way = candidate;
+    end
+    if (way < 0) begin
+      model.report($sformatf("mbist: line %h not found in the tags of its set (word %h)", line, tag_word));
+      return;
+    end
+    entry = tag_word[24*way +: 24];
+    if (entry != tag_entry(tag_of(line), 1'b1, expect_dirty))
+      model.report($sformatf("mbist: tag entry of line %h is %h, expected %h", line, entry,
+                             tag_entry(tag_of(line), 1'b1, expect_dirty)));
+    expected = model.core_line(line);
+    u_mbist.read(macro_number(bank_of(line), MACRO_ECC_WAY0 + way), set_of(line), check_word);
+    for (int word = 0; word < 2; word++) begin
+      u_mbist.read(data_macro(bank_of(line), way[0], word[0]), set_of(line), data_word);
+      if (data_word != expected[64*word +: 64])
+        model.report($sformatf("mbist: line %h word %0d holds %h, expected %h", line, word, data_word,
+                               expected[64*word +: 64]));
+      if (check_word[8*word +: 8] != ecc_check_bits(data_word))
+        model.report($sformatf("mbist: line %h word %0d check bits %h, expected %h", line, word,
+                               check_word[8*word +: 8], ecc_check_bits(data_word)));
+    end
+  endtask
+
+  function automatic logic [63:0] march_pattern(int macro, logic [7:0] addr);
+    return mix64({32'(macro), 24'h0, addr}) & width_mask(macro_width(macro));
+  endfunction
+
+  task automatic march();
+    for (int macro = 0; macro < 14; macro++) begin
+      for (int addr = 0; addr < 256; addr++)
+        u_mbist.write(macro, 8'(addr), march_pattern(macro, 8'(addr)), '1);
+    end
+    for (int macro = 0; macro < 14; macro++) begin
+      logic [63:0] mask;
+      mask = width_mask(macro_width(macro));
+      for (int addr = 0; addr < 256; addr++) begin
+        u_mbist.read_check(macro, 8'(addr), march_pattern(macro, 8'(addr)), '1);
+        u_mbist.write(macro, 8'(addr), ~march_pattern(macro, 8'(addr)), '1);
+      end
+    end
+    u_mbist.finish();
+    for (int macro = 13; macro >= 0; macro--) begin
+      logic [63:0] mask;
+      mask = width_mask(macro_width(macro));
+      for (int addr = 255; addr >= 0; addr--) begin
+        u_mbist.read_check(macro, 8'(addr), ~march_pattern(macro, 8'(addr)) & mask, '1);
+        u_mbist.write(macro, 8'(addr), march_pattern(macro, 8'(addr)), '1);
+      end
+    end
+    u_mbist.finish();
+    for (int macro = 13; macro >= 0; macro--) begin
+      for (int addr = 255; addr >= 0; addr--)
+        u_mbist.read_check(macro, 8'(addr), march_pattern(macro, 8'(addr)), '1);
+    end
+    u_mbist.finish();
+  endtask
+
+  task automatic run_mbist();
+    line_t lines [$];
+
+    step("mbist_en in mid-traffic, with dirty lines to write back");
+    pool(19'h61000, 4, 8'd100, 8);
+    mixed(60, 40, 10, 20);
+    cycles(1000);
+    mbist_enter();
+
+    step("march over every macro, then the odd accesses");
+    march();
+    for (int sel = 14; sel < 16; sel++) begin
+      u_mbist.write(sel, 8'h11, '1, '1);
+      u_mbist.read_check(sel, 8'h11, 64'h0, '1);
+    end
+    u_mbist.post(1'b1, 1'b1, 4'd3, 8'h22, 64'h0123456789ABCDEF, '1, 64'h0123456789ABCDEF, '1, -1);
+    u_mbist.read_check(3, 8'h22, 64'h0123456789ABCDEF, '1);
+    u_mbist.write(11, 8'h33, 64'hFFFF_FFFF_FFFF_FFFF, '1);
+    u_mbist.write(11, 8'h33, 64'h0, 64'h0000_0F0F_0000_00FF);
+    u_mbist.read_check(11, 8'h33, 64'h0000_F0F0_FFFF_FF00, '1);
+    u_mbist.write(5, 8'h44, 64'hFFFF_FFFF_FFFF_ABCD, '1);
+    u_mbist.read_check(5, 8'h44, 64'h0000_0000_0000_ABCD, '1);
+    u_mbist.finish();
+    mbist_leave();
+
+    step("traffic after the tags are initialized again");
+    mixed(60, 40, 10, 20);
+    cycles(1200);
+    drain(20000);
+    sweep();
+
+    step("retain: lines stay valid and clean, with their data and check bits");
+    set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(fresh_line(i % 2));
+      line_hit(i % 2, lines[i]);
+      if (i % 2 == 0) u_store.store(lines[i], 16'($urandom), random_line());
+    end
+    cycles(50);
+    mbist_enter();
+    foreach (lines[i]) begin
+      int way;
+      inspect_line(lines[i], 1'b0, way);
+    end
+    mbist_leave();
+    drain(2000);
+    cycles(50);
+    foreach (lines[i]) expect_load(i % 2, lines[i], STATUS_HIT, "retain: line after the memory test");
+
+    step("mbist_en dropped before mbist_ready, with and without retain");
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) set_control(CONTROL_DEFAULT);
+      mixed(60, 30, 10, 20);
+      cycles(300);
+      u_mbist.raise_request();
+      cycles(1 + round * 5);
+      u_mbist.drop_request();
+      cycles(4);
+      wait_open(20000);
+      if (round == 1) model.clear_tags();
+    end
+    drain(20000);
+    sweep();
+  endtask
+
+  // ERROR INJECTION THROUGH THE MEMORY-TEST BUS
+  task automatic find_way(input line_t line, output int way, output logic [47:0] tags);
+    logic [63:0] word;
+    u_mbist.read(macro_number(bank_of(line), MACRO_TAG), set_of(line), word);
+    tags = word[47:0];
+    way = -1;
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      if (tags[24*candidate + 19] && tags[24*candidate +: 19] == tag_of(line)) way = candidate;
+    end
+    if (way < 0) model.report($sformatf("inject: line %h is not in its set (tags %h)", line, tags));
+  endtask
+
+  task automatic flip_data(input line_t line, input int word, input logic [63:0] flips);
+    int          way;
+    logic [47:0] tags;
+    logic [63:0] data;
+    find_way(line, way, tags);
+    if (way < 0) return;
+    u_mbist.read(data_macro(bank_of(line), way[0], word[0]), set_of(line), data);
+    u_mbist.write(data_macro(bank_of(line), way[0], word[0]), set_of(line), data ^ flips, flips);
+    model.inject_ecc_fault(line, word[0], flips, $countones(flips) == 1 ? 1 : 2);
+  endtask
+
+  task automatic flip_check_bit(input line_t line, input int word, input int bit_index);
+    int          way;
+    logic [47:0] tags;
+    logic [63:0] check;
+    logic [63:0] mask;
+    find_way(line, way, tags);
+    if (way < 0) return;
+    mask = 64'h1 << (8 * word + bit_index);
+    u_mbist.read(macro_number(bank_of(line), MACRO_ECC_WAY0 + way), set_of(line), check);
+    u_mbist.write(macro_number(bank_of(line), MACRO_ECC_WAY0 + way), set_of(line), check ^ mask, mask);
+    model.inject_ecc_fault(line, word[0], 64'h0, 1);
+  endtask
+
+  // Rewrites one way's tag entry, leaving the other way's bits alone.
+  task automatic write_entry(input line_t line, input int way, input logic [23:0] entry);
+    u_mbist.write(macro_number(bank_of(line), MACRO_TAG), set_of(line), 64'(entry) << (24 * way),
+                  64'hFF_FFFF << (24 * way));
+  endtask
+
+  task automatic set_dirty(input line_t line);
+    int          way;
+    logic [47:0] tags;
+    find_way(line, way, tags);
+    if (way < 0) return;
+    write_entry(line, way, tag_entry(tag_of(line), 1'b1, 1'b1));
+    model.mark_dirty(line);
+  endtask
+
+  task automatic flip_entry_bit(input line_t line, input int bit_index, output int way);
+    logic [47:0] tags;
+    logic [63:0] mask;
+    find_way(line, way, tags);
+    if (way < 0) return;
+    mask = 64'h1 << (24 * way + bit_index);
+    u_mbist.write(macro_number(bank_of(line), MACRO_TAG), set_of(line), ~{16'h0, tags}, mask);
+    model.inject_parity_fault(line);
+  endtask
+
+  // Forces a resident line out of its set by filling two other lines there.
+  task automatic push_out(input line_t line);
+    line_hit(0, fresh_in_set(line));
+    line_hit(1, fresh_in_set(line));
+    line_hit(0, fresh_in_set(line));
+  endtask
+
+  // Loads one word until it hits and checks the flags of that hit.
+  task automatic expect_flags(input int port, input line_t line, input int word, input logic replay,
+                              input logic error, input string what);
+    load_result_t result;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      load(port, {line, 4'(8 * word)}, 4'h7, result);
+      if (result.status == STATUS_HIT) break;
+      if (result.status == STATUS_MISS) u_load0.wait_wake_or(traffic.miss_delay);
+      else cycles(2);
+    end
+    if (result.status != STATUS_HIT || result.replay != replay || result.error != error)
+      model.report($sformatf("%s: line %h word %0d gave %s replay %b error %b, expected hit replay %b error %b", what,
+                             line, word, status_name(result.status), result.replay, result.error, replay, error));
+  endtask
+
+  // ECC ERRORS
+  task automatic run_ecc_errors();
+    line_t       lines [$];
+    line_t       poisoned;
+    logic [15:0] value;
+    int          way;
+
+    set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+    for (int i = 0; i < 10; i++) begin
+      lines.push_back(make_line(19'h71000 + 19'(i), 8'(16 * i + 3), i[0]));
+      line_hit(i % 2, lines[i]);
+    end
+    cycles(40);
+
+    mbist_enter();
+    foreach (lines[i]) inspect_line(lines[i], 1'b0, way);
+    flip_data(lines[0], 0, 64'h0000_0000_0010_0000);
+    flip_check_bit(lines[1], 1, 5);
+    flip_data(lines[2], 0, 64'h0000_0300_0000_0000);
+    set_dirty(lines[3]);
+    flip_data(lines[3], 1, 64'h8000_0000_0000_0001);
+    model.make_poison(lines[3], 1'b1);
+    set_dirty(lines[4]);
+    flip_data(lines[4], 0, 64'h0000_0000_0000_0400);
+    set_dirty(lines[5]);
+    flip_data(lines[5], 1, 64'h0000_0000_0000_0006);
+    flip_data(lines[6], 0, 64'h0000_0000_8000_0000);
+    flip_data(lines[7], 0, 64'h0000_0000_0000_0101);
+    flip_data(lines[8], 1, 64'h0001_0000_0000_0001);
+    u_mbist.finish();
+    mbist_leave();
+    cycles(40);
+
+    step("loads on a single and an uncorrectable error, clean and dirty");
+    expect_flags(0, lines[0], 0, 1'b1, 1'b0, "single-bit error, clean line");
+    line_hit(0, lines[0]);
+    expect_flags(1, lines[1], 1, 1'b1, 1'b0, "check bit error, clean line");
+    line_hit(1, lines[1]);
+    expect_flags(0, lines[2], 0, 1'b1, 1'b0, "double-bit error, clean line");
+    line_hit(0, lines[2]);
+    expect_flags(1, lines[3], 1, 1'b0, 1'b1, "double-bit error, dirty line");
+    expect_flags(0, lines[3], 1, 1'b0, 1'b1, "poisoned word, second load");
+    expect_flags(1, lines[3], 0, 1'b0, 1'b0, "good word of a line with a poisoned word");
+
+    step("evictions through the corrector");
+    push_out(lines[4]);
+    push_out(lines[5]);
+    push_out(lines[3]);
+    line_hit(0, lines[4]);
+    expect_flags(1, lines[5], 1, 1'b0, 1'b1, "word evicted with poison and fetched again");
+    expect_flags(0, lines[3], 1, 1'b0, 1'b1, "poisoned word after eviction");
+
+    step("stores into faulty lines");
+    u_store.store(lines[6], 16'h0F00, random_line());
+    line_hit(0, lines[6]);
+    u_store.store(lines[7], 16'h000F, random_line());
+    expect_flags(1, lines[7], 0, 1'b0, 1'b1, "store over part of an uncorrectable word");
+    u_store.store(lines[8], 16'hFF00, random_line());
+    line_hit(0, lines[8]);
+
+    step("error logs: the first uncorrectable event was the clean double-bit error");
+    settle_ring();
+    u_ring.read_register(REG_CORRECTED, value);
+    if (value < 16'd2) model.report($sformatf("ecc: corrected count %0d, expected at least 2", value));
+    u_ring.read_register(REG_UNCORRECTABLE, value);
+    if (value < 16'd4) model.report($sformatf("ecc: uncorrectable count %0d, expected at least 4", value));
+    check_register(REG_FIRST_LOW, lines[2][15:0], "first uncorrectable address");
+    check_register(REG_FIRST_HIGH, {1'b1, 3'b000, lines[2][27:16]}, "first uncorrectable address");
+    send_command(COMMAND_CLEAR);
+    check_register(REG_CORRECTED, 16'h0000, "corrected count after clear");
+    check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count after clear");
+    check_register(REG_FIRST_HIGH, 16'h0000, "first uncorrectable address after clear");
+
+    step("poisoned fill beats, then stores of random data over part of the poisoned word");
+    poisoned = fresh_line(1'b1);
+    traffic.poison_lines[poisoned] = 2'b10;
+    load_miss(0, poisoned, "poisoned fill");
+    traffic.poison_lines.delete();
+    expect_flags(1, poisoned, 1, 1'b0, 1'b1, "poisoned fill beat");
+    expect_flags(0, poisoned, 0, 1'b0, 1'b0, "good beat of a poisoned fill");
+    for (int i = 0; i < 16; i++) begin
+      logic [15:0] enables;
+      enables = {8'($urandom) & 8'h7F, 8'($urandom)};
+      u_store.store(poisoned, enables, random_line());
+      expect_flags(i % 2, poisoned, 1, 1'b0, 1'b1, "store of random data over a poisoned word");
+    end
+    mbist_enter();
+    begin
+      logic [47:0] tags;
+      logic [63:0] data;
+      logic [63:0] check;
+      find_way(poisoned, way, tags);
+      if (way >= 0) begin
+        u_mbist.read(data_macro(bank_of(poisoned), way[0], 1'b1), set_of(poisoned), data);
+        u_mbist.read(macro_number(bank_of(poisoned), MACRO_ECC_WAY0 + way), set_of(poisoned), check);
+        if (check[15:8] != (ecc_check_bits(data) ^ POISON_SYNDROME))
+          model.report($sformatf("ecc: poisoned word holds check bits %h, expected the poison pattern %h", check[15:8],
+                                 ecc_check_bits(data) ^ POISON_SYNDROME));
+      end
+    end
+    mbist_leave();
+    u_store.store(poisoned, 16'hFF00, random_line());
+    expect_flags(0, poisoned, 1, 1'b0, 1'b0, "poisoned word overwritten whole");
+
+    step("with the ECC check off a load returns the word as stored, with no flag");
+    set_control(CONTROL_DEFAULT & ~CONTROL_ECC | CONTROL_RETAIN);
+    begin
+      line_t target;
+      target = fresh_line(1'b0);
+      line_hit(0, target);
+      mbist_enter();
+      flip_data(target, 0, 64'h0000_0000_0000_0800);
+      mbist_leave();
+      expect_flags(0, target, 0, 1'b0, 1'b0, "ECC check off");
+      set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+      expect_flags(1, target, 0, 1'b1, 1'b0, "ECC check on again");
+      line_hit(1, target);
+    end
+    set_control(CONTROL_DEFAULT);
+
+    step("error-free traffic around the faulty lines");
+    pool(19'h72000, 3, 8'd200, 6);
+    mixed(50, 30, 10, 20);
+    cycles(1000);
+    drain(20000);
+    sweep();
+  endtask
+
+  // TAG PARITY ERRORS
+  task automatic run_parity_errors();
+    line_t        lines [$];
+    line_t        others [$];
+    load_result_t result;
+    logic [15:0]  value;
+    int           way;
+    int           ways [10];
+
+    set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(make_line(19'h74000 + 19'(i), 8'(20 * i + 7), i[0]));
+      others.push_back(fresh_in_set(lines[i]));
+      line_hit(i % 2, lines[i]);
+      line_hit(1 - i % 2, others[i]);
+    end
+    cycles(40);
+
+    step("one bit of each kind in a way entry: tag, valid, dirty and parity");
+    mbist_enter();
+    flip_entry_bit(lines[0], 4, ways[0]);
+    flip_entry_bit(lines[1], 19, ways[1]);
+    set_dirty(lines[2]);
+    flip_entry_bit(lines[2], 20, ways[2]);
+    flip_entry_bit(lines[3], 22, ways[3]);
+    u_mbist.finish();
+    mbist_leave();
+    cycles(40);
+    for (int i = 0; i < 4; i++) begin
+      load(i % 2, {lines[i], 4'h0}, 4'hF, result);
+      if (!result.error || result.status == STATUS_HIT)
+        model.report($sformatf("parity: entry of line %h with bit flipped gave %s error %b, expected miss with error",
+                               lines[i], status_name(result.status), result.error));
+      line_hit(i % 2, lines[i]);
+    end
+
+    step("the failing entry is marked, and the marked way is skipped by replacement");
+    mbist_enter();
+    begin
+      logic [47:0] tags;
+      logic [63:0] word;
+      u_mbist.read(macro_number(bank_of(lines[0]), MACRO_TAG), set_of(lines[0]), word);
+      tags = word[47:0];
+      if (!tag_entry_parity_ok(tags[24*ways[0] +: 24]) || tags[24*ways[0] + 19] || !tags[24*ways[0] + 20])
+        model.report($sformatf("parity: entry of way %0d in set of line %h is %h, expected marked", ways[0], lines[0],
+                               tags[24*ways[0] +: 24]));
+    end
+
+    step("a victim that is marked, or that fails parity at the victim read only");
+    write_entry(lines[5], 0, tag_entry(19'h0, 1'b0, 1'b1));
+    model.inject_parity_fault(lines[5]);
+    flip_entry_bit(lines[4], 12, ways[4]);
+    model.forget_residents();
+    u_mbist.finish();
+    mbist_leave();
+    line_hit(0, fresh_in_set(lines[5]));
+    line_hit(1, fresh_in_set(lines[5]));
+    expect_load(0, lines[5], STATUS_MISS, "parity: line pushed out of the only free way");
+
+    step("an entry that fails parity first at the victim read");
+    set_control((CONTROL_DEFAULT & ~CONTROL_PARITY) | CONTROL_RETAIN);
+    traffic.fill_beat_percent = 0;
+    fork
+      line_hit(0, fresh_in_set(lines[4]));
+      begin
+        cycles(10);
+        set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+        traffic.fill_beat_percent = 100;
+      end
+    join
+    line_hit(1, fresh_in_set(lines[4]));
+
+    step("both ways marked: new lines of the set are kept once and never written");
+    mbist_enter();
+    write_entry(lines[6], 0, tag_entry(19'h0, 1'b0, 1'b1));
+    write_entry(lines[6], 1, tag_entry(19'h0, 1'b0, 1'b1));
+    model.forget_residents();
+    mbist_leave();
+    begin
+      line_t fresh;
+      fresh = fresh_in_set(lines[6]);
+      line_hit(0, fresh);
+      cycles(45);
+      load(0, {fresh, 4'h0}, 4'hF, result);
+      expect_status("parity: both ways marked", result, STATUS_MISS);
+      line_hit(0, fresh);
+    end
+
+    step("the release command turns marked entries into invalid ones");
+    // The release walk has no stated length, so the test waits for two passes over every set.
+    send_command(COMMAND_RELEASE);
+    cycles(1100);
+    mbist_enter();
+    begin
+      logic [63:0] word;
+      u_mbist.read(macro_number(bank_of(lines[6]), MACRO_TAG), set_of(lines[6]), word);
+      for (int candidate = 0; candidate < 2; candidate++) begin
+        if (word[24*candidate + 20] && !word[24*candidate + 19])
+          model.report($sformatf("parity: way %0d of the set of line %h still marked after the release command (%h)",
+                                 candidate, lines[6], word[47:0]));
+      end
+    end
+    mbist_leave();
+    begin
+      line_t first;
+      line_t second;
+      first = fresh_in_set(lines[6]);
+      second = fresh_in_set(lines[6]);
+      line_hit(0, first);
+      line_hit(1, second);
+      cycles(45);
+      load(0, {first, 4'h0}, 4'hF, result);
+      expect_status("parity: set after the release command", result, STATUS_HIT);
+      load(1, {second, 4'h0}, 4'hF, result);
+      expect_status("parity: set after the release command", result, STATUS_HIT);
+    end
+
+    step("with the check off nothing is flagged, and the flip shows once the check is back on");
+    set_control((CONTROL_DEFAULT & ~CONTROL_PARITY) | CONTROL_RETAIN);
+    mbist_enter();
+    flip_entry_bit(lines[7], 20, ways[7]);
+    model.mark_dirty(lines[7]);
+    mbist_leave();
+    load(1, {lines[7], 4'h0}, 4'hF, result);
+    if (result.error || result.status != STATUS_HIT)
+      model.report($sformatf("parity: check off gave %s error %b, expected hit without error",
+                             status_name(result.status), result.error));
+    set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+    load(1, {lines[7], 4'h0}, 4'hF, result);
+    if (!result.error || result.status == STATUS_HIT)
+      model.report($sformatf("parity: check on again gave %s error %b, expected miss with error",
+                             status_name(result.status), result.error));
+
+    settle_ring();
+    u_ring.read_register(REG_PARITY, value);
+    if (value < 16'd6) model.report($sformatf("parity: parity count %0d, expected at least 6", value));
+    send_command(COMMAND_CLEAR | COMMAND_RELEASE);
+    check_register(REG_PARITY, 16'h0000, "parity count after clear");
+    set_control(CONTROL_DEFAULT);
+
+    pool(19'h75000, 3, 8'd7, 8);
+    mixed(50, 30, 10, 20);
+    cycles(1000);
+    drain(20000);
+    sweep();
+  endtask
+
+endmodule
