@@ -162,7 +162,7 @@ module dcu_engine
     assign start = (state == STATE_IDLE) & enable;
 
     // PENDING REQUESTS
-    // One repair and one mark wait at a time; a request arriving while one waits is
+    // One repair and one mark wait at a time. A request arriving while one waits is
     // dropped, and the next access that sees the same error raises it again.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -393,6 +393,7 @@ module dcu_engine
                 end else if (~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
                     bank <= fill_line[0];
                     set <= fill_line[8:1];
+                    way <= lru_way;
                     target_tag <= fill_line[27:9];
                 end else if (walk_active) begin
                     bank <= walk_index[1];
@@ -418,12 +419,13 @@ module dcu_engine
     assign request_bank = bank;
     assign request_set = set;
     assign request_kind = (state == STATE_WRITE) ? write_kind : KIND_READ;
-    assign request_way = (state == STATE_READ & op == OP_FILL) ? lru_way : way;
+    assign request_way = way;
     assign request_choose = (op == OP_FILL);
     assign request_tag_mask = write_mask;
     assign request_entry = write_entry;
-    assign lru_bank = bank;
-    assign lru_set = set;
+    // The LRU way is read as the fill starts, to keep the 512-flop read off the macro enables
+    assign lru_bank = fill_line[0];
+    assign lru_set = fill_line[8:1];
 
     // Fill write data gets fresh check bits, and a poisoned word gets the poison pattern.
     // The buffer is final once its victim read is checked, so the check bits are

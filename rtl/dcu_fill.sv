@@ -68,6 +68,7 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        valid;
     logic [LFB_COUNT-1:0]        reserved;
     logic [LFB_COUNT-1:0]        req_sent;
+    logic [LFB_COUNT-1:0]        req_done;
     logic [LFB_COUNT-1:0]        no_alloc;
     logic [LFB_COUNT-1:0]        handled;
     logic [LFB_COUNT-1:0]        retired;
@@ -254,6 +255,7 @@ module dcu_fill #(
             valid <= '0;
             reserved <= '0;
             req_sent <= '0;
+            req_done <= '0;
             no_alloc <= '0;
             handled <= '0;
             retired <= '0;
@@ -285,6 +287,7 @@ module dcu_fill #(
                 if (allocate[index]) begin
                     valid[index] <= 1'b1;
                     req_sent[index] <= 1'b0;
+                    req_done[index] <= 1'b0;
                     no_alloc[index] <= ~alloc_enable;
                     handled[index] <= 1'b0;
                     retired[index] <= 1'b0;
@@ -300,6 +303,9 @@ module dcu_fill #(
                     end
                     if (request_load & (head_id == index[1:0])) begin
                         req_sent[index] <= 1'b1;
+                    end
+                    if (fill_req_valid & fill_req_ready & (fill_req_id == index[1:0])) begin
+                        req_done[index] <= 1'b1;
                     end
                     if (engine_take[index]) begin
                         handled[index] <= 1'b1;
@@ -380,7 +386,9 @@ module dcu_fill #(
     end
 
     assign lfb_no_alloc = no_alloc;
-    assign lfb_writeback = writeback & kept & ~retired;
+    // A kept buffer is written back only after its own fill request has left, so that
+    // request never names a line that is being evicted.
+    assign lfb_writeback = writeback & kept & ~retired & req_done;
     assign lfb_busy = |(valid | reserved);
 
     // FILL REQUEST ORDER
