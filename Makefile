@@ -1,0 +1,129 @@
+BUILD ?= build/dcu
+LFB_COUNT ?= 2
+FLOW_THREADS ?= 8
+CHECK_THREADS ?= 4
+PYTHON ?= python3
+
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= python3
+export TMPDIR := /tmp
+
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := $(wildcard constraints/*.sdc)
+YOSYS = BUILD=$(BUILD) DESIGN_JSON=design.json LFB_COUNT=$(LFB_COUNT) yosys -q -c
+OPENROAD = BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+CHECK = BUILD=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+SIGNOFF = signoff run signoff/dcu.toml
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn global-place place image model bench early check-floorplan \
+        check-floorplan-case lfb-count ci clean
+
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+image: $(BUILD)/place.png
+
+# INPUT DIGESTS
+# A stage reruns when the content of its scripts, settings or input database changes, not its
+# date. Each digest file is rewritten only when the digest differs.
+$(BUILD)/%.digest: FORCE
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(filter-out FORCE,$^); echo "LFB_COUNT=$(LFB_COUNT)"; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+FORCE:
+
+$(BUILD)/synth.digest: flow/synth.tcl flow/abc.script design.json $(RTL)
+$(BUILD)/floorplan.digest: flow/floorplan.tcl flow/settings.tcl $(SDC) $(BUILD)/synth.v
+$(BUILD)/scan.digest: flow/scan.tcl flow/settings.tcl $(SDC) $(BUILD)/floorplan.odb
+$(BUILD)/pdn.digest: flow/pdn.tcl flow/settings.tcl $(SDC) $(BUILD)/scan.odb
+$(BUILD)/place.digest: flow/place.tcl flow/stitch.tcl flow/settings.tcl $(SDC) $(BUILD)/pdn.odb
+
+# STAGES
+$(BUILD)/synth.v: $(BUILD)/synth.digest
+	$(YOSYS) flow/synth.tcl -l $(BUILD)/synth.log
+	@grep -E "cells$$|Chip area" $(BUILD)/synth_stat.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.digest
+	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/scan.odb: $(BUILD)/scan.digest
+	$(OPENROAD) -log $(BUILD)/scan.log flow/scan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.digest
+	$(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+# Global placement ends with the stitched chains in global_place.odb, which CI stops at.
+$(BUILD)/global_place.odb: $(BUILD)/place.digest
+	PLACE_STOP=global $(OPENROAD) -log $(BUILD)/global_place.log flow/place.tcl
+
+global-place: $(BUILD)/global_place.odb
+
+$(BUILD)/place.odb: $(BUILD)/place.digest
+	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def $(BUILD)/place.png > $(BUILD)/image.log
+
+$(BUILD)/place.png: $(BUILD)/place.odb
+
+# CHECKS
+model:
+	$(MAKE) -C model
+
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+# PLACED selects the database that the early sign-off and the floorplan check read.
+PLACED ?= $(BUILD)/place.odb
+
+early: $(PLACED)
+	$(SIGNOFF) --early $(PLACED)
+
+check-floorplan: $(PLACED)
+	DESIGN=$(PLACED) $(CHECK) scripts/check_floorplan.tcl
+
+# The check must fail on the bad floorplan under tests/cases, for the reasons that it holds.
+check-floorplan-case:
+	@mkdir -p $(BUILD)/cases
+	! DESIGN=tests/cases/floorplan_misplaced.def $(CHECK) scripts/check_floorplan.tcl > $(BUILD)/cases/check_floorplan.log
+	grep -q "FAIL outline" $(BUILD)/cases/check_floorplan.log
+	grep -q "FAIL orientation" $(BUILD)/cases/check_floorplan.log
+	grep -q "FAIL pin side" $(BUILD)/cases/check_floorplan.log
+	@echo "check-floorplan-case: the check failed on its bad input"
+
+# The line-fill buffer count is the one of 2 and 3 whose netlist is nearer 30,000 cells.
+lfb-count:
+	for count in 2 3; do \
+	    mkdir -p $(BUILD)/lfb$$count; \
+	    BUILD=$(BUILD)/lfb$$count DESIGN_JSON=design.json LFB_COUNT=$$count yosys -q -c flow/synth.tcl \
+	        -l $(BUILD)/lfb$$count/synth.log || exit 1; \
+	    echo "LFB_COUNT=$$count $$(grep -E 'cells$$' $(BUILD)/lfb$$count/synth_stat.txt | head -1)"; \
+	done
+
+# CI
+# Runs from a fresh clone: sign-off of the sources and bench, the flow through global
+# placement, the early sign-off of that database and the floorplan check with its bad case.
+# A step that fails does not stop the rest, and the run fails at the end.
+CI_STEPS = bench global-place early check-floorplan check-floorplan-case
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) $$step PLACED=$(BUILD)/global_place.odb; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)
+
+-include flow/backend.mk

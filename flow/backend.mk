@@ -1,0 +1,85 @@
+# Run alone (make -f flow/backend.mk), this file defines what the top Makefile otherwise gives.
+ifeq ($(origin OPENROAD),undefined)
+BUILD ?= build/dcu
+FLOW_THREADS ?= 8
+CHECK_THREADS ?= 4
+PYTHON ?= python3
+OPENROAD = BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+CHECK = BUILD=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+$(BUILD)/%.digest: FORCE
+	@mkdir -p $(BUILD)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+FORCE:
+endif
+
+VIEWS = $(BUILD)/views
+CORNERS = slow typ fast
+MODES = func shift
+SETTINGS = flow/settings.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: cts route final views signoff-own signoff-own-cases
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+views: $(VIEWS)/done
+
+# INPUT DIGESTS
+# A stage reruns when the content of its scripts or input database changes, not its date.
+$(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
+$(BUILD)/route.digest: flow/route.tcl $(SETTINGS) $(BUILD)/cts.odb
+$(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/route.odb
+$(BUILD)/views.digest: flow/views.tcl $(SETTINGS) $(BUILD)/final.odb
+
+# STAGES
+$(BUILD)/cts.odb: $(BUILD)/cts.digest
+	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route.digest
+	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/final.digest
+	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
+
+# Each corner's Liberty and SPEF and each mode's SDC come from a session of their own.
+$(VIEWS)/done: $(BUILD)/views.digest
+	@mkdir -p $(VIEWS)
+	for view in $(CORNERS) $(MODES); do \
+	    VIEW=$$view $(OPENROAD) -log $(VIEWS)/$$view.log flow/views.tcl || exit 1; \
+	done
+	touch $@
+
+# OWN SIGN-OFF
+# Targets that the sign-off command does not measure. Each script exits non-zero on a miss and
+# on anything that it cannot read.
+signoff-own: $(VIEWS)/done
+	$(PYTHON) scripts/signoff/scan_shift.py $(BUILD)/final.v --work $(BUILD)/own/scan_shift --threads $(CHECK_THREADS)
+	$(PYTHON) scripts/signoff/fourstate.py --work $(BUILD)/own/fourstate
+	DESIGN=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) SDC=constraints/dcu_func.sdc $(CHECK) scripts/signoff/insertion_delay.tcl
+	DESIGN=$(BUILD)/final.odb $(CHECK) scripts/signoff/hold_buffers.tcl
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	    DESIGN=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) SDC=constraints/dcu_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	        $(CHECK) scripts/signoff/clock_slew.tcl || exit 1; \
+	done; done
+	DESIGN=$(BUILD)/final.odb $(CHECK) scripts/signoff/outline.tcl
+
+# Each script must fail on its bad input under tests/cases, for the reason that the case holds.
+CASES = $(BUILD)/own/cases
+signoff-own-cases:
+	@mkdir -p $(CASES)
+	! $(PYTHON) scripts/signoff/scan_shift.py tests/cases/scan_broken_chain.v --work $(CASES)/scan_shift > $(CASES)/scan_shift.log
+	grep -q "FAIL no pattern came out of chain 1" $(CASES)/scan_shift.log
+	! $(PYTHON) scripts/signoff/fourstate.py --design tests/cases/fourstate_unreset/design.json --work $(CASES)/fourstate > $(CASES)/fourstate.log
+	grep -q "FAIL .* unknown control output samples" $(CASES)/fourstate.log
+	! DESIGN=tests/cases/clock_delay_chain.v SDC=tests/cases/clock_case.sdc $(CHECK) scripts/signoff/insertion_delay.tcl > $(CASES)/insertion_delay.log
+	grep -q "FAIL 1 clocks over 3.0 ns" $(CASES)/insertion_delay.log
+	! DESIGN=tests/cases/hold_heavy.v $(CHECK) scripts/signoff/hold_buffers.tcl > $(CASES)/hold_buffers.log
+	grep -q "FAIL hold buffers take" $(CASES)/hold_buffers.log
+	! DESIGN=tests/cases/clock_overload.v SDC=tests/cases/clock_case.sdc MODE=func CORNER=slow $(CHECK) scripts/signoff/clock_slew.tcl > $(CASES)/clock_slew.log
+	grep -q "FAIL .* clock pins over 0.6 ns" $(CASES)/clock_slew.log
+	! DESIGN=tests/cases/outline_square.def $(CHECK) scripts/signoff/outline.tcl > $(CASES)/outline.log
+	grep -q "FAIL 2 of 2 targets missed" $(CASES)/outline.log
+	@echo "signoff-own-cases: every script failed on its bad input"

@@ -1,0 +1,563 @@
+source flow/settings.tcl
+read_db $build/place.odb
+read_constraints
+
+# CLOCK WIRES
+# Clock nets keep to Metal3 to Metal5, the signal layers of least resistance, and are
+# estimated on Metal3, the most resistive of the three.
+proc clock_wires {} {
+    set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+    set_wire_rc -clock -layer Metal3
+}
+clock_wires
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set leaf_buffer sg13g2_buf_8
+set trunk_buffer sg13g2_buf_8
+set tree_leaf_buffer sg13g2_buf_4
+set pad_buffer sg13g2_buf_2
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [um $x] [um $y]]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc timing_pins {iterms} {
+    return [lmap iterm $iterms {sta::find_pin [pin_name $iterm]}]
+}
+
+# Buffers the given pins of a net, or all of its loads, and returns the new instance. The tool
+# appends a number to the buffer's and the net's name, and the two must differ for the netlist.
+proc add_buffer {cell net iterms location name} {
+    set pins {}
+    if {[llength $iterms]} {
+        set pins [list -load_pins [timing_pins $iterms]]
+    }
+    set inst [insert_buffer -buffer_cell $cell -net $net {*}$pins -location $location -buffer_name $name -net_name ${name}_net]
+    return [[ord::get_db_block] findInst [get_full_name $inst]]
+}
+
+# MACRO ROWS
+# Macros that share a vertical extent form a row. A gap of more than 40 um between two rows is
+# a channel (A, T and B from north to south), and the rows' outer edges bound the north and
+# south bands.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 14} {
+    utl::error CTS 901 "expected 14 macros, found [llength $macros]"
+}
+set rows {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    dict set rows [$box yMin] [$box yMax]
+}
+set edges {}
+foreach bottom [lsort -integer -decreasing [dict keys $rows]] {
+    lappend edges [list $bottom [dict get $rows $bottom]]
+}
+set regions [list north [expr {([lindex $edges 0 1] + [$core yMax]) / 2}]]
+set channel_names {channel_a channel_t channel_b}
+for {set i 1} {$i < [llength $edges]} {incr i} {
+    set upper_bottom [lindex $edges [expr {$i - 1}] 0]
+    set lower_top [lindex $edges $i 1]
+    if {$upper_bottom - $lower_top > 40 * $dbu} {
+        set channel_names [lassign $channel_names name]
+        if {$name eq ""} {
+            utl::error CTS 906 "more than three channels between the macro rows"
+        }
+        dict set regions $name [expr {($upper_bottom + $lower_top) / 2}]
+    }
+}
+dict set regions south [expr {([lindex $edges end 0] + [$core yMin]) / 2}]
+
+# SPINE
+# The spine runs between the even bank's east edge and the odd bank's west edge.
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+}
+set spine_x [um [expr {($west_edge + $east_edge) / 2}]]
+puts [format "cts: spine at x %.1f um, %d regions" $spine_x [dict size $regions]]
+
+# EARLIER BUFFERS
+# Port buffering or repair may have put buffers on a clock ahead of the tree. They are taken
+# out, so that every tree is built from its port.
+proc clock_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+        lappend found [$inst getName]
+        lappend found {*}[clock_buffers [[$inst findITerm X] getNet]]
+    }
+    return $found
+}
+foreach port {clk ring_clk} {
+    set names [clock_buffers [[$block findBTerm $port] getNet]]
+    if {[llength $names]} {
+        set before [llength [$block getInsts]]
+        remove_buffers $names
+        if {[llength [$block getInsts]] != $before - [llength $names]} {
+            utl::error CTS 910 "removing the buffers on $port removed others too"
+        }
+        puts "cts: removed [llength $names] buffers from $port ahead of the tree"
+    }
+}
+
+# CLOCK SINKS
+# Every pin on the clk port's net must be a register, clock gate or macro clock pin, so that the
+# tree below is built from scratch.
+set clock_net [[$block findBTerm clk] getNet]
+set register_sinks {}
+set gate_sinks {}
+set macro_sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        utl::error CTS 902 "clk is driven by [pin_name $iterm] ahead of the tree"
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend macro_sinks $iterm
+    } elseif {[$master getName] in $clock_gate_masters} {
+        lappend gate_sinks $iterm
+    } elseif {[$master isSequential]} {
+        lappend register_sinks $iterm
+    } else {
+        utl::error CTS 903 "clk reaches [pin_name $iterm] ([$master getName]) ahead of the tree"
+    }
+}
+puts "cts: [llength $register_sinks] register, [llength $gate_sinks] clock gate and [llength $macro_sinks] macro clock pins on clk"
+
+proc nearest_region {y} {
+    set best ""
+    foreach {region tap_y} $::regions {
+        set distance [expr {abs($y - [um $tap_y])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $region
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# REGION TAPS
+# Each register joins the band or channel nearest to it in height, and the even bank, the
+# spine or the odd bank across it. A branch buffer on the spine feeds the band's parts, and
+# each part gets a tap buffer at its sinks' centre, which the tree builder takes as the root of
+# that part's tree. Clock gates hang on the branch beside the taps, so that the gate and the
+# tree behind it take the place of a tap's tree. Where a band has more gates than the branch
+# can drive, they share gate taps of up to 8.
+set region_pins {}
+foreach iterm $register_sinks {
+    lassign [pin_location $iterm] x y
+    if {$x < [um $west_edge]} {
+        set side west
+    } elseif {$x > [um $east_edge]} {
+        set side east
+    } else {
+        set side spine
+    }
+    dict lappend region_pins [nearest_region $y],$side $iterm
+}
+set region_gates {}
+foreach iterm $gate_sinks {
+    dict lappend region_gates [nearest_region [lindex [pin_location $iterm] 1]] $iterm
+}
+set balance_inputs {}
+set tree_roots {}
+set branch_buffers {}
+set fixed_buffers {}
+foreach {region tap_y} $regions {
+    set branch_loads {}
+    foreach side {west spine east} {
+        if {![dict exists $region_pins $region,$side]} continue
+        set pins [dict get $region_pins $region,$side]
+        set location [list [lindex [centre $pins] 0] [um $tap_y]]
+        set tap [add_buffer $trunk_buffer clk $pins $location clk_tap_${region}_$side]
+        lappend fixed_buffers $tap
+        lappend tree_roots [[$tap findITerm X] getNet]
+        lappend branch_loads [$tap findITerm A]
+        puts [format "cts: %-9s %-5s tap at %.0f, %.0f um, %d sinks" $region $side {*}$location [llength $pins]]
+    }
+    set gates {}
+    if {[dict exists $region_gates $region]} {
+        set gates [lsort -real -index 1 [lmap iterm [dict get $region_gates $region] {list $iterm [lindex [pin_location $iterm] 0]}]]
+        set gates [lmap item $gates {lindex $item 0}]
+    }
+    if {[llength $branch_loads] + [llength $gates] <= 8} {
+        lappend branch_loads {*}$gates
+    } else {
+        for {set first 0} {$first < [llength $gates]} {incr first 8} {
+            set group [lrange $gates $first [expr {$first + 7}]]
+            set gate_tap [add_buffer $trunk_buffer clk $group [centre $group] clk_gates_${region}_[expr {$first / 8}]]
+            lappend fixed_buffers $gate_tap
+            lappend branch_loads [$gate_tap findITerm A]
+        }
+        puts "cts: $region [llength $gates] clock gates on gate taps"
+    }
+    if {[llength $branch_loads] > 8} {
+        utl::error CTS 908 "the $region branch would drive [llength $branch_loads] loads"
+    }
+    if {[llength $branch_loads]} {
+        lappend balance_inputs {*}$branch_loads
+        lappend branch_buffers [add_buffer $trunk_buffer clk $branch_loads [list $spine_x [um $tap_y]] clk_branch_$region]
+    }
+}
+
+# MACRO BRANCH
+# The macro clock pins sit mid-channel, next to the channel's tap. Each channel side gets a leaf
+# buffer for its macros and each channel a buffer on the spine, so that the macros are clocked
+# ahead of the registers with short, sharp edges.
+set macro_groups {}
+foreach iterm $macro_sinks {
+    lassign [pin_location $iterm] x y
+    set side [expr {$x < $spine_x ? "west" : "east"}]
+    dict lappend macro_groups [nearest_region $y],$side $iterm
+}
+set macro_channel_buffers {}
+set macro_leaf_buffers {}
+foreach {region tap_y} $regions {
+    set leaf_inputs {}
+    foreach side {west east} {
+        if {![dict exists $macro_groups $region,$side]} continue
+        set pins [dict get $macro_groups $region,$side]
+        if {[llength $pins] > 8} {
+            utl::error CTS 904 "[llength $pins] macro clock pins on the $side side of $region exceed a fanout of 8"
+        }
+        set leaf [add_buffer $leaf_buffer clk $pins [centre $pins] clk_macro_${region}_$side]
+        lappend macro_leaf_buffers $leaf
+        lappend leaf_inputs [$leaf findITerm A]
+    }
+    if {[llength $leaf_inputs]} {
+        lappend macro_channel_buffers [add_buffer $trunk_buffer clk $leaf_inputs [list $spine_x [um $tap_y]] clk_macro_$region]
+        puts [format "cts: %-9s macro branch, %d leaf buffers" $region [llength $leaf_inputs]]
+    }
+}
+
+# TRUNK
+# The root sits inside the north edge at the clk pin. Trunk buffers at the middle of the spine
+# drive the branches above and below it and, apart, the macro channels.
+set spine_middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+set register_trunks {}
+foreach half {north south} offset {10 -10} {
+    set loads {}
+    foreach inst $branch_buffers {
+        set above [expr {[lindex [pin_location [$inst findITerm A]] 1] > $spine_middle}]
+        if {$above == ($half eq "north")} {
+            lappend loads [$inst findITerm A]
+        }
+    }
+    if {[llength $loads]} {
+        lappend register_trunks [add_buffer $trunk_buffer clk $loads [list [expr {$spine_x - 10}] [expr {$spine_middle + $offset}]] clk_trunk_$half]
+    }
+}
+set macro_inputs [lmap inst $macro_channel_buffers {$inst findITerm A}]
+set macro_trunk [add_buffer $trunk_buffer clk $macro_inputs [list [expr {$spine_x + 10}] $spine_middle] clk_trunk_macros]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set root_y [expr {[um [$core yMax]] - 10}]
+set root [add_buffer $trunk_buffer clk {} [list $root_x $root_y] clk_root]
+
+# Inserted buffers land off the rows: legalize them now and fix them for the tree builder.
+detailed_placement
+foreach inst [concat $root $register_trunks $macro_trunk $branch_buffers $fixed_buffers $macro_channel_buffers $macro_leaf_buffers] {
+    $inst setPlacementStatus FIRM
+}
+
+# REGION TREES
+# Below each tap, each clock gate and the ring_clk root, the sinks are grouped by location into
+# clusters of at most 8, the clusters' buffers again into groups of 8, and so on, so that every
+# sink of a tree sits at the same depth with the fewest levels that the fanout limit allows.
+# A leaf cluster also splits when it spans more than 300 um, to keep leaf wires short.
+proc span {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Splits {iterm x y} items into groups of at most 8 by cutting across the longer side.
+proc partition {items max_span} {
+    set count [llength $items]
+    lassign [span $items] width height
+    if {$count == 1 || ($count <= 8 && max($width, $height) <= $max_span)} {
+        return [list $items]
+    }
+    set parts [expr {max(2, ($count + 7) / 8)}]
+    set first_count [expr {max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts)))}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    return [concat [partition [lrange $sorted 0 [expr {$first_count - 1}]] $max_span] \
+        [partition [lrange $sorted $first_count end] $max_span]]
+}
+
+proc build_tree {sinks name} {
+    set level 0
+    set buffers 0
+    while {1} {
+        set items [lmap iterm $sinks {concat [list $iterm] [pin_location $iterm]}]
+        set groups [partition $items [expr {$level == 0 ? 300.0 : 1e9}]]
+        if {[llength $groups] == 1} break
+        set cell [expr {$level == 0 ? $::tree_leaf_buffer : $::trunk_buffer}]
+        set sinks {}
+        set index 0
+        foreach group $groups {
+            set pins [lmap item $group {lindex $item 0}]
+            set net [[[lindex $pins 0] getNet] getName]
+            set buffer [add_buffer $cell $net $pins [centre $pins] ${name}_l${level}_$index]
+            lappend sinks [$buffer findITerm A]
+            incr index
+            incr buffers
+        }
+        incr level
+    }
+    return [list $level $buffers]
+}
+
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# ring_clk gets a root buffer inside the west edge at its pin.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set port_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_location [list [expr {[um [$core xMin]] + 10}] [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
+set ring_root [add_buffer $trunk_buffer [$ring_net getName] [loads $ring_net] $ring_location ring_clk_root]
+lappend tree_roots [[$ring_root findITerm X] getNet]
+# A clock gate is a small cell, so it drives one trunk buffer at the centre of its registers,
+# which drives the tree.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gate_masters} {
+        set net [[$inst findITerm GCLK] getNet]
+        set driver [add_buffer $trunk_buffer [$net getName] [loads $net] [centre [loads $net]] clk_gate_driver]
+        lappend tree_roots [[$driver findITerm X] getNet]
+    }
+}
+foreach net $tree_roots {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    set sinks [loads $net]
+    lassign [build_tree $sinks clk_tree_$driver] levels count
+    puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers" $driver [llength $sinks] $levels $count]
+}
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK ARRIVALS
+# Late arrival at the slow corner, which the tree is balanced to.
+proc arrival {iterm} {
+    return [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Sinks of a tree root: register and macro clock pins found below it through buffers and gates.
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && [$master getName] ni $::clock_gate_masters)} {
+            lappend sinks $iterm
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend sinks {*}[tree_sinks [$output getNet]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Sinks behind the input pin of a tap, gate or trunk buffer.
+proc unit_sinks {input} {
+    set sinks {}
+    foreach output [[$input getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+    }
+    return $sinks
+}
+
+# Adds buffers in front of an input pin until the sinks behind it arrive within half a pad
+# buffer's delay of the target. The first guess takes a pad at 0.1 ns.
+proc pad_branch {input sinks target} {
+    set name [[$input getInst] getName]
+    set pads {}
+    set step 0.1
+    for {set round 0} {$round < 6} {incr round} {
+        set early [expr {$target - [mean_arrival $sinks]}]
+        set count [expr {int(round($early / $step))}]
+        if {$count == 0} break
+        if {$count > 0} {
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [pin_location $input] x y
+                lappend pads [add_buffer $::pad_buffer [[$input getNet] getName] [list $input] [list [expr {$x - 4}] $y] ${name}_pad]
+            }
+        } else {
+            set count [expr {min(-$count, [llength $pads])}]
+            if {$count == 0} break
+            set names [lmap pad [lrange $pads end-[expr {$count - 1}] end] {$pad getName}]
+            set pads [lrange $pads 0 end-$count]
+            set before [llength [[ord::get_db_block] getInsts]]
+            remove_buffers $names
+            if {[llength [[ord::get_db_block] getInsts]] != $before - $count} {
+                utl::error CTS 907 "removing $names removed other buffers too"
+            }
+        }
+        estimate_parasitics -placement
+        set after [expr {$target - [mean_arrival $sinks]}]
+        if {[llength $pads] && $after != $early} {
+            set step [expr {max(0.03, abs(($early - $after) / $count))}]
+        }
+    }
+    return [llength $pads]
+}
+
+# REGION BALANCE
+# Taps and gates differ in the depth of the tree behind them, so those whose sinks arrive
+# early on average are padded to the latest.
+report_checks -path_delay max > /dev/null
+set unit_sinks {}
+set latest 0.0
+foreach input $balance_inputs {
+    set sinks [unit_sinks $input]
+    if {![llength $sinks]} continue
+    dict set unit_sinks $input $sinks
+    set latest [expr {max($latest, [mean_arrival $sinks])}]
+}
+dict for {input sinks} $unit_sinks {
+    set before [mean_arrival $sinks]
+    set added [pad_branch $input $sinks $latest]
+    puts [format "cts: %-28s %4d sinks, mean arrival %.3f ns, %d pad buffers" [[$input getInst] getName] [llength $sinks] $before $added]
+}
+
+# MACRO OFFSET
+# The macros are clocked 0.8 ns before the registers' mean arrival, which gives the RAM stage
+# the time that the ARB stage gives up. If the macro branch is late, the register trunk is padded.
+set all_register_sinks [concat {*}[dict values $unit_sinks]]
+set macro_offset 0.8
+set register_mean [mean_arrival $all_register_sinks]
+set macro_mean [mean_arrival $macro_sinks]
+if {$macro_mean > $register_mean - $macro_offset} {
+    set target [expr {$macro_mean + $macro_offset}]
+    foreach trunk $register_trunks {
+        pad_branch [$trunk findITerm A] [unit_sinks [$trunk findITerm A]] $target
+    }
+    set register_mean [mean_arrival $all_register_sinks]
+}
+pad_branch [$macro_trunk findITerm A] $macro_sinks [expr {$register_mean - $macro_offset}]
+set register_mean [mean_arrival $all_register_sinks]
+set macro_mean [mean_arrival $macro_sinks]
+puts [format "cts: registers' mean arrival %.3f ns, macros' %.3f ns, offset %.3f ns" \
+    $register_mean $macro_mean [expr {$register_mean - $macro_mean}]]
+
+# TREE FIGURES
+set arrivals [lmap iterm $all_register_sinks {arrival $iterm}]
+puts [format "cts: register arrivals %.3f to %.3f ns at the slow corner" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+set latest_units {}
+dict for {input sinks} $unit_sinks {
+    set times [lmap iterm $sinks {arrival $iterm}]
+    lappend latest_units [list [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] [[$input getInst] getName]]
+}
+foreach unit [lrange [lsort -real -decreasing -index 0 $latest_units] 0 4] {
+    puts [format "cts: latest below %-30s %.3f to %.3f ns" [lindex $unit 2] [lindex $unit 1] [lindex $unit 0]]
+}
+set macro_slew 0.0
+foreach iterm $macro_sinks {
+    set macro_slew [expr {max($macro_slew, [get_property [sta::find_pin [pin_name $iterm]] slew_max])}]
+}
+puts [format "cts: macro clock pins' slew at most %.3f ns" $macro_slew]
+if {$macro_slew > 0.2} {
+    utl::warn CTS 909 [format "macro clock slew %.3f ns is over 0.2 ns" $macro_slew]
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build/cts_latency.rpt
+report_clock_skew > $build/cts_skew.rpt
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints
+clock_wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "cts: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+        [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+        [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_drv.rpt
+
+write_db $build/cts.odb

@@ -1,0 +1,59 @@
+source flow/settings.tcl
+read_db $build/pdn.odb
+read_constraints
+
+# TIE CELLS
+# Synthesis leaves one tie-high on the reset pins of every flop without a reset, some 5,000
+# loads. Each load gets a tie of its own beside it.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# GLOBAL PLACEMENT
+# A target density of 0.55 leaves room beside the macro pins and the port registers for the
+# buffers that repair and hold fixing will add.
+global_placement -timing_driven -density 0.55
+
+# SCAN CHAINS
+source flow/stitch.tcl
+
+# PORT BUFFERS
+# scan_en and test_mode are held by case analysis in every mode, which buffer_ports skips.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+check_constraints $build/place_check_setup.rpt
+write_db $build/global_place.odb
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    exit
+}
+
+# TIMING REPAIR
+# Both corners are loaded, so every repair holds at the slow and the fast views.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+
+# Legalizing moves cells off their ideal spots, so setup is repaired once more.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_wns -max
+report_tns -max
+foreach corner $::corners {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_setup_$corner.rpt
+    report_checks -path_delay max -corner $corner -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max 0 -format end > $build/place_violators_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+
+write_db $build/place.odb
+write_def $build/place.def

@@ -1,0 +1,56 @@
+source flow/settings.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints
+
+# Clock nets keep to Metal3 to Metal5, as the tree was estimated.
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+set_wire_rc -clock -layer Metal3
+
+proc report_corners {stage} {
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+
+# GLOBAL ROUTE
+# The lower layers keep room for pin access, which shortens detailed routing. Metal1 carries
+# the rails and the cells' pins, so it takes only short jumps.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30 -congestion_report_file $build/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+
+# FILL
+# Filler goes in before detailed routing, so the router sees every cell. No decap cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+puts "route: detailed routing on $threads threads"
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Diodes that the global-route estimate missed are added here, and only those nets are rerouted.
+for {set round 0} {$round < 2} {incr round} {
+    if {[check_antennas -report_file $build/route_antenna.rpt] == 0} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+check_antennas -report_file $build/route_antenna.rpt
+write_db $build/route.odb

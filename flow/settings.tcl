@@ -1,0 +1,70 @@
+set build $::env(BUILD)
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $threads
+
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+
+# CORNERS
+# A session may set ::corners before sourcing this file to load only some of them. The SRAM
+# fast view is characterized at -55 C and the cells' at -40 C, and both serve as the fast corner.
+if {![info exists ::corners]} {
+    set ::corners {slow fast}
+}
+set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set rcx_rules [dict create \
+    slow $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules \
+    typ $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules \
+    fast $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules]
+define_corners {*}$::corners
+foreach corner $::corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $macro_views $corner].lib
+    }
+}
+
+# STRICT CONSTRAINTS
+# OpenSTA only warns when an SDC name matches nothing, and then drops the constraint.
+# The flow stops there instead.
+rename ::sta::sta_warn ::sta::sta_warn_plain
+proc ::sta::sta_warn {id message} {
+    if {[string match "*not found*" $message]} {
+        utl::error STA $id $message
+    }
+    ::sta::sta_warn_plain $id $message
+}
+
+# Applies cell use, layers, wire models and the functional constraints to a linked design.
+proc read_constraints {} {
+    # CELL USE
+    set_dont_use {sg13g2_lgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16 sg13g2_ebufn_* sg13g2_einvn_*}
+
+    # ROUTING LAYERS
+    set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+    # WIRE ESTIMATES
+    # Resistance in kOhm/um and capacitance in pF/um. These include vias and coupling, which
+    # the LEF's sheet values leave out, so placement does not see the long nets too fast.
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+
+    read_sdc constraints/dcu_func.sdc
+}
+
+# Stops the run on any unclocked register, missing port delay or unconstrained endpoint.
+proc check_constraints {report} {
+    check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks -multiple_clock > $report
+    set text [string trim [read [set handle [open $report]]]][close $handle]
+    if {$text ne ""} {
+        puts $text
+        utl::error FLW 1 "check_setup found problems, see $report"
+    }
+}

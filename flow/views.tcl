@@ -1,0 +1,45 @@
+# One view set per session, named by VIEW: a corner (slow, typ, fast) gives that corner's SPEF and
+# Liberty; a mode (func, shift) gives that mode's SDC, and func also the LEF and the netlist.
+set view $::env(VIEW)
+set ::corners [expr {$view in {slow typ fast} ? [list $view] : {slow}}]
+source flow/settings.tcl
+read_db $build/final.odb
+set views $build/views
+file mkdir $views
+set ::clock_tree_built 1
+
+# A timing model counts the input driver into every arc, which the integrating level adds
+# again with its own driver. The SDC is therefore read without set_driving_cell.
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell {args} {}
+
+# SDC, LEF AND NETLIST
+if {$view in {func shift}} {
+    if {$view eq "func"} {
+        read_constraints
+        write_abstract_lef -bloat_occupied_layers $views/dcu.lef
+        write_verilog $views/dcu.v
+    } else {
+        read_sdc constraints/dcu_shift.sdc
+    }
+    write_sdc -no_timestamp $views/dcu_$view.sdc
+    exit
+}
+
+# One corner must be loaded alone, or the fast view takes the slow clock-to-output times.
+set loaded [sta::scenes]
+if {$loaded ne [list $view]} {
+    utl::error FLW 901 "views for $view need that corner alone, but the session loaded $loaded"
+}
+read_constraints
+
+# PARASITICS
+define_process_corner -ext_model_index 0 $view
+extract_parasitics -ext_model_file [dict get $rcx_rules $view]
+write_spef $views/dcu_$view.spef
+read_spef $views/dcu_$view.spef
+
+# TIMING MODEL
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name dcu_$view -cell_name dcu $views/dcu_$view.lib

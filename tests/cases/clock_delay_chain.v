@@ -1,0 +1,37 @@
+// Clock through fourteen delay cells to one register, far past the insertion limit.
+module dcu (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire high;
+  wire delayed_0;
+  wire delayed_1;
+  wire delayed_2;
+  wire delayed_3;
+  wire delayed_4;
+  wire delayed_5;
+  wire delayed_6;
+  wire delayed_7;
+  wire delayed_8;
+  wire delayed_9;
+  wire delayed_10;
+  wire delayed_11;
+  wire delayed_12;
+  wire delayed_13;
+  sg13g2_tiehi tie (.L_HI(high));
+  sg13g2_dlygate4sd3_1 delay_0 (.A(clk), .X(delayed_0));
+  sg13g2_dlygate4sd3_1 delay_1 (.A(delayed_0), .X(delayed_1));
+  sg13g2_dlygate4sd3_1 delay_2 (.A(delayed_1), .X(delayed_2));
+  sg13g2_dlygate4sd3_1 delay_3 (.A(delayed_2), .X(delayed_3));
+  sg13g2_dlygate4sd3_1 delay_4 (.A(delayed_3), .X(delayed_4));
+  sg13g2_dlygate4sd3_1 delay_5 (.A(delayed_4), .X(delayed_5));
+  sg13g2_dlygate4sd3_1 delay_6 (.A(delayed_5), .X(delayed_6));
+  sg13g2_dlygate4sd3_1 delay_7 (.A(delayed_6), .X(delayed_7));
+  sg13g2_dlygate4sd3_1 delay_8 (.A(delayed_7), .X(delayed_8));
+  sg13g2_dlygate4sd3_1 delay_9 (.A(delayed_8), .X(delayed_9));
+  sg13g2_dlygate4sd3_1 delay_10 (.A(delayed_9), .X(delayed_10));
+  sg13g2_dlygate4sd3_1 delay_11 (.A(delayed_10), .X(delayed_11));
+  sg13g2_dlygate4sd3_1 delay_12 (.A(delayed_11), .X(delayed_12));
+  sg13g2_dlygate4sd3_1 delay_13 (.A(delayed_12), .X(delayed_13));
+  sg13g2_dfrbpq_1 register (.CLK(delayed_13), .D(d), .RESET_B(high), .Q(q));
+endmodule
