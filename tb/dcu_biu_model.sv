@@ -64,6 +64,7 @@ module dcu_biu_model
   logic [63:0] last_evict_data;
 
   logic        in_reset;
+  int          first_id;             // id of the first request after the last reset, -1 before it
   longint      release_cycle;
   longint      requests;
   longint      beats;
@@ -84,6 +85,7 @@ module dcu_biu_model
     last_req_waiting = 1'b0;
     last_evict_waiting = 1'b0;
     in_reset = 1'b1;
+    first_id = -1;
     release_cycle = 0;
     requests = 0;
     beats = 0;
@@ -125,10 +127,6 @@ module dcu_biu_model
       if (outstanding[i].beats_left == 2'b01 || outstanding[i].beats_left == 2'b10) return 1'b1;
     end
     return 1'b0;
-  endfunction
-
-  function automatic int outstanding_count();
-    return outstanding.size();
   endfunction
 
   // EVICTION PORT
@@ -193,6 +191,7 @@ module dcu_biu_model
       end
       if ((evict_open && evict_line == fill_req_addr) || (evict_valid && evict_addr == fill_req_addr))
         model.report($sformatf("fill_req: line %h requested before its eviction was transferred", fill_req_addr));
+      if (first_id < 0) first_id = int'(fill_req_id);
       request.id = fill_req_id;
       request.line = fill_req_addr;
       request.data = model.backing_line(fill_req_addr);
@@ -258,6 +257,7 @@ module dcu_biu_model
       last_req_waiting = 1'b0;
       last_evict_waiting = 1'b0;
       in_reset = 1'b1;
+      first_id = -1;
       next_req_ready = 1'b0;
       next_evict_ready = 1'b0;
     end else begin

@@ -122,9 +122,18 @@ module dcu_load_agent
   endfunction
 
   task automatic wait_wake_or(input int cycles);
+    bit woken;
+    wait_wake(cycles, woken);
+  endtask
+
+  task automatic wait_wake(input int cycles, output bit woken);
+    woken = 1'b0;
     for (int i = 0; i < cycles; i++) begin
       @(negedge clk);
-      if (ld_wake) break;
+      if (ld_wake) begin
+        woken = 1'b1;
+        break;
+      end
     end
     @(posedge clk);
   endtask
@@ -179,10 +188,12 @@ module dcu_load_agent
           model.report($sformatf("%s: error 1 with no error in the words or tags used", describe(record)));
         if (record.poison_required && !error)
           model.report($sformatf("%s: used a poisoned word but error is 0", describe(record)));
-        if (!replay && !(error && record.error_allowed)) begin
+        if (!replay && !(error && record.error_allowed) && !record.data_unknown) begin
           if (data !== record.data)
             model.report($sformatf("%s: data %h, expected %h", describe(record), data, record.data));
-          else if (!replay && !error) begin
+          else if (!replay && !error
+                   && !model.disturbed_between(record.accept_cycle - 64, record.accept_cycle + LOAD_LATENCY - 1)) begin
+            // Only a hit after a quiet spell proves the line is in the array, since a fill write can come late.
             model.note_hit(record.line0, record.epoch0);
             if (record.crossing) model.note_hit(record.line1, record.epoch1);
           end

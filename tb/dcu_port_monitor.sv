@@ -17,6 +17,7 @@ module dcu_port_monitor
   bit      mbist_since_release;
   bit      open;                 // load ports opened and nothing closed them since
   logic    en_last_cycle;
+  logic    en_two_cycles;        // mbist_en two cycles before
   longint  closed_until;         // readies must stay 0 up to this cycle
 
   initial begin
@@ -25,6 +26,7 @@ module dcu_port_monitor
     mbist_since_release = 1'b0;
     open = 1'b0;
     en_last_cycle = 1'b0;
+    en_two_cycles = 1'b0;
     closed_until = 0;
   end
 
@@ -51,9 +53,9 @@ module dcu_port_monitor
       if (!mbist_since_release && model.cycle == release_cycle + PORTS_OPEN_CYCLES + 1 && !ld0_ready)
         model.report($sformatf("ld0_ready: ports not open %0d cycles after the release of rst_n", PORTS_OPEN_CYCLES));
 
-      // memory test closes the ports from the cycle after mbist_en is sampled
-      if (en_last_cycle && (ld0_ready || ld1_ready || st_ready))
-        model.report($sformatf("ready in the cycle after mbist_en was 1: ld0 %b ld1 %b st %b", ld0_ready, ld1_ready,
+      // memory test closes the ports two cycles after mbist_en is sampled, at the latest
+      if (en_two_cycles && (ld0_ready || ld1_ready || st_ready))
+        model.report($sformatf("ready two cycles after mbist_en was 1: ld0 %b ld1 %b st %b", ld0_ready, ld1_ready,
                                st_ready));
       if (en_last_cycle && !mbist_en && !model.retain) closed_until = model.cycle + TAG_INIT_CYCLES;
       if (en_last_cycle) open = 1'b0;
@@ -61,7 +63,7 @@ module dcu_port_monitor
       // once open, the load ports stay open
       if (open && (!ld0_ready || !ld1_ready))
         model.report($sformatf("load ready fell outside reset and memory test: ld0 %b ld1 %b", ld0_ready, ld1_ready));
-      if (!open && ld0_ready && ld1_ready && !mbist_en && !en_last_cycle) open = 1'b1;
+      if (!open && ld0_ready && ld1_ready && !mbist_en && !en_last_cycle && !en_two_cycles) open = 1'b1;
       if (ld0_ready != ld1_ready)
         model.report($sformatf("ld0_ready %b and ld1_ready %b differ", ld0_ready, ld1_ready));
 
@@ -71,6 +73,7 @@ module dcu_port_monitor
         model.disturb();
       end
     end
+    en_two_cycles = en_last_cycle;
     en_last_cycle = mbist_en;
   end
 

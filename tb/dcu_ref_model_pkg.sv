@@ -41,6 +41,8 @@ package dcu_ref_model_pkg;
     store_note_t store_notes [line_t][$];
     longint      poison_cycle [word_key_t];  // loads accepted from this cycle on must see error
     bit          poison_maybe [word_key_t];  // loads may see error
+    bit          poison_clean [word_key_t];  // poisoned word in a line the walk made clean
+    longint      poison_store [word_key_t];  // last partial store into a poisoned word
     int          ecc_fault [word_key_t];     // injected error in the cached copy: 1 single, 2 double
     logic [63:0] ecc_flip [word_key_t];      // bits flipped by that error
     bit          parity_fault [set_key_t];   // injected tag parity error in the set
@@ -121,12 +123,6 @@ package dcu_ref_model_pkg;
       return backing_line(line);
     endfunction
 
-    function logic [7:0] core_byte(logic [31:0] addr);
-      line_data_t data;
-      data = core_line(addr[31:4]);
-      return data[8*addr[3:0] +: 8];
-    endfunction
-
     function void start_history(line_t line);
       version_t version;
       if (history.exists(line) && history[line].size() > 0) return;
@@ -158,6 +154,8 @@ package dcu_ref_model_pkg;
       for (int word = 0; word < 2; word++) begin
         word_key_t key;
         key = word_key(line, word[0]);
+        if (poison_clean.exists(key)) poison_clean.delete(key);
+        if (poison_cycle.exists(key) && enables[8*word +: 8] != 8'hFF) poison_store[key] = accept_cycle;
         if (enables[8*word +: 8] == 8'hFF) begin
           // A whole-word store gives fresh check bits and clears the poison.
           if (poison_cycle.exists(key)) poison_cycle.delete(key);
@@ -183,7 +181,7 @@ package dcu_ref_model_pkg;
     // CACHE CONTENT
     function void disturb();
       if (disturb_cycles.size() == 0 || disturb_cycles[$] != cycle) disturb_cycles.push_back(cycle);
-      while (disturb_cycles.size() > 64) void'(disturb_cycles.pop_front());
+      while (disturb_cycles.size() > 256) void'(disturb_cycles.pop_front());
     endfunction
 
     function bit disturbed_between(longint first, longint last);
@@ -241,7 +239,14 @@ package dcu_ref_model_pkg;
         word_key_t key;
         key = word_key(line, word[0]);
         if (ecc_fault.exists(key)) ecc_fault.delete(key);
+        if (poison_clean.exists(key)) poison_clean.delete(key);
       end
+    endfunction
+
+    // The memory-test walk writes every dirty line back and leaves it clean, so a poisoned word in it
+    // reads as an uncorrectable error in a clean line until the line is fetched again.
+    function void walk_done();
+      foreach (poison_cycle[key]) poison_clean[key] = 1'b1;
     endfunction
 
     function longint last_request_cycle(line_t line);
@@ -274,6 +279,7 @@ package dcu_ref_model_pkg;
       store_notes.delete();
       poison_cycle.delete();
       poison_maybe.delete();
+      poison_clean.delete();
       foreach (backing_poison[line]) begin
         for (int word = 0; word < 2; word++) begin
           if (backing_poison[line][word]) poison_cycle[word_key(line, word[0])] = cycle;
@@ -285,23 +291,29 @@ package dcu_ref_model_pkg;
     endfunction
 
     // EVICTION
+    function bit same_line(line_data_t state, line_data_t data, logic [1:0] poison);
+      for (int word = 0; word < 2; word++) begin
+        if (!poison[word] && data[64*word +: 64] != state[64*word +: 64]) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     function void evict_line(line_t line, line_data_t data, logic [1:0] poison);
       int match;
-      longint newest_seq;
       evictions++;
       trace_note($sformatf("eviction line %h data %h poison %b", line, data, poison));
       start_history(line);
+
+      // Stores of equal bytes leave several states alike, so the oldest one newer than memory is taken.
       match = -1;
-      for (int i = history[line].size() - 1; i >= 0; i--) begin
-        bit same;
-        same = 1'b1;
-        for (int word = 0; word < 2; word++) begin
-          if (!poison[word] && data[64*word +: 64] != history[line][i].data[64*word +: 64]) same = 1'b0;
-        end
-        if (same) begin
+      for (int i = 0; i < history[line].size(); i++) begin
+        if (history[line][i].seq > backing_seq_of(line) && same_line(history[line][i].data, data, poison)) begin
           match = i;
           break;
         end
+      end
+      for (int i = history[line].size() - 1; i >= 0 && match < 0; i--) begin
+        if (same_line(history[line][i].data, data, poison)) match = i;
       end
       for (int word = 0; word < 2; word++) begin
         word_key_t key;
@@ -417,6 +429,7 @@ package dcu_ref_model_pkg;
       record.error_allowed = 1'b0;
       record.replay_allowed = 1'b0;
       record.parity_allowed = 1'b0;
+      record.data_unknown = 1'b0;
       for (int part = 0; part < 2; part++) begin
         line_t line;
         logic [1:0] words;
@@ -428,7 +441,15 @@ package dcu_ref_model_pkg;
           word_key_t key;
           if (!words[word]) continue;
           key = word_key(line, word[0]);
-          if (poison_cycle.exists(key)) begin
+          if (poison_cycle.exists(key) && poison_clean.exists(key)) begin
+            record.error_allowed = 1'b1;
+            record.replay_allowed = 1'b1;
+          end else if (poison_cycle.exists(key) && poison_store.exists(key)
+                       && record.accept_cycle - poison_store[key] <= POISON_BYPASS_CYCLES) begin
+            // Words from the pending store write are not checked, so a poisoned word read there may go unflagged.
+            record.error_allowed = 1'b1;
+            record.data_unknown = 1'b1;
+          end else if (poison_cycle.exists(key)) begin
             if (poison_cycle[key] <= record.accept_cycle) record.poison_required = 1'b1;
             if (poison_cycle[key] <= record.accept_cycle + LOAD_LATENCY + 1) record.error_allowed = 1'b1;
           end

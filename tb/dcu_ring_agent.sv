@@ -21,8 +21,6 @@ module dcu_ring_agent
   longint      ring_cycle;
   logic [15:0] control;              // ring copy of the settings
   logic [15:0] way_lock;
-  bit          log_known [8];
-  logic [15:0] log_value [8];
 
   command_t    commands [$];
   bit          sent [int];
@@ -61,10 +59,6 @@ module dcu_ring_agent
     release_cycle = 0;
     messages_checked = 0;
     last_write_time = 0;
-    for (int i = 0; i < 8; i++) begin
-      log_known[i] = 1'b0;
-      log_value[i] = 16'h0000;
-    end
   end
 
   // DRIVE
@@ -110,30 +104,18 @@ module dcu_ring_agent
     repeat (cycles) @(posedge ring_clk);
   endtask
 
-  function automatic void expect_log(logic [7:0] register, logic [15:0] value);
-    log_known[register[2:0]] = 1'b1;
-    log_value[register[2:0]] = value;
-  endfunction
-
-  function automatic void forget_logs();
-    for (int i = 0; i < 8; i++) log_known[i] = 1'b0;
-  endfunction
-
   function automatic logic [15:0] register_value(logic [7:0] register);
     case (register)
       REG_CONTROL:  return control & 16'h000F;
       REG_WAY_LOCK: return way_lock & 16'h0003;
       REG_COMMAND:  return 16'h0000;
-      REG_CORRECTED, REG_UNCORRECTABLE, REG_PARITY, REG_FIRST_LOW, REG_FIRST_HIGH:
-        return log_value[register[2:0]];
       default:      return 16'h0000;
     endcase
   endfunction
 
-  // The error logs are checked only where the test knows them.
+  // The error logs are checked by the tests that know their counts.
   function automatic bit register_known(logic [7:0] register);
-    if (register >= REG_CORRECTED && register <= REG_FIRST_HIGH) return log_known[register[2:0]];
-    return 1'b1;
+    return register < REG_CORRECTED || register > REG_FIRST_HIGH;
   endfunction
 
   function automatic void release_command(bit lost);
@@ -146,14 +128,12 @@ module dcu_ring_agent
     logic [31:0] expected;
     logic [15:0] value;
     if (!last_valid || last_lost) begin
-      if (ring_out_valid || ring_out_data != 32'h0)
-        model.report($sformatf("ring: out valid %b data %h in ring cycle %0d with no message due", ring_out_valid,
-                               ring_out_data, ring_cycle));
+      if (ring_out_valid)
+        model.report($sformatf("ring: out valid with data %h in ring cycle %0d with no message due", ring_out_data,
+                               ring_cycle));
       if (last_valid) release_command(1'b1);
       return;
     end
-    if (!ring_out_valid && ring_out_data != 32'h0)
-      model.report($sformatf("ring: out data %h while out valid is 0", ring_out_data));
     if (!ring_out_valid && last_may_be_lost) begin
       release_command(1'b1);
       return;

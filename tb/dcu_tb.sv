@@ -252,7 +252,7 @@ module dcu_tb;
     .mbist_ready (mbist_ready)
   );
 
-  // CLOCKS
+  // SETTINGS AND CLOCKS
   initial begin
     clk = 1'b0;
     ring_clk = 1'b0;
@@ -346,6 +346,8 @@ module dcu_tb;
       if (bench_idle()) quiet_cycles++;
       else quiet_cycles = 0;
       if (quiet_cycles >= 48) begin
+        if (model.wakes > model.fill_requests)
+          model.report($sformatf("ld_wake: %0d pulses for %0d fill requests", model.wakes, model.fill_requests));
         cycles(1);
         return;
       end
@@ -358,23 +360,6 @@ module dcu_tb;
   endtask
 
   // RESETS
-  task automatic clk_reset(input int length);
-    @(posedge clk);
-    #(DRIVE_DELAY);
-    rst_n = 1'b0;
-    model.reset_clk_domain();
-    repeat (length) @(posedge clk);
-    #(DRIVE_DELAY);
-    rst_n = 1'b1;
-    // The clk side asks the ring for its settings before the ports open.
-    model.alloc_enable = u_ring.control[0];
-    model.ecc_enable = u_ring.control[1];
-    model.parity_enable = u_ring.control[2];
-    model.retain = u_ring.control[3];
-    model.way_lock = u_ring.way_lock[1:0];
-    model.settings_settled = 1'b1;
-  endtask
-
   task automatic ring_reset(input int length);
     @(posedge ring_clk);
     #(RING_DRIVE_DELAY);
@@ -491,20 +476,34 @@ module dcu_tb;
       model.report($sformatf("%s: status %s, expected %s", what, status_name(result.status), status_name(status)));
   endfunction
 
-  // Loads a line that is not in the cache, once, and waits for its fill to complete.
+  // Reissues a load after each retry, which tells nothing about the line.
+  task automatic load_settled(input int port, input logic [31:0] addr, input logic [3:0] size,
+                              output load_result_t result);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      load(port, addr, size, result);
+      if (result.status != STATUS_RETRY) return;
+      cycles($urandom_range(4, 1));
+    end
+    model.report($sformatf("load%0d: %h size %0d retried 40 times in a row", port, addr, size));
+  endtask
+
+  // Loads a line that is not in the cache, waits for ld_wake and finds the line from that cycle on.
   task automatic load_miss(input int port, input line_t line, input string what);
     load_result_t result;
+    bit           woken;
     cycles(45);
-    load(port, {line, 4'h0}, 4'hF, result);
+    load_settled(port, {line, 4'h0}, 4'hF, result);
     expect_status(what, result, STATUS_MISS);
-    u_load0.wait_wake_or(200);
-    cycles(4);
+    u_load0.wait_wake(400, woken);
+    if (!woken) model.report($sformatf("%s: no ld_wake after the miss of line %h", what, line));
+    load_settled(port, {line, 4'h0}, 4'hF, result);
+    expect_status({what, ", load after ld_wake"}, result, STATUS_HIT);
   endtask
 
   task automatic expect_load(input int port, input line_t line, input logic [1:0] status, input string what);
     load_result_t result;
     cycles(45);
-    load(port, {line, 4'h0}, 4'hF, result);
+    load_settled(port, {line, 4'h0}, 4'hF, result);
     expect_status(what, result, status);
     if (status == STATUS_MISS) begin
       u_load0.wait_wake_or(200);
@@ -546,6 +545,8 @@ module dcu_tb;
 
   // RUNS
   initial begin
+    if (ecc_check_bits(64'h0123456789ABCDEF) != 8'h42 || ecc_check_bits(64'hFFFFFFFFFFFFFFFF) != 8'hD8)
+      model.report("bench: SEC-DED encoder disagrees with the code table");
     start_run();
     case (test_name)
       "workload":          run_workload();
@@ -625,7 +626,7 @@ module dcu_tb;
     foreach (even[i]) u_load0.post({even[i], 4'h0}, 4'hF);
     foreach (odd[i]) u_load1.post({odd[i], 4'h0}, 4'hF);
     drain(20000);
-    cycles(60);
+    cycles(80);
 
     step("both ports hit in different banks in every cycle");
     traffic.load_lines[0] = even;
@@ -703,7 +704,6 @@ module dcu_tb;
   task automatic run_crossing();
     load_result_t result;
     line_t        carry;
-    line_t        lines [$];
 
     step("tag carry out of the last odd set, and the wrap past the last line");
     carry = make_line(19'h12345, 8'hFF, 1'b1);
@@ -769,6 +769,24 @@ module dcu_tb;
       end
     end
 
+    step("store then load of the same bytes d cycles later, with nothing else in the bank");
+    for (int distance = 0; distance < 8; distance++) begin
+      line_t target;
+      target = fresh_line(distance % 2);
+      line_hit(0, target);
+      drain(4000);
+      cycles(45);
+      fork
+        u_store.store(target, 16'h00FF, random_line());
+        begin
+          cycles(distance);
+          load(0, {target, 4'h0}, 4'h7, result);
+        end
+      join
+      expect_status($sformatf("load %0d cycles after a store to its bytes", distance), result,
+                    (distance == 0 || distance == 4) ? STATUS_RETRY : STATUS_HIT);
+    end
+
     step("back-to-back stores to one line, and to one set, under fill traffic");
     for (int round = 0; round < 6; round++) begin
       line_t target;
@@ -821,7 +839,6 @@ module dcu_tb;
   // MISSES WITH BACK-PRESSURE
   task automatic run_miss_backpressure();
     load_result_t result;
-    line_t        lines [$];
 
     step("misses against a slow bus interface unit");
     pool(19'h31000, 8, 8'd20, 6);
@@ -888,6 +905,27 @@ module dcu_tb;
     end
     drain(20000);
 
+    step("a miss to a line that sits in the victim line");
+    for (int round = 0; round < 4; round++) begin
+      line_t dirty;
+      dirty = fresh_line(round % 2);
+      line_hit(0, dirty);
+      u_store.store(dirty, 16'h0FF0, random_line());
+      cycles(20);
+      traffic.evict_ready_percent = 0;
+      u_load0.post({fresh_in_set(dirty), 4'h0}, 4'hF);
+      u_load1.post({fresh_in_set(dirty), 4'h0}, 4'hF);
+      cycles(80);
+      fork
+        load_hit(round % 2, {dirty, 4'h0}, 4'hF, result);
+        begin
+          cycles(5 + 9 * round);
+          traffic.evict_ready_percent = 100;
+        end
+      join
+      drain(4000);
+    end
+
     step("replacement order: invalid way first, then the LRU way");
     begin
       line_t a;
@@ -918,7 +956,7 @@ module dcu_tb;
     load_result_t result;
     line_hit(0, line);
     cycles(45);
-    load(0, {line, 4'h0}, 4'hF, result);
+    load_settled(0, {line, 4'h0}, 4'hF, result);
     if (expected && result.status != STATUS_HIT)
       model.report($sformatf("%s: line %h not kept in the array, second load %s", what, line,
                              status_name(result.status)));
@@ -965,6 +1003,8 @@ module dcu_tb;
     end
     line_hit(0, first);
     line_hit(1, second);
+    if (!with_store && u_biu.first_id != 0)
+      model.report($sformatf("first fill request after rst_n came from buffer %0d, not 0", u_biu.first_id));
     if (with_store) line_hit(0, stored);
   endtask
 
@@ -1046,7 +1086,7 @@ module dcu_tb;
     bit          answered;
 
     step("an uncorrectable count to carry over the ring resets");
-    poisoned = fresh_line(1'b0);
+    poisoned = fresh_in_set(make_line(19'h0, 8'd250, 1'b0));
     traffic.poison_lines[poisoned] = 2'b01;
     for (int i = 0; i < 4; i++) begin
       load_result_t result;
@@ -1093,8 +1133,7 @@ module dcu_tb;
       model.settings_settled = 1'b1;
       check_register(REG_CONTROL, CONTROL_DEFAULT, "control after ring_rst_n");
       check_register(REG_UNCORRECTABLE, count, "uncorrectable count kept over ring_rst_n");
-      traffic.quiet();
-      cycles(60);
+      drain(20000);
       check_installed(fresh_line(offset % 2), 1'b1, "allocation after ring_rst_n");
     end
 
@@ -1141,7 +1180,7 @@ module dcu_tb;
       check_register(REG_CONTROL, CONTROL_DEFAULT, "control after both resets");
       check_register(REG_WAY_LOCK, 16'h0000, "way_lock after both resets");
       check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count after both resets");
-      cycles(60);
+      drain(20000);
       check_installed(fresh_line(round % 2), 1'b1, "allocation after both resets");
     end
     mixed(50, 30, 10, 20);
@@ -1180,11 +1219,9 @@ module dcu_tb;
       line_t a;
       line_t b;
       line_t c;
-      line_t d;
       a = fresh_line(locked[0]);
       b = fresh_in_set(a);
       c = fresh_in_set(a);
-      d = fresh_in_set(a);
       load_miss(0, a, "way lock: first line");
       load_miss(1, b, "way lock: second line");
       set_way_lock(locked == 0 ? 2'b01 : 2'b10);
@@ -1248,6 +1285,21 @@ module dcu_tb;
         cycles(40);
         line_hit(0, stored);
       end
+
+      // a store into a buffer kept for a load, which then leaves as a dirty line
+      begin
+        line_t kept_line;
+        bit    woken;
+        kept_line = fresh_line(1'b0);
+        load_settled(0, {kept_line, 4'h0}, 4'hF, result);
+        expect_status("allocation off: line kept for a load", result, STATUS_MISS);
+        u_load0.wait_wake(400, woken);
+        u_store.store(kept_line, 16'h00F0, random_line());
+        cycles(20);
+        line_hit(1, kept_line);
+        cycles(40);
+        line_hit(0, kept_line);
+      end
       set_control(CONTROL_DEFAULT);
     end
 
@@ -1276,7 +1328,10 @@ module dcu_tb;
   task automatic mbist_enter();
     bit granted;
     u_mbist.enter(20000, granted);
-    if (granted) check_written_back();
+    if (granted) begin
+      check_written_back();
+      model.walk_done();
+    end
     if (granted && model.normal_settings_now()) model.kept_possible = 1'b0;
   endtask
 
@@ -1349,8 +1404,6 @@ module dcu_tb;
         u_mbist.write(macro, 8'(addr), march_pattern(macro, 8'(addr)), '1);
     end
     for (int macro = 0; macro < 14; macro++) begin
-      logic [63:0] mask;
-      mask = width_mask(macro_width(macro));
       for (int addr = 0; addr < 256; addr++) begin
         u_mbist.read_check(macro, 8'(addr), march_pattern(macro, 8'(addr)), '1);
         u_mbist.write(macro, 8'(addr), ~march_pattern(macro, 8'(addr)), '1);
@@ -1577,6 +1630,7 @@ module dcu_tb;
     u_store.store(lines[6], 16'h0F00, random_line());
     line_hit(0, lines[6]);
     u_store.store(lines[7], 16'h000F, random_line());
+    cycles(POISON_BYPASS_CYCLES + 2);
     expect_flags(1, lines[7], 0, 1'b0, 1'b1, "store over part of an uncorrectable word");
     u_store.store(lines[8], 16'hFF00, random_line());
     line_hit(0, lines[8]);
@@ -1605,6 +1659,7 @@ module dcu_tb;
       logic [15:0] enables;
       enables = {8'($urandom) & 8'h7F, 8'($urandom)};
       u_store.store(poisoned, enables, random_line());
+      cycles(POISON_BYPASS_CYCLES + 2);
       expect_flags(i % 2, poisoned, 1, 1'b0, 1'b1, "store of random data over a poisoned word");
     end
     mbist_enter();
@@ -1738,7 +1793,7 @@ module dcu_tb;
     end
 
     step("the release command turns marked entries into invalid ones");
-    // The release walk has no stated length, so the test waits for two passes over every set.
+    // The release walk has no stated length, so the test waits and then reads the tags back.
     send_command(COMMAND_RELEASE);
     cycles(1100);
     mbist_enter();

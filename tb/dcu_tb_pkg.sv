@@ -45,9 +45,9 @@ package dcu_tb_pkg;
   localparam int RING_LOST_CYCLES    = 3;
   localparam int KEPT_RELEASE_CYCLES = 64;
   localparam int LFB_COUNT_MAX       = 3;
+  localparam int POISON_BYPASS_CYCLES = 10;
 
   // REGISTER RING
-  localparam logic [1:0] KIND_UNUSED   = 2'b00;
   localparam logic [1:0] KIND_READ     = 2'b01;
   localparam logic [1:0] KIND_WRITE    = 2'b10;
   localparam logic [1:0] KIND_RESPONSE = 2'b11;
@@ -76,13 +76,8 @@ package dcu_tb_pkg;
   endfunction
 
   // MEMORY-TEST MACRO NUMBERS
-  localparam int MACRO_WAY0_LOW  = 0;
-  localparam int MACRO_WAY0_HIGH = 1;
-  localparam int MACRO_WAY1_LOW  = 2;
-  localparam int MACRO_WAY1_HIGH = 3;
   localparam int MACRO_TAG       = 4;
-  localparam int MACRO_ECC_WAY0  = 5;
-  localparam int MACRO_ECC_WAY1  = 6;
+  localparam int MACRO_ECC_WAY0  = 5;                 // way 1 follows at 6
 
   function automatic int macro_number(logic bank, int kind);
     return 7 * int'(bank) + kind;
@@ -193,6 +188,7 @@ package dcu_tb_pkg;
     logic        error_allowed;
     logic        replay_allowed;
     logic        parity_allowed;
+    logic        data_unknown;     // a poisoned word may come unflagged from the pending store write
     int          tag;              // directed load number, or -1
   } load_record_t;
 
