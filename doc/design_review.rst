@@ -234,16 +234,53 @@ now stands in the specification where it belongs.
        before its check. A marked entry or one failing parity was replaced without being logged, and a
        dirty line with a flipped bit was dropped.
      - serious
-     - Victim read in cycle *n*, tag and parity checked at *n+2*, fill write granted at *n+2* at the
-       earliest, with no store lookup or pending store write to that set in between. A marked or
-       failing victim entry is marked and the way is chosen again, or the buffer completes without a
-       fill write.
+     - Victim read in cycle *n*, tag and parity checked at *n+2*, where the way is chosen from the
+       entries read. Marked and failing entries are never chosen, and failing ones are marked by the
+       same tag write. The fill write is granted at *n+4* at the earliest, with no store lookup or
+       pending store write to that set in between. With no replaceable way the buffer completes
+       without a fill write.
      - parity_errors
    * - Poison in the line-fill buffer
      - A poisoned fill beat had nowhere to be kept in the buffer. The fill write gave the bad word fresh
        check bits, so the poison was lost, and a store that overwrote the whole word could not clear it.
      - serious
-     - A buffer keeps a poison bit per 64-bit word, set by a poisoned beat and cleared only when stores
-       overwrite the whole word. Loads of a poisoned word get the error flag, the fill write writes it
+     - A buffer keeps a poison bit per 64-bit word, set by a poisoned beat and reading 0 once stores
+       have written the whole word. Loads of a poisoned word get the error flag, the fill write writes it
        with the poison pattern, and the victim line carries it to ``evict_poison``.
+     - ecc_errors
+
+
+Later findings
+--------------
+
+The verification work found two more cases. Both are fixed in the RTL, and their rules stand in the
+interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Fill request beside its own eviction
+     - A kept buffer with stored bytes was written back before its own fill request had left. The
+       request was raised in the same cycle as the line entered the victim line, and went out in the
+       same cycle as beat 0 of that line's eviction. The bus interface unit could then answer it with
+       the line from before the write-back, against the port rule that a request for a line follows
+       beat 1 of its eviction.
+     - serious
+     - A fill request for a line is not raised while the line is in the victim line or on the eviction
+       port, and a kept buffer is written back only after its own fill request has been transferred.
+       Fixed in the RTL.
+     - ring_settings, miss_backpressure
+   * - Poison from memory in a clean line
+     - A fill with a poisoned beat is written as a clean line with the poison pattern. A load of that
+       word sees an uncorrectable error in a clean line, which replays and invalidates the line. The
+       reissue fetches the same poisoned word from memory, and the load never completes.
+     - serious
+     - A fill that contains a poisoned word is written dirty. A load of the word then gets the error
+       flag without a replay, and the word leaves poisoned when the line is evicted.
      - ecc_errors

@@ -99,7 +99,8 @@ interface note, section Memory test.
 * While ``mbist_ready`` is 1 the controller may write or read one macro word per cycle. Read data
   returns exactly 4 cycles later.
 * The controller lowers ``mbist_en`` to end the test. The block then initializes its tags again, which
-  takes 256 cycles, unless the ring's retain setting is on.
+  takes 256 cycles, unless the ring's retain setting is on. A new request is taken from the second
+  cycle after ``mbist_en`` falls, and it drains and writes back again before ``mbist_ready`` rises.
 
 
 Register ring
@@ -107,8 +108,9 @@ Register ring
 
 The ring node's number is the parameter ``RING_NODE`` of ``dcu``, 6'h05 unless the chip sets another
 value. It must be unique on the ring. The node adds one ``ring_clk`` cycle to every message passing
-through it. While ``ring_rst_n`` is asserted, and for three ``ring_clk`` cycles after its release,
-messages reaching the node are lost, so the ring master must wait before its first message.
+through it. While ``ring_rst_n`` is asserted, and at the first two ``ring_clk`` edges after its release,
+messages reaching the node are dropped, so the ring master must wait before its first message. A
+settings write takes effect in the block within about 321 ns.
 
 
 Scan

@@ -409,8 +409,8 @@ cycle         stage   seen at the ports
 *t*           REQ     ``ldN_valid``, ``ldN_addr``, ``ldN_size`` with ``ldN_ready``
 *t+1*         ARB     bank arbitration
 *t+2*         RAM     macro read, line-fill buffer compare
-*t+3*         SEL     hit or miss, LRU update, line-fill buffer allocation
-*t+4*         ALN     alignment, ECC check beside it
+*t+3*         SEL     hit or miss, LRU update
+*t+4*         ALN     status, line-fill buffer allocation, alignment, ECC check beside it
 *t+5*         OUT     ``ldN_rsp_valid`` 1, with data and status
 *t+6*                 ``ldN_rsp_replay`` and ``ldN_rsp_error`` for that response
 ============  ======  ==========================================================
@@ -437,7 +437,8 @@ The status is decided in this order. The first rule that applies gives it.
    already holds the line (one allocated in the cycle before included), no buffer is allocated for this
    load and the status is retry.
 3. Retry when the load shares a byte with a store accepted before cycle *t* that has not reached the
-   pending store write by the load's ALN cycle.
+   pending store write by the load's ALN cycle. Bytes that a store accepted in cycle *t* merged into the
+   queue entry of such a store count as well.
 4. Retry when a line-fill buffer that the load matched lacks a byte that the load needs.
 5. Otherwise hit.
 
@@ -467,10 +468,15 @@ tag parity error in any entry the lookup read          error         entry rewri
 =====================================================  ============  ========================================================
 
 A tag parity error is flagged with any status except a retry by rule 1. The failing entry is taken as
-invalid for the lookup, so the status follows from the other way. The repair after a correctable error
-and the invalidation after an uncorrectable one run through the fill path, one at a time. When one is
-already waiting, the replay is raised without a second repair, so a reissue may see the same error and
-replay again until the line is repaired.
+invalid for the lookup, so the status follows from the other way.
+
+Repairs, invalidations and marks run through the fill path. One repair (after a correctable error, or
+an uncorrectable error in a clean line) and one mark (after a tag parity error seen by a load or store
+lookup) can wait at a time. A request that finds one of its own kind waiting is dropped, as is load 1's
+when both loads ask in one cycle and the odd bank's when both banks do. The flags are raised all the
+same, and the next access that sees the error asks again, so a reissue can see the same error and
+replay again until the line is repaired. A mark reads the set again and marks every entry that fails
+parity in that read.
 
 Wake
 ~~~~
@@ -496,12 +502,27 @@ bytes winning. ``st_ready`` is 1 whenever the queue is empty outside reset, tag 
 memory test.
 
 Each store is looked up like a load, corrected and merged, and then held in the one pending store write,
-which is written to the array in the next cycle. With an empty queue, a store accepted in cycle *s* has
-its lookup at ARB in *s+1*, RAM in *s+2*, SEL in *s+3* and MRG in *s+4*, and the pending store write
-takes the bank at ARB in *s+5*. A store behind another, or one that loses its bank to the fill path,
-moves later by the same number of cycles. A store that misses merges its bytes into a line-fill
-buffer that was reserved for it before its lookup was granted, and the line is then fetched. Stores are
-applied in acceptance order.
+which is written to the array in the next cycle. A store lookup is granted only with a line-fill buffer
+reserved for it in an earlier cycle. With an empty queue and a free buffer, a store accepted in cycle
+*s* has its buffer reserved in *s+1* and goes through these stages.
+
+=========  =====  ==================================================================
+cycle      stage  work
+=========  =====  ==================================================================
+*s+2*      ARB    store lookup takes the bank
+*s+3*      RAM    tag and both ways read
+*s+4*      SEL    hit or miss, way select, LRU update
+*s+5*      ALN    ECC syndrome of the old line
+*s+6*      MRG    correct, merge the new bytes, new check bits
+*s+7*      ARB    pending store write takes the bank and is written
+=========  =====  ==================================================================
+
+The reservation is made again for every lookup, so the lookups of two stores are at least two cycles
+apart. A store to a set that an earlier store holds from RAM to MRG, or that the fill path is working on,
+waits in the queue, so stores to one set are looked up at most once every six cycles. A store that
+waits, or that loses its bank, moves later by the same number of cycles. A store that misses merges its
+bytes at MRG into the buffer that already holds its line, or else into its reserved buffer, whose line
+is then fetched. Stores are applied in acceptance order.
 
 
 Arbitration
@@ -510,7 +531,7 @@ Arbitration
 Each bank grants one access per cycle, at ARB, in this fixed order:
 
 1. the pending store write,
-2. the fill path (victim read, fill write, repair, and the memory-test and release walks),
+2. the fill path (victim read, fill write, repair, mark, and the memory-test and release walks),
 3. the store lookup,
 4. load 0,
 5. load 1.
@@ -521,18 +542,26 @@ neither and returns retry.
 
 The bank a load loses can be used by the fill path or by stores in any cycle while stores are queued or
 in flight and while a line-fill buffer is waiting for its fill write. The testbench must accept a retry
-there. When no store was accepted in the last 8 cycles, no line-fill buffer is allocated, the victim
-line is empty, no repair is waiting and no walk is running, load 0 returns hit or miss, and so does
-load 1 unless load 0 asked for a bank that load 1 needs in the same cycle. Two loads to different
-banks that both hit return hit in the same cycle, so a sustained stream of such loads gives two loads
-per cycle.
+there. A store's pending store write takes the bank at most 16 cycles after the store was accepted,
+when nothing else delays it. So load 0 returns hit or miss, and so does load 1 unless load 0 asked for a
+bank that load 1 needs in the same cycle, when these hold together:
+
+* no store was accepted in the load's cycle or in the 15 cycles before it,
+* since the last store was accepted, no line-fill buffer has been in use (kept buffers included) and
+  the victim line has been empty,
+* in that time the fill path has had no repair, mark or walk to do.
+
+Two loads to different banks that both hit return hit in the same cycle, so a sustained stream of such
+loads gives two loads per cycle.
 
 
 Fill and eviction ports
 -----------------------
 
-A miss allocates a line-fill buffer (the lowest free number) and issues one fill request with the line
-address and that number as ``fill_req_id``. Requests are issued in allocation order. A request may wait on
+A miss allocates a line-fill buffer and issues one fill request with the line address and that number
+as ``fill_req_id``. A store at the head of the queue reserves the lowest free buffer, and load misses
+take the lowest free buffers left after that reservation. Requests are issued in allocation order, a
+store's before the loads' of the same cycle. A request may wait on
 ``fill_req_ready`` for any time. The bus interface unit returns two beats per request, beat 0 (bytes
 0-7) and beat 1 (bytes 8-15), each tagged with the request's ``fill_id``, in either order, interleaved
 with other requests' beats, starting in the cycle after the request transfer at the earliest. Each
@@ -564,9 +593,9 @@ There are ``LFB_COUNT`` line-fill buffers, a parameter of ``dcu`` that is 2 by d
 3. A buffer holds the line address, 16 data bytes with a valid bit each, a stored-bytes flag, a poison
 bit per 64-bit word and its state.
 
-* Fill beats write only the bytes that no store has written. A poisoned beat sets the word's poison bit
-  unless stores have written every byte of the word. A store that writes every byte of a word clears
-  its poison bit.
+* Fill beats write only the bytes that no store has written. A poisoned beat sets the poison bit of its
+  word. Once stores have written every byte of a word, in one store or several, its poison bit is 0,
+  whether the beat came before or after them.
 * Loads match a buffer from RAM onward and take its valid bytes. A store lookup that matches a buffer
   merges into it.
 * When every byte is valid, the fill path reads the victim (see Replacement) and writes the line into
@@ -575,17 +604,25 @@ bit per 64-bit word and its state.
 * After its fill write a buffer matches only loads whose bank read came before that write. For later
   lookups and allocations it does not match. It takes its remaining beats, which are dropped, and is
   freed when both beats have arrived.
-* When no way can be replaced, or allocation was off (``control[0]`` 0) when the buffer was allocated,
-  the full buffer completes without a fill write and is kept. It stays hittable and ``ld_wake`` pulses.
+* When no way can be replaced, when both ways are locked as the fill path takes the buffer, or when
+  allocation was off (``control[0]`` 0) as the buffer was allocated, the full buffer completes without
+  a fill write and is kept. It stays hittable and ``ld_wake`` pulses.
+
+A kept buffer that holds stored bytes is written back through the victim line and the eviction port as
+soon as it is kept and its own fill request has been transferred, and again after every store that
+merges into it. The eviction carries the whole line with the buffer's poison bits on ``evict_poison``.
+Each write-back waits while the victim line is busy.
 
 A kept buffer is released when a load that used it returns hit, or when a new miss or store lookup needs
 a buffer and the kept one completed at least 64 cycles before. In the second case the new request
-returns retry (a store waits in its queue) and finds the buffer free later. A kept buffer with stored
-bytes leaves through the victim line as a dirty line when it is released, and waits while the victim
-line is busy. With both lines kept, a crossing load hits both and releases both.
+returns retry (a store waits in its queue) and finds the buffer free later. A kept buffer is never
+released while a write-back of it is waiting, and a hit in that time does not release it. With both
+lines kept, a crossing load hits both and releases both.
 
-A miss to a line that sits in the victim line is allocated and answered with miss as usual, but its fill
-request is issued only after beat 1 of that eviction has been transferred.
+A fill request for a line is not raised while that line is in the victim line or on the eviction port.
+A miss to such a line is allocated and answered with miss as usual, and its request is raised only in a
+cycle after beat 1 of that eviction has been transferred. The write-back of a kept buffer waits until
+its own request has been transferred, so the two never overlap.
 
 
 Replacement and tag state
@@ -595,9 +632,14 @@ Each bank has one LRU bit per set, naming the way to replace next. A hit in way 
 lookup, and a fill write into way *w*, set it to the other way. It is cleared to way 0 by every tag
 initialization.
 
-The fill path starts a victim read only when the victim line is empty, the pending store write does not
-need the bank in that cycle or the next, and no store from ARB to MRG nor the pending store write is on
-the set. The victim read in cycle *n* reads both ways. The way is chosen at *n+2* from the entries read:
+The fill path does one operation at a time. It prefers a waiting mark, then a waiting repair, then the
+write-back of a kept buffer, then the full buffer with the lowest number, then the next step of a walk.
+As it takes a buffer it reads the LRU bit of the buffer's set. It starts the victim read only when the
+victim line is empty and no store of that set is between RAM and the pending store write. From its
+first request to its last write, store lookups to that set wait in the queue.
+
+The victim read in cycle *n* reads both ways. The way is chosen at SEL in *n+2* from the entries read,
+with the LRU bit read when the buffer was taken:
 
 1. the first invalid way (valid 0, dirty 0) that is replaceable, way 0 before way 1,
 2. else the LRU way if replaceable,
@@ -605,17 +647,20 @@ the set. The victim read in cycle *n* reads both ways. The way is chosen at *n+2
 4. else none, and the buffer completes without a fill write and is kept.
 
 A way is replaceable when it is not locked and its entry is neither marked (valid 0, dirty 1) nor failing
-parity. Every entry found failing parity at the victim read is rewritten as marked and counted. A valid
-dirty victim goes to the victim line and leaves through the eviction port, after the ECC corrector. The
-fill write is granted at *n+2* at the earliest, and no store lookup or pending store write to that set
-is granted from *n* to the fill write.
+parity, so a marked or failing entry is never chosen. Entries that fail parity in the victim read are
+rewritten as marked by the fill write's own tag write, or by a tag write of their own when no way is
+replaceable. A valid dirty victim goes to the victim line and leaves through the eviction port, after
+the ECC corrector. The fill write is granted at *n+4* at the earliest, later only while pending store
+writes to other sets of the bank take the bank. No store lookup or pending store write to that set is
+granted from *n* to the fill write.
 
 Way lock (``way_lock``) takes a locked way out of replacement in both banks. Hits, stores and
 invalidations in a locked way go on as usual. Allocation off (``control[0]`` 0) makes every buffer
 allocated from then on complete without a fill write.
 
 Marked entries miss every lookup and are never replaced. The release command (``command[1]``) runs a
-walk over every set of both banks that rewrites each marked entry as invalid.
+walk over every set of both banks that rewrites each marked entry as invalid, and marks any entry that
+fails parity in the walk's read.
 
 Tag word
 ~~~~~~~~
@@ -686,25 +731,43 @@ repair, stores merge the words as read and write fresh check bits, and victim wo
 ``evict_poison`` 0. Poison from a line-fill buffer is still flagged to loads and evicted, and fill writes
 still write the poison pattern.
 
-With the tag parity check enabled, every entry read by a load lookup, a store lookup, a victim read or
-a walk is checked. A failing entry is counted once per access and rewritten as marked. Only loads flag
-it. With the check disabled, parity is written but never checked, and marked entries stay marked.
+With the tag parity check enabled, every entry read is checked, and only loads flag a failing one.
+Entries found by a load or store lookup are marked by a mark of the fill path (see Flags). Entries found
+by a victim, repair or walk read are marked by that operation's own tag write. With the check disabled,
+parity is written but never checked, and marked entries stay marked.
 
 Error logs
 ~~~~~~~~~~
 
-The counts are 16 bits and saturate at 16'hFFFF. Each access that finds errors of one kind adds one to
-that count, however many words or entries failed. The accesses are loads, store lookups, victim reads
-and walk reads. An eviction, whether from the array or from a kept buffer, adds one to
-``uncorrectable_count`` when one or more of its beats is poisoned, and one to ``corrected_count`` when
-its corrector fixed a word. Victim lines that are not evicted are not ECC-checked. A repair does not
-count the error that caused it again. At most three events of one kind are counted in one cycle. A
-fourth in the same cycle, which needs the store lookup and a fill-path read in different banks to report
-together, is dropped.
+The counts are 16 bits and saturate at 16'hFFFF. Each event adds one, however many words or entries
+failed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - count
+     - events
+   * - ``corrected_count``
+     - a load with status hit that used a word with a correctable error, a store lookup that hit and
+       corrected a word it does not overwrite whole, an eviction whose corrector fixed a word (except an
+       eviction made by a repair)
+   * - ``uncorrectable_count``
+     - a load with status hit that used an uncorrectable word, a store lookup that hit and found an
+       uncorrectable word it does not overwrite whole, an eviction with one or more poisoned beats
+       (from the array or from a kept buffer)
+   * - ``parity_count``
+     - a bank lookup by a load or store that read a failing entry (a crossing load counts once per
+       bank), a victim, repair or walk read that found one
+
+The read made by a mark is not counted. Words that the fill path reads but does not evict are not
+ECC-checked. At most three events of one kind are counted in one cycle. A fourth corrected or
+uncorrectable event in the same cycle (both loads, a store lookup and an eviction together) is dropped.
 
 ``first_error_low`` and ``first_error_high`` hold the line address of the first event counted in
 ``uncorrectable_count`` since the logs were last cleared. When several happen in one cycle, load 0 comes
-first, then load 1, then the store lookup, then the fill path.
+first, then load 1, then the store lookup, then the eviction. A crossing load with uncorrectable words
+in both lines logs the line of the even bank.
 
 
 Register ring
@@ -744,12 +807,16 @@ reg      name                  access  reset   bits
 =======  ====================  ======  ======  ===============================================================
 
 ``control`` and ``way_lock`` live in the ``ring_clk`` domain, so a read returns a write made in an
-earlier ring cycle at once. They cross to ``clk`` as one word, never bit by bit. A settings write takes
-effect in ``clk`` no later than 12 ``ring_clk`` cycles (600 ns) after its message is sampled. Until then
-the old word applies. The command bits act once in ``clk`` within the same bound.
+earlier ring cycle at once. They cross to ``clk`` as one word, never bit by bit. The word is sent again
+every 6 ``ring_clk`` cycles, so a settings write takes effect in ``clk`` no later than 6 ``ring_clk``
+cycles and 3 ``clk`` cycles (about 321 ns) after its message is sampled. Until then the old word
+applies. A command waits in the ring node for the next word and acts once in ``clk`` within the same
+bound. The exceptions on reset are given in Resets and initialization.
 
-The counts and the first address are kept in ``clk`` and cross to ``ring_clk`` as one snapshot, repeated
-continuously. A read of them returns a snapshot no older than 12 ``ring_clk`` cycles.
+The counts and the first address are kept in ``clk`` and cross to ``ring_clk`` as one snapshot, also
+repeated every 6 ``ring_clk`` cycles. A read returns a snapshot that includes every event that happened
+at least 11 ``ring_clk`` cycles (550 ns) before the read message is sampled. The counts and the address
+in one snapshot belong to the same ``clk`` cycle.
 
 
 Memory test
@@ -759,9 +826,10 @@ Memory test
 in cycle *c*, ``ld0_ready``, ``ld1_ready`` and ``st_ready`` are 0 from cycle *c+2* on at the latest.
 Loads and stores accepted before they fall complete normally. The block then drains the pipeline, the
 store queue, the pending store write, the line-fill buffers (waiting for their beats) and the victim
-line. Kept buffers with stored bytes are evicted and the others released. It then walks every set of
-both banks and evicts every valid dirty line, rewriting its entry as valid and clean. After that
-``mbist_ready`` rises, and at that point the testbench finds every stored byte in its memory model.
+line. Kept buffers are released once their write-backs are made. It then walks every set of both banks
+and evicts every valid dirty line, rewriting its entry as valid and clean. The walk reads each way of
+every set once, 1,024 reads of at least five cycles each. After that ``mbist_ready`` rises, and at that
+point the testbench finds every stored byte in its memory model.
 
 While ``mbist_ready`` is 1, each cycle with ``mbist_we`` or ``mbist_re`` is an access to macro
 ``mbist_sel`` at word ``mbist_addr``:
@@ -779,7 +847,9 @@ Cycles with ``mbist_we`` and ``mbist_re`` at 0, and every access while ``mbist_r
 (256 cycles) unless ``control[3]`` (retain) is 1, and the load and store ports reopen. With retain, the
 tags, the LRU bits and every macro word written by the test are used as they are, which is how the
 testbench injects ECC and parity errors. If ``mbist_en`` falls before ``mbist_ready`` rose, the drain and
-walk finish, ``mbist_ready`` stays 0, and the block leaves the test the same way.
+walk finish, ``mbist_ready`` stays 0, and the block leaves the test the same way. The edge after the one
+that samples ``mbist_en`` as 0 ignores it, so a new request is taken from the second edge on, and it
+goes through the whole drain and walk again.
 
 Macro numbers
 ~~~~~~~~~~~~~
@@ -837,24 +907,31 @@ outputs                                            value in reset
 =================================================  ============================
 
 After ``rst_n`` is released the tag initializer writes every set of both banks invalid, which takes 256
-cycles, with ``ld0_ready``, ``ld1_ready``, ``st_ready`` and ``mbist_ready`` at 0. ``fill_ready`` is 1
-from the second cycle after the release. The load and store ports open no later than 270 cycles after
-the first ``clk`` edge that samples ``rst_n`` as 1. In the first cycle with ``ldN_ready`` 1 a load is
+cycles, with ``ld0_ready``, ``ld1_ready``, ``st_ready`` and ``mbist_ready`` at 0. ``fill_ready`` rises at
+the third ``clk`` edge that samples ``rst_n`` as 1. The load and store ports open no later than 270
+cycles after the first such edge. In the first cycle with ``ldN_ready`` 1 a load is
 accepted and, the tags being empty, returns miss and issues its fill request. If ``mbist_en`` is 1 when
 the initialization ends, the ports stay closed and ``mbist_ready`` rises instead.
 
 ``rst_n`` alone drops every line-fill buffer, the victim line, the store queue and the pending store
 write. Dirty lines in the arrays are lost with the tags. Loads accepted before the reset get no
-response. The ``clk`` side starts with the default settings, asks the ring for its current word, and has
-it before the load ports open. The ring keeps running and forwarding messages, and reads of the counts
-return zero within 12 ``ring_clk`` cycles after the release.
+response. The ``clk`` side starts with the default settings and holds its crossings idle for 63 cycles.
+It then takes the ring's current word, no later than 66 cycles (about 471 ns) after the first ``clk``
+edge that samples ``rst_n`` as 1, well inside the initialization. The ring keeps running and forwarding
+messages, and reads of the counts return zero no later than 620 ns after that edge. A command that
+``clk`` took less than about 3 ``ring_clk`` cycles before ``rst_n`` fell can act a second time after
+the release. Both commands are harmless to repeat, but a repeated release walk runs after the
+initialization and can make loads retry while it runs.
 
-``ring_rst_n`` alone returns ``control`` and ``way_lock`` to their defaults. Messages sampled during the
-reset and in the first three ``ring_clk`` cycles after its release are lost. From the fourth cycle on
-every message is handled. The ``clk`` side keeps its last whole settings word during the reset and takes
-the defaults within 12 ``ring_clk`` cycles after the release. The counts and first address are not
-cleared. Reads of them return 0 until the first snapshot after the release arrives, within 12 ``ring_clk``
-cycles. Loads and stores go on during a ring reset.
+``ring_rst_n`` alone returns ``control`` and ``way_lock`` to their defaults and drops a command that
+``clk`` has not yet taken. Messages sampled during the reset and at the first two ``ring_clk`` edges
+after its release are dropped and not passed on. From the third edge on every message is handled. The
+``clk`` side keeps its last whole settings word during the reset and takes the defaults no later than
+6 ``ring_clk`` cycles and 3 ``clk`` cycles (about 321 ns) after the release. The counts and first
+address are not cleared, but the ring's snapshot of them is. The first snapshot after the release
+arrives at the sixth ``ring_clk`` edge after it, so reads of the error-log registers sampled at the
+third to sixth edges return 0, and reads from the seventh edge on return the logs. Loads and stores go
+on during a ring reset.
 
 Whatever cycle of a settings or snapshot transfer a reset hits, the receiving side holds either the old
 or the new word whole, and the handshake realigns after the release.
@@ -873,19 +950,22 @@ scan shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 50 ns
 Where requests meet
 -------------------
 
-With an empty store queue and no other traffic in the bank, a store accepted in cycle *s* and a load
-of an overlapping byte accepted in cycle *s + d* give these results.
+With an empty store queue, a free line-fill buffer and no other traffic in the bank, a store that hits,
+accepted in cycle *s*, and a load of an overlapping byte accepted in cycle *s + d* give these results.
+The store's stages are those of the table in Store port.
 
-=====  ============================================  ====================================
-*d*    what the load meets                           status and data
-=====  ============================================  ====================================
-0      store lookup holds the bank at its ARB        retry
-1      store in the pending store write at its ALN   hit, with the store
-2, 3   store in the pending store write at its RAM   hit, with the store
-       or SEL
-4      pending store write holds the bank at ARB     retry
-5+     store in the array                            hit, with the store
-=====  ============================================  ====================================
+=====  ================================================  ====================================
+*d*    what the load meets                               status and data
+=====  ================================================  ====================================
+0      its ARB comes before the store lookup             hit, without the store
+1      store lookup holds the bank at its ARB            retry
+2      store not in the pending store write by its ALN   retry
+3      store in the pending store write at its ALN       hit, with the store
+4      store in the pending store write at its SEL       hit, with the store
+5      store in the pending store write at its RAM       hit, with the store
+6      pending store write holds the bank at its ARB     retry
+7+     store in the array                                hit, with the store
+=====  ================================================  ====================================
 
 A load in the other bank is not affected. A second store behind the first shifts its own cycles as
 stated in Store port, and the load then gets either the hit with every earlier store or a retry.
@@ -902,8 +982,8 @@ load applied in acceptance order.
      - outcome
    * - Store accepted in cycle *s*, load of an overlapping byte accepted in cycle *t* with *t* ≤ *s*
      - On hit the load returns the bytes without the store. A store accepted in the same cycle as the
-       load is ordered after it. In the same bank the store lookup usually takes the bank, and the load
-       then retries.
+       load is ordered after it. The store's lookup comes after the load's ARB, so this store makes the
+       load retry only through a merge into an older queue entry (see Status).
    * - Same, *t* = *s* + *d* for every *d* ≥ 1
      - On hit the load returns the bytes with the store. It returns retry while the store has not
        reached the pending store write by its ALN, and loses the bank in the cycle of the store lookup
@@ -935,7 +1015,7 @@ load applied in acceptance order.
        buffer's beats arrived, a new buffer and a second fill request for the line follow.
    * - Correctable ECC error (single bit)
      - Hit with uncorrected data, replay 1. ``corrected_count`` +1. The line is evicted corrected if
-       dirty, then invalidated. The reissue misses.
+       dirty, then invalidated. The reissue misses once the repair has run.
    * - Uncorrectable ECC error (two bits), clean line
      - Hit, replay 1. ``uncorrectable_count`` +1, first address logged. The line is invalidated and the
        reissue refills it.
@@ -944,18 +1024,20 @@ load applied in acceptance order.
        ``evict_poison`` 1 for the beat and +1 again.
    * - Poisoned fill beat
      - Loads of that word from the buffer get hit with error 1. The line is written dirty with the
-       poison pattern, so later loads get error 1 and its eviction is poisoned. A store that overwrites
-       the whole word clears the poison.
+       poison pattern, so later loads get error 1 and its eviction is poisoned. Stores that write the
+       whole word, before or after the beat, clear the poison.
    * - Tag parity error
-     - Error 1 with any status but an arbitration retry. ``parity_count`` +1. The entry is marked and the
-       other way decides hit or miss. A marked dirty line is lost. It is never evicted.
+     - Error 1 with any status but an arbitration retry. ``parity_count`` +1 for each bank lookup that
+       found it. The entry is marked and the other way decides hit or miss. A marked dirty line is lost.
+       It is never evicted.
    * - Victim entry marked or failing parity
-     - The entry is marked and counted, and the way is chosen again. With no replaceable way left the
-       buffer is kept.
+     - The entry is never chosen. A failing entry is marked by the fill's tag write and the read adds
+       one to ``parity_count``. With no replaceable way the buffer is kept.
    * - Way locked (either or both), allocation off
      - Hits go on. With no replaceable way, or allocation off at allocation, full buffers are kept and
-       ``ld_wake`` pulses, then released by a hitting load or a later miss after 64 cycles. Stored
-       bytes leave as a dirty eviction.
+       ``ld_wake`` pulses, then released by a hitting load or a later miss after 64 cycles. A kept
+       buffer with stored bytes is written back when it is kept and after every store that merges into
+       it.
    * - ``mbist_en`` raised in mid-traffic
      - Ports close within two cycles, accepted requests complete, dirty lines are written back, then
        ``mbist_ready`` rises.
@@ -963,13 +1045,13 @@ load applied in acceptance order.
      - Outstanding work is dropped without responses. Ports reopen after initialization with the ring's
        settings. The first load misses.
    * - ``ring_rst_n`` alone, in mid-traffic
-     - Traffic goes on. Settings return to defaults within 12 ring cycles after release. Counts are
-       kept.
+     - Traffic goes on. Settings return to defaults in ``clk`` no later than about 321 ns after release.
+       Counts are kept.
    * - Both resets together
      - As ``rst_n`` alone, with default settings. Each is held for at least 4 ``ring_clk`` cycles.
    * - First access after ``rst_n``
      - In the first cycle with ``ldN_ready`` 1 a load is accepted and returns miss with a fill request
        from buffer 0. A store in the first cycle with ``st_ready`` 1 is accepted and misses.
    * - First message after ``ring_rst_n``
-     - Lost within the first three ``ring_clk`` cycles after release, handled from the fourth. A read
-       of ``control`` then returns 16'h7.
+     - Dropped at the first two ``ring_clk`` edges after release, handled from the third. A read of
+       ``control`` then returns 16'h7.

@@ -50,7 +50,9 @@ The address splits into a 19-bit tag (``addr[31:13]``), the set index (``addr[12
   out of replacement.
 * The number of line-fill buffers is the parameter ``LFB_COUNT``, 2 by default. It may be 2 or 3,
   chosen after trial synthesis to bring the cell count nearest 30,000. One buffer is not enough,
-  because a crossing load whose two lines are both kept needs two buffers to complete.
+  because a crossing load whose two lines are both kept needs two buffers to complete. Trial synthesis
+  gave about 33,900 cells with 2 buffers and 36,900 with 3, the 14 macros included, so ``LFB_COUNT``
+  is 2.
 
 
 Load pipeline
@@ -67,10 +69,11 @@ cycle    stage   work
                  enables
 *t+2*    RAM     macro access, both ways read, DOUT captured in flops at the macro pins, line-fill buffer
                  and pending store write compare
-*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update, line-fill
-                 buffer allocation, selected lines registered near the aligners
-*t+4*    ALN     per load, substitute the pending store line or a line-fill buffer line, rotate the
-                 32-byte window, zero the bytes past the size, ECC syndrome beside it
+*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update, selected
+                 lines registered near the aligners
+*t+4*    ALN     per load, status and line-fill buffer allocation, substitute the pending store line or a
+                 line-fill buffer line, rotate the 32-byte window, zero the bytes past the size, ECC
+                 syndrome beside it
 *t+5*    OUT     data and status on the ports from flops
 *t+6*            replay and error flags
 =======  ======  ===================================================================================
@@ -98,16 +101,21 @@ Because ECC covers 64-bit words, a store that does not fill whole words is a rea
 * Stores wait in a two-entry store queue, so ``st_ready`` can come from a flop and fall a cycle late
   without loss. A store to the line at the queue's tail merges into that entry, so back-to-back stores
   to one line cost one lookup.
-* The store lookup reads the tag and both ways of its bank like a load. Its syndromes are computed at
-  SEL, and the old words are corrected in an added merge stage (MRG) before the new bytes go in, since
-  stores have no latency target. New check bits are then made, and the line goes to the one pending
-  store write with its set, way and the tag entry that sets the dirty bit. The pending store write is
-  written in the next cycle.
-* A store lookup is granted only when a line-fill buffer is free and reserved for it, so a store miss
-  never waits inside the pipeline. A store miss merges its bytes into the reserved buffer, and fill
-  beats never overwrite stored bytes.
-* A store to a line that an older store still holds between ARB and the pending store write waits in
-  the queue.
+* The store lookup reads the tag and both ways of its bank like a load. The syndromes of the old line
+  are computed in the stage after SEL (ALN) and registered, because SEL with the syndrome does not fit
+  in 6.94 ns. The old words are then corrected in an added merge stage (MRG) before the new bytes go
+  in, since stores have no latency target. New check bits are made there, and the line goes to the one
+  pending store write with its set, way and the tag entry that sets the dirty bit. The pending store
+  write is written in the next cycle.
+* A store lookup is granted only when a line-fill buffer is free and was reserved for it in an earlier
+  cycle, so a store miss never waits inside the pipeline. The reservation costs a cycle before every
+  lookup. A store miss merges its bytes into the buffer that holds its line, or else into the reserved
+  buffer, and fill beats never overwrite stored bytes.
+* A store thus reaches the array seven cycles after it was accepted when nothing delays it. Its
+  stages cycle by cycle, and what a load meets at each distance from it, are given in the interface
+  note, sections Store port and Where requests meet.
+* A store to a set that an older store holds between RAM and MRG, or that the fill path is working on,
+  waits in the queue. Stores to one set are therefore looked up at most once every six cycles.
 * A word that fails uncorrectably and that the store does not overwrite whole is never given fresh check
   bits. It is written with the poison pattern (see Errors).
 
@@ -118,7 +126,7 @@ Arbitration
 Each bank grants one access per cycle, at ARB, in this fixed order.
 
 1. Pending store write, which is therefore written in the cycle after it is loaded.
-2. Fill path: victim read, fill write, repair, and the memory-test and release walks.
+2. Fill path: victim read, fill write, repair, mark, and the memory-test and release walks.
 3. Store lookup.
 4. Load 0.
 5. Load 1.
@@ -126,10 +134,11 @@ Each bank grants one access per cycle, at ARB, in this fixed order.
 Loads come last because they alone have a retry path. Load 1 is refused a bank whenever load 0 asks for
 it, granted or not, which keeps the grant logic to one level in the one-cycle ARB stage.
 
-The fill path starts a victim read only when the victim line is empty, the pending store write does not
-need that bank in that cycle or the next, and no store from ARB to MRG nor the pending store write is on
-the same set. Between the victim read and its fill write no store lookup or pending store write to that
-set is granted.
+The fill path starts a victim read only when the victim line is empty and no store from RAM to MRG nor
+the pending store write is on the same set. From its first request to its last write the fill path
+holds a store lookup for that set in the queue, so between the victim read and its fill write no store
+lookup or pending store write to that set is granted. The pending store write keeps the first place, so
+it can delay a fill write by a cycle.
 
 
 Fill path
@@ -141,16 +150,20 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
 * An allocation compares the line again with every buffer, one allocated in the previous cycle
   included, and allocates only when none matches. On a match a load retries and a store merges.
 * ``fill_req`` carries the line address and the buffer number. Fill data returns as two 64-bit beats
-  tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit,
-  which only a store that overwrites the whole word clears.
-* When a buffer is full, the fill path reads the victim set in cycle *n*. The tag entries and their
-  parity are checked at *n+2*, and the way is chosen then: an invalid replaceable way first, else the
-  LRU way, else the other way, where a way is replaceable when it is not locked, not marked and passes
-  parity. A victim entry found marked or failing parity is marked and the way is chosen again. With no
-  replaceable way the buffer completes without a fill write.
-* The fill write is granted at *n+2* at the earliest, after the victim's tag check, so a marked or bad
-  entry is never overwritten blindly. A valid dirty victim goes to the one victim line and leaves on the
-  eviction port as two beats with its address and a poison bit each.
+  tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit.
+  The bit reads 0 once stores have written every byte of the word, whether they came before or after
+  the beat, so a word that stores have written whole is never poisoned.
+* When a buffer is full, the fill path takes it, reads the LRU bit of its set, and reads the victim set
+  in cycle *n*. The tag entries and their parity are checked at SEL in *n+2*, and the way is chosen
+  there from the entries read: an invalid replaceable way first, else the LRU way, else the other way.
+  A way is replaceable when it is not locked, not marked and passes parity, so a marked or failing
+  entry is never chosen. Failing entries are marked by the same tag write that installs the new line.
+  With no replaceable way the buffer completes without a fill write, after a tag write of its own when
+  an entry needs marking. With both ways locked the buffer is kept without a victim read.
+* The check result is registered at *n+3*, where a valid dirty victim goes to the one victim line, and
+  the fill write is granted at *n+4* at the earliest. This is two cycles later than the earliest the
+  check allows, and keeps the check, the tag entry and the new check bits off the macro input paths.
+  The victim line leaves on the eviction port as two beats with its address and a poison bit each.
 * The fill write writes the line with fresh check bits. Poisoned words get the poison pattern. The line
   is written dirty when the buffer holds stored bytes or a poisoned word, so that poison from memory is
   never dropped with a clean line and a load of it is flagged as an error, not replayed.
@@ -160,10 +173,14 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
 * When no way can be replaced, or allocation was off when the buffer was allocated, the full buffer
   completes without a fill write and is kept. It raises ``ld_wake`` and stays hittable. It is released
   when a load that used it returns hit, or when a new miss needs a buffer and the kept one completed at
-  least 64 cycles before. A crossing load with both lines kept therefore completes. A kept buffer with
-  stored bytes leaves through the victim line as a dirty line.
-* A fill waits while the victim line is busy. A miss to a line that sits in the victim line is not
-  requested until its eviction has been accepted.
+  least 64 cycles before. A crossing load with both lines kept therefore completes.
+* A kept buffer with stored bytes is written back through the victim line and the eviction port when it
+  becomes kept, and again after each store that merges into it, rather than when it is released. Memory
+  therefore holds its bytes while it is kept, and a release needs no eviction. A write-back waits until
+  the buffer's own fill request has been transferred, and a release waits until no write-back of the
+  buffer is pending.
+* A fill waits while the victim line is busy. A fill request for a line is not raised while that line
+  is in the victim line or on the eviction port, so it follows beat 1 of the line's eviction.
 
 
 Errors
@@ -182,10 +199,18 @@ design points are these.
   a dirty line it raises the load's error flag and the word stays poisoned.
 * Every tag parity error raises the error flag and is logged, whatever the dirty bit reads, and parity is
   checked on every entry, valid or not. The entry is rewritten as valid 0, dirty 1, which lookups miss
-  and replacement skips until a ring command clears it. Parity is checked again at the victim read, and
-  a failing victim is not evicted but logged.
-* Error events (up to three of each kind per cycle) go to saturating counters in ``clk`` with the line
-  address of the first uncorrectable error.
+  and replacement skips until a ring command clears it. An entry found by a load or store lookup is
+  marked by a mark operation of the fill path, which reads the set again and marks what fails in that
+  read. Parity is checked again at the victim read, and a failing victim is not evicted but logged.
+* One repair and one mark wait at a time, each in a single register. A request that finds its register
+  full is dropped, and the next access that sees the same error raises it again. The replay and error
+  flags do not depend on it.
+* Words taken from the pending store write or a line-fill buffer are not ECC-checked, since they do not
+  come from the array.
+* Error events go to saturating counters in ``clk`` with the line address of the first uncorrectable
+  error. A load, a store lookup and an eviction count once each, however many words failed, and the
+  parity count is kept per bank lookup. A repair's eviction does not add to the corrected count again,
+  and the read made by a mark is not counted. Up to three events of each kind are counted per cycle.
 
 
 Register ring
@@ -195,13 +220,35 @@ The ring node runs on ``ring_clk`` and sits at the west end of the north band. I
 (allocation, ECC check, tag parity check, retain after memory test), the way lock and the error logs.
 
 * Settings cross to ``clk`` as one word with a four-phase request and acknowledge handshake, never bit
-  by bit, and the word is sent again after every handshake. Commands ride along with the next word and
-  act once.
+  by bit, and the word is sent again after every handshake. Commands wait in the ring node and ride
+  along with the next word, which takes them out, so each acts once in ``clk`` as a one-cycle pulse.
 * Error counts and the first uncorrectable address are kept in ``clk`` and cross to ``ring_clk`` as
-  snapshots by the same kind of handshake, repeated continuously. The sending side of each handshake
-  waits two cycles after its reset before its first request, so the handshake realigns after either
-  reset.
-* ``ring_rst_n`` resets the whole ring node, so no message is held in it across a reset.
+  snapshots by the same kind of handshake, repeated continuously.
+* The sender holds the word in a register without reset and raises the request. The receiver takes the
+  request through a two-flop synchronizer, captures the word and raises the acknowledge, which reaches
+  the sender through its own synchronizer. A transfer takes 6 ``ring_clk`` cycles in either direction,
+  because the ``clk`` steps of each phase fit inside one ``ring_clk`` cycle.
+* After its own reset each side holds its crossings idle, the ``clk`` side for 63 cycles (450 ns) and
+  the ``ring_clk`` side for 3 cycles. Until then the other side can still act on request or acknowledge
+  levels from before the reset, and a request raised too early would leave a second transfer in flight
+  for good. Each wait is longer than three cycles of the other clock plus its synchronizer, so the
+  handshakes realign after either reset.
+* ``ring_rst_n`` resets the whole ring node, so no message is held in it across a reset. The node
+  leaves reset through its own two-flop synchronizer, which is why the first messages after a release
+  are dropped.
+
+=========  ====================================================================================
+word       fields, most significant first
+=========  ====================================================================================
+settings   release command, clear command, ``way_lock[1:0]``, ``control[3:0]`` (8 bits)
+snapshot   first error valid, first error line address ``[31:4]``, ``parity_count``,
+           ``uncorrectable_count``, ``corrected_count`` (77 bits)
+=========  ====================================================================================
+
+The bounds that follow from this, after a write and after each reset, are given in the interface note.
+Two cases need care. A command not yet taken by ``clk`` is lost in a ring reset. A command taken by
+``clk`` shortly before ``rst_n`` falls, before the ring side has seen the acknowledge, is taken again
+after the release. Both commands are harmless to repeat.
 
 
 Memory test and scan
@@ -213,6 +260,12 @@ is registered at the west edge and then fanned out through the west column.
 * ``mbist_en`` is a request answered by ``mbist_ready``. Before ``mbist_ready`` rises the block closes
   its request ports, drains the pipeline, the store queue, the pending store write, the line-fill
   buffers and the victim line, and writes back every dirty line by walking the sets.
+* The memory-test port (``mbist_port``) registers ``mbist_en`` as ``test_request`` to the core, and
+  raises it only while the core's ``test_granted`` is low, so a new request waits until the core has
+  left the previous test. The core raises ``test_granted`` once drained and written back.
+  ``mbist_ready`` rises in the cycle after ``test_granted`` and falls in the cycle after ``mbist_en``
+  falls. Accesses are registered at the west edge and ignored while ``mbist_ready`` is low. Read data
+  passes the input register, the macro read, the DOUT capture and the output register.
 * When ``mbist_en`` falls, the tags are initialized again before any access, unless the retain setting
   is on. Retain is how the testbench injects ECC and parity errors through the bus.
 * Read data is taken from the same DOUT capture flops as functional reads, selected by macro number and
@@ -439,6 +492,7 @@ RAM, DOUT to capture flop  6.94 + 0.8 - 5.7 (derated) = 2.0                  flo
 SEL                        6.94                                             compare 1.0, select fan-out 1.2, up to
                                                                             1.85 mm to the north band, about 4.5
 ALN                        6.94                                             about 3.0
+ALN, store                 6.94                                             syndrome of the old line, registered
 MRG                        6.94                                             correct, merge, new check bits, about 3.5
 OUT, flop to load port     7.142 - 3.6 - 0.2 = 3.34                          flop at the north edge
 eviction, flop to port     7.142 - 2.5 - 0.2 = 4.44                          flop at the south edge
