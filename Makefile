@@ -78,13 +78,15 @@ model:
 bench:
 	$(SIGNOFF) --only lock,design,bench
 
-# PLACED selects the database that the early sign-off and the floorplan check read.
+# PLACED selects the database that the early sign-off and the floorplan check read. CI clears
+# PLACED_BUILD, so that a failed placement is not tried again by the later steps.
 PLACED ?= $(BUILD)/place.odb
+PLACED_BUILD ?= $(PLACED)
 
-early: $(PLACED)
+early: $(PLACED_BUILD)
 	$(SIGNOFF) --early $(PLACED)
 
-check-floorplan: $(PLACED)
+check-floorplan: $(PLACED_BUILD)
 	DESIGN=$(PLACED) $(CHECK) scripts/check_floorplan.tcl
 
 # The check must fail on the bad floorplan under tests/cases, for the reasons that it holds.
@@ -106,15 +108,16 @@ lfb-count:
 	done
 
 # CI
-# Runs from a fresh clone: sign-off of the sources and bench, the flow through global
-# placement, the early sign-off of that database and the floorplan check with its bad case.
-# A step that fails does not stop the rest, and the run fails at the end.
-CI_STEPS = bench global-place early check-floorplan check-floorplan-case
+# Runs from a fresh clone: sign-off of the sources and bench, the flow through placement
+# (global placement and the legalized database, whose keep-outs the floorplan check needs),
+# the early sign-off of that database and the floorplan check with its bad case. A step that
+# fails does not stop the rest, and the run fails at the end.
+CI_STEPS = bench place early check-floorplan check-floorplan-case
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) $$step PLACED=$(BUILD)/global_place.odb; then \
+	    if $(MAKE) $$step PLACED_BUILD=; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else \
 	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \

@@ -193,11 +193,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # The space beside the tag and ECC rows opens only onto channel T, so logic placed there
 # would have no way north or south. It is blocked for cells.
 foreach bank {0 1} {
-    if {$bank == 0} {
-        set outer_x [expr {$core_x0 + $west_column}]
-    } else {
-        set outer_x [expr {$core_x0 + $west_column + 2 * $data_width + $spine}]
-    }
+    set outer_x [expr {$bank == 0 ? $core_x0 + $west_column : $core_x1}]
     foreach {row master} [list 2 $tag_master 3 $ecc_master] {
         set bottom [expr {[lindex $row_tops $row] - $macro_height}]
         set row_top [lindex $row_tops $row]

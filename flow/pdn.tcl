@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails under the rows, Metal5 straps east-west over them, TopMetal1 north-south and
 # TopMetal2 east-west. The TopMetal2 straps reach the die edge and carry the supply pins.
 # Rails and Metal5 straps run in parallel, so each strap lies centred on a rail of its own
-# net (VSS on even row boundaries, VDD on odd ones) and connects along its length. Every
-# other rail reaches TopMetal1 through a via stack where the two cross.
+# net (VSS on even row boundaries, VDD on odd ones) and connects along its length. The rails
+# without a strap reach TopMetal1 through via stacks where they cross it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.6 -spacing 2.18 -pitch 45.36 -offset 6.76 -starts_with GROUND
@@ -42,6 +42,7 @@ pdngen
 # GRID CHECKS
 # Every supply pin of every cell and macro must reach the grid.
 foreach net {VDD VSS} {
+    file delete $build/pdn_$net.rpt
     check_power_grid -net $net -error_file $build/pdn_$net.rpt
 }
 

@@ -22,6 +22,7 @@ buffer_ports -inputs -outputs
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+global_connect
 check_constraints $build/place_check_setup.rpt
 write_db $build/global_place.odb
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
@@ -42,6 +43,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair cells join the supply nets by the rules of the grid stage, and every cell must then
+# reach the grid.
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build/place_$net.rpt
+}
+
 # REPORTS
 estimate_parasitics -placement
 report_design_area
@@ -49,7 +57,7 @@ report_wns -max
 report_tns -max
 foreach corner $::corners {
     report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_setup_$corner.rpt
+        -format full_clock_expanded -fields {fanout cap slew} -digits 3 -sort_by_slack > $build/place_setup_$corner.rpt
     report_checks -path_delay max -corner $corner -group_path_count 5000 -endpoint_path_count 1 \
         -slack_max 0 -format end > $build/place_violators_$corner.rpt
 }

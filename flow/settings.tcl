@@ -7,7 +7,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 
 # CORNERS
-# A session may set ::corners before sourcing this file to load only some of them. The SRAM
+# A script may set ::corners before sourcing this file to load only some of them. The SRAM
 # fast view is characterized at -55 C and the cells' at -40 C, and both serve as the fast corner.
 if {![info exists ::corners]} {
     set ::corners {slow fast}
@@ -47,7 +47,7 @@ proc read_constraints {} {
 
     # WIRE ESTIMATES
     # Resistance in kOhm/um and capacitance in pF/um. These include vias and coupling, which
-    # the LEF's sheet values leave out, so placement does not see the long nets too fast.
+    # the LEF's sheet values leave out, so that long nets are not estimated too fast.
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
     set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
     set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
@@ -59,7 +59,7 @@ proc read_constraints {} {
     read_sdc constraints/dcu_func.sdc
 }
 
-# Stops the run on any unclocked register, missing port delay or unconstrained endpoint.
+# Stops the run on any unclocked register, timing loop or unconstrained endpoint.
 proc check_constraints {report} {
     check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks -multiple_clock > $report
     set text [string trim [read [set handle [open $report]]]][close $handle]

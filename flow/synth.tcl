@@ -35,6 +35,9 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $stdcell -dont_use {sg13g2_dfrbp_*} -dont_use {sg13g2_dfrbpq_2} -dont_use {sg13g2_sdf*}
 opt_clean
 
+# ABC maps for delay at the clock period (strash, dch, map, then sizing) and inserts no
+# buffers. Its buffer trees would double the cell count, and repair after placement builds
+# better ones.
 set abc_args {}
 foreach cell {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_buf_16 sg13g2_inv_16} {
     lappend abc_args -dont_use $cell

@@ -29,7 +29,10 @@ and at 3::
      5726 2.81E+05   sg13g2_dfrbpq_1
    Chip area for module '\dcu': 1562510.053600
 
-Each buffer costs about 2,200 cells and 28,600 um2, mostly its 128 data bits, byte mask and
-compare. We keep ``LFB_COUNT = 2``, the default of ``dcu``. Both counts are already above the
-plan's 30,000, which included scan, the tree and repair, so the floorplan grows by about 3% a
-side (see the placement record).
+A second run with ``make lfb-count`` on the later core RTL, with its LRU and write-back
+fixes, gave 34,532 cells at 2 and 37,660 at 3, so the choice stands.
+
+Each buffer costs 2,200 to 3,100 cells and about 28,600 um2, mostly its 128 data bits, byte
+mask and compare. We keep ``LFB_COUNT = 2``, the default of ``dcu``. Both counts are already
+above the plan's 30,000, which included scan, the tree and repair, so the floorplan grows by
+about 3% a side (see the placement record).
