@@ -253,8 +253,8 @@ now stands in the specification where it belongs.
 Later findings
 --------------
 
-The verification work found two more cases. Both are fixed in the RTL, and their rules stand in the
-interface note.
+The verification work found three more cases. The first two are fixed in the RTL, and the third is
+open. Their rules stand in the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +284,74 @@ interface note.
      - A fill that contains a poisoned word is written dirty. A load of the word then gets the error
        flag without a replay, and the word leaves poisoned when the line is evicted.
      - ecc_errors
+   * - Crossing miss beside a kept buffer
+     - Allocation off, one buffer kept for more than 64 cycles and the other free. A crossing load
+       misses both lines and needs two buffers. The kept buffer was released only when no buffer was
+       free, so it stayed, and the load retried for ever (ring_settings, cycle 3211).
+     - serious
+     - A kept buffer that completed at least 64 cycles before is released when a new miss or store
+       lookup cannot get every buffer it needs, a crossing miss that finds one free included. Open in
+       the RTL, which still releases only when no buffer is free.
+     - ring_settings (fails until the RTL is fixed)
+
+
+Protocol model findings
+-----------------------
+
+The messages model and the pipeline model, described in the note *Cuyuni-DCU protocol models*, found
+five faults where the specification was silent, all around kept buffers and store reservations. Each
+rule now stands in the specification, section Fill path, and each failing case is written down as a
+directed case for the bench under the same MC number. No bench run holds these cases yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MC1 release under a store, by a load
+     - Both ways locked. A load hits a kept buffer, and its response releases the buffer. A store to the
+       same line whose SEL falls in the cycle of that response compares with the buffer there, then
+       merges at MRG into a buffer that has left. The store is lost.
+     - serious
+     - A released buffer goes on matching loads and store lookups until it leaves, and leaves only in a
+       cycle with no store lookup in RAM, SEL or MRG. Open in the RTL, which holds a release only in
+       the MRG cycle of a store that merges into the buffer. The RTL also takes the store's buffer
+       match in that cycle, which is not the order the model checks.
+     - pipeline model
+   * - MC2 release under a store, by an aged miss
+     - Both ways locked. A buffer kept for 64 cycles is released by a miss that finds no buffer free,
+       because a store behind has reserved the other one. That store compared with the kept buffer at
+       SEL, and its merge lands in a free buffer.
+     - serious
+     - As above.
+     - pipeline model
+   * - MC3 released buffer stops matching
+     - Allocation off. A kept buffer with stored bytes is released while the victim line is busy and
+       stops matching as it waits. A load of the line misses, its fill request leaves before the stored
+       bytes reach memory, and the fill returns old data.
+     - serious
+     - A released buffer with stored bytes that are not yet written back matches until it leaves, and
+       leaves only with the victim line empty and no victim read in progress. The RTL writes the bytes
+       back while the buffer is kept, releases it only with no write-back pending and holds a fill
+       request for a line in the victim line, so the case cannot arise there. The model evicts at the
+       release instead and does not contain that order.
+     - messages model
+   * - MC4 released buffer freed with beats due
+     - Allocation off. A full-line store miss fills its buffer before the beats return, and the buffer
+       is kept. A load releases it and it is freed at once. Its number goes to a new miss, and the late
+       beats of the first request land in the new line.
+     - serious
+     - A kept buffer, like a written one, is freed only when both beats have arrived. Built into the
+       RTL.
+     - messages model
+   * - MC5 store hit keeps its reservation
+     - A store lookup that hits the array keeps the buffer reserved for it. After two store hits no
+       buffer is free, and every miss retries for ever.
+     - serious
+     - A store lookup that hits, or matches a buffer other than its reserved one, gives the
+       reservation back. The model returns it at SEL, the RTL at MRG.
+     - pipeline model

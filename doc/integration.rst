@@ -21,6 +21,9 @@ the same reset.
 * A fill request returns two beats in any order and interleaved with other requests, and must see every
   eviction whose beat 1 was taken before the request. Two requests for the same line may be
   outstanding under different ``fill_req_id`` values, and each is answered.
+* Every line-fill buffer sends one fill request, also a store miss that has written the whole line,
+  and both beats must come back for it. The block drops beats it no longer needs, but it does not reuse
+  a buffer number until both beats of its request have arrived.
 * Memory keeps the poison bit of each 64-bit word that arrives with ``evict_poison`` and returns it as
   ``fill_poison``.
 

@@ -522,7 +522,9 @@ apart. A store to a set that an earlier store holds from RAM to MRG, or that the
 waits in the queue, so stores to one set are looked up at most once every six cycles. A store that
 waits, or that loses its bank, moves later by the same number of cycles. A store that misses merges its
 bytes at MRG into the buffer that already holds its line, or else into its reserved buffer, whose line
-is then fetched. Stores are applied in acceptance order.
+is then fetched. A store that hits, or that matches a buffer other than its reserved one, gives the
+reservation back by its MRG cycle, so a store hit never holds a buffer. Stores are applied in
+acceptance order.
 
 
 Arbitration
@@ -566,6 +568,12 @@ store's before the loads' of the same cycle. A request may wait on
 0-7) and beat 1 (bytes 8-15), each tagged with the request's ``fill_id``, in either order, interleaved
 with other requests' beats, starting in the cycle after the request transfer at the earliest. Each
 beat carries ``fill_poison``.
+
+Every allocated buffer issues exactly one request, also when stores have written all 16 bytes of it
+before the request leaves. The fill write does not wait for the request transfer, so the line can be
+written, and ``ld_wake`` can pulse, before ``fill_req_valid`` is taken. The beats of that request are
+then taken and dropped. A ``fill_req_id`` is not used again until both beats of its previous request
+have been transferred.
 
 ``fill_ready`` is 1 from the end of reset onward and falls only in reset (see Resets). A beat for a
 buffer whose bytes were all stored already is taken and dropped.
@@ -613,11 +621,19 @@ soon as it is kept and its own fill request has been transferred, and again afte
 merges into it. The eviction carries the whole line with the buffer's poison bits on ``evict_poison``.
 Each write-back waits while the victim line is busy.
 
-A kept buffer is released when a load that used it returns hit, or when a new miss or store lookup needs
-a buffer and the kept one completed at least 64 cycles before. In the second case the new request
+A kept buffer is released when a load that used it returns hit, or when a new miss or store lookup
+cannot get every buffer it needs and the kept one completed at least 64 cycles before. A crossing miss
+that needs two buffers and finds only one free releases a kept one in this way. The new request
 returns retry (a store waits in its queue) and finds the buffer free later. A kept buffer is never
 released while a write-back of it is waiting, and a hit in that time does not release it. With both
 lines kept, a crossing load hits both and releases both.
+
+A released buffer goes on matching loads and store lookups, which hit it and merge into it as before,
+until it leaves. It leaves only in a cycle with no store lookup in RAM, SEL or MRG. If it holds stored
+bytes that have not been written back, it also waits for an empty victim line with no victim read in
+progress, and those bytes leave through the victim line. Like a written buffer it is freed only when
+both of its beats have arrived. These rules, and the case that breaks each, are in the note
+*Cuyuni-DCU protocol models*, section Findings.
 
 A fill request for a line is not raised while that line is in the victim line or on the eviction port.
 A miss to such a line is allocated and answered with miss as usual, and its request is raised only in a
@@ -1038,6 +1054,15 @@ load applied in acceptance order.
        ``ld_wake`` pulses, then released by a hitting load or a later miss after 64 cycles. A kept
        buffer with stored bytes is written back when it is kept and after every store that merges into
        it.
+   * - Store to a kept buffer's line while the buffer is released
+     - The store merges into the buffer if it compares with it before the buffer leaves, and the
+       buffer then stays until the write-back that carries the store. Otherwise the store misses and
+       refetches the line, after any write-back of the buffer's stored bytes. No store is lost.
+   * - Crossing miss with one buffer free and another kept for 64 cycles or more
+     - Retry, and the kept buffer is released. The reissue gets both buffers once the released one is
+       freed, unless another miss takes one first.
+   * - Store lookup that hits
+     - The store's reserved buffer is free again by the store's MRG cycle, so a later miss can take it.
    * - ``mbist_en`` raised in mid-traffic
      - Ports close within two cycles, accepted requests complete, dirty lines are written back, then
        ``mbist_ready`` rises.

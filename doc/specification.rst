@@ -100,7 +100,8 @@ Because ECC covers 64-bit words, a store that does not fill whole words is a rea
 
 * Stores wait in a two-entry store queue, so ``st_ready`` can come from a flop and fall a cycle late
   without loss. A store to the line at the queue's tail merges into that entry, so back-to-back stores
-  to one line cost one lookup.
+  to one line cost one lookup. When the tail entry starts its lookup in the same cycle, the store takes
+  a new entry instead, because bytes merged into a leaving entry would miss its lookup.
 * The store lookup reads the tag and both ways of its bank like a load. The syndromes of the old line
   are computed in the stage after SEL (ALN) and registered, because SEL with the syndrome does not fit
   in 6.94 ns. The old words are then corrected in an added merge stage (MRG) before the new bytes go
@@ -111,6 +112,10 @@ Because ECC covers 64-bit words, a store that does not fill whole words is a rea
   cycle, so a store miss never waits inside the pipeline. The reservation costs a cycle before every
   lookup. A store miss merges its bytes into the buffer that holds its line, or else into the reserved
   buffer, and fill beats never overwrite stored bytes.
+* A store lookup that hits the array, or that matches a buffer other than its reserved one, gives the
+  reservation back. The pipeline model returns it at SEL. The RTL returns it at MRG, where the store's
+  hit and buffer match are registered. A kept reservation would leak, and after two store hits every
+  miss would retry for ever.
 * A store thus reaches the array seven cycles after it was accepted when nothing delays it. Its
   stages cycle by cycle, and what a load meets at each distance from it, are given in the interface
   note, sections Store port and Where requests meet.
@@ -153,6 +158,9 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
   tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit.
   The bit reads 0 once stores have written every byte of the word, whether they came before or after
   the beat, so a word that stores have written whole is never poisoned.
+* Every allocated buffer sends exactly one fill request, also when stores have written all of its bytes
+  first. The fill write does not wait for the request transfer, so a buffer that stores have filled can
+  be written before its request leaves. It then takes its beats afterwards and drops them.
 * When a buffer is full, the fill path takes it, reads the LRU bit of its set, and reads the victim set
   in cycle *n*. The tag entries and their parity are checked at SEL in *n+2*, and the way is chosen
   there from the entries read: an invalid replaceable way first, else the LRU way, else the other way.
@@ -169,18 +177,38 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
   never dropped with a clean line and a load of it is flagged as an error, not replayed.
 * After its fill write a buffer matches only loads whose bank read came before that write. For later
   lookups and allocations it does not match, and it only absorbs its remaining beats, which are
-  dropped. It is freed when both beats have returned.
+  dropped.
+* A buffer is freed only when both of its beats have returned, whether it was written or kept. Its
+  number goes out with the next fill request, and a late beat would otherwise land in the next owner.
+  It is also not freed while a load that matched it is between RAM and ALN, because the other bank
+  could allocate it one cycle later and clear the bytes that load is about to take.
 * When no way can be replaced, or allocation was off when the buffer was allocated, the full buffer
   completes without a fill write and is kept. It raises ``ld_wake`` and stays hittable. It is released
-  when a load that used it returns hit, or when a new miss needs a buffer and the kept one completed at
-  least 64 cycles before. A crossing load with both lines kept therefore completes.
+  when a load that used it returns hit, or when a new miss or store lookup cannot get the buffers it
+  needs and the kept one completed at least 64 cycles before. A crossing miss that needs two buffers
+  and finds only one free is such a miss, so it releases the kept one. A crossing load with both lines
+  kept therefore completes.
+* A released buffer goes on matching loads and store lookups until it leaves. It leaves only in a cycle
+  with no store lookup in RAM, SEL or MRG. A store that matched the buffer merges into it at MRG, and
+  if the buffer had left by then the bytes would go into a free buffer and be lost. A buffer whose stored
+  bytes have not reached the victim line also leaves only with the victim line empty and no victim read
+  in progress, and its bytes leave through the victim line. If it stopped matching earlier, a load of
+  the line would miss and fetch it from memory before those bytes arrive.
 * A kept buffer with stored bytes is written back through the victim line and the eviction port when it
   becomes kept, and again after each store that merges into it, rather than when it is released. Memory
   therefore holds its bytes while it is kept, and a release needs no eviction. A write-back waits until
   the buffer's own fill request has been transferred, and a release waits until no write-back of the
-  buffer is pending.
+  buffer is pending, so a released buffer holds no byte that is not already in the victim line or in
+  memory.
+* The victim line is shared by the victim read and the write-back of a kept buffer. A victim read holds
+  it from cycle *n* to the way decision, and the fill path runs one operation at a time, so a
+  write-back never takes it in between.
 * A fill waits while the victim line is busy. A fill request for a line is not raised while that line
   is in the victim line or on the eviction port, so it follows beat 1 of the line's eviction.
+
+The rules on kept buffers, on freeing and on returning a reservation were found by the protocol models.
+The note *Cuyuni-DCU protocol models* gives the failing cases in its Findings section, and what the
+models leave out, such as the second bank, crossing loads, ECC and the 64-cycle age.
 
 
 Errors
@@ -549,4 +577,4 @@ ecc_errors, parity_errors, ring_settings, reset_clk, reset_ring, reset_both, mbi
 workload run measures the throughput target and gives the activity for power. Two Murphi models, run by
 ``make model``, check the bus interface unit messages with the line-fill buffers, the victim line and
 the resets, and the pipeline with its arbitration, store queue, pending store write, bypass and fill
-path.
+path. The note *Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
