@@ -105,6 +105,7 @@ module dcu #(
 
     // CONTROL
     logic                      init_active;
+    logic                      init_active_next;
     logic [7:0]                init_set;
     logic                      accept_enable;
     logic                      engine_enable;
@@ -123,7 +124,7 @@ module dcu #(
     logic [2:0][27:0]          older_store_line;
     logic [2:0][15:0]          older_store_be;
     logic [1:0][1:0]           load_alloc_request;
-    logic [1:0][1:0][27:0]     load_alloc_line;
+    logic [1:0][1:0]           load_alloc_bank;
     logic [1:0]                load_alloc_granted;
     logic [1:0][LFB_COUNT-1:0] load_read_hit;
     logic [1:0]                repair_request;
@@ -138,7 +139,8 @@ module dcu #(
     logic [27:0]               head_line;
     logic [15:0]               head_be;
     logic [127:0]              head_data;
-    logic                      store_request;
+    logic                      store_request_next;
+    logic                      store_bank_next;
     logic                      store_grant;
     logic [1:0]                queue_older_valid;
     logic [1:0][27:0]          queue_older_line;
@@ -164,11 +166,11 @@ module dcu #(
     logic                      store_event_uncorrectable;
     logic [27:0]               store_event_line;
     logic [4:0]                store_flight_valid;
-    logic [4:0][27:0]          store_flight_line;
-    logic [1:0]                head_blocked;
+    logic [4:0]                store_next_valid;
+    logic [4:0][8:0]           store_next_index;
 
     // ARBITRATION AND BANKS
-    logic                      engine_request;
+    logic                      engine_request_next;
     logic                      engine_bank;
     logic [7:0]                engine_set;
     logic [1:0]                engine_kind;
@@ -235,7 +237,7 @@ module dcu #(
     logic [LFB_COUNT-1:0][15:0] lfb_byte_valid;
     logic [LFB_COUNT-1:0][1:0] lfb_poison;
     logic                      lfb_busy;
-    logic                      reserve_valid;
+    logic                      reserve_valid_next;
     logic [LFB_COUNT-1:0]      reserve_onehot;
     logic [LFB_COUNT-1:0]      lfb_fill_ready;
     logic [LFB_COUNT-1:0]      lfb_no_alloc;
@@ -254,15 +256,16 @@ module dcu #(
     logic                      fill_way;
     logic [1:0]                mark_request;
     logic [1:0][7:0]           mark_set;
-    logic                      lock_valid;
-    logic                      lock_bank;
-    logic [7:0]                lock_set;
+    logic                      lock_valid_next;
+    logic [8:0]                lock_next_index;
     logic                      engine_idle;
     logic                      engine_event_parity;
     logic                      victim_busy;
+    logic                      victim_busy_next;
     logic [1:0]                victim_held_valid;
     logic [1:0][27:0]          victim_held_line;
     logic                      victim_load_array;
+    logic                      victim_select_array;
     logic                      victim_quiet;
     logic [27:0]               victim_array_line;
     logic [127:0]              victim_array_data;
@@ -348,6 +351,7 @@ module dcu #(
         .drain_walk_request (drain_walk_request),
         .drain_walk_done    (drain_walk_done),
         .init_active        (init_active),
+        .init_active_next   (init_active_next),
         .init_set           (init_set),
         .accept_enable      (accept_enable),
         .engine_enable      (engine_enable),
@@ -393,7 +397,7 @@ module dcu #(
         .lfb_byte_valid     (lfb_byte_valid),
         .lfb_poison         (lfb_poison),
         .alloc_request      (load_alloc_request[0]),
-        .alloc_line         (load_alloc_line[0]),
+        .alloc_bank         (load_alloc_bank[0]),
         .alloc_granted      (load_alloc_granted[0]),
         .lfb_read_hit       (load_read_hit[0]),
         .repair_request     (repair_request[0]),
@@ -439,7 +443,7 @@ module dcu #(
         .lfb_byte_valid     (lfb_byte_valid),
         .lfb_poison         (lfb_poison),
         .alloc_request      (load_alloc_request[1]),
-        .alloc_line         (load_alloc_line[1]),
+        .alloc_bank         (load_alloc_bank[1]),
         .alloc_granted      (load_alloc_granted[1]),
         .lfb_read_hit       (load_read_hit[1]),
         .repair_request     (repair_request[1]),
@@ -452,36 +456,32 @@ module dcu #(
 
     // STORE QUEUE AND PIPELINE
     dcu_store_queue u_store_queue (
-        .clk           (clk),
-        .rst_n         (rst_sync_n),
-        .scan_en       (scan_en),
-        .accept_enable (accept_enable),
-        .st_valid      (st_valid),
-        .st_ready      (st_ready),
-        .st_line       (st_addr),
-        .st_be         (st_be),
-        .st_data       (st_data),
-        .head_valid    (head_valid),
-        .head_line     (head_line),
-        .head_be       (head_be),
-        .head_data     (head_data),
-        .head_grant    (store_grant),
-        .older_valid   (queue_older_valid),
-        .older_line    (queue_older_line),
-        .older_be      (queue_older_be),
-        .empty         (store_queue_empty)
+        .clk                (clk),
+        .rst_n              (rst_sync_n),
+        .scan_en            (scan_en),
+        .accept_enable      (accept_enable),
+        .st_valid           (st_valid),
+        .st_ready           (st_ready),
+        .st_line            (st_addr),
+        .st_be              (st_be),
+        .st_data            (st_data),
+        .head_valid         (head_valid),
+        .head_line          (head_line),
+        .head_be            (head_be),
+        .head_data          (head_data),
+        .head_grant         (store_grant),
+        .head_request_next  (store_request_next),
+        .head_bank_next     (store_bank_next),
+        .reserve_valid_next (reserve_valid_next),
+        .stage_next_valid   (store_next_valid[3:0]),
+        .stage_next_index   (store_next_index[3:0]),
+        .lock_valid_next    (lock_valid_next),
+        .lock_next_index    (lock_next_index),
+        .older_valid        (queue_older_valid),
+        .older_line         (queue_older_line),
+        .older_be           (queue_older_be),
+        .empty              (store_queue_empty)
     );
-
-    // Stores of the same set from RAM to MRG, and a fill path operation on the set, hold the head
-    always_comb begin
-        head_blocked[0] = lock_valid & (head_line[8:0] == {lock_set, lock_bank});
-        head_blocked[1] = 1'b0;
-        for (int stage = 0; stage < 4; stage++) begin
-            head_blocked[1] |= store_stage_valid[stage] & (store_stage_line[stage][8:0] == head_line[8:0]);
-        end
-    end
-
-    assign store_request = head_valid & reserve_valid & ~(|head_blocked);
 
     dcu_store_pipe #(
         .LFB_COUNT (LFB_COUNT)
@@ -521,11 +521,15 @@ module dcu #(
     );
 
     assign store_flight_valid = {psw_valid, store_stage_valid};
-    assign store_flight_line[0] = store_stage_line[0];
-    assign store_flight_line[1] = store_stage_line[1];
-    assign store_flight_line[2] = store_stage_line[2];
-    assign store_flight_line[3] = store_stage_line[3];
-    assign store_flight_line[4] = psw_line;
+
+    // Stores from RAM to the pending store write as they will stand in the next cycle, for
+    // the set hazards that are compared a cycle ahead
+    assign store_next_valid = {merge_to_psw, store_stage_valid[2:0], store_grant};
+    assign store_next_index[0] = head_line[8:0];
+    assign store_next_index[1] = store_stage_line[0][8:0];
+    assign store_next_index[2] = store_stage_line[1][8:0];
+    assign store_next_index[3] = store_stage_line[2][8:0];
+    assign store_next_index[4] = store_stage_line[3][8:0];
 
     // Loads check the queue and the store in RAM; later stores reach the bypass in time
     assign older_store_valid = {store_stage_valid[0], queue_older_valid};
@@ -534,17 +538,22 @@ module dcu #(
 
     // ARBITRATION
     dcu_arbiter u_arbiter (
+        .clk                  (clk),
+        .rst_n                (rst_sync_n),
+        .init_active_next     (init_active_next),
+        .psw_valid_next       (merge_to_psw),
+        .psw_bank_next        (store_stage_line[3][0]),
+        .engine_valid_next    (engine_request_next),
+        .engine_bank_next     (lock_next_index[0]),
+        .store_valid_next     (store_request_next),
+        .store_bank_next      (store_bank_next),
         .init_active          (init_active),
         .init_set             (init_set),
-        .psw_valid            (psw_valid),
-        .psw_bank             (psw_line[0]),
         .psw_set              (psw_line[8:1]),
         .psw_way              (psw_way),
         .psw_entry            (psw_entry),
         .psw_data             (psw_data),
         .psw_ecc              (psw_ecc),
-        .engine_valid         (engine_request),
-        .engine_bank          (engine_bank),
         .engine_set           (engine_set),
         .engine_kind          (engine_kind),
         .engine_way           (engine_way),
@@ -553,8 +562,6 @@ module dcu #(
         .engine_data          (engine_data),
         .engine_ecc           (engine_ecc),
         .engine_grant         (engine_grant),
-        .store_valid          (store_request),
-        .store_bank           (head_line[0]),
         .store_set            (head_line[8:1]),
         .store_grant          (store_grant),
         .load_valid           (load_arb_valid),
@@ -822,7 +829,7 @@ module dcu #(
         .lfb_referenced        (lookup_lfb_referenced[0] | lookup_lfb_referenced[1]),
         .lfb_busy              (lfb_busy),
         .reserve_request       (head_valid),
-        .reserve_valid         (reserve_valid),
+        .reserve_valid_next    (reserve_valid_next),
         .reserve_onehot        (reserve_onehot),
         .store_grant           (store_grant),
         .store_miss            (store_miss),
@@ -832,7 +839,8 @@ module dcu #(
         .store_data            (store_miss_data),
         .store_reserved        (store_miss_reserved),
         .load_alloc_request    (load_alloc_request),
-        .load_alloc_line       (load_alloc_line),
+        .load_alloc_bank       (load_alloc_bank),
+        .bank_line             (aln_line),
         .load_alloc_granted    (load_alloc_granted),
         .load_read_hit         (load_read_hit[0] | load_read_hit[1]),
         .lfb_fill_ready        (lfb_fill_ready),
@@ -882,7 +890,7 @@ module dcu #(
         .drain_walk_request    (drain_walk_request),
         .drain_walk_done       (drain_walk_done),
         .release_command       (cmd_release_marked),
-        .request_valid         (engine_request),
+        .request_valid_next    (engine_request_next),
         .request_bank          (engine_bank),
         .request_set           (engine_set),
         .request_kind          (engine_kind),
@@ -900,13 +908,14 @@ module dcu #(
         .aln_parity_error      (aln_parity_error),
         .view_data             (view_data),
         .view_syndrome         (view_syndrome),
-        .store_valid           (store_flight_valid),
-        .store_line            (store_flight_line),
-        .lock_valid            (lock_valid),
-        .lock_bank             (lock_bank),
-        .lock_set              (lock_set),
+        .store_next_valid      (store_next_valid),
+        .store_next_index      (store_next_index),
+        .lock_valid_next       (lock_valid_next),
+        .lock_next_index       (lock_next_index),
         .victim_busy           (victim_busy),
+        .victim_busy_next      (victim_busy_next),
         .victim_load_array     (victim_load_array),
+        .victim_select_array   (victim_select_array),
         .victim_quiet          (victim_quiet),
         .victim_array_line     (victim_array_line),
         .victim_array_data     (victim_array_data),
@@ -924,6 +933,7 @@ module dcu #(
         .rst_n               (rst_sync_n),
         .scan_en             (scan_en),
         .load_array          (victim_load_array),
+        .select_array        (victim_select_array),
         .load_quiet          (victim_quiet),
         .array_line          (victim_array_line),
         .array_data          (victim_array_data),
@@ -933,6 +943,7 @@ module dcu #(
         .buffer_data         (victim_buffer_data),
         .buffer_poison       (victim_buffer_poison),
         .busy                (victim_busy),
+        .busy_next           (victim_busy_next),
         .held_valid          (victim_held_valid),
         .held_line           (victim_held_line),
         .evict_valid         (evict_valid),

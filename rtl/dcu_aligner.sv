@@ -3,7 +3,7 @@ module dcu_aligner (
     input  logic [1:0][127:0] bank_view,
     input  logic              first_bank,
     input  logic [3:0]        offset,
-    input  logic [3:0]        size,
+    input  logic [15:0]       size_mask,
     output logic [127:0]      data
 );
 
@@ -15,7 +15,7 @@ module dcu_aligner (
 
     always_comb begin
         for (int index = 0; index < 16; index++) begin
-            data[index*8 +: 8] = (index <= int'(size)) ? rotated[index*8 +: 8] : 8'h00;
+            data[index*8 +: 8] = size_mask[index] ? rotated[index*8 +: 8] : 8'h00;
         end
     end
 

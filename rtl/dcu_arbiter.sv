@@ -1,12 +1,22 @@
 // Fixed-priority bank arbitration and the macro address, enable and write data of both banks.
 module dcu_arbiter (
+    input  logic              clk,
+    input  logic              rst_n,
+
+    // NEXT CYCLE'S REQUESTS OTHER THAN LOADS
+    input  logic              init_active_next,
+    input  logic              psw_valid_next,
+    input  logic              psw_bank_next,
+    input  logic              engine_valid_next,
+    input  logic              engine_bank_next,
+    input  logic              store_valid_next,
+    input  logic              store_bank_next,
+
     // TAG INITIALIZER
     input  logic              init_active,
     input  logic [7:0]        init_set,
 
     // PENDING STORE WRITE
-    input  logic              psw_valid,
-    input  logic              psw_bank,
     input  logic [7:0]        psw_set,
     input  logic              psw_way,
     input  logic [23:0]       psw_entry,
@@ -14,8 +24,6 @@ module dcu_arbiter (
     input  logic [15:0]       psw_ecc,
 
     // FILL PATH
-    input  logic              engine_valid,
-    input  logic              engine_bank,
     input  logic [7:0]        engine_set,
     input  logic [1:0]        engine_kind,      // 0 read, 1 tag write, 2 line write
     input  logic              engine_way,
@@ -26,8 +34,6 @@ module dcu_arbiter (
     output logic              engine_grant,
 
     // STORE LOOKUP
-    input  logic              store_valid,
-    input  logic              store_bank,
     input  logic [7:0]        store_set,
     output logic              store_grant,
 
@@ -55,24 +61,48 @@ module dcu_arbiter (
     localparam logic [1:0] KIND_READ = 2'd0;
     localparam logic [1:0] KIND_LINE_WRITE = 2'd2;
 
+    logic [1:0] psw_next;
+    logic [1:0] engine_next;
+    logic [1:0] store_next;
     logic [1:0] psw_takes;
+    logic [1:0] psw_selected;
     logic [1:0] engine_takes;
     logic [1:0] store_takes;
     logic [1:0] load0_takes;
-    logic [1:0] taken_before_store;
     logic [1:0] taken_before_load0;
     logic [1:0] taken_before_load1;
+    logic [1:0] load1_default;
 
     // PRIORITY
-    // Pending store write, fill path, store lookup, load 0, load 1. A losing crossing
-    // load still holds its other bank against load 1, to keep this stage shallow.
+    // Pending store write, fill path, store lookup, load 0, load 1. Every request but the
+    // loads is known a cycle ahead, so its outcome is registered and this stage only
+    // settles the loads. A losing crossing load still holds its other bank against load 1.
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
-            psw_takes[bank] = ~init_active & psw_valid & (psw_bank == bank[0]);
-            engine_takes[bank] = ~init_active & engine_valid & (engine_bank == bank[0]) & ~psw_takes[bank];
-            taken_before_store[bank] = init_active | psw_takes[bank] | (engine_valid & (engine_bank == bank[0]));
-            store_takes[bank] = store_valid & (store_bank == bank[0]) & ~taken_before_store[bank];
-            taken_before_load0[bank] = taken_before_store[bank] | (store_valid & (store_bank == bank[0]));
+            psw_next[bank] = psw_valid_next & (psw_bank_next == bank[0]);
+            engine_next[bank] = engine_valid_next & (engine_bank_next == bank[0]);
+            store_next[bank] = store_valid_next & (store_bank_next == bank[0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            psw_takes <= 2'b00;
+            psw_selected <= 2'b00;
+            engine_takes <= 2'b00;
+            store_takes <= 2'b00;
+            taken_before_load0 <= 2'b11;
+        end else begin
+            psw_takes <= {2{~init_active_next}} & psw_next;
+            engine_takes <= {2{~init_active_next}} & engine_next & ~psw_next;
+            store_takes <= {2{~init_active_next}} & store_next & ~psw_next & ~engine_next;
+            taken_before_load0 <= {2{init_active_next}} | psw_next | engine_next | store_next;
+            psw_selected <= psw_next;
+        end
+    end
+
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
             taken_before_load1[bank] = taken_before_load0[bank] | (load_valid[0] & load_needs[0][bank]);
         end
     end
@@ -97,28 +127,27 @@ module dcu_arbiter (
         for (int bank = 0; bank < 2; bank++) begin
             bank_read[bank] = bank_read_load0[bank] | bank_read_load1[bank] | bank_read_store[bank] | bank_read_engine[bank];
 
-            if (init_active) begin
-                bank_addr[bank] = init_set;
-            end else if (psw_takes[bank]) begin
-                bank_addr[bank] = psw_set;
-            end else if (engine_takes[bank]) begin
-                bank_addr[bank] = engine_set;
-            end else if (store_takes[bank]) begin
-                bank_addr[bank] = store_set;
-            end else if (load0_takes[bank]) begin
-                bank_addr[bank] = load_index[0][bank];
-            end else begin
-                bank_addr[bank] = load_index[1][bank];
-            end
+            // The sources are one-hot by priority, so the address is an AND-OR of registered
+            // values rather than a chain of muxes. Load 1's index is the idle default.
+            load1_default[bank] = ~(init_active | psw_takes[bank] | engine_takes[bank] | store_takes[bank] | load0_takes[bank]);
+            bank_addr[bank] = ({8{init_active}} & init_set) |
+                              ({8{psw_takes[bank]}} & psw_set) |
+                              ({8{engine_takes[bank]}} & engine_set) |
+                              ({8{store_takes[bank]}} & store_set) |
+                              ({8{load0_takes[bank]}} & load_index[0][bank]) |
+                              ({8{load1_default[bank]}} & load_index[1][bank]);
 
             bank_tag_write[bank] = init_active | psw_takes[bank] | (engine_takes[bank] & (engine_kind != KIND_READ));
             bank_way_write[bank][0] = (psw_takes[bank] & ~psw_way) | (engine_takes[bank] & (engine_kind == KIND_LINE_WRITE) & ~engine_way);
             bank_way_write[bank][1] = (psw_takes[bank] & psw_way) | (engine_takes[bank] & (engine_kind == KIND_LINE_WRITE) & engine_way);
 
+            // Write data is selected by its own copy of the pending store write's bank match,
+            // which differs from psw_takes only during tag initialization, when no line is
+            // written. This keeps the wide data fan-out off the enables.
             if (init_active) begin
                 bank_tag_write_data[bank] = 48'h0;
                 bank_tag_write_mask[bank] = {48{1'b1}};
-            end else if (psw_takes[bank]) begin
+            end else if (psw_selected[bank]) begin
                 bank_tag_write_data[bank] = {psw_entry, psw_entry};
                 bank_tag_write_mask[bank] = {{24{psw_way}}, {24{~psw_way}}};
             end else begin
@@ -126,8 +155,8 @@ module dcu_arbiter (
                 bank_tag_write_mask[bank] = {{24{engine_tag_mask[1]}}, {24{engine_tag_mask[0]}}};
             end
 
-            bank_line_write_data[bank] = psw_takes[bank] ? psw_data : engine_data;
-            bank_ecc_write_data[bank] = psw_takes[bank] ? psw_ecc : engine_ecc;
+            bank_line_write_data[bank] = psw_selected[bank] ? psw_data : engine_data;
+            bank_ecc_write_data[bank] = psw_selected[bank] ? psw_ecc : engine_ecc;
         end
     end
 

@@ -21,6 +21,7 @@ module dcu_control (
 
     // CONTROL OUTPUTS
     output logic       init_active,
+    output logic       init_active_next,
     output logic [7:0] init_set,
     output logic       accept_enable,
     output logic       engine_enable,
@@ -99,6 +100,7 @@ module dcu_control (
     end
 
     assign init_active = (state == STATE_INIT);
+    assign init_active_next = (state_next == STATE_INIT);
     assign accept_enable = (state_next == STATE_RUN) & ~test_request;
     assign engine_enable = (state == STATE_RUN) | (state == STATE_DRAIN) | (state == STATE_WALK);
     assign drain = (state == STATE_DRAIN);

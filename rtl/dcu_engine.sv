@@ -44,7 +44,7 @@ module dcu_engine
     input  logic                          release_command,
 
     // BANK ACCESS
-    output logic                          request_valid,
+    output logic                          request_valid_next,
     output logic                          request_bank,
     output logic [7:0]                    request_set,
     output logic [1:0]                    request_kind,
@@ -65,16 +65,17 @@ module dcu_engine
     input  logic [1:0][127:0]             view_data,
     input  logic [1:0][15:0]              view_syndrome,
 
-    // STORES IN FLIGHT AND THE SET LOCK
-    input  logic [4:0]                    store_valid,
-    input  logic [4:0][27:0]              store_line,
-    output logic                          lock_valid,
-    output logic                          lock_bank,
-    output logic [7:0]                    lock_set,
+    // STORES IN FLIGHT IN THE NEXT CYCLE AND THE SET LOCK
+    input  logic [4:0]                    store_next_valid,
+    input  logic [4:0][8:0]               store_next_index,
+    output logic                          lock_valid_next,
+    output logic [8:0]                    lock_next_index,
 
     // VICTIM LINE
     input  logic                          victim_busy,
+    input  logic                          victim_busy_next,
     output logic                          victim_load_array,
+    output logic                          victim_select_array,
     output logic                          victim_quiet,
     output logic [27:0]                   victim_array_line,
     output logic [127:0]                  victim_array_data,
@@ -106,10 +107,15 @@ module dcu_engine
     localparam logic [2:0] OP_RELEASE = 3'd4;
 
     logic [2:0]                state;
+    logic [2:0]                state_next;
     logic                      start;
     logic [2:0]                op;
+    logic [2:0]                op_next;
+    logic                      needs_victim_next;
     logic                      bank;
     logic [7:0]                set;
+    logic                      bank_next;
+    logic [7:0]                set_next;
     logic                      way;
     logic [LFB_COUNT-1:0]      buffer;
     logic [18:0]               target_tag;
@@ -139,7 +145,6 @@ module dcu_engine
     logic                      start_fill;
     logic [4:0]                store_conflict;
     logic                      hazard;
-    logic                      needs_victim;
 
     logic                      check_way;
     logic [23:0]               check_entry;
@@ -233,14 +238,15 @@ module dcu_engine
 
     // HAZARDS
     // A victim read waits for every store of the set from RAM to the pending store write.
+    // The compare is made on the next set and the next stores in flight.
     always_comb begin
         for (int index = 0; index < 5; index++) begin
-            store_conflict[index] = store_valid[index] & (store_line[index][8:0] == {set, bank});
+            store_conflict[index] = store_next_valid[index] & (store_next_index[index] == {set_next, bank_next});
         end
     end
 
     assign hazard = |store_conflict;
-    assign needs_victim = (op == OP_FILL) | (op == OP_REPAIR) | (op == OP_DRAIN);
+    assign needs_victim_next = (op_next == OP_FILL) | (op_next == OP_REPAIR) | (op_next == OP_DRAIN);
 
     // CHECK OF THE ENTRIES READ
     // The bank chose the way at SEL: the victim for a fill, else the operation's own way.
@@ -288,6 +294,63 @@ module dcu_engine
     assign line_write = (op == OP_FILL) & ~check_none;
 
     // STATE MACHINE
+    // The next state and operation are also used to register the bank request and the lock.
+    always_comb begin
+        state_next = state;
+        op_next = op;
+        case (state)
+            STATE_IDLE: begin
+                if (~enable) begin
+                    state_next = STATE_IDLE;
+                end else if (mark_pending) begin
+                    op_next = OP_MARK;
+                    state_next = STATE_READ;
+                end else if (repair_pending) begin
+                    op_next = OP_REPAIR;
+                    state_next = STATE_READ;
+                end else if ((|writeback_pick) & ~victim_busy) begin
+                    state_next = STATE_IDLE;
+                end else if (|fill_pick) begin
+                    op_next = OP_FILL;
+                    if (~fill_no_alloc & ~(&way_lock)) begin
+                        state_next = STATE_READ;
+                    end
+                end else if (walk_active) begin
+                    op_next = walk_drain ? OP_DRAIN : OP_RELEASE;
+                    state_next = STATE_READ;
+                end
+            end
+
+            STATE_READ: begin
+                if (grant) begin
+                    state_next = STATE_RAM;
+                end
+            end
+
+            STATE_RAM: begin
+                state_next = STATE_SEL;
+            end
+
+            STATE_SEL: begin
+                state_next = STATE_CHECK;
+            end
+
+            STATE_CHECK: begin
+                state_next = ((|new_mask) | line_write) ? STATE_WRITE : STATE_IDLE;
+            end
+
+            STATE_WRITE: begin
+                if (grant) begin
+                    state_next = STATE_IDLE;
+                end
+            end
+
+            default: begin
+                state_next = STATE_IDLE;
+            end
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
@@ -300,6 +363,8 @@ module dcu_engine
             fill_keep <= 1'b0;
             release_pending <= 1'b0;
         end else begin
+            state <= state_next;
+            op <= op_next;
             if (~drain_walk_request) begin
                 drain_walk_done <= 1'b0;
             end
@@ -307,97 +372,68 @@ module dcu_engine
                 release_pending <= 1'b1;
             end
 
-            case (state)
-                STATE_IDLE: begin
-                    if (~enable) begin
-                        state <= STATE_IDLE;
-                    end else if (mark_pending) begin
-                        op <= OP_MARK;
-                        state <= STATE_READ;
-                    end else if (repair_pending) begin
-                        op <= OP_REPAIR;
-                        state <= STATE_READ;
-                    end else if ((|writeback_pick) & ~victim_busy) begin
-                        state <= STATE_IDLE;
-                    end else if (|fill_pick) begin
-                        buffer <= fill_pick;
-                        op <= OP_FILL;
-                        if (~fill_no_alloc & ~(&way_lock)) begin
-                            state <= STATE_READ;
-                        end
-                    end else if (walk_active) begin
-                        op <= walk_drain ? OP_DRAIN : OP_RELEASE;
-                        state <= STATE_READ;
-                        walk_index <= walk_index + (walk_drain ? 10'd1 : 10'd2);
-                        if (walk_index >= (walk_drain ? 10'h3ff : 10'h3fe)) begin
-                            walk_active <= 1'b0;
-                        end
-                    end else if (walk_drain) begin
-                        drain_walk_done <= 1'b1;
-                        walk_drain <= 1'b0;
-                    end else if (drain_walk_request & ~drain_walk_done) begin
-                        walk_active <= 1'b1;
-                        walk_drain <= 1'b1;
-                        walk_index <= 10'h0;
-                    end else if (release_pending & ~release_command) begin
-                        walk_active <= 1'b1;
-                        walk_index <= 10'h0;
-                        release_pending <= 1'b0;
+            // BUFFERS AND WALKS
+            if ((state == STATE_IDLE) & enable & ~mark_pending & ~repair_pending & ~((|writeback_pick) & ~victim_busy)) begin
+                if (|fill_pick) begin
+                    buffer <= fill_pick;
+                end else if (walk_active) begin
+                    walk_index <= walk_index + (walk_drain ? 10'd1 : 10'd2);
+                    if (walk_index >= (walk_drain ? 10'h3ff : 10'h3fe)) begin
+                        walk_active <= 1'b0;
                     end
+                end else if (walk_drain) begin
+                    drain_walk_done <= 1'b1;
+                    walk_drain <= 1'b0;
+                end else if (drain_walk_request & ~drain_walk_done) begin
+                    walk_active <= 1'b1;
+                    walk_drain <= 1'b1;
+                    walk_index <= 10'h0;
+                end else if (release_pending & ~release_command) begin
+                    walk_active <= 1'b1;
+                    walk_index <= 10'h0;
+                    release_pending <= 1'b0;
                 end
+            end
 
-                STATE_READ: begin
-                    if (grant) begin
-                        state <= STATE_RAM;
-                    end
-                end
-
-                STATE_RAM: begin
-                    state <= STATE_SEL;
-                end
-
-                STATE_SEL: begin
-                    state <= STATE_CHECK;
-                end
-
-                STATE_CHECK: begin
-                    fill_keep <= (op == OP_FILL) & check_none;
-                    state <= ((|new_mask) | line_write) ? STATE_WRITE : STATE_IDLE;
-                end
-
-                STATE_WRITE: begin
-                    if (grant) begin
-                        state <= STATE_IDLE;
-                    end
-                end
-
-                default: begin
-                    state <= STATE_IDLE;
-                end
-            endcase
+            if (state == STATE_CHECK) begin
+                fill_keep <= (op == OP_FILL) & check_none;
+            end
         end
     end
 
     // OPERATION ADDRESS, WAY AND WRITE
+    always_comb begin
+        bank_next = bank;
+        set_next = set;
+        if (state == STATE_IDLE) begin
+            if (mark_pending) begin
+                bank_next = mark_bank;
+                set_next = mark_pending_set;
+            end else if (repair_pending) begin
+                bank_next = repair_pending_line[0];
+                set_next = repair_pending_line[8:1];
+            end else if (~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
+                bank_next = fill_line[0];
+                set_next = fill_line[8:1];
+            end else if (walk_active) begin
+                bank_next = walk_index[1];
+                set_next = walk_index[9:2];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
+        bank <= bank_next;
+        set <= set_next;
         case (state)
             STATE_IDLE: begin
-                if (mark_pending) begin
-                    bank <= mark_bank;
-                    set <= mark_pending_set;
-                end else if (repair_pending) begin
-                    bank <= repair_pending_line[0];
-                    set <= repair_pending_line[8:1];
+                if (~mark_pending & repair_pending) begin
                     way <= repair_pending_way;
                     target_tag <= repair_pending_line[27:9];
-                end else if (~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
-                    bank <= fill_line[0];
-                    set <= fill_line[8:1];
+                end else if (~mark_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
                     way <= lru_way;
                     target_tag <= fill_line[27:9];
-                end else if (walk_active) begin
-                    bank <= walk_index[1];
-                    set <= walk_index[9:2];
+                end else if (~mark_pending & walk_active) begin
                     way <= walk_index[0];
                 end
             end
@@ -415,7 +451,10 @@ module dcu_engine
     end
 
     // BANK ACCESS
-    assign request_valid = ((state == STATE_READ) & ~hazard & (~needs_victim | ~victim_busy)) | (state == STATE_WRITE);
+    // The request is given for the next cycle, so that arbitration can register its outcome
+    assign request_valid_next = ((state_next == STATE_READ) & ~hazard & (~needs_victim_next | ~victim_busy_next)) |
+                                (state_next == STATE_WRITE);
+
     assign request_bank = bank;
     assign request_set = set;
     assign request_kind = (state == STATE_WRITE) ? write_kind : KIND_READ;
@@ -448,9 +487,8 @@ module dcu_engine
     assign request_data = buffer_data;
 
     // SET LOCK
-    assign lock_valid = (state != STATE_IDLE);
-    assign lock_bank = bank;
-    assign lock_set = set;
+    assign lock_valid_next = (state_next != STATE_IDLE);
+    assign lock_next_index = {set_next, bank_next};
 
     // LINE-FILL BUFFER HAND-OFF
     assign engine_take = start_fill ? fill_pick : '0;
@@ -471,6 +509,9 @@ module dcu_engine
                                (((op == OP_FILL) & ~check_none & check_entry[19] & check_entry[20]) |
                                 ((op == OP_REPAIR) & repair_match & check_entry[20]) |
                                 ((op == OP_DRAIN) & drain_dirty));
+    // The victim line takes its input select from the state alone, since a load from the
+    // array happens only in the check cycle and a load from a buffer only in idle.
+    assign victim_select_array = (state == STATE_CHECK);
     assign victim_quiet = (op == OP_REPAIR);
     assign victim_array_line = {check_entry[18:0], set, bank};
     assign victim_array_data = view_data[bank];

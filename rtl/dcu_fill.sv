@@ -33,7 +33,7 @@ module dcu_fill #(
 
     // STORE RESERVATION AND MERGE
     input  logic                          reserve_request,
-    output logic                          reserve_valid,
+    output logic                          reserve_valid_next,
     output logic [LFB_COUNT-1:0]          reserve_onehot,
     input  logic                          store_grant,
     input  logic                          store_miss,
@@ -45,7 +45,8 @@ module dcu_fill #(
 
     // LOAD ALLOCATION AND RELEASE
     input  logic [1:0][1:0]               load_alloc_request,   // [load][first, second line]
-    input  logic [1:0][1:0][27:0]         load_alloc_line,
+    input  logic [1:0][1:0]               load_alloc_bank,
+    input  logic [1:0][27:0]              bank_line,            // line at ALN in each bank
     output logic [1:0]                    load_alloc_granted,
     input  logic [LFB_COUNT-1:0]          load_read_hit,
 
@@ -67,6 +68,7 @@ module dcu_fill #(
 
     logic [LFB_COUNT-1:0]        valid;
     logic [LFB_COUNT-1:0]        reserved;
+    logic                        reserve_valid;
     logic [LFB_COUNT-1:0]        req_sent;
     logic [LFB_COUNT-1:0]        req_done;
     logic [LFB_COUNT-1:0]        no_alloc;
@@ -94,7 +96,9 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        store_allocate;
     logic [LFB_COUNT-1:0]        free_for_loads;
     logic [3:0]                  slot_request;
+    logic [3:0]                  slot_bank;
     logic [3:0][27:0]            slot_line;
+    logic [1:0]                  bank_conflict;
     logic [3:0]                  slot_conflict;
     logic [1:0]                  load_conflict;
     logic [1:0][1:0]             load_need;
@@ -166,6 +170,8 @@ module dcu_fill #(
         end
     end
 
+    assign reserve_valid_next = (|reserve_pick) | (reserve_valid & ~store_grant & reserve_request);
+
     // STORE MERGE AND ALLOCATION
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
@@ -182,14 +188,19 @@ module dcu_fill #(
     // and the store allocating now. A load gets all of its lines or none.
     assign free_for_loads = free & ~reserve_pick;
     assign slot_request = {load_alloc_request[1], load_alloc_request[0]};
-    assign slot_line = {load_alloc_line[1][1], load_alloc_line[1][0], load_alloc_line[0][1], load_alloc_line[0][0]};
+    assign slot_bank = {load_alloc_bank[1], load_alloc_bank[0]};
 
+    // Every slot's line is the ALN line of its bank, so the compares are made once per bank
     always_comb begin
-        for (int slot = 0; slot < 4; slot++) begin
-            slot_conflict[slot] = store_miss & (store_line == slot_line[slot]);
+        for (int bank = 0; bank < 2; bank++) begin
+            bank_conflict[bank] = store_miss & (store_line == bank_line[bank]);
             for (int index = 0; index < LFB_COUNT; index++) begin
-                slot_conflict[slot] |= valid[index] & ~retired[index] & (lfb_line[index] == slot_line[slot]);
+                bank_conflict[bank] |= valid[index] & ~retired[index] & (lfb_line[index] == bank_line[bank]);
             end
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+            slot_line[slot] = bank_line[slot_bank[slot]];
+            slot_conflict[slot] = bank_conflict[slot_bank[slot]];
         end
         free_count = 2'd0;
         for (int index = 0; index < LFB_COUNT; index++) begin

@@ -42,7 +42,7 @@ module dcu_load_pipe #(
     input  logic [LFB_COUNT-1:0][15:0] lfb_byte_valid,
     input  logic [LFB_COUNT-1:0][1:0] lfb_poison,
     output logic [1:0]                alloc_request,    // first line, second line
-    output logic [1:0][27:0]          alloc_line,
+    output logic [1:0]                alloc_bank,       // bank of each line
     input  logic                      alloc_granted,
     output logic [LFB_COUNT-1:0]      lfb_read_hit,
 
@@ -60,6 +60,7 @@ module dcu_load_pipe #(
     localparam logic [1:0] STATUS_RETRY = 2'b10;
 
     logic              req_valid;
+    logic [1:0]        req_needs;
     logic [31:0]       req_addr;
     logic [3:0]        req_size;
     logic              req_cross;
@@ -89,14 +90,15 @@ module dcu_load_pipe #(
     logic              aln_granted;
     logic              aln_overlap;
     logic [4:0]        aln_addr;
-    logic [3:0]        aln_size;
     logic              aln_cross;
 
-    logic [4:0]        aln_end;
+    logic [4:0]        sel_end;
     logic [15:0]       first_mask;
     logic [15:0]       second_mask;
     logic [1:0][15:0]  bank_mask;
+    logic [15:0]       size_mask;
     logic [1:0]        needs;
+    logic              status_hit;
     logic [1:0][1:0]   word_used;
     logic [1:0][15:0]  lfb_valid_selected;
     logic [1:0][1:0]   lfb_poison_selected;
@@ -122,15 +124,18 @@ module dcu_load_pipe #(
     logic [27:0]       out_error_line;
 
     // REQ STAGE
-    // Crossing and the even bank's index are settled here to keep ARB shallow.
+    // Crossing, the banks needed and the even bank's index are settled here to keep ARB shallow.
     assign port_end = {1'b0, port_addr[3:0]} + {1'b0, port_size};
     assign port_cross = port_end > 5'd15;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_valid <= 1'b0;
+            req_needs <= 2'b00;
         end else begin
             req_valid <= port_valid & port_ready;
+            req_needs[0] <= port_valid & port_ready & (~port_addr[4] | port_cross);
+            req_needs[1] <= port_valid & port_ready & (port_addr[4] | port_cross);
         end
     end
 
@@ -144,8 +149,7 @@ module dcu_load_pipe #(
     // ARB STAGE
     assign req_next_line = req_addr[31:4] + 28'h1;
     assign arb_valid = req_valid;
-    assign arb_needs[0] = req_valid & (~req_addr[4] | req_cross);
-    assign arb_needs[1] = req_valid & (req_addr[4] | req_cross);
+    assign arb_needs = req_needs;
     assign arb_index[0] = req_even_index;
     assign arb_index[1] = req_addr[12:5];
     assign arb_line[0] = req_addr[4] ? req_next_line : req_addr[31:4];
@@ -199,22 +203,29 @@ module dcu_load_pipe #(
         aln_granted <= sel_granted;
         aln_overlap <= sel_overlap;
         aln_addr <= sel_addr;
-        aln_size <= sel_size;
         aln_cross <= sel_cross;
     end
 
-    // ALN STAGE: BYTES NEEDED PER BANK
-    assign aln_end = {1'b0, aln_addr[3:0]} + {1'b0, aln_size};
+    // BYTES NEEDED PER BANK
+    // Worked out in SEL and registered, to keep ALN to the status and the aligner.
+    assign sel_end = {1'b0, sel_addr[3:0]} + {1'b0, sel_size};
 
     always_comb begin
         for (int index = 0; index < 16; index++) begin
-            first_mask[index] = (index >= int'(aln_addr[3:0])) & (aln_end[4] | (index <= int'(aln_end[3:0])));
-            second_mask[index] = aln_end[4] & (index <= int'(aln_end[3:0]));
+            first_mask[index] = (index >= int'(sel_addr[3:0])) & (sel_end[4] | (index <= int'(sel_end[3:0])));
+            second_mask[index] = sel_end[4] & (index <= int'(sel_end[3:0]));
         end
     end
 
-    assign bank_mask[0] = aln_addr[4] ? second_mask : first_mask;
-    assign bank_mask[1] = aln_addr[4] ? first_mask : second_mask;
+    always_ff @(posedge clk) begin
+        bank_mask[0] <= sel_addr[4] ? second_mask : first_mask;
+        bank_mask[1] <= sel_addr[4] ? first_mask : second_mask;
+        for (int index = 0; index < 16; index++) begin
+            size_mask[index] <= (index <= int'(sel_size));
+        end
+    end
+
+    // ALN STAGE: LINES USED
     assign needs[0] = ~aln_addr[4] | aln_cross;
     assign needs[1] = aln_addr[4] | aln_cross;
 
@@ -238,8 +249,8 @@ module dcu_load_pipe #(
     assign first_bank = aln_addr[4];
     assign alloc_request[0] = aln_valid & aln_granted & line_miss[first_bank];
     assign alloc_request[1] = aln_valid & aln_granted & line_miss[~first_bank];
-    assign alloc_line[0] = aln_line[first_bank];
-    assign alloc_line[1] = aln_line[~first_bank];
+    assign alloc_bank[0] = first_bank;
+    assign alloc_bank[1] = ~first_bank;
 
     always_comb begin
         if (~aln_granted) begin
@@ -255,10 +266,13 @@ module dcu_load_pipe #(
         end
     end
 
+    // Hit does not wait for the allocation result
+    assign status_hit = aln_granted & ~(|line_miss) & ~aln_overlap & ~(|line_short);
+
     always_comb begin
         lfb_read_hit = '0;
         for (int bank = 0; bank < 2; bank++) begin
-            lfb_read_hit |= (aln_valid & (status == STATUS_HIT) & needs[bank]) ? aln_lfb_hit[bank] : '0;
+            lfb_read_hit |= (aln_valid & status_hit & needs[bank]) ? aln_lfb_hit[bank] : '0;
         end
     end
 
@@ -266,7 +280,7 @@ module dcu_load_pipe #(
         .bank_view  (view_data),
         .first_bank (aln_addr[4]),
         .offset     (aln_addr[3:0]),
-        .size       (aln_size),
+        .size_mask  (size_mask),
         .data       (aligned)
     );
 
@@ -295,10 +309,10 @@ module dcu_load_pipe #(
         end else begin
             rsp_valid <= aln_valid;
             rsp_status <= aln_valid ? status : STATUS_HIT;
-            out_correctable <= aln_valid & (status == STATUS_HIT) & (|used_correctable);
-            out_uncorrectable_clean <= aln_valid & (status == STATUS_HIT) & (|(used_uncorrectable & ~aln_dirty));
-            out_uncorrectable_dirty <= aln_valid & (status == STATUS_HIT) & (|(used_uncorrectable & aln_dirty));
-            out_error <= aln_valid & (((status == STATUS_HIT) & lfb_poison_used) | parity_seen);
+            out_correctable <= aln_valid & status_hit & (|used_correctable);
+            out_uncorrectable_clean <= aln_valid & status_hit & (|(used_uncorrectable & ~aln_dirty));
+            out_uncorrectable_dirty <= aln_valid & status_hit & (|(used_uncorrectable & aln_dirty));
+            out_error <= aln_valid & ((status_hit & lfb_poison_used) | parity_seen);
         end
     end
 
@@ -314,7 +328,7 @@ module dcu_load_pipe #(
         if (!rst_n) begin
             rsp_data <= 128'h0;
         end else begin
-            rsp_data <= (aln_valid & (status == STATUS_HIT)) ? aligned : 128'h0;
+            rsp_data <= (aln_valid & status_hit) ? aligned : 128'h0;
         end
     end
 

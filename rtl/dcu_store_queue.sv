@@ -18,6 +18,15 @@ module dcu_store_queue (
     output logic [15:0]     head_be,
     output logic [127:0]    head_data,
     input  logic            head_grant,
+    output logic            head_request_next,
+    output logic            head_bank_next,
+
+    // NEXT CYCLE'S RESERVATION AND SET HAZARDS
+    input  logic            reserve_valid_next,
+    input  logic [3:0]      stage_next_valid,  // RAM, SEL, ALN, MRG
+    input  logic [3:0][8:0] stage_next_index,
+    input  logic            lock_valid_next,
+    input  logic [8:0]      lock_next_index,
 
     // OLDER STORES FOR THE LOAD OVERLAP CHECK
     output logic [1:0]      older_valid,
@@ -40,25 +49,38 @@ module dcu_store_queue (
     logic [1:0]         count_next;
     logic               head_after_grant;
     logic               tail;
-    logic               tail_present;
+    logic [1:0]         line_equal;
+    logic               merge_held;
+    logic               merge_granted;
     logic               merge;
     logic               insert;
     logic               insert_entry;
     logic [1:0]         entry_write;
     logic [1:0]         entry_insert;
+    logic               head_kept;
+    logic [8:0]         head_next_index;
+    logic               head_blocked_next;
 
     // QUEUE STATE
     assign accept = st_valid & st_ready;
     assign count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
     assign count_after_grant = count - {1'b0, head_grant};
     assign head_after_grant = head ^ head_grant;
-    assign tail = head_after_grant ^ (count_after_grant == 2'd2);
-    assign tail_present = (count_after_grant != 2'd0);
+    assign tail = head_grant ? ~head : (head ^ (count == 2'd2));
 
     // A store joins the tail entry when it writes the same line and that entry is not
     // starting its lookup. Ready guarantees a free entry otherwise. A store without
-    // byte enables is taken and dropped.
-    assign merge = accept & (|st_be) & tail_present & (entry_line[tail] == st_line);
+    // byte enables is taken and dropped. Both entries are compared with the new line at
+    // once, so the grant, which settles late in the cycle, only picks the result.
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            line_equal[index] = (entry_line[index] == st_line);
+        end
+    end
+
+    assign merge_held = (count != 2'd0) & line_equal[head ^ (count == 2'd2)];
+    assign merge_granted = (count == 2'd2) & line_equal[~head];
+    assign merge = accept & (|st_be) & (head_grant ? merge_granted : merge_held);
     assign insert = accept & (|st_be) & ~merge;
     assign insert_entry = head_after_grant ^ (count_after_grant == 2'd1);
     assign count_next = count_after_grant + {1'b0, insert};
@@ -105,11 +127,13 @@ module dcu_store_queue (
             .gated_clk   (entry_clock[index])
         );
 
+        // Bytes outside the byte enables are never read, so an insert writes only the
+        // enabled bytes, like a merge. This keeps the merge decision off the data inputs.
         always_ff @(posedge entry_clock[index]) begin
             line <= st_line;
             byte_enable <= entry_insert[index] ? st_be : (byte_enable | st_be);
             for (int byte_index = 0; byte_index < 16; byte_index++) begin
-                if (st_be[byte_index] | entry_insert[index]) begin
+                if (st_be[byte_index]) begin
                     data[byte_index*8 +: 8] <= st_data[byte_index*8 +: 8];
                 end
             end
@@ -119,6 +143,25 @@ module dcu_store_queue (
         assign entry_be[index] = byte_enable;
         assign entry_data[index] = data;
     end
+
+    // LOOKUP REQUEST
+    // The head asks for a lookup when it holds a reserved buffer and no store of its set is
+    // between RAM and MRG, nor the fill path on that set. The request is given for the next
+    // cycle, from the next head, stages and lock, so that arbitration can register its
+    // outcome. A store that enters an empty queue gets its reservation a cycle later at the
+    // earliest, so only an entry that stays can ask, and the store port is kept off this path.
+    assign head_kept = entry_valid[head_after_grant];
+    assign head_next_index = entry_line[head_after_grant][8:0];
+
+    always_comb begin
+        head_blocked_next = lock_valid_next & (lock_next_index == head_next_index);
+        for (int stage = 0; stage < 4; stage++) begin
+            head_blocked_next |= stage_next_valid[stage] & (stage_next_index[stage] == head_next_index);
+        end
+    end
+
+    assign head_request_next = head_kept & reserve_valid_next & ~head_blocked_next;
+    assign head_bank_next = head_next_index[0];
 
     // OUTPUTS
     assign head_valid = entry_valid[head];

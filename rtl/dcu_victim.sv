@@ -6,6 +6,7 @@ module dcu_victim (
 
     // LOAD FROM THE ARRAY OR A LINE-FILL BUFFER
     input  logic         load_array,
+    input  logic         select_array,
     input  logic         load_quiet,
     input  logic [27:0]  array_line,
     input  logic [127:0] array_data,
@@ -15,6 +16,7 @@ module dcu_victim (
     input  logic [127:0] buffer_data,
     input  logic [1:0]   buffer_poison,
     output logic         busy,
+    output logic         busy_next,
     output logic [1:0]   held_valid,
     output logic [1:0][27:0] held_line,
 
@@ -63,17 +65,17 @@ module dcu_victim (
     );
 
     always_ff @(posedge victim_clock) begin
-        victim_line <= load_array ? array_line : buffer_line;
-        victim_data <= load_array ? array_data : buffer_data;
-        victim_syndrome <= load_array ? array_syndrome : 16'h0;
-        victim_poison <= load_array ? 2'b00 : buffer_poison;
+        victim_line <= select_array ? array_line : buffer_line;
+        victim_data <= select_array ? array_data : buffer_data;
+        victim_syndrome <= select_array ? array_syndrome : 16'h0;
+        victim_poison <= select_array ? 2'b00 : buffer_poison;
     end
 
     assign send = victim_valid & (~evict_valid | evict_ready);
 
     always_ff @(posedge clk) begin
         if (load) begin
-            victim_quiet <= load_array & load_quiet;
+            victim_quiet <= select_array & load_quiet;
         end
         if (send & ~next_beat) begin
             beat0_corrected <= correctable;
@@ -133,6 +135,7 @@ module dcu_victim (
     end
 
     assign busy = victim_valid;
+    assign busy_next = load | (victim_valid & ~(send & next_beat));
     assign held_valid = {evict_valid, victim_valid};
     assign held_line[0] = victim_line;
     assign held_line[1] = evict_addr;
