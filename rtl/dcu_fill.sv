@@ -242,14 +242,16 @@ module dcu_fill #(
 
     // KEPT BUFFER RELEASE
     // A kept buffer goes when a load has returned hit from it, when the memory test drains,
-    // or when a miss or a store lookup finds no free buffer and the kept one is old enough.
+    // or when a miss or a store lookup cannot get the buffers it needs and the kept one is old enough.
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
             old_kept[index] = kept[index] & ~retired[index] & ~writeback[index] & (age[index] == KEEP_AGE);
         end
     end
 
-    assign buffer_wanted = ((|slot_request) & ~load0_ok & ~load1_ok & ~(|free_for_loads)) |
+    // A crossing miss can find one buffer free and still be short of the two it needs
+    assign buffer_wanted = ((load_need[0] != 2'd0) & ~load_conflict[0] & ~load0_ok) |
+                           ((load_need[1] != 2'd0) & ~load_conflict[1] & ~load1_ok) |
                            (reserve_request & ~reserve_valid & ~(|free));
     assign release_kept = kept & ~retired & ~writeback & (load_read_hit | {LFB_COUNT{drain}});
     assign release_now = (release_kept | (buffer_wanted ? old_kept : '0)) & ~store_target;

@@ -138,7 +138,7 @@ module dcu_biu_model
     end
     if (evict_open && evict_beat0_cycle == model.cycle - 1 && !(evict_valid && evict_beat))
       model.report($sformatf("evict: beat 1 of line %h not offered in the cycle after beat 0", evict_line));
-    if (evict_valid) model.disturb();
+    if (evict_valid) model.busy();
     if (evict_valid && evict_ready) begin
       if (!evict_open) begin
         if (evict_beat != 1'b0) model.report($sformatf("evict: line %h starts with beat 1", evict_addr));
@@ -170,7 +170,9 @@ module dcu_biu_model
       if (!fill_req_valid || fill_req_addr != last_req_addr || fill_req_id != last_req_id)
         model.report($sformatf("fill_req: request of line %h changed or withdrawn before its transfer", last_req_addr));
     end
-    if (fill_req_valid) model.disturb();
+    if (fill_req_valid) model.busy();
+    if (fill_req_valid && ((evict_open && evict_line == fill_req_addr) || (evict_valid && evict_addr == fill_req_addr)))
+      model.report($sformatf("fill_req: line %h raised while its eviction is on the eviction port", fill_req_addr));
     if (fill_req_valid && fill_req_ready) begin
       requests++;
       if (int'(fill_req_id) >= LFB_COUNT_MAX)
@@ -189,8 +191,8 @@ module dcu_biu_model
                                    fill_req_addr));
         end
       end
-      if ((evict_open && evict_line == fill_req_addr) || (evict_valid && evict_addr == fill_req_addr))
-        model.report($sformatf("fill_req: line %h requested before its eviction was transferred", fill_req_addr));
+      if (model.dropped_lines.exists(fill_req_addr))
+        model.report($sformatf("fill_req: line %h was only written by a store with no byte enable", fill_req_addr));
       if (first_id < 0) first_id = int'(fill_req_id);
       request.id = fill_req_id;
       request.line = fill_req_addr;
@@ -263,12 +265,13 @@ module dcu_biu_model
     end else begin
       if (in_reset) release_cycle = model.cycle;
       in_reset = 1'b0;
-      if (!fill_ready && model.cycle >= release_cycle + 3)
-        model.report("fill_ready: 0 outside reset");
+      if (fill_ready != (model.cycle >= release_cycle + FILL_READY_EDGE))
+        model.report($sformatf("fill_ready: %b in cycle %0d after the release of rst_n, expected to rise at edge %0d",
+                               fill_ready, model.cycle - release_cycle, FILL_READY_EDGE));
       sample_eviction();
       sample_request();
       sample_beat();
-      if (outstanding.size() > 0) model.disturb();
+      if (outstanding.size() > 0) model.busy();
       choose_beat();
       next_req_ready = traffic.chance(traffic.fill_req_ready_percent);
       next_evict_ready = traffic.chance(traffic.evict_ready_percent);

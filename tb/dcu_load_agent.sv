@@ -77,7 +77,8 @@ module dcu_load_agent
   end
 
   // DIRECTED LOADS
-  task automatic load(input logic [31:0] load_addr, input logic [3:0] load_size, output load_result_t result);
+  // Directed loads are presented back to back, so posting one per cycle gives one acceptance per cycle.
+  function automatic int post_tagged(logic [31:0] load_addr, logic [3:0] load_size);
     request_t request;
     int tag;
     tag = next_tag;
@@ -90,9 +91,17 @@ module dcu_load_agent
     request.wait_wake = 1'b0;
     request.tag = tag;
     directed.push_back(request);
+    return tag;
+  endfunction
+
+  task automatic wait_result(input int tag, output load_result_t result);
     while (!results.exists(tag)) @(negedge clk);
     result = results[tag];
     results.delete(tag);
+  endtask
+
+  task automatic load(input logic [31:0] load_addr, input logic [3:0] load_size, output load_result_t result);
+    wait_result(post_tagged(load_addr, load_size), result);
   endtask
 
   // Reissues after a retry, a replay or a miss as the core does, and stops at a hit.
@@ -142,6 +151,10 @@ module dcu_load_agent
     return !presenting && directed.size() == 0 && inflight.size() == 0 && !answer_pending && waiting.size() == 0;
   endfunction
 
+  function automatic int directed_count();
+    return directed.size() + int'(presenting && current.tag >= 0);
+  endfunction
+
   function automatic bit inflight_empty();
     return inflight.size() == 0 && !answer_pending;
   endfunction
@@ -162,8 +175,7 @@ module dcu_load_agent
     bit quiet;
     bit parity_ok;
     parity_ok = record.parity_allowed && (model.parity_enable || !model.settings_settled);
-    quiet = model.normal_settings()
-         && !model.disturbed_between(record.accept_cycle - 40, record.accept_cycle + LOAD_LATENCY - 1);
+    quiet = model.retry_forbidden(record.accept_cycle);
     if (record.must_retry) begin
       model.retries++;
       if (status != STATUS_RETRY)
@@ -175,7 +187,8 @@ module dcu_load_agent
       return;
     end
     if (quiet && status == STATUS_RETRY)
-      model.report($sformatf("%s: retry with no store, fill or eviction in the 40 cycles before", describe(record)));
+      model.report($sformatf("%s: retry with no store in the 16 cycles before and no fill-path work since the last store",
+                             describe(record)));
     case (status)
       STATUS_HIT: begin
         model.hits++;
@@ -242,7 +255,8 @@ module dcu_load_agent
   endfunction
 
   // Reissue as the core does, after ld_wake or a fixed delay.
-  function automatic void schedule(request_t request, logic [1:0] status, logic replay, logic error);
+  function automatic void schedule(request_t request, logic [1:0] status, logic replay, logic error,
+                                   longint accept_cycle);
     load_result_t result;
     if (request.tag >= 0) begin
       result.status = status;
@@ -250,6 +264,7 @@ module dcu_load_agent
       result.error = error;
       result.data = answered_data;
       result.cycle = model.cycle;
+      result.accept_cycle = accept_cycle;
       results[request.tag] = result;
       return;
     end
@@ -271,9 +286,10 @@ module dcu_load_agent
         model.report($sformatf("load%0d: ready %b rsp_valid %b status %b replay %b error %b in reset", PORT, ready,
                                rsp_valid, rsp_status, rsp_replay, rsp_error));
       foreach (inflight_request[i]) begin
-        if (inflight_request[i].tag >= 0) schedule(inflight_request[i], 2'b11, 1'b0, 1'b0);
+        if (inflight_request[i].tag >= 0) schedule(inflight_request[i], 2'b11, 1'b0, 1'b0, inflight[i].accept_cycle);
       end
-      if (answer_pending && answered_request.tag >= 0) schedule(answered_request, 2'b11, 1'b0, 1'b0);
+      if (answer_pending && answered_request.tag >= 0)
+        schedule(answered_request, 2'b11, 1'b0, 1'b0, answered.accept_cycle);
       inflight.delete();
       inflight_request.delete();
       answer_pending = 1'b0;
@@ -286,7 +302,7 @@ module dcu_load_agent
       if (answer_pending) begin
         answer_pending = 1'b0;
         check_answer(answered, answered_status, answered_data, rsp_replay, rsp_error);
-        schedule(answered_request, answered_status, rsp_replay, rsp_error);
+        schedule(answered_request, answered_status, rsp_replay, rsp_error, answered.accept_cycle);
       end else if (rsp_replay || rsp_error) begin
         model.report($sformatf("load%0d: replay %b error %b without a response in the cycle before", PORT, rsp_replay,
                                rsp_error));
@@ -296,13 +312,17 @@ module dcu_load_agent
       if (inflight.size() > 0 && inflight[0].accept_cycle + LOAD_LATENCY == model.cycle) begin
         if (!rsp_valid) begin
           model.report($sformatf("%s: no response in cycle %0d", describe(inflight[0]), model.cycle));
-          if (inflight_request[0].tag >= 0) schedule(inflight_request[0], 2'b11, 1'b0, 1'b0);
-          else schedule(inflight_request[0], STATUS_RETRY, 1'b0, 1'b0);
+          if (inflight_request[0].tag >= 0) schedule(inflight_request[0], 2'b11, 1'b0, 1'b0, inflight[0].accept_cycle);
+          else schedule(inflight_request[0], STATUS_RETRY, 1'b0, 1'b0, inflight[0].accept_cycle);
         end else begin
           if (rsp_status != STATUS_HIT && rsp_data != '0)
             model.report($sformatf("%s: status %b with data %h, expected zero", describe(inflight[0]), rsp_status,
                                    rsp_data));
-          if (rsp_status == STATUS_MISS) model.disturb();
+          // the buffer was allocated at ALN, a cycle before the response
+          if (rsp_status == STATUS_MISS) begin
+            model.fill_activity(model.cycle - 1, model.cycle);
+            model.disturb();
+          end
           model.trace_note($sformatf("load%0d response status %b data %h for %h", PORT, rsp_status, rsp_data,
                                inflight[0].addr));
           answered = inflight[0];

@@ -36,7 +36,7 @@ module dcu_port_monitor
       if (mbist_en) mbist_since_release = 1'b1;
       in_reset = 1'b1;
       open = 1'b0;
-      model.disturb();
+      model.busy();
     end else begin
       if (in_reset) begin
         release_cycle = model.cycle;
@@ -67,10 +67,10 @@ module dcu_port_monitor
       if (ld0_ready != ld1_ready)
         model.report($sformatf("ld0_ready %b and ld1_ready %b differ", ld0_ready, ld1_ready));
 
-      if (!ld0_ready || !ld1_ready) model.disturb();
+      if (!ld0_ready || !ld1_ready) model.busy();
       if (ld_wake) begin
         model.wakes++;
-        model.disturb();
+        model.busy();
       end
     end
     en_two_cycles = en_last_cycle;

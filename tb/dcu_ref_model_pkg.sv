@@ -49,10 +49,18 @@ package dcu_ref_model_pkg;
 
     // CACHE CONTENT SEEN FROM THE PORTS
     bit          requested [line_t];         // fetched or stored since the tags were last cleared
+    bit          dropped_lines [line_t];     // written only by stores with no byte enable
     longint      request_cycle [line_t];
     int unsigned resident_epoch [line_t];
     int unsigned set_epoch [set_key_t];
     longint      disturb_cycles [$];
+
+    // FILL-PATH ACTIVITY AND STORES, FOR THE NO-RETRY RULE
+    longint      activity_first [$];         // merged intervals of cycles
+    longint      activity_last [$];
+    longint      activity_forgotten;         // intervals up to this cycle were dropped
+    longint      store_cycles [$];
+    longint      stores_forgotten;
 
     // COUNTS
     longint      loads_accepted;
@@ -80,6 +88,8 @@ package dcu_ref_model_pkg;
       errors_injected = 1'b0;
       kept_possible = 1'b0;
       store_seq = 0;
+      activity_forgotten = 0;
+      stores_forgotten = -1;
       loads_accepted = 0;
       hits = 0;
       misses = 0;
@@ -191,6 +201,61 @@ package dcu_ref_model_pkg;
       return 1'b0;
     endfunction
 
+    // A line-fill buffer, the victim line, a repair, a mark or a walk may be busy in these cycles.
+    function void fill_activity(longint first, longint last);
+      if (activity_first.size() > 0 && first <= activity_last[$] + 1 && first >= activity_first[$]) begin
+        if (last > activity_last[$]) activity_last[$] = last;
+      end else begin
+        activity_first.push_back(first);
+        activity_last.push_back(last);
+      end
+      while (activity_first.size() > 1024) begin
+        activity_forgotten = activity_last[0];
+        void'(activity_first.pop_front());
+        void'(activity_last.pop_front());
+      end
+    endfunction
+
+    function void busy();
+      fill_activity(cycle, cycle);
+      disturb();
+    endfunction
+
+    function bit busy_between(longint first, longint last);
+      if (first <= activity_forgotten) return 1'b1;
+      foreach (activity_first[i]) begin
+        if (activity_first[i] <= last && activity_last[i] >= first) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function void note_store_accepted(longint accept_cycle);
+      store_cycles.push_back(accept_cycle);
+      while (store_cycles.size() > 256) stores_forgotten = store_cycles.pop_front();
+      disturb();
+    endfunction
+
+    // The last store accepted in or before a cycle, or -1 when none is known.
+    function longint last_store_by(longint last);
+      for (int i = store_cycles.size() - 1; i >= 0; i--) begin
+        if (store_cycles[i] <= last) return store_cycles[i];
+      end
+      return stores_forgotten;
+    endfunction
+
+    // A load must not retry when no store came in its cycle or the 15 before, and the fill path has had
+    // nothing to do since the last store, up to the load's ALN. A store accepted up to 3 cycles after the
+    // load reserves its buffer before the load allocates, so a miss can then find too few buffers.
+    function bit retry_forbidden(longint accept_cycle);
+      longint last_store;
+      if (!normal_settings()) return 1'b0;
+      if (last_store_by(accept_cycle + LOAD_LATENCY - 2) > accept_cycle) return 1'b0;
+      last_store = last_store_by(accept_cycle);
+      if (last_store < 0) return 1'b0;
+      if (last_store >= accept_cycle - STORE_QUIET_CYCLES) return 1'b0;
+      return !busy_between(last_store, accept_cycle + LOAD_LATENCY - 1);
+    endfunction
+
     function int unsigned epoch_of(set_key_t key);
       if (set_epoch.exists(key)) return set_epoch[key];
       return 0;
@@ -287,7 +352,7 @@ package dcu_ref_model_pkg;
       end
       clear_tags();
       kept_possible = 1'b0;
-      disturb();
+      busy();
     endfunction
 
     // EVICTION

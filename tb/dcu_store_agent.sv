@@ -28,6 +28,7 @@ module dcu_store_agent
   store_t  accepted_store;
   longint  accepted_cycle;
   bit      done [int];
+  longint  accepted_at [int];
   int      next_tag;
 
   logic         next_valid;
@@ -54,7 +55,10 @@ module dcu_store_agent
   always @(posedge clk) begin
     if (accepted) begin
       model.apply_store(accepted_store.line, accepted_store.enables, accepted_store.data, accepted_cycle);
-      if (accepted_store.tag >= 0) done[accepted_store.tag] = 1'b1;
+      if (accepted_store.tag >= 0) begin
+        done[accepted_store.tag] = 1'b1;
+        accepted_at[accepted_store.tag] = accepted_cycle;
+      end
       accepted = 1'b0;
     end
     #(DRIVE_DELAY);
@@ -64,7 +68,8 @@ module dcu_store_agent
     data = next_data;
   end
 
-  task automatic store(input line_t line, input logic [15:0] enables, input line_data_t store_data);
+  task automatic store_timed(input line_t line, input logic [15:0] enables, input line_data_t store_data,
+                             output longint accept_cycle);
     store_t request;
     int tag;
     tag = next_tag;
@@ -76,6 +81,13 @@ module dcu_store_agent
     directed.push_back(request);
     while (!done.exists(tag)) @(posedge clk);
     done.delete(tag);
+    accept_cycle = accepted_at[tag];
+    accepted_at.delete(tag);
+  endtask
+
+  task automatic store(input line_t line, input logic [15:0] enables, input line_data_t store_data);
+    longint accept_cycle;
+    store_timed(line, enables, store_data, accept_cycle);
   endtask
 
   // Queues a store and returns at once.
@@ -102,7 +114,7 @@ module dcu_store_agent
       accepted_store = current;
       accepted_cycle = model.cycle;
       presenting = 1'b0;
-      model.disturb();
+      model.note_store_accepted(model.cycle);
     end
     if (!presenting) begin
       if (directed.size() > 0) begin

@@ -264,7 +264,7 @@ module dcu_tb;
     test_name = "workload";
     seed = 1;
     clk_period_ns = 7.142;
-    ring_period_ns = 50.3;
+    ring_period_ns = 50.0;
     cycle_limit = 120000;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -273,7 +273,7 @@ module dcu_tb;
     if ($test$plusargs("trace")) model.trace = 1'b1;
     void'($value$plusargs("max_errors=%d", model.error_limit));
     model.memory_seed = seed;
-    // The ring clock starts at an odd phase and its period is no multiple of clk, so its edges sweep the clk cycle.
+    // The ring clock starts at an odd phase, which the seed moves across the clk cycle.
     ring_phase_ns = 3.3 + 0.37 * real'(seed % 11);
     fork
       forever begin
@@ -360,22 +360,22 @@ module dcu_tb;
   endtask
 
   // RESETS
-  task automatic ring_reset(input int length);
-    @(posedge ring_clk);
-    #(RING_DRIVE_DELAY);
-    ring_rst_n = 1'b0;
-    model.settings_settled = 1'b0;
-    repeat (length) @(posedge ring_clk);
-    #(RING_DRIVE_DELAY);
-    ring_rst_n = 1'b1;
-  endtask
+  // A release command sampled shortly before rst_n fell, or during it, can run its walk again after the
+  // initialization, and loads may retry while it runs.
+  function automatic bit note_repeated_command(input realtime fall_time);
+    if (!u_ring.last_command[1] || u_ring.last_command_time < fall_time - COMMAND_REPEAT_NS) return 1'b0;
+    model.fill_activity(model.cycle, model.cycle + PORTS_OPEN_CYCLES + RELEASE_WALK_CYCLES);
+    return 1'b1;
+  endfunction
 
   // Both resets at once, each held for the longer minimum.
   task automatic both_reset();
+    realtime fall_time;
     @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    fall_time = $realtime;
     model.reset_clk_domain();
     model.settings_settled = 1'b0;
     repeat (RESET_RING_CYCLES) @(posedge ring_clk);
@@ -383,6 +383,7 @@ module dcu_tb;
     #(DRIVE_DELAY);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    void'(note_repeated_command(fall_time));
     model.alloc_enable = 1'b1;
     model.ecc_enable = 1'b1;
     model.parity_enable = 1'b1;
@@ -402,20 +403,30 @@ module dcu_tb;
     ring_rst_n = 1'b1;
     model.reset_clk_domain();
     wait_open(PORTS_OPEN_CYCLES + 40);
-    u_ring.wait_cycles(RING_LOST_CYCLES + 2);
+    u_ring.wait_cycles(RING_LOST_EDGES + 2);
   endtask
 
   // SETTINGS
-  task automatic settle_ring();
-    u_ring.wait_cycles(RING_SETTLE_CYCLES + 1);
-    cycles(2);
+  // A settings word or command acts in clk within 6 ring_clk cycles and 3 clk cycles of the edge that sampled it.
+  task automatic settle_settings();
+    realtime due;
+    due = u_ring.last_write_time + real'(SETTINGS_RING_CYCLES) * ring_period_ns
+        + real'(SETTINGS_CLK_CYCLES) * clk_period_ns;
+    if ($realtime < due) #(due - $realtime);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  // A log read includes every event at least 11 ring_clk cycles before the edge that samples it.
+  task automatic settle_logs();
+    u_ring.wait_cycles(SNAPSHOT_RING_CYCLES);
   endtask
 
   task automatic set_control(input logic [15:0] value);
     model.settings_settled = 1'b0;
     model.forget_residents();
     u_ring.write_register(REG_CONTROL, value);
-    settle_ring();
+    settle_settings();
     model.alloc_enable = value[0];
     model.ecc_enable = value[1];
     model.parity_enable = value[2];
@@ -428,7 +439,7 @@ module dcu_tb;
     model.settings_settled = 1'b0;
     model.forget_residents();
     u_ring.write_register(REG_WAY_LOCK, {14'h0, lock});
-    settle_ring();
+    settle_settings();
     model.way_lock = lock;
     if (lock != 2'b00) model.kept_possible = 1'b1;
     model.settings_settled = 1'b1;
@@ -436,7 +447,9 @@ module dcu_tb;
 
   task automatic send_command(input logic [15:0] value);
     u_ring.write_register(REG_COMMAND, value);
-    settle_ring();
+    if (value[1]) model.fill_activity(model.cycle, model.cycle + RELEASE_WALK_CYCLES);
+    settle_settings();
+    if (value[0]) settle_logs();
   endtask
 
   task automatic check_register(input logic [7:0] register, input logic [15:0] expected, input string what);
@@ -500,6 +513,49 @@ module dcu_tb;
     expect_status({what, ", load after ld_wake"}, result, STATUS_HIT);
   endtask
 
+  // Misses a line, then loads it in every cycle until ld_wake. The load accepted in the ld_wake cycle must hit,
+  // and so must every later one when the line went to the array.
+  task automatic load_through_wake(input int port, input line_t line, input bit kept, input string what);
+    int           tags [$];
+    longint       wake_cycle;
+    bit           wake_load;
+    load_result_t result;
+    cycles(45);
+    load_settled(port, {line, 4'h0}, 4'hF, result);
+    expect_status(what, result, STATUS_MISS);
+    wake_cycle = -1;
+    for (int i = 0; i < 2000 && wake_cycle < 0; i++) begin
+      @(negedge clk);
+      if (ld_wake) wake_cycle = model.cycle;
+      while ((port == 0 ? u_load0.directed_count() : u_load1.directed_count()) < 2)
+        tags.push_back(port == 0 ? u_load0.post_tagged({line, 4'h0}, 4'hF) : u_load1.post_tagged({line, 4'h0}, 4'hF));
+    end
+    if (wake_cycle < 0) model.report($sformatf("%s: no ld_wake after the miss of line %h", what, line));
+    wake_load = 1'b0;
+    foreach (tags[i]) begin
+      if (port == 0) u_load0.wait_result(tags[i], result);
+      else u_load1.wait_result(tags[i], result);
+      if (result.accept_cycle == wake_cycle) wake_load = 1'b1;
+      if (wake_cycle >= 0 && result.accept_cycle == wake_cycle && result.status != STATUS_HIT)
+        model.report($sformatf("%s: load of line %h accepted in the ld_wake cycle %0d returned %s", what, line,
+                               wake_cycle, status_name(result.status)));
+      if (wake_cycle >= 0 && !kept && result.accept_cycle > wake_cycle && result.status != STATUS_HIT)
+        model.report($sformatf("%s: load of line %h accepted %0d cycles after ld_wake returned %s", what, line,
+                               result.accept_cycle - wake_cycle, status_name(result.status)));
+    end
+    if (wake_cycle >= 0 && !wake_load) model.report($sformatf("%s: bench error, no load accepted in the ld_wake cycle", what));
+  endtask
+
+  // A store with no byte enable is accepted and dropped. Once 16 cycles have passed, loads must not retry
+  // for as long as the fill path stays idle.
+  task automatic open_quiet_window();
+    line_t spare;
+    spare = fresh_line($urandom_range(1, 0));
+    model.dropped_lines[spare] = 1'b1;
+    u_store.store(spare, 16'h0000, random_line());
+    cycles(STORE_QUIET_CYCLES + 1);
+  endtask
+
   task automatic expect_load(input int port, input line_t line, input logic [1:0] status, input string what);
     load_result_t result;
     cycles(45);
@@ -528,10 +584,15 @@ module dcu_tb;
   // ADDRESSES
   int unsigned fresh_count = 0;
 
+  set_key_t reserved_sets [$];          // sets that fresh lines keep out of
+
   // A line of its own, far from every pool.
   function automatic line_t fresh_line(input logic bank);
+    line_t line;
     fresh_count++;
-    return make_line(19'h60000 + 19'(fresh_count), 8'($urandom), bank);
+    line = make_line(19'h60000 + 19'(fresh_count), 8'($urandom), bank);
+    while (set_key(line) inside {reserved_sets}) line = make_line(tag_of(line), set_of(line) + 8'd1, bank);
+    return line;
   endfunction
 
   function automatic line_t fresh_in_set(input line_t like);
@@ -627,6 +688,7 @@ module dcu_tb;
     foreach (odd[i]) u_load1.post({odd[i], 4'h0}, 4'hF);
     drain(20000);
     cycles(80);
+    open_quiet_window();
 
     step("both ports hit in different banks in every cycle");
     traffic.load_lines[0] = even;
@@ -725,6 +787,7 @@ module dcu_tb;
     step("load 0 and load 1 in one cycle, on resident lines");
     drain(4000);
     cycles(50);
+    open_quiet_window();
     for (int round = 0; round < 2; round++) begin
       line_t even_line;
       line_t odd_line;
@@ -769,22 +832,43 @@ module dcu_tb;
       end
     end
 
-    step("store then load of the same bytes d cycles later, with nothing else in the bank");
-    for (int distance = 0; distance < 8; distance++) begin
-      line_t target;
-      target = fresh_line(distance % 2);
-      line_hit(0, target);
-      drain(4000);
-      cycles(45);
-      fork
-        u_store.store(target, 16'h00FF, random_line());
-        begin
-          cycles(distance);
-          load(0, {target, 4'h0}, 4'h7, result);
-        end
-      join
-      expect_status($sformatf("load %0d cycles after a store to its bytes", distance), result,
-                    (distance == 0 || distance == 4) ? STATUS_RETRY : STATUS_HIT);
+    step("store then load d cycles later: same bytes, other bytes of the line, and the other bank");
+    for (int distance = 0; distance < MEET_DISTANCES; distance++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        line_t       target;
+        line_t       loaded;
+        longint      store_cycle;
+        int          actual;
+        logic [1:0]  expected;
+        int          port;
+        string       what;
+        target = fresh_line(distance % 2);
+        loaded = kind == 2 ? fresh_line(1 - distance % 2) : target;
+        port = (distance + kind) % 2;
+        line_hit(0, target);
+        if (kind == 2) line_hit(1, loaded);
+        drain(4000);
+        cycles(45);
+        fork
+          u_store.store_timed(target, 16'h00FF, random_line(), store_cycle);
+          begin
+            cycles(distance);
+            load(port, {loaded, kind == 1 ? 4'h8 : 4'h0}, 4'h7, result);
+          end
+        join
+        actual = int'(result.accept_cycle - store_cycle);
+        case (kind)
+          0: expected = meet_overlap(actual) == MEET_RETRY ? STATUS_RETRY : STATUS_HIT;
+          1: expected = meet_bank_lost(actual) ? STATUS_RETRY : STATUS_HIT;
+          default: expected = STATUS_HIT;
+        endcase
+        case (kind)
+          0: what = "same bytes";
+          1: what = "other bytes of the line";
+          default: what = "other bank";
+        endcase
+        expect_status($sformatf("load%0d %0d cycles after a store, %s", port, actual, what), result, expected);
+      end
     end
 
     step("back-to-back stores to one line, and to one set, under fill traffic");
@@ -864,6 +948,13 @@ module dcu_tb;
       join
       line_hit(first_port, target);
     end
+
+    step("a load accepted in the ld_wake cycle finds the line");
+    for (int round = 0; round < 4; round++) begin
+      traffic.fill_beat_percent = 25 * (round + 1);
+      load_through_wake(round % 2, fresh_line(round / 2 == 1), 1'b0, "ld_wake");
+    end
+    traffic.fill_beat_percent = 50;
 
     step("a full-line store miss whose buffer is written before its beats arrive, then reuse of the buffer");
     for (int round = 0; round < 3; round++) begin
@@ -973,12 +1064,15 @@ module dcu_tb;
     line_t        stored;
     load_result_t result0;
     load_result_t result1;
+    realtime      fall_time;
+    bit           walk;
     first = fresh_line(1'b0);
     second = fresh_line(1'b1);
     stored = fresh_line($urandom_range(1, 0));
     @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1'b0;
+    fall_time = $realtime;
     model.reset_clk_domain();
     traffic.quiet();
     fork
@@ -989,6 +1083,7 @@ module dcu_tb;
         repeat (length) @(posedge clk);
         #(DRIVE_DELAY);
         rst_n = 1'b1;
+        walk = note_repeated_command(fall_time);
         model.alloc_enable = u_ring.control[0];
         model.ecc_enable = u_ring.control[1];
         model.parity_enable = u_ring.control[2];
@@ -997,10 +1092,10 @@ module dcu_tb;
         model.settings_settled = settled;
       end
     join
-    if (!with_store) begin
+    if (!with_store && !(walk && result0.status == STATUS_RETRY))
       expect_status("first load 0 after rst_n", result0, STATUS_MISS);
+    if (!with_store && !(walk && result1.status == STATUS_RETRY))
       expect_status("first load 1 after rst_n", result1, STATUS_MISS);
-    end
     line_hit(0, first);
     line_hit(1, second);
     if (!with_store && u_biu.first_id != 0)
@@ -1008,9 +1103,53 @@ module dcu_tb;
     if (with_store) line_hit(0, stored);
   endtask
 
+  // Fetches a line whose low word comes poisoned from the bus interface unit and loads it until the
+  // uncorrectable count has seen it, then returns the count.
+  task automatic make_uncorrectable_count(input line_t poisoned, output logic [15:0] count);
+    traffic.poison_lines[poisoned] = 2'b01;
+    for (int i = 0; i < 4; i++) begin
+      load_result_t result;
+      load(0, {poisoned, 4'h0}, 4'h7, result);
+      u_load0.wait_wake_or(60);
+      cycles(4);
+    end
+    traffic.poison_lines.delete();
+    settle_logs();
+    u_ring.read_register(REG_UNCORRECTABLE, count);
+  endtask
+
   // RESET OF THE CLK DOMAIN ALONE
   task automatic run_reset_clk();
     pool(19'h41000, 4, 8'd30, 6);
+
+    step("error logs read zero from 620 ns after the release of rst_n");
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] count;
+      logic [15:0] value;
+      bit          answered;
+      int          edge_index;
+      int          tag;
+      logic [7:0]  register;
+      realtime     first_edge;
+      make_uncorrectable_count(fresh_line(round[0]), count);
+      if (count == 16'h0000) model.report("reset_clk: loads of a poisoned word were not counted");
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      rst_n = 1'b0;
+      model.reset_clk_domain();
+      repeat (RESET_CLK_CYCLES) @(posedge clk);
+      #(DRIVE_DELAY);
+      rst_n = 1'b1;
+      @(posedge clk);
+      first_edge = $realtime;
+      register = round == 0 ? REG_UNCORRECTABLE : REG_FIRST_HIGH;
+      u_ring.post_sampled_from(ring_message(KIND_READ, RING_NODE, register, 16'h0000), first_edge + RESET_LOGS_NS, tag);
+      u_ring.wait_response(tag, value, answered, edge_index);
+      if (!answered || value != 16'h0000)
+        model.report($sformatf("reset_clk: log register %h reads %h (answered %b) 620 ns after rst_n", register, value,
+                               answered));
+      wait_open(PORTS_OPEN_CYCLES + 40);
+    end
 
     step("in mid-traffic, at random points");
     for (int round = 0; round < 4; round++) begin
@@ -1050,7 +1189,6 @@ module dcu_tb;
     step("in each cycle of a settings transfer: the clk side must come back with the ring's word");
     for (int offset = 0; offset < 72; offset++) begin
       logic [1:0] lock;
-      realtime    reset_time;
       lock = offset % 2 ? 2'b11 : 2'b00;
       traffic.quiet();
       model.settings_settled = 1'b0;
@@ -1059,18 +1197,30 @@ module dcu_tb;
         u_ring.write_register(REG_WAY_LOCK, {14'h0, lock});
         begin
           cycles(offset);
-          reset_time = $realtime;
           first_access_after_reset(RESET_CLK_CYCLES, 1'b0, 1'b0);
         end
       join
-      // A write sampled before the reset must be in place when the ports open, a later one within the transfer bound.
-      if (u_ring.last_write_time + ring_period_ns >= reset_time) settle_ring();
+
+      // The write was sampled at most a few hundred ns from the reset, so it is in place once the ports are open.
       model.way_lock = lock;
       if (lock != 2'b00) model.kept_possible = 1'b1;
       model.settings_settled = 1'b1;
       check_installed(fresh_line(offset % 4 < 2), lock == 2'b00, "way lock after rst_n");
     end
     set_way_lock(2'b00);
+
+    step("clear and release commands just before rst_n, which may act again after it");
+    for (int offset = 0; offset < 12; offset++) begin
+      int tag;
+      traffic.quiet();
+      tag = u_ring.post(ring_message(KIND_WRITE, RING_NODE, REG_COMMAND, COMMAND_CLEAR | COMMAND_RELEASE));
+      model.fill_activity(model.cycle, model.cycle + RELEASE_WALK_CYCLES);
+      cycles(9 * offset);
+      first_access_after_reset(RESET_CLK_CYCLES, offset % 3 == 2);
+      settle_logs();
+      check_register(REG_CORRECTED, 16'h0000, "corrected count after a command and rst_n");
+      check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count after a command and rst_n");
+    end
 
     mixed(50, 30, 10, 20);
     cycles(800);
@@ -1079,24 +1229,62 @@ module dcu_tb;
   endtask
 
   // RESET OF THE RING ALONE
+  // Reads are queued to be sampled at the last edge of the reset and the nine after it.
+  task automatic ring_reset_reading(input logic [15:0] count, input line_t first_error);
+    logic [7:0]  registers [3];
+    logic [15:0] expected [3];
+    int          tags [$];
+    realtime     due;
+    registers = '{REG_UNCORRECTABLE, REG_CONTROL, REG_FIRST_LOW};
+    expected = '{count, CONTROL_DEFAULT, first_error[15:0]};
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_rst_n = 1'b0;
+    model.settings_settled = 1'b0;
+    repeat (RESET_RING_CYCLES - 2) @(posedge ring_clk);
+    #(1.0);
+    for (int i = 0; i < 10; i++) tags.push_back(u_ring.post(ring_message(KIND_READ, RING_NODE, registers[i % 3], 16'h0000)));
+    repeat (2) @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_rst_n = 1'b1;
+    due = $realtime + real'(SETTINGS_RING_CYCLES) * ring_period_ns + real'(SETTINGS_CLK_CYCLES) * clk_period_ns;
+    fork
+      begin
+        #(due - $realtime);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        model.alloc_enable = 1'b1;
+        model.ecc_enable = 1'b1;
+        model.parity_enable = 1'b1;
+        model.retain = 1'b0;
+        model.way_lock = 2'b00;
+        model.settings_settled = 1'b1;
+      end
+      foreach (tags[i]) begin
+        logic [15:0] value;
+        bit          answered;
+        int          edge_index;
+        u_ring.wait_response(tags[i], value, answered, edge_index);
+        if (answered && edge_index <= RING_LOST_EDGES)
+          model.report($sformatf("reset_ring: read sampled at edge %0d after the release was answered", edge_index));
+        if (!answered && edge_index > RING_LOST_EDGES)
+          model.report($sformatf("reset_ring: read sampled at edge %0d after the release was dropped", edge_index));
+        if (answered && edge_index > LOG_ZERO_LAST_EDGE && value != expected[i % 3])
+          model.report($sformatf("reset_ring: register %h read at edge %0d after the release gives %h, expected %h",
+                                 registers[i % 3], edge_index, value, expected[i % 3]));
+      end
+    join
+  endtask
+
+  // RESET OF THE RING ALONE
   task automatic run_reset_ring();
     line_t       poisoned;
     logic [15:0] count;
-    logic [15:0] value;
-    bit          answered;
 
     step("an uncorrectable count to carry over the ring resets");
-    poisoned = fresh_in_set(make_line(19'h0, 8'd250, 1'b0));
-    traffic.poison_lines[poisoned] = 2'b01;
-    for (int i = 0; i < 4; i++) begin
-      load_result_t result;
-      load(0, {poisoned, 4'h0}, 4'h7, result);
-      u_load0.wait_wake_or(60);
-      cycles(4);
-    end
-    traffic.poison_lines.delete();
-    settle_ring();
-    u_ring.read_register(REG_UNCORRECTABLE, count);
+    poisoned = fresh_line(1'b0);
+    reserved_sets.push_back(set_key(poisoned));
+    make_uncorrectable_count(poisoned, count);
     if (count == 16'h0000) model.report("reset_ring: loads of a poisoned word in the array were not counted");
     check_register(REG_FIRST_LOW, poisoned[15:0], "first uncorrectable address");
     check_register(REG_FIRST_HIGH, {1'b1, 3'b000, poisoned[27:16]}, "first uncorrectable address");
@@ -1109,28 +1297,14 @@ module dcu_tb;
       written = offset % 2 ? (CONTROL_DEFAULT & ~CONTROL_ALLOC) : CONTROL_DEFAULT;
       model.settings_settled = 1'b0;
       model.forget_residents();
+      if (!written[0]) model.kept_possible = 1'b1;
       fork
         u_ring.write_register(REG_CONTROL, written);
         begin
           u_ring.wait_cycles(offset);
-          ring_reset(RESET_RING_CYCLES);
+          ring_reset_reading(count, poisoned);
         end
       join
-
-      // the first ring cycles after the release may lose messages, the fourth must not
-      for (int i = 0; i < RING_LOST_CYCLES + 2; i++) begin
-        u_ring.read_answered(REG_CONTROL, value, answered);
-        if (answered && value != CONTROL_DEFAULT)
-          model.report($sformatf("reset_ring: control reads %h after ring_rst_n", value));
-      end
-      u_ring.read_register(REG_CORRECTED, value);
-      settle_ring();
-      model.alloc_enable = 1'b1;
-      model.ecc_enable = 1'b1;
-      model.parity_enable = 1'b1;
-      model.retain = 1'b0;
-      model.way_lock = 2'b00;
-      model.settings_settled = 1'b1;
       check_register(REG_CONTROL, CONTROL_DEFAULT, "control after ring_rst_n");
       check_register(REG_UNCORRECTABLE, count, "uncorrectable count kept over ring_rst_n");
       drain(20000);
@@ -1212,7 +1386,7 @@ module dcu_tb;
     check_register(REG_WAY_LOCK, 16'h0000, "way_lock unused bits");
     u_ring.write_register(REG_COMMAND, COMMAND_CLEAR);
     check_register(REG_COMMAND, 16'h0000, "command after a write");
-    settle_ring();
+    settle_settings();
 
     step("way 0 locked: the line in way 0 stays, the others share way 1");
     for (int locked = 0; locked < 2; locked++) begin
@@ -1268,6 +1442,18 @@ module dcu_tb;
 
       // a crossing load whose two lines are both kept
       load_hit(0, {fresh_line(1'b1), 4'h9}, 4'hC, result);
+
+
+      // a crossing miss that needs both buffers while one is free and the other kept for over 64 cycles
+      begin
+        bit woken;
+        load_settled(1, {fresh_line(1'b0), 4'h0}, 4'hF, result);
+        expect_status("allocation off: line kept with no load of it", result, STATUS_MISS);
+        u_load1.wait_wake(400, woken);
+        cycles(KEPT_RELEASE_CYCLES + 10);
+        load_hit(0, {fresh_line(1'b1), 4'h9}, 4'hC, result);
+      end
+      load_through_wake(1, fresh_line(1'b0), 1'b1, "ld_wake of a kept buffer");
 
       // kept buffers released by a later miss after 64 cycles
       load_miss(0, fresh_line(1'b0), "allocation off: kept line");
@@ -1636,7 +1822,7 @@ module dcu_tb;
     line_hit(0, lines[8]);
 
     step("error logs: the first uncorrectable event was the clean double-bit error");
-    settle_ring();
+    settle_logs();
     u_ring.read_register(REG_CORRECTED, value);
     if (value < 16'd2) model.report($sformatf("ecc: corrected count %0d, expected at least 2", value));
     u_ring.read_register(REG_UNCORRECTABLE, value);
@@ -1837,7 +2023,7 @@ module dcu_tb;
       model.report($sformatf("parity: check on again gave %s error %b, expected miss with error",
                              status_name(result.status), result.error));
 
-    settle_ring();
+    settle_logs();
     u_ring.read_register(REG_PARITY, value);
     if (value < 16'd6) model.report($sformatf("parity: parity count %0d, expected at least 6", value));
     send_command(COMMAND_CLEAR | COMMAND_RELEASE);

@@ -38,14 +38,45 @@ package dcu_tb_pkg;
   localparam int LOAD_LATENCY        = 5;
   localparam int TAG_INIT_CYCLES     = 256;
   localparam int PORTS_OPEN_CYCLES   = 270;
+  localparam int FILL_READY_EDGE     = 3;       // clk edges after the release of rst_n
   localparam int MBIST_READ_LATENCY  = 4;
   localparam int RESET_CLK_CYCLES    = 4;
   localparam int RESET_RING_CYCLES   = 4;
-  localparam int RING_SETTLE_CYCLES  = 12;
-  localparam int RING_LOST_CYCLES    = 3;
   localparam int KEPT_RELEASE_CYCLES = 64;
   localparam int LFB_COUNT_MAX       = 3;
   localparam int POISON_BYPASS_CYCLES = 10;
+  localparam int STORE_QUIET_CYCLES  = 15;      // no store in the load's cycle or this many before
+
+  // Nothing in the interface bounds the release walk, so retries are accepted this long after a release command.
+  localparam int RELEASE_WALK_CYCLES = 8192;
+
+  // STORE AGAINST LOAD, BY DISTANCE IN CYCLES
+  localparam int MEET_DISTANCES = 10;
+
+  typedef enum {MEET_HIT_OLD, MEET_RETRY, MEET_HIT_NEW} meet_t;
+
+  function automatic meet_t meet_overlap(int distance);
+    if (distance <= 0) return MEET_HIT_OLD;
+    if (distance <= 2) return MEET_RETRY;
+    if (distance <= 5) return MEET_HIT_NEW;
+    if (distance == 6) return MEET_RETRY;
+    return MEET_HIT_NEW;
+  endfunction
+
+  // Same bank, no shared byte: only the cycles in which the store lookup or the pending store write holds the bank.
+  function automatic bit meet_bank_lost(int distance);
+    return distance == 1 || distance == 6;
+  endfunction
+
+  // REGISTER RING TIMING
+  localparam int SETTINGS_RING_CYCLES = 6;      // a settings word applies in clk within these
+  localparam int SETTINGS_CLK_CYCLES  = 3;      // and these
+  localparam int SNAPSHOT_RING_CYCLES = 11;     // a log read includes every event this long before it
+  localparam int RING_LOST_EDGES      = 2;      // edges after the release of ring_rst_n that drop messages
+  localparam int LOG_ZERO_LAST_EDGE   = 6;      // log reads up to this edge after the release return 0
+  localparam int RESET_SETTINGS_CYCLES = 66;    // after rst_n, clk holds the ring's word by this edge
+  localparam real RESET_LOGS_NS       = 620.0;  // after rst_n, log reads return 0 from this long after the first edge
+  localparam real COMMAND_REPEAT_NS   = 600.0;  // a command sampled this close before rst_n may act again after it
 
   // REGISTER RING
   localparam logic [1:0] KIND_READ     = 2'b01;
@@ -198,6 +229,7 @@ package dcu_tb_pkg;
     logic         error;
     logic [127:0] data;
     longint       cycle;
+    longint       accept_cycle;
   } load_result_t;
 
 endpackage
