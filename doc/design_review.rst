@@ -290,9 +290,9 @@ open. Their rules stand in the interface note.
        free, so it stayed, and the load retried for ever (ring_settings, cycle 3211).
      - serious
      - A kept buffer that completed at least 64 cycles before is released when a new miss or store
-       lookup cannot get every buffer it needs, a crossing miss that finds one free included. Open in
-       the RTL, which still releases only when no buffer is free.
-     - ring_settings (fails until the RTL is fixed)
+       lookup cannot get every buffer it needs, a crossing miss that finds one free included. Fixed
+       in the fill path's release condition.
+     - ring_settings
 
 
 Protocol model findings
