@@ -16,8 +16,8 @@ CHECK = BUILD=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no
 SIGNOFF = signoff run signoff/dcu.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn global-place place image model bench early check-floorplan \
-        check-floorplan-case lfb-count ci clean
+.PHONY: all synth floorplan scan pdn global-place place image doc-image model bench early check-floorplan \
+        check-floorplan-case lfb-count ci signoff clean
 
 all: place
 
@@ -71,12 +71,16 @@ $(BUILD)/place.odb: $(BUILD)/place.digest
 
 $(BUILD)/place.png: $(BUILD)/place.odb
 
+# The small picture at the top of the README
+doc-image: $(BUILD)/place.odb
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def doc/images/dcu_placed.png 750 500 > $(BUILD)/image_doc.log
+
 # CHECKS
 model:
 	$(MAKE) -C model
 
 bench:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants
 
 # PLACED selects the database that the early sign-off and the floorplan check read. CI clears
 # PLACED_BUILD, so that a failed placement is not tried again by the later steps.
@@ -106,6 +110,13 @@ lfb-count:
 	        -l $(BUILD)/lfb$$count/synth.log || exit 1; \
 	    echo "LFB_COUNT=$$count $$(grep -E 'cells$$' $(BUILD)/lfb$$count/synth_stat.txt | head -1)"; \
 	done
+
+# SIGN-OFF
+# Rebuilds the layout from the checkout, runs the whole sign-off and then the project's own
+# scripts. A miss of either fails the target; listed misses stand in signoff/pending.
+signoff: views
+	$(SIGNOFF)
+	$(MAKE) signoff-own
 
 # CI
 # Runs from a fresh clone: sign-off of the sources and bench, the flow through placement

@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image_file = sys.argv[1], sys.argv[2]
+image_size = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) > 4 else (1200, 800)
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 cells = os.path.join(kit, "sg13g2_stdcell", "lef")
 srams = os.path.join(kit, "sg13g2_sram", "lef")
@@ -74,4 +75,4 @@ for name, (fill, frame) in colors.items():
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_file, 1200, 800)
+view.save_image(image_file, *image_size)

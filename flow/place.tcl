@@ -32,7 +32,13 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 # TIMING REPAIR
 # Both corners are loaded, so every repair holds at the slow and the fast views.
 estimate_parasitics -placement
+
+# scan_en and test_mode are constants under every mode's case analysis, so repair would leave
+# their nets of some 5,600 scan enables unbuffered. They switch in test and the fanout limit
+# binds there too, so their nets are repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 detailed_placement
 
