@@ -6,3 +6,8 @@ place_timing_driven,b00cce6*,detailed placement,0.006,0.00,,,,
 place_first,b00cce6*,detailed placement,-0.006,-0.01,,,,767786
 ci_first,b00cce6*,detailed placement,-0.006,-0.01,,,,767786
 place_second,ecf3e77*,detailed placement,0.00,0.00,,,,767548
+place_timing_rtl,2d8e25e,detailed placement,0.00,0.00,,,,759895
+place_scan_enable,360e4cb,detailed placement,0.00,0.00,,,,767209
+cts_first,0d1f36e,clock tree and repair,-0.442,-155.15,0.028,,,
+groute_first,0d1f36e,global route (stopped),,,,29064,,
+cts_timing_rtl,2d8e25e,clock tree and repair,-0.480,-2.18,0.029,,,

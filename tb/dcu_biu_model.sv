@@ -65,6 +65,8 @@ module dcu_biu_model
 
   logic        in_reset;
   int          first_id;             // id of the first request after the last reset, -1 before it
+  int          requests_of [line_t];
+  logic [1:0]  last_id [line_t];
   longint      release_cycle;
   longint      requests;
   longint      beats;
@@ -194,6 +196,8 @@ module dcu_biu_model
       if (model.dropped_lines.exists(fill_req_addr))
         model.report($sformatf("fill_req: line %h was only written by a store with no byte enable", fill_req_addr));
       if (first_id < 0) first_id = int'(fill_req_id);
+      requests_of[fill_req_addr] = requests_of.exists(fill_req_addr) ? requests_of[fill_req_addr] + 1 : 1;
+      last_id[fill_req_addr] = fill_req_id;
       request.id = fill_req_id;
       request.line = fill_req_addr;
       request.data = model.backing_line(fill_req_addr);
@@ -227,19 +231,26 @@ module dcu_biu_model
     presenting = 1'b0;
   endfunction
 
+  function automatic logic [1:0] ready_beats(request_t request);
+    if (!traffic.held_beats.exists(request.line)) return request.beats_left;
+    return request.beats_left & ~traffic.held_beats[request.line];
+  endfunction
+
   // Beats of any request, in either order, from the cycle after its request on.
   function automatic void choose_beat();
     int candidates [$];
     int pick;
+    logic [1:0] available;
     if (presenting || !traffic.chance(traffic.fill_beat_percent)) return;
     foreach (outstanding[i]) begin
-      if (outstanding[i].beats_left != 2'b00) candidates.push_back(i);
+      if (ready_beats(outstanding[i]) != 2'b00) candidates.push_back(i);
     end
     if (candidates.size() == 0) return;
     pick = candidates[$urandom_range(candidates.size() - 1, 0)];
     beat_id = outstanding[pick].id;
-    if (outstanding[pick].beats_left == 2'b11) beat_word = 1'($urandom_range(1, 0));
-    else beat_word = outstanding[pick].beats_left[1];
+    available = ready_beats(outstanding[pick]);
+    if (available == 2'b11) beat_word = 1'($urandom_range(1, 0));
+    else beat_word = available[1];
     beat_poison = outstanding[pick].poison[beat_word];
     beat_data = outstanding[pick].data[64*beat_word +: 64];
     if (beat_poison) beat_data = beat_data ^ {$urandom, $urandom} ^ 64'h1;

@@ -187,7 +187,7 @@ module dcu_load_agent
       return;
     end
     if (quiet && status == STATUS_RETRY)
-      model.report($sformatf("%s: retry with no store in the 16 cycles before and no fill-path work since the last store",
+      model.report($sformatf("%s: retry with no store in the 16 cycles before and no fill-path work since then",
                              describe(record)));
     case (status)
       STATUS_HIT: begin

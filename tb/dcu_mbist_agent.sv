@@ -44,6 +44,7 @@ module dcu_mbist_agent
   int          next_tag;
 
   logic        request;          // level of mbist_en
+  longint      request_cycle;    // cycle in which mbist_en rose, -1 when it rose in reset
   logic        en_last_cycle;
   logic        ready_last_cycle;
   bit          holding;
@@ -70,6 +71,7 @@ module dcu_mbist_agent
     mbist_we = 1'b0;
     mbist_re = 1'b0;
     request = 1'b0;
+    request_cycle = -1;
     en_last_cycle = 1'b0;
     ready_last_cycle = 1'b0;
     holding = 1'b0;
@@ -178,9 +180,15 @@ module dcu_mbist_agent
         model.report($sformatf("mbist: ready %b rdata %h in reset", mbist_ready, mbist_rdata));
       reads.delete();
       holding = 1'b0;
+      request_cycle = -1;
     end else begin
+      if (mbist_en && !en_last_cycle) request_cycle = model.cycle;
       if (mbist_ready != ready_last_cycle)
         $display("STEP cycle %0d mbist_ready %s", model.cycle, mbist_ready ? "rose" : "fell");
+      if (mbist_ready && !ready_last_cycle && request_cycle >= 0
+          && model.cycle - request_cycle < WALK_MIN_CYCLES)
+        model.report($sformatf("mbist: mbist_ready rose %0d cycles after the request, before a whole walk",
+                               model.cycle - request_cycle));
       if (mbist_ready && !en_last_cycle)
         model.report("mbist: mbist_ready 1 in the cycle after mbist_en was 0");
 
@@ -219,9 +227,14 @@ module dcu_mbist_agent
     en_last_cycle = mbist_en;
     ready_last_cycle = rst_n && mbist_ready;
 
+    // Idle cycles and reads carry random values on the inputs they do not use.
     next_we = 1'b0;
     next_re = 1'b0;
     next_read_tag = -1;
+    next_sel = 4'($urandom);
+    next_addr = 8'($urandom);
+    next_wdata = {$urandom, $urandom};
+    next_wmask = {$urandom, $urandom};
     if (accesses.size() > 0 && mbist_ready && request && rst_n) begin
       access_t access;
       access = accesses.pop_front();
@@ -229,8 +242,10 @@ module dcu_mbist_agent
       next_re = access.read;
       next_sel = access.sel;
       next_addr = access.addr;
-      next_wdata = access.data;
-      next_wmask = access.mask;
+      if (access.write) begin
+        next_wdata = access.data;
+        next_wmask = access.mask;
+      end
       next_expected = access.expected;
       next_compare = access.compare;
       next_read_tag = access.tag;

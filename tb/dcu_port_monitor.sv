@@ -18,6 +18,8 @@ module dcu_port_monitor
   bit      open;                 // load ports opened and nothing closed them since
   logic    en_last_cycle;
   logic    en_two_cycles;        // mbist_en two cycles before
+  logic    en_three_cycles;
+  logic    en_four_cycles;
   longint  closed_until;         // readies must stay 0 up to this cycle
 
   initial begin
@@ -27,6 +29,8 @@ module dcu_port_monitor
     open = 1'b0;
     en_last_cycle = 1'b0;
     en_two_cycles = 1'b0;
+    en_three_cycles = 1'b0;
+    en_four_cycles = 1'b0;
     closed_until = 0;
   end
 
@@ -53,8 +57,9 @@ module dcu_port_monitor
       if (!mbist_since_release && model.cycle == release_cycle + PORTS_OPEN_CYCLES + 1 && !ld0_ready)
         model.report($sformatf("ld0_ready: ports not open %0d cycles after the release of rst_n", PORTS_OPEN_CYCLES));
 
-      // memory test closes the ports two cycles after mbist_en is sampled, at the latest
-      if (en_two_cycles && (ld0_ready || ld1_ready || st_ready))
+      // Memory test closes the ports two cycles after mbist_en is sampled, at the latest. The edge right
+      // after the one that ends a request by sampling 0 ignores mbist_en.
+      if (en_two_cycles && !(!en_three_cycles && en_four_cycles) && (ld0_ready || ld1_ready || st_ready))
         model.report($sformatf("ready two cycles after mbist_en was 1: ld0 %b ld1 %b st %b", ld0_ready, ld1_ready,
                                st_ready));
       if (en_last_cycle && !mbist_en && !model.retain) closed_until = model.cycle + TAG_INIT_CYCLES;
@@ -73,6 +78,8 @@ module dcu_port_monitor
         model.busy();
       end
     end
+    en_four_cycles = en_three_cycles;
+    en_three_cycles = en_two_cycles;
     en_two_cycles = en_last_cycle;
     en_last_cycle = mbist_en;
   end

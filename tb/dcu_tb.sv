@@ -543,7 +543,8 @@ module dcu_tb;
         model.report($sformatf("%s: load of line %h accepted %0d cycles after ld_wake returned %s", what, line,
                                result.accept_cycle - wake_cycle, status_name(result.status)));
     end
-    if (wake_cycle >= 0 && !wake_load) model.report($sformatf("%s: bench error, no load accepted in the ld_wake cycle", what));
+    if (wake_cycle >= 0 && !wake_load)
+      model.report($sformatf("%s: bench error, no load accepted in the ld_wake cycle", what));
   endtask
 
   // A store with no byte enable is accepted and dropped. Once 16 cycles have passed, loads must not retry
@@ -911,6 +912,12 @@ module dcu_tb;
       line_hit(1, incoming);
     end
 
+    case_hit_returns_reservation();
+    case_two_misses();
+    case_store_around_fill();
+    case_late_beats();
+    case_consecutive_stores();
+
     step("store-heavy traffic on few sets");
     pool(19'h22000, 4, 8'd90, 6);
     mixed(50, 60, 10, 15);
@@ -920,9 +927,459 @@ module dcu_tb;
     sweep();
   endtask
 
+  // Loads each line until it hits, even lines on load 0 and odd lines on load 1, and waits for the end.
+  task automatic fetch_lines(ref line_t lines[$]);
+    foreach (lines[i]) begin
+      if (bank_of(lines[i])) u_load1.post({lines[i], 4'h0}, 4'hF);
+      else u_load0.post({lines[i], 4'h0}, 4'hF);
+    end
+    drain(40000);
+  endtask
+
+  // Two lines fill way 0 and then way 1 of every set of both banks, and a hit on way 0 makes way 1 the
+  // one to replace. In the last set of each bank a later hit on way 1 turns it back.
+  task automatic lru_every_set();
+    line_t        first [$];
+    line_t        second [$];
+    line_t        third [$];
+    load_result_t result;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int set = 0; set < 256; set++) begin
+        first.push_back(make_line(19'h50000, 8'(set), bank[0]));
+        second.push_back(make_line(19'h50001, 8'(set), bank[0]));
+        third.push_back(make_line(19'h50002, 8'(set), bank[0]));
+      end
+    end
+    fetch_lines(first);
+    fetch_lines(second);
+    fetch_lines(first);
+    line_hit(0, second[255]);
+    line_hit(1, second[511]);
+    drain(4000);
+    fetch_lines(third);
+    // The line expected to hit is loaded first, since the refill of the other one replaces a way.
+    foreach (first[i]) begin
+      line_t kept_line;
+      line_t replaced_line;
+      kept_line = i % 256 == 255 ? second[i] : first[i];
+      replaced_line = i % 256 == 255 ? first[i] : second[i];
+      load_settled(int'(bank_of(kept_line)), {kept_line, 4'h0}, 4'hF, result);
+      expect_status($sformatf("replacement in set %0d of bank %0d, recently used line", set_of(kept_line),
+                              bank_of(kept_line)), result, STATUS_HIT);
+      load_settled(int'(bank_of(replaced_line)), {replaced_line, 4'h0}, 4'hF, result);
+      expect_status($sformatf("replacement in set %0d of bank %0d, least recently used line", set_of(replaced_line),
+                              bank_of(replaced_line)), result, STATUS_MISS);
+    end
+    drain(40000);
+  endtask
+
+  // PROTOCOL MODEL CASES
+  // Lines A and B share set 8'h10 of the even bank with tags 0 and 1, line C is in set 8'h20.
+  localparam line_t CASE_A = 28'h0000020;
+  localparam line_t CASE_B = 28'h0000220;
+  localparam line_t CASE_C = 28'h0000040;
+  localparam line_t CASE_D = 28'h0000420;         // tag 2 in the set of A and B
+  localparam logic [15:0] WORD0 = 16'h00FF;
+  localparam logic [15:0] WORD1 = 16'hFF00;
+
+  // The bus interface unit answers in the earliest cycle allowed.
+  task automatic case_start(input string name);
+    step(name);
+    drain(20000);
+    mixed(0, 0, 0, 0);
+    cycles(20);
+  endtask
+
+  // Loads each line until it hits, then a memory-test drain must find every stored byte in memory.
+  task automatic case_end(input line_t lines[$]);
+    traffic.held_beats.delete();
+    traffic.evict_ready_percent = 100;
+    foreach (lines[i]) line_hit(0, lines[i]);
+    drain(20000);
+    mbist_enter();
+    mbist_leave();
+  endtask
+
+  task automatic wait_line_written_back(input line_t line, input longint after_seq, input string what);
+    for (int i = 0; i < 2000 && model.backing_seq_of(line) <= after_seq; i++) cycles(1);
+    if (model.backing_seq_of(line) <= after_seq)
+      model.report($sformatf("%s: line %h was not written back", what, line));
+  endtask
+
+  function automatic int requests_of(input line_t line);
+    return u_biu.requests_of.exists(line) ? u_biu.requests_of[line] : 0;
+  endfunction
+
+  // MC1: the kept buffer is released by a hitting load while a store to its line is in flight.
+  task automatic case_release_by_hit();
+    load_result_t result;
+    bit           woken;
+    set_way_lock(2'b11);
+    for (int distance = 0; distance <= 4; distance++) begin
+      case_start($sformatf("MC1: kept buffer released by a hit, store to its line %0d cycles later", distance));
+      load(0, {CASE_A, 4'h0}, 4'hF, result);
+      expect_status("MC1: first load", result, STATUS_MISS);
+      u_load0.wait_wake(400, woken);
+      cycles(4);
+      fork
+        load(0, {CASE_A, 4'h0}, 4'hF, result);
+        begin
+          cycles(distance);
+          u_store.post(CASE_A, WORD0, random_line());
+        end
+      join
+      expect_status("MC1: load of the kept buffer", result, STATUS_HIT);
+      case_end('{CASE_A});
+    end
+    set_way_lock(2'b00);
+  endtask
+
+  // MC2: an aged kept buffer is released by a new miss while a store to its line is in flight.
+  task automatic case_release_by_age();
+    load_result_t result;
+    bit           woken;
+    set_way_lock(2'b11);
+    for (int distance = 0; distance <= 3; distance++) begin
+      case_start($sformatf("MC2: aged kept buffer released by a miss, store to its line %0d cycles later", distance));
+      load(0, {CASE_B, 4'h0}, 4'hF, result);
+      expect_status("MC2: first load", result, STATUS_MISS);
+      u_load0.wait_wake(400, woken);
+      cycles(KEPT_RELEASE_CYCLES + 4);
+      fork
+        load(0, {CASE_A, 4'h0}, 4'hF, result);
+        begin
+          cycles(distance);
+          u_store.post(CASE_B, WORD0, random_line());
+        end
+      join
+      case_end('{CASE_B, CASE_A});
+    end
+    set_way_lock(2'b00);
+  endtask
+
+  // MC3 and MC15: a released kept buffer with stored bytes keeps matching until its eviction has left,
+  // and a miss to its line waits for the eviction.
+  task automatic case_release_with_stored_bytes(input bit miss_after);
+    load_result_t result;
+    bit           woken;
+    longint       memory_seq;
+    string        name;
+    name = miss_after ? "MC15" : "MC3";
+    case_start({name, ": kept buffer with stored bytes, eviction held back"});
+    set_control(CONTROL_DEFAULT & ~CONTROL_ALLOC);
+    traffic.held_beats[CASE_A] = 2'b10;
+    traffic.evict_ready_percent = 0;
+    memory_seq = model.backing_seq_of(CASE_A);
+    u_store.store(CASE_A, WORD1, random_line());
+    u_load0.wait_wake(400, woken);
+    if (!woken) model.report($sformatf("%s: no ld_wake for the kept buffer", name));
+    fork
+      begin
+        if (miss_after) begin
+          load(0, {CASE_A, 4'h0}, 4'hF, result);
+          cycles(7);
+          load(0, {CASE_A, 4'h0}, 4'hF, result);
+        end else begin
+          for (int i = 0; i < 12; i++) begin
+            int tag;
+            tag = u_load0.post_tagged({CASE_A, 4'h0}, 4'hF);
+            cycles(1);
+          end
+          while (model.backing_seq_of(CASE_A) <= memory_seq) begin
+            u_load0.load({CASE_A, 4'h8}, 4'h7, result);
+          end
+        end
+      end
+      begin
+        cycles(10);
+        traffic.evict_ready_percent = 100;
+      end
+    join
+    wait_line_written_back(CASE_A, memory_seq, name);
+    traffic.held_beats.delete();
+    set_control(CONTROL_DEFAULT);
+    case_end('{CASE_A});
+  endtask
+
+  // MC4: a released kept buffer keeps its number until both of its beats have come back.
+  task automatic case_kept_number_reuse();
+    load_result_t result;
+    bit           woken;
+    case_start("MC4: released kept buffer waits for its beats before its number is reused");
+    set_control(CONTROL_DEFAULT & ~CONTROL_ALLOC);
+    traffic.held_beats[CASE_A] = 2'b11;
+    u_store.store(CASE_A, 16'hFFFF, random_line());
+    u_load0.wait_wake(400, woken);
+    load(0, {CASE_A, 4'h0}, 4'hF, result);
+    expect_status("MC4: load of the kept buffer", result, STATUS_HIT);
+    cycles(2);
+    fork
+      begin
+        load(0, {CASE_B, 4'h0}, 4'hF, result);
+        expect_status("MC4: miss of the second line", result, STATUS_MISS);
+      end
+      begin
+        cycles(1);
+        load(0, {CASE_C, 4'h0}, 4'hF, result);
+        expect_status("MC4: miss with every buffer taken", result, STATUS_RETRY);
+      end
+    join
+    cycles(30);
+    traffic.held_beats.delete();
+    cycles(20);
+    load_settled(0, {CASE_C, 4'h0}, 4'hF, result);
+    expect_status("MC4: miss once the beats are back", result, STATUS_MISS);
+    u_load0.wait_wake_or(100);
+    if (u_biu.last_id.exists(CASE_C) && u_biu.last_id[CASE_C] != 2'd0)
+      model.report($sformatf("MC4: line %h was fetched with id %0d, expected 0", CASE_C, u_biu.last_id[CASE_C]));
+    set_control(CONTROL_DEFAULT);
+    case_end('{CASE_A, CASE_B, CASE_C});
+  endtask
+
+  // MC5: store lookups that hit return their reserved buffers.
+  task automatic case_hit_returns_reservation();
+    load_result_t result_b;
+    load_result_t result_c;
+    case_start("MC5: a store lookup that hits returns its reserved buffer");
+    line_hit(0, CASE_A);
+    drain(2000);
+    fork
+      begin
+        cycles(20);
+        u_store.post(CASE_A, WORD0, random_line());
+        cycles(2);
+        u_store.post(CASE_A, WORD1, random_line());
+      end
+      begin
+        cycles(30);
+        load(0, {CASE_B, 4'h0}, 4'hF, result_b);
+      end
+      begin
+        cycles(31);
+        load(0, {CASE_C, 4'h0}, 4'hF, result_c);
+      end
+    join
+    expect_status("MC5: load of B", result_b, STATUS_MISS);
+    expect_status("MC5: load of C", result_c, STATUS_MISS);
+    case_end('{CASE_A, CASE_B, CASE_C});
+  endtask
+
+  // MC6: two misses to one line one cycle apart allocate one buffer.
+  task automatic case_two_misses();
+    for (int port = 0; port < 2; port++) begin
+      load_result_t first;
+      load_result_t second;
+      line_t        line;
+      int           requests;
+      line = CASE_B;
+      case_start($sformatf("MC6: two misses to one line one cycle apart, the second on load %0d", port));
+      requests = requests_of(line);
+      fork
+        load(0, {line, 4'h0}, 4'hF, first);
+        begin
+          cycles(1);
+          load(port, {line, 4'h0}, 4'hF, second);
+        end
+      join
+      expect_status("MC6: first miss", first, STATUS_MISS);
+      expect_status("MC6: second miss", second, STATUS_RETRY);
+      drain(2000);
+      if (requests_of(line) != requests + 1)
+        model.report($sformatf("MC6: %0d fill requests for line %h, expected 1", requests_of(line) - requests, line));
+      case_end('{line});
+    end
+  endtask
+
+  // MC7, MC9 and MC10: a store in flight to the set of a fill, and a load behind the pending store write.
+  task automatic case_store_around_fill();
+    load_result_t result;
+    case_start("MC7: victim read waits for a store in flight to the set");
+    fork
+      load(0, {CASE_B, 4'h0}, 4'hF, result);
+      begin
+        cycles(1);
+        load(0, {CASE_B, 4'h0}, 4'hF, result);
+      end
+      begin
+        cycles(3);
+        u_store.post(CASE_B, WORD0, random_line());
+      end
+    join
+    line_hit(0, CASE_B);
+    case_end('{CASE_B});
+
+    case_start("MC9: no store lookup between a victim read and its fill write");
+    line_hit(0, CASE_A);
+    drain(2000);
+    fork
+      load(0, {CASE_B, 4'h0}, 4'hF, result);
+      begin
+        cycles(1);
+        load(0, {CASE_B, 4'h0}, 4'hF, result);
+      end
+      begin
+        cycles(2);
+        u_store.post(CASE_A, WORD0, random_line());
+        cycles(1);
+        u_store.post(CASE_A, WORD1, random_line());
+      end
+    join
+    case_end('{CASE_A, CASE_B});
+
+    case_start("MC10: a load compares the pending store write in RAM, SEL and ALN");
+    fork
+      load(0, {CASE_B, 4'h0}, 4'hF, result);
+      begin
+        cycles(4);
+        load(0, {CASE_A, 4'h0}, 4'hF, result);
+      end
+      begin
+        cycles(6);
+        u_store.post(CASE_B, WORD0, random_line());
+      end
+      begin
+        cycles(8);
+        load(0, {CASE_B, 4'h0}, 4'hF, result);
+        if (result.status == STATUS_MISS) expect_status("MC10: load behind the store", result, STATUS_HIT);
+      end
+    join
+    case_end('{CASE_A, CASE_B});
+  endtask
+
+  // MC11 and MC13: a buffer stops matching after its fill write and is freed only after both beats.
+  task automatic case_late_beats();
+    load_result_t result;
+    bit           woken;
+    case_start("MC11: buffer stops matching after its fill write");
+    traffic.held_beats[CASE_A] = 2'b11;
+    traffic.held_beats[CASE_B] = 2'b11;
+    fork
+      load(0, {CASE_B, 4'h0}, 4'hF, result);
+      begin
+        cycles(1);
+        load(0, {CASE_A, 4'h0}, 4'hF, result);
+      end
+      begin
+        cycles(2);
+        u_store.post(CASE_A, 16'hFFFF, random_line());
+      end
+    join
+    u_load0.wait_wake(400, woken);
+    if (!woken) model.report("MC11: no ld_wake after the full-line store");
+    u_store.store(CASE_A, WORD0, random_line());
+
+    // The store waits for a free buffer, so the load retries until the beats are back.
+    fork
+      begin
+        load_settled(0, {CASE_A, 4'h0}, 4'hF, result);
+        expect_status("MC11: load after the fill write", result, STATUS_HIT);
+      end
+      begin
+        cycles(20);
+        traffic.held_beats.delete(CASE_A);
+        cycles(10);
+        traffic.held_beats.delete();
+      end
+    join
+    case_end('{CASE_A, CASE_B});
+
+    case_start("MC13: a written buffer is freed only after both beats");
+    traffic.held_beats[CASE_B] = 2'b11;
+    u_store.post(CASE_A, WORD1, random_line());
+    cycles(1);
+    u_store.post(CASE_B, 16'hFFFF, random_line());
+    cycles(60);
+    load_settled(0, {CASE_C, 4'h0}, 4'hF, result);
+    expect_status("MC13: miss while buffer 1 waits for its beats", result, STATUS_MISS);
+    cycles(20);
+    traffic.held_beats.delete();
+    case_end('{CASE_A, CASE_B, CASE_C});
+  endtask
+
+  // MC12: two stores to one line in consecutive cycles with the queue empty before.
+  task automatic case_consecutive_stores();
+    case_start("MC12: two stores to one line in consecutive cycles");
+    line_hit(0, CASE_B);
+    drain(2000);
+    u_store.post(CASE_B, WORD0, random_line());
+    u_store.post(CASE_B, WORD1, random_line());
+    cycles(20);
+    case_end('{CASE_B});
+  endtask
+
+  // MC8: the fill write waits for the victim's tag check, and a marked way is never chosen.
+  task automatic case_marked_victim();
+    logic [63:0] word;
+    bit          woken;
+    case_start("MC8: fill write waits for the victim's tag check");
+    set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+    line_hit(0, CASE_A);
+    drain(2000);
+    mbist_enter();
+    write_entry(CASE_A, 1, tag_entry(19'h0, 1'b0, 1'b1));
+    u_mbist.finish();
+    mbist_leave();
+    model.errors_injected = 1'b1;
+    model.forget_residents();
+    u_store.store(CASE_B, 16'hFFFF, random_line());
+    u_load0.wait_wake(400, woken);
+    drain(2000);
+    mbist_enter();
+    u_mbist.read(macro_number(1'b0, MACRO_TAG), set_of(CASE_B), word);
+    if (word[23:0] != tag_entry(tag_of(CASE_B), 1'b1, 1'b0) || word[47:24] != tag_entry(19'h0, 1'b0, 1'b1))
+      model.report($sformatf("MC8: tag word of set %h is %h, expected line %h in way 0 and way 1 marked",
+                             set_of(CASE_B), word[47:0], CASE_B));
+    mbist_leave();
+
+    step("MC8: with way 0 locked as well the buffer is kept");
+    set_way_lock(2'b01);
+    u_store.store(CASE_D, 16'h0FF0, random_line());
+    u_load0.wait_wake(400, woken);
+    line_hit(0, CASE_D);
+    drain(2000);
+    mbist_enter();
+    u_mbist.read(macro_number(1'b0, MACRO_TAG), set_of(CASE_B), word);
+    if (word[47:24] != tag_entry(19'h0, 1'b0, 1'b1) || word[23:0] != tag_entry(tag_of(CASE_B), 1'b1, 1'b0))
+      model.report($sformatf("MC8: tag word of set %h is %h after the kept buffer", set_of(CASE_B), word[47:0]));
+    mbist_leave();
+    set_way_lock(2'b00);
+    set_control(CONTROL_DEFAULT);
+    send_command(COMMAND_RELEASE);
+    cycles(1100);
+    case_end('{CASE_B, CASE_D});
+  endtask
+
+  // MC14: rst_n between a fill request and its beats.
+  task automatic case_reset_before_beats();
+    load_result_t result;
+    case_start("MC14: rst_n between a fill request and its beats");
+    traffic.held_beats[CASE_A] = 2'b11;
+    u_store.store(CASE_A, WORD1, random_line());
+    for (int i = 0; i < 100 && !u_biu.requests_of.exists(CASE_A); i++) cycles(1);
+    cycles(2);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    model.reset_clk_domain();
+    repeat (RESET_CLK_CYCLES) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    traffic.held_beats.delete();
+    wait_open(PORTS_OPEN_CYCLES + 40);
+    load(0, {CASE_B, 4'h0}, 4'hF, result);
+    expect_status("MC14: first load after rst_n", result, STATUS_MISS);
+    u_load0.wait_wake_or(100);
+    if (!u_biu.last_id.exists(CASE_B) || u_biu.last_id[CASE_B] != 2'd0)
+      model.report("MC14: first fill request after rst_n did not use buffer 0");
+    case_end('{CASE_A, CASE_B});
+  endtask
+
   // MISSES WITH BACK-PRESSURE
   task automatic run_miss_backpressure();
     load_result_t result;
+
+    step("the replacement way in every set of both banks, after hits in other sets");
+    lru_every_set();
 
     step("misses against a slow bus interface unit");
     pool(19'h31000, 8, 8'd20, 6);
@@ -1121,6 +1578,7 @@ module dcu_tb;
   // RESET OF THE CLK DOMAIN ALONE
   task automatic run_reset_clk();
     pool(19'h41000, 4, 8'd30, 6);
+    case_reset_before_beats();
 
     step("error logs read zero from 620 ns after the release of rst_n");
     for (int round = 0; round < 2; round++) begin
@@ -1243,7 +1701,8 @@ module dcu_tb;
     model.settings_settled = 1'b0;
     repeat (RESET_RING_CYCLES - 2) @(posedge ring_clk);
     #(1.0);
-    for (int i = 0; i < 10; i++) tags.push_back(u_ring.post(ring_message(KIND_READ, RING_NODE, registers[i % 3], 16'h0000)));
+    for (int i = 0; i < 10; i++)
+      tags.push_back(u_ring.post(ring_message(KIND_READ, RING_NODE, registers[i % 3], 16'h0000)));
     repeat (2) @(posedge ring_clk);
     #(RING_DRIVE_DELAY);
     ring_rst_n = 1'b1;
@@ -1489,6 +1948,13 @@ module dcu_tb;
       set_control(CONTROL_DEFAULT);
     end
 
+    case_release_by_hit();
+    case_release_by_age();
+    case_release_with_stored_bytes(1'b0);
+    case_release_with_stored_bytes(1'b1);
+    case_kept_number_reuse();
+    case_marked_victim();
+
     step("traffic with settings changing under it");
     pool(19'h51000, 4, 8'd70, 6);
     mixed(50, 25, 10, 20);
@@ -1661,6 +2127,15 @@ module dcu_tb;
     cycles(50);
     foreach (lines[i]) expect_load(i % 2, lines[i], STATUS_HIT, "retain: line after the memory test");
 
+    step("mbist_en low for one cycle: the whole drain and walk run again");
+    mbist_enter();
+    u_mbist.drop_request();
+    @(posedge clk);
+    #(0.2);
+    mbist_enter();
+    mbist_leave();
+    drain(2000);
+
     step("mbist_en dropped before mbist_ready, with and without retain");
     for (int round = 0; round < 2; round++) begin
       if (round == 1) set_control(CONTROL_DEFAULT);
@@ -1760,6 +2235,19 @@ module dcu_tb;
                              line, word, status_name(result.status), result.replay, result.error, replay, error));
   endtask
 
+  // Loads a poisoned word of a dirty line back to back on load 0 and counts the hits that flag it.
+  task automatic poisoned_hits(input line_t line, input int word, input int loads, output int hits);
+    int           tags [$];
+    load_result_t result;
+    for (int i = 0; i < loads; i++) tags.push_back(u_load0.post_tagged({line, 4'(8 * word)}, 4'h7));
+    hits = 0;
+    foreach (tags[i]) begin
+      u_load0.wait_result(tags[i], result);
+      if (result.status == STATUS_HIT && result.error) hits++;
+    end
+    if (hits == 0) model.report($sformatf("ecc: no load of poisoned line %h word %0d hit", line, word));
+  endtask
+
   // ECC ERRORS
   task automatic run_ecc_errors();
     line_t       lines [$];
@@ -1834,6 +2322,18 @@ module dcu_tb;
     check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count after clear");
     check_register(REG_FIRST_HIGH, 16'h0000, "first uncorrectable address after clear");
 
+    step("a clear command acts once: loads of a poisoned dirty word right after it are all counted");
+    for (int round = 0; round < 3; round++) begin
+      int hits;
+      u_ring.write_register(REG_COMMAND, COMMAND_CLEAR);
+      settle_settings();
+      poisoned_hits(lines[3], 1, 6 + round, hits);
+      settle_logs();
+      check_register(REG_UNCORRECTABLE, 16'(hits), "uncorrectable count of the loads after a clear");
+      check_register(REG_FIRST_LOW, lines[3][15:0], "first uncorrectable address after a clear");
+      check_register(REG_FIRST_HIGH, {1'b1, 3'b000, lines[3][27:16]}, "first uncorrectable address after a clear");
+    end
+
     step("poisoned fill beats, then stores of random data over part of the poisoned word");
     poisoned = fresh_line(1'b1);
     traffic.poison_lines[poisoned] = 2'b10;
@@ -1881,6 +2381,24 @@ module dcu_tb;
       line_hit(1, target);
     end
     set_control(CONTROL_DEFAULT);
+
+    step("a kept buffer with stored bytes is written back with its poisoned word flagged");
+    begin
+      line_t kept;
+      kept = fresh_line(1'b1);
+      set_control(CONTROL_DEFAULT & ~CONTROL_ALLOC);
+      traffic.poison_lines[kept] = 2'b10;
+      u_store.store(kept, 16'h00F0, random_line());
+      for (int i = 0; i < 400 && model.backing_seq_of(kept) == 0; i++) cycles(1);
+      traffic.poison_lines.delete();
+      if (model.backing_seq_of(kept) == 0)
+        model.report($sformatf("ecc: kept buffer of line %h with stored bytes was not written back", kept));
+      else if (!model.backing_poison_of(kept)[1])
+        model.report($sformatf("ecc: kept buffer of line %h was written back with evict_poison 0 for its poisoned word",
+                               kept));
+      line_hit(0, kept);
+      set_control(CONTROL_DEFAULT);
+    end
 
     step("error-free traffic around the faulty lines");
     pool(19'h72000, 3, 8'd200, 6);
@@ -2022,6 +2540,36 @@ module dcu_tb;
     if (!result.error || result.status == STATUS_HIT)
       model.report($sformatf("parity: check on again gave %s error %b, expected miss with error",
                              status_name(result.status), result.error));
+
+    step("a crossing load that reads a failing entry in each bank adds two to parity_count");
+    begin
+      line_t       even_line;
+      line_t       odd_line;
+      line_t       even_other;
+      line_t       odd_other;
+      logic [15:0] parity_before;
+      even_line = make_line(19'h76000, 8'd99, 1'b0);
+      odd_line = make_line(19'h76000, 8'd99, 1'b1);
+      even_other = fresh_in_set(even_line);
+      odd_other = fresh_in_set(odd_line);
+      line_hit(0, even_line);
+      line_hit(1, odd_line);
+      line_hit(0, even_other);
+      line_hit(1, odd_other);
+      cycles(40);
+      mbist_enter();
+      flip_entry_bit(even_other, 3, way);
+      flip_entry_bit(odd_other, 9, way);
+      mbist_leave();
+      settle_logs();
+      u_ring.read_register(REG_PARITY, parity_before);
+      load(0, {even_line, 4'h8}, 4'hF, result);
+      if (result.status != STATUS_HIT || !result.error)
+        model.report($sformatf("parity: crossing load of %h gave %s error %b, expected hit with error", even_line,
+                               status_name(result.status), result.error));
+      settle_logs();
+      check_register(REG_PARITY, parity_before + 16'd2, "parity count after one crossing load");
+    end
 
     settle_logs();
     u_ring.read_register(REG_PARITY, value);

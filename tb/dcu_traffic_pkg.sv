@@ -27,6 +27,7 @@ package dcu_traffic_pkg;
     int     evict_ready_percent;
     int     poison_percent;
     logic [1:0] poison_lines [line_t];
+    logic [1:0] held_beats [line_t];    // beats the bus interface unit keeps back
 
     // REGISTER RING
     int     ring_noise_percent;
