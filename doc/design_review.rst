@@ -253,8 +253,8 @@ now stands in the specification where it belongs.
 Later findings
 --------------
 
-The verification work found three more cases. The first two are fixed in the RTL, and the third is
-open. Their rules stand in the interface note.
+The verification work found three more cases, all fixed in the RTL. Their rules stand in the
+interface note.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,35 @@ open. Their rules stand in the interface note.
        lookup cannot get every buffer it needs, a crossing miss that finds one free included. Fixed
        in the fill path's release condition.
      - ring_settings
+
+
+Physical findings
+-----------------
+
+The first routing attempt found a fault in the floorplan that the plan's review did not count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Vertical capacity across the macro stacks
+     - Over a macro only Metal5 is free, and it runs east-west, so every north-south net uses the
+       spine or the west column. Address, enables and write data going south, selected lines going
+       north from three channels, line-fill buffer and victim traffic between the south band and
+       the aligners, and the memory-test fan-out together need more Metal2 and Metal4 tracks than
+       the spine holds, and the placer also fills the spine with logic. Global routing ended at
+       29,064 overflow.
+     - serious
+     - Open. Count the vertical demand by net class, move the line-fill buffers and the victim line
+       next to the aligners so that fill and eviction data cross once at 64 bits, keep the spine's
+       vertical tracks for the crossing nets, and widen the spine if the count calls for it. This
+       changes the plan's floorplan and is reviewed before it is built.
+     - global route run (runs record *First global route*)
 
 
 Protocol model findings
