@@ -3,11 +3,12 @@ read_db $build/place.odb
 read_constraints
 
 # CLOCK WIRES
-# Clock nets keep to Metal3 to Metal5, the signal layers of least resistance, and are
-# estimated on Metal3, the most resistive of the three.
+# Clock nets keep to Metal4 and Metal5, the signal layers of least resistance, and are
+# estimated on Metal4. On Metal3 the tree came out about 0.8 ns slower, which left too little
+# margin under the insertion limit.
 proc clock_wires {} {
-    set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
-    set_wire_rc -clock -layer Metal3
+    set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+    set_wire_rc -clock -layer Metal4
 }
 clock_wires
 estimate_parasitics -placement
@@ -179,13 +180,43 @@ proc centre {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc span {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Splits {iterm x y} items into groups of at most 8 by cutting across the longer side.
+proc partition {items max_span} {
+    set count [llength $items]
+    lassign [span $items] width height
+    if {$count == 1 || ($count <= 8 && max($width, $height) <= $max_span)} {
+        return [list $items]
+    }
+    set parts [expr {max(2, ($count + 7) / 8)}]
+    set first_count [expr {max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts)))}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    return [concat [partition [lrange $sorted 0 [expr {$first_count - 1}]] $max_span] \
+        [partition [lrange $sorted $first_count end] $max_span]]
+}
+
 # REGION TAPS
 # Each register joins the band or channel nearest to it in height, and the even bank, the
 # spine or the odd bank across it. A branch buffer on the spine feeds the band's parts, and
 # each part gets a tap buffer at its sinks' centre, which the tree builder takes as the root of
-# that part's tree. Clock gates hang on the branch beside the taps, so that the gate and the
-# tree behind it take the place of a tap's tree. Where a band has more gates than the branch
-# can drive, they share gate taps of up to 8.
+# that part's tree.
 set region_pins {}
 foreach iterm $register_sinks {
     lassign [pin_location $iterm] x y
@@ -198,11 +229,6 @@ foreach iterm $register_sinks {
     }
     dict lappend region_pins [nearest_region $y],$side $iterm
 }
-set region_gates {}
-foreach iterm $gate_sinks {
-    dict lappend region_gates [nearest_region [lindex [pin_location $iterm] 1]] $iterm
-}
-set balance_inputs {}
 set tree_roots {}
 set branch_buffers {}
 set fixed_buffers {}
@@ -218,27 +244,10 @@ foreach {region tap_y} $regions {
         lappend branch_loads [$tap findITerm A]
         puts [format "cts: %-9s %-5s tap at %.0f, %.0f um, %d sinks" $region $side {*}$location [llength $pins]]
     }
-    set gates {}
-    if {[dict exists $region_gates $region]} {
-        set gates [lsort -real -index 1 [lmap iterm [dict get $region_gates $region] {list $iterm [lindex [pin_location $iterm] 0]}]]
-        set gates [lmap item $gates {lindex $item 0}]
-    }
-    if {[llength $branch_loads] + [llength $gates] <= 8} {
-        lappend branch_loads {*}$gates
-    } else {
-        for {set first 0} {$first < [llength $gates]} {incr first 8} {
-            set group [lrange $gates $first [expr {$first + 7}]]
-            set gate_tap [add_buffer $trunk_buffer clk $group [centre $group] clk_gates_${region}_[expr {$first / 8}]]
-            lappend fixed_buffers $gate_tap
-            lappend branch_loads [$gate_tap findITerm A]
-        }
-        puts "cts: $region [llength $gates] clock gates on gate taps"
-    }
     if {[llength $branch_loads] > 8} {
         utl::error CTS 908 "the $region branch would drive [llength $branch_loads] loads"
     }
     if {[llength $branch_loads]} {
-        lappend balance_inputs {*}$branch_loads
         lappend branch_buffers [add_buffer $trunk_buffer clk $branch_loads [list $spine_x [um $tap_y]] clk_branch_$region]
     }
 }
@@ -279,22 +288,51 @@ foreach {region tap_y} $regions {
 set spine_middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
 set register_trunks {}
 foreach half {north south} offset {10 -10} {
-    set loads {}
+    set branch_inputs {}
     foreach inst $branch_buffers {
         set above [expr {[lindex [pin_location [$inst findITerm A]] 1] > $spine_middle}]
         if {$above == ($half eq "north")} {
-            lappend loads [$inst findITerm A]
+            lappend branch_inputs [$inst findITerm A]
         }
     }
-    if {[llength $loads]} {
-        lappend register_trunks [add_buffer $trunk_buffer clk $loads [list [expr {$spine_x - 10}] [expr {$spine_middle + $offset}]] clk_trunk_$half]
+    if {[llength $branch_inputs]} {
+        set location [list [expr {$spine_x - 10}] [expr {$spine_middle + $offset}]]
+        lappend register_trunks [add_buffer $trunk_buffer clk $branch_inputs $location clk_trunk_$half]
     }
 }
+
+# Each clock gate moves to the centre of the registers that it clocks, so that the long wire
+# is the trunk's and not the small gate's. Legalization follows below.
+foreach iterm $gate_sinks {
+    set gate [$iterm getInst]
+    set registers [loads [[$gate findITerm GCLK] getNet]]
+    lassign [centre $registers] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+# Clock gates hang one level higher, on trunk buffers of their own in groups of up to 8 by
+# location, since a gate and the buffer after it take the place of a branch and a tap.
+set gate_groups {}
+if {[llength $gate_sinks]} {
+    set gate_groups [partition [lmap iterm $gate_sinks {concat [list $iterm] [pin_location $iterm]}] 1e9]
+}
+set index 0
+foreach group $gate_groups {
+    set pins [lmap item $group {lindex $item 0}]
+    set location [list [expr {$spine_x - 10}] [expr {$spine_middle - 20 - 10 * $index}]]
+    lappend register_trunks [add_buffer $trunk_buffer clk $pins $location clk_trunk_gates_$index]
+    puts "cts: [llength $pins] clock gates on clk_trunk_gates_$index"
+    incr index
+}
+
 set macro_inputs [lmap inst $macro_channel_buffers {$inst findITerm A}]
 set macro_trunk [add_buffer $trunk_buffer clk $macro_inputs [list [expr {$spine_x + 10}] $spine_middle] clk_trunk_macros]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set root_y [expr {[um [$core yMax]] - 10}]
+if {[llength $register_trunks] + 1 > 8} {
+    utl::error CTS 908 "the root would drive [expr {[llength $register_trunks] + 1}] trunks"
+}
 set root [add_buffer $trunk_buffer clk {} [list $root_x $root_y] clk_root]
 
 # Inserted buffers land off the rows: legalize them now and fix them for the tree builder.
@@ -308,28 +346,6 @@ foreach inst [concat $root $register_trunks $macro_trunk $branch_buffers $fixed_
 # clusters of at most 8, the clusters' buffers again into groups of 8, and so on, so that every
 # sink of a tree sits at the same depth with the fewest levels that the fanout limit allows.
 # A leaf cluster also splits when it spans more than 300 um, to keep leaf wires short.
-proc span {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-# Splits {iterm x y} items into groups of at most 8 by cutting across the longer side.
-proc partition {items max_span} {
-    set count [llength $items]
-    lassign [span $items] width height
-    if {$count == 1 || ($count <= 8 && max($width, $height) <= $max_span)} {
-        return [list $items]
-    }
-    set parts [expr {max(2, ($count + 7) / 8)}]
-    set first_count [expr {max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts)))}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $items]
-    return [concat [partition [lrange $sorted 0 [expr {$first_count - 1}]] $max_span] \
-        [partition [lrange $sorted $first_count end] $max_span]]
-}
-
 proc build_tree {sinks name} {
     set level 0
     set buffers 0
@@ -350,17 +366,7 @@ proc build_tree {sinks name} {
         }
         incr level
     }
-    return [list $level $buffers]
-}
-
-proc loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend found $iterm
-        }
-    }
-    return $found
+    return [list $level $buffers $sinks]
 }
 
 # ring_clk gets a root buffer inside the west edge at its pin.
@@ -369,25 +375,37 @@ set port_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_location [list [expr {[um [$core xMin]] + 10}] [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
 set ring_root [add_buffer $trunk_buffer [$ring_net getName] [loads $ring_net] $ring_location ring_clk_root]
 lappend tree_roots [[$ring_root findITerm X] getNet]
-# A clock gate is a small cell, so it drives one trunk buffer at the centre of its registers,
-# which drives the tree.
+set unbalanced_roots [list [[$ring_root findITerm X] getNet]]
+# A clock gate is a small cell, so a trunk buffer beside it drives its tree.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $clock_gate_masters} {
         set net [[$inst findITerm GCLK] getNet]
-        set driver [add_buffer $trunk_buffer [$net getName] [loads $net] [centre [loads $net]] clk_gate_driver]
+        set driver [add_buffer $trunk_buffer [$net getName] [loads $net] [pin_location [$inst findITerm GCLK]] clk_gate_driver]
         lappend tree_roots [[$driver findITerm X] getNet]
+        if {[$inst findITerm CLK] ni $gate_sinks} {
+            lappend unbalanced_roots [[$driver findITerm X] getNet]
+        }
     }
 }
+# The subtrees just below each clk root are the units that the balance below pads. A root
+# without a level of its own is padded whole.
+set balance_inputs {}
 foreach net $tree_roots {
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [[$iterm getInst] getName]
+            set driver [$iterm getInst]
         }
     }
     set sinks [loads $net]
-    lassign [build_tree $sinks clk_tree_$driver] levels count
-    puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers" $driver [llength $sinks] $levels $count]
+    lassign [build_tree $sinks clk_tree_[$driver getName]] levels count top
+    puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers" [$driver getName] [llength $sinks] $levels $count]
+    if {$net in $unbalanced_roots} continue
+    if {$levels == 0} {
+        lappend balance_inputs [$driver findITerm A]
+    } else {
+        lappend balance_inputs {*}$top
+    }
 }
 
 detailed_placement
@@ -474,23 +492,68 @@ proc pad_branch {input sinks target} {
     return [llength $pads]
 }
 
-# REGION BALANCE
-# Taps and gates differ in the depth of the tree behind them, so those whose sinks arrive
-# early on average are padded to the latest.
+# TREE BALANCE
+# Subtrees differ in depth and wire. Those whose sinks arrive early on average are padded to
+# the latest: the first pass counts a pad as 0.1 ns, the later ones correct by the delay that
+# the pads really added.
 report_checks -path_delay max > /dev/null
 set unit_sinks {}
+set unit_pads {}
 set latest 0.0
 foreach input $balance_inputs {
     set sinks [unit_sinks $input]
     if {![llength $sinks]} continue
     dict set unit_sinks $input $sinks
+    dict set unit_pads $input {}
     set latest [expr {max($latest, [mean_arrival $sinks])}]
 }
-dict for {input sinks} $unit_sinks {
-    set before [mean_arrival $sinks]
-    set added [pad_branch $input $sinks $latest]
-    puts [format "cts: %-28s %4d sinks, mean arrival %.3f ns, %d pad buffers" [[$input getInst] getName] [llength $sinks] $before $added]
+set step 0.1
+set unit_before {}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    set inserted 0
+    dict for {input sinks} $unit_sinks {
+        set mean [mean_arrival $sinks]
+        set count [expr {int(round(($latest - $mean) / $step))}]
+        set pads [dict get $unit_pads $input]
+        if {$count > 0} {
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [pin_location $input] x y
+                lappend pads [add_buffer $pad_buffer [[$input getNet] getName] [list $input] [list [expr {$x - 4}] $y] \
+                    [[$input getInst] getName]_pad]
+            }
+            dict set unit_pads $input $pads
+            dict set unit_before $input $mean
+            incr inserted $count
+            incr changed
+        } elseif {$count < 0 && [llength $pads]} {
+            set count [expr {min(-$count, [llength $pads])}]
+            set names [lmap pad [lrange $pads end-[expr {$count - 1}] end] {$pad getName}]
+            set before [llength [$block getInsts]]
+            remove_buffers $names
+            if {[llength [$block getInsts]] != $before - $count} {
+                utl::error CTS 907 "removing $names removed other buffers too"
+            }
+            dict set unit_pads $input [lrange $pads 0 end-$count]
+            incr changed
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    if {$pass == 0 && $inserted} {
+        set gained 0.0
+        dict for {input mean} $unit_before {
+            set gained [expr {$gained + [mean_arrival [dict get $unit_sinks $input]] - $mean}]
+        }
+        set step [expr {max(0.03, $gained / $inserted)}]
+    }
 }
+set pad_count 0
+dict for {input pads} $unit_pads {
+    incr pad_count [llength $pads]
+}
+puts [format "cts: %d subtrees balanced to %.3f ns with %d pad buffers of %.3f ns" \
+    [dict size $unit_sinks] $latest $pad_count $step]
 
 # MACRO OFFSET
 # The macros are clocked 0.8 ns before the registers' mean arrival, which gives the RAM stage

@@ -1,5 +1,4 @@
-# One view set per session, named by VIEW: a corner (slow, typ, fast) gives that corner's SPEF and
-# Liberty; a mode (func, shift) gives that mode's SDC, and func also the LEF and the netlist.
+# VIEW names a corner or a mode, and each gets a session of its own.
 set view $::env(VIEW)
 set ::corners [expr {$view in {slow typ fast} ? [list $view] : {slow}}]
 source flow/settings.tcl
@@ -18,7 +17,7 @@ if {$view in {func shift}} {
     if {$view eq "func"} {
         read_constraints
         write_abstract_lef -bloat_occupied_layers $views/dcu.lef
-        write_verilog $views/dcu.v
+        file copy -force $build/final.v $views/dcu.v
     } else {
         read_sdc constraints/dcu_shift.sdc
     }
@@ -40,6 +39,9 @@ write_spef $views/dcu_$view.spef
 read_spef $views/dcu_$view.spef
 
 # TIMING MODEL
-report_worst_slack -max
-report_worst_slack -min
+puts [format "views: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $view \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $view] max]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $view] max]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $view] min]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $view] min]}]]
 write_timing_model -library_name dcu_$view -cell_name dcu $views/dcu_$view.lib

@@ -61,6 +61,22 @@ logic and must arrive before the gate's own clock, which sits near the trunk and
 early. These enables need a register stage or plain enable flops, and ``u_fill.retired`` and
 ``st_ready`` a shallower cone. That work is open.
 
+Clock gates moved to their registers
+------------------------------------
+
+The gates sat near the trunk, so their clock came early and their enables late. The tree script
+now moves each gate to the centre of its registers before it hangs it on a gate trunk. On the
+same placement::
+
+    cts: registers' mean arrival 2.301 ns, macros' 1.562 ns, offset 0.739 ns
+    cts: register arrivals 2.168 to 2.463 ns at the slow corner
+    [INFO RSZ-0032] Inserted 430 hold buffers.
+    cts: slow setup WNS -0.540 TNS -1.639, hold WNS 0.032 TNS 0.000 ns
+    cts: fast setup WNS 2.065 TNS 0.000, hold WNS 0.027 TNS 0.000 ns
+
+The latest register arrival fell from 2.88 to 2.46 ns and the hold buffers from 649 to 430.
+The setup misses keep their count and place, so the enables still need the RTL change.
+
 What was not checked: the latest register arrival in ``report_clock_latency`` is 2.99 ns,
 just under the 3.0 ns cap, on a database without routed clock nets; the insertion-delay
 script has not been run on a final database, and the clock-net transition limit of 0.6 ns has

@@ -11,3 +11,4 @@ place_scan_enable,360e4cb,detailed placement,0.00,0.00,,,,767209
 cts_first,0d1f36e,clock tree and repair,-0.442,-155.15,0.028,,,
 groute_first,0d1f36e,global route (stopped),,,,29064,,
 cts_timing_rtl,2d8e25e,clock tree and repair,-0.480,-2.18,0.029,,,
+cts_gates_moved,2d8e25e,clock tree and repair,-0.540,-1.64,0.027,,,

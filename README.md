@@ -43,18 +43,19 @@ estimates and ideal clocks, not extracted parasitics.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 7.142 ns, setup at slow corner with 5% OCV and 0.2 ns uncertainty | WNS 0.00 ns, TNS 0.00 ns (estimate) | place, 2d8e25e |
-| setup after the clock tree | see `runs/runs.csv` | cts, 2d8e25e |
-| hold with 40 ps uncertainty at fast corner | +0.028 ns after the tree (estimate) | cts on the 0d1f36e placement |
-| insertion delay at most 3.0 ns (slow) | 1.91 to 2.15 ns at the registers | cts on the 0d1f36e placement |
-| macro clock about 0.8 ns early, at most 0.2 ns slew | 0.78 ns early, 0.119 ns slew | cts on the 0d1f36e placement |
-| hold buffers at most 10% of cell area | 178 buffers after the tree; share not yet measured on a final database | cts on the 0d1f36e placement |
-| max transition 0.9 ns, clock nets 0.6 ns | not measured (no routed database) | |
+| clk 7.142 ns, setup at slow corner with 5% OCV and 0.2 ns uncertainty | placed: WNS 0.00 ns, TNS 0.00 ns (estimate) | place_scan_enable, 360e4cb |
+| setup after the clock tree | WNS -0.540 ns, TNS -1.64 ns, six endpoints (estimate) | cts_gates_moved, 2d8e25e |
+| hold with 40 ps uncertainty at fast corner | +0.027 ns after the tree (estimate) | cts_gates_moved, 2d8e25e |
+| insertion delay at most 3.0 ns (slow) | 2.17 to 2.46 ns at the registers (estimate) | cts_gates_moved, 2d8e25e |
+| macro clock about 0.8 ns early, at most 0.2 ns slew | 0.74 ns early, 0.121 ns slew | cts_gates_moved, 2d8e25e |
+| hold buffers at most 10% of cell area | share not yet measured on a final database | |
+| max transition 0.9 ns, clock nets 0.6 ns | placed: three slew misses of 0.01 to 0.02 ns at macro BIST pins; not measured after routing | place_scan_enable, 360e4cb |
 | static IR drop at most 3% per rail | not measured | |
-| 3:2 outline at 53% utilization | core 2,214.7 x 1,478.0 um (1.498), 54% | place, 2d8e25e |
-| two loads per cycle in different banks | 2.000 loads per cycle | bench workload |
-| about 30,000 cells | 34,743 after synthesis; 50,782 placed instances with scan and repair | place, 2d8e25e |
-| full scan and clock gating | 7 chains of 767 or 768 flops on clk, 1 of 136 on ring_clk; 17 clock gates | place, 2d8e25e |
+| 3:2 outline at 53% utilization | core 2,214.7 x 1,478.0 um (1.498), 54% | place_scan_enable, 360e4cb |
+| two loads per cycle in different banks | 2.000 loads per cycle | bench workload, 83d6cea |
+| about 30,000 cells | 34,379 after synthesis, macros included; 51,512 placed instances with scan, ties and repair | place_scan_enable, 360e4cb |
+| full scan and clock gating | 7 chains of 767 or 768 flops on clk, 1 of 136 on ring_clk; 17 clock gates | place_scan_enable, 360e4cb |
+| routing on Metal1 to Metal5 | global route ends at 29,064 overflow | groute_first, 0d1f36e |
 
 Building
 --------
