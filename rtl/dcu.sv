@@ -216,6 +216,7 @@ module dcu #(
     logic [1:0]                aln_load1;
     logic [1:0]                aln_store;
     logic [1:0]                aln_engine;
+    logic [1:0][27:0]          sel_line;
     logic [1:0][27:0]          aln_line;
     logic [1:0]                aln_hit;
     logic [1:0]                aln_way;
@@ -689,6 +690,7 @@ module dcu #(
         .psw_data           (psw_data),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
+        .sel_line           (sel_line[0]),
         .lookup_tag         (lookup_tag[0]),
         .force_way_valid    (force_way_valid[0]),
         .force_way          (force_way[0]),
@@ -744,6 +746,7 @@ module dcu #(
         .psw_data           (psw_data),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
+        .sel_line           (sel_line[1]),
         .lookup_tag         (lookup_tag[1]),
         .force_way_valid    (force_way_valid[1]),
         .force_way          (force_way[1]),
@@ -835,12 +838,14 @@ module dcu #(
         .store_miss            (store_miss),
         .store_hit             (store_hit),
         .store_line            (store_miss_line),
+        .store_line_next       (store_stage_line[2]),
         .store_be              (store_miss_be),
         .store_data            (store_miss_data),
         .store_reserved        (store_miss_reserved),
         .load_alloc_request    (load_alloc_request),
         .load_alloc_bank       (load_alloc_bank),
         .bank_line             (aln_line),
+        .bank_line_next        (sel_line),
         .load_alloc_granted    (load_alloc_granted),
         .load_read_hit         (load_read_hit[0] | load_read_hit[1]),
         .lfb_fill_ready        (lfb_fill_ready),

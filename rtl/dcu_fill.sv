@@ -39,6 +39,7 @@ module dcu_fill #(
     input  logic                          store_miss,
     input  logic                          store_hit,
     input  logic [27:0]                   store_line,
+    input  logic [27:0]                   store_line_next,      // store at ALN
     input  logic [15:0]                   store_be,
     input  logic [127:0]                  store_data,
     input  logic [LFB_COUNT-1:0]          store_reserved,
@@ -47,6 +48,7 @@ module dcu_fill #(
     input  logic [1:0][1:0]               load_alloc_request,   // [load][first, second line]
     input  logic [1:0][1:0]               load_alloc_bank,
     input  logic [1:0][27:0]              bank_line,            // line at ALN in each bank
+    input  logic [1:0][27:0]              bank_line_next,       // line at SEL in each bank
     output logic [1:0]                    load_alloc_granted,
     input  logic [LFB_COUNT-1:0]          load_read_hit,
 
@@ -81,6 +83,7 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0][15:0]  stored_bytes;
     logic [LFB_COUNT-1:0][6:0]   age;
     logic [LFB_COUNT-1:0]        data_clock;
+    logic [LFB_COUNT-1:0]        data_open;
 
     logic                        beat_valid;
     logic [1:0]                  beat_id;
@@ -109,6 +112,7 @@ module dcu_fill #(
     logic [3:0]                  slot_left;
     logic [LFB_COUNT-1:0]        load_allocate;
     logic [LFB_COUNT-1:0][27:0]  load_allocate_line;
+    logic [LFB_COUNT-1:0]        load_allocate_bank;
     logic [3:0]                  slot_assigned;
     logic [3:0][1:0]             slot_index;
     logic [LFB_COUNT-1:0]        allocate;
@@ -117,6 +121,12 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        release_kept;
     logic [LFB_COUNT-1:0]        release_now;
     logic [LFB_COUNT-1:0]        freed;
+
+    logic [LFB_COUNT-1:0]        line_store_equal;
+    logic [LFB_COUNT-1:0][1:0]   line_bank_equal;
+    logic [1:0]                  store_bank_equal;
+    logic [LFB_COUNT-1:0]        line_store_equal_next;
+    logic [LFB_COUNT-1:0][1:0]   line_bank_equal_next;
 
     logic [LFB_COUNT-1:0][1:0]   order;
     logic [1:0]                  order_count;
@@ -175,7 +185,7 @@ module dcu_fill #(
     // STORE MERGE AND ALLOCATION
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
-            store_match[index] = valid[index] & ~retired[index] & (lfb_line[index] == store_line);
+            store_match[index] = valid[index] & ~retired[index] & line_store_equal[index];
         end
     end
 
@@ -193,9 +203,9 @@ module dcu_fill #(
     // Every slot's line is the ALN line of its bank, so the compares are made once per bank
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
-            bank_conflict[bank] = store_miss & (store_line == bank_line[bank]);
+            bank_conflict[bank] = store_miss & store_bank_equal[bank];
             for (int index = 0; index < LFB_COUNT; index++) begin
-                bank_conflict[bank] |= valid[index] & ~retired[index] & (lfb_line[index] == bank_line[bank]);
+                bank_conflict[bank] |= valid[index] & ~retired[index] & line_bank_equal[index][bank];
             end
         end
         for (int slot = 0; slot < 4; slot++) begin
@@ -223,11 +233,13 @@ module dcu_fill #(
         slot_index = '0;
         load_allocate = '0;
         load_allocate_line = '0;
+        load_allocate_bank = '0;
         for (int index = 0; index < LFB_COUNT; index++) begin
             for (int slot = 0; slot < 4; slot++) begin
                 if (free_for_loads[index] & ~load_allocate[index] & slot_left[slot]) begin
                     load_allocate[index] = 1'b1;
                     load_allocate_line[index] = slot_line[slot];
+                    load_allocate_bank[index] = slot_bank[slot];
                     slot_left[slot] = 1'b0;
                     slot_assigned[slot] = 1'b1;
                     slot_index[slot] = index[1:0];
@@ -239,6 +251,39 @@ module dcu_fill #(
     assign load_alloc_granted[0] = load0_ok;
     assign load_alloc_granted[1] = load1_ok;
     assign allocate = store_allocate | load_allocate;
+
+    // LINE COMPARES A CYCLE AHEAD
+    // The store and buffer line compares sit at the start of the allocation and release
+    // logic, so they are made against the lines of the next cycle and registered. A buffer
+    // allocated now takes the compare of its new line's source instead of its own.
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            if (!allocate[index]) begin
+                line_store_equal_next[index] = (lfb_line[index] == store_line_next);
+            end else if (store_allocate[index]) begin
+                line_store_equal_next[index] = (store_line == store_line_next);
+            end else begin
+                line_store_equal_next[index] = (bank_line[load_allocate_bank[index]] == store_line_next);
+            end
+            for (int bank = 0; bank < 2; bank++) begin
+                if (!allocate[index]) begin
+                    line_bank_equal_next[index][bank] = (lfb_line[index] == bank_line_next[bank]);
+                end else if (store_allocate[index]) begin
+                    line_bank_equal_next[index][bank] = (store_line == bank_line_next[bank]);
+                end else begin
+                    line_bank_equal_next[index][bank] = (bank_line[load_allocate_bank[index]] == bank_line_next[bank]);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        line_store_equal <= line_store_equal_next;
+        line_bank_equal <= line_bank_equal_next;
+        for (int bank = 0; bank < 2; bank++) begin
+            store_bank_equal[bank] <= (store_line_next == bank_line_next[bank]);
+        end
+    end
 
     // KEPT BUFFER RELEASE
     // A kept buffer goes when a load has returned hit from it, when the memory test drains,
@@ -358,9 +403,13 @@ module dcu_fill #(
         logic [127:0] data;
         logic [15:0]  byte_valid;
 
+        // The gate opens for any buffer that a load could allocate, because the allocation
+        // itself settles too late for the gate. The line and data keep their own enables.
+        assign data_open[index] = (free_for_loads[index] & (|slot_request)) | store_target[index] | beat_write[index];
+
         clock_gate u_data_gate (
             .clk         (clk),
-            .enable      (allocate[index] | store_target[index] | beat_write[index]),
+            .enable      (data_open[index]),
             .test_enable (scan_en),
             .gated_clk   (data_clock[index])
         );

@@ -30,6 +30,7 @@ module dcu_lookup #(
     input  logic [27:0]          merge_line,
 
     // SEL STAGE, TO AND FROM THE BANK
+    output logic [27:0]          sel_line,
     output logic [18:0]          lookup_tag,
     output logic                 force_way_valid,
     output logic                 force_way,
@@ -79,7 +80,6 @@ module dcu_lookup #(
     logic                 sel_load1;
     logic                 sel_store;
     logic                 sel_engine;
-    logic [27:0]          sel_line;
     logic                 sel_way;
     logic                 sel_choose;
     logic                 sel_lookup;

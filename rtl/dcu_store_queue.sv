@@ -41,15 +41,18 @@ module dcu_store_queue (
     logic [1:0][15:0]   entry_be;
     logic [1:0][127:0]  entry_data;
     logic [1:0]         entry_clock;
+    logic [1:0]         entry_open;
     logic               head;
 
     logic               accept;
     logic [1:0]         count;
     logic [1:0]         count_after_grant;
-    logic [1:0]         count_next;
     logic               head_after_grant;
     logic               tail;
     logic [1:0]         line_equal;
+    logic               merge_possible;
+    logic               tail_equal;
+    logic               ready_next;
     logic               merge_held;
     logic               merge_granted;
     logic               merge;
@@ -83,7 +86,14 @@ module dcu_store_queue (
     assign merge = accept & (|st_be) & (head_grant ? merge_granted : merge_held);
     assign insert = accept & (|st_be) & ~merge;
     assign insert_entry = head_after_grant ^ (count_after_grant == 2'd1);
-    assign count_next = count_after_grant + {1'b0, insert};
+
+    // READY
+    // Ready stays high with at most one entry left after this cycle. The line compare of
+    // the store port is kept to the last gates of that decision.
+    assign tail_equal = line_equal[tail];
+    assign ready_next = accept_enable &
+                        ((count_after_grant == 2'd0) |
+                         ((count_after_grant == 2'd1) & (~accept | ~(|st_be) | tail_equal)));
 
     always_comb begin
         for (int index = 0; index < 2; index++) begin
@@ -110,11 +120,22 @@ module dcu_store_queue (
             end
             entry_fresh <= entry_insert;
             head <= head_after_grant;
-            st_ready <= accept_enable & (count_next <= 2'd1);
+            st_ready <= ready_next;
         end
     end
 
     // ENTRY DATA
+    // The store port arrives too late for a clock gate, so each gate opens from registers
+    // alone for an entry that a store could insert into or merge into, and the entry's
+    // flops take the store under their own write enable.
+    assign merge_possible = head_grant ? (count == 2'd2) : (count != 2'd0);
+
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            entry_open[index] = st_ready & ((insert_entry == index[0]) | (merge_possible & (tail == index[0])));
+        end
+    end
+
     for (genvar index = 0; index < 2; index++) begin : g_entry
         logic [27:0]  line;
         logic [15:0]  byte_enable;
@@ -122,7 +143,7 @@ module dcu_store_queue (
 
         clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (entry_write[index]),
+            .enable      (entry_open[index]),
             .test_enable (scan_en),
             .gated_clk   (entry_clock[index])
         );
@@ -130,10 +151,12 @@ module dcu_store_queue (
         // Bytes outside the byte enables are never read, so an insert writes only the
         // enabled bytes, like a merge. This keeps the merge decision off the data inputs.
         always_ff @(posedge entry_clock[index]) begin
-            line <= st_line;
-            byte_enable <= entry_insert[index] ? st_be : (byte_enable | st_be);
+            if (entry_write[index]) begin
+                line <= st_line;
+                byte_enable <= entry_insert[index] ? st_be : (byte_enable | st_be);
+            end
             for (int byte_index = 0; byte_index < 16; byte_index++) begin
-                if (st_be[byte_index]) begin
+                if (entry_write[index] & st_be[byte_index]) begin
                     data[byte_index*8 +: 8] <= st_data[byte_index*8 +: 8];
                 end
             end
