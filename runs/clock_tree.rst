@@ -77,6 +77,29 @@ same placement::
 The latest register arrival fell from 2.88 to 2.46 ns and the hold buffers from 649 to 430.
 The setup misses keep their count and place, so the enables still need the RTL change.
 
+Store-queue gates from registers
+--------------------------------
+
+The store-queue entry gates now open from ``st_ready`` and registered entry state, and the LFB
+line compares are made a cycle ahead (commit 47a8104). Placed and treed in a build of its own,
+with the current placement script:
+
+=====================  ==========  ==========
+slow corner            2d8e25e     47a8104
+=====================  ==========  ==========
+setup WNS (ns)         -0.540      -0.169
+setup TNS (ns)         -1.64       -13.13
+hold WNS, fast (ns)    +0.027      +0.014
+=====================  ==========  ==========
+
+The six endpoints pass (``u_fill.retired[1]`` +0.54, the entry gates +1.64 and +1.77,
+``st_ready`` +0.07), but about 190 of the queue's data flops now miss by up to 0.18 ns, since
+the merge decision from the ``st_addr`` compare reaches every entry's enable. Writing each
+accepted store into the spare entry without a compare, and joining the entries' bytes by a
+registered mask when the head is read, would take the compare off those enables. That is open.
+The two columns come from different placement scripts (the scan-enable buffering came between
+them), so they are not a like-for-like comparison.
+
 What was not checked: the latest register arrival in ``report_clock_latency`` is 2.99 ns,
 just under the 3.0 ns cap, on a database without routed clock nets; the insertion-delay
 script has not been run on a final database, and the clock-net transition limit of 0.6 ns has

@@ -12,3 +12,4 @@ cts_first,0d1f36e,clock tree and repair,-0.442,-155.15,0.028,,,
 groute_first,0d1f36e,global route (stopped),,,,29064,,
 cts_timing_rtl,2d8e25e,clock tree and repair,-0.480,-2.18,0.029,,,
 cts_gates_moved,2d8e25e,clock tree and repair,-0.540,-1.64,0.027,,,
+cts_queue_gates,47a8104,clock tree and repair,-0.169,-13.13,0.014,,,

@@ -44,8 +44,8 @@ estimates and ideal clocks, not extracted parasitics.
 | target (specification) | measured | run |
 |---|---|---|
 | clk 7.142 ns, setup at slow corner with 5% OCV and 0.2 ns uncertainty | placed: WNS 0.00 ns, TNS 0.00 ns (estimate) | place_scan_enable, 360e4cb |
-| setup after the clock tree | WNS -0.540 ns, TNS -1.64 ns, six endpoints (estimate) | cts_gates_moved, 2d8e25e |
-| hold with 40 ps uncertainty at fast corner | +0.027 ns after the tree (estimate) | cts_gates_moved, 2d8e25e |
+| setup after the clock tree | WNS -0.169 ns, TNS -13.13 ns, about 200 endpoints in the store queue (estimate) | cts_queue_gates, 47a8104 |
+| hold with 40 ps uncertainty at fast corner | +0.014 ns after the tree (estimate) | cts_queue_gates, 47a8104 |
 | insertion delay at most 3.0 ns (slow) | 2.17 to 2.46 ns at the registers (estimate) | cts_gates_moved, 2d8e25e |
 | macro clock about 0.8 ns early, at most 0.2 ns slew | 0.74 ns early, 0.121 ns slew | cts_gates_moved, 2d8e25e |
 | hold buffers at most 10% of cell area | share not yet measured on a final database | |
