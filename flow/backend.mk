@@ -44,7 +44,7 @@ $(BUILD)/route.odb: $(BUILD)/route.digest
 $(BUILD)/final.odb: $(BUILD)/final.digest
 	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
-# Each corner's Liberty and SPEF and each mode's SDC come from a session of their own.
+# Each corner's Liberty and SPEF and each mode's SDC come from an openroad run of their own.
 $(VIEWS)/done: $(BUILD)/views.digest
 	@mkdir -p $(VIEWS)
 	for view in $(CORNERS) $(MODES); do \

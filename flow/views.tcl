@@ -1,4 +1,4 @@
-# VIEW names a corner or a mode, and each gets a session of its own.
+# VIEW names a corner or a mode, and each is written by an openroad run of its own.
 set view $::env(VIEW)
 set ::corners [expr {$view in {slow typ fast} ? [list $view] : {slow}}]
 source flow/settings.tcl
@@ -28,7 +28,7 @@ if {$view in {func shift}} {
 # One corner must be loaded alone, or the fast view takes the slow clock-to-output times.
 set loaded [sta::scenes]
 if {$loaded ne [list $view]} {
-    utl::error FLW 901 "views for $view need that corner alone, but the session loaded $loaded"
+    utl::error FLW 901 "views for $view need that corner alone, but this run loaded $loaded"
 }
 read_constraints
 

@@ -27,6 +27,11 @@ about 66,000. After 30 extra iterations, with layer adjustments of 0.4, 0.4 and 
 With adjustments of 0.65, 0.5 and 0.15 the total overflow was 38,038. ``flow/route.tcl`` stops
 at this point (GRT-0116), so detailed routing was not started.
 
+On the placement of 2d8e25e with the committed grid, ``make route`` stopped the same way after
+21.6 minutes, at 123,058 overflow (GRT-0116). The straps along the rows put via stacks from
+Metal1 to Metal5 about every 45 um, which leave those gcell edges no Metal2 or Metal4 capacity,
+in the bands as well as beside the macros.
+
 Diagnosis
 ---------
 
