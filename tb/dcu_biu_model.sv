@@ -276,7 +276,9 @@ module dcu_biu_model
     end else begin
       if (in_reset) release_cycle = model.cycle;
       in_reset = 1'b0;
-      if (fill_ready != (model.cycle >= release_cycle + FILL_READY_EDGE))
+      // test_mode takes out the synchronizer edges, so fill_ready may then rise earlier
+      if (fill_ready != (model.cycle >= release_cycle + FILL_READY_EDGE)
+          && !(model.reset_bypassed && fill_ready && model.cycle > release_cycle))
         model.report($sformatf("fill_ready: %b in cycle %0d after the release of rst_n, expected to rise at edge %0d",
                                fill_ready, model.cycle - release_cycle, FILL_READY_EDGE));
       sample_eviction();

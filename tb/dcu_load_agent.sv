@@ -176,6 +176,9 @@ module dcu_load_agent
     bit parity_ok;
     parity_ok = record.parity_allowed && (model.parity_enable || !model.settings_settled);
     quiet = model.retry_forbidden(record.accept_cycle);
+    if (model.poison_reached(record)) record.error_allowed = 1'b1;
+    model.trace_note($sformatf("load%0d flags replay %b error %b for %h accepted %0d", PORT, replay, error, record.addr,
+                               record.accept_cycle));
     if (record.must_retry) begin
       model.retries++;
       if (status != STATUS_RETRY)
@@ -192,6 +195,7 @@ module dcu_load_agent
     case (status)
       STATUS_HIT: begin
         model.hits++;
+        if (error) model.error_hits++;
         if (!model.requested.exists(record.line0) || (record.crossing && !model.requested.exists(record.line1)))
           model.report($sformatf("%s: hit on a line that was never fetched since the tags were cleared",
                                  describe(record)));

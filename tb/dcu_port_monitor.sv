@@ -45,7 +45,7 @@ module dcu_port_monitor
       if (in_reset) begin
         release_cycle = model.cycle;
         mbist_since_release = 1'b0;
-        closed_until = model.cycle + TAG_INIT_CYCLES;
+        closed_until = model.cycle + TAG_INIT_CYCLES - (model.reset_bypassed ? 2 : 0);
       end
       in_reset = 1'b0;
 

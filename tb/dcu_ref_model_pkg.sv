@@ -28,6 +28,7 @@ package dcu_ref_model_pkg;
     bit          retain;
     bit          settings_settled;   // no settings word is crossing
     bit          errors_injected;    // residency and quiet rules are off
+    bit          reset_bypassed;     // test_mode took the reset synchronizers out at the last release
     bit          kept_possible;      // a line-fill buffer may be kept from earlier settings
 
     // BACKING MEMORY OF THE BUS INTERFACE UNIT
@@ -39,6 +40,9 @@ package dcu_ref_model_pkg;
     version_t    history [line_t][$];  // newest last
     longint      store_seq;
     store_note_t store_notes [line_t][$];
+    line_t       tail_line;                  // line and merged byte enables of the last store
+    logic [15:0] tail_enables;
+    longint      tail_cycle;
     longint      poison_cycle [word_key_t];  // loads accepted from this cycle on must see error
     bit          poison_maybe [word_key_t];  // loads may see error
     bit          poison_clean [word_key_t];  // poisoned word in a line the walk made clean
@@ -65,6 +69,7 @@ package dcu_ref_model_pkg;
     // COUNTS
     longint      loads_accepted;
     longint      hits;
+    longint      error_hits;
     longint      misses;
     longint      retries;
     longint      stores_accepted;
@@ -88,10 +93,13 @@ package dcu_ref_model_pkg;
       errors_injected = 1'b0;
       kept_possible = 1'b0;
       store_seq = 0;
+      tail_cycle = -1;
       activity_forgotten = 0;
       stores_forgotten = -1;
       loads_accepted = 0;
       hits = 0;
+      error_hits = 0;
+      reset_bypassed = 1'b0;
       misses = 0;
       retries = 0;
       stores_accepted = 0;
@@ -161,10 +169,26 @@ package dcu_ref_model_pkg;
       note.enables = enables;
       store_notes[line].push_back(note);
       while (store_notes[line].size() > 16) void'(store_notes[line].pop_front());
+
+      // A store to the line of the queue's tail merges into it while that entry waits for its lookup,
+      // so the merged bytes may overwrite a word whole that neither store covers alone.
+      if (tail_cycle >= 0 && tail_line == line
+          && (accept_cycle - tail_cycle <= 32 || busy_between(tail_cycle, accept_cycle))) begin
+        tail_enables |= enables;
+      end else begin
+        tail_enables = enables;
+      end
+      tail_line = line;
+      tail_cycle = accept_cycle;
+
       for (int word = 0; word < 2; word++) begin
         word_key_t key;
         key = word_key(line, word[0]);
         if (poison_clean.exists(key)) poison_clean.delete(key);
+        if (tail_enables[8*word +: 8] == 8'hFF && enables[8*word +: 8] != 8'hFF && poison_cycle.exists(key)) begin
+          poison_cycle.delete(key);
+          poison_maybe[key] = 1'b1;
+        end
         if (poison_cycle.exists(key) && enables[8*word +: 8] != 8'hFF) poison_store[key] = accept_cycle;
         if (enables[8*word +: 8] == 8'hFF) begin
           // A whole-word store gives fresh check bits and clears the poison.
@@ -243,6 +267,14 @@ package dcu_ref_model_pkg;
       return stores_forgotten;
     endfunction
 
+    // Every store accepted before a load has left the pending store write by the load's RAM when no store
+    // came in the 32 cycles before it and nothing has delayed stores in the 48 before it. This allows 16
+    // cycles per store and the two queue entries ahead of it.
+    function bit stores_written_by(longint accept_cycle);
+      if (last_store_by(accept_cycle - 1) >= accept_cycle - 32) return 1'b0;
+      return !busy_between(accept_cycle - 48, accept_cycle - 1);
+    endfunction
+
     // A load must not retry when no store came in its cycle or the 15 before, and the fill path has had
     // nothing to do since the last store, up to the load's ALN. A store accepted up to 3 cycles after the
     // load reserves its buffer before the load allocates, so a miss can then find too few buffers.
@@ -319,13 +351,18 @@ package dcu_ref_model_pkg;
       return -1;
     endfunction
 
+    // Stores that cover the word together may have merged into the buffer before the beat, which then
+    // leaves the word clean, or may have reached the line after its fill write, which keeps the poison.
     function void fill_beat(line_t line, logic word, logic poison, longint requested_in);
       word_key_t key;
       logic [15:0] stored;
       key = word_key(line, word);
       if (!poison) return;
-      stored = stores_since(line, requested_in);
-      if (stored[8*word +: 8] == 8'hFF) return;
+      stored = stores_since(line, requested_in - 64);
+      if (stored[8*word +: 8] == 8'hFF) begin
+        if (!poison_cycle.exists(key)) poison_maybe[key] = 1'b1;
+        return;
+      end
       if (!poison_cycle.exists(key)) poison_cycle[key] = cycle + 1;
     endfunction
 
@@ -383,7 +420,8 @@ package dcu_ref_model_pkg;
       for (int word = 0; word < 2; word++) begin
         word_key_t key;
         key = word_key(line, word[0]);
-        if (poison[word] && !poison_cycle.exists(key) && !poison_maybe.exists(key) && !ecc_fault.exists(key))
+        if (poison[word] && !poison_cycle.exists(key) && !poison_maybe.exists(key) && !ecc_fault.exists(key)
+            && match == history[line].size() - 1)
           report($sformatf("evict: line %h word %0d has evict_poison 1 but the word was never bad", line, word));
         if (!poison[word] && poison_cycle.exists(key) && poison_cycle[key] < cycle - 8 && match >= 0
             && match == history[line].size() - 1)
@@ -510,7 +548,7 @@ package dcu_ref_model_pkg;
             record.error_allowed = 1'b1;
             record.replay_allowed = 1'b1;
           end else if (poison_cycle.exists(key) && poison_store.exists(key)
-                       && record.accept_cycle - poison_store[key] <= POISON_BYPASS_CYCLES) begin
+                       && !stores_written_by(record.accept_cycle)) begin
             // Words from the pending store write are not checked, so a poisoned word read there may go unflagged.
             record.error_allowed = 1'b1;
             record.data_unknown = 1'b1;
@@ -518,13 +556,35 @@ package dcu_ref_model_pkg;
             if (poison_cycle[key] <= record.accept_cycle) record.poison_required = 1'b1;
             if (poison_cycle[key] <= record.accept_cycle + LOAD_LATENCY + 1) record.error_allowed = 1'b1;
           end
-          if (poison_maybe.exists(key)) record.error_allowed = 1'b1;
+          if (poison_maybe.exists(key)) begin
+            record.error_allowed = 1'b1;
+            if (!stores_written_by(record.accept_cycle)) record.data_unknown = 1'b1;
+          end
           if (ecc_fault.exists(key) && (ecc_enable || !settings_settled)) begin
             record.error_allowed = 1'b1;
             record.replay_allowed = 1'b1;
           end
         end
       end
+    endfunction
+
+    // A poisoned beat that arrives after a load was accepted can still reach it from the line-fill buffer.
+    function bit poison_reached(load_record_t record);
+      for (int part = 0; part < 2; part++) begin
+        line_t line;
+        logic [1:0] words;
+        line = part == 0 ? record.line0 : record.line1;
+        words = part == 0 ? record.words0 : record.words1;
+        if (part == 1 && !record.crossing) continue;
+        for (int word = 0; word < 2; word++) begin
+          word_key_t key;
+          if (!words[word]) continue;
+          key = word_key(line, word[0]);
+          if (poison_cycle.exists(key) && poison_cycle[key] <= record.accept_cycle + LOAD_LATENCY + 1) return 1'b1;
+          if (poison_maybe.exists(key)) return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // A load keeps its residency only when nothing touched its sets before its lookup.

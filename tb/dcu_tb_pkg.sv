@@ -47,6 +47,7 @@ package dcu_tb_pkg;
   localparam int LFB_COUNT_MAX       = 3;
   localparam int POISON_BYPASS_CYCLES = 10;
   localparam int STORE_QUIET_CYCLES  = 15;      // no store in the load's cycle or this many before
+  localparam int SATURATION_CYCLES   = 36000;   // two uncorrectable loads a cycle pass 16'hFFFF in this time
 
   // Nothing in the interface bounds the release walk, so retries are accepted this long after a release command.
   localparam int RELEASE_WALK_CYCLES = 8192;
