@@ -13,19 +13,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails under the rows, Metal5 straps east-west over them, TopMetal1 north-south and
-# TopMetal2 east-west. The TopMetal2 straps reach the die edge and carry the supply pins.
-# Rails and Metal5 straps run in parallel, so each strap lies centred on a rail of its own
-# net (VSS on even row boundaries, VDD on odd ones) and connects along its length. The rails
-# without a strap reach TopMetal1 through via stacks where they cross it.
+# Metal1 rails under the rows, TopMetal1 north-south and TopMetal2 east-west. The rails reach
+# TopMetal1 through via stacks where they cross it. Metal5 straps along the rows would put such
+# stacks every strap pitch and take a third of the Metal2 and Metal4 tracks, which the
+# north-south nets need (see the first global route record). The TopMetal2 straps reach the
+# die edge and carry the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.6 -spacing 2.18 -pitch 45.36 -offset 6.76 -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID

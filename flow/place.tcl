@@ -8,10 +8,14 @@ read_constraints
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# MACRO FAN-OUT
+source flow/fanout.tcl
+
 # GLOBAL PLACEMENT
 # A target density of 0.55 leaves room beside the macro pins and the port registers for the
-# buffers that repair and hold fixing will add.
-global_placement -timing_driven -density 0.55
+# buffers that repair and hold fixing will add. The router's estimate spreads the cells where
+# nets pile up at the channel mouths.
+global_placement -timing_driven -routability_driven -density 0.55
 
 # SCAN CHAINS
 source flow/stitch.tcl

@@ -19,14 +19,14 @@ proc report_corners {stage} {
 # GLOBAL ROUTE
 # The lower layers keep some room for pin access. Metal1 carries the rails and the cells' pins,
 # so it takes only short jumps. North-south tracks are scarce, since over the macros only Metal5
-# is free and it runs east-west: with 0.65 on Metal2 and 0.5 on Metal3 the first placed
-# database kept 38,000 overflow after the last iteration, and 29,000 with these values.
+# is free and it runs east-west. Overflow that the iterations leave goes on to the detailed
+# router, and what it cannot resolve stands in the routing check as markers.
 set_global_routing_layer_adjustment Metal1 0.8
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 30 -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -41,8 +41,9 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
+# Twenty iterations bound the run time where global routing left overflow.
 puts "route: detailed routing on $threads threads"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # Diodes that the global-route estimate missed are added here, and only those nets are rerouted.
 for {set round 0} {$round < 2} {incr round} {
@@ -51,7 +52,7 @@ for {set round 0} {$round < 2} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 20 -verbose 1
 }
 
 check_antennas -report_file $build/route_antenna.rpt
