@@ -35,7 +35,7 @@ module dcu_store_queue (
     output logic            empty
 );
 
-    logic [1:0]         entry_valid;
+    logic [1:0]         entry_full;
     logic [1:0]         entry_fresh;
     logic [1:0][27:0]   entry_line;
     logic [1:0][15:0]   entry_be;
@@ -43,96 +43,114 @@ module dcu_store_queue (
     logic [1:0]         entry_clock;
     logic [1:0]         entry_open;
     logic               head;
+    logic               join_valid;        // spare entry holds bytes for the head
 
+    logic [1:0][15:0]   joined_be;
+    logic [1:0][127:0]  joined_data;
+    logic [1:0]         join_into;
+    logic [1:0]         join_from;
+    logic [1:0]         entry_valid;
     logic               accept;
+    logic               store;
     logic [1:0]         count;
     logic [1:0]         count_after_grant;
     logic               head_after_grant;
-    logic               tail;
-    logic [1:0]         line_equal;
-    logic               merge_possible;
-    logic               tail_equal;
+    logic               spare;
+    logic               line_equal;
     logic               ready_next;
-    logic               merge_held;
-    logic               merge_granted;
     logic               merge;
-    logic               insert;
-    logic               insert_entry;
-    logic [1:0]         entry_write;
-    logic [1:0]         entry_insert;
+    logic [1:0]         entry_store;
     logic               head_kept;
     logic [8:0]         head_next_index;
     logic               head_blocked_next;
 
     // QUEUE STATE
-    assign accept = st_valid & st_ready;
-    assign count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
-    assign count_after_grant = count - {1'b0, head_grant};
-    assign head_after_grant = head ^ head_grant;
-    assign tail = head_grant ? ~head : (head ^ (count == 2'd2));
-
-    // A store joins the tail entry when it writes the same line and that entry is not
-    // starting its lookup. Ready guarantees a free entry otherwise. A store without
-    // byte enables is taken and dropped. Both entries are compared with the new line at
-    // once, so the grant, which settles late in the cycle, only picks the result.
+    // Every accepted store is written into the spare entry, the one that an insert would
+    // take, so no entry flop waits for the st_addr compare. A store for the tail line stays
+    // there for a cycle with join_valid set and is folded into the head at the next edge.
+    // Until then the head outputs show both entries joined, and the spare entry is full
+    // but not valid. Only join_valid and st_ready take the compare.
     always_comb begin
         for (int index = 0; index < 2; index++) begin
-            line_equal[index] = (entry_line[index] == st_line);
+            join_into[index] = join_valid & (head == index[0]);
+            join_from[index] = join_valid & (head != index[0]);
         end
     end
 
-    assign merge_held = (count != 2'd0) & line_equal[head ^ (count == 2'd2)];
-    assign merge_granted = (count == 2'd2) & line_equal[~head];
-    assign merge = accept & (|st_be) & (head_grant ? merge_granted : merge_held);
-    assign insert = accept & (|st_be) & ~merge;
-    assign insert_entry = head_after_grant ^ (count_after_grant == 2'd1);
+    assign entry_valid = entry_full & ~join_from;
+    assign accept = st_valid & st_ready;
+    assign store = accept & (|st_be);
+    assign count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
+    assign count_after_grant = count - {1'b0, head_grant};
+    assign head_after_grant = head ^ head_grant;
+    assign spare = head ^ (count != 2'd0);
+
+    // Ready is only high with at most one entry, so a store joins only a lone entry that
+    // is not starting its lookup in this cycle. A store without byte enables is dropped.
+    assign line_equal = (entry_line[head] == st_line);
+    assign merge = store & (count == 2'd1) & ~head_grant & line_equal;
+
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            entry_store[index] = store & (spare == index[0]);
+        end
+    end
 
     // READY
     // Ready stays high with at most one entry left after this cycle. The line compare of
     // the store port is kept to the last gates of that decision.
-    assign tail_equal = line_equal[tail];
     assign ready_next = accept_enable &
                         ((count_after_grant == 2'd0) |
-                         ((count_after_grant == 2'd1) & (~accept | ~(|st_be) | tail_equal)));
+                         ((count_after_grant == 2'd1) & (~accept | ~(|st_be) | line_equal)));
 
-    always_comb begin
-        for (int index = 0; index < 2; index++) begin
-            entry_insert[index] = insert & (insert_entry == index[0]);
-            entry_write[index] = entry_insert[index] | (merge & (tail == index[0]));
-        end
-    end
-
-    // An entry inserted at the last edge holds only a store of the cycle before, which
-    // is ordered after the loads accepted in that cycle.
+    // An entry written at the last edge holds only a store of the cycle before, which is
+    // ordered after the loads accepted in that cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_valid <= 2'b00;
+            entry_full <= 2'b00;
             entry_fresh <= 2'b00;
             head <= 1'b0;
+            join_valid <= 1'b0;
             st_ready <= 1'b0;
         end else begin
             for (int index = 0; index < 2; index++) begin
-                if (entry_write[index]) begin
-                    entry_valid[index] <= 1'b1;
-                end else if (head_grant & (head == index[0])) begin
-                    entry_valid[index] <= 1'b0;
+                if (entry_store[index]) begin
+                    entry_full[index] <= 1'b1;
+                end else if ((head_grant & (head == index[0])) | join_from[index]) begin
+                    entry_full[index] <= 1'b0;
                 end
             end
-            entry_fresh <= entry_insert;
+            entry_fresh <= entry_store;
             head <= head_after_grant;
+            join_valid <= merge;
             st_ready <= ready_next;
         end
     end
 
-    // ENTRY DATA
-    // The store port arrives too late for a clock gate, so each gate opens from registers
-    // alone for an entry that a store could insert into or merge into, and the entry's
-    // flops take the store under their own write enable.
-    assign merge_possible = head_grant ? (count == 2'd2) : (count != 2'd0);
-
+    // JOINED VIEW
+    // The newer bytes of the spare entry win over the head by the spare's own byte enables.
     always_comb begin
         for (int index = 0; index < 2; index++) begin
-            entry_open[index] = st_ready & ((insert_entry == index[0]) | (merge_possible & (tail == index[0])));
+            joined_be[index] = entry_be[index];
+            joined_data[index] = entry_data[index];
+            if (join_into[index]) begin
+                joined_be[index] = entry_be[index] | entry_be[~index[0]];
+                for (int byte_index = 0; byte_index < 16; byte_index++) begin
+                    if (entry_be[~index[0]][byte_index]) begin
+                        joined_data[index][byte_index*8 +: 8] = entry_data[~index[0]][byte_index*8 +: 8];
+                    end
+                end
+            end
+        end
+    end
+
+    // ENTRY DATA
+    // The gates open from registers alone: the spare entry while st_ready is high, and the
+    // head while a join is due. The spare entry takes the port whether or not a store is
+    // accepted, because its contents count only once entry_full is set.
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            entry_open[index] = (st_ready & (spare == index[0])) | join_into[index];
         end
     end
 
@@ -148,17 +166,14 @@ module dcu_store_queue (
             .gated_clk   (entry_clock[index])
         );
 
-        // Bytes outside the byte enables are never read, so an insert writes only the
-        // enabled bytes, like a merge. This keeps the merge decision off the data inputs.
         always_ff @(posedge entry_clock[index]) begin
-            if (entry_write[index]) begin
+            if (spare == index) begin
                 line <= st_line;
-                byte_enable <= entry_insert[index] ? st_be : (byte_enable | st_be);
-            end
-            for (int byte_index = 0; byte_index < 16; byte_index++) begin
-                if (entry_write[index] & st_be[byte_index]) begin
-                    data[byte_index*8 +: 8] <= st_data[byte_index*8 +: 8];
-                end
+                byte_enable <= st_be;
+                data <= st_data;
+            end else begin
+                byte_enable <= joined_be[index];
+                data <= joined_data[index];
             end
         end
 
@@ -189,12 +204,12 @@ module dcu_store_queue (
     // OUTPUTS
     assign head_valid = entry_valid[head];
     assign head_line = entry_line[head];
-    assign head_be = entry_be[head];
-    assign head_data = entry_data[head];
+    assign head_be = joined_be[head];
+    assign head_data = joined_data[head];
 
     assign older_valid = entry_valid & ~entry_fresh;
     assign older_line = entry_line;
-    assign older_be = entry_be;
+    assign older_be = joined_be;
     assign empty = ~(|entry_valid);
 
 endmodule
