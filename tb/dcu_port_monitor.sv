@@ -21,6 +21,9 @@ module dcu_port_monitor
   logic    en_three_cycles;
   logic    en_four_cycles;
   longint  closed_until;         // readies must stay 0 up to this cycle
+  logic    taken_now;            // mbist_en sampled 1 at an edge that takes it
+  logic    taken_last_cycle;
+  logic    taken_two_cycles;
 
   initial begin
     in_reset = 1'b1;
@@ -32,12 +35,16 @@ module dcu_port_monitor
     en_three_cycles = 1'b0;
     en_four_cycles = 1'b0;
     closed_until = 0;
+    taken_now = 1'b0;
+    taken_last_cycle = 1'b0;
+    taken_two_cycles = 1'b0;
   end
 
   always @(negedge clk) begin
     if (!rst_n) begin
       if (ld_wake) model.report("ld_wake: 1 in reset");
       if (mbist_en) mbist_since_release = 1'b1;
+      taken_now = 1'b0;
       in_reset = 1'b1;
       open = 1'b0;
       model.busy();
@@ -63,12 +70,15 @@ module dcu_port_monitor
         model.report($sformatf("ready two cycles after mbist_en was 1: ld0 %b ld1 %b st %b", ld0_ready, ld1_ready,
                                st_ready));
       if (en_last_cycle && !mbist_en && !model.retain) closed_until = model.cycle + TAG_INIT_CYCLES;
-      if (en_last_cycle) open = 1'b0;
+
+      // A 1 at the ignored edge is no request, so the ports that reopened after a test must stay open.
+      taken_now = mbist_en && !(!en_last_cycle && taken_two_cycles);
+      if (taken_last_cycle) open = 1'b0;
 
       // once open, the load ports stay open
       if (open && (!ld0_ready || !ld1_ready))
         model.report($sformatf("load ready fell outside reset and memory test: ld0 %b ld1 %b", ld0_ready, ld1_ready));
-      if (!open && ld0_ready && ld1_ready && !mbist_en && !en_last_cycle && !en_two_cycles) open = 1'b1;
+      if (!open && ld0_ready && ld1_ready && !taken_now && !taken_last_cycle && !taken_two_cycles) open = 1'b1;
       if (ld0_ready != ld1_ready)
         model.report($sformatf("ld0_ready %b and ld1_ready %b differ", ld0_ready, ld1_ready));
 
@@ -78,6 +88,8 @@ module dcu_port_monitor
         model.busy();
       end
     end
+    taken_two_cycles = taken_last_cycle;
+    taken_last_cycle = taken_now;
     en_four_cycles = en_three_cycles;
     en_three_cycles = en_two_cycles;
     en_two_cycles = en_last_cycle;

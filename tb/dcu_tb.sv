@@ -2003,6 +2003,19 @@ module dcu_tb;
     wait_open(PORTS_OPEN_CYCLES + 40);
   endtask
 
+  // Ports stay open and mbist_ready low while no request is taken.
+  task automatic expect_open(input int count, input string what);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      if (!ld0_ready || !ld1_ready || !st_ready || mbist_ready) begin
+        model.report($sformatf("%s: ld0_ready %b ld1_ready %b st_ready %b mbist_ready %b, %0d cycles after the ports opened",
+                               what, ld0_ready, ld1_ready, st_ready, mbist_ready, i));
+        break;
+      end
+    end
+    cycles(1);
+  endtask
+
   // Every store accepted before mbist_ready must be in the backing memory by then.
   function automatic void check_written_back();
     line_t lines [$];
@@ -2145,6 +2158,19 @@ module dcu_tb;
     mbist_enter();
     mbist_leave();
     drain(2000);
+
+    step("mbist_en back for the ignored edge alone: no second test");
+    mbist_enter();
+    u_mbist.drop_request();
+    @(posedge clk);
+    #(0.2);
+    u_mbist.raise_request();
+    @(posedge clk);
+    #(0.2);
+    u_mbist.drop_request();
+    wait_open(PORTS_OPEN_CYCLES + 40);
+    expect_open(IGNORED_PULSE_CYCLES, "mbist_en 1 only at the ignored edge");
+    foreach (lines[i]) expect_load(i % 2, lines[i], STATUS_HIT, "retain: line after the ignored request");
 
     step("mbist_en dropped before mbist_ready, with and without retain");
     for (int round = 0; round < 2; round++) begin

@@ -41,6 +41,7 @@ package dcu_tb_pkg;
   localparam int FILL_READY_EDGE     = 3;       // clk edges after the release of rst_n
   localparam int MBIST_READ_LATENCY  = 4;
   localparam int WALK_MIN_CYCLES     = 1024 * 5;  // from a memory-test request to mbist_ready
+  localparam int IGNORED_PULSE_CYCLES = 200;     // open ports watched after a 1 at the ignored edge
   localparam int RESET_CLK_CYCLES    = 4;
   localparam int RESET_RING_CYCLES   = 4;
   localparam int KEPT_RELEASE_CYCLES = 64;
