@@ -65,3 +65,24 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the ring_clk reset synchronizer"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dcu_control"
+text = ["default: begin"]
+reason = "state is reset to one of five codes and state_next assigns only those codes, so the three unused codes never occur"
+
+[[coverage.exclude]]
+module = "dcu_engine"
+text = ["default: begin"]
+reason = "state is reset to one of six codes and state_next assigns only those codes, so the two unused codes never occur"
+
+[[coverage.exclude]]
+module = "dcu_events"
+text = ["saturated_count = (total > 3'd3)"]
+reason = "events come four cycles after their ARB grant and the two banks grant at most two lookups a cycle, so at most three sources of one kind are set together"
+
+[[coverage.exclude]]
+module = "dcu_fill"
+text = ["reserve_valid & ~reserve_request & reserve_onehot[index]"]
+reason = "the reservation is held only for the store queue head, and the head leaves only on its lookup grant, which drops the reservation at the same edge"
