@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # CHANNEL OF EACH MACRO
 # Channel A lies between the low data rows, T between the tag and ECC rows, B between the high
@@ -14,41 +15,112 @@ proc macro_channel {inst} {
     return T
 }
 
+proc macro_bank {inst} {
+    return [expr {[string match "*bank1*" [$inst getName]] ? 1 : 0}]
+}
+
 # MACRO FAN-OUT BY CHANNEL
 # The memory-test bus and each bank's address and enables go to macros in all three channels.
 # A tree that repair builds over those pins runs straight across the macro rows, where no
 # north-south track is free, so the router cannot follow it. Each such net gets one buffer
-# per channel, which placement keeps in that channel, and the net itself only reaches those
-# buffers through the west column or the spine.
+# per channel instead, fixed at the channel's mouth: a net of one bank at the spine, a net of
+# both banks (the memory-test bus, which comes down the west column) at the west column. The
+# net then reaches the buffers through the spine or the west column only, and each buffer's
+# output runs along its channel.
 set fanout_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set groups [dict create]
+    set banks {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
         if {[string match "*CLK" [[$iterm getMTerm] getName]]} continue
         dict lappend groups [macro_channel $inst] $iterm
+        lappend banks [macro_bank $inst]
     }
     if {[dict size $groups] > 1} {
-        lappend fanout_nets [list $net $groups]
+        lappend fanout_nets [list $net $groups [lsort -unique $banks]]
     }
 }
 
-set fanout_count 0
-foreach entry $fanout_nets {
-    lassign $entry net groups
-    set net_name [$net getName]
-    dict for {channel iterms} $groups {
-        set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-        set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-        set dbu [$block getDbUnitsPerMicron]
-        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-        set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
-            -buffer_name macro_fanout_$channel -net_name macro_fanout_${channel}_net
-        incr fanout_count
+# MOUTHS
+# The channel's rows are those between its two macro rows, clear of the halos. A mouth fills
+# its rows outward from the macro edge, one buffer width and a site apart.
+set halo 10.0
+set channel_rows [dict create]
+set mouth_x [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set channel [macro_channel $inst]
+    set bank [macro_bank $inst]
+    if {[$inst getOrient] eq "R0"} {
+        dict set channel_rows $channel top [expr {[$box yMin] / double($dbu) - $halo}]
+    } else {
+        dict set channel_rows $channel bottom [expr {[$box yMax] / double($dbu) + $halo}]
+    }
+    set inner [expr {($bank == 0 ? [$box xMax] : [$box xMin]) / double($dbu)}]
+    set outer [expr {($bank == 0 ? [$box xMin] : [$box xMax]) / double($dbu)}]
+    if {![dict exists $mouth_x $bank] || ($bank == 0 && $inner > [dict get $mouth_x $bank]) || ($bank == 1 && $inner < [dict get $mouth_x $bank])} {
+        dict set mouth_x $bank $inner
+    }
+    if {$bank == 0 && (![dict exists $mouth_x west] || $outer < [dict get $mouth_x west])} {
+        dict set mouth_x west $outer
     }
 }
-puts "fanout: $fanout_count channel buffers on [llength $fanout_nets] macro nets"
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set step [expr {[$buffer_master getWidth] / double($dbu) + 0.48}]
+set row_height 3.78
+set mouth_fill [dict create]
+
+proc mouth_location {channel mouth} {
+    upvar #0 channel_rows channel_rows mouth_x mouth_x mouth_fill mouth_fill halo halo step step row_height row_height
+    set bottom [dict get $channel_rows $channel bottom]
+    set top [dict get $channel_rows $channel top]
+    set row_count [expr {int(($top - $bottom) / $row_height) - 1}]
+    set used [expr {[dict exists $mouth_fill $channel$mouth] ? [dict get $mouth_fill $channel$mouth] : 0}]
+    dict set mouth_fill $channel$mouth [expr {$used + 1}]
+    set row [expr {$used % $row_count}]
+    set column [expr {$used / $row_count}]
+    set y [expr {(ceil($bottom / $row_height) + $row) * $row_height}]
+    if {$mouth eq "west"} {
+        set x [expr {floor(([dict get $mouth_x west] - $halo - ($column + 1) * $step) / 0.48) * 0.48}]
+    } elseif {$mouth == 0} {
+        set x [expr {ceil(([dict get $mouth_x 0] + $halo + $column * $step) / 0.48) * 0.48}]
+    } else {
+        set x [expr {floor(([dict get $mouth_x 1] - $halo - ($column + 1) * $step) / 0.48) * 0.48}]
+    }
+    return [list $x $y]
+}
+
+proc row_orient {x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == round($y * $dbu) && [$box xMin] <= round($x * $dbu) && [$box xMax] > round($x * $dbu)} {
+            return [$row getOrient]
+        }
+    }
+    utl::error FLW 30 [format "no row at %.2f %.2f for a fan-out buffer" $x $y]
+}
+
+set fanout_buffers {}
+foreach entry $fanout_nets {
+    lassign $entry net groups banks
+    set net_name [$net getName]
+    set mouth [expr {[llength $banks] > 1 ? "west" : [lindex $banks 0]}]
+    dict for {channel iterms} $groups {
+        set location [mouth_location $channel $mouth]
+        set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins -location $location \
+            -buffer_name macro_fanout_$channel -net_name macro_fanout_${channel}_net]
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setOrient [row_orient {*}$location]
+        $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+        $inst setPlacementStatus FIRM
+        lappend fanout_buffers $buffer
+    }
+}
+puts "fanout: [llength $fanout_buffers] channel buffers on [llength $fanout_nets] macro nets, [dict size $mouth_fill] mouths"
