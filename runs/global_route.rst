@@ -57,3 +57,50 @@ Next
   then check the static drop that it leaves.
 
 These change the floorplan of the plan, so they go through the design review first.
+
+Grid, fan-out and placement changes
+-----------------------------------
+
+All rows below place the netlist of 91935b1 (store-queue change included) and run the same
+global route (30 extra iterations, adjustments 0.8, 0.4, 0.4, 0.1 and 0.1 on Metal1 to
+Metal5) on the placed database, before the tree.
+
+=====================================================  ==========  ===================
+change, each on top of the one before                  overflow    zero-capacity share
+=====================================================  ==========  ===================
+committed grid, 2d8e25e placement (earlier run)        123,058     not counted
+core Metal5 straps off the rows, channel fan-out        28,900      91%
+placement routability driven                            25,797      88%
+fan-out buffers fixed at the channel mouths (2168ee1)   22,257      90%
+=====================================================  ==========  ===================
+
+Two more global routes ran on the routability-driven placement: 100 extra iterations instead of
+30 gave 22,886, and adjustments of 0.2, 0.25 and 0.0 on Metal2 to Metal4 gave 20,106. A
+placement blockage that held the spine to 35% density failed in legalization (DPL-0036) and was
+not routed.
+
+The straps' via stacks were the largest single loss of tracks. Taking them off the rows cut the
+overflow to a quarter, and the rails now reach TopMetal1 at every crossing. The memory-test bus
+(write data, mask and address to all 14 macros) and each bank's address and enables were the
+next largest group: repair built their trees straight across the macro rows. One buffer per
+channel and net, fixed at the channel's mouth, now carries them, so they run down the west column
+or the spine and then along the channel.
+
+What is left lies almost entirely on gcells over the macros, where the router put vertical
+segments that the spine could not take. The route stage of the whole run of 91935b1 (tree
+built, routability-driven placement) reported::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          378755        202699           53.52%             1 /  6 / 9675
+    Metal4          558769        179846           32.19%             2 /  6 / 7812
+    Total          2103537        940292           44.70%            22 / 15 / 25922
+    global route: slow setup WNS -10.923 TNS -4041.570, hold WNS -1.656 TNS -51.225 ns
+
+Counted by the regions of their pins, the largest groups of those nets join two channels (tag
+compare to the way select in channels A and B, capture flops to the selected-line registers),
+a channel and the south band, or the spine and a channel. The spine has no overflow of its own
+because the router leaves the overflow on edges that are already over. With every row blocking
+Metal1 to Metal4 the stack of six east-west rows leaves 646 um of the core's width for vertical
+wiring, and the vertical demand of this netlist is larger. The floorplan is the cause, and a
+floorplan with the macros turned into north-south columns, whose channels then run to the
+bands, is being tried.

@@ -13,3 +13,12 @@ groute_first,0d1f36e,global route (stopped),,,,29064,,
 cts_timing_rtl,2d8e25e,clock tree and repair,-0.480,-2.18,0.029,,,
 cts_gates_moved,2d8e25e,clock tree and repair,-0.540,-1.64,0.027,,,
 cts_queue_gates,47a8104,clock tree and repair,-0.169,-13.13,0.014,,,
+place_grid_fanout,91935b1*,detailed placement,-0.04,-0.27,,,,
+groute_grid_fanout,91935b1*,global route (placement),-9.19,-4590.32,,28900,,
+place_spine_cap,91935b1*,detailed placement (failed DPL-0036),,,,,,
+place_routability,91935b1*,detailed placement,-0.29,-1.50,,,,
+groute_routability,91935b1*,global route (placement),-8.34,-1391.53,,25797,,
+groute_iterations_100,91935b1*,global route (placement),,,,22886,,
+groute_adjust_low,91935b1*,global route (placement),,,,20106,,
+place_mouths,2168ee1,detailed placement,0.00,0.00,,,,
+groute_mouths,2168ee1,global route (placement),-5.10,-3580.06,,22257,,
