@@ -253,7 +253,7 @@ now stands in the specification where it belongs.
 Later findings
 --------------
 
-The verification work found three more cases, all fixed in the RTL. Their rules stand in the
+The verification work found four more cases. Three are fixed in the RTL. Their rules stand in the
 interface note.
 
 .. list-table::
@@ -293,6 +293,18 @@ interface note.
        lookup cannot get every buffer it needs, a crossing miss that finds one free included. Fixed
        in the fill path's release condition.
      - ring_settings
+   * - New memory-test request during the walk
+     - mbist_en falls for one cycle while the block is still draining and writing back, and then
+       rises again. The interface note says that the new request goes through the whole drain and
+       walk again. mbist_port takes the new 1 because the core has not granted yet, and the core
+       finishes the old walk and grants, so mbist_ready rose 3,135 cycles after the new request
+       instead of after at least 5,120.
+     - minor
+     - Open. Found by a probe of the bench that is not among its runs. Either the RTL restarts
+       the walk or the interface note allows the old walk to finish. Whether the ports accept
+       traffic in the cycle that mbist_en is low, which could dirty a line behind the walk, was
+       not checked.
+     - none yet
 
 
 Physical findings
@@ -317,11 +329,14 @@ The first routing attempt found a fault in the floorplan that the plan's review 
        the spine holds, and the placer also fills the spine with logic. Global routing ended at
        29,064 overflow.
      - serious
-     - Open. Count the vertical demand by net class, move the line-fill buffers and the victim line
-       next to the aligners so that fill and eviction data cross once at 64 bits, keep the spine's
-       vertical tracks for the crossing nets, and widen the spine if the count calls for it. This
-       changes the plan's floorplan and is reviewed before it is built.
-     - global route run (runs record *First global route*)
+     - Open. The grid's Metal5 straps left the rows, which gave back the Metal2 and Metal4 tracks
+       under their via stacks. Macro nets that reach several channels (the memory-test bus, each
+       bank's address and enables) got one buffer per channel at the channel's mouth, and
+       placement became routability driven. Overflow fell from 123,058 to 22,257, nearly all of it
+       over the macros. The six east-west rows leave 646 um of the width for vertical wiring,
+       which is too little, so the remaining fix is a floorplan whose macros stand in north-south
+       columns. That changes the plan and is reviewed before it is built.
+     - global route runs (runs record *First global route*)
 
 
 Protocol model findings
