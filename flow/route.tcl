@@ -17,22 +17,23 @@ proc report_corners {stage} {
 }
 
 # GLOBAL ROUTE
-# The lower layers keep some room for pin access. Metal1 carries the rails and the cells' pins,
-# so it takes only short jumps. North-south tracks are scarce, since over the macros only Metal5
-# is free and it runs east-west. Overflow that the iterations leave goes on to the detailed
-# router, and what it cannot resolve stands in the routing check as markers.
+# Metal1 carries the rails and the cells' pins, so it takes only short jumps. North-south
+# tracks are scarce, since over the macros only Metal5 is free and it runs east-west, so Metal2
+# and Metal4 keep little in reserve (0.4 and 0.1 left 28% more overflow). Overflow that the
+# iterations leave goes on to the detailed router, and what it cannot resolve stands in the
+# routing check as markers.
 set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_placement
+# Diodes go in after detailed routing. Before it, each diode's incremental reroute ran for over
+# an hour on the congested grid without finishing.
 
 # FILL
 # Filler goes in before detailed routing, so the router sees every cell. No decap cells.
@@ -41,18 +42,19 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-# Twenty iterations bound the run time where global routing left overflow.
+# Eight iterations bound the run time where global routing left overflow.
 puts "route: detailed routing on $threads threads"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 8 -verbose 1
 
-# Diodes that the global-route estimate missed are added here, and only those nets are rerouted.
-for {set round 0} {$round < 2} {incr round} {
-    if {[check_antennas -report_file $build/route_antenna.rpt] == 0} break
+write_db $build/route_unrepaired.odb
+
+# Diodes go where the routed nets break the antenna rule, and only those nets are rerouted.
+if {[check_antennas -report_file $build/route_antenna.rpt] > 0} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 8 -verbose 1
 }
 
 check_antennas -report_file $build/route_antenna.rpt
