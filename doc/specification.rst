@@ -557,11 +557,15 @@ Power grid
 
 The block has one supply pair. The grid is built from these layers.
 
-* Metal1 rails along every standard-cell row.
-* Metal5 straps, horizontal, over the standard-cell regions and across the macros' Metal4 supply pins
-  along their pin edge, joined to them by vias. Elsewhere over the macros Metal5 stays free for signals.
-* TopMetal1 straps, vertical, across the whole core, including over the macros.
+* Metal1 rails along every standard-cell row, joined to TopMetal1 by via stacks where they cross it.
+* Metal5 straps, horizontal, over the macros only, 1.6 um wide at a 30 um pitch per net, crossing the
+  macros' Metal4 supply pins and joined to them and to TopMetal1 by vias.
+* TopMetal1 straps, vertical, 2.2 um wide at a 75.6 um pitch per net, across the whole core.
 * TopMetal2 straps, horizontal, which are also the block's supply pins for the chip grid above.
+
+The first grid also had Metal5 straps along the standard-cell rows. Their via stacks down to the rails
+took about a third of the Metal2 and Metal4 tracks, which the north-south nets cannot spare, so the rails
+now reach TopMetal1 directly.
 
 Static IR drop is at most 3% per rail, as the specification requires. The chip's own grid adds its drop
 above our pins, so chip integration must keep its share within the chip's budget.
