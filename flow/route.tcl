@@ -31,10 +31,6 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_corners "global route"
 
-# ANTENNAS
-# Diodes go in after detailed routing. Before it, each diode's incremental reroute ran for over
-# an hour on the congested grid without finishing.
-
 # FILL
 # Filler goes in before detailed routing, so the router sees every cell. No decap cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -42,20 +38,12 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-# Eight iterations bound the run time where global routing left overflow.
+# One iteration only. With the overflow that global routing leaves, the first iteration ends
+# with some 60,000 markers after 20 minutes on ten threads, and later iterations take as long
+# again without clearing the congestion beneath them. Diodes are not added for the same
+# reason: their incremental reroute did not end on this grid.
 puts "route: detailed routing on $threads threads"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 8 -verbose 1
-
-write_db $build/route_unrepaired.odb
-
-# Diodes go where the routed nets break the antenna rule, and only those nets are rerouted.
-if {[check_antennas -report_file $build/route_antenna.rpt] > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 8 -verbose 1
-}
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 1 -verbose 1
 
 check_antennas -report_file $build/route_antenna.rpt
 write_db $build/route.odb
