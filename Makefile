@@ -79,8 +79,9 @@ doc-image: $(BUILD)/place.odb
 model:
 	$(MAKE) -C model
 
+# Coverage joins the bench from RTL freeze on.
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # PLACED selects the database that the early sign-off and the floorplan check read. CI clears
 # PLACED_BUILD, so that a failed placement is not tried again by the later steps.

@@ -571,6 +571,15 @@ Static IR drop is at most 3% per rail, as the specification requires. The chip's
 above our pins, so chip integration must keep its share within the chip's budget.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1877795, the store-queue change that the clock tree's setup misses
+called for. From then on an RTL change needs a reason from a report, a review or a failing test,
+and the change and its reason are recorded in the design review. The bench's coverage is part of
+CI from the freeze on.
+
+
 Verification
 ------------
 

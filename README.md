@@ -66,11 +66,11 @@ Verilator, KLayout's Python module, the IHP SG13G2 kit under `$PDK_ROOT`, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through placement, `signoff --early` on the placed database, and the floorplan check with its bad case |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, and the floorplan check with its bad case |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/dcu/` |
 | `make cts` | the clock tree and the repair after it |
 | `make model` | both Murphi models (outside CI) |
-| `make bench` | `signoff run signoff/dcu.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants` |
 
 Each stage saves a database in `build/dcu/` and is redone only when the content of its inputs
 changes. `.ci/run` installs what it needs and calls `make ci`.
