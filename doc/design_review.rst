@@ -334,8 +334,9 @@ The first routing attempt found a fault in the floorplan that the plan's review 
        bank's address and enables) got one buffer per channel at the channel's mouth, and
        placement became routability driven. Overflow fell from 123,058 to 22,257, nearly all of it
        over the macros. The six east-west rows leave 646 um of the width for vertical wiring,
-       which is too little, so the remaining fix is a floorplan whose macros stand in north-south
-       columns. That changes the plan and is reviewed before it is built.
+       which is too little. A trial with the macros in north-south columns routed worse (47,983
+       overflow, placed setup -1.80 ns), so the next attempt must cut the vertical demand itself:
+       fewer nets between channels, and logic kept out of the spine's tracks.
      - global route runs (runs record *First global route*)
 
 

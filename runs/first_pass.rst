@@ -13,8 +13,8 @@ Global routing of the treed database (layer adjustments 0.8, 0.2, 0.25, 0.0 and 
     Total          2423744        969376           39.99%            18 / 11 / 16678
     global route: slow setup WNS -8.486 TNS -3419.937, hold WNS -1.126 TNS -40.973 ns
 
-Detailed routing ran one iteration on ten threads in 37 minutes and ended with about 61,000
-markers. With eight iterations the first one alone took 20 minutes with 45,000 markers at 60%,
+Detailed routing ran one iteration on ten threads in 37 minutes and ended with 51,237
+violations (115,968 before its repair pass). With eight iterations the first one alone took 20 minutes with 45,000 markers at 60%,
 so that run was stopped. A first attempt that added diodes before detailed routing sent the
 incremental reroute of 505 nets into more than an hour without an end, and was stopped as well.
 The antenna check after routing found 402 nets.

@@ -101,6 +101,5 @@ compare to the way select in channels A and B, capture flops to the selected-lin
 a channel and the south band, or the spine and a channel. The spine has no overflow of its own
 because the router leaves the overflow on edges that are already over. With every row blocking
 Metal1 to Metal4 the stack of six east-west rows leaves 646 um of the core's width for vertical
-wiring, and the vertical demand of this netlist is larger. The floorplan is the cause, and a
-floorplan with the macros turned into north-south columns, whose channels then run to the
-bands, is being tried.
+wiring, and the vertical demand of this netlist is larger. The floorplan is the cause. A trial
+with the macros turned into north-south columns did worse (see the first pass record).

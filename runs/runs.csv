@@ -24,6 +24,6 @@ place_mouths,2168ee1,detailed placement,0.00,0.00,,,,
 groute_mouths,2168ee1,global route (placement),-5.10,-3580.06,,22257,,
 cts_first_pass,540e78f,clock tree and repair,-0.134,-0.24,0.030,,,
 groute_first_pass,540e78f,global route,-8.486,-3419.94,-1.126,16678,,
-route_first_pass,540e78f,detailed route (1 iteration) and sign-off,-6.365,-3606,-1.296,,61227,
+route_first_pass,540e78f,detailed route (1 iteration) and sign-off,-6.365,-3606,-1.296,,51237,
 place_columns_trial,2168ee1*,detailed placement,-1.80,-105.12,,,,
 groute_columns_trial,2168ee1*,global route (placement),,,,47983,,

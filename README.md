@@ -8,54 +8,56 @@ up to 16 bytes that crosses a line reads both banks in one access. The block is 
 IHP SG13G2 at 140 MHz, with line-fill buffers, a victim line, a register ring on its own clock and
 a memory-test bus.
 
-![Placed layout: even bank west, odd bank east, spine between them](doc/images/dcu_placed.png)
+![Routed layout of the first pass: even bank west, odd bank east, spine between them](doc/images/dcu_routed.png)
 
-The picture is the placed database of commit 2d8e25e (`make doc-image`, written by
-`flow/layout_image.py`): macros in grey, scan flops dark blue, other cells light blue, placement
-blockages red.
+The picture is the routed database of commit 540e78f, the first pass (`flow/layout_image.py` on
+`build/dcu/final.def`): macros in grey, scan flops dark blue, other cells and fill light blue,
+placement blockages red.
 
 Status
 ------
 
-**Not signed off.** The RTL, the testbench, the protocol models, the constraints and the flow
-through placement and the clock tree are in place. Global routing of the full netlist does not
-converge yet (see `runs/global_route.rst`), so there is no routed database, GDS or whole sign-off
-run, and the ECO revision and the hand-off views have not been built. RTL freeze has not been
-declared.
+**Not signed off.** Figures below come from commit 540e78f (run `route_first_pass` in
+`runs/runs.csv`, record `runs/first_pass.rst`) unless a row names another run. RTL freeze is
+declared at commit 1877795.
 
 | item | state |
 |---|---|
 | specification, interface, design review, integration notes (`doc/`) | written |
 | protocol models (`make model`) | both pass; four findings in the specification |
-| RTL at full size, `LFB_COUNT` = 2 | complete; placed timing met at estimates |
-| testbench (12 runs), coverage, mutants | all pass in `signoff` |
-| constraints, func and shift | `signoff --early` passes sdc, constrained, exceptions |
-| flow: synthesis, floorplan, scan, grid, placement | done, `make place` |
-| clock tree | built; setup repair after the tree still open |
-| routing, GDS, whole sign-off run, own sign-off scripts on the final netlist | open |
-| ECO revision (60 ps hold, 0.6 ns transition) | not started |
+| RTL at full size, `LFB_COUNT` = 2 | frozen at 1877795 |
+| testbench (12 runs), coverage, mutants | pass in `signoff`; coverage 100% of the points left after four written exclusions, one mutant survivor (`dcu_engine.sv:415`) |
+| constraints, func and shift | `signoff` passes sdc, constrained, exceptions |
+| flow: synthesis, floorplan, scan, grid, placement, clock tree | done |
+| routing, GDS | a first pass: 16,678 global-route overflow, one detailed iteration, 51,237 violations |
+| whole sign-off run | run on the routed GDS; every group but DRC had reported when this revision was written, and it was not recorded |
+| own scripts on the final netlist | scan shift and four-state pass; insertion delay fails; the rest did not run |
+| ECO revision (60 ps hold, 0.6 ns transition), hand-off release | not started |
+
+The open cause is the floorplan. Six east-west macro rows per bank block Metal1 to Metal4 and
+leave 646 um of the width for north-south wiring, which this netlist overfills
+(`runs/global_route.rst`, and the open finding in `doc/design_review.rst`). A trial with the
+macros in north-south columns routed worse and was not adopted. `signoff/pending` lists every
+miss with its figure.
 
 Targets against measured results
 --------------------------------
 
-Figures come from the runs named in `runs/runs.csv`. Those marked *estimate* use placement wire
-estimates and ideal clocks, not extracted parasitics.
-
 | target (specification) | measured | run |
 |---|---|---|
-| clk 7.142 ns, setup at slow corner with 5% OCV and 0.2 ns uncertainty | placed: WNS 0.00 ns, TNS 0.00 ns (estimate) | place_scan_enable, 360e4cb |
-| setup after the clock tree | WNS -0.169 ns, TNS -13.13 ns, about 200 endpoints in the store queue (estimate) | cts_queue_gates, 47a8104 |
-| hold with 40 ps uncertainty at fast corner | +0.014 ns after the tree (estimate) | cts_queue_gates, 47a8104 |
-| insertion delay at most 3.0 ns (slow) | 2.17 to 2.46 ns at the registers (estimate) | cts_gates_moved, 2d8e25e |
-| macro clock about 0.8 ns early, at most 0.2 ns slew | 0.74 ns early, 0.121 ns slew | cts_gates_moved, 2d8e25e |
-| hold buffers at most 10% of cell area | share not yet measured on a final database | |
-| max transition 0.9 ns, clock nets 0.6 ns | placed: three slew misses of 0.01 to 0.02 ns at macro BIST pins; not measured after routing | place_scan_enable, 360e4cb |
-| static IR drop at most 3% per rail | not measured | |
-| 3:2 outline at 53% utilization | core 2,214.7 x 1,478.0 um (1.498), 54% | place_scan_enable, 360e4cb |
-| two loads per cycle in different banks | 2.000 loads per cycle | bench workload, 83d6cea |
-| about 30,000 cells | 34,379 after synthesis, macros included; 51,512 placed instances with scan, ties and repair | place_scan_enable, 360e4cb |
-| full scan and clock gating | 7 chains of 767 or 768 flops on clk, 1 of 136 on ring_clk; 17 clock gates | place_scan_enable, 360e4cb |
-| routing on Metal1 to Metal5 | global route ends at 29,064 overflow | groute_first, 0d1f36e |
+| clk 7.142 ns, setup at slow corner with 5% OCV and 0.2 ns uncertainty | routed: WNS -6.365 ns, 2,148 of 13,680 endpoints | route_first_pass, 540e78f |
+| setup after the clock tree, before routing | WNS -0.134 ns, TNS -0.24 ns (estimate) | cts_first_pass, 540e78f |
+| hold with 40 ps uncertainty at fast corner | routed: WNS -1.133 ns, 515 endpoints | route_first_pass, 540e78f |
+| insertion delay at most 3.0 ns (slow) | routed: clk mean 3.970 ns, worst 9.798 ns | route_first_pass, 540e78f |
+| macro clock about 0.8 ns early, at most 0.2 ns slew | 0.74 ns early, 0.121 ns slew (estimate) | cts_gates_moved, 2d8e25e |
+| hold buffers at most 10% of cell area | not measured on the final database | |
+| max transition 0.9 ns, clock nets 0.6 ns | routed: 2,550 pins over 0.9 ns at slow, worst 5.52 ns; clock pins not measured | route_first_pass, 540e78f |
+| static IR drop at most 3% per rail | passes in sign-off | route_first_pass, 540e78f |
+| 3:2 outline at 53% utilization | core 2,214.7 x 1,478.0 um (1.498), 54% | place_mouths, 2168ee1 |
+| two loads per cycle in different banks | 2.000 loads per cycle | bench workload, 91935b1 |
+| about 30,000 cells | 34,947 after synthesis, macros included | route_first_pass, 540e78f |
+| full scan and clock gating | 8 chains, 5,622 scan flops, the scan shift simulation passes | route_first_pass, 540e78f |
+| routing on Metal1 to Metal5 | 16,678 global-route overflow; 51,237 violations after one detailed iteration | route_first_pass, 540e78f |
 
 Building
 --------
@@ -69,6 +71,7 @@ Verilator, KLayout's Python module, the IHP SG13G2 kit under `$PDK_ROOT`, and th
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, and the floorplan check with its bad case |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/dcu/` |
 | `make cts` | the clock tree and the repair after it |
+| `make signoff` | the whole flow to GDS and the views, the whole sign-off run and the project's own scripts |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants` |
 
