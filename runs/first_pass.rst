@@ -19,17 +19,23 @@ so that run was stopped. A first attempt that added diodes before detailed routi
 incremental reroute of 505 nets into more than an hour without an end, and was stopped as well.
 The antenna check after routing found 402 nets.
 
-The sign-off run of the routed database, in the groups that had finished when this record was
-written (DRC had not)::
+The whole sign-off run of the routed database ended in 29 minutes on ten cores with SIGNOFF
+FAIL, and its figures are recorded in runs/signoff.csv::
 
     OPEN  routing      4 of 18 items passed     Short/Metal2 10573, Metal_Spacing/Metal2 7407, Short/Metal4 5495
     OPEN  slack        31 of 39 items passed    setup slow -6.365 ns, 2148 of 13680 endpoints; hold fast -1.133 ns
     FAIL  electrical   7 of 19 items passed     2550 pins over 0.9 ns slew at slow, worst 5.522 ns
     FAIL  clocks       12 of 16 items passed    port-register skew 0.813 ns; clock slew 391 ps at typical
     OPEN  lvs          11 of 12 items passed    2037 shorts
+    OPEN  drc          3 of 15 items passed     M2.b 5455, M4.b 1786, M5.b 765, M4.e 531
+    OPEN  antenna      0 of 1 items passed      402 nets
     OPEN  gatesim      0 of 24 items passed     mbist_ready check at cycle 0 on the synthesized netlist
     PASS  equiv, crossings, grid, ir, power, parasitics, macros, placement, sdc, constrained, exceptions,
           bench, coverage, mutants, rtl, structure, size, corners
+    power 108.0 mW (macros 41.8 mW), static drop 2.94 mV (0.25%)
+
+Power, IR and parasitics pass their checks but are reported as failed, because signoff/pending
+still listed them as open. Their rows were removed after the run.
 
 The own scripts on the final netlist: the scan shift simulation passed (8 chains, 5,622 flops)
 and the four-state simulation passed (17 control outputs). Insertion delay failed, with a clk
@@ -54,5 +60,5 @@ narrow channels. It was not adopted.
 What was not done
 -----------------
 
-The run was not recorded to runs/signoff.csv, because it had not ended. Diodes, more detailed
+Diodes, more detailed
 iterations and any repair after routing were not run. The ECO revision was not started.

@@ -30,7 +30,7 @@ declared at commit 1877795.
 | constraints, func and shift | `signoff` passes sdc, constrained, exceptions |
 | flow: synthesis, floorplan, scan, grid, placement, clock tree | done |
 | routing, GDS | a first pass: 16,678 global-route overflow, one detailed iteration, 51,237 violations |
-| whole sign-off run | run on the routed GDS; every group but DRC had reported when this revision was written, and it was not recorded |
+| whole sign-off run | completed on the routed GDS with SIGNOFF FAIL (17 groups pass); recorded in `runs/signoff.csv` |
 | own scripts on the final netlist | scan shift and four-state pass; insertion delay fails; the rest did not run |
 | ECO revision (60 ps hold, 0.6 ns transition), hand-off release | not started |
 
@@ -52,10 +52,10 @@ Targets against measured results
 | macro clock about 0.8 ns early, at most 0.2 ns slew | 0.74 ns early, 0.121 ns slew (estimate) | cts_gates_moved, 2d8e25e |
 | hold buffers at most 10% of cell area | not measured on the final database | |
 | max transition 0.9 ns, clock nets 0.6 ns | routed: 2,550 pins over 0.9 ns at slow, worst 5.52 ns; clock pins not measured | route_first_pass, 540e78f |
-| static IR drop at most 3% per rail | passes in sign-off | route_first_pass, 540e78f |
+| static IR drop at most 3% per rail | 2.94 mV, 0.25% | route_first_pass, 540e78f |
 | 3:2 outline at 53% utilization | core 2,214.7 x 1,478.0 um (1.498), 54% | place_mouths, 2168ee1 |
 | two loads per cycle in different banks | 2.000 loads per cycle | bench workload, 91935b1 |
-| about 30,000 cells | 34,947 after synthesis, macros included | route_first_pass, 540e78f |
+| about 30,000 cells | 35,651 after synthesis as sign-off counts them | route_first_pass, 540e78f |
 | full scan and clock gating | 8 chains, 5,622 scan flops, the scan shift simulation passes | route_first_pass, 540e78f |
 | routing on Metal1 to Metal5 | 16,678 global-route overflow; 51,237 violations after one detailed iteration | route_first_pass, 540e78f |
 
