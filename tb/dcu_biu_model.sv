@@ -74,7 +74,10 @@ module dcu_biu_model
   logic        next_req_ready;
   logic        next_evict_ready;
 
+  bit          reset_seen;           // rst_n sampled low at least once
+
   initial begin
+    reset_seen = 1'b0;
     fill_req_ready = 1'b0;
     fill_valid = 1'b0;
     fill_id = '0;
@@ -258,7 +261,12 @@ module dcu_biu_model
   endfunction
 
   // SAMPLE
-  always @(negedge clk) begin
+  // Outputs are undefined until rst_n has been sampled low, so nothing is judged before that.
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen = 1'b1;
+  end
+
+  always @(negedge clk iff reset_seen) begin
     if (!rst_n) begin
       if (fill_req_valid || fill_req_addr != '0 || fill_req_id != '0 || fill_ready || evict_valid || evict_addr != '0
           || evict_beat || evict_poison || evict_data != '0)

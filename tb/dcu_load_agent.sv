@@ -56,7 +56,10 @@ module dcu_load_agent
   logic [31:0]   next_addr;
   logic [3:0]    next_size;
 
+  bit            reset_seen;     // rst_n sampled low at least once
+
   initial begin
+    reset_seen = 1'b0;
     valid = 1'b0;
     addr = '0;
     size = '0;
@@ -284,7 +287,12 @@ module dcu_load_agent
   endfunction
 
   // SAMPLE
-  always @(negedge clk) begin
+  // Outputs are undefined until rst_n has been sampled low, so nothing is judged before that.
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen = 1'b1;
+  end
+
+  always @(negedge clk iff reset_seen) begin
     if (!rst_n) begin
       if (ready || rsp_valid || rsp_status != 2'b00 || rsp_data != '0 || rsp_replay || rsp_error)
         model.report($sformatf("load%0d: ready %b rsp_valid %b status %b replay %b error %b in reset", PORT, ready,

@@ -62,7 +62,10 @@ module dcu_mbist_agent
   logic [63:0] next_expected;
   logic [63:0] next_compare;
 
+  bit          reset_seen;           // rst_n sampled low at least once
+
   initial begin
+    reset_seen = 1'b0;
     mbist_en = 1'b0;
     mbist_sel = '0;
     mbist_addr = '0;
@@ -174,7 +177,12 @@ module dcu_mbist_agent
   endfunction
 
   // SAMPLE
-  always @(negedge clk) begin
+  // Outputs are undefined until rst_n has been sampled low, so nothing is judged before that.
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen = 1'b1;
+  end
+
+  always @(negedge clk iff reset_seen) begin
     if (!rst_n) begin
       if (mbist_ready || mbist_rdata != 64'h0)
         model.report($sformatf("mbist: ready %b rdata %h in reset", mbist_ready, mbist_rdata));

@@ -25,7 +25,10 @@ module dcu_port_monitor
   logic    taken_last_cycle;
   logic    taken_two_cycles;
 
+  bit      reset_seen;           // rst_n sampled low at least once
+
   initial begin
+    reset_seen = 1'b0;
     in_reset = 1'b1;
     release_cycle = 0;
     mbist_since_release = 1'b0;
@@ -40,7 +43,12 @@ module dcu_port_monitor
     taken_two_cycles = 1'b0;
   end
 
-  always @(negedge clk) begin
+  // Outputs are undefined until rst_n has been sampled low, so nothing is judged before that.
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen = 1'b1;
+  end
+
+  always @(negedge clk iff reset_seen) begin
     if (!rst_n) begin
       if (ld_wake) model.report("ld_wake: 1 in reset");
       if (mbist_en) mbist_since_release = 1'b1;

@@ -46,7 +46,10 @@ module dcu_ring_agent
   realtime     last_command_time;      // sampling edge of the last command
   logic [15:0] last_command;
 
+  bit          reset_seen;           // ring_rst_n sampled low at least once
+
   initial begin
+    reset_seen = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     ring_cycle = 0;
@@ -222,7 +225,12 @@ module dcu_ring_agent
   endfunction
 
   // SAMPLE
-  always @(negedge ring_clk) begin
+  // Outputs are undefined until ring_rst_n has been sampled low, so nothing is judged before that.
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) reset_seen = 1'b1;
+  end
+
+  always @(negedge ring_clk iff reset_seen) begin
     if (!ring_rst_n) begin
       if (ring_out_valid || ring_out_data != 32'h0)
         model.report($sformatf("ring: out valid %b data %h in ring_rst_n", ring_out_valid, ring_out_data));

@@ -36,7 +36,10 @@ module dcu_store_agent
   logic [15:0]  next_be;
   logic [127:0] next_data;
 
+  bit      reset_seen;           // rst_n sampled low at least once
+
   initial begin
+    reset_seen = 1'b0;
     valid = 1'b0;
     addr = '0;
     be = '0;
@@ -105,7 +108,12 @@ module dcu_store_agent
   endfunction
 
   // SAMPLE
-  always @(negedge clk) begin
+  // Outputs are undefined until rst_n has been sampled low, so nothing is judged before that.
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen = 1'b1;
+  end
+
+  always @(negedge clk iff reset_seen) begin
     if (!rst_n) begin
       if (ready) model.report("st_ready: 1 in reset");
       if (presenting && current.tag < 0 && directed.size() == 0) presenting = 1'b0;
