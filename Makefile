@@ -43,7 +43,7 @@ $(BUILD)/synth.digest: flow/synth.tcl flow/abc.script design.json $(RTL)
 $(BUILD)/floorplan.digest: flow/floorplan.tcl flow/settings.tcl $(SDC) $(BUILD)/synth.v
 $(BUILD)/scan.digest: flow/scan.tcl flow/settings.tcl $(SDC) $(BUILD)/floorplan.odb
 $(BUILD)/pdn.digest: flow/pdn.tcl flow/settings.tcl $(SDC) $(BUILD)/scan.odb
-$(BUILD)/place.digest: flow/place.tcl flow/stitch.tcl flow/settings.tcl $(SDC) $(BUILD)/pdn.odb
+$(BUILD)/place.digest: flow/place.tcl flow/stitch.tcl flow/fanout.tcl flow/settings.tcl $(SDC) $(BUILD)/pdn.odb
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.digest

@@ -283,7 +283,8 @@ Memory test and scan
 --------------------
 
 The memory-test bus from the chip's memory-test controller drives the macros' BIST ports on ``clk``. It
-is registered at the west edge and then fanned out through the west column.
+is registered at the west edge. The controls and the write mask are then fanned out through the west
+column, while the address and write data reach the macros over the functional nets of each bank.
 
 * ``mbist_en`` is a request answered by ``mbist_ready``. Before ``mbist_ready`` rises the block closes
   its request ports, drains the pipeline, the store queue, the pending store write, the line-fill
@@ -296,11 +297,38 @@ is registered at the west edge and then fanned out through the west column.
   passes the input register, the macro read, the DOUT capture and the output register.
 * When ``mbist_en`` falls, the tags are initialized again before any access, unless the retain setting
   is on. Retain is how the testbench injects ECC and parity errors through the bus.
-* Read data is taken from the same DOUT capture flops as functional reads, selected by macro number and
-  registered out.
-* Scan is full and muxed (``sg13g2_sdfrbpq``). Chains are stitched by location, seven on ``clk`` and one
-  on ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
-  ``test_mode`` bypasses the reset synchronizers.
+* While ``test_granted`` is 1 (``bist_enable`` at the macros), the core drives each bank's address,
+  line write data, tag write data, tag write mask and ECC write data with the registered memory-test
+  values in place of the arbiter's. Every wrapper ties A_BIST_ADDR to its ``addr`` input and
+  A_BIST_DIN to its ``write_data`` input, and the tag wrapper also ties A_BIST_BM to ``write_mask``.
+  The macro takes all its inputs from the BIST pins while A_BIST_EN is 1, so the functional enables
+  have no effect during the test. The data and ECC macros keep A_BIST_BM on the memory-test mask,
+  because their functional mask is tied high.
+* Read data is taken from the same DOUT capture flops as functional reads. The memory-test port
+  registers a one-hot capture select of 14 bits in macro order, set only in the cycle in which the
+  captures hold the read word. Each bank ANDs the captures of its seven macros with their select bits
+  (tag and ECC words zero-extended) and ORs them into one 64-bit word, so each channel passes at most
+  one word toward the west edge. The port ORs the two bank words into ``mbist_rdata``. Selects 14 and
+  15 set no bit, so their reads return zero.
+
+A read accepted in cycle *t* moves as follows.
+
+=========  ===========================================================================
+cycle      state
+=========  ===========================================================================
+*t+1*      access in the west input registers, at the BIST pins and on the shared nets
+*t+2*      DOUT valid at the macro pins
+*t+3*      word in the capture flops, capture select set
+*t+4*      word in ``mbist_rdata``, held until the next read
+=========  ===========================================================================
+
+For each bank the memory test adds 81 nets of its own (``bist_enable``, ``bist_write``,
+``bist_read``, seven macro selects, seven capture selects and the 64-bit write mask) and returns one
+64-bit word.
+
+Scan is full and muxed (``sg13g2_sdfrbpq``). Chains are stitched by location, seven on ``clk`` and one
+on ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+``test_mode`` bypasses the reset synchronizers.
 
 
 Clocks, resets and modes
@@ -591,3 +619,11 @@ workload run measures the throughput target and gives the activity for power. Tw
 ``make model``, check the bus interface unit messages with the line-fill buffers, the victim line and
 the resets, and the pipeline with its arbitration, store queue, pending store write, bypass and fill
 path. The note *Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
+
+One mutant survives the mutation run: ``victim_busy`` stuck at 1 in the engine's IDLE address
+select. It lets the fill branch load ``bank`` and ``set`` with the fill line's index in the one
+cycle where a buffer's write-back into the victim line starts. The engine stays in IDLE in that
+cycle, because the write-back has priority over the fill, so no bank request or set lock reads the
+index. Every way out of IDLE (mark, repair, fill and walk) loads ``bank`` and ``set`` again through
+its own branch, and from READ to WRITE the two designs hold the same index. No port can see the
+difference, so no test is added for it.

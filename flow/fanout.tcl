@@ -1,32 +1,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CHANNEL OF EACH MACRO
-# Channel A lies between the low data rows, T between the tag and ECC rows, B between the high
-# data rows.
-proc macro_channel {inst} {
-    set name [$inst getName]
-    if {[string match "*_low*" $name]} {
-        return A
-    }
-    if {[string match "*_high*" $name]} {
-        return B
-    }
-    return T
-}
-
-proc macro_bank {inst} {
-    return [expr {[string match "*bank1*" [$inst getName]] ? 1 : 0}]
-}
-
 # MACRO FAN-OUT BY CHANNEL
 # The memory-test bus and each bank's address and enables go to macros in all three channels.
 # A tree that repair builds over those pins runs straight across the macro rows, where no
 # north-south track is free, so the router cannot follow it. Each such net gets one buffer
-# per channel instead, fixed at the channel's mouth: a net of one bank at the spine, a net of
-# both banks (the memory-test bus, which comes down the west column) at the west column. The
-# net then reaches the buffers through the spine or the west column only, and each buffer's
-# output runs along its channel.
+# per bank and channel instead, fixed at the channel's mouth. The odd bank's buffers stand at
+# the spine. The even bank's stand at the spine too, unless the net also serves the odd bank
+# (the memory-test bus, which comes down the west column), and then at the west column. The
+# net reaches the buffers through the spine or the west column only, and each buffer's output
+# runs along its own channel and no further.
 set fanout_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
@@ -36,7 +19,7 @@ foreach net [$block getNets] {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
         if {[string match "*CLK" [[$iterm getMTerm] getName]]} continue
-        dict lappend groups [macro_channel $inst] $iterm
+        dict lappend groups "[macro_bank $inst] [macro_channel $inst]" $iterm
         lappend banks [macro_bank $inst]
     }
     if {[dict size $groups] > 1} {
@@ -110,12 +93,13 @@ set fanout_buffers {}
 foreach entry $fanout_nets {
     lassign $entry net groups banks
     set net_name [$net getName]
-    set mouth [expr {[llength $banks] > 1 ? "west" : [lindex $banks 0]}]
-    dict for {channel iterms} $groups {
+    dict for {key iterms} $groups {
+        lassign $key bank channel
+        set mouth [expr {$bank == 0 && [llength $banks] > 1 ? "west" : $bank}]
         set location [mouth_location $channel $mouth]
         set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins -location $location \
-            -buffer_name macro_fanout_$channel -net_name macro_fanout_${channel}_net]
+            -buffer_name macro_fanout_${bank}_$channel -net_name macro_fanout_${bank}_${channel}_net]
         set inst [$block findInst [get_full_name $buffer]]
         $inst setOrient [row_orient {*}$location]
         $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]

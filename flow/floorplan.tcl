@@ -92,7 +92,7 @@ proc find_macro {master_name args} {
 # Both banks stack six macro rows from the north band down. Rows pair across a channel with
 # their pins facing it (R0 above, MX below) and meet the next pair back to back.
 set north_band 240.0
-set channel 85.0
+set channel 100.0
 set back_to_back 10.0
 set west_column 120.0
 set side_gap 10.5
@@ -106,10 +106,13 @@ set data_width [expr {[[[ord::get_db] findMaster $data_master] getWidth] / doubl
 set tag_width [expr {[[[ord::get_db] findMaster $tag_master] getWidth] / double($dbu)}]
 set ecc_width [expr {[[[ord::get_db] findMaster $ecc_master] getWidth] / double($dbu)}]
 
-# The odd bank ends at the core's east edge, because rows in a narrow strip beyond it would
-# be out of reach of the grid and of the routing. The spine takes the rest of the width.
-set spine [expr {$core_width - $west_column - 2 * $data_width}]
-puts [format "floorplan: west column %.2f um, spine %.2f um" $west_column $spine]
+# The odd bank stops short of the core's east edge by a column for wiring only, so that its
+# channels open east as well as into the spine, as the even bank's open into the west column.
+# With its channels closed to the east the odd bank overflowed global routing at its mouths.
+# The spine takes the rest of the width.
+set east_column 60.0
+set spine [expr {$core_width - $west_column - $east_column - 2 * $data_width}]
+puts [format "floorplan: west column %.2f um, spine %.2f um, east column %.2f um" $west_column $spine $east_column]
 
 set row_tops {}
 set top [expr {$core_y1 - $north_band}]
@@ -131,7 +134,7 @@ foreach bank {0 1} {
         set inner_x [expr {$bank_x0 + $data_width}]
         set direction -1
     } else {
-        set bank_x0 [expr {floor(($core_x1 - $data_width) / 0.48) * 0.48}]
+        set bank_x0 [expr {floor(($core_x1 - $east_column - $data_width) / 0.48) * 0.48}]
         set inner_x $bank_x0
         set direction 1
     }
@@ -186,14 +189,30 @@ foreach inst $macros {
 }
 
 # ROWS
-# Rows are cut under each macro and its halo.
+# Rows are cut under each macro and its halo. In the east column the short pieces of rows
+# beside the macros reach no grid strap, so they are removed, and a blockage keeps cells off
+# the channel rows that cross it.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+set odd_x1 0.0
+foreach inst $macros {
+    set odd_x1 [expr {max($odd_x1, [[$inst getBBox] xMax] / double($dbu))}]
+}
+set stack_top [expr {[lindex $row_tops 0] + $halo}]
+set stack_bottom [expr {[lindex $row_tops 5] - $macro_height - $halo}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= round($odd_x1 * $dbu) && [$box yMin] >= round($stack_bottom * $dbu) && [$box yMax] <= round($stack_top * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+create_blockage -region [list $odd_x1 $stack_bottom $core_x1 $stack_top]
 
 # PLACEMENT BLOCKAGES
 # The space beside the tag and ECC rows opens only onto channel T, so logic placed there
 # would have no way north or south. It is blocked for cells.
 foreach bank {0 1} {
-    set outer_x [expr {$bank == 0 ? $core_x0 + $west_column : $core_x1}]
+    set outer_x [expr {$bank == 0 ? $core_x0 + $west_column : $odd_x1}]
     foreach {row master} [list 2 $tag_master 3 $ecc_master] {
         set bottom [expr {[lindex $row_tops $row] - $macro_height}]
         set row_top [lindex $row_tops $row]
@@ -212,17 +231,46 @@ foreach bank {0 1} {
     }
 }
 
-# The channels open into the west column and the spine, where every channel net turns north
-# or south. Half density in a strip at each mouth leaves room for that wiring and for repair.
+# The channels open into the west column, the spine and the east column, where every channel
+# net turns north or south. Half density in a strip at each mouth leaves room for that wiring
+# and for repair.
 set mouth 30.0
 set even_x0 [expr {$core_x0 + $west_column}]
-set odd_x0 [expr {$core_x1 - $data_width}]
+set odd_x0 [expr {$odd_x1 - $data_width}]
 foreach pair {0 2 4} {
     set channel_top [expr {[lindex $row_tops $pair] - $macro_height - $halo}]
     set channel_bottom [expr {[lindex $row_tops [expr {$pair + 1}]] + $halo}]
-    foreach x [list $even_x0 [expr {$even_x0 + $data_width - $mouth}] $odd_x0] {
+    foreach x [list $even_x0 [expr {$even_x0 + $data_width - $mouth}] $odd_x0 [expr {$odd_x0 + $data_width - $mouth}]] {
         create_blockage -region [list $x $channel_bottom [expr {$x + $mouth}] $channel_top] -max_density 50
     }
+}
+
+# CHANNEL FENCES
+# The three channels of a bank are fenced for that bank's own cells, and no other cell may
+# enter them. Logic of other units placed there left the channel mouths with more nets than
+# they have tracks. One fence per channel would be tighter, but the global placer diverges on
+# fences of a single box here (GPL-0305).
+foreach bank {0 1} {
+    set bank_x0 [expr {$bank == 0 ? $even_x0 : $odd_x0}]
+    set region [odb::dbRegion_create $block bank${bank}_channels]
+    $region setRegionType EXCLUSIVE
+    foreach pair {0 2 4} {
+        set channel_top [expr {[lindex $row_tops $pair] - $macro_height - $halo}]
+        set channel_bottom [expr {[lindex $row_tops [expr {$pair + 1}]] + $halo}]
+        set fence_x0 [expr {ceil(($bank_x0 - $core_x0) / $site_width) * $site_width + $core_x0}]
+        set fence_x1 [expr {floor(($bank_x0 + $data_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+        set fence_y0 [expr {ceil(($channel_bottom - $core_y0) / $row_height) * $row_height + $core_y0}]
+        set fence_y1 [expr {floor(($channel_top - $core_y0) / $row_height) * $row_height + $core_y0}]
+        odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+            [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region bank${bank}_cells]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [string match "u_bank${bank}.*" [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+    puts "floorplan: [llength [$group getInsts]] cells fenced into the channels of bank $bank"
 }
 
 # PINS

@@ -7,6 +7,7 @@ read_constraints
 # loads. Each load gets a tie of its own beside it.
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+join_channel_fences
 
 # MACRO FAN-OUT
 source flow/fanout.tcl
@@ -19,6 +20,15 @@ global_placement -timing_driven -routability_driven -density 0.55
 
 # SCAN CHAINS
 source flow/stitch.tcl
+
+# The fences have served once the cells are spread. The detailed placer often fails inside
+# them, so they are removed before repair and legalizing.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 # PORT BUFFERS
 # scan_en and test_mode are held by case analysis in every mode, which buffer_ports skips.

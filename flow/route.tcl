@@ -31,6 +31,12 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# ANTENNAS
+# Diodes go in on the global routes, and their nets are rerouted incrementally before filler
+# goes in.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+check_placement
+
 # FILL
 # Filler goes in before detailed routing, so the router sees every cell. No decap cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -38,12 +44,8 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-# One iteration only. With the overflow that global routing leaves, the first iteration ends
-# with some 60,000 markers after 20 minutes on ten threads, and later iterations take as long
-# again without clearing the congestion beneath them. Diodes are not added for the same
-# reason: their incremental reroute did not end on this grid.
 puts "route: detailed routing on $threads threads"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 30 -verbose 1
 
 check_antennas -report_file $build/route_antenna.rpt
 write_db $build/route.odb

@@ -68,3 +68,49 @@ proc check_constraints {report} {
         utl::error FLW 1 "check_setup found problems, see $report"
     }
 }
+
+# CHANNELS
+# Channel A lies between the low data rows, T between the tag and ECC rows, B between the high
+# data rows.
+proc macro_channel {inst} {
+    set name [$inst getName]
+    if {[string match "*_low*" $name]} {
+        return A
+    }
+    if {[string match "*_high*" $name]} {
+        return B
+    }
+    return T
+}
+
+proc macro_bank {inst} {
+    return [expr {[string match "*bank1*" [$inst getName]] ? 1 : 0}]
+}
+
+# Puts each tie cell into the channel fence of the bank whose macro or fenced cell it feeds,
+# since ties are made after the fences.
+proc join_channel_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![string match "sg13g2_tie*" [[$inst getMaster] getName]]} continue
+        set group NULL
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set other [$load getInst]
+                if {$other eq $inst} continue
+                if {[[$other getMaster] isBlock]} {
+                    set group [$block findGroup bank[macro_bank $other]_cells]
+                } elseif {[$other getGroup] ne "NULL"} {
+                    set group [$other getGroup]
+                }
+            }
+        }
+        if {$group ne "NULL"} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "fences: $joined tie cells joined"
+}

@@ -16,13 +16,16 @@ foreach library $libraries {
 }
 
 # ELABORATION
-read_slang --top $top -G LFB_COUNT=$::env(LFB_COUNT) {*}[dict get $design files]
+read_slang --keep-hierarchy --top $top -G LFB_COUNT=$::env(LFB_COUNT) {*}[dict get $design files]
 hierarchy -check -top $top
 
 # The RTL's assertions are for simulation only, and OpenROAD cannot read them in a netlist.
 chformal -remove
 
 # GENERIC SYNTHESIS
+# Each bank stays a module of its own until mapping is done, so that its cells keep the prefix
+# u_bank0. or u_bank1. after flattening. The floorplan fences the channels with that prefix.
+setattr -mod -set keep_hierarchy 1 dcu_bank*
 synth -flatten -top $top -noabc
 opt_clean -purge
 
@@ -50,6 +53,13 @@ opt_clean -purge
 setundef -zero
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# FLAT NETLIST
+# Cells of the banks get public names first, since flattening prefixes only public names.
+yosys rename -enumerate -pattern cell_% dcu_bank*/t:*
+setattr -mod -unset keep_hierarchy dcu_bank*
+flatten
 opt_clean -purge
 check -assert
 

@@ -101,7 +101,8 @@ module dcu #(
     logic [7:0]                bist_addr;
     logic [63:0]               bist_write_data;
     logic [63:0]               bist_write_mask;
-    logic [671:0]              capture_data;
+    logic [13:0]               capture_select;
+    logic [1:0][63:0]          bank_bist_read_data;
 
     // CONTROL
     logic                      init_active;
@@ -194,6 +195,11 @@ module dcu #(
     logic [1:0]                bank_read_store;
     logic [1:0]                bank_read_engine;
     logic [1:0][27:0]          access_line;
+    logic [1:0][7:0]           macro_addr;
+    logic [1:0][47:0]          macro_tag_write_data;
+    logic [1:0][47:0]          macro_tag_write_mask;
+    logic [1:0][127:0]         macro_line_write_data;
+    logic [1:0][15:0]          macro_ecc_write_data;
 
     logic [1:0][18:0]          lookup_tag;
     logic [1:0]                force_way_valid;
@@ -333,7 +339,9 @@ module dcu #(
         .bist_addr       (bist_addr),
         .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask),
-        .capture_data    (capture_data)
+        .capture_select  (capture_select),
+        .even_read_data  (bank_bist_read_data[0]),
+        .odd_read_data   (bank_bist_read_data[1])
     );
 
     dcu_control u_control (
@@ -597,25 +605,45 @@ module dcu #(
         end
     end
 
+    // MEMORY-TEST WRITE PATH
+    // While granted, the memory-test address and write data replace the functional values. The
+    // wrappers wire the same nets to the BIST pins, so no second address and data bus enters the channels.
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            if (bist_enable) begin
+                macro_addr[bank] = bist_addr;
+                macro_tag_write_data[bank] = bist_write_data[47:0];
+                macro_tag_write_mask[bank] = bist_write_mask[47:0];
+                macro_line_write_data[bank] = {bist_write_data, bist_write_data};
+                macro_ecc_write_data[bank] = bist_write_data[15:0];
+            end else begin
+                macro_addr[bank] = bank_addr[bank];
+                macro_tag_write_data[bank] = bank_tag_write_data[bank];
+                macro_tag_write_mask[bank] = bank_tag_write_mask[bank];
+                macro_line_write_data[bank] = bank_line_write_data[bank];
+                macro_ecc_write_data[bank] = bank_ecc_write_data[bank];
+            end
+        end
+    end
+
     // BANKS
     dcu_bank u_bank0 (
         .clk             (clk),
-        .addr            (bank_addr[0]),
+        .addr            (macro_addr[0]),
         .read            (bank_read[0]),
         .tag_write       (bank_tag_write[0]),
-        .tag_write_data  (bank_tag_write_data[0]),
-        .tag_write_mask  (bank_tag_write_mask[0]),
+        .tag_write_data  (macro_tag_write_data[0]),
+        .tag_write_mask  (macro_tag_write_mask[0]),
         .way_write       (bank_way_write[0]),
-        .line_write_data (bank_line_write_data[0]),
-        .ecc_write_data  (bank_ecc_write_data[0]),
+        .line_write_data (macro_line_write_data[0]),
+        .ecc_write_data  (macro_ecc_write_data[0]),
         .bist_enable     (bist_enable),
         .bist_select     (bist_select[6:0]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask),
-        .capture_data    (capture_data[335:0]),
+        .capture_select  (capture_select[6:0]),
+        .bist_read_data  (bank_bist_read_data[0]),
         .lookup_tag      (lookup_tag[0]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[0]),
@@ -634,22 +662,21 @@ module dcu #(
 
     dcu_bank u_bank1 (
         .clk             (clk),
-        .addr            (bank_addr[1]),
+        .addr            (macro_addr[1]),
         .read            (bank_read[1]),
         .tag_write       (bank_tag_write[1]),
-        .tag_write_data  (bank_tag_write_data[1]),
-        .tag_write_mask  (bank_tag_write_mask[1]),
+        .tag_write_data  (macro_tag_write_data[1]),
+        .tag_write_mask  (macro_tag_write_mask[1]),
         .way_write       (bank_way_write[1]),
-        .line_write_data (bank_line_write_data[1]),
-        .ecc_write_data  (bank_ecc_write_data[1]),
+        .line_write_data (macro_line_write_data[1]),
+        .ecc_write_data  (macro_ecc_write_data[1]),
         .bist_enable     (bist_enable),
         .bist_select     (bist_select[13:7]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask),
-        .capture_data    (capture_data[671:336]),
+        .capture_select  (capture_select[13:7]),
+        .bist_read_data  (bank_bist_read_data[1]),
         .lookup_tag      (lookup_tag[1]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[1]),

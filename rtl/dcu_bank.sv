@@ -19,10 +19,9 @@ module dcu_bank
     input  logic [6:0]   bist_select,
     input  logic         bist_write,
     input  logic         bist_read,
-    input  logic [7:0]   bist_addr,
-    input  logic [63:0]  bist_write_data,
     input  logic [63:0]  bist_write_mask,
-    output logic [335:0] capture_data,
+    input  logic [6:0]   capture_select,
+    output logic [63:0]  bist_read_data,
 
     // SEL STAGE
     input  logic [18:0]  lookup_tag,
@@ -57,6 +56,10 @@ module dcu_bank
     logic [15:0] capture_ecc_way0;
     logic [15:0] capture_ecc_way1;
 
+    (* keep *) logic [63:0] low_channel_read_data;     // channel A
+    (* keep *) logic [63:0] tag_channel_read_data;     // channel T
+    (* keep *) logic [63:0] high_channel_read_data;    // channel B
+
     logic [1:0]  replaceable;
     logic [1:0]  empty_way;
     logic        victim_way;
@@ -75,8 +78,6 @@ module dcu_bank
         .bist_select     (bist_select[0]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask)
     );
 
@@ -93,8 +94,6 @@ module dcu_bank
         .bist_select     (bist_select[1]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask)
     );
 
@@ -111,8 +110,6 @@ module dcu_bank
         .bist_select     (bist_select[2]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask)
     );
 
@@ -129,8 +126,6 @@ module dcu_bank
         .bist_select     (bist_select[3]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask)
     );
 
@@ -147,10 +142,7 @@ module dcu_bank
         .bist_enable     (bist_enable),
         .bist_select     (bist_select[4]),
         .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data[47:0]),
-        .bist_write_mask (bist_write_mask[47:0])
+        .bist_read       (bist_read)
     );
 
     sram_ecc u_ecc_way0 (
@@ -166,8 +158,6 @@ module dcu_bank
         .bist_select     (bist_select[5]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data[15:0]),
         .bist_write_mask (bist_write_mask[15:0])
     );
 
@@ -184,8 +174,6 @@ module dcu_bank
         .bist_select     (bist_select[6]),
         .bist_write      (bist_write),
         .bist_read       (bist_read),
-        .bist_addr       (bist_addr),
-        .bist_write_data (bist_write_data[15:0]),
         .bist_write_mask (bist_write_mask[15:0])
     );
 
@@ -202,8 +190,17 @@ module dcu_bank
         capture_ecc_way1 <= dout_ecc_way1;
     end
 
-    assign capture_data = {capture_ecc_way1, capture_ecc_way0, capture_tag,
-                           capture_way1_high, capture_way1_low, capture_way0_high, capture_way0_low};
+    // MEMORY-TEST READ
+    // Each channel ORs its own selected captures into one word, and only these three words leave
+    // the channels. keep stops synthesis from merging the OR trees across channels.
+    assign low_channel_read_data = ({64{capture_select[0]}} & capture_way0_low)
+                                 | ({64{capture_select[2]}} & capture_way1_low);
+    assign tag_channel_read_data = ({64{capture_select[4]}} & {16'h0000, capture_tag})
+                                 | ({64{capture_select[5]}} & {48'h0, capture_ecc_way0})
+                                 | ({64{capture_select[6]}} & {48'h0, capture_ecc_way1});
+    assign high_channel_read_data = ({64{capture_select[1]}} & capture_way0_high)
+                                  | ({64{capture_select[3]}} & capture_way1_high);
+    assign bist_read_data = low_channel_read_data | tag_channel_read_data | high_channel_read_data;
 
     // TAG CHECK
     assign entry[0] = capture_tag[23:0];

@@ -21,15 +21,15 @@ module mbist_port (
     output logic [7:0]   bist_addr,
     output logic [63:0]  bist_write_data,
     output logic [63:0]  bist_write_mask,
-    input  logic [671:0] capture_data     // macro 0 from bit 0, each at its own width
+    output logic [13:0]  capture_select,      // one-hot, in the cycle the captures hold the read word
+    input  logic [63:0]  even_read_data,
+    input  logic [63:0]  odd_read_data
 );
 
     logic [3:0]  access_sel;
     logic        read_dout;
     logic [3:0]  sel_dout;
     logic        read_captured;
-    logic [3:0]  sel_captured;
-    logic [63:0] read_selected;
 
     // REQUEST AND READY
     // A new request waits until the core has dropped its grant from the previous one.
@@ -78,40 +78,32 @@ module mbist_port (
             read_dout <= 1'b0;
             sel_dout <= 4'h0;
             read_captured <= 1'b0;
-            sel_captured <= 4'h0;
         end else begin
             read_dout <= bist_read;
             sel_dout <= access_sel;
             read_captured <= read_dout;
-            sel_captured <= sel_dout;
         end
     end
 
-    always_comb begin
-        case (sel_captured)
-            4'd0: read_selected = capture_data[63:0];
-            4'd1: read_selected = capture_data[127:64];
-            4'd2: read_selected = capture_data[191:128];
-            4'd3: read_selected = capture_data[255:192];
-            4'd4: read_selected = {16'h0000, capture_data[303:256]};
-            4'd5: read_selected = {48'h0, capture_data[319:304]};
-            4'd6: read_selected = {48'h0, capture_data[335:320]};
-            4'd7: read_selected = capture_data[399:336];
-            4'd8: read_selected = capture_data[463:400];
-            4'd9: read_selected = capture_data[527:464];
-            4'd10: read_selected = capture_data[591:528];
-            4'd11: read_selected = {16'h0000, capture_data[639:592]};
-            4'd12: read_selected = {48'h0, capture_data[655:640]};
-            4'd13: read_selected = {48'h0, capture_data[671:656]};
-            default: read_selected = 64'h0;
-        endcase
+    // CAPTURE SELECT
+    // The select is held at zero outside reads, so the banks' AND-OR trees stay quiet in
+    // functional operation. Selects 14 and 15 set no bit and read back zero.
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            capture_select <= 14'h0000;
+        end else begin
+            capture_select <= 14'h0000;
+            if (read_dout && sel_dout < 4'd14) begin
+                capture_select[sel_dout] <= 1'b1;
+            end
+        end
     end
 
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             mbist_rdata <= 64'h0;
         end else if (read_captured) begin
-            mbist_rdata <= read_selected;
+            mbist_rdata <= even_read_data | odd_read_data;
         end
     end
 

@@ -13,8 +13,6 @@ module sram_data (
     input  logic         bist_select,
     input  logic         bist_write,
     input  logic         bist_read,
-    input  logic [7:0]   bist_addr,
-    input  logic [63:0]  bist_write_data,
     input  logic [63:0]  bist_write_mask
 );
 
@@ -26,7 +24,10 @@ module sram_data (
     assign bist_write_access = bist_select & bist_write;
     assign bist_read_access = bist_select & bist_read;
 
-    // A_DLY is tied high as the macro's datasheet recommends
+    // A_DLY is tied high as the macro's datasheet recommends.
+    // The BIST address and data pins share the functional nets, which the core drives with the
+    // memory-test values while bist_enable is high. A_BIST_BM keeps its own input because the
+    // core ties the functional mask high.
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (enable),
@@ -42,8 +43,8 @@ module sram_data (
         .A_BIST_MEN  (bist_access),
         .A_BIST_WEN  (bist_write_access),
         .A_BIST_REN  (bist_read_access),
-        .A_BIST_ADDR (bist_addr),
-        .A_BIST_DIN  (bist_write_data),
+        .A_BIST_ADDR (addr),
+        .A_BIST_DIN  (write_data),
         .A_BIST_BM   (bist_write_mask)
     );
 

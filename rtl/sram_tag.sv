@@ -12,10 +12,7 @@ module sram_tag (
     input  logic         bist_enable,
     input  logic         bist_select,
     input  logic         bist_write,
-    input  logic         bist_read,
-    input  logic [7:0]   bist_addr,
-    input  logic [47:0]  bist_write_data,
-    input  logic [47:0]  bist_write_mask
+    input  logic         bist_read
 );
 
     logic bist_access;
@@ -26,7 +23,9 @@ module sram_tag (
     assign bist_write_access = bist_select & bist_write;
     assign bist_read_access = bist_select & bist_read;
 
-    // A_DLY is tied high as the macro's datasheet recommends
+    // A_DLY is tied high as the macro's datasheet recommends.
+    // The BIST address, data and mask pins share the functional nets, which the core drives
+    // with the memory-test values while bist_enable is high.
     RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (enable),
@@ -42,9 +41,9 @@ module sram_tag (
         .A_BIST_MEN  (bist_access),
         .A_BIST_WEN  (bist_write_access),
         .A_BIST_REN  (bist_read_access),
-        .A_BIST_ADDR (bist_addr),
-        .A_BIST_DIN  (bist_write_data),
-        .A_BIST_BM   (bist_write_mask)
+        .A_BIST_ADDR (addr),
+        .A_BIST_DIN  (write_data),
+        .A_BIST_BM   (write_mask)
     );
 
 endmodule
