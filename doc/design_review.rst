@@ -310,7 +310,7 @@ interface note.
 Physical findings
 -----------------
 
-The first routing attempt found a fault in the floorplan that the plan's review did not count.
+The first routing attempts found two faults in the floorplan that the plan's review did not count.
 
 .. list-table::
    :header-rows: 1
@@ -329,15 +329,76 @@ The first routing attempt found a fault in the floorplan that the plan's review 
        the spine holds, and the placer also fills the spine with logic. Global routing ended at
        29,064 overflow.
      - serious
-     - Open. The grid's Metal5 straps left the rows, which gave back the Metal2 and Metal4 tracks
-       under their via stacks. Macro nets that reach several channels (the memory-test bus, each
-       bank's address and enables) got one buffer per channel at the channel's mouth, and
-       placement became routability driven. Overflow fell from 123,058 to 22,257, nearly all of it
-       over the macros. The six east-west rows leave 646 um of the width for vertical wiring,
-       which is too little. A trial with the macros in north-south columns routed worse (47,983
-       overflow, placed setup -1.80 ns), so the next attempt must cut the vertical demand itself:
-       fewer nets between channels, and logic kept out of the spine's tracks.
+     - The grid's Metal5 straps left the rows, which gave back the Metal2 and Metal4 tracks under
+       their via stacks. Macro nets that reach several channels got one buffer per channel at the
+       channel's mouth, and placement became routability driven. Overflow fell from 123,058 to
+       16,678. A trial with the macros in north-south columns routed worse (47,983 overflow,
+       placed setup -1.80 ns). The overflow that was left lay at the channel mouths, see the next
+       row.
      - global route runs (runs record *First global route*)
+   * - Channel mouths
+     - A channel's nets reach the rest of the block only through its two mouths, about 380
+       tracks each at 85 um. On the first routed pass 840 to 890 nets left each even-bank channel
+       and 390 to 680 each odd-bank channel, whose east end was the core edge. The largest groups
+       were the memory-test write data and mask (128 nets into every channel, twice for the even
+       bank because the odd bank's copies ran through it), the 672 capture bits running to the
+       read mux at the west edge, and cells of other units that the placer had put into the
+       channels. When the mouths were full, the router ran nets straight across the macros.
+     - serious
+     - RTL: the macros' BIST address and write data use the functional address and write-data
+       nets, which carry the memory-test values while the test is granted, and each channel ORs
+       its captures into one read word. Flow: each bank's cells are fenced into its channels
+       during global placement, fan-out buffers are per bank and channel, channels grow to
+       100 um, and a 60 um column for wiring only opens the odd bank's channels to the east.
+       A trial placement without the east column routed globally to 1,225 overflow, all at the
+       odd bank's mouths.
+     - global route runs (runs record *Channel mouths*)
+
+
+Review of the channel-mouth change
+----------------------------------
+
+The change above was reviewed by an engineer who had not worked on it, from the requirements,
+the specification and the change itself. The memory-test cases (masked writes to each macro
+type, reads of every macro and of selects 14 and 15, back-to-back accesses, the hand-over cycles
+with and without retain, a reset during the test) were worked through the RTL and the SRAM model
+and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Floorplan check bounds
+     - The CI floorplan check still held channels to 80-90 um, so it failed on every channel of
+       100 um.
+     - serious
+     - The check holds channels to 95-105 um.
+     - make check-floorplan
+   * - Fence does not hold the bank cells
+     - The placer takes one fence for a bank's three channels as a single region that also
+       covers the macros between them. After global placement 738 of bank 0's 2,281 cells lay
+       outside the channel boxes, 732 of them over a macro or its halo, and the detailed placer
+       then moved them to the nearest free rows. The fenced placement also took 4,500 iterations
+       against 452, with 69% routability inflation.
+     - minor
+     - Open. Fences of one box per channel make the global placer diverge (GPL-0305), and a
+       trial that moved the bank cells back into their channels after global placement cut
+       overflow from 1,225 to 974 but lost 1.2 ns of placed setup slack. The stage does not yet
+       check where the bank cells end up.
+     - global route runs (runs record *Channel mouths*)
+   * - Buffers made during global placement
+     - Timing-driven placement keeps the buffers that its repair inserts. None of them joins a
+       fence, so 371 buffers driving bank cells sat inside the channels and 363 outside, and
+       the nets of the latter leave the channel and come back.
+     - minor
+     - Open. The fences are removed before legalizing, so the buffers inside the channels stay
+       legal. The nets of the buffers outside are counted in the mouth figures.
+     - global route runs (runs record *Channel mouths*)
 
 
 Protocol model findings

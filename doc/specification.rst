@@ -404,7 +404,7 @@ Floorplan
 ---------
 
 Every macro has its pins on one long edge and blocks Metal1 to Metal4, so the floorplan pairs the macro
-rows across channels and keeps every north-south signal in the spine or the west column.
+rows across channels and keeps every north-south signal in the spine and the two side columns.
 
 Size
 ~~~~
@@ -413,33 +413,33 @@ The macros take 999,650 um² (8 x 93,180 for data, 2 x 70,850 for tags, 4 x 28,1
 cells are estimated at 620,000 um² after scan, clock tree and repair, about 20.7 um² per cell at 30,000
 cells. At 53% utilization the core needs 1,619,650 / 0.53 = 3.06 mm², which at 3:2 is 2,141 x 1,427 um.
 
-The stack of rows sets the height. Six macro rows (6 x 118.78 = 712.7 um), three channels of 85 um, two
-back-to-back gaps of 10 um, a 240 um north band and a 190 um south band add up to 1,417.7 um. We
-round the core up to 2,160 x 1,440 um (3,110,400 um², 52.1% utilization), which leaves 22.3 um of
-height, given to the south band. The die adds a 10 um margin on every side for the pins, 2,180 x
-1,460 um.
+The stack of rows sets the height. Six macro rows (6 x 118.78 = 712.7 um), three channels of 100 um,
+two back-to-back gaps of 10 um and a 240 um north band leave the rest to the south band. The
+floorplan script scales the core from the synthesized netlist at the same 3:2 ratio, and the
+netlist of the channel-mouth change gives a core of 2,235.84 x 1,493.10 um (1.497). The die adds
+about 10 um on every side for the pins.
 
 Rows and channels
 ~~~~~~~~~~~~~~~~~
 
-Heights are measured from the south edge of the core, before snapping to the placement grid.
+Heights are measured from the south edge of the core of that floorplan.
 
 ==========================================  =================  =========  ===========
 region                                      y (um)             height     orientation
 ==========================================  =================  =========  ===========
-north band                                  1,200.00-1,440.00  240.00
-row 1: data way 0 low                       1,081.22-1,200.00  118.78     R0
-channel A                                   996.22-1,081.22    85.00
-row 2: data way 1 low                       877.44-996.22      118.78     MX
-back-to-back gap                            867.44-877.44      10.00
-row 3: tag                                  748.66-867.44      118.78     R0
-channel T                                   663.66-748.66      85.00
-row 4: ECC way 0 and way 1, side by side    544.88-663.66      118.78     MX
-back-to-back gap                            534.88-544.88      10.00
-row 5: data way 0 high                      416.10-534.88      118.78     R0
-channel B                                   331.10-416.10      85.00
-row 6: data way 1 high                      212.32-331.10      118.78     MX
-south band                                  0.00-212.32        212.32
+north band                                  1,253.10-1,493.10  240.00
+row 1: data way 0 low                       1,134.32-1,253.10  118.78     R0
+channel A                                   1,034.32-1,134.32  100.00
+row 2: data way 1 low                       915.54-1,034.32    118.78     MX
+back-to-back gap                            905.54-915.54      10.00
+row 3: tag                                  786.76-905.54      118.78     R0
+channel T                                   686.76-786.76      100.00
+row 4: ECC way 0 and way 1, side by side    567.98-686.76      118.78     MX
+back-to-back gap                            557.98-567.98      10.00
+row 5: data way 0 high                      439.20-557.98      118.78     R0
+channel B                                   339.20-439.20      100.00
+row 6: data way 1 high                      220.42-339.20      118.78     MX
+south band                                  0.00-220.42        220.42
 ==========================================  =================  =========  ===========
 
 In R0 a macro's pins face south and in MX north, so each pair of rows faces its channel. Way 0 and way 1
@@ -450,33 +450,49 @@ side, so their way select carries a hop of one ECC macro width (237 um), which i
 ==========================  ==================  =========
 column                      x (um)              width
 ==========================  ==================  =========
-west column                 0-110               110.00
+west column                 0-120.00            120.00
 even bank                   120.00-904.48       784.48
-spine                       904.48-1,365.52     461.04
-odd bank                    1,365.52-2,150.00   784.48
+spine                       904.48-1,391.04     486.56
+odd bank                    1,391.04-2,175.52   784.48
+east column                 2,175.52-2,235.84   60.32
 ==========================  ==================  =========
 
-The odd bank is the mirror image of the even bank about the spine's centre line (MY and R180). The tag
-and the ECC macros sit against the spine. The pockets beside them (178 um beside the tag and 301 um
-beside the ECC macros, after halos) are closed to the north and south by the full-width data rows and
-are reached only through channel T, so they take the LRU flops of their bank.
+The odd bank is the mirror image of the even bank about the spine's centre line. The tag and the
+ECC macros sit against the spine. The pockets beside them are closed to the north and south by the
+full-width data rows, so they are blocked for cells.
 
-Halos are 20 um on a macro's pin edge and 10 um on the other edges. A channel of 85 um therefore keeps
-45 um of rows for the capture flops and way select (11 rows of 3.78 um), the 10 um back-to-back gaps
-hold no cells and carry the grid, and the spine keeps 441 um of rows between its halos.
+The east column holds no cells. Its short row pieces beside the macros would reach no grid strap,
+so they are removed, and a blockage keeps cells off the channel rows that cross it. It carries
+wiring between the odd bank's channels and the bands, as the west column does for the even bank.
+
+Halos are 10 um on every macro edge. A channel of 100 um therefore keeps 80 um of rows (21 rows of
+3.78 um) for the capture flops, the way select and the read word of the memory test. The 10 um
+back-to-back gaps hold no cells and carry the grid.
+
+Channel fences
+~~~~~~~~~~~~~~
+
+A channel reaches the rest of the block only through its mouths, about 470 tracks each on Metal3
+and Metal5 at 100 um. Each bank's own cells (DOUT capture, tag check, way select, memory-test read
+word) are therefore fenced into that bank's three channels during global placement, and no other
+cell may enter them. Synthesis keeps the bank module whole through mapping, so its cells carry the
+bank's instance prefix. The fences are removed before legalizing, because the detailed placer often
+fails inside them. Macro nets that reach several channels (the memory-test mask and enables, each
+bank's address and enables) get one buffer per bank and channel at the channel's mouth.
 
 Bands and routing
 ~~~~~~~~~~~~~~~~~
 
-Over a macro only Metal5 is free, and it runs east-west. Every north-south signal uses the spine or the
-west column, which have Metal2 and Metal4 at a 0.48 um pitch.
+Over a macro only Metal5 is free, and it runs east-west. Every north-south signal uses the spine, the
+west column or the east column, which have Metal2 and Metal4 at a 0.48 um pitch.
 
 * The north band holds the request registers, arbitration, the store pipeline, the aligners and the
   output flops, with the ring node at its west end.
 * The south band holds the line-fill buffers, the victim line, the victim corrector and the bus
   interface unit ports.
-* The west column holds the memory-test registers and scan ports and carries the memory-test fan-out,
-  about 207 nets on 458 vertical tracks (45%).
+* The west column holds the memory-test registers and scan ports. The memory-test address and
+  write data join the functional nets at the arbiter's outputs, so the west column carries only the
+  write mask, the selects and the two read words to the even bank's channels.
 * The spine carries the selected lines from the channels to the aligners, the write data from the
   pending store write and the line-fill buffers, and the addresses and enables, about 1,000 nets on
   1,840 vertical tracks (estimate).
@@ -606,6 +622,11 @@ The RTL is frozen at commit 1877795, the store-queue change that the clock tree'
 called for. From then on an RTL change needs a reason from a report, a review or a failing test,
 and the change and its reason are recorded in the design review. The bench's coverage is part of
 CI from the freeze on.
+
+One change has followed, at commit d732b00: the memory-test address and write data share the
+functional nets, and each channel sends one read word to the memory-test port. Global routing
+called for it (design review, *Channel mouths*). The RTL of that commit is the frozen RTL that
+the ECO revision must stay equivalent to.
 
 
 Verification

@@ -27,3 +27,7 @@ groute_first_pass,540e78f,global route,-8.486,-3419.94,-1.126,16678,,
 route_first_pass,540e78f,detailed route (1 iteration) and sign-off,-6.365,-3606,-1.296,,51237,
 place_columns_trial,2168ee1*,detailed placement,-1.80,-105.12,,,,
 groute_columns_trial,2168ee1*,global route (placement),,,,47983,,
+place_bank_fences_trial,b6bd911*,detailed placement,-0.58,-15.72,,,,1869628
+groute_bank_fences_trial,b6bd911*,global route (placement),,,,1225,,
+place_channel_moves_trial,b6bd911*,detailed placement,-1.78,-40.95,,,,1863456
+groute_channel_moves_trial,b6bd911*,global route (placement),,,,974,,
