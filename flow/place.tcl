@@ -14,9 +14,10 @@ source flow/fanout.tcl
 
 # GLOBAL PLACEMENT
 # A target density of 0.55 leaves room beside the macro pins and the port registers for the
-# buffers that repair and hold fixing will add. The router's estimate spreads the cells where
-# nets pile up at the channel mouths.
-global_placement -timing_driven -routability_driven -density 0.55
+# buffers that repair and hold fixing will add. Routability-driven placement, which served
+# while the channel mouths overflowed, inflated the cells by 69% inside the fences and cost
+# 0.6 ns of placed setup slack, so it is off.
+global_placement -timing_driven -density 0.55
 
 # SCAN CHAINS
 source flow/stitch.tcl
