@@ -3,8 +3,11 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Clock nets keep to Metal4 and Metal5, as the tree was estimated.
-set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+# Clock nets keep to Metal4 and Metal5, as the tree was estimated. Signal wires start at
+# Metal2: Metal1 holds the cells' pins and rails, and the global routes that it took on a grid
+# without overflow left 54,000 markers after the first detailed iteration, most of them shorts
+# on Metal1 and Metal2. The detailed router still uses Metal1 to reach pins.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_wire_rc -clock -layer Metal4
 
 proc report_corners {stage} {
@@ -17,12 +20,9 @@ proc report_corners {stage} {
 }
 
 # GLOBAL ROUTE
-# Metal1 carries the rails and the cells' pins, so it takes only short jumps. North-south
-# tracks are scarce, since over the macros only Metal5 is free and it runs east-west, so Metal2
-# and Metal4 keep little in reserve (0.4 and 0.1 left 28% more overflow). Overflow that the
-# iterations leave goes on to the detailed router, and what it cannot resolve stands in the
-# routing check as markers.
-set_global_routing_layer_adjustment Metal1 0.8
+# North-south tracks are scarce, since over the macros only Metal5 is free and it runs
+# east-west, so Metal2 and Metal4 keep little in reserve (0.4 and 0.1 left 28% more overflow
+# on the first pass).
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.0
@@ -44,8 +44,9 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
+# Ten iterations at most, so that the stage ends with a database to judge.
 puts "route: detailed routing on $threads threads"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 10 -verbose 1
 
 check_antennas -report_file $build/route_antenna.rpt
 write_db $build/route.odb
