@@ -73,3 +73,44 @@ takes about ten times the iterations of an unfenced one.
 
 Not checked in these trials: the clock tree, detailed routing and sign-off. The first full run
 of d732b00 is recorded in runs/runs.csv.
+
+First full run of the change
+----------------------------
+
+The flow of bc0cabd (placement without routability-driven inflation) ran from synthesis to the
+views on 6 to 14 threads, with the route stage of 29d300d. The tree and its repair left slow
+setup at -0.467 ns (estimate). Global routing of the treed database had no overflow::
+
+    Total          2412674        789345           32.72%             0 /  0 /  0
+    global route: slow setup WNS -1.591 TNS -159.640, hold WNS -0.344 TNS -4.452 ns
+
+With signals allowed on Metal1 (the stage of bc0cabd) the global route was also clean, but
+the detailed router stalled: 54,067, 33,419 and 32,932 markers after three iterations, nearly
+all Metal1 and Metal2 shorts. That run was stopped. With signals on Metal2 to Metal5 it took
+eleven iterations in 64 minutes on 14 threads::
+
+    51,422  35,458  33,893  8,044  4,405  2,431  1,784  1,333  977  897  424
+    Short Metal2 199, Metal Spacing Metal2 182, Short Metal3 18, Metal4 12, Metal5 2
+
+A trial that kept more reserve in global routing (0.65, 0.5, 0.15 and 0.15 on Metal2 to
+Metal5) overflowed by 8,197 and was stopped.
+
+A sign-off subset on the routed database (run route_metal2: placement, equiv, parasitics,
+antenna, electrical, slack) passed placement, equiv and parasitics and gave:
+
+========================================  ===============================================
+item                                      figure
+========================================  ===============================================
+setup, func, slow                         -1.936 ns, 1,260 of 13,700 endpoints
+hold, func, fast                          -0.148 ns, 83 endpoints
+slew at slow                              1,877 pins over 0.9 ns, worst 2.551 ns
+capacitance                               11 pins over, worst 401 fF on a buf_1 output
+antenna                                   133 nets, most just over a ratio of 200 on Metal4
+========================================  ===============================================
+
+The slow paths and the slew misses sit on long nets driven by single-drive cells, among them
+bank cells that global placement left over the macros and the detailed placer then moved out
+of their channels (design review, *Fence does not hold the bank cells*). The flow's own
+extraction for the views read the slow corner at -13.667 ns, far from sign-off's figure, and
+was not looked into. Not run on this database: the routing, clocks, gatesim, drc, lvs, power and
+ir groups of sign-off, and the project's own scripts. No repair stage after routing exists yet.

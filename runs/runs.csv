@@ -31,3 +31,12 @@ place_bank_fences_trial,b6bd911*,detailed placement,-0.58,-15.72,,,,1869628
 groute_bank_fences_trial,b6bd911*,global route (placement),,,,1225,,
 place_channel_moves_trial,b6bd911*,detailed placement,-1.78,-40.95,,,,1863456
 groute_channel_moves_trial,b6bd911*,global route (placement),,,,974,,
+place_no_routability,bc0cabd,detailed placement,0.000,0.00,,,,1816762
+groute_no_routability_trial,bc0cabd,global route (placement),,,,0,,
+cts_channel_mouths,bc0cabd,clock tree and repair (estimate),-0.467,-4.02,0.028,,,
+groute_metal1,bc0cabd,global route (Metal1 to Metal5),-1.507,-148.67,-0.241,0,,
+droute_metal1,bc0cabd,detailed route stopped after 3 iterations,,,,,32932,
+groute_reserve_trial,bc0cabd*,global route (adjustments 0.65 0.5 0.15 0.15),-8.488,-5323.68,-5.410,8197,,
+groute_metal2,29d300d,global route (Metal2 to Metal5),-1.591,-159.64,-0.285,0,,
+droute_metal2,29d300d,detailed route (11 iterations),,,,,424,
+signoff_subset_route_metal2,29d300d,sign-off subset on the routed database,-1.936,-576.1,-0.148,0,424,
