@@ -96,7 +96,8 @@ A trial that kept more reserve in global routing (0.65, 0.5, 0.15 and 0.15 on Me
 Metal5) overflowed by 8,197 and was stopped.
 
 A sign-off subset on the routed database (run route_metal2: placement, equiv, parasitics,
-antenna, electrical, slack) passed placement, equiv and parasitics and gave:
+gatesim, clocks, routing, antenna, electrical, slack) passed placement, equiv, parasitics,
+gatesim and clocks (their pending rows were then removed) and gave:
 
 ========================================  ===============================================
 item                                      figure
@@ -106,11 +107,11 @@ hold, func, fast                          -0.148 ns, 83 endpoints
 slew at slow                              1,877 pins over 0.9 ns, worst 2.551 ns
 capacitance                               11 pins over, worst 401 fF on a buf_1 output
 antenna                                   133 nets, most just over a ratio of 200 on Metal4
+routing                                   4 of 12 items, 424 markers and 65 shorts
 ========================================  ===============================================
 
 The slow paths and the slew misses sit on long nets driven by single-drive cells, among them
 bank cells that global placement left over the macros and the detailed placer then moved out
 of their channels (design review, *Fence does not hold the bank cells*). The flow's own
 extraction for the views read the slow corner at -13.667 ns, far from sign-off's figure, and
-was not looked into. Not run on this database: the routing, clocks, gatesim, drc, lvs, power and
-ir groups of sign-off, and the project's own scripts. No repair stage after routing exists yet.
+was not looked into. Not run on this database: the drc, lvs, power and ir groups of sign-off, and the project's own scripts. No repair stage after routing exists yet.

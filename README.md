@@ -29,10 +29,10 @@ is declared at commit 1877795, with one recorded change at d732b00.
 | protocol models (`make model`) | both pass; four findings in the specification |
 | RTL at full size, `LFB_COUNT` = 2 | frozen at 1877795; the memory-test path changed at d732b00 for routing |
 | testbench (12 runs), coverage, mutants | pass in `signoff`; coverage 100% of the points left after four written exclusions, one mutant survivor argued in the specification |
-| gate-level runs | fixed in the bench (b6bd911); 48 of 48 pass on the first pass netlist outside sign-off |
+| gate-level runs | pass in `signoff` gatesim on 29d300d, after the bench fix of b6bd911 |
 | constraints, func and shift | `signoff` passes sdc, constrained, exceptions (540e78f) |
 | flow: synthesis to GDS and views | done; global routing has no overflow, detailed routing ends at 424 markers |
-| whole sign-off run | last completed on 540e78f with SIGNOFF FAIL (17 groups pass); on 29d300d a subset (placement, equiv, parasitics pass; antenna 133 nets, electrical, slack open) |
+| whole sign-off run | last completed on 540e78f with SIGNOFF FAIL (17 groups pass); on 29d300d a subset: placement, equiv, parasitics, gatesim and clocks pass; routing, antenna, electrical and slack open |
 | timing after routing (29d300d) | not closed: sign-off's slow setup WNS -1.936 ns, fast hold WNS -0.148 ns |
 | own scripts on the final netlist | last run on 540e78f: scan shift and four-state pass, insertion delay fails, the rest did not run |
 | ECO revision (60 ps hold, 0.6 ns transition), hand-off release | not started |
