@@ -115,8 +115,11 @@ lfb-count:
 # SIGN-OFF
 # Rebuilds the layout from the checkout, runs the whole sign-off and then the project's own
 # scripts. A miss of either fails the target; listed misses stand in signoff/pending.
+# SIGNOFF_ARGS passes flags on, such as --record to write runs/signoff.csv from this run.
+SIGNOFF_ARGS ?= -j $(SIGNOFF_JOBS)
+SIGNOFF_JOBS ?= 10
 signoff: views
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
 
 # CI

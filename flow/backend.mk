@@ -32,7 +32,7 @@ views: $(VIEWS)/done
 $(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
 $(BUILD)/route.digest: flow/route.tcl $(SETTINGS) $(BUILD)/cts.odb
 $(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/route.odb
-$(BUILD)/views.digest: flow/views.tcl $(SETTINGS) $(BUILD)/final.odb
+$(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/final.odb
 
 # STAGES
 $(BUILD)/cts.odb: $(BUILD)/cts.digest

@@ -33,9 +33,8 @@ if {$loaded ne [list $view]} {
 read_constraints
 
 # PARASITICS
-define_process_corner -ext_model_index 0 $view
-extract_parasitics -ext_model_file [dict get $rcx_rules $view]
-write_spef $views/dcu_$view.spef
+source flow/extract.tcl
+extract_corner $view $views/dcu_$view.spef
 read_spef $views/dcu_$view.spef
 
 # TIMING MODEL
