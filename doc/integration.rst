@@ -147,7 +147,8 @@ GDS                    full layout with the SRAM macros merged
 LEF                    abstract with pins, obstructions on Metal1 to Metal5 and the supply straps
 Liberty                timing model per corner: slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 netlist                Verilog netlist with scan stitched, macros as instances
-SPEF                   extracted parasitics per corner
+SPEF                   extracted parasitics per corner: the kit's OpenRCX pattern rules, capacitance
+                       times 1.12 at slow and 0.88 at fast, as sign-off extracts
 SDC                    constraints per mode: func and shift
 pin order              pin sides and order, as used by the floorplan
 =====================  ===========================================================================

@@ -54,17 +54,21 @@ $(VIEWS)/done: $(BUILD)/views.digest
 
 # OWN SIGN-OFF
 # Targets that the sign-off command does not measure. Each script exits non-zero on a miss and
-# on anything that it cannot read.
+# on anything that it cannot read. Every script runs, whatever the others gave, and the target
+# fails at the end if one of them failed.
+OWN_RUN = if $(1); then echo "signoff-own: $(2) passed"; else echo "signoff-own: $(2) FAILED"; failed=$$((failed + 1)); fi
 signoff-own: $(VIEWS)/done
-	$(PYTHON) scripts/signoff/scan_shift.py $(BUILD)/final.v --work $(BUILD)/own/scan_shift --threads $(CHECK_THREADS)
-	$(PYTHON) scripts/signoff/fourstate.py --work $(BUILD)/own/fourstate
-	DESIGN=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) SDC=constraints/dcu_func.sdc $(CHECK) scripts/signoff/insertion_delay.tcl
-	DESIGN=$(BUILD)/final.odb $(CHECK) scripts/signoff/hold_buffers.tcl
+	@failed=0; \
+	$(call OWN_RUN,$(PYTHON) scripts/signoff/scan_shift.py $(BUILD)/final.v --work $(BUILD)/own/scan_shift --threads $(CHECK_THREADS),scan_shift); \
+	$(call OWN_RUN,$(PYTHON) scripts/signoff/fourstate.py --work $(BUILD)/own/fourstate,fourstate); \
+	$(call OWN_RUN,DESIGN=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) SDC=constraints/dcu_func.sdc $(CHECK) scripts/signoff/insertion_delay.tcl,insertion_delay); \
+	$(call OWN_RUN,DESIGN=$(BUILD)/final.odb $(CHECK) scripts/signoff/hold_buffers.tcl,hold_buffers); \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-	    DESIGN=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) SDC=constraints/dcu_$$mode.sdc MODE=$$mode CORNER=$$corner \
-	        $(CHECK) scripts/signoff/clock_slew.tcl || exit 1; \
-	done; done
-	DESIGN=$(BUILD)/final.odb $(CHECK) scripts/signoff/outline.tcl
+	    $(call OWN_RUN,DESIGN=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) SDC=constraints/dcu_$$mode.sdc MODE=$$mode CORNER=$$corner $(CHECK) scripts/signoff/clock_slew.tcl,clock_slew $$mode $$corner); \
+	done; done; \
+	$(call OWN_RUN,DESIGN=$(BUILD)/final.odb $(CHECK) scripts/signoff/outline.tcl,outline); \
+	echo "signoff-own: $$failed failed"; \
+	test $$failed -eq 0
 
 # Each script must fail on its bad input under tests/cases, for the reason that the case holds.
 CASES = $(BUILD)/own/cases

@@ -40,3 +40,6 @@ groute_reserve_trial,bc0cabd*,global route (adjustments 0.65 0.5 0.15 0.15),-8.4
 groute_metal2,29d300d,global route (Metal2 to Metal5),-1.591,-159.64,-0.285,0,,
 droute_metal2,29d300d,detailed route (11 iterations),,,,,424,
 signoff_subset_route_metal2,29d300d,sign-off subset on the routed database,-1.936,-576.1,-0.148,0,424,
+repair_routed_trial,29d300d*,repair on the routed database (draft stage; stopped in detailed route),-0.816,-188.92,0.107,,25517,
+route_grt_repair,51c21f6,detailed route after repair on the global routes (11 iterations),,,,0,266,
+signoff_route_grt_repair,51c21f6,whole sign-off run,-1.1344,-332.7,0.004921,,266,869889
