@@ -1,7 +1,9 @@
 Cuyuni-DCU integration notes
 ============================
 
-Cuyuni-DCU is hardened flat and delivered as a hard block of 2,180 x 1,460 um. Its north edge faces the
+Cuyuni-DCU is hardened flat and delivered as a hard block of 2,256.00 x 1,515.78 um (the die of the
+routed database of commit 51c21f6). It holds no hardened block of its own, so timing across levels,
+which flat timing of a top with its partitions would check, does not apply to it. Its north edge faces the
 execution core, its south edge the bus interface unit, and its west edge the register ring and the
 chip's memory-test controller. The port behaviour is given in the note *Cuyuni-DCU interface*. These
 notes cover what chip integration must provide and what it receives.

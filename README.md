@@ -35,6 +35,7 @@ d732b00.
 | flow: synthesis to GDS and views | done; repair on the global routes, detailed routing ends at 266 markers after eleven iterations |
 | whole sign-off run | 51c21f6: SIGNOFF OPEN, 22 groups pass; slack, electrical, antenna, routing, lvs and drc open, each in `signoff/pending` |
 | timing after routing | setup at slow WNS -1.134 ns (1,014 endpoints); every hold item passes |
+| timing across levels | does not apply: the block is flat and holds no hardened block (`signoff` levels is N/A) |
 | own scripts (`make signoff-own`) | scan shift, four-state, insertion delay and hold buffers pass; clock slew fails at slow (12 pins), outline fails on utilization (56.0%) |
 | repair on the routed database | not in the flow: it takes a full detailed route, tried once (`runs/global_route_repair.rst`) |
 | ECO revision (60 ps hold, 0.6 ns transition), hand-off release | not started |
