@@ -59,8 +59,7 @@ The routed wires read 0.65 ns worse than the global routes had promised at slow.
 
 The whole sign-off run (``-j 10 --record``, about 32 minutes, 30 of them in drc) ended with
 SIGNOFF OPEN, figures in ``runs/signoff.csv``. Its lock check was N/A: the run was made from a
-work tree where the locked originals are not at hand. The test command's sign-off compares the
-lock::
+work tree where the locked originals are not at hand::
 
     PASS  placement, structure, bench, grid, crossings, equiv, parasitics, corners, coverage,
           clocks, constrained, exceptions, sdc, macros, gatesim, power, rtl, ir, mutants, size, design
