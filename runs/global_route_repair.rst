@@ -131,3 +131,44 @@ touched ones: it read 498,851 guides, track assignment ran over every net, and t
 iteration left 63,863 markers, more than the 51,422 of the stage's own first route. After four
 iterations, some 70 minutes, it stood at 25,517, and it was stopped during the fifth. Such a
 repair costs a whole detailed route, about two hours on eight threads.
+
+Repair on the routed database of 51c21f6: a second trial
+--------------------------------------------------------
+
+A second draft of the stage, not committed, took the routed database of run
+``route_grt_repair`` with each corner's SPEF from ``flow/extract.tcl``. It repaired slew with a
+20% margin and setup with a 0.2 ns margin, locked the untouched cells while the new ones were
+legalized, added diodes on the incremental global routes, and routed again in detail. Ten and
+then fourteen threads. Its own report::
+
+    routed, extracted: slow setup WNS -1.251 TNS -501.815, hold WNS 0.046 TNS 0.000 ns
+    routed, extracted: 837 slew and 0 capacitance violations
+    [INFO RSZ-0039] Resized 384 instances.
+    [INFO RSZ-0038] Inserted 483 buffers in 722 nets.
+    [INFO RSZ-0051] Resized 1300 instances: 1298 up, 2 up match, 0 down, 0 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 51 hold buffers.
+    repair: 534 cells added, 4666 nets touched, 4132 detailed wires removed
+    repaired, touched nets estimated: slow setup WNS -0.771 TNS -157.217, hold WNS 0.099 TNS 0.000 ns
+    repaired: 230 slew and 0 capacitance violations
+    [INFO GRT-0015] Inserted 409 diodes.
+
+A placement estimate read before the SPEF stopped the repair with ``EST-0104`` (inconsistent
+parasitics state), so a changed net is timed by the Liberty's default wire-load model
+(``EST-0027``), and -0.771 ns is optimistic. The first detailed route stopped at once::
+
+    [ERROR DRT-1231] Pin psw_entry\[16\]$_DFF_P_/SCD does not have access point
+    [ERROR DRT-1231] Pin _30867_/Y does not have access point
+
+Both cells were untouched. With every signal wire removed ahead of the router, and the global
+routes kept as guides, the route ran, but it converged more slowly than the route stage's own::
+
+    iteration            0        1        2        3
+    this trial      73,253   53,058   49,371   20,134
+    route stage     51,875   34,449   33,760    6,444
+
+It was stopped after the fourth iteration, 75 minutes in, since it could not finish with a
+sign-off run in the time left. No figure of a repaired, routed database exists yet. The stage
+stays out of the flow; what it showed is that the 409 diodes and 534 new cells on top of the
+routed placement make the router's work harder than the first route, and that the repair
+needs parasitics for the nets that it changes.

@@ -43,3 +43,4 @@ signoff_subset_route_metal2,29d300d,sign-off subset on the routed database,-1.93
 repair_routed_trial,29d300d*,repair on the routed database (draft stage; stopped in detailed route),-0.816,-188.92,0.107,,25517,
 route_grt_repair,51c21f6,detailed route after repair on the global routes (11 iterations),,,,0,266,
 signoff_route_grt_repair,51c21f6,whole sign-off run,-1.1344,-332.7,0.004921,,266,869889
+repair_routed_trial2,51c21f6*,repair on the routed database (draft stage; stopped after four detailed iterations),-0.771,-157.217,0.030,,20134,

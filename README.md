@@ -37,7 +37,7 @@ d732b00.
 | timing after routing | setup at slow WNS -1.134 ns (1,014 endpoints); every hold item passes |
 | timing across levels | does not apply: the block is flat and holds no hardened block (`signoff` levels is N/A) |
 | own scripts (`make signoff-own`) | scan shift, four-state, insertion delay and hold buffers pass; clock slew fails at slow (12 pins), outline fails on utilization (56.0%) |
-| repair on the routed database | not in the flow: it takes a full detailed route, tried once (`runs/global_route_repair.rst`) |
+| repair on the routed database | not in the flow: two trials (`runs/global_route_repair.rst`); the router takes up every net and converged more slowly than the first route, and the second trial was stopped after four iterations |
 | ECO revision (60 ps hold, 0.6 ns transition), hand-off release | not started |
 
 The route stage now repairs slew, setup and hold on the global routes, and the flow extracts
