@@ -40,7 +40,7 @@ $(BUILD)/%.digest: FORCE
 FORCE:
 
 $(BUILD)/synth.digest: flow/synth.tcl flow/abc.script design.json $(RTL)
-$(BUILD)/floorplan.digest: flow/floorplan.tcl flow/settings.tcl $(SDC) $(BUILD)/synth.v
+$(BUILD)/floorplan.digest: flow/floorplan.tcl flow/settings.tcl constraints/pin_order.txt $(SDC) $(BUILD)/synth.v
 $(BUILD)/scan.digest: flow/scan.tcl flow/settings.tcl $(SDC) $(BUILD)/floorplan.odb
 $(BUILD)/pdn.digest: flow/pdn.tcl flow/settings.tcl $(SDC) $(BUILD)/scan.odb
 $(BUILD)/place.digest: flow/place.tcl flow/stitch.tcl flow/fanout.tcl flow/settings.tcl $(SDC) $(BUILD)/pdn.odb

@@ -345,13 +345,15 @@ foreach inst [concat $root $register_trunks $macro_trunk $branch_buffers $fixed_
 # Below each tap, each clock gate and the ring_clk root, the sinks are grouped by location into
 # clusters of at most 8, the clusters' buffers again into groups of 8, and so on, so that every
 # sink of a tree sits at the same depth with the fewest levels that the fanout limit allows.
-# A leaf cluster also splits when it spans more than 300 um, to keep leaf wires short.
+# A leaf cluster also splits when it spans more than 300 um, and a group of leaf buffers when it
+# spans more than 400 um. Leaf buffers of a clock gate whose registers spread over 1,000 um took
+# 0.68 ns edges at the slow corner from one buffer above them.
 proc build_tree {sinks name} {
     set level 0
     set buffers 0
     while {1} {
         set items [lmap iterm $sinks {concat [list $iterm] [pin_location $iterm]}]
-        set groups [partition $items [expr {$level == 0 ? 300.0 : 1e9}]]
+        set groups [partition $items [expr {$level == 0 ? 300.0 : ($level == 1 ? 400.0 : 1e9)}]]
         if {[llength $groups] == 1} break
         set cell [expr {$level == 0 ? $::tree_leaf_buffer : $::trunk_buffer}]
         set sinks {}

@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core is 2,160 x 1,440 um, 3:2, with 53% utilization for the planned netlist. A larger
-# netlist scales it up at the same ratio. Scan flops and the later tree and repair are counted in.
+# The core is 2,304 x 1,536 um, 3:2. The cells of the routed netlist of the sign-off run of 51c21f6
+# took 869,889 um2 after scan, tree and repair, 1.36 times the synthesized cells with their scan
+# flops, and with the macros they fill 52.8% of this core. The figure below is the same estimate
+# for the netlist at hand, so that a change of size shows before placement.
 set macro_area 0.0
 set cell_area 0.0
 set flop_count 0
@@ -33,14 +35,12 @@ foreach inst [$block getInsts] {
 set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set plain_flop [[ord::get_db] findMaster sg13g2_dfrbpq_1]
 set scan_growth [expr {$flop_count * double([$scan_flop getWidth] - [$plain_flop getWidth]) * [$plain_flop getHeight] / $dbu / $dbu}]
-set expected_cell_area [expr {1.2 * ($cell_area + $scan_growth)}]
-set needed_area [expr {($macro_area + $expected_cell_area) / 0.53}]
-set scale [expr {max(1.0, sqrt($needed_area / (2160.0 * 1440.0)))}]
+set expected_cell_area [expr {1.36 * ($cell_area + $scan_growth)}]
 
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil(2160.0 * $scale / $site_width) * $site_width}]
-set core_height [expr {ceil(1440.0 * $scale / $row_height) * $row_height}]
+set core_width 2304.0
+set core_height [expr {ceil(1536.0 / $row_height) * $row_height}]
 # The die keeps about 10 um around the core, on the site and row grids.
 set core_x0 [expr {21 * $site_width}]
 set core_y0 [expr {3 * $row_height}]
@@ -49,8 +49,9 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2 expected %.0f um2, macros %.0f um2" \
-    $core_width $core_height $cell_area $expected_cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2 expected %.0f um2, macros %.0f um2, expected utilization %.1f%%" \
+    $core_width $core_height $cell_area $expected_cell_area $macro_area \
+    [expr {100.0 * ($macro_area + $expected_cell_area) / ($core_width * $core_height)}]]
 
 # TRACKS
 # Metal1 to Metal5 on the cells' own grid (0.48 um across, 0.42 um up), which the kit's default
@@ -90,9 +91,11 @@ proc find_macro {master_name args} {
 
 # MACRO STACK
 # Both banks stack six macro rows from the north band down. Rows pair across a channel with
-# their pins facing it (R0 above, MX below) and meet the next pair back to back.
+# their pins facing it (R0 above, MX below) and meet the next pair back to back. Channels of
+# 100 um crowded Metal2 at their mouths, so they take 10 um each of the height that the larger
+# core adds, and the south band the rest.
 set north_band 240.0
-set channel 100.0
+set channel 110.0
 set back_to_back 10.0
 set west_column 120.0
 set side_gap 10.5
@@ -274,8 +277,7 @@ foreach bank {0 1} {
 }
 
 # PINS
-# Each port goes to the edge that its prefix names, in the order of the prefixes and then by
-# name and bit. North and south pins are on Metal2, west pins on Metal3, each on a track.
+# Every port sits where the pin order file puts it. Pins are 1 um deep from the die's edge.
 proc ports_with_prefix {patterns} {
     set found {}
     foreach pattern $patterns {
@@ -291,46 +293,53 @@ proc ports_with_prefix {patterns} {
     return $found
 }
 
-proc spread_pins {names edge low high} {
-    set count [llength $names]
-    set step [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0.0}]
-    set index 0
-    foreach name $names {
-        set position [expr {$low + $index * $step}]
-        incr index
-        if {$edge eq "west"} {
-            set y [expr {round($position / 0.42) * 0.42}]
-            place_pin -pin_name $name -layer Metal3 -location [list 0.5 $y] -pin_size {1.0 0.2}
-        } else {
-            set x [expr {round($position / 0.48) * 0.48}]
-            set y [expr {$edge eq "north" ? $::die_y1 - 0.5 : 0.5}]
-            place_pin -pin_name $name -layer Metal2 -location [list $x $y] -pin_size {0.2 1.0}
+set pin_order constraints/pin_order.txt
+set handle [open $pin_order]
+set placed_names {}
+while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line edge layer start pitch
+    set patterns [lrange $line 4 end]
+    if {$edge ni {north south west} || ![string is double -strict $start] || ![string is double -strict $pitch] || ![llength $patterns]} {
+        utl::error FLW 8 "$pin_order: cannot read the line '$line'"
+    }
+    set names {}
+    foreach name [ports_with_prefix $patterns] {
+        if {$name ni $placed_names} {
+            lappend names $name
         }
     }
+    if {![llength $names]} {
+        utl::error FLW 9 "$pin_order: no port matches $patterns"
+    }
+    set index 0
+    foreach name $names {
+        set position [expr {$start + $index * $pitch}]
+        incr index
+        if {$edge eq "west"} {
+            set limit $die_y1
+            set location [list 0.5 $position]
+            set size {1.0 0.2}
+        } else {
+            set limit $die_x1
+            set location [list $position [expr {$edge eq "north" ? $die_y1 - 0.5 : 0.5}]]
+            set size {0.2 1.0}
+        }
+        if {$position < 1.0 || $position > $limit - 1.0} {
+            utl::error FLW 10 "$pin_order: port $name at $position um lies off the $edge edge"
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        lappend placed_names $name
+    }
 }
-
-set spine_center [expr {$core_x0 + $west_column + $data_width + $spine / 2.0}]
-set north_west [ports_with_prefix {ld0_* st_*}]
-set north_east [ports_with_prefix {ld_* ld1_*}]
-spread_pins $north_west north [expr {$core_x0 + 20}] [expr {$spine_center - 10}]
-spread_pins {clk} north $spine_center $spine_center
-spread_pins {rst_n} north [expr {$spine_center + 4.8}] [expr {$spine_center + 4.8}]
-spread_pins $north_east north [expr {$spine_center + 10}] [expr {$core_x1 - 20}]
-
-spread_pins [ports_with_prefix {fill_*}] south [expr {$core_x0 + 20}] [expr {$spine_center - 10}]
-spread_pins [ports_with_prefix {evict_*}] south [expr {$spine_center + 10}] [expr {$core_x1 - 20}]
-
-# The ring node sits at the west end of the north band, the memory-test registers and scan
-# ports along the west column.
-set ring_ports [ports_with_prefix {ring_*}]
-spread_pins [lreverse $ring_ports] west [expr {$core_y1 - $north_band + 10}] [expr {$core_y1 - 10}]
-spread_pins [lreverse [ports_with_prefix {mbist_* scan_* test_mode}]] west [expr {$core_y0 + 20}] [expr {$core_y1 - $north_band - 10}]
+close $handle
 
 set placed_pins 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        utl::error FLW 7 "port [$bterm getName] has no edge"
+        utl::error FLW 7 "port [$bterm getName] is not in the pin order file"
     }
     incr placed_pins
 }

@@ -67,5 +67,20 @@ check_placement
 puts "route: detailed routing on $threads threads"
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 10 -verbose 1
 
+# ANTENNAS ON THE DETAILED WIRES
+# Diodes placed on the global routes missed 122 nets whose detailed wires climb otherwise. Each
+# round repairs the nets that the routed wires break, places filler again around the new diodes
+# and routes once more, until no net breaks the rule or three rounds have run.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $build/route_antenna_$round.rpt]} break
+    remove_fillers
+    set diodes [repair_antennas sg13g2_antennanp -ratio_margin 20]
+    puts "route: antenna round $round, repair returned $diodes"
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 10 -verbose 1
+}
+
 check_antennas -report_file $build/route_antenna.rpt
 write_db $build/route.odb

@@ -83,3 +83,16 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 2.0
+
+# OUTLINE
+# About 3:2 at 53% utilization: cells and macros of about 1.87 mm2 after the tree and repair
+# need a core of about 3.53 mm2 and a die of about 3.61 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 3650000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
