@@ -94,13 +94,20 @@ early: $(PLACED_BUILD)
 check-floorplan: $(PLACED_BUILD)
 	DESIGN=$(PLACED) $(CHECK) scripts/check_floorplan.tcl
 
-# The check must fail on the bad floorplan under tests/cases, for the reasons that it holds.
+# The check must fail on the bad floorplan and the bad pin order under tests/cases, for the
+# reasons that they hold.
 check-floorplan-case:
 	@mkdir -p $(BUILD)/cases
 	! DESIGN=tests/cases/floorplan_misplaced.def $(CHECK) scripts/check_floorplan.tcl > $(BUILD)/cases/check_floorplan.log
 	grep -q "FAIL outline" $(BUILD)/cases/check_floorplan.log
 	grep -q "FAIL orientation" $(BUILD)/cases/check_floorplan.log
 	grep -q "FAIL pin side" $(BUILD)/cases/check_floorplan.log
+	! DESIGN=tests/cases/pin_order_swapped.def PIN_ORDER=tests/cases/pin_order_swapped.txt $(CHECK) scripts/check_floorplan.tcl > $(BUILD)/cases/pin_order.log
+	grep -qF "FAIL pin order: ld0_addr[1] is off its position" $(BUILD)/cases/pin_order.log
+	grep -qF "FAIL pin order: fill_ready is not on the south edge" $(BUILD)/cases/pin_order.log
+	grep -qF "FAIL pin order: mbist_ready is on Metal2" $(BUILD)/cases/pin_order.log
+	grep -qF "FAIL pin order: clk is listed twice" $(BUILD)/cases/pin_order.log
+	grep -qF "FAIL pin order: test_mode is missing" $(BUILD)/cases/pin_order.log
 	@echo "check-floorplan-case: the check failed on its bad input"
 
 # The line-fill buffer count is the one of 2 and 3 whose netlist is nearer 30,000 cells.

@@ -31,6 +31,116 @@ proc um {value} {
     return [expr {$value / $::dbu}]
 }
 
+# PIN ORDER
+# Each line of the pin order file holds an edge, a layer, the centre of its first pin and the
+# pitch in um, and port patterns. A port takes the first pattern that matches it, and the ports
+# of one pattern follow in dictionary order of name and bit.
+set die [$block getDieArea]
+set pin_order [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "constraints/pin_order.txt"}]
+set order_problems {}
+set order_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]]
+set order_slots [dict create]
+if {[catch {open $pin_order} handle]} {
+    lappend order_problems "$pin_order cannot be read"
+} else {
+    set line_number 0
+    while {[gets $handle line] >= 0} {
+        incr line_number
+        set fields [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+        if {![llength $fields]} continue
+        lassign $fields edge layer start pitch
+        set patterns [lrange $fields 4 end]
+        if {$edge ni {north south west} || [[ord::get_db_tech] findLayer $layer] eq "NULL"
+            || ![string is double -strict $start] || ![string is double -strict $pitch] || ![llength $patterns]} {
+            lappend order_problems "line $line_number of $pin_order is not 'edge layer start_um pitch_um pattern ...'"
+            continue
+        }
+        set position $start
+        foreach pattern $patterns {
+            set matched 0
+            set taken {}
+            foreach name $order_ports {
+                if {$name ne $pattern && ![string match $pattern $name]} continue
+                incr matched
+                if {[dict exists $order_slots $name]} {
+                    # A port named outright after a pattern took it is listed twice.
+                    if {$name eq $pattern} {
+                        lappend order_problems "$name is listed twice, on lines [lindex [dict get $order_slots $name] 0] and $line_number"
+                    }
+                    continue
+                }
+                dict set order_slots $name [list $line_number $edge $layer $position]
+                set position [expr {$position + $pitch}]
+                lappend taken $name
+            }
+            if {!$matched} {
+                lappend order_problems "pattern $pattern on line $line_number matches no port"
+            } elseif {![llength $taken] && $pattern ni $order_ports} {
+                lappend order_problems "pattern $pattern on line $line_number takes no port, earlier patterns took all its matches"
+            }
+        }
+    }
+    close $handle
+}
+
+set tolerance [expr {0.005 * $dbu + 1e-6}]
+set in_place 0
+foreach name $order_ports {
+    if {![dict exists $order_slots $name]} {
+        lappend order_problems "$name is missing from $pin_order"
+        continue
+    }
+    lassign [dict get $order_slots $name] line_number edge layer position
+    set bterm [$block findBTerm $name]
+    set pins [$bterm getBPins]
+    if {![llength $pins] || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend order_problems "$name is not placed (line $line_number)"
+        continue
+    }
+    set problems_before [llength $order_problems]
+    foreach pin $pins {
+        set box [$pin getBBox]
+        foreach shape [$pin getBoxes] {
+            set shape_layer [[$shape getTechLayer] getName]
+            if {$shape_layer ne $layer} {
+                lappend order_problems "$name is on $shape_layer, line $line_number gives $layer"
+            }
+        }
+        set on_edge [expr {
+            $edge eq "north" ? [$box yMax] == [$die yMax] :
+            $edge eq "south" ? [$box yMin] == [$die yMin] : [$box xMin] == [$die xMin]}]
+        if {!$on_edge} {
+            lappend order_problems [format "%s is not on the %s edge of the die (box %.3f %.3f %.3f %.3f um, line %d)" \
+                $name $edge [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $line_number]
+        }
+        set centre [expr {$edge eq "west" ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
+        if {abs($centre - $position * $dbu) > $tolerance} {
+            lappend order_problems [format "%s is off its position by %.3f um, at %.3f um where line %d gives %.3f um" \
+                $name [um [expr {$centre - $position * $dbu}]] [um $centre] $line_number $position]
+        }
+    }
+    if {[llength $order_problems] == $problems_before} {
+        incr in_place
+    }
+}
+
+foreach problem [lrange $order_problems 0 29] {
+    puts "FAIL pin order: $problem"
+}
+if {[llength $order_problems] > 30} {
+    puts "FAIL pin order: [expr {[llength $order_problems] - 30}] more problems not shown"
+}
+verdict [expr {![llength $order_problems] && [llength $order_ports]}] "pin order" \
+    "$in_place of [llength $order_ports] ports on the edge, layer and position that $pin_order gives"
+
+# The hand-off reads only the pin order of a routed database.
+if {[info exists ::env(PIN_ORDER_ONLY)]} {
+    exit [expr {$failures > 0}]
+}
+
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
