@@ -152,3 +152,4 @@ clean:
 	rm -rf $(BUILD)
 
 -include flow/backend.mk
+include flow/handoff.mk
