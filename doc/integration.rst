@@ -1,12 +1,102 @@
 Cuyuni-DCU integration notes
 ============================
 
-Cuyuni-DCU is hardened flat and delivered as a hard block of 2,256.00 x 1,515.78 um (the die of the
-routed database of commit 51c21f6). It holds no hardened block of its own, so timing across levels,
-which flat timing of a top with its partitions would check, does not apply to it. Its north edge faces the
-execution core, its south edge the bus interface unit, and its west edge the register ring and the
-chip's memory-test controller. The port behaviour is given in the note *Cuyuni-DCU interface*. These
-notes cover what chip integration must provide and what it receives.
+Cuyuni-DCU is hardened flat and delivered as a hard block in two revisions. The base revision ``dcu``
+ships at the specification's present limits. The ECO revision ``dcu_eco`` follows with a hold
+uncertainty of 60 ps and a maximum transition of 0.6 ns, once the core's timing owner adopts them. The ECO only adds or resizes cells on the routed ``dcu`` database, so both revisions share
+the outline, pins, macros and clock tree. The block holds no hardened block of its own, so timing across
+levels, which flat timing of a top with its partitions would check, does not apply to it.
+
+The north edge faces the execution core, the south edge the bus interface unit, and the west edge the
+register ring and the chip's memory-test controller. The port behaviour is given in the note
+*Cuyuni-DCU interface*. Neither revision is signed off yet (see `What is not signed off`_).
+
+
+Revisions
+---------
+
+============  ================  ===============  ==========================================================
+revision      hold uncertainty  max transition   database
+============  ================  ===============  ==========================================================
+``dcu``       40 ps             0.9 ns           ``build/dcu/final.odb``
+``dcu_eco``   60 ps             0.6 ns           ``build/dcu_eco/final.odb``, the ECO on the routed ``dcu``
+============  ================  ===============  ==========================================================
+
+Both revisions keep the setup uncertainty of 200 ps and the 0.6 ns transition limit on clock nets. The
+chip takes the ``dcu`` views until the new limits are adopted, and the ``dcu_eco`` views from then on.
+Their LEF and pin order are the same, so the chip floorplan does not change between them, but their GDS,
+netlist, parasitics and timing models differ and must never be mixed.
+
+The newest routed ``dcu`` database is that of run ``route_grt_repair`` of commit 51c21f6, with a die of
+2,256.00 x 1,515.78 um. From commit dd48c69 on, the floorplan has a die of 2,324.16 x 1,561.14 um (a
+floorplan run of that commit alone) and places every pin from the pin order file. No routed database
+of that floorplan, and no ``dcu_eco`` database, exists yet.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision into ``build/dcu/handoff/REVISION`` from that
+revision's final database and GDS. ``dcu_eco`` joins when its database exists, and
+``HANDOFF_REVISIONS`` selects revisions by name. The make variables ``dcu_DESIGN``, ``dcu_GDS``,
+``dcu_eco_DESIGN`` and ``dcu_eco_GDS`` can point at other databases. The databases are read as they
+are, and nothing is placed or routed again.
+
+=======================================  ============================================================
+view                                     use
+=======================================  ============================================================
+``REVISION.gds``                         chip assembly, DRC and LVS, with the SRAM macros merged
+``REVISION.lef``                         chip floorplan and routing
+``REVISION_slow.lib``                    chip setup timing with the block as one cell
+``REVISION_fast.lib``                    chip hold timing with the block as one cell
+``REVISION_typ.lib``                     typical timing and power estimates
+``REVISION.v``                           gate-level simulation, chip LVS and flat timing
+``REVISION_slow.spef`` and typ, fast     flat timing with the netlist, one file per corner
+``REVISION_func.sdc``, ``_shift.sdc``    the block's own constraints, one file per mode
+``pin_order.txt``                        the pin order that the database's pins follow
+``manifest.txt``                         database, commit and SHA-256 of every view
+=======================================  ============================================================
+
+* The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM macros'
+  fast Liberty is characterized at -55 C, and the fast view combines the two as the kit provides them.
+* Each corner's model and SPEF, and each mode's SDC, are written by an OpenROAD run of its own. With
+  several corners loaded in one session, the fast model would take the slow clock-to-output times and
+  hide hold misses at the chip.
+* The LEF obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes nothing across the
+  block. Signal pins are 0.2 x 1.0 um on the die edge. VDD and VSS are TopMetal2 straps across the whole
+  width.
+* The Liberty models take the func constraints without ``set_driving_cell``, because the chip adds its
+  own driver. The ``clk`` pin carries the insertion delay as clock tree path arcs.
+* The SPEF comes from the same extraction as sign-off's: the kit's OpenRCX pattern rules with cut
+  resistances, and the capacitance times 1.12 at slow and 0.88 at fast.
+* The SDC files are written from the mode's constraint files that the revision's sign-off configuration
+  lists, so the ``dcu_eco`` files carry its own limits. Their port delays refer to the mean register
+  clock arrival through ``-reference_pin`` on an internal clock pin. They therefore apply to the netlist
+  with its SPEF, not to the Liberty cell.
+
+The target fails when a view is missing or empty, when the LEF has no obstructions or no VDD or VSS pin
+on TopMetal2, and when a pin of the database is off the place that the pin order file gives. A failed
+view check removes the views' stamp, so the next run writes them again. ``make handoff-cases`` shows the
+view check failing on a folder without views whose LEF has VDD on TopMetal1.
+
+We ran the target on a copy of the final database of ``route_grt_repair`` (51c21f6) with
+``FLOW_THREADS=2`` (run ``handoff_route_grt_repair``). It took 3 minutes 7 seconds.
+
+=========================  ========================================================================
+view                       contents
+=========================  ========================================================================
+GDS                        79.5 MB, the final GDS of the run
+LEF                        1,011 signal pins (717 on Metal2, 294 on Metal3), VDD and VSS on TopMetal2
+Liberty                    one cell ``dcu`` per corner, about 0.8 MB each
+SPEF                       60,267 nets, 70.3 MB per corner
+netlist                    7.0 MB, the same as the final netlist of the run
+SDC                        0.42 MB per mode
+=========================  ========================================================================
+
+Every view passed the view check. The target then failed on the pin order, since that database predates
+the pin order file and none of its 1,011 pins sits where the file puts it. The views' own timing read
+setup WNS -1.251 ns at slow, +1.381 ns at typ, and hold WNS -0.024 ns at fast, where sign-off reads
+-1.134 ns and passes every hold item on the same database.
 
 
 Bus interface unit
@@ -33,18 +123,31 @@ the same reset.
 Pins
 ----
 
-===========  ======  ================  =================================================================
-edge         pins    layers            ports
-===========  ======  ================  =================================================================
-north        519     Metal2, Metal4    ``clk``, ``rst_n``, ``ld0_*``, ``ld1_*``, ``ld_wake``, ``st_*``
-south        198     Metal2, Metal4    ``fill_req_*``, ``fill_*``, ``evict_*``
-west         294     Metal3, Metal5    ``ring_*``, ``mbist_*``, ``scan_*``, ``test_mode``
-===========  ======  ================  =================================================================
+===========  ======  ======  =================================================================
+edge         pins    layer   ports
+===========  ======  ======  =================================================================
+north        519     Metal2  ``clk``, ``rst_n``, ``ld0_*``, ``ld1_*``, ``ld_wake``, ``st_*``
+south        198     Metal2  ``fill_req_*``, ``fill_*``, ``evict_*``
+west         294     Metal3  ``ring_*``, ``mbist_*``, ``scan_*``, ``test_mode``
+===========  ======  ======  =================================================================
 
-The north and south pins are grouped about the spine's centre line, and ``clk`` enters there. The ring
-pins sit at the north end of the west edge. The pin order is delivered with the views. Signals inside
-the block use Metal1 to Metal5, and the supply uses Metal5, TopMetal1 and TopMetal2, so the chip may
-route over the block on TopMetal1 and TopMetal2 only where it leaves the block's straps alone.
+The team writes the pin order in ``constraints/pin_order.txt``, and the views carry a copy. Each line
+holds an edge, a layer, a start and a pitch in um, and port patterns. Ports are taken pattern by
+pattern, a port by the first pattern that matches it, and the matches of one pattern in dictionary order
+of name and bit (``ld0_addr[9]`` before ``ld0_addr[10]``). The first port's centre sits at the start
+along its edge, x for north and south and y for west from the die's lower left corner, and each next
+port one pitch further. A negative pitch runs south.
+
+* ``clk`` and ``rst_n`` enter at the centre of the spine. Load 0 lies west of them and load 1 with
+  ``ld_wake`` east, close on either side, and the store port west of load 0.
+* Fill and eviction sit on either side of the spine's centre line on the south edge.
+* The ring pins are at the north end of the west edge, with the memory-test and scan pins below them.
+
+The floorplan places the pins from this file, and the floorplan check holds the placed database to it
+in CI. It fails when a pin is on another edge or layer, more than 0.005 um off its place, missing from
+the file or listed twice. The hand-off runs the same check on each revision's final database.
+
+Signals inside the block use Metal1 to Metal5, and the supply uses Metal5, TopMetal1 and TopMetal2.
 
 
 Clocks
@@ -58,13 +161,33 @@ clock         period     notes
 shift         50 ns      both clocks in the scan shift mode
 ============  =========  ========================================================================
 
-The insertion delay cap lets the chip balance ``clk`` with the address-generation and bus-interface
-neighbours. Inside the block the SRAM macros are clocked about 0.8 ns before the mean arrival at the
-flops, which is a matter of the block alone and needs nothing from the chip. The Liberty views include
-the insertion delay in their arcs.
+The address-generation and bus-interface neighbours balance their clock with this block's registers.
+The port budgets count from the mean clock arrival at the block's registers, so the chip must make
+that mean arrive with the neighbours' registers. The figures below are in ns from the ``clk`` pin with
+an ideal edge, late arrival with the 5% derate. The project's insertion-delay script, which keeps the
+SDC's ``sg13g2_buf_4`` driver on the pin, read the latest flop 0.041 ns later (2.833 ns at slow).
 
-The block's only clock crossings are the settings and error-log handshakes inside the ring node.
-``ring_clk`` and ``clk`` need no phase relation.
+=======  ==========================================  =============  ===========================
+corner   flops (5,496): earliest, mean, latest        macros (14)    port registers: mean, skew
+=======  ==========================================  =============  ===========================
+slow     2.192, 2.494, 2.792                          1.710          2.396, 0.287
+typ      1.388, 1.560, 1.756                          1.065          1.495, 0.180
+fast     0.935, 1.044, 1.204                          0.711          0.997, 0.141
+=======  ==========================================  =============  ===========================
+
+The flop and macro figures come from run ``handoff_route_grt_repair`` (the ``views:`` lines of each
+corner's log). The port-register figures come from the clocks check of the
+sign-off run of ``route_grt_repair``, over 1,154 port registers. The macros are clocked about 0.8 ns
+before the flops on purpose, which is a matter of the block alone. The Liberty models give the ``clk``
+pin a clock tree path of 1.578 to 2.659 ns at slow, 0.979 to 1.672 ns at typ and 0.651 to 1.147 ns at
+fast.
+
+``ring_clk`` reaches its 136 flops at a mean of 0.622 ns at slow (0.548 to 0.697 ns), 0.394 ns at typ
+and 0.268 ns at fast. It needs no phase relation to ``clk``. The block's only clock crossings are the
+settings and error-log handshakes inside the ring node.
+
+The ECO keeps the clock tree, so ``dcu_eco`` should give the same figures. They are to come from its
+first hand-off run.
 
 
 Port budgets
@@ -72,7 +195,7 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers. The maximum is the external delay
 the block allows, and the minimum external delay is 0 ns for every port, so the chip must hold each input
-until after the clock edge at the register.
+until after the clock edge at the register. The budgets are the same in both revisions.
 
 ========================================================  =========  ==========
 ports                                                     input      output
@@ -85,10 +208,23 @@ ports                                                     input      output
 every port (shift)                                        20 ns      20 ns
 ========================================================  =========  ==========
 
+
+Resets
+------
+
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each is asserted at once and released through a
-two-flop synchronizer inside the block, so the chip needs no timing on their release. Their minimum
-lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles (200 ns) for ``ring_rst_n``, and
-200 ns for each when the two are asserted together.
+two-flop synchronizer inside the block, so the chip needs no timing on their release.
+
+==========================  ====================================  =============================
+reset                       minimum length                        clears
+==========================  ====================================  =============================
+``rst_n``                   4 ``clk`` cycles                      the whole ``clk`` domain
+``ring_rst_n``              4 ``ring_clk`` cycles (200 ns)        the ring node
+both together               each 4 ``ring_clk`` cycles (200 ns)   everything
+==========================  ====================================  =============================
+
+``rst_n`` also resets the bus interface unit's channels to this block (see `Bus interface unit`_).
+After ``rst_n`` the block initializes its tags for 256 cycles with every ready low.
 
 
 Memory-test bus
@@ -124,36 +260,49 @@ Scan
 The block has full muxed scan with eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
 ``ring_clk``, and all shift at 20 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also the
 test enable of every clock gate, and ``test_mode`` bypasses both reset synchronizers so that the
-resets are controlled from the pins during test. The chain lengths and the order of their flops are
-delivered with the netlist.
+resets are controlled from the pins during test. In the routed database of ``route_grt_repair`` chains 0
+to 6 hold 785 or 786 flops and chain 7 holds 136. The order of their flops is in the netlist.
 
 
 Power
 -----
 
-The block has one supply pair on TopMetal2 straps running east-west, reached from the chip grid above.
-Its own static IR drop stays within 3% per rail. The chip's grid adds its own drop above these pins, so
-the two shares must together stay within the chip's budget.
+The block has one supply pair, VDD and VSS, whose pins are the TopMetal2 straps running east-west
+across the whole block (60 pin shapes per net in ``route_grt_repair``). The chip grid joins them on
+TopMetal2.
+
+The specification allows a static IR drop of 3% per rail, and the drops of the chip grid and the block
+add. We give the block 1% below its TopMetal2 pins and leave 2% to the chip grid, from the chip's supply
+down to these pins. The sign-off run of ``route_grt_repair`` read the block's own drop with ideal
+supplies on its pins as 0.21% on VDD (2.55 mV) and 0.15% on VSS (1.76 mV). The drop of ``dcu_eco`` is
+to come from its sign-off run.
 
 
-Hand-off views
---------------
+What is not signed off
+----------------------
 
-Both revisions are delivered, the base revision ``dcu`` and the ECO revision ``dcu_eco``, each with the
-views below. The Makefile builds them from the routed database.
+The whole sign-off run of ``route_grt_repair`` (51c21f6) ended SIGNOFF OPEN, and the project's own
+scripts failed two targets. These misses stand for ``dcu``.
 
-=====================  ===========================================================================
-view                   contents
-=====================  ===========================================================================
-GDS                    full layout with the SRAM macros merged
-LEF                    abstract with pins, obstructions on Metal1 to Metal5 and the supply straps
-Liberty                timing model per corner: slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-netlist                Verilog netlist with scan stitched, macros as instances
-SPEF                   extracted parasitics per corner: the kit's OpenRCX pattern rules, capacitance
-                       times 1.12 at slow and 0.88 at fast, as sign-off extracts
-SDC                    constraints per mode: func and shift
-pin order              pin sides and order, as used by the floorplan
-=====================  ===========================================================================
+=====================  ==============================================================================
+item                   figure
+=====================  ==============================================================================
+setup                  func at slow WNS -1.134 ns, 1,014 of 13,700 endpoints
+slew                   810 pins over 0.9 ns at slow (worst 1.722 ns), 11 at typ
+clock slew             12 clock pins over 0.6 ns at slow (worst 0.683 ns), own script
+routing                266 router markers, 41 shorts in sign-off's check
+antenna                122 nets over the ratio (worst 374.69 on Metal4)
+DRC                    M2.b 56, M2.a 3, M3.a 2, Metal2 off-grid 2
+LVS                    25 shorts, at the places of the routing shorts
+utilization            56.0% against 53% within 3 points, own script
+pin order              the routed database predates the pin order file (``handoff_route_grt_repair``)
+=====================  ==============================================================================
 
-The SRAM macros' fast Liberty is characterized at 1.32 V and -55 C, while the standard cells' is at
-1.32 V and -40 C. The fast view combines the two as the kit provides them.
+Hold, insertion delay, IR drop, equivalence, the bench, scan shift and the four-state run pass on that
+database. For ``dcu_eco`` nothing has been built or run yet.
+
+=====================  ==============================================================================
+item                   figure
+=====================  ==============================================================================
+``dcu_eco`` sign-off   to come from its first sign-off run, at hold uncertainty 60 ps and 0.6 ns
+=====================  ==============================================================================
