@@ -3,12 +3,11 @@ read_db $build/place.odb
 read_constraints
 
 # CLOCK WIRES
-# Clock nets keep to Metal4 and Metal5, the signal layers of least resistance, and are
-# estimated on Metal4. On Metal3 the tree came out about 0.8 ns slower, which left too little
-# margin under the insertion limit.
+# Clock nets keep to Metal4 and Metal5. On Metal3 the tree came out about 0.8 ns slower, which
+# left too little margin under the insertion limit. Their estimate is the clock value that the
+# settings fit to routed clock nets.
 proc clock_wires {} {
     set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
-    set_wire_rc -clock -layer Metal4
 }
 clock_wires
 estimate_parasitics -placement

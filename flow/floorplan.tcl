@@ -248,6 +248,22 @@ foreach pair {0 2 4} {
     }
 }
 
+# SPINE EDGES
+# Over the macros no north-south track is free, so the spine's strips beside each bank carry
+# the channels' traffic as well as their own cells' pins. There the routed design used 70 to 82%
+# of the vertical tracks on Metal2 and Metal4, against 50 to 65% mid-spine, and nearly every
+# router marker sat on small logic cells in those strips. A strip of 65 um on each side, past
+# the channel-mouth buffers (up to 31 um from the macro edge), takes cells at 45% density for
+# the height of the stack.
+set edge_strip 65.0
+set mouth_buffers 40.0
+set spine_x0 [expr {$even_x0 + $data_width}]
+set spine_x1 $odd_x0
+create_blockage -region [list [expr {$spine_x0 + $mouth_buffers}] $stack_bottom \
+    [expr {$spine_x0 + $mouth_buffers + $edge_strip}] $stack_top] -max_density 45
+create_blockage -region [list [expr {$spine_x1 - $mouth_buffers - $edge_strip}] $stack_bottom \
+    [expr {$spine_x1 - $mouth_buffers}] $stack_top] -max_density 45
+
 # CHANNEL FENCES
 # The three channels of a bank are fenced for that bank's own cells, and no other cell may
 # enter them. Logic of other units placed there left the channel mouths with more nets than

@@ -16,8 +16,11 @@ source flow/fanout.tcl
 # A target density of 0.55 leaves room beside the macro pins and the port registers for the
 # buffers that repair and hold fixing will add. Routability-driven placement, which served
 # while the channel mouths overflowed, inflated the cells by 69% inside the fences and cost
-# 0.6 ns of placed setup slack, so it is off.
-global_placement -timing_driven -density 0.55
+# 0.6 ns of placed setup slack, so it is off. On the core of 2,304 x 1,538 um the placer's own
+# grid of 128 x 128 bins stopped every run with GPL-0307 at about the 250th iteration: the
+# channel fences' overflow crept up while the whole design's wirelength grew as it spread,
+# which the placer reads as divergence. A grid of 256 x 256 bins of about 9 x 6 um placed it.
+global_placement -timing_driven -density 0.55 -bin_grid_count 256
 
 # SCAN CHAINS
 source flow/stitch.tcl

@@ -3,12 +3,11 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Clock nets keep to Metal4 and Metal5, as the tree was estimated. Signal wires start at
+# Clock nets keep to Metal4 and Metal5, as the tree was built. Signal wires start at
 # Metal2: Metal1 holds the cells' pins and rails, and the global routes that it took on a grid
 # without overflow left 54,000 markers after the first detailed iteration, most of them shorts
 # on Metal1 and Metal2. The detailed router still uses Metal1 to reach pins.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_wire_rc -clock -layer Metal4
 
 proc report_corners {stage} {
     foreach corner $::corners {
@@ -63,9 +62,10 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-# Ten iterations at most, so that the stage ends with a database to judge.
+# Fourteen iterations at most, so that the stage ends with a database to judge. The last run
+# still lost 60% of its markers an iteration when it stopped at ten.
 puts "route: detailed routing on $threads threads"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1
 
 # ANTENNAS ON THE DETAILED WIRES
 # Diodes placed on the global routes missed 122 nets whose detailed wires climb otherwise. Each
@@ -79,7 +79,7 @@ for {set round 1} {$round <= 3} {incr round} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
-    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1
 }
 
 check_antennas -report_file $build/route_antenna.rpt

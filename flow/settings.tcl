@@ -42,15 +42,30 @@ proc read_constraints {} {
     set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
     # WIRE ESTIMATES
-    # Resistance in kOhm/um and capacitance in pF/um. These include vias and coupling, which
-    # the LEF's sheet values leave out, so that long nets are not estimated too fast.
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    # Resistance in kOhm/um and capacitance in pF/um, fitted net by net to the slow extraction of
+    # a routed database, with the routed over global length of each layer folded in (runs record
+    # *Wire estimates calibrated against the extraction of a routed database*). The extraction
+    # scales capacitance by 1.12 at slow and 0.88 at fast, so the other corners take 1/1.12 and
+    # 0.88/1.12 of the slow values.
+    set layer_rc {
+        Metal2 3.51799E-04 1.64514E-04
+        Metal3 4.02562E-04 1.90093E-04
+        Metal4 5.11910E-04 2.78994E-04
+        Metal5 4.75194E-04 2.40425E-04
+    }
+    set corner_scale {slow 1.0 typ 0.893 fast 0.786}
+    foreach corner $::corners {
+        set scale [dict get $corner_scale $corner]
+        set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance [expr {1.69121E-04 * $scale}]
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -corner $corner -via $via -resistance 3.03503E-02
+        }
+        set_wire_rc -corner $corner -signal -resistance 7.89420E-04 -capacitance [expr {2.37176E-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 8.42931E-04 -capacitance [expr {1.92582E-04 * $scale}]
+    }
 
     read_sdc constraints/dcu_func.sdc
 }
