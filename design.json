@@ -87,7 +87,7 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=mbist",
-      "+test=random"
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

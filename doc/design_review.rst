@@ -407,7 +407,7 @@ Protocol model findings
 The messages model and the pipeline model, described in the note *Cuyuni-DCU protocol models*, found
 five faults where the specification was silent, all around kept buffers and store reservations. Each
 rule now stands in the specification, section Fill path, and each failing case is written down as a
-directed case for the bench under the same MC number. No bench run holds these cases yet.
+directed case for the bench under the same MC number. The protocol run holds every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -424,17 +424,22 @@ directed case for the bench under the same MC number. No bench run holds these c
        merges at MRG into a buffer that has left. The store is lost.
      - serious
      - A released buffer goes on matching loads and store lookups until it leaves, and leaves only in a
-       cycle with no store lookup in RAM, SEL or MRG. Open in the RTL, which holds a release only in
-       the MRG cycle of a store that merges into the buffer. The RTL also takes the store's buffer
-       match in that cycle, which is not the order the model checks.
-     - pipeline model
+       cycle with no store lookup in RAM, SEL or MRG. The RTL let the buffer leave at the release.
+       Because it takes a store's buffer match at MRG and keeps the reservation until then, no store
+       was lost, but a store whose lookup was in RAM or SEL at the release took its reserved buffer
+       and fetched the line again, against the interface note. The protocol run failed there before
+       the fix (``MC1 at distance 0: line 0000020 requested again before the write-back of the
+       store``, and the same at distance 1). Fixed in the RTL: a released buffer leaves only in a
+       cycle with no store from RAM to MRG and no write-back of it waiting.
+     - protocol (MC1, store from one cycle before the load to four after), pipeline model
    * - MC2 release under a store, by an aged miss
      - Both ways locked. A buffer kept for 64 cycles is released by a miss that finds no buffer free,
        because a store behind has reserved the other one. That store compared with the kept buffer at
        SEL, and its merge lands in a free buffer.
      - serious
-     - As above.
-     - pipeline model
+     - As above. The protocol run failed at distances 0 and 1 before the fix (``MC2 at distance 0:
+       line 0000220 requested again before the write-back of the store``).
+     - protocol (MC2, store from one cycle before the miss to three after), pipeline model
    * - MC3 released buffer stops matching
      - Allocation off. A kept buffer with stored bytes is released while the victim line is busy and
        stops matching as it waits. A load of the line misses, its fill request leaves before the stored
@@ -445,7 +450,7 @@ directed case for the bench under the same MC number. No bench run holds these c
        back while the buffer is kept, releases it only with no write-back pending and holds a fill
        request for a line in the victim line, so the case cannot arise there. The model evicts at the
        release instead and does not contain that order.
-     - messages model
+     - protocol (MC3), messages model
    * - MC4 released buffer freed with beats due
      - Allocation off. A full-line store miss fills its buffer before the beats return, and the buffer
        is kept. A load releases it and it is freed at once. Its number goes to a new miss, and the late
@@ -453,11 +458,11 @@ directed case for the bench under the same MC number. No bench run holds these c
      - serious
      - A kept buffer, like a written one, is freed only when both beats have arrived. Built into the
        RTL.
-     - messages model
+     - protocol (MC4), messages model
    * - MC5 store hit keeps its reservation
      - A store lookup that hits the array keeps the buffer reserved for it. After two store hits no
        buffer is free, and every miss retries for ever.
      - serious
      - A store lookup that hits, or matches a buffer other than its reserved one, gives the
        reservation back. The model returns it at SEL, the RTL at MRG.
-     - pipeline model
+     - protocol (MC5), pipeline model

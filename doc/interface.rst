@@ -621,19 +621,21 @@ soon as it is kept and its own fill request has been transferred, and again afte
 merges into it. The eviction carries the whole line with the buffer's poison bits on ``evict_poison``.
 Each write-back waits while the victim line is busy.
 
-A kept buffer is released when a load that used it returns hit, or when a new miss or store lookup
-cannot get every buffer it needs and the kept one completed at least 64 cycles before. A crossing miss
-that needs two buffers and finds only one free releases a kept one in this way. The new request
-returns retry (a store waits in its queue) and finds the buffer free later. A kept buffer is never
-released while a write-back of it is waiting, and a hit in that time does not release it. With both
-lines kept, a crossing load hits both and releases both.
+A kept buffer is released in the ALN cycle (*t+4*) of a load that used it and returns hit, or when a new
+miss or store lookup cannot get every buffer it needs and the kept one completed at least 64 cycles
+before. A crossing miss that needs two buffers and finds only one free releases a kept one in this way.
+The new request returns retry (a store waits in its queue) and finds the buffer free later. A kept
+buffer is never released while a write-back of it is waiting, and a hit in that time does not release
+it. With both lines kept, a crossing load hits both and releases both.
 
 A released buffer goes on matching loads and store lookups, which hit it and merge into it as before,
-until it leaves. It leaves only in a cycle with no store lookup in RAM, SEL or MRG. If it holds stored
-bytes that have not been written back, it also waits for an empty victim line with no victim read in
-progress, and those bytes leave through the victim line. Like a written buffer it is freed only when
-both of its beats have arrived. These rules, and the case that breaks each, are in the note
-*Cuyuni-DCU protocol models*, section Findings.
+until it leaves. It leaves only in a cycle with no store lookup between RAM and MRG (*s+3* to *s+6*),
+and not while a write-back of it is waiting. A store that merges into it therefore leaves in its
+write-back before the buffer does, and no fill request for the line is raised in between. If it holds
+stored bytes that have not been written back, it also waits for an empty victim line with no victim read
+in progress, and those bytes leave through the victim line. Like a written buffer it is freed only when
+both of its beats have arrived. These rules, and the case that breaks each, are in the note *Cuyuni-DCU
+protocol models*, section Findings.
 
 A fill request for a line is not raised while that line is in the victim line or on the eviction port.
 A miss to such a line is allocated and answered with miss as usual, and its request is raised only in a

@@ -628,6 +628,11 @@ functional nets, and each channel sends one read word to the memory-test port. G
 called for it (design review, *Channel mouths*). The RTL of that commit is the frozen RTL that
 the ECO revision must stay equivalent to.
 
+A second change followed the protocol run's MC1 and MC2 cases (design review, *Protocol model
+findings*). A released kept buffer now leaves only in a cycle with no store lookup from RAM to MRG
+and no write-back of it waiting, as section Fill path states. It adds two flops and a few gates to
+the fill path.
+
 
 Verification
 ------------
@@ -635,11 +640,14 @@ Verification
 The specification and a SystemVerilog reference model come first. The self-checking testbench is
 written from the interface note by an engineer other than the RTL's author and checks every response
 against the model. It runs as twelve bench runs: workload, crossing, store_load, miss_backpressure,
-ecc_errors, parity_errors, ring_settings, reset_clk, reset_ring, reset_both, mbist and random. The
-workload run measures the throughput target and gives the activity for power. Two Murphi models, run by
-``make model``, check the bus interface unit messages with the line-fill buffers, the victim line and
-the resets, and the pipeline with its arbitration, store queue, pending store write, bypass and fill
-path. The note *Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
+ecc_errors, parity_errors, ring_settings, reset_clk, reset_ring, reset_both, mbist and protocol. The
+reset_both run starts with random traffic under changing way locks and allocation settings. The
+protocol run holds every counterexample of the protocol models as a directed case (MC1 to MC15), each
+ending with a memory-test drain that must find the stored bytes in memory. The workload run measures
+the throughput target and gives the activity for power. Two Murphi models, run by ``make model``, check
+the bus interface unit messages with the line-fill buffers, the victim line and the resets, and the
+pipeline with its arbitration, store queue, pending store write, bypass and fill path. The note
+*Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
 
 One mutant survives the mutation run: ``victim_busy`` stuck at 1 in the engine's IDLE address
 select. It lets the fill branch load ``bank`` and ``set`` with the fill line's index in the one

@@ -869,6 +869,7 @@ module dcu #(
         .store_be              (store_miss_be),
         .store_data            (store_miss_data),
         .store_reserved        (store_miss_reserved),
+        .store_in_flight       (|store_stage_valid),
         .load_alloc_request    (load_alloc_request),
         .load_alloc_bank       (load_alloc_bank),
         .bank_line             (aln_line),

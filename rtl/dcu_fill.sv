@@ -43,6 +43,7 @@ module dcu_fill #(
     input  logic [15:0]                   store_be,
     input  logic [127:0]                  store_data,
     input  logic [LFB_COUNT-1:0]          store_reserved,
+    input  logic                          store_in_flight,      // any store from RAM to MRG
 
     // LOAD ALLOCATION AND RELEASE
     input  logic [1:0][1:0]               load_alloc_request,   // [load][first, second line]
@@ -77,6 +78,7 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        handled;
     logic [LFB_COUNT-1:0]        retired;
     logic [LFB_COUNT-1:0]        kept;
+    logic [LFB_COUNT-1:0]        released;
     logic [LFB_COUNT-1:0]        writeback;
     logic [LFB_COUNT-1:0][1:0]   beat_done;
     logic [LFB_COUNT-1:0][1:0]   beat_poison;
@@ -120,6 +122,7 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        old_kept;
     logic [LFB_COUNT-1:0]        release_kept;
     logic [LFB_COUNT-1:0]        release_now;
+    logic [LFB_COUNT-1:0]        leave;
     logic [LFB_COUNT-1:0]        freed;
 
     logic [LFB_COUNT-1:0]        line_store_equal;
@@ -299,7 +302,12 @@ module dcu_fill #(
                            ((load_need[1] != 2'd0) & ~load_conflict[1] & ~load1_ok) |
                            (reserve_request & ~reserve_valid & ~(|free));
     assign release_kept = kept & ~retired & ~writeback & (load_read_hit | {LFB_COUNT{drain}});
-    assign release_now = (release_kept | (buffer_wanted ? old_kept : '0)) & ~store_target;
+    assign release_now = release_kept | (buffer_wanted ? old_kept : '0);
+
+    // A released buffer goes on matching until it leaves. A store lookup that is in flight
+    // as it leaves would find no buffer at MRG and fetch the line again, so the buffer waits
+    // for a cycle with none, and for the write-back of any store that merged meanwhile.
+    assign leave = (released | release_now) & ~writeback & {LFB_COUNT{~store_in_flight}};
 
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
@@ -318,6 +326,7 @@ module dcu_fill #(
             handled <= '0;
             retired <= '0;
             kept <= '0;
+            released <= '0;
             writeback <= '0;
             reserve_valid <= 1'b0;
             reserve_onehot <= '0;
@@ -350,6 +359,7 @@ module dcu_fill #(
                     handled[index] <= 1'b0;
                     retired[index] <= 1'b0;
                     kept[index] <= 1'b0;
+                    released[index] <= 1'b0;
                     writeback[index] <= 1'b0;
                     beat_done[index] <= 2'b00;
                     beat_poison[index] <= 2'b00;
@@ -368,8 +378,11 @@ module dcu_fill #(
                     if (engine_take[index]) begin
                         handled[index] <= 1'b1;
                     end
-                    if (engine_written[index] | release_now[index]) begin
+                    if (engine_written[index] | leave[index]) begin
                         retired[index] <= 1'b1;
+                    end
+                    if (release_now[index]) begin
+                        released[index] <= 1'b1;
                     end
                     if (engine_keep[index]) begin
                         kept[index] <= 1'b1;

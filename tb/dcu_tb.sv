@@ -267,6 +267,8 @@ module dcu_tb;
     ring_period_ns = 50.0;
     cycle_limit = 120000;
     void'($value$plusargs("test=%s", test_name));
+    // Every protocol case ends with a memory-test drain of about 5,300 cycles
+    if (test_name == "protocol") cycle_limit = 250000;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -620,9 +622,12 @@ module dcu_tb;
       "ring_settings":     run_ring_settings();
       "reset_clk":         run_reset_clk();
       "reset_ring":        run_reset_ring();
-      "reset_both":        run_reset_both();
+      "reset_both":        begin
+                             run_random();
+                             run_reset_both();
+                           end
       "mbist":             run_mbist();
-      "random":            run_random();
+      "protocol":          run_protocol();
       default:             model.report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -912,12 +917,6 @@ module dcu_tb;
       line_hit(1, incoming);
     end
 
-    case_hit_returns_reservation();
-    case_two_misses();
-    case_store_around_fill();
-    case_late_beats();
-    case_consecutive_stores();
-
     step("store-heavy traffic on few sets");
     pool(19'h22000, 4, 8'd90, 6);
     mixed(50, 60, 10, 15);
@@ -1010,25 +1009,58 @@ module dcu_tb;
     return u_biu.requests_of.exists(line) ? u_biu.requests_of[line] : 0;
   endfunction
 
+  // A store whose lookup is between RAM and MRG while the buffer is released must merge into it, so the
+  // line's write-back carries the store before any fill request for the line.
+  task automatic expect_merged(input line_t line, input longint memory_seq, input int requests,
+                               input bit in_flight, input string what);
+    for (int i = 0; i < 2000 && model.backing_seq_of(line) <= memory_seq; i++) begin
+      if (in_flight && requests_of(line) != requests) begin
+        model.report($sformatf("%s: line %h requested again before the write-back of the store", what, line));
+        in_flight = 1'b0;
+      end
+      cycles(1);
+    end
+    if (model.backing_seq_of(line) <= memory_seq)
+      model.report($sformatf("%s: line %h was not written back", what, line));
+  endtask
+
+  // A store accepted in cycle s is looked up from RAM in s+3 to MRG in s+6, and a release decided for a
+  // load accepted in cycle t falls in t+4.
+  function automatic bit lookup_at_release(input longint store_cycle, input longint load_cycle);
+    return store_cycle + 3 <= load_cycle + 4 && load_cycle + 4 <= store_cycle + 6;
+  endfunction
+
   // MC1: the kept buffer is released by a hitting load while a store to its line is in flight.
   task automatic case_release_by_hit();
     load_result_t result;
     bit           woken;
+    longint       store_cycle;
+    longint       memory_seq;
+    int           requests;
     set_way_lock(2'b11);
-    for (int distance = 0; distance <= 4; distance++) begin
+    for (int distance = -1; distance <= 4; distance++) begin
       case_start($sformatf("MC1: kept buffer released by a hit, store to its line %0d cycles later", distance));
       load(0, {CASE_A, 4'h0}, 4'hF, result);
       expect_status("MC1: first load", result, STATUS_MISS);
       u_load0.wait_wake(400, woken);
       cycles(4);
+      memory_seq = model.backing_seq_of(CASE_A);
+      requests = requests_of(CASE_A);
       fork
-        load(0, {CASE_A, 4'h0}, 4'hF, result);
         begin
-          cycles(distance);
-          u_store.post(CASE_A, WORD0, random_line());
+          cycles(1);
+          load(0, {CASE_A, 4'h0}, 4'hF, result);
+        end
+        begin
+          cycles(1 + distance);
+          u_store.store_timed(CASE_A, WORD0, random_line(), store_cycle);
         end
       join
-      expect_status("MC1: load of the kept buffer", result, STATUS_HIT);
+      // A load behind an older store to its line retries and releases nothing
+      if (distance >= 0) expect_status("MC1: load of the kept buffer", result, STATUS_HIT);
+      expect_merged(CASE_A, memory_seq, requests,
+                    result.status == STATUS_HIT && lookup_at_release(store_cycle, result.accept_cycle),
+                    $sformatf("MC1 at distance %0d", distance));
       case_end('{CASE_A});
     end
     set_way_lock(2'b00);
@@ -1038,20 +1070,31 @@ module dcu_tb;
   task automatic case_release_by_age();
     load_result_t result;
     bit           woken;
+    longint       store_cycle;
+    longint       memory_seq;
+    int           requests;
     set_way_lock(2'b11);
-    for (int distance = 0; distance <= 3; distance++) begin
+    for (int distance = -1; distance <= 3; distance++) begin
       case_start($sformatf("MC2: aged kept buffer released by a miss, store to its line %0d cycles later", distance));
       load(0, {CASE_B, 4'h0}, 4'hF, result);
       expect_status("MC2: first load", result, STATUS_MISS);
       u_load0.wait_wake(400, woken);
       cycles(KEPT_RELEASE_CYCLES + 4);
+      memory_seq = model.backing_seq_of(CASE_B);
+      requests = requests_of(CASE_B);
       fork
-        load(0, {CASE_A, 4'h0}, 4'hF, result);
         begin
-          cycles(distance);
-          u_store.post(CASE_B, WORD0, random_line());
+          cycles(1);
+          load(0, {CASE_A, 4'h0}, 4'hF, result);
+        end
+        begin
+          cycles(1 + distance);
+          u_store.store_timed(CASE_B, WORD0, random_line(), store_cycle);
         end
       join
+      expect_status("MC2: miss with the other buffer reserved", result, STATUS_RETRY);
+      expect_merged(CASE_B, memory_seq, requests, lookup_at_release(store_cycle, result.accept_cycle),
+                    $sformatf("MC2 at distance %0d", distance));
       case_end('{CASE_B, CASE_A});
     end
     set_way_lock(2'b00);
@@ -1373,6 +1416,22 @@ module dcu_tb;
     case_end('{CASE_A, CASE_B});
   endtask
 
+  // Every counterexample of the protocol models, in the order of their numbers.
+  task automatic run_protocol();
+    case_release_by_hit();
+    case_release_by_age();
+    case_release_with_stored_bytes(1'b0);
+    case_kept_number_reuse();
+    case_hit_returns_reservation();
+    case_two_misses();
+    case_store_around_fill();
+    case_marked_victim();
+    case_late_beats();
+    case_consecutive_stores();
+    case_reset_before_beats();
+    case_release_with_stored_bytes(1'b1);
+  endtask
+
   // MISSES WITH BACK-PRESSURE
   task automatic run_miss_backpressure();
     load_result_t result;
@@ -1577,7 +1636,6 @@ module dcu_tb;
   // RESET OF THE CLK DOMAIN ALONE
   task automatic run_reset_clk();
     pool(19'h41000, 4, 8'd30, 6);
-    case_reset_before_beats();
 
     step("error logs read zero from 620 ns after the release of rst_n");
     for (int round = 0; round < 2; round++) begin
@@ -1957,13 +2015,6 @@ module dcu_tb;
       end
       set_control(CONTROL_DEFAULT);
     end
-
-    case_release_by_hit();
-    case_release_by_age();
-    case_release_with_stored_bytes(1'b0);
-    case_release_with_stored_bytes(1'b1);
-    case_kept_number_reuse();
-    case_marked_victim();
 
     step("traffic with settings changing under it");
     pool(19'h51000, 4, 8'd70, 6);
