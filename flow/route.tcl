@@ -30,21 +30,24 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_corners "global route"
 
-# REPAIR ON GLOBAL ROUTES
-# The routes run longer than the placement's estimates, most of all where a bank's cells
-# drive across a macro row, and single-drive gates there broke the slew limit at some 1,900
-# pins once routed. Slew and capacitance are repaired with a margin for extraction, then setup
-# and hold, as after the tree. scan_en and test_mode switch in test, so their nets are
-# repaired with the case analysis lifted, as at placement.
-global_route -start_incremental
+# REPAIR AFTER GLOBAL ROUTING
+# The global routes run longer than the placement's estimates, most of all where a bank's
+# cells drive across a macro row. Slew and capacitance are repaired with a margin, which also
+# keeps data nets near the ECO revision's 0.6 ns, then setup and hold, as after the tree.
+# Incremental global routing around the repair stopped with GRT-0229 (an edge whose usage had
+# wrapped below zero), so the repair works on the calibrated placement estimates, with a setup
+# margin for the 0.18 ns by which they read the worst paths better than the extraction, and the
+# placement is then routed again from scratch in about a minute. scan_en and test_mode switch
+# in test, so their nets are repaired with the case analysis lifted, as at placement.
+estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 detailed_placement
 check_placement
-global_route -end_incremental
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "repaired on global routes"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_drv.rpt
