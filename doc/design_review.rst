@@ -300,11 +300,15 @@ interface note.
        finishes the old walk and grants, so mbist_ready rose 3,135 cycles after the new request
        instead of after at least 5,120.
      - minor
-     - Open. Found by a probe of the bench that is not among its runs. Either the RTL restarts
-       the walk or the interface note allows the old walk to finish. Whether the ports accept
-       traffic in the cycle that mbist_en is low, which could dirty a line behind the walk, was
-       not checked.
-     - none yet
+     - The interface note now lets the running walk answer the request, and the RTL is unchanged.
+       The ports stay closed from the first request until the block leaves the test, also in the
+       cycle that ``mbist_en`` is low, so no store can dirty a line behind the walk and every line
+       is still clean at the grant. The bench times ``mbist_ready`` from the first request while
+       the ports have not reopened. An RTL variant that opened the ports during the walk failed
+       the new case (store accepted, line not written back), and one that restarted the walk
+       failed it with ``mbist_ready`` 5,164 cycles after the new request.
+     - mbist (steps *mbist_en low for one cycle during the walk* and *mbist_en low as the walk
+       ends*)
 
 
 Physical findings

@@ -861,13 +861,20 @@ While ``mbist_ready`` is 1, each cycle with ``mbist_we`` or ``mbist_re`` is an a
 Cycles with ``mbist_we`` and ``mbist_re`` at 0, and every access while ``mbist_ready`` is 0, do nothing.
 ``mbist_sel`` 14 and 15 select no macro. Writes there are ignored and reads return zero.
 
-``mbist_ready`` falls in the cycle after ``mbist_en`` is sampled 0. The tags are then initialized
-(256 cycles) unless ``control[3]`` (retain) is 1, and the load and store ports reopen. With retain, the
-tags, the LRU bits and every macro word written by the test are used as they are, which is how the
-testbench injects ECC and parity errors. If ``mbist_en`` falls before ``mbist_ready`` rose, the drain and
-walk finish, ``mbist_ready`` stays 0, and the block leaves the test the same way. The edge after the one
-that samples ``mbist_en`` as 0 ignores it, so a new request is taken from the second edge on, and it
-goes through the whole drain and walk again.
+``mbist_ready`` falls in the cycle after ``mbist_en`` is sampled 0. The tags are then initialized (256
+cycles) unless ``control[3]`` (retain) is 1, and the load and store ports reopen. With retain, the tags,
+the LRU bits and every macro word written by the test are used as they are, which is how the testbench
+injects ECC and parity errors. The edge after the one that samples ``mbist_en`` as 0 ignores it, so a
+new request is taken from the second edge on, and it goes through the whole drain and walk again.
+
+The load and store ports stay closed from the first request until the block leaves the test, whatever
+``mbist_en`` does in between, so no load or store is accepted during the drain and walk and no line can
+become dirty behind the walk. If ``mbist_en`` falls before ``mbist_ready`` rose, the drain and walk
+finish all the same. When ``mbist_en`` is 1 again as the walk ends, that walk answers it and
+``mbist_ready`` rises as for an unbroken request, because every line is still clean. The time to
+``mbist_ready`` then counts from the first request, so it can be shorter than a whole walk after the
+second. When ``mbist_en`` is still 0 as the walk ends, ``mbist_ready`` stays 0 and the block leaves the
+test as above. A store accepted after the ports reopen is written back by the walk of the next request.
 
 Macro numbers
 ~~~~~~~~~~~~~
@@ -1068,6 +1075,9 @@ load applied in acceptance order.
    * - ``mbist_en`` raised in mid-traffic
      - Ports close within two cycles, accepted requests complete, dirty lines are written back, then
        ``mbist_ready`` rises.
+   * - ``mbist_en`` low for a cycle during the drain and walk
+     - Ports stay closed. The running walk answers the request when ``mbist_en`` is 1 again as it ends,
+       else the block leaves the test and a later request runs the whole drain and walk.
    * - ``rst_n`` alone, in mid-traffic
      - Outstanding work is dropped without responses. Ports reopen after initialization with the ring's
        settings. The first load misses.

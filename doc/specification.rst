@@ -291,7 +291,10 @@ column, while the address and write data reach the macros over the functional ne
   buffers and the victim line, and writes back every dirty line by walking the sets.
 * The memory-test port (``mbist_port``) registers ``mbist_en`` as ``test_request`` to the core, and
   raises it only while the core's ``test_granted`` is low, so a new request waits until the core has
-  left the previous test. The core raises ``test_granted`` once drained and written back.
+  left the previous test. The core raises ``test_granted`` once drained and written back. It does
+  not watch ``test_request`` during the drain and walk, and keeps the ports closed until it has left
+  the test, so a request that falls and returns before the grant is answered by the walk that is
+  running, with every line still clean.
   ``mbist_ready`` rises in the cycle after ``test_granted`` and falls in the cycle after ``mbist_en``
   falls. Accesses are registered at the west edge and ignored while ``mbist_ready`` is low. Read data
   passes the input register, the macro read, the DOUT capture and the output register.

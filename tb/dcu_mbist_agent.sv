@@ -12,7 +12,8 @@ module dcu_mbist_agent
   output logic [63:0] mbist_wmask,
   output logic        mbist_we,
   output logic        mbist_re,
-  input  logic [63:0] mbist_rdata
+  input  logic [63:0] mbist_rdata,
+  input  logic        ports_open
 );
 
   localparam real DRIVE_DELAY = 0.5;
@@ -45,6 +46,7 @@ module dcu_mbist_agent
 
   logic        request;          // level of mbist_en
   longint      request_cycle;    // cycle in which mbist_en rose, -1 when it rose in reset
+  bit          in_test;          // a request was taken and the ports have not reopened since
   logic        en_last_cycle;
   logic        ready_last_cycle;
   bit          holding;
@@ -75,6 +77,7 @@ module dcu_mbist_agent
     mbist_re = 1'b0;
     request = 1'b0;
     request_cycle = -1;
+    in_test = 1'b0;
     en_last_cycle = 1'b0;
     ready_last_cycle = 1'b0;
     holding = 1'b0;
@@ -189,8 +192,13 @@ module dcu_mbist_agent
       reads.delete();
       holding = 1'b0;
       request_cycle = -1;
+      in_test = 1'b0;
     end else begin
-      if (mbist_en && !en_last_cycle) request_cycle = model.cycle;
+      // A request that comes back before the block has left the test is answered by the walk
+      // that is running, so it counts from the first one.
+      if (ports_open && !mbist_en) in_test = 1'b0;
+      if (mbist_en && !en_last_cycle && !in_test) request_cycle = model.cycle;
+      if (mbist_en) in_test = 1'b1;
       if (mbist_ready != ready_last_cycle)
         $display("STEP cycle %0d mbist_ready %s", model.cycle, mbist_ready ? "rose" : "fell");
       if (mbist_ready && !ready_last_cycle && request_cycle >= 0

@@ -238,7 +238,8 @@ module dcu_tb;
     .mbist_wmask (mbist_wmask),
     .mbist_we    (mbist_we),
     .mbist_re    (mbist_re),
-    .mbist_rdata (mbist_rdata)
+    .mbist_rdata (mbist_rdata),
+    .ports_open  (ld0_ready)
   );
 
   dcu_port_monitor u_monitor (
@@ -2222,6 +2223,60 @@ module dcu_tb;
     wait_open(PORTS_OPEN_CYCLES + 40);
     expect_open(IGNORED_PULSE_CYCLES, "mbist_en 1 only at the ignored edge");
     foreach (lines[i]) expect_load(i % 2, lines[i], STATUS_HIT, "retain: line after the ignored request");
+
+    step("mbist_en low for one cycle during the walk: the running walk answers the request again");
+    begin
+      line_t  waiting;
+      longint stores;
+      longint raised;
+      mixed(60, 40, 10, 20);
+      cycles(400);
+      traffic.quiet();
+      u_mbist.raise_request();
+      cycles(1500);
+      stores = model.stores_accepted;
+      waiting = fresh_line(1'b0);
+      u_store.post(waiting, 16'h0FF0, random_line());
+      u_mbist.drop_request();
+      cycles(1);
+      u_mbist.raise_request();
+      raised = model.cycle;
+      fork
+        mbist_enter();
+        while (!mbist_ready) begin
+          @(negedge clk);
+          if (ld0_ready || ld1_ready || st_ready) begin
+            model.report($sformatf("mbist: ld0_ready %b ld1_ready %b st_ready %b during the walk after mbist_en was low",
+                                   ld0_ready, ld1_ready, st_ready));
+            break;
+          end
+        end
+      join
+      if (model.stores_accepted != stores)
+        model.report("mbist: a store was accepted during the walk after mbist_en was low");
+      if (model.cycle - raised >= WALK_MIN_CYCLES)
+        model.report($sformatf("mbist: mbist_ready rose %0d cycles after mbist_en came back, so the walk ran again",
+                               model.cycle - raised));
+      mbist_leave();
+      line_hit(0, waiting);
+    end
+
+    step("mbist_en low as the walk ends: the block leaves the test, and a store taken then is written back");
+    begin
+      line_t waiting;
+      mixed(60, 40, 10, 20);
+      cycles(400);
+      traffic.quiet();
+      u_mbist.raise_request();
+      cycles(1500);
+      u_mbist.drop_request();
+      waiting = fresh_line(1'b1);
+      u_store.post(waiting, 16'hF00F, random_line());
+      for (int i = 0; i < 20000 && !st_ready; i++) @(negedge clk);
+      u_mbist.raise_request();
+      mbist_enter();
+      mbist_leave();
+    end
 
     step("mbist_en dropped before mbist_ready, with and without retain");
     for (int round = 0; round < 2; round++) begin
