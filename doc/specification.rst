@@ -6,7 +6,7 @@ write-back and write-allocate, and is split into an even and an odd bank by addr
 sets per bank. The core issues two loads and one store per cycle. Two loads that use different banks
 both complete, and a load of up to 16 bytes that crosses a line reads both banks in the same access and
 is never split. The block is hardened flat in IHP SG13G2 at 140 MHz, with 14 SRAM macros and about
-30,000 standard cells.
+37,100 standard cells.
 
 What is seen at the ports and in the ring's registers, cycle by cycle, is given in the note
 *Cuyuni-DCU interface*. This note gives the design behind it, the floorplan and the clocking. Where a
@@ -576,27 +576,97 @@ ring ports                 50 - 20 - 0.2 = 29.8                             ring
 
 Hold at the macro inputs is the tight side. With the macro clock 0.8 ns early, the path from a flop to
 a macro input must take at least 1.0 - 0.8 + 0.04 = 0.24 ns at the slow corner, and the hold fix adds
-buffers on the macro inputs where it does not. Hold buffers are capped at 10% of cell area, about 62,000 um².
+buffers on the macro inputs where it does not. Hold buffers are capped at 10% of cell area, about
+87,000 um² at the cell area after repair (see Cells per unit).
 
-Area estimate
-~~~~~~~~~~~~~
+Cells per unit
+~~~~~~~~~~~~~~
 
-=================================================  ================
-unit                                               cells (estimate)
-=================================================  ================
-request registers and arbitration                  2,500
-tag banks                                          1,200
-data banks (capture, way select, write drivers)    4,500
-aligners                                           4,000
-store pipeline and pending store write             4,000
-ECC check and correct                              2,500
-fill path (2 buffers, victim line, BIU ports)      3,500
-LRU                                                2,100
-register ring node and crossings                   1,500
-memory-test interface                              1,500
-buffers and repair                                 2,700
-total                                              30,000
-=================================================  ================
+The table counts the standard cells of each top-level unit with ``LFB_COUNT`` 2, from the RTL of commit
+77ebe98. We ran the flow's synthesis script with every unit kept as a module of its own and took
+``stat`` per module. The macros are not counted. Logic is not optimized across the unit boundaries in
+that run, so the units add up to about 3,000 cells more than the flat netlist of ``make synth``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 10 18
+
+   * - unit
+     - modules
+     - cells
+     - cell area (um²)
+   * - load ports: request registers, status, aligners
+     - ``u_load0``, ``u_load1``
+     - 7,700
+     - 94,438
+   * - bank arbitration, macro address and write data
+     - ``u_arbiter``
+     - 1,310
+     - 10,465
+   * - bank lookups: RAM to ALN, bypass, ECC check
+     - ``u_lookup0``, ``u_lookup1``
+     - 5,060
+     - 84,721
+   * - data and tag banks: capture, tag check, way select
+     - ``u_bank0``, ``u_bank1``
+     - 3,272
+     - 54,192
+   * - store queue
+     - ``u_store_queue``
+     - 2,298
+     - 34,247
+   * - store pipeline and pending store write
+     - ``u_store_pipe``
+     - 3,007
+     - 70,119
+   * - line-fill buffers and bus interface ports
+     - ``u_fill``
+     - 4,976
+     - 64,746
+   * - fill path control: victim reads, fill writes, walks
+     - ``u_engine``
+     - 2,764
+     - 32,275
+   * - victim line and eviction port
+     - ``u_victim``
+     - 1,151
+     - 22,785
+   * - LRU
+     - ``u_lru``
+     - 5,130
+     - 65,554
+   * - register ring node, crossings and error events
+     - ``u_ring_node``, ``u_events``
+     - 1,467
+     - 26,283
+   * - memory-test interface
+     - ``u_mbist_port``
+     - 490
+     - 13,243
+   * - initialization, drain and hand-over, reset synchronizer
+     - ``u_control``, ``u_reset_sync``
+     - 93
+     - 1,635
+   * - glue in the top module
+     - ``dcu``
+     - 1,421
+     - 10,566
+   * - sum of the units
+     - 
+     - 40,139
+     - 585,270
+   * - flat netlist (``make synth``)
+     - 
+     - 37,102
+     - 558,181
+
+``make synth`` on commit 51c21f6, the netlist of the sign-off run route_grt_repair, gives 37,026 cells
+and 557,086 um². Scan, the clock tree and repair took that run to 869,889 um² of cells, 1.56 times the
+synthesized area. We plan the layout on those figures, about 37,100 cells and 870,000 um²
+after repair. The release change of commit 77ebe98 added 76 cells and 1,095 um² to the flat netlist.
+The LRU is the largest miss against the first estimate of 2,100 cells. Each of its 512 flops has its own
+set decode and a three-way choice between the tag initializer, the fill write and the hit update, and
+the fill path reads it through a 512-to-1 multiplexer.
 
 
 Power grid
