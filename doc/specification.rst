@@ -412,15 +412,19 @@ rows across channels and keeps every north-south signal in the spine and the two
 Size
 ~~~~
 
-The macros take 999,650 um² (8 x 93,180 for data, 2 x 70,850 for tags, 4 x 28,127 for ECC). Standard
-cells are estimated at 620,000 um² after scan, clock tree and repair, about 20.7 um² per cell at 30,000
-cells. At 53% utilization the core needs 1,619,650 / 0.53 = 3.06 mm², which at 3:2 is 2,141 x 1,427 um.
+The macros take 999,650 um² (8 x 93,180 for data, 2 x 70,850 for tags, 4 x 28,127 for ECC). The
+synthesized netlist of commit 77ebe98 has 37,102 cells in 558,181 um². In the routed netlist of the
+sign-off run route_grt_repair (commit 51c21f6) scan, clock tree and repair had brought the cells to
+869,889 um², 1.36 times the synthesized cells with their scan flops, and that core of 2,235.84 x
+1,493.10 um was 56.0% full. With the macros the cells take about 1.87 mm², which at 53% needs a core
+of 3.53 mm².
 
-The stack of rows sets the height. Six macro rows (6 x 118.78 = 712.7 um), three channels of 100 um,
-two back-to-back gaps of 10 um and a 240 um north band leave the rest to the south band. The
-floorplan script scales the core from the synthesized netlist at the same 3:2 ratio, and the
-netlist of the channel-mouth change gives a core of 2,235.84 x 1,493.10 um (1.497). The die adds
-about 10 um on every side for the pins.
+The core is therefore fixed at 2,304 x 1,538.46 um (1.498, 3.54 mm², 407 rows), and the die adds
+about 10 um on every side for the pins (2,324.16 x 1,561.14 um, 3.63 mm²). The floorplan script
+prints the same estimate for the netlist that it reads, 52.7% for that of 51c21f6.
+
+The stack of rows sets the height. Six macro rows (6 x 118.78 = 712.7 um), three channels of 110 um,
+two back-to-back gaps of 10 um and a 240 um north band leave 235.78 um to the south band.
 
 Rows and channels
 ~~~~~~~~~~~~~~~~~
@@ -430,19 +434,19 @@ Heights are measured from the south edge of the core of that floorplan.
 ==========================================  =================  =========  ===========
 region                                      y (um)             height     orientation
 ==========================================  =================  =========  ===========
-north band                                  1,253.10-1,493.10  240.00
-row 1: data way 0 low                       1,134.32-1,253.10  118.78     R0
-channel A                                   1,034.32-1,134.32  100.00
-row 2: data way 1 low                       915.54-1,034.32    118.78     MX
-back-to-back gap                            905.54-915.54      10.00
-row 3: tag                                  786.76-905.54      118.78     R0
-channel T                                   686.76-786.76      100.00
-row 4: ECC way 0 and way 1, side by side    567.98-686.76      118.78     MX
-back-to-back gap                            557.98-567.98      10.00
-row 5: data way 0 high                      439.20-557.98      118.78     R0
-channel B                                   339.20-439.20      100.00
-row 6: data way 1 high                      220.42-339.20      118.78     MX
-south band                                  0.00-220.42        220.42
+north band                                  1,298.46-1,538.46  240.00
+row 1: data way 0 low                       1,179.68-1,298.46  118.78     R0
+channel A                                   1,069.68-1,179.68  110.00
+row 2: data way 1 low                       950.90-1,069.68    118.78     MX
+back-to-back gap                            940.90-950.90      10.00
+row 3: tag                                  822.12-940.90      118.78     R0
+channel T                                   712.12-822.12      110.00
+row 4: ECC way 0 and way 1, side by side    593.34-712.12      118.78     MX
+back-to-back gap                            583.34-593.34      10.00
+row 5: data way 0 high                      464.56-583.34      118.78     R0
+channel B                                   354.56-464.56      110.00
+row 6: data way 1 high                      235.78-354.56      118.78     MX
+south band                                  0.00-235.78        235.78
 ==========================================  =================  =========  ===========
 
 In R0 a macro's pins face south and in MX north, so each pair of rows faces its channel. Way 0 and way 1
@@ -455,9 +459,9 @@ column                      x (um)              width
 ==========================  ==================  =========
 west column                 0-120.00            120.00
 even bank                   120.00-904.48       784.48
-spine                       904.48-1,391.04     486.56
-odd bank                    1,391.04-2,175.52   784.48
-east column                 2,175.52-2,235.84   60.32
+spine                       904.48-1,459.20     554.72
+odd bank                    1,459.20-2,243.68   784.48
+east column                 2,243.68-2,304.00   60.32
 ==========================  ==================  =========
 
 The odd bank is the mirror image of the even bank about the spine's centre line. The tag and the
@@ -468,7 +472,7 @@ The east column holds no cells. Its short row pieces beside the macros would rea
 so they are removed, and a blockage keeps cells off the channel rows that cross it. It carries
 wiring between the odd bank's channels and the bands, as the west column does for the even bank.
 
-Halos are 10 um on every macro edge. A channel of 100 um therefore keeps 80 um of rows (21 rows of
+Halos are 10 um on every macro edge. A channel of 110 um therefore keeps 90 um of rows (23 rows of
 3.78 um) for the capture flops, the way select and the read word of the memory test. The 10 um
 back-to-back gaps hold no cells and carry the grid.
 
@@ -482,6 +486,17 @@ cell may enter them. Synthesis keeps the bank module whole through mapping, so i
 bank's instance prefix. The fences are removed before legalizing, because the detailed placer often
 fails inside them. Macro nets that reach several channels (the memory-test mask and enables, each
 bank's address and enables) get one buffer per bank and channel at the channel's mouth.
+
+The fences guide global placement only. Legalizing, the tree and the repairs move some bank cells
+out of the channels, and those cells stay where they land, since a fence kept through legalizing
+stopped the detailed placer. What matters for routing is that no other unit's logic fills a
+channel, and global placement ensures that.
+
+The spine's strips beside each bank carry the channels' north-south traffic as well as their own
+cells' pins. In the routed design of run route_grt_repair they used 70 to 82% of the vertical
+tracks on Metal2 and Metal4, against 50 to 65% mid-spine, and nearly every router marker lay on
+small logic cells there. A strip of 65 um on each side, beyond the 40 um of channel-mouth buffers,
+takes cells at 45% density for the height of the macro stack.
 
 Bands and routing
 ~~~~~~~~~~~~~~~~~
@@ -526,9 +541,12 @@ south        198     fill request, fill data, eviction
 west         294     ring, memory-test bus, scan and ``test_mode``
 ===========  ======  ============================================================================
 
-North and south pins use the vertical layers Metal2 and Metal4, and are centred on the spine, where
-the aligners and the line-fill buffers sit. West pins use Metal3 and Metal5, the ring pins at the north
-end of the west edge next to the ring node. ``clk`` enters at the north edge on the spine's centre line.
+The pin order file ``constraints/pin_order.txt`` gives every port's edge, layer, position and pitch,
+and the floorplan places the pins from it. North and south pins are on Metal2 and close on either side
+of the spine, where the aligners and the line-fill buffers sit: load 0 just west of the spine's centre
+line and load 1 just east of it at a 2.4 um pitch, the store port west of load 0, fill west and
+eviction east at 4.8 um. West pins are on Metal3, the ring pins at the north end of the west edge next
+to the ring node. ``clk`` enters at the north edge on the spine's centre line.
 
 
 Clock plan
