@@ -556,6 +556,44 @@ dict for {input pads} $unit_pads {
 puts [format "cts: %d subtrees balanced to %.3f ns with %d pad buffers of %.3f ns" \
     [dict size $unit_sinks] $latest $pad_count $step]
 
+# LEAF BALANCE
+# The balance above evens out the subtrees' means, but inside one subtree the leaves still
+# spread by up to 0.45 ns, since their branches differ in wire. Paths from a late leaf to an
+# early one lost that much (a late line-fill select launching into early line-fill buffer
+# registers). Leaves that clock registers only, and whose registers arrive early, are padded
+# once toward the 85th percentile of the leaves' means, so that the latest arrival, and with it
+# the insertion delay, stays as it is.
+set leaf_means {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "clk_tree_*_l0_*" $name] || [string match "*ring_clk*" $name]} continue
+    set sinks [loads [[$inst findITerm X] getNet]]
+    set registers_only 1
+    foreach iterm $sinks {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master getName] in $clock_gate_masters} {
+            set registers_only 0
+        }
+    }
+    if {$registers_only && [llength $sinks]} {
+        dict set leaf_means [$inst findITerm A] [mean_arrival $sinks]
+    }
+}
+set sorted [lsort -real [dict values $leaf_means]]
+set leaf_target [lindex $sorted [expr {int(0.85 * ([llength $sorted] - 1))}]]
+set leaf_pads 0
+dict for {input mean} $leaf_means {
+    set count [expr {min(6, int(round(($leaf_target - $mean) / $step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [pin_location $input] x y
+        add_buffer $pad_buffer [[$input getNet] getName] [list $input] [list [expr {$x - 4}] $y] [[$input getInst] getName]_pad
+        incr leaf_pads
+    }
+}
+estimate_parasitics -placement
+puts [format "cts: %d leaves padded toward %.3f ns with %d pad buffers, leaf means were %.3f to %.3f ns" \
+    [dict size $leaf_means] $leaf_target $leaf_pads [lindex $sorted 0] [lindex $sorted end]]
+
 # MACRO OFFSET
 # The macros are clocked 0.8 ns before the registers' mean arrival, which gives the RAM stage
 # the time that the ARB stage gives up. If the macro branch is late, the register trunk is padded.
