@@ -207,11 +207,11 @@ foreach bank {0 1} {
     }
 }
 
-# Rows pair across channels of about 100 um and meet back to back 10 um apart.
+# Rows pair across channels of about 110 um and meet back to back 10 um apart.
 foreach bank [dict keys $row_boxes] {
     set rows [dict get $row_boxes $bank]
     if {[dict size $rows] != 6} continue
-    foreach {upper lower kind low high} {0 1 channel 95 105 1 2 back-to-back 9 12 2 3 channel 95 105 3 4 back-to-back 9 12 4 5 channel 95 105} {
+    foreach {upper lower kind low high} {0 1 channel 105 115 1 2 back-to-back 9 12 2 3 channel 105 115 3 4 back-to-back 9 12 4 5 channel 105 115} {
         set gap [expr {[lindex [dict get $rows $upper] 0] - [lindex [dict get $rows $lower] 1]}]
         verdict [expr {$gap >= $low && $gap <= $high}] stack [format "bank %d rows %d and %d: %s of %.1f um (%s to %s)" $bank $upper $lower $kind $gap $low $high]
     }
