@@ -44,3 +44,16 @@ repair_routed_trial,29d300d*,repair on the routed database (draft stage; stopped
 route_grt_repair,51c21f6,detailed route after repair on the global routes (11 iterations),,,,0,266,
 signoff_route_grt_repair,51c21f6,whole sign-off run,-1.1344,-332.7,0.004921,,266,869889
 repair_routed_trial2,51c21f6*,repair on the routed database (draft stage; stopped after four detailed iterations),-0.771,-157.217,0.030,,20134,
+outline_place_bins128,dd48c69,global placement on the new core (stopped: GPL-0307),,,,,,
+place_trial_density058,dd48c69*,global placement at density 0.58 (stopped: GPL-0307),,,,,,
+place_trial_phi103,dd48c69*,global placement with max_phi_coef 1.03 (stopped: GPL-0307),,,,,,
+place_trial_norevert,dd48c69*,global placement with disable_revert_if_diverge (stopped: GPL-0307),,,,,,
+place_trial_penalty,dd48c69*,global placement with init_density_penalty 2e-4 and 5e-4 (stopped: GPL-0307),,,,,,
+place_trial_spread_pins,dd48c69*,global placement with the pins spread as before (stopped: GPL-0307),,,,,,
+place_trial_channels100,dd48c69*,global placement with channels of 100 um (stopped: GPL-0307),,,,,,
+place_trial_bins256,dd48c69*,placement with 256 x 256 bins (stopped in legalizing: DPL-0004 on 120 mouth buffers),,,,,,
+route_new_core_place,5aa3dba,placement (ideal clocks; calibrated estimates),-1.068,,,,,
+route_new_core_cts,5aa3dba,clock tree and repair (estimate),-1.419,-204.870,0.089,,,
+route_new_core_grt_try1,5aa3dba,global route (stopped in repair: GRT-0229),-1.232,-295.675,-0.225,0,,
+cts_leaf_balance_trial,92a30a7*,clock tree with leaf balance on the placement of route_new_core (estimate),-1.402,-193.244,0.163,,,
+handoff_route_grt_repair,c2513b4,hand-off views of the final database of route_grt_repair (stopped at the pin order check: 0 of 1011 ports),,,,,,
