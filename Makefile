@@ -120,14 +120,20 @@ lfb-count:
 	done
 
 # SIGN-OFF
-# Rebuilds the layout from the checkout, runs the whole sign-off and then the project's own
-# scripts. A miss of either fails the target; listed misses stand in signoff/pending.
+# Rebuilds both revisions from the checkout, the base and then its ECO, and runs the whole
+# sign-off and the project's own scripts on each. Every run goes ahead whatever the others
+# gave, and a miss of any fails the target; listed misses stand in signoff/pending.
 # SIGNOFF_ARGS passes flags on, such as --record to write runs/signoff.csv from this run.
 SIGNOFF_ARGS ?= -j $(SIGNOFF_JOBS)
 SIGNOFF_JOBS ?= 10
-signoff: views
-	$(SIGNOFF) $(SIGNOFF_ARGS)
-	$(MAKE) signoff-own
+signoff: views eco
+	@failed=0; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	$(MAKE) signoff-own || failed=$$((failed + 1)); \
+	signoff run signoff/dcu_eco.toml $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	$(MAKE) signoff-own-eco || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 4 runs failed"; \
+	test $$failed -eq 0
 
 # CI
 # Runs from a fresh clone: sign-off of the sources and bench, the flow through placement

@@ -21,9 +21,10 @@ CORNERS = slow typ fast
 MODES = func shift
 SETTINGS = flow/settings.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: cts route final views signoff-own signoff-own-cases
+.PHONY: cts route repair final views signoff-own signoff-own-cases
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+repair: $(BUILD)/repair.odb
 final: $(BUILD)/final.odb
 views: $(VIEWS)/done
 
@@ -31,7 +32,8 @@ views: $(VIEWS)/done
 # A stage reruns when the content of its scripts or input database changes, not its date.
 $(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
 $(BUILD)/route.digest: flow/route.tcl $(SETTINGS) $(BUILD)/cts.odb
-$(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/route.odb
+$(BUILD)/repair.digest: flow/repair.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/route.odb
+$(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/repair.odb
 $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/final.odb
 
 # STAGES
@@ -40,6 +42,22 @@ $(BUILD)/cts.odb: $(BUILD)/cts.digest
 
 $(BUILD)/route.odb: $(BUILD)/route.digest
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+# The round runs as openroad sessions of its own: the extraction of each corner, the repair
+# and legalization, the global and detailed route of the changed nets with the antenna
+# rounds, and the extraction and timing of the result at each corner.
+REPAIR_STEPS = repair route
+$(BUILD)/repair.odb: $(BUILD)/repair.digest
+	for corner in slow fast; do \
+	    STEP=extract CORNER=$$corner $(OPENROAD) -log $(BUILD)/repair_extract_$$corner.log flow/repair.tcl || exit 1; \
+	done
+	for step in $(REPAIR_STEPS); do \
+	    STEP=$$step $(OPENROAD) -log $(BUILD)/repair_$$step.log flow/repair.tcl || exit 1; \
+	done
+	for corner in slow fast; do \
+	    STEP=report CORNER=$$corner $(OPENROAD) -log $(BUILD)/repair_report_$$corner.log flow/repair.tcl || exit 1; \
+	done
+	@grep -h "^repair\(ed\)*:" $(foreach step,$(REPAIR_STEPS),$(BUILD)/repair_$(step).log) $(BUILD)/repair_report_*.log
 
 $(BUILD)/final.odb: $(BUILD)/final.digest
 	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
@@ -87,3 +105,5 @@ signoff-own-cases:
 	! DESIGN=tests/cases/outline_square.def $(CHECK) scripts/signoff/outline.tcl > $(CASES)/outline.log
 	grep -q "FAIL 2 of 2 targets missed" $(CASES)/outline.log
 	@echo "signoff-own-cases: every script failed on its bad input"
+
+include flow/eco.mk
