@@ -27,10 +27,12 @@ chip takes the ``dcu`` views until the new limits are adopted, and the ``dcu_eco
 Their LEF and pin order are the same, so the chip floorplan does not change between them, but their GDS,
 netlist, parasitics and timing models differ and must never be mixed.
 
-The newest routed ``dcu`` database is that of run ``route_grt_repair`` of commit 51c21f6, with a die of
-2,256.00 x 1,515.78 um. From commit dd48c69 on, the floorplan has a die of 2,324.16 x 1,561.14 um (a
-floorplan run of that commit alone) and places every pin from the pin order file. No routed database
-of that floorplan, and no ``dcu_eco`` database, exists yet.
+The newest routed ``dcu`` database is that of run ``route_new_core`` (the placement and tree of commit
+5aa3dba, routed by the route stage of 415cda9), with a die of 2,324.16 x 1,561.14 um and every pin where
+the pin order file puts it. Its netlist holds the RTL of 51c21f6, before the fill-path change of
+77ebe98, and it was finished without the repair stage. The hand-off views below were built on the
+older database of ``route_grt_repair`` (51c21f6, die 2,256.00 x 1,515.78 um), and no hand-off run of
+``route_new_core`` was made.
 
 
 Hand-off views
@@ -175,7 +177,12 @@ typ      1.388, 1.560, 1.756                          1.065          1.495, 0.18
 fast     0.935, 1.044, 1.204                          0.711          0.997, 0.141
 =======  ==========================================  =============  ===========================
 
-The flop and macro figures come from run ``handoff_route_grt_repair`` (the ``views:`` lines of each
+In run ``route_new_core`` the views read, at slow, flops 2.142, 2.392 and 2.847 ns and macros 1.622 ns;
+at typ 1.345, 1.497, 1.822 and 1.011 ns; at fast 0.900, 0.997, 1.235 and 0.673 ns. Its clocks check put
+the port registers' skew at 0.169 ns at slow, 0.103 ns at typ and 0.083 ns at fast (mean 2.298 ns at
+slow), over 1,155 port registers. The table above is the older run's.
+
+The flop and macro figures of the table come from run ``handoff_route_grt_repair`` (the ``views:`` lines of each
 corner's log). The port-register figures come from the clocks check of the
 sign-off run of ``route_grt_repair``, over 1,154 port registers. The macros are clocked about 0.8 ns
 before the flops on purpose, which is a matter of the block alone. The Liberty models give the ``clk``
@@ -281,28 +288,20 @@ to come from its sign-off run.
 What is not signed off
 ----------------------
 
-The whole sign-off run of ``route_grt_repair`` (51c21f6) ended SIGNOFF OPEN, and the project's own
-scripts failed two targets. These misses stand for ``dcu``.
+The whole sign-off run of ``route_new_core`` ended SIGNOFF OPEN. Routing, antennas, DRC, LVS, IR
+drop, equivalence, the bench, the outline and every own script pass. These misses stand for ``dcu``.
 
 =====================  ==============================================================================
 item                   figure
 =====================  ==============================================================================
-setup                  func at slow WNS -1.134 ns, 1,014 of 13,700 endpoints
-slew                   810 pins over 0.9 ns at slow (worst 1.722 ns), 11 at typ
-clock slew             12 clock pins over 0.6 ns at slow (worst 0.683 ns), own script
-routing                266 router markers, 41 shorts in sign-off's check
-antenna                122 nets over the ratio (worst 374.69 on Metal4)
-DRC                    M2.b 56, M2.a 3, M3.a 2, Metal2 off-grid 2
-LVS                    25 shorts, at the places of the routing shorts
-utilization            56.0% against 53% within 3 points, own script
-pin order              the routed database predates the pin order file (``handoff_route_grt_repair``)
+setup                  func at slow WNS -1.1155 ns, 676 of 13,700 endpoints
+hold                   func at fast WNS -0.0907 ns, 33 endpoints
+slew                   327 pins over 0.9 ns at slow (worst 2.721 ns), 58 at typ
+capacitance            9 pins over at slow (worst 423.7 fF)
+register clock slew    15 pins over sign-off's 150 ps at typ (worst 183 ps)
+hand-off views         not yet built on this database
 =====================  ==============================================================================
 
-Hold, insertion delay, IR drop, equivalence, the bench, scan shift and the four-state run pass on that
-database. For ``dcu_eco`` nothing has been built or run yet.
+The ECO revision is recorded in ``runs/eco.rst``.
 
-=====================  ==============================================================================
-item                   figure
-=====================  ==============================================================================
-``dcu_eco`` sign-off   to come from its first sign-off run, at hold uncertainty 60 ps and 0.6 ns
-=====================  ==============================================================================
+

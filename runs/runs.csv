@@ -57,3 +57,6 @@ route_new_core_cts,5aa3dba,clock tree and repair (estimate),-1.419,-204.870,0.08
 route_new_core_grt_try1,5aa3dba,global route (stopped in repair: GRT-0229),-1.232,-295.675,-0.225,0,,
 cts_leaf_balance_trial,92a30a7*,clock tree with leaf balance on the placement of route_new_core (estimate),-1.402,-193.244,0.163,,,
 handoff_route_grt_repair,c2513b4,hand-off views of the final database of route_grt_repair (stopped at the pin order check: 0 of 1011 ports),,,,,,
+route_new_core,5aa3dba*,route stage of 415cda9: slack from the global routes after repair; detailed route to zero markers in 13 iterations and two antenna rounds,-1.531,-303.563,-0.098,0,0,
+views_route_new_core,5aa3dba*,views: extracted with the pattern rules (slow),-1.183,-263.142,-0.072,,,
+signoff_route_new_core,5aa3dba*,whole sign-off run (lock judged from the checkout),-1.1155,-149.5,-0.0907,,0,905003

@@ -10,65 +10,67 @@ a memory-test bus.
 
 ![Routed layout: even bank west, odd bank east, spine between them, wiring column at the east edge](doc/images/dcu_routed.png)
 
-The picture is the routed database of run `route_grt_repair` of 51c21f6 (`flow/layout_image.py` on
+The picture is the routed database of run `route_new_core` (`flow/layout_image.py` on
 `build/dcu/final.def`): macros in grey, scan flops dark blue, other cells and fill light blue,
-placement blockages red.
+placement blockages and the 45% strips along the spine's edges red.
 
 Status
 ------
 
-**Not signed off.** The figures below come from run `route_grt_repair` of commit 51c21f6
-(record `runs/global_route_repair.rst`): the placement and tree of 29d300d, whose scripts did not
-change, the route stage with repair on the global routes, the final stage, the views, the whole
-sign-off run with `--record` (SIGNOFF OPEN) and `make signoff-own`. Earlier runs are named where
-a figure comes from them. RTL freeze is declared at commit 1877795, with one recorded change at
-d732b00.
+**Not signed off.** The figures below come from run `route_new_core`: the placement and tree of
+commit 5aa3dba, its route stage with `flow/route.tcl` of 415cda9, the final stage, the views, the
+whole sign-off run with `--record` from a checkout of that tree (lock judged, SIGNOFF OPEN after
+the pending rows were brought up to date) and `make signoff-own`. That database predates three
+later changes, which no routed run has yet: the fill-path fix of 77ebe98 (its netlist holds the RTL
+of 51c21f6), the leaf balance of the tree (92a30a7, judged at the tree only) and the repair stage
+on the extracted database (e40a096). RTL freeze is declared at commit 1877795, with recorded
+changes at d732b00 and 77ebe98.
 
 | item | state |
 |---|---|
-| specification, interface, design review, integration notes (`doc/`) | written |
-| protocol models (`make model`) | both pass; four findings in the specification |
-| RTL at full size, `LFB_COUNT` = 2 | frozen at 1877795; the memory-test path changed at d732b00 for routing |
-| testbench (12 runs), coverage, mutants | pass in the whole sign-off run of 51c21f6; coverage 100% of the points left after four written exclusions, one mutant survivor argued in the specification |
-| gate-level runs, equivalence, RTL match | pass in the whole sign-off run of 51c21f6 |
-| constraints, func and shift | sdc, constrained, exceptions, corners and clocks pass (51c21f6) |
-| flow: synthesis to GDS and views | done; repair on the global routes, detailed routing ends at 266 markers after eleven iterations |
-| whole sign-off run | 51c21f6: SIGNOFF OPEN, 22 groups pass; slack, electrical, antenna, routing, lvs and drc open, each in `signoff/pending` |
-| timing after routing | setup at slow WNS -1.134 ns (1,014 endpoints); every hold item passes |
-| timing across levels | does not apply: the block is flat and holds no hardened block (`signoff` levels is N/A) |
-| own scripts (`make signoff-own`) | scan shift, four-state, insertion delay and hold buffers pass; clock slew fails at slow (12 pins), outline fails on utilization (56.0%) |
-| repair on the routed database | not in the flow: two trials (`runs/global_route_repair.rst`); the router takes up every net and converged more slowly than the first route, and the second trial was stopped after four iterations |
-| ECO revision (60 ps hold, 0.6 ns transition), hand-off release | not started |
+| specification, interface, design review, integration notes (`doc/`) | written; outline, pin order and measured cell counts restated for the new core |
+| protocol models (`make model`) | both pass; every counterexample is a directed case in the bench's protocol run |
+| RTL at full size, `LFB_COUNT` = 2 | frozen; the released kept buffer waits for store lookups in flight (77ebe98, from MC1 and MC2) |
+| testbench (12 runs), coverage, mutants | pass at 77ebe98 and in the sign-off run of route_new_core |
+| gate-level runs, equivalence, RTL match | pass in the sign-off run of route_new_core |
+| constraints, func and shift | sdc, constrained, exceptions, corners pass |
+| floorplan | core 2,304 x 1,538.46 um from the pin order file `constraints/pin_order.txt`; the CI check holds the pins to it |
+| routing, antennas, DRC, LVS | pass: zero router markers, zero antenna nets, every DRC and LVS item |
+| timing after routing | setup at slow WNS -1.1155 ns (676 endpoints, TNS -149.5 ns); hold misses by 0.091 ns at fast (33 endpoints) |
+| electrical | 327 slew pins over 0.9 ns at slow (worst 2.721 ns behind one buf_1 on 424 fF), 9 capacitance pins |
+| clocks | 15 register clock pins over sign-off's 150 ps at typical (worst 183 ps); port skew passes |
+| own scripts (`make signoff-own`) | all pass: scan shift, four-state, insertion delay (2.888 ns worst), hold buffers (0.52%), clock slew (0.524 ns at slow), outline (53.7%) |
+| repair on the extracted database | scripted as the stage between route and final (`flow/repair.tcl`, `runs/routed_repair.rst`); not yet in a whole routed run of dcu |
+| ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | scripted (`flow/eco.tcl`, `signoff/dcu_eco.toml`); see `runs/eco.rst` for its run on route_new_core |
+| hand-off views (`make handoff`) | built on the database of route_grt_repair; that database predates the pin order file |
+| release 1.0 | not run |
 
-The route stage now repairs slew, setup and hold on the global routes, and the flow extracts
-with the same pattern rules as sign-off, which explains the earlier gap between the views and
-sign-off (`runs/global_route_repair.rst`). Against 29d300d the slow setup WNS went from -1.936
-to -1.134 ns, hold closed, slew pins fell from 1,877 to 810 and router markers from 424 to 266.
-The routed wires still read 0.65 ns worse at slow than their global routes: the worst paths end
-in small gates that drive 0.2 pF across the block. `signoff/pending` lists every miss with its
-figure.
+Slack is the class that three different attempts have missed: the first route of 29d300d
+(-1.936 ns), the repair on the global routes of 51c21f6 (-1.134 ns) and the new core with
+calibrated wire estimates (-1.1155 ns, with half the TNS). `signoff/pending` lists every miss with
+its figure and cause.
 
 Targets against measured results
 --------------------------------
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 7.142 ns, setup at slow corner with 5% OCV and 0.2 ns uncertainty | routed, `signoff` slack: WNS -1.134 ns, 1,014 of 13,700 endpoints | route_grt_repair, 51c21f6 |
-| setup after the clock tree, before routing | WNS -0.467 ns, TNS -4.02 ns (estimate) | cts_channel_mouths, bc0cabd |
-| hold with 40 ps uncertainty at fast corner | routed, `signoff` slack: every hold item passes (func fast WNS +0.005 ns) | route_grt_repair, 51c21f6 |
-| insertion delay at most 3.0 ns (slow) | clk mean 2.526 ns, worst 2.833 ns; ring_clk worst 0.736 ns (own script, extracted) | route_grt_repair, 51c21f6 |
-| macro clock about 0.8 ns early, at most 0.2 ns slew | 0.125 ns slew at the macro clock pins (estimate) | cts_channel_mouths, bc0cabd |
-| hold buffers at most 10% of cell area | 804 buffers, 1.51% | route_grt_repair, 51c21f6 |
-| max transition 0.9 ns | routed, `signoff` electrical: 810 pins over 0.9 ns at slow, worst 1.722 ns; 11 at typical | route_grt_repair, 51c21f6 |
-| clock-net transition at most 0.6 ns | own script: 12 pins over at slow (worst 0.683 ns); typical 0.531 ns and fast 0.425 ns pass | route_grt_repair, 51c21f6 |
-| static IR drop at most 3% per rail | `signoff` ir: 2.55 mV, 0.21% | route_grt_repair, 51c21f6 |
-| 3:2 outline at 53% utilization | die 2,256.0 x 1,515.8 um (1.488); 56.0% after the repairs, over the 3-point band | route_grt_repair, 51c21f6 |
-| two loads per cycle in different banks | 2.000 loads per cycle | bench workload, d732b00 |
-| about 30,000 cells | 37,040 after synthesis (the memory-test change added 1,214) | d732b00 |
-| full scan and clock gating | 8 chains, 5,632 scan flops, the scan shift simulation passes | route_grt_repair, 51c21f6 |
-| routing on Metal1 to Metal5 | signals on Metal2 to Metal5: no global-route overflow; 266 markers after eleven detailed iterations, 41 shorts in `signoff` routing | route_grt_repair, 51c21f6 |
-| antenna rule | 122 nets over the ratio on the detailed wires | route_grt_repair, 51c21f6 |
-| DRC and LVS | DRC: 3 of 7 items pass (M2.b 56, M2.a 3, M3.a 2, Metal2 off-grid 2); LVS: 25 shorts | route_grt_repair, 51c21f6 |
+| clk 7.142 ns, setup at slow corner with 5% OCV and 0.2 ns uncertainty | `signoff` slack: WNS -1.1155 ns, 676 of 13,700 endpoints | route_new_core, 5aa3dba |
+| setup after the clock tree, before routing | WNS -1.419 ns, TNS -204.9 ns (calibrated estimate) | route_new_core, 5aa3dba |
+| hold with 40 ps uncertainty at fast corner | `signoff` slack: func fast WNS -0.0907 ns, 33 endpoints | route_new_core, 5aa3dba |
+| insertion delay at most 3.0 ns (slow) | clk mean 2.423 ns, worst 2.888 ns; ring_clk worst 0.617 ns (own script, extracted) | route_new_core, 5aa3dba |
+| macro clock about 0.8 ns early, at most 0.2 ns slew | macros' mean 1.622 ns against the flops' 2.392 ns (views, slow); 0.153 ns slew at the macro clock pins (estimate) | route_new_core, 5aa3dba |
+| hold buffers at most 10% of cell area | 288 buffers, 0.52% | route_new_core, 5aa3dba |
+| max transition 0.9 ns | `signoff` electrical: 327 pins over at slow, worst 2.721 ns; 58 at typical | route_new_core, 5aa3dba |
+| clock-net transition at most 0.6 ns | own script: worst 0.524 ns at slow, passes at every corner and mode | route_new_core, 5aa3dba |
+| static IR drop at most 3% per rail | `signoff` ir passes | route_new_core, 5aa3dba |
+| 3:2 outline at 53% utilization | die 2,324.16 x 1,561.14 um (1.489, 3.63 mm2); 53.7% after the repairs | route_new_core, 5aa3dba |
+| two loads per cycle in different banks | 2.000 loads per cycle | bench workload, in the sign-off run of route_new_core |
+| about 30,000 cells | 37,102 after synthesis at 77ebe98 (the specification now plans from the measured counts) | 77ebe98 |
+| full scan and clock gating | 8 chains, 5,632 scan flops, the scan shift simulation passes | route_new_core, 5aa3dba |
+| routing on Metal1 to Metal5 | signals on Metal2 to Metal5: no global-route overflow; zero markers after 13 detailed iterations | route_new_core, 5aa3dba |
+| antenna rule | zero nets on the detailed wires after two repair rounds | route_new_core, 5aa3dba |
+| DRC and LVS | every item passes | route_new_core, 5aa3dba |
 
 Building
 --------
@@ -82,7 +84,9 @@ Verilator, KLayout's Python module, the IHP SG13G2 kit under `$PDK_ROOT`, and th
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, and the floorplan check with its bad case |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/dcu/` |
 | `make cts` | the clock tree and the repair after it |
-| `make signoff` | the whole flow to GDS and the views, the whole sign-off run and the project's own scripts (`make signoff-own`, which runs every script and fails at the end if one failed); `SIGNOFF_ARGS="-j 10 --record"` writes `runs/signoff.csv` |
+| `make signoff` | both revisions: the whole flow to GDS with the repair stage, the views and the ECO, then the whole sign-off run and the own scripts of dcu and of dcu_eco; every run goes ahead and the target fails at the end if one failed; `SIGNOFF_ARGS="-j 10 --record"` writes `runs/signoff.csv` |
+| `make eco` | the ECO revision `dcu_eco` from the final database of dcu into `build/dcu_eco/` (`flow/eco.mk`) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each revision (`flow/handoff.mk`) |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants` |
 
