@@ -30,9 +30,10 @@ netlist, parasitics and timing models differ and must never be mixed.
 The newest routed ``dcu`` database is that of run ``route_new_core`` (the placement and tree of commit
 5aa3dba, routed by the route stage of 415cda9), with a die of 2,324.16 x 1,561.14 um and every pin where
 the pin order file puts it. Its netlist holds the RTL of 51c21f6, before the fill-path change of
-77ebe98, and it was finished without the repair stage. The hand-off views below were built on the
-older database of ``route_grt_repair`` (51c21f6, die 2,256.00 x 1,515.78 um), and no hand-off run of
-``route_new_core`` was made.
+77ebe98, and it was finished without the repair stage. ``make handoff`` built every view of it and
+found all 1,011 pins where the pin order file puts them (run ``handoff_route_new_core``, commit
+c6556cb). The figures quoted below from ``handoff_route_grt_repair`` are those of the older database
+(51c21f6, die 2,256.00 x 1,515.78 um).
 
 
 Hand-off views
@@ -299,7 +300,6 @@ hold                   func at fast WNS -0.0907 ns, 33 endpoints
 slew                   327 pins over 0.9 ns at slow (worst 2.721 ns), 58 at typ
 capacitance            9 pins over at slow (worst 423.7 fF)
 register clock slew    15 pins over sign-off's 150 ps at typ (worst 183 ps)
-hand-off views         not yet built on this database
 =====================  ==============================================================================
 
 The ECO revision is recorded in ``runs/eco.rst``.

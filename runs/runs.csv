@@ -60,3 +60,4 @@ handoff_route_grt_repair,c2513b4,hand-off views of the final database of route_g
 route_new_core,5aa3dba*,route stage of 415cda9: slack from the global routes after repair; detailed route to zero markers in 13 iterations and two antenna rounds,-1.531,-303.563,-0.098,0,0,
 views_route_new_core,5aa3dba*,views: extracted with the pattern rules (slow),-1.183,-263.142,-0.072,,,
 signoff_route_new_core,5aa3dba*,whole sign-off run (lock judged from the checkout),-1.1155,-149.5,-0.0907,,0,905003
+handoff_route_new_core,c6556cb,hand-off views of the final database of route_new_core (every view and the pin order check pass: 1011 of 1011 ports),,,,,,

@@ -42,7 +42,7 @@ changes at d732b00 and 77ebe98.
 | own scripts (`make signoff-own`) | all pass: scan shift, four-state, insertion delay (2.888 ns worst), hold buffers (0.52%), clock slew (0.524 ns at slow), outline (53.7%) |
 | repair on the extracted database | scripted as the stage between route and final (`flow/repair.tcl`, `runs/routed_repair.rst`); not yet in a whole routed run of dcu |
 | ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | scripted (`flow/eco.tcl`, `signoff/dcu_eco.toml`); see `runs/eco.rst` for its run on route_new_core |
-| hand-off views (`make handoff`) | built on the database of route_grt_repair; that database predates the pin order file |
+| hand-off views (`make handoff`) | every view of route_new_core built and checked, its pins on the pin order file (run handoff_route_new_core, c6556cb) |
 | release 1.0 | not run |
 
 Slack is the class that three different attempts have missed: the first route of 29d300d
