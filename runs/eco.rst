@@ -1,0 +1,57 @@
+ECO revision dcu_eco on route_new_core
+======================================
+
+Run ``eco_route_new_core`` applied ``flow/eco.tcl`` (the repair round of ``flow/repair.tcl`` with the
+late change's limits from ``eco/dcu_eco.sdc``: hold uncertainty 60 ps, transition 0.6 ns on every
+net) to the final database of run ``route_new_core``, on six threads, with the scripts of commit
+e40a096 in a copy of the checkout of that run. The round only adds and resizes cells, legalizes only
+those and routes only the nets whose pins changed.
+
+What the round did
+------------------
+
+The round's own lines::
+
+    routed, extracted: slow setup WNS -1.183 TNS -263.149, hold WNS -0.092 TNS -0.455 ns
+    routed, extracted: fast setup WNS 2.314 TNS 0.000, hold WNS -0.136 TNS -3.452 ns
+    routed, extracted: 1737 slew, 9 capacitance and 12 fanout violations
+    repair: 1030 cells added, 1313 resized, 970 moved (1.54%), 0 removed
+    repair: 4819 nets to route again
+    repair: detailed route after 13 min 39 s
+    repair: antenna round 1, 116 nets in violation
+    repair: antenna round 2, 32 nets in violation
+    repair: antenna round 3, 4 nets in violation
+    repair: written after 34 min 48 s
+
+Each corner of the result was then extracted in a session of its own and timed with the ECO's
+constraints:
+
+===============================  ======================  ======================
+figure                           before (route_new_core) after (dcu_eco)
+===============================  ======================  ======================
+slow setup WNS, TNS              -1.183 ns, -263.1 ns    -1.572 ns, -522.9 ns
+hold WNS at slow                 -0.092 ns               +0.138 ns
+hold WNS at typical              (not read)              +0.081 ns
+hold WNS at fast                 -0.136 ns               +0.017 ns
+slew pins over 0.6 ns, slow      1,737                   635
+slew pins over 0.6 ns, typical   (not read)              71
+slew pins over 0.6 ns, fast      (not read)              2
+capacitance pins over, slow      9                       0
+cells added, resized, moved      -                       1,030, 1,313, 970 (1.54%)
+===============================  ======================  ======================
+
+The figures are the flow's own extraction (``flow/extract.tcl``), not sign-off's.
+
+What failed
+-----------
+
+- The ECO must keep setup WNS non-negative, and the start database already misses by 1.183 ns. The
+  round made it worse, by 0.389 ns and twice the TNS: the hold buffers and the slew buffers at the
+  0.6 ns limit both lie on paths that missed setup already, and the setup repair, which may neither
+  remove buffers nor swap pins, did not win the delay back.
+- 635 nets still break 0.6 ns at slow, most of them long nets whose drivers the round sized up but
+  did not buffer within the 2% of moved instances.
+- The antenna state after the third round is judged only by the sign-off run.
+
+The sign-off run of this database is recorded in ``runs/signoff_eco.csv`` when it completes, and its
+misses stand in ``signoff/pending`` under ``dcu_eco``.

@@ -19,8 +19,8 @@ Status
 
 **Not signed off.** The figures below come from run `route_new_core`: the placement and tree of
 commit 5aa3dba, its route stage with `flow/route.tcl` of 415cda9, the final stage, the views, the
-whole sign-off run with `--record` from a checkout of that tree (lock judged, SIGNOFF OPEN after
-the pending rows were brought up to date) and `make signoff-own`. That database predates three
+whole sign-off run with `--record` from a checkout of that tree (lock judged; SIGNOFF OPEN, 26
+groups passing, slack, clocks and electrical open, once the pending rows were brought up to date) and `make signoff-own`. That database predates three
 later changes, which no routed run has yet: the fill-path fix of 77ebe98 (its netlist holds the RTL
 of 51c21f6), the leaf balance of the tree (92a30a7, judged at the tree only) and the repair stage
 on the extracted database (e40a096). RTL freeze is declared at commit 1877795, with recorded
@@ -41,7 +41,7 @@ changes at d732b00 and 77ebe98.
 | clocks | 15 register clock pins over sign-off's 150 ps at typical (worst 183 ps); port skew passes |
 | own scripts (`make signoff-own`) | all pass: scan shift, four-state, insertion delay (2.888 ns worst), hold buffers (0.52%), clock slew (0.524 ns at slow), outline (53.7%) |
 | repair on the extracted database | scripted as the stage between route and final (`flow/repair.tcl`, `runs/routed_repair.rst`); not yet in a whole routed run of dcu |
-| ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | scripted (`flow/eco.tcl`, `signoff/dcu_eco.toml`); see `runs/eco.rst` for its run on route_new_core |
+| ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | scripted (`flow/eco.tcl`, `signoff/dcu_eco.toml`) and run on route_new_core (`runs/eco.rst`): every hold item and the frozen items pass; setup -1.42 ns, 616 slew pins over 0.6 ns, 1 antenna net and 23 register clock pins remain open |
 | hand-off views (`make handoff`) | every view of route_new_core built and checked, its pins on the pin order file (run handoff_route_new_core, c6556cb) |
 | release 1.0 | not run |
 
