@@ -78,11 +78,12 @@ no reserve, 15 iterations               1.20       70        see below
 Results
 -------
 
-On the database of ``route_grt_repair`` the round with the guides of the last row (no reserve,
-15 congestion iterations) repaired to an estimated slow setup WNS of -0.961 ns (TNS -293.6 ns,
-785 endpoints) from -1.251 ns, with 1,024 cells added, 843 resized, 498 moved (0.83%) and 36
-removed, and routed 4,109 nets again. Its detailed route reached zero markers; its extracted
-figures after the round were not read into this record.
+On the database of ``route_grt_repair`` the guides of the last row (no reserve, 15 congestion
+iterations) routed the repair step of trial 3. That step had repaired to an estimated slow setup
+WNS of -0.961 ns (TNS -293.6 ns, 785 endpoints) from -1.251 ns, with 1,024 cells added, 843
+resized, 498 moved (0.83%) and 36 removed, and left 4,109 nets to route again. The first detailed
+route reached zero markers. Its antenna rounds and extracted figures were still running when this
+record was written.
 
 The same round, with the ECO's limits, ran on the database of ``route_new_core``: its detailed
 route took 13 min 39 s to zero markers, three antenna rounds followed, and the extracted slow setup
