@@ -53,5 +53,29 @@ What failed
   did not buffer within the 2% of moved instances.
 - The antenna state after the third round is judged only by the sign-off run.
 
-The sign-off run of this database is recorded in ``runs/signoff_eco.csv`` when it completes, and its
-misses stand in ``signoff/pending`` under ``dcu_eco``.
+Sign-off
+--------
+
+``signoff run signoff/dcu_eco.toml`` judged the result from the same checkout, with the ECO's own
+limits. Lock, design, size, structure, placement, equivalence, crossings, grid, bench, parasitics,
+corners, frozen (clock tree, pins, pin order, outline and logic), constrained, exceptions, power,
+sdc, routing, coverage, LVS and DRC pass, and every hold item passes at 60 ps. These fail::
+
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -1.42 ns (at least 0), lookup_tag[7]$_DFF_P_/Q to u_lookup0.bank_line_data[125]$_DFF_P_/D; 811 of 13700 endpoints miss, by 397.9 ns in all
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 616 pins over; worst _33740_/A 1.512 ns (at most 0.6)
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net29855 on Metal3 at u_bank0.cell_969/B (ratio 341.35, at most 200.00)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 189.52 ps (at most 150), u_lookup1.ram_line[10]$_DFF_P_/CLK; 23 of 5632 pins over
+
+The run ended SIGNOFF FAIL, since it was made before the ``dcu_eco`` rows of ``signoff/pending``
+existed, and without ``--record``, so its ``record`` item stopped with "runs/signoff.csv has no row for
+dcu_eco". Each miss now stands in ``signoff/pending``; the run was not repeated.
+
+The own scripts ran on this database one by one, with the ECO's parasitics and constraints, not
+through ``make signoff-own-eco``: hold buffers 556, 0.98% of the cell area; outline 54.4%; insertion
+delay clk mean 2.444 ns, worst 2.874 ns; clock-net slew worst 0.506 ns at slow, 0.372 ns at typical and
+0.296 ns at fast, in func mode. All pass. Scan shift, four-state and the shift mode's clock slew were
+not run on it.

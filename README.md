@@ -41,7 +41,7 @@ changes at d732b00 and 77ebe98.
 | clocks | 15 register clock pins over sign-off's 150 ps at typical (worst 183 ps); port skew passes |
 | own scripts (`make signoff-own`) | all pass: scan shift, four-state, insertion delay (2.888 ns worst), hold buffers (0.52%), clock slew (0.524 ns at slow), outline (53.7%) |
 | repair on the extracted database | scripted as the stage between route and final (`flow/repair.tcl`, `runs/routed_repair.rst`); not yet in a whole routed run of dcu |
-| ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | scripted (`flow/eco.tcl`, `signoff/dcu_eco.toml`) and run on route_new_core (`runs/eco.rst`): every hold item and the frozen items pass; setup -1.42 ns, 616 slew pins over 0.6 ns, 1 antenna net and 23 register clock pins remain open |
+| ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | scripted (`flow/eco.tcl`, `signoff/dcu_eco.toml`) and run on route_new_core (`runs/eco.rst`): its sign-off run passes every hold item, frozen, routing, DRC and LVS, and ended SIGNOFF FAIL on setup (-1.42 ns), 616 slew pins over 0.6 ns, 1 antenna net, 23 register clock pins and no recorded row; each is in `signoff/pending` |
 | hand-off views (`make handoff`) | every view of route_new_core built and checked, its pins on the pin order file (run handoff_route_new_core, c6556cb) |
 | release 1.0 | not run |
 
