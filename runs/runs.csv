@@ -62,3 +62,4 @@ views_route_new_core,5aa3dba*,views: extracted with the pattern rules (slow),-1.
 signoff_route_new_core,5aa3dba*,whole sign-off run (lock judged from the checkout),-1.1155,-149.5,-0.0907,,0,905003
 handoff_route_new_core,c6556cb,hand-off views of the final database of route_new_core (every view and the pin order check pass: 1011 of 1011 ports),,,,,,
 eco_route_new_core,e40a096*,ECO round on the final database of route_new_core (60 ps hold uncertainty and 0.6 ns transition; flow extraction),-1.572,-522.942,0.017,,,
+signoff_eco_route_new_core,e40a096*,whole sign-off run of dcu_eco (ended SIGNOFF FAIL: slack, electrical, antenna, clocks, record),-1.42,-397.9,,,0,928129
