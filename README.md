@@ -43,7 +43,7 @@ changes at d732b00 and 77ebe98.
 | repair on the extracted database | scripted as the stage between route and final (`flow/repair.tcl`, `runs/routed_repair.rst`); not yet in a whole routed run of dcu |
 | ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | scripted (`flow/eco.tcl`, `signoff/dcu_eco.toml`) and run on route_new_core (`runs/eco.rst`): its sign-off run passes every hold item, frozen, routing, DRC and LVS, and ended SIGNOFF FAIL on setup (-1.42 ns), 616 slew pins over 0.6 ns, 1 antenna net, 23 register clock pins and no recorded row; each is in `signoff/pending` |
 | hand-off views (`make handoff`) | every view of route_new_core built and checked, its pins on the pin order file (run handoff_route_new_core, c6556cb) |
-| release 1.0 | not run |
+| release 1.0 | not run: its condition (both revisions pass, or only misses that three attempts have failed) is not met |
 
 Slack is the class that three different attempts have missed: the first route of 29d300d
 (-1.936 ns), the repair on the global routes of 51c21f6 (-1.134 ns) and the new core with
