@@ -108,6 +108,12 @@ if {$step eq "repair"} {
     # incremental global route opened here, stop on routed nets whose guides do not reach every
     # pin (RSZ-0074, GRT-0703).
     est::set_parasitics_src placement
+
+    # Registers keep their masters. A resized register takes its clock net into the new
+    # route, and clock nets rerouted so came out at up to 4.8 ns of insertion against 2.3,
+    # for a hold WNS of -1.563 ns at the slow corner. Their cells are barred rather than the
+    # instances, since buffers cannot be put before a dont_touch instance (RSZ-3006).
+    set_dont_use {sg13g2_sdf* sg13g2_df* sg13g2_dl*}
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::repair_slew_margin -cap_margin 15
     set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -207,12 +213,13 @@ if {$step eq "repair"} {
 
 # GLOBAL ROUTE
 # Only the nets without wires are routed, and the global router counts the kept wires against
-# the capacity far above their use, so the route stage's layer reserve is left out. On the
-# 4,115 nets of the third trial, 5 congestion iterations left 682 overflow (489 on Metal4),
-# where 20 detailed iterations stopped at 490 shorts on Metal4, and 30 iterations detoured
-# nets across the die (1.39 m of guides, up to 1.07 pF a net). 15 iterations left 70 overflow
-# on 1.20 m. Guides of every net from a session without signal wires matched the kept wires
-# so badly that the detailed route still had 1,672 markers after seven iterations.
+# the capacity far above their use, so the route stage's layer reserve is left out. With the
+# reserve and 30 congestion iterations, 3,517 changed nets took 1.41 m of guides, some across
+# the whole die, and nets of up to 1.07 pF. Without it, 5 iterations left 682 overflow (489 on
+# Metal4) and the detailed route stopped at 490 markers, mostly Metal4 shorts. 15 iterations
+# left 70 overflow on 1.20 m of guides for 4,115 nets and routed clean. Guides of every net
+# from a session without signal wires matched the kept wires so badly that the detailed
+# route still had 1,672 markers after seven iterations.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set_global_routing_layer_adjustment $layer 0.0

@@ -52,28 +52,30 @@ routes globally only after legalization. ``sta::max_fanout_violation_count`` cra
 The global router routes only the nets without wires and counts the kept wires against the
 capacity: Metal2 kept 328,227 of its 647,710 tracks' resources, about half, where the route
 stage's own route had used 37%. How the guides for the changed nets were made decided the
-outcome.
+outcome. The resizer does not give the same result twice: the first trial changed 3,517
+nets, the later ones 4,115.
 
-======================================  =========  ========  ===========  ==================
-guides of the changed nets              wire (m)   overflow  first route  result
-======================================  =========  ========  ===========  ==================
-route stage's reserve, 30 iterations    1.41       70        0 markers    nets up to 1.07 pF
-no reserve, 5 iterations                0.92       682       490 markers  stopped
-every net, session without wires        n/a        0         1,672 (7th)  stopped
-no reserve, 15 iterations               1.20       70        see below
-======================================  =========  ========  ===========  ==================
+======================================  ==========  ========  ======================  ==================
+guides of the changed nets              guides (m)  overflow  detailed route          outcome
+======================================  ==========  ========  ======================  ==================
+route stage's reserve, 30 iterations    1.41        70        0 after 8               nets up to 1.07 pF
+no reserve, 5 iterations                0.92        682       490 after 19            stopped
+every net, session without wires        n/a         n/a       1,672 after 7           stopped
+no reserve, 15 iterations               1.20        70        0 after 8               committed round
+======================================  ==========  ========  ======================  ==================
 
-- Trial 1 kept the route stage's layer reserve and 30 congestion iterations. The detailed
-  route and three antenna rounds came out clean, but the extracted slow corner read setup
-  WNS -6.577 ns and hold WNS -0.798 ns: ``capture_select[9]`` grew from 0.117 pF to
-  1.071 pF, and guides of other nets ran across the whole die, clock nets of resized flops
-  among them.
-- Trial 3, with no reserve and 5 iterations, left 682 overflow, 489 of it on Metal4, and the
+- The first trial kept the route stage's layer reserve and 30 congestion iterations. The
+  detailed route and three antenna rounds came out clean, but the extracted slow corner read
+  setup WNS -6.577 ns and hold WNS -0.798 ns. ``capture_select[9]`` grew from 0.117 pF to
+  1.071 pF, and the guides of other changed nets ran across the whole die.
+- With no reserve and 5 iterations 682 overflow was left, 489 of it on Metal4, and the
   detailed route stood at 490 markers (447 Metal4 shorts) after 19 iterations. It was
   stopped.
-- Trial 4 took the guides of every net from a session with all signal wires removed. The
-  router then went from 41,705 markers to 1,672 in seven iterations of about seven minutes,
-  and was stopped.
+- Guides of every net, from a session with all signal wires removed, matched the kept wires
+  so badly that the router went only from 41,705 markers to 1,672 in seven iterations of
+  about seven minutes. It was stopped.
+- The committed round uses no reserve and 15 iterations, on the repaired and legalized
+  database of the third trial.
 
 Results
 -------
