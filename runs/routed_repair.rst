@@ -80,12 +80,59 @@ no reserve, 15 iterations               1.20        70        0 after 8         
 Results
 -------
 
-On the database of ``route_grt_repair`` the guides of the last row (no reserve, 15 congestion
-iterations) routed the repair step of trial 3. That step had repaired to an estimated slow setup
-WNS of -0.961 ns (TNS -293.6 ns, 785 endpoints) from -1.251 ns, with 1,024 cells added, 843
-resized, 498 moved (0.83%) and 36 removed, and left 4,109 nets to route again. The first detailed
-route reached zero markers. Its antenna rounds and extracted figures were still running when this
-record was written.
+The committed round on the database of ``route_grt_repair`` routed the repair step of trial 3.
+The figures after each repair step are estimates, since the nets that the step changed are
+timed on their placement Steiner trees. The last lines are extracted from the repaired, routed
+database with the flow's own rules, one corner per session (``STEP=report``)::
+
+    routed, extracted: slow setup WNS -1.251 TNS -501.815, hold WNS 0.046 TNS 0.000 ns
+    routed, extracted: fast setup WNS 2.207 TNS 0.000, hold WNS -0.024 TNS -0.042 ns
+    routed, extracted: 837 slew, 0 capacitance and 7 fanout violations
+    after setup repair, changed nets estimated: slow setup WNS -0.961 TNS -293.626, ...
+    after hold repair, changed nets estimated: fast setup WNS 2.207 TNS 0.000, hold WNS 0.030 ...
+    after hold repair, changed nets estimated: 11 slew, 0 capacitance and 1 fanout violations
+    repair: 1024 cells added, 843 resized, 498 moved (0.83%), 36 removed
+    repair: 4109 nets to route again
+    repair: detailed route after 46 min 08 s
+    repair: antenna round 1, 182 nets in violation
+    repair: antenna round 2, 27 nets in violation
+    repair: antenna round 3, 7 nets in violation
+    [INFO ANT-0002] Found 3 net violations.
+    repaired, extracted: slow setup WNS -4.795 TNS -1318.950, hold WNS -1.563 TNS -22.495 ns
+    repaired, extracted: 568 slew, 3 capacitance and 13 fanout violations
+    repaired, extracted: fast setup WNS 1.843 TNS 0.000, hold WNS -1.229 TNS -41.667 ns
+
+==============================  ============  ==================  =================
+figure (flow extraction)        routed start  estimate, repaired  extracted, routed
+==============================  ============  ==================  =================
+setup WNS, slow                 -1.251 ns     -0.961 ns           -4.795 ns
+setup TNS, slow                 -501.8 ns     -293.6 ns           -1,319.0 ns
+hold WNS, fast                  -0.024 ns     0.030 ns            -1.229 ns
+hold WNS, slow                  0.046 ns      0.099 ns            -1.563 ns
+slew pins over 0.9 ns, slow     837           11                  568
+router markers                  266           n/a                 0
+antenna nets                    122           n/a                 3
+==============================  ============  ==================  =================
+
+The round took 100 minutes on four threads: 2 for the two extractions, 10 for the repair and
+legalization, 46 for the global and first detailed route, 39 for the three antenna rounds and 3
+for the extractions after it.
+
+The route is clean and the antenna count fell from 122 to 3, but the repaired database times
+far worse than its start, for two causes seen in the extracted paths:
+
+- The setup repair resized registers, and their clock nets were routed again. The capture clock
+  of ``store_stage_line[79]`` arrived at 4.808 ns against about 2.3 ns for its neighbours, and
+  ``repair_line[30]`` to ``store_stage_line[79]`` missed hold by 1.563 ns. The round now bars
+  the register cells from the resizer (``set_dont_use``). Barring the instances with
+  ``set_dont_touch`` stopped ``repair_design`` at once with RSZ-3006.
+- The guides of some changed data nets still detour: ``_33001_`` (``sg13g2_a221oi_1``) drives
+  0.278 pF into one load, at a slew of 5.3 ns, on the worst setup path (``aln_lfb_hit[2]`` to
+  ``ld0_rsp_data[103]``). The signal wire grew from 5.83 m to 6.15 m.
+
+The worst setup path before the round, ``u_load0.aln_cross`` to ``u_fill.line_store_equal[0]``
+at -0.977 ns, has 40 cells and launches 0.37 ns later than it captures. The repair moved it by
+14 ps, so sizing alone will not close it.
 
 The same round, with the ECO's limits, ran on the database of ``route_new_core``: its detailed
 route took 13 min 39 s to zero markers, three antenna rounds followed, and the extracted slow setup
@@ -95,8 +142,11 @@ that the kept wires hold, are the likely reason, as in trial 1.
 What was not done
 -----------------
 
-- The round has not run as the stage between route and final of a whole routed run of dcu, so no
-  sign-off run judges it on the base revision.
+- No sign-off run was made on the repaired database of ``route_grt_repair``, since the flow's
+  own extraction already shows it worse than its start. That run's final database stays the
+  best routed database of dcu.
+- The round has not run as the stage between route and final of a whole routed run of dcu.
+- The register bar has not been run on the base revision.
 - The guides of the changed nets still come from a global route that counts the kept wires
-  against the capacity; a reserve that matches what the kept wires leave was not tried.
-- The extracted figures of the last trial on ``route_grt_repair`` were not read.
+  against the capacity. Guides that follow each changed net's pins, or a second repair on the
+  extracted parasitics of the routed result, were not tried.
