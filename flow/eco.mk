@@ -39,15 +39,16 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.digest
 
 # OWN SIGN-OFF
 # The base revision's own scripts, on the ECO's database with its constraints.
+ECO_OWN_RUN = if $(1); then echo "signoff-own-eco: $(2) passed"; else echo "signoff-own-eco: $(2) FAILED"; failed=$$((failed + 1)); fi
 signoff-own-eco: $(ECO_BUILD)/final.odb
 	@failed=0; \
-	$(call OWN_RUN,$(PYTHON) scripts/signoff/scan_shift.py $(ECO_BUILD)/final.v --work $(ECO_BUILD)/own/scan_shift --threads $(CHECK_THREADS),scan_shift); \
-	$(call OWN_RUN,$(PYTHON) scripts/signoff/fourstate.py --work $(ECO_BUILD)/own/fourstate,fourstate); \
-	$(call OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb SPEF_DIR=$(ECO_BUILD)/eco SDC="constraints/dcu_func.sdc $(ECO_SDC)" $(ECO_CHECK) scripts/signoff/insertion_delay.tcl,insertion_delay); \
-	$(call OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb $(ECO_CHECK) scripts/signoff/hold_buffers.tcl,hold_buffers); \
+	$(call ECO_OWN_RUN,$(PYTHON) scripts/signoff/scan_shift.py $(ECO_BUILD)/final.v --work $(ECO_BUILD)/own/scan_shift --threads $(CHECK_THREADS),scan_shift); \
+	$(call ECO_OWN_RUN,$(PYTHON) scripts/signoff/fourstate.py --work $(ECO_BUILD)/own/fourstate,fourstate); \
+	$(call ECO_OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb SPEF_DIR=$(ECO_BUILD)/eco SDC="constraints/dcu_func.sdc $(ECO_SDC)" $(ECO_CHECK) scripts/signoff/insertion_delay.tcl,insertion_delay); \
+	$(call ECO_OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb $(ECO_CHECK) scripts/signoff/hold_buffers.tcl,hold_buffers); \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-	    $(call OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb SPEF_DIR=$(ECO_BUILD)/eco SDC="constraints/dcu_$$mode.sdc $(ECO_SDC)" MODE=$$mode CORNER=$$corner $(ECO_CHECK) scripts/signoff/clock_slew.tcl,clock_slew $$mode $$corner); \
+	    $(call ECO_OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb SPEF_DIR=$(ECO_BUILD)/eco SDC="constraints/dcu_$$mode.sdc $(ECO_SDC)" MODE=$$mode CORNER=$$corner $(ECO_CHECK) scripts/signoff/clock_slew.tcl,clock_slew $$mode $$corner); \
 	done; done; \
-	$(call OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb $(ECO_CHECK) scripts/signoff/outline.tcl,outline); \
+	$(call ECO_OWN_RUN,DESIGN=$(ECO_BUILD)/final.odb $(ECO_CHECK) scripts/signoff/outline.tcl,outline); \
 	echo "signoff-own-eco: $$failed failed"; \
 	test $$failed -eq 0

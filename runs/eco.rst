@@ -79,3 +79,33 @@ through ``make signoff-own-eco``: hold buffers 556, 0.98% of the cell area; outl
 delay clk mean 2.444 ns, worst 2.874 ns; clock-net slew worst 0.506 ns at slow, 0.372 ns at typical and
 0.296 ns at fast, in func mode. All pass. Scan shift, four-state and the shift mode's clock slew were
 not run on it.
+
+The round on route_grt_repair, registers barred
+-----------------------------------------------
+
+A second run, ``eco_route_grt_repair``, applied the round of commit 2f03fbe to a copy of the final
+database of ``route_grt_repair`` (commit 51c21f6), on four threads. That round bars the register
+cells from the resizer, since resized registers took their clock nets into the new route in the
+base revision's trials (``routed_repair.rst``). The start parasitics are those of that run's views.
+The repair step's own lines, whose repaired figures are estimates (changed nets on their
+placement Steiner trees)::
+
+    routed, extracted: slow setup WNS -1.251 TNS -501.815, hold WNS 0.026 TNS 0.000 ns
+    routed, extracted: fast setup WNS 2.207 TNS 0.000, hold WNS -0.044 TNS -0.494 ns
+    routed, extracted: 5799 slew, 0 capacitance and 7 fanout violations
+    [INFO RSZ-0034] Found 2546 slew violations.
+    [INFO RSZ-0038] Inserted 2252 buffers in 2175 nets.
+    after slew repair, changed nets estimated: 55 slew, 0 capacitance and 1 fanout violations
+    after setup repair, changed nets estimated: slow setup WNS -0.357 TNS -56.574, hold WNS 0.025 ...
+    [INFO RSZ-0032] Inserted 117 hold buffers.
+    after hold repair, changed nets estimated: fast setup WNS 2.207 TNS 0.000, hold WNS 0.030 ...
+    repair: 2819 cells added, 1707 resized, 983 moved (1.58%), 0 removed
+    repair: 8038 nets to route again
+
+The start database already misses setup at slow by 1.251 ns in the flow's extraction (1.134 ns
+at sign-off), and every other mode and corner meets setup.
+
+Its route step had 8,038 nets to route, nearly twice the 4,819 of the run on ``route_new_core``,
+and the detailed route stood at 10,468 markers after its third iteration when this record was
+written. No extracted figure of this run exists yet, and no sign-off run or own script has
+judged it.
