@@ -105,7 +105,11 @@ placement Steiner trees)::
 The start database already misses setup at slow by 1.251 ns in the flow's extraction (1.134 ns
 at sign-off), and every other mode and corner meets setup.
 
-Its route step had 8,038 nets to route, nearly twice the 4,819 of the run on ``route_new_core``,
-and the detailed route stood at 10,468 markers after its third iteration when this record was
-written. No extracted figure of this run exists yet, and no sign-off run or own script has
-judged it.
+Its route step had 8,038 nets to route, nearly twice the 4,819 of the run on ``route_new_core``.
+The first detailed route reached zero markers after 43 minutes, and the first antenna round
+found 208 nets and added 363 diodes; that round's route was clean again, and the second round
+found 33 nets and added 106 diodes. That second route stood at 40 markers after several
+stubborn-tile iterations when the session that ran it had to end, about 95 minutes into the
+route step. No repaired database, extracted figure, sign-off run or own script of this run
+exists, so whether barring the registers keeps the clock nets and the hold figures is not yet
+known.
