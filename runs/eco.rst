@@ -106,10 +106,27 @@ The start database already misses setup at slow by 1.251 ns in the flow's extrac
 at sign-off), and every other mode and corner meets setup.
 
 Its route step had 8,038 nets to route, nearly twice the 4,819 of the run on ``route_new_core``.
-The first detailed route reached zero markers after 43 minutes, and the first antenna round
-found 208 nets and added 363 diodes; that round's route was clean again, and the second round
-found 33 nets and added 106 diodes. That second route stood at 40 markers after several
-stubborn-tile iterations when the session that ran it had to end, about 95 minutes into the
-route step. No repaired database, extracted figure, sign-off run or own script of this run
-exists, so whether barring the registers keeps the clock nets and the hold figures is not yet
-known.
+The first detailed route reached zero markers after 43 minutes. The three antenna rounds found
+208, 33 and 9 nets and added 363, 106 and 12 diodes, and the route after the third round ended
+at 24 markers, with 4 antenna nets left. The route step took 99 minutes. Each corner of the
+result was then extracted in a session of its own::
+
+    repaired, extracted: slow setup WNS -2.582 TNS -558.256, hold WNS -0.967 TNS -19.051 ns
+    repaired, extracted: slow 1163 slew, 2 capacitance and 13 fanout violations
+    repaired, extracted: typ setup WNS 0.937 TNS 0.000, hold WNS -0.916 TNS -37.778 ns
+    repaired, extracted: fast setup WNS 1.880 TNS 0.000, hold WNS -0.848 TNS -81.487 ns
+
+===============================  =====================  ========================
+figure (flow extraction)         before                 after, registers barred
+===============================  =====================  ========================
+slow setup WNS, TNS              -1.251 ns, -501.8 ns   -2.582 ns, -558.3 ns
+hold WNS at fast                 -0.044 ns              -0.848 ns
+slew pins over 0.6 ns, slow      5,799                  1,163
+router markers                   266                    24
+===============================  =====================  ========================
+
+Barring the registers did not keep the clock: the worst hold path, ``store_miss_be[1]`` to
+``u_store_pipe.be[35]``, is captured at 3.845 ns against a launch at 2.265 ns, so a clock net
+was still routed again. Which change took it into the route (a diode of an antenna round, or
+a changed leaf) was not found before the session ended. The ECO failed here on hold, setup,
+slew and routing, and no sign-off run or own script judged this database.

@@ -67,4 +67,4 @@ repair_round_reserve,e40a096*,repair round on the routed database of route_grt_r
 repair_round_short_guides,e40a096*,repair round on the routed database (no reserve and 5 congestion iterations; stopped in detailed route),,,,682,490,
 repair_round_all_guides,e40a096*,repair round on the routed database (guides of every net; stopped after seven detailed iterations),,,,,1672,
 repair_round,e40a096*,repair round on the routed database (no reserve and 15 congestion iterations; three antenna rounds),-4.795,-1318.950,-1.563,70,0,
-eco_route_grt_repair,2f03fbe,ECO round on route_grt_repair with registers barred (estimate after repair; route stopped at 40 markers in the second antenna round),-0.357,-56.563,0.030,,40,
+eco_route_grt_repair,2f03fbe,ECO round on route_grt_repair with registers barred (flow extraction after three antenna rounds),-2.582,-558.256,-0.967,,24,
