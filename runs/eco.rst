@@ -127,6 +127,8 @@ router markers                   266                    24
 
 Barring the registers did not keep the clock: the worst hold path, ``store_miss_be[1]`` to
 ``u_store_pipe.be[35]``, is captured at 3.845 ns against a launch at 2.265 ns, so a clock net
-was still routed again. Which change took it into the route (a diode of an antenna round, or
-a changed leaf) was not found before the session ended. The ECO failed here on hold, setup,
+was still routed again. Its leaf net (``clk_tree_clk_gate_driver32832_l0_6_net33434``) and the
+two nets above it have the same pins as in the start database, so the round did not remove
+their wires: the detailed router took them up itself while it cleared markers beside the
+changed nets. Holding the clock wires in place during the route is the next step. The ECO failed here on hold, setup,
 slew and routing, and no sign-off run or own script judged this database.
