@@ -125,7 +125,10 @@ far worse than its start, for two causes seen in the extracted paths:
   of ``store_stage_line[79]`` arrived at 4.808 ns against about 2.3 ns for its neighbours, and
   ``repair_line[30]`` to ``store_stage_line[79]`` missed hold by 1.563 ns. The round now bars
   the register cells from the resizer (``set_dont_use``). Barring the instances with
-  ``set_dont_touch`` stopped ``repair_design`` at once with RSZ-3006.
+  ``set_dont_touch`` stopped ``repair_design`` at once with RSZ-3006. The ECO round with that
+  bar (``eco.rst``) still had a capture clock at 3.845 ns on nets whose pins never changed, so
+  the detailed router also takes up untouched clock wires beside the changed nets, and the bar
+  alone does not keep the clock.
 - The guides of some changed data nets still detour: ``_33001_`` (``sg13g2_a221oi_1``) drives
   0.278 pF into one load, at a slew of 5.3 ns, on the worst setup path (``aln_lfb_hit[2]`` to
   ``ld0_rsp_data[103]``). The signal wire grew from 5.83 m to 6.15 m.
