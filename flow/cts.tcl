@@ -347,6 +347,10 @@ foreach inst [concat $root $register_trunks $macro_trunk $branch_buffers $fixed_
 # A leaf cluster also splits when it spans more than 300 um, and a group of leaf buffers when it
 # spans more than 400 um. Leaf buffers of a clock gate whose registers spread over 1,000 um took
 # 0.68 ns edges at the slow corner from one buffer above them.
+# A leaf cluster whose width and height add up to more than 300 um gets the trunk's buf_8. In
+# run route_new_core, 15 register clock pins read over the 150 ps clock slew at the typical
+# corner (worst 183 ps), all behind buf_4 leaves whose 8 registers spread over up to 220 x 270 um.
+set wide_leaf_span 300.0
 proc build_tree {sinks name} {
     set level 0
     set buffers 0
@@ -354,11 +358,15 @@ proc build_tree {sinks name} {
         set items [lmap iterm $sinks {concat [list $iterm] [pin_location $iterm]}]
         set groups [partition $items [expr {$level == 0 ? 300.0 : ($level == 1 ? 400.0 : 1e9)}]]
         if {[llength $groups] == 1} break
-        set cell [expr {$level == 0 ? $::tree_leaf_buffer : $::trunk_buffer}]
         set sinks {}
         set index 0
         foreach group $groups {
             set pins [lmap item $group {lindex $item 0}]
+            set cell [expr {$level == 0 ? $::tree_leaf_buffer : $::trunk_buffer}]
+            lassign [span $group] width height
+            if {$level == 0 && $width + $height > $::wide_leaf_span} {
+                set cell $::trunk_buffer
+            }
             set net [[[lindex $pins 0] getNet] getName]
             set buffer [add_buffer $cell $net $pins [centre $pins] ${name}_l${level}_$index]
             lappend sinks [$buffer findITerm A]
