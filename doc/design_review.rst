@@ -470,3 +470,182 @@ directed case for the bench under the same MC number. The protocol run holds eve
      - A store lookup that hits, or matches a buffer other than its reserved one, gives the
        reservation back. The model returns it at SEL, the RTL at MRG.
      - protocol (MC5), pipeline model
+
+
+Closure findings of the physical design
+---------------------------------------
+
+Closing the base revision dcu on its routed runs showed the thirteen faults below. Runs are named
+as in the table of runs. Run route_sized, a whole run of commit b0104e3, is not yet recorded, and
+the rows that name it give none of its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 36 7 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - state
+     - covered by
+   * - C1
+     - Setup at the slow corner missed by 1.134 ns at 1,014 endpoints (signoff_route_grt_repair).
+       The worst path, ``aln_lfb_hit[0]`` to ``ld0_rsp_data[69]``, has three causes. The select
+       fans out through five buffers in series before the aligner. The aligner's last gate
+       (``sg13g2_nor2_2``) drives 223 fF of wire to a buffer beside a far output register. The
+       capture clock, through the load-0 data gate, arrives 0.42 ns before the launch clock.
+     - serious
+     - The load ports moved next to the spine (dd48c69), and the route stage repairs setup on the
+       calibrated estimates (415cda9). In signoff_route_new_core the worst path is the odd bank's
+       memory-test read, at -1.1155 ns over 676 endpoints, where one ``sg13g2_buf_1`` drives
+       424 fF. The slack of the path above was not read in that run. From b0104e3 the route
+       stage also sizes up the drivers of nets over the slew or capacitance limit on the global
+       routes. No change to the gated subtrees' clock is recorded, and the pending row of
+       signoff_route_new_core keeps their skew, up to 0.43 ns, as a cause.
+     - open
+     - signoff_route_new_core, route_sized
+   * - C2
+     - Routed wires read 0.65 ns worse at the slow corner than the global routes that the route
+       stage repaired on (-0.487 ns on the repaired global routes of route_grt_repair, -1.134 ns
+       in signoff_route_grt_repair).
+     - serious
+     - The layer and wire values of ``flow/settings.tcl`` are fitted net by net to the
+       pattern-rule extraction of the database of route_grt_repair (3f544d9, in use from
+       5aa3dba), and the fast corner takes 0.786 of the slow capacitance. On that database the
+       50 worst endpoints then read 0.17 ns better on the global routes than extracted, against
+       0.83 ns before. In route_new_core the repaired global routes read -1.531 ns and the
+       extracted views -1.183 ns (views_route_new_core), so the global routes now read slower
+       than the extraction. Short nets still read about 1.7 times their extracted capacitance on
+       the global routes.
+     - fixed
+     - route_new_core, views_route_new_core, runs record *Wire estimates calibrated against the
+       extraction of a routed database*
+   * - C3
+     - No stage of the flow repaired on the routed wires. The repairs on the routed database ran
+       only as uncommitted drafts by hand (repair_routed_trial, repair_routed_trial2), and both
+       were stopped in detailed routing.
+     - serious
+     - ``flow/repair.tcl``, run by ``make repair`` (e40a096), extracts each corner, repairs,
+       legalizes only the new and resized cells and routes only the changed nets. On the database
+       of route_grt_repair it routed clean, but extracted slow setup went from -1.251 to
+       -4.795 ns and fast hold from -0.024 to -1.229 ns (repair_round), because resized registers
+       took their clock nets into the new route and some changed nets detoured. With the
+       registers barred a clock net was still routed again (eco_route_grt_repair, slow setup
+       -2.582 ns). b0104e3 takes the round off the path to final, leaves it to ``make repair``,
+       and sizes drivers on the global routes in the route stage instead. The ECO revision keeps
+       the round (eco_route_new_core).
+     - open
+     - repair_round, eco_route_grt_repair, route_sized
+   * - C4
+     - 810 pins over the 0.9 ns transition limit at the slow corner, worst 1.722 ns
+       (signoff_route_grt_repair).
+     - serious
+     - The route stage repairs slew with a 30% margin on the calibrated estimates (415cda9). That
+       left 327 pins, worst 2.721 ns behind one ``sg13g2_buf_1`` on 424 fF, and 9 pins over the
+       capacitance limit (signoff_route_new_core), because the drivers were sized on placement
+       estimates and never again on the routed wires. From b0104e3 the route stage sizes up the
+       driver of every net over the slew or capacitance limit on the global routes' parasitics,
+       one size a round without new cells, then legalizes and routes the placement globally
+       again.
+     - open
+     - signoff_route_new_core, route_sized
+   * - C5
+     - 12 clock pins over the 0.6 ns clock-net transition at the slow corner in both modes, worst
+       0.683 ns at the inputs of the leaf buffers behind ``clk_gate_driver32832`` (own clock-slew
+       script on route_grt_repair). One buffer drove the leaf buffers of a clock gate whose
+       registers spread over about 1,000 um.
+     - serious
+     - A group of leaf buffers splits when it spans more than 400 um (dd48c69). On route_new_core
+       the own script read the worst clock-net transition at 0.524 ns at slow and passed at every
+       corner and mode. The sign-off clocks group, which holds register clock pins to 150 ps at
+       the typical corner, failed there at 15 pins (signoff_route_new_core) behind
+       ``sg13g2_buf_4`` leaves. From
+       b0104e3 a leaf cluster whose width and height add up to more than 300 um gets
+       ``sg13g2_buf_8``.
+     - fixed
+     - own clock-slew script on route_new_core, route_sized
+   * - C6
+     - The detailed route ended at 266 markers after 11 iterations (route_grt_repair). Sign-off
+       found 41 shorts, 25 LVS shorts, DRC M2.b 56, M2.a 3, M3.a 2 and 2 off-grid Metal2 shapes
+       (signoff_route_grt_repair). The markers lay in a few clusters, most of them beside the
+       banks at the spine's edges.
+     - serious
+     - The new core gives each channel 10 um more (dd48c69). The spine's strips beside each bank
+       take cells at 45% density, and detailed routing may run 14 iterations (5aa3dba). The route
+       of route_new_core reached zero markers in its 13th iteration, and routing, LVS and DRC
+       pass in signoff_route_new_core.
+     - fixed
+     - route_new_core, signoff_route_new_core
+   * - C7
+     - 122 nets broke the antenna rule on the detailed wires (signoff_route_grt_repair), since
+       diodes placed on the global routes had removed only 11 of 133.
+     - serious
+     - After detailed routing the route stage checks the antennas on the routed wires, adds
+       diodes, places filler again and routes, for up to three rounds (dd48c69). In
+       route_new_core the rounds found 87 nets, then 5, then none, and antenna passes in
+       signoff_route_new_core.
+     - fixed
+     - route_new_core, signoff_route_new_core
+   * - C8
+     - Utilization 56.0% of a 2,235.84 x 1,493.10 um core, against the specification's 53%
+       within three points (own outline script on route_grt_repair).
+     - serious
+     - The core is fixed at 2,304 x 1,538.46 um (1.498) from the cell area after repair of
+       route_grt_repair (dd48c69). Its floorplan stage expects 52.7% for the netlist of 51c21f6
+       (runs record *Outline, pin order and global placement on the new core*). The own outline
+       script read 53.7% on route_new_core, and signoff_route_new_core gives a die ratio of
+       1.489.
+     - fixed
+     - own outline script on route_new_core, ``make check-floorplan``
+   * - C9
+     - The protocol models' MC1 and MC2, in which a kept buffer released under a store lookup
+       loses the store in the model and makes the RTL fetch the line again, and the memory-test
+       request that returns during the walk (rows above).
+     - serious
+     - A released buffer leaves only in a cycle with no store from RAM to MRG and no write-back
+       of it waiting (77ebe98). The running walk answers the returned request, and the RTL is
+       unchanged (e62c07b). The netlist of route_new_core predates 77ebe98, so no recorded
+       routed run holds the fix.
+     - fixed
+     - protocol (MC1, MC2), mbist (the two steps above), pipeline model
+   * - C10
+     - Fences leak bank cells out of their channels (row *Fence does not hold the bank cells*
+       above).
+     - minor
+     - No fix. The fences guide global placement only, and the bank cells that legalizing, the
+       tree and the repairs move stay where they land. A fence kept through legalizing stopped
+       the detailed placer, and fences of one box per channel made the global placer diverge
+       (GPL-0305). Routing needs only that no other unit's logic fills a channel, which global
+       placement ensures. The specification gives this reason in section Floorplan, Channel
+       fences. The bank cells outside their channels were not counted on route_new_core.
+     - closed, no fix
+     - route_new_core (no global-route overflow, zero markers)
+   * - C11
+     - The specification planned 30,000 cells and 620,000 um² after scan, tree and repair. The
+       flat netlist of ``make synth`` at 77ebe98 has 37,102 cells, and the cells of
+       signoff_route_grt_repair took 869,889 um².
+     - minor
+     - The unit table (specification, section Timing budgets, Cells per unit) gives each unit's
+       cells and area from a synthesis of 77ebe98 that keeps the units apart, and the layout is
+       planned on about 37,100 cells and 870,000 um² (fe11195). The region table of section
+       Floorplan, Bands and routing, still gives 30,000 cells and 620,000 um².
+     - open
+     - ``make synth`` at 77ebe98 (no row in the table of runs), size in signoff_route_new_core
+   * - C12
+     - ``flow/settings.tcl`` named the kit's magic rule files for each corner, which no script
+       read once the views extracted with the pattern rules (51c21f6).
+     - minor
+     - The names were removed (dd48c69). Every extraction of the flow runs ``flow/extract.tcl``
+       with the kit's OpenRCX pattern rules, the set that sign-off uses.
+     - fixed
+     - views_route_new_core
+   * - C13
+     - signoff_route_grt_repair judged lock N/A, since it ran from a work tree where the locked
+       originals are not at hand, so the recorded run did not compare the locked files with
+       their originals.
+     - minor
+     - Whole sign-off runs are made from the checkout. signoff_route_new_core judged lock from the
+       checkout and ended SIGNOFF OPEN with only slack, clocks and electrical open.
+     - fixed
+     - signoff_route_new_core, route_sized
