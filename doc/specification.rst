@@ -515,20 +515,36 @@ west column or the east column, which have Metal2 and Metal4 at a 0.48 um pitch.
   pending store write and the line-fill buffers, and the addresses and enables, about 1,000 nets on
   1,840 vertical tracks (estimate).
 
+We count the standard cells of each region on the placed database of run route_sized (commit
+b0104e3), before the clock tree. The bands span the width of the core, and the west column and the
+spine span the height of the macro stack. Channels A and B are the gaps between their pairs of data
+rows in each bank, and channel T and pockets is the rest of each bank between them. The east column
+beside the stack holds no cells and is not a region. A cell belongs to the region that holds its
+centre. Macros are not counted, and the database holds no fill, decap, tap or antenna cells yet.
+Free area is the row area of a region outside the hard placement blockages, so the pockets beside
+the tag and ECC rows add none, while the strips held to 45% or 50% density count in full. Density
+is cell area over free area.
+
+The table is written by ``scripts/region_counts.tcl``, which reads the database named by
+``DESIGN``. It takes the region boxes from the core and the placed macros, with each macro's bank
+and channel from the flow settings, and it fails when a cell lies in no region.
+
 ==========================  ============  ================  ================  ===========
-region                      cells (est.)  cell area (um²)   free area (um²)   density
+region                      cells         cell area (um²)   free area (um²)   density
 ==========================  ============  ================  ================  ===========
-north band                  13,500        279,000           496,800           56%
-channels A and B            4,500         93,000            141,200           66%
-channel T and pockets       3,300         68,200            204,300           33%
-south band                  4,500         93,000            437,000           21%
-west column                 1,500         31,000            108,600           29%
-spine (buffers, repair)     2,700         55,800            435,600           13%
-total                       30,000        620,000           1,823,600         34%
+north band                  15,890        231,855           531,050           44%
+channels A and B            3,766         58,825            272,811           22%
+channel T and pockets       1,746         24,346            130,475           19%
+south band                  13,781        180,457           522,058           35%
+west column                 2,724         58,162            122,030           48%
+spine                       20,637        305,804           573,052           53%
+total                       58,544        859,449           2,151,475         40%
 ==========================  ============  ================  ================  ===========
 
-The channels are the densest region, because the capture flops must sit within 150 um of the DOUT pins.
-The spine is nearly empty of cells and keeps its tracks for the north-south buses and the clock trunk.
+The count includes the tie cells and the port, macro fan-out and repair buffers that placement
+adds, so it lies well above the 37,102 cells of the synthesized netlist. The spine is the densest
+region and the channels are among the emptiest, the reverse of the first estimate, which kept the
+spine nearly free of cells for the north-south buses and the clock trunk.
 
 Pins
 ~~~~
