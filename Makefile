@@ -140,15 +140,36 @@ signoff: views eco
 # (global placement and the legalized database, whose keep-outs the floorplan check needs),
 # the early sign-off of that database and the floorplan check with its bad case. A step that
 # fails does not stop the rest, and the run fails at the end.
+# The steps of CI_BESIDE need no placement, so they run beside the flow. Their output is held
+# in $(CI_LOG)/beside.log and printed after the flow's steps, so that the two do not mix.
 CI_STEPS = bench place early check-floorplan check-floorplan-case
+CI_BESIDE = bench check-floorplan-case
+CI_LOG = $(BUILD)/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) $$step PLACED_BUILD=; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
+	run_step() { \
+	    if $(MAKE) $$1 PLACED_BUILD=; then \
+	        echo "ci: $$1 passed"; echo $$1 >> $(CI_LOG)/passed; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	        echo "ci: $$1 FAILED"; \
+	    fi; \
+	}; \
+	for step in $(filter $(CI_BESIDE),$(CI_STEPS)); do \
+	    run_step $$step; \
+	done > $(CI_LOG)/beside.log 2>&1 & \
+	beside=$$!; \
+	for step in $(filter-out $(CI_BESIDE),$(CI_STEPS)); do \
+	    run_step $$step; \
+	done; \
+	wait $$beside; \
+	cat $(CI_LOG)/beside.log; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if grep -qx "$$step" $(CI_LOG)/passed 2> /dev/null; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
