@@ -2,7 +2,8 @@
 # The round of flow/repair.tcl runs on the frozen routed database of dcu, with the late
 # change's hold uncertainty and transition limit read after the base constraints. The ECO
 # only adds and resizes cells, so the setup repair neither removes buffers nor swaps pins,
-# and it may move at most 2% of the instances.
+# and it may move at most 2% of the instances. The clock tree is frozen, so the wires of the
+# clock nets are held through every detailed route.
 set ::repair_input $::env(ECO_START)
 set ::repair_output $::env(BUILD)/eco.odb
 set ::repair_parasitics $::env(BUILD)/eco
@@ -11,4 +12,5 @@ set ::repair_sdc {eco/dcu_eco.sdc}
 set ::repair_slew_margin 10
 set ::repair_setup_options {-skip_buffer_removal -skip_pin_swap}
 set ::repair_moved_pct 2.0
+set ::repair_held_types {CLOCK}
 source flow/repair.tcl

@@ -15,6 +15,7 @@ if {![info exists ::repair_input]} {
     set ::repair_slew_margin 20
     set ::repair_setup_options {}
     set ::repair_moved_pct 100.0
+    set ::repair_held_types {CLOCK}
 }
 file mkdir $::repair_parasitics
 
@@ -227,16 +228,151 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 global_route -congestion_iterations 15 -allow_congestion
 elapsed "global route"
 
+# HELD WIRES
+# The detailed router also takes up and detours wires of untouched nets beside the changed
+# ones, clock nets among them, and neither wire type FIXED nor dont_touch stops it. For each
+# detailed route every net of the held kinds that still has its wire is made special: its
+# wire is detached and its shapes are copied as special wires, which the router keeps as
+# they are. After the route the special wires go and the same wire is attached again. Their
+# guides are put aside, since the router stopped on special nets with guides (DRT-0218). The
+# router crashed in updateDbAccessPoints at the end of a route with special nets, so access
+# points are found by pin_access while no net is special, and the route reads them.
+proc hold_wires {} {
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set ::held_wires {}
+    set ::held_guides [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni $::repair_held_types || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+        if {[dict exists $::freed_nets [$net getName]]} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+                } else {
+                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+        $wire detach
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set ::held_guides $net $guides
+        $net clearGuides
+        $net setSpecial
+        lappend ::held_wires $net $wire
+    }
+    puts "repair: wires of [expr {[llength $::held_wires] / 2}] nets ($::repair_held_types) held"
+}
+
+proc release_wires {} {
+    foreach {net wire} $::held_wires {
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        $wire attach $net
+        foreach guide [dict get $::held_guides $net] {
+            lassign $guide layer via_layer left bottom right top congested jumper term
+            set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $left $bottom $right $top] $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $term
+        }
+    }
+    set ::held_wires {}
+}
+set ::freed_nets [dict create]
+
+# Held wires that the router cannot route around are given up: every held net that a marker
+# names, or whose shapes touch a marker, is returned.
+proc blocking_held_nets {report} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set named [dict create]
+    set markers {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                dict set named $name 1
+            }
+        }
+        if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend markers [list [expr {round(($x1 - 0.2) * $dbu)}] [expr {round(($y1 - 0.2) * $dbu)}] \
+                [expr {round(($x2 + 0.2) * $dbu)}] [expr {round(($y2 + 0.2) * $dbu)}]]
+        }
+    }
+    close $handle
+    set ::route_markers [llength $markers]
+    set blocking {}
+    foreach {net wire} $::held_wires {
+        set touched [dict exists $named [$net getName]]
+        set boxes {}
+        foreach special [$net getSWires] {
+            foreach box [$special getWires] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach marker $markers {
+            if {$touched} break
+            lassign $marker x1 y1 x2 y2
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            lappend blocking $net
+        }
+    }
+    return $blocking
+}
+
 # DETAILED ROUTE
 # An untouched pin beside a new cell can lose its access point (DRT-1231). The router's
 # output is kept to find those pins, their nets' wires are removed as well, and the route
-# runs again, at most three times.
+# runs again. Markers left at held wires stall the router, so the first attempts stop after
+# eight iterations, and the held nets at their markers are left free for the next attempt,
+# with their wires, so that the router changes them only around the markers.
 proc route_changed {} {
     set block [ord::get_db_block]
-    set route [list detailed_route -output_drc $::repair_parasitics/route_drc.rpt -droute_end_iter 20 -verbose 1]
+    set report $::repair_parasitics/route_drc.rpt
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {tee -variable ::route_output $route} message]} {
-            return
+        set iterations [expr {$attempt < 3 ? 8 : 20}]
+        set failed [catch {tee -variable ::route_output [list pin_access]} message]
+        if {!$failed} {
+            hold_wires
+            set failed [catch {tee -variable ::route_output \
+                [list detailed_route -no_pin_access -output_drc $report -droute_end_iter $iterations -verbose 1]} message]
+            if {!$failed} {
+                set blocking [blocking_held_nets $report]
+            }
+            release_wires
+        }
+        if {!$failed} {
+            puts "repair: route attempt $attempt left $::route_markers markers, at [llength $blocking] held nets"
+            if {!$::route_markers || $attempt == 3} {
+                return
+            }
+            foreach net $blocking {
+                dict set ::freed_nets [$net getName] 1
+            }
+            continue
         }
         set cleared 0
         foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_output] {
@@ -261,9 +397,11 @@ elapsed "detailed route"
 
 # ANTENNAS
 # Diodes go in beside the violating gates while every other cell stays locked. The nets that
-# gained a diode lose their wires and get new guides, and the router runs again. At most
-# three rounds.
-for {set round 1} {$round <= 3} {incr round} {
+# gained a diode lose their wires and get new guides, and the router runs again. Three rounds
+# left one net over the ratio on route_new_core, so up to five are run. The ratio margin also
+# gave diodes to 36 untouched clock nets, which then lost their wires, so the held wires are
+# held through the repair as well.
+for {set round 1} {$round <= 5} {incr round} {
     set violations [check_antennas]
     puts "repair: antenna round $round, $violations nets in violation"
     if {!$violations} break
@@ -272,7 +410,9 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set statuses [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
+    hold_wires
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    release_wires
     set diodes 0
     foreach inst [$block getInsts] {
         if {[dict exists $statuses [$inst getName]]} {
@@ -292,7 +432,7 @@ for {set round 1} {$round <= 3} {incr round} {
     route_changed
     elapsed "antenna round $round"
 }
-check_antennas -report_file $::repair_parasitics/antenna.rpt
+puts "repair: [check_antennas -report_file $::repair_parasitics/antenna.rpt] antenna nets left"
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
