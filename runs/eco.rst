@@ -132,3 +132,47 @@ two nets above it have the same pins as in the start database, so the round did 
 their wires: the detailed router took them up itself while it cleared markers beside the
 changed nets. Holding the clock wires in place during the route is the next step. The ECO failed here on hold, setup,
 slew and routing, and no sign-off run or own script judged this database.
+
+Clock wires held through the route
+----------------------------------
+
+The registers were barred from the resizer, yet the clock tree did not stay frozen. Comparing the
+wires of the start database with those of ``eco_route_new_core`` net by net, 146 of the 1,762
+clock nets and 3,157 untouched signal nets had changed, though no clock net had lost its wire in
+the round. The detailed router takes them up itself while it clears markers beside the changed
+nets.
+
+The round now holds the clock nets through every detailed route. Each clock net that keeps its
+wire is made a special net: its wire is detached, its shapes are copied as special wires, and its
+guides are set aside. After the route the special wires are removed and the same wire and guides
+are put back, so an untouched clock net keeps its wire exactly. The trial ``eco_held_route_new_core``
+ran this round on a copy of the final database of ``route_new_core``, on four threads, and two
+faults of the router came up on the way:
+
+- With their guides kept, the special nets gave 762 lines of
+  ``[ERROR DRT-0218] Guide is not connected to design for net clk_tree_...`` and the session ended
+  after guide preparation with no further message. The guides are now set aside.
+- At the end of the route the router crashed in ``updateDbAccessPoints``
+  (``Signal 11 received``, ``odb::dbITerm::setAccessPoint``). Access points are now found by
+  ``pin_access`` before any net is made special, and ``detailed_route -no_pin_access`` reads them.
+
+With every clock net held, the router could not clear the markers where a changed net meets a
+clock wire on Metal2. 191 of 196 markers named a clock net. The first attempt therefore stops
+after eight iterations, and the held nets at its markers are left free, with their wires, for the
+second attempt.
+
+=======================================  ==================  ===========================
+route of the 4,701 changed nets          clock nets held     markers left
+=======================================  ==================  ===========================
+every clock net held, 20 iterations      1,762               186 after 11, stopped
+every clock net held, 8 iterations       1,762               140, at 59 clock nets
+second attempt, those 59 free            1,703               0 after 5
+=======================================  ==================  ===========================
+
+The first route took 38 minutes. The antenna repair then gave diodes to 36 untouched clock nets,
+since its ratio margin also takes nets that meet the rule, and their wires were removed. The clock
+nets are now held through ``repair_antennas`` as well, and up to five antenna rounds are run,
+since three left one net over the ratio in ``eco_route_new_core``. The round with that change was
+started again from the same legalized repair (1,211 cells added, 1,244 resized, 923 moved, 1.46%).
+Its extracted timing, clock slew, antenna count and changed wires were not yet read when this
+record was written.
