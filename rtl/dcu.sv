@@ -158,6 +158,7 @@ module dcu #(
     logic [127:0]              psw_data;
     logic [15:0]               psw_ecc;
     logic                      store_miss;
+    logic                      store_miss_next;
     logic                      store_hit;
     logic [27:0]               store_miss_line;
     logic [15:0]               store_miss_be;
@@ -519,6 +520,7 @@ module dcu #(
         .psw_data            (psw_data),
         .psw_ecc             (psw_ecc),
         .miss_valid          (store_miss),
+        .miss_next           (store_miss_next),
         .hit_valid           (store_hit),
         .miss_line           (store_miss_line),
         .miss_be             (store_miss_be),
@@ -863,6 +865,7 @@ module dcu #(
         .reserve_onehot        (reserve_onehot),
         .store_grant           (store_grant),
         .store_miss            (store_miss),
+        .store_miss_next       (store_miss_next),
         .store_hit             (store_hit),
         .store_line            (store_miss_line),
         .store_line_next       (store_stage_line[2]),

@@ -37,6 +37,7 @@ module dcu_fill #(
     output logic [LFB_COUNT-1:0]          reserve_onehot,
     input  logic                          store_grant,
     input  logic                          store_miss,
+    input  logic                          store_miss_next,      // store at ALN that will miss
     input  logic                          store_hit,
     input  logic [27:0]                   store_line,
     input  logic [27:0]                   store_line_next,      // store at ALN
@@ -127,7 +128,7 @@ module dcu_fill #(
 
     logic [LFB_COUNT-1:0]        line_store_equal;
     logic [LFB_COUNT-1:0][1:0]   line_bank_equal;
-    logic [1:0]                  store_bank_equal;
+    logic [1:0]                  store_bank_conflict;
     logic [LFB_COUNT-1:0]        line_store_equal_next;
     logic [LFB_COUNT-1:0][1:0]   line_bank_equal_next;
 
@@ -206,7 +207,7 @@ module dcu_fill #(
     // Every slot's line is the ALN line of its bank, so the compares are made once per bank
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
-            bank_conflict[bank] = store_miss & store_bank_equal[bank];
+            bank_conflict[bank] = store_bank_conflict[bank];
             for (int index = 0; index < LFB_COUNT; index++) begin
                 bank_conflict[bank] |= valid[index] & ~retired[index] & line_bank_equal[index][bank];
             end
@@ -283,8 +284,18 @@ module dcu_fill #(
     always_ff @(posedge clk) begin
         line_store_equal <= line_store_equal_next;
         line_bank_equal <= line_bank_equal_next;
-        for (int bank = 0; bank < 2; bank++) begin
-            store_bank_equal[bank] <= (store_line_next == bank_line_next[bank]);
+    end
+
+    // The store miss at MRG is registered here from the store at ALN, together with its line
+    // compare, because the store stage flops sit far from the buffers and would start the load
+    // allocation. It carries the store's valid, so it resets like the stage valid bits.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_bank_conflict <= 2'b00;
+        end else begin
+            for (int bank = 0; bank < 2; bank++) begin
+                store_bank_conflict[bank] <= store_miss_next & (store_line_next == bank_line_next[bank]);
+            end
         end
     end
 

@@ -38,6 +38,7 @@ module dcu_store_pipe
 
     // STORE MISS INTO THE LINE-FILL BUFFERS
     output logic                      miss_valid,
+    output logic                      miss_next,        // store at ALN that will miss
     output logic                      hit_valid,
     output logic [27:0]               miss_line,
     output logic [15:0]               miss_be,
@@ -199,6 +200,7 @@ module dcu_store_pipe
 
     // STORE MISS AND HIT
     assign miss_valid = valid[3] & ~merge_hit;
+    assign miss_next = valid[2] & ~aln_hit[aln_bank];
     assign hit_valid = valid[3] & merge_hit;
     assign miss_line = stage_line[3];
     assign miss_be = be[3];
