@@ -68,3 +68,4 @@ repair_round_short_guides,e40a096*,repair round on the routed database (no reser
 repair_round_all_guides,e40a096*,repair round on the routed database (guides of every net; stopped after seven detailed iterations),,,,,1672,
 repair_round,e40a096*,repair round on the routed database (no reserve and 15 congestion iterations; three antenna rounds),-4.795,-1318.950,-1.563,70,0,
 eco_route_grt_repair,2f03fbe,ECO round on route_grt_repair with registers barred (flow extraction after three antenna rounds),-2.582,-558.256,-0.967,,24,
+rtl_store_miss,8cc3c7b*,clock tree and repair (estimate; RTL of a21c9e3),-1.358,-223.055,0.022,,,
