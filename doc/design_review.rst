@@ -502,7 +502,11 @@ the rows that name it give none of its figures.
        424 fF. The slack of the path above was not read in that run. From b0104e3 the route
        stage also sizes up the drivers of nets over the slew or capacitance limit on the global
        routes. No change to the gated subtrees' clock is recorded, and the pending row of
-       signoff_route_new_core keeps their skew, up to 0.43 ns, as a cause.
+       signoff_route_new_core keeps their skew, up to 0.43 ns, as a cause. Commit a21c9e3
+       registers the load allocation's store-miss term from the store at ALN, which in trial
+       rtl_store_miss took slow setup after the tree from -1.560 to -1.358 ns (TNS -431.8 to
+       -223.1 ns) against the unchanged RTL and left no failing path from the store pipe's MRG
+       valid (379 before).
      - open
      - signoff_route_new_core, route_sized
    * - C2

@@ -740,6 +740,13 @@ findings*). A released kept buffer now leaves only in a cycle with no store look
 and no write-back of it waiting, as section Fill path states. It adds two flops and a few gates to
 the fill path.
 
+A third change, at commit a21c9e3, followed the setup misses after the clock tree of run
+route_sized (design review, *Closure findings of the physical design*, C1). The store-miss term
+of the load allocation's conflict is now registered in the fill path from the store at ALN,
+together with its line compare, so that the store pipe's MRG flops no longer start the allocation
+and fill-data enable logic. Nothing seen at the ports changes, and the flat netlist gains
+15 cells (trial rtl_store_miss).
+
 
 Verification
 ------------

@@ -24,7 +24,8 @@ groups passing, slack, clocks and electrical open, once the pending rows were br
 later changes, which no routed run has yet: the fill-path fix of 77ebe98 (its netlist holds the RTL
 of 51c21f6), the leaf balance of the tree (92a30a7, judged at the tree only) and the repair stage
 on the extracted database (e40a096). RTL freeze is declared at commit 1877795, with recorded
-changes at d732b00 and 77ebe98.
+changes at d732b00, 77ebe98 and a21c9e3 (the store miss registered from ALN, off the head of the
+load allocation's setup paths after the tree).
 
 | item | state |
 |---|---|
