@@ -173,6 +173,56 @@ The first route took 38 minutes. The antenna repair then gave diodes to 36 untou
 since its ratio margin also takes nets that meet the rule, and their wires were removed. The clock
 nets are now held through ``repair_antennas`` as well, and up to five antenna rounds are run,
 since three left one net over the ratio in ``eco_route_new_core``. The round with that change was
-started again from the same legalized repair (1,211 cells added, 1,244 resized, 923 moved, 1.46%).
-Its extracted timing, clock slew, antenna count and changed wires were not yet read when this
-record was written.
+started again from the same legalized repair, with the scripts of commit 2848f48 on four threads.
+The repair step's own lines, whose figures are estimates on the changed nets::
+
+    routed, extracted: slow setup WNS -1.183 TNS -263.149, hold WNS -0.092 TNS -0.455 ns
+    after hold repair, changed nets estimated: slow setup WNS -0.817 TNS -194.170, hold WNS 0.095 TNS 0.000 ns
+    after hold repair, changed nets estimated: fast setup WNS 2.311 TNS 0.000, hold WNS 0.030 TNS 0.000 ns
+    after hold repair, changed nets estimated: 88 slew, 0 capacitance and 1 fanout violations
+    repair: 1211 cells added, 1244 resized, 923 moved (1.46%), 0 removed
+    repair: 4701 nets to route again
+
+The route step did not finish. Its output stops about 17 minutes after the start, inside the first
+route attempt with every clock net held, in the router's iteration 2 of 8::
+
+    repair: wires of 1762 nets (CLOCK) held
+    [INFO DRT-0199]   Number of violations = 29347.
+    [INFO DRT-0199]   Number of violations = 6467.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 90% with 6194 violations.
+        elapsed time = 00:02:45, memory = 3866.02 (MB).
+
+No error, signal or exit status follows, and the kernel log has no out-of-memory kill, so the
+cause is not known. Up to that line the route gave the same violation counts, iteration by
+iteration, as the first attempt of the earlier trial, which went on to 140 markers. No database
+was written, so nothing of this round was extracted, timed or compared with the start, and
+sign-off did not judge it.
+
+In the table the start is ``route_new_core``, the old round is ``eco_route_new_core`` and the
+held round is this trial.
+
+====================================  ============  ============  ============
+figure                                start         old round     held round
+====================================  ============  ============  ============
+clock nets with changed wires         -             146 of 1,762  not measured
+untouched signal nets, changed wires  -             3,157         not measured
+register clock pins over 150 ps, typ  15            23            not measured
+slow setup WNS                        -1.183 ns     -1.572 ns     not measured
+slew pins over 0.6 ns, slow           1,737         635           not measured
+antenna nets                          not read      1 (sign-off)  not measured
+instances moved                       -             1.54%         1.46%
+====================================  ============  ============  ============
+
+The register clock slew and the changed wires come from our own measurement on each database,
+the antenna count of ``eco_route_new_core`` from its sign-off run, and the rest from the flow's
+extraction.
+
+These stay open:
+
+- Whether holding the clock nets keeps the tree frozen through a whole round. The route step has
+  to run again from the same legalized repair before any of the empty cells can be filled.
+- The clock nets freed at markers. In the earlier trial 59 of 1,762 were released for the second
+  attempt, so those nets can still be rerouted, and how far their wires move was never measured.
+- Setup. Holding wires does nothing for it, and the start already misses by 1.183 ns against
+  the specification's non-negative WNS.

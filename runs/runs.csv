@@ -69,3 +69,4 @@ repair_round_all_guides,e40a096*,repair round on the routed database (guides of 
 repair_round,e40a096*,repair round on the routed database (no reserve and 15 congestion iterations; three antenna rounds),-4.795,-1318.950,-1.563,70,0,
 eco_route_grt_repair,2f03fbe,ECO round on route_grt_repair with registers barred (flow extraction after three antenna rounds),-2.582,-558.256,-0.967,,24,
 rtl_store_miss,8cc3c7b*,clock tree and repair (estimate; RTL of a21c9e3),-1.358,-223.055,0.022,,,
+eco_held_route_new_core,2848f48,ECO round on route_new_core with the clock wires held (output ended without a message in detailed iteration 2 of the first attempt; no database),,,,,6467,
