@@ -26,19 +26,19 @@ The round's own lines::
 Each corner of the result was then extracted in a session of its own and timed with the ECO's
 constraints:
 
-===============================  ======================  ======================
-figure                           before (route_new_core) after (dcu_eco)
-===============================  ======================  ======================
-slow setup WNS, TNS              -1.183 ns, -263.1 ns    -1.572 ns, -522.9 ns
-hold WNS at slow                 -0.092 ns               +0.138 ns
-hold WNS at typical              (not read)              +0.081 ns
-hold WNS at fast                 -0.136 ns               +0.017 ns
-slew pins over 0.6 ns, slow      1,737                   635
-slew pins over 0.6 ns, typical   (not read)              71
-slew pins over 0.6 ns, fast      (not read)              2
-capacitance pins over, slow      9                       0
-cells added, resized, moved      -                       1,030, 1,313, 970 (1.54%)
-===============================  ======================  ======================
+===============================  ========================  ==========================
+figure                           before (route_new_core)   after (dcu_eco)
+===============================  ========================  ==========================
+slow setup WNS, TNS              -1.183 ns, -263.1 ns      -1.572 ns, -522.9 ns
+hold WNS at slow                 -0.092 ns                 +0.138 ns
+hold WNS at typical              (not read)                +0.081 ns
+hold WNS at fast                 -0.136 ns                 +0.017 ns
+slew pins over 0.6 ns, slow      1,737                     635
+slew pins over 0.6 ns, typical   (not read)                71
+slew pins over 0.6 ns, fast      (not read)                2
+capacitance pins over, slow      9                         0
+cells added, resized, moved      -                         1,030, 1,313, 970 (1.54%)
+===============================  ========================  ==========================
 
 The figures are the flow's own extraction (``flow/extract.tcl``), not sign-off's.
 

@@ -62,7 +62,7 @@ views_route_new_core,5aa3dba*,views: extracted with the pattern rules (slow),-1.
 signoff_route_new_core,5aa3dba*,whole sign-off run (lock judged from the checkout),-1.1155,-149.5,-0.0907,,0,905003
 handoff_route_new_core,c6556cb,hand-off views of the final database of route_new_core (every view and the pin order check pass: 1011 of 1011 ports),,,,,,
 eco_route_new_core,e40a096*,ECO round on the final database of route_new_core (60 ps hold uncertainty and 0.6 ns transition; flow extraction),-1.572,-522.942,0.017,,,
-signoff_eco_route_new_core,e40a096*,whole sign-off run of dcu_eco (ended SIGNOFF FAIL: slack, electrical, antenna, clocks, record),-1.42,-397.9,,,0,928129
+signoff_eco_route_new_core,e40a096*,"whole sign-off run of dcu_eco (ended SIGNOFF FAIL: slack, electrical, antenna, clocks, record)",-1.42,-397.9,,,0,928129
 repair_round_reserve,e40a096*,repair round on the routed database of route_grt_repair (route stage's global-route reserve; detoured guides),-6.577,-3923.329,-0.798,70,0,
 repair_round_short_guides,e40a096*,repair round on the routed database (no reserve and 5 congestion iterations; stopped in detailed route),,,,682,490,
 repair_round_all_guides,e40a096*,repair round on the routed database (guides of every net; stopped after seven detailed iterations),,,,,1672,
