@@ -476,8 +476,8 @@ Closure findings of the physical design
 ---------------------------------------
 
 Closing the base revision dcu on its routed runs showed the thirteen faults below. Runs are named
-as in the table of runs. Run route_sized, a whole run of commit b0104e3, is not yet recorded, and
-the rows that name it give none of its figures.
+as in the table of runs. Run route_sized is the whole run of commit b0104e3
+(``runs/route_sized.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +506,9 @@ the rows that name it give none of its figures.
        registers the load allocation's store-miss term from the store at ALN, which in trial
        rtl_store_miss took slow setup after the tree from -1.560 to -1.358 ns (TNS -431.8 to
        -223.1 ns) against the unchanged RTL and left no failing path from the store pipe's MRG
-       valid (379 before).
+       valid (379 before). route_sized (b0104e3, without a21c9e3) missed by 3.315 ns at 627
+       endpoints, 5.4 ns of its worst path in one chain of 37 ``sg13g2_buf_1`` rebuffers that
+       the route stage's setup repair built; a21c9e3 is in no routed run yet.
      - open
      - signoff_route_new_core, route_sized
    * - C2
@@ -538,7 +540,7 @@ the rows that name it give none of its figures.
        registers barred a clock net was still routed again (eco_route_grt_repair, slow setup
        -2.582 ns). b0104e3 takes the round off the path to final, leaves it to ``make repair``,
        and sizes drivers on the global routes in the route stage instead. The ECO revision keeps
-       the round (eco_route_new_core).
+       the round (eco_route_new_core). route_sized finished from the route stage's database.
      - open
      - repair_round, eco_route_grt_repair, route_sized
    * - C4
@@ -551,7 +553,8 @@ the rows that name it give none of its figures.
        estimates and never again on the routed wires. From b0104e3 the route stage sizes up the
        driver of every net over the slew or capacitance limit on the global routes' parasitics,
        one size a round without new cells, then legalizes and routes the placement globally
-       again.
+       again. In route_sized that left 124 slew pins (worst 2.352 ns) and 2 capacitance pins,
+       on nets whose driver has no larger size or is a flop.
      - open
      - signoff_route_new_core, route_sized
    * - C5
@@ -566,8 +569,10 @@ the rows that name it give none of its figures.
        the typical corner, failed there at 15 pins (signoff_route_new_core) behind
        ``sg13g2_buf_4`` leaves. From
        b0104e3 a leaf cluster whose width and height add up to more than 300 um gets
-       ``sg13g2_buf_8``.
-     - fixed
+       ``sg13g2_buf_8``, and sign-off's clocks group passed in route_sized. The own script failed
+       there at 8 pins (1.351 ns at slow), all at the inputs of the level-1 buffers below
+       ``clk_gate_driver39736``, whose net from the gate's driver has no span limit.
+     - open
      - own clock-slew script on route_new_core, route_sized
    * - C6
      - The detailed route ended at 266 markers after 11 iterations (route_grt_repair). Sign-off
@@ -650,6 +655,7 @@ the rows that name it give none of its figures.
        their originals.
      - minor
      - Whole sign-off runs are made from the checkout. signoff_route_new_core judged lock from the
-       checkout and ended SIGNOFF OPEN with only slack, clocks and electrical open.
+       checkout and ended SIGNOFF OPEN with only slack, clocks and electrical open. route_sized
+       was built and signed off from a clean checkout of b0104e3 and passed lock.
      - fixed
      - signoff_route_new_core, route_sized
