@@ -27,9 +27,10 @@ chip takes the ``dcu`` views until the new limits are adopted, and the ``dcu_eco
 Their LEF and pin order are the same, so the chip floorplan does not change between them, but their GDS,
 netlist, parasitics and timing models differ and must never be mixed.
 
-The newest routed ``dcu`` database is that of run ``route_new_core`` (the placement and tree of commit
+The views described here are those of run ``route_new_core`` (the placement and tree of commit
 5aa3dba, routed by the route stage of 415cda9), with a die of 2,324.16 x 1,561.14 um and every pin where
-the pin order file puts it. Its netlist holds the RTL of 51c21f6, before the fill-path change of
+the pin order file puts it. The later run ``route_sized`` (b0104e3, same outline and pins) came out
+worse in setup and hold, and no hand-off views were built from it (``runs/route_sized.rst``). Its netlist holds the RTL of 51c21f6, before the fill-path change of
 77ebe98, and it was finished without the repair stage. ``make handoff`` built every view of it and
 found all 1,011 pins where the pin order file puts them (run ``handoff_route_new_core``, commit
 c6556cb). The figures quoted below from ``handoff_route_grt_repair`` are those of the older database
@@ -302,6 +303,7 @@ capacitance            9 pins over at slow (worst 423.7 fF)
 register clock slew    15 pins over sign-off's 150 ps at typ (worst 183 ps)
 =====================  ==============================================================================
 
-The ECO revision is recorded in ``runs/eco.rst``.
+In ``route_sized`` setup missed by 3.315 ns and hold by 0.213 ns, 124 slew pins and one gate-level run
+failed, and the register clock slew passed. The ECO revision is recorded in ``runs/eco.rst``.
 
 
