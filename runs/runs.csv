@@ -70,3 +70,7 @@ repair_round,e40a096*,repair round on the routed database (no reserve and 15 con
 eco_route_grt_repair,2f03fbe,ECO round on route_grt_repair with registers barred (flow extraction after three antenna rounds),-2.582,-558.256,-0.967,,24,
 rtl_store_miss,8cc3c7b*,clock tree and repair (estimate; RTL of a21c9e3),-1.358,-223.055,0.022,,,
 eco_held_route_new_core,2848f48,ECO round on route_new_core with the clock wires held (output ended without a message in detailed iteration 2 of the first attempt; no database),,,,,6467,
+route_sized_place,b0104e3,placement (ideal clocks; calibrated estimates),-1.26,-131.09,,,,
+route_sized_cts,b0104e3,clock tree and repair (estimate),-1.560,-431.781,0.089,,,
+route_sized,b0104e3,"route stage: slack from the global routes after repair and sizing; detailed route to 1 marker in 14 iterations and three antenna rounds",-2.702,-404.812,-0.324,0,1,
+signoff_route_sized,b0104e3,"whole sign-off run from a clean checkout (lock judged; ended SIGNOFF FAIL: gatesim, stale clocks row; open: slack, electrical)",-3.315,-405.1,-0.2135,,0,923007
