@@ -94,6 +94,31 @@ The own clock-slew script fails at every corner: eight level-1 buffers below
 ``clk_gate_driver39736`` see up to 1.351 ns at slow on the net from the gate's driver, which has no
 span limit above level 1. Sign-off's own clock checks, which read the register clock pins, pass.
 
+Rebuffer chains, judged after the tree
+--------------------------------------
+
+We tried the removal of such chains on the tree database of trial rtl_store_miss (RTL of
+a21c9e3), in a scratch script that was not committed: every ``sg13g2_buf`` named ``rebuffer*``
+whose output drives only the next such buffer, in chains of four or more, went out with
+``remove_buffers``, and setup was repaired again on the placement estimates::
+
+    before: slow setup WNS -1.358 TNS -222.519, hold WNS 0.078
+    trial: 127 rebuffers in chains of four or more
+    chains removed: slow setup WNS -1.078 TNS -266.824, hold WNS 0.078
+    repaired again: slow setup WNS -0.800 TNS -133.205, hold WNS 0.078
+
+==========================================  ==========================  ==========================
+order after the second setup repair         unlegalized                 after hold repair and
+                                                                        legalization
+==========================================  ==========================  ==========================
+39 new chain buffers removed again          -                           -0.979 ns, TNS -199.5 ns
+kept                                        -0.800 ns, TNS -133.2 ns    -1.601 ns, TNS -154.2 ns
+==========================================  ==========================  ==========================
+
+Both orders beat the start in TNS, but the legalization, which moved cells up to 33.1 um, cost
+0.18 to 0.80 ns of WNS, and the two orders disagree on it. The removal is therefore not yet in the
+flow. It needs a run through global routing before it is judged.
+
 What stays open
 ---------------
 
