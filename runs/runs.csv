@@ -74,3 +74,5 @@ route_sized_place,b0104e3,placement (ideal clocks; calibrated estimates),-1.26,-
 route_sized_cts,b0104e3,clock tree and repair (estimate),-1.560,-431.781,0.089,,,
 route_sized,b0104e3,"route stage: slack from the global routes after repair and sizing; detailed route to 1 marker in 14 iterations and three antenna rounds",-2.702,-404.812,-0.324,0,1,
 signoff_route_sized,b0104e3,"whole sign-off run from a clean checkout (lock judged; ended SIGNOFF FAIL: gatesim, stale clocks row; open: slack, electrical)",-3.315,-405.1,-0.2135,,0,923007
+chains_removed_twice,a21c9e3*,"clock tree database of rtl_store_miss: rebuffer chains removed, setup repaired, chains removed again, hold repair and legalization (estimate; script not committed)",-0.979,-199.504,0.078,,,
+chains_removed_once,a21c9e3*,"clock tree database of rtl_store_miss: rebuffer chains removed, setup repaired, hold repair and legalization (estimate; script not committed)",-1.601,-154.158,0.078,,,
