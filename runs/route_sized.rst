@@ -60,7 +60,10 @@ Sign-off
 The sign-off run judged lock from the checkout and ended ``SIGNOFF FAIL dcu (not signed off): 25
 passed; failed: gatesim, clocks; open: slack, electrical``. Clocks failed only because the pending
 row of route_new_core, which listed 15 register clock pins over 150 ps, no longer matched anything;
-that row is now removed, and the gate-level miss has a row of its own.
+that row is now removed, and the gate-level miss has a row of its own. A run of
+``--only lock,clocks,gatesim,slack,electrical`` on the same build folder from a checkout of
+a2f04f3, with the new rows, ended ``SIGNOFF PARTIAL``: lock and clocks pass, and gatesim, slack and
+electrical are open.
 
 ==========================================  ==========================  ==========================
 item                                        route_new_core (5aa3dba)    route_sized (b0104e3)
