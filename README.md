@@ -105,8 +105,8 @@ Verilator, KLayout's Python module, the IHP SG13G2 kit under `$PDK_ROOT`, and th
 | `make bench` | `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants` |
 
 Each stage saves a database in `build/dcu/` and is redone only when the content of its inputs
-changes. `.ci/run` installs what it needs and calls `make ci`, which took 10 min 47 s on a clean
-clone of 2b013d5 with a routing run sharing the machine.
+changes. `.ci/run` installs what it needs and calls `make ci`, which took 11 min 19 s on a clean
+clone of a2f04f3 with a partial sign-off run sharing the machine.
 
 Layout
 ------
