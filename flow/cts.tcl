@@ -350,7 +350,13 @@ foreach inst [concat $root $register_trunks $macro_trunk $branch_buffers $fixed_
 # A leaf cluster whose width and height add up to more than 300 um gets the trunk's buf_8. In
 # run route_new_core, 15 register clock pins read over the 150 ps clock slew at the typical
 # corner (worst 183 ps), all behind buf_4 leaves whose 8 registers spread over up to 220 x 270 um.
+# Above the leaves, a buffer whose loads span more than 600 um (width and height added) is a
+# buf_16, and so is a gate driver whose top net does. The store pipe's gated registers cover
+# most of the core, and in run route_sized the buf_8 above them gave 1.351 ns edges at the slow
+# corner. A level more for those trees, tried first, read worse and padded every other tree.
 set wide_leaf_span 300.0
+set wide_tree_span 600.0
+set wide_buffer sg13g2_buf_16
 proc build_tree {sinks name} {
     set level 0
     set buffers 0
@@ -366,6 +372,9 @@ proc build_tree {sinks name} {
             lassign [span $group] width height
             if {$level == 0 && $width + $height > $::wide_leaf_span} {
                 set cell $::trunk_buffer
+            }
+            if {$level > 0 && $width + $height > $::wide_tree_span} {
+                set cell $::wide_buffer
             }
             set net [[[lindex $pins 0] getNet] getName]
             set buffer [add_buffer $cell $net $pins [centre $pins] ${name}_l${level}_$index]
@@ -408,6 +417,12 @@ foreach net $tree_roots {
     }
     set sinks [loads $net]
     lassign [build_tree $sinks clk_tree_[$driver getName]] levels count top
+    if {$levels > 0} {
+        lassign [span [lmap iterm $top {concat [list $iterm] [pin_location $iterm]}]] width height
+        if {$width + $height > $wide_tree_span && [$driver getPlacementStatus] ne "FIRM"} {
+            $driver swapMaster [[ord::get_db] findMaster $wide_buffer]
+        }
+    }
     puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers" [$driver getName] [llength $sinks] $levels $count]
     if {$net in $unbalanced_roots} continue
     if {$levels == 0} {
@@ -644,6 +659,16 @@ if {$macro_slew > 0.2} {
 }
 
 detailed_placement
+
+# The tree's cells stay where the balance put them. In run route_sized, legalization after the
+# route stage's repair moved 277 of them, pads by up to 124 um, and hold at the global routes
+# went from -0.147 to -0.567 ns at the fast corner.
+foreach inst [$block getInsts] {
+    if {[string match clk_* [$inst getName]] || [string match ring_clk_* [$inst getName]] \
+        || [[$inst getMaster] getName] in $clock_gate_masters} {
+        $inst setPlacementStatus FIRM
+    }
+}
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build/cts_latency.rpt
 report_clock_skew > $build/cts_skew.rpt
@@ -654,7 +679,11 @@ set ::clock_tree_built 1
 read_constraints
 clock_wires
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Setup is repaired by sizing, pin swaps and cloning, without new buffers. With buffering the
+# repair built chains of buf_1 (127 cells in chains of four or more on the tree of
+# rtl_store_miss). Two trials on one placement and tree read -0.813 ns and TNS 42.7 at the slow
+# corner without buffering, and -0.885 ns and TNS 180.4 with it (runs/clock_tree_firm.rst).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
