@@ -46,7 +46,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+# No new buffers in the setup repair: in route_sized its buffering left a chain of 37 buf_1
+# (5.4 ns) on the worst path.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10
 detailed_placement
 check_placement
