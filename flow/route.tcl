@@ -125,6 +125,22 @@ check_placement
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion_sized.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "sized on global routes"
+
+# BUFFERS ON THE GLOBAL ROUTES
+# Sizing leaves the nets whose drivers have no larger size: bank gates into the lookup units
+# and scan flops over a macro row. Those get buffers on the global routes' parasitics, hold is
+# repaired once more on the same parasitics, and the placement is routed again. On the tree of
+# 0a7ff8e this took the violators from 143 to 35 and fast hold from -0.016 to 0.007 ns, for
+# 0.04 ns of slow setup (runs/clock_tree_firm.rst).
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+check_placement
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion_buffered.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "buffered on global routes"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_drv.rpt
 
 # ANTENNAS
