@@ -76,3 +76,10 @@ route_sized,b0104e3,"route stage: slack from the global routes after repair and 
 signoff_route_sized,b0104e3,"whole sign-off run from a clean checkout (lock judged; ended SIGNOFF FAIL: gatesim, stale clocks row; open: slack, electrical)",-3.315,-405.1,-0.2135,,0,923007
 chains_removed_twice,a21c9e3*,"clock tree database of rtl_store_miss: rebuffer chains removed, setup repaired, chains removed again, hold repair and legalization (estimate; script not committed)",-0.979,-199.504,0.078,,,
 chains_removed_once,a21c9e3*,"clock tree database of rtl_store_miss: rebuffer chains removed, setup repaired, hold repair and legalization (estimate; script not committed)",-1.601,-154.158,0.078,,,
+tree_spans_firm,602281e*,"tree stage on the placement of a21c9e3: level-2 span 600 um, tree cells FIRM (estimate)",-0.885,-180.356,0.027,,,
+tree_spans_firm_nobuf,602281e*,"as tree_spans_firm, setup repair without buffering (estimate)",-0.813,-42.685,0.028,,,
+tree_buf16_firm_nobuf,0a7ff8e,"tree stage on the placement of a21c9e3: buf_16 above 600 um spans, tree cells FIRM, setup repair without buffering (estimate)",-0.779,-46.936,0.030,,,
+grt_route_b0104e3_on_firm_tree,602281e*,"route stage of b0104e3 to the sizing rounds on tree_spans_firm_nobuf (global routes)",-0.995,-51.629,-0.023,,,
+grt_nobuf_on_firm_tree,5008a06*,"route stage without buffering in its setup repair, to the sizing rounds, on tree_spans_firm_nobuf (global routes)",-0.668,-28.473,-0.012,,,
+grt_buffered,bf3c0dc*,"grt_nobuf_on_firm_tree then repair_design on the global routes, legalized and routed globally again",-0.695,-33.000,-0.067,,,
+grt_buffered_hold,bf3c0dc*,"grt_nobuf_on_firm_tree then repair_design and hold repair on the global routes, legalized and routed globally again",-0.703,-39.180,0.007,,,
