@@ -360,7 +360,9 @@ package dcu_ref_model_pkg;
       if (!poison) return;
       stored = stores_since(line, requested_in - 64);
       if (stored[8*word +: 8] == 8'hFF) begin
-        if (!poison_cycle.exists(key)) poison_maybe[key] = 1'b1;
+        // A poison left from the line's earlier life in the cache is downgraded as well.
+        if (poison_cycle.exists(key)) poison_cycle.delete(key);
+        poison_maybe[key] = 1'b1;
         return;
       end
       if (!poison_cycle.exists(key)) poison_cycle[key] = cycle + 1;
