@@ -31,7 +31,7 @@ views: $(VIEWS)/done
 # INPUT DIGESTS
 # A stage reruns when the content of its scripts or input database changes, not its date.
 $(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
-$(BUILD)/route.digest: flow/route.tcl $(SETTINGS) $(BUILD)/cts.odb
+$(BUILD)/route.digest: flow/route.tcl flow/route_detail.tcl flow/route_common.tcl $(SETTINGS) $(BUILD)/cts.odb
 $(BUILD)/repair.digest: flow/repair.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/route.odb
 $(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/route.odb
 $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/final.odb
@@ -41,7 +41,8 @@ $(BUILD)/cts.odb: $(BUILD)/cts.digest
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 
 $(BUILD)/route.odb: $(BUILD)/route.digest
-	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+	$(OPENROAD) -log $(BUILD)/route_global.log flow/route.tcl
+	$(OPENROAD) -log $(BUILD)/route.log flow/route_detail.tcl
 
 # The repair round on the extracted database is a target of its own and not on the path to
 # final: in its trial on route_grt_repair the detailed router took up and detoured clock nets,
