@@ -226,3 +226,36 @@ These stay open:
   attempt, so those nets can still be rerouted, and how far their wires move was never measured.
 - Setup. Holding wires does nothing for it, and the start already misses by 1.183 ns against
   the specification's non-negative WNS.
+
+Held round on route_sized
+-------------------------
+
+The round of 2848f48 ran once more, from the final database and views of ``route_sized``, with
+the scripts of 602281e on four threads beside other runs (trial ``eco_held_route_sized``). This
+time it went through to a written database in 60 min 43 s. Its own lines::
+
+    repair: 1012 cells added, 712 resized, 546 moved (0.85%), 0 removed
+    repair: wires of 1888 nets (CLOCK) held
+    repair: route attempt 1 left 114 markers, at 43 held nets
+    repair: route attempt 2 left 0 markers, at 0 held nets
+    repair: antenna round 1, 79 nets in violation
+    repair: antenna round 2, 17 nets in violation
+    repair: antenna round 3, 1 nets in violation
+    repair: 0 antenna nets left
+
+So the mechanism holds through a whole round: the second attempt, with the 43 clock nets at
+markers released, ends clean, and the antenna rounds converge with every clock wire held.
+
+=====================================  ===================  ==================
+flow extraction                        start (route_sized)  after the round
+=====================================  ===================  ==================
+slow setup WNS / TNS                   -3.460 / -504.3 ns   -2.925 / -712.7 ns
+fast hold WNS                          -0.255 ns            -0.022 ns
+slow hold WNS                          -0.174 ns            +0.169 ns
+pins over 0.6 ns at slow               1,842                526
+pins over 0.6 ns at typical            not read             74
+=====================================  ===================  ==================
+
+Not measured on this round: how far the 43 released clock nets moved, the register clock slew
+at typical, and sign-off of any kind. Setup TNS grew by 208 ns while WNS improved, and the hold
+buffers on failing setup paths are the likely cause; we did not sort the endpoints.

@@ -83,3 +83,4 @@ grt_route_b0104e3_on_firm_tree,602281e*,"route stage of b0104e3 to the sizing ro
 grt_nobuf_on_firm_tree,5008a06*,"route stage without buffering in its setup repair, to the sizing rounds, on tree_spans_firm_nobuf (global routes)",-0.668,-28.473,-0.012,,,
 grt_buffered,bf3c0dc*,"grt_nobuf_on_firm_tree then repair_design on the global routes, legalized and routed globally again",-0.695,-33.000,-0.067,,,
 grt_buffered_hold,bf3c0dc*,"grt_nobuf_on_firm_tree then repair_design and hold repair on the global routes, legalized and routed globally again",-0.703,-39.180,0.007,,,
+eco_held_route_sized,602281e,"ECO round on the final database of route_sized with the clock wires held: second route attempt 0 markers, antenna rounds 79, 17, 1, 0 (flow extraction; 60 min 43 s at 4 threads)",-2.925,-712.676,-0.022,,0,
