@@ -259,3 +259,42 @@ pins over 0.6 ns at typical            not read             74
 Not measured on this round: how far the 43 released clock nets moved, the register clock slew
 at typical, and sign-off of any kind. Setup TNS grew by 208 ns while WNS improved, and the hold
 buffers on failing setup paths are the likely cause; we did not sort the endpoints.
+
+Round on route_firm_tree
+------------------------
+
+``make eco`` ran the same round on the final database and views of ``route_firm_tree``
+(d8fe71d, at 8 threads beside the base revision's sign-off run). Its route step took 35 min 51 s::
+
+    repair: 907 cells added, 633 resized, 471 moved (0.74%), 0 removed
+    repair: route attempt 1 left 69 markers, at 40 held nets
+    repair: route attempt 2 left 0 markers, at 0 held nets
+    repair: antenna round 1, 76 nets in violation
+    repair: antenna round 2, 16 nets in violation
+    repair: antenna round 3, 3 nets in violation
+    repair: 0 antenna nets left
+
+=====================================  =======================  ==================
+flow extraction                        start (route_firm_tree)  after the round
+=====================================  =======================  ==================
+slow setup WNS / TNS                   -1.546 / -53.3 ns        -2.542 / -144.8 ns
+fast hold WNS (60 ps)                  -0.094 ns                +0.025 ns
+pins over 0.6 ns at slow               1,660                    465
+pins over 0.6 ns at typical            not read                 87
+fanout violations                      12                       4
+=====================================  =======================  ==================
+
+Hold passes at every corner, and the round fixed 72% of the slew pins within 0.74% of moved
+instances. Setup lost 1 ns on the routed wires, as in the two rounds before. The repair's own
+estimate after its setup step was not compared path by path with the extraction, so where the
+loss arises is not known.
+
+The whole sign-off run of ``dcu_eco`` on this round (``--record``, lock judged) ended::
+
+    SIGNOFF OPEN dcu_eco (not signed off): 28 passed; open: slack, electrical
+
+Frozen passes with 471 instances moved (0.73%), and hold passes at 60 ps (fast WNS 0.047 ns).
+Routing, antennas, DRC and LVS pass, so the round's own routes cleared the Metal2 spacing and the
+antenna net that the base revision keeps. Setup misses by 2.371 ns at slow (389 endpoints, TNS
+77.7 ns), from ``u_lookup1.bank_line_data[24]`` to ``u_load0.out_uncorrectable_clean``, and 445
+pins at slow are over 0.6 ns (worst 2.424 ns at ``place28361/A``), 87 at typical and 30 at fast.

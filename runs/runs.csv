@@ -84,3 +84,8 @@ grt_nobuf_on_firm_tree,5008a06*,"route stage without buffering in its setup repa
 grt_buffered,bf3c0dc*,"grt_nobuf_on_firm_tree then repair_design on the global routes, legalized and routed globally again",-0.695,-33.000,-0.067,,,
 grt_buffered_hold,bf3c0dc*,"grt_nobuf_on_firm_tree then repair_design and hold repair on the global routes, legalized and routed globally again",-0.703,-39.180,0.007,,,
 eco_held_route_sized,602281e,"ECO round on the final database of route_sized with the clock wires held: second route attempt 0 markers, antenna rounds 79, 17, 1, 0 (flow extraction; 60 min 43 s at 4 threads)",-2.925,-712.676,-0.022,,0,
+route_firm_tree_cts,0a7ff8e,clock tree and repair (estimate; same lines as tree_buf16_firm_nobuf),-0.779,-46.936,0.030,,,
+route_firm_tree_bf3c0dc,bf3c0dc,"route stage, first start: stopped with EST-0104 at the buffering on the global routes (no database)",,,,,,
+route_firm_tree,d8fe71d,"route stage: slack from the global routes after buffering; detailed route to 4 markers in 14 iterations, 17 after three antenna rounds (104, 7, 1 nets)",-0.882,-27.690,-0.002,0,17,
+views_route_firm_tree,d8fe71d,views (flow extraction),-1.546,-52.006,-0.074,,,
+eco_route_firm_tree,d8fe71d,"ECO round on the final database of route_firm_tree (60 ps hold uncertainty and 0.6 ns transition; flow extraction; 907 cells added, 633 resized, 0.74% moved)",-2.542,-144.835,0.025,,0,

@@ -1,17 +1,34 @@
 name,figure,value
 dcu,bench_cycles,10466
 dcu,bench_loads_per_cycle,2
-dcu,cell_area_um2,923007
+dcu,cell_area_um2,927356
 dcu,core_area_um2,3.54461e+06
 dcu,die_area_um2,3.62834e+06
 dcu,die_aspect_ratio,1.48876
-dcu,excepted_endpoints,2538
+dcu,excepted_endpoints,2518
 dcu,exceptions,12
-dcu,hold_slack_ns,-0.213486
+dcu,hold_slack_ns,-0.043329
 dcu,max_delays_ns,57.142
 dcu,period_ns,7.142
-dcu,power_mw,90.5051
-dcu,setup_slack_ns,-3.31497
-dcu,synth_cells,37102
-dcu,timed_endpoints,30570
-dcu,wire_length_um,6.05351e+06
+dcu,power_mw,92.0537
+dcu,setup_slack_ns,-1.43691
+dcu,synth_cells,37117
+dcu,timed_endpoints,30562
+dcu,wire_length_um,6.07226e+06
+dcu_eco,bench_cycles,10466
+dcu_eco,bench_loads_per_cycle,2
+dcu_eco,cell_area_um2,942031
+dcu_eco,core_area_um2,3.54461e+06
+dcu_eco,die_area_um2,3.62834e+06
+dcu_eco,die_aspect_ratio,1.48876
+dcu_eco,excepted_endpoints,2528
+dcu_eco,exceptions,12
+dcu_eco,hold_slack_ns,0.047225
+dcu_eco,max_delays_ns,57.142
+dcu_eco,moved_cells_pct,0.734022
+dcu_eco,period_ns,7.142
+dcu_eco,power_mw,92.4985
+dcu_eco,setup_slack_ns,-2.37069
+dcu_eco,synth_cells,37117
+dcu_eco,timed_endpoints,30567
+dcu_eco,wire_length_um,6.21687e+06
