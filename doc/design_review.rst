@@ -477,7 +477,8 @@ Closure findings of the physical design
 
 Closing the base revision dcu on its routed runs showed the thirteen faults below. Runs are named
 as in the table of runs. Run route_sized is the whole run of commit b0104e3
-(``runs/route_sized.rst``).
+(``runs/route_sized.rst``), and run route_firm_tree the whole run of d8fe71d
+(``runs/route_firm_tree.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +509,15 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        -223.1 ns) against the unchanged RTL and left no failing path from the store pipe's MRG
        valid (379 before). route_sized (b0104e3, without a21c9e3) missed by 3.315 ns at 627
        endpoints, 5.4 ns of its worst path in one chain of 37 ``sg13g2_buf_1`` rebuffers that
-       the route stage's setup repair built; a21c9e3 is in no routed run yet.
+       the route stage's setup repair built. From 0a7ff8e and 5008a06 the setup repairs after the
+       tree and in the route stage insert no buffers, the tree's cells are FIRM, and the route
+       stage buffers on the global routes (bf3c0dc, d8fe71d). route_firm_tree, the first routed
+       run with a21c9e3, missed by 1.437 ns at 128 endpoints, TNS 19.3 ns. Its worst path runs
+       from ``load_arb_index[11]`` through 22 levels of the address-overlap compare into
+       ``u_load0.ram_overlap``, with the launch clock 0.315 ns after the capture clock on the
+       global routes.
      - open
-     - signoff_route_new_core, route_sized
+     - signoff_route_new_core, route_sized, route_firm_tree
    * - C2
      - Routed wires read 0.65 ns worse at the slow corner than the global routes that the route
        stage repaired on (-0.487 ns on the repaired global routes of route_grt_repair, -1.134 ns
@@ -554,9 +561,11 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        driver of every net over the slew or capacitance limit on the global routes' parasitics,
        one size a round without new cells, then legalizes and routes the placement globally
        again. In route_sized that left 124 slew pins (worst 2.352 ns) and 2 capacitance pins,
-       on nets whose driver has no larger size or is a flop.
+       on nets whose driver has no larger size or is a flop. From bf3c0dc those nets get buffers
+       on the global routes' parasitics. route_firm_tree left 57 pins at slow (worst 1.414 ns)
+       and 6 macro pins each at typical and fast.
      - open
-     - signoff_route_new_core, route_sized
+     - signoff_route_new_core, route_sized, route_firm_tree
    * - C5
      - 12 clock pins over the 0.6 ns clock-net transition at the slow corner in both modes, worst
        0.683 ns at the inputs of the leaf buffers behind ``clk_gate_driver32832`` (own clock-slew
@@ -571,9 +580,12 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        b0104e3 a leaf cluster whose width and height add up to more than 300 um gets
        ``sg13g2_buf_8``, and sign-off's clocks group passed in route_sized. The own script failed
        there at 8 pins (1.351 ns at slow), all at the inputs of the level-1 buffers below
-       ``clk_gate_driver39736``, whose net from the gate's driver has no span limit.
-     - open
-     - own clock-slew script on route_new_core, route_sized
+       ``clk_gate_driver39736``, whose net from the gate's driver has no span limit. From 0a7ff8e
+       a tree buffer or gate driver whose loads span more than 600 um is ``sg13g2_buf_16``. In
+       route_firm_tree the own script passed in both modes at every corner (worst 0.546 ns at
+       slow), and sign-off's clocks group passed.
+     - fixed
+     - own clock-slew script on route_new_core, route_sized and route_firm_tree
    * - C6
      - The detailed route ended at 266 markers after 11 iterations (route_grt_repair). Sign-off
        found 41 shorts, 25 LVS shorts, DRC M2.b 56, M2.a 3, M3.a 2 and 2 off-grid Metal2 shapes
@@ -583,9 +595,11 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
      - The new core gives each channel 10 um more (dd48c69). The spine's strips beside each bank
        take cells at 45% density, and detailed routing may run 14 iterations (5aa3dba). The route
        of route_new_core reached zero markers in its 13th iteration, and routing, LVS and DRC
-       pass in signoff_route_new_core.
-     - fixed
-     - route_new_core, signoff_route_new_core
+       pass in signoff_route_new_core. In route_firm_tree the antenna rounds' routes left 17
+       markers at the north-west corner of the odd bank's top macro, and sign-off found one
+       Metal2 spacing there (routing and DRC M2.b); LVS passed.
+     - reopened
+     - route_new_core, signoff_route_new_core, route_firm_tree
    * - C7
      - 122 nets broke the antenna rule on the detailed wires (signoff_route_grt_repair), since
        diodes placed on the global routes had removed only 11 of 133.
@@ -593,9 +607,10 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
      - After detailed routing the route stage checks the antennas on the routed wires, adds
        diodes, places filler again and routes, for up to three rounds (dd48c69). In
        route_new_core the rounds found 87 nets, then 5, then none, and antenna passes in
-       signoff_route_new_core.
-     - fixed
-     - route_new_core, signoff_route_new_core
+       signoff_route_new_core. In route_firm_tree the rounds found 104, 7 and 1 nets, and one
+       net (``bist_write_mask[19]``, ratio 219.76 against 200) was left after the third.
+     - reopened
+     - route_new_core, signoff_route_new_core, route_firm_tree
    * - C8
      - Utilization 56.0% of a 2,235.84 x 1,493.10 um core, against the specification's 53%
        within three points (own outline script on route_grt_repair).
@@ -614,8 +629,9 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
      - serious
      - A released buffer leaves only in a cycle with no store from RAM to MRG and no write-back
        of it waiting (77ebe98). The running walk answers the returned request, and the RTL is
-       unchanged (e62c07b). The netlist of route_new_core predates 77ebe98, so no recorded
-       routed run holds the fix.
+       unchanged (e62c07b). The netlist of route_new_core predates 77ebe98. route_sized and
+       route_firm_tree hold the fix, and their bench and gate-level runs pass except the one
+       gate-level miss of route_sized, which was a fault of the bench's reference model (b5e9dd3).
      - fixed
      - protocol (MC1, MC2), mbist (the two steps above), pipeline model
    * - C10

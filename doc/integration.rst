@@ -27,14 +27,12 @@ chip takes the ``dcu`` views until the new limits are adopted, and the ``dcu_eco
 Their LEF and pin order are the same, so the chip floorplan does not change between them, but their GDS,
 netlist, parasitics and timing models differ and must never be mixed.
 
-The views described here are those of run ``route_new_core`` (the placement and tree of commit
-5aa3dba, routed by the route stage of 415cda9), with a die of 2,324.16 x 1,561.14 um and every pin where
-the pin order file puts it. The later run ``route_sized`` (b0104e3, same outline and pins) came out
-worse in setup and hold, and no hand-off views were built from it (``runs/route_sized.rst``). Its netlist holds the RTL of 51c21f6, before the fill-path change of
-77ebe98, and it was finished without the repair stage. ``make handoff`` built every view of it and
-found all 1,011 pins where the pin order file puts them (run ``handoff_route_new_core``, commit
-c6556cb). The figures quoted below from ``handoff_route_grt_repair`` are those of the older database
-(51c21f6, die 2,256.00 x 1,515.78 um).
+The views described here are those of run ``route_firm_tree`` (commit d8fe71d built from an empty
+build folder), with a die of 2,324.16 x 1,561.14 um and every pin where the pin order file puts it.
+Its netlist holds the RTL of a21c9e3. ``make handoff`` built every view of both revisions from
+that run and its ECO round, and found all pins where the pin order file puts them (run
+``handoff_route_firm_tree``). The figures quoted below from
+``handoff_route_grt_repair`` are those of an older database (51c21f6, die 2,256.00 x 1,515.78 um).
 
 
 Hand-off views
@@ -179,6 +177,8 @@ typ      1.388, 1.560, 1.756                          1.065          1.495, 0.18
 fast     0.935, 1.044, 1.204                          0.711          0.997, 0.141
 =======  ==========================================  =============  ===========================
 
+In run ``route_firm_tree`` the views read, at slow, flops 1.982, 2.249 and 2.674 ns and macros 1.510 ns;
+at typ 1.247, 1.417, 1.810 and 0.942 ns; at fast 0.841, 0.953, 1.299 and 0.627 ns.
 In run ``route_new_core`` the views read, at slow, flops 2.142, 2.392 and 2.847 ns and macros 1.622 ns;
 at typ 1.345, 1.497, 1.822 and 1.011 ns; at fast 0.900, 0.997, 1.235 and 0.673 ns. Its clocks check put
 the port registers' skew at 0.169 ns at slow, 0.103 ns at typ and 0.083 ns at fast (mean 2.298 ns at
@@ -290,20 +290,22 @@ to come from its sign-off run.
 What is not signed off
 ----------------------
 
-The whole sign-off run of ``route_new_core`` ended SIGNOFF OPEN. Routing, antennas, DRC, LVS, IR
-drop, equivalence, the bench, the outline and every own script pass. These misses stand for ``dcu``.
+The whole sign-off run of ``route_firm_tree`` ended SIGNOFF OPEN. LVS, clocks, IR drop, equivalence,
+the bench and gate-level runs, and every own script pass. These misses stand for ``dcu``.
 
 =====================  ==============================================================================
 item                   figure
 =====================  ==============================================================================
-setup                  func at slow WNS -1.1155 ns, 676 of 13,700 endpoints
-hold                   func at fast WNS -0.0907 ns, 33 endpoints
-slew                   327 pins over 0.9 ns at slow (worst 2.721 ns), 58 at typ
-capacitance            9 pins over at slow (worst 423.7 fF)
-register clock slew    15 pins over sign-off's 150 ps at typ (worst 183 ps)
+setup                  func at slow WNS -1.437 ns, 128 of 13,704 endpoints, TNS 19.3 ns
+hold                   func at fast WNS -0.043 ns, 2 endpoints
+slew                   57 pins over 0.9 ns at slow (worst 1.414 ns), 6 macro pins at typ and at fast
+routing and DRC        one Metal2 spacing violation, VSS against a signal net at x 1,461 um, y 1,319 um
+antenna                one net (``bist_write_mask[19]``, ratio 219.76 against 200)
 =====================  ==============================================================================
 
-In ``route_sized`` setup missed by 3.315 ns and hold by 0.213 ns, 124 slew pins and one gate-level run
-failed, and the register clock slew passed. The ECO revision is recorded in ``runs/eco.rst``.
+The sign-off run of ``dcu_eco`` on the same database ended SIGNOFF OPEN. Hold at 60 ps, the frozen
+tree, pins and outline, routing, antennas, DRC, LVS and clocks pass. Setup misses by 2.371 ns at slow
+(389 endpoints), worse than ``dcu``, and 445 pins at slow are over the 0.6 ns transition limit
+(``runs/eco.rst``). The chip must not take the ``dcu_eco`` timing models as closed.
 
 
