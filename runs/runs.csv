@@ -89,3 +89,7 @@ route_firm_tree_bf3c0dc,bf3c0dc,"route stage, first start: stopped with EST-0104
 route_firm_tree,d8fe71d,"route stage: slack from the global routes after buffering; detailed route to 4 markers in 14 iterations, 17 after three antenna rounds (104, 7, 1 nets)",-0.882,-27.690,-0.002,0,17,
 views_route_firm_tree,d8fe71d,views (flow extraction),-1.546,-52.006,-0.074,,,
 eco_route_firm_tree,d8fe71d,"ECO round on the final database of route_firm_tree (60 ps hold uncertainty and 0.6 ns transition; flow extraction; 907 cells added, 633 resized, 0.74% moved)",-2.542,-144.835,0.025,,0,
+signoff_route_firm_tree_first,1b3c004,"whole sign-off run from a clean checkout (lock judged; ended SIGNOFF FAIL: a pending row for LVS matched nothing; open: routing, antenna, drc, slack, electrical)",-1.4369,-19.28,-0.0433,,1,927356
+signoff_route_firm_tree,c74dc62,"whole sign-off run from a clean checkout with --record (lock judged; ended SIGNOFF OPEN: routing, antenna, drc, slack, electrical open); make signoff-own passed every script",-1.43691,-19.28,-0.043329,,1,927356
+signoff_eco_route_firm_tree,d8d6da4,"whole sign-off run of dcu_eco with --record (ended SIGNOFF OPEN: slack, electrical open; frozen passes at 0.73% moved)",-2.37069,-77.66,0.047225,,0,942031
+handoff_route_firm_tree,d8d6da4*,"make handoff: every view of dcu and dcu_eco built and checked, pins on the pin order file (manifests read d8d6da4-dirty: runs/signoff.csv written by the sign-off runs)",,,,,,
