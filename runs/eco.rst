@@ -298,3 +298,5 @@ Routing, antennas, DRC and LVS pass, so the round's own routes cleared the Metal
 antenna net that the base revision keeps. Setup misses by 2.371 ns at slow (389 endpoints, TNS
 77.7 ns), from ``u_lookup1.bank_line_data[24]`` to ``u_load0.out_uncorrectable_clean``, and 445
 pins at slow are over 0.6 ns (worst 2.424 ns at ``place28361/A``), 87 at typical and 30 at fast.
+``make signoff-own-eco`` passed every script: clock-net slew 0.544 ns at slow, insertion delay
+2.712 ns at worst, hold buffers 2.25% of the cell area, utilization 54.8%.

@@ -96,6 +96,7 @@ The ECO revision against its own targets (run eco_route_firm_tree, d8fe71d, sign
 | setup WNS not negative in every mode and corner | -2.371 ns at slow, 389 endpoints, TNS 77.7 ns, against -1.437 ns on the start |
 | at most 2% of instances moved, clock tree, pins and outline frozen | `signoff` frozen: 471 moved (0.73%), passes |
 | routing, antennas, DRC, LVS, clocks | pass |
+| own scripts (`make signoff-own-eco`) | all pass: clock-net slew 0.544 ns at slow, insertion delay 2.712 ns worst, hold buffers 2.25%, outline 54.8%, scan shift, four-state |
 
 Building
 --------
