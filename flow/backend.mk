@@ -33,7 +33,7 @@ views: $(VIEWS)/done
 $(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
 $(BUILD)/route.digest: flow/route.tcl flow/route_detail.tcl flow/route_common.tcl $(SETTINGS) $(BUILD)/cts.odb
 $(BUILD)/repair.digest: flow/repair.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/route.odb
-$(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/route.odb
+$(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/repair.odb
 $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/final.odb
 
 # STAGES
@@ -44,10 +44,11 @@ $(BUILD)/route.odb: $(BUILD)/route.digest
 	$(OPENROAD) -log $(BUILD)/route_global.log flow/route.tcl
 	$(OPENROAD) -log $(BUILD)/route.log flow/route_detail.tcl
 
-# The repair round on the extracted database is a target of its own and not on the path to
-# final: in its trial on route_grt_repair the detailed router took up and detoured clock nets,
-# and extracted slow setup went from -1.251 to -4.795 ns (runs/routed_repair.rst). The ECO
-# revision runs the same round with its register bar.
+# The repair round on the extracted database, between route and final: the base revision
+# repairs hold with every untouched net on its extracted parasitics, routes the changed nets
+# again with the clock nets' wires held, gives the nets at any marker new routes, and repeats
+# the antenna rounds. The ECO revision runs the same round on slew, setup and hold, with its
+# register bar.
 # The round runs as openroad sessions of its own: the extraction of each corner, the repair
 # and legalization, the global and detailed route of the changed nets with the antenna
 # rounds, and the extraction and timing of the result at each corner.

@@ -13,4 +13,5 @@ set ::repair_slew_margin 10
 set ::repair_setup_options {-skip_buffer_removal -skip_pin_swap}
 set ::repair_moved_pct 2.0
 set ::repair_held_types {CLOCK}
+set ::repair_kinds {slew setup hold}
 source flow/repair.tcl

@@ -6,6 +6,10 @@ if {$step in {extract report}} {
 source flow/settings.tcl
 set started [clock seconds]
 
+# The base revision repairs hold only. With slew and setup as well, the round on
+# route_firm_tree changed 1,250 nets, whose new routes detoured around the kept wires, and the
+# extracted slow setup went from -1.546 to -2.661 ns (runs record *Repair round on the
+# routed database*).
 if {![info exists ::repair_input]} {
     set ::repair_input $build/route.odb
     set ::repair_output $build/repair.odb
@@ -16,6 +20,7 @@ if {![info exists ::repair_input]} {
     set ::repair_setup_options {}
     set ::repair_moved_pct 100.0
     set ::repair_held_types {CLOCK}
+    set ::repair_kinds {hold}
 }
 file mkdir $::repair_parasitics
 
@@ -116,12 +121,16 @@ if {$step eq "repair"} {
     # instances, since buffers cannot be put before a dont_touch instance (RSZ-3006).
     set_dont_use {sg13g2_sdf* sg13g2_df* sg13g2_dl*}
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin $::repair_slew_margin -cap_margin 15
+    if {"slew" in $::repair_kinds} {
+        repair_design -slew_margin $::repair_slew_margin -cap_margin 15
+    }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     report_round "after slew repair, changed nets estimated"
     elapsed "slew repair"
 
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$::repair_setup_options
+    if {"setup" in $::repair_kinds} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$::repair_setup_options
+    }
     report_round "after setup repair, changed nets estimated"
     elapsed "setup repair"
 
@@ -316,6 +325,7 @@ proc blocking_held_nets {report} {
     }
     close $handle
     set ::route_markers [llength $markers]
+    set ::marker_nets [dict keys $named]
     set blocking {}
     foreach {net wire} $::held_wires {
         set touched [dict exists $named [$net getName]]
@@ -341,6 +351,27 @@ proc blocking_held_nets {report} {
         }
     }
     return $blocking
+}
+
+# A signal net that a marker names loses its wire and gets new guides before the next attempt.
+# On route_firm_tree one Metal2 wire of net28656 stayed against the supply's via stack at the
+# end of a row through every iteration of the route stage's antenna rounds and of three
+# attempts here, since the router's repair only moves the wire within its old guides.
+proc reroute_marker_nets {} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    foreach name $::marker_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in [concat {POWER GROUND} $::repair_held_types]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    if {$rerouted} {
+        puts "repair: wires of $rerouted signal nets at markers removed"
+        global_route -congestion_iterations 15 -allow_congestion
+    }
 }
 
 # DETAILED ROUTE
@@ -372,6 +403,7 @@ proc route_changed {} {
             foreach net $blocking {
                 dict set ::freed_nets [$net getName] 1
             }
+            reroute_marker_nets
             continue
         }
         set cleared 0
