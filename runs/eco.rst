@@ -300,3 +300,44 @@ antenna net that the base revision keeps. Setup misses by 2.371 ns at slow (389 
 pins at slow are over 0.6 ns (worst 2.424 ns at ``place28361/A``), 87 at typical and 30 at fast.
 ``make signoff-own-eco`` passed every script: clock-net slew 0.544 ns at slow, insertion delay
 2.712 ns at worst, hold buffers 2.25% of the cell area, utilization 54.8%.
+
+Where the ECO round loses setup
+-------------------------------
+
+The round on ``route_firm_tree`` was taken apart in scratch OpenROAD sessions at the slow
+corner. The repair step was run again with its state written out at each step, and it gave the
+logged figures exactly (-0.432 ns after its setup repair, 907 cells added, 3,001 nets torn).
+For each state, the start SPEF covered the nets that kept their wires, and placement
+estimates covered the changed nets. These scripts are not part of the flow.
+
+==========================================  ==============  ===========
+state                                       slow WNS        TNS
+==========================================  ==============  ===========
+after the repair (estimate)                 -0.429 ns       n/a
+after legalization (estimate)               -0.711 ns       -19.1 ns
+after legalization, changed nets on their   -2.795 ns       -185 ns
+global routes
+after the route (extracted)                 -2.542 ns       -144.8 ns
+==========================================  ==============  ===========
+
+- Legalization costs about 0.28 ns. New and resized cells moved up to 212.6 um, while the
+  unchanged cells stayed locked.
+- The route costs about 1.8 ns more, and the global router causes it:
+  - Across the 3,001 changed nets, the routed length is 1.51 times the half-perimeter, against
+    1.10 in the base route. The guides are as long as the routed wires.
+  - The capacitance was estimated at 128.5 pF and extracted at 173.5 pF.
+  - The 300 nets that were routed at twice their half-perimeter or more carry 33.8 pF of the
+    45 pF excess.
+- On the worst path, three changed nets add 2.54 ns:
+  - ``_07147_``: half-perimeter 124 um, routed 773 um, slew 0.44 ns rising to 2.42 ns
+  - ``net28360``: 244 um, routed 724 um
+  - ``net41997``: 105 um, routed 829 um
+- The launch and capture clocks moved by 0.03 ns at most on 19 of the 20 worst paths.
+- The unchanged nets' capacitance rose by 0.7%.
+- 142 nets kept their wires but were given new guides later in the route step, most likely in
+  the antenna rounds. This was not confirmed.
+
+With the kept wires in place, the global router finds the capacity near the changed nets used
+up and routes around it. An estimate from the Steiner tree cannot see this. The following
+were not tried as flow changes: a second repair pass on the global routes' parasitics, a
+setup repair after legalization, and guides that do not detour.

@@ -153,3 +153,53 @@ What was not done
 - The guides of the changed nets still come from a global route that counts the kept wires
   against the capacity. Guides that follow each changed net's pins, or a second repair on the
   extracted parasitics of the routed result, were not tried.
+
+Round with held clock wires on route_firm_tree
+----------------------------------------------
+
+Since the trials above, the round holds the clock nets' wires through every detailed route and
+gives held nets free only at the markers that they block (``eco.rst``). ``make repair``
+ran it, as it stood at 0c84c11, on a copy of the routed database of ``route_firm_tree``
+(d8fe71d), at 8 threads (run ``repair_firm_tree``)::
+
+    repair: 287 cells added, 181 resized, 115 moved (0.18%), 21 removed
+    repair: 1250 nets to route again
+    repair: route attempt 1 left 17 markers, at 12 held nets
+    repair: route attempt 2 left 0 markers, at 0 held nets
+    repair: antenna round 1, 27 nets in violation    (then 7, 1, 1 and 0)
+    repair: written after 34 min 11 s
+
+=====================================  ===================  ====================  ===================
+flow figures                           start (extracted)    repair's estimate     after the round
+=====================================  ===================  ====================  ===================
+slow setup WNS / TNS                   -1.546 / -53.3 ns    -0.453 / -4.3 ns      -2.661 / -567.4 ns
+fast hold WNS                          -0.074 ns            +0.030 ns             -0.004 ns
+slew pins over 0.9 ns at slow          57                   23                    104
+=====================================  ===================  ====================  ===================
+
+The clock held, and the round still lost 2.2 ns of setup against its own estimate. An analysis
+of the ECO round on the same database (``eco.rst``, *Where the ECO round loses setup*) found the
+cause there: the global router takes the changed nets around the kept wires, and the
+estimate, which times a changed net on its Steiner tree, does not see it. The base revision's
+round therefore repairs hold only (``flow/repair.tcl``); slew and setup stay with the route
+stage.
+
+The hold-only round (dffb1de) ran the same way on another copy of that database, at 8 threads
+(run ``repair_hold_firm_tree``). Its outputs are the ones used by the run that this commit
+rebuilt::
+
+    repair: 18 cells added, 0 resized, 0 moved (0.00%), 0 removed
+    repair: 35 nets to route again
+    repair: route attempt 1 left 4 markers, at 3 held nets
+    repair: wires of 3 signal nets at markers removed
+    repair: route attempt 2 left 0 markers, at 0 held nets
+    repair: antenna round 1, 1 nets in violation    (then 0)
+    repair: written after 19 min 40 s
+
+In the previous trial the same round ran without removing the wires at markers, and two
+attempts of eight iterations and one of twenty left one Metal2 short. It was between
+``net28656`` and the VSS via stack at the east end of the row at y 1,319 um, at
+x 1,459.6 um, beside the odd bank's top macro. That trial was stopped.
+
+After this round, the flow's extraction reads slow setup -1.546 ns (TNS 52.3 ns, as before) and
+fast hold +0.037 ns (it was -0.074 ns), with 57 slew pins at slow.
