@@ -93,3 +93,8 @@ signoff_route_firm_tree_first,1b3c004,"whole sign-off run from a clean checkout 
 signoff_route_firm_tree,c74dc62,"whole sign-off run from a clean checkout with --record (lock judged; ended SIGNOFF OPEN: routing, antenna, drc, slack, electrical open); make signoff-own passed every script",-1.43691,-19.28,-0.043329,,1,927356
 signoff_eco_route_firm_tree,d8d6da4,"whole sign-off run of dcu_eco with --record (ended SIGNOFF OPEN: slack, electrical open; frozen passes at 0.73% moved)",-2.37069,-77.66,0.047225,,0,942031
 handoff_route_firm_tree,d8d6da4*,"make handoff: every view of dcu and dcu_eco built and checked, pins on the pin order file (manifests read d8d6da4-dirty: runs/signoff.csv written by the sign-off runs)",,,,,,
+repair_firm_tree,0c84c11,"make repair (slew, setup and hold) on a copy of route_firm_tree's routed database, clock wires held (flow extraction; 287 cells added, 181 resized, 1,250 nets routed again)",-2.661,-567.432,-0.004,,0,
+repair_hold_firm_tree_first,0c84c11*,"hold-only round on a copy of route_firm_tree's routed database; stopped in its antenna round, since one Metal2 short at a row-end via stack outlived three route attempts (no database kept)",,,,,1,
+repair_hold_firm_tree,dffb1de,"hold-only repair round between route and final on route_firm_tree's routed database (18 hold cells; nets at markers routed again; flow extraction)",-1.546,-52.254,0.037,,0,
+signoff_repair_hold_firm_tree,8a44f2f,"whole sign-off run from a clean checkout with --record (lock judged; ended SIGNOFF OPEN: slack (setup) and electrical open; routing, antenna, drc and hold pass)",-1.437284,-19.28,0.062504,,0,927500
+signoff_own_repair_hold_firm_tree,8a44f2f,"make signoff-own on the sign-off run's database: every script passed (clock-net slew 0.546 ns at slow, insertion delay 2.717 ns worst, hold buffers 2.28%, utilization 54.4%)",,,,,,
