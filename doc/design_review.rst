@@ -548,8 +548,17 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        -2.582 ns). b0104e3 takes the round off the path to final, leaves it to ``make repair``,
        and sizes drivers on the global routes in the route stage instead. The ECO revision keeps
        the round (eco_route_new_core). route_sized finished from the route stage's database.
+       The round now holds the clock nets' wires through every detailed route. On route_firm_tree
+       it still took slow setup from -1.546 to -2.661 ns (repair_firm_tree). An analysis of the
+       ECO round showed why: the global router routes the changed nets 1.51 times their
+       half-perimeter around the kept wires (runs record *Where the ECO round loses setup*).
+       From dffb1de the round is again the stage between route and final, but the base revision
+       repairs only hold there. Any net that a marker names gets new routes. With this round,
+       hold, routing, DRC and antennas pass in signoff_repair_hold_firm_tree. A slew and setup
+       repair on the routed wires, one that does not detour the changed nets, is still missing.
      - open
-     - repair_round, eco_route_grt_repair, route_sized
+     - repair_round, eco_route_grt_repair, route_sized, repair_firm_tree,
+       signoff_repair_hold_firm_tree
    * - C4
      - 810 pins over the 0.9 ns transition limit at the slow corner, worst 1.722 ns
        (signoff_route_grt_repair).
@@ -597,9 +606,14 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        of route_new_core reached zero markers in its 13th iteration, and routing, LVS and DRC
        pass in signoff_route_new_core. In route_firm_tree the antenna rounds' routes left 17
        markers at the north-west corner of the odd bank's top macro, and sign-off found one
-       Metal2 spacing there (routing and DRC M2.b); LVS passed.
-     - reopened
-     - route_new_core, signoff_route_new_core, route_firm_tree
+       Metal2 spacing there (routing and DRC M2.b); LVS passed. The wire of ``net28656`` lay
+       against the VSS via stack at the east end of a row. Within its old guides the router
+       could not move it away, in the route stage or in three attempts of the repair round.
+       From dffb1de the repair round removes the wires of any signal net that a marker names and
+       routes it again globally before the next attempt. Its route then ended at zero markers,
+       and routing, DRC and LVS pass in signoff_repair_hold_firm_tree.
+     - fixed
+     - route_new_core, signoff_route_new_core, route_firm_tree, signoff_repair_hold_firm_tree
    * - C7
      - 122 nets broke the antenna rule on the detailed wires (signoff_route_grt_repair), since
        diodes placed on the global routes had removed only 11 of 133.
@@ -608,9 +622,12 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        diodes, places filler again and routes, for up to three rounds (dd48c69). In
        route_new_core the rounds found 87 nets, then 5, then none, and antenna passes in
        signoff_route_new_core. In route_firm_tree the rounds found 104, 7 and 1 nets, and one
-       net (``bist_write_mask[19]``, ratio 219.76 against 200) was left after the third.
-     - reopened
-     - route_new_core, signoff_route_new_core, route_firm_tree
+       net (``bist_write_mask[19]``, ratio 219.76 against 200) was left after the third. The
+       repair round after the route stage (dffb1de) repeats the antenna rounds, up to five, with
+       every other cell locked. On route_firm_tree it found one net, added one diode and then
+       found none, and antenna passes in signoff_repair_hold_firm_tree.
+     - fixed
+     - route_new_core, signoff_route_new_core, route_firm_tree, signoff_repair_hold_firm_tree
    * - C8
      - Utilization 56.0% of a 2,235.84 x 1,493.10 um core, against the specification's 53%
        within three points (own outline script on route_grt_repair).
