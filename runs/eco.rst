@@ -323,15 +323,19 @@ after the route (extracted)                 -2.542 ns       -144.8 ns
 - Legalization costs about 0.28 ns. New and resized cells moved up to 212.6 um, while the
   unchanged cells stayed locked.
 - The route costs about 1.8 ns more, and the global router causes it:
+
   - Across the 3,001 changed nets, the routed length is 1.51 times the half-perimeter, against
     1.10 in the base route. The guides are as long as the routed wires.
   - The capacitance was estimated at 128.5 pF and extracted at 173.5 pF.
   - The 300 nets that were routed at twice their half-perimeter or more carry 33.8 pF of the
     45 pF excess.
+
 - On the worst path, three changed nets add 2.54 ns:
+
   - ``_07147_``: half-perimeter 124 um, routed 773 um, slew 0.44 ns rising to 2.42 ns
   - ``net28360``: 244 um, routed 724 um
   - ``net41997``: 105 um, routed 829 um
+
 - The launch and capture clocks moved by 0.03 ns at most on 19 of the 20 worst paths.
 - The unchanged nets' capacitance rose by 0.7%.
 - 142 nets kept their wires but were given new guides later in the route step, most likely in
@@ -341,3 +345,29 @@ With the kept wires in place, the global router finds the capacity near the chan
 up and routes around it. An estimate from the Steiner tree cannot see this. The following
 were not tried as flow changes: a second repair pass on the global routes' parasitics, a
 setup repair after legalization, and guides that do not detour.
+
+Round on repair_hold_firm_tree
+------------------------------
+
+The base revision now ends with the hold-only repair round (dffb1de). ``make eco`` ran the ECO's
+round on that final database and its views, from the clean checkout at 8 threads, beside the base
+revision's sign-off run (run ``eco_repair_hold_firm_tree``). Its route step took 36 min 47 s::
+
+    repair: 888 cells added, 642 resized, 476 moved (0.74%), 0 removed
+    repair: 2992 nets to route again
+    repair: route attempt 1 left 69 markers, at 38 held nets
+    repair: route attempt 2 left 0 markers, at 0 held nets
+    repair: antenna round 1, 81 nets in violation    (then 21, 5 and 0)
+
+===================================  ==============================  ==================  ===================
+flow figures (60 ps hold, 0.6 ns)    start (repair_hold_firm_tree)   repair's estimate   after the round
+===================================  ==============================  ==================  ===================
+slow setup WNS / TNS                 -1.546 / -53.3 ns               -0.438 / -5.3 ns    -2.268 / -150.6 ns
+fast hold WNS                        +0.017 ns                       +0.030 ns           +0.026 ns
+pins over 0.6 ns at slow             1,654                           68                  555
+pins over 0.6 ns at typical / fast   not read                        not read            110 / 35
+===================================  ==============================  ==================  ===================
+
+The round is the same as on ``route_firm_tree``. Only the 18 hold cells of the base revision's
+round differ in the start database. The outcome is also much the same: the changed nets' new
+routes detour, as analysed above, and take 1.8 ns of setup and about 490 slew pins back.

@@ -98,3 +98,5 @@ repair_hold_firm_tree_first,0c84c11*,"hold-only round on a copy of route_firm_tr
 repair_hold_firm_tree,dffb1de,"hold-only repair round between route and final on route_firm_tree's routed database (18 hold cells; nets at markers routed again; flow extraction)",-1.546,-52.254,0.037,,0,
 signoff_repair_hold_firm_tree,8a44f2f,"whole sign-off run from a clean checkout with --record (lock judged; ended SIGNOFF OPEN: slack (setup) and electrical open; routing, antenna, drc and hold pass)",-1.437284,-19.28,0.062504,,0,927500
 signoff_own_repair_hold_firm_tree,8a44f2f,"make signoff-own on the sign-off run's database: every script passed (clock-net slew 0.546 ns at slow, insertion delay 2.717 ns worst, hold buffers 2.28%, utilization 54.4%)",,,,,,
+eco_repair_hold_firm_tree,dffb1de,"ECO round on the final database of repair_hold_firm_tree (60 ps hold uncertainty and 0.6 ns transition; flow extraction; 888 cells added, 642 resized, 0.74% moved)",-2.268,-150.634,0.026,,0,
+signoff_eco_repair_hold_firm_tree,ed7b786,"whole sign-off run of dcu_eco with --record (lock judged; ended SIGNOFF OPEN: slack, electrical open; frozen, hold at 60 ps, routing, antenna, drc pass); make signoff-own-eco passed every script",-2.158507,-81.55,0.052302,,0,942261
