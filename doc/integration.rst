@@ -27,11 +27,13 @@ chip takes the ``dcu`` views until the new limits are adopted, and the ``dcu_eco
 Their LEF and pin order are the same, so the chip floorplan does not change between them, but their GDS,
 netlist, parasitics and timing models differ and must never be mixed.
 
-The views described here are those of run ``route_firm_tree`` (commit d8fe71d built from an empty
-build folder), with a die of 2,324.16 x 1,561.14 um and every pin where the pin order file puts it.
-Its netlist holds the RTL of a21c9e3. ``make handoff`` built every view of both revisions from
-that run and its ECO round, and found all pins where the pin order file puts them (run
-``handoff_route_firm_tree``). The figures quoted below from
+The views described here are those of run ``repair_hold_firm_tree``: the routed database of
+``route_firm_tree`` (commit d8fe71d, built from an empty build folder), followed by the repair
+round of dffb1de, which added 18 hold cells and routed again the nets at the last markers. The die
+is 2,324.16 x 1,561.14 um, and every pin is where the pin order file puts it. Its netlist holds
+the RTL of a21c9e3. ``make handoff`` built every view of both revisions from that run and from its
+ECO round (run ``handoff_repair_hold_firm_tree``), and found all pins where the pin order file
+puts them. The figures quoted below from
 ``handoff_route_grt_repair`` are those of an older database (51c21f6, die 2,256.00 x 1,515.78 um).
 
 
@@ -177,7 +179,8 @@ typ      1.388, 1.560, 1.756                          1.065          1.495, 0.18
 fast     0.935, 1.044, 1.204                          0.711          0.997, 0.141
 =======  ==========================================  =============  ===========================
 
-In run ``route_firm_tree`` the views read, at slow, flops 1.982, 2.249 and 2.674 ns and macros 1.510 ns;
+In runs ``route_firm_tree`` and ``repair_hold_firm_tree`` (the same clock tree; the views of both
+read the same figures) the views read, at slow, flops 1.982, 2.249 and 2.674 ns and macros 1.510 ns;
 at typ 1.247, 1.417, 1.810 and 0.942 ns; at fast 0.841, 0.953, 1.299 and 0.627 ns.
 In run ``route_new_core`` the views read, at slow, flops 2.142, 2.392 and 2.847 ns and macros 1.622 ns;
 at typ 1.345, 1.497, 1.822 and 1.011 ns; at fast 0.900, 0.997, 1.235 and 0.673 ns. Its clocks check put
@@ -290,22 +293,20 @@ to come from its sign-off run.
 What is not signed off
 ----------------------
 
-The whole sign-off run of ``route_firm_tree`` ended SIGNOFF OPEN. LVS, clocks, IR drop, equivalence,
-the bench and gate-level runs, and every own script pass. These misses stand for ``dcu``.
+The whole sign-off run of ``repair_hold_firm_tree`` ended SIGNOFF OPEN. Hold, routing, DRC,
+antennas, LVS, clocks, IR drop, equivalence, the bench and gate-level runs, and every own script
+pass. These misses stand for ``dcu``.
 
 =====================  ==============================================================================
 item                   figure
 =====================  ==============================================================================
 setup                  func at slow WNS -1.437 ns, 128 of 13,704 endpoints, TNS 19.3 ns
-hold                   func at fast WNS -0.043 ns, 2 endpoints
 slew                   57 pins over 0.9 ns at slow (worst 1.414 ns), 6 macro pins at typ and at fast
-routing and DRC        one Metal2 spacing violation, VSS against a signal net at x 1,461 um, y 1,319 um
-antenna                one net (``bist_write_mask[19]``, ratio 219.76 against 200)
 =====================  ==============================================================================
 
-The sign-off run of ``dcu_eco`` on the same database ended SIGNOFF OPEN. Hold at 60 ps, the frozen
-tree, pins and outline, routing, antennas, DRC, LVS and clocks pass. Setup misses by 2.371 ns at slow
-(389 endpoints), worse than ``dcu``, and 445 pins at slow are over the 0.6 ns transition limit
-(``runs/eco.rst``). The chip must not take the ``dcu_eco`` timing models as closed.
+The sign-off run of ``dcu_eco`` on that database ended SIGNOFF OPEN. Hold at 60 ps, the frozen
+tree, pins and outline, routing, antennas, DRC, LVS and clocks pass. Setup misses by 2.159 ns at
+slow (391 endpoints), which is worse than ``dcu``. 544 pins at slow are over the 0.6 ns transition
+limit (``runs/eco.rst``). The chip must not take the ``dcu_eco`` timing models as closed.
 
 

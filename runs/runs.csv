@@ -100,3 +100,6 @@ signoff_repair_hold_firm_tree,8a44f2f,"whole sign-off run from a clean checkout 
 signoff_own_repair_hold_firm_tree,8a44f2f,"make signoff-own on the sign-off run's database: every script passed (clock-net slew 0.546 ns at slow, insertion delay 2.717 ns worst, hold buffers 2.28%, utilization 54.4%)",,,,,,
 eco_repair_hold_firm_tree,dffb1de,"ECO round on the final database of repair_hold_firm_tree (60 ps hold uncertainty and 0.6 ns transition; flow extraction; 888 cells added, 642 resized, 0.74% moved)",-2.268,-150.634,0.026,,0,
 signoff_eco_repair_hold_firm_tree,ed7b786,"whole sign-off run of dcu_eco with --record (lock judged; ended SIGNOFF OPEN: slack, electrical open; frozen, hold at 60 ps, routing, antenna, drc pass); make signoff-own-eco passed every script",-2.158507,-81.55,0.052302,,0,942261
+handoff_repair_hold_firm_tree,c7ea18e,"make handoff in the clean checkout: every view of dcu and dcu_eco built and checked, pins on the pin order file (manifests name c7ea18e)",,,,,,
+release_1_0_dcu,c7ea18e,"signoff run --release of dcu from the clean checkout (lock judged): SIGNOFF FAIL, 28 passed, failed slack and electrical, the two pending classes",-1.437284,-19.28,0.062504,,0,927500
+release_1_0_dcu_eco,c7ea18e,"signoff run --release of dcu_eco from the clean checkout (lock judged): SIGNOFF FAIL, 29 passed, failed slack and electrical, the two pending classes",-2.158507,-81.55,0.052302,,0,942261

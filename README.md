@@ -10,20 +10,26 @@ a memory-test bus.
 
 ![Routed layout: even bank west, odd bank east, spine between them, wiring column at the east edge](doc/images/dcu_routed.png)
 
-The picture is the routed database of run `route_firm_tree` (`flow/layout_image.py` on
+The picture is the routed database of run `repair_hold_firm_tree` (`flow/layout_image.py` on
 `build/dcu/final.def`): macros in grey, scan flops dark blue, other cells and fill light blue,
 placement blockages and the 45% strips along the spine's edges red.
 
 Status
 ------
 
-**Not signed off.** The figures below come from run `repair_hold_firm_tree`: the flow of dffb1de,
+**Not signed off.** Release 1.0 is commit c7ea18e. Its release runs of both revisions fail on
+setup and transition only (`runs/release.rst`). Closed: function, bench, equivalence, LVS, DRC,
+routing, antennas, hold, clocks, IR drop, frozen (dcu_eco) and every own script. Open: setup at
+slow and transition in both revisions.
+
+The figures below come from run `repair_hold_firm_tree`: the flow of dffb1de,
 which is the database of `route_firm_tree` (d8fe71d, built from an empty build folder in a clean
 checkout) followed by the repair round that now runs between route and final. The views, the whole
 sign-off run with `--record` (lock judged, at 8a44f2f) and `make signoff-own` ran on it. The
 sign-off run ended SIGNOFF OPEN: 27 groups pass, and slack (setup only) and electrical are open,
 each with its row in `signoff/pending`. Every own script passed. `runs/routed_repair.rst` and
-`runs/route_firm_tree.rst` have the records.
+`runs/route_firm_tree.rst` have the records. The commits after c7ea18e change only `runs/`, the
+README and the documents.
 
 The repair round on the routed database repairs only hold for the base revision. It routes the
 changed nets again with the clock wires held, and gives new routes to any net that a marker names.
@@ -55,8 +61,8 @@ tree).
 | own scripts (`make signoff-own`) | all pass: scan shift, four-state, insertion delay (2.717 ns worst), hold buffers (2.28%), clock-net slew (0.546 ns at slow), outline (54.4%) |
 | repair on the extracted database | `flow/repair.tcl`, between route and final: hold only for dcu (18 cells), since slew and setup repair there made setup worse (`runs/routed_repair.rst`); the ECO revision runs all three |
 | ECO revision `dcu_eco` (60 ps hold, 0.6 ns transition) | `make eco` on repair_hold_firm_tree (run eco_repair_hold_firm_tree, `runs/eco.rst`): 888 cells added, 642 resized, 0.74% of instances moved, the clock wires held; its sign-off run (`--record`) ended SIGNOFF OPEN with 28 groups passing, among them frozen, hold at 60 ps, routing, antenna, DRC, LVS and clocks; setup (-2.159 ns) and 544 slew pins over 0.6 ns at slow are open, for the detours of the changed nets' new routes |
-| hand-off views (`make handoff`) | every view of both revisions built from route_firm_tree and its ECO round and checked, their pins on the pin order file (run handoff_route_firm_tree); the manifests name d8d6da4 as dirty, since the sign-off runs had just written `runs/signoff.csv` in that work tree |
-| release 1.0 | not run: its condition is not met, since routing, DRC and antennas missed in one attempt on this database and passed in earlier runs |
+| hand-off views (`make handoff`) | every view of both revisions built from repair_hold_firm_tree and its ECO round in the clean checkout of c7ea18e, and checked, their pins on the pin order file (run handoff_repair_hold_firm_tree; the manifests name c7ea18e) |
+| release 1.0 | commit c7ea18e: `signoff run --release` of both revisions from its clean checkout ended SIGNOFF FAIL on slack and electrical only, the two classes listed in `signoff/pending` (28 and 29 groups pass; `runs/release.rst`) |
 
 Setup is the class that six different attempts have missed: the first route of 29d300d
 (-1.936 ns), the repair on the global routes of 51c21f6 (-1.134 ns), the new core with calibrated
