@@ -127,8 +127,9 @@ Verilator, KLayout's Python module, the IHP SG13G2 kit under `$PDK_ROOT`, and th
 Each stage saves a database in `build/dcu/` and is redone only when the content of its inputs
 changes. The route stage runs as two OpenROAD sessions, the repair and sizing on the estimates and
 then the buffering on the global routes, fill and detailed routing. `.ci/run` installs what it
-needs and calls `make ci`, which took 9 min 33 s on a clean clone of 2442878 with an empty HOME
-and nothing else running.
+needs and calls `make ci`, which took 12 min 45 s on a clean clone of 41420f4 with an empty HOME,
+while a route trial on 6 threads shared the machine (9 min 33 s at 2442878 with nothing else
+running).
 
 Layout
 ------
