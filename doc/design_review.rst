@@ -556,9 +556,12 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        repairs only hold there. Any net that a marker names gets new routes. With this round,
        hold, routing, DRC and antennas pass in signoff_repair_hold_firm_tree. A slew and setup
        repair on the routed wires, one that does not detour the changed nets, is still missing.
+       In trial eco_saved_guides the changed nets of the ECO round took guides from a global
+       route without the kept wires. The routed setup then read -1.217 ns against -2.542 ns, but
+       the detailed route took 149 min.
      - open
      - repair_round, eco_route_grt_repair, route_sized, repair_firm_tree,
-       signoff_repair_hold_firm_tree
+       signoff_repair_hold_firm_tree, eco_saved_guides
    * - C4
      - 810 pins over the 0.9 ns transition limit at the slow corner, worst 1.722 ns
        (signoff_route_grt_repair).

@@ -371,3 +371,46 @@ pins over 0.6 ns at typical / fast   not read                        not read   
 The round is the same as on ``route_firm_tree``. Only the 18 hold cells of the base revision's
 round differ in the start database. The outcome is also much the same: the changed nets' new
 routes detour, as analysed above, and take 1.8 ns of setup and about 490 slew pins back.
+
+Trial: changed nets on guides from a route without the kept wires
+-----------------------------------------------------------------
+
+This trial was run on the legalized database of the round on ``route_firm_tree``
+(``eco/legal.odb``: 907 cells added, 3,001 nets torn), with scratch copies of the round's scripts
+that are not part of the flow. At 6 threads (run ``eco_saved_guides``), it ran in two steps:
+
+- A guide session read ``legal.odb``, removed the wire of every signal net, routed globally with
+  the route stage's own layer reserve (30 congestion iterations), and wrote out the guides of the
+  torn nets.
+- The route session then ran the round's own global route among the kept wires, which sets up
+  the router. It replaced each torn net's guides with the saved ones (layer, via layer, box and
+  flags, as the held wires are restored), and then ran the round's detailed route and antenna
+  rounds unchanged.
+
+The saved guides of 60 nets missed one pin each. The router connected them anyway::
+
+    repair: saved guides, 3001 torn nets with two pins or more, 60 with 60 pins outside their guides, 0 with guides in pieces, 674666 um of guides
+    repair: route attempt 1 left 935 markers, at 51 held nets
+    repair: route attempt 2 left 574 markers, at 0 held nets
+    repair: route attempt 3 left 6 markers, at 0 held nets
+    repair: detailed route after 149 min 18 s
+    repair: antenna round 1, 66 nets in violation    (then 14, 5 and 0; each round's route left 0 markers)
+    repair: written after 185 min 40 s
+    repaired, extracted: slow setup WNS -1.217 TNS -58.956, hold WNS 0.128 TNS 0.000 ns
+    repaired, extracted: 252 slew, 0 capacitance and 6 fanout violations
+
+========================================  =====================  ======================
+flow extraction at slow (60 ps, 0.6 ns)   the round as it is     on the saved guides
+========================================  =====================  ======================
+setup WNS / TNS                           -2.542 / -144.8 ns     -1.217 / -59.0 ns
+pins over 0.6 ns                          465                    252
+route step (threads)                      35 min 51 s (8)        185 min 40 s (6)
+========================================  =====================  ======================
+
+The detours were the cause. On short guides, the round ends 0.33 ns better than its start
+(-1.546 ns) instead of 1 ns worse. It still misses setup, and the estimate (-0.432 ns) was still
+not reached. The saved guides ignore the kept wires, so the router needed 2.5 hours to fit the
+changed nets in. A second form was started at the time of writing. It takes the saved guides only
+for nets whose guides among the kept wires run more than 1.2 times longer (plus 20 um), and its
+result is not known. No sign-off run was made on the trial's database, and the flow does not
+contain this trial.
