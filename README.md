@@ -29,7 +29,7 @@ sign-off run with `--record` (lock judged, at 8a44f2f) and `make signoff-own` ra
 sign-off run ended SIGNOFF OPEN: 27 groups pass, and slack (setup only) and electrical are open,
 each with its row in `signoff/pending`. Every own script passed. `runs/routed_repair.rst` and
 `runs/route_firm_tree.rst` have the records. The commits after c7ea18e change only `runs/`, the
-README and the documents.
+texts of the rows in `signoff/pending` (not their keys), the README and the documents.
 
 The repair round on the routed database repairs only hold for the base revision. It routes the
 changed nets again with the clock wires held, and gives new routes to any net that a marker names.
