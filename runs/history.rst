@@ -1,0 +1,177 @@
+Closure history
+===============
+
+Release 1.0 (commit c7ea18e) holds the base revision of run ``repair_hold_firm_tree`` and the ECO
+revision of run ``eco_repair_hold_firm_tree``. Both fail on setup at slow and on transition, and
+pass every other class. Each attempt on those two classes is listed below with the record that
+holds its reports.
+
+The base revision
+-----------------
+
+Run ``repair_hold_firm_tree`` is the flow of dffb1de. It takes the routed database of
+``route_firm_tree`` (d8fe71d, built from an empty build folder in a clean checkout) and runs the
+repair round that now sits between route and final. The route stage runs OpenROAD twice,
+first for the repair and sizing on the estimates, then for the buffering on the global routes,
+fill and detailed routing. Each stage saves a database in ``build/dcu/`` and is redone only when
+the content of its inputs changes.
+
+The repair round on the routed database (``flow/repair.tcl``) repairs only hold in the base
+revision (18 cells). It routes the changed nets again with the clock wires held, and gives new
+routes to every net that a router marker names. The route stage ended at 17 markers and the
+round at none. The route stage's antenna rounds found 104, 7 and 1 nets, and the round's found
+1 net, then none. With the round,
+hold (fast 0.063 ns), routing, DRC and antennas pass.
+
+Setup is unchanged by the round. We did not keep slew and setup repair in it, because on the same
+database they took the flow's slow setup from -1.546 to -2.661 ns. The changed nets' new global
+routes detour around the kept wires, and the repair's estimate does not see this.
+
+===============================  =====================================  =====================
+step                             slow setup                             run
+===============================  =====================================  =====================
+after the clock tree (estimate)  WNS -0.779 ns, TNS -46.9 ns            route_firm_tree
+views (flow extraction)          WNS -1.546 ns                          route_firm_tree
+whole sign-off run               WNS -1.437 ns, 128 of 13,704           repair_hold_firm_tree
+                                 endpoints, TNS 19.3 ns
+===============================  =====================================  =====================
+
+The views, the whole sign-off run with ``--record`` (lock judged, at 8a44f2f) and ``make
+signoff-own`` ran on ``repair_hold_firm_tree``. The sign-off run ended SIGNOFF OPEN with 27
+groups passing, and slack (setup only) and electrical open, each with its row in
+``signoff/pending``. Every own script passed.
+
+The ECO revision
+----------------
+
+``make eco`` on ``repair_hold_firm_tree`` is run ``eco_repair_hold_firm_tree``. The round added
+888 cells, resized 642 and moved 0.74% of the instances, with the clock wires held. Unlike the base
+revision, it repairs slew, setup and hold on the routed database. Its sign-off run (``--record``,
+at ed7b786) ended SIGNOFF OPEN with 28 groups passing, among them frozen, hold at 60 ps, routing,
+antenna, DRC, LVS and clocks. Setup (-2.159 ns) and 544 slew pins over 0.6 ns at slow are open,
+both caused by the detours of the changed nets' new routes.
+
+Release 1.0
+-----------
+
+``signoff run --release`` of both revisions from the clean checkout of c7ea18e ended SIGNOFF FAIL
+on slack and electrical only, the two classes listed in ``signoff/pending`` (28 groups pass for
+dcu and 29 for dcu_eco). ``make handoff`` in the same checkout built every view of both revisions
+from ``repair_hold_firm_tree`` and its ECO round, and checked them, with their pins on the pin order
+file (run ``handoff_repair_hold_firm_tree``, manifests naming c7ea18e). The commits after c7ea18e
+change only ``runs/``, the texts of the rows in ``signoff/pending`` (not their keys), the README and
+the documents.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit 1877795. Recorded changes followed at d732b00, 77ebe98 and
+a21c9e3. The last registers the store miss from ALN, which takes it off the head of the load
+allocation's setup paths after the tree.
+
+Attempts on setup
+-----------------
+
+Six different attempts have missed setup of the base revision.
+
+=======================================  ========  ===========================  ==========================
+attempt                                  commit    slow setup WNS               record
+=======================================  ========  ===========================  ==========================
+first route                              29d300d   -1.936 ns                    `Channel mouths
+                                                                                <channel_mouths.rst>`__
+repair on the global routes              51c21f6   -1.134 ns                    `Repair on the global
+                                                                                routes
+                                                                                <global_route_repair.rst>`__
+new core with calibrated wire estimates  5aa3dba   -1.1155 ns, the best WNS     `Route of the new core
+                                                                                <new_core_route.rst>`__
+sizing on the global routes              b0104e3   -3.315 ns                    `Route with drivers sized
+                                                                                <route_sized.rst>`__
+held tree                                d8fe71d   -1.437 ns, TNS 19.3 ns,      `Route on the held tree
+                                                   the best TNS                 <route_firm_tree.rst>`__
+setup repair on its routed database      d8fe71d   -2.661 ns (flow extraction)  `Repair round on the
+                                                                                routed database
+                                                                                <routed_repair.rst>`__
+=======================================  ========  ===========================  ==========================
+
+Attempts on transition
+----------------------
+
+Transition of the base revision has missed in five attempts, counted as pins over 0.9 ns at slow:
+810 in route_grt_repair (51c21f6), 327 in route_new_core (5aa3dba), 124 in route_sized (b0104e3),
+57 in route_firm_tree (d8fe71d), and 104 after the slew repair on its routed database (flow extraction). The 57 pins
+of the sign-off run reach 1.414 ns at worst, and 6 macro input pins are over their own limits at
+typical and at fast.
+
+The ECO revision has missed setup and transition in four rounds, all in `ECO revision dcu_eco on
+route_new_core <eco.rst>`__.
+
+=====================================  ===============  ===============  ================
+round                                  read in          slow setup WNS   pins over 0.6 ns
+=====================================  ===============  ===============  ================
+e40a096 on route_new_core              sign-off         -1.42 ns         616
+held clocks, 2848f48, on route_sized   flow extraction  -2.925 ns        526
+held clocks on route_firm_tree         sign-off         -2.371 ns        445
+held clocks on repair_hold_firm_tree   sign-off         -2.159 ns        544
+=====================================  ===============  ===============  ================
+
+A trial that gave the changed nets guides from a global route without the kept wires
+(``eco_saved_guides``) read -1.217 ns and 252 slew pins in the flow's extraction, against -2.542 ns
+and 465 pins for the round as it is. It is not in the flow. ``signoff/pending`` lists every miss
+with its figure and cause.
+
+Sign-off classes
+----------------
+
+The table gives the state of each class in the sign-off runs of ``repair_hold_firm_tree`` and
+``eco_repair_hold_firm_tree``.
+
+==========================  ==================================================================
+class                       state
+==========================  ==================================================================
+documents                   specification, interface, design review and integration notes
+                            written, with a design review row for each closure finding
+protocol models             both pass (``make model``), and every counterexample is a
+                            directed case in the bench's protocol run
+RTL                         full size with ``LFB_COUNT`` = 2, frozen with the changes above
+bench                       12 runs, coverage and mutants pass
+gate-level runs             every run passes on both netlists
+equivalence, RTL match      pass
+constraints                 func and shift, with sdc, constrained, exceptions and corners
+                            passing
+floorplan                   core 2,304 x 1,538.46 um, pins from ``constraints/pin_order.txt``,
+                            which the CI check holds them to
+LVS, clocks, IR, power      pass
+routing, DRC, antennas      pass after the repair round
+timing after routing        setup at slow open, hold passes
+electrical                  open in both revisions
+own scripts                 all pass: scan shift, four-state, insertion delay, hold buffers,
+                            clock-net slew and outline
+hand-off views              built from both revisions in the clean checkout of c7ea18e and
+                            checked
+==========================  ==================================================================
+
+Records
+-------
+
+``runs.csv`` has a row for every run, failed ones too. ``signoff.csv`` holds the figures of the
+last whole sign-off runs written with ``--record``, and ``paths/`` the worst setup and hold path
+of each mode and corner of the last whole sign-off run (``scripts/path_excerpts.py``). The records, in the order of
+the work:
+
+- `Line-fill buffer count <lfb_count.rst>`__
+- `First placements of the full netlist <placement.rst>`__
+- `First clock trees <clock_tree.rst>`__
+- `First global route <global_route.rst>`__
+- `First pass to GDS <first_pass.rst>`__
+- `Channel mouths <channel_mouths.rst>`__
+- `Repair on the global routes and the second whole sign-off run <global_route_repair.rst>`__
+- `Wire estimates calibrated against the extraction of a routed database <wire_calibration.rst>`__
+- `Outline, pin order and global placement on the new core <outline_placement.rst>`__
+- `Route of the new core, to zero router markers <new_core_route.rst>`__
+- `ECO revision dcu_eco on route_new_core <eco.rst>`__
+- `Repair round on the routed database <routed_repair.rst>`__
+- `Store miss registered ahead of the load allocation <store_miss_register.rst>`__
+- `Route with drivers sized on the global routes <route_sized.rst>`__
+- `Tree cells held, wide tree nets and repair without buffer chains <clock_tree_firm.rst>`__
+- `Route on the held tree <route_firm_tree.rst>`__
+- `Release 1.0 <release.rst>`__
