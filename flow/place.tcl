@@ -57,12 +57,17 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100
+
+# Setup repair runs without its rebuffering move, which strung up to 35 one-load buf_1 in
+# series at one spot and only added delay once they were legalized. Long wires and large
+# fan-outs are buffered by repair_design above and by the load split here.
+set setup_moves unbuffer,sizeup,swap,clone,split
+repair_timing -setup -repair_tns 100 -sequence $setup_moves
 detailed_placement
 
 # Legalizing moves cells off their ideal spots, so setup is repaired once more.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -sequence $setup_moves
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -86,6 +91,49 @@ foreach corner $::corners {
         -slack_max 0 -format end > $build/place_violators_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+
+# BUFFER CHAINS
+# The longest series of buffers and inverters on the worst 100 paths, with the distance that
+# it covers. A long series over a few microns is a chain that only adds delay. A path lists
+# its pins from the endpoint back.
+set block [ord::get_db_block]
+set path_ends [lrange [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] 0 99]
+set longest {}
+set chained_paths 0
+foreach path_end $path_ends {
+    set series {}
+    set path_longest 0
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [[$pin instance] liberty_cell]
+        if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            lappend series [$block findInst [get_full_name [$pin instance]]]
+            set path_longest [expr {max($path_longest, [llength $series])}]
+            if {[llength $series] > [llength $longest]} {
+                set longest $series
+            }
+        } else {
+            set series {}
+        }
+    }
+    if {$path_longest >= 4} {
+        incr chained_paths
+    }
+}
+if {$longest eq {}} {
+    puts "chains: no buffer or inverter on the worst [llength $path_ends] paths"
+} else {
+    set xs {}
+    set ys {}
+    foreach inst $longest {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    puts [format "chains: longest series on the worst %d paths %d cells (%s to %s) over %.0f um, %d paths with 4 or more" \
+        [llength $path_ends] [llength $longest] [[lindex $longest end] getName] [[lindex $longest 0] getName] $span $chained_paths]
+}
 
 write_db $build/place.odb
 write_def $build/place.def
