@@ -104,3 +104,5 @@ handoff_repair_hold_firm_tree,c7ea18e,"make handoff in the clean checkout: every
 release_1_0_dcu,c7ea18e,"signoff run --release of dcu from the clean checkout (lock judged): SIGNOFF FAIL, 28 passed, failed slack and electrical, the two pending classes",-1.437284,-19.28,0.062504,,0,927500
 release_1_0_dcu_eco,c7ea18e,"signoff run --release of dcu_eco from the clean checkout (lock judged): SIGNOFF FAIL, 29 passed, failed slack and electrical, the two pending classes",-2.158507,-81.55,0.052302,,0,942261
 eco_saved_guides,0c84c11*,"trial: the ECO round of route_firm_tree from its legalized database, with the torn nets on guides from a global route without the kept wires (scratch scripts; flow extraction; detailed route 149 min, 0 markers after the antenna rounds)",-1.217,-58.956,,,0,
+place_without_rebuffer,10382e8,placement (ideal clocks; setup repair without the rebuffering move),-0.48,-3.73,,,,1857568
+cts_without_rebuffer,10382e8,clock tree and repair (estimate; tree script unchanged),-0.846,-40.126,0.029,,,
