@@ -59,8 +59,9 @@ reads 37 cells over 115 um, with 98 of the 100 paths holding four or more.
 Results
 -------
 
-Both runs are ``make place`` with 4 threads on the same ``pdn.odb``. Global placement is the same
-in both (the same repair_design lines and 1,192 failing endpoints at the first setup repair).
+Both runs are ``make place`` on the same ``pdn.odb``, the main head's with 12 threads and the new
+one with 4. Global placement came out the same in both (the same repair_design lines and 1,192
+failing endpoints at the first setup repair).
 
 ====================================  ======================  ======================
 placement (slow corner, estimate)     main head b55ffca       without rebuffering
@@ -74,8 +75,8 @@ longest series, worst 100 paths       37 cells over 115 um    10 cells over 725 
 paths with a series of 4 or more      98                      47
 ====================================  ======================  ======================
 
-The tree stage (``make -f flow/backend.mk cts``, 4 threads, tree script unchanged) on each placed
-database, from its own setup repair lines and report:
+The tree stage (``make -f flow/backend.mk cts``, tree script unchanged; 4 threads for the new
+placement) on each placed database, from its own setup repair lines and report:
 
 ====================================  ======================  ======================
 tree stage (slow corner, estimate)    main head b55ffca       without rebuffering
