@@ -17,7 +17,7 @@ SIGNOFF = signoff run signoff/dcu.toml
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global-place place image doc-image model bench early check-floorplan \
-        check-floorplan-case lfb-count ci signoff clean
+        check-floorplan-case lfb-count audit ci signoff clean
 
 all: place
 
@@ -76,6 +76,11 @@ doc-image: $(BUILD)/place.odb
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def doc/images/dcu_placed.png 750 500 > $(BUILD)/image_doc.log
 
 # CHECKS
+# Endpoints of the placed netlist under the margin, by cone, with ideal clocks and the placement
+# estimate. AUDIT_MARGIN (ns) and AUDIT_OUT override the script's margin and report file.
+audit: $(BUILD)/global_place.odb
+	$(CHECK) scripts/cone_audit.tcl
+
 model:
 	$(MAKE) -C model
 
