@@ -42,28 +42,31 @@ proc read_constraints {} {
     set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
     # WIRE ESTIMATES
-    # Resistance in kOhm/um and capacitance in pF/um, fitted net by net to the slow extraction of
-    # a routed database, with the routed over global length of each layer folded in (runs record
-    # *Wire estimates calibrated against the extraction of a routed database*). The extraction
-    # scales capacitance by 1.12 at slow and 0.88 at fast, so the other corners take 1/1.12 and
-    # 0.88/1.12 of the slow values.
+    # Resistance in kOhm/um and capacitance in pF/um at slow, fitted net by net to the slow
+    # extraction of a routed database of this flow, with the routed over global length of each
+    # layer folded in. The worst paths pass nets that detour round the macro rows, so each
+    # estimate's capacitance then takes one factor (1.068 placement, 1.037 global routes) that
+    # makes its slack on the 300 worst endpoints agree with the extraction on average (runs record
+    # *Wire estimates calibrated against the extraction of a routed database*). The clock values
+    # are those that the tree is balanced on. The extraction scales capacitance by 1.12 at slow
+    # and 0.88 at fast, so the other corners take 1/1.12 and 0.88/1.12 of the slow values.
     set layer_rc {
-        Metal2 3.51799E-04 1.64514E-04
-        Metal3 4.02562E-04 1.90093E-04
-        Metal4 5.11910E-04 2.78994E-04
-        Metal5 4.75194E-04 2.40425E-04
+        Metal2 3.54281E-04 1.77418E-04
+        Metal3 4.03168E-04 1.97002E-04
+        Metal4 4.97398E-04 2.74117E-04
+        Metal5 4.65977E-04 2.34094E-04
     }
     set corner_scale {slow 1.0 typ 0.893 fast 0.786}
     foreach corner $::corners {
         set scale [dict get $corner_scale $corner]
-        set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance [expr {1.69121E-04 * $scale}]
+        set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance [expr {1.75364E-04 * $scale}]
         foreach {layer resistance capacitance} $layer_rc {
             set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
         }
         foreach via {Via1 Via2 Via3 Via4} {
-            set_layer_rc -corner $corner -via $via -resistance 3.03503E-02
+            set_layer_rc -corner $corner -via $via -resistance 2.96675E-02
         }
-        set_wire_rc -corner $corner -signal -resistance 7.89420E-04 -capacitance [expr {2.37176E-04 * $scale}]
+        set_wire_rc -corner $corner -signal -resistance 7.85753E-04 -capacitance [expr {2.51539E-04 * $scale}]
         set_wire_rc -corner $corner -clock -resistance 8.42931E-04 -capacitance [expr {1.92582E-04 * $scale}]
     }
 

@@ -1,4 +1,5 @@
 import csv
+import json
 import math
 import os
 import sys
@@ -7,6 +8,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 VIAS = ["Via1", "Via2", "Via3", "Via4"]
 LONG_UM = 20.0
 BINS = [(0.0, 20.0), (20.0, 100.0), (100.0, 500.0), (500.0, math.inf)]
+SOURCES = ("extracted", "global", "global_new", "placement", "placement_new")
 
 
 def fail(message):
@@ -69,6 +71,7 @@ def read_nets(folder):
             net = {key: float(value) for key, value in row.items() if key.endswith(("_c", "_r"))}
             net["clock"] = row["type"] == "clock"
             net["pins"] = int(row["pins"])
+            net["name"] = name
             net["routed"] = routed[name]
             net["global"] = routes[name]
             nets.append(net)
@@ -283,13 +286,103 @@ def compare(folder):
         rows = list(csv.DictReader(handle))
     if not rows:
         fail(f"{path} lists no endpoint")
-    print(f"\nsetup slack of the {len(rows)} worst extracted endpoints (ns)")
-    print(f"{'source':<14} {'worst':>8} {'mean':>8} {'mean diff':>10} {'max diff':>9}")
-    for label in ("extracted", "global", "global_new", "placement", "placement_new"):
+    print(f"\nsetup slack of the {len(rows)} worst extracted endpoints, each on its own worst path (ns);")
+    print("a difference is the estimate's slack less the extraction's")
+    print(f"{'source':<14} {'worst':>8} {'mean':>8} {'diff mean':>10} {'sd':>6} {'p90':>7} {'p95':>7} {'max':>7}")
+    for label in SOURCES:
         slack = [float(row[label]) for row in rows]
-        difference = [float(row[label]) - float(row["extracted"]) for row in rows]
         print(f"{label:<14} {min(slack):8.3f} {sum(slack) / len(slack):8.3f} "
-              f"{sum(difference) / len(difference):10.3f} {max(difference, key=abs):9.3f}")
+              + spread([float(row[label]) - float(row["extracted"]) for row in rows]))
+
+    compare_paths(folder, nets, old)
+
+
+def spread(values):
+    ordered = sorted(values)
+    mean = sum(values) / len(values)
+    deviation = math.sqrt(sum((value - mean) ** 2 for value in values) / len(values))
+    return (f"{mean:10.3f} {deviation:6.3f} {ordered[int(0.9 * len(ordered))]:7.3f} "
+            f"{ordered[int(0.95 * len(ordered))]:7.3f} {ordered[-1]:7.3f}")
+
+
+# report_checks writes one JSON document a path, one after the other.
+def read_paths(path):
+    if not os.path.exists(path):
+        fail(f"no {path}")
+    with open(path) as handle:
+        text = handle.read()
+    decoder = json.JSONDecoder()
+    checks = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position >= len(text):
+            break
+        try:
+            document, position = decoder.raw_decode(text, position)
+        except json.JSONDecodeError as error:
+            fail(f"unparsed report in {path}: {error}")
+        checks.extend(document["checks"])
+    if not checks:
+        fail(f"{path} holds no path")
+    return checks
+
+
+def clock_arrival(check, side):
+    path = check.get(f"{side}_clock_path") or []
+    return path[-1]["arrival"] * 1e9 if path else 0.0
+
+
+# The worst paths of the extraction through the same pins under each estimate: slack, launch
+# and capture clock arrival and data delay, then the nets that add most delay over the paths.
+def compare_paths(folder, nets, old):
+    extracted = read_paths(os.path.join(folder, "paths_extracted.json"))
+    by_name = {net["name"].replace("\\", ""): net for net in nets}
+    print(f"\nthe {len(extracted)} worst extracted paths, each timed through its own pins (ns);")
+    print("estimate less extraction: slack, and the delays that make it up")
+    print(f"{'source':<14} {'part':<8} {'mean':>10} {'sd':>6} {'p90':>7} {'p95':>7} {'max':>7}")
+    blame = {}
+    for label in SOURCES[1:]:
+        estimated = read_paths(os.path.join(folder, f"paths_{label}.json"))
+        if len(estimated) != len(extracted):
+            fail(f"paths_{label}.json has {len(estimated)} paths, the extraction {len(extracted)}")
+        parts = {"slack": [], "launch": [], "capture": [], "data": []}
+        for wired, guess in zip(extracted, estimated):
+            pins = [point["pin"] for point in wired["source_path"]]
+            if guess["endpoint"] != wired["endpoint"] or [point["pin"] for point in guess["source_path"]] != pins:
+                fail(f"paths_{label}.json takes another path to {wired['endpoint']}")
+            launch = (clock_arrival(guess, "source"), clock_arrival(wired, "source"))
+            parts["slack"].append((guess["slack"] - wired["slack"]) * 1e9)
+            parts["launch"].append(launch[1] - launch[0])
+            parts["capture"].append(clock_arrival(guess, "target") - clock_arrival(wired, "target"))
+            parts["data"].append((wired["data_arrival_time"] - guess["data_arrival_time"]) * 1e9
+                                 - (launch[1] - launch[0]))
+            if label in ("global", "placement"):
+                points = wired["source_path"]
+                for i in range(1, len(points)):
+                    step = (points[i]["arrival"] - points[i - 1]["arrival"]
+                            - guess["source_path"][i]["arrival"] + guess["source_path"][i - 1]["arrival"]) * 1e9
+                    name = points[i].get("net", "")
+                    blame.setdefault(label, {}).setdefault(name, [0.0, 0])
+                    blame[label][name][0] += step
+                    blame[label][name][1] += 1
+        for part, values in parts.items():
+            print(f"{label:<14} {part:<8} " + spread(values))
+    print("launch and capture: the extraction's clock arrival less the estimate's, so a later launch")
+    print("and an earlier capture both count against the estimate; data: extra data delay")
+
+    for label in ("placement", "global"):
+        print(f"\nnets that add most data delay over these paths, extraction over {label} estimate, summed over the paths")
+        print(f"{'delay':>7} {'steps':>5} {'C ext':>8} {'C est':>8} {'routed':>8} {'global':>8} {'Steiner':>8}  net")
+        for name, (delay, steps) in sorted(blame[label].items(), key=lambda item: -item[1][0])[:15]:
+            net = by_name.get(name)
+            if net is None:
+                print(f"{delay:7.3f} {steps:5d} {'':>44}  {name}")
+                continue
+            print(f"{delay:7.3f} {steps:5d} {net['extracted_c']:8.1f} {net[label + '_c']:8.1f} "
+                  f"{net['routed']['total']:8.0f} {net['global']['total']:8.0f} "
+                  f"{steiner_length(net, old):8.0f}  {name}")
 
 
 if __name__ == "__main__":

@@ -4,6 +4,8 @@ set spef [expr {[info exists ::env(WIRE_SPEF)] ? $::env(WIRE_SPEF) : "$build/vie
 set out [expr {[info exists ::env(WIRE_OUT)] ? $::env(WIRE_OUT) : "$build/wire_calibration"}]
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 set helper [file join [file dirname [info script]] wire_calibration.py]
+set endpoint_count [expr {[info exists ::env(WIRE_ENDPOINTS)] ? $::env(WIRE_ENDPOINTS) : 300}]
+set path_count [expr {[info exists ::env(WIRE_PATHS)] ? $::env(WIRE_PATHS) : 100}]
 
 proc fail {message} {
     puts "wire_calibration: FAIL $message"
@@ -16,7 +18,6 @@ source flow/settings.tcl
 set scene [sta::find_scene slow]
 file mkdir $out
 
-# ROUTED DATABASE
 if {![file readable $database]} {
     fail "cannot read the database $database"
 }
@@ -27,6 +28,32 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
     fail "$database holds no block"
 }
+
+# ESTIMATES ONLY
+# With WIRE_ESTIMATES_ONLY set, a database with its tree (cts.odb) is read under both estimates,
+# with the values in force and then with the fitted ones of a run into the same folder.
+if {[info exists ::env(WIRE_ESTIMATES_ONLY)]} {
+    set ::clock_tree_built 1
+    read_constraints
+    source flow/route_common.tcl
+    global_route -congestion_iterations 30 -allow_congestion
+    set value_sets {"values in force" ""}
+    if {[file readable $out/calibrated.tcl]} {
+        lappend value_sets "fitted values" $out/calibrated.tcl
+    }
+    foreach {label file} $value_sets {
+        if {$file ne ""} {
+            source $file
+        }
+        estimate_parasitics -placement
+        report_corners "$label, placement estimate"
+        estimate_parasitics -global_routing
+        report_corners "$label, global routes"
+    }
+    exit
+}
+
+# ROUTED DATABASE
 if {![grt::have_detailed_route $block]} {
     fail "$database has no detailed routing"
 }
@@ -64,6 +91,7 @@ proc record_nets {label} {
 
 # The worst setup endpoints of the extraction, and their slack under each parasitics source.
 proc record_slack {label} {
+    record_paths $label
     set column {}
     foreach pin $::worst_pins {
         lappend column [format "%.4f" [get_property $pin slack_max]]
@@ -126,6 +154,7 @@ proc write_values {file} {
     close $handle
 }
 write_values $out/values_old.txt
+set clock_values [list [expr {1e-9 * [est::wire_clk_resistance $scene]}] [expr {1e6 * [est::wire_clk_capacitance $scene]}]]
 
 # EXTRACTION
 if {![file readable $spef]} {
@@ -146,13 +175,39 @@ if {$annotated < [llength $nets]} {
 puts "wire_calibration: $annotated of [llength $nets] nets annotated from $spef"
 record_nets extracted
 
+# WORST PATHS
+# The worst paths of the extraction are timed again under each estimate through the same pins,
+# so that a difference is one of wires and not of another path becoming the worst.
 set ends {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1] {
-    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1] {
+    lappend ends [list $path_end [get_property $path_end slack]]
 }
+set ends [lrange [lsort -real -index 1 $ends] 0 [expr {$endpoint_count - 1}]]
 set worst_pins {}
-foreach end [lrange [lsort -real -index 1 $ends] 0 49] {
-    lappend worst_pins [lindex $end 0]
+set path_specs {}
+foreach end $ends {
+    set points [get_property [lindex $end 0] points]
+    lappend worst_pins [get_property [lindex $points end] pin]
+    if {[llength $path_specs] >= $path_count} continue
+    set spec {}
+    foreach point [lrange $points 0 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            lappend spec -through $pin
+        }
+    }
+    lappend path_specs [concat $spec -to [get_property [lindex $points end] pin]]
+}
+if {[llength $worst_pins] == 0} {
+    fail "no constrained endpoint in $database"
+}
+
+proc record_paths {label} {
+    set file $::out/paths_$label.json
+    file delete $file
+    foreach spec $::path_specs {
+        report_checks -path_delay max {*}$spec -format json -fields {cap slew} >> $file
+    }
 }
 record_slack extracted
 
@@ -170,11 +225,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.1
+source flow/route_common.tcl
 global_route -congestion_iterations 30 -allow_congestion
 
 utl::redirectFileBegin $out/global_lengths.log
@@ -196,6 +247,87 @@ if {[catch {exec $python $helper fit $out 2>@1} report]} {
     fail "no fit from the tables in $out"
 }
 puts $report
+
+# DELAY FIT
+# The values above fit the capacitance of the nets, and the worst paths still read faster than
+# extracted, because they pass nets that detour round the macro rows. Each estimate's
+# capacitance then takes one common factor, which makes the mean slack difference over the
+# worst endpoints zero. Resistance keeps its fit. The clock values stay as they were: the tree is
+# balanced on them, and their fit moved the launch clock of the worst paths further from the
+# extraction (0.110 to 0.134 ns early on the build of the current flow).
+source $out/calibrated.tcl
+lassign $clock_values resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+set tech [ord::get_db_tech]
+set layer_values {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set db_layer [$tech findLayer $layer]
+    lappend layer_values $layer [expr {1e-9 * [est::layer_resistance $db_layer $scene]}] \
+        [expr {1e6 * [est::layer_capacitance $db_layer $scene]}]
+}
+set signal_values [list [expr {1e-9 * [est::wire_signal_resistance $scene]}] \
+    [expr {1e6 * [est::wire_signal_capacitance $scene]}]]
+
+proc mean_difference {} {
+    set sum 0.0
+    foreach pin $::worst_pins extracted $::slack_columns(extracted) {
+        set sum [expr {$sum + [get_property $pin slack_max] - $extracted}]
+    }
+    return [expr {$sum / [llength $::worst_pins]}]
+}
+
+proc apply_factor {source factor} {
+    if {$source eq "placement"} {
+        lassign $::signal_values resistance capacitance
+        set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    } else {
+        foreach {layer resistance capacitance} $::layer_values {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+    }
+    estimate_parasitics -$source
+    return [mean_difference]
+}
+
+# Secant steps from factors 1.0 and 1.1.
+foreach source {placement global_routing} {
+    set low 1.0
+    set low_error [apply_factor $source $low]
+    set high 1.1
+    set high_error [apply_factor $source $high]
+    set first_error $low_error
+    for {set step 0} {$step < 4 && abs($high_error) > 0.005} {incr step} {
+        if {$high_error == $low_error} {
+            fail "the $source estimate's slack does not follow its capacitance"
+        }
+        set next [expr {$high - $high_error * ($high - $low) / ($high_error - $low_error)}]
+        set low $high
+        set low_error $high_error
+        set high $next
+        set high_error [apply_factor $source $high]
+    }
+    if {abs($high_error) > 0.005 || $high < 0.5 || $high > 2.0} {
+        fail "no factor for the $source estimate (last $high, mean difference $high_error ns)"
+    }
+    set factor($source) $high
+    puts [format "wire_calibration: %s estimate, capacitance times %.4f, mean slack difference over %d endpoints %.3f to %.3f ns" \
+        $source $high [llength $worst_pins] $first_error $high_error]
+}
+
+# FITTED VALUES
+# The placement factor acts on set_wire_rc -signal, the global-route one on every layer.
+set handle [open $out/calibrated.tcl w]
+foreach {layer resistance capacitance} $layer_values {
+    puts $handle [format "set_layer_rc -layer %s -resistance %.5E -capacitance %.5E" $layer $resistance \
+        [expr {$capacitance * $factor(global_routing)}]]
+}
+foreach via {Via1 Via2 Via3 Via4} {
+    puts $handle [format "set_layer_rc -via %s -resistance %.5E" $via [expr {1e-3 * [[$tech findLayer $via] getResistance]}]]
+}
+lassign $signal_values resistance capacitance
+puts $handle [format "set_wire_rc -signal -resistance %.5E -capacitance %.5E" $resistance [expr {$capacitance * $factor(placement)}]]
+puts $handle [format "set_wire_rc -clock -resistance %.5E -capacitance %.5E" {*}$clock_values]
+close $handle
 
 # ESTIMATES WITH THE FITTED VALUES
 source $out/calibrated.tcl
