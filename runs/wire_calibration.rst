@@ -121,15 +121,15 @@ placement, new         -0.994   0.000   0.181  0.364  0.945
 The 100 worst extracted paths through their own pins, estimate less extraction in ns (mean and
 standard deviation):
 
-=================  =============  =============  =============  =============
-part               placement,     placement,     global,        global,
-                   old            new            old            new
-=================  =============  =============  =============  =============
-slack              0.238 (0.239)  0.071 (0.237)  0.208 (0.171)  0.110 (0.165)
-later launch       0.110 (0.044)  0.108 (0.044)  -0.203 (0.059) -0.189 (0.056)
-earlier capture    -0.035 (0.051) -0.033 (0.051) 0.253 (0.058)  0.240 (0.056)
-more data delay    0.162 (0.230)  -0.004 (0.228) 0.154 (0.208)  0.056 (0.194)
-=================  =============  =============  =============  =============
+=================  ===============  ===============  ===============  ===============
+part               placement,       placement,       global,          global,
+                   old              new              old              new
+=================  ===============  ===============  ===============  ===============
+slack              0.238 (0.239)    0.071 (0.237)    0.208 (0.171)    0.110 (0.165)
+later launch       0.110 (0.044)    0.108 (0.044)    -0.203 (0.059)   -0.189 (0.056)
+earlier capture    -0.035 (0.051)   -0.033 (0.051)   0.253 (0.058)    0.240 (0.056)
+more data delay    0.162 (0.230)    -0.004 (0.228)   0.154 (0.208)    0.056 (0.194)
+=================  ===============  ===============  ===============  ===============
 
 The data delay that the placement estimate misses lies in a few nets whose routes are three to
 four times their Steiner length. Summed over the 100 paths, the largest are:
