@@ -1,7 +1,7 @@
 set build $::env(BUILD)
 set database [expr {[info exists ::env(AUDIT_DB)] ? $::env(AUDIT_DB) : "$build/global_place.odb"}]
 set out [expr {[info exists ::env(AUDIT_OUT)] ? $::env(AUDIT_OUT) : "$build/cone_audit.txt"}]
-set margin [expr {[info exists ::env(AUDIT_MARGIN)] ? $::env(AUDIT_MARGIN) : 1.0}]
+set margin [expr {[info exists ::env(AUDIT_MARGIN)] ? $::env(AUDIT_MARGIN) : 1.5}]
 
 proc fail {message} {
     puts "cone_audit: FAIL $message"
