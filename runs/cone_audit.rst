@@ -53,7 +53,10 @@ what the ECO round loses later, since the ECO revision must also meet setup.
 - The audit uses ideal clocks, while every later reading has the tree. On the tree of the clean
   build, the placement estimate reads the 300 worst endpoints 0.313 ns worse on average with the
   propagated clocks than with ideal ones, and 0.359 ns at the 95th percentile, from the skew
-  between taps and the derating of the clock paths that they do not share.
+  between taps and the derating of the clock paths that they do not share. This was read in a
+  scratch session on ``cts.odb`` with the former wire values (both corners loaded, the 300
+  worst endpoints with the tree, then the same endpoints with the clocks set ideal), and no
+  script of the repository repeats it.
 
 =================================================  =======================  =====
 term                                               measured in              ns
