@@ -679,6 +679,112 @@ set ::clock_tree_built 1
 read_constraints
 clock_wires
 estimate_parasitics -placement
+
+# CLOCK PATHS OF THE WORST PATHS
+# For each of the worst setup paths at the slow corner, the cells and the delay of the launch and
+# capture clock paths below the last cell that the two share. Derates act on that part only.
+proc clock_path {sink} {
+    set path {}
+    set net [$sink getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set path [linsert $path 0 $driver]
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc clock_pin {inst} {
+    foreach name {CLK A_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc report_common_depth {label count} {
+    # Pin arrivals are read after the path search, which they can invalidate.
+    set ends {}
+    foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [list [sta::sta_to_db_pin [get_property $path_end startpoint]] [sta::sta_to_db_pin [get_property $path_end endpoint]]]
+    }
+    set figures {launch_cells {} launch_ns {} capture_cells {} capture_ns {} skew_ns {}}
+    set worst ""
+    foreach pair [lrange $ends 0 [expr {$count - 1}]] {
+        lassign $pair start end
+        if {$start eq "NULL" || $end eq "NULL"} continue
+        set launch [clock_pin [$start getInst]]
+        set capture [clock_pin [$end getInst]]
+        if {$launch eq "" || $capture eq ""} continue
+        set launch_path [clock_path $launch]
+        set capture_path [clock_path $capture]
+        set shared 0
+        while {$shared < min([llength $launch_path], [llength $capture_path])
+               && [lindex $launch_path $shared] eq [lindex $capture_path $shared]} {
+            incr shared
+        }
+        if {$shared == 0} continue
+        set common [lindex $launch_path [expr {$shared - 1}]]
+        dict lappend figures launch_cells [expr {[llength $launch_path] - $shared}]
+        dict lappend figures capture_cells [expr {[llength $capture_path] - $shared}]
+        dict lappend figures launch_ns [expr {[arrival $launch] - [arrival $common]}]
+        dict lappend figures capture_ns [expr {[arrival $capture] - [arrival $common]}]
+        dict lappend figures skew_ns [expr {[arrival $launch] - [arrival $capture]}]
+        if {$worst eq ""} {
+            set worst [format "%s to %s, below %s: launch %d cells %.3f ns, capture %d cells %.3f ns" \
+                [pin_name $launch] [pin_name $capture] [[$common getInst] getName] \
+                {*}[lmap key {launch_cells launch_ns capture_cells capture_ns} {lindex [dict get $figures $key] end}]]
+        }
+    }
+    set measured [llength [dict get $figures skew_ns]]
+    if {$measured == 0} {
+        utl::error CTS 911 "no path between registers among the worst $count to measure the clock paths of"
+    }
+    puts [format "cts: %s, non-common clock path of the worst %d setup paths (%d between registers):" $label $count $measured]
+    foreach side {launch capture} {
+        set cells [dict get $figures ${side}_cells]
+        set delays [dict get $figures ${side}_ns]
+        puts [format "cts:   %-7s %.1f cells %.3f ns mean, %d cells %.3f ns most" $side \
+            [mean $cells] [mean $delays] [tcl::mathfunc::max {*}$cells] [tcl::mathfunc::max {*}$delays]]
+    }
+    set skews [dict get $figures skew_ns]
+    puts [format "cts:   launch after capture %.3f ns mean, %.3f to %.3f ns" [mean $skews] \
+        [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+    puts "cts:   worst $worst"
+}
+
+# Setup slack of each clock gate's enable against its clock, and the registers' mean arrival.
+proc report_gate_enables {label} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::clock_gate_masters} continue
+        set slack [get_property [sta::find_pin [pin_name [$inst findITerm GATE]]] slack_max]
+        set registers [unit_sinks [$inst findITerm CLK]]
+        puts [format "cts: %s, enable %-50s slack %7.3f ns, clock %.3f ns, registers %.3f ns" $label [$inst getName] \
+            $slack [arrival [$inst findITerm CLK]] [mean_arrival $registers]]
+    }
+}
+
+report_common_depth "before repair" 100
+report_gate_enables "before repair"
+
 # Setup is repaired by sizing, pin swaps and cloning, without new buffers. With buffering the
 # repair built chains of buf_1 (127 cells in chains of four or more on the tree of
 # rtl_store_miss). Two trials on one placement and tree read -0.813 ns and TNS 42.7 at the slow
@@ -696,6 +802,8 @@ foreach corner {slow fast} {
         [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
         [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
+report_common_depth "after repair" 100
+report_gate_enables "after repair"
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_drv.rpt
 
