@@ -523,6 +523,7 @@ proc pad_branch {input sinks target} {
 report_checks -path_delay max > /dev/null
 set unit_sinks {}
 set unit_pads {}
+set unit_means {}
 set latest 0.0
 foreach input $balance_inputs {
     set sinks [unit_sinks $input]
@@ -530,6 +531,13 @@ foreach input $balance_inputs {
     dict set unit_sinks $input $sinks
     dict set unit_pads $input {}
     set latest [expr {max($latest, [mean_arrival $sinks])}]
+    lappend unit_means [list [mean_arrival $sinks] [[$input getInst] getName]]
+}
+set unit_means [lsort -real -index 0 $unit_means]
+puts [format "cts: subtrees' mean arrivals before the balance %.3f to %.3f ns, median %.3f ns" [lindex $unit_means 0 0] \
+    [lindex $unit_means end 0] [lindex $unit_means [expr {[llength $unit_means] / 2}] 0]]
+foreach unit [lrange [lreverse $unit_means] 0 3] {
+    puts [format "cts:   %.3f ns below %s" {*}$unit]
 }
 set step 0.1
 set unit_before {}
@@ -578,6 +586,77 @@ dict for {input pads} $unit_pads {
 }
 puts [format "cts: %d subtrees balanced to %.3f ns with %d pad buffers of %.3f ns" \
     [dict size $unit_sinks] $latest $pad_count $step]
+
+# SHARED PADS
+# The balance pads each subtree on its own, so registers under one tap passed up to nine pads
+# of their own, and the derates acted on all of them. Pads that every subtree below a buffer
+# carries move above that buffer, from the gate drivers and taps up to the trunks, where the
+# registers below share them. Below a clock gate they move above the gate, so that its clock
+# comes later and its enable has that much more time.
+proc is_pad {inst} {
+    return [expr {[[$inst getMaster] getName] eq $::pad_buffer && [string match "*_pad*" [$inst getName]]}]
+}
+
+# Each load of the driver's output as {input pads}: the first cell that is not a private pad
+# and the pads in front of it.
+proc pad_chains {driver output} {
+    set chains {}
+    foreach iterm [loads [[$driver findITerm $output] getNet]] {
+        set pads {}
+        while {[is_pad [$iterm getInst]]} {
+            set next [loads [[[$iterm getInst] findITerm X] getNet]]
+            if {[llength $next] != 1} break
+            lappend pads [$iterm getInst]
+            set iterm [lindex $next 0]
+        }
+        lappend chains [list $iterm $pads]
+    }
+    return $chains
+}
+
+proc remove_pads {pads} {
+    set names [lmap pad $pads {$pad getName}]
+    if {![llength $names]} return
+    set before [llength [[ord::get_db_block] getInsts]]
+    remove_buffers {*}$names
+    if {[llength [[ord::get_db_block] getInsts]] != $before - [llength $names]} {
+        utl::error CTS 912 "removing [llength $names] pads removed other buffers too"
+    }
+}
+
+proc hoist_pads {driver input output} {
+    set chains [pad_chains $driver $output]
+    set shared [tcl::mathfunc::min {*}[lmap chain $chains {llength [lindex $chain 1]}]]
+    if {$shared == 0} {
+        return 0
+    }
+    remove_pads [concat {*}[lmap chain $chains {lrange [lindex $chain 1] 0 [expr {$shared - 1}]}]]
+    set input_pin [$driver findITerm $input]
+    for {set i 0} {$i < $shared} {incr i} {
+        lassign [pin_location $input_pin] x y
+        add_buffer $::pad_buffer [[$input_pin getNet] getName] [list $input_pin] [list [expr {$x - 4}] $y] clk_shared_pad
+    }
+    return [expr {$shared * ([llength $chains] - 1)}]
+}
+
+set hoisted 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} continue
+    set driver [[lindex [pad_chains $inst GCLK] 0 0] getInst]
+    incr hoisted [hoist_pads $driver A X]
+    incr hoisted [hoist_pads $inst CLK GCLK]
+}
+set register_branches [concat $fixed_buffers $branch_buffers \
+    [lmap inst $register_trunks {expr {[string match "clk_trunk_gates_*" [$inst getName]] ? [continue] : $inst}}]]
+foreach inst $register_branches {
+    incr hoisted [hoist_pads $inst A X]
+}
+estimate_parasitics -placement
+set shared_latest 0.0
+dict for {input sinks} $unit_sinks {
+    set shared_latest [expr {max($shared_latest, [mean_arrival $sinks])}]
+}
+puts [format "cts: %d pads fewer once shared, latest subtree mean %.3f ns" $hoisted $shared_latest]
 
 # LEAF BALANCE
 # The balance above evens out the subtrees' means, but inside one subtree the leaves still
