@@ -748,9 +748,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-estimate_parasitics -placement
-report_clock_latency -include_internal_latency > $build/cts_latency.rpt
-report_clock_skew > $build/cts_skew.rpt
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again with the tree in place.
@@ -860,6 +857,135 @@ proc report_gate_enables {label} {
             $slack [arrival [$inst findITerm CLK]] [mean_arrival $registers]]
     }
 }
+
+# USEFUL SKEW
+# A clock gate or a leaf whose registers miss setup as captures while their outputs have slack
+# is padded later, and one whose outputs miss while their inputs have slack loses pads of its
+# own, by half the difference and at most three pads. A gate's enable counts as a capture.
+# Hold at the fast corner (a pad there takes about 0.6 of its slow delay) and the port skew
+# window, kept to 0.25 ns of the registers' mean, bound the shift. No register is moved past
+# 2.75 ns: the routed tree of run route_firm_tree read 2.717 ns where its estimate here read
+# 2.575 ns, and the specification's insertion limit is 3.0 ns.
+proc pin_slacks {inst clock} {
+    set slacks {capture 1e9 launch 1e9 capture_hold 1e9 launch_hold 1e9}
+    foreach iterm [$inst getITerms] {
+        if {$iterm eq $clock || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+        set pin [sta::find_pin [pin_name $iterm]]
+        set side [expr {[$iterm isOutputSignal] ? "launch" : "capture"}]
+        foreach {key property} [list $side slack_max ${side}_hold slack_min] {
+            set value [get_property $pin $property]
+            if {[string is double -strict $value] && $value < [dict get $slacks $key]} {
+                dict set slacks $key $value
+            }
+        }
+    }
+    return $slacks
+}
+
+proc own_pads {input} {
+    set pads {}
+    set net [$input getNet]
+    while {1} {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        set upstream [lindex $drivers 0]
+        if {$upstream eq "" || ![is_pad $upstream] || [llength [loads $net]] != 1} break
+        lappend pads $upstream
+        set net [[$upstream findITerm A] getNet]
+    }
+    return $pads
+}
+
+# Returns the pads added (positive) or taken out (negative) in front of the input.
+proc skew_unit {input registers gate_enable} {
+    set slacks {capture 1e9 launch 1e9 capture_hold 1e9 launch_hold 1e9}
+    foreach iterm $registers {
+        dict for {key value} [pin_slacks [$iterm getInst] $iterm] {
+            dict set slacks $key [expr {min($value, [dict get $slacks $key])}]
+        }
+    }
+    if {$gate_enable ne ""} {
+        set pin [sta::find_pin [pin_name $gate_enable]]
+        dict set slacks capture [expr {min([dict get $slacks capture], [get_property $pin slack_max])}]
+        dict set slacks capture_hold [expr {min([dict get $slacks capture_hold], [get_property $pin slack_min])}]
+    }
+    dict with slacks {}
+    set times [lmap iterm $registers {arrival $iterm}]
+    set step $::step
+    set hold_step [expr {$::fast_pad_ratio * $step}]
+    if {$capture < 0 && $launch - $capture > 2 * $step} {
+        set latest [expr {min($::register_mean + $::skew_window, $::latest_arrival) - [tcl::mathfunc::max {*}$times]}]
+        set count [expr {min(int(min(($launch - $capture) / 2, -$capture) / $step), 3,
+                             int(($capture_hold - 0.05) / $hold_step), int($latest / $step))}]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [pin_location $input] x y
+            add_buffer $::pad_buffer [[$input getNet] getName] [list $input] [list [expr {$x - 4}] $y] clk_skew_pad
+        }
+        return [expr {max($count, 0)}]
+    }
+    if {$launch < 0 && $capture - $launch > 2 * $step} {
+        set pads [own_pads $input]
+        set earliest [expr {[tcl::mathfunc::min {*}$times] - ($::register_mean - $::skew_window)}]
+        set count [expr {min(int(min(($capture - $launch) / 2, -$launch) / $step), [llength $pads],
+                             int(($launch_hold - 0.05) / $hold_step), int($earliest / $step))}]
+        if {$count > 0} {
+            remove_pads [lrange $pads 0 [expr {$count - 1}]]
+            return [expr {-$count}]
+        }
+    }
+    return 0
+}
+
+set register_mean [mean_arrival $all_register_sinks]
+set skew_window 0.25
+set latest_arrival 2.75
+set fast_pad_ratio 0.6
+set skew_counts {gate_later 0 gate_earlier 0 leaf_later 0 leaf_earlier 0}
+proc count_shift {kind shift} {
+    if {$shift > 0} {
+        dict incr ::skew_counts ${kind}_later $shift
+    } elseif {$shift < 0} {
+        dict incr ::skew_counts ${kind}_earlier [expr {-$shift}]
+    }
+}
+
+# Gates first, so that the leaves below them see the gate's shift.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} continue
+    set input [$inst findITerm CLK]
+    count_shift gate [skew_unit $input [unit_sinks $input] [$inst findITerm GATE]]
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "clk_tree_*_l0_*" $name] || [string match "*ring_clk*" $name] || [is_pad $inst]} continue
+    set sinks [loads [[$inst findITerm X] getNet]]
+    set registers_only [llength $sinks]
+    foreach iterm $sinks {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master getName] in $clock_gate_masters} {
+            set registers_only 0
+        }
+    }
+    if {$registers_only} {
+        count_shift leaf [skew_unit [$inst findITerm A] $sinks ""]
+    }
+}
+puts [format "cts: useful skew, gates %d pads later and %d earlier, leaves %d pads later and %d earlier" \
+    {*}[dict values $skew_counts]]
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clk_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+read_constraints
+clock_wires
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build/cts_latency.rpt
+report_clock_skew > $build/cts_skew.rpt
+set arrivals [lmap iterm $all_register_sinks {arrival $iterm}]
+puts [format "cts: register arrivals %.3f to %.3f ns, mean %.3f ns after the useful skew" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
 
 report_common_depth "before repair" 100
 report_gate_enables "before repair"
