@@ -408,6 +408,8 @@ foreach inst [$block getInsts] {
 # The subtrees just below each clk root are the units that the balance below pads. A root
 # without a level of its own is padded whole.
 set balance_inputs {}
+set unit_levels {}
+set tap_levels 0
 foreach net $tree_roots {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -425,10 +427,17 @@ foreach net $tree_roots {
     }
     puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers" [$driver getName] [llength $sinks] $levels $count]
     if {$net in $unbalanced_roots} continue
+    if {$driver in $fixed_buffers} {
+        set tap_levels [expr {max($tap_levels, $levels)}]
+    }
     if {$levels == 0} {
         lappend balance_inputs [$driver findITerm A]
+        dict set unit_levels [$driver findITerm A] 0
     } else {
         lappend balance_inputs {*}$top
+        foreach input $top {
+            dict set unit_levels $input $levels
+        }
     }
 }
 
@@ -524,13 +533,20 @@ report_checks -path_delay max > /dev/null
 set unit_sinks {}
 set unit_pads {}
 set unit_means {}
+set late_units {}
 set latest 0.0
+set late_latest 0.0
 foreach input $balance_inputs {
     set sinks [unit_sinks $input]
     if {![llength $sinks]} continue
     dict set unit_sinks $input $sinks
     dict set unit_pads $input {}
-    set latest [expr {max($latest, [mean_arrival $sinks])}]
+    if {[dict get $unit_levels $input] <= $tap_levels} {
+        set latest [expr {max($latest, [mean_arrival $sinks])}]
+    } else {
+        set late_latest [expr {max($late_latest, [mean_arrival $sinks])}]
+        lappend late_units [format "%s %.3f ns" [[$input getInst] getName] [mean_arrival $sinks]]
+    }
     lappend unit_means [list [mean_arrival $sinks] [[$input getInst] getName]]
 }
 set unit_means [lsort -real -index 0 $unit_means]
@@ -539,6 +555,7 @@ puts [format "cts: subtrees' mean arrivals before the balance %.3f to %.3f ns, m
 foreach unit [lrange [lreverse $unit_means] 0 3] {
     puts [format "cts:   %.3f ns below %s" {*}$unit]
 }
+puts "cts: left late, below trees deeper than the taps': [join $late_units {, }]"
 set step 0.1
 set unit_before {}
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -546,7 +563,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set inserted 0
     dict for {input sinks} $unit_sinks {
         set mean [mean_arrival $sinks]
-        set count [expr {int(round(($latest - $mean) / $step))}]
+        set target [expr {[dict get $unit_levels $input] <= $tap_levels ? $latest : $late_latest}]
+        set count [expr {int(round(($target - $mean) / $step))}]
         set pads [dict get $unit_pads $input]
         if {$count > 0} {
             for {set i 0} {$i < $count} {incr i} {
