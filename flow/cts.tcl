@@ -529,6 +529,9 @@ proc pad_branch {input sinks target} {
 # Subtrees differ in depth and wire. Those whose sinks arrive early on average are padded to
 # the latest: the first pass counts a pad as 0.1 ns, the later ones correct by the delay that
 # the pads really added.
+# Gate trees a level deeper than any tap's are balanced only among themselves and stay later.
+# The two wide store pipe stages are such trees, and padding every other subtree to them put
+# 0.33 ns more on every register and its non-common clock path.
 report_checks -path_delay max > /dev/null
 set unit_sinks {}
 set unit_pads {}
