@@ -885,8 +885,8 @@ proc report_gate_enables {label} {
 # own, by half the difference and at most three pads. A gate's enable counts as a capture.
 # Hold at the fast corner (a pad there takes about 0.6 of its slow delay) and the port skew
 # window, kept to 0.25 ns of the registers' mean, bound the shift. No register is moved past
-# 2.75 ns: the routed tree of run route_firm_tree read 2.717 ns where its estimate here read
-# 2.575 ns, and the specification's insertion limit is 3.0 ns.
+# 2.75 ns, since the routed tree of run route_firm_tree read 2.717 ns where its estimate here
+# read 2.575 ns, and the specification's insertion limit is 3.0 ns.
 proc pin_slacks {inst clock} {
     set slacks {capture 1e9 launch 1e9 capture_hold 1e9 launch_hold 1e9}
     foreach iterm [$inst getITerms] {
