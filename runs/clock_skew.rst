@@ -4,9 +4,9 @@ Clock skew between taps and the clock gates' enables
 The tree of ``flow/cts.tcl`` hangs every register on a tap in its band or channel, and each clock
 gate on a gate trunk near the middle of the spine. The balance step then pads every subtree below a
 tap or a gate driver with ``sg13g2_buf_2`` cells until its mean arrival reaches that of the latest
-subtree, and pads early leaves once more. All figures below are the tree stage's own lines at the
-slow corner on placement estimates, from the placement of a clean-checkout build of b55ffca, with 3
-threads.
+subtree, and pads early leaves once more. The figures below are the tree stage's own lines on
+placement estimates, at the slow corner unless a corner is named. Every run started from the
+placement of a clean-checkout build of b55ffca and ran with 3 threads.
 
 Cause
 -----
@@ -48,7 +48,7 @@ Changes
 -------
 
 Each change is one commit, measured by a tree stage run of its own on the same placement. A last
-run of the head, whose only change is a comment, printed the same lines as ed900f5.
+run of the head, which changes only comments after ed900f5, printed the same lines as ed900f5.
 
 - cdb6adb: the tree stage prints the non-common clock path of the worst 100 setup paths and every
   clock gate's enable slack, before and after its repair. A run in which no register-to-register
@@ -60,8 +60,9 @@ run of the head, whose only change is a comment, printed the same lines as ed900
   slack gets up to three pads, by half the difference. A leaf whose outputs miss while its inputs
   have slack loses pads of its own. Clock gates are judged first in the same way, with the enable
   as a capture. Each shift is bounded by hold at the fast corner, by 0.25 ns from the registers'
-  mean (the port window) and by a latest arrival of 2.75 ns, which kept the routed insertion of
-  route_firm_tree (2.717 ns where its estimate read 2.575 ns) under the specification's 3.0 ns.
+  mean (the port window) and by a latest arrival of 2.75 ns. The routed tree of route_firm_tree
+  read 2.717 ns where its estimate read 2.575 ns, so that bound should keep the routed insertion
+  delay under the specification's 3.0 ns.
 - ed900f5, late group: gate trees a level deeper than any tap's tree are balanced only among
   themselves and stay later. The rest balance to 2.030 ns instead of 2.363 ns. The macro offset
   follows the lower register mean.
@@ -69,33 +70,35 @@ run of the head, whose only change is a comment, printed the same lines as ed900
 Results
 -------
 
-=============================================  ==============  ==============  ==============  ==============
-tree stage, slow corner, estimate              cdb6adb         274e770         2900ed2         ed900f5
-                                               (as b55ffca)    shared pads     useful skew     late group
-=============================================  ==============  ==============  ==============  ==============
-repair opens, WNS (ns)                         -2.452          -1.658          -1.658          -1.609
-repair opens, endpoint TNS (ns), endpoints     -451.4, 1192    -291.5, 1078    -252.0, 992     -226.0, 941
-stage ends, setup WNS (ns)                     -0.779          -0.661          -0.673          -0.633
-stage ends, setup TNS (ns)                     -46.9           -24.9           -12.6           -10.0
-failing endpoints after repair                 293             255             145             108
-hold WNS at fast (ns), hold buffers            +0.030, 184     +0.029, 199     +0.029, 173     +0.030, 287
-registers' mean arrival (ns)                   2.389           2.397           2.452           2.139
-register arrivals (ns)                         2.333 to 2.485  2.340 to 2.466  2.318 to 2.718  1.954 to 2.507
-macros' mean arrival, offset (ns)              1.628, 0.761    1.614, 0.783    1.614, 0.783    1.308, 0.800
-pad cells in the tree                          945             458             578             559
-non-common, launch, before repair              12.9, 2.217     12.1, 2.149     12.1, 2.147     8.9, 1.814
-(cells, ns, mean of the worst 100)
-non-common, capture, before repair             9.6, 2.132      9.6, 2.152      9.9, 2.186      6.8, 1.864
-launch after capture, mean (ns)                +0.085          -0.003          -0.039          -0.050
-non-common, launch / capture, after repair     12.9, 2.238 /   12.1, 2.172 /   12.0, 2.163 /   8.8, 1.829 /
-                                               11.8, 2.203     11.7, 2.199     12.6, 2.265     9.3, 1.927
-entry gate 0 / 1 enable, before repair (ns)    -1.856 / -2.452 -1.139 / -1.658 -1.139 / -1.658 -1.202 / -1.609
-entry gate 0 / 1 enable, after repair (ns)     +0.252 / -0.271 +0.182 / -0.155 +0.163 / -0.281 +0.104 / -0.227
-=============================================  ==============  ==============  ==============  ==============
+==============================================  =================  =================  =================  =================
+tree stage, slow corner, estimate               cdb6adb            274e770            2900ed2            ed900f5
+                                                (as b55ffca)       shared pads        useful skew        late group
+==============================================  =================  =================  =================  =================
+repair opens, WNS (ns)                          -2.452             -1.658             -1.658             -1.609
+repair opens, TNS of endpoints (ns)             -451.4             -291.5             -252.0             -226.0
+repair opens, failing endpoints                 1192               1078               992                941
+stage ends, setup WNS (ns)                      -0.779             -0.661             -0.673             -0.633
+stage ends, setup TNS (ns)                      -46.9              -24.9              -12.6              -10.0
+stage ends, failing endpoints                   293                255                145                108
+stage ends, hold WNS at fast (ns)               +0.030             +0.029             +0.029             +0.030
+hold buffers                                    184                199                173                287
+registers' mean arrival (ns)                    2.389              2.397              2.452              2.139
+register arrivals (ns)                          2.333 to 2.485     2.340 to 2.466     2.318 to 2.718     1.954 to 2.507
+macros' mean arrival (ns)                       1.628              1.614              1.614              1.308
+pad cells in the tree                           945                458                578                559
+non-common launch, before repair (cells, ns)    12.9, 2.217        12.1, 2.149        12.1, 2.147        8.9, 1.814
+non-common capture, before repair (cells, ns)   9.6, 2.132         9.6, 2.152         9.9, 2.186         6.8, 1.864
+launch after capture, before repair (ns)        +0.085             -0.003             -0.039             -0.050
+non-common launch, after repair (cells, ns)     12.9, 2.238        12.1, 2.172        12.0, 2.163        8.8, 1.829
+non-common capture, after repair (cells, ns)    11.8, 2.203        11.7, 2.199        12.6, 2.265        9.3, 1.927
+entry gate 0 enable, before / after (ns)        -1.856 / +0.252    -1.139 / +0.182    -1.139 / +0.163    -1.202 / +0.104
+entry gate 1 enable, before / after (ns)        -2.452 / -0.271    -1.658 / -0.155    -1.658 / -0.281    -1.609 / -0.227
+==============================================  =================  =================  =================  =================
 
-The pad cells of 274e770 are added up from its log lines. The other pad counts, and the rows
-below, come from a separate openroad session on each tree database that loads one corner at a time
-(slow, typical, fast) with the flow's constraints and estimates:
+The non-common figures are means over the worst 100 setup paths, and the arrivals of 2900ed2 and
+ed900f5 are those after the useful skew. The pad cells of 274e770 are added up from its log lines.
+The other pad counts, and the rows below, come from a separate openroad session on each tree
+database that loads one corner at a time with the flow's constraints and estimates:
 
 =============================================  =====================  =====================  =====================
 per corner, slow / typical / fast              cdb6adb                2900ed2                ed900f5
@@ -139,8 +142,8 @@ What is left
   Read after the repair, the entry registers of gate 1 have 0.10 ns of setup slack at their
   outputs and 0.02 ns of hold slack at their inputs, so the whole group cannot move later. The
   rest of the deficit is the enable's logic from ``u_store_queue.entry_full[0]``, which needs the
-  RTL. The victim and both bypass gates, which
-  missed or had under 0.15 ns, now pass by 0.6 to 0.8 ns.
+  RTL. The victim and both bypass gates, which missed or had under 0.15 ns, now pass by 0.6 to
+  0.8 ns.
 - The worst 100 paths still share only the root, since the store queue and the fill unit's
   compares sit under different trunks. Only a lower insertion delay shortens their non-common path.
   We did not assign registers to taps by the cones they share.
