@@ -408,6 +408,8 @@ foreach inst [$block getInsts] {
 # The subtrees just below each clk root are the units that the balance below pads. A root
 # without a level of its own is padded whole.
 set balance_inputs {}
+set unit_levels {}
+set tap_levels 0
 foreach net $tree_roots {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -425,10 +427,17 @@ foreach net $tree_roots {
     }
     puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers" [$driver getName] [llength $sinks] $levels $count]
     if {$net in $unbalanced_roots} continue
+    if {$driver in $fixed_buffers} {
+        set tap_levels [expr {max($tap_levels, $levels)}]
+    }
     if {$levels == 0} {
         lappend balance_inputs [$driver findITerm A]
+        dict set unit_levels [$driver findITerm A] 0
     } else {
         lappend balance_inputs {*}$top
+        foreach input $top {
+            dict set unit_levels $input $levels
+        }
     }
 }
 
@@ -520,17 +529,36 @@ proc pad_branch {input sinks target} {
 # Subtrees differ in depth and wire. Those whose sinks arrive early on average are padded to
 # the latest: the first pass counts a pad as 0.1 ns, the later ones correct by the delay that
 # the pads really added.
+# Gate trees a level deeper than any tap's are balanced only among themselves and stay later.
+# The two wide store pipe stages are such trees, and padding every other subtree to them put
+# 0.33 ns more on every register and its non-common clock path.
 report_checks -path_delay max > /dev/null
 set unit_sinks {}
 set unit_pads {}
+set unit_means {}
+set late_units {}
 set latest 0.0
+set late_latest 0.0
 foreach input $balance_inputs {
     set sinks [unit_sinks $input]
     if {![llength $sinks]} continue
     dict set unit_sinks $input $sinks
     dict set unit_pads $input {}
-    set latest [expr {max($latest, [mean_arrival $sinks])}]
+    if {[dict get $unit_levels $input] <= $tap_levels} {
+        set latest [expr {max($latest, [mean_arrival $sinks])}]
+    } else {
+        set late_latest [expr {max($late_latest, [mean_arrival $sinks])}]
+        lappend late_units [format "%s %.3f ns" [[$input getInst] getName] [mean_arrival $sinks]]
+    }
+    lappend unit_means [list [mean_arrival $sinks] [[$input getInst] getName]]
 }
+set unit_means [lsort -real -index 0 $unit_means]
+puts [format "cts: subtrees' mean arrivals before the balance %.3f to %.3f ns, median %.3f ns" [lindex $unit_means 0 0] \
+    [lindex $unit_means end 0] [lindex $unit_means [expr {[llength $unit_means] / 2}] 0]]
+foreach unit [lrange [lreverse $unit_means] 0 3] {
+    puts [format "cts:   %.3f ns below %s" {*}$unit]
+}
+puts "cts: left late, below trees deeper than the taps': [join $late_units {, }]"
 set step 0.1
 set unit_before {}
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -538,7 +566,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set inserted 0
     dict for {input sinks} $unit_sinks {
         set mean [mean_arrival $sinks]
-        set count [expr {int(round(($latest - $mean) / $step))}]
+        set target [expr {[dict get $unit_levels $input] <= $tap_levels ? $latest : $late_latest}]
+        set count [expr {int(round(($target - $mean) / $step))}]
         set pads [dict get $unit_pads $input]
         if {$count > 0} {
             for {set i 0} {$i < $count} {incr i} {
@@ -578,6 +607,77 @@ dict for {input pads} $unit_pads {
 }
 puts [format "cts: %d subtrees balanced to %.3f ns with %d pad buffers of %.3f ns" \
     [dict size $unit_sinks] $latest $pad_count $step]
+
+# SHARED PADS
+# The balance pads each subtree on its own, so registers under one tap passed up to nine pads
+# of their own, and the derates acted on all of them. Pads that every subtree below a buffer
+# carries move above that buffer, from the gate drivers and taps up to the trunks, where the
+# registers below share them. Below a clock gate they move above the gate, so that its clock
+# comes later and its enable has that much more time.
+proc is_pad {inst} {
+    return [expr {[[$inst getMaster] getName] eq $::pad_buffer && [string match "*_pad*" [$inst getName]]}]
+}
+
+# Each load of the driver's output as {input pads}: the first cell that is not a private pad
+# and the pads in front of it.
+proc pad_chains {driver output} {
+    set chains {}
+    foreach iterm [loads [[$driver findITerm $output] getNet]] {
+        set pads {}
+        while {[is_pad [$iterm getInst]]} {
+            set next [loads [[[$iterm getInst] findITerm X] getNet]]
+            if {[llength $next] != 1} break
+            lappend pads [$iterm getInst]
+            set iterm [lindex $next 0]
+        }
+        lappend chains [list $iterm $pads]
+    }
+    return $chains
+}
+
+proc remove_pads {pads} {
+    set names [lmap pad $pads {$pad getName}]
+    if {![llength $names]} return
+    set before [llength [[ord::get_db_block] getInsts]]
+    remove_buffers {*}$names
+    if {[llength [[ord::get_db_block] getInsts]] != $before - [llength $names]} {
+        utl::error CTS 912 "removing [llength $names] pads removed other buffers too"
+    }
+}
+
+proc hoist_pads {driver input output} {
+    set chains [pad_chains $driver $output]
+    set shared [tcl::mathfunc::min {*}[lmap chain $chains {llength [lindex $chain 1]}]]
+    if {$shared == 0} {
+        return 0
+    }
+    remove_pads [concat {*}[lmap chain $chains {lrange [lindex $chain 1] 0 [expr {$shared - 1}]}]]
+    set input_pin [$driver findITerm $input]
+    for {set i 0} {$i < $shared} {incr i} {
+        lassign [pin_location $input_pin] x y
+        add_buffer $::pad_buffer [[$input_pin getNet] getName] [list $input_pin] [list [expr {$x - 4}] $y] clk_shared_pad
+    }
+    return [expr {$shared * ([llength $chains] - 1)}]
+}
+
+set hoisted 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} continue
+    set driver [[lindex [pad_chains $inst GCLK] 0 0] getInst]
+    incr hoisted [hoist_pads $driver A X]
+    incr hoisted [hoist_pads $inst CLK GCLK]
+}
+set register_branches [concat $fixed_buffers $branch_buffers \
+    [lmap inst $register_trunks {expr {[string match "clk_trunk_gates_*" [$inst getName]] ? [continue] : $inst}}]]
+foreach inst $register_branches {
+    incr hoisted [hoist_pads $inst A X]
+}
+estimate_parasitics -placement
+set shared_latest 0.0
+dict for {input sinks} $unit_sinks {
+    set shared_latest [expr {max($shared_latest, [mean_arrival $sinks])}]
+}
+puts [format "cts: %d pads fewer once shared, latest subtree mean %.3f ns" $hoisted $shared_latest]
 
 # LEAF BALANCE
 # The balance above evens out the subtrees' means, but inside one subtree the leaves still
@@ -669,9 +769,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-estimate_parasitics -placement
-report_clock_latency -include_internal_latency > $build/cts_latency.rpt
-report_clock_skew > $build/cts_skew.rpt
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again with the tree in place.
@@ -679,6 +776,241 @@ set ::clock_tree_built 1
 read_constraints
 clock_wires
 estimate_parasitics -placement
+
+# CLOCK PATHS OF THE WORST PATHS
+# For each of the worst setup paths at the slow corner, the cells and the delay of the launch and
+# capture clock paths below the last cell that the two share. Derates act on that part only.
+proc clock_path {sink} {
+    set path {}
+    set net [$sink getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set path [linsert $path 0 $driver]
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc clock_pin {inst} {
+    foreach name {CLK A_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc report_common_depth {label count} {
+    # Pin arrivals are read after the path search, which they can invalidate.
+    set ends {}
+    foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [list [sta::sta_to_db_pin [get_property $path_end startpoint]] [sta::sta_to_db_pin [get_property $path_end endpoint]]]
+    }
+    set figures {launch_cells {} launch_ns {} capture_cells {} capture_ns {} skew_ns {}}
+    set worst ""
+    foreach pair [lrange $ends 0 [expr {$count - 1}]] {
+        lassign $pair start end
+        if {$start eq "NULL" || $end eq "NULL"} continue
+        set launch [clock_pin [$start getInst]]
+        set capture [clock_pin [$end getInst]]
+        if {$launch eq "" || $capture eq ""} continue
+        set launch_path [clock_path $launch]
+        set capture_path [clock_path $capture]
+        set shared 0
+        while {$shared < min([llength $launch_path], [llength $capture_path])
+               && [lindex $launch_path $shared] eq [lindex $capture_path $shared]} {
+            incr shared
+        }
+        if {$shared == 0} continue
+        set common [lindex $launch_path [expr {$shared - 1}]]
+        dict lappend figures launch_cells [expr {[llength $launch_path] - $shared}]
+        dict lappend figures capture_cells [expr {[llength $capture_path] - $shared}]
+        dict lappend figures launch_ns [expr {[arrival $launch] - [arrival $common]}]
+        dict lappend figures capture_ns [expr {[arrival $capture] - [arrival $common]}]
+        dict lappend figures skew_ns [expr {[arrival $launch] - [arrival $capture]}]
+        if {$worst eq ""} {
+            set worst [format "%s to %s, below %s: launch %d cells %.3f ns, capture %d cells %.3f ns" \
+                [pin_name $launch] [pin_name $capture] [[$common getInst] getName] \
+                {*}[lmap key {launch_cells launch_ns capture_cells capture_ns} {lindex [dict get $figures $key] end}]]
+        }
+    }
+    set measured [llength [dict get $figures skew_ns]]
+    if {$measured == 0} {
+        utl::error CTS 911 "no path between registers among the worst $count to measure the clock paths of"
+    }
+    puts [format "cts: %s, non-common clock path of the worst %d setup paths (%d between registers):" $label $count $measured]
+    foreach side {launch capture} {
+        set cells [dict get $figures ${side}_cells]
+        set delays [dict get $figures ${side}_ns]
+        puts [format "cts:   %-7s %.1f cells %.3f ns mean, %d cells %.3f ns most" $side \
+            [mean $cells] [mean $delays] [tcl::mathfunc::max {*}$cells] [tcl::mathfunc::max {*}$delays]]
+    }
+    set skews [dict get $figures skew_ns]
+    puts [format "cts:   launch after capture %.3f ns mean, %.3f to %.3f ns" [mean $skews] \
+        [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+    puts "cts:   worst $worst"
+}
+
+# Setup slack of each clock gate's enable against its clock, and the registers' mean arrival.
+proc report_gate_enables {label} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::clock_gate_masters} continue
+        set slack [get_property [sta::find_pin [pin_name [$inst findITerm GATE]]] slack_max]
+        set registers [unit_sinks [$inst findITerm CLK]]
+        puts [format "cts: %s, enable %-50s slack %7.3f ns, clock %.3f ns, registers %.3f ns" $label [$inst getName] \
+            $slack [arrival [$inst findITerm CLK]] [mean_arrival $registers]]
+    }
+}
+
+# USEFUL SKEW
+# A clock gate or a leaf whose registers miss setup as captures while their outputs have slack
+# is padded later, and one whose outputs miss while their inputs have slack loses pads of its
+# own, by half the difference and at most three pads. A gate's enable counts as a capture.
+# Hold at the fast corner (a pad there takes about 0.6 of its slow delay) and the port skew
+# window, kept to 0.25 ns of the registers' mean, bound the shift. No register is moved past
+# 2.75 ns, since the routed tree of run route_firm_tree read 2.717 ns where its estimate here
+# read 2.575 ns, and the specification's insertion limit is 3.0 ns.
+proc pin_slacks {inst clock} {
+    set slacks {capture 1e9 launch 1e9 capture_hold 1e9 launch_hold 1e9}
+    foreach iterm [$inst getITerms] {
+        if {$iterm eq $clock || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+        set pin [sta::find_pin [pin_name $iterm]]
+        set side [expr {[$iterm isOutputSignal] ? "launch" : "capture"}]
+        foreach {key property} [list $side slack_max ${side}_hold slack_min] {
+            set value [get_property $pin $property]
+            if {[string is double -strict $value] && $value < [dict get $slacks $key]} {
+                dict set slacks $key $value
+            }
+        }
+    }
+    return $slacks
+}
+
+proc own_pads {input} {
+    set pads {}
+    set net [$input getNet]
+    while {1} {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        set upstream [lindex $drivers 0]
+        if {$upstream eq "" || ![is_pad $upstream] || [llength [loads $net]] != 1} break
+        lappend pads $upstream
+        set net [[$upstream findITerm A] getNet]
+    }
+    return $pads
+}
+
+# Returns the pads added (positive) or taken out (negative) in front of the input.
+proc skew_unit {input registers gate_enable} {
+    set slacks {capture 1e9 launch 1e9 capture_hold 1e9 launch_hold 1e9}
+    foreach iterm $registers {
+        dict for {key value} [pin_slacks [$iterm getInst] $iterm] {
+            dict set slacks $key [expr {min($value, [dict get $slacks $key])}]
+        }
+    }
+    if {$gate_enable ne ""} {
+        set pin [sta::find_pin [pin_name $gate_enable]]
+        dict set slacks capture [expr {min([dict get $slacks capture], [get_property $pin slack_max])}]
+        dict set slacks capture_hold [expr {min([dict get $slacks capture_hold], [get_property $pin slack_min])}]
+    }
+    dict with slacks {}
+    set times [lmap iterm $registers {arrival $iterm}]
+    set step $::step
+    set hold_step [expr {$::fast_pad_ratio * $step}]
+    if {$capture < 0 && $launch - $capture > 2 * $step} {
+        set latest [expr {min($::register_mean + $::skew_window, $::latest_arrival) - [tcl::mathfunc::max {*}$times]}]
+        set count [expr {min(int(min(($launch - $capture) / 2, -$capture) / $step), 3,
+                             int(($capture_hold - 0.05) / $hold_step), int($latest / $step))}]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [pin_location $input] x y
+            add_buffer $::pad_buffer [[$input getNet] getName] [list $input] [list [expr {$x - 4}] $y] clk_skew_pad
+        }
+        return [expr {max($count, 0)}]
+    }
+    if {$launch < 0 && $capture - $launch > 2 * $step} {
+        set pads [own_pads $input]
+        set earliest [expr {[tcl::mathfunc::min {*}$times] - ($::register_mean - $::skew_window)}]
+        set count [expr {min(int(min(($capture - $launch) / 2, -$launch) / $step), [llength $pads],
+                             int(($launch_hold - 0.05) / $hold_step), int($earliest / $step))}]
+        if {$count > 0} {
+            remove_pads [lrange $pads 0 [expr {$count - 1}]]
+            return [expr {-$count}]
+        }
+    }
+    return 0
+}
+
+set register_mean [mean_arrival $all_register_sinks]
+set skew_window 0.25
+set latest_arrival 2.75
+set fast_pad_ratio 0.6
+set skew_counts {gate_later 0 gate_earlier 0 leaf_later 0 leaf_earlier 0}
+proc count_shift {kind shift} {
+    if {$shift > 0} {
+        dict incr ::skew_counts ${kind}_later $shift
+    } elseif {$shift < 0} {
+        dict incr ::skew_counts ${kind}_earlier [expr {-$shift}]
+    }
+}
+
+# Gates first, so that the leaves below them see the gate's shift.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} continue
+    set input [$inst findITerm CLK]
+    count_shift gate [skew_unit $input [unit_sinks $input] [$inst findITerm GATE]]
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "clk_tree_*_l0_*" $name] || [string match "*ring_clk*" $name] || [is_pad $inst]} continue
+    set sinks [loads [[$inst findITerm X] getNet]]
+    set registers_only [llength $sinks]
+    foreach iterm $sinks {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master getName] in $clock_gate_masters} {
+            set registers_only 0
+        }
+    }
+    if {$registers_only} {
+        count_shift leaf [skew_unit [$inst findITerm A] $sinks ""]
+    }
+}
+puts [format "cts: useful skew, gates %d pads later and %d earlier, leaves %d pads later and %d earlier" \
+    {*}[dict values $skew_counts]]
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clk_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+read_constraints
+clock_wires
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build/cts_latency.rpt
+report_clock_skew > $build/cts_skew.rpt
+set arrivals [lmap iterm $all_register_sinks {arrival $iterm}]
+puts [format "cts: register arrivals %.3f to %.3f ns, mean %.3f ns after the useful skew" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+
+report_common_depth "before repair" 100
+report_gate_enables "before repair"
+
 # Setup is repaired by sizing, pin swaps and cloning, without new buffers. With buffering the
 # repair built chains of buf_1 (127 cells in chains of four or more on the tree of
 # rtl_store_miss). Two trials on one placement and tree read -0.813 ns and TNS 42.7 at the slow
@@ -696,6 +1028,8 @@ foreach corner {slow fast} {
         [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
         [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
+report_common_depth "after repair" 100
+report_gate_enables "after repair"
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_drv.rpt
 
