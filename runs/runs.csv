@@ -106,3 +106,10 @@ release_1_0_dcu_eco,c7ea18e,"signoff run --release of dcu_eco from the clean che
 eco_saved_guides,0c84c11*,"trial: the ECO round of route_firm_tree from its legalized database, with the torn nets on guides from a global route without the kept wires (scratch scripts; flow extraction; detailed route 149 min, 0 markers after the antenna rounds)",-1.217,-58.956,,,0,
 place_without_rebuffer,10382e8,placement (ideal clocks; setup repair without the rebuffering move),-0.48,-3.73,,,,1857568
 cts_without_rebuffer,10382e8,clock tree and repair (estimate; tree script unchanged),-0.846,-40.126,0.029,,,
+tree_skew_base,cdb6adb,tree stage on the placement of b55ffca (estimate; same lines as b55ffca),-0.779,-46.936,0.030,,,
+tree_shared_pads,274e770,tree stage on the placement of b55ffca (estimate),-0.661,-24.946,0.029,,,
+tree_useful_skew,2900ed2,tree stage on the placement of b55ffca (estimate),-0.673,-12.632,0.029,,,
+tree_late_group,ed900f5,tree stage on the placement of b55ffca (estimate; head 986fa9e printed the same lines),-0.633,-9.959,0.030,,,
+wire_fit,ddba14f,"fit of the placement and global-route wire estimates to the slow extraction of the clean build of b55ffca (300 worst endpoints: placement mean error 0.155 to 0.000 ns, p95 0.525 to 0.364 ns)",,,,,,
+cone_audit_first,602cf30,"cone audit: global placement of b55ffca after repair_design only, slow, ideal clocks (1,865 endpoints in 87 cones under 1.0 ns)",-2.294,-676.5,,,,
+cone_audit_fitted,7db196a,"cone audit on the placement with the fitted wire values (2,908 endpoints in 141 cones under the 1.5 ns audit margin)",-3.028,,,,,
