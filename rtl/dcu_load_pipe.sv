@@ -59,24 +59,49 @@ module dcu_load_pipe #(
     localparam logic [1:0] STATUS_MISS = 2'b01;
     localparam logic [1:0] STATUS_RETRY = 2'b10;
 
+    // Whether a line is the base line plus one, modulo 2^27, without a carry chain. The bits
+    // in which the two differ must form a run from bit 0 up, and inside the run the line has
+    // a one only at the top of the run. A run over all 27 bits may end in either value,
+    // since the carry out of bit 26 is dropped.
+    function automatic logic follows_line(input logic [26:0] line, input logic [26:0] base);
+        logic [26:0] differ;
+        logic [26:0] run_low;
+        logic [25:0] run_top;
+        differ = line ^ base;
+        run_low[0] = differ[0];
+        for (int bit_index = 1; bit_index < 27; bit_index++) begin
+            run_low[bit_index] = ~differ[bit_index] | differ[bit_index - 1];
+        end
+        for (int bit_index = 0; bit_index < 26; bit_index++) begin
+            run_top[bit_index] = ~differ[bit_index] | (line[bit_index] ^ differ[bit_index + 1]);
+        end
+        return (&run_low) & (&run_top);
+    endfunction
+
     logic              req_valid;
     logic [1:0]        req_needs;
     logic [31:0]       req_addr;
     logic [3:0]        req_size;
     logic              req_cross;
     logic [7:0]        req_even_index;
+    logic              req_index_carry;    // even index wrapped, carry into the tag
+    logic [3:0]        req_tag_ones;       // tag groups of four bits all ones
     logic [4:0]        port_end;
     logic              port_cross;
-    logic [27:0]       req_next_line;
+    logic [18:0]       even_tag_carry;
     logic [4:0]        req_end;
     logic [15:0]       req_first_mask;
     logic [15:0]       req_second_mask;
     logic [1:0][15:0]  req_bank_mask;
-    logic [2:0]        overlap_hit;
+    logic [2:0]        above_equal;        // store's line above the bank bit equals the load's
+    logic [2:0]        above_follows;      // and the load's plus one
+    logic [2:0][1:0]   line_match;
+    logic [2:0][1:0]   byte_match;
 
     logic              ram_valid;
     logic              ram_granted;
-    logic              ram_overlap;
+    logic [2:0][1:0]   ram_line_match;
+    logic [2:0][1:0]   ram_byte_match;
     logic [4:0]        ram_addr;
     logic [3:0]        ram_size;
     logic              ram_cross;
@@ -124,7 +149,11 @@ module dcu_load_pipe #(
     logic [27:0]       out_error_line;
 
     // REQ STAGE
-    // Crossing, the banks needed and the even bank's index are settled here to keep ARB shallow.
+    // Crossing, the banks needed, the end offset and the even bank's index are settled here to
+    // keep ARB shallow. The even index waits only for bit 4, not for the crossing: it is one
+    // more than the set for a load that starts on an odd line and does not cross, which never
+    // asks for the even bank. The carry into the even line's tag is prepared here in groups
+    // of four bits and finished in ARB, since the port leaves no time for a whole add.
     assign port_end = {1'b0, port_addr[3:0]} + {1'b0, port_size};
     assign port_cross = port_end > 5'd15;
 
@@ -143,22 +172,44 @@ module dcu_load_pipe #(
         req_addr <= port_addr;
         req_size <= port_size;
         req_cross <= port_cross;
-        req_even_index <= port_addr[12:5] + {7'h00, port_addr[4] & port_cross};
+        req_even_index <= port_addr[12:5] + {7'h00, port_addr[4]};
+        req_index_carry <= port_addr[4] & (&port_addr[12:5]);
+        req_tag_ones[0] <= &port_addr[16:13];
+        req_tag_ones[1] <= &port_addr[20:17];
+        req_tag_ones[2] <= &port_addr[24:21];
+        req_tag_ones[3] <= &port_addr[28:25];
+        req_end <= port_end;
     end
 
     // ARB STAGE
-    assign req_next_line = req_addr[31:4] + 28'h1;
+    // The even line is the index with its carry into the tag. The odd line never needs an
+    // adder, it is the address's line with bit 4 set.
+    always_comb begin
+        for (int bit_index = 0; bit_index < 19; bit_index++) begin
+            even_tag_carry[bit_index] = req_index_carry;
+            for (int group = 0; group < bit_index / 4; group++) begin
+                even_tag_carry[bit_index] &= req_tag_ones[group];
+            end
+            for (int lower = bit_index - bit_index % 4; lower < bit_index; lower++) begin
+                even_tag_carry[bit_index] &= req_addr[13 + lower];
+            end
+        end
+    end
+
     assign arb_valid = req_valid;
     assign arb_needs = req_needs;
     assign arb_index[0] = req_even_index;
     assign arb_index[1] = req_addr[12:5];
-    assign arb_line[0] = req_addr[4] ? req_next_line : req_addr[31:4];
-    assign arb_line[1] = req_addr[4] ? req_addr[31:4] : req_next_line;
+    assign arb_line[0] = {req_addr[31:13] ^ even_tag_carry, req_even_index, 1'b0};
+    assign arb_line[1] = {req_addr[31:5], 1'b1};
 
+    // OLDER STORE OVERLAP
     // A store accepted before this load that shares a byte with it and cannot reach the
-    // pending store write by ALN
-    assign req_end = {1'b0, req_addr[3:0]} + {1'b0, req_size};
-
+    // pending store write by ALN. The line and byte terms of each store are registered
+    // separately and combined in RAM. Both come from the same cycle, so a store that moves
+    // on at this edge is still judged by one state.
+    // The even bank's line is the load's line, or its next line for a start on an odd line,
+    // and the compare with the next line is made without the carry, which stays off this path.
     always_comb begin
         for (int index = 0; index < 16; index++) begin
             req_first_mask[index] = (index >= int'(req_addr[3:0])) & (req_end[4] | (index <= int'(req_end[3:0])));
@@ -171,9 +222,13 @@ module dcu_load_pipe #(
 
     always_comb begin
         for (int index = 0; index < 3; index++) begin
-            overlap_hit[index] = store_valid[index] &
-                                 ((arb_needs[0] & (store_line[index] == arb_line[0]) & (|(store_be[index] & req_bank_mask[0]))) |
-                                  (arb_needs[1] & (store_line[index] == arb_line[1]) & (|(store_be[index] & req_bank_mask[1]))));
+            above_equal[index] = store_line[index][27:1] == req_addr[31:5];
+            above_follows[index] = follows_line(store_line[index][27:1], req_addr[31:5]);
+            line_match[index][0] = ~store_line[index][0] & (req_addr[4] ? above_follows[index] : above_equal[index]);
+            line_match[index][1] = store_line[index][0] & above_equal[index];
+            for (int bank = 0; bank < 2; bank++) begin
+                byte_match[index][bank] = store_valid[index] & arb_needs[bank] & (|(store_be[index] & req_bank_mask[bank]));
+            end
         end
     end
 
@@ -191,12 +246,13 @@ module dcu_load_pipe #(
 
     always_ff @(posedge clk) begin
         ram_granted <= arb_grant;
-        ram_overlap <= |overlap_hit;
+        ram_line_match <= line_match;
+        ram_byte_match <= byte_match;
         ram_addr <= req_addr[4:0];
         ram_size <= req_size;
         ram_cross <= req_cross;
         sel_granted <= ram_granted;
-        sel_overlap <= ram_overlap;
+        sel_overlap <= |(ram_line_match & ram_byte_match);
         sel_addr <= ram_addr;
         sel_size <= ram_size;
         sel_cross <= ram_cross;
