@@ -144,9 +144,10 @@ module dcu_load_pipe #(
     logic              out_uncorrectable_clean;
     logic              out_uncorrectable_dirty;
     logic              out_error;
-    logic [27:0]       out_repair_line;
-    logic              out_repair_way;
-    logic [27:0]       out_error_line;
+    logic [1:0][27:0]  out_line;
+    logic [1:0]        out_way;
+    logic              out_repair_bank;
+    logic              out_error_bank;
 
     // REQ STAGE
     // Crossing, the banks needed, the end offset and the even bank's index are settled here to
@@ -388,10 +389,13 @@ module dcu_load_pipe #(
         end
     end
 
+    // Both lines and the bank choices are registered, and the line is picked after the
+    // register, so the ECC result drives two flops and not the line's selects.
     always_ff @(posedge clk) begin
-        out_repair_line <= aln_line[repair_bank];
-        out_repair_way <= aln_way[repair_bank];
-        out_error_line <= aln_line[error_bank];
+        out_line <= aln_line;
+        out_way <= aln_way;
+        out_repair_bank <= repair_bank;
+        out_error_bank <= error_bank;
     end
 
     // RESPONSE FLAGS, ONE CYCLE AFTER THE RESPONSE
@@ -406,10 +410,10 @@ module dcu_load_pipe #(
     end
 
     assign repair_request = out_correctable | out_uncorrectable_clean;
-    assign repair_line = out_repair_line;
-    assign repair_way = out_repair_way;
+    assign repair_line = out_line[out_repair_bank];
+    assign repair_way = out_way[out_repair_bank];
     assign event_corrected = out_correctable;
     assign event_uncorrectable = out_uncorrectable_clean | out_uncorrectable_dirty;
-    assign event_line = out_error_line;
+    assign event_line = out_line[out_error_bank];
 
 endmodule
