@@ -111,11 +111,13 @@ module dcu_load_pipe #(
     logic [4:0]        sel_addr;
     logic [3:0]        sel_size;
     logic              sel_cross;
+    logic [1:0]        sel_wanted;
     logic              aln_valid;
     logic              aln_granted;
     logic              aln_overlap;
     logic [4:0]        aln_addr;
     logic              aln_cross;
+    logic [1:0]        aln_wanted;
 
     logic [4:0]        sel_end;
     logic [15:0]       first_mask;
@@ -128,6 +130,7 @@ module dcu_load_pipe #(
     logic [1:0][15:0]  lfb_valid_selected;
     logic [1:0][1:0]   lfb_poison_selected;
     logic [1:0]        line_miss;
+    logic [1:0]        line_alloc;
     logic [1:0]        line_short;
     logic              first_bank;
     logic [1:0]        status;
@@ -238,10 +241,12 @@ module dcu_load_pipe #(
             ram_valid <= 1'b0;
             sel_valid <= 1'b0;
             aln_valid <= 1'b0;
+            aln_wanted <= 2'b00;
         end else begin
             ram_valid <= req_valid;
             sel_valid <= ram_valid;
             aln_valid <= sel_valid;
+            aln_wanted <= sel_wanted;
         end
     end
 
@@ -264,8 +269,11 @@ module dcu_load_pipe #(
     end
 
     // BYTES NEEDED PER BANK
-    // Worked out in SEL and registered, to keep ALN to the status and the aligner.
+    // Worked out in SEL and registered, to keep ALN to the status and the aligner. The banks
+    // of a granted load are registered for the allocation request.
     assign sel_end = {1'b0, sel_addr[3:0]} + {1'b0, sel_size};
+    assign sel_wanted[0] = sel_valid & sel_granted & (~sel_addr[4] | sel_cross);
+    assign sel_wanted[1] = sel_valid & sel_granted & (sel_addr[4] | sel_cross);
 
     always_comb begin
         for (int index = 0; index < 16; index++) begin
@@ -297,6 +305,7 @@ module dcu_load_pipe #(
                 lfb_poison_selected[bank] |= aln_lfb_hit[bank][index] ? lfb_poison[index] : 2'b00;
             end
             line_miss[bank] = needs[bank] & ~aln_hit[bank] & ~(|aln_lfb_hit[bank]);
+            line_alloc[bank] = aln_wanted[bank] & ~aln_hit[bank] & ~(|aln_lfb_hit[bank]);
             line_short[bank] = needs[bank] & ~aln_hit[bank] & (|(bank_mask[bank] & ~lfb_valid_selected[bank]));
         end
     end
@@ -304,8 +313,8 @@ module dcu_load_pipe #(
     // ALN STAGE: STATUS AND ALLOCATION
     // Every missed line is allocated in the same cycle, in address order, or none is.
     assign first_bank = aln_addr[4];
-    assign alloc_request[0] = aln_valid & aln_granted & line_miss[first_bank];
-    assign alloc_request[1] = aln_valid & aln_granted & line_miss[~first_bank];
+    assign alloc_request[0] = line_alloc[first_bank];
+    assign alloc_request[1] = line_alloc[~first_bank];
     assign alloc_bank[0] = first_bank;
     assign alloc_bank[1] = ~first_bank;
 
