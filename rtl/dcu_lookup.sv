@@ -96,6 +96,10 @@ module dcu_lookup #(
     logic                 aln_psw;
     logic                 aln_dirty_entry;
     logic                 aln_from_psw;
+    logic                 aln_check;
+    logic                 check_enable;
+    logic [1:0]           word_correctable;
+    logic [1:0]           word_uncorrectable;
     logic [127:0]         bank_line_data;
     logic [15:0]          bank_line_ecc;
     logic [127:0]         lfb_selected;
@@ -204,6 +208,7 @@ module dcu_lookup #(
             aln_hit <= 1'b0;
             aln_lfb_hit <= '0;
             aln_psw <= 1'b0;
+            aln_check <= 1'b1;
             aln_parity_error <= 2'b00;
         end else begin
             aln_load0 <= sel_load0;
@@ -213,6 +218,7 @@ module dcu_lookup #(
             aln_hit <= sel_lookup & (|hit);
             aln_lfb_hit <= sel_lfb_hit;
             aln_psw <= sel_merge_match;
+            aln_check <= ~sel_merge_match & ~(|sel_lfb_hit);
             aln_parity_error <= (sel_lookup | sel_engine) ? parity_error : 2'b00;
         end
     end
@@ -272,23 +278,29 @@ module dcu_lookup #(
         .syndrome (syndrome[15:8])
     );
 
-    // Words taken from the pending store write or a line-fill buffer are not checked
-    assign view_syndrome = (ecc_enable & ~aln_psw & ~aln_from_psw & ~(|aln_lfb_hit)) ? syndrome : 16'h0;
+    // Words taken from the pending store write or a line-fill buffer are not checked. The
+    // buffer and merge terms have their own flop, away from the view's select tree, and the
+    // check enable is applied after the decoders, which read no error in a zero syndrome.
+    assign check_enable = ecc_enable & aln_check & ~aln_from_psw;
+    assign view_syndrome = check_enable ? syndrome : 16'h0;
 
     // ERROR CLASS PER WORD
     ecc_decode u_decode_low (
-        .syndrome      (view_syndrome[7:0]),
+        .syndrome      (syndrome[7:0]),
         .flip          (),
-        .correctable   (view_correctable[0]),
-        .uncorrectable (view_uncorrectable[0])
+        .correctable   (word_correctable[0]),
+        .uncorrectable (word_uncorrectable[0])
     );
 
     ecc_decode u_decode_high (
-        .syndrome      (view_syndrome[15:8]),
+        .syndrome      (syndrome[15:8]),
         .flip          (),
-        .correctable   (view_correctable[1]),
-        .uncorrectable (view_uncorrectable[1])
+        .correctable   (word_correctable[1]),
+        .uncorrectable (word_uncorrectable[1])
     );
+
+    assign view_correctable = check_enable ? word_correctable : 2'b00;
+    assign view_uncorrectable = check_enable ? word_uncorrectable : 2'b00;
 
     // LFB REFERENCES
     always_comb begin
