@@ -421,7 +421,9 @@ module dcu_fill #(
     end
 
     // BUFFER DATA
-    // Stored bytes are newer than memory, so a fill beat never overwrites them.
+    // Stored bytes are newer than memory, so a fill beat never overwrites them. A beat only
+    // lands in a valid buffer and only a buffer that is not valid is allocated, so the beat
+    // enables leave out the allocation, which settles late.
     for (genvar index = 0; index < LFB_COUNT; index++) begin : g_data
         logic [27:0]  line;
         logic [127:0] data;
@@ -449,7 +451,7 @@ module dcu_fill #(
             for (int byte_index = 0; byte_index < 16; byte_index++) begin
                 if (store_target[index] & store_be[byte_index]) begin
                     data[byte_index*8 +: 8] <= store_data[byte_index*8 +: 8];
-                end else if (beat_write[index] & (beat_half == byte_index[3]) & ~stored_bytes[index][byte_index] & ~allocate[index]) begin
+                end else if (beat_write[index] & (beat_half == byte_index[3]) & ~stored_bytes[index][byte_index]) begin
                     data[byte_index*8 +: 8] <= beat_data[(byte_index%8)*8 +: 8];
                 end
             end
@@ -541,6 +543,8 @@ module dcu_fill #(
             end
         end
     end
+
+    beat_not_allocated: assert property (@(posedge clk) !rst_n | ~(|(beat_write & allocate)));
 
     // WAKE
     always_ff @(posedge clk or negedge rst_n) begin
