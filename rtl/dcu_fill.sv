@@ -129,7 +129,13 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        line_store_equal;
     logic [LFB_COUNT-1:0][1:0]   line_bank_equal;
     logic [1:0]                  store_bank_conflict;
-    logic [LFB_COUNT-1:0]        line_store_equal_next;
+    logic [LFB_COUNT-1:0]        own_store_equal;
+    logic                        store_store_equal;
+    logic [1:0]                  bank_store_equal;
+    logic [LFB_COUNT-1:0]        store_source;     // allocated by the store at the last edge
+    logic [LFB_COUNT-1:0][1:0]   load_source;      // allocated by a load of each bank
+    logic [1:0]                  store_bank_equal_next;
+    logic [1:0][1:0]             bank_bank_equal_next;   // [source bank][compared bank]
     logic [LFB_COUNT-1:0][1:0]   line_bank_equal_next;
 
     logic [LFB_COUNT-1:0][1:0]   order;
@@ -259,31 +265,52 @@ module dcu_fill #(
     // LINE COMPARES A CYCLE AHEAD
     // The store and buffer line compares sit at the start of the allocation and release
     // logic, so they are made against the lines of the next cycle and registered. A buffer
-    // allocated now takes the compare of its new line's source instead of its own.
+    // allocated now takes the compare of its new line's source instead of its own. The
+    // allocation settles late, so every source is compared first and the allocation only
+    // picks one. For the store compare the pick is made after the flops, which the store
+    // path has the depth for and the load path has not.
     always_comb begin
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            if (!allocate[index]) begin
-                line_store_equal_next[index] = (lfb_line[index] == store_line_next);
-            end else if (store_allocate[index]) begin
-                line_store_equal_next[index] = (store_line == store_line_next);
-            end else begin
-                line_store_equal_next[index] = (bank_line[load_allocate_bank[index]] == store_line_next);
+        for (int bank = 0; bank < 2; bank++) begin
+            store_bank_equal_next[bank] = store_line == bank_line_next[bank];
+            for (int source = 0; source < 2; source++) begin
+                bank_bank_equal_next[source][bank] = bank_line[source] == bank_line_next[bank];
             end
+        end
+        for (int index = 0; index < LFB_COUNT; index++) begin
             for (int bank = 0; bank < 2; bank++) begin
                 if (!allocate[index]) begin
                     line_bank_equal_next[index][bank] = (lfb_line[index] == bank_line_next[bank]);
                 end else if (store_allocate[index]) begin
-                    line_bank_equal_next[index][bank] = (store_line == bank_line_next[bank]);
+                    line_bank_equal_next[index][bank] = store_bank_equal_next[bank];
                 end else begin
-                    line_bank_equal_next[index][bank] = (bank_line[load_allocate_bank[index]] == bank_line_next[bank]);
+                    line_bank_equal_next[index][bank] = bank_bank_equal_next[load_allocate_bank[index]][bank];
                 end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        line_store_equal <= line_store_equal_next;
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            own_store_equal[index] <= lfb_line[index] == store_line_next;
+            store_source[index] <= store_allocate[index];
+            for (int bank = 0; bank < 2; bank++) begin
+                load_source[index][bank] <= load_allocate[index] & ~store_allocate[index] & (load_allocate_bank[index] == bank[0]);
+            end
+        end
+        store_store_equal <= store_line == store_line_next;
+        for (int bank = 0; bank < 2; bank++) begin
+            bank_store_equal[bank] <= bank_line[bank] == store_line_next;
+        end
         line_bank_equal <= line_bank_equal_next;
+    end
+
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            line_store_equal[index] = (store_source[index] & store_store_equal) |
+                                      (load_source[index][0] & bank_store_equal[0]) |
+                                      (load_source[index][1] & bank_store_equal[1]) |
+                                      (~store_source[index] & ~(|load_source[index]) & own_store_equal[index]);
+        end
     end
 
     // The store miss at MRG is registered here from the store at ALN, together with its line
