@@ -41,7 +41,8 @@ module dcu_store_queue (
     logic [1:0][15:0]   entry_be;
     logic [1:0][127:0]  entry_data;
     logic [1:0]         entry_clock;
-    logic [1:0]         entry_open;
+    logic [1:0]         entry_open;        // gate enables, registered
+    logic [1:0]         entry_open_next;
     logic               head;
     logic               join_valid;        // spare entry holds bytes for the head
 
@@ -56,6 +57,7 @@ module dcu_store_queue (
     logic [1:0]         count_after_grant;
     logic               head_after_grant;
     logic               spare;
+    logic               spare_next;
     logic               line_equal;
     logic               ready_next;
     logic               merge;
@@ -112,6 +114,7 @@ module dcu_store_queue (
             head <= 1'b0;
             join_valid <= 1'b0;
             st_ready <= 1'b0;
+            entry_open <= 2'b00;
         end else begin
             for (int index = 0; index < 2; index++) begin
                 if (entry_store[index]) begin
@@ -124,6 +127,7 @@ module dcu_store_queue (
             head <= head_after_grant;
             join_valid <= merge;
             st_ready <= ready_next;
+            entry_open <= entry_open_next;
         end
     end
 
@@ -145,12 +149,21 @@ module dcu_store_queue (
     end
 
     // ENTRY DATA
-    // The gates open from registers alone: the spare entry while st_ready is high, and the
-    // head while a join is due. The spare entry takes the port whether or not a store is
-    // accepted, because its contents count only once entry_full is set.
+    // The spare entry takes the port while st_ready is high, whether or not a store is
+    // accepted, because its contents count only once entry_full is set. The head takes the
+    // joined bytes while a join is due, and reloads its own bytes otherwise.
+    // The gate's clock arrives ahead of the entry flops' clock, so the enables come from
+    // flops, loaded from the next state without the store port's line compare. They open
+    // for the spare whenever st_ready may rise and for the head whenever a store may join,
+    // which the port qualification by st_ready makes harmless. A merged store fills the
+    // spare without making it valid and leaves one entry after the grant, so the next spare
+    // only needs to know whether any entry stays.
+    assign spare_next = head_after_grant ^ ((count_after_grant != 2'd0) | store);
+
     always_comb begin
         for (int index = 0; index < 2; index++) begin
-            entry_open[index] = (st_ready & (spare == index[0])) | join_into[index];
+            entry_open_next[index] = (accept_enable & (count_after_grant <= 2'd1) & (spare_next == index[0])) |
+                                     (store & (count == 2'd1) & ~head_grant & (head_after_grant == index[0]));
         end
     end
 
@@ -167,7 +180,7 @@ module dcu_store_queue (
         );
 
         always_ff @(posedge entry_clock[index]) begin
-            if (spare == index) begin
+            if (st_ready & (spare == index)) begin
                 line <= st_line;
                 byte_enable <= st_be;
                 data <= st_data;
