@@ -51,6 +51,7 @@ module dcu_store_queue (
     logic [1:0]         join_into;
     logic [1:0]         join_from;
     logic [1:0]         entry_valid;
+    logic [1:0]         entry_full_next;
     logic               accept;
     logic               store;
     logic [1:0]         count;
@@ -105,8 +106,16 @@ module dcu_store_queue (
                         ((count_after_grant == 2'd0) |
                          ((count_after_grant == 2'd1) & (~accept | ~(|st_be) | line_equal)));
 
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            entry_full_next[index] = entry_store[index] |
+                                     (entry_full[index] & ~(head_grant & (head == index[0])) & ~join_from[index]);
+        end
+    end
+
     // An entry written at the last edge holds only a store of the cycle before, which is
-    // ordered after the loads accepted in that cycle.
+    // ordered after the loads accepted in that cycle. The head is never a join source, so
+    // its valid bit for the next cycle is its full bit, registered for the buffer reservation.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_full <= 2'b00;
@@ -115,19 +124,15 @@ module dcu_store_queue (
             join_valid <= 1'b0;
             st_ready <= 1'b0;
             entry_open <= 2'b00;
+            head_valid <= 1'b0;
         end else begin
-            for (int index = 0; index < 2; index++) begin
-                if (entry_store[index]) begin
-                    entry_full[index] <= 1'b1;
-                end else if ((head_grant & (head == index[0])) | join_from[index]) begin
-                    entry_full[index] <= 1'b0;
-                end
-            end
+            entry_full <= entry_full_next;
             entry_fresh <= entry_store;
             head <= head_after_grant;
             join_valid <= merge;
             st_ready <= ready_next;
             entry_open <= entry_open_next;
+            head_valid <= entry_full_next[head_after_grant];
         end
     end
 
@@ -215,7 +220,6 @@ module dcu_store_queue (
     assign head_bank_next = head_next_index[0];
 
     // OUTPUTS
-    assign head_valid = entry_valid[head];
     assign head_line = entry_line[head];
     assign head_be = joined_be[head];
     assign head_data = joined_data[head];
