@@ -255,6 +255,7 @@ module dcu #(
     logic [LFB_COUNT-1:0]      engine_written;
     logic [LFB_COUNT-1:0]      engine_keep;
     logic [LFB_COUNT-1:0]      engine_writeback_done;
+    logic                      lru_load;
     logic                      lru_bank;
     logic [7:0]                lru_set;
     logic                      lru_way;
@@ -651,7 +652,7 @@ module dcu #(
         .force_way_valid (force_way_valid[0]),
         .force_way       (force_way[0]),
         .choose_victim   (choose_victim[0]),
-        .replace_way     (force_way[0]),
+        .replace_way     (engine_way),
         .way_lock        (cfg_way_lock),
         .victim_none     (victim_none[0]),
         .hit             (bank_hit[0]),
@@ -684,7 +685,7 @@ module dcu #(
         .force_way_valid (force_way_valid[1]),
         .force_way       (force_way[1]),
         .choose_victim   (choose_victim[1]),
-        .replace_way     (force_way[1]),
+        .replace_way     (engine_way),
         .way_lock        (cfg_way_lock),
         .victim_none     (victim_none[1]),
         .hit             (bank_hit[1]),
@@ -820,6 +821,7 @@ module dcu #(
     // REPLACEMENT STATE
     dcu_lru u_lru (
         .clk          (clk),
+        .rst_n        (rst_sync_n),
         .init_active  (init_active),
         .init_set     (init_set),
         .hit_update   (lru_hit_update),
@@ -829,6 +831,7 @@ module dcu #(
         .fill_bank    (fill_bank),
         .fill_set     (fill_set),
         .fill_way     (fill_way),
+        .read_load    (lru_load),
         .read_bank    (lru_bank),
         .read_set     (lru_set),
         .read_way     (lru_way)
@@ -911,6 +914,7 @@ module dcu #(
         .engine_written        (engine_written),
         .engine_keep           (engine_keep),
         .engine_writeback_done (engine_writeback_done),
+        .lru_load              (lru_load),
         .lru_bank              (lru_bank),
         .lru_set               (lru_set),
         .lru_way               (lru_way),

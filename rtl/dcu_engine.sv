@@ -23,6 +23,7 @@ module dcu_engine
     output logic [LFB_COUNT-1:0]          engine_writeback_done,
 
     // REPLACEMENT STATE
+    output logic                          lru_load,
     output logic                          lru_bank,
     output logic [7:0]                    lru_set,
     input  logic                          lru_way,
@@ -145,6 +146,7 @@ module dcu_engine
     logic                      start_fill;
     logic [4:0]                store_conflict;
     logic                      hazard;
+    logic                      lru_read;
 
     logic                      check_way;
     logic [23:0]               check_entry;
@@ -362,9 +364,11 @@ module dcu_engine
             buffer <= '0;
             fill_keep <= 1'b0;
             release_pending <= 1'b0;
+            lru_read <= 1'b0;
         end else begin
             state <= state_next;
             op <= op_next;
+            lru_read <= start_fill & (state_next == STATE_READ);
             if (~drain_walk_request) begin
                 drain_walk_done <= 1'b0;
             end
@@ -431,10 +435,16 @@ module dcu_engine
                     way <= repair_pending_way;
                     target_tag <= repair_pending_line[27:9];
                 end else if (~mark_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
-                    way <= lru_way;
                     target_tag <= fill_line[27:9];
                 end else if (~mark_pending & walk_active) begin
                     way <= walk_index[0];
+                end
+            end
+
+            // The LRU bit of a fill is read in the cycle after the buffer was taken
+            STATE_READ: begin
+                if (lru_read) begin
+                    way <= lru_way;
                 end
             end
 
@@ -462,7 +472,9 @@ module dcu_engine
     assign request_choose = (op == OP_FILL);
     assign request_tag_mask = write_mask;
     assign request_entry = write_entry;
-    // The LRU way is read as the fill starts, to keep the 512-flop read off the macro enables
+    // The LRU set is registered as the fill starts and read in the next cycle, which keeps the
+    // 512-flop read off both the fill decision and the macro enables.
+    assign lru_load = start_fill;
     assign lru_bank = fill_line[0];
     assign lru_set = fill_line[8:1];
 
@@ -523,6 +535,9 @@ module dcu_engine
 
     // The check cycle must meet the engine's own read at ALN
     engine_check_aligned: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | aln_engine[bank]);
+
+    // The bank takes a fill's LRU way from this register at SEL, so it must be loaded in READ
+    engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_read | ((state == STATE_READ) & (op == OP_FILL)));
 
     assign event_parity = (state == STATE_CHECK) & (|failing) & (op != OP_MARK);
     assign idle = (state == STATE_IDLE) & ~mark_pending & ~repair_pending & ~walk_active & ~release_pending;

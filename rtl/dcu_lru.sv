@@ -1,6 +1,7 @@
 // Replacement state: one flop per set and bank naming the way to replace next.
 module dcu_lru (
     input  logic           clk,
+    input  logic           rst_n,
 
     input  logic           init_active,
     input  logic [7:0]     init_set,
@@ -14,12 +15,44 @@ module dcu_lru (
     input  logic [7:0]     fill_set,
     input  logic           fill_way,
 
+    input  logic           read_load,
     input  logic           read_bank,
     input  logic [7:0]     read_set,
     output logic           read_way
 );
 
     logic [1:0][255:0] replace_way;
+    logic [1:0]        held_valid;
+    logic [1:0][7:0]   held_set;
+    logic [1:0]        held_way;
+    logic              read_bank_held;
+    logic [1:0][7:0]   read_set_held;
+
+    // HIT UPDATES
+    // A hit is applied a cycle late, so that the tag compare ends at these flops rather than
+    // fanning out to every set. A fill or initialization of the same set in the hit's own cycle
+    // wins, as it would have in that cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_valid <= 2'b00;
+        end else begin
+            for (int bank = 0; bank < 2; bank++) begin
+                held_valid[bank] <= hit_update[bank] &
+                                    ~(init_active & (init_set == hit_set[bank])) &
+                                    ~(fill_update & (fill_bank == bank[0]) & (fill_set == hit_set[bank]));
+            end
+        end
+    end
+
+    // The enable also keeps synthesis from sharing the set with the lookup's own ALN register
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 2; bank++) begin
+            if (hit_update[bank]) begin
+                held_set[bank] <= hit_set[bank];
+                held_way[bank] <= hit_next_way[bank];
+            end
+        end
+    end
 
     // The tag initializer clears these, so they carry no reset
     always_ff @(posedge clk) begin
@@ -29,13 +62,24 @@ module dcu_lru (
                     replace_way[bank][set] <= 1'b0;
                 end else if (fill_update & (fill_bank == bank[0]) & (fill_set == set[7:0])) begin
                     replace_way[bank][set] <= ~fill_way;
-                end else if (hit_update[bank] & (hit_set[bank] == set[7:0])) begin
-                    replace_way[bank][set] <= hit_next_way[bank];
+                end else if (held_valid[bank] & (held_set[bank] == set[7:0])) begin
+                    replace_way[bank][set] <= held_way[bank];
                 end
             end
         end
     end
 
-    assign read_way = replace_way[read_bank][read_set];
+    // READ PORT
+    // The set is registered as the fill path takes a buffer and read in the next cycle. Hits are
+    // applied a cycle late, so the bit read then is the one that stood when the buffer was taken.
+    // Each bank has its own copy of the set, which halves the load on the select lines.
+    always_ff @(posedge clk) begin
+        if (read_load) begin
+            read_bank_held <= read_bank;
+            read_set_held[read_bank] <= read_set;
+        end
+    end
+
+    assign read_way = read_bank_held ? replace_way[1][read_set_held[1]] : replace_way[0][read_set_held[0]];
 
 endmodule
