@@ -144,7 +144,11 @@ module dcu_engine
     logic                      fill_no_alloc;
     logic                      start_writeback;
     logic                      start_fill;
-    logic [4:0]                store_conflict;
+    logic                      fill_leg;
+    logic                      other_bank_next;
+    logic [7:0]                other_set_next;
+    logic [LFB_COUNT-1:0]      buffer_conflict;
+    logic                      other_conflict;
     logic                      hazard;
     logic                      lru_read;
 
@@ -236,18 +240,28 @@ module dcu_engine
     end
 
     assign start_writeback = start & ~mark_pending & ~repair_pending & (|writeback_pick) & ~victim_busy;
-    assign start_fill = start & ~mark_pending & ~repair_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick);
+    assign fill_leg = (state == STATE_IDLE) & ~mark_pending & ~repair_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick);
+    assign start_fill = start & fill_leg;
 
     // HAZARDS
     // A victim read waits for every store of the set from RAM to the pending store write.
-    // The compare is made on the next set and the next stores in flight.
+    // The compare is made on the next set and the next stores in flight. Each buffer's line is
+    // compared on its own, so that a buffer becoming full selects a result rather than an address.
     always_comb begin
+        other_conflict = 1'b0;
         for (int index = 0; index < 5; index++) begin
-            store_conflict[index] = store_next_valid[index] & (store_next_index[index] == {set_next, bank_next});
+            other_conflict |= store_next_valid[index] & (store_next_index[index] == {other_set_next, other_bank_next});
+        end
+        for (int buffer_index = 0; buffer_index < LFB_COUNT; buffer_index++) begin
+            buffer_conflict[buffer_index] = 1'b0;
+            for (int index = 0; index < 5; index++) begin
+                buffer_conflict[buffer_index] |= store_next_valid[index] &
+                                                 (store_next_index[index] == lfb_line[buffer_index][8:0]);
+            end
         end
     end
 
-    assign hazard = |store_conflict;
+    assign hazard = fill_leg ? |(fill_pick & buffer_conflict) : other_conflict;
     assign needs_victim_next = (op_next == OP_FILL) | (op_next == OP_REPAIR) | (op_next == OP_DRAIN);
 
     // CHECK OF THE ENTRIES READ
@@ -406,25 +420,27 @@ module dcu_engine
     end
 
     // OPERATION ADDRESS, WAY AND WRITE
+    // The fill leg is taken last, since a buffer becoming full is the latest of the choices.
+    // It applies only in idle with no mark or repair waiting, so it never hides them.
     always_comb begin
-        bank_next = bank;
-        set_next = set;
+        other_bank_next = bank;
+        other_set_next = set;
         if (state == STATE_IDLE) begin
             if (mark_pending) begin
-                bank_next = mark_bank;
-                set_next = mark_pending_set;
+                other_bank_next = mark_bank;
+                other_set_next = mark_pending_set;
             end else if (repair_pending) begin
-                bank_next = repair_pending_line[0];
-                set_next = repair_pending_line[8:1];
-            end else if (~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
-                bank_next = fill_line[0];
-                set_next = fill_line[8:1];
+                other_bank_next = repair_pending_line[0];
+                other_set_next = repair_pending_line[8:1];
             end else if (walk_active) begin
-                bank_next = walk_index[1];
-                set_next = walk_index[9:2];
+                other_bank_next = walk_index[1];
+                other_set_next = walk_index[9:2];
             end
         end
     end
+
+    assign bank_next = fill_leg ? fill_line[0] : other_bank_next;
+    assign set_next = fill_leg ? fill_line[8:1] : other_set_next;
 
     always_ff @(posedge clk) begin
         bank <= bank_next;
