@@ -114,6 +114,7 @@ module dcu_engine
     logic [2:0]                op_next;
     logic                      needs_victim_next;
     logic                      bank;
+    logic                      check_bank;
     logic [7:0]                set;
     logic                      bank_next;
     logic [7:0]                set_next;
@@ -267,14 +268,14 @@ module dcu_engine
     // CHECK OF THE ENTRIES READ
     // The bank chose the way at SEL: the victim for a fill, else the operation's own way.
     // Every entry failing parity is marked by the same tag write.
-    assign check_way = aln_way[bank];
-    assign check_entry = aln_entry[bank][check_way];
-    assign check_none = aln_victim_none[bank];
-    assign failing = aln_parity_error[bank];
+    assign check_way = aln_way[check_bank];
+    assign check_entry = aln_entry[check_bank][check_way];
+    assign check_none = aln_victim_none[check_bank];
+    assign failing = aln_parity_error[check_bank];
 
     always_comb begin
         for (int index = 0; index < 2; index++) begin
-            marked[index] = ~failing[index] & ~aln_entry[bank][index][19] & aln_entry[bank][index][20];
+            marked[index] = ~failing[index] & ~aln_entry[check_bank][index][19] & aln_entry[check_bank][index][20];
         end
     end
 
@@ -445,6 +446,9 @@ module dcu_engine
     always_ff @(posedge clk) begin
         bank <= bank_next;
         set <= set_next;
+        if (state == STATE_SEL) begin
+            check_bank <= bank;
+        end
         case (state)
             STATE_IDLE: begin
                 if (~mark_pending & repair_pending) begin
@@ -551,6 +555,7 @@ module dcu_engine
 
     // The check cycle must meet the engine's own read at ALN
     engine_check_aligned: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | aln_engine[bank]);
+    engine_check_bank: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | (check_bank == bank));
 
     // The bank takes a fill's LRU way from this register at SEL, so it must be loaded in READ
     engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_read | ((state == STATE_READ) & (op == OP_FILL)));
