@@ -1004,6 +1004,7 @@ module dcu #(
         .corrected           ({victim_event_corrected, store_event_corrected, load_event_corrected}),
         .uncorrectable       ({victim_event_uncorrectable, store_event_uncorrectable, load_event_uncorrectable}),
         .uncorrectable_line  ({victim_event_line, store_event_line, load_event_line[1], load_event_line[0]}),
+        .store_held_line     (psw_line),
         .parity              ({engine_event_parity,
                                lookup_active[1] & (|aln_parity_error[1]),
                                lookup_active[0] & (|aln_parity_error[0])}),
