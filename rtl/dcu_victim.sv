@@ -41,6 +41,7 @@ module dcu_victim (
     logic [15:0]  victim_syndrome;
     logic [1:0]   victim_poison;
     logic         victim_clock;
+    logic         port_clock;
     logic         load;
     logic         victim_quiet;
     logic         beat0_corrected;
@@ -124,11 +125,20 @@ module dcu_victim (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The address and data load through a gate of their own, so that the port's ready meets one
+    // gate pin rather than the enables of 92 flops.
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (send),
+        .test_enable (scan_en),
+        .gated_clk   (port_clock)
+    );
+
+    always_ff @(posedge port_clock or negedge rst_n) begin
         if (!rst_n) begin
             evict_addr <= 28'h0;
             evict_data <= 64'h0;
-        end else if (send) begin
+        end else begin
             evict_addr <= victim_line;
             evict_data <= corrected;
         end
