@@ -164,6 +164,13 @@ module dcu_engine
     logic [1:0][23:0]          new_entry;
     logic [1:0]                new_mask;
     logic                      line_write;
+    logic [1:0]                side_way;
+    logic [1:0][23:0]          side_entry;
+    logic [1:0]                side_repair_match;
+    logic [1:0]                side_drain_dirty;
+    logic [1:0]                side_write;
+    logic [1:0]                side_keep;
+    logic [1:0]                side_victim;
     logic [127:0]              buffer_data;
     logic [1:0]                buffer_poison;
     logic [1:0][7:0]           buffer_check;
@@ -310,6 +317,30 @@ module dcu_engine
 
     assign line_write = (op == OP_FILL) & ~check_none;
 
+    // The decisions that leave the check cycle (write or not, keep, victim load) are also worked
+    // out for both banks at once and picked by the bank at the end, so that the bank copy selects
+    // a result rather than the entries that the compares start from.
+    always_comb begin
+        for (int side = 0; side < 2; side++) begin
+            side_way[side] = aln_way[side];
+            side_entry[side] = aln_entry[side][side_way[side]];
+            side_repair_match[side] = ~aln_parity_error[side][side_way[side]] & side_entry[side][19] &
+                                      (side_entry[side][18:0] == target_tag);
+            side_drain_dirty[side] = ~aln_parity_error[side][side_way[side]] & side_entry[side][19] & side_entry[side][20];
+            side_write[side] = (|aln_parity_error[side]) |
+                               ((op == OP_FILL) & ~aln_victim_none[side]) |
+                               ((op == OP_REPAIR) & side_repair_match[side]) |
+                               ((op == OP_DRAIN) & side_drain_dirty[side]) |
+                               ((op == OP_RELEASE) & (|(~aln_parity_error[side] &
+                                                       {~aln_entry[side][1][19] & aln_entry[side][1][20],
+                                                        ~aln_entry[side][0][19] & aln_entry[side][0][20]})));
+            side_keep[side] = aln_victim_none[side] & ~(|aln_parity_error[side]);
+            side_victim[side] = ((op == OP_FILL) & ~aln_victim_none[side] & side_entry[side][19] & side_entry[side][20]) |
+                                ((op == OP_REPAIR) & side_repair_match[side] & side_entry[side][20]) |
+                                ((op == OP_DRAIN) & side_drain_dirty[side]);
+        end
+    end
+
     // STATE MACHINE
     // The next state and operation are also used to register the bank request and the lock.
     always_comb begin
@@ -353,7 +384,7 @@ module dcu_engine
             end
 
             STATE_CHECK: begin
-                state_next = ((|new_mask) | line_write) ? STATE_WRITE : STATE_IDLE;
+                state_next = side_write[check_bank] ? STATE_WRITE : STATE_IDLE;
             end
 
             STATE_WRITE: begin
@@ -525,7 +556,7 @@ module dcu_engine
     // LINE-FILL BUFFER HAND-OFF
     assign engine_take = start_fill ? fill_pick : '0;
     assign engine_keep = ((start_fill & (fill_no_alloc | (&way_lock))) ? fill_pick : '0) |
-                         ((state == STATE_CHECK & op == OP_FILL & check_none & ~(|new_mask)) ? buffer : '0) |
+                         ((state == STATE_CHECK & op == OP_FILL & side_keep[check_bank]) ? buffer : '0) |
                          ((state == STATE_WRITE & grant & op == OP_FILL & fill_keep) ? buffer : '0);
     assign engine_written = (state == STATE_WRITE & grant & op == OP_FILL & ~fill_keep) ? buffer : '0;
     assign engine_writeback_done = start_writeback ? writeback_pick : '0;
@@ -537,10 +568,7 @@ module dcu_engine
 
     // VICTIM LINE
     // The engine's read is at ALN in the check cycle, so the line is taken from there.
-    assign victim_load_array = (state == STATE_CHECK) &
-                               (((op == OP_FILL) & ~check_none & check_entry[19] & check_entry[20]) |
-                                ((op == OP_REPAIR) & repair_match & check_entry[20]) |
-                                ((op == OP_DRAIN) & drain_dirty));
+    assign victim_load_array = (state == STATE_CHECK) & side_victim[check_bank];
     // The victim line takes its input select from the state alone, since a load from the
     // array happens only in the check cycle and a load from a buffer only in idle.
     assign victim_select_array = (state == STATE_CHECK);
@@ -556,6 +584,8 @@ module dcu_engine
     // The check cycle must meet the engine's own read at ALN
     engine_check_aligned: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | aln_engine[bank]);
     engine_check_bank: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | (check_bank == bank));
+    engine_check_write: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) |
+                                         (side_write[check_bank] == ((|new_mask) | line_write)));
 
     // The bank takes a fill's LRU way from this register at SEL, so it must be loaded in READ
     engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_read | ((state == STATE_READ) & (op == OP_FILL)));
