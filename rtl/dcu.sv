@@ -826,7 +826,7 @@ module dcu #(
         .init_set     (init_set),
         .hit_update   (lru_hit_update),
         .hit_set      (lru_hit_set),
-        .hit_next_way (lru_hit_way),
+        .hit_next_way ({bank_hit[1][0], bank_hit[0][0]}),
         .fill_update  (fill_update),
         .fill_bank    (fill_bank),
         .fill_set     (fill_set),
@@ -836,6 +836,11 @@ module dcu #(
         .read_set     (lru_set),
         .read_way     (lru_way)
     );
+
+    // A lookup that hits selects the way that hit, so the next way is way 0's hit, which is taken
+    // from the bank ahead of the way select's fan-out.
+    lru_hit_way_0: assert property (@(posedge clk) !rst_sync_n | ~lru_hit_update[0] | (lru_hit_way[0] == bank_hit[0][0]));
+    lru_hit_way_1: assert property (@(posedge clk) !rst_sync_n | ~lru_hit_update[1] | (lru_hit_way[1] == bank_hit[1][0]));
 
     // LINE-FILL BUFFERS
     dcu_fill #(
