@@ -152,6 +152,7 @@ module dcu_engine
     logic                      other_conflict;
     logic                      hazard;
     logic                      lru_read;
+    logic                      lru_capture;
 
     logic                      check_way;
     logic [23:0]               check_entry;
@@ -411,10 +412,12 @@ module dcu_engine
             fill_keep <= 1'b0;
             release_pending <= 1'b0;
             lru_read <= 1'b0;
+            lru_capture <= 1'b0;
         end else begin
             state <= state_next;
             op <= op_next;
             lru_read <= start_fill & (state_next == STATE_READ);
+            lru_capture <= lru_read;
             if (~drain_walk_request) begin
                 drain_walk_done <= 1'b0;
             end
@@ -480,6 +483,11 @@ module dcu_engine
         if (state == STATE_SEL) begin
             check_bank <= bank;
         end
+
+        // The LRU bit of a fill arrives two cycles after the buffer was taken, in READ or RAM
+        if (lru_capture) begin
+            way <= lru_way;
+        end
         case (state)
             STATE_IDLE: begin
                 if (~mark_pending & repair_pending) begin
@@ -489,13 +497,6 @@ module dcu_engine
                     target_tag <= fill_line[27:9];
                 end else if (~mark_pending & walk_active) begin
                     way <= walk_index[0];
-                end
-            end
-
-            // The LRU bit of a fill is read in the cycle after the buffer was taken
-            STATE_READ: begin
-                if (lru_read) begin
-                    way <= lru_way;
                 end
             end
 
@@ -523,8 +524,8 @@ module dcu_engine
     assign request_choose = (op == OP_FILL);
     assign request_tag_mask = write_mask;
     assign request_entry = write_entry;
-    // The LRU set is registered as the fill starts and read in the next cycle, which keeps the
-    // 512-flop read off both the fill decision and the macro enables.
+    // The LRU set is registered as the fill starts and read over the next two cycles, which keeps
+    // the 512-flop read off both the fill decision and the macro enables.
     assign lru_load = start_fill;
     assign lru_bank = fill_line[0];
     assign lru_set = fill_line[8:1];
@@ -587,8 +588,9 @@ module dcu_engine
     engine_check_write: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) |
                                          (side_write[check_bank] == ((|new_mask) | line_write)));
 
-    // The bank takes a fill's LRU way from this register at SEL, so it must be loaded in READ
-    engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_read | ((state == STATE_READ) & (op == OP_FILL)));
+    // The bank takes a fill's LRU way from this register at SEL, so it must be loaded by RAM
+    engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_capture |
+                                         (((state == STATE_READ) | (state == STATE_RAM)) & (op == OP_FILL)));
 
     assign event_parity = (state == STATE_CHECK) & (|failing) & (op != OP_MARK);
     assign idle = (state == STATE_IDLE) & ~mark_pending & ~repair_pending & ~walk_active & ~release_pending;

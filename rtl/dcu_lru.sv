@@ -27,30 +27,28 @@ module dcu_lru (
     logic [1:0]        held_way;
     logic              read_bank_held;
     logic [1:0][7:0]   read_set_held;
+    logic [1:0][15:0]  column;
+    logic [15:0]       read_column;
 
     // HIT UPDATES
     // A hit is applied a cycle late, so that the tag compare ends at these flops rather than
     // fanning out to every set. A fill or initialization of the same set in the hit's own cycle
     // wins, as it would have in that cycle.
+    // The set and way are reset only so that synthesis does not share the set with the lookup's
+    // own ALN register, which has the same input and many other loads.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 2'b00;
+            held_set <= '0;
+            held_way <= 2'b00;
         end else begin
             for (int bank = 0; bank < 2; bank++) begin
                 held_valid[bank] <= hit_update[bank] &
                                     ~(init_active & (init_set == hit_set[bank])) &
                                     ~(fill_update & (fill_bank == bank[0]) & (fill_set == hit_set[bank]));
             end
-        end
-    end
-
-    // The enable also keeps synthesis from sharing the set with the lookup's own ALN register
-    always_ff @(posedge clk) begin
-        for (int bank = 0; bank < 2; bank++) begin
-            if (hit_update[bank]) begin
-                held_set[bank] <= hit_set[bank];
-                held_way[bank] <= hit_next_way[bank];
-            end
+            held_set <= hit_set;
+            held_way <= hit_next_way;
         end
     end
 
@@ -70,9 +68,10 @@ module dcu_lru (
     end
 
     // READ PORT
-    // The set is registered as the fill path takes a buffer and read in the next cycle. Hits are
-    // applied a cycle late, so the bit read then is the one that stood when the buffer was taken.
-    // Each bank has its own copy of the set, which halves the load on the select lines.
+    // The set is registered as the fill path takes a buffer. In the next cycle the 16 bits that
+    // share its low index are registered, and in the cycle after that one of them is read_way.
+    // Hits are applied a cycle late, so the bits registered are those that stood when the buffer
+    // was taken. Each bank has its own copy of the set, which halves the load on the select lines.
     always_ff @(posedge clk) begin
         if (read_load) begin
             read_bank_held <= read_bank;
@@ -80,6 +79,18 @@ module dcu_lru (
         end
     end
 
-    assign read_way = read_bank_held ? replace_way[1][read_set_held[1]] : replace_way[0][read_set_held[0]];
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            for (int high = 0; high < 16; high++) begin
+                column[bank][high] = replace_way[bank][{high[3:0], read_set_held[bank][3:0]}];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_column <= column[read_bank_held];
+    end
+
+    assign read_way = read_column[read_set_held[read_bank_held][7:4]];
 
 endmodule
