@@ -48,11 +48,11 @@ module dcu_victim (
     logic         beat0_poison;
 
     logic         send;
-    logic [7:0]   beat_syndrome;
-    logic [63:0]  flip;
-    logic         correctable;
-    logic         uncorrectable;
+    logic [1:0][63:0] flip;
+    logic [1:0]   correctable;
+    logic [1:0]   uncorrectable;
     logic [63:0]  corrected;
+    logic [1:0]   word_poison;
     logic         beat_poison;
 
     // VICTIM LINE
@@ -79,8 +79,8 @@ module dcu_victim (
             victim_quiet <= select_array & load_quiet;
         end
         if (send & ~next_beat) begin
-            beat0_corrected <= correctable;
-            beat0_poison <= beat_poison;
+            beat0_corrected <= correctable[0];
+            beat0_poison <= word_poison[0];
         end
     end
 
@@ -98,17 +98,21 @@ module dcu_victim (
     end
 
     // CORRECTOR
-    assign beat_syndrome = next_beat ? victim_syndrome[15:8] : victim_syndrome[7:0];
+    // Both words are decoded straight from the held syndrome, and the beat picks the result, so
+    // the beat select is not in front of the decoder.
+    for (genvar half = 0; half < 2; half++) begin : g_decode
+        ecc_decode u_decode (
+            .syndrome      (victim_syndrome[half*8 +: 8]),
+            .flip          (flip[half]),
+            .correctable   (correctable[half]),
+            .uncorrectable (uncorrectable[half])
+        );
 
-    ecc_decode u_decode (
-        .syndrome      (beat_syndrome),
-        .flip          (flip),
-        .correctable   (correctable),
-        .uncorrectable (uncorrectable)
-    );
+        assign word_poison[half] = uncorrectable[half] | victim_poison[half];
+    end
 
-    assign corrected = (next_beat ? victim_data[127:64] : victim_data[63:0]) ^ flip;
-    assign beat_poison = uncorrectable | victim_poison[next_beat];
+    assign corrected = next_beat ? (victim_data[127:64] ^ flip[1]) : (victim_data[63:0] ^ flip[0]);
+    assign beat_poison = word_poison[next_beat];
 
     // EVICTION PORT
     always_ff @(posedge clk or negedge rst_n) begin
@@ -151,8 +155,8 @@ module dcu_victim (
     assign held_line[1] = evict_addr;
 
     // One count per eviction. A repair does not count again the error that caused it.
-    assign event_corrected = send & next_beat & (correctable | beat0_corrected) & ~victim_quiet;
-    assign event_uncorrectable = send & next_beat & (beat_poison | beat0_poison);
+    assign event_corrected = send & next_beat & (correctable[1] | beat0_corrected) & ~victim_quiet;
+    assign event_uncorrectable = send & next_beat & (word_poison[1] | beat0_poison);
     assign event_line = victim_line;
 
     // The fill path loads the victim line only while it is empty
