@@ -26,8 +26,10 @@ module dcu_lru (
     logic [1:0][7:0]   held_set;
     logic [1:0]        held_way;
     logic              read_bank_held;
-    logic [1:0][7:0]   read_set_held;
-    logic [1:0][15:0]  column;
+    logic [7:0]        read_set_held;
+    logic [511:0]      all_ways;
+    logic [3:0]        read_low;
+    logic [15:0]       column;
     logic [15:0]       read_column;
 
     // HIT UPDATES
@@ -69,28 +71,29 @@ module dcu_lru (
 
     // READ PORT
     // The set is registered as the fill path takes a buffer. In the next cycle the 16 bits that
-    // share its low index are registered, and in the cycle after that one of them is read_way.
-    // Hits are applied a cycle late, so the bits registered are those that stood when the buffer
-    // was taken. Each bank has its own copy of the set, which halves the load on the select lines.
+    // share its bank and low index are registered, and in the cycle after that one of them is
+    // read_way. Hits are applied a cycle late, so the bits registered are those that stood when
+    // the buffer was taken.
     always_ff @(posedge clk) begin
         if (read_load) begin
             read_bank_held <= read_bank;
-            read_set_held[read_bank] <= read_set;
+            read_set_held <= read_set;
         end
     end
 
+    assign all_ways = {replace_way[1], replace_way[0]};
+    assign read_low = read_set_held[3:0];
+
     always_comb begin
-        for (int bank = 0; bank < 2; bank++) begin
-            for (int high = 0; high < 16; high++) begin
-                column[bank][high] = replace_way[bank][{high[3:0], read_set_held[bank][3:0]}];
-            end
+        for (int high = 0; high < 16; high++) begin
+            column[high] = all_ways[{read_bank_held, high[3:0], read_low}];
         end
     end
 
     always_ff @(posedge clk) begin
-        read_column <= column[read_bank_held];
+        read_column <= column;
     end
 
-    assign read_way = read_column[read_set_held[read_bank_held][7:4]];
+    assign read_way = read_column[read_set_held[7:4]];
 
 endmodule
