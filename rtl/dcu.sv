@@ -255,6 +255,7 @@ module dcu #(
     logic [LFB_COUNT-1:0]      engine_written;
     logic [LFB_COUNT-1:0]      engine_keep;
     logic [LFB_COUNT-1:0]      engine_writeback_done;
+    logic                      lru_load;
     logic                      lru_bank;
     logic [7:0]                lru_set;
     logic                      lru_way;
@@ -651,7 +652,7 @@ module dcu #(
         .force_way_valid (force_way_valid[0]),
         .force_way       (force_way[0]),
         .choose_victim   (choose_victim[0]),
-        .replace_way     (force_way[0]),
+        .replace_way     (engine_way),
         .way_lock        (cfg_way_lock),
         .victim_none     (victim_none[0]),
         .hit             (bank_hit[0]),
@@ -684,7 +685,7 @@ module dcu #(
         .force_way_valid (force_way_valid[1]),
         .force_way       (force_way[1]),
         .choose_victim   (choose_victim[1]),
-        .replace_way     (force_way[1]),
+        .replace_way     (engine_way),
         .way_lock        (cfg_way_lock),
         .victim_none     (victim_none[1]),
         .hit             (bank_hit[1]),
@@ -820,19 +821,26 @@ module dcu #(
     // REPLACEMENT STATE
     dcu_lru u_lru (
         .clk          (clk),
+        .rst_n        (rst_sync_n),
         .init_active  (init_active),
         .init_set     (init_set),
         .hit_update   (lru_hit_update),
         .hit_set      (lru_hit_set),
-        .hit_next_way (lru_hit_way),
+        .hit_next_way ({bank_hit[1][0], bank_hit[0][0]}),
         .fill_update  (fill_update),
         .fill_bank    (fill_bank),
         .fill_set     (fill_set),
         .fill_way     (fill_way),
+        .read_load    (lru_load),
         .read_bank    (lru_bank),
         .read_set     (lru_set),
         .read_way     (lru_way)
     );
+
+    // A lookup that hits selects the way that hit, so the next way is way 0's hit, which is taken
+    // from the bank ahead of the way select's fan-out.
+    lru_hit_way_0: assert property (@(posedge clk) !rst_sync_n | ~lru_hit_update[0] | (lru_hit_way[0] == bank_hit[0][0]));
+    lru_hit_way_1: assert property (@(posedge clk) !rst_sync_n | ~lru_hit_update[1] | (lru_hit_way[1] == bank_hit[1][0]));
 
     // LINE-FILL BUFFERS
     dcu_fill #(
@@ -911,6 +919,7 @@ module dcu #(
         .engine_written        (engine_written),
         .engine_keep           (engine_keep),
         .engine_writeback_done (engine_writeback_done),
+        .lru_load              (lru_load),
         .lru_bank              (lru_bank),
         .lru_set               (lru_set),
         .lru_way               (lru_way),
@@ -1000,6 +1009,7 @@ module dcu #(
         .corrected           ({victim_event_corrected, store_event_corrected, load_event_corrected}),
         .uncorrectable       ({victim_event_uncorrectable, store_event_uncorrectable, load_event_uncorrectable}),
         .uncorrectable_line  ({victim_event_line, store_event_line, load_event_line[1], load_event_line[0]}),
+        .store_held_line     (psw_line),
         .parity              ({engine_event_parity,
                                lookup_active[1] & (|aln_parity_error[1]),
                                lookup_active[0] & (|aln_parity_error[0])}),
