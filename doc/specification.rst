@@ -64,11 +64,12 @@ cycle *t+5* and its replay and error flags in *t+6*.
 =======  ======  ===================================================================================
 cycle    stage   work
 =======  ======  ===================================================================================
-*t*      REQ     ports into the request registers
-*t+1*    ARB     crossing detect, bank routing, even index advance, fixed priority, macro address and
-                 enables
+*t*      REQ     ports into the request registers, crossing detect, banks needed, end offset, even
+                 bank's index and the carry groups of its tag
+*t+1*    ARB     even bank's line, bank routing, fixed priority, macro address and enables, line and
+                 byte terms of the older store overlap
 *t+2*    RAM     macro access, both ways read, DOUT captured in flops at the macro pins, line-fill buffer
-                 and pending store write compare
+                 and pending store write compare, older store overlap combined
 *t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update, selected
                  lines registered near the aligners
 *t+4*    ALN     per load, status and line-fill buffer allocation, substitute the pending store line or a
@@ -81,6 +82,12 @@ cycle    stage   work
 * A crossing load needs both banks. When it starts on an odd line, the even bank reads the next line,
   whose address is the line address plus one with the carry into the set index and the tag. A crossing
   load that does not get both banks is retried as a whole and takes neither bank.
+* The even bank's index is formed in REQ as ``addr[12:5]`` plus ``addr[4]``, without waiting for the
+  crossing. A load that starts on an odd line and does not cross therefore gets an even index one
+  above its set. No access uses it, because such a load does not ask for the even bank.
+* REQ also registers the index's carry out and, for each group of four tag bits, whether the group is
+  all ones. ARB finishes the even line's tag from these, so neither stage holds a 28-bit add. The odd
+  bank's line is always ``addr[31:5]`` with bit 4 set and needs no adder.
 * From RAM to ALN each load compares its lines with the pending store write in every cycle and keeps the
   newest matching line. ALN substitutes it, so the load sees every store written after its own bank
   read.
@@ -88,8 +95,24 @@ cycle    stage   work
   not reached the pending store write by its ALN, when its line-fill buffer lacks bytes it needs, or
   when it misses and finds too few free buffers. A miss allocates a buffer and returns miss. The core
   reissues both after ``ld_wake`` or a fixed delay.
+* The overlap with older stores is judged at ARB against the two store queue entries that were not
+  written at the last edge and the store lookup in RAM. Later stores reach the pending store write in
+  time for the load's ALN. For each of these three stores and each bank, ARB registers a line match and
+  a byte overlap term, which RAM combines into one flag carried to ALN. Both terms of a store are taken
+  in the same cycle, so a store that moves on at that edge (granted, folded into the head entry, or
+  passed from RAM to SEL) is judged by one state. Nothing is read from the stores in RAM.
+* The line match does not wait for the even line's carry. For the even bank's next line, a store's
+  ``line[27:1]`` must follow ``addr[31:5]``: the bits in which the two differ form a run from bit 0 up,
+  and inside the run the store's line has a one only at the top of the run. This needs no carry, and
+  it wraps from all ones to zero as the add does.
 * The ECC check runs at ALN beside the aligner, so data at *t+5* is never corrected. An error in a used
   word raises replay or error in the next cycle.
+* Each load registers both banks' lines at the end of ALN, with the bank that its repair and its error
+  event name. The line for the repair request and the error log is selected from these registers in
+  *t+5*, so the ECC result ends in two flops rather than in the selects of two 28-bit lines.
+* The lookup registers, beside the line, whether the line came from a line-fill buffer or the merge
+  stage, and the ECC class of each word is masked after the decoders. The select tree of the line-fill
+  buffer hits therefore stays off the ECC path.
 
 
 Stores
@@ -110,8 +133,10 @@ Because ECC covers 64-bit words, a store that does not fill whole words is a rea
   write is written in the next cycle.
 * A store lookup is granted only when a line-fill buffer is free and was reserved for it in an earlier
   cycle, so a store miss never waits inside the pipeline. The reservation costs a cycle before every
-  lookup. A store miss merges its bytes into the buffer that holds its line, or else into the reserved
-  buffer, and fill beats never overwrite stored bytes.
+  lookup. The queue registers whether its head holds a store in the next cycle, and the reservation
+  starts from that flop, since the queue sits in the north band and the buffers in the south band. A
+  store miss merges its bytes into the buffer that holds its line, or else into the reserved buffer,
+  and fill beats never overwrite stored bytes.
 * A store lookup that hits the array, or that matches a buffer other than its reserved one, gives the
   reservation back. The pipeline model returns it at SEL. The RTL returns it at MRG, where the store's
   hit and buffer match are registered. A kept reservation would leak, and after two store hits every
@@ -154,10 +179,17 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
 
 * An allocation compares the line again with every buffer, one allocated in the previous cycle
   included, and allocates only when none matches. On a match a load retries and a store merges.
+* These compares are made a cycle ahead, against the lines that the next cycle's allocation and store
+  merge will see, and registered. For the store's compare, the compare of every source a buffer can
+  take its line from (its own line, the store, either bank) is registered with the allocation, and
+  the source is picked after the flops, because the allocation settles too late to pick it before.
 * ``fill_req`` carries the line address and the buffer number. Fill data returns as two 64-bit beats
   tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit.
   The bit reads 0 once stores have written every byte of the word, whether they came before or after
   the beat, so a word that stores have written whole is never poisoned.
+* A fill beat writes only a valid buffer, and only a buffer that is not valid is allocated. The beat's
+  byte enables therefore leave out the allocation, which settles late in the cycle, and an assertion in
+  the fill path holds the rule.
 * Every allocated buffer sends exactly one fill request, also when stores have written all of its bytes
   first. The fill write does not wait for the request transfer, so a buffer that stores have filled can
   be written before its request leaves. It then takes its beats afterwards and drops them.
@@ -581,7 +613,12 @@ long edge, in the channels.
   at a mean flop arrival of about 2.2 ns and the macros at about 1.4 ns. The longest branch, from the
   north edge down the spine to channel B and across to the far macro clock pin, is about 1.7 mm.
 * Clock gates (``clock_gate``, ``sg13g2_slgcp_1``) gate wide register groups that load rarely, such as
-  the line-fill buffers, the victim line, the store queue and the pending store write. ``ring_clk`` has its own small tree at the west end of the north band.
+  the line-fill buffers, the victim line, the store queue and the pending store write. ``ring_clk`` has
+  its own small tree at the west end of the north band.
+* A gate's clock arrives ahead of its registers' clock, so its enable has less than a cycle. The store
+  queue's entry gates therefore take their enables straight from flops. The queue loads them from its
+  next state without the store port's line compare, so a gate may open in a cycle in which its entry
+  only reloads its own contents.
 
 
 Timing budgets
@@ -746,6 +783,15 @@ of the load allocation's conflict is now registered in the fill path from the st
 together with its line compare, so that the store pipe's MRG flops no longer start the allocation
 and fill-data enable logic. Nothing seen at the ports changes, and the flat netlist gains
 15 cells (trial rtl_store_miss).
+
+A fourth change re-pipelines the cones that the sign-off run repair_hold_firm_tree and the cone
+audit of the placed netlist of commit b55ffca found too deep, each at its stage boundary as the
+sections above describe: the older store overlap and the even bank's line, the repair and error
+lines, the ECC mask, the load's allocation request, the fill beat enables, the line compares of
+the line-fill buffers, and the store queue's head valid and entry gate enables. Every port
+behaves as before, cycle by cycle. The flat netlist has 37,271 cells and 559,629 um² of cells
+(``make synth`` on commit a0c531e), against 37,131 and 557,647 um² before. The RTL of commit
+a0c531e is the frozen RTL from then on, and the ECO revision must stay equivalent to it.
 
 
 Verification
