@@ -103,8 +103,9 @@ cycle    stage   work
   passed from RAM to SEL) is judged by one state. Nothing is read from the stores in RAM.
 * The line match does not wait for the even line's carry. For the even bank's next line, a store's
   ``line[27:1]`` must follow ``addr[31:5]``: the bits in which the two differ form a run from bit 0 up,
-  and inside the run the store's line has a one only at the top of the run. This needs no carry, and
-  it wraps from all ones to zero as the add does.
+  and inside the run the store's line holds zeros below the run's top bit and a one at its top. A run
+  over all 27 bits may end in either value, which gives the wrap from all ones to zero that the add
+  makes. This needs no carry.
 * The ECC check runs at ALN beside the aligner, so data at *t+5* is never corrected. An error in a used
   word raises replay or error in the next cycle.
 * Each load registers both banks' lines at the end of ALN, with the bank that its repair and its error
