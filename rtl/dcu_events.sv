@@ -51,8 +51,8 @@ module dcu_events (
 
     // FIRST ADDRESS
     // Load 0 comes first, then load 1, the store lookup and the eviction. Only the choice of the
-    // store is registered, not its line: its event comes with its move to the pending store
-    // write, which holds the line in the next cycle.
+    // store is registered, not its line, because the store's event comes with its move to the
+    // pending store write, which holds the line in the next cycle.
     always_ff @(posedge clk) begin
         first_line <= uncorrectable[0] ? uncorrectable_line[0] :
                       uncorrectable[1] ? uncorrectable_line[1] : uncorrectable_line[3];
