@@ -58,6 +58,120 @@ set step [expr {[$buffer_master getWidth] / double($dbu) + 0.48}]
 set row_height 3.78
 set mouth_fill [dict create]
 
+# FREE SITES
+# Buffers placed here must stand on a row and clear of every blockage, the partial ones too:
+# the detailed placer takes a fixed cell inside a density blockage for one off its rows
+# (DPL-0004) and stops. Each row keeps the spans that blockages and these buffers take.
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+set taken [dict create]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach y $row_ys {
+        if {$y < [$box yMax] && $y + round($row_height * $dbu) > [$box yMin]} {
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+# Takes the free site nearest to x y (um) for a cell of the given width on the rows between
+# y_low and y_high, and between x_low and x_high if given, and returns its location.
+proc free_site {x y width y_low y_high {x_low -1e9} {x_high 1e9}} {
+    upvar #0 row_spans row_spans row_ys row_ys taken taken dbu dbu row_height row_height
+    set site [expr {round(0.48 * $dbu)}]
+    set height [expr {round($row_height * $dbu)}]
+    set want_x [expr {round($x * $dbu)}]
+    set want_y [expr {round($y * $dbu)}]
+    set cell [expr {round($width * $dbu)}]
+    set best {}
+    set best_cost inf
+    foreach row_y $row_ys {
+        if {$row_y < $y_low * $dbu || $row_y + $height > $y_high * $dbu} continue
+        set dy [expr {abs($row_y - $want_y)}]
+        if {$dy >= $best_cost} continue
+        set blocked [lsort -integer -index 0 [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]]
+        foreach span [dict get $row_spans $row_y] {
+            lassign $span row_x0 row_x1
+            set start $row_x0
+            foreach gap [concat $blocked [list [list $row_x1 $row_x1]]] {
+                lassign $gap gap_x0 gap_x1
+                set end [expr {min($gap_x0, $row_x1, round($x_high * $dbu))}]
+                set low [expr {$row_x0 + ((max($start, round($x_low * $dbu)) - $row_x0 + $site - 1) / $site) * $site}]
+                set high [expr {$row_x0 + (($end - $cell - $row_x0) / $site) * $site}]
+                if {$end - $cell >= $row_x0 && $low <= $high} {
+                    set fit [expr {$row_x0 + round(($want_x - $row_x0) / double($site)) * $site}]
+                    set fit [expr {min(max($fit, $low), $high)}]
+                    set cost [expr {abs($fit - $want_x) + $dy}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $fit $row_y]
+                    }
+                }
+                set start [expr {max($start, $gap_x1)}]
+            }
+        }
+    }
+    if {$best eq {}} {
+        utl::error FLW 31 [format "no free site for a buffer near %.2f %.2f" $x $y]
+    }
+    lassign $best fit row_y
+    dict lappend taken $row_y [list $fit [expr {$fit + $cell}]]
+    return [list [expr {$fit / double($dbu)}] [expr {$row_y / double($dbu)}]]
+}
+
+# DRIVER SIZE
+# A driver is sized for the wire from its spot to its farthest load.
+proc driver_cell {location iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {max($reach, abs($x / double($dbu) - [lindex $location 0]) + abs($y / double($dbu) - [lindex $location 1]))}]
+    }
+    if {$reach < 100} {
+        return sg13g2_buf_2
+    }
+    if {$reach < 400} {
+        return sg13g2_buf_4
+    }
+    return sg13g2_buf_8
+}
+
+proc row_orient {x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == round($y * $dbu) && [$box xMin] <= round($x * $dbu) && [$box xMax] > round($x * $dbu)} {
+            return [$row getOrient]
+        }
+    }
+    utl::error FLW 30 [format "no row at %.2f %.2f for a fan-out buffer" $x $y]
+}
+
+# Inserts a buffer that drives the given loads of a net from the free site nearest to target,
+# on the rows between y_low and y_high, and fixes it there.
+proc fixed_buffer {net_name iterms target y_low y_high name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell [driver_cell $target $iterms]
+    set width [expr {[[[ord::get_db] findMaster $cell] getWidth] / double($dbu)}]
+    set location [free_site {*}$target $width $y_low $y_high]
+    set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+        -location $location -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setOrient [row_orient {*}$location]
+    $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $inst setPlacementStatus FIRM
+    return $inst
+}
+
+# The next spot of a mouth, filling its rows outward from the macro edge, one buffer width and
+# a site apart.
 proc mouth_location {channel mouth} {
     upvar #0 channel_rows channel_rows mouth_x mouth_x mouth_fill mouth_fill halo halo step step row_height row_height
     set bottom [dict get $channel_rows $channel bottom]
@@ -78,33 +192,92 @@ proc mouth_location {channel mouth} {
     return [list $x $y]
 }
 
-proc row_orient {x y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] == round($y * $dbu) && [$box xMin] <= round($x * $dbu) && [$box xMax] > round($x * $dbu)} {
-            return [$row getOrient]
-        }
-    }
-    utl::error FLW 30 [format "no row at %.2f %.2f for a fan-out buffer" $x $y]
-}
-
 set fanout_buffers {}
+set bank_mouths [dict create]
 foreach entry $fanout_nets {
     lassign $entry net groups banks
     set net_name [$net getName]
     dict for {key iterms} $groups {
         lassign $key bank channel
         set mouth [expr {$bank == 0 && [llength $banks] > 1 ? "west" : $bank}]
-        set location [mouth_location $channel $mouth]
-        set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins -location $location \
-            -buffer_name macro_fanout_${bank}_$channel -net_name macro_fanout_${bank}_${channel}_net]
-        set inst [$block findInst [get_full_name $buffer]]
-        $inst setOrient [row_orient {*}$location]
-        $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
-        $inst setPlacementStatus FIRM
-        lappend fanout_buffers $buffer
+        set inst [fixed_buffer $net_name $iterms [mouth_location $channel $mouth] \
+            [dict get $channel_rows $channel bottom] [dict get $channel_rows $channel top] macro_fanout_${bank}_$channel]
+        lappend fanout_buffers $inst
+        if {[llength $banks] > 1} {
+            dict lappend bank_mouths [list $net_name $bank] [$inst findITerm A]
+        }
+    }
+}
+
+# MEMORY-TEST TREE
+# The memory-test bus comes from the west input registers to both banks. Each bank gets a root
+# buffer at the mouth of its channel T, which is midway up the stack, and the root drives that
+# bank's channel buffers down the west column or the spine. Once the mouth is full, roots stand
+# in the rows beside the tag and ECC macros.
+set bank_roots 0
+set stack_low [dict get $channel_rows B bottom]
+set stack_high [dict get $channel_rows A top]
+dict for {key iterms} $bank_mouths {
+    lassign $key net_name bank
+    if {[llength $iterms] < 2} continue
+    fixed_buffer $net_name $iterms [mouth_location T [expr {$bank == 0 ? "west" : 1}]] $stack_low $stack_high memory_test_root_$bank
+    incr bank_roots
+}
+
+# PIN DRIVERS
+# Write data, write masks and the memory-test enable reach each macro from a buffer beside its
+# pins, so that the macro pin, whose own slew limit is 0.38 ns at the fast corner, sees only
+# the short net across the channel. The long run along the channel ends on the buffer's input.
+# Pins of one net less than 20 um apart share a buffer, which stands at the free site nearest
+# to the pins' column in the channel's middle row.
+set driven_buses {A_DIN A_BIST_DIN A_BM A_BIST_BM A_BIST_EN}
+set clusters [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+        regsub {\[.*} [[$iterm getMTerm] getName] {} bus
+        if {[lsearch -exact $driven_buses $bus] < 0} continue
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / double($dbu)}]
+        set key [list [$net getName] [macro_bank $inst] [macro_channel $inst]]
+        set placed 0
+        if {[dict exists $clusters $key]} {
+            set members [dict get $clusters $key]
+            for {set index 0} {$index < [llength $members]} {incr index} {
+                lassign [lindex $members $index] cluster_x cluster_iterms
+                if {abs($cluster_x - $x) < 20.0} {
+                    lset members $index [list $cluster_x [concat $cluster_iterms [list $iterm]]]
+                    set placed 1
+                    break
+                }
+            }
+            dict set clusters $key $members
+        }
+        if {!$placed} {
+            dict lappend clusters $key [list $x [list $iterm]]
+        }
+    }
+}
+
+set pin_drivers 0
+dict for {key members} $clusters {
+    lassign $key net_name bank channel
+    set bottom [dict get $channel_rows $channel bottom]
+    set top [dict get $channel_rows $channel top]
+    foreach member $members {
+        lassign $member cluster_x iterms
+        fixed_buffer $net_name $iterms [list [expr {$cluster_x - 1.0}] [expr {($bottom + $top) / 2}]] $bottom $top macro_pin_${bank}_$channel
+        incr pin_drivers
     }
 }
 puts "fanout: [llength $fanout_buffers] channel buffers on [llength $fanout_nets] macro nets, [dict size $mouth_fill] mouths"
+puts "fanout: $bank_roots memory-test roots, $pin_drivers pin drivers"

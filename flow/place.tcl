@@ -54,8 +54,10 @@ estimate_parasitics -placement
 # scan_en and test_mode are constants under every mode's case analysis, so repair would leave
 # their nets of some 5,600 scan enables unbuffered. They switch in test and the fanout limit
 # binds there too, so their nets are repaired with the case analysis lifted.
+# Design repair aims at two thirds of each slew limit (0.6 ns of 0.9 ns at slow), which the
+# ECO revision must meet, and which leaves room for routes longer than their estimate.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 33
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair runs without its rebuffering move, which strung up to 35 one-load buf_1 in
