@@ -281,3 +281,208 @@ dict for {key members} $clusters {
 }
 puts "fanout: [llength $fanout_buffers] channel buffers on [llength $fanout_nets] macro nets, [dict size $mouth_fill] mouths"
 puts "fanout: $bank_roots memory-test roots, $pin_drivers pin drivers"
+
+# MACRO ROWS
+# No track crosses a macro row, so a net with pins in a channel and in another channel, or in
+# the band north or south of the same bank's stack, must leave by a mouth and come back. The
+# placement estimate draws it straight across the row instead, up to four times too fast in
+# slew. Zones are taken from the macros: each bank's span across, each channel's span up and
+# the stack's height.
+set bank_spans [dict create]
+set channel_spans [dict create]
+set stack_span {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
+    set bank [macro_bank $inst]
+    if {[dict exists $bank_spans $bank]} {
+        lassign [dict get $bank_spans $bank] low high
+        dict set bank_spans $bank [list [expr {min($low, $x0)}] [expr {max($high, $x1)}]]
+    } else {
+        dict set bank_spans $bank [list $x0 $x1]
+    }
+    set channel [macro_channel $inst]
+    set span [expr {[dict exists $channel_spans $channel] ? [dict get $channel_spans $channel] : {0 0}}]
+    if {[$inst getOrient] eq "R0"} {
+        dict set channel_spans $channel [list [lindex $span 0] $y0]
+    } else {
+        dict set channel_spans $channel [list $y1 [lindex $span 1]]
+    }
+    set stack_span [expr {$stack_span eq {} ? [list $y0 $y1] : [list [expr {min([lindex $stack_span 0], $y0)}] [expr {max([lindex $stack_span 1], $y1)}]]}]
+}
+
+# Zone of a point: a bank's channel (0A), the band over a bank's stack (north0), or open, which
+# is everything beside the banks. A point within a macro row counts for the nearer channel, since
+# the macro pins lie at the row's edge and legalizing moves a cell there into the channel.
+proc macro_zone {x y} {
+    upvar #0 bank_spans bank_spans channel_spans channel_spans stack_span stack_span
+    dict for {bank span} $bank_spans {
+        if {$x < [lindex $span 0] || $x > [lindex $span 1]} continue
+        if {$y > [lindex $stack_span 1]} {
+            return north$bank
+        }
+        if {$y < [lindex $stack_span 0]} {
+            return south$bank
+        }
+        set nearest {}
+        dict for {channel rows} $channel_spans {
+            set distance [expr {max(0.0, [lindex $rows 0] - $y, $y - [lindex $rows 1])}]
+            if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+                set nearest [list $channel $distance]
+            }
+        }
+        return $bank[lindex $nearest 0]
+    }
+    return open
+}
+
+# The pins of a net by zone, the driver under the key "driver" with its zone.
+proc net_zones {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set zones [dict create]
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set zone [macro_zone [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {[$iterm isOutputSignal]} {
+            dict set zones driver [list $zone $iterm]
+        } else {
+            dict lappend zones $zone $iterm
+        }
+    }
+    return $zones
+}
+
+proc crosses_macro_row {zones} {
+    set closed {}
+    set channels 0
+    foreach zone [concat [dict keys $zones] [expr {[dict exists $zones driver] ? [lindex [dict get $zones driver] 0] : {}}]] {
+        if {$zone in {driver open} || $zone in $closed} continue
+        lappend closed $zone
+        if {[regexp {^[0-9][A-Z]$} $zone]} {
+            incr channels
+        }
+    }
+    return [expr {$channels > 0 && [llength $closed] > 1}]
+}
+
+# The signal nets that cross a macro row. Port nets end at the die's edge, and clock nets are
+# the tree's, so both are left out.
+proc crossing_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0 || [$net getITermCount] < 2} continue
+        set zones [net_zones $net]
+        if {![crosses_macro_row $zones] || ![dict exists $zones driver]} continue
+        set driver [lindex [dict get $zones driver] 1]
+        if {[get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] is_clock]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# CHANNEL EXITS
+# The mouths of each channel where a buffer can stand: the west column and the spine for the
+# even bank, the spine alone for the odd bank, whose east column is blocked for cells.
+set exit_mouths [dict create]
+dict for {bank span} $bank_spans {
+    dict for {channel rows} $channel_spans {
+        set y [expr {round(([lindex $rows 0] + [lindex $rows 1]) / 2 * $dbu)}]
+        foreach x [list [expr {[lindex $span 0] - $halo}] [expr {[lindex $span 1] + $halo}]] {
+            set open 1
+            foreach blockage [$block getBlockages] {
+                set box [$blockage getBBox]
+                if {[$blockage getMaxDensity] == 0 && [$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax]
+                    && [$box yMin] <= $y && $y <= [$box yMax]} {
+                    set open 0
+                }
+            }
+            if {$open} {
+                dict lappend exit_mouths $bank$channel $x
+            }
+        }
+    }
+}
+
+# Gives the loads a buffer at the mouth of the channel, the mouth that is nearer to both the
+# source and the loads.
+proc exit_buffer {net iterms zone source_x} {
+    upvar #0 exit_mouths exit_mouths channel_spans channel_spans bank_spans bank_spans
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set load_xs [lmap iterm $iterms {expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}}]
+    set best {}
+    foreach x [dict get $exit_mouths $zone] {
+        set cost [expr {abs($source_x - $x)}]
+        foreach load_x $load_xs {
+            set cost [expr {$cost + abs($load_x - $x) / [llength $load_xs]}]
+        }
+        if {$best eq {} || $cost < [lindex $best 1]} {
+            set best [list $x $cost]
+        }
+    }
+    set bank [string index $zone 0]
+    lassign [dict get $channel_spans [string index $zone 1]] low high
+    set x [lindex $best 0]
+    set cell [driver_cell [list $x [expr {($low + $high) / 2}]] $iterms]
+
+    # Repair sizes a fixed exit up where it stands, so its site is kept wide enough for a buf_8.
+    set width [expr {[[[ord::get_db] findMaster sg13g2_buf_8] getWidth] / double($dbu)}]
+    if {$x < [lindex [dict get $bank_spans $bank] 0]} {
+        set location [free_site [expr {$x - $width}] [expr {($low + $high) / 2}] $width [expr {$low - 80}] [expr {$high + 80}] -1e9 $x]
+    } else {
+        set location [free_site $x [expr {($low + $high) / 2}] $width [expr {$low - 80}] [expr {$high + 80}] $x 1e9]
+    }
+    set pins {}
+    foreach iterm $iterms {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::error FLW 32 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend pins $pin
+    }
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
+        -location $location -buffer_name channel_exit_$zone -net_name channel_exit_${zone}_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setOrient [row_orient {*}$location]
+    $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+
+    # The exit is fixed, since the setup repair's unbuffer move would otherwise take it out and
+    # leave the estimate across the row again. A dont_touch would also stop repair_design from
+    # buffering the net in front of it (RSZ-3006).
+    $inst setPlacementStatus FIRM
+}
+
+# Splits a crossing net at the mouths. The loads in every channel but the driver's get a buffer
+# at that channel's mouth. A driver in a channel whose net still leaves it for a band gets a
+# buffer at its own mouth for every load outside the channel. Returns the buffers added.
+proc split_at_mouths {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set zones [net_zones $net]
+    if {![dict exists $zones driver]} {
+        return 0
+    }
+    lassign [dict get $zones driver] driver_zone driver_iterm
+    set driver_x [expr {[lindex [$driver_iterm getAvgXY] 1] / double($dbu)}]
+    set added 0
+    dict for {zone iterms} $zones {
+        if {$zone in [list driver $driver_zone] || ![regexp {^[0-9][A-Z]$} $zone]} continue
+        exit_buffer $net $iterms $zone $driver_x
+        incr added
+    }
+    set zones [net_zones $net]
+    if {[regexp {^[0-9][A-Z]$} $driver_zone] && [crosses_macro_row $zones]} {
+        set outside {}
+        dict for {zone iterms} $zones {
+            if {$zone ni [list driver $driver_zone]} {
+                lappend outside {*}$iterms
+            }
+        }
+        exit_buffer $net $outside $driver_zone $driver_x
+        incr added
+    }
+    return $added
+}

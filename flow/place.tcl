@@ -40,6 +40,17 @@ buffer_ports -inputs -outputs
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+
+# CHANNEL EXITS
+# Each net that crosses a macro row is split at the channel mouths, so that its estimate runs
+# out of the channel and back in as the route must.
+set crossing [crossing_nets]
+set exits 0
+foreach net $crossing {
+    incr exits [split_at_mouths $net]
+}
+puts "crossings: [llength $crossing] nets cross a macro row after global placement, $exits buffers at the channel mouths, [llength [crossing_nets]] cross after them"
+
 global_connect
 check_constraints $build/place_check_setup.rpt
 write_db $build/global_place.odb
@@ -136,6 +147,15 @@ if {$longest eq {}} {
     puts [format "chains: longest series on the worst %d paths %d cells (%s to %s) over %.0f um, %d paths with 4 or more" \
         [llength $path_ends] [llength $longest] [[lindex $longest end] getName] [[lindex $longest 0] getName] $span $chained_paths]
 }
+
+# CROSSINGS LEFT
+set exits_left 0
+foreach inst [$block getInsts] {
+    if {[string match "channel_exit_*" [$inst getName]]} {
+        incr exits_left
+    }
+}
+puts "crossings: [llength [crossing_nets]] nets cross a macro row in the placed database, $exits_left channel exit buffers left"
 
 write_db $build/place.odb
 write_def $build/place.def
