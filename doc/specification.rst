@@ -70,8 +70,8 @@ cycle    stage   work
                  byte terms of the older store overlap
 *t+2*    RAM     macro access, both ways read, DOUT captured in flops at the macro pins, line-fill buffer
                  and pending store write compare, older store overlap combined
-*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update, selected
-                 lines registered near the aligners
+*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update decided
+                 (written in the next cycle), selected lines registered near the aligners
 *t+4*    ALN     per load, status and line-fill buffer allocation, substitute the pending store line or a
                  line-fill buffer line, rotate the 32-byte window, zero the bytes past the size, ECC
                  syndrome beside it
@@ -194,13 +194,21 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
 * Every allocated buffer sends exactly one fill request, also when stores have written all of its bytes
   first. The fill write does not wait for the request transfer, so a buffer that stores have filled can
   be written before its request leaves. It then takes its beats afterwards and drops them.
-* When a buffer is full, the fill path takes it, reads the LRU bit of its set, and reads the victim set
-  in cycle *n*. The tag entries and their parity are checked at SEL in *n+2*, and the way is chosen
+* When a buffer is full, the fill path takes it and reads the victim set in cycle *n*. The set of the
+  buffer's line is registered as it is taken. In the next cycle the 16 LRU bits that share that bank
+  and low index are registered, and one of them is taken in the cycle after. A hit writes the LRU a
+  cycle after its SEL, and a fill write or a tag initialization of the same set in the hit's own cycle
+  cancels it, so the bit read is the one that stood when the buffer was taken. The fill path holds the
+  bit, and the bank takes it from there at SEL in *n+2*. The tag entries and their parity are checked at SEL in *n+2*, and the way is chosen
   there from the entries read: an invalid replaceable way first, else the LRU way, else the other way.
   A way is replaceable when it is not locked, not marked and passes parity, so a marked or failing
   entry is never chosen. Failing entries are marked by the same tag write that installs the new line.
   With no replaceable way the buffer completes without a fill write, after a tag write of its own when
   an entry needs marking. With both ways locked the buffer is kept without a victim read.
+* The choice of the next operation takes a full buffer last. Each buffer's line is compared with the
+  stores in flight on its own, so a buffer that becomes full selects a finished compare rather than an
+  address to compare. At CHECK the decisions to write, to keep the buffer and to load the victim line
+  are worked out for both banks and picked by a copy of the operation's bank, which is loaded at SEL.
 * The check result is registered at *n+3*, where a valid dirty victim goes to the one victim line, and
   the fill write is granted at *n+4* at the earliest. This is two cycles later than the earliest the
   check allows, and keeps the check, the tag entry and the new check bits off the macro input paths.
@@ -253,8 +261,9 @@ design points are these.
 * The poison pattern is the computed check bits XOR 8'h03. Its syndrome has even weight, so with
   odd-weight columns every data value reads as uncorrectable and the error stays visible to every later
   read.
-* Victim data passes an SEC-DED corrector on the way out. An uncorrectable word is evicted with its
-  poison bit set and logged.
+* Victim data passes an SEC-DED corrector on the way out. Both words are decoded from the held
+  syndromes and each beat takes its own word's result. An uncorrectable word is evicted with its poison
+  bit set and logged.
 * A correctable error seen by a load raises replay, and the line is repaired through the fill path
   (read, correct, evict if dirty, invalidate). An uncorrectable error in a clean line invalidates it. In
   a dirty line it raises the load's error flag and the word stays poisoned.
@@ -269,7 +278,9 @@ design points are these.
 * Words taken from the pending store write or a line-fill buffer are not ECC-checked, since they do not
   come from the array.
 * Error events go to saturating counters in ``clk`` with the line address of the first uncorrectable
-  error. A load, a store lookup and an eviction count once each, however many words failed, and the
+  error. The store lookup's and the eviction's events come late in the cycle, so they are added last to
+  the sum of the loads' events. Only the choice of the store lookup as the first address is registered,
+  not its line, because the pending store write holds that line in the next cycle. A load, a store lookup and an eviction count once each, however many words failed, and the
   parity count is kept per bank lookup. A repair's eviction does not add to the corrected count again,
   and the read made by a mark is not counted. Up to three events of each kind are counted per cycle.
 
@@ -614,7 +625,8 @@ long edge, in the channels.
   at a mean flop arrival of about 2.2 ns and the macros at about 1.4 ns. The longest branch, from the
   north edge down the spine to channel B and across to the far macro clock pin, is about 1.7 mm.
 * Clock gates (``clock_gate``, ``sg13g2_slgcp_1``) gate wide register groups that load rarely, such as
-  the line-fill buffers, the victim line, the store queue and the pending store write. ``ring_clk`` has
+  the line-fill buffers, the victim line, the eviction port's address and data, the store queue and
+  the pending store write. ``ring_clk`` has
   its own small tree at the west end of the north band.
 * A gate's clock arrives ahead of its registers' clock, so its enable has less than a cycle. The store
   queue's entry gates therefore take their enables straight from flops. The queue loads them from its
@@ -738,7 +750,8 @@ synthesized area. We plan the layout on those figures, about 37,100 cells and 87
 after repair. The release change of commit 77ebe98 added 76 cells and 1,095 um² to the flat netlist.
 The LRU is the largest miss against the first estimate of 2,100 cells. Each of its 512 flops has its own
 set decode and a three-way choice between the tag initializer, the fill write and the hit update, and
-the fill path reads it through a 512-to-1 multiplexer.
+the fill path reads it in two steps from a registered set, through a 32-to-1 and a 16-to-1
+multiplexer.
 
 
 Power grid
@@ -787,12 +800,19 @@ and fill-data enable logic. Nothing seen at the ports changes, and the flat netl
 
 A fourth change re-pipelines the cones that the sign-off run repair_hold_firm_tree and the cone
 audit of the placed netlist of commit b55ffca found too deep, each at its stage boundary as the
-sections above describe: the older store overlap and the even bank's line, the repair and error
-lines, the ECC mask, the load's allocation request, the fill beat enables, the line compares of
-the line-fill buffers, and the store queue's head valid and entry gate enables. Every port
-behaves as before, cycle by cycle. The flat netlist has 37,271 cells and 559,629 um² of cells
-(``make synth`` on commit a0c531e), against 37,131 and 557,647 um² before. The RTL of commit
-a0c531e is the frozen RTL from then on, and the ECO revision must stay equivalent to it.
+sections above describe. In the load pipeline it covers the older store overlap and the even bank's
+line, the repair and error lines, the ECC mask, the load's allocation request, and the store queue's
+head valid and entry gate enables. In the fill path it covers the fill beat enables, the line compares
+of the line-fill buffers, the choice of the next operation, the check decisions, the LRU, the error
+events, the victim line and the eviction port, and in the aligner the bank select. The LRU's hit
+update moves a cycle later and the fill path's LRU read starts a cycle later, so the bit read for a
+fill is the same. Every port behaves as before, cycle by cycle. Two of the new registers copy others:
+the check bank (loaded at SEL) and the held hit's set (reset, unlike the lookup's ALN line with the
+same input). Each differs from its original by its enable or its reset, because synthesis merges two
+flops with the same input and clock, which would undo the split of the fan-out. The flat netlist has
+37,949 cells and 568,918 um² of cells (``make synth``), against 37,131 and 557,647 um² before. The RTL
+of the commit that takes this change into the main line is the frozen RTL from then on, and the ECO
+revision must stay equivalent to it.
 
 
 Verification
@@ -810,10 +830,8 @@ the bus interface unit messages with the line-fill buffers, the victim line and 
 pipeline with its arbitration, store queue, pending store write, bypass and fill path. The note
 *Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
 
-One mutant survives the mutation run: ``victim_busy`` stuck at 1 in the engine's IDLE address
-select. It lets the fill branch load ``bank`` and ``set`` with the fill line's index in the one
-cycle where a buffer's write-back into the victim line starts. The engine stays in IDLE in that
-cycle, because the write-back has priority over the fill, so no bank request or set lock reads the
-index. Every way out of IDLE (mark, repair, fill and walk) loads ``bank`` and ``set`` again through
-its own branch, and from READ to WRITE the two designs hold the same index. No port can see the
-difference, so no test is added for it.
+One mutant survives the mutation run of the fourth change: bit 4 of the set constant inverted in the
+LRU's initialization decode. Every set is still cleared once during the walk, in another cycle, and
+nothing reads the LRU during the walk, so no port can see the difference. The survivor of the
+earlier runs, ``victim_busy`` stuck at 1 in the engine's IDLE address select, did not survive this
+run, since the fill leg of that select was rewritten.
