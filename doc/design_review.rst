@@ -695,3 +695,182 @@ as in the table of runs. Run route_sized is the whole run of commit b0104e3
        was built and signed off from a clean checkout of b0104e3 and passed lock.
      - fixed
      - signoff_route_new_core, route_sized
+
+Closure at the cause
+--------------------
+
+Release 1.0 missed setup and transition in both revisions. The findings below go after the causes
+that its runs name: logic depth, buffer chains, skew between taps, long macro nets and the ECO
+round's routes. Cones are judged by the cone audit (``make audit``, ``runs/cone_audit.rst``), which
+lists every endpoint of the placed netlist under the audit margin at the slow corner with ideal
+clocks. The margin is derived in the specification, section Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 36 7 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - state
+     - covered by
+   * - D1
+     - Placement's setup repair strung one-load buffers in series: 35 ``sg13g2_buf_1`` within
+       55 um took 4.4 ns of the worst placed path (-1.210 ns), with 427 rebuffer cells in all,
+       and the tree's repair opened at -2.452 ns over 1,192 endpoints.
+     - serious
+     - Both setup repairs at placement run without the rebuffering move (10382e8), and the stage
+       log prints the longest series of buffers on the worst 100 paths. Placed slow WNS went from
+       -1.210 to -0.480 ns on the same global placement.
+     - fixed at placement
+     - place_without_rebuffer, cts_without_rebuffer
+   * - D2
+     - The three estimates of one routed database disagreed: -0.779 ns after the tree, -2.047 ns
+       on the unrepaired global routes and -1.546 ns extracted (route_firm_tree). The placement
+       estimate read the 300 worst endpoints 0.155 ns better than the extraction on average.
+     - serious
+     - The placement and global-route wire values are fitted to the slow extraction, with one
+       capacitance factor per estimate that zeroes the mean error over the 300 worst endpoints
+       (ddba14f). The residual spread (0.18 ns, p95 0.36 ns) comes from nets that detour round
+       the macro rows, which D8 splits at the channel mouths.
+     - fixed for the mean
+     - wire_fit
+   * - D3
+     - The address-overlap compare ran a 28-bit next-line add in series with three line compares
+       and the byte overlap for two banks in ARB (worst path of repair_hold_firm_tree, -1.437 ns,
+       22 cells). Its result is first used at ALN.
+     - serious
+     - Each older store's line and byte terms are registered per bank at ARB and combined in RAM.
+       The even bank's next line is matched without a carry, and the even index is made in REQ
+       from the address alone (2d430d6). Both terms of a store come from one cycle.
+     - fixed in the RTL
+     - store_load bench run with stores at offsets -4 to +4 around a load; module proof
+   * - D4
+     - The repair and error lines took a bank's line chosen by the ECC cone in the same cycle
+       (repair_line, 42 endpoints in repair_hold_firm_tree).
+     - serious
+     - Both banks' lines and the choice are registered at the end of ALN and the line is picked
+       after the register, in the same cycle as before (13aafcf).
+     - fixed in the RTL
+     - ecc_errors bench run; module proof
+   * - D5
+     - The line-fill buffers' allocation ran from the store queue's head pointer through the
+       reservation, the free count and the slot choice into every buffer's line, byte valids and
+       data (lfb_data, 256 endpoints; line_store_equal -2.275 ns, 38 cells, in the first audit).
+     - serious
+     - The head valid is a flop, every line source is compared before the allocation picks one,
+       the banks a load wants are registered at SEL, and the beat enables no longer wait for the
+       allocation (a0c531e, 445b742, aa346d5, 6ff785d, with assertion beat_not_allocated).
+     - fixed in the RTL
+     - workload, crossing and store_load bench runs; cone audit
+   * - D6
+     - The fill path's choice of a full buffer drove a 512-to-1 LRU read and the five-store set
+       compare through a 256-load fan-out (engine_way -2.294 ns, 37 cells); the LRU's hit update,
+       the load aligner's bank select and the error-event sums were deep as well.
+     - serious
+     - The fill leg is taken last with one compare per buffer, the LRU read starts from a
+       registered set a cycle later while hit updates are held a cycle, the aligner picks the bank
+       per byte, and the late error events are added last (b1d00b2 to 9e67b35).
+     - fixed in the RTL
+     - all bench runs with the assertions of the change; cone audit
+   * - D7
+     - The worst path launched through six balance pads below one tap and captured through nine
+       below another, with 1.5 to 1.8 ns of non-common clock path each side, and the store queue's
+       entry gates opened the tree's repair at -2.452 ns because their clock came early.
+     - serious
+     - Pads that every subtree below a buffer carries sit above it and above the clock gates,
+       leaves get useful skew within hold, insertion and port-window bounds, and the two deep gate
+       trees are balanced as a group of their own. The entry gates' enables come from flops.
+       The tree stage's repair ends at -0.633 ns against -0.779 (TNS -10.0 against -46.9 ns) on
+       the same placement.
+     - fixed at the tree
+     - tree_skew_base to tree_late_group (``runs/clock_skew.rst``)
+   * - D8
+     - Transition of dcu: 57 pins over 0.9 ns at slow and 6 macro input pins over their own limits
+       (repair_hold_firm_tree), on 22 nets: macro nets driven from the channel mouths up to 844 um
+       away, 11 nets that the placer ran straight across a macro row, memory-test read words and
+       long nets with weak drivers.
+     - serious
+     - The memory-test bus gets a root buffer per bank, every macro data, mask and test-enable pin
+       a driver beside it, and nets that cross a macro row are split at the channel mouths
+       (5155c38, 2076ffc). Placed pins over 0.9 ns fell from 95 to 13 and crossing nets from 405
+       to 64, while the placed estimate now follows the route out of the channel.
+     - open until routed
+     - ``runs/base_transition.rst``
+   * - D9
+     - The ECO revision starts from 1,654 pins over 0.6 ns at slow, so its round changes thousands
+       of nets on the routed database.
+     - serious
+     - The design repair at placement aims at 0.6 ns (33% slew margin): placed pins over 0.6 ns
+       fell from 3,291 to 424 for 0.9% of area.
+     - open until routed
+     - ``runs/base_transition.rst``
+   * - D10
+     - Timing-driven global placement buffers each large fan-out as chains below its first two
+       levels, up to 11 deep (69 of the 84 nets over 64 loads deeper than 4).
+     - serious
+     - The placement stage rebuilds the buffers below the second level of each net of 64 loads or
+       more as trees of at most 8 loads a buffer (6b8bb8c). The tree stage's slow setup went from
+       -1.710 to -1.598 ns and TNS from -254.3 to -127.0 ns on the same global placement.
+     - fixed at placement
+     - fanout_trees_place, fanout_trees_cts (``runs/fanout_trees.rst``)
+
+The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
+part in them, from the requirements, the specification and the plan, and the load-pipeline
+changes made while building were reviewed again. Each working of cases that showed a fault is a
+row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A store merging into the tail entry would carry the store port's 28-bit line compare into
+       a registered gate enable, against the 4.04 ns store-port budget.
+     - medium
+     - The enable flop is loaded without the line compare, and the entry's port write is
+       qualified by ``st_ready``, so an extra opening only reloads the entry (7176090).
+     - module proof; store_load bench run
+   * - R2
+     - A crossing load from an odd line took the even index through the crossing's 5-bit add from
+       ``ld_size`` (-0.728 ns against the 3.74 ns load-port budget).
+     - medium
+     - The even index is ``addr[12:5] + addr[4]`` in REQ, without the crossing (2d430d6).
+     - crossing bench run; cone audit
+   * - R3
+     - The first form of the even line's add in REQ was synthesized as a ripple chain from the
+       port (-2.554 ns), since synthesis does not see the port's input delay.
+     - medium
+     - Carry-free next-line match and a grouped tag carry (2d430d6).
+     - cone audit; directed crossing cases from lines 28'hFFFFFFF and 28'h0001FFF
+   * - R4
+     - Event sums formed after the event registers put an 8-level sum in series with the error
+       counters' add.
+     - medium
+     - Counts registered again, with the store's and the eviction's late events added last
+       (56fa5bb).
+     - ecc_errors bench run; cone audit
+   * - R5
+     - A fill read granted in its first READ cycle carries a way register not yet loaded with the
+       LRU bit.
+     - medium
+     - The bank takes a fill's way from the fill path at SEL; assertion ``engine_lru_in_read``.
+     - all bench runs with the assertion
+   * - R6
+     - The LRU's hit update and the fill's read each move by a cycle and are exact only as a pair;
+       duplicate registers are kept apart only by their enable or reset.
+     - low
+     - One commit (b8e7ecb); the specification states both moves and names the duplicates.
+     - comparison of the old and new LRU reads over all runs
+   * - R7
+     - The specification's next-line rule, read literally, matched a crossing load from line
+       28'h0000007 with a store to line 0, or else excluded the wrap.
+     - low
+     - The text states the rule as the RTL makes it.
+     - text
