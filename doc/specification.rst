@@ -663,6 +663,34 @@ a macro input must take at least 1.0 - 0.8 + 0.04 = 0.24 ns at the slow corner, 
 buffers on the macro inputs where it does not. Hold buffers are capped at 10% of cell area, about
 87,000 um² at the cell area after repair (see Cells per unit).
 
+
+Margin before routing
+~~~~~~~~~~~~~~~~~~~~~
+
+A detailed route starts only when the estimate after the clock tree shows at least M = 1.15 ns of
+setup slack at the slow corner. The margin covers what the estimate misses against the extracted
+routed database and what the ECO revision's round loses later. The placement estimate is fitted to
+the extraction (``runs/wire_calibration.rst``), so the mean error over the 300 worst endpoints is zero
+and the 95th percentile is the term that counts. The ECO round's terms are those of its best method
+so far (``runs/eco.rst``), and they shrink as the base leaves fewer nets for the round to change.
+
+=============================================  =====================  ========
+term                                           run                    ns
+=============================================  =====================  ========
+fitted placement estimate against extraction,  wire_fit               0.36
+95th percentile
+ECO round, legalization                        eco_route_firm_tree    0.28
+ECO round, routes on saved guides              eco_saved_guides       0.51
+M, after the tree                                                     1.15
+propagated tree against ideal clocks, 95th     rel2 tree database     0.36
+percentile
+audit margin, ideal clocks                                            1.5
+=============================================  =====================  ========
+
+The cone audit times the placed netlist with ideal clocks, so it lists every endpoint under
+1.5 ns. A cone on its list is fixed in the RTL at its stage boundary, or in the flow where the
+cause lies there.
+
 Cells per unit
 ~~~~~~~~~~~~~~
 
