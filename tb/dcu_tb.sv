@@ -608,6 +608,58 @@ module dcu_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
+  // New data that differs from the line's present content in every byte, so a stale byte always shows.
+  function automatic line_data_t changed_line(input line_t line);
+    line_data_t data;
+    data = model.core_line(line);
+    for (int i = 0; i < 16; i++) data[8*i +: 8] ^= 8'($urandom_range(255, 1));
+    return data;
+  endfunction
+
+  // A random non-empty subset of the given bytes.
+  function automatic logic [15:0] some_bytes(input logic [15:0] allowed);
+    logic [15:0] chosen;
+    int          picks [$];
+    chosen = 16'($urandom) & allowed;
+    if (chosen != 16'h0000) return chosen;
+    for (int i = 0; i < 16; i++) if (allowed[i]) picks.push_back(i);
+    return 16'h0001 << picks[$urandom_range(picks.size() - 1, 0)];
+  endfunction
+
+  // COVERAGE OF DIRECTED CASES
+  int cover_hits [string];
+
+  function automatic void cover_bin(input string group, input string bin);
+    string key;
+    key = {group, ": ", bin};
+    cover_hits[key] = cover_hits.exists(key) ? cover_hits[key] + 1 : 1;
+  endfunction
+
+  // A bin that no case reached fails the run, so a case that slipped its cycle is seen.
+  function automatic void check_cover(input string group, input string points[$]);
+    int reached;
+    reached = 0;
+    foreach (points[i]) begin
+      string key;
+      key = {group, ": ", points[i]};
+      if (cover_hits.exists(key)) reached++;
+      else model.report($sformatf("coverage: %s not reached", key));
+    end
+    $display("COVER %s %0d of %0d", group, reached, points.size());
+  endfunction
+
+  // Waits until the agents and the south ports have been idle for the given number of cycles.
+  task automatic settle(input int quiet_cycles);
+    int quiet;
+    quiet = 0;
+    for (int i = 0; i < 20000 && quiet < quiet_cycles; i++) begin
+      @(negedge clk);
+      quiet = bench_idle() ? quiet + 1 : 0;
+    end
+    if (quiet < quiet_cycles) model.report("settle: traffic did not settle within 20000 cycles");
+    cycles(1);
+  endtask
+
   // RUNS
   initial begin
     if (ecc_check_bits(64'h0123456789ABCDEF) != 8'h42 || ecc_check_bits(64'hFFFFFFFFFFFFFFFF) != 8'hD8)
@@ -818,6 +870,178 @@ module dcu_tb;
     sweep();
   endtask
 
+  // STORE AGAINST LOAD, CYCLE BY CYCLE
+  // What the store queue holds when a store meets a load of its line.
+  typedef enum {QUEUE_EMPTY, QUEUE_STALLED, QUEUE_MERGING, QUEUE_BEHIND_SET} queue_state_t;
+
+  function automatic string queue_state_name(input queue_state_t state);
+    case (state)
+      QUEUE_EMPTY:   return "queue empty";
+      QUEUE_STALLED: return "store stalled in the queue";
+      QUEUE_MERGING: return "store merged into a stalled entry";
+      default:       return "store behind an older store to its set";
+    endcase
+  endfunction
+
+  // Status of a load when a store to its line is accepted offset cycles after it (before it when negative),
+  // or -1 when hit and retry are both allowed. A stalled queue takes no bank, so there only a shared byte makes
+  // the load retry. Behind an older store of its set the store reaches the pending store write late enough that
+  // a load after it always retries on a shared byte, but the older store may take the bank at any offset.
+  function automatic int meet_status(input queue_state_t state, input bit overlap, input int offset);
+    case (state)
+      QUEUE_EMPTY: begin
+        if (overlap) return meet_overlap(-offset) == MEET_RETRY ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+        return meet_bank_lost(-offset) ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+      end
+      QUEUE_STALLED: return overlap && offset < 0 ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+      QUEUE_MERGING: return overlap && offset <= 0 ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+      default:       return overlap && offset < 0 ? int'(STATUS_RETRY) : -1;
+    endcase
+  endfunction
+
+  // Misses whose beats are held back take every line-fill buffer, so a store cannot reserve one and waits in
+  // the queue without starting its lookup. Misses go on until one retries for want of a buffer.
+  task automatic hold_buffers(ref line_t held[$]);
+    load_result_t result;
+    held.delete();
+    for (int i = 0; i <= LFB_COUNT_MAX; i++) begin
+      line_t line;
+      line = fresh_line(i[0]);
+      traffic.held_beats[line] = 2'b11;
+      load(i % 2, {line, 4'h0}, 4'hF, result);
+      if (result.status == STATUS_RETRY) begin
+        traffic.held_beats.delete(line);
+        cycles(2);
+        return;
+      end
+      expect_status("holding the line-fill buffers", result, STATUS_MISS);
+      held.push_back(line);
+    end
+    model.report("holding the line-fill buffers: every miss got a buffer");
+  endtask
+
+  task automatic free_buffers(ref line_t held[$]);
+    foreach (held[i]) traffic.held_beats.delete(held[i]);
+    held.delete();
+  endtask
+
+  // A store to store_line accepted offset cycles after a load (before it when negative). QUEUE_MERGING first
+  // leaves an older store to the same line stalled in the queue, and QUEUE_BEHIND_SET sends an older store to
+  // earlier_line, in the same set, in the cycle before. The bin names the case for coverage.
+  task automatic meet_case(input string group, input string bin, input queue_state_t state, input line_t store_line,
+                           input logic [15:0] enables, input line_t earlier_line, input logic [15:0] earlier_enables,
+                           input int port, input logic [31:0] addr, input logic [3:0] size, input bit overlap,
+                           input int offset);
+    line_t        held [$];
+    load_result_t result;
+    longint       store_cycle;
+    int           actual;
+    int           expected;
+    line_data_t   data;
+    if (state == QUEUE_STALLED || state == QUEUE_MERGING) hold_buffers(held);
+    if (state == QUEUE_MERGING) u_store.store(store_line, earlier_enables, changed_line(store_line));
+    data = changed_line(store_line);
+    fork
+      begin
+        if (state == QUEUE_BEHIND_SET) begin
+          cycles(4 + offset);
+          u_store.post(earlier_line, earlier_enables, changed_line(earlier_line));
+        end else begin
+          cycles(5 + offset);
+        end
+        u_store.store_timed(store_line, enables, data, store_cycle);
+      end
+      begin
+        cycles(5);
+        load(port, addr, size, result);
+      end
+    join
+    actual = int'(store_cycle - result.accept_cycle);
+    cover_bin(group, $sformatf("%s, offset %0d", bin, actual));
+    if (actual != offset)
+      model.report($sformatf("%s: bench error, store accepted %0d cycles after the load, not %0d", group, actual,
+                             offset));
+    expected = meet_status(state, overlap, actual);
+    if (expected >= 0 && result.status != 2'(expected))
+      model.report($sformatf("%s: %s, load%0d %h size %0d, store to %h be %h accepted %0d cycles after it: %s, %s",
+                             group, bin, port, addr, size, store_line, enables, actual, status_name(result.status),
+                             {"expected ", status_name(2'(expected))}));
+    free_buffers(held);
+    settle(20);
+  endtask
+
+  // A load that reads part of target: within it (kind 0), crossing out of it into the next line (1), or crossing
+  // into it from the line before (2). The mask gives the bytes it reads in target, never all of them.
+  function automatic void split_load(input line_t target, input int kind, output logic [31:0] addr,
+                                     output logic [3:0] size, output logic [15:0] mask);
+    int first;
+    int last;
+    int start;
+    case (kind)
+      0: begin
+        first = $urandom_range(5, 1);
+        last = $urandom_range(14, 9);
+        addr = {target, 4'(first)};
+        size = 4'(last - first);
+      end
+      1: begin
+        first = $urandom_range(13, 6);
+        last = 15;
+        addr = {target, 4'(first)};
+        size = 4'(15 - first + $urandom_range(first, 1));
+      end
+      default: begin
+        first = 0;
+        last = $urandom_range(9, 0);
+        start = $urandom_range(15, last + 1);
+        addr = {target - 28'h1, 4'(start)};
+        size = 4'(16 - start + last);
+      end
+    endcase
+    mask = 16'((32'h1 << (last + 1)) - 32'h1) & ~16'((32'h1 << first) - 32'h1);
+  endfunction
+
+  // A store to a line accepted from 4 cycles before to 4 cycles after a load of it, or a crossing load that
+  // covers it, on bytes the load reads and on others, with each state of the store queue.
+  task automatic store_overlap_split();
+    string load_kinds [3];
+    string points [$];
+    load_kinds = '{"load within the line", "crossing load out of the line", "crossing load into the line"};
+    mixed(0, 0, 0, 0);
+    drain(20000);
+    for (int state = 0; state < 4; state++) begin
+      line_t even;
+      line_t lines [$];
+      even = fresh_line(1'b0);
+      lines = '{even - 28'h1, even, even + 28'h1, even + 28'h2, fresh_in_set(even), fresh_in_set(even + 28'h1)};
+      foreach (lines[i]) reserved_sets.push_back(set_key(lines[i]));
+      foreach (lines[i]) line_hit(i % 2, lines[i]);
+      settle(20);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int overlap = 0; overlap < 2; overlap++) begin
+          for (int offset = -4; offset <= 4; offset++) begin
+            line_t       target;
+            line_t       other_way;
+            logic [31:0] addr;
+            logic [3:0]  size;
+            logic [15:0] mask;
+            string       bin;
+            target = (offset + 4 + overlap + kind) % 2 ? lines[2] : lines[1];
+            other_way = target == lines[2] ? lines[5] : lines[4];
+            split_load(target, kind, addr, size, mask);
+            bin = $sformatf("%s, %s, %s", queue_state_name(queue_state_t'(state)), load_kinds[kind],
+                            overlap ? "shared bytes" : "other bytes");
+            points.push_back($sformatf("%s, offset %0d", bin, offset));
+            meet_case("store_overlap_split", bin, queue_state_t'(state), target, some_bytes(overlap ? mask : ~mask),
+                      other_way, state == QUEUE_MERGING ? some_bytes(~mask) : 16'($urandom) | 16'h1000,
+                      (offset + 4 + kind) % 2, addr, size, overlap[0], offset);
+          end
+        end
+      end
+    end
+    check_cover("store_overlap_split", points);
+  endtask
+
   // STORE AND LOAD ON ONE LINE
   task automatic run_store_load();
     load_result_t result;
@@ -923,6 +1147,11 @@ module dcu_tb;
     mixed(50, 60, 10, 15);
     traffic.store_full_percent = 15;
     cycles(3000);
+    drain(20000);
+    sweep();
+
+    step("store_overlap_split: a store to the line 4 cycles before to 4 after a load, in each state of the queue");
+    store_overlap_split();
     drain(20000);
     sweep();
   endtask
