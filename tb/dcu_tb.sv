@@ -868,6 +868,11 @@ module dcu_tb;
     cycles(2500);
     drain(20000);
     sweep();
+
+    step("crossing_next_line: crossing loads from odd lines, stores to the next line 4 cycles before to 4 after");
+    crossing_next_line();
+    drain(20000);
+    sweep();
   endtask
 
   // STORE AGAINST LOAD, CYCLE BY CYCLE
@@ -1040,6 +1045,72 @@ module dcu_tb;
       end
     end
     check_cover("store_overlap_split", points);
+  endtask
+
+  // Crossing loads from odd lines whose next line carries into the set index and the tag, against stores to the
+  // next line and to two other even lines: the one at the first line's index, which a missing index advance
+  // would read, and one at the next index with the first line's tag (a missing carry) or a tag one bit off.
+  task automatic crossing_next_line();
+    line_t odd_lines [$];
+    string variants [6];
+    string points [$];
+    variants = '{"next line, shared bytes", "next line, other bytes", "even line at the first index",
+                 "even line at the next index, other tag", "next line stalled in the queue, shared bytes",
+                 "even line at the next index, other tag, stalled in the queue"};
+    odd_lines = '{make_line(19'h2B3C4, 8'hFF, 1'b1), make_line(19'h3FFFF, 8'hFF, 1'b1), 28'hFFFFFFF,
+                  make_line(19'h15A5A, 8'h7F, 1'b1), make_line(19'h7FFFF, 8'h3E, 1'b1)};
+    mixed(0, 0, 0, 0);
+    drain(20000);
+    foreach (odd_lines[n]) begin
+      line_t        first;
+      line_t        next;
+      line_t        unadvanced;
+      line_t        uncarried;
+      line_t        lines [$];
+      load_result_t result;
+      first = odd_lines[n];
+      next = first + 28'h1;
+      unadvanced = first - 28'h1;
+      uncarried = tag_of(next) != tag_of(first) ? make_line(tag_of(first), set_of(next), 1'b0) : next ^ 28'h200;
+      lines = '{first, unadvanced, uncarried, next};
+      foreach (lines[i]) reserved_sets.push_back(set_key(lines[i]));
+      foreach (lines[i]) line_hit(i % 2, lines[i]);
+      settle(20);
+      foreach (lines[i]) begin
+        load_settled(i % 2, {lines[i], 4'h0}, 4'hF, result);
+        expect_status($sformatf("crossing_next_line: bench error, line %h not resident", lines[i]), result,
+                      STATUS_HIT);
+      end
+      for (int variant = 0; variant < 6; variant++) begin
+        for (int offset = -4; offset <= 4; offset++) begin
+          line_t        target;
+          logic [31:0]  addr;
+          logic [3:0]   size;
+          logic [15:0]  mask;
+          int           last;
+          int           start;
+          string        bin;
+          queue_state_t state;
+          last = $urandom_range(9, 0);
+          start = $urandom_range(15, last + 1);
+          addr = {first, 4'(start)};
+          size = 4'(16 - start + last);
+          mask = 16'((32'h1 << (last + 1)) - 32'h1);
+          case (variant)
+            2:       target = unadvanced;
+            3, 5:    target = uncarried;
+            default: target = next;
+          endcase
+          state = variant >= 4 ? QUEUE_STALLED : QUEUE_EMPTY;
+          bin = $sformatf("line %h, %s", first, variants[variant]);
+          points.push_back($sformatf("%s, offset %0d", bin, offset));
+          // The other lines get the bytes the load reads in the next line, so a wrong line compare shows.
+          meet_case("crossing_next_line", bin, state, target, some_bytes(variant == 1 ? ~mask : mask), '0, '0,
+                    (offset + 4 + variant) % 2, addr, size, variant == 0 || variant == 4, offset);
+        end
+      end
+    end
+    check_cover("crossing_next_line", points);
   endtask
 
   // STORE AND LOAD ON ONE LINE
