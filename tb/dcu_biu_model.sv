@@ -67,6 +67,7 @@ module dcu_biu_model
   int          first_id;             // id of the first request after the last reset, -1 before it
   int          requests_of [line_t];
   logic [1:0]  last_id [line_t];
+  longint      beat_cycle [word_key_t];  // cycle of the last beat of each word
   longint      release_cycle;
   longint      requests;
   longint      beats;
@@ -226,6 +227,7 @@ module dcu_biu_model
         model.trace_note($sformatf("fill beat id %0d line %h word %0d poison %b data %h", beat_id, outstanding[i].line,
                              beat_word, beat_poison, beat_data));
         outstanding[i].beats_left[beat_word] = 1'b0;
+        beat_cycle[word_key(outstanding[i].line, beat_word)] = model.cycle;
         model.fill_beat(outstanding[i].line, beat_word, beat_poison, outstanding[i].cycle);
         if (outstanding[i].beats_left == 2'b00) outstanding.delete(i);
         break;

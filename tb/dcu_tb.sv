@@ -1113,6 +1113,95 @@ module dcu_tb;
     check_cover("crossing_next_line", points);
   endtask
 
+  // A fill beat and a store to the line of its buffer from 8 cycles before to 1 after it, the beat's word stored
+  // in part or whole, with a load of that word in every cycle from 6 before the beat to 3 after. Its other beat
+  // is held back, so the line stays in the buffer and the loads can only hit there.
+  task automatic fill_beat_store();
+    string points [$];
+    int    hits_by_cycle [int];
+    string histogram;
+    mixed(0, 0, 0, 0);
+    drain(20000);
+    for (int whole = 0; whole < 2; whole++) begin
+      for (int word = 0; word < 2; word++) begin
+        for (int offset = -8; offset <= 1; offset++) begin
+          line_t        line;
+          logic [15:0]  enables;
+          logic [7:0]   word_bytes;
+          load_result_t result;
+          longint       store_cycle;
+          longint       beat_cycle;
+          int           tags [$];
+          int           port;
+          int           hits;
+          string        bin;
+          line = fresh_line((offset + 8 + word) % 2 == 1);
+          port = (offset + 8 + whole) % 2;
+          traffic.held_beats[line] = 2'b11;
+          load(port, {line, 4'h0}, 4'hF, result);
+          expect_status("fill_beat_store: first load", result, STATUS_MISS);
+          for (int i = 0; i < 200 && requests_of(line) == 0; i++) cycles(1);
+          cycles(2);
+          word_bytes = whole ? 8'hFF : 8'(some_bytes(16'h00FE));
+          enables = word ? {word_bytes, 8'($urandom)} : {8'($urandom), word_bytes};
+          fork
+            begin
+              cycles(8);
+              traffic.held_beats[line] = word ? 2'b01 : 2'b10;
+            end
+            begin
+              cycles(8 + offset);
+              u_store.store_timed(line, enables, changed_line(line), store_cycle);
+            end
+            begin
+              cycles(2);
+              for (int i = 0; i < 10; i++) begin
+                if (port == 0) tags.push_back(u_load0.post_tagged({line, word[0], 3'h0}, 4'h7));
+                else tags.push_back(u_load1.post_tagged({line, word[0], 3'h0}, 4'h7));
+                cycles(1);
+              end
+            end
+          join
+          if (!u_biu.beat_cycle.exists(word_key(line, word[0]))) begin
+            model.report($sformatf("fill_beat_store: bench error, no beat %0d of line %h", word, line));
+            continue;
+          end
+          beat_cycle = u_biu.beat_cycle[word_key(line, word[0])];
+          bin = $sformatf("%s word %0d stored, store %0d cycles after the beat", whole ? "whole" : "part of the", word,
+                          int'(store_cycle - beat_cycle));
+          cover_bin("fill_beat_store", bin);
+          points.push_back($sformatf("%s word %0d stored, store %0d cycles after the beat",
+                                     whole ? "whole" : "part of the", word, offset));
+          hits = 0;
+          foreach (tags[i]) begin
+            int after;
+            if (port == 0) u_load0.wait_result(tags[i], result);
+            else u_load1.wait_result(tags[i], result);
+            after = int'(result.accept_cycle - beat_cycle);
+            cover_bin("fill_beat_store", $sformatf("load %0d cycles after the beat", after));
+            if (result.status == STATUS_MISS)
+              model.report($sformatf("fill_beat_store: %s, load of line %h, held in a line-fill buffer, %0d cycles %s",
+                                     bin, line, after, "after the beat missed"));
+            if (result.status == STATUS_HIT) begin
+              hits++;
+              hits_by_cycle[after] = hits_by_cycle.exists(after) ? hits_by_cycle[after] + 1 : 1;
+            end
+          end
+          if (hits == 0)
+            model.report($sformatf("fill_beat_store: %s, no load of line %h hit its line-fill buffer", bin, line));
+          traffic.held_beats.delete(line);
+          line_hit(1 - port, line);
+          settle(20);
+        end
+      end
+    end
+    for (int after = -6; after <= 3; after++) points.push_back($sformatf("load %0d cycles after the beat", after));
+    check_cover("fill_beat_store", points);
+    histogram = "";
+    foreach (hits_by_cycle[after]) histogram = {histogram, $sformatf(" %0d:%0d", after, hits_by_cycle[after])};
+    $display("fill_beat_store: hits by load cycle after the beat%s", histogram);
+  endtask
+
   // STORE AND LOAD ON ONE LINE
   task automatic run_store_load();
     load_result_t result;
@@ -1223,6 +1312,9 @@ module dcu_tb;
 
     step("store_overlap_split: a store to the line 4 cycles before to 4 after a load, in each state of the queue");
     store_overlap_split();
+
+    step("fill_beat_store: a fill beat and a store to its line around one cycle, with loads of the buffer");
+    fill_beat_store();
     drain(20000);
     sweep();
   endtask
