@@ -1966,7 +1966,9 @@ module dcu_tb;
   endtask
 
   // Presents a load on each port and possibly a store while rst_n is low, so they meet the first open cycle.
-  task automatic first_access_after_reset(input int length, input bit with_store, input bit settled = 1'b1);
+  // With asserted set, rst_n already fell and the model was reset by the caller.
+  task automatic first_access_after_reset(input int length, input bit with_store, input bit settled = 1'b1,
+                                          input bit asserted = 1'b0);
     line_t        first;
     line_t        second;
     line_t        stored;
@@ -1977,11 +1979,13 @@ module dcu_tb;
     first = fresh_line(1'b0);
     second = fresh_line(1'b1);
     stored = fresh_line($urandom_range(1, 0));
-    @(posedge clk);
-    #(DRIVE_DELAY);
-    rst_n = 1'b0;
+    if (!asserted) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      rst_n = 1'b0;
+      model.reset_clk_domain();
+    end
     fall_time = $realtime;
-    model.reset_clk_domain();
     traffic.quiet();
     fork
       u_load0.load({first, 4'h0}, 4'hF, result0);
@@ -2024,6 +2028,65 @@ module dcu_tb;
     traffic.poison_lines.delete();
     settle_logs();
     u_ring.read_register(REG_UNCORRECTABLE, count);
+  endtask
+
+  // rst_n falls in each stage of a store and of a load of its line accepted in the next cycle, with a load of
+  // the other bank beside it, late in the cycle so the request registers hold them. After the initialization
+  // the first access misses, and the stored line misses too: its store is lost with the queue, the pending
+  // store write or the tags.
+  task automatic reset_in_stage();
+    string store_stages [10];
+    string load_stages [9];
+    string points [$];
+    store_stages = '{"port", "queue", "ARB", "RAM", "SEL", "ALN", "MRG", "pending store write", "array", "array"};
+    load_stages = '{"REQ", "ARB", "RAM", "SEL", "ALN", "OUT", "flag cycle", "done", "done"};
+    for (int stage = 1; stage <= 9; stage++) begin
+      line_t        stored;
+      line_t        beside;
+      longint       store_cycle;
+      longint       reset_cycle;
+      int           tags [2];
+      load_result_t result;
+      stored = fresh_line(stage % 2 == 1);
+      beside = fresh_line(stage % 2 == 0);
+      mixed(0, 0, 0, 0);
+      line_hit(0, stored);
+      line_hit(1, beside);
+      settle(20);
+      fork
+        u_store.store_timed(stored, some_bytes(16'hFFFF), changed_line(stored), store_cycle);
+        begin
+          cycles(1);
+          tags[0] = u_load0.post_tagged({stored, 4'h0}, 4'hF);
+          tags[1] = u_load1.post_tagged({beside, 4'h0}, 4'hF);
+        end
+        begin
+          cycles(stage + 1);
+          @(negedge clk);
+          #(1.0);
+          rst_n = 1'b0;
+          reset_cycle = model.cycle;
+          model.reset_clk_domain();
+        end
+      join
+      u_load0.wait_result(tags[0], result);
+      if (reset_cycle - store_cycle >= 0 && reset_cycle - store_cycle <= 9)
+        cover_bin("reset_in_stage", $sformatf("store in %s", store_stages[reset_cycle - store_cycle]));
+      if (reset_cycle - result.accept_cycle >= 0 && reset_cycle - result.accept_cycle <= 8)
+        cover_bin("reset_in_stage", $sformatf("load in %s", load_stages[reset_cycle - result.accept_cycle]));
+      u_load1.wait_result(tags[1], result);
+
+      // The reset falls late in a cycle, so one more edge keeps it at the minimum length.
+      first_access_after_reset(RESET_CLK_CYCLES + 1, stage % 2, 1'b1, 1'b1);
+      load_settled(int'(bank_of(stored)), {stored, 4'h0}, 4'hF, result);
+      expect_status($sformatf("reset_in_stage: line %h stored %0d cycles before rst_n", stored,
+                              reset_cycle - store_cycle), result, STATUS_MISS);
+      line_hit(int'(bank_of(stored)), stored);
+      line_hit(int'(bank_of(beside)), beside);
+    end
+    for (int stage = 1; stage <= 8; stage++) points.push_back($sformatf("store in %s", store_stages[stage]));
+    for (int stage = 0; stage <= 6; stage++) points.push_back($sformatf("load in %s", load_stages[stage]));
+    check_cover("reset_in_stage", points);
   endtask
 
   // RESET OF THE CLK DOMAIN ALONE
@@ -2143,6 +2206,11 @@ module dcu_tb;
 
     mixed(50, 30, 10, 20);
     cycles(800);
+    drain(20000);
+    sweep();
+
+    step("reset_in_stage: rst_n in each stage of a load and a store, then the first access");
+    reset_in_stage();
     drain(20000);
     sweep();
   endtask
