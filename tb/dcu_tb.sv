@@ -608,6 +608,58 @@ module dcu_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
+  // New data that differs from the line's present content in every byte, so a stale byte always shows.
+  function automatic line_data_t changed_line(input line_t line);
+    line_data_t data;
+    data = model.core_line(line);
+    for (int i = 0; i < 16; i++) data[8*i +: 8] ^= 8'($urandom_range(255, 1));
+    return data;
+  endfunction
+
+  // A random non-empty subset of the given bytes.
+  function automatic logic [15:0] some_bytes(input logic [15:0] allowed);
+    logic [15:0] chosen;
+    int          picks [$];
+    chosen = 16'($urandom) & allowed;
+    if (chosen != 16'h0000) return chosen;
+    for (int i = 0; i < 16; i++) if (allowed[i]) picks.push_back(i);
+    return 16'h0001 << picks[$urandom_range(picks.size() - 1, 0)];
+  endfunction
+
+  // COVERAGE OF DIRECTED CASES
+  int cover_hits [string];
+
+  function automatic void cover_bin(input string group, input string bin);
+    string key;
+    key = {group, ": ", bin};
+    cover_hits[key] = cover_hits.exists(key) ? cover_hits[key] + 1 : 1;
+  endfunction
+
+  // A bin that no case reached fails the run, so a case that slipped its cycle is seen.
+  function automatic void check_cover(input string group, input string points[$]);
+    int reached;
+    reached = 0;
+    foreach (points[i]) begin
+      string key;
+      key = {group, ": ", points[i]};
+      if (cover_hits.exists(key)) reached++;
+      else model.report($sformatf("coverage: %s not reached", key));
+    end
+    $display("COVER %s %0d of %0d", group, reached, points.size());
+  endfunction
+
+  // Waits until the agents and the south ports have been idle for the given number of cycles.
+  task automatic settle(input int quiet_cycles);
+    int quiet;
+    quiet = 0;
+    for (int i = 0; i < 20000 && quiet < quiet_cycles; i++) begin
+      @(negedge clk);
+      quiet = bench_idle() ? quiet + 1 : 0;
+    end
+    if (quiet < quiet_cycles) model.report("settle: traffic did not settle within 20000 cycles");
+    cycles(1);
+  endtask
+
   // RUNS
   initial begin
     if (ecc_check_bits(64'h0123456789ABCDEF) != 8'h42 || ecc_check_bits(64'hFFFFFFFFFFFFFFFF) != 8'hD8)
@@ -816,6 +868,338 @@ module dcu_tb;
     cycles(2500);
     drain(20000);
     sweep();
+
+    step("crossing_next_line: crossing loads from odd lines, stores to the next line 4 cycles before to 4 after");
+    crossing_next_line();
+    drain(20000);
+    sweep();
+  endtask
+
+  // STORE AGAINST LOAD, CYCLE BY CYCLE
+  // What the store queue holds when a store meets a load of its line.
+  typedef enum {QUEUE_EMPTY, QUEUE_STALLED, QUEUE_MERGING, QUEUE_BEHIND_SET} queue_state_t;
+
+  function automatic string queue_state_name(input queue_state_t state);
+    case (state)
+      QUEUE_EMPTY:   return "queue empty";
+      QUEUE_STALLED: return "store stalled in the queue";
+      QUEUE_MERGING: return "store merged into a stalled entry";
+      default:       return "store behind an older store to its set";
+    endcase
+  endfunction
+
+  // Status of a load when a store to its line is accepted offset cycles after it (before it when negative),
+  // or -1 when hit and retry are both allowed. A stalled queue takes no bank, so there only a shared byte makes
+  // the load retry. Behind an older store of its set the store reaches the pending store write late enough that
+  // a load after it always retries on a shared byte, but the older store may take the bank at any offset.
+  function automatic int meet_status(input queue_state_t state, input bit overlap, input int offset);
+    case (state)
+      QUEUE_EMPTY: begin
+        if (overlap) return meet_overlap(-offset) == MEET_RETRY ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+        return meet_bank_lost(-offset) ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+      end
+      QUEUE_STALLED: return overlap && offset < 0 ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+      QUEUE_MERGING: return overlap && offset <= 0 ? int'(STATUS_RETRY) : int'(STATUS_HIT);
+      default:       return overlap && offset < 0 ? int'(STATUS_RETRY) : -1;
+    endcase
+  endfunction
+
+  // Misses whose beats are held back take every line-fill buffer, so a store cannot reserve one and waits in
+  // the queue without starting its lookup. Misses go on until one retries for want of a buffer.
+  task automatic hold_buffers(ref line_t held[$]);
+    load_result_t result;
+    held.delete();
+    for (int i = 0; i <= LFB_COUNT_MAX; i++) begin
+      line_t line;
+      line = fresh_line(i[0]);
+      traffic.held_beats[line] = 2'b11;
+      load(i % 2, {line, 4'h0}, 4'hF, result);
+      if (result.status == STATUS_RETRY) begin
+        traffic.held_beats.delete(line);
+        cycles(2);
+        return;
+      end
+      expect_status("holding the line-fill buffers", result, STATUS_MISS);
+      held.push_back(line);
+    end
+    model.report("holding the line-fill buffers: every miss got a buffer");
+  endtask
+
+  task automatic free_buffers(ref line_t held[$]);
+    foreach (held[i]) traffic.held_beats.delete(held[i]);
+    held.delete();
+  endtask
+
+  // A store to store_line accepted offset cycles after a load (before it when negative). QUEUE_MERGING first
+  // leaves an older store to the same line stalled in the queue, and QUEUE_BEHIND_SET sends an older store to
+  // earlier_line, in the same set, in the cycle before. The bin names the case for coverage.
+  task automatic meet_case(input string group, input string bin, input queue_state_t state, input line_t store_line,
+                           input logic [15:0] enables, input line_t earlier_line, input logic [15:0] earlier_enables,
+                           input int port, input logic [31:0] addr, input logic [3:0] size, input bit overlap,
+                           input int offset);
+    line_t        held [$];
+    load_result_t result;
+    longint       store_cycle;
+    int           actual;
+    int           expected;
+    line_data_t   data;
+    if (state == QUEUE_STALLED || state == QUEUE_MERGING) hold_buffers(held);
+    if (state == QUEUE_MERGING) u_store.store(store_line, earlier_enables, changed_line(store_line));
+    data = changed_line(store_line);
+    fork
+      begin
+        if (state == QUEUE_BEHIND_SET) begin
+          cycles(4 + offset);
+          u_store.post(earlier_line, earlier_enables, changed_line(earlier_line));
+        end else begin
+          cycles(5 + offset);
+        end
+        u_store.store_timed(store_line, enables, data, store_cycle);
+      end
+      begin
+        cycles(5);
+        load(port, addr, size, result);
+      end
+    join
+    actual = int'(store_cycle - result.accept_cycle);
+    cover_bin(group, $sformatf("%s, offset %0d", bin, actual));
+    if (actual != offset)
+      model.report($sformatf("%s: bench error, store accepted %0d cycles after the load, not %0d", group, actual,
+                             offset));
+    expected = meet_status(state, overlap, actual);
+    if (expected >= 0 && result.status != 2'(expected))
+      model.report($sformatf("%s: %s, load%0d %h size %0d, store to %h be %h accepted %0d cycles after it: %s, %s",
+                             group, bin, port, addr, size, store_line, enables, actual, status_name(result.status),
+                             {"expected ", status_name(2'(expected))}));
+    free_buffers(held);
+    settle(20);
+  endtask
+
+  // A load that reads part of target: within it (kind 0), crossing out of it into the next line (1), or crossing
+  // into it from the line before (2). The mask gives the bytes it reads in target, never all of them.
+  function automatic void split_load(input line_t target, input int kind, output logic [31:0] addr,
+                                     output logic [3:0] size, output logic [15:0] mask);
+    int first;
+    int last;
+    int start;
+    case (kind)
+      0: begin
+        first = $urandom_range(5, 1);
+        last = $urandom_range(14, 9);
+        addr = {target, 4'(first)};
+        size = 4'(last - first);
+      end
+      1: begin
+        first = $urandom_range(13, 6);
+        last = 15;
+        addr = {target, 4'(first)};
+        size = 4'(15 - first + $urandom_range(first, 1));
+      end
+      default: begin
+        first = 0;
+        last = $urandom_range(9, 0);
+        start = $urandom_range(15, last + 1);
+        addr = {target - 28'h1, 4'(start)};
+        size = 4'(16 - start + last);
+      end
+    endcase
+    mask = 16'((32'h1 << (last + 1)) - 32'h1) & ~16'((32'h1 << first) - 32'h1);
+  endfunction
+
+  // A store to a line accepted from 4 cycles before to 4 cycles after a load of it, or a crossing load that
+  // covers it, on bytes the load reads and on others, with each state of the store queue.
+  task automatic store_overlap_split();
+    string load_kinds [3];
+    string points [$];
+    load_kinds = '{"load within the line", "crossing load out of the line", "crossing load into the line"};
+    mixed(0, 0, 0, 0);
+    drain(20000);
+    for (int state = 0; state < 4; state++) begin
+      line_t even;
+      line_t lines [$];
+      even = fresh_line(1'b0);
+      lines = '{even - 28'h1, even, even + 28'h1, even + 28'h2, fresh_in_set(even), fresh_in_set(even + 28'h1)};
+      foreach (lines[i]) reserved_sets.push_back(set_key(lines[i]));
+      foreach (lines[i]) line_hit(i % 2, lines[i]);
+      settle(20);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int overlap = 0; overlap < 2; overlap++) begin
+          for (int offset = -4; offset <= 4; offset++) begin
+            line_t       target;
+            line_t       other_way;
+            logic [31:0] addr;
+            logic [3:0]  size;
+            logic [15:0] mask;
+            string       bin;
+            target = (offset + 4 + overlap + kind) % 2 ? lines[2] : lines[1];
+            other_way = target == lines[2] ? lines[5] : lines[4];
+            split_load(target, kind, addr, size, mask);
+            bin = $sformatf("%s, %s, %s", queue_state_name(queue_state_t'(state)), load_kinds[kind],
+                            overlap ? "shared bytes" : "other bytes");
+            points.push_back($sformatf("%s, offset %0d", bin, offset));
+            meet_case("store_overlap_split", bin, queue_state_t'(state), target, some_bytes(overlap ? mask : ~mask),
+                      other_way, state == QUEUE_MERGING ? some_bytes(~mask) : 16'($urandom) | 16'h1000,
+                      (offset + 4 + kind) % 2, addr, size, overlap[0], offset);
+          end
+        end
+      end
+    end
+    check_cover("store_overlap_split", points);
+  endtask
+
+  // Crossing loads from odd lines whose next line carries into the set index and the tag, against stores to the
+  // next line and to two other even lines: the one at the first line's index, which a missing index advance
+  // would read, and one at the next index with the first line's tag (a missing carry) or a tag one bit off.
+  task automatic crossing_next_line();
+    line_t odd_lines [$];
+    string variants [6];
+    string points [$];
+    variants = '{"next line, shared bytes", "next line, other bytes", "even line at the first index",
+                 "even line at the next index, other tag", "next line stalled in the queue, shared bytes",
+                 "even line at the next index, other tag, stalled in the queue"};
+    odd_lines = '{make_line(19'h2B3C4, 8'hFF, 1'b1), make_line(19'h3FFFF, 8'hFF, 1'b1), 28'hFFFFFFF,
+                  make_line(19'h15A5A, 8'h7F, 1'b1), make_line(19'h7FFFF, 8'h3E, 1'b1)};
+    mixed(0, 0, 0, 0);
+    drain(20000);
+    foreach (odd_lines[n]) begin
+      line_t        first;
+      line_t        next;
+      line_t        unadvanced;
+      line_t        uncarried;
+      line_t        lines [$];
+      load_result_t result;
+      first = odd_lines[n];
+      next = first + 28'h1;
+      unadvanced = first - 28'h1;
+      uncarried = tag_of(next) != tag_of(first) ? make_line(tag_of(first), set_of(next), 1'b0) : next ^ 28'h200;
+      lines = '{first, unadvanced, uncarried, next};
+      foreach (lines[i]) reserved_sets.push_back(set_key(lines[i]));
+      foreach (lines[i]) line_hit(i % 2, lines[i]);
+      settle(20);
+      foreach (lines[i]) begin
+        load_settled(i % 2, {lines[i], 4'h0}, 4'hF, result);
+        expect_status($sformatf("crossing_next_line: bench error, line %h not resident", lines[i]), result,
+                      STATUS_HIT);
+      end
+      for (int variant = 0; variant < 6; variant++) begin
+        for (int offset = -4; offset <= 4; offset++) begin
+          line_t        target;
+          logic [31:0]  addr;
+          logic [3:0]   size;
+          logic [15:0]  mask;
+          int           last;
+          int           start;
+          string        bin;
+          queue_state_t state;
+          last = $urandom_range(9, 0);
+          start = $urandom_range(15, last + 1);
+          addr = {first, 4'(start)};
+          size = 4'(16 - start + last);
+          mask = 16'((32'h1 << (last + 1)) - 32'h1);
+          case (variant)
+            2:       target = unadvanced;
+            3, 5:    target = uncarried;
+            default: target = next;
+          endcase
+          state = variant >= 4 ? QUEUE_STALLED : QUEUE_EMPTY;
+          bin = $sformatf("line %h, %s", first, variants[variant]);
+          points.push_back($sformatf("%s, offset %0d", bin, offset));
+          // The other lines get the bytes the load reads in the next line, so a wrong line compare shows.
+          meet_case("crossing_next_line", bin, state, target, some_bytes(variant == 1 ? ~mask : mask), '0, '0,
+                    (offset + 4 + variant) % 2, addr, size, variant == 0 || variant == 4, offset);
+        end
+      end
+    end
+    check_cover("crossing_next_line", points);
+  endtask
+
+  // A fill beat and a store to the line of its buffer from 8 cycles before to 1 after it, the beat's word stored
+  // in part or whole, with a load of that word in every cycle from 6 before the beat to 3 after. Its other beat
+  // is held back, so the line stays in the buffer and the loads can only hit there.
+  task automatic fill_beat_store();
+    string points [$];
+    int    hits_by_cycle [int];
+    string histogram;
+    mixed(0, 0, 0, 0);
+    drain(20000);
+    for (int whole = 0; whole < 2; whole++) begin
+      for (int word = 0; word < 2; word++) begin
+        for (int offset = -8; offset <= 1; offset++) begin
+          line_t        line;
+          logic [15:0]  enables;
+          logic [7:0]   word_bytes;
+          load_result_t result;
+          longint       store_cycle;
+          longint       beat_cycle;
+          int           tags [$];
+          int           port;
+          int           hits;
+          string        bin;
+          line = fresh_line((offset + 8 + word) % 2 == 1);
+          port = (offset + 8 + whole) % 2;
+          traffic.held_beats[line] = 2'b11;
+          load(port, {line, 4'h0}, 4'hF, result);
+          expect_status("fill_beat_store: first load", result, STATUS_MISS);
+          for (int i = 0; i < 200 && requests_of(line) == 0; i++) cycles(1);
+          cycles(2);
+          word_bytes = whole ? 8'hFF : 8'(some_bytes(16'h00FE));
+          enables = word ? {word_bytes, 8'($urandom)} : {8'($urandom), word_bytes};
+          fork
+            begin
+              cycles(8);
+              traffic.held_beats[line] = word ? 2'b01 : 2'b10;
+            end
+            begin
+              cycles(8 + offset);
+              u_store.store_timed(line, enables, changed_line(line), store_cycle);
+            end
+            begin
+              cycles(2);
+              for (int i = 0; i < 10; i++) begin
+                if (port == 0) tags.push_back(u_load0.post_tagged({line, word[0], 3'h0}, 4'h7));
+                else tags.push_back(u_load1.post_tagged({line, word[0], 3'h0}, 4'h7));
+                cycles(1);
+              end
+            end
+          join
+          if (!u_biu.beat_cycle.exists(word_key(line, word[0]))) begin
+            model.report($sformatf("fill_beat_store: bench error, no beat %0d of line %h", word, line));
+            continue;
+          end
+          beat_cycle = u_biu.beat_cycle[word_key(line, word[0])];
+          bin = $sformatf("%s word %0d stored, store %0d cycles after the beat", whole ? "whole" : "part of the", word,
+                          int'(store_cycle - beat_cycle));
+          cover_bin("fill_beat_store", bin);
+          points.push_back($sformatf("%s word %0d stored, store %0d cycles after the beat",
+                                     whole ? "whole" : "part of the", word, offset));
+          hits = 0;
+          foreach (tags[i]) begin
+            int after;
+            if (port == 0) u_load0.wait_result(tags[i], result);
+            else u_load1.wait_result(tags[i], result);
+            after = int'(result.accept_cycle - beat_cycle);
+            cover_bin("fill_beat_store", $sformatf("load %0d cycles after the beat", after));
+            if (result.status == STATUS_MISS)
+              model.report($sformatf("fill_beat_store: %s, load of line %h, held in a line-fill buffer, %0d cycles %s",
+                                     bin, line, after, "after the beat missed"));
+            if (result.status == STATUS_HIT) begin
+              hits++;
+              hits_by_cycle[after] = hits_by_cycle.exists(after) ? hits_by_cycle[after] + 1 : 1;
+            end
+          end
+          if (hits == 0)
+            model.report($sformatf("fill_beat_store: %s, no load of line %h hit its line-fill buffer", bin, line));
+          traffic.held_beats.delete(line);
+          line_hit(1 - port, line);
+          settle(20);
+        end
+      end
+    end
+    for (int after = -6; after <= 3; after++) points.push_back($sformatf("load %0d cycles after the beat", after));
+    check_cover("fill_beat_store", points);
+    histogram = "";
+    foreach (hits_by_cycle[after]) histogram = {histogram, $sformatf(" %0d:%0d", after, hits_by_cycle[after])};
+    $display("fill_beat_store: hits by load cycle after the beat%s", histogram);
   endtask
 
   // STORE AND LOAD ON ONE LINE
@@ -923,6 +1307,14 @@ module dcu_tb;
     mixed(50, 60, 10, 15);
     traffic.store_full_percent = 15;
     cycles(3000);
+    drain(20000);
+    sweep();
+
+    step("store_overlap_split: a store to the line 4 cycles before to 4 after a load, in each state of the queue");
+    store_overlap_split();
+
+    step("fill_beat_store: a fill beat and a store to its line around one cycle, with loads of the buffer");
+    fill_beat_store();
     drain(20000);
     sweep();
   endtask
@@ -1574,7 +1966,9 @@ module dcu_tb;
   endtask
 
   // Presents a load on each port and possibly a store while rst_n is low, so they meet the first open cycle.
-  task automatic first_access_after_reset(input int length, input bit with_store, input bit settled = 1'b1);
+  // With asserted set, rst_n already fell and the model was reset by the caller.
+  task automatic first_access_after_reset(input int length, input bit with_store, input bit settled = 1'b1,
+                                          input bit asserted = 1'b0);
     line_t        first;
     line_t        second;
     line_t        stored;
@@ -1585,11 +1979,13 @@ module dcu_tb;
     first = fresh_line(1'b0);
     second = fresh_line(1'b1);
     stored = fresh_line($urandom_range(1, 0));
-    @(posedge clk);
-    #(DRIVE_DELAY);
-    rst_n = 1'b0;
+    if (!asserted) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      rst_n = 1'b0;
+      model.reset_clk_domain();
+    end
     fall_time = $realtime;
-    model.reset_clk_domain();
     traffic.quiet();
     fork
       u_load0.load({first, 4'h0}, 4'hF, result0);
@@ -1632,6 +2028,65 @@ module dcu_tb;
     traffic.poison_lines.delete();
     settle_logs();
     u_ring.read_register(REG_UNCORRECTABLE, count);
+  endtask
+
+  // rst_n falls in each stage of a store and of a load of its line accepted in the next cycle, with a load of
+  // the other bank beside it, late in the cycle so the request registers hold them. After the initialization
+  // the first access misses, and the stored line misses too: its store is lost with the queue, the pending
+  // store write or the tags.
+  task automatic reset_in_stage();
+    string store_stages [10];
+    string load_stages [9];
+    string points [$];
+    store_stages = '{"port", "queue", "ARB", "RAM", "SEL", "ALN", "MRG", "pending store write", "array", "array"};
+    load_stages = '{"REQ", "ARB", "RAM", "SEL", "ALN", "OUT", "flag cycle", "done", "done"};
+    for (int stage = 1; stage <= 9; stage++) begin
+      line_t        stored;
+      line_t        beside;
+      longint       store_cycle;
+      longint       reset_cycle;
+      int           tags [2];
+      load_result_t result;
+      stored = fresh_line(stage % 2 == 1);
+      beside = fresh_line(stage % 2 == 0);
+      mixed(0, 0, 0, 0);
+      line_hit(0, stored);
+      line_hit(1, beside);
+      settle(20);
+      fork
+        u_store.store_timed(stored, some_bytes(16'hFFFF), changed_line(stored), store_cycle);
+        begin
+          cycles(1);
+          tags[0] = u_load0.post_tagged({stored, 4'h0}, 4'hF);
+          tags[1] = u_load1.post_tagged({beside, 4'h0}, 4'hF);
+        end
+        begin
+          cycles(stage + 1);
+          @(negedge clk);
+          #(1.0);
+          rst_n = 1'b0;
+          reset_cycle = model.cycle;
+          model.reset_clk_domain();
+        end
+      join
+      u_load0.wait_result(tags[0], result);
+      if (reset_cycle - store_cycle >= 0 && reset_cycle - store_cycle <= 9)
+        cover_bin("reset_in_stage", $sformatf("store in %s", store_stages[reset_cycle - store_cycle]));
+      if (reset_cycle - result.accept_cycle >= 0 && reset_cycle - result.accept_cycle <= 8)
+        cover_bin("reset_in_stage", $sformatf("load in %s", load_stages[reset_cycle - result.accept_cycle]));
+      u_load1.wait_result(tags[1], result);
+
+      // The reset falls late in a cycle, so one more edge keeps it at the minimum length.
+      first_access_after_reset(RESET_CLK_CYCLES + 1, stage % 2, 1'b1, 1'b1);
+      load_settled(int'(bank_of(stored)), {stored, 4'h0}, 4'hF, result);
+      expect_status($sformatf("reset_in_stage: line %h stored %0d cycles before rst_n", stored,
+                              reset_cycle - store_cycle), result, STATUS_MISS);
+      line_hit(int'(bank_of(stored)), stored);
+      line_hit(int'(bank_of(beside)), beside);
+    end
+    for (int stage = 1; stage <= 8; stage++) points.push_back($sformatf("store in %s", store_stages[stage]));
+    for (int stage = 0; stage <= 6; stage++) points.push_back($sformatf("load in %s", load_stages[stage]));
+    check_cover("reset_in_stage", points);
   endtask
 
   // RESET OF THE CLK DOMAIN ALONE
@@ -1751,6 +2206,11 @@ module dcu_tb;
 
     mixed(50, 30, 10, 20);
     cycles(800);
+    drain(20000);
+    sweep();
+
+    step("reset_in_stage: rst_n in each stage of a load and a store, then the first access");
+    reset_in_stage();
     drain(20000);
     sweep();
   endtask
