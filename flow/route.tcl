@@ -86,7 +86,7 @@ for {set round 1} {$round <= 3} {incr round} {
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
                 set driver [$candidate getInst]
-                if {[$driver getName] ni $sized && ![[$driver getMaster] isBlock]} {
+                if {[$driver getName] ni $sized && ![[$driver getMaster] isBlock] && [$driver getPlacementStatus] ne "FIRM"} {
                     set master [larger_master [$driver getMaster]]
                     if {$master ne ""} {
                         $driver swapMaster $master
