@@ -47,6 +47,149 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     exit
 }
 
+# FAN-OUT TREES
+# Timing-driven placement leaves each large fan-out with one or two levels of buffers at the
+# driver, which serve its critical loads, and below them chains of buf_1 that each drive up to
+# 7 loads and the next buffer, up to 11 deep. On every net of 64 loads or more, the buffers
+# below the second level are replaced by a tree. Its loads are halved across the longer side
+# until each part holds at most 8 within 150 um, with a buffer at the part's centre, and the
+# buffers are grouped alike upward. A net that reaches a macro, a fixed buffer or a clock pin
+# keeps its buffers, and so does a net from a port, such as scan_en.
+proc tree_buffer {inst} {
+    set name [$inst getName]
+    return [expr {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"
+        && ![string match "input*" $name] && ![string match "output*" $name]}]
+}
+
+proc tree_loads {net} {
+    set buffers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[tree_buffer $inst]} {
+            lassign [tree_loads [[$inst findITerm X] getNet]] below_buffers below_loads
+            lappend buffers $inst {*}$below_buffers
+            lappend loads {*}$below_loads
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return [list $buffers $loads]
+}
+
+proc tree_outputs {output} {
+    set outputs {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
+            lappend outputs [[$iterm getInst] findITerm X]
+        }
+    }
+    return $outputs
+}
+
+set block [ord::get_db_block]
+set tree_roots {}
+set chain_buffers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [tree_buffer [$driver getInst]]} continue
+    lassign [tree_loads $net] buffers loads
+    if {[llength $loads] < 64} continue
+    set skip 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"
+            || [sta::is_clock [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]} {
+            set skip 1
+        }
+    }
+    if {$skip} continue
+    set outputs [concat {*}[lmap output [tree_outputs $driver] {tree_outputs $output}]]
+    foreach output $outputs {
+        lassign [tree_loads [$output getNet]] buffers loads
+        if {[llength $loads] > 8 && $buffers ne {}} {
+            lappend tree_roots $output
+            lappend chain_buffers {*}[lmap buffer $buffers {$buffer getName}]
+        }
+    }
+}
+# remove_buffers strips every buffer of the design when it is given no name.
+if {$chain_buffers ne {}} {
+    remove_buffers {*}$chain_buffers
+}
+
+proc pin_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Splits {iterm x y} items into parts of at most 8 within the span, cutting across the longer side.
+proc split_loads {items span} {
+    set count [llength $items]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= 8 && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set parts [expr {max(2, ($count + 7) / 8)}]
+    set first [expr {$count <= 8 ? $count / 2 : 8 * ($parts / 2)}]
+    set sorted [lsort -real -index $axis $items]
+    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $span] [split_loads [lrange $sorted $first end] $span]]
+}
+
+# Above the first level, a buffer stands halfway between its part's centre and the point of
+# the part's box nearest the root, so that the tree does not run out to a centre and back.
+set tree_buffers 0
+foreach root $tree_roots {
+    set root_pin [sta::find_pin "[[$root getInst] getName]/[[$root getMTerm] getName]"]
+    lassign [pin_location $root] root_x root_y
+    set level 0
+    set loads [lmap iterm [[$root getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    while {[llength $loads] > 8} {
+        set inputs {}
+        foreach part [split_loads [lmap iterm $loads {concat [list $iterm] [pin_location $iterm]}] [lindex {150 300 1e9} [expr {min($level, 2)}]]] {
+            if {[llength $part] == 1} {
+                lappend inputs [lindex $part 0 0]
+                continue
+            }
+            set xs [lmap item $part {lindex $item 1}]
+            set ys [lmap item $part {lindex $item 2}]
+            set x [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]
+            if {$level > 0} {
+                set x [expr {($x + min(max($root_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])) / 2}]
+                set y [expr {($y + min(max($root_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])) / 2}]
+            }
+            set pins [lmap item $part {sta::find_pin "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+            set buffer [insert_buffer -buffer_cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
+                -net [get_nets -of_objects $root_pin] -load_pins $pins -location [list $x $y] \
+                -buffer_name fanout_tree -net_name fanout_tree_net]
+            lappend inputs [[$block findInst [get_full_name $buffer]] findITerm A]
+            incr tree_buffers
+        }
+        if {[llength $inputs] == [llength $loads]} break
+        set loads $inputs
+        incr level
+    }
+}
+puts "fanout trees: [llength $chain_buffers] chain buffers removed, $tree_buffers buffers in [llength $tree_roots] trees"
+
 # TIMING REPAIR
 # Both corners are loaded, so every repair holds at the slow and the fast views.
 estimate_parasitics -placement
