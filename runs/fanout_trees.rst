@@ -180,10 +180,10 @@ Not run or not checked
 
 - ``make audit`` reads ``global_place.odb``, which is written before the new step, and runs only
   ``repair_design``. On the new build, whose ``global_place.odb`` is byte for byte the head's, it
-printed the head's line (2,908 endpoints, worst -3.028 ns). The audit
-  figures above come from the scratch session, which read that same database, ran the committed
-  steps and wrote a database for ``AUDIT_DB``. It removed and built the same counts of buffers as
-  the placement stage. The audit script does not yet run the tree step itself.
+  printed the head's line (2,908 endpoints, worst -3.028 ns). The audit figures above come from
+  the scratch session, which read that same database, ran the committed steps and wrote a
+  database for ``AUDIT_DB``. It removed and built the same counts of buffers as the placement
+  stage. The audit script does not yet run the tree step itself.
 - The thresholds (64 loads, two kept levels, 150 and 300 um, buf_4 and buf_8) were chosen among
   the variants above, each tried once. No other setting was swept.
 - No route or extraction was run on the new placement, and the shift mode was not timed.
