@@ -51,13 +51,6 @@ foreach net $crossing {
 }
 puts "crossings: [llength $crossing] nets cross a macro row after global placement, $exits buffers at the channel mouths, [llength [crossing_nets]] cross after them"
 
-global_connect
-check_constraints $build/place_check_setup.rpt
-write_db $build/global_place.odb
-if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
-    exit
-}
-
 # FAN-OUT TREES
 # Timing-driven placement leaves each large fan-out with one or two levels of buffers at the
 # driver, which serve its critical loads, and below them chains of buf_1 that each drive up to
@@ -200,6 +193,14 @@ foreach root $tree_roots {
     }
 }
 puts "fanout trees: [llength $chain_buffers] chain buffers removed, $tree_buffers buffers in [llength $tree_roots] trees"
+
+# The cone audit and CI start from this database, with the trees in place.
+global_connect
+check_constraints $build/place_check_setup.rpt
+write_db $build/global_place.odb
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    exit
+}
 
 # TIMING REPAIR
 # Both corners are loaded, so every repair holds at the slow and the fast views.
