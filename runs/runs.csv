@@ -113,3 +113,9 @@ tree_late_group,ed900f5,tree stage on the placement of b55ffca (estimate; head 9
 wire_fit,ddba14f,"fit of the placement and global-route wire estimates to the slow extraction of the clean build of b55ffca (300 worst endpoints: placement mean error 0.155 to 0.000 ns, p95 0.525 to 0.364 ns)",,,,,,
 cone_audit_first,602cf30,"cone audit: global placement of b55ffca after repair_design only, slow, ideal clocks (1,865 endpoints in 87 cones under 1.0 ns)",-2.294,-676.5,,,,
 cone_audit_fitted,7db196a,"cone audit on the placement with the fitted wire values (2,908 endpoints in 141 cones under the 1.5 ns audit margin)",-3.028,,,,,
+fanout_trees_audit,6b8bb8c,"cone audit of the fan-out tree step on the head's global placement (scratch session, same steps; 2,833 endpoints in 133 cones under 1.5 ns)",-2.790,-1168.6,,,,
+fanout_trees_place,6b8bb8c,placement (estimate),-1.56,-42.96,,,,1890839
+fanout_trees_cts,6b8bb8c,clock tree and repair (estimate; tree script unchanged),-1.598,-126.952,0.028,,,
+base_fitted,21dbd7d,"placement and tree of the RTL of b55ffca with the fitted wire values and the previous tree script (estimate)",-1.710,-254.299,0.029,,,1873890
+int_rtl,178d860,"placement and tree of the fourth RTL change with the new tree script (estimate; placed -3.71 ns, TNS -304.9 ns; audit 1,620 endpoints in 107 cones under 1.5 ns)",-3.989,-367.999,0.027,,,
+int_macro_nets,87b2f72,"as int_rtl with the macro nets planned, the channel exits and the 33% slew margin: placed -3.31 ns, TNS -373.0 ns; the tree stage stopped at check_placement (DPL-0033, a mouth buffer sized into a firm tree buffer)",-3.31,-372.95,,,,

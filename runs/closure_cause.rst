@@ -1,0 +1,76 @@
+Closure at the cause: RTL cones, fan-out trees and the tree
+===========================================================
+
+Release 1.0 missed setup after routing by 1.437 ns, with the worst paths in cones of 22 to 38 cells
+and with buffer chains and skew on top. This record follows the fixes of those causes through
+synthesis, placement, the cone audit and the clock tree. Nothing here was routed or signed off.
+
+Runs
+----
+
+Every run below starts from an empty stage folder at the named commit of the integration line,
+with the fitted wire values of ``runs/wire_calibration.rst``. Figures are the flow's own, at the slow
+corner with the placement estimate. The placement stage times ideal clocks, the tree stage
+propagated ones.
+
+===============  ===================================================================================
+run              content
+===============  ===================================================================================
+base_fitted      RTL of b55ffca, placement repair without rebuffering, previous tree script
+int_rtl          the fourth RTL change (load pipeline, fill path, LRU, events, aligner), new tree script
+int_macro_nets   as int_rtl, with the memory-test tree, the macro pin drivers, the channel exits and
+                 the 33% slew margin; the tree stage stopped on an overlap (below)
+int_trees        as int_macro_nets, with the fan-out trees and the tree stage's fix
+===============  ===================================================================================
+
+=====================================  ============  =========  ==============  =========
+figure                                 base_fitted   int_rtl    int_macro_nets  int_trees
+=====================================  ============  =========  ==============  =========
+synthesized cells                      37,131        37,949     37,949          37,949
+audit endpoints under 1.5 ns           2,908         1,620      not run         1,578
+audit cones under 1.5 ns               141           107        not run         111
+audit worst slack (ns)                 -3.028        -2.635     not run         -2.705
+audit TNS (ns)                         -1,341.2      not read   not run         -213.2
+placement repair, failing endpoints    1,454         not read   not read        155
+placed WNS (ns)                        -1.45         -3.71      -3.31           -3.35
+placed TNS (ns)                        -52.0         -304.9     -373.0          -377.7
+tree repair, failing endpoints         1,290         not read   stopped         258
+tree stage WNS (ns)                    -1.710        -3.989     stopped         -3.393
+tree stage TNS (ns)                    -254.3        -368.0     stopped         -388.1
+hold at fast after the tree (ns)       0.029         0.027      stopped         0.028
+=====================================  ============  =========  ==============  =========
+
+The audit shows the cones' depth fixed: its TNS fell from 1,341 to 213 ns and only nine cones are left below
+zero, against 51 in the first audit of b55ffca (with the wire values before the fit). Placed and tree WNS are worse, from one path that legalization breaks.
+
+The path that legalization breaks
+---------------------------------
+
+The placement's first setup repair ends at -0.414 ns on ``u_lookup1.bank_line_ecc[13]``, and the
+second one starts on the same endpoint at -4.509 ns once the cells are legalized::
+
+       0* |  0 |   0 | 0 | 0 |  0 | +0.0% | -2.709 |  -83.8 | -187.7 | 155 | u_lookup1.bank_line_ecc\[13\]$_DFF_P_/D
+    final |  4 |  98 | 0 | 0 | 11 | +0.0% | -0.414 |  -13.0 |   -1.7 |  16 | u_lookup1.bank_line_ecc\[13\]$_DFF_P_/D
+       0* |  0 |   0 | 0 | 0 |  0 | +0.0% | -4.509 | -176.1 | -602.3 | 294 | u_lookup1.bank_line_ecc\[13\]$_DFF_P_/D
+
+The path is the SEL stage of a bank: the tag compare in channel T, the hit, and the way select of
+the ECC and data bits in the channels, to the lookup's registers in the north band. Placed, it
+passes six channel-exit buffers between channels T, A and B (``place_setup_slow.rpt`` of
+int_trees). The same step cost about 0.8 ns on the RTL of b55ffca.
+
+What is left
+------------
+
+* The bank's SEL cone (tag compare, hit, way select, line registers): ``u_lookup1.bank_line_ecc``
+  -2.705 ns, ``bank_line_data`` -2.020 ns and -0.728 ns, ``aln_dirty_entry``, ``aln_way``. Its cure
+  is in the RTL and the floorplan: the way select moved after the SEL registers, with both ways'
+  lines carried to the north band, or the hit registered in channel T. Either changes the load
+  pipeline's microarchitecture, so it needs a review first.
+* ``mbist_rdata`` from ``capture_select`` (-0.766 ns, 64 endpoints) and ``st_ready`` and
+  ``join_valid`` from ``st_addr`` (-0.698 and -0.507 ns).
+* The audit margin of 1.5 ns is not met by 1,578 endpoints, so no detailed route was started.
+
+Not run: route, extraction, sign-off and the ECO round on this line. The tree stage's
+non-common clock path and gate enables are in its log: every clock gate's enable passes after the
+repair (u_fill data gate 1 the least, 0.133 ns), and the worst 100 paths keep 2.2 to 2.4 ns of
+non-common clock path below the root.
