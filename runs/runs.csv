@@ -119,3 +119,4 @@ fanout_trees_cts,6b8bb8c,clock tree and repair (estimate; tree script unchanged)
 base_fitted,21dbd7d,"placement and tree of the RTL of b55ffca with the fitted wire values and the previous tree script (estimate)",-1.710,-254.299,0.029,,,1873890
 int_rtl,178d860,"placement and tree of the fourth RTL change with the new tree script (estimate; placed -3.71 ns, TNS -304.9 ns; audit 1,620 endpoints in 107 cones under 1.5 ns)",-3.989,-367.999,0.027,,,
 int_macro_nets,87b2f72,"as int_rtl with the macro nets planned, the channel exits and the 33% slew margin: placed -3.31 ns, TNS -373.0 ns; the tree stage stopped at check_placement (DPL-0033, a mouth buffer sized into a firm tree buffer)",-3.31,-372.95,,,,
+int_trees,3bc5b1c,"as int_macro_nets with the fan-out trees and the tree stage's firm buffers unsized (estimate; placed -3.35 ns, TNS -377.7 ns; audit 1,578 endpoints in 111 cones under 1.5 ns, worst -2.705 ns, TNS -213.2 ns)",-3.393,-388.060,0.028,,,1884871
