@@ -194,6 +194,65 @@ foreach root $tree_roots {
 }
 puts "fanout trees: [llength $chain_buffers] chain buffers removed, $tree_buffers buffers in [llength $tree_roots] trees"
 
+# CELLS OVER THE MACROS
+# Global placement stops at an overflow near 0.2 (GPL-0999) and leaves some 3,300 cells over the
+# macro rows, where no row lies. Legalizing then scattered each bank cone between the spine and
+# the channels, up to 157 um, and cost the bank's SEL paths 4 ns. Each such cell is moved first
+# into the nearest channel of the bank that it stands over, so the repair judges a placement
+# that legalizing keeps.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($halo * $dbu)}]
+set macro_boxes {}
+set bank_spans [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes $box
+    set bank [macro_bank $inst]
+    set low [expr {[$box xMin] / double($dbu)}]
+    set high [expr {[$box xMax] / double($dbu)}]
+    if {[dict exists $bank_spans $bank]} {
+        lassign [dict get $bank_spans $bank] span_low span_high
+        set low [expr {min($low, $span_low)}]
+        set high [expr {max($high, $span_high)}]
+    }
+    dict set bank_spans $bank [list $low $high]
+}
+set pulled 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set covered 0
+    foreach macro $macro_boxes {
+        if {[$box xMax] > [$macro xMin] - $clearance && [$box xMin] < [$macro xMax] + $clearance
+            && [$box yMax] > [$macro yMin] - $clearance && [$box yMin] < [$macro yMax] + $clearance} {
+            set covered 1
+            break
+        }
+    }
+    if {!$covered} continue
+    set x [expr {[$box xMin] / double($dbu)}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    set width [expr {[$box getDX] / double($dbu)}]
+    set height [expr {[$box getDY] / double($dbu)}]
+    set to_y {}
+    dict for {channel rows} $channel_rows {
+        set candidate [expr {min(max($y, [dict get $rows bottom]), [dict get $rows top] - $height)}]
+        if {$to_y eq {} || abs($candidate - $y) < abs($to_y - $y)} {
+            set to_y $candidate
+        }
+    }
+    dict for {bank span} $bank_spans {
+        lassign $span span_low span_high
+        if {$x + $width > $span_low && $x < $span_high} {
+            set x [expr {min(max($x, $span_low), $span_high - $width)}]
+        }
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($to_y * $dbu)}]
+    incr pulled
+}
+puts "over macros: $pulled cells moved into their bank's nearest channel"
+
 # The cone audit and CI start from this database, with the trees in place.
 global_connect
 check_constraints $build/place_check_setup.rpt
