@@ -2850,6 +2850,70 @@ module dcu_tb;
     if (hits == 0) model.report($sformatf("ecc: no load of poisoned line %h word %0d hit", line, word));
   endtask
 
+  // A load of addr that misses line, and its next line when it crosses, and then hits the line-fill buffers
+  // with only the beats in arrived (two bits for line, two for the next line), those in poisoned flagged. The
+  // other beats are held back, so no fill write can come and every hit is taken from the buffers.
+  task automatic buffer_poison_case(input int port, input line_t line, input logic [31:0] addr,
+                                    input logic [3:0] size, input logic [3:0] arrived, input logic [3:0] poisoned,
+                                    input string what);
+    line_t        lines [2];
+    load_result_t result;
+    int           parts;
+    int           missing;
+    logic         error;
+    lines = '{line, line + 28'h1};
+    parts = arrived[3:2] != 2'b00 ? 2 : 1;
+    for (int part = 0; part < parts; part++) begin
+      traffic.held_beats[lines[part]] = 2'b11;
+      traffic.poison_lines[lines[part]] = poisoned[2*part +: 2];
+    end
+
+    load(port, addr, size, result);
+    expect_status({what, ", first load"}, result, STATUS_MISS);
+    for (int part = 0; part < parts; part++) begin
+      for (int i = 0; i < 200 && requests_of(lines[part]) == 0; i++) cycles(1);
+      if (requests_of(lines[part]) == 0) model.report($sformatf("%s: no fill request for line %h", what, lines[part]));
+      traffic.poison_lines.delete(lines[part]);
+      traffic.held_beats[lines[part]] = ~arrived[2*part +: 2];
+    end
+
+    // let the chosen beats through
+    for (int part = 0; part < parts; part++) begin
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(lines[part], word[0]);
+        if (!arrived[2*part + word]) continue;
+        for (int i = 0; i < 200 && !u_biu.beat_cycle.exists(key); i++) cycles(1);
+        if (!u_biu.beat_cycle.exists(key))
+          model.report($sformatf("%s: bench error, beat %0d of line %h did not arrive", what, word, lines[part]));
+      end
+    end
+    cycles(2);
+
+    // A load may retry while a buffer waits for its fill write, since the fill path can take the bank then.
+    error = |(arrived & poisoned);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      load(port, addr, size, result);
+      if (result.status != STATUS_RETRY) break;
+      cycles(1);
+    end
+    if (result.status != STATUS_HIT || result.replay || result.error != error)
+      model.report($sformatf("%s: load%0d %h size %0d gave %s replay %b error %b, expected hit replay 0 error %b",
+                             what, port, addr, size, status_name(result.status), result.replay, result.error, error));
+    else cover_bin("buffer_poison", what);
+
+    // word not yet in the buffer
+    missing = arrived[0] ? 1 : 0;
+    load(port, {line, 1'(missing), 3'h0}, 4'h7, result);
+    if (result.status != STATUS_RETRY || result.replay || result.error)
+      model.report($sformatf("%s: load%0d of word %0d of line %h, not yet in its buffer, gave %s replay %b error %b",
+                             what, port, missing, line, status_name(result.status), result.replay, result.error));
+
+    for (int part = 0; part < parts; part++) traffic.held_beats.delete(lines[part]);
+    for (int part = 0; part < parts; part++) line_hit(1 - port, lines[part]);
+    settle(20);
+  endtask
+
   // ECC ERRORS
   task automatic run_ecc_errors();
     line_t       lines [$];
@@ -2983,6 +3047,59 @@ module dcu_tb;
       line_hit(1, target);
     end
     set_control(CONTROL_DEFAULT);
+
+    step("loads that hit line-fill buffers holding a poisoned beat, on each port, word and bank, and crossing");
+    begin
+      string points [$];
+      string banks [2];
+      string words [2];
+      string patterns [3];
+      int    number;
+      banks = '{"even", "odd"};
+      words = '{"clean, other word poisoned", "poisoned"};
+      patterns = '{"its line's word poisoned", "next line's word poisoned", "only held beats poisoned"};
+      number = 0;
+      for (int port = 0; port < 2; port++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int word = 0; word < 2; word++) begin
+            for (int flagged = 0; flagged < 2; flagged++) begin
+              line_t       line;
+              logic [2:0]  offset;
+              logic [3:0]  arrived;
+              string       what;
+              line = make_line(19'h77000 + 19'(number), 8'(23 * number + 41), bank[0]);
+              number++;
+              offset = 3'($urandom_range(7, 0));
+              arrived = 4'b0001 << word;
+              what = $sformatf("load%0d, %s line, word %0d %s", port, banks[bank], word, words[flagged]);
+              points.push_back(what);
+              buffer_poison_case(port, line, {line, word[0], offset}, 4'($urandom_range(7 - int'(offset), 0)),
+                                 arrived, flagged ? arrived : arrived ^ 4'b0011, what);
+            end
+          end
+        end
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int pattern = 0; pattern < 3; pattern++) begin
+            line_t       line;
+            logic [3:0]  poison_masks [3];
+            int          start;
+            int          last;
+            string       what;
+            // The load uses word 1 of its line and word 0 of the next, the only beats let through.
+            poison_masks = '{4'b0010, 4'b0100, 4'b1001};
+            line = make_line(19'h77000 + 19'(number), 8'(23 * number + 41), bank[0]);
+            number++;
+            start = $urandom_range(15, 8);
+            last = $urandom_range(7, 0);
+            what = $sformatf("load%0d, crossing from %s line, %s", port, banks[bank], patterns[pattern]);
+            points.push_back(what);
+            buffer_poison_case(port, line, {line, 4'(start)}, 4'(16 - start + last), 4'b0110, poison_masks[pattern],
+                               what);
+          end
+        end
+      end
+      check_cover("buffer_poison", points);
+    end
 
     step("a kept buffer with stored bytes is written back with its poisoned word flagged");
     begin
