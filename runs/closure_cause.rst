@@ -58,6 +58,41 @@ the ECC and data bits in the channels, to the lookup's registers in the north ba
 passes six channel-exit buffers between channels T, A and B (``place_setup_slow.rpt`` of
 int_trees). The same step cost about 0.8 ns on the RTL of b55ffca.
 
+Why legalization broke it
+-------------------------
+
+Global placement of this RTL did not converge. It fell back to an earlier iteration with an
+overflow of 0.200 (0.116 on the RTL of b55ffca)::
+
+    [WARNING GPL-0999] Revert to iter:  388 overflow: 0.200 HPWL: 4790685637
+
+It left 3,322 cells over a macro or its halo, where no row lies, 1,165 of them bank 1 cells meant
+for its channels and 1,219 over the back-to-back data-high and ECC rows of bank 1, 80 to 150 um from
+any row. The tag compare, hit and way select of the worst path stood a few microns apart over those
+macros, and the first repair tuned them there. Legalizing sent each cell to the nearest legal row,
+some to the spine's edge and some to channel B or T, so that the path crossed the macro edge six to
+eight times: 13 of its 16 movable cells moved 73 to 139 um. The detailed placer also treats the 45%
+and 50% strips as full blockages and emptied all 14 of them (2,660 cells, 35 um on average).
+
+A scratch replay of the stage from ``global_place.odb`` showed the same figures and tried remedies
+on the second repair's opening slack:
+
+==========================================================  =====================  ================
+variant                                                     second repair opens    and ends
+==========================================================  =====================  ================
+as the stage runs                                           -4.509 ns, TNS -602.3  -3.384, -379.7
+smaller legalization displacement                           DPL-0036               -
+channel exits placed, not firm                              -4.257, -755.7         not run
+partial blockages removed before legalizing                 -3.022, -327.1         not run
+legalized before the first repair                           -1.779, -122.6         -1.640, -102.0
+cells over macros moved into their channel before repair    -1.189, -102.4         -0.778, -22.5
+the same, and partial blockages removed                     -0.867, -24.0          -0.735, -9.4
+==========================================================  =====================  ================
+
+The stage now moves every cell over a macro row into the nearest channel of its bank before the
+repair (92236ac). Removing the partial blockages was left out: they keep the spine's edges and the
+mouths free for the router, which the replay did not judge.
+
 What is left
 ------------
 
