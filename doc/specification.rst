@@ -853,7 +853,13 @@ ecc_errors, parity_errors, ring_settings, reset_clk, reset_ring, reset_both, mbi
 reset_both run starts with random traffic under changing way locks and allocation settings. The
 protocol run holds every counterexample of the protocol models as a directed case (MC1 to MC15), each
 ending with a memory-test drain that must find the stored bytes in memory. The workload run measures
-the throughput target and gives the activity for power. Two Murphi models, run by ``make model``, check
+the throughput target and gives the activity for power. Directed phases at the end of four runs
+hold the pipeline's hazards at every offset, each offset a coverage point that fails its run when
+missed: a store accepted from four cycles before to four after a load of its line (store_load), a
+crossing load whose next line carries into the index and the tag (crossing), a fill beat with a
+store to its line from eight cycles before to one after it (store_load), a reset in each stage of a
+store and a load (reset_clk), and loads on either port that hit a line-fill buffer holding poisoned
+or missing beats (ecc_errors). Two Murphi models, run by ``make model``, check
 the bus interface unit messages with the line-fill buffers, the victim line and the resets, and the
 pipeline with its arbitration, store queue, pending store write, bypass and fill path. The note
 *Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
