@@ -410,7 +410,45 @@ route step (threads)                      35 min 51 s (8)        185 min 40 s (6
 The detours were the cause. On short guides, the round ends 0.33 ns better than its start
 (-1.546 ns) instead of 1 ns worse. It still misses setup, and the estimate (-0.432 ns) was still
 not reached. The saved guides ignore the kept wires, so the router needed 2.5 hours to fit the
-changed nets in. A second form was started at the time of writing. It takes the saved guides only
-for nets whose guides among the kept wires run more than 1.2 times longer (plus 20 um), and its
-result is not known. No sign-off run was made on the trial's database, and the flow does not
-contain this trial.
+changed nets in. No sign-off run was made on the trial's database, and the flow does not contain this trial.
+
+Trial: saved guides for the detoured nets only
+----------------------------------------------
+
+The second form (run ``eco_saved_guides_detoured``) started from the same ``eco/legal.odb`` and
+ran the same guide session, on six threads. The route session took the saved guides only for the
+torn nets whose guides among the kept wires ran more than 1.2 times as long as the saved ones,
+plus 20 um. Every other torn net kept the guides of the round's own global route. Its own lines::
+
+    repair: route among kept wires, 3001 torn nets with two pins or more, 50 with 50 pins outside their guides, 0 with guides in pieces, 799461 um of guides
+    repair: guides of 561 of 3097 torn nets replaced, 160373 um of guides for 282103 um
+    repair: route attempt 1 left 473 markers, at 45 held nets
+    repair: route attempt 2 left 243 markers, at 0 held nets
+    repair: route attempt 3 left 7 markers, at 0 held nets
+    repair: detailed route after 118 min 47 s
+    repair: antenna round 1, 67 nets in violation    (then 21, 3 and 0; each round's route left 0 markers)
+    repair: written after 138 min 04 s
+    repaired, extracted: slow setup WNS -1.856 TNS -69.084, hold WNS 0.160 TNS 0.000 ns
+    repaired, extracted: 334 slew, 0 capacitance and 7 fanout violations
+
+The torn nets' routed length came to 1.33 times their half-perimeter (1.34 on every saved guide,
+1.53 as the round is), so the detours of the changed nets were gone in this form too. Setup came
+out 0.64 ns worse than the first form all the same, and the difference lies in untouched nets.
+Against the start database, 74 nets that the round did not tear grew by more than 50 um (60 in
+the first form), 20.6 mm in all (16.0 mm). The worst path, to ``ld0_rsp_data[92]``, spends
+1.55 ns in ``_41436_`` (``sg13g2_nand2_1``), whose untouched output net ``_12478_`` the detailed
+router took up and routed again at 790 um against 57 um at the start (525 um in the first form).
+Twelve ``ld0_rsp_data`` endpoints lead the list, from -1.856 to -1.324 ns.
+
+=========================================  ==================  ==================  ==================
+flow extraction at slow (60 ps, 0.6 ns)    the round as it is  every torn net      detoured nets only
+=========================================  ==================  ==================  ==================
+setup WNS / TNS                            -2.542 / -144.8 ns  -1.217 / -59.0 ns   -1.856 / -69.1 ns
+pins over 0.6 ns                           465                 252                 334
+torn nets, routed / half-perimeter         1.51                1.34                1.33
+untouched nets grown by more than 50 um    not measured        60                  74
+route step (threads)                       36 min (8)          186 min (6)         138 min (6)
+=========================================  ==================  ==================  ==================
+
+The lengths were read from the wires of each database. Both trials ran beside other work. No sign-off
+run was made on this database either.
