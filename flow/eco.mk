@@ -23,16 +23,18 @@ $(ECO_BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(ECO_BUILD)/eco.odb
 
 # STAGES
 # The round starts from the base revision's final database and the parasitics of its views.
-# The result is extracted and timed at every corner, and those parasitics serve the ECO's own
-# sign-off scripts.
+# Between the repair and the route, a session of its own saves the changed nets' guides from a
+# global route without wires. The result is extracted and timed at every corner, and those
+# parasitics serve the ECO's own sign-off scripts.
+ECO_STEPS = repair guide route
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.digest
-	for step in $(REPAIR_STEPS); do \
+	for step in $(ECO_STEPS); do \
 	    STEP=$$step $(ECO_FROM) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco_$$step.log flow/eco.tcl || exit 1; \
 	done
 	for corner in $(CORNERS); do \
 	    STEP=report CORNER=$$corner $(ECO_FROM) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco_report_$$corner.log flow/eco.tcl || exit 1; \
 	done
-	@grep -h "^repair\(ed\)*:" $(foreach step,$(REPAIR_STEPS),$(ECO_BUILD)/eco_$(step).log) $(ECO_BUILD)/eco_report_*.log
+	@grep -h "^repair\(ed\)*:" $(foreach step,$(ECO_STEPS),$(ECO_BUILD)/eco_$(step).log) $(ECO_BUILD)/eco_report_*.log
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.digest
 	FINISH_FROM=$(ECO_BUILD)/eco.odb $(ECO_OPENROAD) -log $(ECO_BUILD)/finish.log flow/finish.tcl

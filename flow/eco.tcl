@@ -12,6 +12,11 @@ set ::repair_sdc {eco/dcu_eco.sdc}
 set ::repair_slew_margin 10
 set ::repair_setup_options {-skip_buffer_removal -skip_pin_swap}
 set ::repair_moved_pct 2.0
-set ::repair_held_types {CLOCK}
 set ::repair_kinds {slew setup hold}
+
+# The changed nets are routed on guides from a session without the kept wires. The detailed
+# router then took up untouched neighbours to fit them in and detoured those instead (_12478_
+# from 57 to 525 um), so the untouched signal nets are held as well as the clock nets.
+set ::repair_saved_guides 1
+set ::repair_held_types {CLOCK SIGNAL}
 source flow/repair.tcl

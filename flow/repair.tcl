@@ -1,4 +1,4 @@
-# STEP names the session: extract, repair, route or report, in that order.
+# STEP names the session: extract, repair, guide, route or report, in that order.
 set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : "repair"}]
 if {$step in {extract report}} {
     set ::corners [list $::env(CORNER)]
@@ -21,6 +21,7 @@ if {![info exists ::repair_input]} {
     set ::repair_moved_pct 100.0
     set ::repair_held_types {CLOCK}
     set ::repair_kinds {hold}
+    set ::repair_saved_guides 0
 }
 file mkdir $::repair_parasitics
 
@@ -53,7 +54,7 @@ proc elapsed {label} {
 
 # CONSTRAINTS
 set legal $::repair_parasitics/legal.odb
-set design [dict get [dict create extract $::repair_input repair $::repair_input route $legal report $::repair_output] $step]
+set design [dict get [dict create extract $::repair_input repair $::repair_input guide $legal route $legal report $::repair_output] $step]
 read_db $design
 set ::clock_tree_built 1
 read_constraints
@@ -221,6 +222,121 @@ if {$step eq "repair"} {
     exit
 }
 
+# Guide length against half-perimeter, and pins that no guide reaches
+proc report_guides {label nets} {
+    set count 0
+    set length 0
+    set half_perimeter 0
+    set uncovered 0
+    foreach net $nets {
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getBBox]
+        }
+        if {[llength $pins] < 2} continue
+        incr count
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set covered 0
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$left <= [$pin xMax] && $right >= [$pin xMin] && $bottom <= [$pin yMax] && $top >= [$pin yMin]} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                incr uncovered
+            }
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set half_perimeter [expr {$half_perimeter + [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        foreach box $boxes {
+            lassign $box left bottom right top
+            set length [expr {$length + max($right - $left, $top - $bottom) - min($right - $left, $top - $bottom)}]
+        }
+    }
+    puts [format "repair: %s, %d nets, %.0f um of guides on %.0f um of half-perimeter (%.2f), %d pins outside their guides" \
+        $label $count [expr {$length / 1000.0}] [expr {$half_perimeter / 1000.0}] \
+        [expr {$half_perimeter ? double($length) / $half_perimeter : 0}] $uncovered]
+}
+
+# GUIDES WITHOUT THE KEPT WIRES
+# Among the kept wires the global router took the changed nets around them, at 1.51 times
+# their half-perimeter against 1.10 in the base route, and the ECO round lost about 1.8 ns of
+# slow setup on the detours. Their guides therefore come from a session in which no net has a
+# wire, under the route stage's own layer reserve, and the route session puts them in place.
+set guide_file $::repair_parasitics/torn_guides.txt
+if {$step eq "guide"} {
+    set torn {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend torn $net
+        } else {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    source flow/route_common.tcl
+    global_route -congestion_iterations 30 -allow_congestion
+    elapsed "global route without wires"
+    report_guides "changed nets without the kept wires" $torn
+    set handle [open $guide_file w]
+    foreach net $torn {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via_layer [$guide getViaLayer]
+            lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        puts $handle [list [$net getName] $guides]
+    }
+    close $handle
+    exit
+}
+
+proc apply_saved_guides {nets} {
+    set tech [[ord::get_db] getTech]
+    foreach net $nets {
+        if {![dict exists $::saved_guides [$net getName]]} {
+            utl::error FLW 911 "no saved guides for [$net getName]"
+        }
+        $net clearGuides
+        foreach guide [dict get $::saved_guides [$net getName]] {
+            lassign $guide layer via_layer left bottom right top congested jumper term
+            set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
+            set restored [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $left $bottom $right $top] $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $term
+        }
+    }
+}
+
+# Nets that keep their wires into the route are the untouched ones, and only they are held.
+set ::kept_nets [dict create]
+set torn {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend torn $net
+    } else {
+        dict set ::kept_nets [$net getName] 1
+    }
+}
+
 # GLOBAL ROUTE
 # Only the nets without wires are routed, and the global router counts the kept wires against
 # the capacity far above their use, so the route stage's layer reserve is left out. With the
@@ -236,12 +352,26 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -congestion_iterations 15 -allow_congestion
 elapsed "global route"
+report_guides "changed nets among the kept wires" $torn
+
+# The global route above still sets up the router. The changed nets then take the saved
+# guides, which cross the kept wires, so the detailed router has to fit them in.
+set ::saved_guides [dict create]
+if {$::repair_saved_guides} {
+    set handle [open $guide_file]
+    foreach line [split [string trim [read $handle]] \n] {
+        dict set ::saved_guides [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    apply_saved_guides $torn
+    report_guides "changed nets on saved guides" $torn
+}
 
 # HELD WIRES
 # The detailed router also takes up and detours wires of untouched nets beside the changed
 # ones, clock nets among them, and neither wire type FIXED nor dont_touch stops it. For each
-# detailed route every net of the held kinds that still has its wire is made special: its
-# wire is detached and its shapes are copied as special wires, which the router keeps as
+# detailed route every untouched net of the held kinds that still has its wire is made
+# special: its wire is detached and its shapes are copied as special wires, which the router keeps as
 # they are. After the route the special wires go and the same wire is attached again. Their
 # guides are put aside, since the router stopped on special nets with guides (DRT-0218). The
 # router crashed in updateDbAccessPoints at the end of a route with special nets, so access
@@ -254,7 +384,7 @@ proc hold_wires {} {
     set ::held_guides [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ni $::repair_held_types || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-        if {[dict exists $::freed_nets [$net getName]]} continue
+        if {![dict exists $::kept_nets [$net getName]] || [dict exists $::freed_nets [$net getName]]} continue
         set special [odb::dbSWire_create $net ROUTED]
         $paths begin $wire
         while {[$paths getNextPath $path]} {
@@ -326,23 +456,39 @@ proc blocking_held_nets {report} {
     close $handle
     set ::route_markers [llength $markers]
     set ::marker_nets [dict keys $named]
+
+    # Markers are binned on a 10 um grid, since every untouched signal net can be held.
+    set bin [expr {10 * $dbu}]
+    set binned [dict create]
+    foreach marker $markers {
+        lassign $marker x1 y1 x2 y2
+        for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+            for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+                dict lappend binned $x,$y $marker
+            }
+        }
+    }
     set blocking {}
     foreach {net wire} $::held_wires {
         set touched [dict exists $named [$net getName]]
-        set boxes {}
         foreach special [$net getSWires] {
             foreach box [$special getWires] {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        foreach marker $markers {
-            if {$touched} break
-            lassign $marker x1 y1 x2 y2
-            foreach box $boxes {
-                lassign $box left bottom right top
-                if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} {
-                    set touched 1
-                    break
+                if {$touched} break
+                set left [$box xMin]
+                set bottom [$box yMin]
+                set right [$box xMax]
+                set top [$box yMax]
+                for {set x [expr {$left / $bin}]} {$x <= $right / $bin && !$touched} {incr x} {
+                    for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin && !$touched} {incr y} {
+                        if {![dict exists $binned $x,$y]} continue
+                        foreach marker [dict get $binned $x,$y] {
+                            lassign $marker x1 y1 x2 y2
+                            if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} {
+                                set touched 1
+                                break
+                            }
+                        }
+                    }
                 }
             }
         }
@@ -359,18 +505,26 @@ proc blocking_held_nets {report} {
 # attempts here, since the router's repair only moves the wire within its old guides.
 proc reroute_marker_nets {} {
     set block [ord::get_db_block]
-    set rerouted 0
+    set rerouted {}
     foreach name $::marker_nets {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in [concat {POWER GROUND} $::repair_held_types]} continue
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] in $::repair_held_types && [dict exists $::kept_nets $name]} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr rerouted
+            lappend rerouted $net
         }
     }
-    if {$rerouted} {
-        puts "repair: wires of $rerouted signal nets at markers removed"
+    if {[llength $rerouted]} {
+        puts "repair: wires of [llength $rerouted] signal nets at markers removed"
         global_route -congestion_iterations 15 -allow_congestion
+        set saved {}
+        foreach net $rerouted {
+            if {[dict exists $::saved_guides [$net getName]]} {
+                lappend saved $net
+            }
+        }
+        apply_saved_guides $saved
     }
 }
 
