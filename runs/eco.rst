@@ -452,3 +452,47 @@ route step (threads)                       36 min (8)          186 min (6)      
 
 The lengths were read from the wires of each database. Both trials ran beside other work. No sign-off
 run was made on this database either.
+
+Changed nets on saved guides, untouched nets held
+-------------------------------------------------
+
+Both trials show that the changed nets route short once their guides ignore the kept wires, and
+that the detailed router then makes room for them by taking up untouched nets and detouring
+those. The round in the flow now does both halves at once:
+
+- A ``guide`` session between the repair and the route reads the legalized database, removes
+  every wire, routes globally under the route stage's own layer reserve (30 congestion
+  iterations) and saves the guides of the changed nets.
+- The route session runs its global route among the kept wires as before, which sets up the
+  router, and then gives every changed net its saved guides. A changed net that a marker names
+  after an attempt gets its saved guides again when it is routed anew.
+- Every net that kept its wire through the repair is held through the detailed route and the
+  antenna repair as the clock nets were (``repair_held_types`` is ``CLOCK SIGNAL`` in
+  ``flow/eco.tcl``). Only the nets at the markers of an attempt are freed for the next one, with
+  their wires and their own guides, and a net that the route gave a wire is never held.
+
+The base revision's round is unchanged, since its switches are set by ``flow/eco.tcl`` only.
+
+Figures on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair of the clean checkout's ECO round (888 cells added, 642 resized, 476 moved, 2,992
+nets torn) was timed at slow in scratch sessions, with the kept nets on the start database's
+SPEF and the torn nets on the parasitics of each global route. The guide figures are the route
+step's own lines::
+
+    repair: changed nets without the kept wires, 2992 nets, 667587 um of guides on 522674 um of half-perimeter (1.28), 61 pins outside their guides
+    repair: changed nets among the kept wires, 2992 nets, 799886 um of guides on 522674 um of half-perimeter (1.53), 54 pins outside their guides
+
+==============================================  ======================  ==================
+slow, estimate                                  among the kept wires    on saved guides
+==============================================  ======================  ==================
+changed nets, guides / half-perimeter           1.53                    1.28
+changed nets, capacitance on the global route   180.1 pF                149.1 pF
+setup WNS / TNS                                 -2.050 / -214.2 ns      -0.934 / -16.6 ns
+==============================================  ======================  ==================
+
+The placement estimate of the same legalized database reads -0.711 / -19.8 ns. On the saved
+guides the worst endpoint is ``u_load0.ram_overlap``, the address-overlap cone that the RTL
+still carries. The untouched nets keep their wires, so their ratio stays that of the base
+route.
