@@ -469,7 +469,8 @@ those. The round in the flow now does both halves at once:
 - Every net that kept its wire through the repair is held through the detailed route and the
   antenna repair as the clock nets were (``repair_held_types`` is ``CLOCK SIGNAL`` in
   ``flow/eco.tcl``). Only the nets at the markers of an attempt are freed for the next one, with
-  their wires and their own guides, and a net that the route gave a wire is never held.
+  their wires, and a net that the route gave a wire is never held. Nets that gain a diode in
+  the antenna rounds are still routed among the kept wires.
 
 The base revision's round is unchanged, since its switches are set by ``flow/eco.tcl`` only.
 
