@@ -15,8 +15,9 @@ set ::repair_moved_pct 2.0
 set ::repair_kinds {slew setup hold}
 
 # The changed nets are routed on guides from a session without the kept wires. The detailed
-# router then took up untouched neighbours to fit them in and detoured those instead (_12478_
-# from 57 to 525 um), so the untouched signal nets are held as well as the clock nets.
+# router then takes up untouched neighbours to fit them in and detours those instead (_12478_
+# from 57 to 525 um). Holding every untouched signal net as well stalled the route at about
+# 690 markers, so only the clock nets are held.
 set ::repair_saved_guides 1
-set ::repair_held_types {CLOCK SIGNAL}
+set ::repair_held_types {CLOCK}
 source flow/repair.tcl

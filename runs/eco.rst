@@ -497,3 +497,46 @@ The placement estimate of the same legalized database reads -0.711 / -19.8 ns. O
 guides the worst endpoint is ``u_load0.ram_overlap``, the address-overlap cone that the RTL
 still carries. The untouched nets keep their wires, so their ratio stays that of the base
 route.
+
+Detailed route with every untouched net held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` ran the round of dd763c2 on the clean checkout's build at 4 threads (trial
+``eco_held_saved_guides``, started at 09:40 UTC beside other work). The base revision's repair
+was held back (``make -o build/dcu/repair.odb eco``), since its round does not use the new
+switches, so the round started from the same final database and views as
+``eco_repair_hold_firm_tree``. The repair and the guide session gave the figures above. The
+route's own lines so far::
+
+    repair: wires of 61638 nets (CLOCK SIGNAL) held
+    repair: route attempt 1 left 3491 markers, at 3111 held nets
+    repair: wires of 954 signal nets at markers removed
+    repair: wires of 58527 nets (CLOCK SIGNAL) held
+    repair: route attempt 2 left 759 markers, at 171 held nets
+    repair: wires of 96 signal nets at markers removed
+    repair: wires of 58356 nets (CLOCK SIGNAL) held
+    [INFO DRT-0199]   Number of violations = 687.    (iteration 9 of 20 of the third attempt)
+
+===========================  ==========================  ==========================
+route attempt                every torn net on saved     saved guides, untouched
+                             guides (eco_saved_guides)   nets held (this trial)
+===========================  ==========================  ==========================
+1, 8 iterations              935 markers                 3,491 markers
+2, 8 iterations              574 markers                 759 markers
+3, up to 20 iterations       6 markers                   687 after 9 iterations
+===========================  ==========================  ==========================
+
+Holding every untouched net doubles what the router has to clear in the first attempt, and the
+third attempt has stalled near 690 markers, 340 of them Metal2 shorts, at about 10 minutes an
+iteration. Only 171 held nets were at the markers of the second attempt, so most of what is left
+lies between the changed nets and the nets already freed, in places where the held wires leave
+too few tracks. The route step had run 3.5 hours when this was written and had not finished.
+Nothing of this trial has been extracted or timed, and its untouched nets have not been
+measured. Freeing only three times is too coarse for this many held nets. The next form
+should free the held nets at the markers every few iterations until the route is clean, or
+hold only the untouched nets near the critical paths.
+
+Until a held round routes clean, ``flow/eco.tcl`` keeps the saved guides and holds the clock
+nets only. That form finished routing in ``eco_saved_guides`` (-1.217 ns, 252 slew pins, 0
+markers after the antenna rounds), but in a scratch copy of the scripts that did not yet give
+the changed nets at markers their saved guides again. It has not been run from the flow.
