@@ -466,10 +466,11 @@ those. The round in the flow now does both halves at once:
 - The route session runs its global route among the kept wires as before, which sets up the
   router, and then gives every changed net its saved guides. A changed net that a marker names
   after an attempt gets its saved guides again when it is routed anew.
-- Every net that kept its wire through the repair is held through the detailed route and the
-  antenna repair as the clock nets were (``repair_held_types`` is ``CLOCK SIGNAL`` in
-  ``flow/eco.tcl``). Only the nets at the markers of an attempt are freed for the next one, with
-  their wires, and a net that the route gave a wire is never held. Nets that gain a diode in
+- Only nets that kept their wires through the repair are held, so a net that the route gave a
+  wire is never held in a later attempt. With ``repair_held_types`` set to ``CLOCK SIGNAL`` every
+  untouched net is held through the detailed route and the antenna repair as the clock nets
+  are, and only the nets at the markers of an attempt are freed for the next one, with their
+  wires. Nets that gain a diode in
   the antenna rounds are still routed among the kept wires.
 
 The base revision's round is unchanged, since its switches are set by ``flow/eco.tcl`` only.
