@@ -410,7 +410,134 @@ route step (threads)                      35 min 51 s (8)        185 min 40 s (6
 The detours were the cause. On short guides, the round ends 0.33 ns better than its start
 (-1.546 ns) instead of 1 ns worse. It still misses setup, and the estimate (-0.432 ns) was still
 not reached. The saved guides ignore the kept wires, so the router needed 2.5 hours to fit the
-changed nets in. A second form was started at the time of writing. It takes the saved guides only
-for nets whose guides among the kept wires run more than 1.2 times longer (plus 20 um), and its
-result is not known. No sign-off run was made on the trial's database, and the flow does not
-contain this trial.
+changed nets in. No sign-off run was made on the trial's database, and the flow does not contain this trial.
+
+Trial: saved guides for the detoured nets only
+----------------------------------------------
+
+The second form (run ``eco_saved_guides_detoured``) started from the same ``eco/legal.odb`` and
+ran the same guide session, on six threads. The route session took the saved guides only for the
+torn nets whose guides among the kept wires ran more than 1.2 times as long as the saved ones,
+plus 20 um. Every other torn net kept the guides of the round's own global route. Its own lines::
+
+    repair: route among kept wires, 3001 torn nets with two pins or more, 50 with 50 pins outside their guides, 0 with guides in pieces, 799461 um of guides
+    repair: guides of 561 of 3097 torn nets replaced, 160373 um of guides for 282103 um
+    repair: route attempt 1 left 473 markers, at 45 held nets
+    repair: route attempt 2 left 243 markers, at 0 held nets
+    repair: route attempt 3 left 7 markers, at 0 held nets
+    repair: detailed route after 118 min 47 s
+    repair: antenna round 1, 67 nets in violation    (then 21, 3 and 0; each round's route left 0 markers)
+    repair: written after 138 min 04 s
+    repaired, extracted: slow setup WNS -1.856 TNS -69.084, hold WNS 0.160 TNS 0.000 ns
+    repaired, extracted: 334 slew, 0 capacitance and 7 fanout violations
+
+The torn nets' routed length came to 1.33 times their half-perimeter (1.34 on every saved guide,
+1.53 as the round is), so the detours of the changed nets were gone in this form too. Setup came
+out 0.64 ns worse than the first form all the same, and the difference lies in untouched nets.
+Against the start database, 74 nets that the round did not tear grew by more than 50 um (60 in
+the first form), 20.6 mm in all (16.0 mm). The worst path, to ``ld0_rsp_data[92]``, spends
+1.55 ns in ``_41436_`` (``sg13g2_nand2_1``), whose untouched output net ``_12478_`` the detailed
+router took up and routed again at 790 um against 57 um at the start (525 um in the first form).
+Twelve ``ld0_rsp_data`` endpoints lead the list, from -1.856 to -1.324 ns.
+
+=========================================  ==================  ==================  ==================
+flow extraction at slow (60 ps, 0.6 ns)    the round as it is  every torn net      detoured nets only
+=========================================  ==================  ==================  ==================
+setup WNS / TNS                            -2.542 / -144.8 ns  -1.217 / -59.0 ns   -1.856 / -69.1 ns
+pins over 0.6 ns                           465                 252                 334
+torn nets, routed / half-perimeter         1.51                1.34                1.33
+untouched nets grown by more than 50 um    not measured        60                  74
+route step (threads)                       36 min (8)          186 min (6)         138 min (6)
+=========================================  ==================  ==================  ==================
+
+The lengths were read from the wires of each database. Both trials ran beside other work. No sign-off
+run was made on this database either.
+
+Changed nets on saved guides, untouched nets held
+-------------------------------------------------
+
+Both trials show that the changed nets route short once their guides ignore the kept wires, and
+that the detailed router then makes room for them by taking up untouched nets and detouring
+those. The round in the flow now does both halves at once:
+
+- A ``guide`` session between the repair and the route reads the legalized database, removes
+  every wire, routes globally under the route stage's own layer reserve (30 congestion
+  iterations) and saves the guides of the changed nets.
+- The route session runs its global route among the kept wires as before, which sets up the
+  router, and then gives every changed net its saved guides. A changed net that a marker names
+  after an attempt gets its saved guides again when it is routed anew.
+- Only nets that kept their wires through the repair are held, so a net that the route gave a
+  wire is never held in a later attempt. With ``repair_held_types`` set to ``CLOCK SIGNAL`` every
+  untouched net is held through the detailed route and the antenna repair as the clock nets
+  are, and only the nets at the markers of an attempt are freed for the next one, with their
+  wires. Nets that gain a diode in
+  the antenna rounds are still routed among the kept wires.
+
+The base revision's round is unchanged, since its switches are set by ``flow/eco.tcl`` only.
+
+Figures on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair of the clean checkout's ECO round (888 cells added, 642 resized, 476 moved, 2,992
+nets torn) was timed at slow in scratch sessions, with the kept nets on the start database's
+SPEF and the torn nets on the parasitics of each global route. The guide figures are the route
+step's own lines::
+
+    repair: changed nets without the kept wires, 2992 nets, 667587 um of guides on 522674 um of half-perimeter (1.28), 61 pins outside their guides
+    repair: changed nets among the kept wires, 2992 nets, 799886 um of guides on 522674 um of half-perimeter (1.53), 54 pins outside their guides
+
+==============================================  ======================  ==================
+slow, estimate                                  among the kept wires    on saved guides
+==============================================  ======================  ==================
+changed nets, guides / half-perimeter           1.53                    1.28
+changed nets, capacitance on the global route   180.1 pF                149.1 pF
+setup WNS / TNS                                 -2.050 / -214.2 ns      -0.934 / -16.6 ns
+==============================================  ======================  ==================
+
+The placement estimate of the same legalized database reads -0.711 / -19.8 ns. On the saved
+guides the worst endpoint is ``u_load0.ram_overlap``, the address-overlap cone that the RTL
+still carries. The untouched nets keep their wires, so their ratio stays that of the base
+route.
+
+Detailed route with every untouched net held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` ran the round of dd763c2 on the clean checkout's build at 4 threads (trial
+``eco_held_saved_guides``, started at 09:40 UTC beside other work). The base revision's repair
+was held back (``make -o build/dcu/repair.odb eco``), since its round does not use the new
+switches, so the round started from the same final database and views as
+``eco_repair_hold_firm_tree``. The repair and the guide session gave the figures above. The
+route's own lines so far::
+
+    repair: wires of 61638 nets (CLOCK SIGNAL) held
+    repair: route attempt 1 left 3491 markers, at 3111 held nets
+    repair: wires of 954 signal nets at markers removed
+    repair: wires of 58527 nets (CLOCK SIGNAL) held
+    repair: route attempt 2 left 759 markers, at 171 held nets
+    repair: wires of 96 signal nets at markers removed
+    repair: wires of 58356 nets (CLOCK SIGNAL) held
+    [INFO DRT-0199]   Number of violations = 687.    (iteration 9 of 20 of the third attempt)
+
+===========================  ==========================  ==========================
+route attempt                every torn net on saved     saved guides, untouched
+                             guides (eco_saved_guides)   nets held (this trial)
+===========================  ==========================  ==========================
+1, 8 iterations              935 markers                 3,491 markers
+2, 8 iterations              574 markers                 759 markers
+3, up to 20 iterations       6 markers                   687 after 9 iterations
+===========================  ==========================  ==========================
+
+Holding every untouched net doubles what the router has to clear in the first attempt, and the
+third attempt has stalled near 690 markers, 340 of them Metal2 shorts, at about 10 minutes an
+iteration. Only 171 held nets were at the markers of the second attempt, so most of what is left
+lies between the changed nets and the nets already freed, in places where the held wires leave
+too few tracks. The route step had run 3.5 hours when this was written and had not finished.
+Nothing of this trial has been extracted or timed, and its untouched nets have not been
+measured. Freeing only three times is too coarse for this many held nets. The next form
+should free the held nets at the markers every few iterations until the route is clean, or
+hold only the untouched nets near the critical paths.
+
+Until a held round routes clean, ``flow/eco.tcl`` keeps the saved guides and holds the clock
+nets only. That form finished routing in ``eco_saved_guides`` (-1.217 ns, 252 slew pins, 0
+markers after the antenna rounds), but in a scratch copy of the scripts that did not yet give
+the changed nets at markers their saved guides again. It has not been run from the flow.
