@@ -531,7 +531,8 @@ Holding every untouched net doubles what the router has to clear in the first at
 third attempt has stalled near 690 markers, 340 of them Metal2 shorts, at about 10 minutes an
 iteration. Only 171 held nets were at the markers of the second attempt, so most of what is left
 lies between the changed nets and the nets already freed, in places where the held wires leave
-too few tracks. The route step had run 3.5 hours when this was written and had not finished.
+too few tracks. The route step was stopped after 3.5 hours, in the ninth iteration of the third attempt with 687
+markers after 724 and 693, since it no longer converged.
 Nothing of this trial has been extracted or timed, and its untouched nets have not been
 measured. Freeing only three times is too coarse for this many held nets. The next form
 should free the held nets at the markers every few iterations until the route is clean, or
