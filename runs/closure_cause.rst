@@ -21,27 +21,29 @@ int_rtl          the fourth RTL change (load pipeline, fill path, LRU, events, a
 int_macro_nets   as int_rtl, with the memory-test tree, the macro pin drivers, the channel exits and
                  the 33% slew margin; the tree stage stopped on an overlap (below)
 int_trees        as int_macro_nets, with the fan-out trees and the tree stage's fix
+int_channels     as int_trees, with the cells over the macro rows moved into their channels (92236ac)
 ===============  ===================================================================================
 
-=====================================  ============  =========  ==============  =========
-figure                                 base_fitted   int_rtl    int_macro_nets  int_trees
-=====================================  ============  =========  ==============  =========
-synthesized cells                      37,131        37,949     37,949          37,949
-audit endpoints under 1.5 ns           2,908         1,620      not run         1,578
-audit cones under 1.5 ns               141           107        not run         111
-audit worst slack (ns)                 -3.028        -2.635     not run         -2.705
-audit TNS (ns)                         -1,341.2      not read   not run         -213.2
-placement repair, failing endpoints    1,454         not read   not read        155
-placed WNS (ns)                        -1.45         -3.71      -3.31           -3.35
-placed TNS (ns)                        -52.0         -304.9     -373.0          -377.7
-tree repair, failing endpoints         1,290         not read   stopped         258
-tree stage WNS (ns)                    -1.710        -3.989     stopped         -3.393
-tree stage TNS (ns)                    -254.3        -368.0     stopped         -388.1
-hold at fast after the tree (ns)       0.029         0.027      stopped         0.028
-=====================================  ============  =========  ==============  =========
+=====================================  ============  =========  ==============  =========  ============
+figure                                 base_fitted   int_rtl    int_macro_nets  int_trees  int_channels
+=====================================  ============  =========  ==============  =========  ============
+synthesized cells                      37,131        37,949     37,949          37,949     37,949
+audit endpoints under 1.5 ns           2,908         1,620      not run         1,578      1,577
+audit cones under 1.5 ns               141           107        not run         111        110
+audit worst slack (ns)                 -3.028        -2.635     not run         -2.705     -2.846
+audit TNS (ns)                         -1,341.2      not read   not run         -213.2     not read
+placement repair, failing endpoints    1,454         not read   not read        155        161
+placed WNS (ns)                        -1.45         -3.71      -3.31           -3.35      -0.73
+placed TNS (ns)                        -52.0         -304.9     -373.0          -377.7     -18.0
+tree repair, failing endpoints         1,290         not read   stopped         258        247
+tree stage WNS (ns)                    -1.710        -3.989     stopped         -3.393     -0.894
+tree stage TNS (ns)                    -254.3        -368.0     stopped         -388.1     -36.8
+hold at fast after the tree (ns)       0.029         0.027      stopped         0.028      0.029
+=====================================  ============  =========  ==============  =========  ============
 
 The audit shows the cones' depth fixed: its TNS fell from 1,341 to 213 ns and only nine cones are left below
-zero, against 51 in the first audit of b55ffca (with the wire values before the fit). Placed and tree WNS are worse, from one path that legalization breaks.
+zero, against 51 in the first audit of b55ffca (with the wire values before the fit). Placed and tree WNS of int_trees are worse, from one path that legalization breaks, and
+int_channels mends it.
 
 The path that legalization breaks
 ---------------------------------
@@ -90,7 +92,11 @@ the same, and partial blockages removed                     -0.867, -24.0       
 ==========================================================  =====================  ================
 
 The stage now moves every cell over a macro row into the nearest channel of its bank before the
-repair (92236ac). Removing the partial blockages was left out: they keep the spine's edges and the
+repair (92236ac, run int_channels: 3,237 cells). The placement then ends at -0.73 ns against
+-3.35, and the tree stage at -0.894 ns and TNS -36.8 ns, against -1.710 ns and -254.3 ns on the RTL
+of b55ffca with the same wire values. The worst path is still the bank's SEL path, from
+``lookup_tag[20]`` to ``u_lookup1.bank_line_ecc[13]``, now with its launch clock 0.16 ns ahead of its
+capture clock. Removing the partial blockages was left out: they keep the spine's edges and the
 mouths free for the router, which the replay did not judge.
 
 What is left
@@ -103,7 +109,8 @@ What is left
   pipeline's microarchitecture, so it needs a review first.
 * ``mbist_rdata`` from ``capture_select`` (-0.766 ns, 64 endpoints) and ``st_ready`` and
   ``join_valid`` from ``st_addr`` (-0.698 and -0.507 ns).
-* The audit margin of 1.5 ns is not met by 1,578 endpoints, so no detailed route was started.
+* The audit margin of 1.5 ns is not met by 1,577 endpoints, and the tree stage's -0.894 ns is
+  2.04 ns short of the margin M, so no detailed route was started.
 
 Not run: route, extraction, sign-off and the ECO round on this line. The tree stage's
 non-common clock path and gate enables are in its log: every clock gate's enable passes after the

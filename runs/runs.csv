@@ -122,3 +122,4 @@ int_macro_nets,87b2f72,"as int_rtl with the macro nets planned, the channel exit
 int_trees,3bc5b1c,"as int_macro_nets with the fan-out trees and the tree stage's firm buffers unsized (estimate; placed -3.35 ns, TNS -377.7 ns; audit 1,578 endpoints in 111 cones under 1.5 ns, worst -2.705 ns, TNS -213.2 ns)",-3.393,-388.060,0.028,,,1884871
 eco_saved_guides_detoured,0c84c11*,"trial: the ECO round of route_firm_tree with saved guides only for the 561 detoured nets (scratch scripts; flow extraction; 334 slew pins; detailed route 138 min at 6 threads)",-1.856,-69.1,,,,
 eco_held_saved_guides,dd763c2,"ECO round of the clean build with the changed nets on saved guides and every untouched signal net held: global-route estimate -0.934 ns; the detailed route was stopped in its third attempt at 687 markers, not converging (no database)",,,,,687,
+int_channels,92236ac,"as int_trees with the cells over the macro rows moved into their bank's nearest channel before the placement repair (estimate; placed -0.73 ns, TNS -18.0 ns; audit 1,577 endpoints in 110 cones under 1.5 ns)",-0.894,-36.825,0.029,,,1885430
