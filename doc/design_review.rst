@@ -815,6 +815,29 @@ clocks. The margin is derived in the specification, section Timing budgets.
        -1.710 to -1.598 ns and TNS from -254.3 to -127.0 ns on the same global placement.
      - fixed at placement
      - fanout_trees_place, fanout_trees_cts (``runs/fanout_trees.rst``)
+   * - D11
+     - Global placement of the re-pipelined RTL stopped at an overflow of 0.200 (GPL-0999) with
+       3,322 cells over the macro rows. The first setup repair tuned the bank's SEL cone there,
+       and legalizing scattered it between the spine and the channels: -0.414 ns before and
+       -4.509 ns after, on ``u_lookup1.bank_line_ecc[13]``.
+     - serious
+     - Each cell over a macro row is moved into the nearest channel of its bank before the repair
+       (92236ac). The placement ends at -0.73 ns and the tree stage at -0.894 ns (TNS -36.8 ns).
+     - fixed at placement
+     - int_trees, int_channels (``runs/closure_cause.rst``)
+   * - D12
+     - In the ECO round the global router routes the changed nets around the kept wires at 1.51
+       times their half-perimeter (1.10 in the base route), about 1.8 ns of slow setup, and the
+       detailed router takes up and detours untouched neighbours (``_12478_`` from 57 to 525 and
+       790 um).
+     - serious
+     - The changed nets take guides saved from a global route without wires, 1.28 times their
+       half-perimeter against 1.53, and the estimate on the global routes reads -0.934 ns against
+       -2.050 ns (dd763c2). Holding every untouched net through the detailed route stalled at 687
+       markers, so only the clock nets are held. The neighbours' detours, the placement of new
+       buffers on their nets' old routes and the legalization moves are open.
+     - open
+     - eco_saved_guides, eco_saved_guides_detoured, eco_held_saved_guides (``runs/eco.rst``)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline
