@@ -27,8 +27,18 @@ listed in `signoff/pending`:
 Closed in both revisions are function, bench, equivalence, LVS, DRC, routing (signals on Metal2
 to Metal5), antennas, hold, clocks, IR drop, frozen (dcu_eco) and every own script. The release
 runs are in [Release 1.0](runs/release.rst), and the attempts on the open classes and the runs
-behind each figure in [Closure history](runs/history.rst). The commits after c7ea18e change only `runs/`,
-the texts of the rows in `signoff/pending` (not their keys), the README and the documents.
+behind each figure in [Closure history](runs/history.rst). The targets below are those of
+release 1.0.
+
+Since release 1.0 the RTL and the flow have changed at the causes that its runs name, and the RTL
+is frozen again (specification, section RTL freeze). The cones that the cone audit (`make audit`)
+found too deep are re-pipelined, placement repairs without buffer chains and builds fan-out trees,
+the macro nets are planned per bank, cells left over the macro rows go into their channels, and
+the clock tree shares its balance pads. This line has been built through the clock tree only
+(run int_channels, [Closure at the cause](runs/closure_cause.rst)): the tree stage reads slow WNS
+-0.894 ns and TNS -36.8 ns, against -1.710 ns and -254.3 ns for the RTL of release 1.0 with the
+same wire values. That is 2.04 ns short of the 1.15 ns margin that a detailed route waits for, so
+it has not been routed, and none of its figures is a sign-off figure.
 
 Targets
 -------
@@ -81,6 +91,7 @@ bad case, and fails at the end if any step failed. It took 12 min 45 s on a clea
 | `make signoff-own`, `signoff-own-eco` | the own scripts of one revision |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each revision |
 | `make bench` | `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants` |
+| `make audit` | the cone audit: endpoints of the placed netlist under the 1.5 ns audit margin, by cone |
 | `make model` | both Murphi models (outside CI) |
 
 The RTL is in `rtl/`, the testbench in `tb/`, the flow scripts in `flow/`, the own checks in
