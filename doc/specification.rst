@@ -839,8 +839,7 @@ the check bank (loaded at SEL) and the held hit's set (reset, unlike the lookup'
 same input). Each differs from its original by its enable or its reset, because synthesis merges two
 flops with the same input and clock, which would undo the split of the fan-out. The flat netlist has
 37,949 cells and 568,918 um² of cells (``make synth``), against 37,131 and 557,647 um² before. The RTL
-of the commit that takes this change into the main line is the frozen RTL from then on, and the ECO
-revision must stay equivalent to it.
+of commit 8fcf44e is the frozen RTL from then on, and the ECO revision must stay equivalent to it.
 
 
 Verification
