@@ -175,3 +175,9 @@ the work:
 - `Tree cells held, wide tree nets and repair without buffer chains <clock_tree_firm.rst>`__
 - `Route on the held tree <route_firm_tree.rst>`__
 - `Release 1.0 <release.rst>`__
+- `Placement repair without buffer chains <placement_chains.rst>`__
+- `Cone audit before the route <cone_audit.rst>`__
+- `Clock skew between taps and the clock gates' enables <clock_skew.rst>`__
+- `Transition of the base revision <base_transition.rst>`__
+- `Fan-out trees in place of buffer chains at placement <fanout_trees.rst>`__
+- `Closure at the cause: RTL cones, fan-out trees and the tree <closure_cause.rst>`__
