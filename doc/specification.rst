@@ -64,13 +64,14 @@ cycle *t+5* and its replay and error flags in *t+6*.
 =======  ======  ===================================================================================
 cycle    stage   work
 =======  ======  ===================================================================================
-*t*      REQ     ports into the request registers
-*t+1*    ARB     crossing detect, bank routing, even index advance, fixed priority, macro address and
-                 enables
+*t*      REQ     ports into the request registers, crossing detect, banks needed, end offset, even
+                 bank's index and the carry groups of its tag
+*t+1*    ARB     even bank's line, bank routing, fixed priority, macro address and enables, line and
+                 byte terms of the older store overlap
 *t+2*    RAM     macro access, both ways read, DOUT captured in flops at the macro pins, line-fill buffer
-                 and pending store write compare
-*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update, selected
-                 lines registered near the aligners
+                 and pending store write compare, older store overlap combined
+*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update decided
+                 (written in the next cycle), selected lines registered near the aligners
 *t+4*    ALN     per load, status and line-fill buffer allocation, substitute the pending store line or a
                  line-fill buffer line, rotate the 32-byte window, zero the bytes past the size, ECC
                  syndrome beside it
@@ -81,6 +82,12 @@ cycle    stage   work
 * A crossing load needs both banks. When it starts on an odd line, the even bank reads the next line,
   whose address is the line address plus one with the carry into the set index and the tag. A crossing
   load that does not get both banks is retried as a whole and takes neither bank.
+* The even bank's index is formed in REQ as ``addr[12:5]`` plus ``addr[4]``, without waiting for the
+  crossing. A load that starts on an odd line and does not cross therefore gets an even index one
+  above its set. No access uses it, because such a load does not ask for the even bank.
+* REQ also registers the index's carry out and, for each group of four tag bits, whether the group is
+  all ones. ARB finishes the even line's tag from these, so neither stage holds a 28-bit add. The odd
+  bank's line is always ``addr[31:5]`` with bit 4 set and needs no adder.
 * From RAM to ALN each load compares its lines with the pending store write in every cycle and keeps the
   newest matching line. ALN substitutes it, so the load sees every store written after its own bank
   read.
@@ -88,8 +95,25 @@ cycle    stage   work
   not reached the pending store write by its ALN, when its line-fill buffer lacks bytes it needs, or
   when it misses and finds too few free buffers. A miss allocates a buffer and returns miss. The core
   reissues both after ``ld_wake`` or a fixed delay.
+* The overlap with older stores is judged at ARB against the two store queue entries that were not
+  written at the last edge and the store lookup in RAM. Later stores reach the pending store write in
+  time for the load's ALN. For each of these three stores and each bank, ARB registers a line match and
+  a byte overlap term, which RAM combines into one flag carried to ALN. Both terms of a store are taken
+  in the same cycle, so a store that moves on at that edge (granted, folded into the head entry, or
+  passed from RAM to SEL) is judged by one state. Nothing is read from the stores in RAM.
+* The line match does not wait for the even line's carry. For the even bank's next line, a store's
+  ``line[27:1]`` must follow ``addr[31:5]``: the bits in which the two differ form a run from bit 0 up,
+  and inside the run the store's line holds zeros below the run's top bit and a one at its top. A run
+  over all 27 bits may end in either value, which gives the wrap from all ones to zero that the add
+  makes. This needs no carry.
 * The ECC check runs at ALN beside the aligner, so data at *t+5* is never corrected. An error in a used
   word raises replay or error in the next cycle.
+* Each load registers both banks' lines at the end of ALN, with the bank that its repair and its error
+  event name. The line for the repair request and the error log is selected from these registers in
+  *t+5*, so the ECC result ends in two flops rather than in the selects of two 28-bit lines.
+* The lookup registers, beside the line, whether the line came from a line-fill buffer or the merge
+  stage, and the ECC class of each word is masked after the decoders. The select tree of the line-fill
+  buffer hits therefore stays off the ECC path.
 
 
 Stores
@@ -110,8 +134,10 @@ Because ECC covers 64-bit words, a store that does not fill whole words is a rea
   write is written in the next cycle.
 * A store lookup is granted only when a line-fill buffer is free and was reserved for it in an earlier
   cycle, so a store miss never waits inside the pipeline. The reservation costs a cycle before every
-  lookup. A store miss merges its bytes into the buffer that holds its line, or else into the reserved
-  buffer, and fill beats never overwrite stored bytes.
+  lookup. The queue registers whether its head holds a store in the next cycle, and the reservation
+  starts from that flop, since the queue sits in the north band and the buffers in the south band. A
+  store miss merges its bytes into the buffer that holds its line, or else into the reserved buffer,
+  and fill beats never overwrite stored bytes.
 * A store lookup that hits the array, or that matches a buffer other than its reserved one, gives the
   reservation back. The pipeline model returns it at SEL. The RTL returns it at MRG, where the store's
   hit and buffer match are registered. A kept reservation would leak, and after two store hits every
@@ -154,20 +180,35 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
 
 * An allocation compares the line again with every buffer, one allocated in the previous cycle
   included, and allocates only when none matches. On a match a load retries and a store merges.
+* These compares are made a cycle ahead, against the lines that the next cycle's allocation and store
+  merge will see, and registered. For the store's compare, the compare of every source a buffer can
+  take its line from (its own line, the store, either bank) is registered with the allocation, and
+  the source is picked after the flops, because the allocation settles too late to pick it before.
 * ``fill_req`` carries the line address and the buffer number. Fill data returns as two 64-bit beats
   tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit.
   The bit reads 0 once stores have written every byte of the word, whether they came before or after
   the beat, so a word that stores have written whole is never poisoned.
+* A fill beat writes only a valid buffer, and only a buffer that is not valid is allocated. The beat's
+  byte enables therefore leave out the allocation, which settles late in the cycle, and an assertion in
+  the fill path holds the rule.
 * Every allocated buffer sends exactly one fill request, also when stores have written all of its bytes
   first. The fill write does not wait for the request transfer, so a buffer that stores have filled can
   be written before its request leaves. It then takes its beats afterwards and drops them.
-* When a buffer is full, the fill path takes it, reads the LRU bit of its set, and reads the victim set
-  in cycle *n*. The tag entries and their parity are checked at SEL in *n+2*, and the way is chosen
+* When a buffer is full, the fill path takes it and reads the victim set in cycle *n*. The set of the
+  buffer's line is registered as it is taken. In the next cycle the 16 LRU bits that share that bank
+  and low index are registered, and one of them is taken in the cycle after. A hit writes the LRU a
+  cycle after its SEL, and a fill write or a tag initialization of the same set in the hit's own cycle
+  cancels it, so the bit read is the one that stood when the buffer was taken. The fill path holds the
+  bit, and the bank takes it from there at SEL in *n+2*. The tag entries and their parity are checked at SEL in *n+2*, and the way is chosen
   there from the entries read: an invalid replaceable way first, else the LRU way, else the other way.
   A way is replaceable when it is not locked, not marked and passes parity, so a marked or failing
   entry is never chosen. Failing entries are marked by the same tag write that installs the new line.
   With no replaceable way the buffer completes without a fill write, after a tag write of its own when
   an entry needs marking. With both ways locked the buffer is kept without a victim read.
+* The choice of the next operation takes a full buffer last. Each buffer's line is compared with the
+  stores in flight on its own, so a buffer that becomes full selects a finished compare rather than an
+  address to compare. At CHECK the decisions to write, to keep the buffer and to load the victim line
+  are worked out for both banks and picked by a copy of the operation's bank, which is loaded at SEL.
 * The check result is registered at *n+3*, where a valid dirty victim goes to the one victim line, and
   the fill write is granted at *n+4* at the earliest. This is two cycles later than the earliest the
   check allows, and keeps the check, the tag entry and the new check bits off the macro input paths.
@@ -220,8 +261,9 @@ design points are these.
 * The poison pattern is the computed check bits XOR 8'h03. Its syndrome has even weight, so with
   odd-weight columns every data value reads as uncorrectable and the error stays visible to every later
   read.
-* Victim data passes an SEC-DED corrector on the way out. An uncorrectable word is evicted with its
-  poison bit set and logged.
+* Victim data passes an SEC-DED corrector on the way out. Both words are decoded from the held
+  syndromes and each beat takes its own word's result. An uncorrectable word is evicted with its poison
+  bit set and logged.
 * A correctable error seen by a load raises replay, and the line is repaired through the fill path
   (read, correct, evict if dirty, invalidate). An uncorrectable error in a clean line invalidates it. In
   a dirty line it raises the load's error flag and the word stays poisoned.
@@ -236,7 +278,9 @@ design points are these.
 * Words taken from the pending store write or a line-fill buffer are not ECC-checked, since they do not
   come from the array.
 * Error events go to saturating counters in ``clk`` with the line address of the first uncorrectable
-  error. A load, a store lookup and an eviction count once each, however many words failed, and the
+  error. The store lookup's and the eviction's events come late in the cycle, so they are added last to
+  the sum of the loads' events. Only the choice of the store lookup as the first address is registered,
+  not its line, because the pending store write holds that line in the next cycle. A load, a store lookup and an eviction count once each, however many words failed, and the
   parity count is kept per bank lookup. A repair's eviction does not add to the corrected count again,
   and the read made by a mark is not counted. Up to three events of each kind are counted per cycle.
 
@@ -581,7 +625,13 @@ long edge, in the channels.
   at a mean flop arrival of about 2.2 ns and the macros at about 1.4 ns. The longest branch, from the
   north edge down the spine to channel B and across to the far macro clock pin, is about 1.7 mm.
 * Clock gates (``clock_gate``, ``sg13g2_slgcp_1``) gate wide register groups that load rarely, such as
-  the line-fill buffers, the victim line, the store queue and the pending store write. ``ring_clk`` has its own small tree at the west end of the north band.
+  the line-fill buffers, the victim line, the eviction port's address and data, the store queue and
+  the pending store write. ``ring_clk`` has
+  its own small tree at the west end of the north band.
+* A gate's clock arrives ahead of its registers' clock, so its enable has less than a cycle. The store
+  queue's entry gates therefore take their enables straight from flops. The queue loads them from its
+  next state without the store port's line compare, so a gate may open in a cycle in which its entry
+  only reloads its own contents.
 
 
 Timing budgets
@@ -612,6 +662,34 @@ Hold at the macro inputs is the tight side. With the macro clock 0.8 ns early, t
 a macro input must take at least 1.0 - 0.8 + 0.04 = 0.24 ns at the slow corner, and the hold fix adds
 buffers on the macro inputs where it does not. Hold buffers are capped at 10% of cell area, about
 87,000 um² at the cell area after repair (see Cells per unit).
+
+
+Margin before routing
+~~~~~~~~~~~~~~~~~~~~~
+
+A detailed route starts only when the estimate after the clock tree shows at least M = 1.15 ns of
+setup slack at the slow corner. The margin covers what the estimate misses against the extracted
+routed database and what the ECO revision's round loses later. The placement estimate is fitted to
+the extraction (``runs/wire_calibration.rst``), so the mean error over the 300 worst endpoints is zero
+and the 95th percentile is the term that counts. The ECO round's terms are those of its best method
+so far (``runs/eco.rst``), and they shrink as the base leaves fewer nets for the round to change.
+
+=============================================  =====================  ========
+term                                           run                    ns
+=============================================  =====================  ========
+fitted placement estimate against extraction,  wire_fit               0.36
+95th percentile
+ECO round, legalization                        eco_route_firm_tree    0.28
+ECO round, routes on saved guides              eco_saved_guides       0.51
+M, after the tree                                                     1.15
+propagated tree against ideal clocks, 95th     rel2 tree database     0.36
+percentile
+audit margin, ideal clocks                                            1.5
+=============================================  =====================  ========
+
+The cone audit times the placed netlist with ideal clocks, so it lists every endpoint under
+1.5 ns. A cone on its list is fixed in the RTL at its stage boundary, or in the flow where the
+cause lies there.
 
 Cells per unit
 ~~~~~~~~~~~~~~
@@ -700,7 +778,8 @@ synthesized area. We plan the layout on those figures, about 37,100 cells and 87
 after repair. The release change of commit 77ebe98 added 76 cells and 1,095 um² to the flat netlist.
 The LRU is the largest miss against the first estimate of 2,100 cells. Each of its 512 flops has its own
 set decode and a three-way choice between the tag initializer, the fill write and the hit update, and
-the fill path reads it through a 512-to-1 multiplexer.
+the fill path reads it in two steps from a registered set, through a 32-to-1 and a 16-to-1
+multiplexer.
 
 
 Power grid
@@ -747,6 +826,21 @@ together with its line compare, so that the store pipe's MRG flops no longer sta
 and fill-data enable logic. Nothing seen at the ports changes, and the flat netlist gains
 15 cells (trial rtl_store_miss).
 
+A fourth change re-pipelines the cones that the sign-off run repair_hold_firm_tree and the cone
+audit of the placed netlist of commit b55ffca found too deep, each at its stage boundary as the
+sections above describe. In the load pipeline it covers the older store overlap and the even bank's
+line, the repair and error lines, the ECC mask, the load's allocation request, and the store queue's
+head valid and entry gate enables. In the fill path it covers the fill beat enables, the line compares
+of the line-fill buffers, the choice of the next operation, the check decisions, the LRU, the error
+events, the victim line and the eviction port, and in the aligner the bank select. The LRU's hit
+update moves a cycle later and the fill path's LRU read starts a cycle later, so the bit read for a
+fill is the same. Every port behaves as before, cycle by cycle. Two of the new registers copy others:
+the check bank (loaded at SEL) and the held hit's set (reset, unlike the lookup's ALN line with the
+same input). Each differs from its original by its enable or its reset, because synthesis merges two
+flops with the same input and clock, which would undo the split of the fan-out. The flat netlist has
+37,949 cells and 568,918 um² of cells (``make synth``), against 37,131 and 557,647 um² before. The RTL
+of commit 8fcf44e is the frozen RTL from then on, and the ECO revision must stay equivalent to it.
+
 
 Verification
 ------------
@@ -758,15 +852,19 @@ ecc_errors, parity_errors, ring_settings, reset_clk, reset_ring, reset_both, mbi
 reset_both run starts with random traffic under changing way locks and allocation settings. The
 protocol run holds every counterexample of the protocol models as a directed case (MC1 to MC15), each
 ending with a memory-test drain that must find the stored bytes in memory. The workload run measures
-the throughput target and gives the activity for power. Two Murphi models, run by ``make model``, check
+the throughput target and gives the activity for power. Directed phases at the end of four runs
+hold the pipeline's hazards at every offset, each offset a coverage point that fails its run when
+missed: a store accepted from four cycles before to four after a load of its line (store_load), a
+crossing load whose next line carries into the index and the tag (crossing), a fill beat with a
+store to its line from eight cycles before to one after it (store_load), a reset in each stage of a
+store and a load (reset_clk), and loads on either port that hit a line-fill buffer holding poisoned
+or missing beats (ecc_errors). Two Murphi models, run by ``make model``, check
 the bus interface unit messages with the line-fill buffers, the victim line and the resets, and the
 pipeline with its arbitration, store queue, pending store write, bypass and fill path. The note
 *Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
 
-One mutant survives the mutation run: ``victim_busy`` stuck at 1 in the engine's IDLE address
-select. It lets the fill branch load ``bank`` and ``set`` with the fill line's index in the one
-cycle where a buffer's write-back into the victim line starts. The engine stays in IDLE in that
-cycle, because the write-back has priority over the fill, so no bank request or set lock reads the
-index. Every way out of IDLE (mark, repair, fill and walk) loads ``bank`` and ``set`` again through
-its own branch, and from READ to WRITE the two designs hold the same index. No port can see the
-difference, so no test is added for it.
+One mutant survives the mutation run of the fourth change: bit 4 of the set constant inverted in the
+LRU's initialization decode. Every set is still cleared once during the walk, in another cycle, and
+nothing reads the LRU during the walk, so no port can see the difference. The survivor of the
+earlier runs, ``victim_busy`` stuck at 1 in the engine's IDLE address select, did not survive this
+run, since the fill leg of that select was rewritten.

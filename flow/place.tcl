@@ -40,6 +40,220 @@ buffer_ports -inputs -outputs
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+
+# CHANNEL EXITS
+# Each net that crosses a macro row is split at the channel mouths, so that its estimate runs
+# out of the channel and back in as the route must.
+set crossing [crossing_nets]
+set exits 0
+foreach net $crossing {
+    incr exits [split_at_mouths $net]
+}
+puts "crossings: [llength $crossing] nets cross a macro row after global placement, $exits buffers at the channel mouths, [llength [crossing_nets]] cross after them"
+
+# FAN-OUT TREES
+# Timing-driven placement leaves each large fan-out with one or two levels of buffers at the
+# driver, which serve its critical loads, and below them chains of buf_1 that each drive up to
+# 7 loads and the next buffer, up to 11 deep. On every net of 64 loads or more, the buffers
+# below the second level are replaced by a tree. Its loads are halved across the longer side
+# until each part holds at most 8 within 150 um, with a buffer at the part's centre, and the
+# buffers are grouped alike upward. A net that reaches a macro, a fixed buffer or a clock pin
+# keeps its buffers, and so does a net from a port, such as scan_en.
+proc tree_buffer {inst} {
+    set name [$inst getName]
+    return [expr {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"
+        && ![string match "input*" $name] && ![string match "output*" $name]}]
+}
+
+proc tree_loads {net} {
+    set buffers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[tree_buffer $inst]} {
+            lassign [tree_loads [[$inst findITerm X] getNet]] below_buffers below_loads
+            lappend buffers $inst {*}$below_buffers
+            lappend loads {*}$below_loads
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return [list $buffers $loads]
+}
+
+proc tree_outputs {output} {
+    set outputs {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
+            lappend outputs [[$iterm getInst] findITerm X]
+        }
+    }
+    return $outputs
+}
+
+set block [ord::get_db_block]
+set tree_roots {}
+set chain_buffers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [tree_buffer [$driver getInst]]} continue
+    lassign [tree_loads $net] buffers loads
+    if {[llength $loads] < 64} continue
+    set skip 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"
+            || [sta::is_clock [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]} {
+            set skip 1
+        }
+    }
+    if {$skip} continue
+    set outputs [concat {*}[lmap output [tree_outputs $driver] {tree_outputs $output}]]
+    foreach output $outputs {
+        lassign [tree_loads [$output getNet]] buffers loads
+        if {[llength $loads] > 8 && $buffers ne {}} {
+            lappend tree_roots $output
+            lappend chain_buffers {*}[lmap buffer $buffers {$buffer getName}]
+        }
+    }
+}
+# remove_buffers strips every buffer of the design when it is given no name.
+if {$chain_buffers ne {}} {
+    remove_buffers {*}$chain_buffers
+}
+
+proc pin_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Splits {iterm x y} items into parts of at most 8 within the span, cutting across the longer side.
+proc split_loads {items span} {
+    set count [llength $items]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= 8 && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set parts [expr {max(2, ($count + 7) / 8)}]
+    set first [expr {$count <= 8 ? $count / 2 : 8 * ($parts / 2)}]
+    set sorted [lsort -real -index $axis $items]
+    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $span] [split_loads [lrange $sorted $first end] $span]]
+}
+
+# Above the first level, a buffer stands halfway between its part's centre and the point of
+# the part's box nearest the root, so that the tree does not run out to a centre and back.
+set tree_buffers 0
+foreach root $tree_roots {
+    set root_pin [sta::find_pin "[[$root getInst] getName]/[[$root getMTerm] getName]"]
+    lassign [pin_location $root] root_x root_y
+    set level 0
+    set loads [lmap iterm [[$root getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    while {[llength $loads] > 8} {
+        set inputs {}
+        foreach part [split_loads [lmap iterm $loads {concat [list $iterm] [pin_location $iterm]}] [lindex {150 300 1e9} [expr {min($level, 2)}]]] {
+            if {[llength $part] == 1} {
+                lappend inputs [lindex $part 0 0]
+                continue
+            }
+            set xs [lmap item $part {lindex $item 1}]
+            set ys [lmap item $part {lindex $item 2}]
+            set x [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]
+            if {$level > 0} {
+                set x [expr {($x + min(max($root_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])) / 2}]
+                set y [expr {($y + min(max($root_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])) / 2}]
+            }
+            set pins [lmap item $part {sta::find_pin "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+            set buffer [insert_buffer -buffer_cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
+                -net [get_nets -of_objects $root_pin] -load_pins $pins -location [list $x $y] \
+                -buffer_name fanout_tree -net_name fanout_tree_net]
+            lappend inputs [[$block findInst [get_full_name $buffer]] findITerm A]
+            incr tree_buffers
+        }
+        if {[llength $inputs] == [llength $loads]} break
+        set loads $inputs
+        incr level
+    }
+}
+puts "fanout trees: [llength $chain_buffers] chain buffers removed, $tree_buffers buffers in [llength $tree_roots] trees"
+
+# CELLS OVER THE MACROS
+# Global placement stops at an overflow near 0.2 (GPL-0999) and leaves some 3,300 cells over the
+# macro rows, where no row lies. Legalizing then scattered each bank cone between the spine and
+# the channels, up to 157 um, and cost the bank's SEL paths 4 ns. Each such cell is moved first
+# into the nearest channel of the bank that it stands over, so the repair judges a placement
+# that legalizing keeps.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($halo * $dbu)}]
+set macro_boxes {}
+set bank_spans [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes $box
+    set bank [macro_bank $inst]
+    set low [expr {[$box xMin] / double($dbu)}]
+    set high [expr {[$box xMax] / double($dbu)}]
+    if {[dict exists $bank_spans $bank]} {
+        lassign [dict get $bank_spans $bank] span_low span_high
+        set low [expr {min($low, $span_low)}]
+        set high [expr {max($high, $span_high)}]
+    }
+    dict set bank_spans $bank [list $low $high]
+}
+set pulled 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set covered 0
+    foreach macro $macro_boxes {
+        if {[$box xMax] > [$macro xMin] - $clearance && [$box xMin] < [$macro xMax] + $clearance
+            && [$box yMax] > [$macro yMin] - $clearance && [$box yMin] < [$macro yMax] + $clearance} {
+            set covered 1
+            break
+        }
+    }
+    if {!$covered} continue
+    set x [expr {[$box xMin] / double($dbu)}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    set width [expr {[$box getDX] / double($dbu)}]
+    set height [expr {[$box getDY] / double($dbu)}]
+    set to_y {}
+    dict for {channel rows} $channel_rows {
+        set candidate [expr {min(max($y, [dict get $rows bottom]), [dict get $rows top] - $height)}]
+        if {$to_y eq {} || abs($candidate - $y) < abs($to_y - $y)} {
+            set to_y $candidate
+        }
+    }
+    dict for {bank span} $bank_spans {
+        lassign $span span_low span_high
+        if {$x + $width > $span_low && $x < $span_high} {
+            set x [expr {min(max($x, $span_low), $span_high - $width)}]
+        }
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($to_y * $dbu)}]
+    incr pulled
+}
+puts "over macros: $pulled cells moved into their bank's nearest channel"
+
+# The cone audit and CI start from this database, with the trees in place.
 global_connect
 check_constraints $build/place_check_setup.rpt
 write_db $build/global_place.odb
@@ -54,8 +268,10 @@ estimate_parasitics -placement
 # scan_en and test_mode are constants under every mode's case analysis, so repair would leave
 # their nets of some 5,600 scan enables unbuffered. They switch in test and the fanout limit
 # binds there too, so their nets are repaired with the case analysis lifted.
+# Design repair aims at two thirds of each slew limit (0.6 ns of 0.9 ns at slow), which the
+# ECO revision must meet, and which leaves room for routes longer than their estimate.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 33
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair runs without its rebuffering move, which strung up to 35 one-load buf_1 in
@@ -134,6 +350,15 @@ if {$longest eq {}} {
     puts [format "chains: longest series on the worst %d paths %d cells (%s to %s) over %.0f um, %d paths with 4 or more" \
         [llength $path_ends] [llength $longest] [[lindex $longest end] getName] [[lindex $longest 0] getName] $span $chained_paths]
 }
+
+# CROSSINGS LEFT
+set exits_left 0
+foreach inst [$block getInsts] {
+    if {[string match "channel_exit_*" [$inst getName]]} {
+        incr exits_left
+    }
+}
+puts "crossings: [llength [crossing_nets]] nets cross a macro row in the placed database, $exits_left channel exit buffers left"
 
 write_db $build/place.odb
 write_def $build/place.def

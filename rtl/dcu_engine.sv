@@ -23,6 +23,7 @@ module dcu_engine
     output logic [LFB_COUNT-1:0]          engine_writeback_done,
 
     // REPLACEMENT STATE
+    output logic                          lru_load,
     output logic                          lru_bank,
     output logic [7:0]                    lru_set,
     input  logic                          lru_way,
@@ -113,6 +114,7 @@ module dcu_engine
     logic [2:0]                op_next;
     logic                      needs_victim_next;
     logic                      bank;
+    logic                      check_bank;
     logic [7:0]                set;
     logic                      bank_next;
     logic [7:0]                set_next;
@@ -143,8 +145,14 @@ module dcu_engine
     logic                      fill_no_alloc;
     logic                      start_writeback;
     logic                      start_fill;
-    logic [4:0]                store_conflict;
+    logic                      fill_leg;
+    logic                      other_bank_next;
+    logic [7:0]                other_set_next;
+    logic [LFB_COUNT-1:0]      buffer_conflict;
+    logic                      other_conflict;
     logic                      hazard;
+    logic                      lru_read;
+    logic                      lru_capture;
 
     logic                      check_way;
     logic [23:0]               check_entry;
@@ -157,6 +165,13 @@ module dcu_engine
     logic [1:0][23:0]          new_entry;
     logic [1:0]                new_mask;
     logic                      line_write;
+    logic [1:0]                side_way;
+    logic [1:0][23:0]          side_entry;
+    logic [1:0]                side_repair_match;
+    logic [1:0]                side_drain_dirty;
+    logic [1:0]                side_write;
+    logic [1:0]                side_keep;
+    logic [1:0]                side_victim;
     logic [127:0]              buffer_data;
     logic [1:0]                buffer_poison;
     logic [1:0][7:0]           buffer_check;
@@ -234,31 +249,41 @@ module dcu_engine
     end
 
     assign start_writeback = start & ~mark_pending & ~repair_pending & (|writeback_pick) & ~victim_busy;
-    assign start_fill = start & ~mark_pending & ~repair_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick);
+    assign fill_leg = (state == STATE_IDLE) & ~mark_pending & ~repair_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick);
+    assign start_fill = start & fill_leg;
 
     // HAZARDS
     // A victim read waits for every store of the set from RAM to the pending store write.
-    // The compare is made on the next set and the next stores in flight.
+    // The compare is made on the next set and the next stores in flight. Each buffer's line is
+    // compared on its own, so that a buffer becoming full selects a result rather than an address.
     always_comb begin
+        other_conflict = 1'b0;
         for (int index = 0; index < 5; index++) begin
-            store_conflict[index] = store_next_valid[index] & (store_next_index[index] == {set_next, bank_next});
+            other_conflict |= store_next_valid[index] & (store_next_index[index] == {other_set_next, other_bank_next});
+        end
+        for (int buffer_index = 0; buffer_index < LFB_COUNT; buffer_index++) begin
+            buffer_conflict[buffer_index] = 1'b0;
+            for (int index = 0; index < 5; index++) begin
+                buffer_conflict[buffer_index] |= store_next_valid[index] &
+                                                 (store_next_index[index] == lfb_line[buffer_index][8:0]);
+            end
         end
     end
 
-    assign hazard = |store_conflict;
+    assign hazard = fill_leg ? |(fill_pick & buffer_conflict) : other_conflict;
     assign needs_victim_next = (op_next == OP_FILL) | (op_next == OP_REPAIR) | (op_next == OP_DRAIN);
 
     // CHECK OF THE ENTRIES READ
     // The bank chose the way at SEL: the victim for a fill, else the operation's own way.
     // Every entry failing parity is marked by the same tag write.
-    assign check_way = aln_way[bank];
-    assign check_entry = aln_entry[bank][check_way];
-    assign check_none = aln_victim_none[bank];
-    assign failing = aln_parity_error[bank];
+    assign check_way = aln_way[check_bank];
+    assign check_entry = aln_entry[check_bank][check_way];
+    assign check_none = aln_victim_none[check_bank];
+    assign failing = aln_parity_error[check_bank];
 
     always_comb begin
         for (int index = 0; index < 2; index++) begin
-            marked[index] = ~failing[index] & ~aln_entry[bank][index][19] & aln_entry[bank][index][20];
+            marked[index] = ~failing[index] & ~aln_entry[check_bank][index][19] & aln_entry[check_bank][index][20];
         end
     end
 
@@ -292,6 +317,30 @@ module dcu_engine
     end
 
     assign line_write = (op == OP_FILL) & ~check_none;
+
+    // The decisions that leave the check cycle (write or not, keep, victim load) are also worked
+    // out for both banks at once and picked by the bank at the end, so that the bank copy selects
+    // a result rather than the entries that the compares start from.
+    always_comb begin
+        for (int side = 0; side < 2; side++) begin
+            side_way[side] = aln_way[side];
+            side_entry[side] = aln_entry[side][side_way[side]];
+            side_repair_match[side] = ~aln_parity_error[side][side_way[side]] & side_entry[side][19] &
+                                      (side_entry[side][18:0] == target_tag);
+            side_drain_dirty[side] = ~aln_parity_error[side][side_way[side]] & side_entry[side][19] & side_entry[side][20];
+            side_write[side] = (|aln_parity_error[side]) |
+                               ((op == OP_FILL) & ~aln_victim_none[side]) |
+                               ((op == OP_REPAIR) & side_repair_match[side]) |
+                               ((op == OP_DRAIN) & side_drain_dirty[side]) |
+                               ((op == OP_RELEASE) & (|(~aln_parity_error[side] &
+                                                       {~aln_entry[side][1][19] & aln_entry[side][1][20],
+                                                        ~aln_entry[side][0][19] & aln_entry[side][0][20]})));
+            side_keep[side] = aln_victim_none[side] & ~(|aln_parity_error[side]);
+            side_victim[side] = ((op == OP_FILL) & ~aln_victim_none[side] & side_entry[side][19] & side_entry[side][20]) |
+                                ((op == OP_REPAIR) & side_repair_match[side] & side_entry[side][20]) |
+                                ((op == OP_DRAIN) & side_drain_dirty[side]);
+        end
+    end
 
     // STATE MACHINE
     // The next state and operation are also used to register the bank request and the lock.
@@ -336,7 +385,7 @@ module dcu_engine
             end
 
             STATE_CHECK: begin
-                state_next = ((|new_mask) | line_write) ? STATE_WRITE : STATE_IDLE;
+                state_next = side_write[check_bank] ? STATE_WRITE : STATE_IDLE;
             end
 
             STATE_WRITE: begin
@@ -362,9 +411,13 @@ module dcu_engine
             buffer <= '0;
             fill_keep <= 1'b0;
             release_pending <= 1'b0;
+            lru_read <= 1'b0;
+            lru_capture <= 1'b0;
         end else begin
             state <= state_next;
             op <= op_next;
+            lru_read <= start_fill & (state_next == STATE_READ);
+            lru_capture <= lru_read;
             if (~drain_walk_request) begin
                 drain_walk_done <= 1'b0;
             end
@@ -402,36 +455,45 @@ module dcu_engine
     end
 
     // OPERATION ADDRESS, WAY AND WRITE
+    // The fill leg is taken last, since a buffer becoming full is the latest of the choices.
+    // It applies only in idle with no mark or repair waiting, so it never hides them.
     always_comb begin
-        bank_next = bank;
-        set_next = set;
+        other_bank_next = bank;
+        other_set_next = set;
         if (state == STATE_IDLE) begin
             if (mark_pending) begin
-                bank_next = mark_bank;
-                set_next = mark_pending_set;
+                other_bank_next = mark_bank;
+                other_set_next = mark_pending_set;
             end else if (repair_pending) begin
-                bank_next = repair_pending_line[0];
-                set_next = repair_pending_line[8:1];
-            end else if (~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
-                bank_next = fill_line[0];
-                set_next = fill_line[8:1];
+                other_bank_next = repair_pending_line[0];
+                other_set_next = repair_pending_line[8:1];
             end else if (walk_active) begin
-                bank_next = walk_index[1];
-                set_next = walk_index[9:2];
+                other_bank_next = walk_index[1];
+                other_set_next = walk_index[9:2];
             end
         end
     end
 
+    assign bank_next = fill_leg ? fill_line[0] : other_bank_next;
+    assign set_next = fill_leg ? fill_line[8:1] : other_set_next;
+
     always_ff @(posedge clk) begin
         bank <= bank_next;
         set <= set_next;
+        if (state == STATE_SEL) begin
+            check_bank <= bank;
+        end
+
+        // The LRU bit of a fill arrives two cycles after the buffer was taken, in READ or RAM
+        if (lru_capture) begin
+            way <= lru_way;
+        end
         case (state)
             STATE_IDLE: begin
                 if (~mark_pending & repair_pending) begin
                     way <= repair_pending_way;
                     target_tag <= repair_pending_line[27:9];
                 end else if (~mark_pending & ~((|writeback_pick) & ~victim_busy) & (|fill_pick)) begin
-                    way <= lru_way;
                     target_tag <= fill_line[27:9];
                 end else if (~mark_pending & walk_active) begin
                     way <= walk_index[0];
@@ -462,7 +524,9 @@ module dcu_engine
     assign request_choose = (op == OP_FILL);
     assign request_tag_mask = write_mask;
     assign request_entry = write_entry;
-    // The LRU way is read as the fill starts, to keep the 512-flop read off the macro enables
+    // The LRU set is registered as the fill starts and read over the next two cycles, which keeps
+    // the 512-flop read off both the fill decision and the macro enables.
+    assign lru_load = start_fill;
     assign lru_bank = fill_line[0];
     assign lru_set = fill_line[8:1];
 
@@ -493,7 +557,7 @@ module dcu_engine
     // LINE-FILL BUFFER HAND-OFF
     assign engine_take = start_fill ? fill_pick : '0;
     assign engine_keep = ((start_fill & (fill_no_alloc | (&way_lock))) ? fill_pick : '0) |
-                         ((state == STATE_CHECK & op == OP_FILL & check_none & ~(|new_mask)) ? buffer : '0) |
+                         ((state == STATE_CHECK & op == OP_FILL & side_keep[check_bank]) ? buffer : '0) |
                          ((state == STATE_WRITE & grant & op == OP_FILL & fill_keep) ? buffer : '0);
     assign engine_written = (state == STATE_WRITE & grant & op == OP_FILL & ~fill_keep) ? buffer : '0;
     assign engine_writeback_done = start_writeback ? writeback_pick : '0;
@@ -505,10 +569,7 @@ module dcu_engine
 
     // VICTIM LINE
     // The engine's read is at ALN in the check cycle, so the line is taken from there.
-    assign victim_load_array = (state == STATE_CHECK) &
-                               (((op == OP_FILL) & ~check_none & check_entry[19] & check_entry[20]) |
-                                ((op == OP_REPAIR) & repair_match & check_entry[20]) |
-                                ((op == OP_DRAIN) & drain_dirty));
+    assign victim_load_array = (state == STATE_CHECK) & side_victim[check_bank];
     // The victim line takes its input select from the state alone, since a load from the
     // array happens only in the check cycle and a load from a buffer only in idle.
     assign victim_select_array = (state == STATE_CHECK);
@@ -523,6 +584,13 @@ module dcu_engine
 
     // The check cycle must meet the engine's own read at ALN
     engine_check_aligned: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | aln_engine[bank]);
+    engine_check_bank: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) | (check_bank == bank));
+    engine_check_write: assert property (@(posedge clk) !rst_n | (state != STATE_CHECK) |
+                                         (side_write[check_bank] == ((|new_mask) | line_write)));
+
+    // The bank takes a fill's LRU way from this register at SEL, so it must be loaded by RAM
+    engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_capture |
+                                         (((state == STATE_READ) | (state == STATE_RAM)) & (op == OP_FILL)));
 
     assign event_parity = (state == STATE_CHECK) & (|failing) & (op != OP_MARK);
     assign idle = (state == STATE_IDLE) & ~mark_pending & ~repair_pending & ~walk_active & ~release_pending;

@@ -6,6 +6,7 @@ module dcu_events (
     input  logic [3:0]  corrected,
     input  logic [3:0]  uncorrectable,
     input  logic [3:0][27:0] uncorrectable_line,
+    input  logic [27:0] store_held_line,        // line of the store event of the last cycle
     input  logic [2:0]  parity,
 
     output logic [1:0]  event_corrected,
@@ -15,14 +16,22 @@ module dcu_events (
     output logic [27:0] event_first_addr
 );
 
-    function automatic logic [1:0] saturated_count(input logic [4:0] events);
+    logic [1:0]  corrected_loads;
+    logic [1:0]  uncorrectable_loads;
+    logic [27:0] first_line;
+    logic        first_from_store;
+
+    function automatic logic [1:0] saturated_count(input logic [1:0] count, input logic [1:0] events);
         logic [2:0] total;
-        total = 3'd0;
-        for (int index = 0; index < 5; index++) begin
-            total += {2'b00, events[index]};
-        end
+        total = {1'b0, count} + {2'b00, events[0]} + {2'b00, events[1]};
         saturated_count = (total > 3'd3) ? 2'd3 : total[1:0];
     endfunction
+
+    // COUNTS
+    // The store's decode and the eviction handshake arrive late in the cycle, so they are added
+    // last to the sum of the loads' events, which come from flops.
+    assign corrected_loads = {1'b0, corrected[0]} + {1'b0, corrected[1]};
+    assign uncorrectable_loads = {1'b0, uncorrectable[0]} + {1'b0, uncorrectable[1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -30,21 +39,29 @@ module dcu_events (
             event_uncorrectable <= 2'd0;
             event_parity <= 2'd0;
             event_first_valid <= 1'b0;
+            first_from_store <= 1'b0;
         end else begin
-            event_corrected <= saturated_count({1'b0, corrected});
-            event_uncorrectable <= saturated_count({1'b0, uncorrectable});
-            event_parity <= saturated_count({2'b00, parity});
-            event_first_valid <= |uncorrectable;
+            event_corrected <= saturated_count(corrected_loads, corrected[3:2]);
+            event_uncorrectable <= saturated_count(uncorrectable_loads, uncorrectable[3:2]);
+            event_parity <= saturated_count({1'b0, parity[0]} + {1'b0, parity[1]}, {1'b0, parity[2]});
+            event_first_valid <= (uncorrectable_loads != 2'd0) | (|uncorrectable[3:2]);
+            first_from_store <= uncorrectable[2] & ~uncorrectable[1] & ~uncorrectable[0];
         end
     end
 
+    // FIRST ADDRESS
+    // Load 0 comes first, then load 1, the store lookup and the eviction. Only the choice of the
+    // store is registered, not its line, because the store's event comes with its move to the
+    // pending store write, which holds the line in the next cycle.
     always_ff @(posedge clk) begin
-        event_first_addr <= uncorrectable_line[3];
-        for (int index = 2; index >= 0; index--) begin
-            if (uncorrectable[index]) begin
-                event_first_addr <= uncorrectable_line[index];
-            end
-        end
+        first_line <= uncorrectable[0] ? uncorrectable_line[0] :
+                      uncorrectable[1] ? uncorrectable_line[1] : uncorrectable_line[3];
     end
+
+    assign event_first_addr = first_from_store ? store_held_line : first_line;
+
+    // The pending store write must hold the line of the store event of the cycle before
+    store_line_held: assert property (@(posedge clk) !rst_n | ~$past(uncorrectable[2]) |
+                                      (store_held_line == $past(uncorrectable_line[2])));
 
 endmodule

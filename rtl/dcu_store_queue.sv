@@ -41,7 +41,8 @@ module dcu_store_queue (
     logic [1:0][15:0]   entry_be;
     logic [1:0][127:0]  entry_data;
     logic [1:0]         entry_clock;
-    logic [1:0]         entry_open;
+    logic [1:0]         entry_open;        // gate enables, registered
+    logic [1:0]         entry_open_next;
     logic               head;
     logic               join_valid;        // spare entry holds bytes for the head
 
@@ -50,12 +51,14 @@ module dcu_store_queue (
     logic [1:0]         join_into;
     logic [1:0]         join_from;
     logic [1:0]         entry_valid;
+    logic [1:0]         entry_full_next;
     logic               accept;
     logic               store;
     logic [1:0]         count;
     logic [1:0]         count_after_grant;
     logic               head_after_grant;
     logic               spare;
+    logic               spare_next;
     logic               line_equal;
     logic               ready_next;
     logic               merge;
@@ -103,8 +106,16 @@ module dcu_store_queue (
                         ((count_after_grant == 2'd0) |
                          ((count_after_grant == 2'd1) & (~accept | ~(|st_be) | line_equal)));
 
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            entry_full_next[index] = entry_store[index] |
+                                     (entry_full[index] & ~(head_grant & (head == index[0])) & ~join_from[index]);
+        end
+    end
+
     // An entry written at the last edge holds only a store of the cycle before, which is
-    // ordered after the loads accepted in that cycle.
+    // ordered after the loads accepted in that cycle. The head is never a join source, so
+    // its valid bit for the next cycle is its full bit, registered for the buffer reservation.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_full <= 2'b00;
@@ -112,18 +123,16 @@ module dcu_store_queue (
             head <= 1'b0;
             join_valid <= 1'b0;
             st_ready <= 1'b0;
+            entry_open <= 2'b00;
+            head_valid <= 1'b0;
         end else begin
-            for (int index = 0; index < 2; index++) begin
-                if (entry_store[index]) begin
-                    entry_full[index] <= 1'b1;
-                end else if ((head_grant & (head == index[0])) | join_from[index]) begin
-                    entry_full[index] <= 1'b0;
-                end
-            end
+            entry_full <= entry_full_next;
             entry_fresh <= entry_store;
             head <= head_after_grant;
             join_valid <= merge;
             st_ready <= ready_next;
+            entry_open <= entry_open_next;
+            head_valid <= entry_full_next[head_after_grant];
         end
     end
 
@@ -145,12 +154,21 @@ module dcu_store_queue (
     end
 
     // ENTRY DATA
-    // The gates open from registers alone: the spare entry while st_ready is high, and the
-    // head while a join is due. The spare entry takes the port whether or not a store is
-    // accepted, because its contents count only once entry_full is set.
+    // The spare entry takes the port while st_ready is high, whether or not a store is
+    // accepted, because its contents count only once entry_full is set. The head takes the
+    // joined bytes while a join is due, and reloads its own bytes otherwise.
+    // The gate's clock arrives ahead of the entry flops' clock, so the enables come from
+    // flops, loaded from the next state without the store port's line compare. They open
+    // for the spare whenever st_ready may rise and for the head whenever a store may join,
+    // which the port qualification by st_ready makes harmless. A merged store fills the
+    // spare without making it valid and leaves one entry after the grant, so the next spare
+    // only needs to know whether any entry stays.
+    assign spare_next = head_after_grant ^ ((count_after_grant != 2'd0) | store);
+
     always_comb begin
         for (int index = 0; index < 2; index++) begin
-            entry_open[index] = (st_ready & (spare == index[0])) | join_into[index];
+            entry_open_next[index] = (accept_enable & (count_after_grant <= 2'd1) & (spare_next == index[0])) |
+                                     (store & (count == 2'd1) & ~head_grant & (head_after_grant == index[0]));
         end
     end
 
@@ -167,7 +185,7 @@ module dcu_store_queue (
         );
 
         always_ff @(posedge entry_clock[index]) begin
-            if (spare == index) begin
+            if (st_ready & (spare == index)) begin
                 line <= st_line;
                 byte_enable <= st_be;
                 data <= st_data;
@@ -202,7 +220,6 @@ module dcu_store_queue (
     assign head_bank_next = head_next_index[0];
 
     // OUTPUTS
-    assign head_valid = entry_valid[head];
     assign head_line = entry_line[head];
     assign head_be = joined_be[head];
     assign head_data = joined_data[head];
