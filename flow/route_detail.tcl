@@ -47,9 +47,15 @@ puts "route: detailed routing on $threads threads"
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1
 
 # ANTENNAS ON THE DETAILED WIRES
-# Diodes placed on the global routes missed 122 nets whose detailed wires climb otherwise. Each
+# Diodes placed on the global routes missed 104 nets whose detailed wires climb otherwise. Each
 # round repairs the nets that the routed wires break, places filler again around the new diodes
-# and routes once more, until no net breaks the rule or three rounds have run.
+# and routes once more. The rounds stop when no net breaks the rule, after three rounds, or once
+# a round's route leaves no fewer markers than the route before it. Those markers sit at the
+# supply via stacks at row ends and outlive every further round, whose routes then spend their
+# time in the last iterations (rounds 2 and 3 of the base run took 29 of its 167 minutes for 8
+# nets). The repair round after this stage gives new routes to the nets at markers and repeats
+# the antenna repair on the nets left.
+set markers [detailed_route_num_drvs]
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $build/route_antenna_$round.rpt]} break
     remove_fillers
@@ -59,6 +65,10 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     check_placement
     detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1
+    set left [detailed_route_num_drvs]
+    puts "route: antenna round $round left $left markers, the route before it $markers"
+    if {$left >= $markers} break
+    set markers $left
 }
 
 check_antennas -report_file $build/route_antenna.rpt
