@@ -15,8 +15,11 @@ proc report_corners {stage} {
 
 # GLOBAL ROUTE LAYERS
 # North-south tracks are scarce, since over the macros only Metal5 is free and it runs
-# east-west, so Metal2 and Metal4 keep little in reserve (0.4 and 0.1 left 28% more overflow
-# on the first pass).
+# east-west, so Metal2 and Metal4 keep little in reserve. On the sized placement every larger
+# reserve that routed without overflow paid in detours: Metal2 at 0.3 took slow setup from
+# -0.677 to -0.809 ns and fast hold from -0.276 to -0.326 ns, and 0.4, 0.4, 0.1 and 0.1 on
+# Metal2 to Metal5 took them to -3.014 and -0.635 ns. With 0.65, 0.5, 0.15 and 0.15 the router
+# was still removing overflow after 19 congestion iterations.
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.0
