@@ -30,8 +30,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ro
 
 # ANTENNAS
 # Diodes go in on the global routes, and their nets are rerouted incrementally before filler
-# goes in. The ratio margin has no effect on this repair: 20 and 40 found the same 376 nets and
-# placed the same 313 diodes and jumpers on 213 nets.
+# goes in. The ratio margin has no effect on this repair: on the sized placement 20 and 40 found
+# the same 376 nets and placed the same 313 diodes and jumpers on 213 nets.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement
 
