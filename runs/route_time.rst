@@ -153,9 +153,9 @@ antenna rounds 2 and 3                 32.7 min, 17 markers,       to be skipped
 =====================================  ==========================  ==========================
 
 Round 1 of the trial inserted the base's 142 diodes, and its first six iterations left the base's
-6,130, 1,385, 1,072, 427, 311 and 218 markers. It was still routing when this record was written,
-so its end, the rule's stop after it and the stage's total time are not measured. From the base log we expect round 1 to end
-at 12 markers and 7 antenna nets, and the stage to stop there.
+6,130, 1,385, 1,072, 427, 311 and 218 markers. It was still routing when this record was written, so
+its end, the rule's stop after it and the stage's total time are not measured. From the base log we
+expect round 1 to end at 12 markers and 7 antenna nets, and the stage to stop there.
 
 Not done
 --------
