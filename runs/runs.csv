@@ -123,3 +123,8 @@ int_trees,3bc5b1c,"as int_macro_nets with the fan-out trees and the tree stage's
 eco_saved_guides_detoured,0c84c11*,"trial: the ECO round of route_firm_tree with saved guides only for the 561 detoured nets (scratch scripts; flow extraction; 334 slew pins; detailed route 138 min at 6 threads)",-1.856,-69.1,,,,
 eco_held_saved_guides,dd763c2,"ECO round of the clean build with the changed nets on saved guides and every untouched signal net held: global-route estimate -0.934 ns; the detailed route was stopped in its third attempt at 687 markers, not converging (no database)",,,,,687,
 int_channels,92236ac,"as int_trees with the cells over the macro rows moved into their bank's nearest channel before the placement repair (estimate; placed -0.73 ns, TNS -18.0 ns; audit 1,577 endpoints in 110 cones under 1.5 ns)",-0.894,-36.825,0.029,,,1885430
+grt_layers_m2_03,3549b84,"trial: global route of the sized database with Metal2 reserve 0.3 (0 overflow, 7.119 m; fast hold -0.326 ns)",-0.809,-50.1,-0.326,0,,
+grt_layers_m2_04,3549b84,"trial: global route of the sized database with Metal2 reserve 0.4 (0 overflow, 7.146 m; fast hold -0.477 ns)",-0.794,-45.0,-0.477,0,,
+grt_layers_04_04_01_01,3549b84,"trial: global route of the sized database with reserves 0.4, 0.4, 0.1, 0.1 on Metal2 to Metal5 (0 overflow, 7.478 m; fast hold -0.635 ns)",-3.014,-917.7,-0.635,0,,
+grt_layers_065_05_015,3549b84,"trial: global route of the sized database with reserves 0.65, 0.5, 0.15, 0.15: still overflowing after 19 of 30 congestion iterations, stopped",,,,,,
+route_antenna_stop,0d5166d,"trial: route_detail.tcl on the base's route_global.odb at 4 threads; first route 2 h 34 min, 4 markers and 104 antenna nets as in the base; unfinished in antenna round 1 when the work landed",,,,,4,
