@@ -181,4 +181,4 @@ the work:
 - `Transition of the base revision <base_transition.rst>`__
 - `Fan-out trees in place of buffer chains at placement <fanout_trees.rst>`__
 - `Closure at the cause: RTL cones, fan-out trees and the tree <closure_cause.rst>`__
-- `Where the route stage spends its time <route_time.rst>`__
+- `Time of the route stage <route_time.rst>`__
