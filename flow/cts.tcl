@@ -1015,14 +1015,6 @@ report_gate_enables "before repair"
 # repair built chains of buf_1 (127 cells in chains of four or more on the tree of
 # rtl_store_miss). Two trials on one placement and tree read -0.813 ns and TNS 42.7 at the slow
 # corner without buffering, and -0.885 ns and TNS 180.4 with it (runs/clock_tree_firm.rst).
-# The placement stage's buffers at the channel mouths and beside the macro pins are firm, as are
-# the tree's. Sized in place, one grew into a firm tree buffer beside it that neither legalization
-# could move (DPL-0033), so the repair leaves them as they are.
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![string match clk_* [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-    }
-}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 detailed_placement

@@ -360,5 +360,18 @@ foreach inst [$block getInsts] {
 }
 puts "crossings: [llength [crossing_nets]] nets cross a macro row in the placed database, $exits_left channel exit buffers left"
 
+# The mouth and pin buffers are firm only through this stage's repair. Left firm, one that the
+# tree stage sized in place grew into a firm tree buffer beside it, which legalization could not
+# mend (DPL-0033).
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"
+        && [regexp {^(channel_exit|macro_fanout|macro_pin|memory_test_root)_} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "place: $released firm buffers released for the later stages"
+
 write_db $build/place.odb
 write_def $build/place.def
