@@ -822,9 +822,11 @@ clocks. The margin is derived in the specification, section Timing budgets.
        -4.509 ns after, on ``u_lookup1.bank_line_ecc[13]``.
      - serious
      - Each cell over a macro row is moved into the nearest channel of its bank before the repair
-       (92236ac). The placement ends at -0.73 ns and the tree stage at -0.894 ns (TNS -36.8 ns).
+       (92236ac). The placement ends at -0.73 ns and the tree stage at -0.894 ns (TNS -36.8 ns),
+       and at -0.364 ns (TNS -12.6 ns) once the mouth and pin buffers are released after the
+       placement's repair (ef76465).
      - fixed at placement
-     - int_trees, int_channels (``runs/closure_cause.rst``)
+     - int_trees, int_channels, int_released (``runs/closure_cause.rst``)
    * - D12
      - In the ECO round the global router routes the changed nets around the kept wires at 1.51
        times their half-perimeter (1.10 in the base route), about 1.8 ns of slow setup, and the

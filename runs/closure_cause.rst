@@ -96,7 +96,16 @@ repair (92236ac, run int_channels: 3,237 cells). The placement then ends at -0.7
 -3.35, and the tree stage at -0.894 ns and TNS -36.8 ns, against -1.710 ns and -254.3 ns on the RTL
 of b55ffca with the same wire values. The worst path is still the bank's SEL path, from
 ``lookup_tag[20]`` to ``u_lookup1.bank_line_ecc[13]``, now with its launch clock 0.16 ns ahead of its
-capture clock. Removing the partial blockages was left out: they keep the spine's edges and the
+capture clock.
+
+The tree stage's first cure for the overlap that stopped int_macro_nets left the placement's mouth
+and pin buffers unsized through its repair with dont_touch. The attribute stayed in the database,
+and the route stage's design repair then stopped on a clock gate (RSZ-3006, int_channels_route).
+The placement now turns those 1,994 buffers from firm to placed once its own repair is done
+(ef76465), so later stages may size and move them. In that run (int_released) the placement is
+unchanged, and the tree stage ends at -0.364 ns and TNS -12.6 ns, 257 endpoints failing when its
+repair opens. The worst path is the bank's SEL path of bank 0, from ``u_bank0.entry[8]`` to
+``u_lookup0.bank_line_data[43]``. Removing the partial blockages was left out: they keep the spine's edges and the
 mouths free for the router, which the replay did not judge.
 
 What is left
@@ -109,8 +118,8 @@ What is left
   pipeline's microarchitecture, so it needs a review first.
 * ``mbist_rdata`` from ``capture_select`` (-0.766 ns, 64 endpoints) and ``st_ready`` and
   ``join_valid`` from ``st_addr`` (-0.698 and -0.507 ns).
-* The audit margin of 1.5 ns is not met by 1,577 endpoints, and the tree stage's -0.894 ns is
-  2.04 ns short of the margin M, so no detailed route was started.
+* The audit margin of 1.5 ns is not met by 1,577 endpoints, and the tree stage's -0.364 ns
+  (int_released) is 1.51 ns short of the margin M, so no detailed route was started.
 
 Not run: route, extraction, sign-off and the ECO round on this line. The tree stage's
 non-common clock path and gate enables are in its log: every clock gate's enable passes after the

@@ -35,10 +35,10 @@ is frozen again (specification, section RTL freeze). The cones that the cone aud
 found too deep are re-pipelined, placement repairs without buffer chains and builds fan-out trees,
 the macro nets are planned per bank, cells left over the macro rows go into their channels, and
 the clock tree shares its balance pads. This line has been built through the clock tree only
-(run int_channels, [Closure at the cause](runs/closure_cause.rst)): the tree stage reads slow WNS
--0.894 ns and TNS -36.8 ns, against -1.710 ns and -254.3 ns for the RTL of release 1.0 with the
-same wire values. That is 2.04 ns short of the 1.15 ns margin that a detailed route waits for, so
-it has not been routed, and none of its figures is a sign-off figure.
+(run int_released at ef76465, [Closure at the cause](runs/closure_cause.rst)): the tree stage
+reads slow WNS -0.364 ns and TNS -12.6 ns, against -1.710 ns and -254.3 ns for the RTL of release
+1.0 with the same wire values. That is 1.51 ns short of the 1.15 ns margin that a detailed route
+waits for, so it has not been routed, and none of its figures is a sign-off figure.
 
 Targets
 -------
