@@ -22,6 +22,8 @@ int_macro_nets   as int_rtl, with the memory-test tree, the macro pin drivers, t
                  the 33% slew margin; the tree stage stopped on an overlap (below)
 int_trees        as int_macro_nets, with the fan-out trees and the tree stage's fix
 int_channels     as int_trees, with the cells over the macro rows moved into their channels (92236ac)
+int_released     as int_channels, with the mouth and pin buffers released after the placement's repair
+                 and no dont_touch in the tree stage (ef76465)
 ===============  ===================================================================================
 
 =====================================  ============  =========  ==============  =========  ============
