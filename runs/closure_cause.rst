@@ -110,6 +110,30 @@ repair opens. The worst path is the bank's SEL path of bank 0, from ``u_bank0.en
 ``u_lookup0.bank_line_data[43]``. Removing the partial blockages was left out: they keep the spine's edges and the
 mouths free for the router, which the replay did not judge.
 
+The global routes of int_released
+---------------------------------
+
+The route stage's global route of int_released (no overflow left, 8.1 m of wire) reads slow setup
+-8.543 ns and TNS -1,103 ns, and fast hold -0.544 ns, where the tree stage read -0.364 ns::
+
+    global route: slow setup WNS -8.543 TNS -1103.214, hold WNS -0.497 TNS -20.019 ns
+    repaired on global routes: slow setup WNS -9.214 TNS -1321.092, hold WNS -1.020 TNS -99.115 ns
+
+The same step on the tree database of release 1.0's flow reads -2.334 ns against -0.940 ns at the
+tree, a 1.39 ns gap (scratch sessions, same steps). The first routing pass alone reads -0.311 ns
+on int_released. The gap comes from the router's overflow passes, which took 20 iterations here
+against 15 and added 0.86 m of wire against 0.33 m. They send a few nets at bank 1's west edge round
+the macro rows: ``_29927_`` from channel T to a wire buffer in the spine runs 2,981 um for a
+half-perimeter of 222 um, and its slew reaches 3.9 ns. Route length over half-perimeter has the same
+median as before (1.33), but 76 nets exceed 5 against 8, with 173 mm of extra wire. The first
+pass's overflow beside bank 1, in the spine strip and on the bank's west edge, is 431 and 563
+against 158 and 54. There 135 of channel T's exit nets and 100 wire-buffer nets run north-south:
+the 163 exits of bank 1's channel T stand a median 52 um from their mouth, spread along the bank's
+edge, where the other channels' exits stand 22 to 35 um away. A chain of ``u_lookup1`` cells also
+zig-zags across the way-0 low data row. A larger share of the critical nets or a lower Metal2
+reserve in the strip read -8.493 and -8.167 ns, so the cure lies in the placement around bank 1.
+This run was not taken further.
+
 What is left
 ------------
 
@@ -120,6 +144,10 @@ What is left
   pipeline's microarchitecture, so it needs a review first.
 * ``mbist_rdata`` from ``capture_select`` (-0.766 ns, 64 endpoints) and ``st_ready`` and
   ``join_valid`` from ``st_addr`` (-0.698 and -0.507 ns).
+* The vertical demand at bank 1's spine mouths: channel T's exit buffers kept inside the mouth band,
+  the way-select cells that drive spine loads placed on the spine side, and no chain left across a
+  macro row. A check of each new placement's first global route (nets over three times their
+  half-perimeter) would show such detours before the repair.
 * The audit margin of 1.5 ns is not met by 1,577 endpoints, and the tree stage's -0.364 ns
   (int_released) is 1.51 ns short of the margin M, so no detailed route was started.
 

@@ -130,3 +130,4 @@ grt_layers_065_05_015,3549b84,"trial: global route of the sized database with re
 route_antenna_stop,0d5166d,"trial: route_detail.tcl on the base's route_global.odb at 4 threads; first route 2 h 34 min, 4 markers and 104 antenna nets as in the base; unfinished in antenna round 1 when the work landed",,,,,4,
 int_channels_route,92236ac,"route stage on int_channels: global route without overflow (8.10 m), slow setup -7.239 ns and fast hold -0.476 ns on the unrepaired global routes; the design repair then stopped on a clock gate left dont_touch by the tree stage (RSZ-3006)",-7.239,-770.340,-0.476,0,,
 int_released,ef76465,"as int_channels with the placement's mouth and pin buffers released from firm after its repair and no dont_touch in the tree stage (estimate; placed -0.73 ns, TNS -18.0 ns)",-0.364,-12.588,0.029,,,
+int_released_route,ef76465,"global part of the route stage on int_released: no overflow, 8.10 m; slow setup -8.543 ns and fast hold -0.544 ns on the unrepaired global routes, -9.214 ns after the repair on the placement estimate, from detours of the overflow passes at bank 1's west edge (not taken further)",-9.214,-1321.092,-0.836,0,,
