@@ -38,7 +38,9 @@ the clock tree shares its balance pads. This line has been built through the clo
 (run int_released at ef76465, [Closure at the cause](runs/closure_cause.rst)): the tree stage
 reads slow WNS -0.364 ns and TNS -12.6 ns, against -1.710 ns and -254.3 ns for the RTL of release
 1.0 with the same wire values. That is 1.51 ns short of the 1.15 ns margin that a detailed route
-waits for, so it has not been routed, and none of its figures is a sign-off figure.
+waits for, so it has not been routed in detail, and none of its figures is a sign-off figure. Its
+global routes read -8.543 ns, from detours round the macro rows at bank 1's west edge, which the
+placement there must remove next.
 
 Targets
 -------
