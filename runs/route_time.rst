@@ -146,16 +146,20 @@ buffered on global routes, slow setup  -0.882 ns, TNS -27.7 ns     -0.882 ns, TN
 buffered on global routes, fast hold   -0.002 ns                   -0.002 ns
 first detailed route                   76.5 min, 4 markers         153.9 min, 4 markers
 antenna nets after it                  104                         104
-antenna round 1                        48.7 min, 12 markers,       running
-                                       7 antenna nets
-antenna rounds 2 and 3                 32.7 min, 17 markers,       to be skipped by the rule
+antenna round 1                        48.7 min, 12 markers,       12 markers,
+                                       7 antenna nets              7 antenna nets
+antenna rounds 2 and 3                 32.7 min, 17 markers,       skipped by the rule
                                        1 antenna net
+whole detailed route step              167 min                     3 h 58 min 44 s
 =====================================  ==========================  ==========================
 
-Round 1 of the trial inserted the base's 142 diodes, and its first six iterations left the base's
-6,130, 1,385, 1,072, 427, 311 and 218 markers. It was still routing when this record was written, so
-its end, the rule's stop after it and the stage's total time are not measured. From the base log we
-expect round 1 to end at 12 markers and 7 antenna nets, and the stage to stop there.
+Round 1 of the trial inserted the base's 142 diodes, and its iterations left the base's markers,
+ending at 12 with 7 antenna nets. The rule then stopped the rounds::
+
+    route: antenna round 1 left 12 markers, the route before it 4
+
+The step took 3 h 58 min 44 s on 4 threads (``/usr/bin/time``), which at the first route's ratio of
+2.0 is about 2 h on 10 threads, against the base's 2 h 47 min. The trial wrote its ``route.odb``.
 
 Not done
 --------

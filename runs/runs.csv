@@ -127,7 +127,7 @@ grt_layers_m2_03,3549b84,"trial: global route of the sized database with Metal2 
 grt_layers_m2_04,3549b84,"trial: global route of the sized database with Metal2 reserve 0.4 (0 overflow, 7.146 m; fast hold -0.477 ns)",-0.794,-45.0,-0.477,0,,
 grt_layers_04_04_01_01,3549b84,"trial: global route of the sized database with reserves 0.4, 0.4, 0.1, 0.1 on Metal2 to Metal5 (0 overflow, 7.478 m; fast hold -0.635 ns)",-3.014,-917.7,-0.635,0,,
 grt_layers_065_05_015,3549b84,"trial: global route of the sized database with reserves 0.65, 0.5, 0.15, 0.15: still overflowing after 19 of 30 congestion iterations, stopped",,,,,,
-route_antenna_stop,0d5166d,"trial: route_detail.tcl on the base's route_global.odb at 4 threads; first route 2 h 34 min, 4 markers and 104 antenna nets as in the base; unfinished in antenna round 1 when the work landed",,,,,4,
+route_antenna_stop,0d5166d,"trial: route_detail.tcl on the base's route_global.odb at 4 threads; first route 2 h 34 min, 4 markers and 104 antenna nets as in the base; the rule stopped the antenna rounds after round 1 at 12 markers and 7 antenna nets; 3 h 58 min 44 s in all",,,,,12,
 int_channels_route,92236ac,"route stage on int_channels: global route without overflow (8.10 m), slow setup -7.239 ns and fast hold -0.476 ns on the unrepaired global routes; the design repair then stopped on a clock gate left dont_touch by the tree stage (RSZ-3006)",-7.239,-770.340,-0.476,0,,
 int_released,ef76465,"as int_channels with the placement's mouth and pin buffers released from firm after its repair and no dont_touch in the tree stage (estimate; placed -0.73 ns, TNS -18.0 ns)",-0.364,-12.588,0.029,,,
 int_released_route,ef76465,"global part of the route stage on int_released: no overflow, 8.10 m; slow setup -8.543 ns and fast hold -0.544 ns on the unrepaired global routes, -9.214 ns after the repair on the placement estimate, from detours of the overflow passes at bank 1's west edge (not taken further)",-9.214,-1321.092,-0.836,0,,
