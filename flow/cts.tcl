@@ -1016,6 +1016,79 @@ report_gate_enables "before repair"
 # rtl_store_miss). Two trials on one placement and tree read -0.813 ns and TNS 42.7 at the slow
 # corner without buffering, and -0.885 ns and TNS 180.4 with it (runs/clock_tree_firm.rst).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+
+# DESIGN REPAIR
+# Worst slew of every signal pin, which is the slow corner's, against the limit of the base
+# revision (0.9 ns) and that of the ECO revision (0.6 ns).
+proc report_slew_pins {label} {
+    set counts {0.9 0 0.6 0}
+    set nets {0.9 {} 0.6 {}}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+            set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
+            foreach limit {0.9 0.6} {
+                if {$slew > $limit} {
+                    dict incr counts $limit
+                    dict set nets $limit [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    puts [format "cts: %s, %d pins over 0.9 ns on %d nets, %d pins over 0.6 ns on %d nets" $label \
+        [dict get $counts 0.9] [dict size [dict get $nets 0.9]] [dict get $counts 0.6] [dict size [dict get $nets 0.6]]]
+}
+
+proc slow_setup {} {
+    set scene [sta::find_scene slow]
+    return [list [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+        [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+}
+
+# Master of every tree cell and the pin count of each net on its clock pins.
+proc tree_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match clk_* $name] && ![string match ring_clk_* $name]
+            && [[$inst getMaster] getName] ni $::clock_gate_masters} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {A X CLK GCLK} && [$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName] [llength [[$iterm getNet] getITerms]]
+            }
+        }
+        dict set state $name [list [[$inst getMaster] getName] $nets]
+    }
+    return $state
+}
+
+# Each clock gate moved to its registers' centre drags its enable and scan enable nets along
+# (net37603 went from 43 to 1,351 um in run int_released, which ended with 91 pins over 0.9 ns
+# where its placement had none outside the clock nets). Design repair follows the setup repair
+# with the placement's margin, so that data nets aim at 0.6 ns. scan_en and test_mode are lifted
+# from case analysis for it, as at placement, or their nets would stay unrepaired.
+report_slew_pins "before design repair"
+lassign [slow_setup] setup_wns setup_tns
+set tree_before [tree_state]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 33
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[tree_state] ne $tree_before} {
+    utl::error CTS 913 "the design repair changed a clock tree cell or clock net"
+}
+detailed_placement
+estimate_parasitics -placement
+report_slew_pins "after design repair"
+
+# Setup is repaired once more if the new buffers cost slack, without the unbuffer move, which
+# would take them out again.
+lassign [slow_setup] wns tns
+puts [format "cts: slow setup WNS %.3f TNS %.3f ns before the design repair, %.3f and %.3f after it" $setup_wns $setup_tns $wns $tns]
+if {$wns < $setup_wns || $tns < $setup_tns} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,clone
+}
+
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
@@ -1031,6 +1104,8 @@ foreach corner {slow fast} {
 report_common_depth "after repair" 100
 report_gate_enables "after repair"
 report_clock_skew
+report_slew_pins "stage ends"
+report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_drv.rpt
 
 write_db $build/cts.odb
