@@ -840,6 +840,17 @@ clocks. The margin is derived in the specification, section Timing budgets.
        buffers on their nets' old routes and the legalization moves are open.
      - open
      - eco_saved_guides, eco_saved_guides_detoured, eco_held_saved_guides (``runs/eco.rst``)
+   * - D13
+     - The tree stage ran no design repair after its setup repair. Moving each clock gate to its
+       registers stretched its enable and scan-enable nets (``net37603`` from 43 to 1,351 um), and
+       the tree stage of int_released ended with 91 pins over 0.9 ns and 461 over 0.6 ns at slow.
+     - serious
+     - The tree stage repairs slew, capacitance and fan-out after its setup repair with the
+       placement's 33% margin and the scan nets lifted from case analysis, and stops if a tree
+       cell or clock net changes (723c3d3). Pins over 0.9 ns went from 91 to 0 and over 0.6 ns
+       from 461 to 34, and slow TNS from -12.6 to -4.6 ns at the same WNS, for 54 buffers.
+     - fixed at the tree, not routed
+     - int_released, tree_repair (``runs/tree_repair.rst``)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline

@@ -691,6 +691,12 @@ The cone audit times the placed netlist with ideal clocks, so it lists every end
 1.5 ns. A cone on its list is fixed in the RTL at its stage boundary, or in the flow where the
 cause lies there.
 
+The capture flops that take a macro's DOUT with no logic in front are reported apart from the
+list. Their slack is the macro's access time at the slow corner less the flop's setup time, and
+it was 1.03 to 1.35 ns in run int_released. No RTL change shortens these paths, and the flops are
+placed at the macro pins, so the wire errors that the margin covers hardly apply there. They are
+judged after the tree and after routing with every other endpoint.
+
 Cells per unit
 ~~~~~~~~~~~~~~
 

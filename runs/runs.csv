@@ -131,3 +131,4 @@ route_antenna_stop,0d5166d,"trial: route_detail.tcl on the base's route_global.o
 int_channels_route,92236ac,"route stage on int_channels: global route without overflow (8.10 m), slow setup -7.239 ns and fast hold -0.476 ns on the unrepaired global routes; the design repair then stopped on a clock gate left dont_touch by the tree stage (RSZ-3006)",-7.239,-770.340,-0.476,0,,
 int_released,ef76465,"as int_channels with the placement's mouth and pin buffers released from firm after its repair and no dont_touch in the tree stage (estimate; placed -0.73 ns, TNS -18.0 ns)",-0.364,-12.588,0.029,,,
 int_released_route,ef76465,"global part of the route stage on int_released: no overflow, 8.10 m; slow setup -8.543 ns and fast hold -0.544 ns on the unrepaired global routes, -9.214 ns after the repair on the placement estimate, from detours of the overflow passes at bank 1's west edge (not taken further)",-9.214,-1321.092,-0.836,0,,
+tree_repair,723c3d3,"tree stage on int_released's placement with a design repair after the setup repair, 3 threads (estimate; 0 pins over 0.9 ns and 34 over 0.6 ns at slow, against 91 and 461)",-0.364,-4.612,0.029,,,

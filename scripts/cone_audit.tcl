@@ -83,6 +83,8 @@ set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint
     -slack_max $margin -sort_by_slack]
 set cones [dict create]
 set endpoints {}
+set captures [dict create]
+set capture_slack [dict create]
 foreach path_end $paths {
     set slack [get_property $path_end slack]
     set points [get_property $path_end points]
@@ -103,6 +105,17 @@ foreach path_end $paths {
         }
     }
     set key [list [bus_name $end_pin] [bus_name $start_pin]]
+
+    # A flop fed straight from a macro's DOUT has no logic to re-pipeline, and its slack is the
+    # macro's access time. It is reported on its own and kept out of the list.
+    if {$depth == 0 && ![$start_pin is_top_level_port]
+        && [get_property [$start_pin instance] ref_name] in $macro_masters} {
+        dict incr captures $key
+        if {![dict exists $capture_slack $key] || $slack < [dict get $capture_slack $key]} {
+            dict set capture_slack $key $slack
+        }
+        continue
+    }
     lappend endpoints [list $key [get_full_name $end_pin] [get_full_name $start_pin] $slack $depth $buffers $inverters]
     if {![dict exists $cones $key]} {
         dict set cones $key [list 0 $slack $depth $buffers $inverters 0]
@@ -126,6 +139,13 @@ puts $handle [format "%8s %6s %6s %7s %4s %4s  %-44s %s" worst count depth deepe
 dict for {key entry} $cones {
     lassign $entry count slack depth buffers inverters deepest
     puts $handle [format "%8.3f %6d %6d %7d %4d %4d  %-44s %s" $slack $count $depth $deepest $buffers $inverters {*}$key]
+}
+
+set capture_count [tcl::mathop::+ 0 {*}[dict values $captures]]
+puts $handle "\nmacro captures, DOUT straight to a flop: $capture_count endpoints in [dict size $captures] buses, not in the list"
+puts $handle [format "%8s %6s  %-44s %s" worst count endpoint "start point"]
+foreach {key slack} [lsort -real -index 1 -stride 2 $capture_slack] {
+    puts $handle [format "%8.3f %6d  %-44s %s" $slack [dict get $captures $key] {*}$key]
 }
 
 puts $handle "\nby endpoint bus"
@@ -154,5 +174,5 @@ foreach key [dict keys $cones] {
 }
 close $handle
 
-puts [format "cone_audit: %d endpoints under %.3f ns in %d cones, worst %.3f ns, written to %s" \
-    [llength $endpoints] $margin [dict size $cones] [expr {1e9 * $worst}] $out]
+puts [format "cone_audit: %d endpoints under %.3f ns in %d cones, and %d macro captures, worst %.3f ns, written to %s" \
+    [llength $endpoints] $margin [dict size $cones] $capture_count [expr {1e9 * $worst}] $out]
