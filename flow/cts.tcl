@@ -1081,13 +1081,14 @@ detailed_placement
 estimate_parasitics -placement
 report_slew_pins "after design repair"
 
-# Setup is repaired once more if the new buffers cost slack, without the unbuffer move, which
-# would take them out again.
+# Setup is repaired once more on the repaired nets, by sizing, swaps and cloning. The unbuffer
+# move is left out, since it would take the new buffers out again.
 lassign [slow_setup] wns tns
 puts [format "cts: slow setup WNS %.3f TNS %.3f ns before the design repair, %.3f and %.3f after it" $setup_wns $setup_tns $wns $tns]
-if {$wns < $setup_wns || $tns < $setup_tns} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,clone
-}
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,clone
+lassign [slow_setup] wns tns
+puts [format "cts: slow setup WNS %.3f TNS %.3f ns after the second setup repair, %d s" $wns $tns [expr {[clock seconds] - $start}]]
 
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 detailed_placement
