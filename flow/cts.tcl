@@ -300,13 +300,43 @@ foreach half {north south} offset {10 -10} {
     }
 }
 
-# Each clock gate moves to the centre of the registers that it clocks, so that the long wire
-# is the trunk's and not the small gate's. Legalization follows below.
+# GATE PLACEMENT
+# Each clock gate moves from its enable's driver toward the centre of the registers that it
+# clocks, so that the long clock wire is the trunk's and the gate driver's. It moves only as far
+# as its enable slack pays for the longer enable net. With the gates at their registers' centre
+# (run tree_repair), the repaired enable nets cost up to 1.8 ns per mm, and a gate's clock came
+# up to 1.6 ns ahead of its registers. Kept by its driver, the trees of the store pipe's late
+# stages arrived 0.2 ns later, and every register with them (run gate_stay). The slack here is
+# read with ideal clocks, and 1.0 ns is kept for routes that run longer than their estimate.
+set gate_advance 1.6
+set enable_margin 1.0
+set enable_ns_per_um 0.0018
 foreach iterm $gate_sinks {
     set gate [$iterm getInst]
     set registers [loads [[$gate findITerm GCLK] getNet]]
     lassign [centre $registers] x y
+    set enable [$gate findITerm GATE]
+    set driver ""
+    foreach pin [[$enable getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver $pin
+        }
+    }
+    set share 1.0
+    set slack [get_property [sta::find_pin [pin_name $enable]] slack_max]
+    if {$driver ne ""} {
+        lassign [pin_location $driver] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set reach [expr {max(0.0, $slack - $gate_advance - $enable_margin) / $enable_ns_per_um}]
+        if {$distance > $reach} {
+            set share [expr {$reach / $distance}]
+        }
+        set x [expr {$driver_x + $share * ($x - $driver_x)}]
+        set y [expr {$driver_y + $share * ($y - $driver_y)}]
+    }
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "cts: gate %-46s enable slack %.3f ns at placement, moved %.0f%% of the way to its registers" \
+        [$gate getName] $slack [expr {100 * $share}]]
 }
 
 # Clock gates hang one level higher, on trunk buffers of their own in groups of up to 8 by
