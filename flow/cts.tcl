@@ -300,13 +300,43 @@ foreach half {north south} offset {10 -10} {
     }
 }
 
-# Each clock gate moves to the centre of the registers that it clocks, so that the long wire
-# is the trunk's and not the small gate's. Legalization follows below.
+# GATE PLACEMENT
+# Each clock gate moves from its enable's driver toward the centre of the registers that it
+# clocks, so that the long clock wire is the trunk's and the gate driver's. It moves only as far
+# as its enable slack pays for the longer enable net. With the gates at their registers' centre
+# (run tree_repair), the repaired enable nets cost up to 1.8 ns per mm, and a gate's clock came
+# up to 1.6 ns ahead of its registers. Kept by its driver, the trees of the store pipe's late
+# stages arrived 0.2 ns later, and every register with them (run gate_stay). The slack here is
+# read with ideal clocks, and 1.0 ns is kept for routes that run longer than their estimate.
+set gate_advance 1.6
+set enable_margin 1.0
+set enable_ns_per_um 0.0018
 foreach iterm $gate_sinks {
     set gate [$iterm getInst]
     set registers [loads [[$gate findITerm GCLK] getNet]]
     lassign [centre $registers] x y
+    set enable [$gate findITerm GATE]
+    set driver ""
+    foreach pin [[$enable getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver $pin
+        }
+    }
+    set share 1.0
+    set slack [get_property [sta::find_pin [pin_name $enable]] slack_max]
+    if {$driver ne ""} {
+        lassign [pin_location $driver] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set reach [expr {max(0.0, $slack - $gate_advance - $enable_margin) / $enable_ns_per_um}]
+        if {$distance > $reach} {
+            set share [expr {$reach / $distance}]
+        }
+        set x [expr {$driver_x + $share * ($x - $driver_x)}]
+        set y [expr {$driver_y + $share * ($y - $driver_y)}]
+    }
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "cts: gate %-46s enable slack %.3f ns at placement, moved %.0f%% of the way to its registers" \
+        [$gate getName] $slack [expr {100 * $share}]]
 }
 
 # Clock gates hang one level higher, on trunk buffers of their own in groups of up to 8 by
@@ -1081,13 +1111,14 @@ detailed_placement
 estimate_parasitics -placement
 report_slew_pins "after design repair"
 
-# Setup is repaired once more if the new buffers cost slack, without the unbuffer move, which
-# would take them out again.
+# Setup is repaired once more on the repaired nets, by sizing, swaps and cloning. The unbuffer
+# move is left out, since it would take the new buffers out again.
 lassign [slow_setup] wns tns
 puts [format "cts: slow setup WNS %.3f TNS %.3f ns before the design repair, %.3f and %.3f after it" $setup_wns $setup_tns $wns $tns]
-if {$wns < $setup_wns || $tns < $setup_tns} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,clone
-}
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,clone
+lassign [slow_setup] wns tns
+puts [format "cts: slow setup WNS %.3f TNS %.3f ns after the second setup repair, %d s" $wns $tns [expr {[clock seconds] - $start}]]
 
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 detailed_placement
