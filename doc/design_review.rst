@@ -848,9 +848,13 @@ clocks. The margin is derived in the specification, section Timing budgets.
      - The tree stage repairs slew, capacitance and fan-out after its setup repair with the
        placement's 33% margin and the scan nets lifted from case analysis, and stops if a tree
        cell or clock net changes (723c3d3). Pins over 0.9 ns went from 91 to 0 and over 0.6 ns
-       from 461 to 34, and slow TNS from -12.6 to -4.6 ns at the same WNS, for 54 buffers.
+       from 461 to 34, and slow TNS from -12.6 to -4.6 ns at the same WNS, for 54 buffers. A
+       second setup repair by sizing, swaps and cloning follows (148a8c4), and each gate moves
+       from its enable's driver toward its registers only as far as the enable's placed slack
+       allows (22c230d). The stage then ends at -0.354 ns, TNS -3.271 ns and 27 failing
+       endpoints, with a least enable slack of 0.640 ns and the same insertion delay.
      - fixed at the tree, not routed
-     - int_released, tree_repair (``runs/tree_repair.rst``)
+     - int_released, tree_repair, tree_setup2, gate_stay, gate_slack (``runs/tree_repair.rst``)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline

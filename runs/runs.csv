@@ -132,3 +132,6 @@ int_channels_route,92236ac,"route stage on int_channels: global route without ov
 int_released,ef76465,"as int_channels with the placement's mouth and pin buffers released from firm after its repair and no dont_touch in the tree stage (estimate; placed -0.73 ns, TNS -18.0 ns)",-0.364,-12.588,0.029,,,
 int_released_route,ef76465,"global part of the route stage on int_released: no overflow, 8.10 m; slow setup -8.543 ns and fast hold -0.544 ns on the unrepaired global routes, -9.214 ns after the repair on the placement estimate, from detours of the overflow passes at bank 1's west edge (not taken further)",-9.214,-1321.092,-0.836,0,,
 tree_repair,723c3d3,"tree stage on int_released's placement with a design repair after the setup repair, 3 threads (estimate; 0 pins over 0.9 ns and 34 over 0.6 ns at slow, against 91 and 461)",-0.364,-4.612,0.029,,,
+tree_setup2,148a8c4,"tree stage on int_released's placement with the second setup repair every time (3 threads, estimate; 27 failing endpoints; 0 pins over 0.9 ns, 34 over 0.6 ns; 4:24)",-0.355,-3.459,0.029,,,1912141
+gate_stay,148a8c4*,"trial: as tree_setup2 with every clock gate left where the placer put it (3 threads, estimate; least enable slack 0.704 ns; registers' mean arrival 2.511 against 2.358 ns; 380 hold buffers; 63 pins over 0.6 ns); not kept",-0.222,-2.224,0.029,,,1915609
+gate_slack,22c230d,"tree stage on int_released's placement with each clock gate moved toward its registers only as far as its enable's placed slack allows (3 threads, estimate; 27 failing endpoints; least enable slack 0.640 ns; 0 pins over 0.9 ns, 36 over 0.6 ns; 5:44, 4:38 on the commit)",-0.354,-3.271,0.028,,,1911802
