@@ -111,6 +111,17 @@ module dcu_ring_agent
     tag = post(message);
   endtask
 
+  // Settings words leave every 6 ring cycles, so posting at each count modulo 6 meets every step of a transfer.
+  task automatic write_at_phase(input logic [7:0] register, input logic [15:0] value, input int phase);
+    int tag;
+    @(posedge ring_clk);
+    while (ring_cycle % SETTINGS_RING_CYCLES != phase) @(posedge ring_clk);
+    #(1.0);
+    tag = post(ring_message(KIND_WRITE, RING_NODE, register, value));
+    while (!sent.exists(tag)) @(negedge ring_clk);
+    sent.delete(tag);
+  endtask
+
   task automatic wait_response(input int tag, output logic [15:0] value, output bit answered, output int edge_index);
     while (!sent.exists(tag)) @(negedge ring_clk);
     sent.delete(tag);

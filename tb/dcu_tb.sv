@@ -2988,12 +2988,12 @@ module dcu_tb;
     check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count after clear");
     check_register(REG_FIRST_HIGH, 16'h0000, "first uncorrectable address after clear");
 
-    step("a clear command acts once: loads of a poisoned dirty word right after it are all counted");
-    for (int round = 0; round < 3; round++) begin
+    step("a clear command in each ring cycle of a settings transfer acts once: loads right after it are all counted");
+    for (int round = 0; round < 2 * SETTINGS_RING_CYCLES; round++) begin
       int hits;
-      u_ring.write_register(REG_COMMAND, COMMAND_CLEAR);
+      u_ring.write_at_phase(REG_COMMAND, COMMAND_CLEAR, round % SETTINGS_RING_CYCLES);
       settle_settings();
-      poisoned_hits(lines[3], 1, 6 + round, hits);
+      poisoned_hits(lines[3], 1, 6 + round % 3, hits);
       settle_logs();
       check_register(REG_UNCORRECTABLE, 16'(hits), "uncorrectable count of the loads after a clear");
       check_register(REG_FIRST_LOW, lines[3][15:0], "first uncorrectable address after a clear");
