@@ -47,6 +47,7 @@ module dcu_ring_agent
   logic [15:0] last_command;
 
   bit          reset_seen;           // ring_rst_n sampled low at least once
+  bit          bypassed;             // test_mode takes out the node's reset synchronizer
 
   initial begin
     reset_seen = 1'b0;
@@ -69,6 +70,7 @@ module dcu_ring_agent
     last_write_time = 0;
     last_command_time = -1.0e9;
     last_command = 16'h0000;
+    bypassed = 1'b0;
   end
 
   // DRIVE
@@ -263,7 +265,7 @@ module dcu_ring_agent
 
       // the message on the input now is sampled at the next edge
       last_edge = edges_after_release + 1;
-      last_lost = last_edge <= RING_LOST_EDGES;
+      last_lost = last_edge <= (bypassed ? 0 : RING_LOST_EDGES);
       if (ring_in_valid && ring_in_data[31:30] == KIND_WRITE && ring_in_data[29:24] == RING_NODE) begin
         if (last_lost)
           model.report("ring: bench error, settings written before the node leaves reset");

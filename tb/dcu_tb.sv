@@ -2299,6 +2299,47 @@ module dcu_tb;
       check_installed(fresh_line(offset % 2), 1'b1, "allocation after ring_rst_n");
     end
 
+    step("ring_rst_n with test_mode 1, which takes out the node's reset synchronizer");
+    for (int round = 0; round < 2; round++) begin
+      int tags [$];
+      @(posedge ring_clk);
+      #(RING_DRIVE_DELAY);
+      test_mode = 1'b1;
+      u_ring.bypassed = 1'b1;
+      ring_rst_n = 1'b0;
+      model.settings_settled = 1'b0;
+      repeat (RESET_RING_CYCLES - 1) @(posedge ring_clk);
+      #(1.0);
+      for (int i = 0; i < 4; i++)
+        tags.push_back(u_ring.post(ring_message(KIND_READ, RING_NODE, i % 2 ? REG_WAY_LOCK : REG_CONTROL, 16'h0000)));
+      @(posedge ring_clk);
+      #(RING_DRIVE_DELAY);
+      ring_rst_n = 1'b1;
+      foreach (tags[i]) begin
+        logic [15:0] value;
+        bit          answered;
+        int          edge_index;
+        u_ring.wait_response(tags[i], value, answered, edge_index);
+        if (edge_index > 0 && !answered)
+          model.report($sformatf("reset_ring: with test_mode 1 a read sampled at edge %0d after the release was dropped",
+                                 edge_index));
+        else if (edge_index > 0)
+          cover_bin("test_mode_ring", $sformatf("edge %0d", edge_index));
+      end
+      u_ring.wait_cycles(SETTINGS_RING_CYCLES + 1);
+      test_mode = 1'b0;
+      u_ring.bypassed = 1'b0;
+      settle_settings();
+      model.alloc_enable = 1'b1;
+      model.ecc_enable = 1'b1;
+      model.parity_enable = 1'b1;
+      model.retain = 1'b0;
+      model.way_lock = 2'b00;
+      model.settings_settled = 1'b1;
+      check_register(REG_CONTROL, CONTROL_DEFAULT, "control after ring_rst_n with test_mode 1");
+    end
+    check_cover("test_mode_ring", '{"edge 1", "edge 2"});
+
     drain(20000);
     sweep();
   endtask
