@@ -3301,6 +3301,43 @@ module dcu_tb;
       line_hit(0, fresh);
     end
 
+    step("a marked way in each bank: new lines of the set all take the other way");
+    begin
+      line_t        marked_sets [2];
+      line_t        first [2];
+      line_t        second [2];
+      logic [23:0]  marked_entry;
+      marked_entry = tag_entry(19'h0, 1'b0, 1'b1);
+      mbist_enter();
+      for (int bank = 0; bank < 2; bank++) begin
+        marked_sets[bank] = make_line(19'h74100, 8'd201, bank[0]);
+        u_mbist.write(macro_number(bank[0], MACRO_TAG), 8'd201, {24'h0, marked_entry}, 64'hFFFF_FFFF_FFFF);
+      end
+      model.forget_residents();
+      mbist_leave();
+
+      // Way 1 is invalid, so the first line goes there. The LRU bit then names the marked way, which
+      // must be passed over, so the second line replaces the first.
+      for (int bank = 0; bank < 2; bank++) begin
+        first[bank] = fresh_in_set(marked_sets[bank]);
+        second[bank] = fresh_in_set(marked_sets[bank]);
+        line_hit(bank, first[bank]);
+        line_hit(bank, second[bank]);
+      end
+      for (int bank = 0; bank < 2; bank++)
+        expect_load(bank, first[bank], STATUS_MISS, $sformatf("parity: first line beside the marked way of bank %0d",
+                                                              bank));
+      mbist_enter();
+      for (int bank = 0; bank < 2; bank++) begin
+        logic [63:0] word;
+        u_mbist.read(macro_number(bank[0], MACRO_TAG), 8'd201, word);
+        if (word[23:0] != marked_entry || !word[43] || word[42:24] != tag_of(first[bank]))
+          model.report($sformatf("parity: set 201 of bank %0d holds %h, expected way 0 marked and line %h in way 1",
+                                 bank, word[47:0], first[bank]));
+      end
+      mbist_leave();
+    end
+
     step("the release command turns marked entries into invalid ones");
     // The release walk has no stated length, so the test waits and then reads the tags back.
     send_command(COMMAND_RELEASE);
