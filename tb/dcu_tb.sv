@@ -2657,6 +2657,9 @@ module dcu_tb;
   task automatic run_mbist();
     line_t lines [$];
 
+    reserved_sets.push_back(set_key(make_line(19'h0, 8'd250, 1'b0)));
+    reserved_sets.push_back(set_key(make_line(19'h0, 8'd250, 1'b1)));
+
     step("mbist_en in mid-traffic, with dirty lines to write back");
     pool(19'h61000, 4, 8'd100, 8);
     mixed(60, 40, 10, 20);
@@ -2684,6 +2687,42 @@ module dcu_tb;
     cycles(1200);
     drain(20000);
     sweep();
+
+    step("the tag initialization clears the LRU bit: with the old tags written back, a new line replaces way 0");
+    begin
+      line_t       used [2];
+      line_t       other [2];
+      logic [63:0] saved [2];
+      for (int bank = 0; bank < 2; bank++) begin
+        used[bank] = make_line(19'h62000, 8'd250, bank[0]);
+        other[bank] = make_line(19'h62001, 8'd250, bank[0]);
+        line_hit(bank, used[bank]);
+        line_hit(bank, other[bank]);
+        line_hit(bank, used[bank]);
+      end
+      mbist_enter();
+      for (int bank = 0; bank < 2; bank++) begin
+        u_mbist.read(macro_number(bank[0], MACRO_TAG), 8'd250, saved[bank]);
+        if (saved[bank][43:24] != {1'b1, tag_of(other[bank])})
+          model.report($sformatf("mbist: set 250 of bank %0d holds %h, expected line %h in way 1", bank,
+                                 saved[bank][47:0], other[bank]));
+      end
+      mbist_leave();
+      set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+      mbist_enter();
+      for (int bank = 0; bank < 2; bank++)
+        u_mbist.write(macro_number(bank[0], MACRO_TAG), 8'd250, saved[bank], 64'hFFFF_FFFF_FFFF);
+      mbist_leave();
+      for (int bank = 0; bank < 2; bank++) begin
+        model.requested[used[bank]] = 1'b1;
+        model.requested[other[bank]] = 1'b1;
+        line_hit(bank, make_line(19'h62002, 8'd250, bank[0]));
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        expect_load(bank, other[bank], STATUS_HIT, $sformatf("mbist: way 1 line of bank %0d after a new fill", bank));
+        expect_load(bank, used[bank], STATUS_MISS, $sformatf("mbist: way 0 line of bank %0d after a new fill", bank));
+      end
+    end
 
     step("retain: lines stay valid and clean, with their data and check bits");
     set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
