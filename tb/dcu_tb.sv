@@ -3080,6 +3080,34 @@ module dcu_tb;
       check_register(REG_FIRST_HIGH, {1'b1, 3'b000, lines[3][27:16]}, "first uncorrectable address after a clear");
     end
 
+    step("a store lookup as the first uncorrectable event logs its own line, with stores to other lines behind it");
+    for (int round = 0; round < 4; round++) begin
+      line_t faulty;
+      line_t behind [3];
+      faulty = fresh_line(round[0]);
+      line_hit(round % 2, faulty);
+      foreach (behind[i]) begin
+        behind[i] = fresh_line(i % 2 == 0 ? ~round[0] : round[0]);
+        line_hit(int'(bank_of(behind[i])), behind[i]);
+      end
+      mbist_enter();
+      flip_data(faulty, round / 2, 64'h0000_0040_0000_0200);
+      mbist_leave();
+      send_command(COMMAND_CLEAR);
+      fork
+        u_store.store(faulty, round / 2 ? 16'h7F00 : 16'h00FE, random_line());
+        begin
+          cycles(round);
+          foreach (behind[i]) u_store.post(behind[i], 16'($urandom) | 16'h0001, random_line());
+        end
+      join
+      drain(2000);
+      settle_logs();
+      check_register(REG_UNCORRECTABLE, 16'h0001, "uncorrectable count after a store over an uncorrectable word");
+      check_register(REG_FIRST_LOW, faulty[15:0], "first uncorrectable address of a store lookup");
+      check_register(REG_FIRST_HIGH, {1'b1, 3'b000, faulty[27:16]}, "first uncorrectable address of a store lookup");
+    end
+
     step("poisoned fill beats, then stores of random data over part of the poisoned word");
     poisoned = fresh_line(1'b1);
     traffic.poison_lines[poisoned] = 2'b10;
