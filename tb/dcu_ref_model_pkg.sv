@@ -47,6 +47,7 @@ package dcu_ref_model_pkg;
     bit          poison_maybe [word_key_t];  // loads may see error
     bit          poison_clean [word_key_t];  // poisoned word in a line the walk made clean
     longint      poison_store [word_key_t];  // last partial store into a poisoned word
+    bit          poison_dropped [word_key_t]; // evicted as read with the ECC check off, so memory holds it clean
     int          ecc_fault [word_key_t];     // injected error in the cached copy: 1 single, 2 double
     logic [63:0] ecc_flip [word_key_t];      // bits flipped by that error
     bit          parity_fault [set_key_t];   // injected tag parity error in the set
@@ -337,6 +338,12 @@ package dcu_ref_model_pkg;
         key = word_key(line, word[0]);
         if (ecc_fault.exists(key)) ecc_fault.delete(key);
         if (poison_clean.exists(key)) poison_clean.delete(key);
+        if (poison_dropped.exists(key)) begin
+          poison_dropped.delete(key);
+          if (poison_cycle.exists(key)) poison_cycle.delete(key);
+          if (poison_maybe.exists(key)) poison_maybe.delete(key);
+          if (poison_store.exists(key)) poison_store.delete(key);
+        end
       end
     endfunction
 
@@ -384,6 +391,7 @@ package dcu_ref_model_pkg;
       poison_cycle.delete();
       poison_maybe.delete();
       poison_clean.delete();
+      poison_dropped.delete();
       foreach (backing_poison[line]) begin
         for (int word = 0; word < 2; word++) begin
           if (backing_poison[line][word]) poison_cycle[word_key(line, word[0])] = cycle;
@@ -404,20 +412,30 @@ package dcu_ref_model_pkg;
 
     function void evict_line(line_t line, line_data_t data, logic [1:0] poison);
       int match;
+      logic [1:0] raw;
       evictions++;
       trace_note($sformatf("eviction line %h data %h poison %b", line, data, poison));
       start_history(line);
 
+      // With the ECC check off an array word leaves as read, so a poisoned one leaves with its bad data unflagged.
+      raw = 2'b00;
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (!poison[word] && !ecc_enable && settings_settled && (poison_cycle.exists(key) || poison_maybe.exists(key)))
+          raw[word] = 1'b1;
+      end
+
       // Stores of equal bytes leave several states alike, so the oldest one newer than memory is taken.
       match = -1;
       for (int i = 0; i < history[line].size(); i++) begin
-        if (history[line][i].seq > backing_seq_of(line) && same_line(history[line][i].data, data, poison)) begin
+        if (history[line][i].seq > backing_seq_of(line) && same_line(history[line][i].data, data, poison | raw)) begin
           match = i;
           break;
         end
       end
       for (int i = history[line].size() - 1; i >= 0 && match < 0; i--) begin
-        if (same_line(history[line][i].data, data, poison)) match = i;
+        if (same_line(history[line][i].data, data, poison | raw)) match = i;
       end
       for (int word = 0; word < 2; word++) begin
         word_key_t key;
@@ -425,7 +443,7 @@ package dcu_ref_model_pkg;
         if (poison[word] && !poison_cycle.exists(key) && !poison_maybe.exists(key) && !ecc_fault.exists(key)
             && match == history[line].size() - 1)
           report($sformatf("evict: line %h word %0d has evict_poison 1 but the word was never bad", line, word));
-        if (!poison[word] && poison_cycle.exists(key) && poison_cycle[key] < cycle - 8 && match >= 0
+        if (!poison[word] && !raw[word] && poison_cycle.exists(key) && poison_cycle[key] < cycle - 8 && match >= 0
             && match == history[line].size() - 1)
           report($sformatf("evict: line %h word %0d is poisoned but evict_poison is 0", line, word));
       end
@@ -438,7 +456,7 @@ package dcu_ref_model_pkg;
         report($sformatf("evict: line %h goes back to an older state than memory holds", line));
         return;
       end
-      if (history[line][match].seq == backing_seq_of(line) && poison == 2'b00)
+      if (history[line][match].seq == backing_seq_of(line) && poison == 2'b00 && raw == 2'b00)
         report($sformatf("evict: line %h is evicted with no store since its last write-back", line));
       backing_data[line] = data;
       backing_poison[line] = poison;
@@ -446,6 +464,10 @@ package dcu_ref_model_pkg;
       for (int word = 0; word < 2; word++) begin
         word_key_t key;
         key = word_key(line, word[0]);
+        if (raw[word]) begin
+          poison_dropped[key] = 1'b1;
+          if (match == history[line].size() - 1) history[line][match].data[64*word +: 64] = data[64*word +: 64];
+        end
         if (poison[word]) begin
           if (match == history[line].size() - 1) begin
             if (!poison_cycle.exists(key)) poison_cycle[key] = cycle;

@@ -3154,6 +3154,39 @@ module dcu_tb;
       expect_flags(1, target, 0, 1'b1, 1'b0, "ECC check on again");
       line_hit(1, target);
     end
+
+    step("poisoned dirty lines written back by a memory-test walk with the ECC check off leave as read, unflagged");
+    begin
+      line_t       dirty [2];
+      logic [15:0] count_before;
+      for (int bank = 0; bank < 2; bank++) begin
+        dirty[bank] = fresh_line(bank[0]);
+        traffic.poison_lines[dirty[bank]] = bank ? 2'b10 : 2'b01;
+        load_miss(bank, dirty[bank], "poisoned fill before an ECC-off walk");
+        traffic.poison_lines.delete(dirty[bank]);
+      end
+      settle_logs();
+      u_ring.read_register(REG_UNCORRECTABLE, count_before);
+      set_control((CONTROL_DEFAULT & ~CONTROL_ECC) | CONTROL_RETAIN);
+      mbist_enter();
+      mbist_leave();
+      for (int bank = 0; bank < 2; bank++) begin
+        if (model.backing_seq_of(dirty[bank]) == 0 && !model.backing_data.exists(dirty[bank]))
+          model.report($sformatf("ecc: walk with the ECC check off did not write back dirty line %h", dirty[bank]));
+        else if (model.backing_poison_of(dirty[bank]) != 2'b00)
+          model.report($sformatf("ecc: walk with the ECC check off wrote back line %h with evict_poison %b",
+                                 dirty[bank], model.backing_poison_of(dirty[bank])));
+      end
+      settle_logs();
+      check_register(REG_UNCORRECTABLE, count_before, "uncorrectable count after an ECC-off walk");
+      expect_flags(0, dirty[0], 0, 1'b0, 1'b0, "poisoned word after an ECC-off walk, check off");
+      set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+      expect_flags(1, dirty[1], 1, 1'b1, 1'b0, "poisoned word in a clean line after an ECC-off walk");
+      for (int bank = 0; bank < 2; bank++) begin
+        line_hit(bank, dirty[bank]);
+        expect_flags(bank, dirty[bank], bank, 1'b0, 1'b0, "word refetched after an ECC-off walk");
+      end
+    end
     set_control(CONTROL_DEFAULT);
 
     step("loads that hit line-fill buffers holding a poisoned beat, on each port, word and bank, and crossing");
