@@ -1945,7 +1945,119 @@ module dcu_tb;
       expect_load(0, b, STATUS_HIT, "replacement: refilled line");
     end
     drain(20000);
+
+    step("lru_hit_at_fill: a hit on the LRU way from 3 cycles before the victim read to 2 after it");
+    lru_hit_at_fill();
+    drain(20000);
     sweep();
+  endtask
+
+  // A set holds an older and a newer line, so its LRU bit names the older one, and a third line misses. Load 1
+  // reads another line of the bank in every cycle, and its lost-bank retries show the victim read in cycle n and
+  // the fill write in n+4. Load 0 hits the older line with its SEL at n + offset, and the LRU bit read as the
+  // buffer is taken decides which line goes. The first round has no hit and measures the cycles from the miss to n.
+  task automatic lru_hit_at_fill();
+    string  points [$];
+    int     lead;
+    lead = -1;
+    for (int offset = -3; offset <= 2; offset++) points.push_back($sformatf("offset %0d", offset));
+    for (int round = 0; round < 13; round++) begin
+      line_t        older;
+      line_t        newer;
+      line_t        incoming;
+      line_t        probe;
+      int           offset;
+      int           probe_tags [$];
+      int           incoming_tag;
+      int           older_tag;
+      longint       incoming_cycle;
+      longint       older_cycle;
+      bit           older_hit;
+      longint       lost [$];
+      longint       victim_read;
+      longint       last_beat;
+      string        what;
+      load_result_t result;
+      logic         bank;
+      bank = round[0];
+      offset = round == 0 ? 99 : (round - 1) / 2 - 3;
+      older = fresh_line(bank);
+      newer = fresh_in_set(older);
+      incoming = fresh_in_set(older);
+      probe = fresh_line(bank);
+      while (set_of(probe) == set_of(older)) probe = fresh_line(bank);
+      mixed(0, 0, 0, 0);
+      line_hit(0, older);
+      line_hit(0, newer);
+      line_hit(1, probe);
+      settle(40);
+
+      for (int i = 0; i < 80; i++) probe_tags.push_back(u_load1.post_tagged({probe, 4'h0}, 4'hF));
+      cycles(2);
+      incoming_tag = u_load0.post_tagged({incoming, 4'h0}, 4'hF);
+      older_tag = -1;
+      if (lead >= 0) begin
+        cycles(lead + offset - 3);
+        older_tag = u_load0.post_tagged({older, 4'h0}, 4'h7);
+      end
+
+      u_load0.wait_result(incoming_tag, result);
+      expect_status("lru_hit_at_fill: incoming line", result, STATUS_MISS);
+      incoming_cycle = result.accept_cycle;
+      older_hit = 1'b0;
+      if (older_tag >= 0) begin
+        u_load0.wait_result(older_tag, result);
+        older_cycle = result.accept_cycle;
+        older_hit = result.status == STATUS_HIT;
+
+        // In this quiet set the older line retries only when the fill path holds the bank at its ARB.
+        if (result.status == STATUS_RETRY) lost.push_back(older_cycle + 1);
+      end
+
+      // Load 1 is refused the bank in the cycles in which load 0 asks for it.
+      foreach (probe_tags[i]) begin
+        u_load1.wait_result(probe_tags[i], result);
+        if (result.status == STATUS_RETRY && result.accept_cycle != incoming_cycle
+            && !(older_tag >= 0 && result.accept_cycle == older_cycle))
+          lost.push_back(result.accept_cycle + 1);
+      end
+      lost.sort();
+      if (lost.size() != 2 || lost[1] - lost[0] != 4) begin
+        model.report($sformatf("lru_hit_at_fill: bank %0d lost to the fill path at ARB in cycles %p, expected the victim read and the fill write 4 cycles later",
+                               bank, lost));
+        settle(40);
+        continue;
+      end
+      victim_read = lost[0];
+      if (lead < 0) lead = int'(victim_read - incoming_cycle);
+      last_beat = u_biu.beat_cycle[word_key(incoming, 1'b0)];
+      if (u_biu.beat_cycle[word_key(incoming, 1'b1)] > last_beat) last_beat = u_biu.beat_cycle[word_key(incoming, 1'b1)];
+      if (older_tag >= 0 && older_cycle + 3 - victim_read >= -3 && older_cycle + 3 - victim_read <= 2)
+        cover_bin("lru_hit_at_fill", $sformatf("offset %0d", older_cycle + 3 - victim_read));
+      settle(40);
+
+      // A hit whose SEL is no later than the last beat's cycle comes before the buffer is full, so it counts, and
+      // one whose SEL is in or after the victim read's cycle comes after the buffer was taken. In between the
+      // interface leaves the cycle of the take open, so only one of the two lines may be left.
+      what = older_tag < 0 ? $sformatf("lru_hit_at_fill: bank %0d, no hit", bank)
+                           : $sformatf("lru_hit_at_fill: bank %0d, hit with SEL %0d cycles from the victim read", bank,
+                                       older_cycle + 3 - victim_read);
+      if (older_hit && older_cycle + 3 <= last_beat) begin
+        expect_load(0, older, STATUS_HIT, {what, ", older line"});
+        expect_load(0, newer, STATUS_MISS, {what, ", newer line"});
+      end else if (!older_hit || older_cycle + 3 >= victim_read) begin
+        expect_load(0, newer, STATUS_HIT, {what, ", newer line"});
+        expect_load(0, older, STATUS_MISS, {what, ", older line"});
+      end else begin
+        cycles(45);
+        load_settled(0, {older, 4'h0}, 4'hF, result);
+        if (result.status == STATUS_HIT)
+          expect_load(0, newer, STATUS_MISS, {what, ", newer line after the older one hit"});
+        else
+          u_load0.wait_wake_or(200);
+      end
+    end
+    check_cover("lru_hit_at_fill", points);
   endtask
 
 
