@@ -3515,37 +3515,40 @@ module dcu_tb;
 
     step("a marked way in each bank: new lines of the set all take the other way");
     begin
-      line_t        marked_sets [2];
-      line_t        first [2];
-      line_t        second [2];
+      line_t        first [4];
+      line_t        second [4];
       logic [23:0]  marked_entry;
       marked_entry = tag_entry(19'h0, 1'b0, 1'b1);
+
+      // Case 2 * way + bank marks that way in set 201 + way of that bank, and leaves the other way invalid.
       mbist_enter();
-      for (int bank = 0; bank < 2; bank++) begin
-        marked_sets[bank] = make_line(19'h74100, 8'd201, bank[0]);
-        u_mbist.write(macro_number(bank[0], MACRO_TAG), 8'd201, {24'h0, marked_entry}, 64'hFFFF_FFFF_FFFF);
-      end
+      for (int index = 0; index < 4; index++)
+        u_mbist.write(macro_number(index[0], MACRO_TAG), 8'(201 + index / 2), 64'(marked_entry) << (24 * (index / 2)),
+                      64'hFFFF_FFFF_FFFF);
       model.forget_residents();
       mbist_leave();
 
-      // Way 1 is invalid, so the first line goes there. The LRU bit then names the marked way, which
-      // must be passed over, so the second line replaces the first.
-      for (int bank = 0; bank < 2; bank++) begin
-        first[bank] = fresh_in_set(marked_sets[bank]);
-        second[bank] = fresh_in_set(marked_sets[bank]);
-        line_hit(bank, first[bank]);
-        line_hit(bank, second[bank]);
+      // The first line takes the invalid way. The LRU bit then names the marked way, which must be passed over,
+      // so the second line replaces the first.
+      for (int index = 0; index < 4; index++) begin
+        first[index] = fresh_in_set(make_line(19'h0, 8'(201 + index / 2), index[0]));
+        second[index] = fresh_in_set(first[index]);
+        line_hit(index % 2, first[index]);
+        line_hit(index % 2, second[index]);
       end
-      for (int bank = 0; bank < 2; bank++)
-        expect_load(bank, first[bank], STATUS_MISS, $sformatf("parity: first line beside the marked way of bank %0d",
-                                                              bank));
+      for (int index = 0; index < 4; index++)
+        expect_load(index % 2, first[index], STATUS_MISS,
+                    $sformatf("parity: first line beside marked way %0d of bank %0d", index / 2, index % 2));
       mbist_enter();
-      for (int bank = 0; bank < 2; bank++) begin
+      for (int index = 0; index < 4; index++) begin
         logic [63:0] word;
-        u_mbist.read(macro_number(bank[0], MACRO_TAG), 8'd201, word);
-        if (word[23:0] != marked_entry || !word[43] || word[42:24] != tag_of(first[bank]))
-          model.report($sformatf("parity: set 201 of bank %0d holds %h, expected way 0 marked and line %h in way 1",
-                                 bank, word[47:0], first[bank]));
+        int          marked;
+        marked = index / 2;
+        u_mbist.read(macro_number(index[0], MACRO_TAG), 8'(201 + marked), word);
+        if (word[24*marked +: 24] != marked_entry || !word[24*(1-marked) + 19]
+            || word[24*(1-marked) +: 19] != tag_of(first[index]))
+          model.report($sformatf("parity: set %0d of bank %0d holds %h, expected way %0d marked and line %h in the other",
+                                 201 + marked, index % 2, word[47:0], marked, first[index]));
       end
       mbist_leave();
     end
