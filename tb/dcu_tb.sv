@@ -270,6 +270,8 @@ module dcu_tb;
     void'($value$plusargs("test=%s", test_name));
     // Every protocol case ends with a memory-test drain of about 5,300 cycles
     if (test_name == "protocol") cycle_limit = 250000;
+    // The mbist run rewrites the tags of every set through four memory tests in a row
+    if (test_name == "mbist") cycle_limit = 200000;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -2769,9 +2771,6 @@ module dcu_tb;
   task automatic run_mbist();
     line_t lines [$];
 
-    reserved_sets.push_back(set_key(make_line(19'h0, 8'd250, 1'b0)));
-    reserved_sets.push_back(set_key(make_line(19'h0, 8'd250, 1'b1)));
-
     step("mbist_en in mid-traffic, with dirty lines to write back");
     pool(19'h61000, 4, 8'd100, 8);
     mixed(60, 40, 10, 20);
@@ -2800,40 +2799,54 @@ module dcu_tb;
     drain(20000);
     sweep();
 
-    step("the tag initialization clears the LRU bit: with the old tags written back, a new line replaces way 0");
+    step("the tag initialization clears every LRU bit: with the old tag words written back, new lines replace way 0");
     begin
-      line_t       used [2];
-      line_t       other [2];
-      logic [63:0] saved [2];
+      line_t       first [$];
+      line_t       second [$];
+      line_t       third [$];
+      logic [63:0] saved [512];
       for (int bank = 0; bank < 2; bank++) begin
-        used[bank] = make_line(19'h62000, 8'd250, bank[0]);
-        other[bank] = make_line(19'h62001, 8'd250, bank[0]);
-        line_hit(bank, used[bank]);
-        line_hit(bank, other[bank]);
-        line_hit(bank, used[bank]);
+        for (int set = 0; set < 256; set++) begin
+          first.push_back(make_line(19'h62000, 8'(set), bank[0]));
+          second.push_back(make_line(19'h62001, 8'(set), bank[0]));
+          third.push_back(make_line(19'h62002, 8'(set), bank[0]));
+        end
       end
+
+      // After an initialization the first line takes way 0 and the second way 1, and a hit on the first
+      // leaves every LRU bit at way 1.
       mbist_enter();
-      for (int bank = 0; bank < 2; bank++) begin
-        u_mbist.read(macro_number(bank[0], MACRO_TAG), 8'd250, saved[bank]);
-        if (saved[bank][43:24] != {1'b1, tag_of(other[bank])})
-          model.report($sformatf("mbist: set 250 of bank %0d holds %h, expected line %h in way 1", bank,
-                                 saved[bank][47:0], other[bank]));
+      mbist_leave();
+      fetch_lines(first);
+      fetch_lines(second);
+      fetch_lines(first);
+      mbist_enter();
+      foreach (first[i]) begin
+        u_mbist.read(macro_number(bank_of(first[i]), MACRO_TAG), set_of(first[i]), saved[i]);
+        if (saved[i][47:0] != {tag_entry(tag_of(second[i]), 1'b1, 1'b0), tag_entry(tag_of(first[i]), 1'b1, 1'b0)})
+          model.report($sformatf("mbist: set %0d of bank %0d holds %h, expected line %h in way 0 and %h in way 1",
+                                 set_of(first[i]), bank_of(first[i]), saved[i][47:0], first[i], second[i]));
       end
       mbist_leave();
       set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
       mbist_enter();
-      for (int bank = 0; bank < 2; bank++)
-        u_mbist.write(macro_number(bank[0], MACRO_TAG), 8'd250, saved[bank], 64'hFFFF_FFFF_FFFF);
+      foreach (first[i]) u_mbist.write(macro_number(bank_of(first[i]), MACRO_TAG), set_of(first[i]), saved[i], '1);
       mbist_leave();
-      for (int bank = 0; bank < 2; bank++) begin
-        model.requested[used[bank]] = 1'b1;
-        model.requested[other[bank]] = 1'b1;
-        line_hit(bank, make_line(19'h62002, 8'd250, bank[0]));
+      foreach (first[i]) begin
+        model.requested[first[i]] = 1'b1;
+        model.requested[second[i]] = 1'b1;
       end
-      for (int bank = 0; bank < 2; bank++) begin
-        expect_load(bank, other[bank], STATUS_HIT, $sformatf("mbist: way 1 line of bank %0d after a new fill", bank));
-        expect_load(bank, used[bank], STATUS_MISS, $sformatf("mbist: way 0 line of bank %0d after a new fill", bank));
+      fetch_lines(third);
+      mbist_enter();
+      foreach (first[i]) begin
+        logic [63:0] word;
+        u_mbist.read(macro_number(bank_of(first[i]), MACRO_TAG), set_of(first[i]), word);
+        if (word[47:0] != {tag_entry(tag_of(second[i]), 1'b1, 1'b0), tag_entry(tag_of(third[i]), 1'b1, 1'b0)})
+          model.report($sformatf("mbist: set %0d of bank %0d holds %h after a new line, expected line %h in way 0 and %h in way 1",
+                                 set_of(first[i]), bank_of(first[i]), word[47:0], third[i], second[i]));
       end
+      mbist_leave();
+      set_control(CONTROL_DEFAULT);
     end
 
     step("retain: lines stay valid and clean, with their data and check bits");
