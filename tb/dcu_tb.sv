@@ -270,6 +270,8 @@ module dcu_tb;
     void'($value$plusargs("test=%s", test_name));
     // Every protocol case ends with a memory-test drain of about 5,300 cycles
     if (test_name == "protocol") cycle_limit = 250000;
+    // The mbist run rewrites the tags of every set through four memory tests in a row
+    if (test_name == "mbist") cycle_limit = 200000;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -1945,7 +1947,119 @@ module dcu_tb;
       expect_load(0, b, STATUS_HIT, "replacement: refilled line");
     end
     drain(20000);
+
+    step("lru_hit_at_fill: a hit on the LRU way from 3 cycles before the victim read to 2 after it");
+    lru_hit_at_fill();
+    drain(20000);
     sweep();
+  endtask
+
+  // A set holds an older and a newer line, so its LRU bit names the older one, and a third line misses. Load 1
+  // reads another line of the bank in every cycle, and its lost-bank retries show the victim read in cycle n and
+  // the fill write in n+4. Load 0 hits the older line with its SEL at n + offset, and the LRU bit read as the
+  // buffer is taken decides which line goes. The first round has no hit and measures the cycles from the miss to n.
+  task automatic lru_hit_at_fill();
+    string  points [$];
+    int     lead;
+    lead = -1;
+    for (int offset = -3; offset <= 2; offset++) points.push_back($sformatf("offset %0d", offset));
+    for (int round = 0; round < 13; round++) begin
+      line_t        older;
+      line_t        newer;
+      line_t        incoming;
+      line_t        probe;
+      int           offset;
+      int           probe_tags [$];
+      int           incoming_tag;
+      int           older_tag;
+      longint       incoming_cycle;
+      longint       older_cycle;
+      bit           older_hit;
+      longint       lost [$];
+      longint       victim_read;
+      longint       last_beat;
+      string        what;
+      load_result_t result;
+      logic         bank;
+      bank = round[0];
+      offset = round == 0 ? 99 : (round - 1) / 2 - 3;
+      older = fresh_line(bank);
+      newer = fresh_in_set(older);
+      incoming = fresh_in_set(older);
+      probe = fresh_line(bank);
+      while (set_of(probe) == set_of(older)) probe = fresh_line(bank);
+      mixed(0, 0, 0, 0);
+      line_hit(0, older);
+      line_hit(0, newer);
+      line_hit(1, probe);
+      settle(40);
+
+      for (int i = 0; i < 80; i++) probe_tags.push_back(u_load1.post_tagged({probe, 4'h0}, 4'hF));
+      cycles(2);
+      incoming_tag = u_load0.post_tagged({incoming, 4'h0}, 4'hF);
+      older_tag = -1;
+      if (lead >= 0) begin
+        cycles(lead + offset - 3);
+        older_tag = u_load0.post_tagged({older, 4'h0}, 4'h7);
+      end
+
+      u_load0.wait_result(incoming_tag, result);
+      expect_status("lru_hit_at_fill: incoming line", result, STATUS_MISS);
+      incoming_cycle = result.accept_cycle;
+      older_hit = 1'b0;
+      if (older_tag >= 0) begin
+        u_load0.wait_result(older_tag, result);
+        older_cycle = result.accept_cycle;
+        older_hit = result.status == STATUS_HIT;
+
+        // In this quiet set the older line retries only when the fill path holds the bank at its ARB.
+        if (result.status == STATUS_RETRY) lost.push_back(older_cycle + 1);
+      end
+
+      // Load 1 is refused the bank in the cycles in which load 0 asks for it.
+      foreach (probe_tags[i]) begin
+        u_load1.wait_result(probe_tags[i], result);
+        if (result.status == STATUS_RETRY && result.accept_cycle != incoming_cycle
+            && !(older_tag >= 0 && result.accept_cycle == older_cycle))
+          lost.push_back(result.accept_cycle + 1);
+      end
+      lost.sort();
+      if (lost.size() != 2 || lost[1] - lost[0] != 4) begin
+        model.report($sformatf("lru_hit_at_fill: bank %0d lost to the fill path at ARB in cycles %p, expected the victim read and the fill write 4 cycles later",
+                               bank, lost));
+        settle(40);
+        continue;
+      end
+      victim_read = lost[0];
+      if (lead < 0) lead = int'(victim_read - incoming_cycle);
+      last_beat = u_biu.beat_cycle[word_key(incoming, 1'b0)];
+      if (u_biu.beat_cycle[word_key(incoming, 1'b1)] > last_beat) last_beat = u_biu.beat_cycle[word_key(incoming, 1'b1)];
+      if (older_tag >= 0 && older_cycle + 3 - victim_read >= -3 && older_cycle + 3 - victim_read <= 2)
+        cover_bin("lru_hit_at_fill", $sformatf("offset %0d", older_cycle + 3 - victim_read));
+      settle(40);
+
+      // A hit whose SEL is no later than the last beat's cycle comes before the buffer is full, so it counts, and
+      // one whose SEL is in or after the victim read's cycle comes after the buffer was taken. In between the
+      // interface leaves the cycle of the take open, so only one of the two lines may be left.
+      what = older_tag < 0 ? $sformatf("lru_hit_at_fill: bank %0d, no hit", bank)
+                           : $sformatf("lru_hit_at_fill: bank %0d, hit with SEL %0d cycles from the victim read", bank,
+                                       older_cycle + 3 - victim_read);
+      if (older_hit && older_cycle + 3 <= last_beat) begin
+        expect_load(0, older, STATUS_HIT, {what, ", older line"});
+        expect_load(0, newer, STATUS_MISS, {what, ", newer line"});
+      end else if (!older_hit || older_cycle + 3 >= victim_read) begin
+        expect_load(0, newer, STATUS_HIT, {what, ", newer line"});
+        expect_load(0, older, STATUS_MISS, {what, ", older line"});
+      end else begin
+        cycles(45);
+        load_settled(0, {older, 4'h0}, 4'hF, result);
+        if (result.status == STATUS_HIT)
+          expect_load(0, newer, STATUS_MISS, {what, ", newer line after the older one hit"});
+        else
+          u_load0.wait_wake_or(200);
+      end
+    end
+    check_cover("lru_hit_at_fill", points);
   endtask
 
 
@@ -2299,6 +2413,47 @@ module dcu_tb;
       check_installed(fresh_line(offset % 2), 1'b1, "allocation after ring_rst_n");
     end
 
+    step("ring_rst_n with test_mode 1, which takes out the node's reset synchronizer");
+    for (int round = 0; round < 2; round++) begin
+      int tags [$];
+      @(posedge ring_clk);
+      #(RING_DRIVE_DELAY);
+      test_mode = 1'b1;
+      u_ring.bypassed = 1'b1;
+      ring_rst_n = 1'b0;
+      model.settings_settled = 1'b0;
+      repeat (RESET_RING_CYCLES - 1) @(posedge ring_clk);
+      #(1.0);
+      for (int i = 0; i < 4; i++)
+        tags.push_back(u_ring.post(ring_message(KIND_READ, RING_NODE, i % 2 ? REG_WAY_LOCK : REG_CONTROL, 16'h0000)));
+      @(posedge ring_clk);
+      #(RING_DRIVE_DELAY);
+      ring_rst_n = 1'b1;
+      foreach (tags[i]) begin
+        logic [15:0] value;
+        bit          answered;
+        int          edge_index;
+        u_ring.wait_response(tags[i], value, answered, edge_index);
+        if (edge_index > 0 && !answered)
+          model.report($sformatf("reset_ring: with test_mode 1 a read sampled at edge %0d after the release was dropped",
+                                 edge_index));
+        else if (edge_index > 0)
+          cover_bin("test_mode_ring", $sformatf("edge %0d", edge_index));
+      end
+      u_ring.wait_cycles(SETTINGS_RING_CYCLES + 1);
+      test_mode = 1'b0;
+      u_ring.bypassed = 1'b0;
+      settle_settings();
+      model.alloc_enable = 1'b1;
+      model.ecc_enable = 1'b1;
+      model.parity_enable = 1'b1;
+      model.retain = 1'b0;
+      model.way_lock = 2'b00;
+      model.settings_settled = 1'b1;
+      check_register(REG_CONTROL, CONTROL_DEFAULT, "control after ring_rst_n with test_mode 1");
+    end
+    check_cover("test_mode_ring", '{"edge 1", "edge 2"});
+
     drain(20000);
     sweep();
   endtask
@@ -2644,6 +2799,56 @@ module dcu_tb;
     drain(20000);
     sweep();
 
+    step("the tag initialization clears every LRU bit: with the old tag words written back, new lines replace way 0");
+    begin
+      line_t       first [$];
+      line_t       second [$];
+      line_t       third [$];
+      logic [63:0] saved [512];
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int set = 0; set < 256; set++) begin
+          first.push_back(make_line(19'h62000, 8'(set), bank[0]));
+          second.push_back(make_line(19'h62001, 8'(set), bank[0]));
+          third.push_back(make_line(19'h62002, 8'(set), bank[0]));
+        end
+      end
+
+      // After an initialization the first line takes way 0 and the second way 1, and a hit on the first
+      // leaves every LRU bit at way 1.
+      mbist_enter();
+      mbist_leave();
+      fetch_lines(first);
+      fetch_lines(second);
+      fetch_lines(first);
+      mbist_enter();
+      foreach (first[i]) begin
+        u_mbist.read(macro_number(bank_of(first[i]), MACRO_TAG), set_of(first[i]), saved[i]);
+        if (saved[i][47:0] != {tag_entry(tag_of(second[i]), 1'b1, 1'b0), tag_entry(tag_of(first[i]), 1'b1, 1'b0)})
+          model.report($sformatf("mbist: set %0d of bank %0d holds %h, expected line %h in way 0 and %h in way 1",
+                                 set_of(first[i]), bank_of(first[i]), saved[i][47:0], first[i], second[i]));
+      end
+      mbist_leave();
+      set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+      mbist_enter();
+      foreach (first[i]) u_mbist.write(macro_number(bank_of(first[i]), MACRO_TAG), set_of(first[i]), saved[i], '1);
+      mbist_leave();
+      foreach (first[i]) begin
+        model.requested[first[i]] = 1'b1;
+        model.requested[second[i]] = 1'b1;
+      end
+      fetch_lines(third);
+      mbist_enter();
+      foreach (first[i]) begin
+        logic [63:0] word;
+        u_mbist.read(macro_number(bank_of(first[i]), MACRO_TAG), set_of(first[i]), word);
+        if (word[47:0] != {tag_entry(tag_of(second[i]), 1'b1, 1'b0), tag_entry(tag_of(third[i]), 1'b1, 1'b0)})
+          model.report($sformatf("mbist: set %0d of bank %0d holds %h after a new line, expected line %h in way 0 and %h in way 1",
+                                 set_of(first[i]), bank_of(first[i]), word[47:0], third[i], second[i]));
+      end
+      mbist_leave();
+      set_control(CONTROL_DEFAULT);
+    end
+
     step("retain: lines stay valid and clean, with their data and check bits");
     set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
     for (int i = 0; i < 8; i++) begin
@@ -2988,16 +3193,44 @@ module dcu_tb;
     check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count after clear");
     check_register(REG_FIRST_HIGH, 16'h0000, "first uncorrectable address after clear");
 
-    step("a clear command acts once: loads of a poisoned dirty word right after it are all counted");
-    for (int round = 0; round < 3; round++) begin
+    step("a clear command in each ring cycle of a settings transfer acts once: loads right after it are all counted");
+    for (int round = 0; round < 2 * SETTINGS_RING_CYCLES; round++) begin
       int hits;
-      u_ring.write_register(REG_COMMAND, COMMAND_CLEAR);
+      u_ring.write_at_phase(REG_COMMAND, COMMAND_CLEAR, round % SETTINGS_RING_CYCLES);
       settle_settings();
-      poisoned_hits(lines[3], 1, 6 + round, hits);
+      poisoned_hits(lines[3], 1, 6 + round % 3, hits);
       settle_logs();
       check_register(REG_UNCORRECTABLE, 16'(hits), "uncorrectable count of the loads after a clear");
       check_register(REG_FIRST_LOW, lines[3][15:0], "first uncorrectable address after a clear");
       check_register(REG_FIRST_HIGH, {1'b1, 3'b000, lines[3][27:16]}, "first uncorrectable address after a clear");
+    end
+
+    step("a store lookup as the first uncorrectable event logs its own line, with stores to other lines behind it");
+    for (int round = 0; round < 4; round++) begin
+      line_t faulty;
+      line_t behind [3];
+      faulty = fresh_line(round[0]);
+      line_hit(round % 2, faulty);
+      foreach (behind[i]) begin
+        behind[i] = fresh_line(i % 2 == 0 ? ~round[0] : round[0]);
+        line_hit(int'(bank_of(behind[i])), behind[i]);
+      end
+      mbist_enter();
+      flip_data(faulty, round / 2, 64'h0000_0040_0000_0200);
+      mbist_leave();
+      send_command(COMMAND_CLEAR);
+      fork
+        u_store.store(faulty, round / 2 ? 16'h7F00 : 16'h00FE, random_line());
+        begin
+          cycles(round);
+          foreach (behind[i]) u_store.post(behind[i], 16'($urandom) | 16'h0001, random_line());
+        end
+      join
+      drain(2000);
+      settle_logs();
+      check_register(REG_UNCORRECTABLE, 16'h0001, "uncorrectable count after a store over an uncorrectable word");
+      check_register(REG_FIRST_LOW, faulty[15:0], "first uncorrectable address of a store lookup");
+      check_register(REG_FIRST_HIGH, {1'b1, 3'b000, faulty[27:16]}, "first uncorrectable address of a store lookup");
     end
 
     step("poisoned fill beats, then stores of random data over part of the poisoned word");
@@ -3045,6 +3278,39 @@ module dcu_tb;
       set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
       expect_flags(1, target, 0, 1'b1, 1'b0, "ECC check on again");
       line_hit(1, target);
+    end
+
+    step("poisoned dirty lines written back by a memory-test walk with the ECC check off leave as read, unflagged");
+    begin
+      line_t       dirty [2];
+      logic [15:0] count_before;
+      for (int bank = 0; bank < 2; bank++) begin
+        dirty[bank] = fresh_line(bank[0]);
+        traffic.poison_lines[dirty[bank]] = bank ? 2'b10 : 2'b01;
+        load_miss(bank, dirty[bank], "poisoned fill before an ECC-off walk");
+        traffic.poison_lines.delete(dirty[bank]);
+      end
+      settle_logs();
+      u_ring.read_register(REG_UNCORRECTABLE, count_before);
+      set_control((CONTROL_DEFAULT & ~CONTROL_ECC) | CONTROL_RETAIN);
+      mbist_enter();
+      mbist_leave();
+      for (int bank = 0; bank < 2; bank++) begin
+        if (model.backing_seq_of(dirty[bank]) == 0 && !model.backing_data.exists(dirty[bank]))
+          model.report($sformatf("ecc: walk with the ECC check off did not write back dirty line %h", dirty[bank]));
+        else if (model.backing_poison_of(dirty[bank]) != 2'b00)
+          model.report($sformatf("ecc: walk with the ECC check off wrote back line %h with evict_poison %b",
+                                 dirty[bank], model.backing_poison_of(dirty[bank])));
+      end
+      settle_logs();
+      check_register(REG_UNCORRECTABLE, count_before, "uncorrectable count after an ECC-off walk");
+      expect_flags(0, dirty[0], 0, 1'b0, 1'b0, "poisoned word after an ECC-off walk, check off");
+      set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+      expect_flags(1, dirty[1], 1, 1'b1, 1'b0, "poisoned word in a clean line after an ECC-off walk");
+      for (int bank = 0; bank < 2; bank++) begin
+        line_hit(bank, dirty[bank]);
+        expect_flags(bank, dirty[bank], bank, 1'b0, 1'b0, "word refetched after an ECC-off walk");
+      end
     end
     set_control(CONTROL_DEFAULT);
 
@@ -3258,6 +3524,46 @@ module dcu_tb;
       load(0, {fresh, 4'h0}, 4'hF, result);
       expect_status("parity: both ways marked", result, STATUS_MISS);
       line_hit(0, fresh);
+    end
+
+    step("a marked way in each bank: new lines of the set all take the other way");
+    begin
+      line_t        first [4];
+      line_t        second [4];
+      logic [23:0]  marked_entry;
+      marked_entry = tag_entry(19'h0, 1'b0, 1'b1);
+
+      // Case 2 * way + bank marks that way in set 201 + way of that bank, and leaves the other way invalid.
+      mbist_enter();
+      for (int index = 0; index < 4; index++)
+        u_mbist.write(macro_number(index[0], MACRO_TAG), 8'(201 + index / 2), 64'(marked_entry) << (24 * (index / 2)),
+                      64'hFFFF_FFFF_FFFF);
+      model.forget_residents();
+      mbist_leave();
+
+      // The first line takes the invalid way. The LRU bit then names the marked way, which must be passed over,
+      // so the second line replaces the first.
+      for (int index = 0; index < 4; index++) begin
+        first[index] = fresh_in_set(make_line(19'h0, 8'(201 + index / 2), index[0]));
+        second[index] = fresh_in_set(first[index]);
+        line_hit(index % 2, first[index]);
+        line_hit(index % 2, second[index]);
+      end
+      for (int index = 0; index < 4; index++)
+        expect_load(index % 2, first[index], STATUS_MISS,
+                    $sformatf("parity: first line beside marked way %0d of bank %0d", index / 2, index % 2));
+      mbist_enter();
+      for (int index = 0; index < 4; index++) begin
+        logic [63:0] word;
+        int          marked;
+        marked = index / 2;
+        u_mbist.read(macro_number(index[0], MACRO_TAG), 8'(201 + marked), word);
+        if (word[24*marked +: 24] != marked_entry || !word[24*(1-marked) + 19]
+            || word[24*(1-marked) +: 19] != tag_of(first[index]))
+          model.report($sformatf("parity: set %0d of bank %0d holds %h, expected way %0d marked and line %h in the other",
+                                 201 + marked, index % 2, word[47:0], marked, first[index]));
+      end
+      mbist_leave();
     end
 
     step("the release command turns marked entries into invalid ones");
