@@ -194,8 +194,8 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
 * Every allocated buffer sends exactly one fill request, also when stores have written all of its bytes
   first. The fill write does not wait for the request transfer, so a buffer that stores have filled can
   be written before its request leaves. It then takes its beats afterwards and drops them.
-* When a buffer is full, the fill path takes it and reads the victim set in cycle *n*. The set of the
-  buffer's line is registered as it is taken. In the next cycle the 16 LRU bits that share that bank
+* When a buffer is full, the fill path takes it in cycle *n-1* and reads the victim set in cycle *n*.
+  The set of the buffer's line is registered as it is taken. In the next cycle the 16 LRU bits that share that bank
   and low index are registered, and one of them is taken in the cycle after. A hit writes the LRU a
   cycle after its SEL, and a fill write or a tag initialization of the same set in the hit's own cycle
   cancels it, so the bit read is the one that stood when the buffer was taken. The fill path holds the
