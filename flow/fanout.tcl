@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
     } else {
         dict set channel_rows $channel bottom [expr {[$box yMax] / double($dbu) + $halo}]
     }
+    set macro_height [expr {[$box getDY] / double($dbu)}]
     set inner [expr {($bank == 0 ? [$box xMax] : [$box xMin]) / double($dbu)}]
     set outer [expr {($bank == 0 ? [$box xMin] : [$box xMax]) / double($dbu)}]
     if {![dict exists $mouth_x $bank] || ($bank == 0 && $inner > [dict get $mouth_x $bank]) || ($bank == 1 && $inner < [dict get $mouth_x $bank])} {
@@ -153,13 +154,13 @@ proc row_orient {x y} {
 }
 
 # Inserts a buffer that drives the given loads of a net from the free site nearest to target,
-# on the rows between y_low and y_high, and fixes it there.
-proc fixed_buffer {net_name iterms target y_low y_high name} {
+# on the rows between y_low and y_high and between x_low and x_high, and fixes it there.
+proc fixed_buffer {net_name iterms target y_low y_high name {x_low -1e9} {x_high 1e9}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cell [driver_cell $target $iterms]
     set width [expr {[[[ord::get_db] findMaster $cell] getWidth] / double($dbu)}]
-    set location [free_site {*}$target $width $y_low $y_high]
+    set location [free_site {*}$target $width $y_low $y_high $x_low $x_high]
     set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     set buffer [insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
         -location $location -buffer_name $name -net_name ${name}_net]
@@ -192,6 +193,32 @@ proc mouth_location {channel mouth} {
     return [list $x $y]
 }
 
+# SPINE MOUTHS OF THE ODD BANK
+# The odd bank's channels have rows at the spine mouth only, since its east column holds none.
+# The memory-test buffers that the even bank keeps in its west column stood in the odd bank's
+# mouth bands instead, 93 in channel T's band of about 90 sites for a buf_8, so that most of its
+# channel exits stood beside the tag and ECC rows and drew their inputs north-south along the
+# spine strip. Its memory-test channel buffers therefore stand just inside their channel, past
+# the mouth strip, and its roots in the spine past the partial blockage beside the tag row.
+set mouth_strip 0.0
+set spine_strip_x0 {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set density [$blockage getMaxDensity]
+    if {$density <= 0 || $density >= 100} continue
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    if {abs($x0 - [dict get $mouth_x 1]) < 0.01} {
+        set mouth_strip [expr {max($mouth_strip, $x1 - $x0)}]
+    }
+    if {$x1 < [dict get $mouth_x 1] && $x0 > [dict get $mouth_x 0] && ($spine_strip_x0 eq {} || $x0 > $spine_strip_x0)} {
+        set spine_strip_x0 $x0
+    }
+}
+if {$spine_strip_x0 eq {} || $mouth_strip == 0} {
+    utl::error FLW 33 "no partial blockage at the odd bank's spine mouth or along its spine edge"
+}
+
 set fanout_buffers {}
 set bank_mouths [dict create]
 foreach entry $fanout_nets {
@@ -199,9 +226,16 @@ foreach entry $fanout_nets {
     set net_name [$net getName]
     dict for {key iterms} $groups {
         lassign $key bank channel
-        set mouth [expr {$bank == 0 && [llength $banks] > 1 ? "west" : $bank}]
-        set inst [fixed_buffer $net_name $iterms [mouth_location $channel $mouth] \
-            [dict get $channel_rows $channel bottom] [dict get $channel_rows $channel top] macro_fanout_${bank}_$channel]
+        set bottom [dict get $channel_rows $channel bottom]
+        set top [dict get $channel_rows $channel top]
+        if {$bank == 1 && [llength $banks] > 1} {
+            set inside [expr {[dict get $mouth_x 1] + $mouth_strip}]
+            set inst [fixed_buffer $net_name $iterms [list $inside [expr {($bottom + $top) / 2}]] $bottom $top \
+                macro_fanout_${bank}_$channel $inside]
+        } else {
+            set mouth [expr {$bank == 0 && [llength $banks] > 1 ? "west" : $bank}]
+            set inst [fixed_buffer $net_name $iterms [mouth_location $channel $mouth] $bottom $top macro_fanout_${bank}_$channel]
+        }
         lappend fanout_buffers $inst
         if {[llength $banks] > 1} {
             dict lappend bank_mouths [list $net_name $bank] [$inst findITerm A]
@@ -211,16 +245,23 @@ foreach entry $fanout_nets {
 
 # MEMORY-TEST TREE
 # The memory-test bus comes from the west input registers to both banks. Each bank gets a root
-# buffer at the mouth of its channel T, which is midway up the stack, and the root drives that
-# bank's channel buffers down the west column or the spine. Once the mouth is full, roots stand
-# in the rows beside the tag and ECC macros.
+# buffer midway up the stack, which drives that bank's channel buffers. The even bank's roots
+# stand at the west mouth of its channel T, and once it is full in the rows beside the tag and
+# ECC macros. The odd bank's stand in the spine beside its tag row, west of the partial blockage.
 set bank_roots 0
 set stack_low [dict get $channel_rows B bottom]
 set stack_high [dict get $channel_rows A top]
+set tag_row_low [expr {[dict get $channel_rows T top] + $halo}]
+set tag_row_high [expr {$tag_row_low + $macro_height}]
 dict for {key iterms} $bank_mouths {
     lassign $key net_name bank
     if {[llength $iterms] < 2} continue
-    fixed_buffer $net_name $iterms [mouth_location T [expr {$bank == 0 ? "west" : 1}]] $stack_low $stack_high memory_test_root_$bank
+    if {$bank == 0} {
+        fixed_buffer $net_name $iterms [mouth_location T west] $stack_low $stack_high memory_test_root_$bank
+    } else {
+        fixed_buffer $net_name $iterms [list [expr {$spine_strip_x0 - 10}] [expr {($tag_row_low + $tag_row_high) / 2}]] \
+            $tag_row_low $tag_row_high memory_test_root_$bank -1e9 $spine_strip_x0
+    }
     incr bank_roots
 }
 
@@ -370,7 +411,10 @@ proc crosses_macro_row {zones} {
 }
 
 # The signal nets that cross a macro row. Port nets end at the die's edge, and clock nets are
-# the tree's, so both are left out.
+# the tree's, so both are left out. A clock gate's output does not read as a clock pin before
+# the tree, and an exit on it once took all 174 registers of a gate, which the tree then reached
+# through that one buffer 0.7 ns late. A memory-test root of the odd bank drives channel buffers
+# just inside the mouths, which its estimate reaches through the mouth already.
 proc crossing_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -378,6 +422,8 @@ proc crossing_nets {} {
         set zones [net_zones $net]
         if {![crosses_macro_row $zones] || ![dict exists $zones driver]} continue
         set driver [lindex [dict get $zones driver] 1]
+        if {[string match "memory_test_root_*" [[$driver getInst] getName]]
+            || [string match "sg13g2_*lgcp*" [[[$driver getInst] getMaster] getName]]} continue
         if {[get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] is_clock]} continue
         lappend nets $net
     }
@@ -430,11 +476,14 @@ proc exit_buffer {net iterms zone source_x} {
     set cell [driver_cell [list $x [expr {($low + $high) / 2}]] $iterms]
 
     # Repair sizes a fixed exit up where it stands, so its site is kept wide enough for a buf_8.
+    # Exits keep to the band of their channel's height and fill it outward from the mouth. An
+    # exit beside a macro row drew its input along the bank's edge, on the north-south tracks
+    # that the channel's other nets need to leave the mouth.
     set width [expr {[[[ord::get_db] findMaster sg13g2_buf_8] getWidth] / double($dbu)}]
     if {$x < [lindex [dict get $bank_spans $bank] 0]} {
-        set location [free_site [expr {$x - $width}] [expr {($low + $high) / 2}] $width [expr {$low - 80}] [expr {$high + 80}] -1e9 $x]
+        set location [free_site [expr {$x - $width}] [expr {($low + $high) / 2}] $width $low $high -1e9 $x]
     } else {
-        set location [free_site $x [expr {($low + $high) / 2}] $width [expr {$low - 80}] [expr {$high + 80}] $x 1e9]
+        set location [free_site $x [expr {($low + $high) / 2}] $width $low $high $x 1e9]
     }
     set pins {}
     foreach iterm $iterms {

@@ -41,6 +41,169 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# CELLS OVER THE MACROS
+# Global placement stops at an overflow near 0.2 (GPL-0999) and leaves some 3,300 cells over the
+# macro rows, where no row lies. Legalizing then scattered each bank cone between the spine and
+# the channels, up to 157 um, and cost the bank's SEL paths 4 ns. Each such cell is moved first
+# to a spot beside the row, so that the repair judges a placement that legalizing keeps, and the
+# channel exits are drawn from there. A bank's own cells go to one of its channels, and every
+# other cell also to the band north or south of the stack, or the spine or west column beside
+# the row. Each goes where its nets are shortest. Sent to the nearest channel, the lookup units'
+# way select of int_released alternated between the north band and channel A of the odd bank,
+# across the way-0 low row, four times on one path. The cells are placed a second time from
+# their first spots, so that a chain that stood over a row follows its own first cells.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+set bank_spans [dict create]
+set stack_low inf
+set stack_high -inf
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes $box
+    set bank [macro_bank $inst]
+    set low [expr {[$box xMin] / double($dbu)}]
+    set high [expr {[$box xMax] / double($dbu)}]
+    if {[dict exists $bank_spans $bank]} {
+        lassign [dict get $bank_spans $bank] span_low span_high
+        set low [expr {min($low, $span_low)}]
+        set high [expr {max($high, $span_high)}]
+    }
+    dict set bank_spans $bank [list $low $high]
+    set stack_low [expr {min($stack_low, [$box yMin] / double($dbu))}]
+    set stack_high [expr {max($stack_high, [$box yMax] / double($dbu))}]
+}
+
+proc over_macro {inst} {
+    upvar #0 macro_boxes macro_boxes halo halo dbu dbu
+    set clearance [expr {round($halo * $dbu)}]
+    set box [$inst getBBox]
+    foreach macro $macro_boxes {
+        if {[$box xMax] > [$macro xMin] - $clearance && [$box xMin] < [$macro xMax] + $clearance
+            && [$box yMax] > [$macro yMin] - $clearance && [$box yMin] < [$macro yMax] + $clearance} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Spots for a cell of the given size that stands at x y (um, lower left) over a row of the bank,
+# each as {kind x y}.
+proc macro_exits {bank x y width height bank_cell} {
+    upvar #0 bank_spans bank_spans channel_rows channel_rows halo halo stack_low stack_low stack_high stack_high
+    lassign [dict get $bank_spans $bank] span_low span_high
+    set across [expr {min(max($x, $span_low), $span_high - $width)}]
+    set spots {}
+    dict for {channel rows} $channel_rows {
+        lappend spots [list channel $across [expr {min(max($y, [dict get $rows bottom]), [dict get $rows top] - $height)}]]
+    }
+    if {$bank_cell} {
+        return $spots
+    }
+    lappend spots [list band $across [expr {$stack_high + $halo}]] [list band $across [expr {$stack_low - $halo - $height}]]
+    if {$bank == 0} {
+        lappend spots [list side [expr {$span_high + $halo}] $y] [list side [expr {$span_low - $halo - $width}] $y]
+    } else {
+        lappend spots [list side [expr {$span_low - $halo - $width}] $y]
+    }
+    return $spots
+}
+
+# Half-perimeter of the cell's nets with the cell's centre at x y (um). A net of more than 32
+# pins, such as a clock gate's output or the scan enable, barely moves with one cell, so its box
+# is taken once.
+proc net_length {inst x y} {
+    upvar #0 dbu dbu large_boxes large_boxes
+    set length 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getITermCount] > 32} {
+            if {![dict exists $large_boxes $net]} {
+                set xs {}
+                set ys {}
+                foreach other [$net getITerms] {
+                    lassign [$other getAvgXY] found other_x other_y
+                    if {$found} {
+                        lappend xs [expr {$other_x / $dbu}]
+                        lappend ys [expr {$other_y / $dbu}]
+                    }
+                }
+                dict set large_boxes $net [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+            }
+            lassign [dict get $large_boxes $net] x0 y0 x1 y1
+            set length [expr {$length + max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
+            continue
+        }
+        set x0 $x
+        set x1 $x
+        set y0 $y
+        set y1 $y
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found other_x other_y
+            if {!$found} continue
+            set other_x [expr {$other_x / $dbu}]
+            set other_y [expr {$other_y / $dbu}]
+            set x0 [expr {min($x0, $other_x)}]
+            set x1 [expr {max($x1, $other_x)}]
+            set y0 [expr {min($y0, $other_y)}]
+            set y1 [expr {max($y1, $other_y)}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set other_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set other_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set x0 [expr {min($x0, $other_x)}]
+            set x1 [expr {max($x1, $other_x)}]
+            set y0 [expr {min($y0, $other_y)}]
+            set y1 [expr {max($y1, $other_y)}]
+        }
+        set length [expr {$length + $x1 - $x0 + $y1 - $y0}]
+    }
+    return $length
+}
+
+proc pull_off_macros {} {
+    upvar #0 bank_spans bank_spans dbu dbu large_boxes large_boxes
+    set large_boxes [dict create]
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![over_macro $inst]} continue
+        set box [$inst getBBox]
+        set x [expr {[$box xMin] / $dbu}]
+        set y [expr {[$box yMin] / $dbu}]
+        set width [expr {[$box getDX] / $dbu}]
+        set height [expr {[$box getDY] / $dbu}]
+        set bank [expr {$x + $width / 2 < ([lindex [dict get $bank_spans 0] 1] + [lindex [dict get $bank_spans 1] 0]) / 2 ? 0 : 1}]
+        set bank_cell [string match "u_bank${bank}.*" [$inst getName]]
+        lappend cells [list $inst [macro_exits $bank $x $y $width $height $bank_cell] $width $height]
+    }
+    set moved [dict create channel 0 band 0 side 0]
+    foreach round {1 2} {
+        foreach cell $cells {
+            lassign $cell inst spots width height
+            set best {}
+            foreach spot $spots {
+                lassign $spot kind x y
+                set cost [net_length $inst [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
+                if {$best eq {} || $cost < [lindex $best 0]} {
+                    set best [list $cost $kind $x $y]
+                }
+            }
+            lassign $best cost kind x y
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            if {$round == 2} {
+                dict incr moved $kind
+            }
+        }
+    }
+    return [format "%d cells moved, %d into a channel, %d to the north or south band, %d beside the stack" \
+        [llength $cells] [dict get $moved channel] [dict get $moved band] [dict get $moved side]]
+}
+puts "over macros: [pull_off_macros]"
+
 # CHANNEL EXITS
 # Each net that crosses a macro row is split at the channel mouths, so that its estimate runs
 # out of the channel and back in as the route must.
@@ -195,63 +358,8 @@ foreach root $tree_roots {
 puts "fanout trees: [llength $chain_buffers] chain buffers removed, $tree_buffers buffers in [llength $tree_roots] trees"
 
 # CELLS OVER THE MACROS
-# Global placement stops at an overflow near 0.2 (GPL-0999) and leaves some 3,300 cells over the
-# macro rows, where no row lies. Legalizing then scattered each bank cone between the spine and
-# the channels, up to 157 um, and cost the bank's SEL paths 4 ns. Each such cell is moved first
-# into the nearest channel of the bank that it stands over, so the repair judges a placement
-# that legalizing keeps.
-set dbu [$block getDbUnitsPerMicron]
-set clearance [expr {round($halo * $dbu)}]
-set macro_boxes {}
-set bank_spans [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes $box
-    set bank [macro_bank $inst]
-    set low [expr {[$box xMin] / double($dbu)}]
-    set high [expr {[$box xMax] / double($dbu)}]
-    if {[dict exists $bank_spans $bank]} {
-        lassign [dict get $bank_spans $bank] span_low span_high
-        set low [expr {min($low, $span_low)}]
-        set high [expr {max($high, $span_high)}]
-    }
-    dict set bank_spans $bank [list $low $high]
-}
-set pulled 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set box [$inst getBBox]
-    set covered 0
-    foreach macro $macro_boxes {
-        if {[$box xMax] > [$macro xMin] - $clearance && [$box xMin] < [$macro xMax] + $clearance
-            && [$box yMax] > [$macro yMin] - $clearance && [$box yMin] < [$macro yMax] + $clearance} {
-            set covered 1
-            break
-        }
-    }
-    if {!$covered} continue
-    set x [expr {[$box xMin] / double($dbu)}]
-    set y [expr {[$box yMin] / double($dbu)}]
-    set width [expr {[$box getDX] / double($dbu)}]
-    set height [expr {[$box getDY] / double($dbu)}]
-    set to_y {}
-    dict for {channel rows} $channel_rows {
-        set candidate [expr {min(max($y, [dict get $rows bottom]), [dict get $rows top] - $height)}]
-        if {$to_y eq {} || abs($candidate - $y) < abs($to_y - $y)} {
-            set to_y $candidate
-        }
-    }
-    dict for {bank span} $bank_spans {
-        lassign $span span_low span_high
-        if {$x + $width > $span_low && $x < $span_high} {
-            set x [expr {min(max($x, $span_low), $span_high - $width)}]
-        }
-    }
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($to_y * $dbu)}]
-    incr pulled
-}
-puts "over macros: $pulled cells moved into their bank's nearest channel"
+# A second pass takes the tree buffers that stand over a macro row.
+puts "over macros: [pull_off_macros]"
 
 # The cone audit and CI start from this database, with the trees in place.
 global_connect
