@@ -104,7 +104,7 @@ halos.
 Check of the first global route
 -------------------------------
 
-``scripts/route_detours.tcl`` reads the tree's database in a session of its own and makes the
+``scripts/route_detours.tcl`` reads the tree's database in an openroad run of its own and makes the
 route stage's global route. It counts every net of 20 um or more whose route is over three times
 its half-perimeter, lists the worst 20 by their length beyond the half-perimeter, times the routes
 as the stage does, and then runs a first pass alone for the overflow by region. It fails over 300
@@ -113,7 +113,7 @@ such nets, and on any report it cannot read. On int_released it fails::
     409 of 32158 nets of 20 um or more route over 3 times their half-perimeter (77 over 5 times), 551721 um beyond their half-perimeters
     route_detours: FAIL 409 nets route over 3.0 times their half-perimeter, more than 300
 
-and on bank_mouths it passes with 228. A second global route in the same session read 8.06 m of
+and on bank_mouths it passes with 228. A second global route in the same openroad run read 8.06 m of
 wire where the fresh one read 8.14 m, so the check routes once before its first pass.
 
 Results
@@ -121,8 +121,8 @@ Results
 
 Placement and tree figures are the stages' own at the slow corner on the placement estimate.
 Pins over the slew limits are counted at their worst corner on the estimate, with the limit the
-SDC's 0.9 ns or a set 0.6 ns (the Liberty's where lower), in a session of our own that reads the
-stage's database. At the tree that session lacks the stage's clock wire values. mouths_first was
+SDC's 0.9 ns or a set 0.6 ns (the Liberty's where lower), in an openroad run of our own that reads the
+stage's database. At the tree that run lacks the stage's clock wire values. mouths_first was
 not routed.
 
 =========================================  ===============  ===============  ===============  ===============

@@ -3,8 +3,8 @@ proc fail {message} {
     exit 1
 }
 
-# The check routes the tree stage's database (DESIGN, by default BUILD/cts.odb) in a session of
-# its own, so that the route stage's routes are left as they are.
+# The check routes the tree stage's database (DESIGN, by default BUILD/cts.odb) in an openroad
+# run of its own, so that the route stage's routes are left as they are.
 if {![info exists ::env(BUILD)]} {
     fail "BUILD names no build folder"
 }
@@ -181,7 +181,7 @@ if {$missing > $measured / 100} {
 
 # FIRST PASS
 # The overflow that the first pass leaves is where the later passes detour, so it is counted by
-# region. A global route after another one in the same session differs from a fresh one (8.06 m
+# region. A global route after another one in the same openroad run differs from a fresh one (8.06 m
 # of wire against 8.14 m on int_released), so the first pass comes after the measured route.
 set first_pass $build/route_detours_first_pass.rpt
 file delete -force $first_pass
