@@ -1,4 +1,10 @@
 source flow/settings.tcl
+
+# DETOUR CHECK
+# A session of its own routes the tree database globally and stops the stage when the overflow
+# passes send too many nets round the macro rows.
+puts [exec openroad -exit -no_init -no_splash -threads $threads scripts/route_detours.tcl 2>@1]
+
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
