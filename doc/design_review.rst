@@ -855,6 +855,21 @@ clocks. The margin is derived in the specification, section Timing budgets.
        endpoints, with a least enable slack of 0.640 ns and the same insertion delay.
      - fixed at the tree, not routed
      - int_released, tree_repair, tree_setup2, gate_stay, gate_slack (``runs/tree_repair.rst``)
+   * - D14
+     - The odd bank's channels have rows only at their spine mouths, so the memory-test buffers
+       that the even bank keeps in its west column stood in the odd bank's mouth bands, 93 in
+       channel T's band of about 90 sites. Channel T's exits then stood beside the tag and ECC
+       rows, and the route stage's global route of int_released read -8.543 ns against
+       -0.364 ns at the tree, with 409 nets over three times their half-perimeter.
+     - serious
+     - The odd bank's memory-test channel buffers stand inside their channels and its roots past
+       the spine's partial blockage, exits keep to their channel's height, cells over a macro row
+       are placed by their nets' length before the exits are drawn, and no exit is drawn on a
+       clock gate's output (b0fe0ef). The global route reads -2.378 ns with 228 such nets, and
+       the route stage now stops above 300. The tree stage read -0.776 ns on that placement, for
+       a cause not yet found.
+     - fixed at global route, tree open
+     - bank_mouths, bank_mouths_route (``runs/bank_mouths.rst``), ``scripts/route_detours.tcl``
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline

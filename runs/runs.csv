@@ -135,3 +135,5 @@ tree_repair,723c3d3,"tree stage on int_released's placement with a design repair
 tree_setup2,148a8c4,"tree stage on int_released's placement with the second setup repair every time (3 threads, estimate; 27 failing endpoints; 0 pins over 0.9 ns, 34 over 0.6 ns; 4:24)",-0.355,-3.459,0.029,,,1912141
 gate_stay,148a8c4*,"trial: as tree_setup2 with every clock gate left where the placer put it (3 threads, estimate; least enable slack 0.704 ns; registers' mean arrival 2.511 against 2.358 ns; 380 hold buffers; 63 pins over 0.6 ns); not kept",-0.222,-2.224,0.029,,,1915609
 gate_slack,22c230d,"tree stage on int_released's placement with each clock gate moved toward its registers only as far as its enable's placed slack allows (3 threads, estimate; 27 failing endpoints; least enable slack 0.640 ns; 0 pins over 0.9 ns, 36 over 0.6 ns; 5:44, 4:38 on the commit)",-0.354,-3.271,0.028,,,1911802
+bank_mouths,b0fe0ef,"placement with the odd bank's memory-test channel buffers inside their channels, exits within their channel's height and cells over macro rows placed by net length before the exits, to the tree stage (4 threads, estimate; placed -0.60 ns, TNS -17.8 ns)",-0.776,-40.4,0.029,,,
+bank_mouths_route,b0fe0ef,"global route of bank_mouths on the route stage's settings (unrepaired): 228 nets over three times their half-perimeter against 409, fast hold -0.347 ns; the route stage's repair was not run",-2.378,-286,-0.347,,,
