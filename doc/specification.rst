@@ -68,13 +68,15 @@ cycle    stage   work
                  bank's index and the carry groups of its tag
 *t+1*    ARB     even bank's line, bank routing, fixed priority, macro address and enables, line and
                  byte terms of the older store overlap
-*t+2*    RAM     macro access, both ways read, DOUT captured in flops at the macro pins, line-fill buffer
-                 and pending store write compare, older store overlap combined
-*t+3*    SEL     tag compare and parity, way select in the channels, hit or miss, LRU update decided
-                 (written in the next cycle), selected lines registered near the aligners
-*t+4*    ALN     per load, status and line-fill buffer allocation, substitute the pending store line or a
-                 line-fill buffer line, rotate the 32-byte window, zero the bytes past the size, ECC
-                 syndrome beside it
+*t+2*    RAM     macro access, both ways read, DOUT captured in flops at the macro pins, tag copied
+                 into the bank, line-fill buffer, pending store write and merge stage compare, older
+                 store overlap combined
+*t+3*    SEL     tag compare and parity against the bank's copy of the tag, hit or miss, way chosen,
+                 LRU update decided (written in the next cycle), both ways' lines and syndromes
+                 registered near the aligners with one-hot view selects
+*t+4*    ALN     per load, status and line-fill buffer allocation, the view (pending store line,
+                 line-fill buffer line or the chosen way) as one AND-OR, rotate the 32-byte window,
+                 zero the bytes past the size, ECC class from the registered syndrome beside it
 *t+5*    OUT     data and status on the ports from flops
 *t+6*            replay and error flags
 =======  ======  ===================================================================================
@@ -106,14 +108,26 @@ cycle    stage   work
   and inside the run the store's line holds zeros below the run's top bit and a one at its top. A run
   over all 27 bits may end in either value, which gives the wrap from all ones to zero that the add
   makes. This needs no carry.
-* The ECC check runs at ALN beside the aligner, so data at *t+5* is never corrected. An error in a used
-  word raises replay or error in the next cycle.
+* Each bank copies the lookup's tag into a register of its own at the end of RAM, so the compare
+  starts from flops in channel T beside the tag captures. The bank returns the hit, the chosen way
+  and that way's dirty bit, and it selects no line. Both ways' lines go from the capture flops to the
+  lookup unchanged, and the lookup picks one after its SEL registers. The bank stays a module
+  through mapping, so synthesis does not merge the tag copy with the lookup's line register.
+* The pending store write of a cycle is the merge stage's store of the cycle before. The lookup
+  therefore compares the merge stage's line with its own at RAM and registers the result as the SEL
+  stage's pending store match. A pending store line found at SEL is registered in place of way 0.
+* Each word's check code is formed beside its captures in channel A or B. The lookup XORs it with
+  the stored check bits from channel T in front of its SEL registers, so ALN starts the error class
+  from a syndrome flop. Data at *t+5* is never corrected, and an error in a used word raises replay
+  or error in the next cycle.
+* At the end of SEL the lookup registers one select per source of the view: a store merging into
+  the pending store write in that cycle, each line-fill buffer, and each way of the array. The
+  priority (pending store, then a buffer, then the array) is settled there, so ALN reads the view as
+  one AND-OR. A way's syndrome is passed only when the line comes from the array, and the decoders
+  read the zero syndrome of every other word as no error.
 * Each load registers both banks' lines at the end of ALN, with the bank that its repair and its error
   event name. The line for the repair request and the error log is selected from these registers in
   *t+5*, so the ECC result ends in two flops rather than in the selects of two 28-bit lines.
-* The lookup registers, beside the line, whether the line came from a line-fill buffer or the merge
-  stage, and the ECC class of each word is masked after the decoders. The select tree of the line-fill
-  buffer hits therefore stays off the ECC path.
 
 
 Stores
@@ -126,18 +140,25 @@ Because ECC covers 64-bit words, a store that does not fill whole words is a rea
   without loss. A store to the line at the queue's tail merges into that entry, so back-to-back stores
   to one line cost one lookup. When the tail entry starts its lookup in the same cycle, the store takes
   a new entry instead, because bytes merged into a leaving entry would miss its lookup.
+* The store port's line is compared with copies of the entry lines kept beside the port's pins. A
+  copy loads on the ungated clock whenever its entry takes the port. The entry lines themselves drive
+  the macro address of both banks, so they load from their copies in the cycle after the store. A
+  store is not granted before the cycle after that, and its lookup request reads the copy, so nothing
+  reads an entry line in between. The queue's head pointer has a copy without reset for the 172
+  selects of the head's line, byte enables and data.
 * The store lookup reads the tag and both ways of its bank like a load. The syndromes of the old line
-  are computed in the stage after SEL (ALN) and registered, because SEL with the syndrome does not fit
-  in 6.94 ns. The old words are then corrected in an added merge stage (MRG) before the new bytes go
-  in, since stores have no latency target. New check bits are made there, and the line goes to the one
-  pending store write with its set, way and the tag entry that sets the dirty bit. The pending store
-  write is written in the next cycle.
-* A store lookup is granted only when a line-fill buffer is free and was reserved for it in an earlier
-  cycle, so a store miss never waits inside the pipeline. The reservation costs a cycle before every
-  lookup. The queue registers whether its head holds a store in the next cycle, and the reservation
-  starts from that flop, since the queue sits in the north band and the buffers in the south band. A
-  store miss merges its bytes into the buffer that holds its line, or else into the reserved buffer,
-  and fill beats never overwrite stored bytes.
+  are registered at the end of SEL with the lines, and the error class is decoded at ALN. The old
+  words are then corrected in an added merge stage (MRG) before the new bytes go in, since stores
+  have no latency target. New check bits are made there, and the line goes to the one pending store
+  write with its set, way and the tag entry that sets the dirty bit. The pending store write is
+  written in the next cycle.
+* A store lookup is granted only when a line-fill buffer is free and was reserved for it in an
+  earlier cycle, so a store miss never waits inside the pipeline. The reservation costs a cycle
+  before every lookup. The queue registers whether its head holds a store in the next cycle, as two
+  flops for an entry that stays and for the port's new store, and the reservation starts from them,
+  since the queue sits in the north band and the buffers in the south band. A store miss merges its
+  bytes into the buffer that holds its line, or else into the reserved buffer, and fill beats never
+  overwrite stored bytes.
 * A store lookup that hits the array, or that matches a buffer other than its reserved one, gives the
   reservation back. The pipeline model returns it at SEL. The RTL returns it at MRG, where the store's
   hit and buffer match are registered. A kept reservation would leak, and after two store hits every
@@ -184,6 +205,13 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
   merge will see, and registered. For the store's compare, the compare of every source a buffer can
   take its line from (its own line, the store, either bank) is registered with the allocation, and
   the source is picked after the flops, because the allocation settles too late to pick it before.
+* Each bank grants one access per cycle, so at ALN each bank holds at most one load line, and the
+  grants of load 0 and load 1 are worked out per bank. The lowest free buffer takes the first
+  granted line in allocation order and the next free buffer the second, which is always in the other
+  bank. Both free buffers are found from flops.
+* A buffer that is not valid holds the state that an allocation starts from. Whenever its data gate
+  opens it takes the line and byte valids it would be allocated with. Nothing reads a buffer that is
+  not valid, so the load grant reaches only the valid bits, the request order and the release.
 * ``fill_req`` carries the line address and the buffer number. Fill data returns as two 64-bit beats
   tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit.
   The bit reads 0 once stores have written every byte of the word, whether they came before or after
@@ -206,9 +234,10 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
   With no replaceable way the buffer completes without a fill write, after a tag write of its own when
   an entry needs marking. With both ways locked the buffer is kept without a victim read.
 * The choice of the next operation takes a full buffer last. Each buffer's line is compared with the
-  stores in flight on its own, so a buffer that becomes full selects a finished compare rather than an
-  address to compare. At CHECK the decisions to write, to keep the buffer and to load the victim line
-  are worked out for both banks and picked by a copy of the operation's bank, which is loaded at SEL.
+  stores in flight on its own, so a buffer that becomes full selects a finished compare rather than
+  an address to compare. At CHECK the decisions to write, to keep the buffer and to load the victim
+  line, and the tag write, are worked out for both banks and picked by a copy of the operation's
+  bank, which is loaded at SEL.
 * The check result is registered at *n+3*, where a valid dirty victim goes to the one victim line, and
   the fill write is granted at *n+4* at the earliest. This is two cycles later than the earliest the
   check allows, and keeps the check, the tag entry and the new check bits off the macro input paths.
@@ -278,11 +307,14 @@ design points are these.
 * Words taken from the pending store write or a line-fill buffer are not ECC-checked, since they do not
   come from the array.
 * Error events go to saturating counters in ``clk`` with the line address of the first uncorrectable
-  error. The store lookup's and the eviction's events come late in the cycle, so they are added last to
-  the sum of the loads' events. Only the choice of the store lookup as the first address is registered,
-  not its line, because the pending store write holds that line in the next cycle. A load, a store lookup and an eviction count once each, however many words failed, and the
-  parity count is kept per bank lookup. A repair's eviction does not add to the corrected count again,
-  and the read made by a mark is not counted. Up to three events of each kind are counted per cycle.
+  error. The eviction's events are counted as beat 1 leaves, from the decodes of both words, since
+  the victim line and its syndrome hold until then. The store lookup's and the eviction's events come
+  late in the cycle, so they only select among the loads' sums plus none, one or two. Only the choice
+  of the store lookup as the first address is registered, not its line, because the pending store
+  write holds that line in the next cycle. A load, a store lookup and an eviction count once each,
+  however many words failed, and the parity count is kept per bank lookup. A repair's eviction does
+  not add to the corrected count again, and the read made by a mark is not counted. Up to three
+  events of each kind are counted per cycle.
 
 
 Register ring
@@ -351,12 +383,13 @@ column, while the address and write data reach the macros over the functional ne
   The macro takes all its inputs from the BIST pins while A_BIST_EN is 1, so the functional enables
   have no effect during the test. The data and ECC macros keep A_BIST_BM on the memory-test mask,
   because their functional mask is tied high.
-* Read data is taken from the same DOUT capture flops as functional reads. The memory-test port
-  registers a one-hot capture select of 14 bits in macro order, set only in the cycle in which the
-  captures hold the read word. Each bank ANDs the captures of its seven macros with their select bits
-  (tag and ECC words zero-extended) and ORs them into one 64-bit word, so each channel passes at most
-  one word toward the west edge. The port ORs the two bank words into ``mbist_rdata``. Selects 14 and
-  15 set no bit, so their reads return zero.
+* Read data is taken from the nets that carry the DOUT captures to the lookups: both ways' lines,
+  the tag entries and the check bits. Each lookup registers the seven capture selects of its bank in
+  macro order from the memory-test port's decode of the read a cycle before, so a select is set only
+  in the cycle in which the captures hold the read word. The lookup ANDs the seven words with their
+  selects (tag and ECC words zero-extended) and ORs them into one 64-bit word, and the port ORs the
+  two bank words into ``mbist_rdata``. Selects 14 and 15 set no bit, so their reads return zero. The
+  channels send no word of their own for the test.
 
 A read accepted in cycle *t* moves as follows.
 
@@ -365,13 +398,13 @@ cycle      state
 =========  ===========================================================================
 *t+1*      access in the west input registers, at the BIST pins and on the shared nets
 *t+2*      DOUT valid at the macro pins
-*t+3*      word in the capture flops, capture select set
+*t+3*      word in the capture flops, the lookups' capture selects set
 *t+4*      word in ``mbist_rdata``, held until the next read
 =========  ===========================================================================
 
-For each bank the memory test adds 81 nets of its own (``bist_enable``, ``bist_write``,
-``bist_read``, seven macro selects, seven capture selects and the 64-bit write mask) and returns one
-64-bit word.
+For each bank the memory test adds 74 nets of its own to the channels (``bist_enable``,
+``bist_write``, ``bist_read``, seven macro selects and the 64-bit write mask) and seven capture
+selects to the lookup. It returns one 64-bit word, formed in the north band from the functional nets.
 
 Scan is full and muxed (``sg13g2_sdfrbpq``). Chains are stitched by location, seven on ``clk`` and one
 on ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
@@ -493,10 +526,10 @@ row 6: data way 1 high                      235.78-354.56      118.78     MX
 south band                                  0.00-235.78        235.78
 ==========================================  =================  =========  ===========
 
-In R0 a macro's pins face south and in MX north, so each pair of rows faces its channel. Way 0 and way 1
-pins of the same data bit face each other across channel A or B, and the data way select is a local 2:1
-mux beside the DOUT capture flops. The tag and ECC rows face channel T. The two ECC macros sit side by
-side, so their way select carries a hop of one ECC macro width (237 um), which is budgeted in SEL.
+In R0 a macro's pins face south and in MX north, so each pair of rows faces its channel. Way 0 and
+way 1 pins of the same data bit face each other across channel A or B, where both words' capture
+flops and check codes sit. The tag and ECC rows face channel T, which holds the tag copy, the compare
+and the captures of the check bits.
 
 ==========================  ==================  =========
 column                      x (um)              width
@@ -517,15 +550,15 @@ so they are removed, and a blockage keeps cells off the channel rows that cross 
 wiring between the odd bank's channels and the bands, as the west column does for the even bank.
 
 Halos are 10 um on every macro edge. A channel of 110 um therefore keeps 90 um of rows (23 rows of
-3.78 um) for the capture flops, the way select and the read word of the memory test. The 10 um
-back-to-back gaps hold no cells and carry the grid.
+3.78 um) for the capture flops and check codes, and in channel T for the tag copy and compare. The
+10 um back-to-back gaps hold no cells and carry the grid.
 
 Channel fences
 ~~~~~~~~~~~~~~
 
 A channel reaches the rest of the block only through its mouths, about 470 tracks each on Metal3
-and Metal5 at 100 um. Each bank's own cells (DOUT capture, tag check, way select, memory-test read
-word) are therefore fenced into that bank's three channels during global placement, and no other
+and Metal5 at 100 um. Each bank's own cells (DOUT capture, tag copy and compare, check codes) are
+therefore fenced into that bank's three channels during global placement, and no other
 cell may enter them. Synthesis keeps the bank module whole through mapping, so its cells carry the
 bank's instance prefix. The fences are removed before legalizing, because the detailed placer often
 fails inside them. Macro nets that reach several channels (the memory-test mask and enables, each
@@ -554,10 +587,10 @@ west column or the east column, which have Metal2 and Metal4 at a 0.48 um pitch.
   interface unit ports.
 * The west column holds the memory-test registers and scan ports. The memory-test address and
   write data join the functional nets at the arbiter's outputs, so the west column carries only the
-  write mask, the selects and the two read words to the even bank's channels.
-* The spine carries the selected lines from the channels to the aligners, the write data from the
-  pending store write and the line-fill buffers, and the addresses and enables, about 1,000 nets on
-  1,840 vertical tracks (estimate).
+  write mask and the selects to the even bank's channels.
+* The spine carries both ways' lines and check codes from the channels to the lookups by the
+  aligners, the write data from the pending store write and the line-fill buffers, and the addresses
+  and enables, about 1,000 nets on 1,840 vertical tracks (estimate).
 
 We count the standard cells of each region on the placed database of run route_sized (commit
 b0104e3), before the clock tree. The bands span the width of the core, and the west column and the
@@ -648,10 +681,12 @@ REQ, fill port to flop     7.142 - 2.5 - 0.2 = 4.44                          sou
 ARB to macro pins          6.94 - 0.8 (early clock) - 0.6 (macro setup)      about 4.0
                            = 5.5
 RAM, DOUT to capture flop  6.94 + 0.8 - 5.7 (derated) = 2.0                  flops within 150 um of the pins
-SEL                        6.94                                             compare 1.0, select fan-out 1.2, up to
-                                                                            1.85 mm to the north band, about 4.5
+SEL                        6.94                                             compare 1.0 in channel T, hit, way and
+                                                                            dirty bit north, lines and codes from
+                                                                            the captures up to 1.85 mm to the
+                                                                            north band, about 3.5
 ALN                        6.94                                             about 3.0
-ALN, store                 6.94                                             syndrome of the old line, registered
+ALN, store                 6.94                                             syndrome of the old line picked, decoded
 MRG                        6.94                                             correct, merge, new check bits, about 3.5
 OUT, flop to load port     7.142 - 3.6 - 0.2 = 3.34                          flop at the north edge
 eviction, flop to port     7.142 - 2.5 - 0.2 = 4.44                          flop at the south edge
@@ -847,6 +882,25 @@ flops with the same input and clock, which would undo the split of the fan-out. 
 37,949 cells and 568,918 um² of cells (``make synth``), against 37,131 and 557,647 um² before. The RTL
 of commit 8fcf44e is the frozen RTL from then on, and the ECO revision must stay equivalent to it.
 
+A fifth change follows the cone audit of run int_released and is made in two parts, each at the stage
+boundaries that the sections above describe. The first part (5f56b32 to 4fd5dc6) takes on the bank's
+SEL path, which crossed the macro rows seven times between the three channels
+(``u_lookup1.bank_line_ecc`` -2.846 ns, ``bank_line_data`` -2.529 ns), the ECC flags at ALN (0.28
+ns), the load data behind the line-fill buffer selects (0.81 ns) and ``mbist_rdata`` (-0.309 ns).
+Each bank compares against its own copy of the tag and forms each word's check code, the way is
+chosen after the SEL registers, the pending store match of SEL is registered at RAM, the view is
+selected by one-hot flops, and the memory-test read word is formed in the north band from the
+functional nets. The second part (3d2757c to 3b405cb) takes on the store queue, eviction and fill
+cones that the same audit listed: the store port's line compare, the eviction port's ready and the
+error events behind it, the load allocation of the line-fill buffers, the merge selects at MRG, the
+check's tag write and the LRU's fill way. Every port behaves as before, cycle by cycle, and the
+second part left the port outputs of all twelve bench runs unchanged. Five of the new registers copy
+others and are kept apart from them by module, clock, reset or enable: the bank's copy of the tag (in
+the bank module), the store queue's compare lines (ungated clock) and head copy (no reset), the MRG
+byte enables (their own clock gate) and the LRU's fill way (loaded only at CHECK). FIGURES_FIFTH The
+flat netlist has N cells and A um² of cells (``make synth``). The RTL of commit FROZEN_COMMIT is the
+frozen RTL from then on, and the ECO revision must stay equivalent to it.
+
 
 Verification
 ------------
@@ -864,10 +918,31 @@ missed: a store accepted from four cycles before to four after a load of its lin
 crossing load whose next line carries into the index and the tag (crossing), a fill beat with a
 store to its line from eight cycles before to one after it (store_load), a reset in each stage of a
 store and a load (reset_clk), and loads on either port that hit a line-fill buffer holding poisoned
-or missing beats (ecc_errors). Two Murphi models, run by ``make model``, check
-the bus interface unit messages with the line-fill buffers, the victim line and the resets, and the
-pipeline with its arbitration, store queue, pending store write, bypass and fill path. The note
-*Cuyuni-DCU protocol models* describes them, their sizes and what they leave out.
+or missing beats (ecc_errors).
+
+Further directed phases each hold one rule that random traffic seldom reaches.
+
+* The ecc_errors run writes a clear command in each of the six ``ring_clk`` cycles of a settings
+  transfer, twice, and the command must act once. It also sends a store lookup over an uncorrectable
+  word as the first event after a clear, with stores to other lines behind it at four spacings, and
+  the log must name the store's line.
+* In the ecc_errors run a memory-test walk under the ECC check off must write poisoned dirty lines
+  back as read, with ``evict_poison`` 0 and no count. Those lines are then loaded with the check off,
+  with it on again, and after a refetch.
+* The miss_backpressure run hits the LRU way of a set with its SEL from three cycles before the
+  victim read to two after it, in each bank, and the victim must follow the LRU bit as section Fill
+  path gives it.
+* The parity_errors run marks way 0 in set 201 and way 1 in set 202 of each bank. Two new lines in
+  each set must both take the other way and leave the marked entry in place.
+* The mbist run sets the LRU bit of every set of both banks to way 1, initializes the tags and writes
+  the old tag words back under retain. A new line must then replace way 0 in every set.
+* The reset_ring run releases ``ring_rst_n`` with ``test_mode`` 1 and reads at the first edges after
+  the release, which the bypassed synchronizer must answer.
+
+Two Murphi models, run by ``make model``, check the bus interface unit messages with the line-fill
+buffers, the victim line and the resets, and the pipeline with its arbitration, store queue, pending
+store write, bypass and fill path. The note *Cuyuni-DCU protocol models* describes them, their sizes
+and what they leave out.
 
 One mutant survives the mutation run of the fourth change: bit 4 of the set constant inverted in the
 LRU's initialization decode. Every set is still cleared once during the walk, in another cycle, and
