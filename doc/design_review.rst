@@ -870,11 +870,57 @@ clocks. The margin is derived in the specification, section Timing budgets.
        a cause not yet found.
      - fixed at global route, tree open
      - bank_mouths, bank_mouths_route (``runs/bank_mouths.rst``), ``scripts/route_detours.tcl``
+   * - D15
+     - The bank's SEL cone ran from the lookup's line register, which was placed in the south band,
+       to the tag compare in channel T and through the way select of 144 bits in all three channels
+       back to the north band, crossing the macro rows seven times (``u_lookup1.bank_line_ecc``
+       -2.846 ns, ``bank_line_data`` -2.529 ns, 24 to 28 cells, cone audit of int_released). The
+       ECC flags at ALN (0.28 ns), the load data behind the line-fill buffer selects (0.81 ns) and
+       ``mbist_rdata`` (-0.309 ns) were on the list as well.
+     - serious
+     - The bank compares against its own copy of the tag and sends both ways' lines and check
+       codes north, and the lookup picks the way after its SEL registers with one-hot view
+       selects. The pending store match of SEL is registered at RAM, and the memory-test word is
+       formed in the north band (5f56b32, 8197603, 4fd5dc6). The SEL cones left the list. The
+       load data (0.64 ns, now from the buffer status), the ECC flags (0.90 to 1.35 ns, now from
+       ``cfg_ecc_enable``), ``mbist_rdata`` (1.30 to 1.36 ns) and ``u_lookup1.aln_dirty_entry``
+       (1.43 ns) are still under the margin.
+     - open
+     - all bench runs with assertions ``psw_match_ahead`` and ``view_select_onehot``, cone audit
+       of run rtl5a
+   * - D16
+     - The store port's line ran to the entry lines by the arbiter, so ``st_ready`` (-0.867 ns)
+       and the queue's join flag (-0.675 ns) took the port's address over that route (cone audit
+       of int_released).
+     - serious
+     - The port compares with copies of the entry lines kept by the store pins, and the entry
+       lines load from the copies a cycle later (3d2757c).
+     - fixed in the RTL
+     - cone audit of run rtl5b, store_load bench run, port outputs of all twelve bench runs
+   * - D17
+     - ``evict_ready`` reached the arbiter's registered grants and the error counts through 16 to
+       20 cells (0.127 to 0.637 ns, cone audit of int_released).
+     - serious
+     - The ready is the last term of every decision that waits for it, and the eviction's events
+       are decoded from the held syndrome as beat 1 leaves (01e826d). The grants left the list.
+       ``event_corrected`` is still under the margin.
+     - partly fixed in the RTL
+     - cone audit of run rtl5b, ecc_errors bench run
+   * - D18
+     - The load allocation from ``first_bank`` and ``aln_lfb_hit`` fanned out to the state of
+       every line-fill buffer (0.644 to 1.41 ns, cone audit of int_released).
+     - serious
+     - Loads are granted per bank, the free buffers are found from flops, and a buffer that is
+       not valid holds the state that an allocation starts from (fb19e58). The release cones from
+       ``aln_lfb_hit`` are still on the list.
+     - partly fixed in the RTL
+     - cone audit of run rtl5b, crossing, store_load and miss_backpressure bench runs
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline
-changes made while building were reviewed again. Each working of cases that showed a fault is a
-row below.
+changes made while building were reviewed again. The planned changes of D15 to D18 were reviewed
+in the same way (R8 to R10 and R12 to R15), and R11 comes from a trial placement of the reviewed
+RTL. Each working of cases that showed a fault is a row below.
 
 .. list-table::
    :header-rows: 1
@@ -929,3 +975,60 @@ row below.
      - low
      - The text states the rule as the RTL makes it.
      - text
+   * - R8
+     - The planned syndrome per way, finished in the bank, would bring the codes of channels A
+       and B to channel T before they go north: about 5.7 ns at SEL, slack about 0.8 ns, and 32
+       more nets per bank through channel T's mouth.
+     - medium
+     - The bank sends each word's code from its own channel and the raw check bits from channel
+       T, and the lookup XORs them in front of its SEL registers (8197603).
+     - cone audit of run rtl5a, ecc_errors bench run
+   * - R9
+     - A capture select registered in the bank still fanned out along the 784 um channel, and the
+       word still passed from channel B to T, which left ``mbist_rdata`` at about 5.6 ns, slack
+       about 1.0 ns.
+     - medium
+     - The read word is formed in the lookup from the functional nets, with the selects
+       registered there. The banks' own test words go, 176 nets per bank (4fd5dc6).
+     - cone audit of run rtl5a (1.30 to 1.36 ns, still under the margin), mbist bench run
+   * - R10
+     - Two planned view selects had the input and reset of other flops (the merge match of
+       ``aln_psw``, and way 1's check select of its view select), so synthesis would merge them.
+     - low
+     - The existing flops are used by name.
+     - text of 8197603
+   * - R11
+     - The placed view of the reviewed RTL was pulled into the south band, because the fill
+       path's victim line reads the same view, and ``ld*_rsp_data`` stayed at 0.81 ns (trial
+       placement of the reviewed RTL).
+     - medium
+     - Open. A view of its own for the fill path was built, but global placement of that netlist
+       stopped on GPL-0305 in the channel fences' regions.
+     - none
+   * - R12
+     - A crossing load whose first line hits and whose second line misses must give the lowest
+       free buffer the missed line's bank. The plan took the bank of the load's first line, so
+       the buffer would have fetched the line that hit and never the one that missed.
+     - high
+     - The first granted line's bank is that of the load's first requesting line, and assertion
+       ``load_line_requested`` holds it.
+     - crossing bench run (68 such grants), port outputs unchanged
+   * - R13
+     - With only the compare moved, the entry line flops still loaded ``st_addr`` over the route
+       to the spine.
+     - medium
+     - The entry lines load from the copies a cycle later, and the lookup request reads the copy.
+     - cone audit of run rtl5b
+   * - R14
+     - Module equivalence cannot show the store queue and victim changes, whose new state equals
+       the old only on reachable states.
+     - low
+     - The copies' invariants are bench assertions, and yosys equivalence is kept for
+       ``dcu_events`` and ``dcu_engine``.
+     - all bench runs
+   * - R15
+     - The plan said that a store cannot be granted in the join cycle, which is the usual case
+       for back-to-back stores to one line.
+     - low
+     - The text is corrected and the grant term kept.
+     - store_load bench run (3 grants in a join cycle)
