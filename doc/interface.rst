@@ -1088,7 +1088,9 @@ load applied in acceptance order.
      - As ``rst_n`` alone, with default settings. Each is held for at least 4 ``ring_clk`` cycles.
    * - First access after ``rst_n``
      - In the first cycle with ``ldN_ready`` 1 a load is accepted and returns miss with a fill request
-       from buffer 0. A store in the first cycle with ``st_ready`` 1 is accepted and misses.
+       from the lowest free buffer. A store in the first cycle with ``st_ready`` 1 is accepted and
+       misses. Its reservation takes buffer 0 ahead of a load accepted with it, whose request then
+       carries ``fill_req_id`` 1.
    * - First message after ``ring_rst_n``
      - Dropped at the first two ``ring_clk`` edges after release, handled from the third. A read of
        ``control`` then returns 16'h7.
