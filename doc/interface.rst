@@ -511,8 +511,8 @@ cycle      stage  work
 =========  =====  ==================================================================
 *s+2*      ARB    store lookup takes the bank
 *s+3*      RAM    tag and both ways read
-*s+4*      SEL    hit or miss, way select, LRU update
-*s+5*      ALN    ECC syndrome of the old line
+*s+4*      SEL    hit or miss, way chosen, LRU update, both ways' syndromes registered
+*s+5*      ALN    old line and its syndrome picked, error class decoded
 *s+6*      MRG    correct, merge the new bytes, new check bits
 *s+7*      ARB    pending store write takes the bank and is written
 =========  =====  ==================================================================
