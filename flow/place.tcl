@@ -20,7 +20,11 @@ source flow/fanout.tcl
 # grid of 128 x 128 bins stopped every run with GPL-0307 at about the 250th iteration: the
 # channel fences' overflow crept up while the whole design's wirelength grew as it spread,
 # which the placer reads as divergence. A grid of 256 x 256 bins of about 9 x 6 um placed it.
-global_placement -timing_driven -density 0.55 -bin_grid_count 256
+# The bank fences' regions stall at an overflow of 0.115 to 0.125 once the rest of the design has
+# reached 0.1, and with the default target their density penalty then grows until the step length
+# is lost (GPL-0305, after some 2,500 iterations, on the RTL of the fifth change). The target of
+# 0.15 lies above that floor. The cells still left over the macro rows are moved below.
+global_placement -timing_driven -density 0.55 -bin_grid_count 256 -overflow 0.15
 
 # SCAN CHAINS
 source flow/stitch.tcl
