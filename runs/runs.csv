@@ -137,3 +137,9 @@ gate_stay,148a8c4*,"trial: as tree_setup2 with every clock gate left where the p
 gate_slack,22c230d,"tree stage on int_released's placement with each clock gate moved toward its registers only as far as its enable's placed slack allows (3 threads, estimate; 27 failing endpoints; least enable slack 0.640 ns; 0 pins over 0.9 ns, 36 over 0.6 ns; 5:44, 4:38 on the commit)",-0.354,-3.271,0.028,,,1911802
 bank_mouths,b0fe0ef,"placement with the odd bank's memory-test channel buffers inside their channels, exits within their channel's height and cells over macro rows placed by net length before the exits, to the tree stage (4 threads, estimate; placed -0.60 ns, TNS -17.8 ns)",-0.776,-40.4,0.029,,,
 bank_mouths_route,b0fe0ef,"global route of bank_mouths on the route stage's settings (unrepaired): 228 nets over three times their half-perimeter against 409, fast hold -0.347 ns; the route stage's repair was not run",-2.378,-286,-0.347,,,
+int5_diverged,86517db,"fifth RTL change (rtl5a and rtl5b merged) on the integration flow without the spine-mouth placement: global placement diverged (GPL-0305) after about 2,600 iterations, the bank fences' regions stalled at overflow 0.115 to 0.125; failed",,,,,,
+int5_old_mouths,86517db*,"as int5_diverged with global placement stopped at overflow 0.15 (finished at iteration 418), to the tree stage (4 threads, estimate; the tree's repair opened at -0.30 ns)",-0.038,-0.063,0.024,,,
+int5_old_mouths_route,86517db*,"global part of the route stage on int5_old_mouths: slow setup -1.600 ns and fast hold -0.303 ns unrepaired, -1.635 ns and -0.486 ns after the stage's repair",-1.635,-28.983,-0.486,,,
+int5_overflow,40fe0b9*,"fifth RTL change on the integration flow with the spine-mouth placement, the tree's design repair and gate placement, and global placement stopped at overflow 0.15 (finished at iteration 421), to the tree stage (4 threads, estimate; the tree's repair opened at -0.304 ns over 104 endpoints)",0.050,0.000,0.027,,,
+int5_overflow_route,40fe0b9*,"global part of the route stage on int5_overflow: detour check passed at 156 nets over three times their half-perimeter, first-pass overflow 10,890 mostly at the banks' spine edges; slow setup -1.568 ns and fast hold -0.734 ns unrepaired, -1.576 ns and -0.790 ns after the stage's repair",-1.576,-16.893,-0.790,0,,
+int5_tree_margin,40fe0b9*,"trial: int5_overflow's tree stage with both setup repairs at a margin of 1.15 ns instead of 0.05 (3 threads, estimate): slow WNS +0.315 ns after the second setup repair, +0.099 ns at the end of the stage after hold repair and legalization; not kept",0.099,0.000,0.022,,,
