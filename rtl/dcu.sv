@@ -202,7 +202,7 @@ module dcu #(
     logic [1:0][127:0]         macro_line_write_data;
     logic [1:0][15:0]          macro_ecc_write_data;
 
-    logic [1:0][18:0]          lookup_tag;
+    logic [1:0][18:0]          ram_tag;
     logic [1:0]                force_way_valid;
     logic [1:0]                force_way;
     logic [1:0]                choose_victim;
@@ -212,6 +212,7 @@ module dcu #(
     logic [1:0][1:0]           bank_parity_error;
     logic [1:0][1:0][23:0]     bank_entry;
     logic [1:0]                bank_selected_way;
+    logic [1:0]                bank_selected_dirty;
     logic [1:0][127:0]         bank_line_data;
     logic [1:0][15:0]          bank_line_ecc;
 
@@ -647,7 +648,7 @@ module dcu #(
         .bist_write_mask (bist_write_mask),
         .capture_select  (capture_select[6:0]),
         .bist_read_data  (bank_bist_read_data[0]),
-        .lookup_tag      (lookup_tag[0]),
+        .ram_tag         (ram_tag[0]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[0]),
         .force_way       (force_way[0]),
@@ -659,6 +660,7 @@ module dcu #(
         .parity_error    (bank_parity_error[0]),
         .entry           (bank_entry[0]),
         .selected_way    (bank_selected_way[0]),
+        .selected_dirty  (bank_selected_dirty[0]),
         .line_data       (bank_line_data[0]),
         .line_ecc        (bank_line_ecc[0])
     );
@@ -680,7 +682,7 @@ module dcu #(
         .bist_write_mask (bist_write_mask),
         .capture_select  (capture_select[13:7]),
         .bist_read_data  (bank_bist_read_data[1]),
-        .lookup_tag      (lookup_tag[1]),
+        .ram_tag         (ram_tag[1]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[1]),
         .force_way       (force_way[1]),
@@ -692,6 +694,7 @@ module dcu #(
         .parity_error    (bank_parity_error[1]),
         .entry           (bank_entry[1]),
         .selected_way    (bank_selected_way[1]),
+        .selected_dirty  (bank_selected_dirty[1]),
         .line_data       (bank_line_data[1]),
         .line_ecc        (bank_line_ecc[1])
     );
@@ -720,8 +723,8 @@ module dcu #(
         .psw_data           (psw_data),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
+        .ram_tag            (ram_tag[0]),
         .sel_line           (sel_line[0]),
-        .lookup_tag         (lookup_tag[0]),
         .force_way_valid    (force_way_valid[0]),
         .force_way          (force_way[0]),
         .choose_victim      (choose_victim[0]),
@@ -730,6 +733,7 @@ module dcu #(
         .parity_error       (bank_parity_error[0]),
         .entry              (bank_entry[0]),
         .selected_way       (bank_selected_way[0]),
+        .selected_dirty     (bank_selected_dirty[0]),
         .line_data          (bank_line_data[0]),
         .line_ecc           (bank_line_ecc[0]),
         .lru_update         (lru_hit_update[0]),
@@ -776,8 +780,8 @@ module dcu #(
         .psw_data           (psw_data),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
+        .ram_tag            (ram_tag[1]),
         .sel_line           (sel_line[1]),
-        .lookup_tag         (lookup_tag[1]),
         .force_way_valid    (force_way_valid[1]),
         .force_way          (force_way[1]),
         .choose_victim      (choose_victim[1]),
@@ -786,6 +790,7 @@ module dcu #(
         .parity_error       (bank_parity_error[1]),
         .entry              (bank_entry[1]),
         .selected_way       (bank_selected_way[1]),
+        .selected_dirty     (bank_selected_dirty[1]),
         .line_data          (bank_line_data[1]),
         .line_ecc           (bank_line_ecc[1]),
         .lru_update         (lru_hit_update[1]),

@@ -23,8 +23,10 @@ module dcu_bank
     input  logic [6:0]   capture_select,
     output logic [63:0]  bist_read_data,
 
+    // RAM STAGE
+    input  logic [18:0]  ram_tag,
+
     // SEL STAGE
-    input  logic [18:0]  lookup_tag,
     input  logic         parity_enable,
     input  logic         force_way_valid,
     input  logic         force_way,
@@ -36,6 +38,7 @@ module dcu_bank
     output logic [1:0]   parity_error,
     output logic [1:0][23:0] entry,
     output logic         selected_way,
+    output logic         selected_dirty,
     output logic [127:0] line_data,
     output logic [15:0]  line_ecc
 );
@@ -55,6 +58,7 @@ module dcu_bank
     logic [47:0] capture_tag;
     logic [15:0] capture_ecc_way0;
     logic [15:0] capture_ecc_way1;
+    logic [18:0] compare_tag;
 
     (* keep *) logic [63:0] low_channel_read_data;     // channel A
     (* keep *) logic [63:0] tag_channel_read_data;     // channel T
@@ -203,13 +207,20 @@ module dcu_bank
     assign bist_read_data = low_channel_read_data | tag_channel_read_data | high_channel_read_data;
 
     // TAG CHECK
+    // The lookup's tag is copied here a stage early, so that the compare starts from flops in
+    // channel T. The bank stays a module through mapping, which keeps this copy apart from the
+    // lookup's own line register.
+    always_ff @(posedge clk) begin
+        compare_tag <= ram_tag;
+    end
+
     assign entry[0] = capture_tag[23:0];
     assign entry[1] = capture_tag[47:24];
 
     always_comb begin
         for (int way = 0; way < 2; way++) begin
             parity_error[way] = parity_enable & entry_parity_bad(entry[way]);
-            hit[way] = entry[way][19] & ~parity_error[way] & (entry[way][18:0] == lookup_tag);
+            hit[way] = entry[way][19] & ~parity_error[way] & (entry[way][18:0] == compare_tag);
         end
     end
 
@@ -239,6 +250,7 @@ module dcu_bank
 
     // WAY SELECT
     assign selected_way = choose_victim ? victim_way : (force_way_valid ? force_way : ~hit[0]);
+    assign selected_dirty = entry[selected_way][20];
     assign line_data = selected_way ? {capture_way1_high, capture_way1_low} : {capture_way0_high, capture_way0_low};
     assign line_ecc = selected_way ? capture_ecc_way1 : capture_ecc_way0;
 

@@ -29,9 +29,9 @@ module dcu_lookup #(
     input  logic                 merge_to_psw,
     input  logic [27:0]          merge_line,
 
-    // SEL STAGE, TO AND FROM THE BANK
+    // RAM AND SEL STAGES, TO AND FROM THE BANK
+    output logic [18:0]          ram_tag,
     output logic [27:0]          sel_line,
-    output logic [18:0]          lookup_tag,
     output logic                 force_way_valid,
     output logic                 force_way,
     output logic                 choose_victim,
@@ -40,6 +40,7 @@ module dcu_lookup #(
     input  logic [1:0]           parity_error,
     input  logic [1:0][23:0]     entry,
     input  logic                 selected_way,
+    input  logic                 selected_dirty,
     input  logic [127:0]         line_data,
     input  logic [15:0]          line_ecc,
     output logic                 lru_update,
@@ -75,6 +76,7 @@ module dcu_lookup #(
     logic                 ram_lookup;
     logic [LFB_COUNT-1:0] ram_lfb_match;
     logic                 ram_psw_match;
+    logic                 ram_merge_match;
 
     logic                 sel_load0;
     logic                 sel_load1;
@@ -136,6 +138,12 @@ module dcu_lookup #(
 
     assign ram_psw_match = ram_lookup & psw_valid & (psw_line == ram_line);
 
+    // The pending store write of the next cycle is the merge stage's store of this one, so
+    // the SEL stage's match is registered here and its select starts from a flop.
+    assign ram_merge_match = ram_lookup & merge_to_psw & (merge_line == ram_line);
+
+    assign ram_tag = ram_line[27:9];
+
     // SEL STAGE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -145,6 +153,7 @@ module dcu_lookup #(
             sel_engine <= 1'b0;
             sel_lfb_hit <= '0;
             sel_bypass <= 1'b0;
+            sel_psw_match <= 1'b0;
         end else begin
             sel_load0 <= ram_load0;
             sel_load1 <= ram_load1;
@@ -152,6 +161,7 @@ module dcu_lookup #(
             sel_engine <= ram_engine;
             sel_lfb_hit <= ram_lfb_match;
             sel_bypass <= ram_psw_match;
+            sel_psw_match <= ram_merge_match;
         end
     end
 
@@ -175,13 +185,13 @@ module dcu_lookup #(
     end
 
     assign sel_lookup = sel_load0 | sel_load1 | sel_store;
-    assign lookup_tag = sel_line[27:9];
     assign force_way_valid = sel_engine & ~sel_choose;
     assign force_way = sel_way;
     assign choose_victim = sel_engine & sel_choose;
 
-    assign sel_psw_match = sel_lookup & psw_valid & (psw_line == sel_line);
     assign sel_merge_match = sel_lookup & merge_to_psw & (merge_line == sel_line);
+
+    psw_match_ahead: assert property (@(posedge clk) !rst_n | (sel_psw_match == (sel_lookup & psw_valid & (psw_line == sel_line))));
 
     always_comb begin
         if (sel_psw_match) begin
@@ -227,7 +237,7 @@ module dcu_lookup #(
         aln_line <= sel_line;
         aln_way <= selected_way;
         aln_victim_none <= victim_none;
-        aln_dirty_entry <= entry[selected_way][20] | sel_psw_match | sel_bypass;
+        aln_dirty_entry <= selected_dirty | sel_psw_match | sel_bypass;
         aln_from_psw <= sel_psw_match | sel_bypass;
         aln_entry <= entry;
     end
