@@ -213,8 +213,9 @@ module dcu #(
     logic [1:0][1:0][23:0]     bank_entry;
     logic [1:0]                bank_selected_way;
     logic [1:0]                bank_selected_dirty;
-    logic [1:0][127:0]         bank_line_data;
-    logic [1:0][15:0]          bank_line_ecc;
+    logic [1:0][1:0][127:0]    bank_way_data;
+    logic [1:0][1:0][15:0]     bank_way_code;
+    logic [1:0][1:0][15:0]     bank_way_check;
 
     logic [1:0]                lru_hit_update;
     logic [1:0][7:0]           lru_hit_set;
@@ -661,8 +662,9 @@ module dcu #(
         .entry           (bank_entry[0]),
         .selected_way    (bank_selected_way[0]),
         .selected_dirty  (bank_selected_dirty[0]),
-        .line_data       (bank_line_data[0]),
-        .line_ecc        (bank_line_ecc[0])
+        .way_data        (bank_way_data[0]),
+        .way_code        (bank_way_code[0]),
+        .way_check       (bank_way_check[0])
     );
 
     dcu_bank u_bank1 (
@@ -695,8 +697,9 @@ module dcu #(
         .entry           (bank_entry[1]),
         .selected_way    (bank_selected_way[1]),
         .selected_dirty  (bank_selected_dirty[1]),
-        .line_data       (bank_line_data[1]),
-        .line_ecc        (bank_line_ecc[1])
+        .way_data        (bank_way_data[1]),
+        .way_code        (bank_way_code[1]),
+        .way_check       (bank_way_check[1])
     );
 
     // BANK PIPELINES
@@ -734,8 +737,9 @@ module dcu #(
         .entry              (bank_entry[0]),
         .selected_way       (bank_selected_way[0]),
         .selected_dirty     (bank_selected_dirty[0]),
-        .line_data          (bank_line_data[0]),
-        .line_ecc           (bank_line_ecc[0]),
+        .way_data           (bank_way_data[0]),
+        .way_code           (bank_way_code[0]),
+        .way_check          (bank_way_check[0]),
         .lru_update         (lru_hit_update[0]),
         .lru_set            (lru_hit_set[0]),
         .lru_way            (lru_hit_way[0]),
@@ -791,8 +795,9 @@ module dcu #(
         .entry              (bank_entry[1]),
         .selected_way       (bank_selected_way[1]),
         .selected_dirty     (bank_selected_dirty[1]),
-        .line_data          (bank_line_data[1]),
-        .line_ecc           (bank_line_ecc[1]),
+        .way_data           (bank_way_data[1]),
+        .way_code           (bank_way_code[1]),
+        .way_check          (bank_way_check[1]),
         .lru_update         (lru_hit_update[1]),
         .lru_set            (lru_hit_set[1]),
         .lru_way            (lru_hit_way[1]),

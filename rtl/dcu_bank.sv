@@ -1,4 +1,4 @@
-// One bank's macros with their DOUT capture flops, tag check and way select.
+// One bank's macros with their DOUT capture flops, tag check and per-way check codes.
 module dcu_bank
     import dcu_pkg::*;
 (
@@ -39,8 +39,9 @@ module dcu_bank
     output logic [1:0][23:0] entry,
     output logic         selected_way,
     output logic         selected_dirty,
-    output logic [127:0] line_data,
-    output logic [15:0]  line_ecc
+    output logic [1:0][127:0] way_data,
+    output logic [1:0][15:0]  way_code,
+    output logic [1:0][15:0]  way_check
 );
 
     logic [63:0] dout_way0_low;
@@ -249,9 +250,39 @@ module dcu_bank
     assign victim_none = ~(|replaceable);
 
     // WAY SELECT
+    // Only the selected way and its dirty bit are made here. Both ways' lines go to the lookup
+    // as captured, and the lookup picks one after its SEL registers.
     assign selected_way = choose_victim ? victim_way : (force_way_valid ? force_way : ~hit[0]);
     assign selected_dirty = entry[selected_way][20];
-    assign line_data = selected_way ? {capture_way1_high, capture_way1_low} : {capture_way0_high, capture_way0_low};
-    assign line_ecc = selected_way ? capture_ecc_way1 : capture_ecc_way0;
+
+    assign way_data[0] = {capture_way0_high, capture_way0_low};
+    assign way_data[1] = {capture_way1_high, capture_way1_low};
+
+    // CHECK CODES
+    // Each word's code is made beside its captures, and the lookup adds the stored check bits.
+    // The syndrome is not finished here, since that would bring the codes from channels A and
+    // B to channel T before they go north.
+    ecc_encode u_code_way0_low (
+        .data  (capture_way0_low),
+        .check (way_code[0][7:0])
+    );
+
+    ecc_encode u_code_way0_high (
+        .data  (capture_way0_high),
+        .check (way_code[0][15:8])
+    );
+
+    ecc_encode u_code_way1_low (
+        .data  (capture_way1_low),
+        .check (way_code[1][7:0])
+    );
+
+    ecc_encode u_code_way1_high (
+        .data  (capture_way1_high),
+        .check (way_code[1][15:8])
+    );
+
+    assign way_check[0] = capture_ecc_way0;
+    assign way_check[1] = capture_ecc_way1;
 
 endmodule

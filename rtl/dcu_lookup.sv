@@ -41,8 +41,9 @@ module dcu_lookup #(
     input  logic [1:0][23:0]     entry,
     input  logic                 selected_way,
     input  logic                 selected_dirty,
-    input  logic [127:0]         line_data,
-    input  logic [15:0]          line_ecc,
+    input  logic [1:0][127:0]    way_data,
+    input  logic [1:0][15:0]     way_code,
+    input  logic [1:0][15:0]     way_check,
     output logic                 lru_update,
     output logic [7:0]           lru_set,
     output logic                 lru_way,
@@ -90,22 +91,21 @@ module dcu_lookup #(
     logic [127:0]         bypass_data;
     logic                 sel_psw_match;
     logic                 sel_merge_match;
-    logic [127:0]         sel_line_data;
+    logic                 sel_from_psw;
+    logic                 sel_array;
+    logic [127:0]         sel_way0_data;
     logic                 bypass_clock;
     logic                 line_clock;
 
     logic                 aln_lookup;
     logic                 aln_psw;
     logic                 aln_dirty_entry;
-    logic                 aln_from_psw;
-    logic                 aln_check;
-    logic                 check_enable;
-    logic [1:0]           word_correctable;
-    logic [1:0]           word_uncorrectable;
-    logic [127:0]         bank_line_data;
-    logic [15:0]          bank_line_ecc;
-    logic [127:0]         lfb_selected;
-    logic [15:0]          syndrome;
+    logic [1:0][127:0]    bank_line_data;      // way 0 holds a pending store line
+    logic [1:0][15:0]     bank_syndrome;
+    logic [LFB_COUNT-1:0] view_lfb;            // view selects, one-hot with aln_psw
+    logic [1:0]           view_way;
+    logic                 check_way0;          // way 1 is checked whenever the view reads it
+    logic [15:0]          checked_syndrome;
 
     // RAM STAGE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -193,13 +193,17 @@ module dcu_lookup #(
 
     psw_match_ahead: assert property (@(posedge clk) !rst_n | (sel_psw_match == (sel_lookup & psw_valid & (psw_line == sel_line))));
 
+    // A pending store line takes the place of way 0, and the view then reads way 0
+    assign sel_from_psw = sel_psw_match | sel_bypass;
+    assign sel_array = ~sel_merge_match & ~(|sel_lfb_hit);
+
     always_comb begin
         if (sel_psw_match) begin
-            sel_line_data = psw_data;
+            sel_way0_data = psw_data;
         end else if (sel_bypass) begin
-            sel_line_data = bypass_data;
+            sel_way0_data = bypass_data;
         end else begin
-            sel_line_data = line_data;
+            sel_way0_data = way_data[0];
         end
     end
 
@@ -218,8 +222,10 @@ module dcu_lookup #(
             aln_hit <= 1'b0;
             aln_lfb_hit <= '0;
             aln_psw <= 1'b0;
-            aln_check <= 1'b1;
             aln_parity_error <= 2'b00;
+            view_lfb <= '0;
+            view_way <= 2'b00;
+            check_way0 <= 1'b0;
         end else begin
             aln_load0 <= sel_load0;
             aln_load1 <= sel_load1;
@@ -228,8 +234,11 @@ module dcu_lookup #(
             aln_hit <= sel_lookup & (|hit);
             aln_lfb_hit <= sel_lfb_hit;
             aln_psw <= sel_merge_match;
-            aln_check <= ~sel_merge_match & ~(|sel_lfb_hit);
             aln_parity_error <= (sel_lookup | sel_engine) ? parity_error : 2'b00;
+            view_lfb <= sel_merge_match ? '0 : sel_lfb_hit;
+            view_way[0] <= sel_array & (sel_from_psw | ~selected_way);
+            view_way[1] <= sel_array & ~sel_from_psw & selected_way;
+            check_way0 <= sel_array & ~sel_from_psw & ~selected_way;
         end
     end
 
@@ -237,8 +246,7 @@ module dcu_lookup #(
         aln_line <= sel_line;
         aln_way <= selected_way;
         aln_victim_none <= victim_none;
-        aln_dirty_entry <= selected_dirty | sel_psw_match | sel_bypass;
-        aln_from_psw <= sel_psw_match | sel_bypass;
+        aln_dirty_entry <= selected_dirty | sel_from_psw;
         aln_entry <= entry;
     end
 
@@ -250,67 +258,49 @@ module dcu_lookup #(
     );
 
     always_ff @(posedge line_clock) begin
-        bank_line_data <= sel_line_data;
-        bank_line_ecc <= line_ecc;
+        bank_line_data[0] <= sel_way0_data;
+        bank_line_data[1] <= way_data[1];
+        bank_syndrome[0] <= way_code[0] ^ way_check[0];
+        bank_syndrome[1] <= way_code[1] ^ way_check[1];
     end
 
     // BANK VIEW
     // The newest copy wins: the pending store write, then a line-fill buffer, then the array.
+    // The priority is settled at SEL, so the view is one AND-OR of flops with a select each.
+    view_select_onehot: assert property (@(posedge clk) !rst_n | (({aln_psw, |view_lfb, view_way} & ({aln_psw, |view_lfb, view_way} - 4'd1)) == 4'd0));
+
     always_comb begin
-        lfb_selected = '0;
+        view_data = {128{aln_psw}} & psw_data;
         for (int index = 0; index < LFB_COUNT; index++) begin
-            lfb_selected |= aln_lfb_hit[index] ? lfb_data[index] : 128'h0;
+            view_data |= {128{view_lfb[index]}} & lfb_data[index];
+        end
+        for (int way = 0; way < 2; way++) begin
+            view_data |= {128{view_way[way]}} & bank_line_data[way];
         end
     end
 
     assign aln_lookup = aln_load0 | aln_load1 | aln_store;
     assign aln_dirty = aln_dirty_entry | aln_psw;
 
-    always_comb begin
-        if (aln_psw) begin
-            view_data = psw_data;
-        end else if (|aln_lfb_hit) begin
-            view_data = lfb_selected;
-        end else begin
-            view_data = bank_line_data;
-        end
-    end
-
-    ecc_check u_check_low (
-        .data     (bank_line_data[63:0]),
-        .check    (bank_line_ecc[7:0]),
-        .syndrome (syndrome[7:0])
-    );
-
-    ecc_check u_check_high (
-        .data     (bank_line_data[127:64]),
-        .check    (bank_line_ecc[15:8]),
-        .syndrome (syndrome[15:8])
-    );
-
-    // Words taken from the pending store write or a line-fill buffer are not checked. The
-    // buffer and merge terms have their own flop, away from the view's select tree, and the
-    // check enable is applied after the decoders, which read no error in a zero syndrome.
-    assign check_enable = ecc_enable & aln_check & ~aln_from_psw;
-    assign view_syndrome = check_enable ? syndrome : 16'h0;
+    // Words taken from the pending store write or a line-fill buffer are not checked. Their
+    // syndrome is zero, which the decoders read as no error.
+    assign checked_syndrome = ({16{check_way0}} & bank_syndrome[0]) | ({16{view_way[1]}} & bank_syndrome[1]);
+    assign view_syndrome = ecc_enable ? checked_syndrome : 16'h0;
 
     // ERROR CLASS PER WORD
     ecc_decode u_decode_low (
-        .syndrome      (syndrome[7:0]),
+        .syndrome      (view_syndrome[7:0]),
         .flip          (),
-        .correctable   (word_correctable[0]),
-        .uncorrectable (word_uncorrectable[0])
+        .correctable   (view_correctable[0]),
+        .uncorrectable (view_uncorrectable[0])
     );
 
     ecc_decode u_decode_high (
-        .syndrome      (syndrome[15:8]),
+        .syndrome      (view_syndrome[15:8]),
         .flip          (),
-        .correctable   (word_correctable[1]),
-        .uncorrectable (word_uncorrectable[1])
+        .correctable   (view_correctable[1]),
+        .uncorrectable (view_uncorrectable[1])
     );
-
-    assign view_correctable = check_enable ? word_correctable : 2'b00;
-    assign view_uncorrectable = check_enable ? word_uncorrectable : 2'b00;
 
     // LFB REFERENCES
     always_comb begin
