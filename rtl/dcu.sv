@@ -101,7 +101,7 @@ module dcu #(
     logic [7:0]                bist_addr;
     logic [63:0]               bist_write_data;
     logic [63:0]               bist_write_mask;
-    logic [13:0]               capture_select;
+    logic [13:0]               capture_select_next;
     logic [1:0][63:0]          bank_bist_read_data;
 
     // CONTROL
@@ -343,7 +343,7 @@ module dcu #(
         .bist_addr       (bist_addr),
         .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask),
-        .capture_select  (capture_select),
+        .capture_select_next (capture_select_next),
         .even_read_data  (bank_bist_read_data[0]),
         .odd_read_data   (bank_bist_read_data[1])
     );
@@ -647,8 +647,6 @@ module dcu #(
         .bist_write      (bist_write),
         .bist_read       (bist_read),
         .bist_write_mask (bist_write_mask),
-        .capture_select  (capture_select[6:0]),
-        .bist_read_data  (bank_bist_read_data[0]),
         .ram_tag         (ram_tag[0]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[0]),
@@ -682,8 +680,6 @@ module dcu #(
         .bist_write      (bist_write),
         .bist_read       (bist_read),
         .bist_write_mask (bist_write_mask),
-        .capture_select  (capture_select[13:7]),
-        .bist_read_data  (bank_bist_read_data[1]),
         .ram_tag         (ram_tag[1]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[1]),
@@ -758,7 +754,9 @@ module dcu #(
         .view_data          (view_data[0]),
         .view_syndrome      (view_syndrome[0]),
         .view_correctable   (view_correctable[0]),
-        .view_uncorrectable (view_uncorrectable[0])
+        .view_uncorrectable (view_uncorrectable[0]),
+        .capture_select_next (capture_select_next[6:0]),
+        .bist_read_data     (bank_bist_read_data[0])
     );
 
     dcu_lookup #(
@@ -816,7 +814,9 @@ module dcu #(
         .view_data          (view_data[1]),
         .view_syndrome      (view_syndrome[1]),
         .view_correctable   (view_correctable[1]),
-        .view_uncorrectable (view_uncorrectable[1])
+        .view_uncorrectable (view_uncorrectable[1]),
+        .capture_select_next (capture_select_next[13:7]),
+        .bist_read_data     (bank_bist_read_data[1])
     );
 
     // Tag parity errors seen by loads and stores are marked by the fill path

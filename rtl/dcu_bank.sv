@@ -20,8 +20,6 @@ module dcu_bank
     input  logic         bist_write,
     input  logic         bist_read,
     input  logic [63:0]  bist_write_mask,
-    input  logic [6:0]   capture_select,
-    output logic [63:0]  bist_read_data,
 
     // RAM STAGE
     input  logic [18:0]  ram_tag,
@@ -60,10 +58,6 @@ module dcu_bank
     logic [15:0] capture_ecc_way0;
     logic [15:0] capture_ecc_way1;
     logic [18:0] compare_tag;
-
-    (* keep *) logic [63:0] low_channel_read_data;     // channel A
-    (* keep *) logic [63:0] tag_channel_read_data;     // channel T
-    (* keep *) logic [63:0] high_channel_read_data;    // channel B
 
     logic [1:0]  replaceable;
     logic [1:0]  empty_way;
@@ -194,18 +188,6 @@ module dcu_bank
         capture_ecc_way0 <= dout_ecc_way0;
         capture_ecc_way1 <= dout_ecc_way1;
     end
-
-    // MEMORY-TEST READ
-    // Each channel ORs its own selected captures into one word, and only these three words leave
-    // the channels. keep stops synthesis from merging the OR trees across channels.
-    assign low_channel_read_data = ({64{capture_select[0]}} & capture_way0_low)
-                                 | ({64{capture_select[2]}} & capture_way1_low);
-    assign tag_channel_read_data = ({64{capture_select[4]}} & {16'h0000, capture_tag})
-                                 | ({64{capture_select[5]}} & {48'h0, capture_ecc_way0})
-                                 | ({64{capture_select[6]}} & {48'h0, capture_ecc_way1});
-    assign high_channel_read_data = ({64{capture_select[1]}} & capture_way0_high)
-                                  | ({64{capture_select[3]}} & capture_way1_high);
-    assign bist_read_data = low_channel_read_data | tag_channel_read_data | high_channel_read_data;
 
     // TAG CHECK
     // The lookup's tag is copied here a stage early, so that the compare starts from flops in

@@ -64,7 +64,11 @@ module dcu_lookup #(
     output logic [127:0]         view_data,
     output logic [15:0]          view_syndrome,
     output logic [1:0]           view_correctable,
-    output logic [1:0]           view_uncorrectable
+    output logic [1:0]           view_uncorrectable,
+
+    // MEMORY-TEST READ
+    input  logic [6:0]           capture_select_next,
+    output logic [63:0]          bist_read_data
 );
 
     logic                 ram_load0;
@@ -105,6 +109,7 @@ module dcu_lookup #(
     logic [LFB_COUNT-1:0] view_lfb;            // view selects, one-hot with aln_psw
     logic [1:0]           view_way;
     logic                 check_way0;          // way 1 is checked whenever the view reads it
+    logic [6:0]           capture_select;
     logic [15:0]          checked_syndrome;
 
     // RAM STAGE
@@ -301,6 +306,22 @@ module dcu_lookup #(
         .correctable   (view_correctable[1]),
         .uncorrectable (view_uncorrectable[1])
     );
+
+    // MEMORY-TEST READ
+    // The read word is taken from the captures' own nets toward the SEL registers, so the
+    // channels send no second copy of it. The selects are registered here from the port's
+    // decode of the read a cycle before, in the cycle in which the captures hold the word.
+    always_ff @(posedge clk) begin
+        capture_select <= capture_select_next;
+    end
+
+    assign bist_read_data = ({64{capture_select[0]}} & way_data[0][63:0])
+                          | ({64{capture_select[1]}} & way_data[0][127:64])
+                          | ({64{capture_select[2]}} & way_data[1][63:0])
+                          | ({64{capture_select[3]}} & way_data[1][127:64])
+                          | ({64{capture_select[4]}} & {16'h0000, entry[1], entry[0]})
+                          | ({64{capture_select[5]}} & {48'h0, way_check[0]})
+                          | ({64{capture_select[6]}} & {48'h0, way_check[1]});
 
     // LFB REFERENCES
     always_comb begin

@@ -21,7 +21,7 @@ module mbist_port (
     output logic [7:0]   bist_addr,
     output logic [63:0]  bist_write_data,
     output logic [63:0]  bist_write_mask,
-    output logic [13:0]  capture_select,      // one-hot, in the cycle the captures hold the read word
+    output logic [13:0]  capture_select_next, // one-hot, a cycle before the captures hold the read word
     input  logic [63:0]  even_read_data,
     input  logic [63:0]  odd_read_data
 );
@@ -86,16 +86,13 @@ module mbist_port (
     end
 
     // CAPTURE SELECT
-    // The select is held at zero outside reads, so the banks' AND-OR trees stay quiet in
-    // functional operation. Selects 14 and 15 set no bit and read back zero.
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
-            capture_select <= 14'h0000;
-        end else begin
-            capture_select <= 14'h0000;
-            if (read_dout && sel_dout < 4'd14) begin
-                capture_select[sel_dout] <= 1'b1;
-            end
+    // Each bank registers its own bits beside its AND-OR trees, so that the select crosses the
+    // block in the cycle before the read word is captured. The select is zero outside reads,
+    // which keeps the trees quiet in functional operation. Selects 14 and 15 set no bit.
+    always_comb begin
+        capture_select_next = 14'h0000;
+        if (read_dout && sel_dout < 4'd14) begin
+            capture_select_next[sel_dout] = 1'b1;
         end
     end
 
