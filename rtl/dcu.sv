@@ -101,7 +101,7 @@ module dcu #(
     logic [7:0]                bist_addr;
     logic [63:0]               bist_write_data;
     logic [63:0]               bist_write_mask;
-    logic [13:0]               capture_select;
+    logic [13:0]               capture_select_next;
     logic [1:0][63:0]          bank_bist_read_data;
 
     // CONTROL
@@ -202,7 +202,7 @@ module dcu #(
     logic [1:0][127:0]         macro_line_write_data;
     logic [1:0][15:0]          macro_ecc_write_data;
 
-    logic [1:0][18:0]          lookup_tag;
+    logic [1:0][18:0]          ram_tag;
     logic [1:0]                force_way_valid;
     logic [1:0]                force_way;
     logic [1:0]                choose_victim;
@@ -212,8 +212,10 @@ module dcu #(
     logic [1:0][1:0]           bank_parity_error;
     logic [1:0][1:0][23:0]     bank_entry;
     logic [1:0]                bank_selected_way;
-    logic [1:0][127:0]         bank_line_data;
-    logic [1:0][15:0]          bank_line_ecc;
+    logic [1:0]                bank_selected_dirty;
+    logic [1:0][1:0][127:0]    bank_way_data;
+    logic [1:0][1:0][15:0]     bank_way_code;
+    logic [1:0][1:0][15:0]     bank_way_check;
 
     logic [1:0]                lru_hit_update;
     logic [1:0][7:0]           lru_hit_set;
@@ -341,7 +343,7 @@ module dcu #(
         .bist_addr       (bist_addr),
         .bist_write_data (bist_write_data),
         .bist_write_mask (bist_write_mask),
-        .capture_select  (capture_select),
+        .capture_select_next (capture_select_next),
         .even_read_data  (bank_bist_read_data[0]),
         .odd_read_data   (bank_bist_read_data[1])
     );
@@ -645,9 +647,7 @@ module dcu #(
         .bist_write      (bist_write),
         .bist_read       (bist_read),
         .bist_write_mask (bist_write_mask),
-        .capture_select  (capture_select[6:0]),
-        .bist_read_data  (bank_bist_read_data[0]),
-        .lookup_tag      (lookup_tag[0]),
+        .ram_tag         (ram_tag[0]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[0]),
         .force_way       (force_way[0]),
@@ -659,8 +659,10 @@ module dcu #(
         .parity_error    (bank_parity_error[0]),
         .entry           (bank_entry[0]),
         .selected_way    (bank_selected_way[0]),
-        .line_data       (bank_line_data[0]),
-        .line_ecc        (bank_line_ecc[0])
+        .selected_dirty  (bank_selected_dirty[0]),
+        .way_data        (bank_way_data[0]),
+        .way_code        (bank_way_code[0]),
+        .way_check       (bank_way_check[0])
     );
 
     dcu_bank u_bank1 (
@@ -678,9 +680,7 @@ module dcu #(
         .bist_write      (bist_write),
         .bist_read       (bist_read),
         .bist_write_mask (bist_write_mask),
-        .capture_select  (capture_select[13:7]),
-        .bist_read_data  (bank_bist_read_data[1]),
-        .lookup_tag      (lookup_tag[1]),
+        .ram_tag         (ram_tag[1]),
         .parity_enable   (cfg_parity_enable),
         .force_way_valid (force_way_valid[1]),
         .force_way       (force_way[1]),
@@ -692,8 +692,10 @@ module dcu #(
         .parity_error    (bank_parity_error[1]),
         .entry           (bank_entry[1]),
         .selected_way    (bank_selected_way[1]),
-        .line_data       (bank_line_data[1]),
-        .line_ecc        (bank_line_ecc[1])
+        .selected_dirty  (bank_selected_dirty[1]),
+        .way_data        (bank_way_data[1]),
+        .way_code        (bank_way_code[1]),
+        .way_check       (bank_way_check[1])
     );
 
     // BANK PIPELINES
@@ -720,8 +722,8 @@ module dcu #(
         .psw_data           (psw_data),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
+        .ram_tag            (ram_tag[0]),
         .sel_line           (sel_line[0]),
-        .lookup_tag         (lookup_tag[0]),
         .force_way_valid    (force_way_valid[0]),
         .force_way          (force_way[0]),
         .choose_victim      (choose_victim[0]),
@@ -730,8 +732,10 @@ module dcu #(
         .parity_error       (bank_parity_error[0]),
         .entry              (bank_entry[0]),
         .selected_way       (bank_selected_way[0]),
-        .line_data          (bank_line_data[0]),
-        .line_ecc           (bank_line_ecc[0]),
+        .selected_dirty     (bank_selected_dirty[0]),
+        .way_data           (bank_way_data[0]),
+        .way_code           (bank_way_code[0]),
+        .way_check          (bank_way_check[0]),
         .lru_update         (lru_hit_update[0]),
         .lru_set            (lru_hit_set[0]),
         .lru_way            (lru_hit_way[0]),
@@ -750,7 +754,9 @@ module dcu #(
         .view_data          (view_data[0]),
         .view_syndrome      (view_syndrome[0]),
         .view_correctable   (view_correctable[0]),
-        .view_uncorrectable (view_uncorrectable[0])
+        .view_uncorrectable (view_uncorrectable[0]),
+        .capture_select_next (capture_select_next[6:0]),
+        .bist_read_data     (bank_bist_read_data[0])
     );
 
     dcu_lookup #(
@@ -776,8 +782,8 @@ module dcu #(
         .psw_data           (psw_data),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
+        .ram_tag            (ram_tag[1]),
         .sel_line           (sel_line[1]),
-        .lookup_tag         (lookup_tag[1]),
         .force_way_valid    (force_way_valid[1]),
         .force_way          (force_way[1]),
         .choose_victim      (choose_victim[1]),
@@ -786,8 +792,10 @@ module dcu #(
         .parity_error       (bank_parity_error[1]),
         .entry              (bank_entry[1]),
         .selected_way       (bank_selected_way[1]),
-        .line_data          (bank_line_data[1]),
-        .line_ecc           (bank_line_ecc[1]),
+        .selected_dirty     (bank_selected_dirty[1]),
+        .way_data           (bank_way_data[1]),
+        .way_code           (bank_way_code[1]),
+        .way_check          (bank_way_check[1]),
         .lru_update         (lru_hit_update[1]),
         .lru_set            (lru_hit_set[1]),
         .lru_way            (lru_hit_way[1]),
@@ -806,7 +814,9 @@ module dcu #(
         .view_data          (view_data[1]),
         .view_syndrome      (view_syndrome[1]),
         .view_correctable   (view_correctable[1]),
-        .view_uncorrectable (view_uncorrectable[1])
+        .view_uncorrectable (view_uncorrectable[1]),
+        .capture_select_next (capture_select_next[13:7]),
+        .bist_read_data     (bank_bist_read_data[1])
     );
 
     // Tag parity errors seen by loads and stores are marked by the fill path

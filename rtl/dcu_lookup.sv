@@ -29,9 +29,9 @@ module dcu_lookup #(
     input  logic                 merge_to_psw,
     input  logic [27:0]          merge_line,
 
-    // SEL STAGE, TO AND FROM THE BANK
+    // RAM AND SEL STAGES, TO AND FROM THE BANK
+    output logic [18:0]          ram_tag,
     output logic [27:0]          sel_line,
-    output logic [18:0]          lookup_tag,
     output logic                 force_way_valid,
     output logic                 force_way,
     output logic                 choose_victim,
@@ -40,8 +40,10 @@ module dcu_lookup #(
     input  logic [1:0]           parity_error,
     input  logic [1:0][23:0]     entry,
     input  logic                 selected_way,
-    input  logic [127:0]         line_data,
-    input  logic [15:0]          line_ecc,
+    input  logic                 selected_dirty,
+    input  logic [1:0][127:0]    way_data,
+    input  logic [1:0][15:0]     way_code,
+    input  logic [1:0][15:0]     way_check,
     output logic                 lru_update,
     output logic [7:0]           lru_set,
     output logic                 lru_way,
@@ -62,7 +64,11 @@ module dcu_lookup #(
     output logic [127:0]         view_data,
     output logic [15:0]          view_syndrome,
     output logic [1:0]           view_correctable,
-    output logic [1:0]           view_uncorrectable
+    output logic [1:0]           view_uncorrectable,
+
+    // MEMORY-TEST READ
+    input  logic [6:0]           capture_select_next,
+    output logic [63:0]          bist_read_data
 );
 
     logic                 ram_load0;
@@ -75,6 +81,7 @@ module dcu_lookup #(
     logic                 ram_lookup;
     logic [LFB_COUNT-1:0] ram_lfb_match;
     logic                 ram_psw_match;
+    logic                 ram_merge_match;
 
     logic                 sel_load0;
     logic                 sel_load1;
@@ -88,22 +95,22 @@ module dcu_lookup #(
     logic [127:0]         bypass_data;
     logic                 sel_psw_match;
     logic                 sel_merge_match;
-    logic [127:0]         sel_line_data;
+    logic                 sel_from_psw;
+    logic                 sel_array;
+    logic [127:0]         sel_way0_data;
     logic                 bypass_clock;
     logic                 line_clock;
 
     logic                 aln_lookup;
     logic                 aln_psw;
     logic                 aln_dirty_entry;
-    logic                 aln_from_psw;
-    logic                 aln_check;
-    logic                 check_enable;
-    logic [1:0]           word_correctable;
-    logic [1:0]           word_uncorrectable;
-    logic [127:0]         bank_line_data;
-    logic [15:0]          bank_line_ecc;
-    logic [127:0]         lfb_selected;
-    logic [15:0]          syndrome;
+    logic [1:0][127:0]    bank_line_data;      // way 0 holds a pending store line
+    logic [1:0][15:0]     bank_syndrome;
+    logic [LFB_COUNT-1:0] view_lfb;            // view selects, one-hot with aln_psw
+    logic [1:0]           view_way;
+    logic                 check_way0;          // way 1 is checked whenever the view reads it
+    logic [6:0]           capture_select;
+    logic [15:0]          checked_syndrome;
 
     // RAM STAGE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -136,6 +143,12 @@ module dcu_lookup #(
 
     assign ram_psw_match = ram_lookup & psw_valid & (psw_line == ram_line);
 
+    // The pending store write of the next cycle is the merge stage's store of this one, so
+    // the SEL stage's match is registered here and its select starts from a flop.
+    assign ram_merge_match = ram_lookup & merge_to_psw & (merge_line == ram_line);
+
+    assign ram_tag = ram_line[27:9];
+
     // SEL STAGE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -145,6 +158,7 @@ module dcu_lookup #(
             sel_engine <= 1'b0;
             sel_lfb_hit <= '0;
             sel_bypass <= 1'b0;
+            sel_psw_match <= 1'b0;
         end else begin
             sel_load0 <= ram_load0;
             sel_load1 <= ram_load1;
@@ -152,6 +166,7 @@ module dcu_lookup #(
             sel_engine <= ram_engine;
             sel_lfb_hit <= ram_lfb_match;
             sel_bypass <= ram_psw_match;
+            sel_psw_match <= ram_merge_match;
         end
     end
 
@@ -175,21 +190,25 @@ module dcu_lookup #(
     end
 
     assign sel_lookup = sel_load0 | sel_load1 | sel_store;
-    assign lookup_tag = sel_line[27:9];
     assign force_way_valid = sel_engine & ~sel_choose;
     assign force_way = sel_way;
     assign choose_victim = sel_engine & sel_choose;
 
-    assign sel_psw_match = sel_lookup & psw_valid & (psw_line == sel_line);
     assign sel_merge_match = sel_lookup & merge_to_psw & (merge_line == sel_line);
+
+    psw_match_ahead: assert property (@(posedge clk) !rst_n | (sel_psw_match == (sel_lookup & psw_valid & (psw_line == sel_line))));
+
+    // A pending store line takes the place of way 0, and the view then reads way 0
+    assign sel_from_psw = sel_psw_match | sel_bypass;
+    assign sel_array = ~sel_merge_match & ~(|sel_lfb_hit);
 
     always_comb begin
         if (sel_psw_match) begin
-            sel_line_data = psw_data;
+            sel_way0_data = psw_data;
         end else if (sel_bypass) begin
-            sel_line_data = bypass_data;
+            sel_way0_data = bypass_data;
         end else begin
-            sel_line_data = line_data;
+            sel_way0_data = way_data[0];
         end
     end
 
@@ -208,8 +227,10 @@ module dcu_lookup #(
             aln_hit <= 1'b0;
             aln_lfb_hit <= '0;
             aln_psw <= 1'b0;
-            aln_check <= 1'b1;
             aln_parity_error <= 2'b00;
+            view_lfb <= '0;
+            view_way <= 2'b00;
+            check_way0 <= 1'b0;
         end else begin
             aln_load0 <= sel_load0;
             aln_load1 <= sel_load1;
@@ -218,8 +239,11 @@ module dcu_lookup #(
             aln_hit <= sel_lookup & (|hit);
             aln_lfb_hit <= sel_lfb_hit;
             aln_psw <= sel_merge_match;
-            aln_check <= ~sel_merge_match & ~(|sel_lfb_hit);
             aln_parity_error <= (sel_lookup | sel_engine) ? parity_error : 2'b00;
+            view_lfb <= sel_merge_match ? '0 : sel_lfb_hit;
+            view_way[0] <= sel_array & (sel_from_psw | ~selected_way);
+            view_way[1] <= sel_array & ~sel_from_psw & selected_way;
+            check_way0 <= sel_array & ~sel_from_psw & ~selected_way;
         end
     end
 
@@ -227,8 +251,7 @@ module dcu_lookup #(
         aln_line <= sel_line;
         aln_way <= selected_way;
         aln_victim_none <= victim_none;
-        aln_dirty_entry <= entry[selected_way][20] | sel_psw_match | sel_bypass;
-        aln_from_psw <= sel_psw_match | sel_bypass;
+        aln_dirty_entry <= selected_dirty | sel_from_psw;
         aln_entry <= entry;
     end
 
@@ -240,67 +263,65 @@ module dcu_lookup #(
     );
 
     always_ff @(posedge line_clock) begin
-        bank_line_data <= sel_line_data;
-        bank_line_ecc <= line_ecc;
+        bank_line_data[0] <= sel_way0_data;
+        bank_line_data[1] <= way_data[1];
+        bank_syndrome[0] <= way_code[0] ^ way_check[0];
+        bank_syndrome[1] <= way_code[1] ^ way_check[1];
     end
 
     // BANK VIEW
     // The newest copy wins: the pending store write, then a line-fill buffer, then the array.
+    // The priority is settled at SEL, so the view is one AND-OR of flops with a select each.
+    view_select_onehot: assert property (@(posedge clk) !rst_n | (({aln_psw, |view_lfb, view_way} & ({aln_psw, |view_lfb, view_way} - 4'd1)) == 4'd0));
+
     always_comb begin
-        lfb_selected = '0;
+        view_data = {128{aln_psw}} & psw_data;
         for (int index = 0; index < LFB_COUNT; index++) begin
-            lfb_selected |= aln_lfb_hit[index] ? lfb_data[index] : 128'h0;
+            view_data |= {128{view_lfb[index]}} & lfb_data[index];
+        end
+        for (int way = 0; way < 2; way++) begin
+            view_data |= {128{view_way[way]}} & bank_line_data[way];
         end
     end
 
     assign aln_lookup = aln_load0 | aln_load1 | aln_store;
     assign aln_dirty = aln_dirty_entry | aln_psw;
 
-    always_comb begin
-        if (aln_psw) begin
-            view_data = psw_data;
-        end else if (|aln_lfb_hit) begin
-            view_data = lfb_selected;
-        end else begin
-            view_data = bank_line_data;
-        end
-    end
-
-    ecc_check u_check_low (
-        .data     (bank_line_data[63:0]),
-        .check    (bank_line_ecc[7:0]),
-        .syndrome (syndrome[7:0])
-    );
-
-    ecc_check u_check_high (
-        .data     (bank_line_data[127:64]),
-        .check    (bank_line_ecc[15:8]),
-        .syndrome (syndrome[15:8])
-    );
-
-    // Words taken from the pending store write or a line-fill buffer are not checked. The
-    // buffer and merge terms have their own flop, away from the view's select tree, and the
-    // check enable is applied after the decoders, which read no error in a zero syndrome.
-    assign check_enable = ecc_enable & aln_check & ~aln_from_psw;
-    assign view_syndrome = check_enable ? syndrome : 16'h0;
+    // Words taken from the pending store write or a line-fill buffer are not checked. Their
+    // syndrome is zero, which the decoders read as no error.
+    assign checked_syndrome = ({16{check_way0}} & bank_syndrome[0]) | ({16{view_way[1]}} & bank_syndrome[1]);
+    assign view_syndrome = ecc_enable ? checked_syndrome : 16'h0;
 
     // ERROR CLASS PER WORD
     ecc_decode u_decode_low (
-        .syndrome      (syndrome[7:0]),
+        .syndrome      (view_syndrome[7:0]),
         .flip          (),
-        .correctable   (word_correctable[0]),
-        .uncorrectable (word_uncorrectable[0])
+        .correctable   (view_correctable[0]),
+        .uncorrectable (view_uncorrectable[0])
     );
 
     ecc_decode u_decode_high (
-        .syndrome      (syndrome[15:8]),
+        .syndrome      (view_syndrome[15:8]),
         .flip          (),
-        .correctable   (word_correctable[1]),
-        .uncorrectable (word_uncorrectable[1])
+        .correctable   (view_correctable[1]),
+        .uncorrectable (view_uncorrectable[1])
     );
 
-    assign view_correctable = check_enable ? word_correctable : 2'b00;
-    assign view_uncorrectable = check_enable ? word_uncorrectable : 2'b00;
+    // MEMORY-TEST READ
+    // The read word is taken from the captures' own nets toward the SEL registers, so the
+    // channels send no second copy of it. The selects are registered here from the port's
+    // decode of the read a cycle before, in the cycle in which the captures hold the word.
+    always_ff @(posedge clk) begin
+        capture_select <= capture_select_next;
+    end
+
+    assign bist_read_data = ({64{capture_select[0]}} & way_data[0][63:0])
+                          | ({64{capture_select[1]}} & way_data[0][127:64])
+                          | ({64{capture_select[2]}} & way_data[1][63:0])
+                          | ({64{capture_select[3]}} & way_data[1][127:64])
+                          | ({64{capture_select[4]}} & {16'h0000, entry[1], entry[0]})
+                          | ({64{capture_select[5]}} & {48'h0, way_check[0]})
+                          | ({64{capture_select[6]}} & {48'h0, way_check[1]});
 
     // LFB REFERENCES
     always_comb begin
