@@ -153,6 +153,8 @@ module dcu_engine
     logic                      hazard;
     logic                      lru_read;
     logic                      lru_capture;
+    logic                      read_next;
+    logic                      request_early;
 
     logic                      check_way;
     logic [23:0]               check_entry;
@@ -513,9 +515,11 @@ module dcu_engine
     end
 
     // BANK ACCESS
-    // The request is given for the next cycle, so that arbitration can register its outcome
-    assign request_valid_next = ((state_next == STATE_READ) & ~hazard & (~needs_victim_next | ~victim_busy_next)) |
-                                (state_next == STATE_WRITE);
+    // The request is given for the next cycle, so that arbitration can register its outcome.
+    // The victim line's next state waits for the eviction port's ready, so it comes last.
+    assign read_next = (state_next == STATE_READ) & ~hazard;
+    assign request_early = (read_next & ~needs_victim_next) | (state_next == STATE_WRITE);
+    assign request_valid_next = request_early | (read_next & ~victim_busy_next);
 
     assign request_bank = bank;
     assign request_set = set;

@@ -27,9 +27,18 @@ module dcu_events (
         saturated_count = (total > 3'd3) ? 2'd3 : total[1:0];
     endfunction
 
+    // The late events select one of the loads' sums plus none, one or two
+    function automatic logic [1:0] late_count(input logic [1:0] count, input logic [1:0] late);
+        logic [1:0] plus_one;
+        logic [1:0] plus_two;
+        plus_one = saturated_count(count, 2'b01);
+        plus_two = saturated_count(count, 2'b11);
+        late_count = (&late) ? plus_two : (|late) ? plus_one : count;
+    endfunction
+
     // COUNTS
-    // The store's decode and the eviction handshake arrive late in the cycle, so they are added
-    // last to the sum of the loads' events, which come from flops.
+    // The store's decode and the eviction handshake arrive late in the cycle, so they only
+    // select among sums of the loads' events, which come from flops.
     assign corrected_loads = {1'b0, corrected[0]} + {1'b0, corrected[1]};
     assign uncorrectable_loads = {1'b0, uncorrectable[0]} + {1'b0, uncorrectable[1]};
 
@@ -41,8 +50,8 @@ module dcu_events (
             event_first_valid <= 1'b0;
             first_from_store <= 1'b0;
         end else begin
-            event_corrected <= saturated_count(corrected_loads, corrected[3:2]);
-            event_uncorrectable <= saturated_count(uncorrectable_loads, uncorrectable[3:2]);
+            event_corrected <= late_count(corrected_loads, corrected[3:2]);
+            event_uncorrectable <= late_count(uncorrectable_loads, uncorrectable[3:2]);
             event_parity <= saturated_count({1'b0, parity[0]} + {1'b0, parity[1]}, {1'b0, parity[2]});
             event_first_valid <= (uncorrectable_loads != 2'd0) | (|uncorrectable[3:2]);
             first_from_store <= uncorrectable[2] & ~uncorrectable[1] & ~uncorrectable[0];

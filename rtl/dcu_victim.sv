@@ -44,10 +44,10 @@ module dcu_victim (
     logic         port_clock;
     logic         load;
     logic         victim_quiet;
-    logic         beat0_corrected;
-    logic         beat0_poison;
 
     logic         send;
+    logic         port_free;
+    logic         last_beat;
     logic [1:0][63:0] flip;
     logic [1:0]   correctable;
     logic [1:0]   uncorrectable;
@@ -72,15 +72,15 @@ module dcu_victim (
         victim_poison <= select_array ? 2'b00 : buffer_poison;
     end
 
-    assign send = victim_valid & (~evict_valid | evict_ready);
+    // The port's ready comes from the south edge late in the cycle, so it is the last term of
+    // every decision that waits for it.
+    assign port_free = ~evict_valid | evict_ready;
+    assign send = victim_valid & port_free;
+    assign last_beat = victim_valid & next_beat;
 
     always_ff @(posedge clk) begin
         if (load) begin
             victim_quiet <= select_array & load_quiet;
-        end
-        if (send & ~next_beat) begin
-            beat0_corrected <= correctable[0];
-            beat0_poison <= word_poison[0];
         end
     end
 
@@ -149,14 +149,15 @@ module dcu_victim (
     end
 
     assign busy = victim_valid;
-    assign busy_next = load | (victim_valid & ~(send & next_beat));
+    assign busy_next = load | (victim_valid & ~next_beat) | (last_beat & evict_valid & ~evict_ready);
     assign held_valid = {evict_valid, victim_valid};
     assign held_line[0] = victim_line;
     assign held_line[1] = evict_addr;
 
-    // One count per eviction. A repair does not count again the error that caused it.
-    assign event_corrected = send & next_beat & (correctable[1] | beat0_corrected) & ~victim_quiet;
-    assign event_uncorrectable = send & next_beat & (word_poison[1] | beat0_poison);
+    // One count per eviction, when beat 1 leaves. A repair does not count again the error that
+    // caused it. The line and its syndrome hold until then, so both words are decoded here.
+    assign event_corrected = last_beat & (|correctable) & ~victim_quiet & port_free;
+    assign event_uncorrectable = last_beat & (|word_poison) & port_free;
     assign event_line = victim_line;
 
     // The fill path loads the victim line only while it is empty
