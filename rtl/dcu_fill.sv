@@ -101,24 +101,27 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        store_target;
     logic [LFB_COUNT-1:0]        store_allocate;
     logic [LFB_COUNT-1:0]        free_for_loads;
-    logic [3:0]                  slot_request;
-    logic [3:0]                  slot_bank;
-    logic [3:0][27:0]            slot_line;
+    logic                        any_request;
+    logic [1:0][1:0]             bank_request;     // [load][bank]
+    logic [1:0]                  first_request_bank;
     logic [1:0]                  bank_conflict;
-    logic [3:0]                  slot_conflict;
     logic [1:0]                  load_conflict;
     logic [1:0][1:0]             load_need;
     logic [1:0]                  free_count;
     logic                        load0_ok;
     logic                        load1_ok;
-    logic [3:0]                  slot_take;
-    logic [3:0]                  slot_left;
+    logic [1:0]                  granted_count;
+    logic                        first_granted_bank;
+    logic [LFB_COUNT-1:0]        first_free;
+    logic [LFB_COUNT-1:0]        second_free;
+    logic [1:0]                  first_free_index;
+    logic [1:0]                  second_free_index;
+    logic [LFB_COUNT-1:0]        candidate_bank;
     logic [LFB_COUNT-1:0]        load_allocate;
-    logic [LFB_COUNT-1:0][27:0]  load_allocate_line;
-    logic [LFB_COUNT-1:0]        load_allocate_bank;
-    logic [3:0]                  slot_assigned;
-    logic [3:0][1:0]             slot_index;
     logic [LFB_COUNT-1:0]        allocate;
+    logic [LFB_COUNT-1:0]        leave_early;
+    logic [LFB_COUNT-1:0]        leave_on_hit;
+    logic [LFB_COUNT-1:0]        leave_on_want;
     logic                        buffer_wanted;
     logic [LFB_COUNT-1:0]        old_kept;
     logic [LFB_COUNT-1:0]        release_kept;
@@ -142,6 +145,8 @@ module dcu_fill #(
     logic [1:0]                  order_count;
     logic [LFB_COUNT-1:0][1:0]   order_next;
     logic [1:0]                  order_count_next;
+    logic [1:0][LFB_COUNT-1:0][1:0] order_choice;  // [head request leaves]
+    logic [1:0][1:0]             order_count_choice;
     logic [1:0]                  head_id;
     logic                        head_blocked;
     logic                        request_load;
@@ -203,14 +208,12 @@ module dcu_fill #(
     assign store_target = store_miss ? ((|store_match) ? store_match : store_reserved) : '0;
 
     // LOAD ALLOCATION
-    // Slots in order: load 0 first and second line, load 1 first and second line. Each
-    // line compares again with every buffer, including those written at the last edge
-    // and the store allocating now. A load gets all of its lines or none.
+    // Each line compares again with every buffer, including those written at the last edge
+    // and the store allocating now. A load gets all of its lines or none. Arbitration grants
+    // each bank once, so at most one load line per bank is here, and the grants are worked
+    // out per bank without the order of the lines.
     assign free_for_loads = free & ~reserve_pick;
-    assign slot_request = {load_alloc_request[1], load_alloc_request[0]};
-    assign slot_bank = {load_alloc_bank[1], load_alloc_bank[0]};
 
-    // Every slot's line is the ALN line of its bank, so the compares are made once per bank
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             bank_conflict[bank] = store_bank_conflict[bank];
@@ -218,43 +221,56 @@ module dcu_fill #(
                 bank_conflict[bank] |= valid[index] & ~retired[index] & line_bank_equal[index][bank];
             end
         end
-        for (int slot = 0; slot < 4; slot++) begin
-            slot_line[slot] = bank_line[slot_bank[slot]];
-            slot_conflict[slot] = bank_conflict[slot_bank[slot]];
+        for (int load = 0; load < 2; load++) begin
+            for (int bank = 0; bank < 2; bank++) begin
+                bank_request[load][bank] = (load_alloc_request[load][0] & (load_alloc_bank[load][0] == bank[0])) |
+                                           (load_alloc_request[load][1] & (load_alloc_bank[load][1] == bank[0]));
+            end
+            load_conflict[load] = |(bank_request[load] & bank_conflict);
+            load_need[load] = {1'b0, load_alloc_request[load][0]} + {1'b0, load_alloc_request[load][1]};
+            first_request_bank[load] = load_alloc_request[load][0] ? load_alloc_bank[load][0] : load_alloc_bank[load][1];
         end
         free_count = 2'd0;
         for (int index = 0; index < LFB_COUNT; index++) begin
             free_count += {1'b0, free_for_loads[index]};
         end
-        for (int load = 0; load < 2; load++) begin
-            load_conflict[load] = |(slot_conflict[load*2 +: 2] & slot_request[load*2 +: 2]);
-            load_need[load] = {1'b0, slot_request[load*2]} + {1'b0, slot_request[load*2+1]};
-        end
     end
 
+    assign any_request = |load_alloc_request;
     assign load0_ok = (load_need[0] != 2'd0) & ~load_conflict[0] & (free_count >= load_need[0]);
     assign load1_ok = (load_need[1] != 2'd0) & ~load_conflict[1] &
                       ((free_count - (load0_ok ? load_need[0] : 2'd0)) >= load_need[1]);
-    assign slot_take = slot_request & {{2{load1_ok}}, {2{load0_ok}}};
+
+    // BUFFER CHOICE
+    // The lowest free buffer takes the first granted line in allocation order (load 0 before
+    // load 1, a crossing load's lines in address order) and the next free buffer the second,
+    // which is always in the other bank. Both buffers come from flops, so a buffer's line
+    // select is one bit, and an invalid buffer loads the line it would take whether or not
+    // the grant comes.
+    always_comb begin
+        first_free = '0;
+        second_free = '0;
+        first_free_index = 2'd0;
+        second_free_index = 2'd0;
+        for (int index = LFB_COUNT - 1; index >= 0; index--) begin
+            if (free_for_loads[index]) begin
+                second_free = first_free;
+                second_free_index = first_free_index;
+                first_free = '0;
+                first_free[index] = 1'b1;
+                first_free_index = index[1:0];
+            end
+        end
+    end
+
+    assign granted_count = (load0_ok ? load_need[0] : 2'd0) + (load1_ok ? load_need[1] : 2'd0);
+    assign first_granted_bank = load0_ok ? first_request_bank[0] : first_request_bank[1];
 
     always_comb begin
-        slot_left = slot_take;
-        slot_assigned = 4'h0;
-        slot_index = '0;
-        load_allocate = '0;
-        load_allocate_line = '0;
-        load_allocate_bank = '0;
         for (int index = 0; index < LFB_COUNT; index++) begin
-            for (int slot = 0; slot < 4; slot++) begin
-                if (free_for_loads[index] & ~load_allocate[index] & slot_left[slot]) begin
-                    load_allocate[index] = 1'b1;
-                    load_allocate_line[index] = slot_line[slot];
-                    load_allocate_bank[index] = slot_bank[slot];
-                    slot_left[slot] = 1'b0;
-                    slot_assigned[slot] = 1'b1;
-                    slot_index[slot] = index[1:0];
-                end
-            end
+            candidate_bank[index] = first_free[index] ? first_granted_bank : ~first_granted_bank;
+            load_allocate[index] = (first_free[index] & (granted_count != 2'd0)) |
+                                   (second_free[index] & (granted_count == 2'd2));
         end
     end
 
@@ -268,7 +284,8 @@ module dcu_fill #(
     // allocated now takes the compare of its new line's source instead of its own. The
     // allocation settles late, so every source is compared first and the allocation only
     // picks one. For the store compare the pick is made after the flops, which the store
-    // path has the depth for and the load path has not.
+    // path has the depth for and the load path has not. A buffer that is not valid takes the
+    // compare of the line it would be given, since it is only read once the buffer is valid.
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             store_bank_equal_next[bank] = store_line == bank_line_next[bank];
@@ -278,12 +295,12 @@ module dcu_fill #(
         end
         for (int index = 0; index < LFB_COUNT; index++) begin
             for (int bank = 0; bank < 2; bank++) begin
-                if (!allocate[index]) begin
+                if (valid[index]) begin
                     line_bank_equal_next[index][bank] = (lfb_line[index] == bank_line_next[bank]);
                 end else if (store_allocate[index]) begin
                     line_bank_equal_next[index][bank] = store_bank_equal_next[bank];
                 end else begin
-                    line_bank_equal_next[index][bank] = bank_bank_equal_next[load_allocate_bank[index]][bank];
+                    line_bank_equal_next[index][bank] = bank_bank_equal_next[candidate_bank[index]][bank];
                 end
             end
         end
@@ -294,7 +311,7 @@ module dcu_fill #(
             own_store_equal[index] <= lfb_line[index] == store_line_next;
             store_source[index] <= store_allocate[index];
             for (int bank = 0; bank < 2; bank++) begin
-                load_source[index][bank] <= load_allocate[index] & ~store_allocate[index] & (load_allocate_bank[index] == bank[0]);
+                load_source[index][bank] <= ~valid[index] & ~store_allocate[index] & (candidate_bank[index] == bank[0]);
             end
         end
         store_store_equal <= store_line == store_line_next;
@@ -345,7 +362,17 @@ module dcu_fill #(
     // A released buffer goes on matching until it leaves. A store lookup that is in flight
     // as it leaves would find no buffer at MRG and fetch the line again, so the buffer waits
     // for a cycle with none, and for the write-back of any store that merged meanwhile.
-    assign leave = (released | release_now) & ~writeback & {LFB_COUNT{~store_in_flight}};
+    // The hitting load and the short miss are decided late, so they come last.
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            leave_early[index] = ~writeback[index] & ~store_in_flight &
+                                 (released[index] | (kept[index] & ~retired[index] & drain));
+            leave_on_hit[index] = ~writeback[index] & ~store_in_flight & kept[index] & ~retired[index];
+            leave_on_want[index] = ~writeback[index] & ~store_in_flight & old_kept[index];
+            leave[index] = leave_early[index] | (leave_on_hit[index] & load_read_hit[index]) |
+                           (leave_on_want[index] & buffer_wanted);
+        end
+    end
 
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
@@ -389,8 +416,10 @@ module dcu_fill #(
                     reserved[index] <= 1'b0;
                 end
 
-                if (allocate[index]) begin
-                    valid[index] <= 1'b1;
+                // A buffer that is not valid holds the state that an allocation starts from,
+                // so the late load allocation only sets valid.
+                if (~valid[index]) begin
+                    valid[index] <= allocate[index];
                     req_sent[index] <= 1'b0;
                     req_done[index] <= 1'b0;
                     no_alloc[index] <= ~alloc_enable;
@@ -458,7 +487,9 @@ module dcu_fill #(
 
         // The gate opens for any buffer that a load could allocate, because the allocation
         // itself settles too late for the gate. The line and data keep their own enables.
-        assign data_open[index] = (free_for_loads[index] & (|slot_request)) | store_target[index] | beat_write[index];
+        // A buffer that is not valid takes the line and byte valids it would be allocated
+        // with, since nothing reads them until it is valid.
+        assign data_open[index] = (free_for_loads[index] & any_request) | store_target[index] | beat_write[index];
 
         clock_gate u_data_gate (
             .clk         (clk),
@@ -468,8 +499,8 @@ module dcu_fill #(
         );
 
         always_ff @(posedge data_clock[index]) begin
-            if (allocate[index]) begin
-                line <= store_allocate[index] ? store_line : load_allocate_line[index];
+            if (~valid[index]) begin
+                line <= store_allocate[index] ? store_line : bank_line[candidate_bank[index]];
                 byte_valid <= store_allocate[index] ? store_be : 16'h0;
             end else begin
                 byte_valid <= byte_valid | (store_target[index] ? store_be : 16'h0) |
@@ -524,28 +555,37 @@ module dcu_fill #(
 
     assign request_load = (order_count != 2'd0) & ~head_blocked & (~fill_req_valid | fill_req_ready);
 
+    // The order is worked out both with and without the head request leaving, and the port's
+    // ready picks one at the end. This cycle's allocations are appended after it, the store's
+    // first.
     always_comb begin
-        order_next = order;
-        order_count_next = order_count;
-        if (request_load) begin
-            for (int position = 0; position < LFB_COUNT - 1; position++) begin
-                order_next[position] = order[position+1];
+        for (int leaves = 0; leaves < 2; leaves++) begin
+            order_choice[leaves] = order;
+            order_count_choice[leaves] = order_count;
+            if (leaves == 1) begin
+                for (int position = 0; position < LFB_COUNT - 1; position++) begin
+                    order_choice[leaves][position] = order[position+1];
+                end
+                order_count_choice[leaves] = order_count - 2'd1;
             end
-            order_count_next = order_count - 2'd1;
-        end
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            if (store_allocate[index]) begin
-                order_next[order_count_next] = index[1:0];
-                order_count_next = order_count_next + 2'd1;
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                if (store_allocate[index]) begin
+                    order_choice[leaves][order_count_choice[leaves]] = index[1:0];
+                    order_count_choice[leaves] = order_count_choice[leaves] + 2'd1;
+                end
             end
-        end
-        for (int slot = 0; slot < 4; slot++) begin
-            if (slot_assigned[slot]) begin
-                order_next[order_count_next] = slot_index[slot];
-                order_count_next = order_count_next + 2'd1;
+            if (granted_count != 2'd0) begin
+                order_choice[leaves][order_count_choice[leaves]] = first_free_index;
             end
+            if (granted_count == 2'd2) begin
+                order_choice[leaves][order_count_choice[leaves] + 2'd1] = second_free_index;
+            end
+            order_count_choice[leaves] = order_count_choice[leaves] + granted_count;
         end
     end
+
+    assign order_next = order_choice[request_load];
+    assign order_count_next = order_count_choice[request_load];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -572,6 +612,14 @@ module dcu_fill #(
     end
 
     beat_not_allocated: assert property (@(posedge clk) !rst_n | ~(|(beat_write & allocate)));
+    // The buffer choice relies on these
+    allocate_invalid: assert property (@(posedge clk) !rst_n | ~(|(allocate & valid)));
+    one_line_per_bank: assert property (@(posedge clk) !rst_n | ~(|(bank_request[0] & bank_request[1])));
+    for (genvar index = 0; index < LFB_COUNT; index++) begin : g_check
+        load_line_requested: assert property (@(posedge clk) !rst_n | ~load_allocate[index] | store_allocate[index] |
+                                              (load0_ok & bank_request[0][candidate_bank[index]]) |
+                                              (load1_ok & bank_request[1][candidate_bank[index]]));
+    end
 
     // WAKE
     always_ff @(posedge clk or negedge rst_n) begin
