@@ -159,13 +159,12 @@ module dcu_engine
     logic                      check_way;
     logic [23:0]               check_entry;
     logic [1:0]                failing;
-    logic [1:0]                marked;
     logic                      check_none;
-    logic                      repair_match;
-    logic                      drain_dirty;
     logic                      fill_dirty;
     logic [1:0][23:0]          new_entry;
     logic [1:0]                new_mask;
+    logic [1:0][1:0][23:0]     side_new_entry;
+    logic [1:0][1:0]           side_new_mask;
     logic                      line_write;
     logic [1:0]                side_way;
     logic [1:0][23:0]          side_entry;
@@ -283,41 +282,40 @@ module dcu_engine
     assign check_none = aln_victim_none[check_bank];
     assign failing = aln_parity_error[check_bank];
 
-    always_comb begin
-        for (int index = 0; index < 2; index++) begin
-            marked[index] = ~failing[index] & ~aln_entry[check_bank][index][19] & aln_entry[check_bank][index][20];
-        end
-    end
-
-    assign repair_match = ~failing[check_way] & check_entry[19] & (check_entry[18:0] == target_tag);
-    assign drain_dirty = ~failing[check_way] & check_entry[19] & check_entry[20];
     assign fill_dirty = |(buffer & lfb_stored) | (|buffer_poison);
 
+    // The tag write is worked out for both banks and picked by the bank copy at the end, so
+    // that the copy selects a result rather than the entries that the write starts from.
     always_comb begin
-        for (int index = 0; index < 2; index++) begin
-            new_entry[index] = ENTRY_MARKED;
-            new_mask[index] = failing[index];
-            if (check_way == index[0]) begin
-                if ((op == OP_FILL) & ~check_none) begin
-                    new_entry[index] = make_entry(target_tag, 1'b1, fill_dirty);
-                    new_mask[index] = 1'b1;
+        for (int side = 0; side < 2; side++) begin
+            for (int index = 0; index < 2; index++) begin
+                side_new_entry[side][index] = ENTRY_MARKED;
+                side_new_mask[side][index] = aln_parity_error[side][index];
+                if (aln_way[side] == index[0]) begin
+                    if ((op == OP_FILL) & ~aln_victim_none[side]) begin
+                        side_new_entry[side][index] = make_entry(target_tag, 1'b1, fill_dirty);
+                        side_new_mask[side][index] = 1'b1;
+                    end
+                    if ((op == OP_REPAIR) & side_repair_match[side]) begin
+                        side_new_entry[side][index] = 24'h0;
+                        side_new_mask[side][index] = 1'b1;
+                    end
+                    if ((op == OP_DRAIN) & side_drain_dirty[side]) begin
+                        side_new_entry[side][index] = make_entry(side_entry[side][18:0], 1'b1, 1'b0);
+                        side_new_mask[side][index] = 1'b1;
+                    end
                 end
-                if ((op == OP_REPAIR) & repair_match) begin
-                    new_entry[index] = 24'h0;
-                    new_mask[index] = 1'b1;
+                if ((op == OP_RELEASE) & ~aln_parity_error[side][index] & ~aln_entry[side][index][19] &
+                    aln_entry[side][index][20]) begin
+                    side_new_entry[side][index] = 24'h0;
+                    side_new_mask[side][index] = 1'b1;
                 end
-                if ((op == OP_DRAIN) & drain_dirty) begin
-                    new_entry[index] = make_entry(check_entry[18:0], 1'b1, 1'b0);
-                    new_mask[index] = 1'b1;
-                end
-            end
-            if ((op == OP_RELEASE) & marked[index]) begin
-                new_entry[index] = 24'h0;
-                new_mask[index] = 1'b1;
             end
         end
     end
 
+    assign new_entry = side_new_entry[check_bank];
+    assign new_mask = side_new_mask[check_bank];
     assign line_write = (op == OP_FILL) & ~check_none;
 
     // The decisions that leave the check cycle (write or not, keep, victim load) are also worked
