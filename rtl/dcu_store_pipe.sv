@@ -63,6 +63,7 @@ module dcu_store_pipe
     logic                       merge_way;
     logic [127:0]               merge_old;
     logic [15:0]                merge_syndrome;
+    logic [15:0]                merge_be;          // MRG byte enables for the merge alone
     logic                       merge_clock;
 
     logic [1:0][63:0]           flip;
@@ -140,6 +141,7 @@ module dcu_store_pipe
         merge_way <= aln_way[aln_bank];
         merge_old <= view_data[aln_bank];
         merge_syndrome <= view_syndrome[aln_bank];
+        merge_be <= be[2];
     end
 
     // CORRECT, MERGE AND ENCODE
@@ -152,7 +154,7 @@ module dcu_store_pipe
         );
 
         assign corrected[half*64 +: 64] = merge_old[half*64 +: 64] ^ flip[half];
-        assign word_overwritten[half] = &be[3][half*8 +: 8];
+        assign word_overwritten[half] = &merge_be[half*8 +: 8];
 
         ecc_encode u_encode (
             .data  (merged[half*64 +: 64]),
@@ -165,7 +167,7 @@ module dcu_store_pipe
 
     always_comb begin
         for (int byte_index = 0; byte_index < 16; byte_index++) begin
-            merged[byte_index*8 +: 8] = be[3][byte_index] ? data[3][byte_index*8 +: 8] : corrected[byte_index*8 +: 8];
+            merged[byte_index*8 +: 8] = merge_be[byte_index] ? data[3][byte_index*8 +: 8] : corrected[byte_index*8 +: 8];
         end
     end
 
