@@ -119,6 +119,7 @@ module dcu_engine
     logic                      bank_next;
     logic [7:0]                set_next;
     logic                      way;
+    logic                      fill_way_held;      // way of the fill write, for the LRU alone
     logic [LFB_COUNT-1:0]      buffer;
     logic [18:0]               target_tag;
     logic [1:0]                write_kind;
@@ -502,6 +503,7 @@ module dcu_engine
 
             STATE_CHECK: begin
                 way <= check_way;
+                fill_way_held <= check_way;
                 write_kind <= line_write ? KIND_LINE_WRITE : KIND_TAG_WRITE;
                 write_mask <= new_mask;
                 write_entry <= {new_entry[1], new_entry[0]};
@@ -567,7 +569,9 @@ module dcu_engine
     assign fill_update = state == STATE_WRITE & grant & op == OP_FILL & ~fill_keep;
     assign fill_bank = bank;
     assign fill_set = set;
-    assign fill_way = way;
+    // The LRU's 512 loads take the way from a copy loaded only at CHECK, which a fill write
+    // always follows, so they stay off the way's net to the arbiter and the banks.
+    assign fill_way = fill_way_held;
 
     // VICTIM LINE
     // The engine's read is at ALN in the check cycle, so the line is taken from there.
@@ -591,6 +595,7 @@ module dcu_engine
                                          (side_write[check_bank] == ((|new_mask) | line_write)));
 
     // The bank takes a fill's LRU way from this register at SEL, so it must be loaded by RAM
+    engine_fill_way: assert property (@(posedge clk) !rst_n | ~fill_update | (fill_way_held == way));
     engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_capture |
                                          (((state == STATE_READ) | (state == STATE_RAM)) & (op == OP_FILL)));
 
