@@ -119,6 +119,7 @@ module dcu_engine
     logic                      bank_next;
     logic [7:0]                set_next;
     logic                      way;
+    logic                      fill_way_held;      // way of the fill write, for the LRU alone
     logic [LFB_COUNT-1:0]      buffer;
     logic [18:0]               target_tag;
     logic [1:0]                write_kind;
@@ -153,17 +154,18 @@ module dcu_engine
     logic                      hazard;
     logic                      lru_read;
     logic                      lru_capture;
+    logic                      read_next;
+    logic                      request_early;
 
     logic                      check_way;
     logic [23:0]               check_entry;
     logic [1:0]                failing;
-    logic [1:0]                marked;
     logic                      check_none;
-    logic                      repair_match;
-    logic                      drain_dirty;
     logic                      fill_dirty;
     logic [1:0][23:0]          new_entry;
     logic [1:0]                new_mask;
+    logic [1:0][1:0][23:0]     side_new_entry;
+    logic [1:0][1:0]           side_new_mask;
     logic                      line_write;
     logic [1:0]                side_way;
     logic [1:0][23:0]          side_entry;
@@ -281,41 +283,40 @@ module dcu_engine
     assign check_none = aln_victim_none[check_bank];
     assign failing = aln_parity_error[check_bank];
 
-    always_comb begin
-        for (int index = 0; index < 2; index++) begin
-            marked[index] = ~failing[index] & ~aln_entry[check_bank][index][19] & aln_entry[check_bank][index][20];
-        end
-    end
-
-    assign repair_match = ~failing[check_way] & check_entry[19] & (check_entry[18:0] == target_tag);
-    assign drain_dirty = ~failing[check_way] & check_entry[19] & check_entry[20];
     assign fill_dirty = |(buffer & lfb_stored) | (|buffer_poison);
 
+    // The tag write is worked out for both banks and picked by the bank copy at the end, so
+    // that the copy selects a result rather than the entries that the write starts from.
     always_comb begin
-        for (int index = 0; index < 2; index++) begin
-            new_entry[index] = ENTRY_MARKED;
-            new_mask[index] = failing[index];
-            if (check_way == index[0]) begin
-                if ((op == OP_FILL) & ~check_none) begin
-                    new_entry[index] = make_entry(target_tag, 1'b1, fill_dirty);
-                    new_mask[index] = 1'b1;
+        for (int side = 0; side < 2; side++) begin
+            for (int index = 0; index < 2; index++) begin
+                side_new_entry[side][index] = ENTRY_MARKED;
+                side_new_mask[side][index] = aln_parity_error[side][index];
+                if (aln_way[side] == index[0]) begin
+                    if ((op == OP_FILL) & ~aln_victim_none[side]) begin
+                        side_new_entry[side][index] = make_entry(target_tag, 1'b1, fill_dirty);
+                        side_new_mask[side][index] = 1'b1;
+                    end
+                    if ((op == OP_REPAIR) & side_repair_match[side]) begin
+                        side_new_entry[side][index] = 24'h0;
+                        side_new_mask[side][index] = 1'b1;
+                    end
+                    if ((op == OP_DRAIN) & side_drain_dirty[side]) begin
+                        side_new_entry[side][index] = make_entry(side_entry[side][18:0], 1'b1, 1'b0);
+                        side_new_mask[side][index] = 1'b1;
+                    end
                 end
-                if ((op == OP_REPAIR) & repair_match) begin
-                    new_entry[index] = 24'h0;
-                    new_mask[index] = 1'b1;
+                if ((op == OP_RELEASE) & ~aln_parity_error[side][index] & ~aln_entry[side][index][19] &
+                    aln_entry[side][index][20]) begin
+                    side_new_entry[side][index] = 24'h0;
+                    side_new_mask[side][index] = 1'b1;
                 end
-                if ((op == OP_DRAIN) & drain_dirty) begin
-                    new_entry[index] = make_entry(check_entry[18:0], 1'b1, 1'b0);
-                    new_mask[index] = 1'b1;
-                end
-            end
-            if ((op == OP_RELEASE) & marked[index]) begin
-                new_entry[index] = 24'h0;
-                new_mask[index] = 1'b1;
             end
         end
     end
 
+    assign new_entry = side_new_entry[check_bank];
+    assign new_mask = side_new_mask[check_bank];
     assign line_write = (op == OP_FILL) & ~check_none;
 
     // The decisions that leave the check cycle (write or not, keep, victim load) are also worked
@@ -502,6 +503,7 @@ module dcu_engine
 
             STATE_CHECK: begin
                 way <= check_way;
+                fill_way_held <= check_way;
                 write_kind <= line_write ? KIND_LINE_WRITE : KIND_TAG_WRITE;
                 write_mask <= new_mask;
                 write_entry <= {new_entry[1], new_entry[0]};
@@ -513,9 +515,11 @@ module dcu_engine
     end
 
     // BANK ACCESS
-    // The request is given for the next cycle, so that arbitration can register its outcome
-    assign request_valid_next = ((state_next == STATE_READ) & ~hazard & (~needs_victim_next | ~victim_busy_next)) |
-                                (state_next == STATE_WRITE);
+    // The request is given for the next cycle, so that arbitration can register its outcome.
+    // The victim line's next state waits for the eviction port's ready, so it comes last.
+    assign read_next = (state_next == STATE_READ) & ~hazard;
+    assign request_early = (read_next & ~needs_victim_next) | (state_next == STATE_WRITE);
+    assign request_valid_next = request_early | (read_next & ~victim_busy_next);
 
     assign request_bank = bank;
     assign request_set = set;
@@ -565,7 +569,9 @@ module dcu_engine
     assign fill_update = state == STATE_WRITE & grant & op == OP_FILL & ~fill_keep;
     assign fill_bank = bank;
     assign fill_set = set;
-    assign fill_way = way;
+    // The LRU's 512 loads take the way from a copy loaded only at CHECK, which a fill write
+    // always follows, so they stay off the way's net to the arbiter and the banks.
+    assign fill_way = fill_way_held;
 
     // VICTIM LINE
     // The engine's read is at ALN in the check cycle, so the line is taken from there.
@@ -589,6 +595,7 @@ module dcu_engine
                                          (side_write[check_bank] == ((|new_mask) | line_write)));
 
     // The bank takes a fill's LRU way from this register at SEL, so it must be loaded by RAM
+    engine_fill_way: assert property (@(posedge clk) !rst_n | ~fill_update | (fill_way_held == way));
     engine_lru_in_read: assert property (@(posedge clk) !rst_n | ~lru_capture |
                                          (((state == STATE_READ) | (state == STATE_RAM)) & (op == OP_FILL)));
 
