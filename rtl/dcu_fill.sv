@@ -87,6 +87,7 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0][6:0]   age;
     logic [LFB_COUNT-1:0]        data_clock;
     logic [LFB_COUNT-1:0]        data_open;
+    logic [LFB_COUNT-1:0]        lfb_full;
 
     logic                        beat_valid;
     logic [1:0]                  beat_id;
@@ -484,6 +485,8 @@ module dcu_fill #(
         logic [27:0]  line;
         logic [127:0] data;
         logic [15:0]  byte_valid;
+        logic [15:0]  byte_valid_next;
+        logic         full;
 
         // The gate opens for any buffer that a load could allocate, because the allocation
         // itself settles too late for the gate. The line and data keep their own enables.
@@ -498,14 +501,23 @@ module dcu_fill #(
             .gated_clk   (data_clock[index])
         );
 
+        always_comb begin
+            if (~valid[index]) begin
+                byte_valid_next = store_allocate[index] ? store_be : 16'h0;
+            end else begin
+                byte_valid_next = byte_valid | (store_target[index] ? store_be : 16'h0) |
+                                  (beat_write[index] ? (beat_half ? 16'hff00 : 16'h00ff) : 16'h0);
+            end
+        end
+
+        // The full flag is registered beside the byte valids, so that the fill path's choice
+        // and the arbiter behind it start from one flop per buffer, not from a 16-input AND.
         always_ff @(posedge data_clock[index]) begin
             if (~valid[index]) begin
                 line <= store_allocate[index] ? store_line : bank_line[candidate_bank[index]];
-                byte_valid <= store_allocate[index] ? store_be : 16'h0;
-            end else begin
-                byte_valid <= byte_valid | (store_target[index] ? store_be : 16'h0) |
-                              (beat_write[index] ? (beat_half ? 16'hff00 : 16'h00ff) : 16'h0);
             end
+            byte_valid <= byte_valid_next;
+            full <= &byte_valid_next;
             for (int byte_index = 0; byte_index < 16; byte_index++) begin
                 if (store_target[index] & store_be[byte_index]) begin
                     data[byte_index*8 +: 8] <= store_data[byte_index*8 +: 8];
@@ -518,6 +530,9 @@ module dcu_fill #(
         assign lfb_line[index] = line;
         assign lfb_data[index] = data;
         assign lfb_byte_valid[index] = byte_valid;
+        assign lfb_full[index] = full;
+
+        full_flag: assert property (@(posedge clk) !rst_n | ~valid[index] | (full == (&byte_valid)));
     end
 
     // BUFFER STATE OUTPUTS
@@ -527,7 +542,7 @@ module dcu_fill #(
             lfb_poison[index][0] = beat_poison[index][0] & ~(&stored_bytes[index][7:0]);
             lfb_poison[index][1] = beat_poison[index][1] & ~(&stored_bytes[index][15:8]);
             lfb_stored[index] = |stored_bytes[index];
-            lfb_fill_ready[index] = lfb_live[index] & (&lfb_byte_valid[index]) & ~handled[index] & ~kept[index];
+            lfb_fill_ready[index] = lfb_live[index] & lfb_full[index] & ~handled[index] & ~kept[index];
         end
     end
 
