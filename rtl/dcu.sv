@@ -287,6 +287,7 @@ module dcu #(
     logic [1:0]                victim_buffer_poison;
     logic                      victim_event_corrected;
     logic                      victim_event_uncorrectable;
+    logic                      victim_event_free;
     logic [27:0]               victim_event_line;
 
     reset_sync u_reset_sync (
@@ -1009,6 +1010,7 @@ module dcu #(
         .evict_data          (evict_data),
         .event_corrected     (victim_event_corrected),
         .event_uncorrectable (victim_event_uncorrectable),
+        .event_free          (victim_event_free),
         .event_line          (victim_event_line)
     );
 
@@ -1018,6 +1020,7 @@ module dcu #(
         .rst_n               (rst_sync_n),
         .corrected           ({victim_event_corrected, store_event_corrected, load_event_corrected}),
         .uncorrectable       ({victim_event_uncorrectable, store_event_uncorrectable, load_event_uncorrectable}),
+        .eviction_free       (victim_event_free),
         .uncorrectable_line  ({victim_event_line, store_event_line, load_event_line[1], load_event_line[0]}),
         .store_held_line     (psw_line),
         .parity              ({engine_event_parity,

@@ -5,6 +5,7 @@ module dcu_events (
 
     input  logic [3:0]  corrected,
     input  logic [3:0]  uncorrectable,
+    input  logic        eviction_free,          // eviction events count only with this
     input  logic [3:0][27:0] uncorrectable_line,
     input  logic [27:0] store_held_line,        // line of the store event of the last cycle
     input  logic [2:0]  parity,
@@ -18,6 +19,10 @@ module dcu_events (
 
     logic [1:0]  corrected_loads;
     logic [1:0]  uncorrectable_loads;
+    logic [1:0][1:0] corrected_count;       // [eviction event]
+    logic [1:0][1:0] uncorrectable_count;
+    logic        eviction_corrected;
+    logic        eviction_uncorrectable;
     logic [27:0] first_line;
     logic        first_from_store;
 
@@ -38,9 +43,21 @@ module dcu_events (
 
     // COUNTS
     // The store's decode and the eviction handshake arrive late in the cycle, so they only
-    // select among sums of the loads' events, which come from flops.
+    // select among sums of the loads' events, which come from flops. The eviction port's
+    // ready comes from the south edge, so both counts are formed with and without the
+    // eviction's event and the ready picks one at the register.
     assign corrected_loads = {1'b0, corrected[0]} + {1'b0, corrected[1]};
     assign uncorrectable_loads = {1'b0, uncorrectable[0]} + {1'b0, uncorrectable[1]};
+
+    always_comb begin
+        for (int eviction = 0; eviction < 2; eviction++) begin
+            corrected_count[eviction] = late_count(corrected_loads, {eviction[0], corrected[2]});
+            uncorrectable_count[eviction] = late_count(uncorrectable_loads, {eviction[0], uncorrectable[2]});
+        end
+    end
+
+    assign eviction_corrected = corrected[3] & eviction_free;
+    assign eviction_uncorrectable = uncorrectable[3] & eviction_free;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -50,10 +67,10 @@ module dcu_events (
             event_first_valid <= 1'b0;
             first_from_store <= 1'b0;
         end else begin
-            event_corrected <= late_count(corrected_loads, corrected[3:2]);
-            event_uncorrectable <= late_count(uncorrectable_loads, uncorrectable[3:2]);
+            event_corrected <= corrected_count[eviction_corrected];
+            event_uncorrectable <= uncorrectable_count[eviction_uncorrectable];
             event_parity <= saturated_count({1'b0, parity[0]} + {1'b0, parity[1]}, {1'b0, parity[2]});
-            event_first_valid <= (uncorrectable_loads != 2'd0) | (|uncorrectable[3:2]);
+            event_first_valid <= (uncorrectable_loads != 2'd0) | uncorrectable[2] | eviction_uncorrectable;
             first_from_store <= uncorrectable[2] & ~uncorrectable[1] & ~uncorrectable[0];
         end
     end

@@ -29,8 +29,9 @@ module dcu_victim (
     output logic [63:0]  evict_data,
 
     // ERROR EVENTS
-    output logic         event_corrected,
+    output logic         event_corrected,      // counted when event_free is high
     output logic         event_uncorrectable,
+    output logic         event_free,
     output logic [27:0]  event_line
 );
 
@@ -156,8 +157,10 @@ module dcu_victim (
 
     // One count per eviction, when beat 1 leaves. A repair does not count again the error that
     // caused it. The line and its syndrome hold until then, so both words are decoded here.
-    assign event_corrected = last_beat & (|correctable) & ~victim_quiet & port_free;
-    assign event_uncorrectable = last_beat & (|word_poison) & port_free;
+    // The events leave without the port's ready, which the counts take at their last select.
+    assign event_corrected = last_beat & (|correctable) & ~victim_quiet;
+    assign event_uncorrectable = last_beat & (|word_poison);
+    assign event_free = port_free;
     assign event_line = victim_line;
 
     // The fill path loads the victim line only while it is empty
