@@ -233,6 +233,7 @@ module dcu #(
     logic [1:0][1:0][23:0]     aln_entry;
     logic [1:0][1:0]           aln_parity_error;
     logic [1:0][LFB_COUNT-1:0] aln_lfb_hit;
+    logic [1:0]                aln_lfb_any;
     logic [1:0][127:0]         view_data;
     logic [1:0][15:0]          view_syndrome;
     logic [1:0][1:0]           view_correctable;
@@ -401,6 +402,7 @@ module dcu #(
         .store_be           (older_store_be),
         .aln_hit            (aln_hit),
         .aln_lfb_hit        (aln_lfb_hit),
+        .aln_lfb_any        (aln_lfb_any),
         .aln_parity_error   (aln_parity_error),
         .aln_dirty          (aln_dirty),
         .aln_way            (aln_way),
@@ -447,6 +449,7 @@ module dcu #(
         .store_be           (older_store_be),
         .aln_hit            (aln_hit),
         .aln_lfb_hit        (aln_lfb_hit),
+        .aln_lfb_any        (aln_lfb_any),
         .aln_parity_error   (aln_parity_error),
         .aln_dirty          (aln_dirty),
         .aln_way            (aln_way),
@@ -752,6 +755,7 @@ module dcu #(
         .aln_entry          (aln_entry[0]),
         .aln_parity_error   (aln_parity_error[0]),
         .aln_lfb_hit        (aln_lfb_hit[0]),
+        .aln_lfb_any        (aln_lfb_any[0]),
         .view_data          (view_data[0]),
         .view_syndrome      (view_syndrome[0]),
         .view_correctable   (view_correctable[0]),
@@ -812,6 +816,7 @@ module dcu #(
         .aln_entry          (aln_entry[1]),
         .aln_parity_error   (aln_parity_error[1]),
         .aln_lfb_hit        (aln_lfb_hit[1]),
+        .aln_lfb_any        (aln_lfb_any[1]),
         .view_data          (view_data[1]),
         .view_syndrome      (view_syndrome[1]),
         .view_correctable   (view_correctable[1]),

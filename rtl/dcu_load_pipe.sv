@@ -30,6 +30,7 @@ module dcu_load_pipe #(
     // ALN STAGE, PER BANK
     input  logic [1:0]                aln_hit,
     input  logic [1:0][LFB_COUNT-1:0] aln_lfb_hit,
+    input  logic [1:0]                aln_lfb_any,      // OR of each bank's hits, registered
     input  logic [1:0][1:0]           aln_parity_error,
     input  logic [1:0]                aln_dirty,
     input  logic [1:0]                aln_way,
@@ -87,7 +88,10 @@ module dcu_load_pipe #(
     logic              req_index_carry;    // even index wrapped, carry into the tag
     logic [3:0]        req_tag_ones;       // tag groups of four bits all ones
     logic [4:0]        port_end;
+    logic [3:0]        port_generate;
+    logic [3:1]        port_propagate;
     logic              port_cross;
+    logic              port_accept;
     logic [18:0]       even_tag_carry;
     logic [4:0]        req_end;
     logic [15:0]       req_first_mask;
@@ -127,12 +131,13 @@ module dcu_load_pipe #(
     logic [1:0]        needs;
     logic              status_hit;
     logic [1:0][1:0]   word_used;
-    logic [1:0][15:0]  lfb_valid_selected;
     logic [1:0][1:0]   lfb_poison_selected;
     logic [1:0]        line_miss;
     logic [1:0]        line_alloc;
     logic [1:0]        line_short;
-    logic              first_bank;
+    logic [1:0][LFB_COUNT-1:0] buffer_short;   // bytes needed that a hit buffer lacks
+    logic              alloc_first_bank;        // copy of aln_addr[4] for the allocation
+    logic [LFB_COUNT-1:0] read_hit_early;
     logic [1:0]        status;
     logic [127:0]      aligned;
     logic              data_clock;
@@ -158,17 +163,25 @@ module dcu_load_pipe #(
     // more than the set for a load that starts on an odd line and does not cross, which never
     // asks for the even bank. The carry into the even line's tag is prepared here in groups
     // of four bits and finished in ARB, since the port leaves no time for a whole add.
+    // The crossing is the carry out of the offset and size, formed by lookahead, and the
+    // port's handshake is the last term of the banks needed.
     assign port_end = {1'b0, port_addr[3:0]} + {1'b0, port_size};
-    assign port_cross = port_end > 5'd15;
+    assign port_generate = port_addr[3:0] & port_size;
+    assign port_propagate = port_addr[3:1] | port_size[3:1];
+    assign port_cross = port_generate[3] |
+                        (port_propagate[3] & port_generate[2]) |
+                        (port_propagate[3] & port_propagate[2] & port_generate[1]) |
+                        (port_propagate[3] & port_propagate[2] & port_propagate[1] & port_generate[0]);
+    assign port_accept = port_valid & port_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_valid <= 1'b0;
             req_needs <= 2'b00;
         end else begin
-            req_valid <= port_valid & port_ready;
-            req_needs[0] <= port_valid & port_ready & (~port_addr[4] | port_cross);
-            req_needs[1] <= port_valid & port_ready & (port_addr[4] | port_cross);
+            req_valid <= port_accept;
+            req_needs[0] <= (~port_addr[4] | port_cross) & port_accept;
+            req_needs[1] <= (port_addr[4] | port_cross) & port_accept;
         end
     end
 
@@ -298,25 +311,44 @@ module dcu_load_pipe #(
         for (int bank = 0; bank < 2; bank++) begin
             word_used[bank][0] = needs[bank] & (|bank_mask[bank][7:0]);
             word_used[bank][1] = needs[bank] & (|bank_mask[bank][15:8]);
-            lfb_valid_selected[bank] = 16'h0;
             lfb_poison_selected[bank] = 2'b00;
             for (int index = 0; index < LFB_COUNT; index++) begin
-                lfb_valid_selected[bank] |= aln_lfb_hit[bank][index] ? lfb_byte_valid[index] : 16'h0;
                 lfb_poison_selected[bank] |= aln_lfb_hit[bank][index] ? lfb_poison[index] : 2'b00;
             end
-            line_miss[bank] = needs[bank] & ~aln_hit[bank] & ~(|aln_lfb_hit[bank]);
-            line_alloc[bank] = aln_wanted[bank] & ~aln_hit[bank] & ~(|aln_lfb_hit[bank]);
-            line_short[bank] = needs[bank] & ~aln_hit[bank] & (|(bank_mask[bank] & ~lfb_valid_selected[bank]));
+            line_miss[bank] = needs[bank] & ~aln_hit[bank] & ~aln_lfb_any[bank];
+            line_alloc[bank] = aln_wanted[bank] & ~aln_hit[bank] & ~aln_lfb_any[bank];
+        end
+    end
+
+    // Each buffer's shortfall is formed from its byte valids first, and the hit picks one
+    // after, so that the hit does not wait in front of the byte selects. A line hits at most
+    // one buffer.
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                buffer_short[bank][index] = |(bank_mask[bank] & ~lfb_byte_valid[index]);
+            end
+            line_short[bank] = needs[bank] & ~aln_hit[bank] &
+                               (aln_lfb_any[bank] ? (|(aln_lfb_hit[bank] & buffer_short[bank])) : (|bank_mask[bank]));
         end
     end
 
     // ALN STAGE: STATUS AND ALLOCATION
-    // Every missed line is allocated in the same cycle, in address order, or none is.
-    assign first_bank = aln_addr[4];
-    assign alloc_request[0] = line_alloc[first_bank];
-    assign alloc_request[1] = line_alloc[~first_bank];
-    assign alloc_bank[0] = first_bank;
-    assign alloc_bank[1] = ~first_bank;
+    // Every missed line is allocated in the same cycle, in address order, or none is. The
+    // first line's bank comes from a flop of its own, since the aligner's copy drives the
+    // 128-bit rotation and sits by it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alloc_first_bank <= 1'b0;
+        end else begin
+            alloc_first_bank <= sel_addr[4];
+        end
+    end
+
+    assign alloc_request[0] = line_alloc[alloc_first_bank];
+    assign alloc_request[1] = line_alloc[~alloc_first_bank];
+    assign alloc_bank[0] = alloc_first_bank;
+    assign alloc_bank[1] = ~alloc_first_bank;
 
     always_comb begin
         if (~aln_granted) begin
@@ -332,15 +364,19 @@ module dcu_load_pipe #(
         end
     end
 
-    // Hit does not wait for the allocation result
+    // Hit does not wait for the allocation result. The buffers' shortfall is the last term of
+    // the read hit that releases a kept buffer.
     assign status_hit = aln_granted & ~(|line_miss) & ~aln_overlap & ~(|line_short);
 
     always_comb begin
-        lfb_read_hit = '0;
+        read_hit_early = '0;
         for (int bank = 0; bank < 2; bank++) begin
-            lfb_read_hit |= (aln_valid & status_hit & needs[bank]) ? aln_lfb_hit[bank] : '0;
+            read_hit_early |= needs[bank] ? aln_lfb_hit[bank] : '0;
         end
+        read_hit_early &= {LFB_COUNT{aln_valid & aln_granted & ~(|line_miss) & ~aln_overlap}};
     end
+
+    assign lfb_read_hit = read_hit_early & {LFB_COUNT{~(|line_short)}};
 
     dcu_aligner u_aligner (
         .bank_view  (view_data),
@@ -400,6 +436,13 @@ module dcu_load_pipe #(
 
     // Both lines and the bank choices are registered, and the line is picked after the
     // register, so the ECC result drives two flops and not the line's selects.
+    // The allocation's bank copy and the hit summary must follow what they stand for
+    alloc_bank_copy: assert property (@(posedge clk) !rst_n | ~aln_valid | (alloc_first_bank == aln_addr[4]));
+    for (genvar bank = 0; bank < 2; bank++) begin : g_check
+        lfb_any_copy: assert property (@(posedge clk) !rst_n | (aln_lfb_any[bank] == (|aln_lfb_hit[bank])));
+        lfb_hit_onehot: assert property (@(posedge clk) !rst_n | ((aln_lfb_hit[bank] & (aln_lfb_hit[bank] - 1'b1)) == '0));
+    end
+
     always_ff @(posedge clk) begin
         out_line <= aln_line;
         out_way <= aln_way;

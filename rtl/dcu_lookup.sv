@@ -61,6 +61,7 @@ module dcu_lookup #(
     output logic [1:0][23:0]     aln_entry,
     output logic [1:0]           aln_parity_error,
     output logic [LFB_COUNT-1:0] aln_lfb_hit,
+    output logic                 aln_lfb_any,
     output logic [127:0]         view_data,
     output logic [15:0]          view_syndrome,
     output logic [1:0]           view_correctable,
@@ -226,6 +227,7 @@ module dcu_lookup #(
             aln_engine <= 1'b0;
             aln_hit <= 1'b0;
             aln_lfb_hit <= '0;
+            aln_lfb_any <= 1'b0;
             aln_psw <= 1'b0;
             aln_parity_error <= 2'b00;
             view_lfb <= '0;
@@ -238,6 +240,7 @@ module dcu_lookup #(
             aln_engine <= sel_engine;
             aln_hit <= sel_lookup & (|hit);
             aln_lfb_hit <= sel_lfb_hit;
+            aln_lfb_any <= |sel_lfb_hit;
             aln_psw <= sel_merge_match;
             aln_parity_error <= (sel_lookup | sel_engine) ? parity_error : 2'b00;
             view_lfb <= sel_merge_match ? '0 : sel_lfb_hit;
