@@ -98,6 +98,7 @@ module dcu_fill #(
 
     logic [LFB_COUNT-1:0]        free;
     logic [LFB_COUNT-1:0]        reserve_pick;
+    logic [LFB_COUNT-1:0]        reserve_lowest;
     logic [LFB_COUNT-1:0]        store_match;
     logic [LFB_COUNT-1:0]        store_target;
     logic [LFB_COUNT-1:0]        store_allocate;
@@ -108,17 +109,27 @@ module dcu_fill #(
     logic [1:0]                  bank_conflict;
     logic [1:0]                  load_conflict;
     logic [1:0][1:0]             load_need;
-    logic [1:0]                  free_count;
     logic                        load0_ok;
     logic                        load1_ok;
-    logic [1:0]                  granted_count;
-    logic                        first_granted_bank;
-    logic [LFB_COUNT-1:0]        first_free;
-    logic [LFB_COUNT-1:0]        second_free;
-    logic [1:0]                  first_free_index;
-    logic [1:0]                  second_free_index;
     logic [LFB_COUNT-1:0]        candidate_bank;
     logic [LFB_COUNT-1:0]        load_allocate;
+    logic [LFB_COUNT-1:0][27:0]  candidate_line;
+
+    // Load allocation worked out for both values of the reservation request   [reserving]
+    logic [1:0][LFB_COUNT-1:0]   free_choice;
+    logic [1:0][1:0]             free_count;
+    logic [1:0]                  load0_ok_choice;
+    logic [1:0]                  load1_ok_choice;
+    logic [1:0][1:0]             granted_count;
+    logic [1:0]                  first_granted_bank;
+    logic [1:0][LFB_COUNT-1:0]   first_free;
+    logic [1:0][LFB_COUNT-1:0]   second_free;
+    logic [1:0][1:0]             first_free_index;
+    logic [1:0][1:0]             second_free_index;
+    logic [1:0][LFB_COUNT-1:0]   candidate_bank_choice;
+    logic [1:0][LFB_COUNT-1:0]   load_allocate_choice;
+    logic [1:0]                  buffer_wanted_choice;
+    logic [1:0][LFB_COUNT-1:0][1:0] line_bank_equal_choice;
     logic [LFB_COUNT-1:0]        allocate;
     logic [LFB_COUNT-1:0]        leave_early;
     logic [LFB_COUNT-1:0]        leave_on_hit;
@@ -146,8 +157,8 @@ module dcu_fill #(
     logic [1:0]                  order_count;
     logic [LFB_COUNT-1:0][1:0]   order_next;
     logic [1:0]                  order_count_next;
-    logic [1:0][LFB_COUNT-1:0][1:0] order_choice;  // [head request leaves]
-    logic [1:0][1:0]             order_count_choice;
+    logic [1:0][1:0][LFB_COUNT-1:0][1:0] order_choice;  // [head request leaves][reserving]
+    logic [1:0][1:0][1:0]        order_count_choice;
     logic [1:0]                  head_id;
     logic                        head_blocked;
     logic                        request_load;
@@ -181,20 +192,21 @@ module dcu_fill #(
 
     // STORE RESERVATION
     // A reservation is taken from registered state only, ahead of this cycle's load allocations.
+    // The request is the store queue's head valid, registered by the store port, so the load
+    // allocation is worked out both with and without it and the request picks at the end.
     assign free = ~valid & ~reserved;
 
     always_comb begin
-        reserve_pick = '0;
+        reserve_lowest = '0;
         for (int index = LFB_COUNT - 1; index >= 0; index--) begin
             if (free[index]) begin
-                reserve_pick = '0;
-                reserve_pick[index] = 1'b1;
+                reserve_lowest = '0;
+                reserve_lowest[index] = 1'b1;
             end
         end
-        if (~reserve_request | reserve_valid) begin
-            reserve_pick = '0;
-        end
     end
+
+    assign reserve_pick = (reserve_request & ~reserve_valid) ? reserve_lowest : '0;
 
     assign reserve_valid_next = (|reserve_pick) | (reserve_valid & ~store_grant & reserve_request);
 
@@ -213,7 +225,9 @@ module dcu_fill #(
     // and the store allocating now. A load gets all of its lines or none. Arbitration grants
     // each bank once, so at most one load line per bank is here, and the grants are worked
     // out per bank without the order of the lines.
-    assign free_for_loads = free & ~reserve_pick;
+    assign free_choice[0] = free;
+    assign free_choice[1] = reserve_valid ? free : (free & ~reserve_lowest);
+    assign free_for_loads = reserve_request ? free_choice[1] : free_choice[0];
 
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
@@ -231,16 +245,21 @@ module dcu_fill #(
             load_need[load] = {1'b0, load_alloc_request[load][0]} + {1'b0, load_alloc_request[load][1]};
             first_request_bank[load] = load_alloc_request[load][0] ? load_alloc_bank[load][0] : load_alloc_bank[load][1];
         end
-        free_count = 2'd0;
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            free_count += {1'b0, free_for_loads[index]};
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            free_count[reserving] = 2'd0;
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                free_count[reserving] += {1'b0, free_choice[reserving][index]};
+            end
+            load0_ok_choice[reserving] = (load_need[0] != 2'd0) & ~load_conflict[0] &
+                                         (free_count[reserving] >= load_need[0]);
+            load1_ok_choice[reserving] = (load_need[1] != 2'd0) & ~load_conflict[1] &
+                                         ((free_count[reserving] - (load0_ok_choice[reserving] ? load_need[0] : 2'd0)) >= load_need[1]);
         end
     end
 
     assign any_request = |load_alloc_request;
-    assign load0_ok = (load_need[0] != 2'd0) & ~load_conflict[0] & (free_count >= load_need[0]);
-    assign load1_ok = (load_need[1] != 2'd0) & ~load_conflict[1] &
-                      ((free_count - (load0_ok ? load_need[0] : 2'd0)) >= load_need[1]);
+    assign load0_ok = reserve_request ? load0_ok_choice[1] : load0_ok_choice[0];
+    assign load1_ok = reserve_request ? load1_ok_choice[1] : load1_ok_choice[0];
 
     // BUFFER CHOICE
     // The lowest free buffer takes the first granted line in allocation order (load 0 before
@@ -249,29 +268,41 @@ module dcu_fill #(
     // select is one bit, and an invalid buffer loads the line it would take whether or not
     // the grant comes.
     always_comb begin
-        first_free = '0;
-        second_free = '0;
-        first_free_index = 2'd0;
-        second_free_index = 2'd0;
-        for (int index = LFB_COUNT - 1; index >= 0; index--) begin
-            if (free_for_loads[index]) begin
-                second_free = first_free;
-                second_free_index = first_free_index;
-                first_free = '0;
-                first_free[index] = 1'b1;
-                first_free_index = index[1:0];
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            first_free[reserving] = '0;
+            second_free[reserving] = '0;
+            first_free_index[reserving] = 2'd0;
+            second_free_index[reserving] = 2'd0;
+            for (int index = LFB_COUNT - 1; index >= 0; index--) begin
+                if (free_choice[reserving][index]) begin
+                    second_free[reserving] = first_free[reserving];
+                    second_free_index[reserving] = first_free_index[reserving];
+                    first_free[reserving] = '0;
+                    first_free[reserving][index] = 1'b1;
+                    first_free_index[reserving] = index[1:0];
+                end
+            end
+
+            granted_count[reserving] = (load0_ok_choice[reserving] ? load_need[0] : 2'd0) +
+                                       (load1_ok_choice[reserving] ? load_need[1] : 2'd0);
+            first_granted_bank[reserving] = load0_ok_choice[reserving] ? first_request_bank[0] : first_request_bank[1];
+
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                candidate_bank_choice[reserving][index] = first_free[reserving][index] ? first_granted_bank[reserving] :
+                                                                                         ~first_granted_bank[reserving];
+                load_allocate_choice[reserving][index] = (first_free[reserving][index] & (granted_count[reserving] != 2'd0)) |
+                                                         (second_free[reserving][index] & (granted_count[reserving] == 2'd2));
             end
         end
     end
 
-    assign granted_count = (load0_ok ? load_need[0] : 2'd0) + (load1_ok ? load_need[1] : 2'd0);
-    assign first_granted_bank = load0_ok ? first_request_bank[0] : first_request_bank[1];
+    assign candidate_bank = reserve_request ? candidate_bank_choice[1] : candidate_bank_choice[0];
+    assign load_allocate = reserve_request ? load_allocate_choice[1] : load_allocate_choice[0];
 
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
-            candidate_bank[index] = first_free[index] ? first_granted_bank : ~first_granted_bank;
-            load_allocate[index] = (first_free[index] & (granted_count != 2'd0)) |
-                                   (second_free[index] & (granted_count == 2'd2));
+            candidate_line[index] = reserve_request ? bank_line[candidate_bank_choice[1][index]] :
+                                                      bank_line[candidate_bank_choice[0][index]];
         end
     end
 
@@ -294,18 +325,23 @@ module dcu_fill #(
                 bank_bank_equal_next[source][bank] = bank_line[source] == bank_line_next[bank];
             end
         end
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            for (int bank = 0; bank < 2; bank++) begin
-                if (valid[index]) begin
-                    line_bank_equal_next[index][bank] = (lfb_line[index] == bank_line_next[bank]);
-                end else if (store_allocate[index]) begin
-                    line_bank_equal_next[index][bank] = store_bank_equal_next[bank];
-                end else begin
-                    line_bank_equal_next[index][bank] = bank_bank_equal_next[candidate_bank[index]][bank];
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                for (int bank = 0; bank < 2; bank++) begin
+                    if (valid[index]) begin
+                        line_bank_equal_choice[reserving][index][bank] = (lfb_line[index] == bank_line_next[bank]);
+                    end else if (store_allocate[index]) begin
+                        line_bank_equal_choice[reserving][index][bank] = store_bank_equal_next[bank];
+                    end else begin
+                        line_bank_equal_choice[reserving][index][bank] =
+                            bank_bank_equal_next[candidate_bank_choice[reserving][index]][bank];
+                    end
                 end
             end
         end
     end
+
+    assign line_bank_equal_next = reserve_request ? line_bank_equal_choice[1] : line_bank_equal_choice[0];
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < LFB_COUNT; index++) begin
@@ -354,9 +390,15 @@ module dcu_fill #(
     end
 
     // A crossing miss can find one buffer free and still be short of the two it needs
-    assign buffer_wanted = ((load_need[0] != 2'd0) & ~load_conflict[0] & ~load0_ok) |
-                           ((load_need[1] != 2'd0) & ~load_conflict[1] & ~load1_ok) |
-                           (reserve_request & ~reserve_valid & ~(|free));
+    always_comb begin
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            buffer_wanted_choice[reserving] = ((load_need[0] != 2'd0) & ~load_conflict[0] & ~load0_ok_choice[reserving]) |
+                                              ((load_need[1] != 2'd0) & ~load_conflict[1] & ~load1_ok_choice[reserving]) |
+                                              ((reserving == 1) & ~reserve_valid & ~(|free));
+        end
+    end
+
+    assign buffer_wanted = reserve_request ? buffer_wanted_choice[1] : buffer_wanted_choice[0];
     assign release_kept = kept & ~retired & ~writeback & (load_read_hit | {LFB_COUNT{drain}});
     assign release_now = release_kept | (buffer_wanted ? old_kept : '0);
 
@@ -514,7 +556,7 @@ module dcu_fill #(
         // and the arbiter behind it start from one flop per buffer, not from a 16-input AND.
         always_ff @(posedge data_clock[index]) begin
             if (~valid[index]) begin
-                line <= store_allocate[index] ? store_line : bank_line[candidate_bank[index]];
+                line <= store_allocate[index] ? store_line : candidate_line[index];
             end
             byte_valid <= byte_valid_next;
             full <= &byte_valid_next;
@@ -575,32 +617,34 @@ module dcu_fill #(
     // first.
     always_comb begin
         for (int leaves = 0; leaves < 2; leaves++) begin
-            order_choice[leaves] = order;
-            order_count_choice[leaves] = order_count;
-            if (leaves == 1) begin
-                for (int position = 0; position < LFB_COUNT - 1; position++) begin
-                    order_choice[leaves][position] = order[position+1];
+            for (int reserving = 0; reserving < 2; reserving++) begin
+                order_choice[leaves][reserving] = order;
+                order_count_choice[leaves][reserving] = order_count;
+                if (leaves == 1) begin
+                    for (int position = 0; position < LFB_COUNT - 1; position++) begin
+                        order_choice[leaves][reserving][position] = order[position+1];
+                    end
+                    order_count_choice[leaves][reserving] = order_count - 2'd1;
                 end
-                order_count_choice[leaves] = order_count - 2'd1;
-            end
-            for (int index = 0; index < LFB_COUNT; index++) begin
-                if (store_allocate[index]) begin
-                    order_choice[leaves][order_count_choice[leaves]] = index[1:0];
-                    order_count_choice[leaves] = order_count_choice[leaves] + 2'd1;
+                for (int index = 0; index < LFB_COUNT; index++) begin
+                    if (store_allocate[index]) begin
+                        order_choice[leaves][reserving][order_count_choice[leaves][reserving]] = index[1:0];
+                        order_count_choice[leaves][reserving] = order_count_choice[leaves][reserving] + 2'd1;
+                    end
                 end
+                if (granted_count[reserving] != 2'd0) begin
+                    order_choice[leaves][reserving][order_count_choice[leaves][reserving]] = first_free_index[reserving];
+                end
+                if (granted_count[reserving] == 2'd2) begin
+                    order_choice[leaves][reserving][order_count_choice[leaves][reserving] + 2'd1] = second_free_index[reserving];
+                end
+                order_count_choice[leaves][reserving] = order_count_choice[leaves][reserving] + granted_count[reserving];
             end
-            if (granted_count != 2'd0) begin
-                order_choice[leaves][order_count_choice[leaves]] = first_free_index;
-            end
-            if (granted_count == 2'd2) begin
-                order_choice[leaves][order_count_choice[leaves] + 2'd1] = second_free_index;
-            end
-            order_count_choice[leaves] = order_count_choice[leaves] + granted_count;
         end
     end
 
-    assign order_next = order_choice[request_load];
-    assign order_count_next = order_count_choice[request_load];
+    assign order_next = order_choice[request_load][reserve_request];
+    assign order_count_next = order_count_choice[request_load][reserve_request];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
