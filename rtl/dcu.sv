@@ -246,6 +246,7 @@ module dcu #(
     logic [LFB_COUNT-1:0][27:0] lfb_line;
     logic [LFB_COUNT-1:0][127:0] lfb_data;
     logic [LFB_COUNT-1:0][15:0] lfb_byte_valid;
+    logic [LFB_COUNT-1:0][15:0] lfb_byte_valid_next;
     logic [LFB_COUNT-1:0][1:0] lfb_poison;
     logic                      lfb_busy;
     logic                      reserve_valid_next;
@@ -411,6 +412,7 @@ module dcu #(
         .view_correctable   (view_correctable),
         .view_uncorrectable (view_uncorrectable),
         .lfb_byte_valid     (lfb_byte_valid),
+        .lfb_byte_valid_next(lfb_byte_valid_next),
         .lfb_poison         (lfb_poison),
         .alloc_request      (load_alloc_request[0]),
         .alloc_bank         (load_alloc_bank[0]),
@@ -458,6 +460,7 @@ module dcu #(
         .view_correctable   (view_correctable),
         .view_uncorrectable (view_uncorrectable),
         .lfb_byte_valid     (lfb_byte_valid),
+        .lfb_byte_valid_next(lfb_byte_valid_next),
         .lfb_poison         (lfb_poison),
         .alloc_request      (load_alloc_request[1]),
         .alloc_bank         (load_alloc_bank[1]),
@@ -881,6 +884,7 @@ module dcu #(
         .lfb_line              (lfb_line),
         .lfb_data              (lfb_data),
         .lfb_byte_valid        (lfb_byte_valid),
+        .lfb_byte_valid_next   (lfb_byte_valid_next),
         .lfb_poison            (lfb_poison),
         .lfb_referenced        (lookup_lfb_referenced[0] | lookup_lfb_referenced[1]),
         .lfb_busy              (lfb_busy),

@@ -27,6 +27,7 @@ module dcu_fill #(
     output logic [LFB_COUNT-1:0][27:0]    lfb_line,
     output logic [LFB_COUNT-1:0][127:0]   lfb_data,
     output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid,
+    output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid_next,
     output logic [LFB_COUNT-1:0][1:0]     lfb_poison,
     input  logic [LFB_COUNT-1:0]          lfb_referenced,
     output logic                          lfb_busy,
@@ -572,6 +573,7 @@ module dcu_fill #(
         assign lfb_line[index] = line;
         assign lfb_data[index] = data;
         assign lfb_byte_valid[index] = byte_valid;
+        assign lfb_byte_valid_next[index] = byte_valid_next;
         assign lfb_full[index] = full;
 
         full_flag: assert property (@(posedge clk) !rst_n | ~valid[index] | (full == (&byte_valid)));

@@ -41,6 +41,7 @@ module dcu_load_pipe #(
 
     // LINE-FILL BUFFERS
     input  logic [LFB_COUNT-1:0][15:0] lfb_byte_valid,
+    input  logic [LFB_COUNT-1:0][15:0] lfb_byte_valid_next,   // as loaded at the next edge
     input  logic [LFB_COUNT-1:0][1:0] lfb_poison,
     output logic [1:0]                alloc_request,    // first line, second line
     output logic [1:0]                alloc_bank,       // bank of each line
@@ -135,7 +136,8 @@ module dcu_load_pipe #(
     logic [1:0]        line_miss;
     logic [1:0]        line_alloc;
     logic [1:0]        line_short;
-    logic [1:0][LFB_COUNT-1:0] buffer_short;   // bytes needed that a hit buffer lacks
+    logic [1:0][15:0]  sel_bank_mask;
+    logic [1:0][LFB_COUNT-1:0] buffer_short;   // bytes needed that a buffer lacks, registered
     logic              alloc_first_bank;        // copy of aln_addr[4] for the allocation
     logic [LFB_COUNT-1:0] read_hit_early;
     logic [1:0]        status;
@@ -295,11 +297,22 @@ module dcu_load_pipe #(
         end
     end
 
+    assign sel_bank_mask[0] = sel_addr[4] ? second_mask : first_mask;
+    assign sel_bank_mask[1] = sel_addr[4] ? first_mask : second_mask;
+
+    // Each buffer's shortfall against the bytes needed is registered here from the byte valids
+    // that the buffers load at this edge, so that the status at ALN reads no byte valid. A buffer
+    // that a load hits at ALN was live at its RAM and is not freed while referenced, so its byte
+    // valids at ALN are the ones registered now.
     always_ff @(posedge clk) begin
-        bank_mask[0] <= sel_addr[4] ? second_mask : first_mask;
-        bank_mask[1] <= sel_addr[4] ? first_mask : second_mask;
+        bank_mask <= sel_bank_mask;
         for (int index = 0; index < 16; index++) begin
             size_mask[index] <= (index <= int'(sel_size));
+        end
+        for (int bank = 0; bank < 2; bank++) begin
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                buffer_short[bank][index] <= |(sel_bank_mask[bank] & ~lfb_byte_valid_next[index]);
+            end
         end
     end
 
@@ -320,14 +333,9 @@ module dcu_load_pipe #(
         end
     end
 
-    // Each buffer's shortfall is formed from its byte valids first, and the hit picks one
-    // after, so that the hit does not wait in front of the byte selects. A line hits at most
-    // one buffer.
+    // The hit picks a buffer's shortfall. A line hits at most one buffer.
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
-            for (int index = 0; index < LFB_COUNT; index++) begin
-                buffer_short[bank][index] = |(bank_mask[bank] & ~lfb_byte_valid[index]);
-            end
             line_short[bank] = needs[bank] & ~aln_hit[bank] &
                                (aln_lfb_any[bank] ? (|(aln_lfb_hit[bank] & buffer_short[bank])) : (|bank_mask[bank]));
         end
@@ -441,6 +449,10 @@ module dcu_load_pipe #(
     for (genvar bank = 0; bank < 2; bank++) begin : g_check
         lfb_any_copy: assert property (@(posedge clk) !rst_n | (aln_lfb_any[bank] == (|aln_lfb_hit[bank])));
         lfb_hit_onehot: assert property (@(posedge clk) !rst_n | ((aln_lfb_hit[bank] & (aln_lfb_hit[bank] - 1'b1)) == '0));
+        for (genvar index = 0; index < LFB_COUNT; index++) begin : g_buffer
+            short_registered: assert property (@(posedge clk) !rst_n | ~aln_lfb_hit[bank][index] |
+                                               (buffer_short[bank][index] == (|(bank_mask[bank] & ~lfb_byte_valid[index]))));
+        end
     end
 
     always_ff @(posedge clk) begin
