@@ -129,7 +129,7 @@ module dcu_load_pipe #(
     logic [15:0]       second_mask;
     logic [1:0][15:0]  bank_mask;
     logic [15:0]       size_mask;
-    logic [1:0]        needs;
+    logic [1:0]        needs;              // banks read, for the status
     logic              status_hit;
     logic [1:0][1:0]   word_used;
     logic [1:0][1:0]   lfb_poison_selected;
@@ -317,8 +317,12 @@ module dcu_load_pipe #(
     end
 
     // ALN STAGE: LINES USED
-    assign needs[0] = ~aln_addr[4] | aln_cross;
-    assign needs[1] = aln_addr[4] | aln_cross;
+    // The banks read are registered apart from aln_addr, whose bank bit drives the aligner's
+    // rotation and is placed by it.
+    always_ff @(posedge clk) begin
+        needs[0] <= ~sel_addr[4] | sel_cross;
+        needs[1] <= sel_addr[4] | sel_cross;
+    end
 
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
@@ -445,6 +449,7 @@ module dcu_load_pipe #(
     // Both lines and the bank choices are registered, and the line is picked after the
     // register, so the ECC result drives two flops and not the line's selects.
     // The allocation's bank copy and the hit summary must follow what they stand for
+    needs_copy: assert property (@(posedge clk) !rst_n | (needs == {aln_addr[4] | aln_cross, ~aln_addr[4] | aln_cross}));
     alloc_bank_copy: assert property (@(posedge clk) !rst_n | ~aln_valid | (alloc_first_bank == aln_addr[4]));
     for (genvar bank = 0; bank < 2; bank++) begin : g_check
         lfb_any_copy: assert property (@(posedge clk) !rst_n | (aln_lfb_any[bank] == (|aln_lfb_hit[bank])));
