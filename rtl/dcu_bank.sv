@@ -1,4 +1,4 @@
-// One bank's macros with their DOUT capture flops, tag check and way select.
+// One bank's macros with their DOUT capture flops, tag check and per-way check codes.
 module dcu_bank
     import dcu_pkg::*;
 (
@@ -20,11 +20,11 @@ module dcu_bank
     input  logic         bist_write,
     input  logic         bist_read,
     input  logic [63:0]  bist_write_mask,
-    input  logic [6:0]   capture_select,
-    output logic [63:0]  bist_read_data,
+
+    // RAM STAGE
+    input  logic [18:0]  ram_tag,
 
     // SEL STAGE
-    input  logic [18:0]  lookup_tag,
     input  logic         parity_enable,
     input  logic         force_way_valid,
     input  logic         force_way,
@@ -36,8 +36,10 @@ module dcu_bank
     output logic [1:0]   parity_error,
     output logic [1:0][23:0] entry,
     output logic         selected_way,
-    output logic [127:0] line_data,
-    output logic [15:0]  line_ecc
+    output logic         selected_dirty,
+    output logic [1:0][127:0] way_data,
+    output logic [1:0][15:0]  way_code,
+    output logic [1:0][15:0]  way_check
 );
 
     logic [63:0] dout_way0_low;
@@ -55,10 +57,7 @@ module dcu_bank
     logic [47:0] capture_tag;
     logic [15:0] capture_ecc_way0;
     logic [15:0] capture_ecc_way1;
-
-    (* keep *) logic [63:0] low_channel_read_data;     // channel A
-    (* keep *) logic [63:0] tag_channel_read_data;     // channel T
-    (* keep *) logic [63:0] high_channel_read_data;    // channel B
+    logic [18:0] compare_tag;
 
     logic [1:0]  replaceable;
     logic [1:0]  empty_way;
@@ -190,26 +189,21 @@ module dcu_bank
         capture_ecc_way1 <= dout_ecc_way1;
     end
 
-    // MEMORY-TEST READ
-    // Each channel ORs its own selected captures into one word, and only these three words leave
-    // the channels. keep stops synthesis from merging the OR trees across channels.
-    assign low_channel_read_data = ({64{capture_select[0]}} & capture_way0_low)
-                                 | ({64{capture_select[2]}} & capture_way1_low);
-    assign tag_channel_read_data = ({64{capture_select[4]}} & {16'h0000, capture_tag})
-                                 | ({64{capture_select[5]}} & {48'h0, capture_ecc_way0})
-                                 | ({64{capture_select[6]}} & {48'h0, capture_ecc_way1});
-    assign high_channel_read_data = ({64{capture_select[1]}} & capture_way0_high)
-                                  | ({64{capture_select[3]}} & capture_way1_high);
-    assign bist_read_data = low_channel_read_data | tag_channel_read_data | high_channel_read_data;
-
     // TAG CHECK
+    // The lookup's tag is copied here a stage early, so that the compare starts from flops in
+    // channel T. The bank stays a module through mapping, which keeps this copy apart from the
+    // lookup's own line register.
+    always_ff @(posedge clk) begin
+        compare_tag <= ram_tag;
+    end
+
     assign entry[0] = capture_tag[23:0];
     assign entry[1] = capture_tag[47:24];
 
     always_comb begin
         for (int way = 0; way < 2; way++) begin
             parity_error[way] = parity_enable & entry_parity_bad(entry[way]);
-            hit[way] = entry[way][19] & ~parity_error[way] & (entry[way][18:0] == lookup_tag);
+            hit[way] = entry[way][19] & ~parity_error[way] & (entry[way][18:0] == compare_tag);
         end
     end
 
@@ -238,8 +232,39 @@ module dcu_bank
     assign victim_none = ~(|replaceable);
 
     // WAY SELECT
+    // Only the selected way and its dirty bit are made here. Both ways' lines go to the lookup
+    // as captured, and the lookup picks one after its SEL registers.
     assign selected_way = choose_victim ? victim_way : (force_way_valid ? force_way : ~hit[0]);
-    assign line_data = selected_way ? {capture_way1_high, capture_way1_low} : {capture_way0_high, capture_way0_low};
-    assign line_ecc = selected_way ? capture_ecc_way1 : capture_ecc_way0;
+    assign selected_dirty = entry[selected_way][20];
+
+    assign way_data[0] = {capture_way0_high, capture_way0_low};
+    assign way_data[1] = {capture_way1_high, capture_way1_low};
+
+    // CHECK CODES
+    // Each word's code is made beside its captures, and the lookup adds the stored check bits.
+    // The syndrome is not finished here, since that would bring the codes from channels A and
+    // B to channel T before they go north.
+    ecc_encode u_code_way0_low (
+        .data  (capture_way0_low),
+        .check (way_code[0][7:0])
+    );
+
+    ecc_encode u_code_way0_high (
+        .data  (capture_way0_high),
+        .check (way_code[0][15:8])
+    );
+
+    ecc_encode u_code_way1_low (
+        .data  (capture_way1_low),
+        .check (way_code[1][7:0])
+    );
+
+    ecc_encode u_code_way1_high (
+        .data  (capture_way1_high),
+        .check (way_code[1][15:8])
+    );
+
+    assign way_check[0] = capture_ecc_way0;
+    assign way_check[1] = capture_ecc_way1;
 
 endmodule

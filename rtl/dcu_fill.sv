@@ -27,6 +27,7 @@ module dcu_fill #(
     output logic [LFB_COUNT-1:0][27:0]    lfb_line,
     output logic [LFB_COUNT-1:0][127:0]   lfb_data,
     output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid,
+    output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid_next,
     output logic [LFB_COUNT-1:0][1:0]     lfb_poison,
     input  logic [LFB_COUNT-1:0]          lfb_referenced,
     output logic                          lfb_busy,
@@ -87,6 +88,7 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0][6:0]   age;
     logic [LFB_COUNT-1:0]        data_clock;
     logic [LFB_COUNT-1:0]        data_open;
+    logic [LFB_COUNT-1:0]        lfb_full;
 
     logic                        beat_valid;
     logic [1:0]                  beat_id;
@@ -97,28 +99,42 @@ module dcu_fill #(
 
     logic [LFB_COUNT-1:0]        free;
     logic [LFB_COUNT-1:0]        reserve_pick;
+    logic [LFB_COUNT-1:0]        reserve_lowest;
     logic [LFB_COUNT-1:0]        store_match;
     logic [LFB_COUNT-1:0]        store_target;
     logic [LFB_COUNT-1:0]        store_allocate;
     logic [LFB_COUNT-1:0]        free_for_loads;
-    logic [3:0]                  slot_request;
-    logic [3:0]                  slot_bank;
-    logic [3:0][27:0]            slot_line;
+    logic                        any_request;
+    logic [1:0][1:0]             bank_request;     // [load][bank]
+    logic [1:0]                  first_request_bank;
     logic [1:0]                  bank_conflict;
-    logic [3:0]                  slot_conflict;
     logic [1:0]                  load_conflict;
     logic [1:0][1:0]             load_need;
-    logic [1:0]                  free_count;
     logic                        load0_ok;
     logic                        load1_ok;
-    logic [3:0]                  slot_take;
-    logic [3:0]                  slot_left;
+    logic [LFB_COUNT-1:0]        candidate_bank;
     logic [LFB_COUNT-1:0]        load_allocate;
-    logic [LFB_COUNT-1:0][27:0]  load_allocate_line;
-    logic [LFB_COUNT-1:0]        load_allocate_bank;
-    logic [3:0]                  slot_assigned;
-    logic [3:0][1:0]             slot_index;
+    logic [LFB_COUNT-1:0][27:0]  candidate_line;
+
+    // Load allocation worked out for both values of the reservation request   [reserving]
+    logic [1:0][LFB_COUNT-1:0]   free_choice;
+    logic [1:0][1:0]             free_count;
+    logic [1:0]                  load0_ok_choice;
+    logic [1:0]                  load1_ok_choice;
+    logic [1:0][1:0]             granted_count;
+    logic [1:0]                  first_granted_bank;
+    logic [1:0][LFB_COUNT-1:0]   first_free;
+    logic [1:0][LFB_COUNT-1:0]   second_free;
+    logic [1:0][1:0]             first_free_index;
+    logic [1:0][1:0]             second_free_index;
+    logic [1:0][LFB_COUNT-1:0]   candidate_bank_choice;
+    logic [1:0][LFB_COUNT-1:0]   load_allocate_choice;
+    logic [1:0]                  buffer_wanted_choice;
+    logic [1:0][LFB_COUNT-1:0][1:0] line_bank_equal_choice;
     logic [LFB_COUNT-1:0]        allocate;
+    logic [LFB_COUNT-1:0]        leave_early;
+    logic [LFB_COUNT-1:0]        leave_on_hit;
+    logic [LFB_COUNT-1:0]        leave_on_want;
     logic                        buffer_wanted;
     logic [LFB_COUNT-1:0]        old_kept;
     logic [LFB_COUNT-1:0]        release_kept;
@@ -142,6 +158,8 @@ module dcu_fill #(
     logic [1:0]                  order_count;
     logic [LFB_COUNT-1:0][1:0]   order_next;
     logic [1:0]                  order_count_next;
+    logic [1:0][1:0][LFB_COUNT-1:0][1:0] order_choice;  // [head request leaves][reserving]
+    logic [1:0][1:0][1:0]        order_count_choice;
     logic [1:0]                  head_id;
     logic                        head_blocked;
     logic                        request_load;
@@ -175,20 +193,21 @@ module dcu_fill #(
 
     // STORE RESERVATION
     // A reservation is taken from registered state only, ahead of this cycle's load allocations.
+    // The request is the store queue's head valid, registered by the store port, so the load
+    // allocation is worked out both with and without it and the request picks at the end.
     assign free = ~valid & ~reserved;
 
     always_comb begin
-        reserve_pick = '0;
+        reserve_lowest = '0;
         for (int index = LFB_COUNT - 1; index >= 0; index--) begin
             if (free[index]) begin
-                reserve_pick = '0;
-                reserve_pick[index] = 1'b1;
+                reserve_lowest = '0;
+                reserve_lowest[index] = 1'b1;
             end
         end
-        if (~reserve_request | reserve_valid) begin
-            reserve_pick = '0;
-        end
     end
+
+    assign reserve_pick = (reserve_request & ~reserve_valid) ? reserve_lowest : '0;
 
     assign reserve_valid_next = (|reserve_pick) | (reserve_valid & ~store_grant & reserve_request);
 
@@ -203,14 +222,14 @@ module dcu_fill #(
     assign store_target = store_miss ? ((|store_match) ? store_match : store_reserved) : '0;
 
     // LOAD ALLOCATION
-    // Slots in order: load 0 first and second line, load 1 first and second line. Each
-    // line compares again with every buffer, including those written at the last edge
-    // and the store allocating now. A load gets all of its lines or none.
-    assign free_for_loads = free & ~reserve_pick;
-    assign slot_request = {load_alloc_request[1], load_alloc_request[0]};
-    assign slot_bank = {load_alloc_bank[1], load_alloc_bank[0]};
+    // Each line compares again with every buffer, including those written at the last edge
+    // and the store allocating now. A load gets all of its lines or none. Arbitration grants
+    // each bank once, so at most one load line per bank is here, and the grants are worked
+    // out per bank without the order of the lines.
+    assign free_choice[0] = free;
+    assign free_choice[1] = reserve_valid ? free : (free & ~reserve_lowest);
+    assign free_for_loads = reserve_request ? free_choice[1] : free_choice[0];
 
-    // Every slot's line is the ALN line of its bank, so the compares are made once per bank
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             bank_conflict[bank] = store_bank_conflict[bank];
@@ -218,43 +237,73 @@ module dcu_fill #(
                 bank_conflict[bank] |= valid[index] & ~retired[index] & line_bank_equal[index][bank];
             end
         end
-        for (int slot = 0; slot < 4; slot++) begin
-            slot_line[slot] = bank_line[slot_bank[slot]];
-            slot_conflict[slot] = bank_conflict[slot_bank[slot]];
-        end
-        free_count = 2'd0;
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            free_count += {1'b0, free_for_loads[index]};
-        end
         for (int load = 0; load < 2; load++) begin
-            load_conflict[load] = |(slot_conflict[load*2 +: 2] & slot_request[load*2 +: 2]);
-            load_need[load] = {1'b0, slot_request[load*2]} + {1'b0, slot_request[load*2+1]};
+            for (int bank = 0; bank < 2; bank++) begin
+                bank_request[load][bank] = (load_alloc_request[load][0] & (load_alloc_bank[load][0] == bank[0])) |
+                                           (load_alloc_request[load][1] & (load_alloc_bank[load][1] == bank[0]));
+            end
+            load_conflict[load] = |(bank_request[load] & bank_conflict);
+            load_need[load] = {1'b0, load_alloc_request[load][0]} + {1'b0, load_alloc_request[load][1]};
+            first_request_bank[load] = load_alloc_request[load][0] ? load_alloc_bank[load][0] : load_alloc_bank[load][1];
+        end
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            free_count[reserving] = 2'd0;
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                free_count[reserving] += {1'b0, free_choice[reserving][index]};
+            end
+            load0_ok_choice[reserving] = (load_need[0] != 2'd0) & ~load_conflict[0] &
+                                         (free_count[reserving] >= load_need[0]);
+            load1_ok_choice[reserving] = (load_need[1] != 2'd0) & ~load_conflict[1] &
+                                         ((free_count[reserving] - (load0_ok_choice[reserving] ? load_need[0] : 2'd0)) >= load_need[1]);
         end
     end
 
-    assign load0_ok = (load_need[0] != 2'd0) & ~load_conflict[0] & (free_count >= load_need[0]);
-    assign load1_ok = (load_need[1] != 2'd0) & ~load_conflict[1] &
-                      ((free_count - (load0_ok ? load_need[0] : 2'd0)) >= load_need[1]);
-    assign slot_take = slot_request & {{2{load1_ok}}, {2{load0_ok}}};
+    assign any_request = |load_alloc_request;
+    assign load0_ok = reserve_request ? load0_ok_choice[1] : load0_ok_choice[0];
+    assign load1_ok = reserve_request ? load1_ok_choice[1] : load1_ok_choice[0];
 
+    // BUFFER CHOICE
+    // The lowest free buffer takes the first granted line in allocation order (load 0 before
+    // load 1, a crossing load's lines in address order) and the next free buffer the second,
+    // which is always in the other bank. Both buffers come from flops, so a buffer's line
+    // select is one bit, and an invalid buffer loads the line it would take whether or not
+    // the grant comes.
     always_comb begin
-        slot_left = slot_take;
-        slot_assigned = 4'h0;
-        slot_index = '0;
-        load_allocate = '0;
-        load_allocate_line = '0;
-        load_allocate_bank = '0;
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            for (int slot = 0; slot < 4; slot++) begin
-                if (free_for_loads[index] & ~load_allocate[index] & slot_left[slot]) begin
-                    load_allocate[index] = 1'b1;
-                    load_allocate_line[index] = slot_line[slot];
-                    load_allocate_bank[index] = slot_bank[slot];
-                    slot_left[slot] = 1'b0;
-                    slot_assigned[slot] = 1'b1;
-                    slot_index[slot] = index[1:0];
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            first_free[reserving] = '0;
+            second_free[reserving] = '0;
+            first_free_index[reserving] = 2'd0;
+            second_free_index[reserving] = 2'd0;
+            for (int index = LFB_COUNT - 1; index >= 0; index--) begin
+                if (free_choice[reserving][index]) begin
+                    second_free[reserving] = first_free[reserving];
+                    second_free_index[reserving] = first_free_index[reserving];
+                    first_free[reserving] = '0;
+                    first_free[reserving][index] = 1'b1;
+                    first_free_index[reserving] = index[1:0];
                 end
             end
+
+            granted_count[reserving] = (load0_ok_choice[reserving] ? load_need[0] : 2'd0) +
+                                       (load1_ok_choice[reserving] ? load_need[1] : 2'd0);
+            first_granted_bank[reserving] = load0_ok_choice[reserving] ? first_request_bank[0] : first_request_bank[1];
+
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                candidate_bank_choice[reserving][index] = first_free[reserving][index] ? first_granted_bank[reserving] :
+                                                                                         ~first_granted_bank[reserving];
+                load_allocate_choice[reserving][index] = (first_free[reserving][index] & (granted_count[reserving] != 2'd0)) |
+                                                         (second_free[reserving][index] & (granted_count[reserving] == 2'd2));
+            end
+        end
+    end
+
+    assign candidate_bank = reserve_request ? candidate_bank_choice[1] : candidate_bank_choice[0];
+    assign load_allocate = reserve_request ? load_allocate_choice[1] : load_allocate_choice[0];
+
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            candidate_line[index] = reserve_request ? bank_line[candidate_bank_choice[1][index]] :
+                                                      bank_line[candidate_bank_choice[0][index]];
         end
     end
 
@@ -268,7 +317,8 @@ module dcu_fill #(
     // allocated now takes the compare of its new line's source instead of its own. The
     // allocation settles late, so every source is compared first and the allocation only
     // picks one. For the store compare the pick is made after the flops, which the store
-    // path has the depth for and the load path has not.
+    // path has the depth for and the load path has not. A buffer that is not valid takes the
+    // compare of the line it would be given, since it is only read once the buffer is valid.
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             store_bank_equal_next[bank] = store_line == bank_line_next[bank];
@@ -276,25 +326,30 @@ module dcu_fill #(
                 bank_bank_equal_next[source][bank] = bank_line[source] == bank_line_next[bank];
             end
         end
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            for (int bank = 0; bank < 2; bank++) begin
-                if (!allocate[index]) begin
-                    line_bank_equal_next[index][bank] = (lfb_line[index] == bank_line_next[bank]);
-                end else if (store_allocate[index]) begin
-                    line_bank_equal_next[index][bank] = store_bank_equal_next[bank];
-                end else begin
-                    line_bank_equal_next[index][bank] = bank_bank_equal_next[load_allocate_bank[index]][bank];
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                for (int bank = 0; bank < 2; bank++) begin
+                    if (valid[index]) begin
+                        line_bank_equal_choice[reserving][index][bank] = (lfb_line[index] == bank_line_next[bank]);
+                    end else if (store_allocate[index]) begin
+                        line_bank_equal_choice[reserving][index][bank] = store_bank_equal_next[bank];
+                    end else begin
+                        line_bank_equal_choice[reserving][index][bank] =
+                            bank_bank_equal_next[candidate_bank_choice[reserving][index]][bank];
+                    end
                 end
             end
         end
     end
+
+    assign line_bank_equal_next = reserve_request ? line_bank_equal_choice[1] : line_bank_equal_choice[0];
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < LFB_COUNT; index++) begin
             own_store_equal[index] <= lfb_line[index] == store_line_next;
             store_source[index] <= store_allocate[index];
             for (int bank = 0; bank < 2; bank++) begin
-                load_source[index][bank] <= load_allocate[index] & ~store_allocate[index] & (load_allocate_bank[index] == bank[0]);
+                load_source[index][bank] <= ~valid[index] & ~store_allocate[index] & (candidate_bank[index] == bank[0]);
             end
         end
         store_store_equal <= store_line == store_line_next;
@@ -336,16 +391,32 @@ module dcu_fill #(
     end
 
     // A crossing miss can find one buffer free and still be short of the two it needs
-    assign buffer_wanted = ((load_need[0] != 2'd0) & ~load_conflict[0] & ~load0_ok) |
-                           ((load_need[1] != 2'd0) & ~load_conflict[1] & ~load1_ok) |
-                           (reserve_request & ~reserve_valid & ~(|free));
+    always_comb begin
+        for (int reserving = 0; reserving < 2; reserving++) begin
+            buffer_wanted_choice[reserving] = ((load_need[0] != 2'd0) & ~load_conflict[0] & ~load0_ok_choice[reserving]) |
+                                              ((load_need[1] != 2'd0) & ~load_conflict[1] & ~load1_ok_choice[reserving]) |
+                                              ((reserving == 1) & ~reserve_valid & ~(|free));
+        end
+    end
+
+    assign buffer_wanted = reserve_request ? buffer_wanted_choice[1] : buffer_wanted_choice[0];
     assign release_kept = kept & ~retired & ~writeback & (load_read_hit | {LFB_COUNT{drain}});
     assign release_now = release_kept | (buffer_wanted ? old_kept : '0);
 
     // A released buffer goes on matching until it leaves. A store lookup that is in flight
     // as it leaves would find no buffer at MRG and fetch the line again, so the buffer waits
     // for a cycle with none, and for the write-back of any store that merged meanwhile.
-    assign leave = (released | release_now) & ~writeback & {LFB_COUNT{~store_in_flight}};
+    // The hitting load and the short miss are decided late, so they come last.
+    always_comb begin
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            leave_early[index] = ~writeback[index] & ~store_in_flight &
+                                 (released[index] | (kept[index] & ~retired[index] & drain));
+            leave_on_hit[index] = ~writeback[index] & ~store_in_flight & kept[index] & ~retired[index];
+            leave_on_want[index] = ~writeback[index] & ~store_in_flight & old_kept[index];
+            leave[index] = leave_early[index] | (leave_on_hit[index] & load_read_hit[index]) |
+                           (leave_on_want[index] & buffer_wanted);
+        end
+    end
 
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
@@ -389,8 +460,10 @@ module dcu_fill #(
                     reserved[index] <= 1'b0;
                 end
 
-                if (allocate[index]) begin
-                    valid[index] <= 1'b1;
+                // A buffer that is not valid holds the state that an allocation starts from,
+                // so the late load allocation only sets valid.
+                if (~valid[index]) begin
+                    valid[index] <= allocate[index];
                     req_sent[index] <= 1'b0;
                     req_done[index] <= 1'b0;
                     no_alloc[index] <= ~alloc_enable;
@@ -455,10 +528,14 @@ module dcu_fill #(
         logic [27:0]  line;
         logic [127:0] data;
         logic [15:0]  byte_valid;
+        logic [15:0]  byte_valid_next;
+        logic         full;
 
         // The gate opens for any buffer that a load could allocate, because the allocation
         // itself settles too late for the gate. The line and data keep their own enables.
-        assign data_open[index] = (free_for_loads[index] & (|slot_request)) | store_target[index] | beat_write[index];
+        // A buffer that is not valid takes the line and byte valids it would be allocated
+        // with, since nothing reads them until it is valid.
+        assign data_open[index] = (free_for_loads[index] & any_request) | store_target[index] | beat_write[index];
 
         clock_gate u_data_gate (
             .clk         (clk),
@@ -467,14 +544,23 @@ module dcu_fill #(
             .gated_clk   (data_clock[index])
         );
 
-        always_ff @(posedge data_clock[index]) begin
-            if (allocate[index]) begin
-                line <= store_allocate[index] ? store_line : load_allocate_line[index];
-                byte_valid <= store_allocate[index] ? store_be : 16'h0;
+        always_comb begin
+            if (~valid[index]) begin
+                byte_valid_next = store_allocate[index] ? store_be : 16'h0;
             end else begin
-                byte_valid <= byte_valid | (store_target[index] ? store_be : 16'h0) |
-                              (beat_write[index] ? (beat_half ? 16'hff00 : 16'h00ff) : 16'h0);
+                byte_valid_next = byte_valid | (store_target[index] ? store_be : 16'h0) |
+                                  (beat_write[index] ? (beat_half ? 16'hff00 : 16'h00ff) : 16'h0);
             end
+        end
+
+        // The full flag is registered beside the byte valids, so that the fill path's choice
+        // and the arbiter behind it start from one flop per buffer, not from a 16-input AND.
+        always_ff @(posedge data_clock[index]) begin
+            if (~valid[index]) begin
+                line <= store_allocate[index] ? store_line : candidate_line[index];
+            end
+            byte_valid <= byte_valid_next;
+            full <= &byte_valid_next;
             for (int byte_index = 0; byte_index < 16; byte_index++) begin
                 if (store_target[index] & store_be[byte_index]) begin
                     data[byte_index*8 +: 8] <= store_data[byte_index*8 +: 8];
@@ -487,6 +573,10 @@ module dcu_fill #(
         assign lfb_line[index] = line;
         assign lfb_data[index] = data;
         assign lfb_byte_valid[index] = byte_valid;
+        assign lfb_byte_valid_next[index] = byte_valid_next;
+        assign lfb_full[index] = full;
+
+        full_flag: assert property (@(posedge clk) !rst_n | ~valid[index] | (full == (&byte_valid)));
     end
 
     // BUFFER STATE OUTPUTS
@@ -496,7 +586,7 @@ module dcu_fill #(
             lfb_poison[index][0] = beat_poison[index][0] & ~(&stored_bytes[index][7:0]);
             lfb_poison[index][1] = beat_poison[index][1] & ~(&stored_bytes[index][15:8]);
             lfb_stored[index] = |stored_bytes[index];
-            lfb_fill_ready[index] = lfb_live[index] & (&lfb_byte_valid[index]) & ~handled[index] & ~kept[index];
+            lfb_fill_ready[index] = lfb_live[index] & lfb_full[index] & ~handled[index] & ~kept[index];
         end
     end
 
@@ -524,28 +614,39 @@ module dcu_fill #(
 
     assign request_load = (order_count != 2'd0) & ~head_blocked & (~fill_req_valid | fill_req_ready);
 
+    // The order is worked out both with and without the head request leaving, and the port's
+    // ready picks one at the end. This cycle's allocations are appended after it, the store's
+    // first.
     always_comb begin
-        order_next = order;
-        order_count_next = order_count;
-        if (request_load) begin
-            for (int position = 0; position < LFB_COUNT - 1; position++) begin
-                order_next[position] = order[position+1];
-            end
-            order_count_next = order_count - 2'd1;
-        end
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            if (store_allocate[index]) begin
-                order_next[order_count_next] = index[1:0];
-                order_count_next = order_count_next + 2'd1;
-            end
-        end
-        for (int slot = 0; slot < 4; slot++) begin
-            if (slot_assigned[slot]) begin
-                order_next[order_count_next] = slot_index[slot];
-                order_count_next = order_count_next + 2'd1;
+        for (int leaves = 0; leaves < 2; leaves++) begin
+            for (int reserving = 0; reserving < 2; reserving++) begin
+                order_choice[leaves][reserving] = order;
+                order_count_choice[leaves][reserving] = order_count;
+                if (leaves == 1) begin
+                    for (int position = 0; position < LFB_COUNT - 1; position++) begin
+                        order_choice[leaves][reserving][position] = order[position+1];
+                    end
+                    order_count_choice[leaves][reserving] = order_count - 2'd1;
+                end
+                for (int index = 0; index < LFB_COUNT; index++) begin
+                    if (store_allocate[index]) begin
+                        order_choice[leaves][reserving][order_count_choice[leaves][reserving]] = index[1:0];
+                        order_count_choice[leaves][reserving] = order_count_choice[leaves][reserving] + 2'd1;
+                    end
+                end
+                if (granted_count[reserving] != 2'd0) begin
+                    order_choice[leaves][reserving][order_count_choice[leaves][reserving]] = first_free_index[reserving];
+                end
+                if (granted_count[reserving] == 2'd2) begin
+                    order_choice[leaves][reserving][order_count_choice[leaves][reserving] + 2'd1] = second_free_index[reserving];
+                end
+                order_count_choice[leaves][reserving] = order_count_choice[leaves][reserving] + granted_count[reserving];
             end
         end
     end
+
+    assign order_next = order_choice[request_load][reserve_request];
+    assign order_count_next = order_count_choice[request_load][reserve_request];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -572,6 +673,14 @@ module dcu_fill #(
     end
 
     beat_not_allocated: assert property (@(posedge clk) !rst_n | ~(|(beat_write & allocate)));
+    // The buffer choice relies on these
+    allocate_invalid: assert property (@(posedge clk) !rst_n | ~(|(allocate & valid)));
+    one_line_per_bank: assert property (@(posedge clk) !rst_n | ~(|(bank_request[0] & bank_request[1])));
+    for (genvar index = 0; index < LFB_COUNT; index++) begin : g_check
+        load_line_requested: assert property (@(posedge clk) !rst_n | ~load_allocate[index] | store_allocate[index] |
+                                              (load0_ok & bank_request[0][candidate_bank[index]]) |
+                                              (load1_ok & bank_request[1][candidate_bank[index]]));
+    end
 
     // WAKE
     always_ff @(posedge clk or negedge rst_n) begin
