@@ -31,9 +31,18 @@ set report_name [expr {[info exists ::env(DETOUR_REPORT)] ? $::env(DETOUR_REPORT
 # tree of int_released 409 nets routed over three times their half-perimeter, and the route
 # stage's global route read -8.5 ns there. After the placement change at the odd bank's mouths
 # 264 did, and it read -1.6 ns (runs record *Placement at the odd bank's spine mouths*).
+# A few long detours break timing where the count stays low: int5_overflow had 156 such nets
+# and read -1.568 ns, from single nets of 3.5 to 4.3 mm on half-perimeters of 0.27 to 0.9 mm.
+# So any net over five times its half-perimeter and longer than 1.5 mm fails the check, and so
+# does a region whose detoured nets' drivers stand there and whose wire beyond their
+# half-perimeters exceeds 40 mm (58 and 55 mm in bank 0's channels and the spine beside it in
+# int5_overflow, 35 mm in the next region).
 set shortest 20.0
 set ratio_limit 3.0
 set count_limit [expr {[info exists ::env(DETOUR_LIMIT)] ? $::env(DETOUR_LIMIT) : 300}]
+set long_ratio 5.0
+set long_length 1500.0
+set region_limit 40000.0
 
 # REGIONS
 # Taken from the macros: each bank's column, the stack's height, and beside each bank's spine
@@ -219,12 +228,26 @@ close $handle
 set detours [lsort -real -decreasing -index 0 $detours]
 set over_five [llength [lmap detour $detours {expr {[lindex $detour 3] > 5 * [lindex $detour 2] ? 1 : [continue]}}]]
 set extra 0.0
+set long_detours {}
+set region_extra [dict create]
 foreach detour $detours {
-    set extra [expr {$extra + [lindex $detour 0]}]
+    lassign $detour excess name half_perimeter length driver
+    set extra [expr {$extra + $excess}]
+    if {$length > $long_ratio * $half_perimeter && $length > $long_length} {
+        lappend long_detours $name
+    }
+    if {$driver eq ""} {
+        set where "no cell driver"
+    } else {
+        set where [region [expr {[lindex $driver 2] / $dbu}] [expr {[lindex $driver 3] / $dbu}]]
+    }
+    dict set region_extra $where [expr {([dict exists $region_extra $where] ? [dict get $region_extra $where] : 0.0) + $excess}]
 }
 set report [open $report_name w]
 puts $report [format "%d of %d nets of %.0f um or more route over %.0f times their half-perimeter (%d over 5 times), %.0f um beyond their half-perimeters" \
     [llength $detours] $measured $shortest $ratio_limit $over_five $extra]
+puts $report [format "%d nets route over %.0f times their half-perimeter and longer than %.0f um" \
+    [llength $long_detours] $long_ratio $long_length]
 puts $report ""
 puts $report [format "%-40s %10s %10s %6s  %-28s %-18s %s" net half_perim routed ratio driver cell "driver region"]
 foreach detour [lrange $detours 0 19] {
@@ -233,6 +256,13 @@ foreach detour [lrange $detours 0 19] {
     set where [expr {$driver eq "" ? "-" : [region [expr {$x / $dbu}] [expr {$y / $dbu}]]}]
     puts $report [format "%-40s %10.1f %10.1f %6.2f  %-28s %-18s %s" $name $half_perimeter $length \
         [expr {$length / $half_perimeter}] $driver_name $master $where]
+}
+puts $report ""
+puts $report "wire beyond the half-perimeter of the nets over $ratio_limit times, by the driver's region (um)"
+foreach name [concat $region_names [list "no cell driver"]] {
+    if {[dict exists $region_extra $name]} {
+        puts $report [format "  %-22s %8.0f" $name [dict get $region_extra $name]]
+    }
 }
 puts $report ""
 puts $report "$missing nets of $shortest um or more without a global route"
@@ -245,7 +275,22 @@ set handle [open $report_name]
 puts -nonewline [read $handle]
 close $handle
 
+set failures {}
 if {[llength $detours] > $count_limit} {
-    fail "[llength $detours] nets route over $ratio_limit times their half-perimeter, more than $count_limit (see $report_name)"
+    lappend failures "[llength $detours] nets route over $ratio_limit times their half-perimeter, more than $count_limit"
 }
-puts "route_detours: PASS [llength $detours] nets over $ratio_limit times their half-perimeter, at most $count_limit"
+if {[llength $long_detours] > 0} {
+    lappend failures "[llength $long_detours] nets route over $long_ratio times their half-perimeter and longer than $long_length um ([join [lrange $long_detours 0 4] {, }])"
+}
+dict for {name excess} $region_extra {
+    if {$excess > $region_limit} {
+        lappend failures [format "the detoured nets driven from %s run %.0f um beyond their half-perimeters, more than %.0f" $name $excess $region_limit]
+    }
+}
+if {$failures ne {}} {
+    foreach failure [lrange $failures 0 end-1] {
+        puts "route_detours: FAIL $failure"
+    }
+    fail "[lindex $failures end] (see $report_name)"
+}
+puts "route_detours: PASS [llength $detours] nets over $ratio_limit times their half-perimeter, at most $count_limit, none over $long_ratio times and $long_length um, no region over $region_limit um beyond"
