@@ -199,24 +199,23 @@ proc mouth_location {channel mouth} {
 # mouth bands instead, 93 in channel T's band of about 90 sites for a buf_8, so that most of its
 # channel exits stood beside the tag and ECC rows and drew their inputs north-south along the
 # spine strip. Its memory-test channel buffers therefore stand just inside their channel, past
-# the mouth strip, and its roots in the spine past the partial blockage beside the tag row.
+# the mouth strip, and its roots in the spine just west of the keep-out beside the tag row.
 set mouth_strip 0.0
-set spine_strip_x0 {}
+set keepout_x0 {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set density [$blockage getMaxDensity]
-    if {$density <= 0 || $density >= 100} continue
     set x0 [expr {[$box xMin] / double($dbu)}]
     set x1 [expr {[$box xMax] / double($dbu)}]
-    if {abs($x0 - [dict get $mouth_x 1]) < 0.01} {
+    if {$density > 0 && $density < 100 && abs($x0 - [dict get $mouth_x 1]) < 0.01} {
         set mouth_strip [expr {max($mouth_strip, $x1 - $x0)}]
     }
-    if {$x1 < [dict get $mouth_x 1] && $x0 > [dict get $mouth_x 0] && ($spine_strip_x0 eq {} || $x0 > $spine_strip_x0)} {
-        set spine_strip_x0 $x0
+    if {$density == 0 && abs($x1 - [dict get $mouth_x 1]) < 0.01} {
+        set keepout_x0 $x0
     }
 }
-if {$spine_strip_x0 eq {} || $mouth_strip == 0} {
-    utl::error FLW 33 "no partial blockage at the odd bank's spine mouth or along its spine edge"
+if {$keepout_x0 eq {} || $mouth_strip == 0} {
+    utl::error FLW 33 "no partial blockage at the odd bank's spine mouth or no keep-out along its spine edge"
 }
 
 set fanout_buffers {}
@@ -247,7 +246,7 @@ foreach entry $fanout_nets {
 # The memory-test bus comes from the west input registers to both banks. Each bank gets a root
 # buffer midway up the stack, which drives that bank's channel buffers. The even bank's roots
 # stand at the west mouth of its channel T, and once it is full in the rows beside the tag and
-# ECC macros. The odd bank's stand in the spine beside its tag row, west of the partial blockage.
+# ECC macros. The odd bank's stand in the spine beside its tag row, west of the keep-out.
 set bank_roots 0
 set stack_low [dict get $channel_rows B bottom]
 set stack_high [dict get $channel_rows A top]
@@ -259,8 +258,8 @@ dict for {key iterms} $bank_mouths {
     if {$bank == 0} {
         fixed_buffer $net_name $iterms [mouth_location T west] $stack_low $stack_high memory_test_root_$bank
     } else {
-        fixed_buffer $net_name $iterms [list [expr {$spine_strip_x0 - 10}] [expr {($tag_row_low + $tag_row_high) / 2}]] \
-            $tag_row_low $tag_row_high memory_test_root_$bank -1e9 $spine_strip_x0
+        fixed_buffer $net_name $iterms [list [expr {$keepout_x0 - 10}] [expr {($tag_row_low + $tag_row_high) / 2}]] \
+            $tag_row_low $tag_row_high memory_test_root_$bank -1e9 $keepout_x0
     }
     incr bank_roots
 }

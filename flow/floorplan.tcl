@@ -250,19 +250,29 @@ foreach pair {0 2 4} {
 
 # SPINE EDGES
 # Over the macros no north-south track is free, so the spine's strips beside each bank carry
-# the channels' traffic as well as their own cells' pins. There the routed design used 70 to 82%
-# of the vertical tracks on Metal2 and Metal4, against 50 to 65% mid-spine, and nearly every
-# router marker sat on small logic cells in those strips. A strip of 65 um on each side, past
-# the channel-mouth buffers (up to 31 um from the macro edge), takes cells at 45% density for
-# the height of the stack.
-set edge_strip 65.0
-set mouth_buffers 40.0
+# the channels' traffic. The strips were once held at 45% density from 40 to 105 um off each
+# bank, but the detailed placer treats a partial blockage as a full one and emptied them, so
+# that every cell that the placer had put there stood within 40 um of the bank instead: 1,282
+# cells beside bank 0's rows and 1,009 beside bank 1's (run int5_overflow). Their nets ran
+# north-south in those columns, where the first global-route pass overflowed by 600 of the 645
+# beside bank 0, and the later passes sent the worst nets 3.5 to 4.3 mm round the stack. Beside
+# the macro rows the first 40 um are now kept free of cells, so that those columns carry only
+# wires, and beside the channels they stay open for the mouth buffers and exits.
+set edge_keepout 40.0
 set spine_x0 [expr {$even_x0 + $data_width}]
 set spine_x1 $odd_x0
-create_blockage -region [list [expr {$spine_x0 + $mouth_buffers}] $stack_bottom \
-    [expr {$spine_x0 + $mouth_buffers + $edge_strip}] $stack_top] -max_density 45
-create_blockage -region [list [expr {$spine_x1 - $mouth_buffers - $edge_strip}] $stack_bottom \
-    [expr {$spine_x1 - $mouth_buffers}] $stack_top] -max_density 45
+set beside_rows {}
+set low $stack_bottom
+foreach pair {4 2 0} {
+    lappend beside_rows [list $low [expr {[lindex $row_tops [expr {$pair + 1}]] + $halo}]]
+    set low [expr {[lindex $row_tops $pair] - $macro_height - $halo}]
+}
+lappend beside_rows [list $low $stack_top]
+foreach span $beside_rows {
+    lassign $span low high
+    create_blockage -region [list $spine_x0 $low [expr {$spine_x0 + $edge_keepout}] $high]
+    create_blockage -region [list [expr {$spine_x1 - $edge_keepout}] $low $spine_x1 $high]
+}
 
 # CHANNEL FENCES
 # The three channels of a bank are fenced for that bank's own cells, and no other cell may

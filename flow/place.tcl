@@ -92,9 +92,12 @@ proc over_macro {inst} {
 }
 
 # Spots for a cell of the given size that stands at x y (um, lower left) over a row of the bank,
-# each as {kind x y}.
+# each as {kind x y}. Beside the rows the floorplan keeps the first 40 um of the spine free of
+# cells, so a spot in the spine starts past that keep-out.
+set edge_keepout 40.0
 proc macro_exits {bank x y width height bank_cell} {
-    upvar #0 bank_spans bank_spans channel_rows channel_rows halo halo stack_low stack_low stack_high stack_high
+    upvar #0 bank_spans bank_spans channel_rows channel_rows halo halo stack_low stack_low stack_high stack_high \
+        edge_keepout edge_keepout
     lassign [dict get $bank_spans $bank] span_low span_high
     set across [expr {min(max($x, $span_low), $span_high - $width)}]
     set spots {}
@@ -106,9 +109,9 @@ proc macro_exits {bank x y width height bank_cell} {
     }
     lappend spots [list band $across [expr {$stack_high + $halo}]] [list band $across [expr {$stack_low - $halo - $height}]]
     if {$bank == 0} {
-        lappend spots [list side [expr {$span_high + $halo}] $y] [list side [expr {$span_low - $halo - $width}] $y]
+        lappend spots [list side [expr {$span_high + $edge_keepout}] $y] [list side [expr {$span_low - $halo - $width}] $y]
     } else {
-        lappend spots [list side [expr {$span_low - $halo - $width}] $y]
+        lappend spots [list side [expr {$span_low - $edge_keepout - $width}] $y]
     }
     return $spots
 }
