@@ -195,27 +195,22 @@ proc mouth_location {channel mouth} {
 
 # SPINE MOUTHS OF THE ODD BANK
 # The odd bank's channels have rows at the spine mouth only, since its east column holds none.
-# The memory-test buffers that the even bank keeps in its west column stood in the odd bank's
-# mouth bands instead, 93 in channel T's band of about 90 sites for a buf_8, so that most of its
-# channel exits stood beside the tag and ECC rows and drew their inputs north-south along the
-# spine strip. Its memory-test channel buffers therefore stand just inside their channel, past
-# the mouth strip, and its roots in the spine just west of the keep-out beside the tag row.
-set mouth_strip 0.0
+# The memory-test buffers that the even bank keeps in its west column stand in the spine beside
+# their channel instead, in the column of the roots, which stand beside the tag row, so that each
+# root's net runs north-south in the spine. Standing 30 um inside their channels, the buffers
+# drew the roots' nets over the macro rows in the first global-route pass (3,553 of the 3,953
+# vertical overflow at the odd bank's edge in int5_overflow), and the later passes sent them 3.1
+# to 3.6 times their half-perimeter. The column lies past the keep-out that the floorplan puts
+# beside the rows, so the channel exits keep the mouth.
 set keepout_x0 {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    set density [$blockage getMaxDensity]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    if {$density > 0 && $density < 100 && abs($x0 - [dict get $mouth_x 1]) < 0.01} {
-        set mouth_strip [expr {max($mouth_strip, $x1 - $x0)}]
-    }
-    if {$density == 0 && abs($x1 - [dict get $mouth_x 1]) < 0.01} {
-        set keepout_x0 $x0
+    if {[$blockage getMaxDensity] == 0 && abs([$box xMax] / double($dbu) - [dict get $mouth_x 1]) < 0.01} {
+        set keepout_x0 [expr {[$box xMin] / double($dbu)}]
     }
 }
-if {$keepout_x0 eq {} || $mouth_strip == 0} {
-    utl::error FLW 33 "no partial blockage at the odd bank's spine mouth or no keep-out along its spine edge"
+if {$keepout_x0 eq {}} {
+    utl::error FLW 33 "no keep-out along the odd bank's spine edge"
 }
 
 set fanout_buffers {}
@@ -228,9 +223,8 @@ foreach entry $fanout_nets {
         set bottom [dict get $channel_rows $channel bottom]
         set top [dict get $channel_rows $channel top]
         if {$bank == 1 && [llength $banks] > 1} {
-            set inside [expr {[dict get $mouth_x 1] + $mouth_strip}]
-            set inst [fixed_buffer $net_name $iterms [list $inside [expr {($bottom + $top) / 2}]] $bottom $top \
-                macro_fanout_${bank}_$channel $inside]
+            set inst [fixed_buffer $net_name $iterms [list [expr {$keepout_x0 - 10}] [expr {($bottom + $top) / 2}]] $bottom $top \
+                macro_fanout_${bank}_$channel -1e9 $keepout_x0]
         } else {
             set mouth [expr {$bank == 0 && [llength $banks] > 1 ? "west" : $bank}]
             set inst [fixed_buffer $net_name $iterms [mouth_location $channel $mouth] $bottom $top macro_fanout_${bank}_$channel]
