@@ -912,9 +912,37 @@ clocks. The margin is derived in the specification, section Timing budgets.
      - serious
      - Loads are granted per bank, the free buffers are found from flops, and a buffer that is
        not valid holds the state that an allocation starts from (fb19e58). The release cones from
-       ``aln_lfb_hit`` are still on the list.
-     - partly fixed in the RTL
+       ``aln_lfb_hit`` left the list with D19.
+     - fixed in the RTL
      - cone audit of run rtl5b, crossing, store_load and miss_backpressure bench runs
+   * - D19
+     - After D15 to D18 the line-fill buffers' byte valids reached the ALN status, the response
+       data and the fill-ready choice (``ld1_rsp_data`` -3.750 ns, ``taken_before_load0``
+       -1.47 to -0.90 ns), the head valid's store-port flop started the free-buffer choice
+       (``line_bank_equal`` -0.382 ns), and the aligner's ``first_bank`` and ``aln_lfb_hit`` started
+       the allocation (scratch placements of the merged RTL, since the flow's own diverged, D20).
+     - serious
+     - A full flag per buffer (f8894d9), the error counts formed with and without the eviction's
+       event (0c8cec8), the crossing's lookahead and copies of the allocation's bank and the
+       buffer hits (f2a69d5), the allocation for both values of the reservation request (c62f626),
+       each buffer's shortfall registered at SEL (301b95d) and the banks read registered apart
+       from ``aln_addr`` (bfce7be). On the same scratch placement flow the list fell from 1,485
+       endpoints in 143 cones (worst -3.750 ns) to 752 in 106 (worst -0.473 ns).
+       ``event_corrected`` from ``evict_ready`` (-0.458 ns) is left, since only a count a cycle
+       later removes its wire. This part was reviewed after it was built (R16 onward).
+     - partly fixed in the RTL
+     - assertions ``full_flag``, ``alloc_bank_copy``, ``lfb_any_copy``, ``lfb_hit_onehot``,
+       ``short_registered``, ``needs_copy``; port outputs of all twelve bench runs unchanged;
+       audit of run int5_final
+   * - D20
+     - Global placement of the fifth change's RTL diverged (GPL-0305) after some 2,600 iterations.
+       The bank fences' regions stall at an overflow of 0.115 to 0.125 once the rest reaches the
+       default target of 0.1, and their density penalty then grows without bound.
+     - serious
+     - Global placement stops at an overflow of 0.15 (13870c2). The cells then left over the macro
+       rows are moved as before.
+     - fixed
+     - int5_diverged, int5_overflow
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline

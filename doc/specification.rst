@@ -128,6 +128,16 @@ cycle    stage   work
 * Each load registers both banks' lines at the end of ALN, with the bank that its repair and its error
   event name. The line for the repair request and the error log is selected from these registers in
   *t+5*, so the ECC result ends in two flops rather than in the selects of two 28-bit lines.
+* REQ forms the crossing as the carry out of ``addr[3:0]`` plus the size by lookahead, and the port's
+  handshake is the last term of the banks needed.
+* The status at ALN reads no line-fill buffer state directly. The lookup registers whether each bank
+  hit a buffer, and at the end of SEL the load pipeline registers each buffer's shortfall against the
+  bytes the load needs, from the byte valids that the buffers load at that edge. A buffer that a load
+  hits at ALN was live at its RAM and is not freed while it is referenced, so these are its byte
+  valids at ALN. The hit then picks one shortfall, since a line hits at most one live buffer.
+* The banks read and the first line's bank of the allocation request are registered apart from
+  ``aln_addr``, whose bank bit drives the aligner's rotation. The allocation's copy is reset and the
+  aligner's is not, so synthesis keeps them apart.
 
 
 Stores
@@ -209,6 +219,11 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
   grants of load 0 and load 1 are worked out per bank. The lowest free buffer takes the first
   granted line in allocation order and the next free buffer the second, which is always in the other
   bank. Both free buffers are found from flops.
+* The store reservation request is the queue's head valid, whose store-port term is registered by the
+  port. The load allocation (grants, buffer choice, candidate lines, line compares and request order)
+  is worked out for both values of the request, and the request picks one at the end.
+* Each buffer registers a full flag with its byte valids, loaded with the AND of their next value,
+  and the choice of the next operation reads the flag.
 * A buffer that is not valid holds the state that an allocation starts from. Whenever its data gate
   opens it takes the line and byte valids it would be allocated with. Nothing reads a buffer that is
   not valid, so the load grant reaches only the valid bits, the request order and the release.
@@ -308,8 +323,11 @@ design points are these.
   come from the array.
 * Error events go to saturating counters in ``clk`` with the line address of the first uncorrectable
   error. The eviction's events are counted as beat 1 leaves, from the decodes of both words, since
-  the victim line and its syndrome hold until then. The store lookup's and the eviction's events come
-  late in the cycle, so they only select among the loads' sums plus none, one or two. Only the choice
+  the victim line and its syndrome hold until then. The store lookup's event and the eviction port's
+  ready come late in the cycle. Each count is formed from the loads' sum with the store's event added
+  last, once with and once without the eviction's event, and the eviction's event, taken with the
+  port's ready, picks one at the register. Summing after the registers would put the sum in series
+  with the counters' add. Only the choice
   of the store lookup as the first address is registered, not its line, because the pending store
   write holds that line in the next cycle. A load, a store lookup and an eviction count once each,
   however many words failed, and the parity count is kept per bank lookup. A repair's eviction does
@@ -897,9 +915,14 @@ check's tag write and the LRU's fill way. Every port behaves as before, cycle by
 second part left the port outputs of all twelve bench runs unchanged. Five of the new registers copy
 others and are kept apart from them by module, clock, reset or enable: the bank's copy of the tag (in
 the bank module), the store queue's compare lines (ungated clock) and head copy (no reset), the MRG
-byte enables (their own clock gate) and the LRU's fill way (loaded only at CHECK). FIGURES_FIFTH The
-flat netlist has N cells and A um² of cells (``make synth``). The RTL of commit FROZEN_COMMIT is the
-frozen RTL from then on, and the ECO revision must stay equivalent to it.
+byte enables (their own clock gate) and the LRU's fill way (loaded only at CHECK). A third part
+(f8894d9 to bfce7be) re-times the cones that were left at their stage boundaries: the buffers' full
+flags and shortfalls, the allocation's bank and buffer-hit flops, the load allocation for both values
+of the reservation request, the crossing's lookahead and the error counts' last select. The port
+traces of all twelve bench runs are unchanged by it too. The flat netlist has 38,810 cells and
+591,697 um² of cells (``make synth``, run int5_final), against 37,949 and 568,918 um² before. The
+RTL of commit bfce7be is the frozen RTL from then on, and the ECO revision must stay equivalent to
+it.
 
 
 Verification
