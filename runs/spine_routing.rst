@@ -24,13 +24,13 @@ int5_overflow    13870c2, the placement and tree before this change
 keepout          the spine's first 40 um beside each bank's macro rows kept free of cells, in place
                  of the 45% strips 40 to 105 um off each bank (659fff1)
 roots            as keepout, with the odd bank's memory-test channel buffers in the spine beside
-                 their channel, in the column of the roots
+                 their channel, in the column of the roots (b393bc0)
 ===============  ===================================================================================
 
 Where the first pass overflows
 ------------------------------
 
-The first pass of int5_overflow left an overflow of 10,890, and 9,093 of it lay at the banks'
+The first pass of int5_overflow left an overflow of 10,890, and 9,957 of it lay at the banks'
 spine edges and over the macro rows. Most of that lies on gcell edges of no capacity over the
 macros, where the pass draws a net straight across a row and the later passes must move it into
 the spine. The tool's own lines::
@@ -52,7 +52,7 @@ place                       north-south tracks a gcell column (Metal2 + Metal4)
 spine, clear column         27 (15 on Metal2 less 20%, 15 on Metal4)
 spine, under a TopMetal1    19: the via stacks from the Metal1 rails take 8; a strap stands
 strap                       every 37.8 um, 15 over the spine, one 15 um off bank 0
-over a macro                0: Metal2 and Metal3 are obstructed, Metal4 by the supply pins
+over a macro                0: the macro obstructs Metal2, Metal3 and Metal4
 whole spine (555 um)        about 1,960
 first 40 um beside a bank   about 150
 ==========================  ===============================================================
@@ -64,7 +64,7 @@ The overflow was counted net by net from the first pass's report, with each gcel
 shared among the nets that the report lists there, and each net placed by its driver and pins in
 the tree's database:
 
-* Bank 1's edge: 3,553 of its 3,953 vertical overflow comes from the 65 memory-test nets from the
+* Bank 1's edge: 3,553 of the 3,953 vertical overflow on both sides of it comes from the 65 memory-test nets from the
   odd bank's roots (in the spine beside the tag row) to their channel buffers, which stood 30 um
   inside channels A, B and T. The pass draws their trunk over the macro rows at the buffers' x.
 * Bank 0's edge and the spine beside it: 1,937 of vertical overflow on 1,515 nets. 494 of it comes
@@ -172,7 +172,7 @@ The global routes of roots (a scratch openroad run with the same calls) have the
 
 The setup path is a port path with 2.5 ns of input delay and a 0.54 pF net to the event register.
 The hold path is a scan shift path whose capture clock arrives 0.57 ns after its launch clock on
-the global routes, which the route stage's hold repair is meant to take.
+the global routes. The route stage repairs hold after this point.
 
 The check still fails roots on one net: ``net26929`` runs 3,017 um for a half-perimeter of 522 um
 from ``place26930``, 50 um into the spine beside channel T of bank 0, to a pin driver 507 um west
@@ -192,6 +192,7 @@ Not checked
   capacity of bank 0's channel T mouth was not changed.
 * The keep-out's effect on the detailed router's markers, which the 45% strips were meant to
   reduce, is not known until a detailed route.
-* Each variant ran once; the global placer's outcome moves with small changes of the fixed cells.
+* Each variant ran once, and the global placer's outcome moves with small changes of the fixed
+  cells.
 * The specification's floorplan section still describes the 45% strips, and the floorplan
   check's message calls every hard blockage one beside a tag or ECC row.
