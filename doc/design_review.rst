@@ -943,6 +943,22 @@ clocks. The margin is derived in the specification, section Timing budgets.
        rows are moved as before.
      - fixed
      - int5_diverged, int5_overflow
+   * - D21
+     - The first global route of int5_overflow read -1.568 ns, TNS -27.4 ns and fast hold
+       -0.734 ns, against +0.050 ns at the tree, from single nets of 3.5 to 4.3 mm at bank 0's
+       spine edge, which the detour check passed with 156 nets. The 45% spine strips held no cell
+       after legalizing, so 1,282 and 1,009 cells stood within 40 um of the banks and overflowed
+       the edge columns, and the odd bank's memory-test nets made 3,553 of the 3,953 vertical
+       overflow at its edge.
+     - serious
+     - The spine's first 40 um beside the macro rows are kept free of cells (659fff1), and the odd
+       bank's memory-test channel buffers stand in the spine (b393bc0). The first global route then
+       reads -0.264 ns, TNS -1.5 ns and fast hold -0.354 ns, with 20 mm of detour against 173 mm.
+       The detour check also fails on a net over five times its half-perimeter and 1.5 mm long and
+       on a region over 40 mm (140fd58), and it still fails that placement on one net through bank
+       0's channel T mouth.
+     - open
+     - keepout, roots (``runs/spine_routing.rst``)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline

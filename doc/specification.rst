@@ -590,8 +590,11 @@ channel, and global placement ensures that.
 The spine's strips beside each bank carry the channels' north-south traffic as well as their own
 cells' pins. In the routed design of run route_grt_repair they used 70 to 82% of the vertical
 tracks on Metal2 and Metal4, against 50 to 65% mid-spine, and nearly every router marker lay on
-small logic cells there. A strip of 65 um on each side, beyond the 40 um of channel-mouth buffers,
-takes cells at 45% density for the height of the macro stack.
+small logic cells there. Strips held to 45% density did not help, because the detailed placer
+treats a partial blockage as a full one and packed the cells against the banks instead (1,282 and
+1,009 cells within 40 um of them in run int5_overflow). The first 40 um of the spine beside each
+macro row are therefore kept free of cells, so that those columns carry only wires, and beside the
+channels they stay open for the mouth buffers and exits (``runs/spine_routing.rst``).
 
 Bands and routing
 ~~~~~~~~~~~~~~~~~
@@ -617,7 +620,7 @@ rows in each bank, and channel T and pockets is the rest of each bank between th
 beside the stack holds no cells and is not a region. A cell belongs to the region that holds its
 centre. Macros are not counted, and the database holds no fill, decap, tap or antenna cells yet.
 Free area is the row area of a region outside the hard placement blockages, so the pockets beside
-the tag and ECC rows add none, while the strips held to 45% or 50% density count in full. Density
+the tag and ECC rows add none, while the strips held to 45% or 50% density in that run count in full. Density
 is cell area over free area.
 
 The table is written by ``scripts/region_counts.tcl``, which reads the database named by

@@ -143,3 +143,9 @@ int5_old_mouths_route,86517db*,"global part of the route stage on int5_old_mouth
 int5_overflow,40fe0b9*,"fifth RTL change on the integration flow with the spine-mouth placement, the tree's design repair and gate placement, and global placement stopped at overflow 0.15 (finished at iteration 421), to the tree stage (4 threads, estimate; the tree's repair opened at -0.304 ns over 104 endpoints)",0.050,0.000,0.027,,,
 int5_overflow_route,40fe0b9*,"global part of the route stage on int5_overflow: detour check passed at 156 nets over three times their half-perimeter, first-pass overflow 10,890 mostly at the banks' spine edges; slow setup -1.568 ns and fast hold -0.734 ns unrepaired, -1.576 ns and -0.790 ns after the stage's repair",-1.576,-16.893,-0.790,0,,
 int5_tree_margin,40fe0b9*,"trial: int5_overflow's tree stage with both setup repairs at a margin of 1.15 ns instead of 0.05 (3 threads, estimate): slow WNS +0.315 ns after the second setup repair, +0.099 ns at the end of the stage after hold repair and legalization; not kept",0.099,0.000,0.022,,,
+keepout,659fff1,"placement with the spine's first 40 um beside each bank's macro rows kept free of cells in place of the 45% strips, to the tree stage (4 threads, estimate; tree repair opened at -0.717 ns, 128 endpoints; 0 pins over 0.9 ns, 38 over 0.6 ns)",0.037,0.000,0.028,,,1935877
+keepout_route,659fff1,"first global route of keepout on the route stage's settings (unrepaired): 7.77 m, 112 nets over three times their half-perimeter, 7 over five times and 1.5 mm, 60 mm beyond; detour check FAIL; first-pass overflow 7,799",-0.677,-8.991,-0.236,0,,
+roots,b393bc0,"as keepout with the odd bank's memory-test channel buffers in the spine beside their channel, to the tree stage (4 threads, estimate; tree repair opened at -0.249 ns, 78 endpoints; 0 pins over 0.9 ns, 51 over 0.6 ns)",0.047,0.000,0.029,,,1939459
+roots_route,b393bc0,"first global route of roots on the route stage's settings (unrepaired): 7.84 m, 100 nets over three times, 1 over five times and 1.5 mm (net26929, 3,017 um for 522 um), 20 mm beyond; detour check FAIL; first-pass overflow 5,875",-0.264,-1.472,-0.354,0,,
+int5_overflow_check,140fd58,"detour check with the long-net and region rules on int5_overflow's tree: FAIL, 17 nets over five times and 1.5 mm, bank 0 channels 58 mm and spine beside bank 0 55 mm beyond",-1.568,-27.414,-0.734,0,,
+int_released_check,140fd58,"detour check with the long-net and region rules on int_released's tree: FAIL on all three rules (409 nets, 73 long nets, five regions 50 to 131 mm)",-8.543,-1103.214,-0.544,0,,
