@@ -446,9 +446,7 @@ module dcu_load_pipe #(
         end
     end
 
-    // Both lines and the bank choices are registered, and the line is picked after the
-    // register, so the ECC result drives two flops and not the line's selects.
-    // The allocation's bank copy and the hit summary must follow what they stand for
+    // Registered copies follow what they stand for
     needs_copy: assert property (@(posedge clk) !rst_n | (needs == {aln_addr[4] | aln_cross, ~aln_addr[4] | aln_cross}));
     alloc_bank_copy: assert property (@(posedge clk) !rst_n | ~aln_valid | (alloc_first_bank == aln_addr[4]));
     for (genvar bank = 0; bank < 2; bank++) begin : g_check
@@ -460,6 +458,8 @@ module dcu_load_pipe #(
         end
     end
 
+    // Both lines and the bank choices are registered, and the line is picked after the
+    // register, so the ECC result drives two flops and not the line's selects.
     always_ff @(posedge clk) begin
         out_line <= aln_line;
         out_way <= aln_way;
