@@ -924,8 +924,8 @@ flags and shortfalls, the allocation's bank and buffer-hit flops, the load alloc
 of the reservation request, the crossing's lookahead and the error counts' last select. The port
 traces of all twelve bench runs are unchanged by it too. The flat netlist has 38,810 cells and
 591,697 um² of cells (``make synth``, run int5_final), against 37,949 and 568,918 um² before. The
-RTL of commit bfce7be is the frozen RTL from then on, and the ECO revision must stay equivalent to
-it.
+RTL of commit f3fa21e, which differs from that of bfce7be only by a comment, is the frozen RTL from then
+on, and the ECO revision must stay equivalent to it.
 
 
 Verification
