@@ -964,7 +964,9 @@ The planned RTL changes of D3 to D6 were reviewed before they were built by engi
 part in them, from the requirements, the specification and the plan, and the load-pipeline
 changes made while building were reviewed again. The planned changes of D15 to D18 were reviewed
 in the same way (R8 to R10 and R12 to R15), and R11 comes from a trial placement of the reviewed
-RTL. Each working of cases that showed a fault is a row below.
+RTL. The third part (D19) was reviewed after it was built, by the same rules and with a
+side-by-side simulation of the old and new RTL on random traffic (232 runs, 36.8 million cycles,
+no difference at the outputs), which gave R16 and R17 and no fault of function. Each working of cases that showed a fault is a row below.
 
 .. list-table::
    :header-rows: 1
@@ -1076,3 +1078,14 @@ RTL. Each working of cases that showed a fault is a row below.
      - low
      - The text is corrected and the grant term kept.
      - store_load bench run (3 grants in a join cycle)
+   * - R16
+     - The third part of the fifth change moved the comment on the registered lines and bank
+       choices of the load pipeline onto its new assertion block, 14 lines from the register.
+     - low
+     - The comment stands above the register again (f3fa21e).
+     - reading the file
+   * - R17
+     - The specification and row D19 cited run int5_final before it had a row in the runs list.
+     - low
+     - The run has its row and its record (``runs/fifth_change.rst``).
+     - ``runs/runs.csv``
