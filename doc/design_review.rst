@@ -927,7 +927,8 @@ clocks. The margin is derived in the specification, section Timing budgets.
        buffer hits (f2a69d5), the allocation for both values of the reservation request (c62f626),
        each buffer's shortfall registered at SEL (301b95d) and the banks read registered apart
        from ``aln_addr`` (bfce7be). On the same scratch placement flow the list fell from 1,485
-       endpoints in 143 cones (worst -3.750 ns) to 752 in 106 (worst -0.473 ns).
+       endpoints in 143 cones (worst -3.750 ns, rtl5c_base) to 752 in 106 (worst -0.473 ns,
+       rtl5c_final), and the flow's own audit of int5_final lists 853 in 98 (worst -0.631 ns).
        ``event_corrected`` from ``evict_ready`` (-0.458 ns) is left, since only a count a cycle
        later removes its wire. This part was reviewed after it was built (R16 onward).
      - partly fixed in the RTL

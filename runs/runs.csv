@@ -149,3 +149,9 @@ roots,b393bc0,"as keepout with the odd bank's memory-test channel buffers in the
 roots_route,b393bc0,"first global route of roots on the route stage's settings (unrepaired): 7.84 m, 100 nets over three times, 1 over five times and 1.5 mm (net26929, 3,017 um for 522 um), 20 mm beyond; detour check FAIL; first-pass overflow 5,875",-0.264,-1.472,-0.354,0,,
 int5_overflow_check,140fd58,"detour check with the long-net and region rules on int5_overflow's tree: FAIL, 17 nets over five times and 1.5 mm, bank 0 channels 58 mm and spine beside bank 0 55 mm beyond",-1.568,-27.414,-0.734,0,,
 int_released_check,140fd58,"detour check with the long-net and region rules on int_released's tree: FAIL on all three rules (409 nets, 73 long nets, five regions 50 to 131 mm)",-8.543,-1103.214,-0.544,0,,
+rtl5a,4fd5dc6,"cone audit of the fifth change's first part alone (SEL path, ALN flags, memory-test word) on its own global placement, 2 threads: 1,388 endpoints in 107 cones under 1.5 ns, worst +0.060 ns; synthesized 38,506 cells",0.060,,,,,
+rtl5b,3b405cb,"cone audit of the fifth change's second part alone (store queue, eviction port, line-fill buffer allocation) on its own global placement, 2 threads: 2,026 endpoints in 152 cones under 1.5 ns, worst -2.611 ns; synthesized 38,201 cells",-2.611,,,,,
+rtl5c_base,86517db*,"cone audit of the first two parts merged, on a scratch placement with the overflow target at 0.125 (the flow's own diverged), 3 threads: 1,485 endpoints in 143 cones, worst -3.750 ns, TNS -510.6 ns",-3.750,-510.6,,,,
+rtl5c_final,bfce7be*,"as rtl5c_base with the third part: 752 endpoints in 106 cones, worst -0.473 ns, TNS -3.1 ns; synthesized 38,810 cells",-0.473,-3.1,,,,
+int5_final,86c823c,"all three parts of the fifth change with the spine keep-out, from an empty build to the tree stage on 6 threads (estimate; audit 853 endpoints in 98 cones, worst -0.631 ns, TNS -9.7 ns; the tree's repair opened at -0.295 ns over 76 endpoints; 0 pins over 0.9 ns, 30 over 0.6 ns)",0.050,0.000,0.025,,,
+int5_final_route,86c823c,"global part of the route stage on int5_final: detour check passed (97 nets over three times their half-perimeter, none over five times and 1.5 mm, no region over 40 mm); slow setup -0.279 ns and fast hold -0.674 ns unrepaired, -0.247 ns (TNS -0.608 ns) and -0.462 ns after the stage's repair",-0.247,-0.608,-0.462,0,,
