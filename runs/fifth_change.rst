@@ -35,6 +35,12 @@ int5_final          86c823c     all three parts of the RTL (that of bfce7be) and
 A star marks a run made with the overflow target of 13870c2 in a working copy before it was
 committed.
 
+.. figure:: ../doc/images/dcu_placed_int5_final.png
+
+   Placed database of run int5_final, written by ``make image`` (``flow/layout_image.py``):
+   macros grey, scan flops dark blue, other cells light blue, blockages red, with the keep-out
+   beside each bank's macro rows in the spine.
+
 Global placement diverged
 -------------------------
 
