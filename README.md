@@ -30,17 +30,15 @@ runs are in [Release 1.0](runs/release.rst), and the attempts on the open classe
 behind each figure in [Closure history](runs/history.rst). The targets below are those of
 release 1.0.
 
-Since release 1.0 the RTL and the flow have changed at the causes that its runs name, and the RTL
-is frozen again (specification, section RTL freeze). The cones that the cone audit (`make audit`)
-found too deep are re-pipelined, placement repairs without buffer chains and builds fan-out trees,
-the macro nets are planned per bank, cells left over the macro rows go into their channels, and
-the clock tree shares its balance pads. This line has been built through the clock tree only
-(run int_released at ef76465, [Closure at the cause](runs/closure_cause.rst)): the tree stage
-reads slow WNS -0.364 ns and TNS -12.6 ns, against -1.710 ns and -254.3 ns for the RTL of release
-1.0 with the same wire values. That is 1.51 ns short of the 1.15 ns margin that a detailed route
-waits for, so it has not been routed in detail, and none of its figures is a sign-off figure. Its
-global routes read -8.543 ns, from detours round the macro rows at bank 1's west edge, which the
-placement there must remove next.
+Since release 1.0 the RTL has been re-timed twice at the causes that its runs name, and it is
+frozen again at f3fa21e (specification, section RTL freeze). The flow now places without buffer
+chains, plans the macro nets per bank, keeps the spine's columns beside the macro rows free of
+cells, and repairs slew at the tree. This line is built through the route stage's global route
+only (run int5_final at 86c823c, [The fifth RTL change](runs/fifth_change.rst)). The tree stage
+ends at +0.050 ns after its repair opened at -0.295 ns, and the global routes read -0.247 ns
+after the stage's repair, against -9.214 ns on the fourth change (int_released). The cone audit
+still lists 853 endpoints in 98 cones under its 1.5 ns margin, so by the rule of the
+specification no detailed route was started, and none of these figures is a sign-off figure.
 
 Targets
 -------
