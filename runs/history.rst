@@ -182,3 +182,7 @@ the work:
 - `Fan-out trees in place of buffer chains at placement <fanout_trees.rst>`__
 - `Closure at the cause: RTL cones, fan-out trees and the tree <closure_cause.rst>`__
 - `Time of the route stage <route_time.rst>`__
+- `Design repair in the tree stage <tree_repair.rst>`__
+- `Placement at the odd bank's spine mouths <bank_mouths.rst>`__
+- `North-south routing through the spine <spine_routing.rst>`__
+- `The fifth RTL change on the integration line <fifth_change.rst>`__
