@@ -22,6 +22,8 @@ if {![info exists ::repair_input]} {
     set ::repair_held_types {CLOCK}
     set ::repair_kinds {hold}
     set ::repair_saved_guides 0
+    set ::repair_resize_first 0
+    set ::repair_route_buffers 0
 }
 file mkdir $::repair_parasitics
 
@@ -50,6 +52,106 @@ proc report_round {label} {
 proc elapsed {label} {
     set seconds [expr {[clock seconds] - $::started}]
     puts [format "repair: %s after %d min %02d s" $label [expr {$seconds / 60}] [expr {$seconds % 60}]]
+}
+
+# NEW BUFFERS ON THE OLD ROUTES
+# The repair places a new buffer on its net's Steiner tree. It is moved to the nearest point
+# of the wire that its net had at the start, outside macros and blockages, so that its nets
+# follow the old route and legalization finds room there. A buffer whose nets are all new
+# takes the old route of the start net further up its chain.
+proc old_route_net {inst depth} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $::start_nets [$net getName]] && [$net getWire] ne "NULL"} {
+            return $net
+        }
+    }
+    if {$depth < 8} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach term [[$iterm getNet] getITerms] {
+                if {[$term isOutputSignal] && ![dict exists $::start_cells [[$term getInst] getName]]} {
+                    return [old_route_net [$term getInst] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+proc place_on_old_routes {} {
+    set block [ord::get_db_block]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set ::route_targets [dict create]
+    set unrouted 0
+    set shift 0.0
+    foreach inst [$block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} continue
+        set inputs 0
+        set outputs 0
+        foreach iterm [$inst getITerms] {
+            incr inputs [$iterm isInputSignal]
+            incr outputs [$iterm isOutputSignal]
+        }
+        if {$inputs != 1 || $outputs != 1} continue
+        set net [old_route_net $inst 0]
+        if {$net eq "NULL"} {
+            incr unrouted
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best {}
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} continue
+                set px [expr {min(max($x, [$shape xMin]), [$shape xMax])}]
+                set py [expr {min(max($y, [$shape yMin]), [$shape yMax])}]
+                set blocked 0
+                foreach obstacle $obstacles {
+                    lassign $obstacle left bottom right top
+                    if {$px >= $left && $px <= $right && $py >= $bottom && $py <= $top} {
+                        set blocked 1
+                        break
+                    }
+                }
+                if {$blocked} continue
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $px $py]
+                }
+            }
+        }
+        if {![llength $best]} {
+            incr unrouted
+            continue
+        }
+        lassign $best distance px py
+        set shift [expr {max($shift, $distance)}]
+        $inst setLocation [expr {$px - [$box getDX] / 2}] [expr {$py - [$box getDY] / 2}]
+        $inst setPlacementStatus PLACED
+        dict set ::route_targets [$inst getName] [list $px $py]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "repair: %d new buffers put on their nets' old routes, up to %.1f um from where the repair placed them, %d without an old route" \
+        [dict size $::route_targets] [expr {double($shift) / $dbu}] $unrouted]
 }
 
 # CONSTRAINTS
@@ -129,6 +231,12 @@ if {$step eq "repair"} {
     report_round "after slew repair, changed nets estimated"
     elapsed "slew repair"
 
+    # Sizing alone goes first, since a resized cell makes no new net, and buffers go in only
+    # where it fell short.
+    if {"setup" in $::repair_kinds && $::repair_resize_first} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup
+        report_round "after sizing for setup, changed nets estimated"
+    }
     if {"setup" in $::repair_kinds} {
         repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$::repair_setup_options
     }
@@ -148,6 +256,10 @@ if {$step eq "repair"} {
         }
     }
 
+    if {$::repair_route_buffers} {
+        place_on_old_routes
+    }
+
     # LEGALIZATION
     # Only new and resized cells may move, so every other cell is locked while they are legalized.
     foreach inst [$block getInsts] {
@@ -165,11 +277,14 @@ if {$step eq "repair"} {
     check_placement
 
     set moved 0
+    set displacement 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
             dict set changed_cells $name 1
             incr moved
+            lassign [lindex [dict get $start_cells $name] 1] x y
+            set displacement [expr {max($displacement, abs([lindex [$inst getLocation] 0] - $x) + abs([lindex [$inst getLocation] 1] - $y))}]
         }
     }
     set added 0
@@ -189,6 +304,20 @@ if {$step eq "repair"} {
     }
     set moved_pct [expr {100.0 * $moved / [llength [$block getInsts]]}]
     puts [format "repair: %d cells added, %d resized, %d moved (%.2f%%), %d removed" $added $resized $moved $moved_pct $removed]
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "repair: largest displacement of a moved cell %.1f um" [expr {double($displacement) / $dbu}]]
+    if {$::repair_route_buffers} {
+        set off 0
+        set total 0
+        dict for {name target} $::route_targets {
+            set box [[$block findInst $name] getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $target 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $target 1])}]
+            set off [expr {max($off, $distance)}]
+            incr total $distance
+        }
+        puts [format "repair: buffers on old routes legalized up to %.1f um from them, %.1f um on average" \
+            [expr {double($off) / $dbu}] [expr {[dict size $::route_targets] ? double($total) / $dbu / [dict size $::route_targets] : 0}]]
+    }
     if {$moved_pct > $::repair_moved_pct} {
         utl::error FLW 910 [format "%.2f%% of the cells moved, where at most %.1f%% may" $moved_pct $::repair_moved_pct]
     }
@@ -293,6 +422,17 @@ if {$step eq "guide"} {
     global_route -congestion_iterations 30 -allow_congestion
     elapsed "global route without wires"
     report_guides "changed nets without the kept wires" $torn
+
+    # The changed nets are timed on these routes, and every other net on its start parasitics.
+    foreach corner $::corners {
+        read_spef -corner $corner [format $::repair_start_spef $corner]
+    }
+    est::set_parasitics_src global_routing
+    foreach net $torn {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    report_round "changed nets on the guides without the kept wires, estimated"
+
     set handle [open $guide_file w]
     foreach net $torn {
         set guides {}
