@@ -14,10 +14,9 @@ set ::repair_setup_options {-skip_buffer_removal -skip_pin_swap}
 set ::repair_moved_pct 2.0
 set ::repair_kinds {slew setup hold}
 
-# A resized cell makes no new net, so the setup repair sizes cells before it buffers any, and
-# each new buffer is put on its net's old route before legalization.
-set ::repair_resize_first 1
+# Each new buffer within 20 um of its net's old wire is put on that wire before legalization.
 set ::repair_route_buffers 1
+set ::repair_route_reach 20.0
 
 # The changed nets are routed on guides from a session without the kept wires. The detailed
 # router then takes up untouched neighbours to fit them in and detours those instead (_12478_

@@ -22,7 +22,6 @@ if {![info exists ::repair_input]} {
     set ::repair_held_types {CLOCK}
     set ::repair_kinds {hold}
     set ::repair_saved_guides 0
-    set ::repair_resize_first 0
     set ::repair_route_buffers 0
 }
 file mkdir $::repair_parasitics
@@ -57,8 +56,11 @@ proc elapsed {label} {
 # NEW BUFFERS ON THE OLD ROUTES
 # The repair places a new buffer on its net's Steiner tree. It is moved to the nearest point
 # of the wire that its net had at the start, outside macros and blockages, so that its nets
-# follow the old route and legalization finds room there. A buffer whose nets are all new
-# takes the old route of the start net further up its chain.
+# follow the old route. A buffer whose nets are all new takes the old route of the start net
+# further up its chain. A buffer farther than ::repair_route_reach from that wire stays where
+# the repair put it, since there the old wire detoured: moved without that bound, the new
+# buffers of one trial went up to 1,075 um, and a chain of setup buffers on the worst path lost
+# 0.09 ns on the global routes.
 proc old_route_net {inst depth} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -97,6 +99,8 @@ proc place_on_old_routes {} {
     set path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
     set ::route_targets [dict create]
+    set reach [expr {round($::repair_route_reach * [$block getDbUnitsPerMicron])}]
+    set distant 0
     set unrouted 0
     set shift 0.0
     foreach inst [$block getInsts] {
@@ -144,14 +148,18 @@ proc place_on_old_routes {} {
             continue
         }
         lassign $best distance px py
+        if {$distance > $reach} {
+            incr distant
+            continue
+        }
         set shift [expr {max($shift, $distance)}]
         $inst setLocation [expr {$px - [$box getDX] / 2}] [expr {$py - [$box getDY] / 2}]
         $inst setPlacementStatus PLACED
         dict set ::route_targets [$inst getName] [list $px $py]
     }
     set dbu [$block getDbUnitsPerMicron]
-    puts [format "repair: %d new buffers put on their nets' old routes, up to %.1f um from where the repair placed them, %d without an old route" \
-        [dict size $::route_targets] [expr {double($shift) / $dbu}] $unrouted]
+    puts [format "repair: %d new buffers put on their nets' old routes, up to %.1f um from where the repair placed them, %d farther from them, %d without an old route" \
+        [dict size $::route_targets] [expr {double($shift) / $dbu}] $distant $unrouted]
 }
 
 # CONSTRAINTS
@@ -231,12 +239,6 @@ if {$step eq "repair"} {
     report_round "after slew repair, changed nets estimated"
     elapsed "slew repair"
 
-    # Sizing alone goes first, since a resized cell makes no new net, and buffers go in only
-    # where it fell short.
-    if {"setup" in $::repair_kinds && $::repair_resize_first} {
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup
-        report_round "after sizing for setup, changed nets estimated"
-    }
     if {"setup" in $::repair_kinds} {
         repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$::repair_setup_options
     }
