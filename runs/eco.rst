@@ -542,3 +542,96 @@ Until a held round routes clean, ``flow/eco.tcl`` keeps the saved guides and hol
 nets only. That form finished routing in ``eco_saved_guides`` (-1.217 ns, 252 slew pins, 0
 markers after the antenna rounds), but in a scratch copy of the scripts that did not yet give
 the changed nets at markers their saved guides again. It has not been run from the flow.
+
+Sizing first and new buffers on the old wires
+---------------------------------------------
+
+Two more changes to the repair were tried on the base revision of ``eco_repair_hold_firm_tree``
+(its final database and views, copied into a build of 75032ff) with scripts of commit 500360b
+and scratch copies of them, on four threads. Each trial ran only the repair step and the guide
+step. The guide step now also times the changed nets on its routes without the kept wires,
+while every other net keeps the start parasitics, and so gives an estimate of what the saved
+guides can reach before any detailed route::
+
+    changed nets on the guides without the kept wires, estimated: slow setup WNS -1.363 TNS -30.333, hold WNS 0.198 TNS 0.000 ns
+    changed nets on the guides without the kept wires, estimated: fast setup WNS 1.871 TNS 0.000, hold WNS 0.017 TNS 0.000 ns
+    changed nets on the guides without the kept wires, estimated: 124 slew, 0 capacitance and 2 fanout violations
+
+These are the lines of the round as committed (trial ``eco_trial_committed``). The round is
+repeatable: the same scripts gave the same 855 new cells and 2,811 torn nets each time. It
+differs from the round of ``eco_held_saved_guides`` (888 cells, 2,992 nets) because the flow's
+settings changed in between.
+
+Sizing in place for slew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first form sized up each driver of a net over 0.6 ns, one size at a time within the free
+span of its row, and kept a size only if every pin of the net then met the limit with the round's
+10% margin and neither setup nor hold got worse. 527 drivers led nets over the limit, and 268 of
+them had a larger size of their own cell. The measurement did not hold:
+
+- One swap and its undo (``place29717``, ``sg13g2_buf_2`` to ``sg13g2_buf_4`` and back) took slow
+  setup WNS from -1.546 to -3.501 ns. The swapped cell's nets lose their extracted parasitics,
+  and the resizer estimates them again only inside its own commands.
+- ``est::estimate_parasitic_net`` crashed before any resizer command had run (``Signal 11``, in
+  ``computeAverageCutResistance``). After one, the pass read slow setup WNS -8.832 ns and fast
+  setup WNS -5.295 ns, so its estimates were not usable either.
+- ``repair_design`` with every buffer and inverter barred, which would only size, stopped with
+  ``[ERROR RSZ-0022] no buffers found``.
+
+So no slew repair by sizing alone is in the flow. ``repair_design`` still sizes 482 drivers
+before it buffers 875 nets.
+
+Sizing first for setup
+~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_timing -setup -sequence sizeup`` ran ahead of the round's own setup repair (trial
+``eco_trial_sizing``). It sized 268 cells, and the setup repair after it inserted 193 buffers and
+sized 92 more cells, against 216 buffers and 153 sized cells without it. 23 fewer new nets cost
+207 more resized cells, and a resized cell tears every net on its pins, so the round had 3,171
+nets to route against 2,811.
+
+Buffers on the old wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before legalization each new buffer is moved to the nearest point of its net's start wire that
+lies outside the macros and placement blockages. A buffer whose nets are all new takes the wire
+of the start net further up its chain. Every cell that is neither new nor resized stays locked
+while the rest are legalized. Of the 849 new buffers, half lay within 3.6 um of the old wire
+and 90% within 68 um. The farthest lay 1,075 um away, where the old wire had detoured. Moved
+without a bound (trial ``eco_trial_old_routes``), a chain of setup buffers on the worst path,
+``ld0_size[1]`` to ``load_arb_index[2]``, lost 0.086 ns. The flow therefore moves only buffers within
+20 um of the old wire (trial ``eco_trial_old_routes_20``), which placed 657 buffers there and
+left 192 where the repair had put them::
+
+    repair: 657 new buffers put on their nets' old routes, up to 19.9 um from where the repair placed them, 192 farther from them, 6 without an old route
+    repair: 855 cells added, 601 resized, 455 moved (0.71%), 0 removed
+    repair: largest displacement of a moved cell 136.8 um
+    repair: buffers on old routes legalized up to 149.2 um from them, 18.2 um on average
+
+Estimates
+~~~~~~~~~
+
+The figures are the guide step's estimate at slow (torn nets on the routes without the kept
+wires, every other net on the start parasitics), except the slew count, which covers every
+corner loaded (slow and fast).
+
+==================================  ===========  ==========  ============  ==============  ================
+trial                               WNS (ns)     TNS (ns)    slew pins     torn nets       moved
+==================================  ===========  ==========  ============  ==============  ================
+eco_trial_committed                 -1.363       -30.3       124           2,811           459 (0.72%)
+eco_trial_sizing                    -1.023       -30.9       153           3,171           581 (0.91%)
+eco_trial_old_routes                -1.449       -29.0       135           2,811           454 (0.71%)
+eco_trial_old_routes_20             -1.363       -31.9       124           2,811           455 (0.71%)
+eco_trial_sizing_old_routes         -1.085       -31.3       164           3,171           577 (0.90%)
+eco_trial_sizing_old_routes_20      -1.085       -33.4       153           3,171           578 (0.90%)
+==================================  ===========  ==========  ============  ==============  ================
+
+The guides of the torn nets ran 1.27 to 1.30 times their half-perimeter in every trial. Sizing
+first moved the worst endpoint, from ``load_arb_index[2]`` at -1.363 ns to
+``event_uncorrectable[0]`` at -1.023 ns, but the next endpoints lost about 0.2 ns each
+(``u_arbiter.engine_takes[1]`` -0.965 ns against -0.764 ns), TNS did not improve, and it left 29
+more slew pins and 360 more nets to route. It was therefore left out. The buffers on the old
+wires within 20 um change no estimate, since the routes without wires do not see the kept wires.
+What they can change is the detailed route, which the round from the flow measures. That form,
+without sizing first, is the one in ``flow/eco.tcl`` from fb90318.
