@@ -570,9 +570,9 @@ span of its row, and kept a size only if every pin of the net then met the limit
 10% margin and neither setup nor hold got worse. 527 drivers led nets over the limit, and 268 of
 them had a larger size of their own cell. The measurement did not hold:
 
-- One swap and its undo (``place29717``, ``sg13g2_buf_2`` to ``sg13g2_buf_4`` and back) took slow
-  setup WNS from -1.546 to -3.501 ns. The swapped cell's nets lose their extracted parasitics,
-  and the resizer estimates them again only inside its own commands.
+- Trying the larger sizes on one driver and setting it back (``place29717``, ``sg13g2_buf_2``)
+  took slow setup WNS from -1.546 to -3.501 ns. The swapped cell's nets lose their extracted
+  parasitics, and the resizer estimates them again only inside its own commands.
 - ``est::estimate_parasitic_net`` crashed before any resizer command had run (``Signal 11``, in
   ``computeAverageCutResistance``). After one, the pass read slow setup WNS -8.832 ns and fast
   setup WNS -5.295 ns, so its estimates were not usable either.
@@ -635,3 +635,74 @@ more slew pins and 360 more nets to route. It was therefore left out. The buffer
 wires within 20 um change no estimate, since the routes without wires do not see the kept wires.
 What they can change is the detailed route, which the round from the flow measures. That form,
 without sizing first, is the one in ``flow/eco.tcl`` from fb90318.
+
+The round from the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` then ran the round of fb90318 end to end, ECO final included, on the same base at
+four threads (run ``eco_old_routes``, 2 h 50 min). The base was held back with ``make -o
+build/dcu/final.odb -o build/dcu/views/done``, since the settings changed after it was built.
+Its repair and guide steps gave the lines of ``eco_trial_old_routes_20`` above. The route
+step's own lines::
+
+    repair: changed nets among the kept wires, 2811 nets, 789466 um of guides on 510050 um of half-perimeter (1.55), 48 pins outside their guides
+    repair: changed nets on saved guides, 2811 nets, 658299 um of guides on 510050 um of half-perimeter (1.29), 57 pins outside their guides
+    repair: wires of 1905 nets (CLOCK) held
+    repair: route attempt 1 left 860 markers, at 42 held nets
+    repair: wires of 322 signal nets at markers removed
+    repair: route attempt 2 left 6 markers, at 0 held nets
+    repair: route attempt 3 left 0 markers, at 0 held nets
+    repair: detailed route after 115 min 28 s
+    repair: antenna round 1, 79 nets in violation    (then 20, 1 and 0; each round's route left 0 markers)
+    repair: 0 antenna nets left
+    repair: written after 153 min 47 s
+    repaired, extracted: slow setup WNS -1.689 TNS -61.048, hold WNS 0.138 TNS 0.000 ns
+    repaired, extracted: 361 slew, 0 capacitance and 5 fanout violations
+    repaired, extracted: typ setup WNS 0.758 TNS 0.000, hold WNS 0.115 TNS 0.000 ns
+    repaired, extracted: fast setup WNS 1.945 TNS 0.000, hold WNS 0.020 TNS 0.000 ns
+
+The route converged, so no stop was needed. Wire lengths were read from the shapes of the start,
+legalized and final databases. The 2,808 torn nets with two pins or more were routed at 1.34
+times their half-perimeter. Of the 1,905 held clock nets, 25 changed length, by 10 um at most,
+which are among the 42 freed at the markers of the first attempt. Among the nets that kept their
+wires into the route, 158 grew by more than 50 um, 38.4 mm in all, and these include the 327
+signal nets at markers that were routed again. ``_12478_`` went from 57 to 70 um.
+
+========================================  ========================  =====================  =====================
+flow figures (60 ps hold, 0.6 ns)         eco_repair_hold_firm_tree eco_saved_guides       eco_old_routes
+========================================  ========================  =====================  =====================
+slow setup WNS / TNS                      -2.268 / -150.6 ns        -1.217 / -59.0 ns      -1.689 / -61.0 ns
+hold WNS at fast / slow                   +0.026 / +0.152 ns        not read / +0.128 ns   +0.020 / +0.138 ns
+pins over 0.6 ns at slow / typ / fast     555 / 110 / 35            252 / not read         361 / 34 / 9
+cells added, resized                      888, 642                  907, 633               855, 601
+instances moved                           476 (0.74%)               471 (0.74%)            455 (0.71%)
+largest displacement of a moved cell      not read                  212.6 um               136.8 um
+changed nets' guides / half-perimeter     1.53                      1.28                   1.29
+changed nets routed / half-perimeter      not read                  1.34                   1.34
+markers after route attempts 1, 2, 3      69, 0                     935, 574, 6            860, 6, 0
+route step (threads)                      36 min 47 s (8)           185 min 40 s (6)       153 min 47 s (4)
+untouched nets grown by more than 50 um   not read                  60 (16.0 mm)           158 (38.4 mm)
+antenna nets left                         0                         0                      0
+========================================  ========================  =====================  =====================
+
+``eco_saved_guides`` started from the legalized database of the round on ``route_firm_tree``,
+which differs from this base by the 18 hold cells of the base revision's round. The other two
+start from the same base.
+
+The saved guides keep their gain against the round among the kept wires: 0.58 ns of WNS, 90 ns
+of TNS and 194 slew pins at slow. The second route attempt left 6 markers against 574, and the
+detailed route took 115 minutes on four threads against 149 on six, but the repair also tore 190
+fewer nets than in ``eco_saved_guides``, so the part that the buffers on the old wires had in it
+is not separated. Setup came out 0.33 ns worse than the estimate of the guide step (-1.363 ns)
+and 0.47 ns worse than ``eco_saved_guides``. The worst path, ``u_lookup1.bank_line_data[19]`` to
+``u_load0.out_uncorrectable_clean`` at -1.689 ns, shows why. Its net ``_07255_`` kept its wire
+into the route at 90.9 um and came out at 635.1 um, so the ``sg13g2_xnor2_1`` that drives it
+now sees 0.154 pF, at a slew of 1.971 ns and a delay of 1.567 ns. The untouched neighbours that
+the router takes up to fit the changed nets in are still the largest loss, and there are more of
+them here than in either saved-guide trial.
+
+Not checked on ``eco_old_routes``: no sign-off run was made and ``make signoff-own-eco`` was not
+run, so every figure above is the flow's own extraction. The equivalence to the frozen RTL was
+left out, since this base was built from older RTL than the freeze. The held clock nets were
+compared by wire length only, not shape by shape. Which of the 158 grown nets were freed at
+markers, and which the router took up itself, was not sorted.
