@@ -668,26 +668,27 @@ which are among the 42 freed at the markers of the first attempt. Among the nets
 wires into the route, 158 grew by more than 50 um, 38.4 mm in all, and these include the 327
 signal nets at markers that were routed again. ``_12478_`` went from 57 to 70 um.
 
-========================================  ========================  =====================  =====================
-flow figures (60 ps hold, 0.6 ns)         eco_repair_hold_firm_tree eco_saved_guides       eco_old_routes
-========================================  ========================  =====================  =====================
-slow setup WNS / TNS                      -2.268 / -150.6 ns        -1.217 / -59.0 ns      -1.689 / -61.0 ns
-hold WNS at fast / slow                   +0.026 / +0.152 ns        not read / +0.128 ns   +0.020 / +0.138 ns
-pins over 0.6 ns at slow / typ / fast     555 / 110 / 35            252 / not read         361 / 34 / 9
-cells added, resized                      888, 642                  907, 633               855, 601
-instances moved                           476 (0.74%)               471 (0.74%)            455 (0.71%)
-largest displacement of a moved cell      not read                  212.6 um               136.8 um
-changed nets' guides / half-perimeter     1.53                      1.28                   1.29
-changed nets routed / half-perimeter      not read                  1.34                   1.34
-markers after route attempts 1, 2, 3      69, 0                     935, 574, 6            860, 6, 0
-route step (threads)                      36 min 47 s (8)           185 min 40 s (6)       153 min 47 s (4)
-untouched nets grown by more than 50 um   not read                  60 (16.0 mm)           158 (38.4 mm)
-antenna nets left                         0                         0                      0
-========================================  ========================  =====================  =====================
+========================================  =========================  =====================  =====================
+flow figures (60 ps hold, 0.6 ns)         eco_repair_hold_firm_tree  eco_saved_guides       eco_old_routes
+========================================  =========================  =====================  =====================
+slow setup WNS / TNS                      -2.268 / -150.6 ns         -1.217 / -59.0 ns      -1.689 / -61.0 ns
+hold WNS at fast / slow                   +0.026 / +0.152 ns         not read / +0.128 ns   +0.020 / +0.138 ns
+pins over 0.6 ns at slow / typ / fast     555 / 110 / 35             252 / not read         361 / 34 / 9
+cells added, resized                      888, 642                   907, 633               855, 601
+instances moved                           476 (0.74%)                471 (0.74%)            455 (0.71%)
+largest displacement of a moved cell      not read                   212.6 um, any cell     136.8 um
+changed nets' guides / half-perimeter     1.53                       1.28                   1.29
+changed nets routed / half-perimeter      not read                   1.34                   1.34
+markers after route attempts 1, 2, 3      69, 0                      935, 574, 6            860, 6, 0
+route step (threads)                      36 min 47 s (8)            185 min 40 s (6)       153 min 47 s (4)
+untouched nets grown by more than 50 um   not read                   60 (16.0 mm)           158 (38.4 mm)
+antenna nets left                         0                          0                      0
+========================================  =========================  =====================  =====================
 
 ``eco_saved_guides`` started from the legalized database of the round on ``route_firm_tree``,
 which differs from this base by the 18 hold cells of the base revision's round. The other two
-start from the same base.
+start from the same base. Its displacement counts the new cells as well, and that of
+``eco_old_routes`` only the cells of the start database.
 
 The saved guides keep their gain against the round among the kept wires: 0.58 ns of WNS, 90 ns
 of TNS and 194 slew pins at slow. The second route attempt left 6 markers against 574, and the
