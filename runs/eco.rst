@@ -702,8 +702,13 @@ now sees 0.154 pF, at a slew of 1.971 ns and a delay of 1.567 ns. The untouched 
 the router takes up to fit the changed nets in are still the largest loss, and there are more of
 them here than in either saved-guide trial.
 
-Not checked on ``eco_old_routes``: no sign-off run was made and ``make signoff-own-eco`` was not
-run, so every figure above is the flow's own extraction. The equivalence to the frozen RTL was
+``make signoff-own-eco`` then passed every script on this database: scan shift through 8 chains
+of 5,634 flops, four-state, insertion delay (clk mean 2.293 ns, worst 2.715 ns), hold buffers
+(2.25% of the cell area), clock-net slew in both modes (worst 0.538 ns at slow) and outline
+(utilization 54.8%).
+
+Not checked on ``eco_old_routes``: no sign-off run was made, so every timing and slew figure
+above is the flow's own extraction. The equivalence to the frozen RTL was
 left out, since this base was built from older RTL than the freeze. The held clock nets were
 compared by wire length only, not shape by shape. Which of the 158 grown nets were freed at
 markers, and which the router took up itself, was not sorted.
