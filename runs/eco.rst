@@ -627,7 +627,9 @@ eco_trial_sizing_old_routes         -1.085       -31.3       164           3,171
 eco_trial_sizing_old_routes_20      -1.085       -33.4       153           3,171           578 (0.90%)
 ==================================  ===========  ==========  ============  ==============  ================
 
-The guides of the torn nets ran 1.27 to 1.30 times their half-perimeter in every trial. Sizing
+``eco_trial_sizing_old_routes`` is a first start of ``make eco`` at 500360b, stopped in its
+first detailed route once its guide step had read worse than the committed form. The guides of
+the torn nets ran 1.27 to 1.30 times their half-perimeter in every trial. Sizing
 first moved the worst endpoint, from ``load_arb_index[2]`` at -1.363 ns to
 ``event_uncorrectable[0]`` at -1.023 ns, but the next endpoints lost about 0.2 ns each
 (``u_arbiter.engine_takes[1]`` -0.965 ns against -0.764 ns), TNS did not improve, and it left 29
