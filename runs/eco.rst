@@ -542,3 +542,175 @@ Until a held round routes clean, ``flow/eco.tcl`` keeps the saved guides and hol
 nets only. That form finished routing in ``eco_saved_guides`` (-1.217 ns, 252 slew pins, 0
 markers after the antenna rounds), but in a scratch copy of the scripts that did not yet give
 the changed nets at markers their saved guides again. It has not been run from the flow.
+
+Sizing first and new buffers on the old wires
+---------------------------------------------
+
+Two more changes to the repair were tried on the base revision of ``eco_repair_hold_firm_tree``
+(its final database and views, copied into a build of 75032ff) with scripts of commit 500360b
+and scratch copies of them, on four threads. Each trial ran only the repair step and the guide
+step. The guide step now also times the changed nets on its routes without the kept wires,
+while every other net keeps the start parasitics, and so gives an estimate of what the saved
+guides can reach before any detailed route::
+
+    changed nets on the guides without the kept wires, estimated: slow setup WNS -1.363 TNS -30.333, hold WNS 0.198 TNS 0.000 ns
+    changed nets on the guides without the kept wires, estimated: fast setup WNS 1.871 TNS 0.000, hold WNS 0.017 TNS 0.000 ns
+    changed nets on the guides without the kept wires, estimated: 124 slew, 0 capacitance and 2 fanout violations
+
+These are the lines of the round as committed (trial ``eco_trial_committed``). The round is
+repeatable: the same scripts gave the same 855 new cells and 2,811 torn nets each time. It
+differs from the round of ``eco_held_saved_guides`` (888 cells, 2,992 nets) because the flow's
+settings changed in between.
+
+Sizing in place for slew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first form sized up each driver of a net over 0.6 ns, one size at a time within the free
+span of its row, and kept a size only if every pin of the net then met the limit with the round's
+10% margin and neither setup nor hold got worse. 527 drivers led nets over the limit, and 268 of
+them had a larger size of their own cell. The measurement did not hold:
+
+- Trying the larger sizes on one driver and setting it back (``place29717``, ``sg13g2_buf_2``)
+  took slow setup WNS from -1.546 to -3.501 ns. The swapped cell's nets lose their extracted
+  parasitics, and the resizer estimates them again only inside its own commands.
+- ``est::estimate_parasitic_net`` crashed before any resizer command had run (``Signal 11``, in
+  ``computeAverageCutResistance``). After one, the pass read slow setup WNS -8.832 ns and fast
+  setup WNS -5.295 ns, so its estimates were not usable either.
+- ``repair_design`` with every buffer and inverter barred, which would only size, stopped with
+  ``[ERROR RSZ-0022] no buffers found``.
+
+So no slew repair by sizing alone is in the flow. ``repair_design`` still sizes 482 drivers
+before it buffers 875 nets.
+
+Sizing first for setup
+~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_timing -setup -sequence sizeup`` ran ahead of the round's own setup repair (trial
+``eco_trial_sizing``). It sized 268 cells, and the setup repair after it inserted 193 buffers and
+sized 92 more cells, against 216 buffers and 153 sized cells without it. 23 fewer new nets cost
+207 more resized cells, and a resized cell tears every net on its pins, so the round had 3,171
+nets to route against 2,811.
+
+Buffers on the old wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before legalization each new buffer is moved to the nearest point of its net's start wire that
+lies outside the macros and placement blockages. A buffer whose nets are all new takes the wire
+of the start net further up its chain. Every cell that is neither new nor resized stays locked
+while the rest are legalized. Of the 849 new buffers, half lay within 3.6 um of the old wire
+and 90% within 68 um. The farthest lay 1,075 um away, where the old wire had detoured. Moved
+without a bound (trial ``eco_trial_old_routes``), a chain of setup buffers on the worst path,
+``ld0_size[1]`` to ``load_arb_index[2]``, lost 0.086 ns. The flow therefore moves only buffers within
+20 um of the old wire (trial ``eco_trial_old_routes_20``), which placed 657 buffers there and
+left 192 where the repair had put them::
+
+    repair: 657 new buffers put on their nets' old routes, up to 19.9 um from where the repair placed them, 192 farther from them, 6 without an old route
+    repair: 855 cells added, 601 resized, 455 moved (0.71%), 0 removed
+    repair: largest displacement of a moved cell 136.8 um
+    repair: buffers on old routes legalized up to 149.2 um from them, 18.2 um on average
+
+Estimates
+~~~~~~~~~
+
+The figures are the guide step's estimate at slow (torn nets on the routes without the kept
+wires, every other net on the start parasitics), except the slew count, which covers every
+corner loaded (slow and fast).
+
+==================================  ===========  ==========  ============  ==============  ================
+trial                               WNS (ns)     TNS (ns)    slew pins     torn nets       moved
+==================================  ===========  ==========  ============  ==============  ================
+eco_trial_committed                 -1.363       -30.3       124           2,811           459 (0.72%)
+eco_trial_sizing                    -1.023       -30.9       153           3,171           581 (0.91%)
+eco_trial_old_routes                -1.449       -29.0       135           2,811           454 (0.71%)
+eco_trial_old_routes_20             -1.363       -31.9       124           2,811           455 (0.71%)
+eco_trial_sizing_old_routes         -1.085       -31.3       164           3,171           577 (0.90%)
+eco_trial_sizing_old_routes_20      -1.085       -33.4       153           3,171           578 (0.90%)
+==================================  ===========  ==========  ============  ==============  ================
+
+``eco_trial_sizing_old_routes`` is a first start of ``make eco`` at 500360b, stopped in its
+first detailed route once its guide step had read worse than the committed form. The guides of
+the torn nets ran 1.27 to 1.30 times their half-perimeter in every trial. Sizing
+first moved the worst endpoint, from ``load_arb_index[2]`` at -1.363 ns to
+``event_uncorrectable[0]`` at -1.023 ns, but the next endpoints lost about 0.2 ns each
+(``u_arbiter.engine_takes[1]`` -0.965 ns against -0.764 ns), TNS did not improve, and it left 29
+more slew pins and 360 more nets to route. It was therefore left out. The buffers on the old
+wires within 20 um change no estimate, since the routes without wires do not see the kept wires.
+What they can change is the detailed route, which the round from the flow measures. That form,
+without sizing first, is the one in ``flow/eco.tcl`` from fb90318.
+
+The round from the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` then ran the round of fb90318 end to end, ECO final included, on the same base at
+four threads (run ``eco_old_routes``, 2 h 50 min). The base was held back with ``make -o
+build/dcu/final.odb -o build/dcu/views/done``, since the settings changed after it was built.
+Its repair and guide steps gave the lines of ``eco_trial_old_routes_20`` above. The route
+step's own lines::
+
+    repair: changed nets among the kept wires, 2811 nets, 789466 um of guides on 510050 um of half-perimeter (1.55), 48 pins outside their guides
+    repair: changed nets on saved guides, 2811 nets, 658299 um of guides on 510050 um of half-perimeter (1.29), 57 pins outside their guides
+    repair: wires of 1905 nets (CLOCK) held
+    repair: route attempt 1 left 860 markers, at 42 held nets
+    repair: wires of 322 signal nets at markers removed
+    repair: route attempt 2 left 6 markers, at 0 held nets
+    repair: route attempt 3 left 0 markers, at 0 held nets
+    repair: detailed route after 115 min 28 s
+    repair: antenna round 1, 79 nets in violation    (then 20, 1 and 0; each round's route left 0 markers)
+    repair: 0 antenna nets left
+    repair: written after 153 min 47 s
+    repaired, extracted: slow setup WNS -1.689 TNS -61.048, hold WNS 0.138 TNS 0.000 ns
+    repaired, extracted: 361 slew, 0 capacitance and 5 fanout violations
+    repaired, extracted: typ setup WNS 0.758 TNS 0.000, hold WNS 0.115 TNS 0.000 ns
+    repaired, extracted: fast setup WNS 1.945 TNS 0.000, hold WNS 0.020 TNS 0.000 ns
+
+The route converged, so no stop was needed. Wire lengths were read from the shapes of the start,
+legalized and final databases. The 2,808 torn nets with two pins or more were routed at 1.34
+times their half-perimeter. Of the 1,905 held clock nets, 25 changed length, by 10 um at most,
+which are among the 42 freed at the markers of the first attempt. Among the nets that kept their
+wires into the route, 158 grew by more than 50 um, 38.4 mm in all, and these include the 327
+signal nets at markers that were routed again. ``_12478_`` went from 57 to 70 um.
+
+========================================  =========================  =====================  =====================
+flow figures (60 ps hold, 0.6 ns)         eco_repair_hold_firm_tree  eco_saved_guides       eco_old_routes
+========================================  =========================  =====================  =====================
+slow setup WNS / TNS                      -2.268 / -150.6 ns         -1.217 / -59.0 ns      -1.689 / -61.0 ns
+hold WNS at fast / slow                   +0.026 / +0.152 ns         not read / +0.128 ns   +0.020 / +0.138 ns
+pins over 0.6 ns at slow / typ / fast     555 / 110 / 35             252 / not read         361 / 34 / 9
+cells added, resized                      888, 642                   907, 633               855, 601
+instances moved                           476 (0.74%)                471 (0.74%)            455 (0.71%)
+largest displacement of a moved cell      not read                   212.6 um, any cell     136.8 um
+changed nets' guides / half-perimeter     1.53                       1.28                   1.29
+changed nets routed / half-perimeter      not read                   1.34                   1.34
+markers after route attempts 1, 2, 3      69, 0                      935, 574, 6            860, 6, 0
+route step (threads)                      36 min 47 s (8)            185 min 40 s (6)       153 min 47 s (4)
+untouched nets grown by more than 50 um   not read                   60 (16.0 mm)           158 (38.4 mm)
+antenna nets left                         0                          0                      0
+========================================  =========================  =====================  =====================
+
+``eco_saved_guides`` started from the legalized database of the round on ``route_firm_tree``,
+which differs from this base by the 18 hold cells of the base revision's round. The other two
+start from the same base. Its displacement counts the new cells as well, and that of
+``eco_old_routes`` only the cells of the start database.
+
+The saved guides keep their gain against the round among the kept wires: 0.58 ns of WNS, 90 ns
+of TNS and 194 slew pins at slow. The second route attempt left 6 markers against 574, and the
+detailed route took 115 minutes on four threads against 149 on six, but the repair also tore 190
+fewer nets than in ``eco_saved_guides``, so the part that the buffers on the old wires had in it
+is not separated. Setup came out 0.33 ns worse than the estimate of the guide step (-1.363 ns)
+and 0.47 ns worse than ``eco_saved_guides``. The worst path, ``u_lookup1.bank_line_data[19]`` to
+``u_load0.out_uncorrectable_clean`` at -1.689 ns, shows why. Its net ``_07255_`` kept its wire
+into the route at 90.9 um and came out at 635.1 um, so the ``sg13g2_xnor2_1`` that drives it
+now sees 0.154 pF, at a slew of 1.971 ns and a delay of 1.567 ns. The untouched neighbours that
+the router takes up to fit the changed nets in are still the largest loss, and there are more of
+them here than in either saved-guide trial.
+
+``make signoff-own-eco`` then passed every script on this database: scan shift through 8 chains
+of 5,634 flops, four-state, insertion delay (clk mean 2.293 ns, worst 2.715 ns), hold buffers
+(2.25% of the cell area), clock-net slew in both modes (worst 0.538 ns at slow) and outline
+(utilization 54.8%).
+
+Not checked on ``eco_old_routes``: no sign-off run was made, so every timing and slew figure
+above is the flow's own extraction. The equivalence to the frozen RTL was
+left out, since this base was built from older RTL than the freeze. The held clock nets were
+compared by wire length only, not shape by shape. Which of the 158 grown nets were freed at
+markers, and which the router took up itself, was not sorted.
