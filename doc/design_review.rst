@@ -833,13 +833,19 @@ clocks. The margin is derived in the specification, section Timing budgets.
        detailed router takes up and detours untouched neighbours (``_12478_`` from 57 to 525 and
        790 um).
      - serious
-     - The changed nets take guides saved from a global route without wires, 1.28 times their
-       half-perimeter against 1.53, and the estimate on the global routes reads -0.934 ns against
-       -2.050 ns (dd763c2). Holding every untouched net through the detailed route stalled at 687
-       markers, so only the clock nets are held. The neighbours' detours, the placement of new
-       buffers on their nets' old routes and the legalization moves are open.
+     - The changed nets take guides saved from a global route without wires (1.29 times their
+       half-perimeter against 1.55 among the kept wires), only the clock nets are held, since
+       holding every untouched net stalled at 687 markers, and each new buffer within 20 um of
+       its net's old wire is put on it before legalizing (fb90318). From the flow the round routed
+       clean in 115 min on four threads and moved 0.71% of the instances by at most 136.8 um. It
+       read slow setup -1.689 ns and 361 slew pins against -2.268 ns and 555 (eco_old_routes,
+       flow extraction). Sizing first for setup moved the worst endpoint but not TNS and tore 360
+       more nets, and a slew repair by sizing alone could not be measured, so neither is in the
+       flow. The untouched neighbours that the router takes up remain: 158 grew by more than
+       50 um, and ``_07255_`` (91 to 635 um) sets the worst path.
      - open
-     - eco_saved_guides, eco_saved_guides_detoured, eco_held_saved_guides (``runs/eco.rst``)
+     - eco_saved_guides, eco_saved_guides_detoured, eco_held_saved_guides, the eco_trial runs,
+       eco_old_routes (``runs/eco.rst``)
    * - D13
      - The tree stage ran no design repair after its setup repair. Moving each clock gate to its
        registers stretched its enable and scan-enable nets (``net37603`` from 43 to 1,351 um), and

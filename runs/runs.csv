@@ -155,3 +155,10 @@ rtl5c_base,86517db*,"cone audit of the first two parts merged, on a scratch plac
 rtl5c_final,bfce7be*,"as rtl5c_base with the third part: 752 endpoints in 106 cones, worst -0.473 ns, TNS -3.1 ns; synthesized 38,810 cells",-0.473,-3.1,,,,
 int5_final,86c823c,"all three parts of the fifth change with the spine keep-out, from an empty build to the tree stage on 6 threads (estimate; audit 853 endpoints in 98 cones, worst -0.631 ns, TNS -9.7 ns; the tree's repair opened at -0.295 ns over 76 endpoints; 0 pins over 0.9 ns, 30 over 0.6 ns)",0.050,0.000,0.025,,,
 int5_final_route,86c823c,"global part of the route stage on int5_final: detour check passed (97 nets over three times their half-perimeter, none over five times and 1.5 mm, no region over 40 mm); slow setup -0.279 ns and fast hold -0.674 ns unrepaired, -0.247 ns (TNS -0.608 ns) and -0.462 ns after the stage's repair",-0.247,-0.608,-0.462,0,,
+eco_trial_committed,dd763c2,"trial: the committed ECO round (saved guides, clock nets held) up to its guide step on the base of eco_repair_hold_firm_tree, changed nets timed on the wire-free global routes, 4 threads: 855 cells added, 2,811 nets torn, 124 slew pins, 0.72% moved",-1.363,-30.3,,,,
+eco_trial_sizing,500360b*,"trial: as eco_trial_committed with a sizing-first setup pass: 3,171 nets torn, 153 slew pins, 0.91% moved; not kept",-1.023,-30.9,,,,
+eco_trial_old_routes,500360b,"trial: as eco_trial_committed with every new buffer moved onto its net's old wire, unbounded: 135 slew pins, 0.71% moved; not kept",-1.449,-29.0,,,,
+eco_trial_old_routes_20,fb90318,"trial: as eco_trial_old_routes with the move bounded at 20 um (657 of 849 buffers moved): 124 slew pins, 0.71% moved",-1.363,-31.9,,,,
+eco_trial_sizing_old_routes,500360b*,"trial: sizing first and the unbounded buffer move: 164 slew pins, 0.90% moved; not kept",-1.085,-31.3,,,,
+eco_trial_sizing_old_routes_20,500360b*,"trial: sizing first and the buffer move bounded at 20 um: 153 slew pins, 0.90% moved; not kept",-1.085,-33.4,,,,
+eco_old_routes,fb90318,"ECO round from the flow (make eco, then final) on the base of eco_repair_hold_firm_tree: saved guides, clock nets held, new buffers on old wires within 20 um; flow extraction; 855 cells added, 601 resized, 0.71% moved (largest 136.8 um); 361 pins over 0.6 ns at slow; route step 154 min at 4 threads, clean; 0 antenna nets; equivalence not run (older RTL)",-1.689,-61.048,0.020,,0,
