@@ -108,4 +108,12 @@ Not done
 * Each run was made once, and the global placer's outcome moves with small changes. Trial
   placements made while the RTL was built saw one cone differ by up to 2 ns between two
   placements of nearly the same RTL.
-* The hold misses on the global routes were not read path by path on int5_final.
+* The hold misses on the global routes after the stage's repair were read in a separate openroad
+  run that routed ``route_global.odb`` again with the stage's settings. All 137 endpoints under
+  zero at fast are ``store_miss_data`` flops (D and scan input, worst -0.365 ns). Their clock comes
+  from the store pipe's stage 3 gate, whose tree runs from the north band to the south band: on the
+  global routes its two upper nets add 0.298 and 0.244 ns of wire delay at 0.56 and 0.47 ns slew,
+  so these flops are clocked 0.6 ns after the store pipe's stage 1 flops that launch into them.
+  The tree stage's estimate read the same paths as passing (fast hold +0.025 ns). No fix was
+  tried. Five setup endpoints are under zero there (worst -0.091 ns, ``ld1_addr`` to
+  ``load_arb_needs``).
