@@ -238,6 +238,8 @@ module dcu #(
     logic [1:0][15:0]          view_syndrome;
     logic [1:0][1:0]           view_correctable;
     logic [1:0][1:0]           view_uncorrectable;
+    logic [1:0][127:0]         victim_view_data;
+    logic [1:0][15:0]          victim_view_syndrome;
     logic [1:0][LFB_COUNT-1:0] lookup_lfb_referenced;
     logic [1:0]                lookup_active;
 
@@ -763,6 +765,8 @@ module dcu #(
         .view_syndrome      (view_syndrome[0]),
         .view_correctable   (view_correctable[0]),
         .view_uncorrectable (view_uncorrectable[0]),
+        .victim_data        (victim_view_data[0]),
+        .victim_syndrome    (victim_view_syndrome[0]),
         .capture_select_next (capture_select_next[6:0]),
         .bist_read_data     (bank_bist_read_data[0])
     );
@@ -824,6 +828,8 @@ module dcu #(
         .view_syndrome      (view_syndrome[1]),
         .view_correctable   (view_correctable[1]),
         .view_uncorrectable (view_uncorrectable[1]),
+        .victim_data        (victim_view_data[1]),
+        .victim_syndrome    (victim_view_syndrome[1]),
         .capture_select_next (capture_select_next[13:7]),
         .bist_read_data     (bank_bist_read_data[1])
     );
@@ -971,8 +977,8 @@ module dcu #(
         .aln_victim_none       (aln_victim_none),
         .aln_entry             (aln_entry),
         .aln_parity_error      (aln_parity_error),
-        .view_data             (view_data),
-        .view_syndrome         (view_syndrome),
+        .victim_view_data      (victim_view_data),
+        .victim_view_syndrome  (victim_view_syndrome),
         .store_next_valid      (store_next_valid),
         .store_next_index      (store_next_index),
         .lock_valid_next       (lock_valid_next),

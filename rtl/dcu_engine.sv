@@ -63,8 +63,8 @@ module dcu_engine
     input  logic [1:0]                    aln_victim_none,
     input  logic [1:0][1:0][23:0]         aln_entry,
     input  logic [1:0][1:0]               aln_parity_error,
-    input  logic [1:0][127:0]             view_data,
-    input  logic [1:0][15:0]              view_syndrome,
+    input  logic [1:0][127:0]             victim_view_data,
+    input  logic [1:0][15:0]              victim_view_syndrome,
 
     // STORES IN FLIGHT IN THE NEXT CYCLE AND THE SET LOCK
     input  logic [4:0]                    store_next_valid,
@@ -581,8 +581,8 @@ module dcu_engine
     assign victim_select_array = (state == STATE_CHECK);
     assign victim_quiet = (op == OP_REPAIR);
     assign victim_array_line = {check_entry[18:0], set, bank};
-    assign victim_array_data = view_data[bank];
-    assign victim_array_syndrome = view_syndrome[bank];
+    assign victim_array_data = victim_view_data[bank];
+    assign victim_array_syndrome = victim_view_syndrome[bank];
     assign victim_load_buffer = start_writeback;
     assign victim_buffer_line = writeback_line;
     assign victim_buffer_data = writeback_data;

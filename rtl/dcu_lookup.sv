@@ -66,6 +66,8 @@ module dcu_lookup #(
     output logic [15:0]          view_syndrome,
     output logic [1:0]           view_correctable,
     output logic [1:0]           view_uncorrectable,
+    output logic [127:0]         victim_data,
+    output logic [15:0]          victim_syndrome,
 
     // MEMORY-TEST READ
     input  logic [6:0]           capture_select_next,
@@ -110,6 +112,7 @@ module dcu_lookup #(
     logic [LFB_COUNT-1:0] view_lfb;            // view selects, one-hot with aln_psw
     logic [1:0]           view_way;
     logic                 check_way0;          // way 1 is checked whenever the view reads it
+    logic                 victim_way;
     logic [6:0]           capture_select;
     logic [15:0]          checked_syndrome;
 
@@ -270,6 +273,7 @@ module dcu_lookup #(
         bank_line_data[1] <= way_data[1];
         bank_syndrome[0] <= way_code[0] ^ way_check[0];
         bank_syndrome[1] <= way_code[1] ^ way_check[1];
+        victim_way <= selected_way;
     end
 
     // BANK VIEW
@@ -309,6 +313,16 @@ module dcu_lookup #(
         .correctable   (view_correctable[1]),
         .uncorrectable (view_uncorrectable[1])
     );
+
+    // VICTIM VIEW
+    // The fill path's victim line takes the way of its own read, which neither a pending
+    // store nor a line-fill buffer can replace, from a select of its own. The load view then
+    // serves only the north band.
+    assign victim_data = victim_way ? bank_line_data[1] : bank_line_data[0];
+    assign victim_syndrome = ecc_enable ? bank_syndrome[victim_way] : 16'h0;
+
+    victim_view_equal: assert property (@(posedge clk) !rst_n | ~aln_engine |
+                                        ((victim_data == view_data) & (victim_syndrome == view_syndrome)));
 
     // MEMORY-TEST READ
     // The read word is taken from the captures' own nets toward the SEL registers, so the
