@@ -111,6 +111,13 @@ module dcu_lookup #(
     logic [1:0][15:0]     bank_syndrome;
     logic [LFB_COUNT-1:0] view_lfb;            // view selects, one-hot with aln_psw
     logic [1:0]           view_way;
+    logic [LFB_COUNT+2:0] view_next;           // {psw, buffers, ways}
+    logic [LFB_COUNT+2:0] copy_clock;          // copies of the view selects
+    logic [LFB_COUNT+2:0] copy_gated;
+    logic [LFB_COUNT+2:0] copy_enabled;
+    logic [3:0]           psw_select;          // per quarter of the line
+    logic [3:0][LFB_COUNT-1:0] lfb_select;
+    logic [3:0][1:0]      way_select;
     logic                 check_way0;          // way 1 is checked whenever the view reads it
     logic                 victim_way;
     logic [6:0]           capture_select;
@@ -222,6 +229,11 @@ module dcu_lookup #(
     assign lru_way = ~selected_way;
 
     // ALN STAGE
+    assign view_next[LFB_COUNT+2] = sel_merge_match;
+    assign view_next[LFB_COUNT+1:2] = sel_merge_match ? '0 : sel_lfb_hit;
+    assign view_next[0] = sel_array & (sel_from_psw | ~selected_way);
+    assign view_next[1] = sel_array & ~sel_from_psw & selected_way;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             aln_load0 <= 1'b0;
@@ -246,9 +258,8 @@ module dcu_lookup #(
             aln_lfb_any <= |sel_lfb_hit;
             aln_psw <= sel_merge_match;
             aln_parity_error <= (sel_lookup | sel_engine) ? parity_error : 2'b00;
-            view_lfb <= sel_merge_match ? '0 : sel_lfb_hit;
-            view_way[0] <= sel_array & (sel_from_psw | ~selected_way);
-            view_way[1] <= sel_array & ~sel_from_psw & selected_way;
+            view_lfb <= view_next[LFB_COUNT+1:2];
+            view_way <= view_next[1:0];
             check_way0 <= sel_array & ~sel_from_psw & ~selected_way;
         end
     end
@@ -276,18 +287,49 @@ module dcu_lookup #(
         victim_way <= selected_way;
     end
 
+    // VIEW SELECT COPIES
+    // Each quarter of the line has its own copy of every view select, so that no select
+    // drives all 128 bits. Synthesis merges registers with the same input, clock, reset and
+    // enable, so each copy differs from the others in one of them. The copies without reset
+    // are read only after an access at SEL has loaded them, since the view is read only with
+    // an access at ALN.
+    always_ff @(posedge clk) begin
+        copy_clock <= view_next;
+    end
+
+    always_ff @(posedge line_clock) begin
+        copy_gated <= view_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (sel_lookup | sel_engine) begin
+            copy_enabled <= view_next;
+        end
+    end
+
+    assign {psw_select[0], lfb_select[0], way_select[0]} = {aln_psw, view_lfb, view_way};
+    assign {psw_select[1], lfb_select[1], way_select[1]} = copy_clock;
+    assign {psw_select[2], lfb_select[2], way_select[2]} = copy_gated;
+    assign {psw_select[3], lfb_select[3], way_select[3]} = copy_enabled;
+
     // BANK VIEW
     // The newest copy wins: the pending store write, then a line-fill buffer, then the array.
     // The priority is settled at SEL, so the view is one AND-OR of flops with a select each.
     view_select_onehot: assert property (@(posedge clk) !rst_n | (({aln_psw, |view_lfb, view_way} & ({aln_psw, |view_lfb, view_way} - 4'd1)) == 4'd0));
+    view_select_copies: assert property (@(posedge clk) !rst_n | ~(aln_lookup | aln_engine) |
+                                         ((copy_clock == {aln_psw, view_lfb, view_way}) &
+                                          (copy_gated == {aln_psw, view_lfb, view_way}) &
+                                          (copy_enabled == {aln_psw, view_lfb, view_way})));
 
     always_comb begin
-        view_data = {128{aln_psw}} & psw_data;
-        for (int index = 0; index < LFB_COUNT; index++) begin
-            view_data |= {128{view_lfb[index]}} & lfb_data[index];
-        end
-        for (int way = 0; way < 2; way++) begin
-            view_data |= {128{view_way[way]}} & bank_line_data[way];
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            view_data[quarter*32 +: 32] = {32{psw_select[quarter]}} & psw_data[quarter*32 +: 32];
+            for (int index = 0; index < LFB_COUNT; index++) begin
+                view_data[quarter*32 +: 32] |= {32{lfb_select[quarter][index]}} & lfb_data[index][quarter*32 +: 32];
+            end
+            for (int way = 0; way < 2; way++) begin
+                view_data[quarter*32 +: 32] |= {32{way_select[quarter][way]}} & bank_line_data[way][quarter*32 +: 32];
+            end
         end
     end
 
