@@ -118,10 +118,13 @@ module dcu_lookup #(
     logic [3:0]           psw_select;          // per quarter of the line
     logic [3:0][LFB_COUNT-1:0] lfb_select;
     logic [3:0][1:0]      way_select;
-    logic                 check_way0;          // way 1 is checked whenever the view reads it
+    logic                 view_array;          // the view reads a way of the array
+    logic                 check_way0;          // and that way is way 0
     logic                 victim_way;
     logic [6:0]           capture_select;
-    logic [15:0]          checked_syndrome;
+    logic [1:0][1:0]      way_correctable;     // [way][word]
+    logic [1:0][1:0]      way_uncorrectable;
+    logic                 checked;
 
     // RAM STAGE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -247,6 +250,7 @@ module dcu_lookup #(
             aln_parity_error <= 2'b00;
             view_lfb <= '0;
             view_way <= 2'b00;
+            view_array <= 1'b0;
             check_way0 <= 1'b0;
         end else begin
             aln_load0 <= sel_load0;
@@ -260,6 +264,7 @@ module dcu_lookup #(
             aln_parity_error <= (sel_lookup | sel_engine) ? parity_error : 2'b00;
             view_lfb <= view_next[LFB_COUNT+1:2];
             view_way <= view_next[1:0];
+            view_array <= sel_array & ~sel_from_psw;
             check_way0 <= sel_array & ~sel_from_psw & ~selected_way;
         end
     end
@@ -336,25 +341,27 @@ module dcu_lookup #(
     assign aln_lookup = aln_load0 | aln_load1 | aln_store;
     assign aln_dirty = aln_dirty_entry | aln_psw;
 
-    // Words taken from the pending store write or a line-fill buffer are not checked. Their
-    // syndrome is zero, which the decoders read as no error.
-    assign checked_syndrome = ({16{check_way0}} & bank_syndrome[0]) | ({16{view_way[1]}} & bank_syndrome[1]);
-    assign view_syndrome = ecc_enable ? checked_syndrome : 16'h0;
-
     // ERROR CLASS PER WORD
-    ecc_decode u_decode_low (
-        .syndrome      (view_syndrome[7:0]),
-        .flip          (),
-        .correctable   (view_correctable[0]),
-        .uncorrectable (view_uncorrectable[0])
-    );
+    // Both ways are decoded from their registered syndromes, and the view's way picks a class
+    // after the decoders. Words taken from the pending store write or a line-fill buffer are
+    // not checked, so their class and syndrome read as zero.
+    for (genvar way = 0; way < 2; way++) begin : g_way
+        for (genvar half = 0; half < 2; half++) begin : g_half
+            ecc_decode u_decode (
+                .syndrome      (bank_syndrome[way][half*8 +: 8]),
+                .flip          (),
+                .correctable   (way_correctable[way][half]),
+                .uncorrectable (way_uncorrectable[way][half])
+            );
+        end
+    end
 
-    ecc_decode u_decode_high (
-        .syndrome      (view_syndrome[15:8]),
-        .flip          (),
-        .correctable   (view_correctable[1]),
-        .uncorrectable (view_uncorrectable[1])
-    );
+    assign checked = ecc_enable & view_array;
+    assign view_correctable = checked ? way_correctable[~check_way0] : 2'b00;
+    assign view_uncorrectable = checked ? way_uncorrectable[~check_way0] : 2'b00;
+    assign view_syndrome = checked ? bank_syndrome[~check_way0] : 16'h0;
+
+    view_array_ways: assert property (@(posedge clk) !rst_n | (view_array == (check_way0 | view_way[1])));
 
     // VICTIM VIEW
     // The fill path's victim line takes the way of its own read, which neither a pending
