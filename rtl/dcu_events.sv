@@ -19,8 +19,9 @@ module dcu_events (
 
     logic [1:0]  corrected_loads;
     logic [1:0]  uncorrectable_loads;
-    logic [1:0][1:0] corrected_count;       // [eviction event]
-    logic [1:0][1:0] uncorrectable_count;
+    logic [1:0]  corrected_held;            // loads and store
+    logic [1:0]  uncorrectable_held;
+    logic        first_valid;
     logic        eviction_corrected;
     logic        eviction_uncorrectable;
     logic [27:0] first_line;
@@ -32,48 +33,36 @@ module dcu_events (
         saturated_count = (total > 3'd3) ? 2'd3 : total[1:0];
     endfunction
 
-    // The late events select one of the loads' sums plus none, one or two
-    function automatic logic [1:0] late_count(input logic [1:0] count, input logic [1:0] late);
-        logic [1:0] plus_one;
-        logic [1:0] plus_two;
-        plus_one = saturated_count(count, 2'b01);
-        plus_two = saturated_count(count, 2'b11);
-        late_count = (&late) ? plus_two : (|late) ? plus_one : count;
-    endfunction
-
     // COUNTS
-    // The store's decode and the eviction handshake arrive late in the cycle, so they only
-    // select among sums of the loads' events, which come from flops. The eviction port's
-    // ready comes from the south edge, so both counts are formed with and without the
-    // eviction's event and the ready picks one at the register.
+    // The eviction's events wait for the port's ready from the south edge, so they are
+    // registered on their own and added to the lookups' count after the registers. The error
+    // log takes that sum as the last select of its counters.
     assign corrected_loads = {1'b0, corrected[0]} + {1'b0, corrected[1]};
     assign uncorrectable_loads = {1'b0, uncorrectable[0]} + {1'b0, uncorrectable[1]};
 
-    always_comb begin
-        for (int eviction = 0; eviction < 2; eviction++) begin
-            corrected_count[eviction] = late_count(corrected_loads, {eviction[0], corrected[2]});
-            uncorrectable_count[eviction] = late_count(uncorrectable_loads, {eviction[0], uncorrectable[2]});
-        end
-    end
-
-    assign eviction_corrected = corrected[3] & eviction_free;
-    assign eviction_uncorrectable = uncorrectable[3] & eviction_free;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            event_corrected <= 2'd0;
-            event_uncorrectable <= 2'd0;
+            corrected_held <= 2'd0;
+            uncorrectable_held <= 2'd0;
             event_parity <= 2'd0;
-            event_first_valid <= 1'b0;
+            first_valid <= 1'b0;
             first_from_store <= 1'b0;
+            eviction_corrected <= 1'b0;
+            eviction_uncorrectable <= 1'b0;
         end else begin
-            event_corrected <= corrected_count[eviction_corrected];
-            event_uncorrectable <= uncorrectable_count[eviction_uncorrectable];
+            corrected_held <= saturated_count(corrected_loads, {1'b0, corrected[2]});
+            uncorrectable_held <= saturated_count(uncorrectable_loads, {1'b0, uncorrectable[2]});
             event_parity <= saturated_count({1'b0, parity[0]} + {1'b0, parity[1]}, {1'b0, parity[2]});
-            event_first_valid <= (uncorrectable_loads != 2'd0) | uncorrectable[2] | eviction_uncorrectable;
+            first_valid <= (uncorrectable_loads != 2'd0) | uncorrectable[2];
             first_from_store <= uncorrectable[2] & ~uncorrectable[1] & ~uncorrectable[0];
+            eviction_corrected <= corrected[3] & eviction_free;
+            eviction_uncorrectable <= uncorrectable[3] & eviction_free;
         end
     end
+
+    assign event_corrected = saturated_count(corrected_held, {1'b0, eviction_corrected});
+    assign event_uncorrectable = saturated_count(uncorrectable_held, {1'b0, eviction_uncorrectable});
+    assign event_first_valid = first_valid | eviction_uncorrectable;
 
     // FIRST ADDRESS
     // Load 0 comes first, then load 1, the store lookup and the eviction. Only the choice of the
