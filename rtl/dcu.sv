@@ -172,7 +172,7 @@ module dcu #(
     logic [4:0][8:0]           store_next_index;
 
     // ARBITRATION AND BANKS
-    logic                      engine_request_next;
+    logic [1:0]                engine_request_next;
     logic                      engine_bank;
     logic [7:0]                engine_set;
     logic [1:0]                engine_kind;
@@ -276,7 +276,7 @@ module dcu #(
     logic                      engine_idle;
     logic                      engine_event_parity;
     logic                      victim_busy;
-    logic                      victim_busy_next;
+    logic [1:0]                victim_busy_next;
     logic [1:0]                victim_held_valid;
     logic [1:0][27:0]          victim_held_line;
     logic                      victim_load_array;
@@ -567,6 +567,7 @@ module dcu #(
         .psw_valid_next       (merge_to_psw),
         .psw_bank_next        (store_stage_line[3][0]),
         .engine_valid_next    (engine_request_next),
+        .eviction_ready       (evict_ready),
         .engine_bank_next     (lock_next_index[0]),
         .store_valid_next     (store_request_next),
         .store_bank_next      (store_bank_next),

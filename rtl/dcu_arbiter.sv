@@ -7,7 +7,8 @@ module dcu_arbiter (
     input  logic              init_active_next,
     input  logic              psw_valid_next,
     input  logic              psw_bank_next,
-    input  logic              engine_valid_next,
+    input  logic [1:0]        engine_valid_next,    // [eviction port ready]
+    input  logic              eviction_ready,
     input  logic              engine_bank_next,
     input  logic              store_valid_next,
     input  logic              store_bank_next,
@@ -62,7 +63,10 @@ module dcu_arbiter (
     localparam logic [1:0] KIND_LINE_WRITE = 2'd2;
 
     logic [1:0] psw_next;
-    logic [1:0] engine_next;
+    logic [1:0][1:0] engine_next;          // [eviction port ready][bank]
+    logic [1:0][1:0] engine_takes_choice;
+    logic [1:0][1:0] store_takes_choice;
+    logic [1:0][1:0] taken_choice;
     logic [1:0] store_next;
     logic [1:0] psw_takes;
     logic [1:0] psw_selected;
@@ -77,11 +81,20 @@ module dcu_arbiter (
     // Pending store write, fill path, store lookup, load 0, load 1. Every request but the
     // loads is known a cycle ahead, so its outcome is registered and this stage only
     // settles the loads. A losing crossing load still holds its other bank against load 1.
+    // The fill path's request waits for the eviction port's ready, which comes from the south
+    // edge, so the outcome is worked out for both values and the ready picks at the register.
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             psw_next[bank] = psw_valid_next & (psw_bank_next == bank[0]);
-            engine_next[bank] = engine_valid_next & (engine_bank_next == bank[0]);
             store_next[bank] = store_valid_next & (store_bank_next == bank[0]);
+        end
+        for (int ready = 0; ready < 2; ready++) begin
+            for (int bank = 0; bank < 2; bank++) begin
+                engine_next[ready][bank] = engine_valid_next[ready] & (engine_bank_next == bank[0]);
+            end
+            engine_takes_choice[ready] = {2{~init_active_next}} & engine_next[ready] & ~psw_next;
+            store_takes_choice[ready] = {2{~init_active_next}} & store_next & ~psw_next & ~engine_next[ready];
+            taken_choice[ready] = {2{init_active_next}} | psw_next | engine_next[ready] | store_next;
         end
     end
 
@@ -94,9 +107,9 @@ module dcu_arbiter (
             taken_before_load0 <= 2'b11;
         end else begin
             psw_takes <= {2{~init_active_next}} & psw_next;
-            engine_takes <= {2{~init_active_next}} & engine_next & ~psw_next;
-            store_takes <= {2{~init_active_next}} & store_next & ~psw_next & ~engine_next;
-            taken_before_load0 <= {2{init_active_next}} | psw_next | engine_next | store_next;
+            engine_takes <= engine_takes_choice[eviction_ready];
+            store_takes <= store_takes_choice[eviction_ready];
+            taken_before_load0 <= taken_choice[eviction_ready];
             psw_selected <= psw_next;
         end
     end

@@ -45,7 +45,7 @@ module dcu_engine
     input  logic                          release_command,
 
     // BANK ACCESS
-    output logic                          request_valid_next,
+    output logic [1:0]                    request_valid_next,   // [eviction port ready]
     output logic                          request_bank,
     output logic [7:0]                    request_set,
     output logic [1:0]                    request_kind,
@@ -74,7 +74,7 @@ module dcu_engine
 
     // VICTIM LINE
     input  logic                          victim_busy,
-    input  logic                          victim_busy_next,
+    input  logic [1:0]                    victim_busy_next,     // [eviction port ready]
     output logic                          victim_load_array,
     output logic                          victim_select_array,
     output logic                          victim_quiet,
@@ -516,10 +516,12 @@ module dcu_engine
 
     // BANK ACCESS
     // The request is given for the next cycle, so that arbitration can register its outcome.
-    // The victim line's next state waits for the eviction port's ready, so it comes last.
+    // The victim line's next state waits for the eviction port's ready, so the request is
+    // given for both values of the ready.
     assign read_next = (state_next == STATE_READ) & ~hazard;
     assign request_early = (read_next & ~needs_victim_next) | (state_next == STATE_WRITE);
-    assign request_valid_next = request_early | (read_next & ~victim_busy_next);
+    assign request_valid_next[0] = request_early | (read_next & ~victim_busy_next[0]);
+    assign request_valid_next[1] = request_early | (read_next & ~victim_busy_next[1]);
 
     assign request_bank = bank;
     assign request_set = set;

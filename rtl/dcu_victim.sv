@@ -16,7 +16,7 @@ module dcu_victim (
     input  logic [127:0] buffer_data,
     input  logic [1:0]   buffer_poison,
     output logic         busy,
-    output logic         busy_next,
+    output logic [1:0]   busy_next,            // [port ready]
     output logic [1:0]   held_valid,
     output logic [1:0][27:0] held_line,
 
@@ -150,7 +150,10 @@ module dcu_victim (
     end
 
     assign busy = victim_valid;
-    assign busy_next = load | (victim_valid & ~next_beat) | (last_beat & evict_valid & ~evict_ready);
+    // The next state is given for both values of the port's ready, which the arbiter's
+    // registers take as their last select.
+    assign busy_next[1] = load | (victim_valid & ~next_beat);
+    assign busy_next[0] = busy_next[1] | (last_beat & evict_valid);
     assign held_valid = {evict_valid, victim_valid};
     assign held_line[0] = victim_line;
     assign held_line[1] = evict_addr;
