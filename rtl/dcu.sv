@@ -248,7 +248,8 @@ module dcu #(
     logic [LFB_COUNT-1:0][27:0] lfb_line;
     logic [LFB_COUNT-1:0][127:0] lfb_data;
     logic [LFB_COUNT-1:0][15:0] lfb_byte_valid;
-    logic [LFB_COUNT-1:0][15:0] lfb_byte_valid_next;
+    logic [LFB_COUNT-1:0][15:0] lfb_byte_valid_held;
+    logic [LFB_COUNT-1:0][1:0] lfb_beat_half;
     logic [LFB_COUNT-1:0][1:0] lfb_poison;
     logic                      lfb_busy;
     logic                      reserve_valid_next;
@@ -414,7 +415,8 @@ module dcu #(
         .view_correctable   (view_correctable),
         .view_uncorrectable (view_uncorrectable),
         .lfb_byte_valid     (lfb_byte_valid),
-        .lfb_byte_valid_next(lfb_byte_valid_next),
+        .lfb_byte_valid_held(lfb_byte_valid_held),
+        .lfb_beat_half      (lfb_beat_half),
         .lfb_poison         (lfb_poison),
         .alloc_request      (load_alloc_request[0]),
         .alloc_bank         (load_alloc_bank[0]),
@@ -462,7 +464,8 @@ module dcu #(
         .view_correctable   (view_correctable),
         .view_uncorrectable (view_uncorrectable),
         .lfb_byte_valid     (lfb_byte_valid),
-        .lfb_byte_valid_next(lfb_byte_valid_next),
+        .lfb_byte_valid_held(lfb_byte_valid_held),
+        .lfb_beat_half      (lfb_beat_half),
         .lfb_poison         (lfb_poison),
         .alloc_request      (load_alloc_request[1]),
         .alloc_bank         (load_alloc_bank[1]),
@@ -891,7 +894,8 @@ module dcu #(
         .lfb_line              (lfb_line),
         .lfb_data              (lfb_data),
         .lfb_byte_valid        (lfb_byte_valid),
-        .lfb_byte_valid_next   (lfb_byte_valid_next),
+        .lfb_byte_valid_held   (lfb_byte_valid_held),
+        .lfb_beat_half         (lfb_beat_half),
         .lfb_poison            (lfb_poison),
         .lfb_referenced        (lookup_lfb_referenced[0] | lookup_lfb_referenced[1]),
         .lfb_busy              (lfb_busy),

@@ -27,7 +27,8 @@ module dcu_fill #(
     output logic [LFB_COUNT-1:0][27:0]    lfb_line,
     output logic [LFB_COUNT-1:0][127:0]   lfb_data,
     output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid,
-    output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid_next,
+    output logic [LFB_COUNT-1:0][15:0]    lfb_byte_valid_held,   // valid buffer's next byte valids without the beat
+    output logic [LFB_COUNT-1:0][1:0]     lfb_beat_half,         // halves that the beat makes valid
     output logic [LFB_COUNT-1:0][1:0]     lfb_poison,
     input  logic [LFB_COUNT-1:0]          lfb_referenced,
     output logic                          lfb_busy,
@@ -528,6 +529,7 @@ module dcu_fill #(
         logic [27:0]  line;
         logic [127:0] data;
         logic [15:0]  byte_valid;
+        logic [15:0]  byte_valid_held;
         logic [15:0]  byte_valid_next;
         logic         full;
 
@@ -544,12 +546,13 @@ module dcu_fill #(
             .gated_clk   (data_clock[index])
         );
 
+        assign byte_valid_held = byte_valid | (store_target[index] ? store_be : 16'h0);
+
         always_comb begin
             if (~valid[index]) begin
                 byte_valid_next = store_allocate[index] ? store_be : 16'h0;
             end else begin
-                byte_valid_next = byte_valid | (store_target[index] ? store_be : 16'h0) |
-                                  (beat_write[index] ? (beat_half ? 16'hff00 : 16'h00ff) : 16'h0);
+                byte_valid_next = byte_valid_held | (beat_write[index] ? (beat_half ? 16'hff00 : 16'h00ff) : 16'h0);
             end
         end
 
@@ -573,7 +576,8 @@ module dcu_fill #(
         assign lfb_line[index] = line;
         assign lfb_data[index] = data;
         assign lfb_byte_valid[index] = byte_valid;
-        assign lfb_byte_valid_next[index] = byte_valid_next;
+        assign lfb_byte_valid_held[index] = byte_valid_held;
+        assign lfb_beat_half[index] = {beat_write[index] & beat_half, beat_write[index] & ~beat_half};
         assign lfb_full[index] = full;
 
         full_flag: assert property (@(posedge clk) !rst_n | ~valid[index] | (full == (&byte_valid)));

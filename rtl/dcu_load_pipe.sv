@@ -41,7 +41,8 @@ module dcu_load_pipe #(
 
     // LINE-FILL BUFFERS
     input  logic [LFB_COUNT-1:0][15:0] lfb_byte_valid,
-    input  logic [LFB_COUNT-1:0][15:0] lfb_byte_valid_next,   // as loaded at the next edge
+    input  logic [LFB_COUNT-1:0][15:0] lfb_byte_valid_held,   // as loaded at the next edge, but the beat
+    input  logic [LFB_COUNT-1:0][1:0] lfb_beat_half,          // halves the beat makes valid at that edge
     input  logic [LFB_COUNT-1:0][1:0] lfb_poison,
     output logic [1:0]                alloc_request,    // first line, second line
     output logic [1:0]                alloc_bank,       // bank of each line
@@ -303,7 +304,8 @@ module dcu_load_pipe #(
     // Each buffer's shortfall against the bytes needed is registered here from the byte valids
     // that the buffers load at this edge, so that the status at ALN reads no byte valid. A buffer
     // that a load hits at ALN was live at its RAM and is not freed while referenced, so its byte
-    // valids at ALN are the ones registered now.
+    // valids at ALN are the ones registered now. Such a buffer is valid now, and a fill beat
+    // makes its whole half valid, so the beat comes in last, per half, from the south band.
     always_ff @(posedge clk) begin
         bank_mask <= sel_bank_mask;
         for (int index = 0; index < 16; index++) begin
@@ -311,7 +313,8 @@ module dcu_load_pipe #(
         end
         for (int bank = 0; bank < 2; bank++) begin
             for (int index = 0; index < LFB_COUNT; index++) begin
-                buffer_short[bank][index] <= |(sel_bank_mask[bank] & ~lfb_byte_valid_next[index]);
+                buffer_short[bank][index] <= (|(sel_bank_mask[bank][7:0] & ~lfb_byte_valid_held[index][7:0]) & ~lfb_beat_half[index][0]) |
+                                             (|(sel_bank_mask[bank][15:8] & ~lfb_byte_valid_held[index][15:8]) & ~lfb_beat_half[index][1]);
             end
         end
     end
