@@ -31,6 +31,8 @@ module dcu_lru (
     logic [3:0]        read_low;
     logic [15:0]       column;
     logic [15:0]       read_column;
+    logic [1:0][15:0]  fill_set_high;   // fill write's bank and set, decoded when the buffer is taken
+    logic [15:0]       fill_set_low;
 
     // HIT UPDATES
     // A hit is applied a cycle late, so that the tag compare ends at these flops rather than
@@ -54,13 +56,34 @@ module dcu_lru (
         end
     end
 
+    // FILL SET
+    // A fill write goes to the set that the read port took with the buffer, because the fill
+    // path runs one operation at a time. That set is decoded as it is taken, so the fill write
+    // reaches the 512 bits from 48 one-hot flops rather than from the set's eight bits.
+    always_ff @(posedge clk) begin
+        if (read_load) begin
+            for (int bank = 0; bank < 2; bank++) begin
+                for (int high = 0; high < 16; high++) begin
+                    fill_set_high[bank][high] <= (read_bank == bank[0]) & (read_set[7:4] == high[3:0]);
+                end
+            end
+            for (int low = 0; low < 16; low++) begin
+                fill_set_low[low] <= (read_set[3:0] == low[3:0]);
+            end
+        end
+    end
+
+    fill_set_decoded: assert property (@(posedge clk) !rst_n | ~fill_update |
+                                       ((fill_set_high == (32'h1 << {fill_bank, fill_set[7:4]})) &
+                                        (fill_set_low == (16'h1 << fill_set[3:0]))));
+
     // The tag initializer clears these, so they carry no reset
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 2; bank++) begin
             for (int set = 0; set < 256; set++) begin
                 if (init_active & (init_set == set[7:0])) begin
                     replace_way[bank][set] <= 1'b0;
-                end else if (fill_update & (fill_bank == bank[0]) & (fill_set == set[7:0])) begin
+                end else if (fill_update & fill_set_high[bank][set / 16] & fill_set_low[set % 16]) begin
                     replace_way[bank][set] <= ~fill_way;
                 end else if (held_valid[bank] & (held_set[bank] == set[7:0])) begin
                     replace_way[bank][set] <= held_way[bank];
