@@ -163,7 +163,13 @@ module dcu_fill #(
     logic [1:0][1:0][1:0]        order_count_choice;
     logic [1:0]                  head_id;
     logic                        head_blocked;
+    logic                        request_waiting;
     logic                        request_load;
+    logic [27:0]                 head_line;
+    logic [1:0]                  request_taken;          // [port ready]
+    logic [1:0]                  request_valid_choice;
+    logic [1:0][27:0]            request_addr_choice;
+    logic [1:0][1:0]             request_id_choice;
 
     // FILL BEAT REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
@@ -616,7 +622,8 @@ module dcu_fill #(
         end
     end
 
-    assign request_load = (order_count != 2'd0) & ~head_blocked & (~fill_req_valid | fill_req_ready);
+    assign request_waiting = (order_count != 2'd0) & ~head_blocked;
+    assign request_load = request_waiting & (~fill_req_valid | fill_req_ready);
 
     // The order is worked out both with and without the head request leaving, and the port's
     // ready picks one at the end. This cycle's allocations are appended after it, the store's
@@ -652,6 +659,24 @@ module dcu_fill #(
     assign order_next = order_choice[request_load][reserve_request];
     assign order_count_next = order_count_choice[request_load][reserve_request];
 
+    // REQUEST REGISTER
+    // The port's ready comes from the south edge, so the register's next values are worked
+    // out for both of its values, and the ready picks at the register as it does for the order.
+    always_comb begin
+        head_line = fill_req_addr;
+        for (int index = 0; index < LFB_COUNT; index++) begin
+            if (head_id == index[1:0]) begin
+                head_line = lfb_line[index];
+            end
+        end
+        for (int ready = 0; ready < 2; ready++) begin
+            request_taken[ready] = request_waiting & (~fill_req_valid | ready[0]);
+            request_valid_choice[ready] = request_taken[ready] | (fill_req_valid & ~ready[0]);
+            request_addr_choice[ready] = request_taken[ready] ? head_line : fill_req_addr;
+            request_id_choice[ready] = request_taken[ready] ? head_id : fill_req_id;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             order <= '0;
@@ -662,17 +687,9 @@ module dcu_fill #(
         end else begin
             order <= order_next;
             order_count <= order_count_next;
-            if (request_load) begin
-                fill_req_valid <= 1'b1;
-                fill_req_id <= head_id;
-                for (int index = 0; index < LFB_COUNT; index++) begin
-                    if (head_id == index[1:0]) begin
-                        fill_req_addr <= lfb_line[index];
-                    end
-                end
-            end else if (fill_req_ready) begin
-                fill_req_valid <= 1'b0;
-            end
+            fill_req_valid <= request_valid_choice[fill_req_ready];
+            fill_req_addr <= request_addr_choice[fill_req_ready];
+            fill_req_id <= request_id_choice[fill_req_ready];
         end
     end
 
