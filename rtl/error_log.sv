@@ -16,23 +16,16 @@ module error_log (
 );
 
     // A clear takes effect ahead of the events of its own cycle, which are then counted. The
-    // clear comes from the settings crossing and picks last.
+    // ECC counts take the eviction's event after the event registers, so every count's sums are
+    // formed from the count alone, the increment picks one and the clear picks last.
     function automatic logic [15:0] next_count(input logic [15:0] count, input logic [1:0] increment, input logic restart);
-        logic [16:0] sum;
-        sum = {1'b0, count} + {15'h0000, increment};
-        next_count = restart ? {14'h0000, increment} : (sum[16] ? 16'hffff : sum[15:0]);
-    endfunction
-
-    // The ECC counts take the eviction's event, which is added after the event registers, so
-    // their sums are formed from the count alone and the increment picks one of them.
-    function automatic logic [15:0] next_count_late(input logic [15:0] count, input logic [1:0] increment, input logic restart);
         logic [16:0] sum;
         logic [3:0][15:0] saturated;
         for (int step = 0; step < 4; step++) begin
             sum = {1'b0, count} + 17'(step);
             saturated[step] = sum[16] ? 16'hffff : sum[15:0];
         end
-        next_count_late = restart ? {14'h0000, increment} : saturated[increment];
+        next_count = restart ? {14'h0000, increment} : saturated[increment];
     endfunction
 
     // COUNTERS
@@ -42,8 +35,8 @@ module error_log (
             uncorrectable_count <= 16'h0000;
             parity_count <= 16'h0000;
         end else begin
-            corrected_count <= next_count_late(corrected_count, event_corrected, clear);
-            uncorrectable_count <= next_count_late(uncorrectable_count, event_uncorrectable, clear);
+            corrected_count <= next_count(corrected_count, event_corrected, clear);
+            uncorrectable_count <= next_count(uncorrectable_count, event_uncorrectable, clear);
             parity_count <= next_count(parity_count, event_parity, clear);
         end
     end
