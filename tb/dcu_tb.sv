@@ -272,6 +272,8 @@ module dcu_tb;
     if (test_name == "protocol") cycle_limit = 250000;
     // The mbist run rewrites the tags of every set through four memory tests in a row
     if (test_name == "mbist") cycle_limit = 200000;
+    // The ecc_errors run ends with a single error at every bit of each word, way and bank
+    if (test_name == "ecc_errors") cycle_limit = 170000;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -3428,6 +3430,53 @@ module dcu_tb;
       check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count cleared after saturation");
       traffic.store_full_percent = 20;
       traffic.store_word_percent = 20;
+    end
+
+    // Each lookup decodes both words of both ways on their own, so a single error is placed at
+    // every data and check bit of each word, way and bank. The lines are dirty, where a
+    // correctable error replays and one read as uncorrectable would flag an error.
+    step("a single error at every bit of each word, way and bank, in dirty lines");
+    begin
+      line_t        swept [$];
+      int           next_bit [2][2][2];           // [bank][way][word]
+      load_result_t result;
+      foreach (next_bit[bank, way, word]) next_bit[bank][way][word] = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int index = 0; index < 72; index++) begin
+          for (int line_index = 0; line_index < 2; line_index++) begin
+            swept.push_back(make_line(19'h74000 + 19'(line_index), 8'(index < 40 ? 160 + index : 184 + index), bank[0]));
+            line_hit(bank, swept[$]);
+          end
+        end
+      end
+      set_control(CONTROL_DEFAULT | CONTROL_RETAIN);
+      mbist_enter();
+      foreach (swept[i]) begin
+        int          way;
+        logic [47:0] tags;
+        find_way(swept[i], way, tags);
+        if (way < 0) continue;
+        set_dirty(swept[i]);
+        for (int word = 0; word < 2; word++) begin
+          int bit_index;
+          bit_index = next_bit[bank_of(swept[i])][way][word]++;
+          if (bit_index < 64) flip_data(swept[i], word, 64'h1 << bit_index);
+          else flip_check_bit(swept[i], word, bit_index - 64);
+        end
+      end
+      mbist_leave();
+      foreach (swept[i]) begin
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          load(i % 2, {swept[i], 4'h0}, 4'hF, result);
+          if (result.status == STATUS_HIT) break;
+          if (result.status == STATUS_MISS) u_load0.wait_wake_or(traffic.miss_delay);
+          else cycles(2);
+        end
+        if (result.status != STATUS_HIT || !result.replay || result.error)
+          model.report($sformatf("ecc: single errors in both words of dirty line %h gave %s replay %b error %b, expected hit replay 1 error 0",
+                                 swept[i], status_name(result.status), result.replay, result.error));
+      end
+      set_control(CONTROL_DEFAULT);
     end
 
     step("error-free traffic around the faulty lines");
