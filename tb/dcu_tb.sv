@@ -1369,6 +1369,36 @@ module dcu_tb;
     drain(40000);
   endtask
 
+  // A fill write makes the other way the one to replace. No load hits the filled line before the
+  // next miss in its set, since the hit would set the same bit. The sets 17 * k take every value of
+  // both halves of the set index in each bank.
+  task automatic lru_after_fill();
+    load_result_t result;
+    bit           woken;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int index = 0; index < 16; index++) begin
+        line_t lines [4];
+        foreach (lines[i]) lines[i] = make_line(19'h75000 + 19'(i), 8'(17 * index), bank[0]);
+        line_hit(bank, lines[0]);
+        line_hit(bank, lines[1]);
+        line_hit(bank, lines[0]);
+        for (int i = 2; i < 4; i++) begin
+          load_settled(bank, {lines[i], 4'h0}, 4'hF, result);
+          expect_status("fill before a replacement", result, STATUS_MISS);
+          u_load0.wait_wake(400, woken);
+          if (!woken) model.report($sformatf("fill before a replacement: no ld_wake after the miss of line %h", lines[i]));
+        end
+        load_settled(bank, {lines[2], 4'h0}, 4'hF, result);
+        expect_status($sformatf("replacement after a fill write in set %0d of bank %0d, line filled first", 17 * index, bank),
+                      result, STATUS_HIT);
+        load_settled(bank, {lines[0], 4'h0}, 4'hF, result);
+        expect_status($sformatf("replacement after a fill write in set %0d of bank %0d, line the fill left to replace",
+                                17 * index, bank), result, STATUS_MISS);
+        u_load0.wait_wake(400, woken);
+      end
+    end
+  endtask
+
   // PROTOCOL MODEL CASES
   // Lines A and B share set 8'h10 of the even bank with tags 0 and 1, line C is in set 8'h20.
   localparam line_t CASE_A = 28'h0000020;
@@ -1835,6 +1865,9 @@ module dcu_tb;
 
     step("the replacement way in every set of both banks, after hits in other sets");
     lru_every_set();
+
+    step("the replacement way after a fill write, in sets that take every value of both halves of the index");
+    lru_after_fill();
 
     step("misses against a slow bus interface unit");
     pool(19'h31000, 8, 8'd20, 6);
