@@ -3420,51 +3420,6 @@ module dcu_tb;
       set_control(CONTROL_DEFAULT);
     end
 
-    step("uncorrectable events on both loads every cycle until the count saturates");
-    begin
-      longint      first_hits;
-      line_t       hot [2];
-      logic [15:0] value;
-      pool(19'h73000, 3, 8'd210, 1);
-      for (int bank = 0; bank < 2; bank++) begin
-        hot[bank] = make_line(19'h73000, 8'd210, bank[0]);
-        traffic.poison_lines[hot[bank]] = 2'b11;
-        traffic.load_lines[bank] = '{hot[bank]};
-      end
-      mixed(100, 0, 0, 0);
-      first_hits = model.error_hits;
-      cycles(SATURATION_CYCLES);
-      drain(20000);
-      settle_logs();
-      u_ring.read_register(REG_UNCORRECTABLE, value);
-      if (model.error_hits - first_hits < 64'd65535)
-        model.report($sformatf("ecc: bench error, only %0d uncorrectable hits, too few to saturate the count",
-                               model.error_hits - first_hits));
-      else if (value != 16'hFFFF)
-        model.report($sformatf("ecc: uncorrectable count %h after %0d events, expected to saturate at ffff", value,
-                               model.error_hits - first_hits));
-
-      step("the same with stores and evictions of the poisoned lines, with the count held at saturation");
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int i = 0; i < 5; i++) traffic.load_lines[bank].push_back(hot[bank]);
-        traffic.load_lines[bank].push_back(make_line(19'h73003, 8'd210, bank[0]));
-        traffic.load_lines[bank].push_back(make_line(19'h73006, 8'd210, bank[0]));
-      end
-      traffic.store_lines = '{hot[0], hot[1]};
-      mixed(100, 10, 0, 0);
-      traffic.store_full_percent = 0;
-      traffic.store_word_percent = 0;
-      cycles(SATURATION_CYCLES / 4);
-      drain(20000);
-      traffic.poison_lines.delete();
-      settle_logs();
-      check_register(REG_UNCORRECTABLE, 16'hFFFF, "uncorrectable count held at saturation");
-      send_command(COMMAND_CLEAR);
-      check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count cleared after saturation");
-      traffic.store_full_percent = 20;
-      traffic.store_word_percent = 20;
-    end
-
     // Each lookup decodes both words of both ways on their own, so a single error is placed at
     // every data and check bit of each word, way and bank. The lines are dirty, where a
     // correctable error replays and one read as uncorrectable would flag an error.
@@ -3510,6 +3465,51 @@ module dcu_tb;
                                  swept[i], status_name(result.status), result.replay, result.error));
       end
       set_control(CONTROL_DEFAULT);
+    end
+
+    step("uncorrectable events on both loads every cycle until the count saturates");
+    begin
+      longint      first_hits;
+      line_t       hot [2];
+      logic [15:0] value;
+      pool(19'h73000, 3, 8'd210, 1);
+      for (int bank = 0; bank < 2; bank++) begin
+        hot[bank] = make_line(19'h73000, 8'd210, bank[0]);
+        traffic.poison_lines[hot[bank]] = 2'b11;
+        traffic.load_lines[bank] = '{hot[bank]};
+      end
+      mixed(100, 0, 0, 0);
+      first_hits = model.error_hits;
+      cycles(SATURATION_CYCLES);
+      drain(20000);
+      settle_logs();
+      u_ring.read_register(REG_UNCORRECTABLE, value);
+      if (model.error_hits - first_hits < 64'd65535)
+        model.report($sformatf("ecc: bench error, only %0d uncorrectable hits, too few to saturate the count",
+                               model.error_hits - first_hits));
+      else if (value != 16'hFFFF)
+        model.report($sformatf("ecc: uncorrectable count %h after %0d events, expected to saturate at ffff", value,
+                               model.error_hits - first_hits));
+
+      step("the same with stores and evictions of the poisoned lines, with the count held at saturation");
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int i = 0; i < 5; i++) traffic.load_lines[bank].push_back(hot[bank]);
+        traffic.load_lines[bank].push_back(make_line(19'h73003, 8'd210, bank[0]));
+        traffic.load_lines[bank].push_back(make_line(19'h73006, 8'd210, bank[0]));
+      end
+      traffic.store_lines = '{hot[0], hot[1]};
+      mixed(100, 10, 0, 0);
+      traffic.store_full_percent = 0;
+      traffic.store_word_percent = 0;
+      cycles(SATURATION_CYCLES / 4);
+      drain(20000);
+      traffic.poison_lines.delete();
+      settle_logs();
+      check_register(REG_UNCORRECTABLE, 16'hFFFF, "uncorrectable count held at saturation");
+      send_command(COMMAND_CLEAR);
+      check_register(REG_UNCORRECTABLE, 16'h0000, "uncorrectable count cleared after saturation");
+      traffic.store_full_percent = 20;
+      traffic.store_word_percent = 20;
     end
 
     step("error-free traffic around the faulty lines");
