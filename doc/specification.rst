@@ -76,7 +76,7 @@ cycle    stage   work
                  registered near the aligners with one-hot view selects
 *t+4*    ALN     per load, status and line-fill buffer allocation, the view (pending store line,
                  line-fill buffer line or the chosen way) as one AND-OR, rotate the 32-byte window,
-                 zero the bytes past the size, ECC class from the registered syndrome beside it
+                 zero the bytes past the size, ECC class of both ways from the registered syndromes
 *t+5*    OUT     data and status on the ports from flops
 *t+6*            replay and error flags
 =======  ======  ===================================================================================
@@ -120,11 +120,18 @@ cycle    stage   work
   the stored check bits from channel T in front of its SEL registers, so ALN starts the error class
   from a syndrome flop. Data at *t+5* is never corrected, and an error in a used word raises replay
   or error in the next cycle.
-* At the end of SEL the lookup registers one select per source of the view: a store merging into
-  the pending store write in that cycle, each line-fill buffer, and each way of the array. The
-  priority (pending store, then a buffer, then the array) is settled there, so ALN reads the view as
-  one AND-OR. A way's syndrome is passed only when the line comes from the array, and the decoders
-  read the zero syndrome of every other word as no error.
+* At the end of SEL the lookup registers the selects of the view: a store merging into the pending
+  store write in that cycle, each line-fill buffer, and each way of the array. The priority (pending
+  store, then a buffer, then the array) is settled there, so ALN reads the view as one AND-OR. Each
+  select is registered four times, once for each 32-bit quarter of the line, so that no select
+  drives all 128 bits.
+* Both ways' registered syndromes are decoded at ALN, and the view's way picks the error class
+  after the decoders. The class and the store pipeline's syndrome are passed only when the view
+  reads a way of the array, which a register of its own records, so a word taken from the pending
+  store write or a line-fill buffer reads as no error.
+* The victim line does not read the view. Each lookup registers the chosen way beside the lines at
+  the end of SEL, on the same gated clock, and the victim line takes that way's line and syndrome.
+  The view therefore serves only the load pipelines and the store pipeline, all in the north band.
 * Each load registers both banks' lines at the end of ALN, with the bank that its repair and its error
   event name. The line for the repair request and the error log is selected from these registers in
   *t+5*, so the ECC result ends in two flops rather than in the selects of two 28-bit lines.
@@ -132,9 +139,11 @@ cycle    stage   work
   handshake is the last term of the banks needed.
 * The status at ALN reads no line-fill buffer state directly. The lookup registers whether each bank
   hit a buffer, and at the end of SEL the load pipeline registers each buffer's shortfall against the
-  bytes the load needs, from the byte valids that the buffers load at that edge. A buffer that a load
-  hits at ALN was live at its RAM and is not freed while it is referenced, so these are its byte
-  valids at ALN. The hit then picks one shortfall, since a line hits at most one live buffer.
+  bytes the load needs, from the byte valids that the buffers load at that edge. The fill path gives
+  those byte valids without the fill beat, together with the halves of the line that the beat makes
+  valid, so the beat is the last term of the shortfall. A buffer that a load hits at ALN was live at
+  its RAM and is not freed while it is referenced, so these are its byte valids at ALN. The hit then
+  picks one shortfall, since a line hits at most one live buffer.
 * The banks read and the first line's bank of the allocation request are registered apart from
   ``aln_addr``, whose bank bit drives the aligner's rotation. The allocation's copy is reset and the
   aligner's is not, so synthesis keeps them apart.
@@ -196,6 +205,11 @@ Each bank grants one access per cycle, at ARB, in this fixed order.
 Loads come last because they alone have a retry path. Load 1 is refused a bank whenever load 0 asks for
 it, granted or not, which keeps the grant logic to one level in the one-cycle ARB stage.
 
+The fill path's request for the next cycle waits for the eviction port's ready when its victim read
+needs the victim line, and that ready comes from the south edge late in the cycle. The arbiter
+therefore works out the registered grants of the fill path and the store lookup, and whether each
+bank is taken ahead of load 0, for both values of the ready, and the ready picks at the registers.
+
 The fill path starts a victim read only when the victim line is empty and no store from RAM to MRG nor
 the pending store write is on the same set. From its first request to its last write the fill path
 holds a store lookup for that set in the queue, so between the victim read and its fill write no store
@@ -227,10 +241,12 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
 * A buffer that is not valid holds the state that an allocation starts from. Whenever its data gate
   opens it takes the line and byte valids it would be allocated with. Nothing reads a buffer that is
   not valid, so the load grant reaches only the valid bits, the request order and the release.
-* ``fill_req`` carries the line address and the buffer number. Fill data returns as two 64-bit beats
-  tagged with the buffer number, each with a poison bit. A poisoned beat sets the word's poison bit.
-  The bit reads 0 once stores have written every byte of the word, whether they came before or after
-  the beat, so a word that stores have written whole is never poisoned.
+* ``fill_req`` carries the line address and the buffer number. The request register is worked out for
+  both values of ``fill_req_ready``, which picks at the register, as it does for the request order.
+  Fill data returns as two 64-bit beats tagged with the buffer number, each with a poison bit. A
+  poisoned beat sets the word's poison bit. The bit reads 0 once stores have written every byte of the
+  word, whether they came before or after the beat, so a word that stores have written whole is never
+  poisoned.
 * A fill beat writes only a valid buffer, and only a buffer that is not valid is allocated. The beat's
   byte enables therefore leave out the allocation, which settles late in the cycle, and an assertion in
   the fill path holds the rule.
@@ -238,16 +254,19 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
   first. The fill write does not wait for the request transfer, so a buffer that stores have filled can
   be written before its request leaves. It then takes its beats afterwards and drops them.
 * When a buffer is full, the fill path takes it in cycle *n-1* and reads the victim set in cycle *n*.
-  The set of the buffer's line is registered as it is taken. In the next cycle the 16 LRU bits that share that bank
-  and low index are registered, and one of them is taken in the cycle after. A hit writes the LRU a
-  cycle after its SEL, and a fill write or a tag initialization of the same set in the hit's own cycle
-  cancels it, so the bit read is the one that stood when the buffer was taken. The fill path holds the
-  bit, and the bank takes it from there at SEL in *n+2*. The tag entries and their parity are checked at SEL in *n+2*, and the way is chosen
-  there from the entries read: an invalid replaceable way first, else the LRU way, else the other way.
-  A way is replaceable when it is not locked, not marked and passes parity, so a marked or failing
-  entry is never chosen. Failing entries are marked by the same tag write that installs the new line.
-  With no replaceable way the buffer completes without a fill write, after a tag write of its own when
-  an entry needs marking. With both ways locked the buffer is kept without a victim read.
+  The set of the buffer's line is registered as it is taken. The LRU also decodes it there into
+  one-hot flops, 32 for the bank and the upper four bits of the set and 16 for the lower four, from
+  which the fill write later sets the LRU bit of its set. In the next cycle the 16 LRU bits that share
+  that bank and low index are registered, and one of them is taken in the cycle after. A hit writes
+  the LRU a cycle after its SEL, and a fill write or a tag initialization of the same set in the hit's
+  own cycle cancels it, so the bit read is the one that stood when the buffer was taken. The fill path
+  holds the bit, and the bank takes it from there at SEL in *n+2*. The tag entries and their parity
+  are checked at SEL in *n+2*, and the way is chosen there from the entries read: an invalid
+  replaceable way first, else the LRU way, else the other way. A way is replaceable when it is not
+  locked, not marked and passes parity, so a marked or failing entry is never chosen. Failing entries
+  are marked by the same tag write that installs the new line. With no replaceable way the buffer
+  completes without a fill write, after a tag write of its own when an entry needs marking. With both
+  ways locked the buffer is kept without a victim read.
 * The choice of the next operation takes a full buffer last. Each buffer's line is compared with the
   stores in flight on its own, so a buffer that becomes full selects a finished compare rather than
   an address to compare. At CHECK the decisions to write, to keep the buffer and to load the victim
@@ -322,17 +341,18 @@ design points are these.
 * Words taken from the pending store write or a line-fill buffer are not ECC-checked, since they do not
   come from the array.
 * Error events go to saturating counters in ``clk`` with the line address of the first uncorrectable
-  error. The eviction's events are counted as beat 1 leaves, from the decodes of both words, since
-  the victim line and its syndrome hold until then. The store lookup's event and the eviction port's
-  ready come late in the cycle. Each count is formed from the loads' sum with the store's event added
-  last, once with and once without the eviction's event, and the eviction's event, taken with the
-  port's ready, picks one at the register. Summing after the registers would put the sum in series
-  with the counters' add. Only the choice
-  of the store lookup as the first address is registered, not its line, because the pending store
-  write holds that line in the next cycle. A load, a store lookup and an eviction count once each,
-  however many words failed, and the parity count is kept per bank lookup. A repair's eviction does
-  not add to the corrected count again, and the read made by a mark is not counted. Up to three
-  events of each kind are counted per cycle.
+  error. The eviction's events are counted as beat 1 leaves, from the decodes of both words, since the
+  victim line and its syndrome hold until then. They also wait for the eviction port's ready from the
+  south edge, so they are registered on their own, at the same edge as the count of the loads and the
+  store lookup, and added to that count after the registers. Each counter forms its count plus one,
+  two and three from the count alone, the sum of the events picks one of them, and the clear command
+  picks last, which leaves the count at the sum of that cycle's events. Neither the sum nor the
+  settings crossing is therefore in series with a counter's add. Only the choice of the store lookup
+  as the first address is registered, not its line, because the pending store write holds that line in
+  the next cycle. A load, a store lookup and an eviction count once each, however many words failed,
+  and the parity count is kept per bank lookup. A repair's eviction does not add to the corrected
+  count again, and the read made by a mark is not counted. Up to three events of each kind are counted
+  per cycle.
 
 
 Register ring
@@ -757,9 +777,9 @@ Cells per unit
 ~~~~~~~~~~~~~~
 
 The table counts the standard cells of each top-level unit with ``LFB_COUNT`` 2, from the RTL of commit
-77ebe98. We ran the flow's synthesis script with every unit kept as a module of its own and took
+4a4f46b. We ran the flow's synthesis script with every unit kept as a module of its own and took
 ``stat`` per module. The macros are not counted. Logic is not optimized across the unit boundaries in
-that run, so the units add up to about 3,000 cells more than the flat netlist of ``make synth``.
+that run, so the units add up to about 3,600 cells more than the flat netlist of ``make synth``.
 
 .. list-table::
    :header-rows: 1
@@ -771,52 +791,52 @@ that run, so the units add up to about 3,000 cells more than the flat netlist of
      - cell area (um²)
    * - load ports: request registers, status, aligners
      - ``u_load0``, ``u_load1``
-     - 7,700
-     - 94,438
+     - 8,134
+     - 104,388
    * - bank arbitration, macro address and write data
      - ``u_arbiter``
-     - 1,310
-     - 10,465
+     - 1,313
+     - 10,484
    * - bank lookups: RAM to ALN, bypass, ECC check
      - ``u_lookup0``, ``u_lookup1``
-     - 5,060
-     - 84,721
+     - 6,662
+     - 108,453
    * - data and tag banks: capture, tag check, way select
      - ``u_bank0``, ``u_bank1``
-     - 3,272
-     - 54,192
+     - 2,444
+     - 57,600
    * - store queue
      - ``u_store_queue``
-     - 2,298
-     - 34,247
+     - 2,576
+     - 39,000
    * - store pipeline and pending store write
      - ``u_store_pipe``
-     - 3,007
-     - 70,119
+     - 3,114
+     - 71,121
    * - line-fill buffers and bus interface ports
      - ``u_fill``
-     - 4,976
-     - 64,746
+     - 4,344
+     - 60,260
    * - fill path control: victim reads, fill writes, walks
      - ``u_engine``
-     - 2,764
-     - 32,275
+     - 3,090
+     - 36,134
    * - victim line and eviction port
      - ``u_victim``
-     - 1,151
-     - 22,785
+     - 1,228
+     - 23,482
    * - LRU
      - ``u_lru``
-     - 5,130
-     - 65,554
+     - 6,411
+     - 76,655
    * - register ring node, crossings and error events
      - ``u_ring_node``, ``u_events``
-     - 1,467
-     - 26,283
+     - 1,955
+     - 30,941
    * - memory-test interface
      - ``u_mbist_port``
-     - 490
-     - 13,243
+     - 474
+     - 12,548
    * - initialization, drain and hand-over, reset synchronizer
      - ``u_control``, ``u_reset_sync``
      - 93
@@ -827,12 +847,12 @@ that run, so the units add up to about 3,000 cells more than the flat netlist of
      - 10,566
    * - sum of the units
      - 
-     - 40,139
-     - 585,270
+     - 43,259
+     - 643,267
    * - flat netlist (``make synth``)
      - 
-     - 37,102
-     - 558,181
+     - 39,657
+     - 604,843
 
 ``make synth`` on commit 51c21f6, the netlist of the sign-off run route_grt_repair, gives 37,026 cells
 and 557,086 um². Scan, the clock tree and repair took that run to 869,889 um² of cells, 1.56 times the
@@ -927,6 +947,25 @@ traces of all twelve bench runs are unchanged by it too. The flat netlist has 38
 RTL of commit f3fa21e, which differs from that of bfce7be only by a comment, is the frozen RTL from then
 on, and the ECO revision must stay equivalent to it.
 
+A sixth change follows the cone audit of run int5_final (853 endpoints under 1.5 ns in 98 cones, worst
+-0.631 ns), each part at its stage boundary as the sections above describe. At ALN it takes on the load
+view and the ECC flags behind the view selects (``u_load1.out_repair_bank`` -0.631 ns,
+``ld0_rsp_data`` -0.627 ns, ``ld1_rsp_data`` -0.445 ns). The victim line takes its own way select,
+every quarter of the line has its own copy of the view selects, and the error class is decoded per
+way before the select. The change also takes on the eviction port's ready into the error counts and
+the arbiter's grants (``event_corrected`` -0.462 ns, ``taken_before_load0`` -0.291 ns), the buffers'
+shortfall from the fill beat (-0.070 ns), the counters' clear (``snapshot_clk`` -0.010 ns), the
+LRU's fill decode (0.453 ns) and the fill request register (0.333 ns). Nothing seen at the ports
+changes. Driven with the inputs recorded from the twelve bench runs on the RTL before the change, the
+new RTL gives the same port outputs in every cycle of all twelve (644,206 cycles). Two kinds of new
+register copy others, and each copy differs from its original by its clock, its reset or its enable.
+These are the view select copies of each lookup (one on the ungated clock without reset, one on the
+line registers' gated clock and one with an enable, for every select, so 30 flops with ``LFB_COUNT``
+2 and 36 with 3) and each lookup's victim way (on the gated clock, against ``aln_way``). The flat
+netlist has 39,671 cells and 604,843 um² of cells (``make synth``, run rtl6_final), against 38,810 and
+591,697 um² before. The RTL of commit 4a4f46b is the frozen RTL from then on, and the ECO revision
+must stay equivalent to it.
+
 
 Verification
 ------------
@@ -955,9 +994,13 @@ Further directed phases each hold one rule that random traffic seldom reaches.
 * In the ecc_errors run a memory-test walk under the ECC check off must write poisoned dirty lines
   back as read, with ``evict_poison`` 0 and no count. Those lines are then loaded with the check off,
   with it on again, and after a refetch.
+* The ecc_errors run places a single error at every data and check bit of each word, in both ways of
+  both banks, in dirty lines. Each line is then loaded whole and must replay without the error flag.
 * The miss_backpressure run hits the LRU way of a set with its SEL from three cycles before the
   victim read to two after it, in each bank, and the victim must follow the LRU bit as section Fill
   path gives it.
+* The miss_backpressure run fills a line into the sets 17k (k from 0 to 15) of both banks with no hit
+  after the fill, and the next miss in the set must replace the other way.
 * The parity_errors run marks way 0 in set 201 and way 1 in set 202 of each bank. Two new lines in
   each set must both take the other way and leave the marked entry in place.
 * The mbist run sets the LRU bit of every set of both banks to way 1, initializes the tags and writes
@@ -970,8 +1013,8 @@ buffers, the victim line and the resets, and the pipeline with its arbitration, 
 store write, bypass and fill path. The note *Cuyuni-DCU protocol models* describes them, their sizes
 and what they leave out.
 
-One mutant survives the mutation run of the fourth change: bit 4 of the set constant inverted in the
-LRU's initialization decode. Every set is still cleared once during the walk, in another cycle, and
-nothing reads the LRU during the walk, so no port can see the difference. The survivor of the
-earlier runs, ``victim_busy`` stuck at 1 in the engine's IDLE address select, did not survive this
-run, since the fill leg of that select was rewritten.
+No mutant survives the mutation run of the sixth change (30 of 30 over all modules and 20 of 20 in
+control logic, commit 83de4b4). Its first run, on 46e2d62, left three survivors, which the two
+directed phases above now catch: a stuck term of the LRU's pre-decoded fill set, and in way 1's
+high-word decoders of the two lookups one column compare stuck at 0 and one syndrome bit inverted in
+another.
