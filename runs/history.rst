@@ -186,3 +186,4 @@ the work:
 - `Placement at the odd bank's spine mouths <bank_mouths.rst>`__
 - `North-south routing through the spine <spine_routing.rst>`__
 - `The fifth RTL change on the integration line <fifth_change.rst>`__
+- `The sixth RTL change <sixth_change.rst>`__

@@ -162,3 +162,5 @@ eco_trial_old_routes_20,fb90318,"trial: as eco_trial_old_routes with the move bo
 eco_trial_sizing_old_routes,500360b*,"trial: sizing first and the unbounded buffer move: 164 slew pins, 0.90% moved; not kept",-1.085,-31.3,,,,
 eco_trial_sizing_old_routes_20,500360b*,"trial: sizing first and the buffer move bounded at 20 um: 153 slew pins, 0.90% moved; not kept",-1.085,-33.4,,,,
 eco_old_routes,fb90318,"ECO round from the flow (make eco, then final) on the base of eco_repair_hold_firm_tree: saved guides, clock nets held, new buffers on old wires within 20 um; flow extraction; 855 cells added, 601 resized, 0.71% moved (largest 136.8 um); 361 pins over 0.6 ns at slow; route step 154 min at 4 threads, clean; 0 antenna nets; equivalence not run (older RTL)",-1.689,-61.048,0.020,,0,
+rtl6_first,46e2d62,"synthesis and global placement with the cone audit: sixth RTL change (changes A to H, parity count in its former form) on its own global placement, 2 threads: 974 endpoints in 135 cones under 1.5 ns, worst -0.151 ns; synthesized 39,598 cells",-0.151,,,,,
+rtl6_final,4a4f46b,"synthesis and global placement with the cone audit: sixth RTL change as frozen, on its own global placement, 2 threads: 790 endpoints in 104 cones under 1.5 ns, worst -0.275 ns, TNS -0.3 ns; synthesized 39,671 cells, 604,843 um2 of standard cells",-0.275,-0.3,,,,

@@ -1,0 +1,256 @@
+The sixth RTL change
+====================
+
+The sixth RTL change takes on the cones under zero slack in the cone audit of run int5_final, and
+two cones of the LRU and the fill request just above zero (specification, section RTL freeze, and
+design review D22). Every part re-expresses the input of an existing register, copies a register,
+or registers a term at the same edge as before, so no stage moves and no port changes its
+behaviour. We judged the change at synthesis and on the cone audit of its own global placement.
+Nothing here was placed past global placement, routed or signed off.
+
+Runs
+----
+
+Each run is ``make synth``, ``make global-place`` and ``make audit`` with ``FLOW_THREADS=2``. The
+audit times the netlist at the slow corner with ideal clocks and the placement estimate, and lists
+every endpoint under its 1.5 ns margin.
+
+==============  ==========  ===================================================================
+run             commit      content
+==============  ==========  ===================================================================
+int5_final      86c823c     RTL of the fifth change (f3fa21e), as in the record of that change
+rtl6_first      46e2d62     changes A to H below, with the parity count in its former form
+rtl6_final      4a4f46b     the frozen RTL, which differs from rtl6_first only in the parity
+                            count of the error log
+==============  ==========  ===================================================================
+
+The audit report of rtl6_first was overwritten by that of rtl6_final in the same build folder. Its
+summary line is in the flow's log, and its cone figures below are those read from the report before
+it was overwritten.
+
+What the audit of int5_final listed
+-----------------------------------
+
+The audit's worst cones, from its report::
+
+    margin 1.500 ns: 853 endpoints in 98 cones; worst slack -0.631 ns, TNS -9.7 ns
+       worst  count  depth deepest  buf  inv  endpoint                         start point
+      -0.631      1     21      21    7    2  u_load1.out_repair_bank          u_lookup0.view_way
+      -0.627     63     20      24    8    3  ld0_rsp_data                     u_lookup0.view_way
+      -0.586     42     20      23    9    1  ld0_rsp_data                     u_lookup0.view_lfb
+      -0.462      2     10      10    3    1  event_corrected                  evict_ready
+      -0.445     35     21      25    9    2  ld1_rsp_data                     u_lookup0.view_way
+      -0.291      2     14      14    5    0  u_arbiter.taken_before_load0     evict_ready
+      -0.070      4     18      18    6    2  u_load1.buffer_short             u_fill.beat_valid
+      -0.010     16     24      24    2    3  u_ring_node.snapshot_clk         u_ring_node.settings_clk
+
+We read the worst path of each cone again on int5_final's global placement with the audit's
+``repair_design``, in a scratch session that no script of the repository repeats.
+
+* The view select of ``ld0_rsp_data[29]`` stood in the south band at (1004, 229) um. Its output
+  reached 0.90 ns at 0.85 ns slew into 8 loads and three fan-out buffers, and the view's AND-OR,
+  also at y 145 to 220 um, was reached at 1.99 ns. The view then climbed to the aligner at y 1390
+  to 1520 um (3.47 ns), and the rotate, bank select and mask took it to 6.24 ns. The view was shared
+  with the victim line and fed by the line-fill buffers' data, both in the south band, so global
+  placement pulled it south (design review R11).
+* ``u_load1.out_repair_bank`` ran from the same select through the syndrome select, the decoder and
+  the word's use, and the select's fan-out cost about 1.5 ns before the decoder started.
+* ``evict_ready`` enters on a ``sg13g2_buf_1`` at the south edge (0.6 ns). It then chose the
+  eviction's event and the count, and climbed to the event flops at (1120, 955) um. Into the
+  arbiter it ran through the victim line's next state and the fill path's request to the grant
+  registers at y 880 to 970 um.
+* The fill beat's valid at (972, 27) um ran through the beat write and the buffer's next byte
+  valids to the shortfall flop at (1800, 1342) um.
+* The flops named ``snapshot_clk`` are the error counters themselves. The clear command selected
+  zero in front of each counter's 16-bit add.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 56 22
+
+   * - part
+     - commit
+     - change
+     - cone
+   * - A
+     - 8a77a28
+     - The victim line takes the line and syndrome of the way chosen at SEL from ``victim_way``, a
+       register on the lines' gated clock, so the view no longer serves the south band. Assertion
+       ``victim_view_equal``.
+     - ``ld*_rsp_data`` from ``view_way``
+   * - B
+     - d05ca5a
+     - Each 32-bit quarter of the line has its own copy of every view select: the original, a copy
+       on ``clk`` without reset, one on the line registers' gated clock and one with the enable
+       ``sel_lookup | sel_engine`` (30 flops). Assertion ``view_select_copies``.
+     - ``ld*_rsp_data`` from ``view_way`` and ``view_lfb``
+   * - C
+     - 296e516
+     - Both ways' registered syndromes are decoded at ALN (four decoders per lookup), and
+       ``view_array`` and ``check_way0`` pick and gate the class after them. Assertion
+       ``view_array_ways``.
+     - the load pipelines' repair, error and uncorrectable flags
+   * - D
+     - 66396de, 4a4f46b
+     - The eviction's events are registered apart and added after the registers. Each counter
+       forms its count plus 0 to 3, the increment picks one and the clear picks last. The second
+       commit gives the parity count the same form, so that its saturation arm is reached.
+     - ``event_corrected``, ``snapshot_clk``
+   * - E
+     - ab8894c
+     - The victim line's next state and the fill path's request are given for both values of
+       ``evict_ready``, and the ready picks at the arbiter's registered grants.
+     - ``taken_before_load0``, ``read_store``, ``engine_takes``
+   * - F
+     - 1df620a
+     - The fill path gives each buffer's next byte valids without the beat and the halves that the
+       beat makes valid, and the beat comes in last per half.
+     - ``buffer_short``
+   * - H
+     - a369a56
+     - The LRU registers the fill set as 32 plus 16 one-hot flops when the read port takes it.
+       Assertion ``fill_set_decoded``.
+     - ``u_lru.all_ways`` from ``engine_set``
+   * - G
+     - 46e2d62
+     - The fill request register's next valid, line and buffer number are worked out for both
+       values of ``fill_req_ready``.
+     - ``fill_req_addr`` from ``fill_req_ready``
+
+Three commits change the bench only. 929ba0d places a single error at every data and check bit of
+each word, way and bank in dirty lines in the ecc_errors run, and raises that run's watchdog to
+170,000 cycles. 9b561c1 checks the replacement way after a fill write with no hit in between, in
+the sets 17k of both banks, in the miss_backpressure run. 83de4b4 moves the single-error sweep
+ahead of the saturation phase (see What was seen).
+
+Synthesis gives 39,671 cells with the 14 macros and 604,843 um² of standard cells, against 38,810
+and 591,697 um² for int5_final. The 861 cells (2.2%) include 84 more flops, which is every new
+register (30 select copies, two victim ways, two ``view_array``, two eviction event flops and the
+LRU's 48), so synthesis merged none of them.
+
+Audit before and after
+----------------------
+
+``ld0_rsp_data`` in rtl6_final starts from ``u_lookup1.copy_enabled``, the ALN flags from
+``u_lookup0.bank_syndrome``, and ``taken_before_load0`` from ``u_lookup1.read_store``. A cone
+marked "not listed" has no endpoint under 1.5 ns.
+
+======================================  ==================  ==============  ==============
+figure                                  int5_final          rtl6_first      rtl6_final
+======================================  ==================  ==============  ==============
+synthesized cells                       38,810              39,598          39,671
+endpoints / cones under 1.5 ns          853 / 98            974 / 135       790 / 104
+worst slack (ns)                        -0.631              -0.151          -0.275
+TNS (ns)                                -9.7                not read        -0.3
+ALN flags (ns)                          -0.631 to -0.035    not listed      1.338 and above
+``ld0_rsp_data`` (ns)                   -0.627              0.131           -0.017
+``ld1_rsp_data`` (ns)                   -0.445              -0.151          0.149
+``event_corrected`` (ns)                -0.462              not listed      not listed
+``taken_before_load0`` (ns)             -0.291              0.190           -0.275
+``read_store``, lookup 1 / 0 (ns)       -0.107 / -0.063     0.332 / 0.152   0.088 / 0.079
+``buffer_short``, load 1 / 0 (ns)       -0.070 / 0.128      0.651 / 0.715   1.142 / 1.179
+``snapshot_clk`` (ns)                   -0.010              not listed      not listed
+``lfb_line`` (ns)                       0.072               1.252           0.920
+``fill_req_addr`` (ns)                  0.333               not listed      0.850
+``u_lru.all_ways`` (ns)                 0.453               1.06            0.967
+======================================  ==================  ==============  ==============
+
+The head of rtl6_final's report::
+
+    margin 1.500 ns: 790 endpoints in 104 cones; worst slack -0.275 ns, TNS -0.3 ns
+       worst  count  depth deepest  buf  inv  endpoint                         start point
+      -0.275      2     22      22    7    2  u_arbiter.taken_before_load0     u_lookup1.read_store
+      -0.017     95     21      21    7    3  ld0_rsp_data                     u_lookup1.copy_enabled
+       0.079      1     21      21    7    2  u_lookup0.read_store             u_lookup1.read_store
+       0.088      1     21      21    7    2  u_lookup1.read_store             u_lookup1.read_store
+       0.149     95     21      21    7    3  ld1_rsp_data                     u_lookup1.copy_enabled
+
+The new eviction event flops read 0.867 and 0.942 ns from ``evict_ready``. ``st_ready`` (0.273 ns)
+and ``mbist_rdata`` (0.330 ns) read worse than on int5_final (0.554 and 0.716 ns), although the
+change does not touch their logic, so the difference comes from the placement.
+
+Checks
+------
+
+All of these ran on 83de4b4, whose RTL is that of 4a4f46b, unless named otherwise.
+
+* ``verilator --lint-only -Wall`` gave no new warning.
+* ``signoff run --only lock,design,bench,coverage,mutants -j 2`` passed all five. The bench's 12
+  runs passed, coverage left nothing unreached (1,260 of 1,260 lines, 446 of 446 branches, and the
+  dcu_events exclusion still matches its 2 points), and the mutants were caught 30 of 30 over all
+  modules (one more proved equivalent, two set aside by rule) and 20 of 20 in control logic::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  design       14 of 14 items passed, 2 s
+      PASS  coverage     7 of 7 items passed, 164 s
+      PASS  bench        16 of 16 items passed, 165 s
+      PASS  mutants      2 of 2 items passed, 395 s
+
+* The first mutation run, on 46e2d62, left three survivors::
+
+      note: survivor 0 (all): rtl/dcu_lru.sv:67: '(read_bank == bank[0]) & (read_set[7:4] == high[3:0])' stuck at 0, in the logic of u_lru.fill_set_high
+      note: survivor 3 (all): rtl/ecc_decode.sv:15: u_lookup0.g_way[1].g_half[1].u_decode.syndrome[6] inverted in 'syndrome == ECC_COLUMNS[column]', in the logic of u_lookup0.g_way[1].g_half[1].u_decode.flip (Yosys's $eq, pin A, bit 6 of 8)
+      note: survivor 30 (all): rtl/ecc_decode.sv:15: u_lookup1.g_way[1].g_half[1].u_decode.flip[17] stuck at 0
+
+  The sweep of 929ba0d and the replacement check of 9b561c1 catch them, and each new check was
+  first seen to fail on a mutant made by hand. The coverage of that run also left the parity
+  count's saturation in ``error_log`` unreached, which 4a4f46b answers.
+* ``make model`` passed both models (messages 2,500,300 states, pipeline 4,533,264).
+* Yosys induction (``sat -tempinduct`` from reset) proves the new ``error_log`` and ``dcu_events``
+  equal at their outputs to those of 25953b2. The error log's proof fails on a deliberately wrong
+  clear value.
+* The bench of 83de4b4 was run on the RTL of 25953b2, where all twelve runs pass, with every input
+  of the design recorded in each cycle. Replayed into the new RTL, the recording gave the same port
+  outputs, error counters and first error address in all twelve runs, 644,206 ``clk`` cycles in
+  all. A replay into the RTL of 25953b2 reproduces its own traces, and a mutated RTL diverges.
+
+The miters, the hand-made mutants and the replay harness are not in the repository.
+
+What was left
+-------------
+
+* The load view. The high word's view and its ``bank_line_data`` still stand in the south band
+  beside the line-fill buffers' data (y 140 to 250 um), and the view climbs about 1.2 mm to the
+  aligners. ``ld0_rsp_data`` reads -0.017 ns. The cure lies in the placement of those cells.
+* The arbiter's grants. ``taken_before_load0`` now starts at the arbiter's own store grant flop in
+  the spine, goes to the store queue in the north band and comes back as the next store request,
+  22 cells. Some points of the path, read in the same way as those of int5_final above (arrival in
+  ns, position in um)::
+
+      u_lookup1.read_store$_DFF_PN0_/Q      sg13g2_sdfrbpq_1   0.502   1070.8    901.2
+      _31864_/A                             sg13g2_inv_1       1.362    899.3   1423.0
+      _31955_/Y                             sg13g2_o21ai_1     3.386    772.7   1401.2
+      channel_exit_0A36120/X                sg13g2_buf_4       4.279    925.0   1141.6
+      _31956_/A                             sg13g2_inv_1       4.674   1039.9    897.8
+      _32872_/Y                             sg13g2_nor2_1      6.795   1070.7    901.2
+
+  The cure in the RTL would work out the store queue's request for both values of the grant, as E
+  does for ``evict_ready``. That needs its own plan and review, and was not started.
+* The cones of design review R22 (``lfb_line``, the entry gate enable, the load port paths and
+  ``ld1_rsp_status``) were not changed.
+* The list is not empty, so by the rule of the specification's section Margin before routing no
+  route was started.
+
+What was seen
+-------------
+
+* Placement noise. rtl6_first and rtl6_final differ only in the error log's parity count, yet
+  ``taken_before_load0`` moved from 0.190 to -0.275 ns (0.47 ns), ``ld1_rsp_data`` from -0.151
+  to 0.149 ns and ``read_store`` of lookup 1 from 0.332 to 0.088 ns. A cone within about half a
+  nanosecond of zero cannot be called fixed or broken on one placement.
+* A weakness of the bench. After a memory-test walk, the ecc_errors run checks that dirty lines
+  were written back, and that check compares words whose poison a store has left uncertain. With
+  the single-error sweep after the saturation phase, the sweep's walk reported a partly stored,
+  poisoned line of that phase as not written back on the RTL of 25953b2, where the run's stimulus
+  differs from that on the new RTL. The sweep was moved ahead of the saturation phase (83de4b4), which
+  keeps the case out of the run but does not mend the check.
+
+Not done
+--------
+
+* No placement stage, tree, route, extraction or sign-off ran on the new RTL. Every slack above is
+  the audit's, with ideal clocks on the placement estimate.
+* Each RTL was placed once, and given the noise above, the figures near zero are single samples.
