@@ -935,8 +935,8 @@ clocks. The margin is derived in the specification, section Timing budgets.
        from ``aln_addr`` (bfce7be). On the same scratch placement flow the list fell from 1,485
        endpoints in 143 cones (worst -3.750 ns, rtl5c_base) to 752 in 106 (worst -0.473 ns,
        rtl5c_final), and the flow's own audit of int5_final lists 853 in 98 (worst -0.631 ns).
-       ``event_corrected`` from ``evict_ready`` (-0.458 ns) is left, since only a count a cycle
-       later removes its wire. This part was reviewed after it was built (R16 onward).
+       ``event_corrected`` from ``evict_ready`` (-0.458 ns) was left here and is taken on in D22,
+       in the same cycle. This part was reviewed after it was built (R16 onward).
      - partly fixed in the RTL
      - assertions ``full_flag``, ``alloc_bank_copy``, ``lfb_any_copy``, ``lfb_hit_onehot``,
        ``short_registered``, ``needs_copy``; port outputs of all twelve bench runs unchanged;
@@ -966,6 +966,33 @@ clocks. The margin is derived in the specification, section Timing budgets.
        0's channel T mouth.
      - open
      - keepout, roots (``runs/spine_routing.rst``)
+   * - D22
+     - The cone audit of int5_final listed 853 endpoints under 1.5 ns in 98 cones, worst -0.631 ns.
+       The load view's selects sat in the south band with the view, drove 128 bits each (0.9 ns at
+       the flop and three buffers, 1.99 ns to the AND-OR) and started the ECC flags through the
+       decoder (``u_load1.out_repair_bank`` -0.631 ns, ``ld0_rsp_data`` -0.627 ns,
+       ``ld1_rsp_data`` -0.445 ns). ``evict_ready`` reached the event counts and the arbiter's
+       grants (-0.462 and -0.291 ns), the fill beat the shortfall flops (-0.070 ns) and the clear
+       command the counters' add (-0.010 ns).
+     - serious
+     - The victim line takes its own way select (8a77a28), each quarter of the line has its own
+       copy of the view selects (d05ca5a), both ways are decoded before the select (296e516), the
+       eviction's events are registered apart and the counters take the increment and the clear
+       last (66396de, 4a4f46b), the grants are registered for both values of the ready (ab8894c),
+       the beat is the shortfall's last term (1df620a), and the LRU's fill set and the fill request
+       register follow (a369a56, 46e2d62). In run rtl6_final the list is 790 endpoints in 104
+       cones, worst -0.275 ns. The event counts and the snapshot left it (the eviction's new event
+       flops read 0.867 ns from ``evict_ready``), the ECC flags are at 1.34 ns and more, the
+       shortfall at 1.14 ns, ``ld0_rsp_data`` at -0.017 ns and ``ld1_rsp_data`` at 0.149 ns.
+       ``taken_before_load0`` reads -0.275 ns on the store grant's round trip to the store queue.
+       The first placement of the same RTL but the parity counter (rtl6_first) read 974 endpoints
+       in 135 cones, worst -0.151 ns, with ``ld1_rsp_data`` at -0.151 ns, ``ld0_rsp_data`` at
+       0.131 ns and ``taken_before_load0`` at 0.190 ns.
+     - partly fixed in the RTL
+     - assertions ``victim_view_equal``, ``view_select_copies``, ``view_array_ways``,
+       ``fill_set_decoded``; the ecc_errors sweep of single errors and the miss_backpressure fill
+       replacements; port outputs of all twelve bench runs unchanged under the old RTL's recorded
+       inputs; audits of rtl6_first and rtl6_final (runs record *The sixth RTL change*)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline
@@ -973,7 +1000,10 @@ changes made while building were reviewed again. The planned changes of D15 to D
 in the same way (R8 to R10 and R12 to R15), and R11 comes from a trial placement of the reviewed
 RTL. The third part (D19) was reviewed after it was built, by the same rules and with a
 side-by-side simulation of the old and new RTL on random traffic (232 runs, 36.8 million cycles,
-no difference at the outputs), which gave R16 and R17 and no fault of function. Each working of cases that showed a fault is a row below.
+no difference at the outputs), which gave R16 and R17 and no fault of function. The planned
+sixth change (D22) was reviewed before it was built in the same way, with yosys miters of its ECC
+class, event count, counter, request and shortfall logic against the old logic, and gave R18 to R22.
+Each working of cases that showed a fault is a row below.
 
 .. list-table::
    :header-rows: 1
@@ -1008,7 +1038,8 @@ no difference at the outputs), which gave R16 and R17 and no fault of function. 
        counters' add.
      - medium
      - Counts registered again, with the store's and the eviction's late events added last
-       (56fa5bb).
+       (56fa5bb). The sixth change adds the eviction's events after the registers, and the counters
+       take that sum as their last select, so it is not in series with the add (D22).
      - ecc_errors bench run; cone audit
    * - R5
      - A fill read granted in its first READ cycle carries a way register not yet loaded with the
@@ -1055,9 +1086,11 @@ no difference at the outputs), which gave R16 and R17 and no fault of function. 
        path's victim line reads the same view, and ``ld*_rsp_data`` stayed at 0.81 ns (trial
        placement of the reviewed RTL).
      - medium
-     - Open. A view of its own for the fill path was built, but global placement of that netlist
-       stopped on GPL-0305 in the channel fences' regions.
-     - none
+     - The victim line takes its own way select in each lookup, and the view serves only the north
+       band (8a77a28, D22). Global placement of runs rtl6_first and rtl6_final still put the high
+       words' view beside the line-fill buffers' data in the south band, so the view climbs to the
+       aligners.
+     - audits of rtl6_first and rtl6_final
    * - R12
      - A crossing load whose first line hits and whose second line misses must give the lowest
        free buffer the missed line's bank. The plan took the bank of the load's first line, so
@@ -1096,3 +1129,39 @@ no difference at the outputs), which gave R16 and R17 and no fault of function. 
      - low
      - The run has its row and its record (``runs/fifth_change.rst``).
      - ``runs/runs.csv``
+   * - R18
+     - The specification's sentences on the zero syndrome of unselected words, one select per view
+       source and the eviction's event picked at the register, and rows D19, R4 and R11, no longer
+       described the RTL after the sixth change.
+     - low
+     - The sections Load pipeline, Errors and RTL freeze and the rows are rewritten, with the 30 view
+       select copies (36 with three buffers) and the victim way among the registers kept apart.
+     - text
+   * - R19
+     - The counter form with precomputed sums costs about 350 cells (247 to 600 for the error log
+       alone), not about 100, and the new decoders are about 36 cells each.
+     - low
+     - The cost is stated from ``make synth`` for the whole change (+861 cells). The precomputed
+       sums stay, since the eviction's event is added after the event registers, and the parity
+       count takes the same form so that the three counters share one function (4a4f46b).
+     - make synth; coverage run of 83de4b4, whose RTL is that of 4a4f46b
+   * - R20
+     - With the eviction's event tied to 0 in ``late_count`` its arm would never be taken, and a
+       changed text of ``saturated_count = (total > 3'd3)`` would leave the dcu_events coverage
+       exclusion matching nothing.
+     - low
+     - The lookups' count is registered with ``saturated_count``, the eviction is added with it
+       after the registers, ``late_count`` is gone and the function's text is kept.
+     - coverage run of 83de4b4 (the exclusion matches 2 points)
+   * - R21
+     - View select copies on the gated clock with a reset would be read only after an access
+       reloads them, so their reset could reach no output and a mutant on it could not be caught.
+     - low
+     - The copies differ by clock, gated clock and enable, and carry no reset.
+     - mutation run of 83de4b4
+   * - R22
+     - The plan named further cones (``lfb_line`` from ``aln_hit``, the entry gate enable from
+       ``init_active``, the load port paths, ``ld1_rsp_status``) without registers or cycles.
+     - low
+     - None of them was changed. Each waits for a plan of its own and a review.
+     - text
