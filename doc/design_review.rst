@@ -1143,7 +1143,7 @@ Each working of cases that showed a fault is a row below.
      - low
      - The cost is stated from ``make synth`` for the whole change (+861 cells). The precomputed
        sums stay, since the eviction's event is added after the event registers, and the parity
-       count takes the same form so that the three counters share one function (4a4f46b).
+       count takes the same form so that the three counters use one function (4a4f46b).
      - make synth; coverage run of 83de4b4, whose RTL is that of 4a4f46b
    * - R20
      - With the eviction's event tied to 0 in ``late_count`` its arm would never be taken, and a

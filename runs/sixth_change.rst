@@ -18,7 +18,8 @@ every endpoint under its 1.5 ns margin.
 ==============  ==========  ===================================================================
 run             commit      content
 ==============  ==========  ===================================================================
-int5_final      86c823c     RTL of the fifth change (f3fa21e), as in the record of that change
+int5_final      86c823c     RTL of the fifth change (f3fa21e), as in the record *The fifth RTL
+                            change on the integration line*
 rtl6_first      46e2d62     changes A to H below, with the parity count in its former form
 rtl6_final      4a4f46b     the frozen RTL, which differs from rtl6_first only in the parity
                             count of the error log
@@ -34,25 +35,25 @@ What the audit of int5_final listed
 The audit's worst cones, from its report::
 
     margin 1.500 ns: 853 endpoints in 98 cones; worst slack -0.631 ns, TNS -9.7 ns
-       worst  count  depth deepest  buf  inv  endpoint                         start point
-      -0.631      1     21      21    7    2  u_load1.out_repair_bank          u_lookup0.view_way
-      -0.627     63     20      24    8    3  ld0_rsp_data                     u_lookup0.view_way
-      -0.586     42     20      23    9    1  ld0_rsp_data                     u_lookup0.view_lfb
-      -0.462      2     10      10    3    1  event_corrected                  evict_ready
-      -0.445     35     21      25    9    2  ld1_rsp_data                     u_lookup0.view_way
-      -0.291      2     14      14    5    0  u_arbiter.taken_before_load0     evict_ready
-      -0.070      4     18      18    6    2  u_load1.buffer_short             u_fill.beat_valid
-      -0.010     16     24      24    2    3  u_ring_node.snapshot_clk         u_ring_node.settings_clk
+       worst  count  depth deepest  buf  inv  endpoint                                     start point
+      -0.631      1     21      21    7    2  u_load1.out_repair_bank                      u_lookup0.view_way
+      -0.627     63     20      24    8    3  ld0_rsp_data                                 u_lookup0.view_way
+      -0.586     42     20      23    9    1  ld0_rsp_data                                 u_lookup0.view_lfb
+      -0.462      2     10      10    3    1  event_corrected                              evict_ready
+      -0.445     35     21      25    9    2  ld1_rsp_data                                 u_lookup0.view_way
+      -0.291      2     14      14    5    0  u_arbiter.taken_before_load0                 evict_ready
+      -0.070      4     18      18    6    2  u_load1.buffer_short                         u_fill.beat_valid
+      -0.010     16     24      24    2    3  u_ring_node.snapshot_clk                     u_ring_node.settings_clk
 
 We read the worst path of each cone again on int5_final's global placement with the audit's
-``repair_design``, in a scratch session that no script of the repository repeats.
+``repair_design``, using a scratch script that is not in the repository.
 
 * The view select of ``ld0_rsp_data[29]`` stood in the south band at (1004, 229) um. Its output
   reached 0.90 ns at 0.85 ns slew into 8 loads and three fan-out buffers, and the view's AND-OR,
   also at y 145 to 220 um, was reached at 1.99 ns. The view then climbed to the aligner at y 1390
-  to 1520 um (3.47 ns), and the rotate, bank select and mask took it to 6.24 ns. The view was shared
-  with the victim line and fed by the line-fill buffers' data, both in the south band, so global
-  placement pulled it south (design review R11).
+  to 1520 um (3.47 ns), and the rotate, bank select and mask took it to 6.24 ns. The victim line read
+  the same view, and the line-fill buffers' data fed it, both in the south band, so global placement
+  pulled it south (design review R11).
 * ``u_load1.out_repair_bank`` ran from the same select through the syndrome select, the decoder and
   the word's use, and the select's fan-out cost about 1.5 ns before the decoder started.
 * ``evict_ready`` enters on a ``sg13g2_buf_1`` at the south edge (0.6 ns). It then chose the
@@ -124,7 +125,7 @@ Three commits change the bench only. 929ba0d places a single error at every data
 each word, way and bank in dirty lines in the ecc_errors run, and raises that run's watchdog to
 170,000 cycles. 9b561c1 checks the replacement way after a fill write with no hit in between, in
 the sets 17k of both banks, in the miss_backpressure run. 83de4b4 moves the single-error sweep
-ahead of the saturation phase (see What was seen).
+ahead of the saturation phase (section What was seen).
 
 Synthesis gives 39,671 cells with the 14 macros and 604,843 um² of standard cells, against 38,810
 and 591,697 um² for int5_final. The 861 cells (2.2%) include 84 more flops, which is every new
@@ -161,12 +162,12 @@ ALN flags (ns)                          -0.631 to -0.035    not listed      1.33
 The head of rtl6_final's report::
 
     margin 1.500 ns: 790 endpoints in 104 cones; worst slack -0.275 ns, TNS -0.3 ns
-       worst  count  depth deepest  buf  inv  endpoint                         start point
-      -0.275      2     22      22    7    2  u_arbiter.taken_before_load0     u_lookup1.read_store
-      -0.017     95     21      21    7    3  ld0_rsp_data                     u_lookup1.copy_enabled
-       0.079      1     21      21    7    2  u_lookup0.read_store             u_lookup1.read_store
-       0.088      1     21      21    7    2  u_lookup1.read_store             u_lookup1.read_store
-       0.149     95     21      21    7    3  ld1_rsp_data                     u_lookup1.copy_enabled
+       worst  count  depth deepest  buf  inv  endpoint                                     start point
+      -0.275      2     22      22    7    2  u_arbiter.taken_before_load0                 u_lookup1.read_store
+      -0.017     95     21      21    7    3  ld0_rsp_data                                 u_lookup1.copy_enabled
+       0.079      1     21      21    7    2  u_lookup0.read_store                         u_lookup1.read_store
+       0.088      1     21      21    7    2  u_lookup1.read_store                         u_lookup1.read_store
+       0.149     95     21      21    7    3  ld1_rsp_data                                 u_lookup1.copy_enabled
 
 The new eviction event flops read 0.867 and 0.942 ns from ``evict_ready``. ``st_ready`` (0.273 ns)
 and ``mbist_rdata`` (0.330 ns) read worse than on int5_final (0.554 and 0.716 ns), although the
@@ -220,12 +221,12 @@ What was left
   22 cells. Some points of the path, read in the same way as those of int5_final above (arrival in
   ns, position in um)::
 
-      u_lookup1.read_store$_DFF_PN0_/Q      sg13g2_sdfrbpq_1   0.502   1070.8    901.2
-      _31864_/A                             sg13g2_inv_1       1.362    899.3   1423.0
-      _31955_/Y                             sg13g2_o21ai_1     3.386    772.7   1401.2
-      channel_exit_0A36120/X                sg13g2_buf_4       4.279    925.0   1141.6
-      _31956_/A                             sg13g2_inv_1       4.674   1039.9    897.8
-      _32872_/Y                             sg13g2_nor2_1      6.795   1070.7    901.2
+      u_lookup1.read_store$_DFF_PN0_/Q                             sg13g2_sdfrbpq_1         0.502   1070.8    901.2
+      _31864_/A                                                    sg13g2_inv_1             1.362    899.3   1423.0
+      _31955_/Y                                                    sg13g2_o21ai_1           3.386    772.7   1401.2
+      channel_exit_0A36120/X                                       sg13g2_buf_4             4.279    925.0   1141.6
+      _31956_/A                                                    sg13g2_inv_1             4.674   1039.9    897.8
+      _32872_/Y                                                    sg13g2_nor2_1            6.795   1070.7    901.2
 
   The cure in the RTL would work out the store queue's request for both values of the grant, as E
   does for ``evict_ready``. That needs its own plan and review, and was not started.
