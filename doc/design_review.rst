@@ -1038,8 +1038,9 @@ Each working of cases that showed a fault is a row below.
        counters' add.
      - medium
      - Counts registered again, with the store's and the eviction's late events added last
-       (56fa5bb). The sixth change adds the eviction's events after the registers, and the counters
-       take that sum as their last select, so it is not in series with the add (D22).
+       (56fa5bb). The sixth change adds the eviction's events after the registers, and that sum only
+       picks among sums that each counter forms from its count alone, ahead of the clear, so it is
+       not in series with the add (D22).
      - ecc_errors bench run; cone audit
    * - R5
      - A fill read granted in its first READ cycle carries a way register not yet loaded with the
