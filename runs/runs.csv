@@ -164,3 +164,4 @@ eco_trial_sizing_old_routes_20,500360b*,"trial: sizing first and the buffer move
 eco_old_routes,fb90318,"ECO round from the flow (make eco, then final) on the base of eco_repair_hold_firm_tree: saved guides, clock nets held, new buffers on old wires within 20 um; flow extraction; 855 cells added, 601 resized, 0.71% moved (largest 136.8 um); 361 pins over 0.6 ns at slow; route step 154 min at 4 threads, clean; 0 antenna nets; equivalence not run (older RTL)",-1.689,-61.048,0.020,,0,
 rtl6_first,46e2d62,"synthesis and global placement with the cone audit: sixth RTL change (changes A to H, parity count in its former form) on its own global placement, 2 threads: 974 endpoints in 135 cones under 1.5 ns, worst -0.151 ns; synthesized 39,598 cells",-0.151,,,,,
 rtl6_final,4a4f46b,"synthesis and global placement with the cone audit: sixth RTL change as frozen, on its own global placement, 2 threads: 790 endpoints in 104 cones under 1.5 ns, worst -0.275 ns, TNS -0.3 ns; synthesized 39,671 cells, 604,843 um2 of standard cells",-0.275,-0.3,,,,
+rtl6_tree,83de4b4,"tree stage on rtl6_final's placement, then the route stage's global part (4 threads, estimate; repair opened at -0.194 ns over 9 endpoints; 0 pins over 0.9 ns and 57 over 0.6 ns); detour check FAIL on 5 nets (168 over 3 times, 90.5 mm beyond half-perimeter, 32.6 mm of it in bank 0's channels), stage stopped",0.056,0.000,0.028,,,1950964

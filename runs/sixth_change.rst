@@ -249,9 +249,50 @@ What was seen
   differs from that on the new RTL. The sweep was moved ahead of the saturation phase (83de4b4), which
   keeps the case out of the run but does not mend the check.
 
+Tree and global route of rtl6_final
+-----------------------------------
+
+Run ``rtl6_tree`` took the placed stages of rtl6_final (83de4b4, whose RTL is that of 4a4f46b)
+through ``make cts`` and then ``flow/route.tcl`` with the flow of main, at 4 threads. The tree
+stage's first repair opens with fewer and smaller misses than on int5_final::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.194 |      -11.6 |       -0.4 |      9 | u_arbiter.taken_before_load0\[1\]$_DFF_PN1_/D
+
+against ``-0.295 ... 76 | ld0_rsp_data\[29\]`` on int5_final. The worst is the store grant's round
+trip that the record above leaves open. The route stage then stopped at its detour check::
+
+    route_detours: FAIL 5 nets route over 5.0 times their half-perimeter and longer than 1500.0 um (net33902, net34232, channel_exit_0T_net36091, net38344, net34958)
+
+========================================  ==================  ==================
+figure                                    int5_final          rtl6_tree
+========================================  ==================  ==================
+tree repair opens at (ns, endpoints)      -0.295 (76)         -0.194 (9)
+tree stage slow WNS / TNS (ns)            +0.050 / 0          +0.056 / 0
+tree stage fast hold (ns)                 0.025               0.028
+pins over 0.9 / 0.6 ns at the tree        0 / 30              0 / 57
+nets over 3 times their half-perimeter    97                  168
+wire beyond their half-perimeters         21.0 mm             90.5 mm
+of which driven in bank 0's channels      11.0 mm             32.6 mm
+first-pass overflow, all regions          3,849               5,403
+first-pass overflow, bank 0 macro rows    1,140               1,992
+first-pass overflow, bank 0 spine edge    1,043               1,855
+detour check                              passed              FAIL (5 nets)
+========================================  ==================  ==================
+
+The detoured nets run from bank 0's capture flops in channels A and B (``u_bank0.way_data``,
+``u_bank0.entry``) to logic that the placer put in bank 0's channel T, across the macro rows,
+where no north-south track is free. Two examples, traced through their buffers on the tree's
+database: ``net33902`` carries ``u_bank0.way_data[82]`` from (349, 461) to a ``sg13g2_nand2_1`` at
+(655, 745), half-perimeter 644 um and 3,463 um routed, and ``net34232`` carries
+``u_bank0.entry[13]`` from (470, 816) to six loads from channel T to the south band. Which RTL
+function those channel T cells belong to was not traced, since the netlist is written without
+names for them. The new logic of the sixth change (the per-way decoders and the victim's select)
+is the first suspect, but a placement of the same RTL without them was not made, so the share of
+placement noise is unknown.
+
 Not done
 --------
 
-* No placement stage, tree, route, extraction or sign-off ran on the new RTL. Every slack above is
-  the audit's, with ideal clocks on the placement estimate.
+* Past the tree and the route stage's global part, nothing ran on the new RTL: no detailed route,
+  extraction or sign-off. The audit's slacks are with ideal clocks on the placement estimate.
 * Each RTL was placed once, and given the noise above, the figures near zero are single samples.
