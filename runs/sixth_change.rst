@@ -233,7 +233,7 @@ What was left
 * The cones of design review R22 (``lfb_line``, the entry gate enable, the load port paths and
   ``ld1_rsp_status``) were not changed.
 * The list is not empty, so by the rule of the specification's section Margin before routing no
-  route was started.
+  detailed route was started on this RTL.
 
 What was seen
 -------------
