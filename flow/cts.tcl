@@ -92,14 +92,17 @@ for {set i 1} {$i < [llength $edges]} {incr i} {
 dict set regions south [expr {([lindex $edges end 0] + [$core yMin]) / 2}]
 
 # SPINE
-# The spine runs between the even bank's east edge and the odd bank's west edge.
+# The spine runs between the even bank's east edge and the odd bank's west edge, and the west
+# column between the core's edge and the even bank.
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_edge [$core xMin]
 set east_edge [$core xMax]
+set column_edge $middle
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMax] <= $middle} {
         set west_edge [expr {max($west_edge, [$box xMax])}]
+        set column_edge [expr {min($column_edge, [$box xMin])}]
     } else {
         set east_edge [expr {min($east_edge, [$box xMin])}]
     }
@@ -384,22 +387,77 @@ foreach inst [concat $root $register_trunks $macro_trunk $branch_buffers $fixed_
 # buf_16, and so is a gate driver whose top net does. The store pipe's gated registers cover
 # most of the core, and in run route_sized the buf_8 above them gave 1.351 ns edges at the slow
 # corner. A level more for those trees, tried first, read worse and padded every other tree.
+# A tree that needs a third level is grouped by region from the leaf groups up, since a net
+# above them that crosses a macro row outside the spine or the west column is routed round it.
+# Leaf groups keep to one region, and those in the west column to the column and the nearer
+# band. Their buffers are grouped by region on the spine at the region's tap, except those of
+# the driver's own region when the driver lies outside the spine, which sit at their loads'
+# centre. Grouped by location, the store pipe's stage 3 tree put a buf_16 in channel T over the
+# even bank for loads from the south band to the north band by the spine. On the global routes
+# of run int5_final its net ran up the west column and back east, 0.43 ns at the slow corner
+# against 0.21 ns estimated, and the stage 3 registers by the spine were clocked 0.6 ns after
+# the store pipe registers that feed them. A group in the west column fed through channel T's
+# mouth beside the spine was routed round the north band (0.60 ns against 0.15 ns estimated).
 set wide_leaf_span 300.0
 set wide_tree_span 600.0
 set wide_buffer sg13g2_buf_16
-proc build_tree {sinks name} {
+proc region_of {x y} {
+    if {$x < [um $::column_edge]} {
+        set north [um [dict get $::regions north]]
+        set south [um [dict get $::regions south]]
+        return [expr {abs($y - $north) < abs($y - $south) ? "north" : "south"}]
+    }
+    return [nearest_region $y]
+}
+
+# Groups {iterm x y} items by region, and by the west column too at the leaf groups' level.
+proc region_groups {items level max_span} {
+    set by_key {}
+    foreach item $items {
+        lassign $item iterm x y
+        set key [list [region_of $x $y] [expr {$level == 1 && $x < [um $::column_edge]}]]
+        dict lappend by_key $key $item
+    }
+    set groups {}
+    dict for {key members} $by_key {
+        foreach group [partition $members $max_span] {
+            lappend groups [list [lindex $key 0] $group]
+        }
+    }
+    return $groups
+}
+
+proc build_tree {sinks name driver_location} {
+    lassign $driver_location driver_x driver_y
+    set own_region ""
+    if {$driver_x < [um $::west_edge] || $driver_x > [um $::east_edge]} {
+        set own_region [region_of $driver_x $driver_y]
+    }
+    set by_region 0
     set level 0
     set buffers 0
     while {1} {
         set items [lmap iterm $sinks {concat [list $iterm] [pin_location $iterm]}]
-        set groups [partition $items [expr {$level == 0 ? 300.0 : ($level == 1 ? 400.0 : 1e9)}]]
+        set max_span [expr {$level == 0 ? 300.0 : ($level == 1 ? 400.0 : 1e9)}]
+        set groups [lmap group [partition $items $max_span] {list "" $group}]
+        if {$level == 1 && [llength $groups] > 8} {
+            set by_region 1
+        }
+        if {$by_region && $level <= 2} {
+            set groups [region_groups $items $level $max_span]
+        }
         if {[llength $groups] == 1} break
         set sinks {}
         set index 0
-        foreach group $groups {
+        foreach region_group $groups {
+            lassign $region_group region group
             set pins [lmap item $group {lindex $item 0}]
+            set location [centre $pins]
+            if {$by_region && $level == 2 && $region ne $own_region} {
+                set location [list $::spine_x [um [dict get $::regions $region]]]
+            }
             set cell [expr {$level == 0 ? $::tree_leaf_buffer : $::trunk_buffer}]
-            lassign [span $group] width height
+            lassign [span [concat $group [list [concat [list ""] $location]]]] width height
             if {$level == 0 && $width + $height > $::wide_leaf_span} {
                 set cell $::trunk_buffer
             }
@@ -407,14 +465,14 @@ proc build_tree {sinks name} {
                 set cell $::wide_buffer
             }
             set net [[[lindex $pins 0] getNet] getName]
-            set buffer [add_buffer $cell $net $pins [centre $pins] ${name}_l${level}_$index]
+            set buffer [add_buffer $cell $net $pins $location ${name}_l${level}_$index]
             lappend sinks [$buffer findITerm A]
             incr index
             incr buffers
         }
         incr level
     }
-    return [list $level $buffers $sinks]
+    return [list $level $buffers $sinks $by_region]
 }
 
 # ring_clk gets a root buffer inside the west edge at its pin.
@@ -448,14 +506,15 @@ foreach net $tree_roots {
         }
     }
     set sinks [loads $net]
-    lassign [build_tree $sinks clk_tree_[$driver getName]] levels count top
+    lassign [build_tree $sinks clk_tree_[$driver getName] [pin_location [$driver findITerm X]]] levels count top by_region
     if {$levels > 0} {
         lassign [span [lmap iterm $top {concat [list $iterm] [pin_location $iterm]}]] width height
         if {$width + $height > $wide_tree_span && [$driver getPlacementStatus] ne "FIRM"} {
             $driver swapMaster [[ord::get_db] findMaster $wide_buffer]
         }
     }
-    puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers" [$driver getName] [llength $sinks] $levels $count]
+    puts [format "cts: tree below %-28s %4d sinks, %d levels, %d buffers%s" [$driver getName] [llength $sinks] $levels $count \
+        [expr {$by_region ? ", grouped by region" : ""}]]
     if {$net in $unbalanced_roots} continue
     if {$driver in $fixed_buffers} {
         set tap_levels [expr {max($tap_levels, $levels)}]
