@@ -11,7 +11,7 @@ read_constraints
 source flow/route_common.tcl
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+global_route_clocks_first $build/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -37,7 +37,7 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10
 detailed_placement
 check_placement
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion_repaired.rpt -verbose
+global_route_clocks_first $build/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_corners "repaired on global routes"
 

@@ -24,3 +24,97 @@ set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.1
+
+# CLOCK NETS FIRST
+# The router gives clock nets no precedence. Channel T's branch crossed bank 0's mouth, where
+# Metal5, its only east-west layer, was full, so a rip-up moved it round the tag row instead
+# (2,189 um for 1,393 um of half-perimeter, 0.33 ns against 0.09 ns estimated). So the clock
+# nets above the leaves are routed first on a grid that holds only them, by incremental passes
+# in which each signal net is cut down to one pin, and the signal nets and leaf nets are then
+# routed round them. With the leaf nets held too, the signal nets through channel T detoured by
+# up to 1.7 mm and slow setup read -0.751 ns against -0.021 ns on the tree of a4e0cb1.
+# An incremental pass keeps the route of a net whose pins did not move, so each clock net gives
+# up one load for a pass and takes it back in the next.
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port {clk ring_clk} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    set nets {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $nets} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+            if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc global_route_clocks_first {report} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    foreach net [clock_tree_nets] {
+        set upper 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                set upper 0
+            }
+        }
+        if {$upper} {
+            lappend clock_nets $net
+        }
+    }
+    set is_clock [dict create]
+    foreach net $clock_nets {
+        dict set is_clock $net 1
+    }
+    global_route -congestion_iterations 30 -allow_congestion
+
+    # Clock nets alone
+    global_route -start_incremental
+    set held {}
+    foreach net [$block getNets] {
+        if {[dict exists $is_clock $net] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
+        foreach iterm [lrange $iterms [expr {[llength [$net getBTerms]] ? 0 : 1}] end] {
+            $iterm disconnect
+            lappend held $iterm $net
+        }
+    }
+    set loads {}
+    foreach net $clock_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set load $iterm
+            }
+        }
+        $load disconnect
+        lappend loads $load $net
+    }
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion
+    global_route -start_incremental
+    foreach {iterm net} $loads {
+        $iterm connect $net
+    }
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion
+    puts "route: [llength $clock_nets] clock nets routed on their own, [expr {[llength $held] / 2}] signal pins held off"
+
+    # Signal nets round them
+    global_route -start_incremental
+    foreach {iterm net} $held {
+        $iterm connect $net
+    }
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $report -verbose
+}

@@ -7,7 +7,7 @@ source flow/route_common.tcl
 # The sized placement is routed globally again in a session of its own. Buffering on the global
 # routes in the session that had repaired on the placement estimates stopped with EST-0104
 # (inconsistent parasitics state).
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion_sized.rpt -verbose
+global_route_clocks_first $build/route_congestion_sized.rpt
 estimate_parasitics -global_routing
 report_corners "sized on global routes"
 
@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion_buffered.rpt -verbose
+global_route_clocks_first $build/route_congestion_buffered.rpt
 estimate_parasitics -global_routing
 report_corners "buffered on global routes"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_drv.rpt

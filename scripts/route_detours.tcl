@@ -121,8 +121,8 @@ set region_names {"north band" "south band" "west column" "east column" "spine b
     "bank 1 channels" "bank 1 macro rows"}
 
 # STAGE ROUTE
-# The same call as the route stage's, timed as the stage does.
-global_route -congestion_iterations 30 -allow_congestion -verbose
+# The same route as the route stage's, clock nets first, timed as the stage does.
+global_route_clocks_first $build/route_detours_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "global route"
 
