@@ -31,7 +31,7 @@ views: $(VIEWS)/done
 # INPUT DIGESTS
 # A stage reruns when the content of its scripts or input database changes, not its date.
 $(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
-$(BUILD)/route.digest: flow/route.tcl flow/route_detail.tcl flow/route_common.tcl $(SETTINGS) $(BUILD)/cts.odb
+$(BUILD)/route.digest: flow/route.tcl flow/route_detail.tcl flow/route_common.tcl scripts/route_detours.tcl $(SETTINGS) $(BUILD)/cts.odb
 $(BUILD)/repair.digest: flow/repair.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/route.odb
 $(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/repair.odb
 $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/final.odb

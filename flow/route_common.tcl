@@ -79,6 +79,9 @@ proc global_route_clocks_first {report} {
     foreach net $clock_nets {
         dict set is_clock $net 1
     }
+    # A plain route first gives the router every net. An incremental pass cannot add a net that
+    # the router has not seen: after set_nets_to_route with the clock nets alone, the first signal
+    # net marked for routing crashed openroad in GlobalRouter::addDirtyNet.
     global_route -congestion_iterations 30 -allow_congestion
 
     # Clock nets alone
