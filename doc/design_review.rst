@@ -993,6 +993,30 @@ clocks. The margin is derived in the specification, section Timing budgets.
        ``fill_set_decoded``; the ecc_errors sweep of single errors and the miss_backpressure fill
        replacements; port outputs of all twelve bench runs unchanged under the old RTL's recorded
        inputs; audits of rtl6_first and rtl6_final (runs record *The sixth RTL change*)
+   * - D23
+     - On the global routes of int5_final, fast hold read -0.674 ns before the route stage's
+       repair against +0.025 ns at the tree, on 137 ``store_miss_data`` flops. The store pipe's
+       stage 3 gate tree, grouped by location, put a buf_16 in channel T over the even bank, whose
+       net the router took up the west column (3,118 um for 2,115 um of half-perimeter, 0.431 ns
+       against 0.208 ns).
+     - serious
+     - A gate tree that needs a third level keeps each group above the leaves in one region, with
+       the region buffers on the spine (a4e0cb1). The store pipe trees read within 0.05 ns of their
+       global routes, and fast hold after the stage's repair is +0.017 ns.
+     - fixed at global route
+     - cts18_tree, cts18_route_plain (``runs/clock_routes.rst``)
+   * - D24
+     - The global router gives clock nets no precedence. On the tree of a4e0cb1 its first pass
+       overflows all 15 gcell rows of bank 0's channel T mouth (capacity 27, usage 28 to 32), and
+       rip-up moves the channel T clock branch, whose only east-west layer is Metal5, round the tag
+       row (2,189 to 3,305 um for 1,393 um of half-perimeter, up to 0.895 ns against 0.090 ns). The
+       unrepaired routes read -0.498 ns and fast hold -0.203 ns, and the detour check failed.
+     - serious
+     - The route stage routes the clock nets above the leaves first, on a grid that holds only
+       them, and the other nets round them (8606a97). Every clock net reads within 0.05 ns of its
+       estimate, the check passes, and the unrepaired routes read -0.021 ns and -0.036 ns.
+     - fixed at global route
+     - cts18_route_clocks_first, cts18_detail_global_clocks_first (``runs/clock_routes.rst``)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline

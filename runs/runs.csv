@@ -165,3 +165,9 @@ eco_old_routes,fb90318,"ECO round from the flow (make eco, then final) on the ba
 rtl6_first,46e2d62,"synthesis and global placement with the cone audit: sixth RTL change (changes A to H, parity count in its former form) on its own global placement, 2 threads: 974 endpoints in 135 cones under 1.5 ns, worst -0.151 ns; synthesized 39,598 cells",-0.151,,,,,
 rtl6_final,4a4f46b,"synthesis and global placement with the cone audit: sixth RTL change as frozen, on its own global placement, 2 threads: 790 endpoints in 104 cones under 1.5 ns, worst -0.275 ns, TNS -0.3 ns; synthesized 39,671 cells, 604,843 um2 of standard cells",-0.275,-0.3,,,,
 rtl6_tree,83de4b4,"tree stage on rtl6_final's placement, then the route stage's global part (4 threads, estimate; repair opened at -0.194 ns over 9 endpoints; 0 pins over 0.9 ns and 57 over 0.6 ns); detour check FAIL on 5 nets (168 over 3 times, 90.5 mm beyond half-perimeter, 32.6 mm of it in bank 0's channels), stage stopped",0.056,0.000,0.028,,,1950964
+cts18_tree,a4e0cb1,"tree stage of int5_final's placement with the wide gate trees grouped by region (3 threads, estimate; repair opened at -0.306 ns over 57 endpoints; registers' mean 2.396 ns, 1,562 leaf pads)",0.054,0.000,0.023,,,1956603
+cts18_route_plain,a4e0cb1,"global part of the route stage on cts18_tree with the plain global route (3 threads): detour check FAIL, 1 net over five times and 1.5 mm (_18978_, 1,512 um for 257 um); unrepaired slow setup -0.498 ns (44 endpoints) and fast hold -0.203 ns (146), 4 clock nets over their estimate by more than 0.1 ns (channel T branch 2,189 um, 0.329 ns against 0.090 ns); -0.153 ns (TNS -0.178 ns) and +0.017 ns after the stage's repair",-0.153,-0.178,0.017,0,,
+cts18_route_clocks_all,8606a97*,"trial: all 2,758 clock nets routed globally before the signal nets on cts18_tree, unrepaired: clock nets within 0.04 ns of their estimate, signal nets through channel T detoured by up to 1.7 mm; not kept",-0.751,-8.380,-0.036,0,,
+cts18_route_clocks_first,8606a97,"global part of the route stage on cts18_tree with the 1,934 clock nets above the leaves routed first (4 threads): detour check passed (91 nets over three times, none over five times and 1.5 mm); unrepaired slow setup -0.021 ns (1 endpoint) and fast hold -0.036 ns (5), no clock net over its estimate by 0.1 ns; +0.001 ns and +0.010 ns after the stage's repair; 48 pins over a limit after sizing against 36",0.001,0.000,0.010,0,,
+cts18_detail_global_plain,a4e0cb1,"global part of route_detail.tcl (scratch copy, no detailed route) on cts18_route_plain: sized -0.437 ns and fast hold -0.308 ns (87 endpoints); buffered +0.006 ns and -0.085 ns (TNS -1.431 ns); 5 clock nets over their estimate (branch 2,822 um, 0.593 ns, once sized); 23 pins over a limit",0.006,0.000,-0.085,0,,
+cts18_detail_global_clocks_first,7c2b2bb,"global part of route_detail.tcl (scratch copy, no detailed route) on cts18_route_clocks_first: sized -0.018 ns and +0.008 ns; buffered +0.075 ns and +0.058 ns; no clock net over its estimate; channel T branch on one Metal5 row through the mouth in the last guides; 41 pins over a limit (worst 1.53 ns)",0.075,0.000,0.058,0,,
