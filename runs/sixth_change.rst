@@ -293,7 +293,7 @@ placement noise is unknown.
 The same placement went through the tree and the route stage's global part once more with the
 flow of ``runs/clock_routes.rst`` (the wide gate trees grouped by region and the clock nets above
 the leaves routed first, run ``rtl6_clock_routes`` at e31d9a6). The tree opened at -0.194 ns over 4
-endpoints and ended at +0.079 ns, fast hold 0.125 ns at slow and 57 pins over 0.6 ns, and the detour
+endpoints and ended at +0.079 ns with fast hold at 0.030 ns and 57 pins over 0.6 ns, and the detour
 check failed again on five nets from the same capture flops (``net33902``,
 ``u_lookup0.way_check[4]``, ``u_lookup0.entry[34]``, ``u_lookup0.way_check[16]``, ``net38344``),
 with 158 nets over three times their half-perimeter, 79.6 mm beyond them and 35.1 mm of that in bank
