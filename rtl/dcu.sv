@@ -140,8 +140,8 @@ module dcu #(
     logic [27:0]               head_line;
     logic [15:0]               head_be;
     logic [127:0]              head_data;
-    logic                      store_request_next;
-    logic                      store_bank_next;
+    logic                      store_request_held;
+    logic                      store_bank_held;
     logic                      store_grant;
     logic [1:0]                queue_older_valid;
     logic [1:0][27:0]          queue_older_line;
@@ -252,7 +252,7 @@ module dcu #(
     logic [LFB_COUNT-1:0][1:0] lfb_beat_half;
     logic [LFB_COUNT-1:0][1:0] lfb_poison;
     logic                      lfb_busy;
-    logic                      reserve_valid_next;
+    logic                      reserve_valid_held;
     logic [LFB_COUNT-1:0]      reserve_onehot;
     logic [LFB_COUNT-1:0]      lfb_fill_ready;
     logic [LFB_COUNT-1:0]      lfb_no_alloc;
@@ -495,11 +495,10 @@ module dcu #(
         .head_be            (head_be),
         .head_data          (head_data),
         .head_grant         (store_grant),
-        .head_request_next  (store_request_next),
-        .head_bank_next     (store_bank_next),
-        .reserve_valid_next (reserve_valid_next),
-        .stage_next_valid   (store_next_valid[3:0]),
-        .stage_next_index   (store_next_index[3:0]),
+        .head_request_held  (store_request_held),
+        .head_bank_held     (store_bank_held),
+        .stage_next_valid   (store_next_valid[3:1]),
+        .stage_next_index   (store_next_index[3:1]),
         .lock_valid_next    (lock_valid_next),
         .lock_next_index    (lock_next_index),
         .older_valid        (queue_older_valid),
@@ -572,8 +571,9 @@ module dcu #(
         .engine_valid_next    (engine_request_next),
         .eviction_ready       (evict_ready),
         .engine_bank_next     (lock_next_index[0]),
-        .store_valid_next     (store_request_next),
-        .store_bank_next      (store_bank_next),
+        .store_request_held   (store_request_held),
+        .store_reserve_held   (reserve_valid_held),
+        .store_bank_held      (store_bank_held),
         .init_active          (init_active),
         .init_set             (init_set),
         .psw_set              (psw_line[8:1]),
@@ -900,7 +900,7 @@ module dcu #(
         .lfb_referenced        (lookup_lfb_referenced[0] | lookup_lfb_referenced[1]),
         .lfb_busy              (lfb_busy),
         .reserve_request       (head_valid),
-        .reserve_valid_next    (reserve_valid_next),
+        .reserve_valid_held    (reserve_valid_held),
         .reserve_onehot        (reserve_onehot),
         .store_grant           (store_grant),
         .store_miss            (store_miss),

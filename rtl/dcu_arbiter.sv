@@ -10,8 +10,9 @@ module dcu_arbiter (
     input  logic [1:0]        engine_valid_next,    // [eviction port ready]
     input  logic              eviction_ready,
     input  logic              engine_bank_next,
-    input  logic              store_valid_next,
-    input  logic              store_bank_next,
+    input  logic              store_request_held,   // as without a grant in this cycle
+    input  logic              store_reserve_held,
+    input  logic              store_bank_held,
 
     // TAG INITIALIZER
     input  logic              init_active,
@@ -83,10 +84,13 @@ module dcu_arbiter (
     // settles the loads. A losing crossing load still holds its other bank against load 1.
     // The fill path's request waits for the eviction port's ready, which comes from the south
     // edge, so the outcome is worked out for both values and the ready picks at the register.
+    // The store lookup's request and reservation come as they stand without a grant in this
+    // cycle, because a granted lookup has spent its reservation and cannot ask again at once.
+    // The grant flops here drop it, so the grant does not go to the store queue and back.
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             psw_next[bank] = psw_valid_next & (psw_bank_next == bank[0]);
-            store_next[bank] = store_valid_next & (store_bank_next == bank[0]);
+            store_next[bank] = store_request_held & store_reserve_held & (store_bank_held == bank[0]) & ~|store_takes;
         end
         for (int ready = 0; ready < 2; ready++) begin
             for (int bank = 0; bank < 2; bank++) begin

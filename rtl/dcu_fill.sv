@@ -35,7 +35,7 @@ module dcu_fill #(
 
     // STORE RESERVATION AND MERGE
     input  logic                          reserve_request,
-    output logic                          reserve_valid_next,
+    output logic                          reserve_valid_held,   // for the next cycle, if no lookup is granted now
     output logic [LFB_COUNT-1:0]          reserve_onehot,
     input  logic                          store_grant,
     input  logic                          store_miss,
@@ -216,7 +216,10 @@ module dcu_fill #(
 
     assign reserve_pick = (reserve_request & ~reserve_valid) ? reserve_lowest : '0;
 
-    assign reserve_valid_next = (|reserve_pick) | (reserve_valid & ~store_grant & reserve_request);
+    assign reserve_valid_held = (|reserve_pick) | (reserve_valid & reserve_request);
+
+    // A lookup is granted only on a reservation, so a grant ends it and no new one is picked
+    granted_reserved: assert property (@(posedge clk) !rst_n | ~store_grant | reserve_valid);
 
     // STORE MERGE AND ALLOCATION
     always_comb begin

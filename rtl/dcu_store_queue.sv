@@ -18,13 +18,12 @@ module dcu_store_queue (
     output logic [15:0]     head_be,
     output logic [127:0]    head_data,
     input  logic            head_grant,
-    output logic            head_request_next,
-    output logic            head_bank_next,
+    output logic            head_request_held,  // for the next cycle, if the head is not granted now
+    output logic            head_bank_held,
 
-    // NEXT CYCLE'S RESERVATION AND SET HAZARDS
-    input  logic            reserve_valid_next,
-    input  logic [3:0]      stage_next_valid,  // RAM, SEL, ALN, MRG
-    input  logic [3:0][8:0] stage_next_index,
+    // NEXT CYCLE'S SET HAZARDS
+    input  logic [2:0]      stage_next_valid,  // SEL, ALN, MRG
+    input  logic [2:0][8:0] stage_next_index,
     input  logic            lock_valid_next,
     input  logic [8:0]      lock_next_index,
 
@@ -71,8 +70,7 @@ module dcu_store_queue (
     logic               head_stored_held;
     logic [1:0]         open_without_store;
     logic [1:0]         open_with_store;
-    logic               head_kept;
-    logic [8:0]         head_next_index;
+    logic [8:0]         head_index;
     logic               head_blocked_next;
 
     // QUEUE STATE
@@ -253,21 +251,22 @@ module dcu_store_queue (
     // LOOKUP REQUEST
     // The head asks for a lookup when it holds a reserved buffer and no store of its set is
     // between RAM and MRG, nor the fill path on that set. The request is given for the next
-    // cycle, from the next head, stages and lock, so that arbitration can register its
-    // outcome. A store that enters an empty queue gets its reservation a cycle later at the
-    // earliest, so only an entry that stays can ask, and the store port is kept off this path.
-    assign head_kept = entry_valid[head_after_grant];
-    assign head_next_index = compare_line[head_after_grant][8:0];
+    // cycle, from the stages and lock of the next cycle, so that arbitration can register its
+    // outcome. It is formed as if the head were not granted now, since a granted head has spent
+    // its reservation, and the arbiter drops it after a grant and adds the reservation. A store
+    // that enters an empty queue gets its reservation a cycle later at the earliest, so only an
+    // entry that stays can ask, and the store port is kept off this path.
+    assign head_index = compare_line[head][8:0];
 
     always_comb begin
-        head_blocked_next = lock_valid_next & (lock_next_index == head_next_index);
-        for (int stage = 0; stage < 4; stage++) begin
-            head_blocked_next |= stage_next_valid[stage] & (stage_next_index[stage] == head_next_index);
+        head_blocked_next = lock_valid_next & (lock_next_index == head_index);
+        for (int stage = 0; stage < 3; stage++) begin
+            head_blocked_next |= stage_next_valid[stage] & (stage_next_index[stage] == head_index);
         end
     end
 
-    assign head_request_next = head_kept & reserve_valid_next & ~head_blocked_next;
-    assign head_bank_next = head_next_index[0];
+    assign head_request_held = entry_valid[head] & ~head_blocked_next;
+    assign head_bank_held = head_index[0];
 
     // OUTPUTS
     assign head_line = entry_line[head_select];
