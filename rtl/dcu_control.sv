@@ -95,16 +95,27 @@ module dcu_control (
             end else if (drain_count != DRAIN_CYCLES) begin
                 drain_count <= drain_count + 4'h1;
             end
-            load_ready <= (state_next == STATE_RUN) & ~test_request;
+            load_ready <= accept_enable;
         end
     end
 
+    // NEXT-STATE DECODES
+    // These equal state_next for the run and init codes, written out without the drain arms.
+    // Those wait for every unit's idle flag, and accept_enable reaches the store queue's ready
+    // and gate enables late in the cycle.
+    assign accept_enable = ~test_request & (((state == STATE_INIT) & (init_set == 8'hff)) |
+                                            (state == STATE_RUN) | ((state == STATE_GRANTED) & retain));
+    assign init_active_next = ((state == STATE_INIT) & (init_set != 8'hff)) |
+                              ((state == STATE_GRANTED) & ~test_request & ~retain) | (state > STATE_GRANTED);
+
     assign init_active = (state == STATE_INIT);
-    assign init_active_next = (state_next == STATE_INIT);
-    assign accept_enable = (state_next == STATE_RUN) & ~test_request;
     assign engine_enable = (state == STATE_RUN) | (state == STATE_DRAIN) | (state == STATE_WALK);
     assign drain = (state == STATE_DRAIN);
     assign drain_walk_request = (state == STATE_WALK);
     assign test_granted = (state == STATE_GRANTED);
+
+    next_decode: assert property (@(posedge clk) !rst_n |
+                                  ((accept_enable == ((state_next == STATE_RUN) & ~test_request)) &
+                                   (init_active_next == (state_next == STATE_INIT))));
 
 endmodule
