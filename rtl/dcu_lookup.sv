@@ -122,6 +122,7 @@ module dcu_lookup #(
     logic                 check_way0;          // and that way is way 0
     logic                 victim_way;
     logic [6:0]           capture_select;
+    logic [3:0]           capture_select_high;  // copy for bits 63:32 of the data words
     logic [1:0][1:0]      way_correctable;     // [way][word]
     logic [1:0][1:0]      way_uncorrectable;
     logic                 checked;
@@ -381,10 +382,23 @@ module dcu_lookup #(
         capture_select <= capture_select_next;
     end
 
-    assign bist_read_data = ({64{capture_select[0]}} & way_data[0][63:0])
-                          | ({64{capture_select[1]}} & way_data[0][127:64])
-                          | ({64{capture_select[2]}} & way_data[1][63:0])
-                          | ({64{capture_select[3]}} & way_data[1][127:64])
+    // The data words' captures run the length of their channel, so their upper halves take
+    // the selects from a copy. The copy's reset is what keeps synthesis from merging it with
+    // the original, and it reads 0 out of reset as the original does from its first edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_select_high <= 4'h0;
+        end else begin
+            capture_select_high <= capture_select_next[3:0];
+        end
+    end
+
+    capture_copy: assert property (@(posedge clk) !rst_n | (capture_select_high == capture_select[3:0]));
+
+    assign bist_read_data = {({32{capture_select_high[0]}} & way_data[0][63:32]), ({32{capture_select[0]}} & way_data[0][31:0])}
+                          | {({32{capture_select_high[1]}} & way_data[0][127:96]), ({32{capture_select[1]}} & way_data[0][95:64])}
+                          | {({32{capture_select_high[2]}} & way_data[1][63:32]), ({32{capture_select[2]}} & way_data[1][31:0])}
+                          | {({32{capture_select_high[3]}} & way_data[1][127:96]), ({32{capture_select[3]}} & way_data[1][95:64])}
                           | ({64{capture_select[4]}} & {16'h0000, entry[1], entry[0]})
                           | ({64{capture_select[5]}} & {48'h0, way_check[0]})
                           | ({64{capture_select[6]}} & {48'h0, way_check[1]});
