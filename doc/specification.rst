@@ -210,6 +210,17 @@ needs the victim line, and that ready comes from the south edge late in the cycl
 therefore works out the registered grants of the fill path and the store lookup, and whether each
 bank is taken ahead of load 0, for both values of the ready, and the ready picks at the registers.
 
+The store lookup's request for the next cycle is formed by the store queue and the line-fill buffers
+as it stands when no store lookup is granted in the current cycle. The queue gives its head's valid bit
+and set hazards, and the buffers give the reservation. A granted lookup has always spent its
+reservation, so no request can follow it in the next cycle, and the arbiter drops the request while
+one of its own store grant flops is set. The request therefore does not wait for the grant to reach
+the store queue in the north band. The grant still goes to the queue's registers and to the fill
+path's set hazard of the next cycle, as before. A store accepted in the cycle in which the queue's
+lone entry is granted takes the other entry, gets its reservation in the next cycle and is granted at
+*s+2* at the earliest, as a store into an empty queue is. An assertion in the line-fill buffers
+(``granted_reserved``) holds the rule that a store lookup is granted only with a reservation.
+
 The fill path starts a victim read only when the victim line is empty and no store from RAM to MRG nor
 the pending store write is on the same set. From its first request to its last write the fill path
 holds a store lookup for that set in the queue, so between the victim read and its fill write no store
@@ -412,6 +423,13 @@ column, while the address and write data reach the macros over the functional ne
   ``mbist_ready`` rises in the cycle after ``test_granted`` and falls in the cycle after ``mbist_en``
   falls. Accesses are registered at the west edge and ignored while ``mbist_ready`` is low. Read data
   passes the input register, the macro read, the DOUT capture and the output register.
+* The control unit opens the request ports and the store queue's entry gates, and starts the tag
+  initialization, from decodes of its present state. The ports open for the next cycle in RUN, in
+  the INIT cycle that writes the last set and in GRANTED under retain, in each case only while
+  ``test_request`` is low. These decodes equal the next state's RUN and INIT codes written out without
+  the DRAIN and WALK arms, which lead only to DRAIN, WALK or GRANTED. The drain's end, which waits for
+  every unit's idle flag, is therefore not on the path to ``st_ready`` and the gate enables. An
+  assertion (``next_decode``) compares the decodes with the next state in every cycle.
 * When ``mbist_en`` falls, the tags are initialized again before any access, unless the retain setting
   is on. Retain is how the testbench injects ECC and parity errors through the bus.
 * While ``test_granted`` is 1 (``bist_enable`` at the macros), the core drives each bank's address,
@@ -424,10 +442,13 @@ column, while the address and write data reach the macros over the functional ne
 * Read data is taken from the nets that carry the DOUT captures to the lookups: both ways' lines,
   the tag entries and the check bits. Each lookup registers the seven capture selects of its bank in
   macro order from the memory-test port's decode of the read a cycle before, so a select is set only
-  in the cycle in which the captures hold the read word. The lookup ANDs the seven words with their
-  selects (tag and ECC words zero-extended) and ORs them into one 64-bit word, and the port ORs the
-  two bank words into ``mbist_rdata``. Selects 14 and 15 set no bit, so their reads return zero. The
-  channels send no word of their own for the test.
+  in the cycle in which the captures hold the read word. Each of the four data-word selects has a copy
+  for bits 63:32 of its word, and the original selects bits 31:0, so each register drives the ANDs of
+  half a word. The copy has an asynchronous reset and the original has none, which keeps synthesis
+  from merging them, and an assertion (``capture_copy``) holds them equal out of reset. The lookup
+  ANDs the seven words with their selects (tag and ECC words zero-extended) and ORs them into one
+  64-bit word, and the port ORs the two bank words into ``mbist_rdata``. Selects 14 and 15 set no
+  bit, so their reads return zero. The channels send no word of their own for the test.
 
 A read accepted in cycle *t* moves as follows.
 
@@ -441,8 +462,9 @@ cycle      state
 =========  ===========================================================================
 
 For each bank the memory test adds 74 nets of its own to the channels (``bist_enable``,
-``bist_write``, ``bist_read``, seven macro selects and the 64-bit write mask) and seven capture
-selects to the lookup. It returns one 64-bit word, formed in the north band from the functional nets.
+``bist_write``, ``bist_read``, seven macro selects and the 64-bit write mask), and the lookup holds
+seven capture selects and four copies. It returns one 64-bit word, formed in the north band from the
+functional nets.
 
 Scan is full and muxed (``sg13g2_sdfrbpq``). Chains are stitched by location, seven on ``clk`` and one
 on ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
@@ -777,9 +799,12 @@ Cells per unit
 ~~~~~~~~~~~~~~
 
 The table counts the standard cells of each top-level unit with ``LFB_COUNT`` 2, from the RTL of commit
-4a4f46b. We ran the flow's synthesis script with every unit kept as a module of its own and took
+7029918. We ran the flow's synthesis script with every unit kept as a module of its own and took
 ``stat`` per module. The macros are not counted. Logic is not optimized across the unit boundaries in
-that run, so the units add up to about 3,600 cells more than the flat netlist of ``make synth``.
+that run, so the units add up to about 3,400 cells more than the flat netlist of ``make synth``. The
+load ports, the ring node and the memory-test interface, whose RTL is that of 4a4f46b, read 71, 3 and
+2 cells more than in the count made from that commit, so a unit's figure repeats only to within a
+few tens of cells.
 
 .. list-table::
    :header-rows: 1
@@ -791,32 +816,32 @@ that run, so the units add up to about 3,600 cells more than the flat netlist of
      - cell area (um²)
    * - load ports: request registers, status, aligners
      - ``u_load0``, ``u_load1``
-     - 8,134
-     - 104,388
+     - 8,205
+     - 104,354
    * - bank arbitration, macro address and write data
      - ``u_arbiter``
-     - 1,313
-     - 10,484
+     - 1,310
+     - 10,480
    * - bank lookups: RAM to ALN, bypass, ECC check
      - ``u_lookup0``, ``u_lookup1``
-     - 6,662
-     - 108,453
+     - 6,582
+     - 108,254
    * - data and tag banks: capture, tag check, way select
      - ``u_bank0``, ``u_bank1``
      - 2,444
      - 57,600
    * - store queue
      - ``u_store_queue``
-     - 2,576
-     - 39,000
+     - 2,521
+     - 38,585
    * - store pipeline and pending store write
      - ``u_store_pipe``
      - 3,114
      - 71,121
    * - line-fill buffers and bus interface ports
      - ``u_fill``
-     - 4,344
-     - 60,260
+     - 4,285
+     - 59,938
    * - fill path control: victim reads, fill writes, walks
      - ``u_engine``
      - 3,090
@@ -831,28 +856,28 @@ that run, so the units add up to about 3,600 cells more than the flat netlist of
      - 76,655
    * - register ring node, crossings and error events
      - ``u_ring_node``, ``u_events``
-     - 1,955
+     - 1,958
      - 30,941
    * - memory-test interface
      - ``u_mbist_port``
-     - 474
-     - 12,548
+     - 476
+     - 12,556
    * - initialization, drain and hand-over, reset synchronizer
      - ``u_control``, ``u_reset_sync``
-     - 93
-     - 1,635
+     - 98
+     - 1,649
    * - glue in the top module
      - ``dcu``
      - 1,421
      - 10,566
    * - sum of the units
      - 
-     - 43,259
-     - 643,267
+     - 43,143
+     - 642,315
    * - flat netlist (``make synth``)
      - 
-     - 39,657
-     - 604,843
+     - 39,702
+     - 606,091
 
 ``make synth`` on commit 51c21f6, the netlist of the sign-off run route_grt_repair, gives 37,026 cells
 and 557,086 um². Scan, the clock tree and repair took that run to 869,889 um² of cells, 1.56 times the
@@ -957,14 +982,35 @@ the arbiter's grants (``event_corrected`` -0.462 ns, ``taken_before_load0`` -0.2
 shortfall from the fill beat (-0.070 ns), the counters' clear (``snapshot_clk`` -0.010 ns), the
 LRU's fill decode (0.453 ns) and the fill request register (0.333 ns). Nothing seen at the ports
 changes. Driven with the inputs recorded from the twelve bench runs on the RTL before the change, the
-new RTL gives the same port outputs in every cycle of all twelve (644,206 cycles). Two kinds of new
-register copy others, and each copy differs from its original by its clock, its reset or its enable.
-These are the view select copies of each lookup (one on the ungated clock without reset, one on the
-line registers' gated clock and one with an enable, for every select, so 30 flops with ``LFB_COUNT``
-2 and 36 with 3) and each lookup's victim way (on the gated clock, against ``aln_way``). The flat
-netlist has 39,671 cells and 604,843 um² of cells (``make synth``, run rtl6_final), against 38,810 and
-591,697 um² before. The RTL of commit 4a4f46b is the frozen RTL from then on, and the ECO revision
-must stay equivalent to it.
+new RTL gives the same port outputs in every cycle of all twelve (644,206 cycles). The flat netlist
+of commit 4a4f46b has 39,671 cells and 604,843 um² of cells (``make synth``, run rtl6_final), against
+38,810 and 591,697 um² before.
+
+A second round follows the cone audit of run rtl6_final (790 endpoints in 104 cones, worst -0.275 ns).
+The store lookup's request is formed as it stands without a grant in the current cycle, and the
+arbiter's own grant flops drop it after a grant (9fdd7b8, ``taken_before_load0`` from the store
+grant at -0.275 ns). The control unit decodes the ports' enable and the next initialization from its
+state without the drain arms (5b5814f, ``st_ready`` and the store queue's gate enables at 0.273 and
+0.363 ns). The memory-test read takes a copy of the four data-word selects for the upper half of each
+word (7029918, ``mbist_rdata`` at 0.330 ns). None of these cones is listed in the audit of run
+rtl6b_final (1,036 endpoints in 93 cones, worst -0.097 ns), but ``taken_before_load0`` still reads
+0.348 ns from the fill path's write decision at CHECK (design review, *Closure at the cause*, D25).
+Every port behaves as before, cycle by cycle. The inputs recorded from the twelve bench runs of
+commits 25953b2 and 83de4b4, each on its own RTL, give the same port outputs when replayed into the
+new RTL (644,363 and 643,057 cycles).
+
+Three kinds of register copy others, and each copy differs from its original by its clock, its reset
+or its enable, because synthesis would merge two flops with the same input and clock.
+
+* The view select copies of each lookup, one on the ungated clock without reset, one on the line
+  registers' gated clock and one with an enable, for every select (30 flops with ``LFB_COUNT`` 2 and
+  36 with 3).
+* Each lookup's victim way, on the gated clock, against ``aln_way``.
+* Each lookup's upper-half capture selects ``capture_select_high``, with an asynchronous reset,
+  against ``capture_select`` (8 flops).
+
+The flat netlist has 39,716 cells and 606,091 um² of cells (``make synth``, run rtl6b_final). The RTL
+of commit 7029918 is the frozen RTL from then on, and the ECO revision must stay equivalent to it.
 
 
 Verification
@@ -1013,8 +1059,8 @@ buffers, the victim line and the resets, and the pipeline with its arbitration, 
 store write, bypass and fill path. The note *Cuyuni-DCU protocol models* describes them, their sizes
 and what they leave out.
 
-No mutant survives the mutation run of the sixth change (30 of 30 over all modules and 20 of 20 in
-control logic, commit 83de4b4). Its first run, on 46e2d62, left three survivors, which the two
-directed phases above now catch: a stuck term of the LRU's pre-decoded fill set, and in way 1's
+No mutant survives the mutation runs of the sixth change (30 of 30 over all modules and 20 of 20 in
+control logic, commits 83de4b4 and 7029918). Its first run, on 46e2d62, left three survivors, which
+the two directed phases above now catch: a stuck term of the LRU's pre-decoded fill set, and in way 1's
 high-word decoders of the two lookups one column compare stuck at 0 and one syndrome bit inverted in
 another.
