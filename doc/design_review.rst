@@ -1017,6 +1017,35 @@ clocks. The margin is derived in the specification, section Timing budgets.
        estimate, the check passes, and the unrepaired routes read -0.021 ns and -0.036 ns.
      - fixed at global route
      - cts18_route_clocks_first, cts18_detail_global_clocks_first (``runs/clock_routes.rst``)
+   * - D25
+     - In the audit of rtl6_final the store grant left the arbiter's ``store_takes`` flop in the spine
+       (y 900 um), reached the store queue in the north band (y 1420 um) at 1.5 ns, picked the next
+       head's set there and came back at 4.7 ns for the set compares and the priority
+       (``taken_before_load0`` -0.275 ns over 22 cells, ``store_takes`` 0.079 and 0.088 ns).
+       ``st_ready`` and the store queue's gate enables (0.273 and 0.363 ns) ran from the queue's valid
+       bits down to the control unit's drain condition and back, because the ports' enable was formed
+       from the whole next state. ``mbist_rdata`` (0.330 ns) spent 1.6 ns on a capture select from the
+       west column to the far end of channel A.
+     - serious
+     - The store request and reservation are given as they stand without a grant, and the arbiter's
+       grant flops drop the request after a grant (9fdd7b8). The ports' enable and the next
+       initialization are decoded from the control state without the drain arms (5b5814f). The
+       data-word capture selects have a copy for bits 63:32 (7029918). ``u_lru.held_valid`` (0.488
+       ns, 11 of its 18 cells buffers) was left without an RTL change. In run rtl6b_final the list is
+       1,036 endpoints in 93 cones, worst -0.097 ns (``ld1_rsp_data``), and none of these endpoints is
+       listed from the start points above. ``taken_before_load0`` reads 0.348 ns and ``store_takes``
+       0.602 and 0.790 ns, all from ``u_lookup1.aln_way`` through the fill path's CHECK request (R23).
+       ``st_ready`` reads 0.108 ns and the gate enables 1.138 ns from the store port, ``mbist_rdata``
+       1.350 ns from the port's own capture flop and ``u_lru.held_valid`` 1.049 ns. Cones whose RTL
+       did not change moved with the placement by up to 1.3 ns, among them the store port's line
+       compare (``join_from`` from ``st_addr``, 1.224 to -0.041 ns, with the compare copies about
+       370 um from the pin) and the buffers' shortfall and line from ``u_fill.retired`` (1.179 to
+       0.180 ns and 0.920 to 0.206 ns). The RTL was committed before the review of its plan came in
+       (R23 to R26).
+     - partly fixed in the RTL
+     - assertions ``granted_reserved``, ``next_decode``, ``capture_copy``; yosys equivalence of the
+       control unit; port outputs of all twelve bench runs unchanged under the recorded inputs of
+       25953b2 and 83de4b4; audits of rtl6_final and rtl6b_final (runs record *The sixth RTL change*)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline
@@ -1027,7 +1056,13 @@ side-by-side simulation of the old and new RTL on random traffic (232 runs, 36.8
 no difference at the outputs), which gave R16 and R17 and no fault of function. The planned
 sixth change (D22) was reviewed before it was built in the same way, with yosys miters of its ECC
 class, event count, counter, request and shortfall logic against the old logic, and gave R18 to R22.
-Each working of cases that showed a fault is a row below.
+The plan of its second round (D25) was reviewed in the same way, but the review came in only after
+the RTL had been committed, because none had come back an hour after the plan was written. The
+review built its own reading of the plan, replayed the twelve runs' recorded inputs into it with no
+difference at the ports, proved the control unit equal with yosys, and listed the arbiter's
+endpoints and ``mbist_rdata`` for every start point on rtl6_final's placement. It found no fault of
+function and gave R23 to R26, whose state below is that of the RTL as committed. Each working of
+cases that showed a fault is a row below.
 
 .. list-table::
    :header-rows: 1
@@ -1190,3 +1225,50 @@ Each working of cases that showed a fault is a row below.
      - low
      - None of them was changed. Each waits for a plan of its own and a review.
      - text
+   * - R23
+     - The second round's store request leaves the endpoints it takes with start points that it
+       does not touch and that the audit does not show, since the audit names only the worst start
+       point of each endpoint. On rtl6_final's placement the fill path's lock reached
+       ``taken_before_load0`` and the store grant flops from ``u_fill.retired`` at 0.192 to 0.424 ns
+       (the fill pick, the ``fill_line`` AND-OR in the south band, back up to ``lock_next_index`` and
+       the queue's lock compare), and the fill path's CHECK request reached ``taken_before_load0``
+       from ``u_lookup1.aln_way`` at 0.460 ns.
+     - medium
+     - Open. Neither the lock leg nor the CHECK leg was changed in the RTL. The cures named are a
+       lock compare per buffer with the fill pick after the compares, and the arbiter's outcomes
+       registered for both values of the CHECK write decision. Each needs a plan and a review. In
+       rtl6b_final ``taken_before_load0`` reads 0.348 ns and the store grant flops 0.602 and 0.790
+       ns, each from ``u_lookup1.aln_way``, so no other start point reads less there. The lock leg
+       was not read on its own.
+     - cone audit of rtl6b_final
+   * - R24
+     - The capture select copy for bits 63:32 does not take the critical loads of
+       ``capture_select[0]``. On rtl6_final's placement the ANDs of bits 63:32 sat in the spine at
+       1.188 to 3.785 ns of slack, while the five worst endpoints (bits 26, 16, 15, 29 and 8, 0.330
+       to 1.132 ns) are in bits 31:0, whose ANDs sit in channel A and the spine on the original
+       register. The gather through channel T and the 1.27 ns from the spine to the west-edge flops
+       cost more than the select.
+     - medium
+     - Not answered in the RTL, which was committed before the review came in. The cone
+       ``mbist_rdata`` from ``capture_select`` is not listed in rtl6b_final, whose worst
+       ``mbist_rdata`` path is 1.350 ns from ``u_mbist_port.read_captured``, and by the review's
+       reading the gain comes from the placement and not from the copy. Where the low-half ANDs
+       stand in rtl6b_final was not read. The copy is exact and costs 8 flops, so it stays.
+     - cone audit of rtl6b_final; mbist bench run with ``capture_copy``
+   * - R25
+     - The plan put the grant of a store accepted in the grant cycle of a lone entry at *s+3*. It is
+       *s+2* on the old and the new RTL, as for a store into an empty queue.
+     - low
+     - Fixed in the text. No RTL or test was written from *s+3*, and the specification, section
+       Arbitration, gives *s+2*, later when the set is blocked or no buffer is free.
+     - the review's replay of the twelve runs' recorded inputs (206 such accepts); text
+   * - R26
+     - The plan gave no text for the documents that the second round leaves incomplete: the
+       memory test's seven capture selects, the RTL freeze list of registers kept apart, the store
+       request rule and the design review rows. The queue's stage input would keep the RAM stage,
+       which the queue no longer reads.
+     - low
+     - Fixed. The specification's sections Arbitration, Memory test and scan and RTL freeze and row
+       D25 give the text. The stage input was narrowed to SEL, ALN and MRG in 9fdd7b8, so the queue
+       reads every element of it, and lint gives the 28 warnings of 83de4b4.
+     - text; ``verilator --lint-only``
