@@ -5,8 +5,9 @@ The sixth RTL change takes on the cones under zero slack in the cone audit of ru
 two cones of the LRU and the fill request just above zero (specification, section RTL freeze, and
 design review D22). Every part re-expresses the input of an existing register, copies a register,
 or registers a term at the same edge as before, so no stage moves and no port changes its
-behaviour. We judged the change at synthesis and on the cone audit of its own global placement.
-Nothing here was placed past global placement, routed or signed off.
+behaviour. A second round takes on the cones under 0.5 ns in the audit of rtl6_final (design review
+D25). We judged each round at synthesis and on the cone audit of its own global placement. Nothing
+here was routed in detail or signed off.
 
 Runs
 ----
@@ -21,8 +22,9 @@ run             commit      content
 int5_final      86c823c     RTL of the fifth change (f3fa21e), as in the record *The fifth RTL
                             change on the integration line*
 rtl6_first      46e2d62     changes A to H below, with the parity count in its former form
-rtl6_final      4a4f46b     the frozen RTL, which differs from rtl6_first only in the parity
-                            count of the error log
+rtl6_final      4a4f46b     the first round's RTL, which differs from rtl6_first only in the
+                            parity count of the error log
+rtl6b_final     7029918     the second round's changes A to C, the frozen RTL from then on
 ==============  ==========  ===================================================================
 
 The audit report of rtl6_first was overwritten by that of rtl6_final in the same build folder. Its
@@ -228,10 +230,9 @@ What was left
       _31956_/A                                                    sg13g2_inv_1             4.674   1039.9    897.8
       _32872_/Y                                                    sg13g2_nor2_1            6.795   1070.7    901.2
 
-  The cure in the RTL would work out the store queue's request for both values of the grant, as E
-  does for ``evict_ready``. That needs its own plan and review, and was not started.
+  The second round takes this trip out of the path (section The second round).
 * The cones of design review R22 (``lfb_line``, the entry gate enable, the load port paths and
-  ``ld1_rsp_status``) were not changed.
+  ``ld1_rsp_status``) were not changed in the first round.
 * The list is not empty, so by the rule of the specification's section Margin before routing no
   detailed route was started on this RTL.
 
@@ -300,9 +301,180 @@ with 158 nets over three times their half-perimeter, 79.6 mm beyond them and 35.
 0's channels. The clock routes do not touch these detours, which come from the placement of the
 cells in channel T.
 
+The second round
+----------------
+
+The second round takes on the cones that rtl6_final's audit listed under 0.5 ns, on the RTL of
+83de4b4. We read their worst paths again on rtl6_final's global placement with the audit's
+``repair_design``, using a scratch script that is not in the repository. Three of them spend most
+of the cycle on wire that the logic does not need.
+
+* The store grant left ``store_takes[1]`` at (1071, 901) um, reached the store queue in the north
+  band at 1.54 ns, picked the next head there and came back down channel A's mouth to the spine at
+  4.67 ns for the set compares, the reservation and the priority (6.80 ns at
+  ``taken_before_load0[1]``). The store grant flops themselves read 0.079 and 0.088 ns.
+* ``st_ready`` and the entry gate enables ran from ``join_from`` through the queue's valid bits down
+  to the control unit's drain condition at y 733 to 761 um, and back north as ``accept_enable`` at
+  5.40 ns. ``accept_enable`` was decoded from the whole next state, although the drain arms can never
+  give RUN.
+* ``mbist_rdata`` spent 1.6 ns on the fan-out of ``capture_select[0]`` from the west column to the
+  far end of channel A. Only 5 of the path's 13 cells are logic.
+
+Changes in the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ========  ===========================================================================
+part   commit    change
+=====  ========  ===========================================================================
+A      9fdd7b8   The store queue gives ``head_request_held`` and ``head_bank_held`` and the
+                 buffers ``reserve_valid_held``, as they stand without a grant in this cycle.
+                 The arbiter ANDs them with ``~|store_takes``, so its own grant flops drop the
+                 request after a grant. The queue's stage input keeps SEL, ALN and MRG.
+                 Assertion ``granted_reserved``.
+B      5b5814f   ``accept_enable``, ``load_ready`` and ``init_active_next`` are decoded from the
+                 present state without the drain arms. Assertion ``next_decode``.
+C      7029918   The four data-word capture selects get a copy ``capture_select_high`` for bits
+                 63:32, kept apart by an asynchronous reset (8 flops). Assertion
+                 ``capture_copy``.
+=====  ========  ===========================================================================
+
+A is equal because a granted lookup has always spent its reservation, so the old request for the
+cycle after a grant was 0 whatever the queue held, and in every other cycle the old and new terms
+are the same. B is exact in every state. The fourth cone, ``u_lru.held_valid`` from
+``u_bank0.entry`` (0.488 ns, 11 of its 18 cells buffers), was left alone, because moving the hit
+register into the bank would put the wire into the next cycle's update of the 512 LRU flops.
+
+Synthesis gives 39,716 cells with the 14 macros and 606,091 um² of standard cells, against 39,671
+and 604,843 um² for rtl6_final.
+
+Audit of rtl6b_final
+~~~~~~~~~~~~~~~~~~~~
+
+Run rtl6b_final is ``make synth``, ``make global-place`` and ``make audit`` with ``FLOW_THREADS=2``,
+as for the runs above. A figure given with its start point is the worst path of that endpoint from
+that start point. On rtl6_final the paths from ``u_lookup1.aln_way`` to the arbiter and from
+``st_addr`` to ``st_ready`` were hidden in the report behind worse start points. Their figures are
+from the review's listing of every start point on the same placement.
+
+===============================================  ===============  ===================================
+figure                                           rtl6_final       rtl6b_final
+===============================================  ===============  ===================================
+synthesized cells                                39,671           39,716
+endpoints / cones under 1.5 ns                   790 / 104        1,036 / 93
+worst slack / TNS (ns)                           -0.275 / -0.3    -0.097 / -0.3
+``taken_before_load0`` from ``read_store``       -0.275           not listed
+``read_store``, lookup 1 / 0, from lookup 1's   0.088 / 0.079    not listed
+``st_ready`` from ``join_from``                  0.273            not listed
+entry gate enable from ``join_from``             0.363            not listed (1.138 from ``st_be``)
+``mbist_rdata`` from ``capture_select``          0.330            not listed (1.350 from
+                                                                  ``read_captured``)
+``u_lru.held_valid`` from ``u_bank0.entry``      0.488            1.049
+*RTL not changed*
+``taken_before_load0`` from ``aln_way``          0.460            0.348
+``read_store``, lookup 1 / 0, from ``aln_way``   0.729 / 0.689    0.790 / 0.602
+``join_from`` from ``st_addr``                   1.224            -0.041
+``st_ready`` from ``st_addr``                    1.169            0.108
+``u_load0.buffer_short`` from ``retired``        1.179            0.180
+``lfb_line`` from ``retired``                    0.920            0.206
+``u_fill.g_data.full`` from ``retired``          0.680            0.312
+``load_arb_needs`` from ``ld1_size``             0.600            0.437
+``ld0_rsp_data`` / ``ld1_rsp_data``              -0.017 / 0.149   0.081 / -0.097
+===============================================  ===============  ===================================
+
+The head of rtl6b_final's report::
+
+    margin 1.500 ns: 1036 endpoints in 93 cones; worst slack -0.097 ns, TNS -0.3 ns
+       worst  count  depth deepest  buf  inv  endpoint                                     start point
+      -0.097     70     23      23    9    2  ld1_rsp_data                                 u_lookup1.copy_enabled
+      -0.066     39     21      22   10    1  ld1_rsp_data                                 u_lookup0.copy_enabled
+      -0.041      2      9       9    3    0  u_store_queue.join_from                      st_addr
+       0.081     82     20      22    9    1  ld0_rsp_data                                 u_lookup0.copy_enabled
+       0.108      1      8       8    3    0  st_ready                                     st_addr
+       0.180      4     20      23    6    3  u_load0.buffer_short                         u_fill.retired
+       0.206     56     24      25    7    2  lfb_line                                     u_fill.retired
+       0.348      2     22      22    6    0  u_arbiter.taken_before_load0                 u_lookup1.aln_way
+
+None of the five cones that the round changed is listed from the start points named. The store
+request no longer carries the grant, and the arbiter's endpoints now start at ``u_lookup1.aln_way``
+and run through the fill path's write decision at CHECK, which the round did not touch (design
+review R23). The
+``mbist_rdata`` cone left the list, but by the review's reading of rtl6_final's placement the worst
+bits are in bits 31:0, which keep the original select, so the gain comes from the placement and not
+from the copy (R24). Where the low-half ANDs stand in rtl6b_final was not read.
+
+The rest of the list moved with the placement. Cones whose RTL did not change moved by up to 1.3 ns,
+most of all the store port's line compare, whose compare copies were placed about 370 um from the
+``st_addr[9]`` pin. The endpoints under 1.5 ns rose from 790 to 1,036 although the round's own
+cones left the list. As in the first round, a cone within about
+half a nanosecond of zero on one placement cannot be called fixed or broken. ``ld*_rsp_data`` (-0.097
+to 0.283 ns) is left to the placement.
+
+Checks of the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These ran on 7029918.
+
+* ``verilator --lint-only`` gave no error and the same 28 warnings as 83de4b4.
+* ``signoff run --only lock,design,bench,coverage,mutants -j 2`` passed all five. The 12 bench runs
+  passed with the three new assertions in the compiled RTL, coverage left nothing unreached (1,265 of 1,265
+  lines, 448 of 448 branches, and all four exclusions still match), and the mutants were caught 30
+  of 30 over all modules (one more proved equivalent, two set aside) and 20 of 20 in control logic::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  design       14 of 14 items passed, 2 s
+      PASS  bench        16 of 16 items passed, 178 s
+      PASS  coverage     7 of 7 items passed, 258 s
+      PASS  mutants      2 of 2 items passed, 438 s
+
+* ``make model`` passed both models (2,500,300 and 4,533,264 states).
+* Yosys equivalence of the old and new control unit passes, and fails on a deliberately wrong
+  variant.
+* The inputs recorded from the bench of 25953b2 on its RTL (644,363 cycles) and from the bench of
+  83de4b4 on its RTL (643,057 cycles) were replayed into the new RTL. The port traces are identical
+  in all twelve runs of each, and a deliberately wrong arbiter gives different traces.
+
+The equivalence, the replay harness and the wrong variants are not in the repository.
+
+A weakness of the bench. ``bench_cycles`` went from 10,387 to 10,507, with nothing changed at the
+ports. The bench drives random values on the unused memory-test inputs during reset, and these
+differ between builds from cycle 33, so the bench's stimulus differs from then on. The bench
+therefore cannot show two RTLs equal, and only the replay of recorded inputs can.
+
+Review after the build
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan of the round had a review from outside the plan, but the review came in after the RTL was
+committed, because none had come back an hour after the plan was written. It found no fault of function and four other faults, which the design review lists as R23 to R26 with
+their state against the RTL as committed.
+
+* R23 (medium). The arbiter's endpoints keep two legs that the round does not touch, the fill path's
+  lock from ``u_fill.retired`` (0.192 to 0.424 ns on rtl6_final's placement) and the CHECK request
+  from ``aln_way`` (0.460 ns). Both are unchanged. In rtl6b_final ``aln_way`` is the worst start
+  point of all three endpoints, so the lock leg reads no less than 0.348 ns there, but it was not
+  read on its own.
+* R24 (medium). The copy of the capture selects does not take the worst bits, as above.
+* R25 (low). The plan gave *s+3* for the grant of a store accepted in the grant cycle of a lone
+  entry. It is *s+2*, and the specification says so.
+* R26 (low). The plan had no document text. The stage input that the review asked to narrow had
+  already been narrowed to three stages in 9fdd7b8.
+
+Left after the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``taken_before_load0`` and the store grant flops from ``aln_way`` (0.348 to 0.790 ns), the
+  check's write decision through the fill path's next state to its write request. The cure named
+  is per-way compares before the ``aln_way`` select, or outcomes registered for both values of the
+  decision. It needs a plan and a review.
+* The lock leg of R23, not read on rtl6b_final.
+* The store port's line compare (``join_from`` -0.041 ns, ``st_ready`` 0.108 ns), which is a
+  matter of where its compare copies are placed.
+* ``u_lru.held_valid`` (1.049 ns in rtl6b_final), left without an RTL change.
+* The list is not empty, so no tree or route was run on this RTL.
+
 Not done
 --------
 
-* Past the tree and the route stage's global part, nothing ran on the new RTL: no detailed route,
-  extraction or sign-off. The audit's slacks are with ideal clocks on the placement estimate.
+* Past the tree and the route stage's global part, nothing ran on the first round's RTL, and
+  nothing past global placement on that of 7029918: no detailed route, extraction or sign-off. The
+  audit's slacks are with ideal clocks on the placement estimate.
 * Each RTL was placed once, and given the noise above, the figures near zero are single samples.
