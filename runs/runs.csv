@@ -172,3 +172,4 @@ cts18_route_clocks_first,8606a97,"global part of the route stage on cts18_tree w
 cts18_detail_global_plain,a4e0cb1,"global part of route_detail.tcl (scratch copy, no detailed route) on cts18_route_plain: sized -0.437 ns and fast hold -0.308 ns (87 endpoints); buffered +0.006 ns and -0.085 ns (TNS -1.431 ns); 5 clock nets over their estimate (branch 2,822 um, 0.593 ns, once sized); 23 pins over a limit",0.006,0.000,-0.085,0,,
 cts18_detail_global_clocks_first,7c2b2bb,"global part of route_detail.tcl (scratch copy, no detailed route) on cts18_route_clocks_first: sized -0.018 ns and +0.008 ns; buffered +0.075 ns and +0.058 ns; no clock net over its estimate; channel T branch on one Metal5 row through the mouth in the last guides; 41 pins over a limit (worst 1.53 ns)",0.075,0.000,0.058,0,,
 rtl6_clock_routes,e31d9a6,"rtl6_final's placement through the tree and the route stage's global part with the gate trees by region and the clock nets routed first (3 threads, estimate; repair opened at -0.194 ns over 4 endpoints); detour check FAIL on 5 nets from bank 0's capture flops (158 over 3 times, 79.6 mm beyond half-perimeter, 35.1 mm of it in bank 0's channels), stage stopped",0.079,0.000,0.030,,,
+rtl6b_final,7029918,"synthesis and global placement with the cone audit: second round of the sixth RTL change (store request as without a grant, control decodes, capture select copies) as frozen, on its own global placement, 2 threads: 1,036 endpoints in 93 cones under 1.5 ns, worst -0.097 ns, TNS -0.3 ns; synthesized 39,716 cells, 606,091 um2 of standard cells",-0.097,-0.3,,,,
