@@ -215,8 +215,8 @@ as it stands when no store lookup is granted in the current cycle. The queue giv
 and set hazards, and the buffers give the reservation. A granted lookup has always spent its
 reservation, so no request can follow it in the next cycle, and the arbiter drops the request while
 one of its own store grant flops is set. The request therefore does not wait for the grant to reach
-the store queue in the north band. The grant still goes to the queue's registers and to the fill
-path's set hazard of the next cycle, as before. A store accepted in the cycle in which the queue's
+the store queue in the north band. The grant still goes to the registers of the queue and the
+buffers and to the fill path's set hazard of the next cycle, as before. A store accepted in the cycle in which the queue's
 lone entry is granted takes the other entry, gets its reservation in the next cycle and is granted at
 *s+2* at the earliest, as a store into an empty queue is. An assertion in the line-fill buffers
 (``granted_reserved``) holds the rule that a store lookup is granted only with a reservation.
