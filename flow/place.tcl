@@ -2,6 +2,132 @@ source flow/settings.tcl
 read_db $build/pdn.odb
 read_constraints
 
+# VIEW CELLS
+# Each lookup's load view is one AND-OR of the pending store line, the line-fill buffers and
+# both ways' lines, with a select for each, and it feeds only the aligners and the store pipe's
+# merge in the north band. The cells are found here, before placement adds buffers, and are
+# placed by the aligners after global placement (below).
+set block [ord::get_db_block]
+
+proc is_register {inst} {
+    return [string match "sg13g2_*df*" [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# The registers that reach a cell through logic, with OPEN for a port or a cone deeper than
+# the given depth.
+set register_cones [dict create]
+proc register_cone {inst depth} {
+    global register_cones
+    if {[dict exists $register_cones $inst]} {
+        return [dict get $register_cones $inst]
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getBTermCount] > 0} {
+            lappend found OPEN
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            if {[is_register $source] || [[$source getMaster] isBlock]} {
+                lappend found [$source getName]
+            } elseif {$depth > 0} {
+                lappend found {*}[register_cone $source [expr {$depth - 1}]]
+            } else {
+                lappend found OPEN
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    dict set register_cones $inst $found
+    return $found
+}
+
+# The bit of the line that a data register of the lookup's view holds, or -1.
+proc view_data_bit {name lookup} {
+    if {[regexp "^u_lookup${lookup}\\.bank_line_data\\\\?\\\[(\\d+)" $name -> index]
+        || [regexp {^(?:lfb_data|psw_data)\\?\[(\d+)} $name -> index]} {
+        return [expr {$index % 128}]
+    }
+    return -1
+}
+
+# A view cell lies within eight levels after the lookup's view selects, and its cone holds
+# those selects and the data registers of one bit only. Synthesis names the buffer selects
+# after the wire lfb_select that they drive.
+set view_names {}
+set view_report {}
+foreach lookup {0 1} {
+    set selects {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && [regexp "^u_lookup${lookup}\\.(aln_psw|view_lfb|lfb_select|view_way|copy_clock|copy_gated|copy_enabled)" [$inst getName]]} {
+            lappend selects $inst
+        }
+    }
+    set select_names [lmap inst $selects {$inst getName}]
+    set cone [dict create]
+    set frontier $selects
+    for {set level 0} {$level < 8} {incr level} {
+        set next {}
+        foreach inst $frontier {
+            set net [output_net $inst]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || [is_register $load] || [[$load getMaster] isBlock] || [dict exists $cone $load]} continue
+                dict set cone $load 1
+                lappend next $load
+            }
+        }
+        set frontier $next
+    }
+    set cells {}
+    set bits [dict create]
+    foreach inst [dict keys $cone] {
+        set inside 1
+        set selected 0
+        set cell_bits {}
+        foreach name [register_cone $inst 10] {
+            if {$name in $select_names} {
+                set selected 1
+            } elseif {[set bit [view_data_bit $name $lookup]] >= 0} {
+                lappend cell_bits $bit
+            } else {
+                set inside 0
+            }
+        }
+        set cell_bits [lsort -unique $cell_bits]
+        if {$inside && $selected && [llength $cell_bits] <= 1} {
+            lappend cells [list $inst [expr {[llength $cell_bits] ? "$lookup/$cell_bits" : "select"}]]
+            foreach bit $cell_bits {
+                dict set bits $bit 1
+            }
+        }
+    }
+    if {[llength $selects] < 20 || [dict size $bits] != 128} {
+        utl::error FLW 34 "lookup $lookup: [llength $selects] view select registers and view cells for [dict size $bits] of 128 bits"
+    }
+    foreach name $select_names {
+        lappend view_names [list $name select]
+    }
+    foreach cell $cells {
+        lappend view_names [list [[lindex $cell 0] getName] [lindex $cell 1]]
+    }
+    lappend view_report "[llength $cells] cells and [llength $selects] selects of lookup $lookup"
+}
+puts "view cells: [join $view_report {, }]"
+
 # TIE CELLS
 # Synthesis leaves one tie-high on the reset pins of every flop without a reset, some 5,000
 # loads. Each load gets a tie of its own beside it.
@@ -25,6 +151,206 @@ source flow/fanout.tcl
 # is lost (GPL-0305, after some 2,500 iterations, on the RTL of the fifth change). The target of
 # 0.15 lies above that floor. The cells still left over the macro rows are moved below.
 global_placement -timing_driven -density 0.55 -bin_grid_count 256 -overflow 0.15
+
+# VIEW PLACEMENT
+# Global placement puts the high word's view beside its sources in the south band and by
+# channel B, since the five data nets of a bit and its select copies outweigh its one output.
+# In rtl6_final the view selects' fan-out and then the output's climb of 1.1 mm to the aligners
+# stood in series on the worst load paths (ld0_rsp_data 0.017 ns short of zero in the cone
+# audit). A fence cannot hold the view here: the placer takes a region's free area as its box
+# less every placement blockage of the design (290,000 um2), and confines a region's cells to
+# the bounding box of all its boxes. So the view cells and their select registers are moved
+# into the north band instead, beside the aligner inputs that they feed, and then to the
+# nearest free site there. The data nets then climb ahead of the AND-OR, where
+# they have the slack that the selects lack. The buffers that placement put after the view
+# cells and the selects stood along the old climb and are removed first, so that the later
+# repair buffers those nets as they now run.
+proc placed_buffer {inst} {
+    return [expr {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"}]
+}
+
+# The buffers that a cell's output passes, in series and in trees.
+proc buffers_after {inst} {
+    set found {}
+    set nets [list [output_net $inst]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [placed_buffer $load]} {
+                lappend found $load
+                lappend nets [output_net $load]
+            }
+        }
+    }
+    return $found
+}
+
+set view_buffers [dict create]
+foreach entry $view_names {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst eq "NULL" || [placed_buffer $inst]} continue
+    foreach buffer [buffers_after $inst] {
+        dict set view_buffers [$buffer getName] 1
+    }
+}
+# remove_buffers strips every buffer of the design when it is given no name.
+if {[dict size $view_buffers]} {
+    remove_buffers {*}[dict keys $view_buffers]
+}
+
+# The cells of one bit go together. The select registers take along their ties and the cells
+# that feed only their D pins, such as the load enable's select.
+set bit_cells [dict create]
+set select_cells {}
+foreach entry $view_names {
+    lassign $entry name bit
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {$bit ne "select"} {
+        dict lappend bit_cells $bit $inst
+        continue
+    }
+    lappend select_cells $inst
+    if {![is_register $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+                lappend select_cells [$driver getInst]
+            }
+        }
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set level 0} {$level < 3 && $net ne "NULL" && [$net getITermCount] == 2} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [is_register $driver] || [[$driver getMaster] isBlock] || [$driver getPlacementStatus] ne "PLACED"} break
+        lappend select_cells $driver
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] == 2} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+}
+set view_cells [concat [concat {*}[dict values $bit_cells]] $select_cells]
+
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set stack_top -inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set stack_top [expr {max($stack_top, [[$inst getBBox] yMax] / $dbu)}]
+    }
+}
+set core [$block getCoreArea]
+set band_low [expr {$stack_top + $halo}]
+set band_high [expr {[$core yMax] / $dbu}]
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# The point that minimizes the half-perimeter of the cell's nets: the median of the bounds of
+# the other pins on each net.
+proc median_spot {inst} {
+    upvar #0 dbu dbu
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} continue
+        set net_xs {}
+        set net_ys {}
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found x y
+            if {!$found} {
+                lassign [[$other getInst] getLocation] x y
+            }
+            lappend net_xs [expr {$x / $dbu}]
+            lappend net_ys [expr {$y / $dbu}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend net_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend net_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        if {![llength $net_xs]} continue
+        lappend xs [tcl::mathfunc::min {*}$net_xs] [tcl::mathfunc::max {*}$net_xs]
+        lappend ys [tcl::mathfunc::min {*}$net_ys] [tcl::mathfunc::max {*}$net_ys]
+    }
+    if {![llength $xs]} {
+        lassign [$inst getLocation] x y
+        return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+    return [list [median $xs] [median $ys]]
+}
+
+set climb_before 0.0
+foreach inst $view_cells {
+    set climb_before [expr {$climb_before + max(0.0, $band_low - [lindex [$inst getLocation] 1] / $dbu)}]
+}
+# Each bit's cells go to the median of the pins that its output feeds, in the aligners and
+# the store pipe's merge. The selects and the cells before them then take the median of their
+# nets' other pins, in eight rounds.
+dict for {bit cells} $bit_cells {
+    set members [dict create]
+    foreach inst $cells {
+        dict set members $inst 1
+    }
+    set xs {}
+    set ys {}
+    foreach inst $cells {
+        set net [output_net $inst]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [dict exists $members [$iterm getInst]]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend xs [expr {$x / $dbu}]
+            lappend ys [expr {$y / $dbu}]
+        }
+    }
+    if {![llength $xs]} continue
+    set x [median $xs]
+    set y [expr {min(max([median $ys], $band_low), $band_high - 3.78)}]
+    foreach inst $cells {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+}
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $select_cells {
+        lassign [median_spot $inst] x y
+        set y [expr {min(max($y, $band_low), $band_high - 3.78)}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+}
+
+# Sites are taken from the spots outward, the lowest spots first.
+set spots {}
+foreach inst $view_cells {
+    lassign [$inst getLocation] x y
+    lappend spots [list $inst [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+foreach spot [lsort -real -index 2 $spots] {
+    lassign $spot inst x y
+    set width [expr {[[$inst getMaster] getWidth] / $dbu}]
+    set location [free_site $x $y $width $band_low $band_high]
+    $inst setOrient [row_orient {*}$location]
+    $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+}
+puts [format "view placement: %d cells moved into the north band, which they missed by %.0f mm in all, %d buffers removed from their nets" \
+    [llength $view_cells] [expr {$climb_before / 1000}] [dict size $view_buffers]]
 
 # SCAN CHAINS
 source flow/stitch.tcl
@@ -363,6 +689,37 @@ foreach root $tree_roots {
     }
 }
 puts "fanout trees: [llength $chain_buffers] chain buffers removed, $tree_buffers buffers in [llength $tree_roots] trees"
+
+# VIEW SELECT TREES
+# Each view select drives some 32 AND terms of its quarter. Repair would buffer such a net as
+# a chain of buf_1 that each take up to 7 loads and the next buffer, which took 1.6 ns to the
+# last term beside the aligners. Each select net of more than 8 loads gets one buf_4 for every
+# 8 loads within 150 um instead, at their centre.
+set select_buffers 0
+set select_nets 0
+foreach inst $select_cells {
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] <= 8} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+            set root_pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    foreach part [split_loads [lmap iterm $loads {concat [list $iterm] [pin_location $iterm]}] 150] {
+        if {[llength $part] == 1} continue
+        set xs [lmap item $part {lindex $item 1}]
+        set ys [lmap item $part {lindex $item 2}]
+        set pins [lmap item $part {sta::find_pin "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $root_pin] -load_pins $pins \
+            -location [list [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]] \
+            -buffer_name view_select -net_name view_select_net
+        incr select_buffers
+    }
+    incr select_nets
+}
+puts "view select trees: $select_buffers buffers on $select_nets select nets"
 
 # CELLS OVER THE MACROS
 # A second pass takes the tree buffers that stand over a macro row.
