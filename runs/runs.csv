@@ -173,3 +173,9 @@ cts18_detail_global_plain,a4e0cb1,"global part of route_detail.tcl (scratch copy
 cts18_detail_global_clocks_first,7c2b2bb,"global part of route_detail.tcl (scratch copy, no detailed route) on cts18_route_clocks_first: sized -0.018 ns and +0.008 ns; buffered +0.075 ns and +0.058 ns; no clock net over its estimate; channel T branch on one Metal5 row through the mouth in the last guides; 41 pins over a limit (worst 1.53 ns)",0.075,0.000,0.058,0,,
 rtl6_clock_routes,e31d9a6,"rtl6_final's placement through the tree and the route stage's global part with the gate trees by region and the clock nets routed first (3 threads, estimate; repair opened at -0.194 ns over 4 endpoints); detour check FAIL on 5 nets from bank 0's capture flops (158 over 3 times, 79.6 mm beyond half-perimeter, 35.1 mm of it in bank 0's channels), stage stopped",0.079,0.000,0.030,,,
 rtl6b_final,7029918,"synthesis and global placement with the cone audit: second round of the sixth RTL change (store request as without a grant, control decodes, capture select copies) as frozen, on its own global placement, 2 threads: 1,036 endpoints in 93 cones under 1.5 ns, worst -0.097 ns, TNS -0.3 ns; synthesized 39,716 cells, 606,091 um2 of standard cells",-0.097,-0.3,,,,
+place18_fence,83de4b4*,"trial: view cells and selects of both lookups in an exclusive region of 554 x 79 um at the north band's foot; the placer took the region's free area as its box less every blockage (target density -0.09, overflow held at 1.17) and the timing-driven repair stopped with RSZ-2008; not kept",,,,,,
+place18_median,83de4b4*,"trial: view cells moved after global placement to the median of all their nets in the north band; audit 800 endpoints in 106 cones, worst -1.230 ns (u_lookup0.copy_enabled <- lru_hit_set), ld0_rsp_data -0.424 ns; not kept",-1.230,-7.3,,,,
+place18_aligner,83de4b4*,"trial: each bit's view cells beside the aligner inputs they feed, selects at the median of their nets; audit 791 endpoints in 114 cones, ld0_rsp_data -0.056 ns, ld1_rsp_data 0.721 ns; half-perimeter 6.21 m against 5.53 m; not kept",-0.275,-0.4,,,,
+place18_trees,9a45f40,"global placement and cone audit on 2 threads: as place18_aligner with one buf_4 per 8 loads on each select net; audit 726 endpoints in 104 cones, ld0_rsp_data 0.281 ns, ld1_rsp_data 0.730 ns; reverted",-0.275,-0.3,,,,
+place18_selects,9a45f40*,"trial: select trees and select moves only, views where global placement puts them; audit 786 endpoints in 103 cones, ld0_rsp_data 0.242 ns, ld1_rsp_data 0.324 ns; not kept",-0.275,-0.3,,,,
+place18_trees_place,9a45f40,"make place of place18_trees on 2 threads: worst ld0_rsp_data 0.117 ns and ld1_rsp_data 0.353 ns after repair (rtl6_tree: 0.200 and 0.272 ns), 130 nets crossing a macro row against 39, 52 of the worst 100 paths with 4 or more buffers in series against 17; reverted",0.000,0.000,,,,1942077

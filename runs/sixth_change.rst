@@ -471,6 +471,51 @@ Left after the second round
 * ``u_lru.held_valid`` (1.049 ns in rtl6b_final), left without an RTL change.
 * The list is not empty, so no tree or route was run on this RTL.
 
+The load view beside the aligners
+---------------------------------
+
+The load view of each lookup stands by its sources after global placement, the high word in the
+south band and by channel B, 1.1 mm below the aligners. On rtl6_final the path of
+``ld0_rsp_data[21]`` from ``u_lookup1.copy_enabled[4]`` (-0.017 ns) takes the select's Q at
+0.53 ns, three buf_1 of the select's fan-out to the AND-OR in the spine at y 450 um (2.06 ns), the
+AND-OR (2.80 ns), the climb to the aligner at y 1,325 um (3.65 ns), and 3.0 ns in the aligner and
+the last nets. Moving lookup 0's high-word view into the north band would lengthen its input nets
+(``bank_line_data`` +134 mm, ``lfb_data`` +134 mm, ``psw_data`` +62 mm, selects +58 mm of
+half-perimeter) and shorten its own nets by 72 mm, so the placer keeps it south.
+
+A fence was not usable: this placer takes a region's free area as its box less every placement
+blockage in the design, and a fence of 554 x 79 um got a target density of -0.09, stayed at
+overflow 1.17 and stopped with RSZ-2008. A region of several boxes confines its cells to their
+bounding box, a net weight of 20 did not move the placement in a small test, and
+``placement_cluster`` stacks its cells on one point.
+
+Commit 9a45f40 moved each bit's view cells next to the aligner inputs that they feed after global
+placement, the selects to the median of their nets, and gave each select net one buf_4 for every 8
+loads. It was judged at global placement and after legalizing, and then reverted, since the gain
+does not survive legalizing and the change adds north-south wire through the middle of the stack,
+where the detours of ``rtl6_tree`` already lie.
+
+========================================  ====================  ====================
+figure                                    rtl6_final            place18_trees
+========================================  ====================  ====================
+audit endpoints / cones under 1.5 ns      790 / 104             726 / 104
+audit worst ld0 / ld1_rsp_data (ns)       -0.017 / 0.149        0.281 / 0.730
+audit cones under 1.0 / 0.5 ns            54 / 13               51 / 9
+half-perimeter wire                       5.53 m                6.21 m
+nets spanning channel T's height          893                   1,304
+placed, worst ld0 / ld1_rsp_data (ns)     0.200 / 0.272         0.117 / 0.353
+placed, nets crossing a macro row         39                    130
+placed, worst 100 paths with 4 or more    17                    52
+buffers in series
+========================================  ====================  ====================
+
+The wire rows of place18_trees were measured on the same view placement without the select
+trees. The placed figures of rtl6_final come from the legalized placement of run rtl6_tree. With
+the selects moved first, the audit shows what they hid: ``ld0_rsp_data`` from ``lfb_data`` at
+0.281 ns and from ``psw_data`` at 0.437 ns, and the ld0 aligner stands at x 1,500 to 1,700 um while
+its response flops are at x 1,090 to 1,250 um, which costs about 0.6 ns in its last two nets. The
+SEL paths into the select copies lost up to 0.49 ns. No tree or global route ran on the moved view.
+
 Not done
 --------
 
