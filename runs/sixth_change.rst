@@ -363,7 +363,7 @@ synthesized cells                                39,671           39,716
 endpoints / cones under 1.5 ns                   790 / 104        1,036 / 93
 worst slack / TNS (ns)                           -0.275 / -0.3    -0.097 / -0.3
 ``taken_before_load0`` from ``read_store``       -0.275           not listed
-``read_store``, lookup 1 / 0, from read_store    0.088 / 0.079   not listed
+``read_store``, lookup 1 / 0, from read_store    0.088 / 0.079    not listed
 ``st_ready`` from ``join_from``                  0.273            not listed
 entry gate enable from ``join_from``             0.363            not listed (1.138 from ``st_be``)
 ``mbist_rdata`` from ``capture_select``          0.330            not listed (1.350 from
