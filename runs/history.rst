@@ -187,3 +187,5 @@ the work:
 - `North-south routing through the spine <spine_routing.rst>`__
 - `The fifth RTL change on the integration line <fifth_change.rst>`__
 - `The sixth RTL change <sixth_change.rst>`__
+- `Clock nets on the global routes <clock_routes.rst>`__
+- `Detailed route of the fifth change <int5_route.rst>`__

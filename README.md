@@ -30,15 +30,25 @@ runs are in [Release 1.0](runs/release.rst), and the attempts on the open classe
 behind each figure in [Closure history](runs/history.rst). The targets below are those of
 release 1.0.
 
-Since release 1.0 the RTL has been re-timed twice at the causes that its runs name, and it is
-frozen again at f3fa21e (specification, section RTL freeze). The flow now places without buffer
-chains, plans the macro nets per bank, keeps the spine's columns beside the macro rows free of
-cells, and repairs slew at the tree. This line is built through the route stage's global route
-only (run int5_final at 86c823c, [The fifth RTL change](runs/fifth_change.rst)). The tree stage
-ends at +0.050 ns after its repair opened at -0.295 ns, and the global routes read -0.247 ns
-after the stage's repair, against -9.214 ns on the fourth change (int_released). The cone audit
-still lists 853 endpoints in 98 cones under its 1.5 ns margin, so by the rule of the
-specification no detailed route was started, and none of these figures is a sign-off figure.
+Since release 1.0 the RTL has been re-timed three times at the causes that its runs name, and it
+is frozen again at 7029918 (specification, section RTL freeze). Nothing newer than release 1.0 has
+been routed to the end, and none of these figures is a sign-off figure:
+
+- The sixth change ([The sixth RTL change](runs/sixth_change.rst)) takes the cone audit's worst
+  slack from -0.631 ns (int5_final, 86c823c) to -0.097 ns (rtl6b_final, 7029918), but the list
+  still holds 1,036 endpoints under its 1.5 ns margin. On the placement of its first round (4a4f46b)
+  the tree's repair opens at -0.194 ns over 4 endpoints and ends at +0.079 ns, and the route
+  stage stops at its detour check, on nets from the even bank's capture flops to logic placed in
+  its channel T (run rtl6_clock_routes at e31d9a6).
+- On the fifth change's placement the route stage now routes the clock nets above the leaves
+  first, and the store pipe's gate trees keep to their regions ([Clock nets on the global
+  routes](runs/clock_routes.rst), runs at 7c2b2bb). The unrepaired global routes read -0.021 ns
+  and fast hold -0.036 ns, against -0.279 and -0.674 ns before, and the tree's estimate and the
+  global routes agree within 0.1 ns on every clock net.
+- The fifth change's line was routed in detail once as a measurement, although the audit's list
+  was not empty ([Detailed route of the fifth change](runs/int5_route.rst), run int5_route at
+  25953b2). It was stopped unfinished with ROUTE_MARKERS markers after ROUTE_ITER iterations,
+  several times as many as release 1.0's route at the same point, most of them on Metal2.
 
 Targets
 -------
