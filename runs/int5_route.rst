@@ -36,21 +36,21 @@ routes, repairs hold and routes once more. Its own lines::
 The detailed router then converged far more slowly than on release 1.0's line. Markers after each
 iteration, against route_firm_tree (the route of release 1.0, 10 threads):
 
-=========  ==============  ==============  =================
-iteration  route_firm_tree int5_route      int5_route minutes
-=========  ==============  ==============  =================
-0          53,963          66,657          15.1
-1          35,780          48,017          13.5
-2          33,425          46,809          12.8
-3          5,884           15,062          17.5
-4          2,719           9,429           14.4
-5          1,753           7,472           12.9
-6          1,410           5,784           10.1
-7          974             5,102           10.3
-8          604             3,874           31.6
-9          306             3,325           32.4
-ITERROWS
-=========  ==============  ==============  =================
+=========  ===============  ==============  ==================
+iteration  route_firm_tree  int5_route      int5_route minutes
+=========  ===============  ==============  ==================
+0          53,963           66,657          15.1
+1          35,780           48,017          13.5
+2          33,425           46,809          12.8
+3          5,884            15,062          17.5
+4          2,719            9,429           14.4
+5          1,753            7,472           12.9
+6          1,410            5,784           10.1
+7          974              5,102           10.3
+8          604              3,874           31.6
+9          306              3,325           32.4
+10         167              2,315 at 90%    stopped
+=========  ===============  ==============  ==================
 
 The minutes are the router's own elapsed time. After iteration 9 the markers were mostly on Metal2::
 
@@ -59,8 +59,10 @@ The minutes are the router's own elapsed time. After iteration 9 the markers wer
     Recheck              4      0      0      0      0
     Short             1713      1    293    126     45
 
-The run was stopped STOPNOTE, so nothing of it was extracted, and the fit that it was started
-for was not made.
+The run was stopped in iteration 10, at 90% of it with 2,315 markers, about four hours after it
+started, since the remaining iterations would have taken longer than the time left, and the
+antenna rounds and the repair round were still to come. Nothing of it was extracted, and the fit
+that it was started for was not made.
 
 Why it routes slower
 ~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +79,10 @@ positions were not read, since the router writes them only when it ends.
 int5_clock_routes
 -----------------
 
-DROW
+The clock-first line started its detailed route 3.5 hours after int5_route, on 5 threads, and
+was stopped with it. Its first iteration left 68,026 markers (int5_route: 66,657), and it was at
+80% of the second with 53,588. The clock routes do not change the picture, which fits the cause
+above: the crowding comes from the signal wires.
 
 Not done
 --------

@@ -179,3 +179,5 @@ place18_aligner,83de4b4*,"trial: each bit's view cells beside the aligner inputs
 place18_trees,9a45f40,"global placement and cone audit on 2 threads: as place18_aligner with one buf_4 per 8 loads on each select net; audit 726 endpoints in 104 cones, ld0_rsp_data 0.281 ns, ld1_rsp_data 0.730 ns; reverted",-0.275,-0.3,,,,
 place18_selects,9a45f40*,"trial: select trees and select moves only, views where global placement puts them; audit 786 endpoints in 103 cones, ld0_rsp_data 0.242 ns, ld1_rsp_data 0.324 ns; not kept",-0.275,-0.3,,,,
 place18_trees_place,9a45f40,"make place of place18_trees on 2 threads: worst ld0_rsp_data 0.117 ns and ld1_rsp_data 0.353 ns after repair (rtl6_tree: 0.200 and 0.272 ns), 130 nets crossing a macro row against 39, 52 of the worst 100 paths with 4 or more buffers in series against 17; reverted",0.000,0.000,,,,1942077
+int5_route,25953b2,"detailed route of int5_final's tree and global route (route_detail.tcl, 8 threads), started as a measurement against the margin rule: buffered on global routes -0.076 ns and fast hold -0.135 ns; markers 66,657 after iteration 0, 5,102 after 7, 3,325 after 9 (route_firm_tree: 53,963, 974, 306), mostly Metal2 shorts and spacing; stopped at 90% of iteration 10 with 2,315; not extracted",-0.076,-0.202,-0.135,,2315,
+int5_clock_routes,7c2b2bb,"detailed route of cts18_route_clocks_first (route_detail.tcl, 5 threads): buffered on global routes +0.075 ns and fast hold +0.058 ns; 68,026 markers after iteration 0; stopped at 80% of iteration 1 with 53,588; not extracted",0.075,0.000,0.058,,53588,

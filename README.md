@@ -47,8 +47,9 @@ been routed to the end, and none of these figures is a sign-off figure:
   global routes agree within 0.1 ns on every clock net.
 - The fifth change's line was routed in detail once as a measurement, although the audit's list
   was not empty ([Detailed route of the fifth change](runs/int5_route.rst), run int5_route at
-  25953b2). It was stopped unfinished with ROUTE_MARKERS markers after ROUTE_ITER iterations,
-  several times as many as release 1.0's route at the same point, most of them on Metal2.
+  25953b2). It was stopped unfinished in its eleventh iteration at 2,315 markers, most of them on Metal2,
+  where release 1.0's route ended that iteration with 167, so the line needs less wire before it
+  can route.
 
 Targets
 -------
