@@ -90,7 +90,7 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database and the floorplan check with its
-bad case, and fails at the end if any step failed. It took 9 min 42 s on a clean clone of ace958a with an empty HOME.
+bad case, and fails at the end if any step failed. It took 10 min 54 s on a clean clone of 1099b60 with an empty HOME.
 
 | command | what it does |
 |---|---|
