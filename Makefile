@@ -16,7 +16,7 @@ CHECK = BUILD=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no
 SIGNOFF = signoff run signoff/dcu.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn global-place place image doc-image model bench early check-floorplan \
+.PHONY: all synth floorplan scan pdn global-place place image doc-image model bench early check-floorplan route-markers route-markers-case \
         check-floorplan-case lfb-count audit ci signoff clean
 
 all: place
@@ -115,6 +115,17 @@ check-floorplan-case:
 	grep -qF "FAIL pin order: test_mode is missing" $(BUILD)/cases/pin_order.log
 	@echo "check-floorplan-case: the check failed on its bad input"
 
+# Markers of a detailed route by region of the floorplan (REPORT names the router's report).
+route-markers:
+	$(PYTHON) scripts/route_markers.py $(REPORT) --image $(BUILD)/route_markers.png
+
+# The marker script must stop on a report line that it cannot read.
+route-markers-case:
+	@mkdir -p $(BUILD)/cases
+	! $(PYTHON) scripts/route_markers.py tests/cases/markers_unread.rpt > $(BUILD)/cases/route_markers.log 2>&1
+	grep -qF "markers_unread.rpt:6: unread line" $(BUILD)/cases/route_markers.log
+	@echo "route-markers-case: the script failed on its bad input"
+
 # The line-fill buffer count is the one of 2 and 3 whose netlist is nearer 30,000 cells.
 lfb-count:
 	for count in 2 3; do \
@@ -147,8 +158,8 @@ signoff: views eco
 # fails does not stop the rest, and the run fails at the end.
 # The steps of CI_BESIDE need no placement, so they run beside the flow. Their output is held
 # in $(CI_LOG)/beside.log and printed after the flow's steps, so that the two do not mix.
-CI_STEPS = bench place early check-floorplan check-floorplan-case
-CI_BESIDE = bench check-floorplan-case
+CI_STEPS = bench place early check-floorplan check-floorplan-case route-markers-case
+CI_BESIDE = bench check-floorplan-case route-markers-case
 CI_LOG = $(BUILD)/ci
 
 ci:

@@ -89,8 +89,8 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G
 
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
-flow through placement, `signoff --early` on the placed database and the floorplan check with its
-bad case, and fails at the end if any step failed. It took 10 min 54 s on a clean clone of 1099b60 with an empty HOME.
+flow through placement, `signoff --early` on the placed database, the floorplan check with its
+bad case and the bad case of the marker script, and fails at the end if any step failed. It took 10 min 54 s on a clean clone of 1099b60 with an empty HOME.
 
 | command | what it does |
 |---|---|
@@ -102,6 +102,7 @@ bad case, and fails at the end if any step failed. It took 10 min 54 s on a clea
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each revision |
 | `make bench` | `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants` |
 | `make audit` | the cone audit: endpoints of the placed netlist under the 1.5 ns audit margin, by cone |
+| `make route-markers REPORT=F` | markers of a detailed route by region and layer, and their map |
 | `make model` | both Murphi models (outside CI) |
 
 The RTL is in `rtl/`, the testbench in `tb/`, the flow scripts in `flow/`, the own checks in
