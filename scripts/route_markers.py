@@ -6,7 +6,7 @@ Usage: route_markers.py REPORT [--image PNG] [--origin X,Y]
 REPORT is a marker report of the detailed router (detailed_route -output_drc, or one of the
 reports that -drc_report_iter_step writes). The script counts the markers by region of the
 floorplan and by layer, lists the densest 50 um tiles and can draw the markers on a 10 um grid
-into a PNG image. A line that it cannot read stops it with an error.
+into a PNG image, with the macro rows in grey. A line that it cannot read stops it with an error.
 """
 import argparse
 import collections
@@ -69,7 +69,7 @@ def read_markers(path):
     return markers
 
 
-def write_image(path, markers, width, height):
+def write_image(path, markers, width, height, origin_x, origin_y):
     columns, rows = int(width / PIXEL) + 1, int(height / PIXEL) + 1
     counts = [[0] * rows for _ in range(columns)]
     for _, x, y, _ in markers:
@@ -81,7 +81,13 @@ def write_image(path, markers, width, height):
         pixels = bytearray([0])
         for column in range(columns):
             shade = min(1.0, (counts[column][row] / peak) ** 0.5)
-            pixels += bytes((255, int(255 * (1 - shade)), int(255 * (1 - shade)))) * scale
+            if shade > 0:
+                colour = (255, int(255 * (1 - shade)), int(255 * (1 - shade)))
+            elif "over the macro rows" in region((column + 0.5) * PIXEL - origin_x, (row + 0.5) * PIXEL - origin_y):
+                colour = (200, 200, 200)
+            else:
+                colour = (255, 255, 255)
+            pixels += bytes(colour) * scale
         lines.extend([bytes(pixels)] * scale)
 
     def chunk(tag, data):
@@ -121,7 +127,7 @@ def main():
     for (x, y), count in by_tile.most_common(10):
         print(f"  x {x:7.1f}  y {y:7.1f}  {count:6d}  {region(x + TILE / 2 - origin_x, y + TILE / 2 - origin_y)}")
     if args.image:
-        write_image(args.image, markers, 2324.16, 1561.14)
+        write_image(args.image, markers, 2324.16, 1561.14, origin_x, origin_y)
 
 
 if __name__ == "__main__":
