@@ -181,3 +181,9 @@ place18_selects,9a45f40*,"trial: select trees and select moves only, views where
 place18_trees_place,9a45f40,"make place of place18_trees on 2 threads: worst ld0_rsp_data 0.117 ns and ld1_rsp_data 0.353 ns after repair (rtl6_tree: 0.200 and 0.272 ns), 130 nets crossing a macro row against 39, 52 of the worst 100 paths with 4 or more buffers in series against 17; reverted",0.000,0.000,,,,1942077
 int5_route,25953b2,"detailed route of int5_final's tree and global route (route_detail.tcl, 8 threads), started as a measurement against the margin rule: buffered on global routes -0.076 ns and fast hold -0.135 ns; markers 66,657 after iteration 0, 5,102 after 7, 3,325 after 9 (route_firm_tree: 53,963, 974, 306), mostly Metal2 shorts and spacing; stopped at 90% of iteration 10 with 2,315; not extracted",-0.076,-0.202,-0.135,,2315,
 int5_clock_routes,7c2b2bb,"detailed route of cts18_route_clocks_first (route_detail.tcl, 5 threads): buffered on global routes +0.075 ns and fast hold +0.058 ns; 68,026 markers after iteration 0; stopped at 80% of iteration 1 with 53,588; not extracted",0.075,0.000,0.058,,53588,
+int5_markers,25953b2,"int5_route's detailed route again (route_detail.tcl, 6 threads) with a marker report after each iteration, stopped after iteration 1: 66,657 and 48,017 markers; the report after iteration 1 lists 20,022, two thirds in the spine, most beside the even bank's ECC row and channel T",-0.076,-0.202,-0.135,,48017,
+spine_metal2,25953b2*,"trial: int5_markers with Metal2 held at 0.5 in the spine: first global route 9.60 m, 177 overflows, sized on global routes -4.332 ns and hold -3.662 ns; stopped",-4.332,-967.6,-3.662,177,,
+density_45,cbb76b3*,"trial: global placement density 0.45 on the frozen RTL: GPL-0305 (diverged)",,,,,,
+rtl6b_tree,cbb76b3,"frozen RTL (7029918), CI's placement, make cts and route.tcl at 3 threads: tree +0.065 ns, fast hold 0.030 ns; detour check fails (3 nets over 5 times); first global route 7.83 m, -0.543 ns unrepaired, -0.266 ns and fast hold 0.020 ns after the stage's repair; route_detail.tcl stopped after iteration 1: 75,000 and 57,641 markers",-0.266,-0.645,0.020,4277,57641,
+padding_1,cbb76b3*,"trial: one site of padding each side in global and detailed placement: placed wire 6.68 m against 5.75 m, tree +0.049 ns, first global route 9.00 m, first-pass overflow 9,328, -0.787 ns after the stage's repair; not kept",-0.787,-5.476,0.031,9328,,
+padding_2,cbb76b3*,"trial: two sites of padding each side in global placement: placed wire 6.95 m, tree +0.031 ns; stopped",0.031,0.000,0.030,,,
