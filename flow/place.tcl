@@ -116,9 +116,39 @@ proc macro_exits {bank x y width height bank_cell} {
     return $spots
 }
 
-# Half-perimeter of the cell's nets with the cell's centre at x y (um). A net of more than 32
-# pins, such as a clock gate's output or the scan enable, barely moves with one cell, so its box
-# is taken once.
+# Box of a net's points {x y} as the route must run it. No track crosses a macro row, so a net
+# with points in a channel and points elsewhere leaves by one of the channel's two mouths, and
+# the box takes in the mouth that adds less. By half-perimeter alone, the cells of the memory-test
+# read word that join the captures of channels A, B and T were set down in channel T of the even
+# bank, and their nets ran out of one channel's spine mouth and into the next (rtl6_clock_routes).
+proc routed_box {points} {
+    upvar #0 bank_spans bank_spans channel_spans channel_spans
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set zones [lsort -unique [lmap point $points {macro_zone {*}$point}]]
+    if {[llength $zones] < 2} {
+        return [list $x0 $y0 $x1 $y1]
+    }
+    foreach zone $zones {
+        if {![regexp {^([0-9])([A-Z])$} $zone -> bank channel]} continue
+        lassign [dict get $bank_spans $bank] low high
+        lassign [dict get $channel_spans $channel] bottom top
+        set mouth [expr {max(0.0, $x0 - $low) <= max(0.0, $high - $x1) ? $low : $high}]
+        set x0 [expr {min($x0, $mouth)}]
+        set x1 [expr {max($x1, $mouth)}]
+        set y0 [expr {min($y0, $top)}]
+        set y1 [expr {max($y1, $bottom)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Length of the cell's nets with the cell's centre at x y (um), each by its routed box. A net of
+# more than 32 pins, such as a clock gate's output or the scan enable, barely moves with one
+# cell, so its box is taken once.
 proc net_length {inst x y} {
     upvar #0 dbu dbu large_boxes large_boxes
     set length 0.0
@@ -142,30 +172,18 @@ proc net_length {inst x y} {
             set length [expr {$length + max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
             continue
         }
-        set x0 $x
-        set x1 $x
-        set y0 $y
-        set y1 $y
+        set points [list [list $x $y]]
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst} continue
             lassign [$other getAvgXY] found other_x other_y
             if {!$found} continue
-            set other_x [expr {$other_x / $dbu}]
-            set other_y [expr {$other_y / $dbu}]
-            set x0 [expr {min($x0, $other_x)}]
-            set x1 [expr {max($x1, $other_x)}]
-            set y0 [expr {min($y0, $other_y)}]
-            set y1 [expr {max($y1, $other_y)}]
+            lappend points [list [expr {$other_x / $dbu}] [expr {$other_y / $dbu}]]
         }
         foreach bterm [$net getBTerms] {
             set box [$bterm getBBox]
-            set other_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set other_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set x0 [expr {min($x0, $other_x)}]
-            set x1 [expr {max($x1, $other_x)}]
-            set y0 [expr {min($y0, $other_y)}]
-            set y1 [expr {max($y1, $other_y)}]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         }
+        lassign [routed_box $points] x0 y0 x1 y1
         set length [expr {$length + $x1 - $x0 + $y1 - $y0}]
     }
     return $length
@@ -210,6 +228,98 @@ proc pull_off_macros {} {
         [llength $cells] [dict get $moved channel] [dict get $moved band] [dict get $moved side]]
 }
 puts "over macros: [pull_off_macros]"
+
+# LOADS BACK INTO THEIR CHANNEL
+# A buffer outside a channel that drives loads inside it, from a driver in that channel, takes
+# its net out by a mouth and back in. In rtl6_clock_routes 35 of the 47 exits at the spine mouth
+# of the even bank's channel T fed loads of a capture flop in channel T through a placement
+# buffer in the spine, and 35 more did so in channel B. Such loads are joined to the net ahead
+# of the buffers, and a buffer left without a load is removed.
+proc point_zone {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [macro_zone [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc movable_buffer {inst} {
+    return [expr {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc return_channel_loads {} {
+    set block [ord::get_db_block]
+    set moved 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} continue
+        set driver [net_driver $net]
+        if {$driver eq {} || ![movable_buffer [$driver getInst]]} continue
+        set own [point_zone $driver]
+        set groups [dict create]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set zone [point_zone $iterm]
+            if {$zone ne $own && [regexp {^[0-9][A-Z]$} $zone]} {
+                dict lappend groups $zone $iterm
+            }
+        }
+        if {[dict size $groups] == 0} continue
+
+        # Drivers ahead of the buffer, through movable buffers
+        set upstream {}
+        set inst [$driver getInst]
+        while {[movable_buffer $inst]} {
+            set input_net [[$inst findITerm A] getNet]
+            if {$input_net eq "NULL" || [$input_net getBTermCount] > 0} break
+            set source [net_driver $input_net]
+            if {$source eq {}} break
+            lappend upstream [list $input_net [point_zone $source]]
+            set inst [$source getInst]
+        }
+        dict for {zone iterms} $groups {
+            foreach entry $upstream {
+                lassign $entry input_net source_zone
+                if {$source_zone ne $zone} continue
+                foreach iterm $iterms {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+                incr moved [llength $iterms]
+                incr nets
+                break
+            }
+        }
+    }
+
+    # remove_buffers strips every buffer of the design when it is given no name.
+    set removed 0
+    for {set round 0} {$round < 8} {incr round} {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![movable_buffer $inst]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || ([$output getITermCount] == 1 && [$output getBTermCount] == 0)} {
+                lappend idle [$inst getName]
+            }
+        }
+        if {$idle eq {}} break
+        remove_buffers {*}$idle
+        incr removed [llength $idle]
+    }
+    return "$moved loads on $nets nets joined to their channel's driver, $removed buffers removed"
+}
+puts "channel loads: [return_channel_loads]"
 
 # CHANNEL EXITS
 # Each net that crosses a macro row is split at the channel mouths, so that its estimate runs
@@ -389,11 +499,37 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 33
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# REPAIR CELLS OVER THE MACROS
+# Repair buffers a net along its straight tree, so some of its buffers stand over the macro rows,
+# and legalizing dropped each into the nearest channel row. In rtl6_clock_routes 103 of them
+# stood in the even bank's channel T, most on nets from the bands and the west column with no
+# pin there, and their nets ran across the macro rows with no exit. Every repair is therefore
+# followed by the move of the cells over the macros and the split of the nets that cross a row.
+# The split nets are repaired once more.
+proc clear_macro_rows {label} {
+    set moved [pull_off_macros]
+    set returned [return_channel_loads]
+    set crossing [crossing_nets]
+    set exits 0
+    foreach net $crossing {
+        incr exits [split_at_mouths $net]
+    }
+    puts "over macros after $label: $moved; $returned; [llength $crossing] nets split by $exits buffers at the channel mouths"
+}
+clear_macro_rows "design repair"
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 33
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+clear_macro_rows "second design repair"
+
 # Setup repair runs without its rebuffering move, which strung up to 35 one-load buf_1 in
 # series at one spot and only added delay once they were legalized. Long wires and large
 # fan-outs are buffered by repair_design above and by the load split here.
+estimate_parasitics -placement
 set setup_moves unbuffer,sizeup,swap,clone,split
 repair_timing -setup -repair_tns 100 -sequence $setup_moves
+clear_macro_rows "setup repair"
 detailed_placement
 
 # Legalizing moves cells off their ideal spots, so setup is repaired once more.
