@@ -119,8 +119,9 @@ proc macro_exits {bank x y width height bank_cell} {
 # Box of a net's points {x y} as the route must run it. No track crosses a macro row, so a net
 # with points in a channel and points elsewhere leaves by one of the channel's two mouths, and
 # the box takes in the mouth that adds less. By half-perimeter alone, the cells of the memory-test
-# read word that join the captures of channels A, B and T were set down in channel T of the even
-# bank, and their nets ran out of one channel's spine mouth and into the next (rtl6_clock_routes).
+# read word that join the captures of channels A, B and T were set down in the even bank's
+# channels T and A, and 35 of the 47 exits that fed channel T from its spine mouth came from
+# channels A and B (rtl6_clock_routes).
 proc routed_box {points} {
     upvar #0 bank_spans bank_spans channel_spans channel_spans
     set xs [lmap point $points {lindex $point 0}]
@@ -231,10 +232,10 @@ puts "over macros: [pull_off_macros]"
 
 # LOADS BACK INTO THEIR CHANNEL
 # A buffer outside a channel that drives loads inside it, from a driver in that channel, takes
-# its net out by a mouth and back in. In rtl6_clock_routes 35 of the 47 exits at the spine mouth
-# of the even bank's channel T fed loads of a capture flop in channel T through a placement
-# buffer in the spine, and 35 more did so in channel B. Such loads are joined to the net ahead
-# of the buffers, and a buffer left without a load is removed.
+# its net out by a mouth and back in. In rtl6_clock_routes 11 of the 47 exits that fed the even
+# bank's channel T from its spine mouth had a flop of channel T ahead of them, through a placement
+# buffer in the spine. Such loads are joined to the net ahead of the buffers, and a buffer left
+# without a load is removed.
 proc point_zone {iterm} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
