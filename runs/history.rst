@@ -189,3 +189,4 @@ the work:
 - `The sixth RTL change <sixth_change.rst>`__
 - `Clock nets on the global routes <clock_routes.rst>`__
 - `Detailed route of the fifth change <int5_route.rst>`__
+- `The even bank's channel T mouth <channel_t_mouth.rst>`__

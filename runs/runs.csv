@@ -181,3 +181,8 @@ place18_selects,9a45f40*,"trial: select trees and select moves only, views where
 place18_trees_place,9a45f40,"make place of place18_trees on 2 threads: worst ld0_rsp_data 0.117 ns and ld1_rsp_data 0.353 ns after repair (rtl6_tree: 0.200 and 0.272 ns), 130 nets crossing a macro row against 39, 52 of the worst 100 paths with 4 or more buffers in series against 17; reverted",0.000,0.000,,,,1942077
 int5_route,25953b2,"detailed route of int5_final's tree and global route (route_detail.tcl, 8 threads), started as a measurement against the margin rule: buffered on global routes -0.076 ns and fast hold -0.135 ns; markers 66,657 after iteration 0, 5,102 after 7, 3,325 after 9 (route_firm_tree: 53,963, 974, 306), mostly Metal2 shorts and spacing; stopped at 90% of iteration 10 with 2,315; not extracted",-0.076,-0.202,-0.135,,2315,
 int5_clock_routes,7c2b2bb,"detailed route of cts18_route_clocks_first (route_detail.tcl, 5 threads): buffered on global routes +0.075 ns and fast hold +0.058 ns; 68,026 markers after iteration 0; stopped at 80% of iteration 1 with 53,588; not extracted",0.075,0.000,0.058,,53588,
+det19_base,cbb76b3,"make cts on rtl6b_final's synthesis, floorplan and grid with main's flow (1 thread), then scripts/route_detours.tcl (estimate; tree repair opened at -0.223 ns over 17 endpoints; 0 pins over 0.9 ns, 38 over 0.6 ns); detour check FAIL on 3 nets (129 over 3 times, 38.0 mm beyond half-perimeter, 2.9 mm of it in bank 0's channels), first-pass overflow 4,277, unrepaired global routes -0.543 ns and fast hold -0.031 ns",0.065,0.000,0.030,,,1952857
+det19_a,16a5f2e,"as det19_base with cells over the macros placed by their routed box, loads joined back into their channel and the move off the macro rows after each repair (2 threads; 0 nets across a macro row placed, 142 exits); detour check FAIL on 1 net, u_lookup0.way_check[8] (118 over 3 times, 21.3 mm beyond, 0.05 mm in bank 0's channels), first-pass overflow 3,998, unrepaired global routes +0.081 ns and fast hold -0.031 ns",0.077,0.000,0.030,,,1953238
+det19_a_route,16a5f2e,"route stage's session on det19_a from a copy of flow/route.tcl without the detour check (5 threads): global-route wire 7.75 m then 7.79 m, Metal2 25.3% of the demand, no overflow; after the stage's repair slow setup -0.083 ns (TNS -0.101 ns) and fast hold +0.020 ns; 42 pins over a limit after sizing",-0.083,-0.101,0.020,0,,
+det19_b,16a5f2e*,"trial: as det19_a with 210 cells whose nets cross bank 0 moved from a channel's height to the edge of the next macro row (3 threads); detour check FAIL on 7 nets (138 over 3 times, 68.6 mm beyond), unrepaired global routes -1.357 ns; not kept",0.077,0.000,0.030,,,1953499
+det19_c,16a5f2e*,"trial: as det19_b, 166 cells spread over the row's height, west column and the spine's first 105 um only (5 threads); detour check FAIL on 5 nets (139 over 3 times, 69.0 mm beyond), unrepaired global routes -0.701 ns; not kept",0.073,0.000,0.030,,,1953626
