@@ -27,6 +27,7 @@ det19_b         trial       as det19_a, with the cells whose nets cross the even
                             channel's height to the edge of the next macro row (not kept)
 det19_c         trial       as det19_b, spread over the row's height and only in the west column and
                             the spine's first 105 um (not kept)
+det19_d         trial       as det19_c, with the cells moved to the edge of the nearer band (not kept)
 ==============  ==========  ==========================================================================
 
 The runs of the sixth change's first round (rtl6_tree, rtl6_clock_routes) used the RTL of
@@ -134,6 +135,34 @@ that of the next macro row, 210 and 166 cells. The route cannot run over the row
 first pass overflowed there (825 and 728 horizontal over the even bank's rows against 503), and
 the later passes sent more nets round than before. Both failed the check worse than det19_a.
 
+det19_d moved the same 166 cells to the edge of the nearer band instead, so that those nets cross
+the bank through the north or south band. The east-west overflow at the spine mouth of channel T
+went from 303 to 15, the even bank's spine edge from 914 to 265, and ``u_lookup0.way_check[8]``
+routed within five times its half-perimeter. But the nets now run north and south in the spine,
+whose first-pass overflow in the middle rose from 161 to 284, and the detours moved to the odd
+bank's channels and the spine beside them::
+
+    route_detours: FAIL 2 nets route over 5.0 times their half-perimeter and longer than 1500.0 um (u_lookup1.way_check[8], net34187) (see build/dcu/route_detours.rpt)
+
+==========================================  ===========  ===========
+figure                                      det19_a      det19_d
+==========================================  ===========  ===========
+tree slow setup WNS / fast hold (ns)        +0.077 /     +0.077 /
+                                            0.030        0.030
+pins over 0.9 / 0.6 ns at the tree          0 / 39       0 / 44
+nets over 3 times their half-perimeter      118          141
+over 5 times and longer than 1.5 mm         1            2
+wire beyond their half-perimeters           21.3 mm      62.0 mm
+of which driven in the even bank's /        0.05 /       17.0 /
+odd bank's channels                         0 mm         8.2 mm
+unrepaired slow setup WNS (ns)              +0.081       -0.698
+first-pass overflow, all                    3,998        3,486
+  even bank spine edge / macro rows         914 / 1,576  265 / 1,519
+  odd bank spine edge / macro rows          506 / 370    530 / 338
+==========================================  ===========  ===========
+
+Its slow setup on the global routes fell by 0.78 ns, and the worst paths there were not read.
+
 Results
 -------
 
@@ -212,8 +241,17 @@ after the stage's repair, fast hold (ns)    -0.462              +0.020
 
 The Metal2 share is Metal2's demand over the total in the router's usage table after the last
 pass. The stage's repair, which works on the placement estimates with a 0.15 ns setup margin and
-then routes again, left slow setup 0.16 ns below the unrepaired routes. Which paths moved was not
-read.
+then routes again, left slow setup 0.16 ns below the unrepaired routes. The stage does not time
+the database that it writes after the sizing rounds. Read in a session of its own with the same
+global route, ``route_global.odb`` gave::
+
+    sized, routed again: slow setup WNS -0.331 TNS -1.473, hold WNS 0.171 TNS 0.000 ns
+    sized, routed again: fast setup WNS 2.084 TNS 0.000, hold WNS 0.021 TNS 0.000 ns
+
+Its worst paths are the load view's (``u_lookup1.copy_enabled[1]`` to ``ld1_rsp_data[32]``,
+-0.331 ns, and three more ``ld1_rsp_data`` bits), where ``place28170`` (a ``buf_8``) drives
+0.543 pF into one ``inv_1`` (1.653 ns), the view's climb that the record of the sixth change
+leaves to the placement.
 
 Not done
 --------
@@ -223,9 +261,9 @@ Not done
   stage on det19_a, without the check* come from a copy of ``flow/route.tcl`` without the check,
   and their worst paths were not read.
 * The nets that cross the even bank between the west column and the spine, about 170 in
-  det19_a, are left in its channels. Sending them through the north or south band, or placing the
-  odd bank's memory-test roots and the memory-test port's read path so that fewer of them cross,
-  was not tried.
+  det19_a, are left in its channels. Through the bands (det19_d) they crowd the spine and the odd
+  bank's mouths instead. Placing the odd bank's memory-test roots and the memory-test port's read
+  path so that fewer of them cross was not tried.
 * Each run was placed once on one global placement, and the check's outcome moves with small
   changes of the routes (det19_b and det19_c lost on nets of the odd bank that det19_a routed).
 * The tree stage's design repair does not move its buffers off the macro rows (4 nets of
