@@ -209,7 +209,8 @@ in every run, with the bank's own nets alone (330 in det19_a) near its capacity.
 The placed database of det19_a has no net across a macro row, against 51 in det19_base. Its
 longest series of buffers on the worst 100 placed paths grew from 6 cells (1,640 um) to 10 cells
 over 3,357 um, a port path through ``load_slew`` buffers to ``output36605``, with 25 paths of 4 or
-more against 29.
+more against 29. The floorplan check (``make check-floorplan``) passed on that database with
+0 targets missed. The early sign-off was not run on it.
 
 The route stage on det19_a, without the check
 ---------------------------------------------
