@@ -28,6 +28,7 @@ det19_b         trial       as det19_a, with the cells whose nets cross the even
 det19_c         trial       as det19_b, spread over the row's height and only in the west column and
                             the spine's first 105 um (not kept)
 det19_d         trial       as det19_c, with the cells moved to the edge of the nearer band (not kept)
+det19_e         trial       as det19_d, for the cells at channel T's height only (not kept)
 ==============  ==========  ==========================================================================
 
 The runs of the sixth change's first round (rtl6_tree, rtl6_clock_routes) used the RTL of
@@ -163,6 +164,16 @@ first-pass overflow, all                    3,998        3,486
 
 Its slow setup on the global routes fell by 0.78 ns, and the worst paths there were not read.
 
+det19_e moved only the cells at channel T's height to the bands (147 of the 166), since the
+mouths of channels A and B had room left in det19_a. It ran ``flow/route.tcl`` itself, which
+stopped at the check::
+
+    136 of 33789 nets of 20 um or more route over 3 times their half-perimeter (3 over 5 times), 64452 um beyond their half-perimeters
+    route_detours: FAIL 2 nets route over 5.0 times their half-perimeter and longer than 1500.0 um (u_lookup1.way_check[8], u_lookup0.way_check[8]) (see build/dcu/route_detours.rpt)
+
+Its global routes read -0.365 ns, and the first pass overflowed by 3,523 (even bank spine edge
+289, spine middle 311, odd bank spine edge 519).
+
 Results
 -------
 
@@ -262,8 +273,8 @@ Not done
   stage on det19_a, without the check* come from a copy of ``flow/route.tcl`` without the check,
   and their worst paths were not read.
 * The nets that cross the even bank between the west column and the spine, about 170 in
-  det19_a, are left in its channels. Through the bands (det19_d) they crowd the spine and the odd
-  bank's mouths instead. Placing the odd bank's memory-test roots and the memory-test port's read
+  det19_a, are left in its channels. Through the bands (det19_d, det19_e) they crowd the spine
+  and the odd bank's mouths instead. Placing the odd bank's memory-test roots and the memory-test port's read
   path so that fewer of them cross was not tried.
 * Each run was placed once on one global placement, and the check's outcome moves with small
   changes of the routes (det19_b and det19_c lost on nets of the odd bank that det19_a routed).
