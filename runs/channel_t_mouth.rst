@@ -47,17 +47,16 @@ odd bank has only the empty east column beyond it.
 
 Nets through the spine mouths, by their pins:
 
-======================  ==========  =============  ==========  ========  ========  ========
-channel                 int5_final  rtl6_clock_    det19_base  det19_a   det19_b   det19_c
-                                    routes
-======================  ==========  =============  ==========  ========  ========  ========
-even bank, A            303         328            308         254       254       254
-even bank, T            362         440            366         330       323       329
-even bank, B            354         326            345         282       283       283
-odd bank, A             353         352            375         340       340       340
-odd bank, T             304         302            316         296       297       297
-odd bank, B             387         376            380         327       327       327
-======================  ==========  =============  ==========  ========  ========  ========
+======================  ==========  =================  ==========  ========  ========  ========
+channel                 int5_final  rtl6_clock_routes  det19_base  det19_a   det19_b   det19_c
+======================  ==========  =================  ==========  ========  ========  ========
+even bank, A            303         328                308         254       254       254
+even bank, T            362         440                366         330       323       329
+even bank, B            354         326                345         282       283       283
+odd bank, A             353         352                375         340       340       340
+odd bank, T             304         302                316         296       297       297
+odd bank, B             387         376                380         327       327       327
+======================  ==========  =================  ==========  ========  ========  ========
 
 The even bank's west mouths add 98 to 148 nets each. What makes the difference at channel T of
 rtl6_clock_routes:
@@ -89,15 +88,14 @@ rtl6_clock_routes:
 The nets that the check's global routes ran east-west at the even bank's spine mouths without a
 pin in that channel:
 
-======================  =============  ==========  ========
-channel                 rtl6_clock_    det19_base  det19_a
-                        routes
-======================  =============  ==========  ========
-even bank, A            38 of 348      41 of 338   66 of 324
-even bank, T            7 of 368       42 of 363   61 of 358
-even bank, B            37 of 344      33 of 366   37 of 311
-odd bank, A, T, B       1, 16, 2       0, 33, 3    0, 31, 1
-======================  =============  ==========  ========
+======================  =================  ==========  ========
+channel                 rtl6_clock_routes  det19_base  det19_a
+======================  =================  ==========  ========
+even bank, A            38 of 348          41 of 338   66 of 324
+even bank, T            7 of 368           42 of 363   61 of 358
+even bank, B            37 of 344          33 of 366   37 of 311
+odd bank, A, T, B       1, 16, 2           0, 33, 3    0, 31, 1
+======================  =================  ==========  ========
 
 Of the 173 such nets in the even bank's six mouths in det19_a, 47 are the memory-test write mask
 to the odd bank's roots, 10 its write data and 7 its address, and about 80 are logic between the
@@ -180,31 +178,30 @@ Results
 Tree figures are the stage's own at the slow corner. The global-route figures are the detour
 check's, which times the stage's first global route before its repair.
 
-==========================================  ============  =============  ===========  ===========  ===========  ===========
-figure                                      rtl6_tree     rtl6_clock_    det19_base   det19_a      det19_b      det19_c
-                                                          routes
-==========================================  ============  =============  ===========  ===========  ===========  ===========
-RTL                                         4a4f46b       4a4f46b        7029918      7029918      7029918      7029918
-nets crossing a macro row, placed           39            39             51           0            0            0
-channel exits                               211           211            174          142          142          142
-tree repair opens at (ns, endpoints)        -0.194 (9)    -0.194 (4)     -0.223 (17)  -0.223 (17)  -0.223 (17)  -0.223 (17)
-tree slow setup WNS (ns)                    +0.056        +0.079         +0.065       +0.077       +0.077       +0.073
-tree fast hold (ns)                         0.028         0.030          0.030        0.030        0.030        0.030
-pins over 0.9 / 0.6 ns at the tree          0 / 57        0 / 57         0 / 38       0 / 39       0 / 43       0 / 45
-nets over 3 times their half-perimeter      168           158            129          118          138          139
-over 5 times and longer than 1.5 mm         5             5              3            1            7            5
-wire beyond their half-perimeters           90.5 mm       79.6 mm        38.0 mm      21.3 mm      68.6 mm      69.0 mm
-of which driven in the even bank's          32.6 mm       35.1 mm        2.9 mm       0.05 mm      7.1 mm       17.2 mm
+==========================================  ============  =================  ===========  ===========  ===========  ===========
+figure                                      rtl6_tree     rtl6_clock_routes  det19_base   det19_a      det19_b      det19_c
+==========================================  ============  =================  ===========  ===========  ===========  ===========
+RTL                                         4a4f46b       4a4f46b            7029918      7029918      7029918      7029918
+nets crossing a macro row, placed           39            39                 51           0            0            0
+channel exits                               211           211                174          142          142          142
+tree repair opens at (ns, endpoints)        -0.194 (9)    -0.194 (4)         -0.223 (17)  -0.223 (17)  -0.223 (17)  -0.223 (17)
+tree slow setup WNS (ns)                    +0.056        +0.079             +0.065       +0.077       +0.077       +0.073
+tree fast hold (ns)                         0.028         0.030              0.030        0.030        0.030        0.030
+pins over 0.9 / 0.6 ns at the tree          0 / 57        0 / 57             0 / 38       0 / 39       0 / 43       0 / 45
+nets over 3 times their half-perimeter      168           158                129          118          138          139
+over 5 times and longer than 1.5 mm         5             5                  3            1            7            5
+wire beyond their half-perimeters           90.5 mm       79.6 mm            38.0 mm      21.3 mm      68.6 mm      69.0 mm
+of which driven in the even bank's          32.6 mm       35.1 mm            2.9 mm       0.05 mm      7.1 mm       17.2 mm
 channels
-unrepaired slow setup WNS (ns)              -1.599        -2.363         -0.543       +0.081       -1.357       -0.701
-unrepaired fast hold (ns)                   -0.423        -0.011         -0.031       -0.031       -0.031       -0.031
-first-pass overflow, all                    5,403         5,310          4,277        3,998        4,477        4,161
-  even bank spine edge                      1,855         1,872          1,145        914          931          885
-  even bank macro rows                      1,992         1,953          1,383        1,576        1,859        1,758
-  odd bank spine edge                       401           340            619          506          492          497
-  odd bank macro rows                       322           354            450          370          354          338
-detour check                                FAIL (5)      FAIL (5)       FAIL (3)     FAIL (1)     FAIL (7)     FAIL (5)
-==========================================  ============  =============  ===========  ===========  ===========  ===========
+unrepaired slow setup WNS (ns)              -1.599        -2.363             -0.543       +0.081       -1.357       -0.701
+unrepaired fast hold (ns)                   -0.423        -0.011             -0.031       -0.031       -0.031       -0.031
+first-pass overflow, all                    5,403         5,310              4,277        3,998        4,477        4,161
+  even bank spine edge                      1,855         1,872              1,145        914          931          885
+  even bank macro rows                      1,992         1,953              1,383        1,576        1,859        1,758
+  odd bank spine edge                       401           340                619          506          492          497
+  odd bank macro rows                       322           354                450          370          354          338
+detour check                                FAIL (5)      FAIL (5)           FAIL (3)     FAIL (1)     FAIL (7)     FAIL (5)
+==========================================  ============  =================  ===========  ===========  ===========  ===========
 
 det19_a fails the check on one net::
 
