@@ -187,3 +187,10 @@ density_45,cbb76b3*,"trial: global placement density 0.45 on the frozen RTL: GPL
 rtl6b_tree,cbb76b3,"frozen RTL (7029918), CI's placement, make cts and route.tcl at 3 threads: tree +0.065 ns, fast hold 0.030 ns; detour check fails (3 nets over 5 times); first global route 7.83 m, -0.543 ns unrepaired, -0.266 ns and fast hold 0.020 ns after the stage's repair; route_detail.tcl stopped after iteration 1: 75,000 and 57,641 markers",-0.266,-0.645,0.020,4277,57641,
 padding_1,cbb76b3*,"trial: one site of padding each side in global and detailed placement: placed wire 6.68 m against 5.75 m, tree +0.049 ns, first global route 9.00 m, first-pass overflow 9,328, -0.787 ns after the stage's repair; not kept",-0.787,-5.476,0.031,9328,,
 padding_2,cbb76b3*,"trial: two sites of padding each side in global placement: placed wire 6.95 m, tree +0.031 ns; stopped",0.031,0.000,0.030,,,
+det19_base,cbb76b3,"make cts on rtl6b_final's synthesis, floorplan and grid with main's flow (1 thread), then scripts/route_detours.tcl (estimate; tree repair opened at -0.223 ns over 17 endpoints; 0 pins over 0.9 ns, 38 over 0.6 ns); detour check FAIL on 3 nets (129 over 3 times, 38.0 mm beyond half-perimeter, 2.9 mm of it in bank 0's channels), first-pass overflow 4,277, unrepaired global routes -0.543 ns and fast hold -0.031 ns",0.065,0.000,0.030,,,1952857
+det19_a,16a5f2e,"as det19_base with cells over the macros placed by their routed box, loads joined back into their channel and the move off the macro rows after each repair (2 threads; 0 nets across a macro row placed, 142 exits); detour check FAIL on 1 net, u_lookup0.way_check[8] (118 over 3 times, 21.3 mm beyond, 0.05 mm in bank 0's channels), first-pass overflow 3,998, unrepaired global routes +0.081 ns and fast hold -0.031 ns",0.077,0.000,0.030,,,1953238
+det19_a_route,16a5f2e,"route stage's session on det19_a from a copy of flow/route.tcl without the detour check (5 threads): global-route wire 7.75 m then 7.79 m, Metal2 25.3% of the demand, no overflow; after the stage's repair slow setup -0.083 ns (TNS -0.101 ns) and fast hold +0.020 ns; 42 pins over a limit after sizing",-0.083,-0.101,0.020,0,,
+det19_b,16a5f2e*,"trial: as det19_a with 210 cells whose nets cross bank 0 moved from a channel's height to the edge of the next macro row (3 threads); detour check FAIL on 7 nets (138 over 3 times, 68.6 mm beyond), unrepaired global routes -1.357 ns; not kept",0.077,0.000,0.030,,,1953499
+det19_c,16a5f2e*,"trial: as det19_b, 166 cells spread over the row's height, west column and the spine's first 105 um only (5 threads); detour check FAIL on 5 nets (139 over 3 times, 69.0 mm beyond), unrepaired global routes -0.701 ns; not kept",0.073,0.000,0.030,,,1953626
+det19_d,16a5f2e*,"trial: as det19_c with the 166 cells moved to the edge of the nearer band (4 threads); east-west overflow at bank 0's channel T spine mouth 303 to 15, bank 0 spine edge 914 to 265; detour check FAIL on 2 nets of the odd bank's side (141 over 3 times, 62.0 mm beyond), unrepaired global routes -0.698 ns; not kept",0.077,0.000,0.030,,,1957665
+det19_e,16a5f2e*,"trial: as det19_d for the 147 cells at channel T's height only (5 threads), then flow/route.tcl, which stopped at the detour check: FAIL on 2 nets (u_lookup1.way_check[8], u_lookup0.way_check[8]; 136 over 3 times, 64.5 mm beyond), unrepaired global routes -0.365 ns, first-pass overflow 3,523; not kept",0.077,0.000,0.030,,,1957454
