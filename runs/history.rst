@@ -190,3 +190,4 @@ the work:
 - `Clock nets on the global routes <clock_routes.rst>`__
 - `Detailed route of the fifth change <int5_route.rst>`__
 - `The even bank's channel T mouth <channel_t_mouth.rst>`__
+- `Where the detailed route crowds <route_crowding.rst>`__
