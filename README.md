@@ -15,41 +15,24 @@ Routed database of run `repair_hold_firm_tree` (`flow/layout_image.py`): macros 
 Status
 ------
 
-The block is **not signed off**. Release 1.0 is commit c7ea18e, whose hand-off views were built
-and checked in a clean checkout. Its release runs of both revisions fail on two classes, both
-listed in `signoff/pending`:
+The block is **not signed off**. Release 1.0 is commit c7ea18e. Its release runs of both
+revisions fail setup at slow and transition, as the targets tables below and `signoff/pending`
+give, and pass every other class: function, bench, equivalence, LVS, DRC, routing, antennas,
+hold, clocks, IR drop, frozen (dcu_eco) and every own script ([Release 1.0](runs/release.rst)).
 
-- setup at slow, dcu -1.437 ns on 128 endpoints (run `repair_hold_firm_tree`) and dcu_eco
-  -2.159 ns on 391 endpoints (run `eco_repair_hold_firm_tree`)
-- transition, dcu 57 pins over 0.9 ns at slow and 6 macro input pins at typical and fast, and
-  dcu_eco 544 pins over 0.6 ns at slow (the same runs)
+Since then the RTL has been re-timed three times at the causes that those runs name and is frozen
+again at 7029918. Nothing newer has been routed to the end. On the frozen RTL:
 
-Closed in both revisions are function, bench, equivalence, LVS, DRC, routing (signals on Metal2
-to Metal5), antennas, hold, clocks, IR drop, frozen (dcu_eco) and every own script. The release
-runs are in [Release 1.0](runs/release.rst), and the attempts on the open classes and the runs
-behind each figure in [Closure history](runs/history.rst). The targets below are those of
-release 1.0.
+- The cone audit leaves 1,036 endpoints under its 1.5 ns margin, worst -0.097 ns (run
+  rtl6b_final, [The sixth RTL change](runs/sixth_change.rst)).
+- With the placement at the even bank's channel T mouth the tree ends at +0.077 ns and the global
+  routes read -0.083 ns after the route stage's repair (run with the check left out, as a
+  measurement), but the stage's detour check still fails on one net (run det19_a at 16a5f2e, [The even bank's channel T mouth](runs/channel_t_mouth.rst)).
+- Its detailed route converges more slowly than release 1.0's, with 75,000 markers after the
+  first iteration against 53,963, most of them in the spine at channel T's height (run
+  rtl6b_tree at cbb76b3, [Where the detailed route crowds](runs/route_crowding.rst)).
 
-Since release 1.0 the RTL has been re-timed three times at the causes that its runs name, and it
-is frozen again at 7029918 (specification, section RTL freeze). Nothing newer than release 1.0 has
-been routed to the end, and none of these figures is a sign-off figure:
-
-- The sixth change ([The sixth RTL change](runs/sixth_change.rst)) takes the cone audit's worst
-  slack from -0.631 ns (int5_final, 86c823c) to -0.097 ns (rtl6b_final, 7029918), but the list
-  still holds 1,036 endpoints under its 1.5 ns margin. On the placement of its first round (4a4f46b)
-  the tree's repair opens at -0.194 ns over 4 endpoints and ends at +0.079 ns, and the route
-  stage stops at its detour check, on nets from the even bank's capture flops to logic placed in
-  its channel T (run rtl6_clock_routes at e31d9a6).
-- On the fifth change's placement the route stage now routes the clock nets above the leaves
-  first, and the store pipe's gate trees keep to their regions ([Clock nets on the global
-  routes](runs/clock_routes.rst), runs at 7c2b2bb). The unrepaired global routes read -0.021 ns
-  and fast hold -0.036 ns, against -0.279 and -0.674 ns before, and the tree's estimate and the
-  global routes agree within 0.1 ns on every clock net.
-- The fifth change's line was routed in detail once as a measurement, although the audit's list
-  was not empty ([Detailed route of the fifth change](runs/int5_route.rst), run int5_route at
-  25953b2). It was stopped unfinished in its eleventh iteration at 2,315 markers, most of them on Metal2,
-  where release 1.0's route ended that iteration with 167, so the line needs less wire before it
-  can route.
+Every attempt and the run behind each figure are listed in [Closure history](runs/history.rst).
 
 Targets
 -------
