@@ -21,6 +21,10 @@ rtl6b_tree          cbb76b3     the frozen RTL (7029918) placed by CI at 8 threa
 spine_metal2        25953b2*    int5_markers with Metal2 held at 0.5 in the spine (a region
                                 adjustment of the global router), 4 threads
 density_45          cbb76b3*    rtl6b_tree with a global placement density of 0.45
+det19_a_markers     16a5f2e     the global route of run det19_a (the placement at the even bank's
+                                channel T mouth, ``runs/channel_t_mouth.rst``) with main's
+                                ``flow/route_detail.tcl`` of cbb76b3, stopped after iteration 0,
+                                6 threads
 padding_1           cbb76b3*    rtl6b_tree with one site of padding on each side of every cell in
                                 global and detailed placement, 3 threads
 padding_2           cbb76b3*    as padding_1 with two sites in global placement only
@@ -55,12 +59,17 @@ route_firm_tree the report holds fewer than the count). ``scripts/route_markers.
 
 The frozen RTL routes worse still. Markers after the first two iterations:
 
-=========  ===============  ============  ==========
-iteration  route_firm_tree  int5_markers  rtl6b_tree
-=========  ===============  ============  ==========
-0          53,963           66,657        75,000
-1          35,780           48,017        57,641
-=========  ===============  ============  ==========
+=========  ===============  ============  ==========  ===============
+iteration  route_firm_tree  int5_markers  rtl6b_tree  det19_a_markers
+=========  ===============  ============  ==========  ===============
+0          53,963           66,657        75,000      73,337
+1          35,780           48,017        57,641      not run
+=========  ===============  ============  ==========  ===============
+
+The placement at channel T's mouth, which takes the global routes from -0.266 to -0.083 ns after
+the route stage's repair, changes the first iteration's markers by 2% only. Buffered on its
+global routes, det19_a read -0.013 ns at slow and +0.052 ns fast hold before the detailed route,
+the best of any line so far, so the crowding and the timing are now separate problems.
 
 Its report after iteration 1 lists 20,008 markers with the same spread (8,306 in the spine beside
 the macro rows, 3,271 in the spine at channel T's height), and its densest tiles lie in the
