@@ -24,4 +24,8 @@ set ::repair_route_reach 20.0
 # 690 markers, so only the clock nets are held.
 set ::repair_saved_guides 1
 set ::repair_held_types {CLOCK}
+
+# An untouched net that loses its wire at a marker or to a diode is routed again on guides from
+# that wire, not on a new global route among the kept wires.
+set ::repair_own_guides 1
 source flow/repair.tcl
