@@ -1046,6 +1046,48 @@ clocks. The margin is derived in the specification, section Timing budgets.
      - assertions ``granted_reserved``, ``next_decode``, ``capture_copy``; yosys equivalence of the
        control unit; port outputs of all twelve bench runs unchanged under the recorded inputs of
        25953b2 and 83de4b4; audits of rtl6_final and rtl6b_final (runs record *The sixth RTL change*)
+   * - D26
+     - On the frozen RTL's placement the route stage's detour check fails on 3 to 5 nets. Nothing
+       crosses a macro row, so every net between the west column and the spine runs along one of
+       the even bank's channels, and the odd bank has only the empty east column beyond it. Repair
+       and placement buffers of nets that only pass over the even bank were dropped into its
+       nearest channel, often with no exit, and 47 exits fed channel T from its spine mouth on
+       behalf of cells in channels A and B. The mouth carried 440 nets against 300 to 316 at the
+       odd bank's.
+     - serious
+     - Cells over the macros are placed by their routed box through the nearer mouth, loads that a
+       buffer outside a channel fed from inside it go back onto their driver, and each repair is
+       followed by the move off the rows and the split at the mouths (16a5f2e). The first global
+       route reads +0.081 ns against -0.543 ns, and one net over five times its half-perimeter is
+       left (``u_lookup0.way_check[8]``), so the check still fails.
+     - open
+     - det19_base, det19_a to det19_e (``runs/channel_t_mouth.rst``)
+   * - D27
+     - The detailed route of the new line converges far more slowly than release 1.0's: 66,657
+       markers after iteration 0 on the fifth change's line, 75,000 on the frozen RTL's and
+       73,337 with the placement of D26, against 53,963. Two thirds lie in the spine, nearly all
+       Metal2 shorts and spacing, densest at channel T's height. The spine's north-south guides grew
+       from 1,883 to 2,280 mm, 193 mm of it both ways' lines from the banks to the lookups.
+     - serious
+     - None kept. A Metal2 reserve of 0.5 in the spine overflowed and read -4.3 ns, a placement
+       density of 0.45 diverged, and cell padding added 15% of global route and doubled the
+       first-pass overflow. The demand itself must come down, in the RTL's north-south lines or
+       the placement of the logic that meets at channel T's height.
+     - open
+     - int5_markers, rtl6b_tree, det19_a_markers, spine_metal2, density_45, padding_1, padding_2
+       (``runs/route_crowding.rst``)
+   * - D28
+     - In eco_old_routes, 157 of the 158 untouched nets that grew by more than 50 um (38.4 mm) had
+       lost their wires in the ECO round's own route step, 147 at markers and 10 to diodes, and
+       were detoured on a global route among the kept wires (``_07255_`` from 91 to 635 um on the
+       worst path).
+     - serious
+     - Such nets are routed again on guides from their own wires, one gcell wider on each side,
+       and get a global route only when a marker names them again (b0d54d8). In eco_own_routes
+       the route ended with 860, 415 and 0 markers, but the run was stopped in its first antenna
+       round, so its timing and slew were not measured.
+     - open
+     - eco_own_routes (``runs/eco.rst``, section Untouched nets on their own routes)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline
