@@ -32,6 +32,11 @@ again at 7029918. Nothing newer has been routed to the end. On the frozen RTL:
   first iteration against 53,963, most of them in the spine at channel T's height (run
   rtl6b_tree at cbb76b3, [Where the detailed route crowds](runs/route_crowding.rst)).
 
+The ECO round now routes the untouched nets that lose their wires in its own route step again on
+guides from those wires (b0d54d8). Its run on release 1.0's base ended the detailed route clean
+but was stopped before its timing was read (run eco_own_routes, [ECO revision
+dcu_eco](runs/eco.rst)).
+
 Every attempt and the run behind each figure are listed in [Closure history](runs/history.rst).
 
 Targets
