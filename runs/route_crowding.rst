@@ -23,7 +23,7 @@ spine_metal2        25953b2*    int5_markers with Metal2 held at 0.5 in the spin
 density_45          cbb76b3*    rtl6b_tree with a global placement density of 0.45
 det19_a_markers     16a5f2e     the global route of run det19_a (the placement at the even bank's
                                 channel T mouth, ``runs/channel_t_mouth.rst``) with main's
-                                ``flow/route_detail.tcl`` of cbb76b3, stopped after iteration 0,
+                                ``flow/route_detail.tcl`` of cbb76b3, stopped after iteration 1,
                                 6 threads
 padding_1           cbb76b3*    rtl6b_tree with one site of padding on each side of every cell in
                                 global and detailed placement, 3 threads
@@ -63,11 +63,11 @@ The frozen RTL routes worse still. Markers after the first two iterations:
 iteration  route_firm_tree  int5_markers  rtl6b_tree  det19_a_markers
 =========  ===============  ============  ==========  ===============
 0          53,963           66,657        75,000      73,337
-1          35,780           48,017        57,641      not run
+1          35,780           48,017        57,641      55,129
 =========  ===============  ============  ==========  ===============
 
 The placement at channel T's mouth, which takes the global routes from -0.266 to -0.083 ns after
-the route stage's repair, changes the first iteration's markers by 2% only. Buffered on its
+the route stage's repair, changes the markers of the first two iterations by 2 and 4% only. Buffered on its
 global routes, det19_a read -0.013 ns at slow and +0.052 ns fast hold before the detailed route,
 so on this line the crowding, more than the timing on the global routes, stands between it and a
 finished route.
