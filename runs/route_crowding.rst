@@ -67,10 +67,10 @@ iteration  route_firm_tree  int5_markers  rtl6b_tree  det19_a_markers
 =========  ===============  ============  ==========  ===============
 
 The placement at channel T's mouth, which takes the global routes from -0.266 to -0.083 ns after
-the route stage's repair, changes the markers of the first two iterations by 2 and 4% only. Buffered on its
-global routes, det19_a read -0.013 ns at slow and +0.052 ns fast hold before the detailed route,
-so on this line the crowding, more than the timing on the global routes, stands between it and a
-finished route.
+the route stage's repair, changes the markers of the first two iterations by 2 and 4% only.
+Buffered on its global routes, det19_a read -0.013 ns at slow and +0.052 ns fast hold before the
+detailed route, so on this line the crowding, more than the timing on the global routes, stands
+between it and a finished route.
 
 Its report after iteration 1 lists 20,008 markers with the same spread (8,306 in the spine beside
 the macro rows, 3,271 in the spine at channel T's height), and its densest tiles lie in the
