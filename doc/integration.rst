@@ -142,9 +142,10 @@ of name and bit (``ld0_addr[9]`` before ``ld0_addr[10]``). The first port's cent
 along its edge, x for north and south and y for west from the die's lower left corner, and each next
 port one pitch further. A negative pitch runs south.
 
-* ``clk`` and ``rst_n`` enter at the centre of the spine. Load 0 lies west of them and load 1 with
-  ``ld_wake`` east, close on either side, and the store port west of load 0.
-* Fill and eviction sit on either side of the spine's centre line on the south edge.
+* ``clk`` and ``rst_n`` enter near the centre of the spine, 29.6 um west of its centre line. Load 0
+  lies west of them and load 1 with ``ld_wake`` east, close on either side, and the store port west
+  of load 0.
+* Fill and eviction sit on either side of x 1,200 um on the south edge, near the spine's centre line.
 * The ring pins are at the north end of the west edge, with the memory-test and scan pins below them.
 
 The floorplan places the pins from this file, and the floorplan check holds the placed database to it

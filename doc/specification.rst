@@ -544,7 +544,7 @@ Floorplan
 ---------
 
 Every macro has its pins on one long edge and blocks Metal1 to Metal4, so the floorplan pairs the macro
-rows across channels and keeps every north-south signal in the spine and the two side columns.
+rows across channels and keeps every north-south signal in the spine and the west column.
 
 Size
 ~~~~
@@ -596,18 +596,20 @@ column                      x (um)              width
 ==========================  ==================  =========
 west column                 0-120.00            120.00
 even bank                   120.00-904.48       784.48
-spine                       904.48-1,459.20     554.72
-odd bank                    1,459.20-2,243.68   784.48
-east column                 2,243.68-2,304.00   60.32
+spine                       904.48-1,519.20     614.72
+odd bank                    1,519.20-2,303.68   784.48
 ==========================  ==================  =========
 
 The odd bank is the mirror image of the even bank about the spine's centre line. The tag and the
 ECC macros sit against the spine. The pockets beside them are closed to the north and south by the
 full-width data rows, so they are blocked for cells.
 
-The east column holds no cells. Its short row pieces beside the macros would reach no grid strap,
-so they are removed, and a blockage keeps cells off the channel rows that cross it. It carries
-wiring between the odd bank's channels and the bands, as the west column does for the even bank.
+The odd bank ends at the core's east edge (0.32 um short of it, on the site grid), so its channels
+open into the spine alone. An east column of 60 um beside it once carried wiring between its
+channels and the bands. On the frozen RTL's global route (run det19_a) that column held 8 long
+north-south routes at channel T's height and about 22 long east-west routes over the whole stack,
+while the spine's Metal4 tracks at that height were full, so the column's width went to the spine
+(run east_flush, runs record *Where the detailed route crowds*).
 
 Halos are 10 um on every macro edge. A channel of 110 um therefore keeps 90 um of rows (23 rows of
 3.78 um) for the capture flops and check codes, and in channel T for the tag copy and compare. The
@@ -641,8 +643,8 @@ channels they stay open for the mouth buffers and exits (``runs/spine_routing.rs
 Bands and routing
 ~~~~~~~~~~~~~~~~~
 
-Over a macro only Metal5 is free, and it runs east-west. Every north-south signal uses the spine, the
-west column or the east column, which have Metal2 and Metal4 at a 0.48 um pitch.
+Over a macro only Metal5 is free, and it runs east-west. Every north-south signal uses the spine or the
+west column, which have Metal2 and Metal4 at a 0.48 um pitch.
 
 * The north band holds the request registers, arbitration, the store pipeline, the aligners and the
   output flops, with the ring node at its west end.
@@ -653,13 +655,14 @@ west column or the east column, which have Metal2 and Metal4 at a 0.48 um pitch.
   write mask and the selects to the even bank's channels.
 * The spine carries both ways' lines and check codes from the channels to the lookups by the
   aligners, the write data from the pending store write and the line-fill buffers, and the addresses
-  and enables, about 1,000 nets on 1,840 vertical tracks (estimate).
+  and enables, about 1,000 nets on 1,840 vertical tracks (an estimate made for the spine of
+  554.72 um that the east column left).
 
 We count the standard cells of each region on the placed database of run route_sized (commit
 b0104e3), before the clock tree. The bands span the width of the core, and the west column and the
 spine span the height of the macro stack. Channels A and B are the gaps between their pairs of data
-rows in each bank, and channel T and pockets is the rest of each bank between them. The east column
-beside the stack holds no cells and is not a region. A cell belongs to the region that holds its
+rows in each bank, and channel T and pockets is the rest of each bank between them. In that run an
+east column of 60 um beside the stack held no cells and was not a region. A cell belongs to the region that holds its
 centre. Macros are not counted, and the database holds no fill, decap, tap or antenna cells yet.
 Free area is the row area of a region outside the hard placement blockages, so the pockets beside
 the tag and ECC rows add none, while the strips held to 45% or 50% density in that run count in full. Density
@@ -699,16 +702,17 @@ west         294     ring, memory-test bus, scan and ``test_mode``
 
 The pin order file ``constraints/pin_order.txt`` gives every port's edge, layer, position and pitch,
 and the floorplan places the pins from it. North and south pins are on Metal2 and close on either side
-of the spine, where the aligners and the line-fill buffers sit: load 0 just west of the spine's centre
-line and load 1 just east of it at a 2.4 um pitch, the store port west of load 0, fill west and
-eviction east at 4.8 um. West pins are on Metal3, the ring pins at the north end of the west edge next
-to the ring node. ``clk`` enters at the north edge on the spine's centre line.
+of the spine, where the aligners and the line-fill buffers sit: load 0 just west of ``clk`` and load 1
+just east of it at a 2.4 um pitch, the store port west of load 0, fill west and eviction east of x
+1,200 um at 4.8 um. West pins are on Metal3, the ring pins at the north end of the west edge next to
+the ring node. ``clk`` enters at the north edge at x 1,192.32 um, 29.6 um west of the spine's centre
+line (x 1,221.92 um in the die), which lay on it before the east column was given up.
 
 
 Clock plan
 ----------
 
-``clk`` enters at the north edge on the spine's centre line. The trunk runs south down the spine, with a
+``clk`` enters at the north edge near the spine's centre line. The trunk runs south down the spine, with a
 branch east and west into each channel and each band. The macros' clock pins sit at the middle of their
 long edge, in the channels.
 

@@ -194,7 +194,7 @@ proc mouth_location {channel mouth} {
 }
 
 # SPINE MOUTHS OF THE ODD BANK
-# The odd bank's channels have rows at the spine mouth only, since its east column holds none.
+# The odd bank's channels open into the spine only, since they end at the core's east edge.
 # The memory-test buffers that the even bank keeps in its west column stand in the spine beside
 # their channel instead, in the column of the roots, which stand beside the tag row, so that each
 # root's net runs north-south in the spine. Standing 30 um inside their channels, the buffers
@@ -425,13 +425,14 @@ proc crossing_nets {} {
 
 # CHANNEL EXITS
 # The mouths of each channel where a buffer can stand: the west column and the spine for the
-# even bank, the spine alone for the odd bank, whose east column is blocked for cells.
+# even bank, the spine alone for the odd bank, whose channels end at the core's east edge.
 set exit_mouths [dict create]
+set core [$block getCoreArea]
 dict for {bank span} $bank_spans {
     dict for {channel rows} $channel_spans {
         set y [expr {round(([lindex $rows 0] + [lindex $rows 1]) / 2 * $dbu)}]
         foreach x [list [expr {[lindex $span 0] - $halo}] [expr {[lindex $span 1] + $halo}]] {
-            set open 1
+            set open [expr {[$core xMin] <= $x * $dbu && $x * $dbu <= [$core xMax]}]
             foreach blockage [$block getBlockages] {
                 set box [$blockage getBBox]
                 if {[$blockage getMaxDensity] == 0 && [$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax]

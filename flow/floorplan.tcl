@@ -109,14 +109,6 @@ set data_width [expr {[[[ord::get_db] findMaster $data_master] getWidth] / doubl
 set tag_width [expr {[[[ord::get_db] findMaster $tag_master] getWidth] / double($dbu)}]
 set ecc_width [expr {[[[ord::get_db] findMaster $ecc_master] getWidth] / double($dbu)}]
 
-# The odd bank stops short of the core's east edge by a column for wiring only, so that its
-# channels open east as well as into the spine, as the even bank's open into the west column.
-# With its channels closed to the east the odd bank overflowed global routing at its mouths.
-# The spine takes the rest of the width.
-set east_column 60.0
-set spine [expr {$core_width - $west_column - $east_column - 2 * $data_width}]
-puts [format "floorplan: west column %.2f um, spine %.2f um, east column %.2f um" $west_column $spine $east_column]
-
 set row_tops {}
 set top [expr {$core_y1 - $north_band}]
 foreach gap [list $channel $back_to_back $channel $back_to_back $channel 0] {
@@ -137,7 +129,11 @@ foreach bank {0 1} {
         set inner_x [expr {$bank_x0 + $data_width}]
         set direction -1
     } else {
-        set bank_x0 [expr {floor(($core_x1 - $east_column - $data_width) / 0.48) * 0.48}]
+        # The odd bank ends at the core's east edge and the spine takes the rest of the width.
+        # A column of 60 um east of it, once kept for its channels' wiring, carried 8 long
+        # north-south routes at channel T's height in run det19_a, while the spine's Metal4
+        # tracks there were full.
+        set bank_x0 [expr {floor(($core_x1 - $data_width) / 0.48) * 0.48}]
         set inner_x $bank_x0
         set direction 1
     }
@@ -192,9 +188,8 @@ foreach inst $macros {
 }
 
 # ROWS
-# Rows are cut under each macro and its halo. In the east column the short pieces of rows
-# beside the macros reach no grid strap, so they are removed, and a blockage keeps cells off
-# the channel rows that cross it.
+# The odd bank sits on the site grid and ends 0.32 um short of the core's east edge, so the last
+# site of each row beside the stack reaches past it. A blockage keeps cells off that site.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 set odd_x1 0.0
@@ -203,12 +198,6 @@ foreach inst $macros {
 }
 set stack_top [expr {[lindex $row_tops 0] + $halo}]
 set stack_bottom [expr {[lindex $row_tops 5] - $macro_height - $halo}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= round($odd_x1 * $dbu) && [$box yMin] >= round($stack_bottom * $dbu) && [$box yMax] <= round($stack_top * $dbu)} {
-        odb::dbRow_destroy $row
-    }
-}
 create_blockage -region [list $odd_x1 $stack_bottom $core_x1 $stack_top]
 
 # PLACEMENT BLOCKAGES
@@ -234,9 +223,9 @@ foreach bank {0 1} {
     }
 }
 
-# The channels open into the west column, the spine and the east column, where every channel
-# net turns north or south. Half density in a strip at each mouth leaves room for that wiring
-# and for repair.
+# The channels open into the west column and the spine, where every channel net turns north or
+# south. Half density in a strip at each mouth leaves room for that wiring and for repair. The
+# odd bank's channels keep such a strip at their east ends too, where they meet the core edge.
 set mouth 30.0
 set even_x0 [expr {$core_x0 + $west_column}]
 set odd_x0 [expr {$odd_x1 - $data_width}]
@@ -261,6 +250,7 @@ foreach pair {0 2 4} {
 set edge_keepout 40.0
 set spine_x0 [expr {$even_x0 + $data_width}]
 set spine_x1 $odd_x0
+puts [format "floorplan: west column %.2f um, spine %.2f um" $west_column [expr {$spine_x1 - $spine_x0}]]
 set beside_rows {}
 set low $stack_bottom
 foreach pair {4 2 0} {

@@ -72,8 +72,7 @@ if {$channel_y0(A) <= $channel_y1(B)} {
 }
 
 # REGIONS
-# Boxes in database units, each including its west and south edges. The east column within
-# the stack holds no cells and belongs to no region.
+# Boxes in database units, each including its west and south edges.
 set regions [list \
     "north band" [list [list [$core xMin] $stack_y1 [$core xMax] [$core yMax]]] \
     "channels A and B" {} \

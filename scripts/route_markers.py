@@ -18,9 +18,10 @@ import zlib
 
 # REGIONS
 # Core coordinates of the specification's floorplan (section Rows and channels), shifted by the
-# core origin in the die.
-COLUMNS = [(120.00, "west column"), (904.48, "even bank"), (1459.20, "spine"),
-           (2243.68, "odd bank"), (float("inf"), "east column")]
+# core origin in the die. Reports of the floorplan with an east column give the odd bank's west
+# edge (1459.20) with --odd-bank.
+BANK_WIDTH = 784.48
+COLUMNS = []
 ROWS = [(235.78, "south band"), (354.56, "row 6"), (464.56, "channel B"), (583.34, "row 5"),
         (712.12, "rows 4"), (822.12, "channel T"), (940.90, "row 3"), (1069.68, "rows 2"),
         (1179.68, "channel A"), (1298.46, "row 1"), (float("inf"), "north band")]
@@ -103,7 +104,10 @@ def main():
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("--image", type=pathlib.Path)
     parser.add_argument("--origin", default="10.08,11.34", help="core origin in the die (um)")
+    parser.add_argument("--odd-bank", type=float, default=1519.20, help="core x of the odd bank's west edge (um)")
     args = parser.parse_args()
+    COLUMNS.extend([(120.00, "west column"), (904.48, "even bank"), (args.odd_bank, "spine"),
+                    (args.odd_bank + BANK_WIDTH, "odd bank"), (float("inf"), "east column")])
     origin_x, origin_y = (float(value) for value in args.origin.split(","))
     try:
         markers = read_markers(args.report)
