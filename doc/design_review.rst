@@ -355,7 +355,8 @@ The first routing attempts found two faults in the floorplan that the plan's rev
        during global placement, fan-out buffers are per bank and channel, channels grow to
        100 um, and a 60 um column for wiring only opens the odd bank's channels to the east.
        A trial placement without the east column routed globally to 1,225 overflow, all at the
-       odd bank's mouths.
+       odd bank's mouths. On the frozen RTL the column carried almost nothing, and it was given
+       to the spine (D29).
      - global route runs (runs record *Channel mouths*)
 
 
@@ -1088,6 +1089,20 @@ clocks. The margin is derived in the specification, section Timing budgets.
        round, so its timing and slew were not measured.
      - open
      - eco_own_routes (``runs/eco.rst``, section Untouched nets on their own routes)
+   * - D29
+     - On det19_a's global route the spine's Metal4 at channel T's height is full (79 to 102 long
+       north-south guides per 50 um of width, against 104 tracks), while the 60 um east column
+       beside the odd bank holds 8 such guides at that height and about 22 long east-west guides
+       over the whole stack. Of the spine's markers after iteration 1, 675 of 13,130 involve a
+       supply net and the rest are signal wiring.
+     - serious
+     - The odd bank ends at the core's east edge and the spine grows from 554.72 to 614.72 um
+       (0dadd27). Run east_flush: placed wirelength 5.53 m against 5.78 m, the detour check passes,
+       the first global route is 7.36 m against 7.86 m and reads +0.032 ns and fast hold +0.044 ns
+       after the stage's repair, and the detailed router leaves 65,038 and 46,673 markers after
+       iterations 0 and 1 against 73,337 and 55,129. ROUTE_RESULT
+     - open
+     - east_flush (``runs/east_flush.rst``)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline
@@ -1103,8 +1118,10 @@ the RTL had been committed, because none had come back an hour after the plan wa
 review built its own reading of the plan, replayed the twelve runs' recorded inputs into it with no
 difference at the ports, proved the control unit equal with yosys, and listed the arbiter's
 endpoints and ``mbist_rdata`` for every start point on rtl6_final's placement. It found no fault of
-function and gave R23 to R26, whose state below is that of the RTL as committed. Each working of
-cases that showed a fault is a row below.
+function and gave R23 to R26, whose state below is that of the RTL as committed. The floorplan
+change of D29 was reviewed after its trial had run, in the same way, from the requirements, the
+specification and the flow scripts, with the trial's databases read, and gave R27 to R32. Each
+working of cases that showed a fault is a row below.
 
 .. list-table::
    :header-rows: 1
@@ -1314,3 +1331,47 @@ cases that showed a fault is a row below.
        D25 give the text. The stage input was narrowed to SEL, ALN and MRG in 9fdd7b8, so the queue
        reads every element of it, and lint gives the 28 warnings of 83de4b4.
      - text; ``verilator --lint-only``
+   * - R27
+     - With the odd bank at the core's edge, its channels' east exit mouth lies 9.68 um outside the
+       core, and no blockage closes it. A channel net whose source and loads average east of the
+       bank's middle would pick it, find no row there and stop the place stage (FLW 31).
+     - high
+     - An exit mouth outside the core is closed (0dadd27). In east_flush all 120 exits of the odd
+       bank stood at its spine mouth, so the fix does not change that placement.
+     - code; exits of east_flush's placed database
+   * - R28
+     - Placement's routed box still lets an odd-bank channel net leave by the east end, where no
+       wire can turn, and so judges cells over the odd bank's east half up to about 1.3 mm short on
+       such nets when it moves them off the macro rows.
+     - medium
+     - R28_FIX
+     - R28_COVER
+   * - R29
+     - The half-density strips at the odd bank's channel ends now stand against the core edge, where
+       no net turns, and keep about 2,700 um² of channel rows empty each.
+     - medium
+     - R29_FIX
+     - R29_COVER
+   * - R30
+     - The floorplan's loop that removed the east column's row pieces now removes nothing, while its
+       blockage, 0.32 um wide after the move, must stay: without it a cell on a row's last site would
+       lie in no region of the region count and in the detour check's east column.
+     - medium
+     - The loop is gone and the blockage stays with its reason (0dadd27). The floorplan database
+       is the same as east_flush's (DEF compared).
+     - DEF comparison
+   * - R31
+     - The marker script placed markers by the old columns, so the spine beside the odd bank, which
+       the move is meant to relieve, was counted as the odd bank.
+     - medium
+     - The odd bank's west edge is an option of the script, by default that of the new floorplan
+       (0dadd27).
+     - ``make route-markers`` on east_flush's reports
+   * - R32
+     - The specification, the integration notes and the pin order still placed ``clk`` on the spine's
+       centre line and described the east column, and no row or record covered the move.
+     - low
+     - Text fixed (0dadd27), with ``clk`` 29.6 um west of the new centre line, where the pins stay.
+       The detour check keeps an east column region, which is now the 0.32 um strip. The README's
+       picture is still release 1.0's routed layout, with the column.
+     - text

@@ -191,3 +191,4 @@ the work:
 - `Detailed route of the fifth change <int5_route.rst>`__
 - `The even bank's channel T mouth <channel_t_mouth.rst>`__
 - `Where the detailed route crowds <route_crowding.rst>`__
+- `The spine takes the east column <east_flush.rst>`__

@@ -196,3 +196,7 @@ det19_d,16a5f2e*,"trial: as det19_c with the 166 cells moved to the edge of the 
 det19_e,16a5f2e*,"trial: as det19_d for the 147 cells at channel T's height only (5 threads), then flow/route.tcl, which stopped at the detour check: FAIL on 2 nets (u_lookup1.way_check[8], u_lookup0.way_check[8]; 136 over 3 times, 64.5 mm beyond), unrepaired global routes -0.365 ns, first-pass overflow 3,523; not kept",0.077,0.000,0.030,,,1957454
 det19_a_markers,16a5f2e,"det19_a's global route with route_detail.tcl of cbb76b3 (6 threads), stopped in iteration 2: buffered on global routes -0.013 ns and fast hold +0.052 ns; 73,337 and 55,129 markers after iterations 0 and 1",-0.013,-0.013,0.052,,55129,
 eco_own_routes,b0d54d8,"ECO round on the base of eco_old_routes (route step only, same legalized repair and saved guides, 3 threads): untouched nets freed at markers or to diodes routed on guides from their own wires; markers 860, 415, 0 after attempts 1 to 3, detailed route 178 min; stopped in the first antenna round, no timing read",,,,,0,
+density_50,c4a56d4*,"trial: global placement density 0.50 (4 threads); GPL-0323 divergence, reverted to iteration 408 at overflow 0.193; stopped in placement, not kept",,,,,,
+routability_grt,c4a56d4*,"trial: routability-driven global placement on the global router's congestion at densities 0.55 and 0.50 (4 and 3 threads); openroad crashed (signal 8 in dpl::Opendp::pointOffMacro from the timing-driven repair in global placement); not kept",,,,,,
+routability_rudy,c4a56d4*,"trial: routability-driven global placement on its own wire estimate, density 0.55 (4 threads); placed 6.06 m against 5.78 m, stopped after the tree; not kept",0.052,0.000,0.028,,,1988892
+strap_151,c4a56d4*,"trial: TopMetal1 straps at 151.2 um (half the via stacks) on det19_a's placement (4 threads); global route 7.67 m, detour check PASS, first-pass overflow 3,633, +0.165 ns / fast hold +0.020 ns after the stage's repair, 71,127 markers after iteration 0 (det19_a 73,337); stopped there, not kept",0.166,0.000,0.052,,71127,

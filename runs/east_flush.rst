@@ -1,0 +1,146 @@
+The spine takes the east column
+===============================
+
+The frozen RTL's detailed route crowds in the spine, mostly Metal2 shorts and spacing at channel
+T's height (``runs/route_crowding.rst``). We read what crosses the spine there on the global route
+of run det19_a, found the east column beside the odd bank nearly unused, and moved the odd bank to
+the core's east edge, so that the spine gains the column's 60 um. Four other flow changes were tried
+beside it and were not kept.
+
+Runs
+----
+
+Every run starts from the synthesized netlist of the frozen RTL (7029918) with the flow of main at
+c4a56d4, which is that of det19_a, and changes one thing. A star marks a scratch copy of the flow.
+The route stage ran as ``flow/route.tcl`` with the detour check's failure let pass, so that the
+global route could be read, and then ``flow/route_detail.tcl``.
+
+==================  ==========  ================================================================
+run                 commit      content
+==================  ==========  ================================================================
+det19_a             16a5f2e     the reference: main's flow (run of ``runs/channel_t_mouth.rst``)
+density_50          c4a56d4*    global placement density 0.50 in place of 0.55, 4 threads
+routability_grt     c4a56d4*    routability-driven global placement on the global router's
+                                congestion (``-routability_use_grt``), density 0.55 and 0.50
+routability_rudy    c4a56d4*    routability-driven global placement on its own wire-density
+                                estimate, density 0.55, 4 threads
+strap_151           c4a56d4*    TopMetal1 straps at a pitch of 151.2 um in place of 75.6 um, so that
+                                half the via stacks from the Metal1 rails go, 4 threads
+east_flush          0dadd27     the odd bank at the core's east edge and no east column, 4 threads to
+                                the global route, then ``flow/route_detail.tcl`` on 8 threads
+==================  ==========  ================================================================
+
+east_flush ran from a scratch copy that changed only the column's width. Its commit, 0dadd27, also
+removes the column's now empty row loop and closes exit mouths outside the core, and gives the
+same floorplan database (DEF compared).
+
+What crosses channel T's height
+-------------------------------
+
+On det19_a's global route we counted the guides on Metal2 and Metal4 that run north-south through
+the line y = 700 um in the spine and are longer than three gcells (a scratch openroad script). Per
+50 um of the spine's width they number 46 to 70 on Metal2 and 79 to 102 on Metal4, which has 104
+tracks there, so Metal4 is full across the spine at that height, as the spine_metal2 trial had
+shown. Of the 1,585 such crossings, 1,048 are nets driven by placement buffers. Traced back through
+buffers to the logic that drives them, they come from the whole design: synthesized logic in the
+spine (593), in the bands (267), in bank 0 (96) and the west column (59), the fill beat register
+(83), both banks' lines (103), the victim line (50), the tag entries (76) and the store pipeline's
+old line (35). No single unit dominates.
+
+The markers of det19_a after iteration 1 say the same. Of the 13,130 in the spine, 9,383 are
+Metal2 shorts and spacing between two signal nets and 1,596 Metal2 spacing on one net, while only
+675 involve a supply net. The crowding comes from signal wiring and pin access, not from the supply
+via stacks.
+
+The east column beside the odd bank held 8 long north-south guides at the same height, and about
+22 long east-west guides crossed into it over the whole height of the stack. Its 60 um of Metal2
+and Metal4 tracks were almost unused while the spine's were full.
+
+Results
+-------
+
+Figures are the stages' own. The global-route rows come from ``flow/route.tcl`` and the detailed
+router's counts from its log (markers after each iteration).
+
+=======================================  ============  ============  ============
+figure                                   det19_a       strap_151     east_flush
+=======================================  ============  ============  ============
+placed half-perimeter wirelength         5.78 m        5.78 m        5.53 m
+placed worst slack (slow)                +0.101 ns     +0.101 ns     +0.120 ns
+tree stage slow WNS / fast hold          +0.077 /      +0.077 /      +0.068 /
+                                         +0.030 ns     +0.030 ns     +0.028 ns
+first global route                       7.86 m        7.67 m        7.36 m
+detour check                             FAIL, 1 net   PASS          PASS
+nets over 3 times / wire beyond          118 / 21.3    112 / 9.9     119 / 8.8
+their half-perimeters                    mm            mm            mm
+first-pass overflow                      3,998         3,633         2,409
+unrepaired slow WNS / fast hold          +0.081 /      +0.039 /      +0.183 /
+                                         -0.031 ns     -0.031 ns     -0.002 ns
+after the stage's repair, slow / hold    -0.083 /      +0.165 /      +0.032 /
+                                         +0.020 ns     +0.020 ns     +0.044 ns
+pins over a limit before sizing          61            25            5
+buffered on global routes, slow / hold   -0.013 /      +0.166 /      -0.049 /
+                                         +0.052 ns     +0.052 ns     +0.045 ns
+markers after iteration 0                73,337        TBD           65,038
+markers after iteration 1                55,129        TBD           TBD
+=======================================  ============  ============  ============
+
+Detailed route of east_flush
+----------------------------
+
+``flow/route_detail.tcl`` of 0dadd27, with a marker report after each iteration, ran on 8 threads
+from east_flush's global route. Markers after each iteration, against the routes of the fifth
+change's line (int5_route, 8 threads) and of release 1.0 (route_firm_tree, 10 threads), with the
+router's own minutes:
+
+=========  ===============  ==============  ==============  ==================
+iteration  route_firm_tree  int5_route      east_flush      east_flush minutes
+=========  ===============  ==============  ==============  ==================
+ITERATION_ROWS
+=========  ===============  ==============  ==============  ==================
+
+The first iterations improve on both earlier lines of the new RTL, but from iteration 3 on
+east_flush falls no faster than int5_route. By iteration 4 the bands and the spine beside the
+macro rows are nearly clean, and 72% of the markers lie in the spine at channel T's height
+(``make route-markers``)::
+
+    11304 markers in build/dcu/route_drc.rpt-4.rpt
+    region                                markers   Metal1  Metal2  Metal3  Metal4  Metal5
+    spine, channel T                         8097        0    5534    1370     836     353
+    spine, beside the macro rows             3034        0    2204     415     301     114
+
+.. figure:: ../doc/images/markers_east_flush_iter4.png
+
+   Markers of east_flush after iteration 4, on a 10 um grid, darker where more, macro rows grey.
+
+They form a band across the spine between the two banks' channel T mouths. There every layer is
+loaded on the global route. At the spine's centre line (x 1,220 um) 84 to 97 long east-west guides
+on Metal5 and 63 to 70 on Metal3 cross each 50 um between y 650 and 850 um, against 35 to 66 and
+46 to 71 at the heights of channels A and B, while Metal4 north-south is full as before. The east-west nets
+there are mostly the spine's own logic, which the lookup units gather at channel T's height
+between the lines of channels A, B and T (the cells in x 1,050 to 1,350 um and y 650 to 850 um
+cover 60% of that area in east_flush and 63% in det19_a). The next step must thin that crossing,
+either by spreading the lookups' logic over more of the spine's height or by fewer lines into it.
+
+Not kept
+--------
+
+* density_50 diverged in global placement. The odd bank's fence region tripped the divergence
+  check, and the placer went back to its snapshot at iteration 408 with an overflow of 0.193, so
+  its placement would have been less spread than det19_a's::
+
+      [WARNING GPL-0323] Divergence detected between consecutive iterations
+      [WARNING GPL-0999] Revert to iter:  408 overflow: 0.193 HPWL: 5473556175
+
+  It was stopped there.
+* routability_grt crashed at both densities, in the timing-driven repair inside global placement
+  (``Signal 8 received`` in ``dpl::Opendp::pointOffMacro`` from ``rsz::Resizer::replaceCell``),
+  once the routability mode had run the global router.
+* routability_rudy placed 6.06 m of half-perimeter against 5.78 m and 1,988,892 um² against
+  1,952,229 um² of design area after the tree, so it was stopped there.
+* strap_151 left the placement and tree as they were. TBD
+
+Not checked
+-----------
+
+* TBD
