@@ -224,15 +224,14 @@ foreach bank {0 1} {
 }
 
 # The channels open into the west column and the spine, where every channel net turns north or
-# south. Half density in a strip at each mouth leaves room for that wiring and for repair. The
-# odd bank's channels keep such a strip at their east ends too, where they meet the core edge.
+# south. Half density in a strip at each mouth leaves room for that wiring and for repair.
 set mouth 30.0
 set even_x0 [expr {$core_x0 + $west_column}]
 set odd_x0 [expr {$odd_x1 - $data_width}]
 foreach pair {0 2 4} {
     set channel_top [expr {[lindex $row_tops $pair] - $macro_height - $halo}]
     set channel_bottom [expr {[lindex $row_tops [expr {$pair + 1}]] + $halo}]
-    foreach x [list $even_x0 [expr {$even_x0 + $data_width - $mouth}] $odd_x0 [expr {$odd_x0 + $data_width - $mouth}]] {
+    foreach x [list $even_x0 [expr {$even_x0 + $data_width - $mouth}] $odd_x0] {
         create_blockage -region [list $x $channel_bottom [expr {$x + $mouth}] $channel_top] -max_density 50
     }
 }

@@ -117,8 +117,8 @@ proc macro_exits {bank x y width height bank_cell} {
 }
 
 # Box of a net's points {x y} as the route must run it. No track crosses a macro row, so a net
-# with points in a channel and points elsewhere leaves by one of the channel's two mouths, and
-# the box takes in the mouth that adds less. By half-perimeter alone, the cells of the memory-test
+# with points in a channel and points elsewhere leaves by a mouth of the channel: the even bank's
+# by the one that adds less, the odd bank's by the spine, since its channels end at the core edge. By half-perimeter alone, the cells of the memory-test
 # read word that join the captures of channels A, B and T were set down in the even bank's
 # channels T and A, and 35 of the 47 exits that fed channel T from its spine mouth came from
 # channels A and B (rtl6_clock_routes).
@@ -138,7 +138,7 @@ proc routed_box {points} {
         if {![regexp {^([0-9])([A-Z])$} $zone -> bank channel]} continue
         lassign [dict get $bank_spans $bank] low high
         lassign [dict get $channel_spans $channel] bottom top
-        set mouth [expr {max(0.0, $x0 - $low) <= max(0.0, $high - $x1) ? $low : $high}]
+        set mouth [expr {$bank == 1 || max(0.0, $x0 - $low) <= max(0.0, $high - $x1) ? $low : $high}]
         set x0 [expr {min($x0, $mouth)}]
         set x1 [expr {max($x1, $mouth)}]
         set y0 [expr {min($y0, $top)}]
