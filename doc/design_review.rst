@@ -1344,14 +1344,14 @@ working of cases that showed a fault is a row below.
        wire can turn, and so judges cells over the odd bank's east half up to about 1.3 mm short on
        such nets when it moves them off the macro rows.
      - medium
-     - R28_FIX
-     - R28_COVER
+     - An odd-bank channel net leaves by the spine mouth in the routed box (32c7084).
+     - east_flush_exits (placed +0.335 ns against +0.120 ns, ``runs/east_flush.rst``)
    * - R29
      - The half-density strips at the odd bank's channel ends now stand against the core edge, where
        no net turns, and keep about 2,700 um² of channel rows empty each.
      - medium
-     - R29_FIX
-     - R29_COVER
+     - The strips stand at the even bank's two mouths and the odd bank's spine mouth only (32c7084).
+     - east_flush_exits
    * - R30
      - The floorplan's loop that removed the east column's row pieces now removes nothing, while its
        blockage, 0.32 um wide after the move, must stay: without it a cell on a row's last site would

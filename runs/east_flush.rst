@@ -28,6 +28,9 @@ strap_151           c4a56d4*    TopMetal1 straps at a pitch of 151.2 um in place
                                 half the via stacks from the Metal1 rails go, 4 threads
 east_flush          0dadd27     the odd bank at the core's east edge and no east column, 4 threads to
                                 the global route, then ``flow/route_detail.tcl`` on 8 threads
+east_flush_exits    32c7084     as east_flush, with the odd bank's channel nets led out by the spine
+                                in placement's routed box and no half-density strips at the odd
+                                bank's east ends, 4 threads (the column exits in the table below)
 ==================  ==========  ================================================================
 
 east_flush ran from a scratch copy that changed only the column's width. Its commit, 0dadd27, also
@@ -59,31 +62,33 @@ and Metal4 tracks were almost unused while the spine's were full.
 Results
 -------
 
-Figures are the stages' own. The global-route rows come from ``flow/route.tcl`` and the detailed
-router's counts from its log (markers after each iteration).
+Figures are the stages' own. The global-route rows come from ``flow/route.tcl``, the buffered rows
+from ``flow/route_detail.tcl`` ahead of its detailed route, and the markers from the detailed
+router's count after each iteration. det19_a's detailed route ran on 6 threads, the others on 4
+(strap_151, east_flush_exits) and 8 (east_flush).
 
-=======================================  ============  ============  ============
-figure                                   det19_a       strap_151     east_flush
-=======================================  ============  ============  ============
-placed half-perimeter wirelength         5.78 m        5.78 m        5.53 m
-placed worst slack (slow)                +0.101 ns     +0.101 ns     +0.120 ns
-tree stage slow WNS / fast hold          +0.077 /      +0.077 /      +0.068 /
-                                         +0.030 ns     +0.030 ns     +0.028 ns
-first global route                       7.86 m        7.67 m        7.36 m
-detour check                             FAIL, 1 net   PASS          PASS
-nets over 3 times / wire beyond          118 / 21.3    112 / 9.9     119 / 8.8
-their half-perimeters                    mm            mm            mm
-first-pass overflow                      3,998         3,633         2,409
-unrepaired slow WNS / fast hold          +0.081 /      +0.039 /      +0.183 /
-                                         -0.031 ns     -0.031 ns     -0.002 ns
-after the stage's repair, slow / hold    -0.083 /      +0.165 /      +0.032 /
-                                         +0.020 ns     +0.020 ns     +0.044 ns
-pins over a limit before sizing          61            25            5
-buffered on global routes, slow / hold   -0.013 /      +0.166 /      -0.049 /
-                                         +0.052 ns     +0.052 ns     +0.045 ns
-markers after iteration 0                73,337        TBD           65,038
-markers after iteration 1                55,129        TBD           TBD
-=======================================  ============  ============  ============
+======================================  ==========  ==========  ==========  ==========
+figure                                  det19_a     strap_151   east_flush  exits
+======================================  ==========  ==========  ==========  ==========
+placed half-perimeter wirelength        5.78 m      5.78 m      5.53 m      5.54 m
+placed worst slack (slow)               +0.101 ns   +0.101 ns   +0.120 ns   +0.335 ns
+tree stage slow WNS (ns)                +0.077      +0.077      +0.068      +0.082
+tree stage fast hold (ns)               +0.030      +0.030      +0.028      +0.029
+first global route                      7.86 m      7.67 m      7.36 m      7.37 m
+detour check                            FAIL, 1     PASS        PASS        PASS
+nets over 3 times                       118         112         119         116
+their wire beyond half-perimeter        21.3 mm     9.9 mm      8.8 mm      8.9 mm
+first-pass overflow                     3,998       3,633       2,409       2,252
+unrepaired slow WNS (ns)                +0.081      +0.039      +0.183      +0.194
+unrepaired fast hold (ns)               -0.031      -0.031      -0.002      -0.017
+stage's repair, slow WNS (ns)           -0.083      +0.165      +0.032      +0.140
+stage's repair, fast hold (ns)          +0.020      +0.020      +0.044      +0.062
+pins over a limit before sizing         61          25          5           29
+buffered on global routes, slow (ns)    -0.013      +0.166      -0.049      +0.138
+buffered on global routes, hold (ns)    +0.052      +0.052      +0.045      +0.064
+markers after iteration 0               73,337      71,127      65,038      64,394
+markers after iteration 1               55,129      not run     46,673      not run
+======================================  ==========  ==========  ==========  ==========
 
 Detailed route of east_flush
 ----------------------------
@@ -96,7 +101,15 @@ router's own minutes:
 =========  ===============  ==============  ==============  ==================
 iteration  route_firm_tree  int5_route      east_flush      east_flush minutes
 =========  ===============  ==============  ==============  ==================
-ITERATION_ROWS
+0          53,963           66,657          65,038          22.4
+1          35,780           48,017          46,673          20.5
+2          33,425           46,809          45,127          20.4
+3          5,884            15,062          15,822          18.4
+4          2,719            9,429           11,304          16.8
+5          1,753            7,472           9,369           12.2
+6          1,410            5,784           8,669           12.9
+7          974              5,102           8,004           13.3
+ITERATION_MORE
 =========  ===============  ==============  ==============  ==================
 
 The first iterations improve on both earlier lines of the new RTL, but from iteration 3 on
@@ -138,9 +151,26 @@ Not kept
   once the routability mode had run the global router.
 * routability_rudy placed 6.06 m of half-perimeter against 5.78 m and 1,988,892 um² against
   1,952,229 um² of design area after the tree, so it was stopped there.
-* strap_151 left the placement and tree as they were. TBD
+* strap_151 left the placement and tree as they were and took 3% off the first iteration's
+  markers. The supply via stacks take few of the spine's tracks (8 per strap, about 120 in all),
+  and the markers are signal wiring, so the gain is small. The grid was left at its pitch, and the
+  static drop of the halved straps was not measured.
+* east_flush_exits was stopped after iteration 0 of its detailed route, whose count is within 1%
+  of east_flush's. Its placement, tree and global routes are better on timing, and its two changes
+  answer faults of the review (R28, R29), so they are kept (32c7084). Its later iterations were not
+  routed, and the crossing at channel T's height is not expected to differ.
 
 Not checked
 -----------
 
-* TBD
+* No route of this record was finished, extracted or signed off. east_flush's detailed route was
+  stopped at iteration ITER_STOP, when the work had to land.
+* The static drop of the new floorplan was not measured. The odd bank's eastmost supply pins now
+  reach a TopMetal1 strap through Metal5 straps of up to about 56 um.
+* The cut counts come from a scratch script on the guides, and the traces through buffers stop at
+  the first cell that is not a buffer or inverter.
+* The marker reports after an iteration hold about 20,000 markers at most (20,019 after
+  iteration 1 of east_flush against the router's 46,673), so region counts from an early report
+  show the spread, not the total.
+* Each placement ran once, and the global placer's outcome moves with small changes of the fixed
+  cells and blockages.
