@@ -1100,7 +1100,10 @@ clocks. The margin is derived in the specification, section Timing budgets.
        (0dadd27). Run east_flush: placed wirelength 5.53 m against 5.78 m, the detour check passes,
        the first global route is 7.36 m against 7.86 m and reads +0.032 ns and fast hold +0.044 ns
        after the stage's repair, and the detailed router leaves 65,038 and 46,673 markers after
-       iterations 0 and 1 against 73,337 and 55,129. ROUTE_RESULT
+       iterations 0 and 1 against 73,337 and 55,129. From iteration 3 on it falls more slowly than the
+       fifth change's route (7,327 against 3,874 after iteration 8), with 76% of the markers in the
+       spine at channel T's height, where the lookups' logic and the east-west lines of both
+       channel T mouths cross the full north-south tracks.
      - open
      - east_flush (``runs/east_flush.rst``)
 

@@ -4,14 +4,16 @@ The spine takes the east column
 The frozen RTL's detailed route crowds in the spine, mostly Metal2 shorts and spacing at channel
 T's height (``runs/route_crowding.rst``). We read what crosses the spine there on the global route
 of run det19_a, found the east column beside the odd bank nearly unused, and moved the odd bank to
-the core's east edge, so that the spine gains the column's 60 um. Four other flow changes were tried
-beside it and were not kept.
+the core's east edge, so that the spine gains the column's 60 um. Two placement fixes that the move
+called for were kept with it. Four other flow changes were tried beside it and were not kept, and a
+fifth, which thins the crossing at channel T's height, is the next candidate.
 
 Runs
 ----
 
-Every run starts from the synthesized netlist of the frozen RTL (7029918) with the flow of main at
-c4a56d4, which is that of det19_a, and changes one thing. A star marks a scratch copy of the flow.
+Every run starts from the synthesized netlist of the frozen RTL (7029918). The first five change one
+thing in the flow of main at c4a56d4, which is that of det19_a, and the last three build on the
+kept changes of 32c7084. A star marks a scratch copy of the flow.
 The route stage ran as ``flow/route.tcl`` with the detour check's failure let pass, so that the
 global route could be read, and then ``flow/route_detail.tcl``.
 
@@ -31,6 +33,10 @@ east_flush          0dadd27     the odd bank at the core's east edge and no east
 east_flush_exits    32c7084     as east_flush, with the odd bank's channel nets led out by the spine
                                 in placement's routed box and no half-density strips at the odd
                                 bank's east ends, 4 threads (the column exits in the table below)
+band_40             32c7084*    as east_flush_exits, with a blockage of 40% maximum density over the
+                                spine at channel T's height during global placement, 4 threads
+band_80             32c7084*    the same at 80%, 4 threads to the global route, then
+                                ``flow/route_detail.tcl`` on 8 threads
 ==================  ==========  ================================================================
 
 east_flush ran from a scratch copy that changed only the column's width. Its commit, 0dadd27, also
@@ -90,11 +96,16 @@ markers after iteration 0               73,337      71,127      65,038      64,3
 markers after iteration 1               55,129      not run     46,673      not run
 ======================================  ==========  ==========  ==========  ==========
 
+east_flush_exits was stopped after iteration 0 of its detailed route, whose count is within 1% of
+east_flush's. Its placement, tree and global routes are better on timing, and its two changes
+answer faults that the review of the move found (design review R28 and R29), so they are kept
+(32c7084). Its later iterations were not routed.
+
 Detailed route of east_flush
 ----------------------------
 
-``flow/route_detail.tcl`` of 0dadd27, with a marker report after each iteration, ran on 8 threads
-from east_flush's global route. Markers after each iteration, against the routes of the fifth
+``flow/route_detail.tcl`` (the same at c4a56d4 and 0dadd27), with a marker report after each
+iteration added, ran on 8 threads from east_flush's global route. Markers after each iteration, against the routes of the fifth
 change's line (int5_route, 8 threads) and of release 1.0 (route_firm_tree, 10 threads), with the
 router's own minutes:
 
@@ -109,11 +120,12 @@ iteration  route_firm_tree  int5_route      east_flush      east_flush minutes
 5          1,753            7,472           9,369           12.2
 6          1,410            5,784           8,669           12.9
 7          974              5,102           8,004           13.3
-ITERATION_MORE
+8          604              3,874           7,327           34.5
 =========  ===============  ==============  ==============  ==================
 
 The first iterations improve on both earlier lines of the new RTL, but from iteration 3 on
-east_flush falls no faster than int5_route. By iteration 4 the bands and the spine beside the
+east_flush falls more slowly than int5_route, and after iteration 8 it holds 7,327 markers against
+3,874. The run was stopped there to free its threads. By iteration 4 the bands and the spine beside the
 macro rows are nearly clean, and 72% of the markers lie in the spine at channel T's height
 (``make route-markers``)::
 
@@ -135,6 +147,36 @@ between the lines of channels A, B and T (the cells in x 1,050 to 1,350 um and y
 cover 60% of that area in east_flush and 63% in det19_a). The next step must thin that crossing,
 either by spreading the lookups' logic over more of the spine's height or by fewer lines into it.
 
+Thinning the crossing at channel T's height
+-------------------------------------------
+
+Two scratch trials on east_flush_exits's flow (32c7084) put a partial placement blockage over the
+spine's whole width from y 640 to 860 um during global placement only, and removed it before
+legalizing, since the detailed placer treats a partial blockage as a full one. The global placer
+reads a blockage of maximum density D as a fixed fill of the rest of its area and spreads the cells
+over what is left at its own target, so the band ends near D times 0.55:
+
+======================================  ================  ==========  ==========
+figure                                  east_flush_exits  band_40     band_80
+======================================  ================  ==========  ==========
+blockage's maximum density              none              40%         80%
+cells in the band after global place    51%               20%         41%
+cells in the band after the tree        56%               not run     47%
+global placer's half-perimeter          5.07 m            5.63 m      5.19 m
+placed half-perimeter wirelength        5.54 m            not run     5.66 m
+placed worst slack (slow)               +0.335 ns         not run     +0.037 ns
+tree stage slow WNS / fast hold (ns)    +0.082 / +0.029   not run     +0.074 / +0.027
+first global route                      7.37 m            not run     7.49 m
+nets over 3 times / wire beyond         116 / 8.9 mm      not run     106 / 12.6 mm
+first-pass overflow                     2,252             not run     1,466
+unrepaired slow WNS / fast hold (ns)    +0.194 / -0.017   not run     +0.126 / -0.029
+stage's repair, slow / fast hold (ns)   +0.140 / +0.062   not run     +0.189 / +0.054
+======================================  ================  ==========  ==========
+
+band_40 emptied the band and cost 11% of the global placer's wire, so it was stopped there.
+band_80 brings the band from 56% to 47% after the tree for 2% more placed wire, passes the detour check and has the
+lowest first-pass overflow of all the runs here. BAND_ROUTE
+
 Not kept
 --------
 
@@ -155,16 +197,12 @@ Not kept
   markers. The supply via stacks take few of the spine's tracks (8 per strap, about 120 in all),
   and the markers are signal wiring, so the gain is small. The grid was left at its pitch, and the
   static drop of the halved straps was not measured.
-* east_flush_exits was stopped after iteration 0 of its detailed route, whose count is within 1%
-  of east_flush's. Its placement, tree and global routes are better on timing, and its two changes
-  answer faults of the review (R28, R29), so they are kept (32c7084). Its later iterations were not
-  routed, and the crossing at channel T's height is not expected to differ.
 
 Not checked
 -----------
 
 * No route of this record was finished, extracted or signed off. east_flush's detailed route was
-  stopped at iteration ITER_STOP, when the work had to land.
+  stopped after iteration 8 with 7,327 markers.
 * The static drop of the new floorplan was not measured. The odd bank's eastmost supply pins now
   reach a TopMetal1 strap through Metal5 straps of up to about 56 um.
 * The cut counts come from a scratch script on the guides, and the traces through buffers stop at

@@ -200,3 +200,6 @@ density_50,c4a56d4*,"trial: global placement density 0.50 (4 threads); GPL-0323 
 routability_grt,c4a56d4*,"trial: routability-driven global placement on the global router's congestion at densities 0.55 and 0.50 (4 and 3 threads); openroad crashed (signal 8 in dpl::Opendp::pointOffMacro from the timing-driven repair in global placement); not kept",,,,,,
 routability_rudy,c4a56d4*,"trial: routability-driven global placement on its own wire estimate, density 0.55 (4 threads); placed 6.06 m against 5.78 m, stopped after the tree; not kept",0.052,0.000,0.028,,,1988892
 strap_151,c4a56d4*,"trial: TopMetal1 straps at 151.2 um (half the via stacks) on det19_a's placement (4 threads); global route 7.67 m, detour check PASS, first-pass overflow 3,633, +0.165 ns / fast hold +0.020 ns after the stage's repair, 71,127 markers after iteration 0 (det19_a 73,337); stopped there, not kept",0.166,0.000,0.052,,71127,
+east_flush,0dadd27,"odd bank at the core's east edge, spine 614.72 um (4 threads to the global route); detour check PASS (119 over 3 times, 8.8 mm beyond), first-pass overflow 2,409, first global route 7.36 m, +0.032 ns / fast hold +0.044 ns after the stage's repair; route_detail.tcl on 8 threads: buffered -0.049 / +0.045 ns, markers 65,038, 46,673, 45,127, 15,822, 11,304, 9,369, 8,669, 8,004, 7,327 after iterations 0 to 8 (76% in the spine at channel T's height), stopped there",-0.049,-0.049,0.045,,7327,1936583
+east_flush_exits,32c7084,"as east_flush with odd-bank channel nets led out by the spine in placement's routed box and no strips at the odd bank's east ends (4 threads); placed +0.335 ns, tree +0.082 / +0.029 ns, detour check PASS (116), first-pass overflow 2,252, +0.140 ns / fast hold +0.062 ns after the stage's repair, buffered +0.138 / +0.064 ns, 64,394 markers after iteration 0, stopped there",0.138,0.000,0.064,,64394,1937817
+band_40,32c7084*,"trial: partial blockage of 40% maximum density over the spine at channel T's height during global placement (4 threads); the band fell from 51% to 20% cell area and the global placer's wire rose 11%; stopped after global placement, not kept",,,,,,

@@ -21,21 +21,19 @@ give, and pass every other class: function, bench, equivalence, LVS, DRC, routin
 hold, clocks, IR drop, frozen (dcu_eco) and every own script ([Release 1.0](runs/release.rst)).
 
 Since then the RTL has been re-timed three times at the causes that those runs name and is frozen
-again at 7029918. Nothing newer has been routed to the end. On the frozen RTL:
+again at 7029918, and the floorplan has given the east column's 60 um to the spine (0dadd27).
+Nothing newer has been routed to the end. On the frozen RTL:
 
 - The cone audit leaves 1,036 endpoints under its 1.5 ns margin, worst -0.097 ns (run
   rtl6b_final, [The sixth RTL change](runs/sixth_change.rst)).
-- With the placement at the even bank's channel T mouth the tree ends at +0.077 ns and the global
-  routes read -0.083 ns after the route stage's repair (run with the check left out, as a
-  measurement), but the stage's detour check still fails on one net (run det19_a at 16a5f2e, [The even bank's channel T mouth](runs/channel_t_mouth.rst)).
-- Its detailed route converges more slowly than release 1.0's, with 75,000 markers after the
-  first iteration against 53,963, most of them in the spine at channel T's height (run
-  rtl6b_tree at cbb76b3, [Where the detailed route crowds](runs/route_crowding.rst)).
+- The placement of 32c7084 passes the route stage's detour check, the tree ends at +0.082 ns and
+  the global routes read +0.140 ns and fast hold +0.062 ns after the stage's repair (run
+  east_flush_exits, [The spine takes the east column](runs/east_flush.rst)).
+- The detailed route still does not converge: after iteration 8 it held 7,327 markers, three
+  quarters of them in the spine at channel T's height, against 604 for release 1.0's route (run
+  east_flush at 0dadd27). BAND_STATUS
 
-The ECO round now routes the untouched nets that lose their wires in its own route step again on
-guides from those wires (b0d54d8). Its run on release 1.0's base ended the detailed route clean
-but was stopped before its timing was read (run eco_own_routes, [ECO revision
-dcu_eco](runs/eco.rst)).
+ECO_STATUS
 
 Every attempt and the run behind each figure are listed in [Closure history](runs/history.rst).
 
