@@ -609,7 +609,7 @@ open into the spine alone. An east column of 60 um beside it once carried wiring
 channels and the bands. On the frozen RTL's global route (run det19_a) that column held 8 long
 north-south routes at channel T's height and about 22 long east-west routes over the whole stack,
 while the spine's Metal4 tracks at that height were full, so the column's width went to the spine
-(run east_flush, runs record *Where the detailed route crowds*).
+(run east_flush, runs record *The spine takes the east column*).
 
 Halos are 10 um on every macro edge. A channel of 110 um therefore keeps 90 um of rows (23 rows of
 3.78 um) for the capture flops and check codes, and in channel T for the tag copy and compare. The
