@@ -1085,9 +1085,11 @@ clocks. The margin is derived in the specification, section Timing budgets.
      - serious
      - Such nets are routed again on guides from their own wires, one gcell wider on each side,
        and get a global route only when a marker names them again (b0d54d8). In eco_own_routes
-       the route ended with 860, 415 and 0 markers, but the run was stopped in its first antenna
-       round, so its timing and slew were not measured.
-     - open
+       114 untouched nets (23.6 mm) grew by more than 50 um, ``_07255_`` kept its 92 um, and the
+       flow's extraction reads -1.190 ns and 289 pins over 0.6 ns at slow against -1.689 ns and
+       361, with the base's own address-overlap path now the worst. The route took 206 minutes
+       against 115.
+     - fixed in the flow, setup open
      - eco_own_routes (``runs/eco.rst``, section Untouched nets on their own routes)
    * - D29
      - On det19_a's global route the spine's Metal4 at channel T's height is full (79 to 102 long

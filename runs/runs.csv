@@ -195,7 +195,7 @@ det19_c,16a5f2e*,"trial: as det19_b, 166 cells spread over the row's height, wes
 det19_d,16a5f2e*,"trial: as det19_c with the 166 cells moved to the edge of the nearer band (4 threads); east-west overflow at bank 0's channel T spine mouth 303 to 15, bank 0 spine edge 914 to 265; detour check FAIL on 2 nets of the odd bank's side (141 over 3 times, 62.0 mm beyond), unrepaired global routes -0.698 ns; not kept",0.077,0.000,0.030,,,1957665
 det19_e,16a5f2e*,"trial: as det19_d for the 147 cells at channel T's height only (5 threads), then flow/route.tcl, which stopped at the detour check: FAIL on 2 nets (u_lookup1.way_check[8], u_lookup0.way_check[8]; 136 over 3 times, 64.5 mm beyond), unrepaired global routes -0.365 ns, first-pass overflow 3,523; not kept",0.077,0.000,0.030,,,1957454
 det19_a_markers,16a5f2e,"det19_a's global route with route_detail.tcl of cbb76b3 (6 threads), stopped in iteration 2: buffered on global routes -0.013 ns and fast hold +0.052 ns; 73,337 and 55,129 markers after iterations 0 and 1",-0.013,-0.013,0.052,,55129,
-eco_own_routes,b0d54d8,"ECO round on the base of eco_old_routes (route step only, same legalized repair and saved guides, 3 threads): untouched nets freed at markers or to diodes routed on guides from their own wires; markers 860, 415, 0 after attempts 1 to 3, detailed route 178 min; stopped in the first antenna round, no timing read",,,,,0,
+eco_own_routes,b0d54d8,"ECO round on the base of eco_old_routes (route step only, same legalized repair and saved guides, 3 threads): untouched nets freed at markers or to diodes routed on guides from their own wires; markers 860, 415, 0 after attempts 1 to 3, detailed route 206 min, 5 antenna rounds to none left (a first start was stopped in its first antenna round); flow extraction: slow -1.190 ns TNS -42.5 ns, fast hold +0.025 ns, 289 / 24 / 7 pins over 0.6 ns, 114 untouched nets grown by over 50 um (23.6 mm)",-1.190,-42.475,0.025,,0,
 density_50,c4a56d4*,"trial: global placement density 0.50 (4 threads); GPL-0323 divergence, reverted to iteration 408 at overflow 0.193; stopped in placement, not kept",,,,,,
 routability_grt,c4a56d4*,"trial: routability-driven global placement on the global router's congestion at densities 0.55 and 0.50 (4 and 3 threads); openroad crashed (signal 8 in dpl::Opendp::pointOffMacro from the timing-driven repair in global placement); not kept",,,,,,
 routability_rudy,c4a56d4*,"trial: routability-driven global placement on its own wire estimate, density 0.55 (4 threads); placed 6.06 m against 5.78 m, stopped after the tree; not kept",0.052,0.000,0.028,,,1988892

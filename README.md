@@ -33,7 +33,10 @@ Nothing newer has been routed to the end. On the frozen RTL:
   quarters of them in the spine at channel T's height, against 604 for release 1.0's route (run
   east_flush at 0dadd27). BAND_STATUS
 
-ECO_STATUS
+The ECO round routes the untouched nets that lose their wires in its own route step again on
+guides from those wires (b0d54d8). On release 1.0's base its flow extraction reads -1.190 ns at
+slow against -1.689 ns before, and 289 pins over 0.6 ns against 361, with the base's own
+address-overlap path now the worst (run eco_own_routes, [ECO revision dcu_eco](runs/eco.rst)).
 
 Every attempt and the run behind each figure are listed in [Closure history](runs/history.rst).
 
