@@ -1087,8 +1087,9 @@ clocks. The margin is derived in the specification, section Timing budgets.
        and get a global route only when a marker names them again (b0d54d8). In eco_own_routes
        114 untouched nets (23.6 mm) grew by more than 50 um, ``_07255_`` kept its 92 um, and the
        flow's extraction reads -1.190 ns and 289 pins over 0.6 ns at slow against -1.689 ns and
-       361, with the base's own address-overlap path now the worst. The route took 206 minutes
-       against 115.
+       361, with the base's own address-overlap path now the worst. The sign-off command's slack
+       group reads -1.075 ns (106 endpoints) against -2.159 ns for release 1.0's ECO revision. The
+       route took 206 minutes against 115.
      - fixed in the flow, setup open
      - eco_own_routes (``runs/eco.rst``, section Untouched nets on their own routes)
    * - D29
@@ -1105,7 +1106,9 @@ clocks. The margin is derived in the specification, section Timing budgets.
        iterations 0 and 1 against 73,337 and 55,129. From iteration 3 on it falls more slowly than the
        fifth change's route (7,327 against 3,874 after iteration 8), with 76% of the markers in the
        spine at channel T's height, where the lookups' logic and the east-west lines of both
-       channel T mouths cross the full north-south tracks.
+       channel T mouths cross the full north-south tracks. A partial blockage there during global
+       placement (trial band_80, not in the flow) left 11,286 markers after iteration 3 against
+       15,822.
      - open
      - east_flush (``runs/east_flush.rst``)
 

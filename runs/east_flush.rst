@@ -174,8 +174,25 @@ stage's repair, slow / fast hold (ns)   +0.140 / +0.062   not run     +0.189 / +
 ======================================  ================  ==========  ==========
 
 band_40 emptied the band and cost 11% of the global placer's wire, so it was stopped there.
-band_80 brings the band from 56% to 47% after the tree for 2% more placed wire, passes the detour check and has the
-lowest first-pass overflow of all the runs here. BAND_ROUTE
+band_80 brings the band from 56% to 47% after the tree for 2% more placed wire, passes the detour
+check and has the lowest first-pass overflow of all the runs here, but its placed slack falls from
++0.335 to +0.037 ns. Its buffered global routes read +0.155 ns and fast hold +0.054 ns, and its
+detailed route (``flow/route_detail.tcl`` with a report after each iteration, 8 threads) left:
+
+=========  ==============  ==============  ==============
+iteration  int5_route      east_flush      band_80
+=========  ==============  ==============  ==============
+0          66,657          65,038          62,759
+1          48,017          46,673          43,059
+2          46,809          45,127          42,777
+3          15,062          15,822          11,286
+=========  ==============  ==============  ==============
+
+After iteration 3 its report places 5,927 markers in the spine at channel T's height against
+8,072 in east_flush's, and 3,483 beside the macro rows against 4,830. The band is still the
+densest part, but thinner. The run was stopped there when the work had to land, so whether it
+converges is not known. Thinning the band is the next candidate for the flow, with the band's
+bounds taken from the floorplan rather than typed in, and with its cost in placed slack judged.
 
 Not kept
 --------
@@ -202,7 +219,7 @@ Not checked
 -----------
 
 * No route of this record was finished, extracted or signed off. east_flush's detailed route was
-  stopped after iteration 8 with 7,327 markers.
+  stopped after iteration 8 with 7,327 markers, and band_80's after iteration 3.
 * The static drop of the new floorplan was not measured. The odd bank's eastmost supply pins now
   reach a TopMetal1 strap through Metal5 straps of up to about 56 um.
 * The cut counts come from a scratch script on the guides, and the traces through buffers stop at

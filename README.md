@@ -31,11 +31,13 @@ Nothing newer has been routed to the end. On the frozen RTL:
   east_flush_exits, [The spine takes the east column](runs/east_flush.rst)).
 - The detailed route still does not converge: after iteration 8 it held 7,327 markers, three
   quarters of them in the spine at channel T's height, against 604 for release 1.0's route (run
-  east_flush at 0dadd27). BAND_STATUS
+  east_flush at 0dadd27). A placement that thins the cells at that height (trial band_80) left
+  11,286 markers after iteration 3 against 15,822 and is the next candidate.
 
 The ECO round routes the untouched nets that lose their wires in its own route step again on
-guides from those wires (b0d54d8). On release 1.0's base its flow extraction reads -1.190 ns at
-slow against -1.689 ns before, and 289 pins over 0.6 ns against 361, with the base's own
+guides from those wires (b0d54d8). On release 1.0's base the sign-off command's slack and
+electrical groups (a partial run) read -1.075 ns at slow, 106 endpoints, against -2.159 ns and 391
+for release 1.0's ECO revision, and 284 pins over 0.6 ns at slow against 544, with the base's own
 address-overlap path now the worst (run eco_own_routes, [ECO revision dcu_eco](runs/eco.rst)).
 
 Every attempt and the run behind each figure are listed in [Closure history](runs/history.rst).
@@ -79,7 +81,7 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
-bad case and the bad case of the marker script, and fails at the end if any step failed. It took 14 min 45 s on a clean clone of 087dbe0 with an empty HOME, beside other runs.
+bad case and the bad case of the marker script, and fails at the end if any step failed. It took 14 min 16 s on a clean clone of 04b8ce6 with an empty HOME, beside other runs.
 
 | command | what it does |
 |---|---|
