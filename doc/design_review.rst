@@ -1107,8 +1107,8 @@ clocks. The margin is derived in the specification, section Timing budgets.
        fifth change's route (7,327 against 3,874 after iteration 8), with 76% of the markers in the
        spine at channel T's height, where the lookups' logic and the east-west lines of both
        channel T mouths cross the full north-south tracks. A partial blockage there during global
-       placement (trial band_80, not in the flow) left 11,286 markers after iteration 3 against
-       15,822.
+       placement (trial band_80, not in the flow) left 11,286 and 5,665 markers after iterations 3
+       and 4 against 15,822 and 11,304.
      - open
      - east_flush (``runs/east_flush.rst``)
 

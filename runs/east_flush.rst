@@ -186,12 +186,13 @@ iteration  int5_route      east_flush      band_80
 1          48,017          46,673          43,059
 2          46,809          45,127          42,777
 3          15,062          15,822          11,286
+4          9,429           11,304          5,665
 =========  ==============  ==============  ==============
 
 After iteration 3 its report places 5,927 markers in the spine at channel T's height against
 8,072 in east_flush's, and 3,483 beside the macro rows against 4,830. The band is still the
-densest part, but thinner. The run was stopped there when the work had to land, so whether it
-converges is not known. Thinning the band is the next candidate for the flow, with the band's
+densest part, but thinner. After iteration 4 it holds half of east_flush's markers (5,665 against
+11,304). The run was stopped there when the work had to land, so whether it converges is not known. Thinning the band is the next candidate for the flow, with the band's
 bounds taken from the floorplan rather than typed in, and with its cost in placed slack judged.
 
 Not kept
@@ -219,7 +220,7 @@ Not checked
 -----------
 
 * No route of this record was finished, extracted or signed off. east_flush's detailed route was
-  stopped after iteration 8 with 7,327 markers, and band_80's after iteration 3.
+  stopped after iteration 8 with 7,327 markers, and band_80's after iteration 4.
 * The static drop of the new floorplan was not measured. The odd bank's eastmost supply pins now
   reach a TopMetal1 strap through Metal5 straps of up to about 56 um.
 * The cut counts come from a scratch script on the guides, and the traces through buffers stop at

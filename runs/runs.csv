@@ -203,4 +203,4 @@ strap_151,c4a56d4*,"trial: TopMetal1 straps at 151.2 um (half the via stacks) on
 east_flush,0dadd27,"odd bank at the core's east edge, spine 614.72 um (4 threads to the global route); detour check PASS (119 over 3 times, 8.8 mm beyond), first-pass overflow 2,409, first global route 7.36 m, +0.032 ns / fast hold +0.044 ns after the stage's repair; route_detail.tcl on 8 threads: buffered -0.049 / +0.045 ns, markers 65,038, 46,673, 45,127, 15,822, 11,304, 9,369, 8,669, 8,004, 7,327 after iterations 0 to 8 (76% in the spine at channel T's height), stopped there",-0.049,-0.049,0.045,,7327,1936583
 east_flush_exits,32c7084,"as east_flush with odd-bank channel nets led out by the spine in placement's routed box and no strips at the odd bank's east ends (4 threads); placed +0.335 ns, tree +0.082 / +0.029 ns, detour check PASS (116), first-pass overflow 2,252, +0.140 ns / fast hold +0.062 ns after the stage's repair, buffered +0.138 / +0.064 ns, 64,394 markers after iteration 0, stopped there",0.138,0.000,0.064,,64394,1937817
 band_40,32c7084*,"trial: partial blockage of 40% maximum density over the spine at channel T's height during global placement (4 threads); the band fell from 51% to 20% cell area and the global placer's wire rose 11%; stopped after global placement, not kept",,,,,,
-band_80,32c7084*,"trial: partial blockage of 80% maximum density over the spine at channel T's height during global placement (4 threads to the global route); band 41% after global placement and 47% after the tree (56% without), placed 5.66 m and +0.037 ns, tree +0.074 / +0.027 ns, detour check PASS (106), first-pass overflow 1,466, +0.189 ns / fast hold +0.054 ns after the stage's repair; route_detail.tcl on 8 threads: buffered +0.155 / +0.054 ns, markers 62,759, 43,059, 42,777, 11,286 after iterations 0 to 3, stopped there",0.155,0.000,0.054,,11286,1944505
+band_80,32c7084*,"trial: partial blockage of 80% maximum density over the spine at channel T's height during global placement (4 threads to the global route); band 41% after global placement and 47% after the tree (56% without), placed 5.66 m and +0.037 ns, tree +0.074 / +0.027 ns, detour check PASS (106), first-pass overflow 1,466, +0.189 ns / fast hold +0.054 ns after the stage's repair; route_detail.tcl on 8 threads: buffered +0.155 / +0.054 ns, markers 62,759, 43,059, 42,777, 11,286, 5,665 after iterations 0 to 4, stopped there",0.155,0.000,0.054,,5665,1944505

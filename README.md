@@ -32,7 +32,7 @@ Nothing newer has been routed to the end. On the frozen RTL:
 - The detailed route still does not converge: after iteration 8 it held 7,327 markers, three
   quarters of them in the spine at channel T's height, against 604 for release 1.0's route (run
   east_flush at 0dadd27). A placement that thins the cells at that height (trial band_80) left
-  11,286 markers after iteration 3 against 15,822 and is the next candidate.
+  5,665 markers after iteration 4 against 11,304 and is the next candidate.
 
 The ECO round routes the untouched nets that lose their wires in its own route step again on
 guides from those wires (b0d54d8). On release 1.0's base the sign-off command's slack and
