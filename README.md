@@ -81,7 +81,7 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
-bad case and the bad case of the marker script, and fails at the end if any step failed. It took 14 min 16 s on a clean clone of 04b8ce6 with an empty HOME, beside other runs.
+bad case and the bad case of the marker script, and fails at the end if any step failed. It took 13 min 54 s on a clean clone of f4ba273 with an empty HOME, beside other runs.
 
 | command | what it does |
 |---|---|
