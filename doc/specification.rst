@@ -640,6 +640,16 @@ treats a partial blockage as a full one and packed the cells against the banks i
 macro row are therefore kept free of cells, so that those columns carry only wires, and beside the
 channels they stay open for the mouth buffers and exits (``runs/spine_routing.rst``).
 
+The spine is most crowded at channel T's height, where the lookups' logic and the east-west lines
+of both channel T mouths cross its north-south tracks. In run east_flush 76% of the detailed
+route's markers lay there, and 7,283 of the 7,325 spine markers left after its eighth iteration
+lay between y 628.66 and 828.66 um (core coordinates). During global placement only, a partial blockage of 80%
+over the spine's whole width from y 628.66 to 848.66 um thins the cells there: the global placer
+counts it as fixed fill, so the band held 47% cell area after the tree against 56% (run band_80),
+at a cost of about 0.3 ns of placed setup slack. It is removed before legalizing, since the
+detailed placer would read it as full and empty the band. Its height is that run's measurement
+rather than a figure derived from the rows, so the placement stops if it no longer spans channel T.
+
 Bands and routing
 ~~~~~~~~~~~~~~~~~
 

@@ -24,7 +24,53 @@ source flow/fanout.tcl
 # reached 0.1, and with the default target their density penalty then grows until the step length
 # is lost (GPL-0305, after some 2,500 iterations, on the RTL of the fifth change). The target of
 # 0.15 lies above that floor. The cells still left over the macro rows are moved below.
+#
+# SPINE BAND AT CHANNEL T
+# The spine's north-south tracks are full at channel T's height, where the lookups' logic and
+# both channel T mouths' east-west lines cross them. In run east_flush 76% of the detailed
+# route's markers lay there, 7,283 of the spine's 7,325 markers after its eighth iteration between
+# die y 640 and 840 um, and the route did not converge. During global placement only, a partial
+# blockage of 80% over the spine's whole width from die y 640 to 860 um thins the cells there: the
+# global placer counts it as fixed fill, so the band held 47% cell area after the tree against
+# 56% (run band_80). It is removed before the detailed placer, which would read it as a full
+# blockage and empty the band. The band's height is the markers' band of that run, not a
+# derived figure, so it must still lie in the spine and span channel T's mouth.
+set band_y0 640.0
+set band_y1 860.0
+set band_density 80
+set spine_x0 0
+set spine_x1 inf
+set mouth_y0 0
+set mouth_y1 inf
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[string match "u_bank0.*" [$inst getName]]} {
+        set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+    } else {
+        set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+    }
+    # Channel T lies between the ECC row below and the tag row above.
+    if {[string match "*u_ecc_*" [$inst getName]]} {
+        set mouth_y0 [expr {max($mouth_y0, [$box yMax])}]
+    } elseif {[string match "*u_tag.*" [$inst getName]]} {
+        set mouth_y1 [expr {min($mouth_y1, [$box yMin])}]
+    }
+}
+set dbu_per_um [$block getDbUnitsPerMicron]
+set band_dbu_y0 [expr {round($band_y0 * $dbu_per_um)}]
+set band_dbu_y1 [expr {round($band_y1 * $dbu_per_um)}]
+if {$spine_x1 eq "inf" || $spine_x1 <= $spine_x0 || $band_dbu_y0 > $mouth_y0 || $band_dbu_y1 < $mouth_y1} {
+    utl::error FLW 41 [format "spine band y %.2f-%.2f um does not span channel T (y %.2f-%.2f um) in a spine of x %.2f-%.2f um" \
+        $band_y0 $band_y1 [expr {$mouth_y0 / double($dbu_per_um)}] [expr {$mouth_y1 / double($dbu_per_um)}] \
+        [expr {$spine_x0 / double($dbu_per_um)}] [expr {$spine_x1 / double($dbu_per_um)}]]
+}
+set spine_band [odb::dbBlockage_create $block $spine_x0 $band_dbu_y0 $spine_x1 $band_dbu_y1]
+$spine_band setMaxDensity $band_density
+puts [format "place: spine band x %.2f-%.2f um, y %.2f-%.2f um at %d%% during global placement" \
+    [expr {$spine_x0 / double($dbu_per_um)}] [expr {$spine_x1 / double($dbu_per_um)}] $band_y0 $band_y1 $band_density]
 global_placement -timing_driven -density 0.55 -bin_grid_count 256 -overflow 0.15
+odb::dbBlockage_destroy $spine_band
 
 # SCAN CHAINS
 source flow/stitch.tcl
