@@ -478,8 +478,8 @@ Closure findings of the physical design
 
 Closing the base revision dcu on its routed runs showed the thirteen faults below. Runs are named
 as in the table of runs. Run route_sized is the whole run of commit b0104e3
-(``runs/route_sized.rst``), and run route_firm_tree the whole run of d8fe71d
-(``runs/route_firm_tree.rst``).
+(runs record *Route with drivers sized on the global routes*), and run route_firm_tree the whole run of d8fe71d
+(runs record *Route on the held tree*).
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +702,7 @@ Closure at the cause
 
 Release 1.0 missed setup and transition in both revisions. The findings below go after the causes
 that its runs name: logic depth, buffer chains, skew between taps, long macro nets and the ECO
-round's routes. Cones are judged by the cone audit (``make audit``, ``runs/cone_audit.rst``), which
+round's routes. Cones are judged by the cone audit (``make audit``, runs record *Cone audit before the route*), which
 lists every endpoint of the placed netlist under the audit margin at the slow corner with ideal
 clocks. The margin is derived in the specification, section Timing budgets.
 
@@ -786,7 +786,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        The tree stage's repair ends at -0.633 ns against -0.779 (TNS -10.0 against -46.9 ns) on
        the same placement.
      - fixed at the tree
-     - tree_skew_base to tree_late_group (``runs/clock_skew.rst``)
+     - tree_skew_base to tree_late_group (runs record *Clock skew between taps and the clock gates' enables*)
    * - D8
      - Transition of dcu: 57 pins over 0.9 ns at slow and 6 macro input pins over their own limits
        (repair_hold_firm_tree), on 22 nets: macro nets driven from the channel mouths up to 844 um
@@ -798,7 +798,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        (5155c38, 2076ffc). Placed pins over 0.9 ns fell from 95 to 13 and crossing nets from 405
        to 64, while the placed estimate now follows the route out of the channel.
      - open until routed
-     - ``runs/base_transition.rst``
+     - runs record *Transition of the base revision*
    * - D9
      - The ECO revision starts from 1,654 pins over 0.6 ns at slow, so its round changes thousands
        of nets on the routed database.
@@ -806,7 +806,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
      - The design repair at placement aims at 0.6 ns (33% slew margin): placed pins over 0.6 ns
        fell from 3,291 to 424 for 0.9% of area.
      - open until routed
-     - ``runs/base_transition.rst``
+     - runs record *Transition of the base revision*
    * - D10
      - Timing-driven global placement buffers each large fan-out as chains below its first two
        levels, up to 11 deep (69 of the 84 nets over 64 loads deeper than 4).
@@ -815,7 +815,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        more as trees of at most 8 loads a buffer (6b8bb8c). The tree stage's slow setup went from
        -1.710 to -1.598 ns and TNS from -254.3 to -127.0 ns on the same global placement.
      - fixed at placement
-     - fanout_trees_place, fanout_trees_cts (``runs/fanout_trees.rst``)
+     - fanout_trees_place, fanout_trees_cts (runs record *Fan-out trees in place of buffer chains at placement*)
    * - D11
      - Global placement of the re-pipelined RTL stopped at an overflow of 0.200 (GPL-0999) with
        3,322 cells over the macro rows. The first setup repair tuned the bank's SEL cone there,
@@ -827,7 +827,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        and at -0.364 ns (TNS -12.6 ns) once the mouth and pin buffers are released after the
        placement's repair (ef76465).
      - fixed at placement
-     - int_trees, int_channels, int_released (``runs/closure_cause.rst``)
+     - int_trees, int_channels, int_released (runs record *Closure at the cause: RTL cones, fan-out trees and the tree*)
    * - D12
      - In the ECO round the global router routes the changed nets around the kept wires at 1.51
        times their half-perimeter (1.10 in the base route), about 1.8 ns of slow setup, and the
@@ -846,7 +846,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        50 um, and ``_07255_`` (91 to 635 um) sets the worst path.
      - open
      - eco_saved_guides, eco_saved_guides_detoured, eco_held_saved_guides, the eco_trial runs,
-       eco_old_routes (``runs/eco.rst``)
+       eco_old_routes (runs record *ECO revision dcu_eco on route_new_core*)
    * - D13
      - The tree stage ran no design repair after its setup repair. Moving each clock gate to its
        registers stretched its enable and scan-enable nets (``net37603`` from 43 to 1,351 um), and
@@ -861,7 +861,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        allows (22c230d). The stage then ends at -0.354 ns, TNS -3.271 ns and 27 failing
        endpoints, with a least enable slack of 0.640 ns and the same insertion delay.
      - fixed at the tree, not routed
-     - int_released, tree_repair, tree_setup2, gate_stay, gate_slack (``runs/tree_repair.rst``)
+     - int_released, tree_repair, tree_setup2, gate_stay, gate_slack (runs record *Design repair in the tree stage*)
    * - D14
      - The odd bank's channels have rows only at their spine mouths, so the memory-test buffers
        that the even bank keeps in its west column stood in the odd bank's mouth bands, 93 in
@@ -876,7 +876,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        the route stage now stops above 300. The tree stage read -0.776 ns on that placement, for
        a cause not yet found.
      - fixed at global route, tree open
-     - bank_mouths, bank_mouths_route (``runs/bank_mouths.rst``), ``scripts/route_detours.tcl``
+     - bank_mouths, bank_mouths_route (runs record *Placement at the odd bank's spine mouths*), ``scripts/route_detours.tcl``
    * - D15
      - The bank's SEL cone ran from the lookup's line register, which was placed in the south band,
        to the tag compare in channel T and through the way select of 144 bits in all three channels
@@ -966,7 +966,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        on a region over 40 mm (140fd58), and it still fails that placement on one net through bank
        0's channel T mouth.
      - open
-     - keepout, roots (``runs/spine_routing.rst``)
+     - keepout, roots (runs record *North-south routing through the spine*)
    * - D22
      - The cone audit of int5_final listed 853 endpoints under 1.5 ns in 98 cones, worst -0.631 ns.
        The load view's selects sat in the south band with the view, drove 128 bits each (0.9 ns at
@@ -1005,7 +1005,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        the region buffers on the spine (a4e0cb1). The store pipe trees read within 0.05 ns of their
        global routes, and fast hold after the stage's repair is +0.017 ns.
      - fixed at global route
-     - cts18_tree, cts18_route_plain (``runs/clock_routes.rst``)
+     - cts18_tree, cts18_route_plain (runs record *Clock nets on the global routes*)
    * - D24
      - The global router gives clock nets no precedence. On the tree of a4e0cb1 its first pass
        overflows all 15 gcell rows of bank 0's channel T mouth (capacity 27, usage 28 to 32), and
@@ -1017,7 +1017,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        them, and the other nets round them (8606a97). Every clock net reads within 0.05 ns of its
        estimate, the check passes, and the unrepaired routes read -0.021 ns and -0.036 ns.
      - fixed at global route
-     - cts18_route_clocks_first, cts18_detail_global_clocks_first (``runs/clock_routes.rst``)
+     - cts18_route_clocks_first, cts18_detail_global_clocks_first (runs record *Clock nets on the global routes*)
    * - D25
      - In the audit of rtl6_final the store grant left the arbiter's ``store_takes`` flop in the spine
        (y 900 um), reached the store queue in the north band (y 1420 um) at 1.5 ns, picked the next
@@ -1062,7 +1062,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        route reads +0.081 ns against -0.543 ns, and one net over five times its half-perimeter is
        left (``u_lookup0.way_check[8]``), so the check still fails.
      - open
-     - det19_base, det19_a to det19_e (``runs/channel_t_mouth.rst``)
+     - det19_base, det19_a to det19_e (runs record *The even bank's channel T mouth*)
    * - D27
      - The detailed route of the new line converges far more slowly than release 1.0's: 66,657
        markers after iteration 0 on the fifth change's line, 75,000 on the frozen RTL's and
@@ -1076,7 +1076,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        the placement of the logic that meets at channel T's height.
      - open
      - int5_markers, rtl6b_tree, det19_a_markers, spine_metal2, density_45, padding_1, padding_2
-       (``runs/route_crowding.rst``)
+       (runs record *Where the detailed route crowds*)
    * - D28
      - In eco_old_routes, 157 of the 158 untouched nets that grew by more than 50 um (38.4 mm) had
        lost their wires in the ECO round's own route step, 147 at markers and 10 to diodes, and
@@ -1091,7 +1091,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        group reads -1.075 ns (106 endpoints) against -2.159 ns for release 1.0's ECO revision. The
        route took 206 minutes against 115.
      - fixed in the flow, setup open
-     - eco_own_routes (``runs/eco.rst``, section Untouched nets on their own routes)
+     - eco_own_routes (runs record *ECO revision dcu_eco on route_new_core*, section Untouched nets on their own routes)
    * - D29
      - On det19_a's global route the spine's Metal4 at channel T's height is full (79 to 102 long
        north-south guides per 50 um of width, against 104 tracks), while the 60 um east column
@@ -1110,7 +1110,7 @@ clocks. The margin is derived in the specification, section Timing budgets.
        placement (trial band_80, not in the flow) left 11,286 and 5,665 markers after iterations 3
        and 4 against 15,822 and 11,304.
      - open
-     - east_flush (``runs/east_flush.rst``)
+     - east_flush (runs record *The spine takes the east column*)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline
@@ -1254,7 +1254,7 @@ working of cases that showed a fault is a row below.
    * - R17
      - The specification and row D19 cited run int5_final before it had a row in the runs list.
      - low
-     - The run has its row and its record (``runs/fifth_change.rst``).
+     - The run has its row and its record (runs record *The fifth RTL change on the integration line*).
      - ``runs/runs.csv``
    * - R18
      - The specification's sentences on the zero syndrome of unselected words, one select per view
@@ -1353,7 +1353,7 @@ working of cases that showed a fault is a row below.
        such nets when it moves them off the macro rows.
      - medium
      - An odd-bank channel net leaves by the spine mouth in the routed box (32c7084).
-     - east_flush_exits (placed +0.335 ns against +0.120 ns, ``runs/east_flush.rst``)
+     - east_flush_exits (placed +0.335 ns against +0.120 ns, runs record *The spine takes the east column*)
    * - R29
      - The half-density strips at the odd bank's channel ends now stand against the core edge, where
        no net turns, and keep about 2,700 um² of channel rows empty each.

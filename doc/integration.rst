@@ -308,6 +308,6 @@ slew                   57 pins over 0.9 ns at slow (worst 1.414 ns), 6 macro pin
 The sign-off run of ``dcu_eco`` on that database ended SIGNOFF OPEN. Hold at 60 ps, the frozen
 tree, pins and outline, routing, antennas, DRC, LVS and clocks pass. Setup misses by 2.159 ns at
 slow (391 endpoints), which is worse than ``dcu``. 544 pins at slow are over the 0.6 ns transition
-limit (``runs/eco.rst``). The chip must not take the ``dcu_eco`` timing models as closed.
+limit (runs record *ECO revision dcu_eco on route_new_core*). The chip must not take the ``dcu_eco`` timing models as closed.
 
 

@@ -638,7 +638,7 @@ small logic cells there. Strips held to 45% density did not help, because the de
 treats a partial blockage as a full one and packed the cells against the banks instead (1,282 and
 1,009 cells within 40 um of them in run int5_overflow). The first 40 um of the spine beside each
 macro row are therefore kept free of cells, so that those columns carry only wires, and beside the
-channels they stay open for the mouth buffers and exits (``runs/spine_routing.rst``).
+channels they stay open for the mouth buffers and exits (runs record *North-south routing through the spine*).
 
 The spine is most crowded at channel T's height, where the lookups' logic and the east-west lines
 of both channel T mouths cross its north-south tracks. In run east_flush 76% of the detailed
@@ -782,9 +782,9 @@ Margin before routing
 A detailed route starts only when the estimate after the clock tree shows at least M = 1.15 ns of
 setup slack at the slow corner. The margin covers what the estimate misses against the extracted
 routed database and what the ECO revision's round loses later. The placement estimate is fitted to
-the extraction (``runs/wire_calibration.rst``), so the mean error over the 300 worst endpoints is zero
+the extraction (runs record *Wire estimates calibrated against the extraction of a routed database*), so the mean error over the 300 worst endpoints is zero
 and the 95th percentile is the term that counts. The ECO round's terms are those of its best method
-so far (``runs/eco.rst``), and they shrink as the base leaves fewer nets for the round to change.
+so far (runs record *ECO revision dcu_eco on route_new_core*), and they shrink as the base leaves fewer nets for the round to change.
 
 =============================================  =====================  ========
 term                                           run                    ns

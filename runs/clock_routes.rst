@@ -98,7 +98,7 @@ Not done
 
 * No detailed route, extraction or sign-off ran on either change. A detailed route of the
   clock-first guides was started on the same database beside the detailed route of int5_final
-  (``runs/int5_route.rst``), and its record says how far it got.
+  (runs record *Detailed route of the fifth change*), and its record says how far it got.
 * The clock-first routes leave more pins over a limit after the stage's buffering, 41 against 23,
   several on nets through channel T (``net28512``, from the spine to the west column, at
   1.22 ns).

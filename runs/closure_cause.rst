@@ -9,7 +9,7 @@ Runs
 ----
 
 Every run below starts from an empty stage folder at the named commit of the integration line,
-with the fitted wire values of ``runs/wire_calibration.rst``. Figures are the flow's own, at the slow
+with the fitted wire values of runs record *Wire estimates calibrated against the extraction of a routed database*. Figures are the flow's own, at the slow
 corner with the placement estimate. The placement stage times ideal clocks, the tree stage
 propagated ones.
 

@@ -2,7 +2,7 @@ The spine takes the east column
 ===============================
 
 The frozen RTL's detailed route crowds in the spine, mostly Metal2 shorts and spacing at channel
-T's height (``runs/route_crowding.rst``). We read what crosses the spine there on the global route
+T's height (runs record *Where the detailed route crowds*). We read what crosses the spine there on the global route
 of run det19_a, found the east column beside the odd bank nearly unused, and moved the odd bank to
 the core's east edge, so that the spine gains the column's 60 um. Two placement fixes that the move
 called for were kept with it. Four other flow changes were tried beside it and were not kept, and a
@@ -20,7 +20,7 @@ global route could be read, and then ``flow/route_detail.tcl``.
 ==================  ==========  ================================================================
 run                 commit      content
 ==================  ==========  ================================================================
-det19_a             16a5f2e     the reference: main's flow (run of ``runs/channel_t_mouth.rst``)
+det19_a             16a5f2e     the reference: main's flow (run of runs record *The even bank's channel T mouth*)
 density_50          c4a56d4*    global placement density 0.50 in place of 0.55, 4 threads
 routability_grt     c4a56d4*    routability-driven global placement on the global router's
                                 congestion (``-routability_use_grt``), density 0.55 and 0.50

@@ -6,8 +6,8 @@ parts: the bank's SEL path, the ALN error flags and the memory-test read word; t
 the eviction port and the line-fill buffers' allocation; and the cones those two left
 (specification, section RTL freeze). This record follows the merged RTL through the integration
 flow to the route stage's global route, with the flow changes of the same line: the tree stage's
-design repair and gate placement (``runs/tree_repair.rst``), the placement at the odd bank's
-spine mouths (``runs/bank_mouths.rst``) and the spine's keep-out (``runs/spine_routing.rst``).
+design repair and gate placement (runs record *Design repair in the tree stage*), the placement at the odd bank's
+spine mouths (runs record *Placement at the odd bank's spine mouths*) and the spine's keep-out (runs record *North-south routing through the spine*).
 Nothing here was routed in detail, extracted or signed off.
 
 Runs

@@ -18,7 +18,7 @@ run                 commit      content
 ==================  ==========  ============================================================
 int5_route          25953b2     int5_final's tree and global route, main's flow, 8 threads
 int5_clock_routes   7c2b2bb     the tree of a4e0cb1 and the clock-first global routes of run
-                                cts18_route_clocks_first (``runs/clock_routes.rst``), 5 threads
+                                cts18_route_clocks_first (runs record *Clock nets on the global routes*), 5 threads
 ==================  ==========  ============================================================
 
 int5_route

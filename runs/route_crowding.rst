@@ -1,7 +1,7 @@
 Where the detailed route crowds
 ===============================
 
-The detailed route of the fifth change's line (``runs/int5_route.rst``) converged far more slowly
+The detailed route of the fifth change's line (runs record *Detailed route of the fifth change*) converged far more slowly
 than release 1.0's and was stopped unfinished. This record places its markers, compares its global
 routes and placement with release 1.0's, and tries three flow changes against the cause. No line
 was routed to the end here.
@@ -22,7 +22,7 @@ spine_metal2        25953b2*    int5_markers with Metal2 held at 0.5 in the spin
                                 adjustment of the global router), 4 threads
 density_45          cbb76b3*    rtl6b_tree with a global placement density of 0.45
 det19_a_markers     16a5f2e     the global route of run det19_a (the placement at the even bank's
-                                channel T mouth, ``runs/channel_t_mouth.rst``) with main's
+                                channel T mouth, runs record *The even bank's channel T mouth*) with main's
                                 ``flow/route_detail.tcl`` of cbb76b3, stopped after iteration 1,
                                 6 threads
 padding_1           cbb76b3*    rtl6b_tree with one site of padding on each side of every cell in
@@ -83,7 +83,7 @@ spine's middle at channel T's height (x 1,100 um, y 700 and 600 um, 814 and 744 
 As in release 1.0's route, two thirds of the markers lie in the spine and nearly all of them are
 Metal2 shorts and spacing. The worst part is new: the spine's west half beside the even bank's
 ECC row and channel T (x 990 to 1,150 um, y 600 to 800 um), where the detour check of the frozen
-RTL's placement also fails (``runs/sixth_change.rst``).
+RTL's placement also fails (runs record *The sixth RTL change*).
 
 What grew
 ---------
@@ -153,5 +153,5 @@ Not done
 * No detailed route ran past iteration 1 here, and none was extracted.
 * The error events' line registers and the synthesized logic in the crowded part were not traced
   to the nets that hold them there.
-* The release line's marker positions come from ``runs/route_time.rst``; its probe was not
+* The release line's marker positions come from runs record *Time of the route stage*; its probe was not
   repeated here.

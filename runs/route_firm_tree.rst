@@ -6,7 +6,7 @@ beside the locked limits, at 10 threads, through the views. It is the first rout
 RTL of a21c9e3 (store miss registered from ALN), the tree of 0a7ff8e (tree cells FIRM, buf_16
 over wide tree nets, setup repair without buffering) and the route stage of 5008a06, bf3c0dc and
 d8fe71d (setup repair without buffering, buffers and a hold repair on the global routes, in a
-session of its own). The trials behind those changes are in ``runs/clock_tree_firm.rst``.
+session of its own). The trials behind those changes are in runs record *Tree cells held, wide tree nets and repair without buffer chains*.
 
 The first start, from bf3c0dc, stopped in the route stage with ``[ERROR EST-0104] inconsistent
 parasitics state`` at the buffering on the global routes. The trial of that step had read its

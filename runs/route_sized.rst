@@ -45,7 +45,7 @@ sign-off (extracted)        -3.315 ns          -405.1 ns          -0.213 ns
 The tree already read 0.14 ns worse than in route_new_core, with twice the TNS. Grouped by start
 point, 379 of the failing paths began at the store pipe's MRG valid flops and ran through the load
 allocation into the line-fill data, which led to the RTL change recorded in
-``runs/store_miss_register.rst``. The repair after global routing again read worse on the global
+runs record *Store miss registered ahead of the load allocation*. The repair after global routing again read worse on the global
 routes than before it, now for hold as well: the 924 hold buffers of the larger margin were placed
 by a legalization that moved cells up to 140.9 um, and hold at fast went from -0.147 to -0.567 ns.
 We did not find why hold grew.

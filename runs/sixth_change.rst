@@ -292,7 +292,7 @@ is the first suspect, but a placement of the same RTL without them was not made,
 placement noise is unknown.
 
 The same placement went through the tree and the route stage's global part once more with the
-flow of ``runs/clock_routes.rst`` (the wide gate trees grouped by region and the clock nets above
+flow of runs record *Clock nets on the global routes* (the wide gate trees grouped by region and the clock nets above
 the leaves routed first, run ``rtl6_clock_routes`` at e31d9a6). The tree opened at -0.194 ns over 4
 endpoints and ended at +0.079 ns with fast hold at 0.030 ns and 57 pins over 0.6 ns, and the detour
 check failed again on five nets from the same capture flops (``net33902``,
