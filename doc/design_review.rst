@@ -1106,11 +1106,14 @@ clocks. The margin is derived in the specification, section Timing budgets.
        iterations 0 and 1 against 73,337 and 55,129. From iteration 3 on it falls more slowly than the
        fifth change's route (7,327 against 3,874 after iteration 8), with 76% of the markers in the
        spine at channel T's height, where the lookups' logic and the east-west lines of both
-       channel T mouths cross the full north-south tracks. A partial blockage there during global
-       placement (trial band_80, not in the flow) left 11,286 and 5,665 markers after iterations 3
-       and 4 against 15,822 and 11,304.
+       channel T mouths cross the full north-south tracks. A partial blockage of 80% over the
+       spine from die y 640 to 860 um during global placement only (7098599) brings the band from
+       56% to 47% cell area after the tree for 0.30 ns of placed slack. Run band_flow left 5,665,
+       2,330 and 553 markers after iterations 4, 8 and 13 (east_flush 11,304 and 7,327 after 4
+       and 8), 387 of the last in two 50 um tiles at the spine's centre, where the tag macros'
+       write selects stand.
      - open
-     - east_flush (runs record *The spine takes the east column*)
+     - east_flush, band_flow (runs record *The spine takes the east column*)
 
 The planned RTL changes of D3 to D6 were reviewed before they were built by engineers who had no
 part in them, from the requirements, the specification and the plan, and the load-pipeline

@@ -192,8 +192,74 @@ iteration  int5_route      east_flush      band_80
 After iteration 3 its report places 5,927 markers in the spine at channel T's height against
 8,072 in east_flush's, and 3,483 beside the macro rows against 4,830. The band is still the
 densest part, but thinner. After iteration 4 it holds half of east_flush's markers (5,665 against
-11,304). The run was stopped there when the work had to land, so whether it converges is not known. Thinning the band is the next candidate for the flow, with the band's
-bounds taken from the floorplan rather than typed in, and with its cost in placed slack judged.
+11,304). The run was stopped there when the work had to land.
+
+The band in the flow
+--------------------
+
+The band went into ``flow/place.tcl`` at 7098599. Its width is the spine's, read from the macros,
+and its height stays band_80's (die y 640 to 860 um), which spans channel T and the markers' band
+of east_flush. The placement stops with FLW-0041 if the band no longer spans channel T (a copy with
+the top at 800 um stopped there). Run band_flow is ``make cts`` of 7098599 on 4 threads, then
+``flow/route.tcl`` on 4 threads. Its placed, tree and global-route databases are byte for byte
+band_80's, so its detailed route is band_80's global route taken through ``flow/route_detail.tcl``
+(with a report after each iteration) on 8 threads.
+
+A first form of the band read the die's outline through ``getDieArea``, and placement then
+stopped right after the scan stitching with ``invalid command name "flow/stitch.tcl"``. Reading
+only the macros' boxes cured it. The cause was not traced.
+
+Markers after each iteration, with the router's own minutes for band_flow:
+
+=========  ===============  ==============  ==============  ==============  ========
+iteration  route_firm_tree  int5_route      east_flush      band_flow       minutes
+=========  ===============  ==============  ==============  ==============  ========
+0          53,963           66,657          65,038          62,759          17.5
+1          35,780           48,017          46,673          43,059          15.3
+2          33,425           46,809          45,127          42,777          16.0
+3          5,884            15,062          15,822          11,286          18.0
+4          2,719            9,429           11,304          5,665           11.4
+5          1,753            7,472           9,369           4,027           8.5
+6          1,410            5,784           8,669           3,111           9.7
+7          974              5,102           8,004           2,767           8.9
+8          604              3,874           7,327           2,330           21.7
+9                                                           1,700           28.3
+10                                                          964             22.9
+11                                                          885             22.8
+12                                                          637             23.7
+13                                                          553             23.5
+=========  ===============  ==============  ==============  ==============  ========
+
+band_flow falls faster than east_flush from iteration 3 on and than int5_route from iteration 4
+on, but more slowly than release 1.0's route. From iteration 8 the router's CPU time is about its
+elapsed time, so a single worker sets the pace. After iteration 13, 387 of the 553 markers lie in
+two 50 um tiles at x 1,150 to 1,250 um and y 750 to 800 um (die), and 534 in the spine at channel
+T's height, 463 of them on Metal2::
+
+    553 markers in route_drc.rpt-13.rpt
+    region                                markers   Metal1  Metal2  Metal3  Metal4  Metal5
+    spine, channel T                          534        0     463      33      26      12
+    spine, beside the macro rows               18        0      17       0       1       0
+    odd bank, channel T                         1        0       1       0       0       0
+
+.. figure:: ../doc/images/markers_band_flow_iter13.png
+
+   Markers of band_flow after iteration 13, on a 10 um grid, darker where more, macro rows grey.
+
+The hot spot holds 223 cells on the global-route database, most of them buffers (53 buf_2, 24
+buf_1, 20 buf_4 and 12 buf_8) and compare gates (18 xnor2, 9 xor2). Their named nets are mostly
+the tag macros' write mask (31 pins) and write data, the store event line and the pending store
+write's entry. The write mask and data of each bank's tag macro are selected between the
+memory-test bus and the function's own (``dcu.sv``), and those selects and their buffers stand
+here, between the two tag macros that face channel T from each side of the spine. The band's
+80% brings the spine's average down, but this tile still holds 57% cell area after the tree (a
+scratch openroad script), as much as the spine at y 550 to 600 um outside the band. The next step
+is to spread that tile, by placing each bank's tag write selects beside its own tag macro or by a
+denser partial blockage over the tile alone.
+
+Iteration 14, the stage's last, had run for more than 25 minutes on that one worker when the
+work had to land, so the route stage, its antenna rounds, the repair round and the extraction of
+band_flow were not reached.
 
 Not kept
 --------
@@ -220,7 +286,11 @@ Not checked
 -----------
 
 * No route of this record was finished, extracted or signed off. east_flush's detailed route was
-  stopped after iteration 8 with 7,327 markers, and band_80's after iteration 4.
+  stopped after iteration 8 with 7,327 markers, band_80's after iteration 4, and band_flow's
+  (the same route) was still in iteration 14 after 553 markers at iteration 13.
+* band_flow started its detailed route with +0.074 ns after the tree, far under the margin M of
+  1.15 ns that the specification asks for before a detailed route. It was run to learn whether the
+  floorplan routes at all, and its timing says nothing of closure.
 * The static drop of the new floorplan was not measured. The odd bank's eastmost supply pins now
   reach a TopMetal1 strap through Metal5 straps of up to about 56 um.
 * The cut counts come from a scratch script on the guides, and the traces through buffers stop at

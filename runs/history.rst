@@ -150,6 +150,32 @@ hand-off views              built from both revisions in the clean checkout of c
                             checked
 ==========================  ==================================================================
 
+Since release 1.0
+-----------------
+
+The RTL was re-timed three times at the causes that release 1.0's runs name and is frozen again
+at 7029918. Nothing newer than release 1.0 has been signed off. On the frozen RTL:
+
+- The cone audit leaves 1,036 endpoints under its 1.5 ns margin, worst -0.097 ns (run
+  rtl6b_final, `The sixth RTL change <sixth_change.rst>`__).
+- The odd bank moved to the core's east edge, and the spine took the east column's 60 um
+  (0dadd27). With the odd bank's channel nets led out by the spine (32c7084), the placement
+  passes the route stage's detour check, the tree ends at +0.082 ns and the global routes read
+  +0.140 ns and fast hold +0.062 ns after the stage's repair (run east_flush_exits, `The spine
+  takes the east column <east_flush.rst>`__).
+- That detailed route did not converge. After iteration 8 it held 7,327 markers, three quarters of
+  them in the spine at channel T's height, against 604 for release 1.0's route (run east_flush).
+- A partial blockage of 80% over the spine at channel T's height during global placement only
+  (7098599) thins the cells there, for 0.30 ns of placed slack. Its detailed route came down to
+  553 markers after iteration 13, 387 of them in two 50 um tiles at the spine's centre where the
+  tag macros' write selects stand (run band_flow). It was not routed to the end.
+- The ECO round routes the untouched nets that lose their wires in its own route step again on
+  guides from those wires (b0d54d8). On release 1.0's base the sign-off command's slack and
+  electrical groups (a partial run) read -1.075 ns at slow, 106 endpoints, against -2.159 ns and
+  391 for release 1.0's ECO revision, and 284 pins over 0.6 ns at slow against 544, with the
+  base's own address-overlap path now the worst (run eco_own_routes, `ECO revision dcu_eco on
+  route_new_core <eco.rst>`__).
+
 Records
 -------
 

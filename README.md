@@ -15,32 +15,13 @@ Routed database of run `repair_hold_firm_tree` (`flow/layout_image.py`): macros 
 Status
 ------
 
-The block is **not signed off**. Release 1.0 is commit c7ea18e. Its release runs of both
-revisions fail setup at slow and transition, as the targets tables below and `signoff/pending`
-give, and pass every other class: function, bench, equivalence, LVS, DRC, routing, antennas,
-hold, clocks, IR drop, frozen (dcu_eco) and every own script ([Release 1.0](runs/release.rst)).
-
-Since then the RTL has been re-timed three times at the causes that those runs name and is frozen
-again at 7029918, and the floorplan has given the east column's 60 um to the spine (0dadd27).
-Nothing newer has been routed to the end. On the frozen RTL:
-
-- The cone audit leaves 1,036 endpoints under its 1.5 ns margin, worst -0.097 ns (run
-  rtl6b_final, [The sixth RTL change](runs/sixth_change.rst)).
-- The placement of 32c7084 passes the route stage's detour check, the tree ends at +0.082 ns and
-  the global routes read +0.140 ns and fast hold +0.062 ns after the stage's repair (run
-  east_flush_exits, [The spine takes the east column](runs/east_flush.rst)).
-- The detailed route still does not converge: after iteration 8 it held 7,327 markers, three
-  quarters of them in the spine at channel T's height, against 604 for release 1.0's route (run
-  east_flush at 0dadd27). A placement that thins the cells at that height (trial band_80) left
-  5,665 markers after iteration 4 against 11,304 and is the next candidate.
-
-The ECO round routes the untouched nets that lose their wires in its own route step again on
-guides from those wires (b0d54d8). On release 1.0's base the sign-off command's slack and
-electrical groups (a partial run) read -1.075 ns at slow, 106 endpoints, against -2.159 ns and 391
-for release 1.0's ECO revision, and 284 pins over 0.6 ns at slow against 544, with the base's own
-address-overlap path now the worst (run eco_own_routes, [ECO revision dcu_eco](runs/eco.rst)).
-
-Every attempt and the run behind each figure are listed in [Closure history](runs/history.rst).
+The block is **not signed off**. Release 1.0 is commit c7ea18e, and the tables below are its
+release runs. Both revisions fail setup at slow and transition and pass every other class
+([Release 1.0](runs/release.rst)). Since then the RTL has been re-timed and frozen again at
+7029918, the spine has taken the east column (0dadd27), and placement thins the cells at channel
+T's height (7098599). On that line the detailed route came down to 553 markers after iteration 13, against 7,327 after iteration 8 without the thinning, most of them in one hot spot at the spine's centre (run band_flow, [The spine takes the east column](runs/east_flush.rst)). It has not been routed to the end, so nothing newer than release 1.0 is extracted or signed off. The ECO revision has not been rebuilt on the new line.
+Open items stand in `signoff/pending`, and every attempt with its run is in
+[Closure history](runs/history.rst).
 
 Targets
 -------
@@ -81,7 +62,7 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
-bad case and the bad case of the marker script, and fails at the end if any step failed. It took 13 min 54 s on a clean clone of f4ba273 with an empty HOME, beside other runs.
+bad case and the bad case of the marker script, and fails at the end if any step failed. It took 17 min 2 s on a clean clone of ff1e0f5 with an empty HOME, beside a detailed route on 8 threads.
 
 | command | what it does |
 |---|---|
