@@ -1109,9 +1109,9 @@ clocks. The margin is derived in the specification, section Timing budgets.
        channel T mouths cross the full north-south tracks. A partial blockage of 80% over the
        spine from die y 640 to 860 um during global placement only (7098599) brings the band from
        56% to 47% cell area after the tree for 0.30 ns of placed slack. Run band_flow left 5,665,
-       2,330 and 553 markers after iterations 4, 8 and 13 (east_flush 11,304 and 7,327 after 4
-       and 8), 387 of the last in two 50 um tiles at the spine's centre, where the tag macros'
-       write selects stand.
+       2,330 and 523 markers after iterations 4, 8 and 14 (east_flush 11,304 and 7,327 after 4
+       and 8), 382 of the last in two 50 um tiles at the spine's centre, where the tag macros'
+       write selects stand. Its route stage had not ended at landing.
      - open
      - east_flush, band_flow (runs record *The spine takes the east column*)
 

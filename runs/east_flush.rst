@@ -228,6 +228,7 @@ iteration  route_firm_tree  int5_route      east_flush      band_flow       minu
 11                                                          885             22.8
 12                                                          637             23.7
 13                                                          553             23.5
+14                                                          523             37.3
 =========  ===============  ==============  ==============  ==============  ========
 
 band_flow falls faster than east_flush from iteration 3 on and than int5_route from iteration 4
@@ -257,9 +258,12 @@ scratch openroad script), as much as the spine at y 550 to 600 um outside the ba
 is to spread that tile, by placing each bank's tag write selects beside its own tag macro or by a
 denser partial blockage over the tile alone.
 
-Iteration 14, the stage's last, had run for more than 25 minutes on that one worker when the
-work had to land, so the route stage, its antenna rounds, the repair round and the extraction of
-band_flow were not reached.
+Iteration 14, the stage's last, left 523 markers, 519 of them in the spine at channel T's
+height and 382 in the same two tiles. The antenna check then found 160 nets (168 pins) over the
+ratio, and the first antenna round placed 598 diodes and routed again. That route was still
+running when the work had to land, so the route stage did not end, and the repair round, the
+extraction and sign-off of band_flow were not reached. With the hot spot left as it is, each of
+the antenna round's iterations would again wait on one worker.
 
 Not kept
 --------
@@ -287,7 +291,7 @@ Not checked
 
 * No route of this record was finished, extracted or signed off. east_flush's detailed route was
   stopped after iteration 8 with 7,327 markers, band_80's after iteration 4, and band_flow's
-  (the same route) was still in iteration 14 after 553 markers at iteration 13.
+  (the same route) was still in its first antenna round after 523 markers at iteration 14.
 * band_flow started its detailed route with +0.074 ns after the tree, far under the margin M of
   1.15 ns that the specification asks for before a detailed route. It was run to learn whether the
   floorplan routes at all, and its timing says nothing of closure.

@@ -167,8 +167,9 @@ at 7029918. Nothing newer than release 1.0 has been signed off. On the frozen RT
   them in the spine at channel T's height, against 604 for release 1.0's route (run east_flush).
 - A partial blockage of 80% over the spine at channel T's height during global placement only
   (7098599) thins the cells there, for 0.30 ns of placed slack. Its detailed route came down to
-  553 markers after iteration 13, 387 of them in two 50 um tiles at the spine's centre where the
-  tag macros' write selects stand (run band_flow). It was not routed to the end.
+  523 markers after iteration 14, 382 of them in two 50 um tiles at the spine's centre where the
+  tag macros' write selects stand (run band_flow). Its first antenna round had not ended at
+  landing, so the route stage did not end.
 - The ECO round routes the untouched nets that lose their wires in its own route step again on
   guides from those wires (b0d54d8). On release 1.0's base the sign-off command's slack and
   electrical groups (a partial run) read -1.075 ns at slow, 106 endpoints, against -2.159 ns and

@@ -204,4 +204,4 @@ east_flush,0dadd27,"odd bank at the core's east edge, spine 614.72 um (4 threads
 east_flush_exits,32c7084,"as east_flush with odd-bank channel nets led out by the spine in placement's routed box and no strips at the odd bank's east ends (4 threads); placed +0.335 ns, tree +0.082 / +0.029 ns, detour check PASS (116), first-pass overflow 2,252, +0.140 ns / fast hold +0.062 ns after the stage's repair, buffered +0.138 / +0.064 ns, 64,394 markers after iteration 0, stopped there",0.138,0.000,0.064,,64394,1937817
 band_40,32c7084*,"trial: partial blockage of 40% maximum density over the spine at channel T's height during global placement (4 threads); the band fell from 51% to 20% cell area and the global placer's wire rose 11%; stopped after global placement, not kept",,,,,,
 band_80,32c7084*,"trial: partial blockage of 80% maximum density over the spine at channel T's height during global placement (4 threads to the global route); band 41% after global placement and 47% after the tree (56% without), placed 5.66 m and +0.037 ns, tree +0.074 / +0.027 ns, detour check PASS (106), first-pass overflow 1,466, +0.189 ns / fast hold +0.054 ns after the stage's repair; route_detail.tcl on 8 threads: buffered +0.155 / +0.054 ns, markers 62,759, 43,059, 42,777, 11,286, 5,665 after iterations 0 to 4, stopped there",0.155,0.000,0.054,,5665,1944505
-band_flow,7098599,"the spine band in the flow (make cts and flow/route.tcl on 4 threads, byte for byte band_80's placement, tree and global route); route_detail.tcl with a report after each iteration on 8 threads: buffered +0.155 / +0.054 ns, markers 62,759, 43,059, 42,777, 11,286, 5,665, 4,027, 3,111, 2,767, 2,330, 1,700, 964, 885, 637, 553 after iterations 0 to 13 (387 of the last in two 50 um tiles at the spine's centre), iteration 14 still running at landing",0.155,0.000,0.054,,553,1944505
+band_flow,7098599,"the spine band in the flow (make cts and flow/route.tcl on 4 threads, byte for byte band_80's placement, tree and global route); route_detail.tcl with a report after each iteration on 8 threads: buffered +0.155 / +0.054 ns, markers 62,759, 43,059, 42,777, 11,286, 5,665, 4,027, 3,111, 2,767, 2,330, 1,700, 964, 885, 637, 553, 523 after iterations 0 to 14 (382 of the last in two 50 um tiles at the spine's centre), then 160 nets over the antenna ratio and 598 diodes in round 1, whose route was still running at landing",0.155,0.000,0.054,,523,1944505

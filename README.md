@@ -19,7 +19,7 @@ The block is **not signed off**. Release 1.0 is commit c7ea18e, and the tables b
 release runs. Both revisions fail setup at slow and transition and pass every other class
 ([Release 1.0](runs/release.rst)). Since then the RTL has been re-timed and frozen again at
 7029918, the spine has taken the east column (0dadd27), and placement thins the cells at channel
-T's height (7098599). On that line the detailed route came down to 553 markers after iteration 13, against 7,327 after iteration 8 without the thinning, most of them in one hot spot at the spine's centre (run band_flow, [The spine takes the east column](runs/east_flush.rst)). It has not been routed to the end, so nothing newer than release 1.0 is extracted or signed off. The ECO revision has not been rebuilt on the new line.
+T's height (7098599). On that line the detailed route came down to 523 markers after its last iteration (14), against 7,327 after iteration 8 without the thinning (a route stopped there), most of them in one hot spot at the spine's centre (run band_flow, [The spine takes the east column](runs/east_flush.rst)). It has not been routed to the end, so nothing newer than release 1.0 is extracted or signed off. The ECO revision has not been rebuilt on the new line.
 Open items stand in `signoff/pending`, and every attempt with its run is in
 [Closure history](runs/history.rst).
 
