@@ -170,6 +170,11 @@ at 7029918. Nothing newer than release 1.0 has been signed off. On the frozen RT
   523 markers after iteration 14, 382 of them in two 50 um tiles at the spine's centre where the
   tag macros' write selects stand (run band_flow). Its first antenna round had not ended at
   landing, so the route stage did not end.
+- On the flow with the band, the cone audit of the frozen RTL lists 725 endpoints in 108 cones
+  under 1.5 ns, worst -0.153 ns (run audit21_base). A trial RTL change that decodes the
+  aligner's selects at SEL took ``ld0_rsp_data`` and ``ld1_rsp_data`` from -0.153 and -0.120 to
+  +0.380 and +0.491 ns on one placement each, with nearly every data bit still under the margin
+  (run audit21_aligner). It was not reviewed and is not in the repository.
 - The ECO round routes the untouched nets that lose their wires in its own route step again on
   guides from those wires (b0d54d8). On release 1.0's base the sign-off command's slack and
   electrical groups (a partial run) read -1.075 ns at slow, 106 endpoints, against -2.159 ns and

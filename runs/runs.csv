@@ -205,3 +205,6 @@ east_flush_exits,32c7084,"as east_flush with odd-bank channel nets led out by th
 band_40,32c7084*,"trial: partial blockage of 40% maximum density over the spine at channel T's height during global placement (4 threads); the band fell from 51% to 20% cell area and the global placer's wire rose 11%; stopped after global placement, not kept",,,,,,
 band_80,32c7084*,"trial: partial blockage of 80% maximum density over the spine at channel T's height during global placement (4 threads to the global route); band 41% after global placement and 47% after the tree (56% without), placed 5.66 m and +0.037 ns, tree +0.074 / +0.027 ns, detour check PASS (106), first-pass overflow 1,466, +0.189 ns / fast hold +0.054 ns after the stage's repair; route_detail.tcl on 8 threads: buffered +0.155 / +0.054 ns, markers 62,759, 43,059, 42,777, 11,286, 5,665 after iterations 0 to 4, stopped there",0.155,0.000,0.054,,5665,1944505
 band_flow,7098599,"the spine band in the flow (make cts and flow/route.tcl on 4 threads, byte for byte band_80's placement, tree and global route); route_detail.tcl with a report after each iteration on 8 threads: buffered +0.155 / +0.054 ns, markers 62,759, 43,059, 42,777, 11,286, 5,665, 4,027, 3,111, 2,767, 2,330, 1,700, 964, 885, 637, 553, 523 after iterations 0 to 14 (382 of the last in two 50 um tiles at the spine's centre), then 160 nets over the antenna ratio and 598 diodes in round 1, whose route was still running at landing",0.155,0.000,0.054,,523,1944505
+audit21_base,ff1e0f5,"global placement with the cone audit of the frozen RTL on the flow with the spine band (synthesized netlist of 7029918), 2 threads: 725 endpoints in 108 cones under 1.5 ns, worst -0.153 ns (ld0_rsp_data from u_lookup1.view_way), TNS -0.4 ns",-0.153,-0.4,,,,606091
+audit21_aligner,ff1e0f5*,"trial, RTL not kept: the load pipes register one-hot rotation selects and per-byte bank selects with the size mask at SEL, so the aligner decodes no offset at ALN; bench 16 of 16, coverage 7 of 7, mutants 30 of 30 and 20 of 20, aligner proved equal by a yosys miter on a scratch copy; 2 threads: 760 endpoints in 90 cones under 1.5 ns, worst +0.351 ns, ld0 / ld1_rsp_data +0.380 / +0.491 ns, 128 / 127 of their bits still listed; 38,408 cells",0.351,0.0,,,,605137
+audit21_aligner_lines,ff1e0f5*,"trial, RTL not kept: audit21_aligner with the line-fill buffer line and the merge stage's line registered at SEL in place of way 1 and way 0; bench 16 of 16 (coverage and mutants not run); 2 threads: 1,457 endpoints in 133 cones under 1.5 ns, worst +0.054 ns, a new SEL path through the buffer data's store-merge select; 39,280 cells",0.054,0.0,,,,611076
