@@ -62,7 +62,7 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
-bad case and the bad case of the marker script, and fails at the end if any step failed. It took 17 min 2 s on a clean clone of ff1e0f5 with an empty HOME, beside a detailed route on 8 threads.
+bad case and the bad case of the marker script, and fails at the end if any step failed. It took 9 min 19 s on a clean clone of a2c994b with an empty HOME, beside a detailed route on one busy thread.
 
 | command | what it does |
 |---|---|
