@@ -918,8 +918,11 @@ The first grid also had Metal5 straps along the standard-cell rows. Their via st
 took about a third of the Metal2 and Metal4 tracks, which the north-south nets cannot spare, so the rails
 now reach TopMetal1 directly.
 
-Static IR drop is at most 3% per rail, as the specification requires. The chip's own grid adds its drop
-above our pins, so chip integration must keep its share within the chip's budget.
+The specification allows a static IR drop of 3% per rail, and the drops of the chip grid and the block
+add. The block takes 1% below its TopMetal2 pins and leaves 2% to the chip grid, from the chip's supply
+down to those pins. The sign-off command's drop check holds the block to 3% only, since its bar comes
+from the locked limits, so ``scripts/signoff/ir_budget.py`` holds each revision's figure from that check
+to 1% in ``make signoff``.
 
 
 RTL freeze
