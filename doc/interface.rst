@@ -548,10 +548,17 @@ there. A store's pending store write takes the bank at most 16 cycles after the 
 when nothing else delays it. So load 0 returns hit or miss, and so does load 1 unless load 0 asked for a
 bank that load 1 needs in the same cycle, when these hold together:
 
-* no store was accepted in the load's cycle or in the 15 cycles before it,
-* since the last store was accepted, no line-fill buffer has been in use (kept buffers included) and
-  the victim line has been empty,
+* no store was accepted from 15 cycles before the load's cycle to 3 cycles after it,
+* from the last store's acceptance to the load's ALN cycle, no line-fill buffer has been in use (kept
+  buffers included) and the victim line has been empty,
 * in that time the fill path has had no repair, mark or walk to do.
+
+Stores accepted after the load are included because a store can reserve its buffer as early as the
+cycle after it is accepted, and a reservation comes ahead of the load allocations of its cycle.
+
+No load is promised progress while requests ahead of it in the order above keep its bank busy, while
+other misses and stores hold the line-fill buffers, or while other misses replace its line before its
+reissue.
 
 Two loads to different banks that both hit return hit in the same cycle, so a sustained stream of such
 loads gives two loads per cycle.
@@ -1008,7 +1015,9 @@ load applied in acceptance order.
    * - Store accepted in cycle *s*, load of an overlapping byte accepted in cycle *t* with *t* ≤ *s*
      - On hit the load returns the bytes without the store. A store accepted in the same cycle as the
        load is ordered after it. The store's lookup comes after the load's ARB, so this store makes the
-       load retry only through a merge into an older queue entry (see Status).
+       load retry only through a merge into an older queue entry (see Status), or, when the load misses
+       and the store is accepted no more than 3 cycles after it, through the buffer that the store
+       reserves.
    * - Same, *t* = *s* + *d* for every *d* ≥ 1
      - On hit the load returns the bytes with the store. It returns retry while the store has not
        reached the pending store write by its ALN, and loses the bank in the cycle of the store lookup
