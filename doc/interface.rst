@@ -628,12 +628,13 @@ soon as it is kept and its own fill request has been transferred, and again afte
 merges into it. The eviction carries the whole line with the buffer's poison bits on ``evict_poison``.
 Each write-back waits while the victim line is busy.
 
-A kept buffer is released in the ALN cycle (*t+4*) of a load that used it and returns hit, or when a new
-miss or store lookup cannot get every buffer it needs and the kept one completed at least 64 cycles
-before. A crossing miss that needs two buffers and finds only one free releases a kept one in this way.
-The new request returns retry (a store waits in its queue) and finds the buffer free later. A kept
-buffer is never released while a write-back of it is waiting, and a hit in that time does not release
-it. With both lines kept, a crossing load hits both and releases both.
+A kept buffer is released in the ALN cycle (*t+4*) of a load that used it and returns hit, when that ALN
+cycle is the ``ld_wake`` cycle of the buffer's completion or later. It is also released when a new miss
+or store lookup cannot get every buffer it needs and the kept one completed at least 64 cycles before. A
+crossing miss that needs two buffers and finds only one free releases a kept one in this way. The new
+request returns retry (a store waits in its queue) and finds the buffer free later. A kept buffer is
+never released while a write-back of it is waiting, and a hit in that time does not release it. With
+both lines kept, a crossing load hits both and releases both.
 
 A released buffer goes on matching loads and store lookups, which hit it and merge into it as before,
 until it leaves. It leaves only in a cycle with no store lookup between RAM and MRG (*s+3* to *s+6*),
@@ -647,7 +648,9 @@ protocol models*, section Findings.
 A fill request for a line is not raised while that line is in the victim line or on the eviction port.
 A miss to such a line is allocated and answered with miss as usual, and its request is raised only in a
 cycle after beat 1 of that eviction has been transferred. The write-back of a kept buffer waits until
-its own request has been transferred, so the two never overlap.
+its own request has been transferred, so the two never overlap. A request can still be waiting when its
+line is chosen as a victim if stores have written that line whole, because the fill write does not wait
+for the request. The request then stays valid through that eviction, and its beats are dropped.
 
 
 Replacement and tag state

@@ -319,7 +319,9 @@ a poison bit per 64-bit word and its state. Loads hit a buffer from RAM onward.
   it from cycle *n* to the way decision, and the fill path runs one operation at a time, so a
   write-back never takes it in between.
 * A fill waits while the victim line is busy. A fill request for a line is not raised while that line
-  is in the victim line or on the eviction port, so it follows beat 1 of the line's eviction.
+  is in the victim line or on the eviction port, so it follows beat 1 of the line's eviction. A request
+  that is already waiting when its line is evicted stays valid. Only a line that stores have written
+  whole can be in the array with its request still waiting, and that request's beats are dropped.
 
 The rules on kept buffers, on freeing and on returning a reservation were found by the protocol models.
 The note *Cuyuni-DCU protocol models* gives the failing cases in its Findings section, and what the
