@@ -871,11 +871,12 @@ While ``mbist_ready`` is 1, each cycle with ``mbist_we`` or ``mbist_re`` is an a
 Cycles with ``mbist_we`` and ``mbist_re`` at 0, and every access while ``mbist_ready`` is 0, do nothing.
 ``mbist_sel`` 14 and 15 select no macro. Writes there are ignored and reads return zero.
 
-``mbist_ready`` falls in the cycle after ``mbist_en`` is sampled 0. The tags are then initialized (256
-cycles) unless ``control[3]`` (retain) is 1, and the load and store ports reopen. With retain, the tags,
-the LRU bits and every macro word written by the test are used as they are, which is how the testbench
-injects ECC and parity errors. The edge after the one that samples ``mbist_en`` as 0 ignores it, so a
-new request is taken from the second edge on, and it goes through the whole drain and walk again.
+When ``mbist_en`` is first sampled 0 in cycle *c*, ``mbist_ready`` falls in *c+1*. The tags are then
+initialized (256 cycles) unless ``control[3]`` (retain) is 1, and the load and store ports reopen in cycle
+*c+258*, or in *c+2* with retain. With retain, the tags, the LRU bits and every macro word written by
+the test are used as they are, which is how the testbench injects ECC and parity errors. The edge after
+the one that samples ``mbist_en`` as 0 ignores it, so a new request is taken from the second edge on, and
+it goes through the whole drain and walk again.
 
 The load and store ports stay closed from the first request until the block leaves the test, whatever
 ``mbist_en`` does in between, so no load or store is accepted during the drain and walk and no line can
@@ -946,7 +947,9 @@ cycles, with ``ld0_ready``, ``ld1_ready``, ``st_ready`` and ``mbist_ready`` at 0
 the third ``clk`` edge that samples ``rst_n`` as 1. The load and store ports open no later than 270
 cycles after the first such edge. In the first cycle with ``ldN_ready`` 1 a load is
 accepted and, the tags being empty, returns miss and issues its fill request. If ``mbist_en`` is 1 when
-the initialization ends, the ports stay closed and ``mbist_ready`` rises instead.
+the initialization ends, the ports stay closed, and the drain and walk run as for any other request
+before ``mbist_ready`` rises. A request sampled in the last cycle *c* of the initialization can find the
+ports open in *c+1*, and they are closed from *c+2* on.
 
 ``rst_n`` alone drops every line-fill buffer, the victim line, the store queue and the pending store
 write. Dirty lines in the arrays are lost with the tags. Loads accepted before the reset get no
