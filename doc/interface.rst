@@ -548,10 +548,17 @@ there. A store's pending store write takes the bank at most 16 cycles after the 
 when nothing else delays it. So load 0 returns hit or miss, and so does load 1 unless load 0 asked for a
 bank that load 1 needs in the same cycle, when these hold together:
 
-* no store was accepted in the load's cycle or in the 15 cycles before it,
-* since the last store was accepted, no line-fill buffer has been in use (kept buffers included) and
-  the victim line has been empty,
+* no store was accepted from 15 cycles before the load's cycle to 3 cycles after it,
+* from the last store's acceptance to the load's ALN cycle, no line-fill buffer has been in use (kept
+  buffers included) and the victim line has been empty,
 * in that time the fill path has had no repair, mark or walk to do.
+
+Stores accepted after the load are included because a store can reserve its buffer as early as the
+cycle after it is accepted, and a reservation comes ahead of the load allocations of its cycle.
+
+No load is promised progress while requests ahead of it in the order above keep its bank busy, while
+other misses and stores hold the line-fill buffers, or while other misses replace its line before its
+reissue.
 
 Two loads to different banks that both hit return hit in the same cycle, so a sustained stream of such
 loads gives two loads per cycle.
@@ -621,12 +628,13 @@ soon as it is kept and its own fill request has been transferred, and again afte
 merges into it. The eviction carries the whole line with the buffer's poison bits on ``evict_poison``.
 Each write-back waits while the victim line is busy.
 
-A kept buffer is released in the ALN cycle (*t+4*) of a load that used it and returns hit, or when a new
-miss or store lookup cannot get every buffer it needs and the kept one completed at least 64 cycles
-before. A crossing miss that needs two buffers and finds only one free releases a kept one in this way.
-The new request returns retry (a store waits in its queue) and finds the buffer free later. A kept
-buffer is never released while a write-back of it is waiting, and a hit in that time does not release
-it. With both lines kept, a crossing load hits both and releases both.
+A kept buffer is released in the ALN cycle (*t+4*) of a load that used it and returns hit, when that ALN
+cycle is the ``ld_wake`` cycle of the buffer's completion or later. It is also released when a new miss
+or store lookup cannot get every buffer it needs and the kept one completed at least 64 cycles before. A
+crossing miss that needs two buffers and finds only one free releases a kept one in this way. The new
+request returns retry (a store waits in its queue) and finds the buffer free later. A kept buffer is
+never released while a write-back of it is waiting, and a hit in that time does not release it. With
+both lines kept, a crossing load hits both and releases both.
 
 A released buffer goes on matching loads and store lookups, which hit it and merge into it as before,
 until it leaves. It leaves only in a cycle with no store lookup between RAM and MRG (*s+3* to *s+6*),
@@ -640,7 +648,9 @@ protocol models*, section Findings.
 A fill request for a line is not raised while that line is in the victim line or on the eviction port.
 A miss to such a line is allocated and answered with miss as usual, and its request is raised only in a
 cycle after beat 1 of that eviction has been transferred. The write-back of a kept buffer waits until
-its own request has been transferred, so the two never overlap.
+its own request has been transferred, so the two never overlap. A request can still be waiting when its
+line is chosen as a victim if stores have written that line whole, because the fill write does not wait
+for the request. The request then stays valid through that eviction, and its beats are dropped.
 
 
 Replacement and tag state
@@ -861,11 +871,12 @@ While ``mbist_ready`` is 1, each cycle with ``mbist_we`` or ``mbist_re`` is an a
 Cycles with ``mbist_we`` and ``mbist_re`` at 0, and every access while ``mbist_ready`` is 0, do nothing.
 ``mbist_sel`` 14 and 15 select no macro. Writes there are ignored and reads return zero.
 
-``mbist_ready`` falls in the cycle after ``mbist_en`` is sampled 0. The tags are then initialized (256
-cycles) unless ``control[3]`` (retain) is 1, and the load and store ports reopen. With retain, the tags,
-the LRU bits and every macro word written by the test are used as they are, which is how the testbench
-injects ECC and parity errors. The edge after the one that samples ``mbist_en`` as 0 ignores it, so a
-new request is taken from the second edge on, and it goes through the whole drain and walk again.
+When ``mbist_en`` is first sampled 0 in cycle *c*, ``mbist_ready`` falls in *c+1*. The tags are then
+initialized (256 cycles) unless ``control[3]`` (retain) is 1, and the load and store ports reopen in cycle
+*c+258*, or in *c+2* with retain. With retain, the tags, the LRU bits and every macro word written by
+the test are used as they are, which is how the testbench injects ECC and parity errors. The edge after
+the one that samples ``mbist_en`` as 0 ignores it, so a new request is taken from the second edge on, and
+it goes through the whole drain and walk again.
 
 The load and store ports stay closed from the first request until the block leaves the test, whatever
 ``mbist_en`` does in between, so no load or store is accepted during the drain and walk and no line can
@@ -936,7 +947,9 @@ cycles, with ``ld0_ready``, ``ld1_ready``, ``st_ready`` and ``mbist_ready`` at 0
 the third ``clk`` edge that samples ``rst_n`` as 1. The load and store ports open no later than 270
 cycles after the first such edge. In the first cycle with ``ldN_ready`` 1 a load is
 accepted and, the tags being empty, returns miss and issues its fill request. If ``mbist_en`` is 1 when
-the initialization ends, the ports stay closed and ``mbist_ready`` rises instead.
+the initialization ends, the ports stay closed, and the drain and walk run as for any other request
+before ``mbist_ready`` rises. A request sampled in the last cycle *c* of the initialization can find the
+ports open in *c+1*, and they are closed from *c+2* on.
 
 ``rst_n`` alone drops every line-fill buffer, the victim line, the store queue and the pending store
 write. Dirty lines in the arrays are lost with the tags. Loads accepted before the reset get no
@@ -1008,7 +1021,9 @@ load applied in acceptance order.
    * - Store accepted in cycle *s*, load of an overlapping byte accepted in cycle *t* with *t* ≤ *s*
      - On hit the load returns the bytes without the store. A store accepted in the same cycle as the
        load is ordered after it. The store's lookup comes after the load's ARB, so this store makes the
-       load retry only through a merge into an older queue entry (see Status).
+       load retry only through a merge into an older queue entry (see Status), or, when the load misses
+       and the store is accepted no more than 3 cycles after it, through the buffer that the store
+       reserves.
    * - Same, *t* = *s* + *d* for every *d* ≥ 1
      - On hit the load returns the bytes with the store. It returns retry while the store has not
        reached the pending store write by its ALN, and loses the bank in the cycle of the store lookup
