@@ -624,9 +624,11 @@ Each write-back waits while the victim line is busy.
 A kept buffer is released in the ALN cycle (*t+4*) of a load that used it and returns hit, or when a new
 miss or store lookup cannot get every buffer it needs and the kept one completed at least 64 cycles
 before. A crossing miss that needs two buffers and finds only one free releases a kept one in this way.
-The new request returns retry (a store waits in its queue) and finds the buffer free later. A kept
-buffer is never released while a write-back of it is waiting, and a hit in that time does not release
-it. With both lines kept, a crossing load hits both and releases both.
+The new request returns retry (a store waits in its queue) and finds the buffer free later. A write-back
+is waiting from the cycle in which the buffer is kept with stored bytes, or in which a store merges into
+it (the store's MRG cycle), through the cycle in which the victim line takes the line. A kept buffer is
+never released while a write-back of it is waiting, and a hit in that time does not release it. With
+both lines kept, a crossing load hits both and releases both.
 
 A released buffer goes on matching loads and store lookups, which hit it and merge into it as before,
 until it leaves. It leaves only in a cycle with no store lookup between RAM and MRG (*s+3* to *s+6*),

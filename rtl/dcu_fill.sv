@@ -83,6 +83,7 @@ module dcu_fill #(
     logic [LFB_COUNT-1:0]        kept;
     logic [LFB_COUNT-1:0]        released;
     logic [LFB_COUNT-1:0]        writeback;
+    logic [LFB_COUNT-1:0]        writeback_set;    // write-back due after this cycle's merge and keep
     logic [LFB_COUNT-1:0][1:0]   beat_done;
     logic [LFB_COUNT-1:0][1:0]   beat_poison;
     logic [LFB_COUNT-1:0][15:0]  stored_bytes;
@@ -391,12 +392,19 @@ module dcu_fill #(
         end
     end
 
+    // KEPT BUFFER WRITE-BACK
+    // A store can merge in the cycle in which its buffer is kept, before either registered flag
+    // shows it, so the write-back is decided from this cycle's merge and keep. For the same
+    // reason no release is decided in a merge cycle, since the write-back must come first.
+    assign writeback_set = (engine_keep & (lfb_stored | store_target)) | (store_target & (kept | engine_keep));
+
     // KEPT BUFFER RELEASE
     // A kept buffer goes when a load has returned hit from it, when the memory test drains,
     // or when a miss or a store lookup cannot get the buffers it needs and the kept one is old enough.
     always_comb begin
         for (int index = 0; index < LFB_COUNT; index++) begin
-            old_kept[index] = kept[index] & ~retired[index] & ~writeback[index] & (age[index] == KEEP_AGE);
+            old_kept[index] = kept[index] & ~retired[index] & ~writeback[index] & ~store_target[index] &
+                              (age[index] == KEEP_AGE);
         end
     end
 
@@ -410,7 +418,7 @@ module dcu_fill #(
     end
 
     assign buffer_wanted = reserve_request ? buffer_wanted_choice[1] : buffer_wanted_choice[0];
-    assign release_kept = kept & ~retired & ~writeback & (load_read_hit | {LFB_COUNT{drain}});
+    assign release_kept = kept & ~retired & ~writeback & ~store_target & (load_read_hit | {LFB_COUNT{drain}});
     assign release_now = release_kept | (buffer_wanted ? old_kept : '0);
 
     // A released buffer goes on matching until it leaves. A store lookup that is in flight
@@ -508,9 +516,7 @@ module dcu_fill #(
                     if (engine_keep[index]) begin
                         kept[index] <= 1'b1;
                     end
-                    if (engine_keep[index] & lfb_stored[index]) begin
-                        writeback[index] <= 1'b1;
-                    end else if (store_target[index] & kept[index]) begin
+                    if (writeback_set[index]) begin
                         writeback[index] <= 1'b1;
                     end else if (engine_writeback_done[index]) begin
                         writeback[index] <= 1'b0;
