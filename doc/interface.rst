@@ -453,9 +453,11 @@ Flags in cycle *t+6*
 
 ``ldN_rsp_replay`` and ``ldN_rsp_error`` are set independently, each by the rules below, and are 0
 otherwise. The ECC rules apply only with the ECC check enabled (``control[1]``) and only to 64-bit words
-that the load read from the array and used. Words taken from the pending store write or from a
-line-fill buffer are not ECC-checked. The parity rule applies only with the tag parity check enabled
-(``control[2]``).
+that the load used. A word read from the array is judged by its syndrome. A word taken from the pending
+store write is not decoded, but a word that the store wrote with the poison pattern counts as an
+uncorrectable error in a dirty line, as it does once the store is in the array. Words taken from a
+line-fill buffer are not ECC-checked, and only their poison bits are flagged (see the table). The parity
+rule applies only with the tag parity check enabled (``control[2]``).
 
 =====================================================  ============  ========================================================
 event                                                  flag          effect
@@ -739,7 +741,8 @@ Where errors are handled
 
 With the ECC check enabled:
 
-* Loads flag errors as in the load flags table.
+* Loads flag errors in the words they use, from the array or the pending store write, as in the load
+  flags table.
 * A store lookup corrects a correctable word before it merges. An uncorrectable word that the store
   does not overwrite whole is written with the poison pattern. The line becomes dirty as for every
   store.

@@ -128,7 +128,8 @@ cycle    stage   work
 * Both ways' registered syndromes are decoded at ALN, and the view's way picks the error class
   after the decoders. The class and the store pipeline's syndrome are passed only when the view
   reads a way of the array, which a register of its own records, so a word taken from the pending
-  store write or a line-fill buffer reads as no error.
+  store write or a line-fill buffer is not decoded. The poisoned words of a pending store line join
+  the uncorrectable class from flops (see Errors).
 * The victim line does not read the view. Each lookup registers the chosen way beside the lines at
   the end of SEL, on the same gated clock, and the victim line takes that way's line and syndrome.
   The view therefore serves only the load pipelines and the store pipeline, all in the north band.
@@ -349,8 +350,14 @@ design points are these.
 * One repair and one mark wait at a time, each in a single register. A request that finds its register
   full is dropped, and the next access that sees the same error raises it again. The replay and error
   flags do not depend on it.
-* Words taken from the pending store write or a line-fill buffer are not ECC-checked, since they do not
-  come from the array.
+* Words taken from the pending store write or a line-fill buffer are not decoded, since they do not
+  come from the array. Each carries a poison bit per word instead. A line-fill buffer's bits come from
+  its fill beats and flag the load's error alone. The pending store write registers its bits from the
+  merge, one for each word written with the poison pattern. They travel with the line into the bypass
+  register and into the way 0 line register at the end of SEL, and a load that takes the merging line
+  at ALN reads them from the pending store write itself. A load that uses such a word with the ECC
+  check enabled is flagged, counted and logged as an uncorrectable error in a dirty line, as it would
+  be from the array. The bits join the class at ALN and add nothing to the data select.
 * Error events go to saturating counters in ``clk`` with the line address of the first uncorrectable
   error. The eviction's events are counted as beat 1 leaves, from the decodes of both words, since the
   victim line and its syndrome hold until then. They also wait for the eviction port's ready from the

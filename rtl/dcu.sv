@@ -157,6 +157,7 @@ module dcu #(
     logic [23:0]               psw_entry;
     logic [127:0]              psw_data;
     logic [15:0]               psw_ecc;
+    logic [1:0]                psw_poison;
     logic                      store_miss;
     logic                      store_miss_next;
     logic                      store_hit;
@@ -533,6 +534,7 @@ module dcu #(
         .psw_entry           (psw_entry),
         .psw_data            (psw_data),
         .psw_ecc             (psw_ecc),
+        .psw_poison          (psw_poison),
         .miss_valid          (store_miss),
         .miss_next           (store_miss_next),
         .hit_valid           (store_hit),
@@ -733,6 +735,7 @@ module dcu #(
         .psw_valid          (psw_valid),
         .psw_line           (psw_line),
         .psw_data           (psw_data),
+        .psw_poison         (psw_poison),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
         .ram_tag            (ram_tag[0]),
@@ -796,6 +799,7 @@ module dcu #(
         .psw_valid          (psw_valid),
         .psw_line           (psw_line),
         .psw_data           (psw_data),
+        .psw_poison         (psw_poison),
         .merge_to_psw       (merge_to_psw),
         .merge_line         (store_stage_line[3]),
         .ram_tag            (ram_tag[1]),

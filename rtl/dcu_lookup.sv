@@ -26,6 +26,7 @@ module dcu_lookup #(
     input  logic                 psw_valid,
     input  logic [27:0]          psw_line,
     input  logic [127:0]         psw_data,
+    input  logic [1:0]           psw_poison,
     input  logic                 merge_to_psw,
     input  logic [27:0]          merge_line,
 
@@ -96,11 +97,13 @@ module dcu_lookup #(
     logic [LFB_COUNT-1:0] sel_lfb_hit;
     logic                 sel_bypass;
     logic [127:0]         bypass_data;
+    logic [1:0]           bypass_poison;
     logic                 sel_psw_match;
     logic                 sel_merge_match;
     logic                 sel_from_psw;
     logic                 sel_array;
     logic [127:0]         sel_way0_data;
+    logic [1:0]           sel_way0_poison;
     logic                 bypass_clock;
     logic                 line_clock;
 
@@ -108,6 +111,7 @@ module dcu_lookup #(
     logic                 aln_psw;
     logic                 aln_dirty_entry;
     logic [1:0][127:0]    bank_line_data;      // way 0 holds a pending store line
+    logic [1:0]           line_poison;         // poisoned words of a pending store line in the view
     logic [1:0][15:0]     bank_syndrome;
     logic [LFB_COUNT-1:0] view_lfb;            // view selects, one-hot with aln_psw
     logic [1:0]           view_way;
@@ -126,6 +130,7 @@ module dcu_lookup #(
     logic [1:0][1:0]      way_correctable;     // [way][word]
     logic [1:0][1:0]      way_uncorrectable;
     logic                 checked;
+    logic [1:0]           view_poison;
 
     // RAM STAGE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -202,6 +207,7 @@ module dcu_lookup #(
 
     always_ff @(posedge bypass_clock) begin
         bypass_data <= psw_data;
+        bypass_poison <= psw_poison;
     end
 
     assign sel_lookup = sel_load0 | sel_load1 | sel_store;
@@ -224,6 +230,16 @@ module dcu_lookup #(
             sel_way0_data = bypass_data;
         end else begin
             sel_way0_data = way_data[0];
+        end
+    end
+
+    always_comb begin
+        if (sel_psw_match) begin
+            sel_way0_poison = psw_poison;
+        end else if (sel_bypass) begin
+            sel_way0_poison = bypass_poison;
+        end else begin
+            sel_way0_poison = 2'b00;
         end
     end
 
@@ -288,6 +304,7 @@ module dcu_lookup #(
     always_ff @(posedge line_clock) begin
         bank_line_data[0] <= sel_way0_data;
         bank_line_data[1] <= way_data[1];
+        line_poison <= sel_array ? sel_way0_poison : 2'b00;
         bank_syndrome[0] <= way_code[0] ^ way_check[0];
         bank_syndrome[1] <= way_code[1] ^ way_check[1];
         victim_way <= selected_way;
@@ -345,7 +362,8 @@ module dcu_lookup #(
     // ERROR CLASS PER WORD
     // Both ways are decoded from their registered syndromes, and the view's way picks a class
     // after the decoders. Words taken from the pending store write or a line-fill buffer are
-    // not checked, so their class and syndrome read as zero.
+    // not decoded, so their syndrome reads as zero. A pending store word that the merge wrote
+    // with the poison pattern brings a poison bit instead and is uncorrectable, as in the array.
     for (genvar way = 0; way < 2; way++) begin : g_way
         for (genvar half = 0; half < 2; half++) begin : g_half
             ecc_decode u_decode (
@@ -359,10 +377,13 @@ module dcu_lookup #(
 
     assign checked = ecc_enable & view_array;
     assign view_correctable = checked ? way_correctable[~check_way0] : 2'b00;
-    assign view_uncorrectable = checked ? way_uncorrectable[~check_way0] : 2'b00;
+    assign view_poison = line_poison | ({2{aln_psw}} & psw_poison);
+    assign view_uncorrectable = (checked ? way_uncorrectable[~check_way0] : 2'b00) | (ecc_enable ? view_poison : 2'b00);
     assign view_syndrome = checked ? bank_syndrome[~check_way0] : 16'h0;
 
     view_array_ways: assert property (@(posedge clk) !rst_n | (view_array == (check_way0 | view_way[1])));
+    line_poison_view: assert property (@(posedge clk) !rst_n | ~(aln_lookup | aln_engine) | (line_poison == 2'b00) |
+                                       (view_way[0] & ~view_array));
 
     // VICTIM VIEW
     // The fill path's victim line takes the way of its own read, which neither a pending

@@ -35,6 +35,7 @@ module dcu_store_pipe
     output logic [23:0]               psw_entry,
     output logic [127:0]              psw_data,
     output logic [15:0]               psw_ecc,
+    output logic [1:0]                psw_poison,       // words written with the poison pattern
 
     // STORE MISS INTO THE LINE-FILL BUFFERS
     output logic                      miss_valid,
@@ -198,6 +199,7 @@ module dcu_store_pipe
         psw_entry <= make_entry(stage_line[3][27:9], 1'b1, 1'b1);
         psw_data <= merged;
         psw_ecc <= merged_ecc;
+        psw_poison <= uncorrectable & ~word_overwritten;
     end
 
     // STORE MISS AND HIT
