@@ -453,9 +453,11 @@ Flags in cycle *t+6*
 
 ``ldN_rsp_replay`` and ``ldN_rsp_error`` are set independently, each by the rules below, and are 0
 otherwise. The ECC rules apply only with the ECC check enabled (``control[1]``) and only to 64-bit words
-that the load read from the array and used. Words taken from the pending store write or from a
-line-fill buffer are not ECC-checked. The parity rule applies only with the tag parity check enabled
-(``control[2]``).
+that the load used. A word read from the array is judged by its syndrome. A word taken from the pending
+store write is not decoded, but a word that the store wrote with the poison pattern counts as an
+uncorrectable error in a dirty line, as it does once the store is in the array. Words taken from a
+line-fill buffer are not ECC-checked, and only their poison bits are flagged (see the table). The parity
+rule applies only with the tag parity check enabled (``control[2]``).
 
 =====================================================  ============  ========================================================
 event                                                  flag          effect
@@ -632,7 +634,9 @@ A kept buffer is released in the ALN cycle (*t+4*) of a load that used it and re
 cycle is the ``ld_wake`` cycle of the buffer's completion or later. It is also released when a new miss
 or store lookup cannot get every buffer it needs and the kept one completed at least 64 cycles before. A
 crossing miss that needs two buffers and finds only one free releases a kept one in this way. The new
-request returns retry (a store waits in its queue) and finds the buffer free later. A kept buffer is
+request returns retry (a store waits in its queue) and finds the buffer free later. A write-back is
+waiting from the cycle in which the buffer is kept with stored bytes, or in which a store merges into it
+(the store's MRG cycle), through the cycle in which the victim line takes the line. A kept buffer is
 never released while a write-back of it is waiting, and a hit in that time does not release it. With
 both lines kept, a crossing load hits both and releases both.
 
@@ -747,7 +751,8 @@ Where errors are handled
 
 With the ECC check enabled:
 
-* Loads flag errors as in the load flags table.
+* Loads flag errors in the words they use, from the array or the pending store write, as in the load
+  flags table.
 * A store lookup corrects a correctable word before it merges. An uncorrectable word that the store
   does not overwrite whole is written with the poison pattern. The line becomes dirty as for every
   store.
