@@ -208,7 +208,7 @@ module dcu_load_agent
           model.report($sformatf("%s: error 1 with no error in the words or tags used", describe(record)));
         if (record.poison_required && !error)
           model.report($sformatf("%s: used a poisoned word but error is 0", describe(record)));
-        if (!replay && !(error && record.error_allowed) && !record.data_unknown) begin
+        if (!replay && !(error && record.error_allowed)) begin
           if (data !== record.data)
             model.report($sformatf("%s: data %h, expected %h", describe(record), data, record.data));
           else if (!replay && !error

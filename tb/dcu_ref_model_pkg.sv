@@ -46,7 +46,6 @@ package dcu_ref_model_pkg;
     longint      poison_cycle [word_key_t];  // loads accepted from this cycle on must see error
     bit          poison_maybe [word_key_t];  // loads may see error
     bit          poison_clean [word_key_t];  // poisoned word in a line the walk made clean
-    longint      poison_store [word_key_t];  // last partial store into a poisoned word
     bit          poison_dropped [word_key_t]; // evicted as read with the ECC check off, so memory holds it clean
     int          ecc_fault [word_key_t];     // injected error in the cached copy: 1 single, 2 double
     logic [63:0] ecc_flip [word_key_t];      // bits flipped by that error
@@ -190,7 +189,6 @@ package dcu_ref_model_pkg;
           poison_cycle.delete(key);
           poison_maybe[key] = 1'b1;
         end
-        if (poison_cycle.exists(key) && enables[8*word +: 8] != 8'hFF) poison_store[key] = accept_cycle;
         if (enables[8*word +: 8] == 8'hFF) begin
           // A whole-word store gives fresh check bits and clears the poison.
           if (poison_cycle.exists(key)) poison_cycle.delete(key);
@@ -268,14 +266,6 @@ package dcu_ref_model_pkg;
       return stores_forgotten;
     endfunction
 
-    // Every store accepted before a load has left the pending store write by the load's RAM when no store
-    // came in the 32 cycles before it and nothing has delayed stores in the 48 before it. This allows 16
-    // cycles per store and the two queue entries ahead of it.
-    function bit stores_written_by(longint accept_cycle);
-      if (last_store_by(accept_cycle - 1) >= accept_cycle - 32) return 1'b0;
-      return !busy_between(accept_cycle - 48, accept_cycle - 1);
-    endfunction
-
     // A load must not retry when no store came in its cycle or the 15 before, and the fill path has had
     // nothing to do since the last store, up to the load's ALN. A store accepted up to 3 cycles after the
     // load reserves its buffer before the load allocates, so a miss can then find too few buffers.
@@ -342,7 +332,6 @@ package dcu_ref_model_pkg;
           poison_dropped.delete(key);
           if (poison_cycle.exists(key)) poison_cycle.delete(key);
           if (poison_maybe.exists(key)) poison_maybe.delete(key);
-          if (poison_store.exists(key)) poison_store.delete(key);
         end
       end
     endfunction
@@ -556,7 +545,6 @@ package dcu_ref_model_pkg;
       record.error_allowed = 1'b0;
       record.replay_allowed = 1'b0;
       record.parity_allowed = 1'b0;
-      record.data_unknown = 1'b0;
       for (int part = 0; part < 2; part++) begin
         line_t line;
         logic [1:0] words;
@@ -568,22 +556,15 @@ package dcu_ref_model_pkg;
           word_key_t key;
           if (!words[word]) continue;
           key = word_key(line, word[0]);
+          // A poisoned word is flagged wherever the load takes it from, the pending store write included.
           if (poison_cycle.exists(key) && poison_clean.exists(key)) begin
             record.error_allowed = 1'b1;
             record.replay_allowed = 1'b1;
-          end else if (poison_cycle.exists(key) && poison_store.exists(key)
-                       && !stores_written_by(record.accept_cycle)) begin
-            // Words from the pending store write are not checked, so a poisoned word read there may go unflagged.
-            record.error_allowed = 1'b1;
-            record.data_unknown = 1'b1;
           end else if (poison_cycle.exists(key)) begin
             if (poison_cycle[key] <= record.accept_cycle) record.poison_required = 1'b1;
             if (poison_cycle[key] <= record.accept_cycle + LOAD_LATENCY + 1) record.error_allowed = 1'b1;
           end
-          if (poison_maybe.exists(key)) begin
-            record.error_allowed = 1'b1;
-            if (!stores_written_by(record.accept_cycle)) record.data_unknown = 1'b1;
-          end
+          if (poison_maybe.exists(key)) record.error_allowed = 1'b1;
           if (ecc_fault.exists(key) && (ecc_enable || !settings_settled)) begin
             record.error_allowed = 1'b1;
             record.replay_allowed = 1'b1;

@@ -3154,6 +3154,54 @@ module dcu_tb;
     settle(20);
   endtask
 
+  // A dirty line holds a poisoned word 0, and a store to one byte of word 1 hits it. A load of word 0 accepted 3
+  // to 5 cycles after the store takes the line from the pending store write, and one accepted 2 or 7 cycles after
+  // reads the array. Each must flag the error and count it as an array read does. The store lookup counts once
+  // as well, since it leaves the word poisoned.
+  task automatic poison_store_write();
+    string points [$];
+    int    distances [5];
+    distances = '{2, 3, 4, 5, 7};
+    for (int bank = 0; bank < 2; bank++) begin
+      line_t poisoned;
+      poisoned = fresh_line(bank[0]);
+      traffic.poison_lines[poisoned] = 2'b01;
+      load_miss(bank, poisoned, "poison_store_write: poisoned fill");
+      traffic.poison_lines.delete(poisoned);
+      expect_flags(bank, poisoned, 0, 1'b0, 1'b1, "poison_store_write: poisoned word read from the array");
+      foreach (distances[i]) begin
+        load_result_t result;
+        longint       store_cycle;
+        int           port;
+        string        bin;
+        string        what;
+        port = (bank + i) % 2;
+        bin = $sformatf("load%0d %0d cycles after the store, %s bank", port, distances[i], bank ? "odd" : "even");
+        points.push_back(bin);
+        send_command(COMMAND_CLEAR);
+        cycles(1);
+        fork
+          u_store.store_timed(poisoned, 16'h0100, random_line(), store_cycle);
+          begin
+            cycles(distances[i]);
+            load(port, {poisoned, 4'h0}, 4'h7, result);
+          end
+        join
+        what = $sformatf("poison_store_write: load%0d of poisoned word 0 of line %h %0d cycles after a store to byte 8",
+                         port, poisoned, result.accept_cycle - store_cycle);
+        if (result.status != STATUS_HIT || result.replay || !result.error)
+          model.report($sformatf("%s gave %s replay %b error %b, expected hit replay 0 error 1", what,
+                                 status_name(result.status), result.replay, result.error));
+        settle_logs();
+        check_register(REG_UNCORRECTABLE, 16'h0002, {what, ", uncorrectable count of the store lookup and the load"});
+        check_register(REG_FIRST_LOW, poisoned[15:0], {what, ", first uncorrectable address"});
+        check_register(REG_FIRST_HIGH, {1'b1, 3'b000, poisoned[27:16]}, {what, ", first uncorrectable address"});
+        if (result.accept_cycle - store_cycle == distances[i]) cover_bin("poison_store_write", bin);
+      end
+    end
+    check_cover("poison_store_write", points);
+  endtask
+
   // ECC ERRORS
   task automatic run_ecc_errors();
     line_t       lines [$];
@@ -3348,6 +3396,9 @@ module dcu_tb;
       end
     end
     set_control(CONTROL_DEFAULT);
+
+    step("poison_store_write: a poisoned word loaded 2 to 7 cycles after a store to the other word of its line");
+    poison_store_write();
 
     step("loads that hit line-fill buffers holding a poisoned beat, on each port, word and bank, and crossing");
     begin

@@ -222,7 +222,6 @@ package dcu_tb_pkg;
     logic        error_allowed;
     logic        replay_allowed;
     logic        parity_allowed;
-    logic        data_unknown;     // a poisoned word may come unflagged from the pending store write
     int          tag;              // directed load number, or -1
   } load_record_t;
 
