@@ -241,20 +241,22 @@ module dcu_biu_model
     return request.beats_left & ~traffic.held_beats[request.line];
   endfunction
 
-  // Beats of any request, in either order, from the cycle after its request on.
+  // Beats of any request, in either order, from fill_latency cycles after its request on. The beat chosen
+  // here is driven in the next cycle.
   function automatic void choose_beat();
     int candidates [$];
     int pick;
     logic [1:0] available;
     if (presenting || !traffic.chance(traffic.fill_beat_percent)) return;
     foreach (outstanding[i]) begin
-      if (ready_beats(outstanding[i]) != 2'b00) candidates.push_back(i);
+      if (ready_beats(outstanding[i]) != 2'b00 && model.cycle + 1 >= outstanding[i].cycle + traffic.fill_latency)
+        candidates.push_back(i);
     end
     if (candidates.size() == 0) return;
     pick = candidates[$urandom_range(candidates.size() - 1, 0)];
     beat_id = outstanding[pick].id;
     available = ready_beats(outstanding[pick]);
-    if (available == 2'b11) beat_word = 1'($urandom_range(1, 0));
+    if (available == 2'b11) beat_word = traffic.beats_in_order ? 1'b0 : 1'($urandom_range(1, 0));
     else beat_word = available[1];
     beat_poison = outstanding[pick].poison[beat_word];
     beat_data = outstanding[pick].data[64*beat_word +: 64];

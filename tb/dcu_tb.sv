@@ -322,6 +322,12 @@ module dcu_tb;
   endfunction
 
   // WAITING
+  longint last_wake_cycle = -1;
+
+  always @(negedge clk) begin
+    if (rst_n && ld_wake) last_wake_cycle = model.cycle;
+  end
+
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
     #(DRIVE_DELAY);
@@ -1986,6 +1992,10 @@ module dcu_tb;
     step("lru_hit_at_fill: a hit on the LRU way from 3 cycles before the victim read to 2 after it");
     lru_hit_at_fill();
     drain(20000);
+
+    step("kept_store: a store merging into a kept buffer in each cycle around its completion");
+    kept_store();
+    drain(20000);
     sweep();
   endtask
 
@@ -2095,6 +2105,111 @@ module dcu_tb;
       end
     end
     check_cover("lru_hit_at_fill", points);
+  endtask
+
+  // A load misses a line whose buffer will be kept, and a store to the line is accepted spacing cycles after
+  // it, with a second store gap cycles after the first when gap is positive. Loads of the line follow from
+  // ld_wake on. Memory must receive every store before the buffer can leave, so no fill request for the line
+  // may come before the write-back of the last store, and the line fetched again afterwards must hold them.
+  task automatic kept_store_case(input string what, input int spacing, input int gap, input logic [15:0] enables,
+                                 input logic [15:0] second_enables, output bit on_time);
+    line_t        line;
+    load_result_t result;
+    longint       store_cycle;
+    longint       second_cycle;
+    longint       load_cycle;
+    longint       store_seq;
+    int           tags [$];
+    line = fresh_line(1'(spacing + gap));
+    settle(8);
+    second_cycle = -1;
+    fork
+      load(0, {line, 4'h0}, 4'hF, result);
+      begin
+        cycles(spacing);
+        u_store.store_timed(line, enables, changed_line(line), store_cycle);
+      end
+      begin
+        if (gap > 0) begin
+          cycles(spacing + gap);
+          u_store.store_timed(line, second_enables, changed_line(line), second_cycle);
+        end
+      end
+    join
+    load_cycle = result.accept_cycle;
+    what = $sformatf("kept_store: %s, store of be %h %0d cycles after the load", what, enables, store_cycle - load_cycle);
+    if (gap > 0)
+      what = $sformatf("%s and of be %h %0d cycles after it", what, second_enables, second_cycle - store_cycle);
+    // A second store accepted up to 3 cycles after the load reserves the other buffer before the load allocates.
+    if (!(result.status == STATUS_RETRY && gap > 0 && spacing + gap <= 3))
+      expect_status({what, ", first load"}, result, STATUS_MISS);
+    store_seq = model.history[line][$].seq;
+
+    for (int i = 0; i < 400 && last_wake_cycle <= load_cycle; i++) cycles(1);
+    if (last_wake_cycle <= load_cycle) model.report($sformatf("%s: no ld_wake", what));
+
+    // Every hit on the kept buffer before the write-back must leave it in place.
+    for (int i = 0; i < 400 && model.backing_seq_of(line) < store_seq; i++) begin
+      if (requests_of(line) > 1) break;
+      if (i % 3 == 0) tags.push_back(u_load0.post_tagged({line, 4'h0}, 4'hF));
+      cycles(1);
+    end
+    if (model.backing_seq_of(line) < store_seq && requests_of(line) > 1)
+      model.report($sformatf("%s: line %h requested again before its stores were written back", what, line));
+    else if (model.backing_seq_of(line) < store_seq)
+      model.report($sformatf("%s: line %h was not written back with its stores", what, line));
+    foreach (tags[i]) u_load0.wait_result(tags[i], result);
+    line_hit(0, line);
+    line_hit(0, line);
+    on_time = store_cycle - load_cycle == spacing && (gap <= 0 || second_cycle - store_cycle == gap);
+  endtask
+
+  // With both ways locked or allocation off, the bus interface unit sends beat 0 and beat 1 in consecutive
+  // cycles from latency cycles after the request. A single store is accepted from latency - 1 to latency + 7
+  // cycles after the load, so its merge falls in every cycle around the one in which the buffer is kept. Then
+  // a store that merges before the buffer is kept is followed by a second one 2 to 14 cycles later, whose merge
+  // falls in every cycle around the first write-back.
+  task automatic kept_store();
+    string points [$];
+    string settings [2];
+    bit    on_time;
+    settings = '{"both ways locked", "allocation off"};
+    mixed(0, 0, 0, 0);
+    traffic.beats_in_order = 1'b1;
+    for (int setting = 0; setting < 2; setting++) begin
+      if (setting == 0) set_way_lock(2'b11);
+      else set_control(CONTROL_DEFAULT & ~CONTROL_ALLOC);
+      for (int latency = 1; latency <= 5; latency++) begin
+        traffic.fill_latency = latency;
+        for (int spacing = latency - 1; spacing <= latency + 7; spacing++) begin
+          for (int full = 0; full < 2; full++) begin
+            string bin;
+            bin = $sformatf("%s, beats after %0d, store at latency %0d, %s", settings[setting], latency,
+                            spacing - latency, full ? "whole line" : "part of the line");
+            points.push_back(bin);
+            kept_store_case($sformatf("%s, beats %0d cycles after the request", settings[setting], latency), spacing, 0,
+                            full ? 16'hFFFF : some_bytes(16'h7FFE), 16'h0000, on_time);
+            if (on_time) cover_bin("kept_store", bin);
+          end
+        end
+      end
+      for (int latency = 1; latency <= 5; latency += 4) begin
+        traffic.fill_latency = latency;
+        for (int gap = 2; gap <= 14; gap++) begin
+          string bin;
+          bin = $sformatf("%s, beats after %0d, second store after %0d", settings[setting], latency, gap);
+          points.push_back(bin);
+          kept_store_case($sformatf("%s, beats %0d cycles after the request", settings[setting], latency), latency - 1,
+                          gap, 16'h00F0, some_bytes(16'h7F0F), on_time);
+          if (on_time) cover_bin("kept_store", bin);
+        end
+      end
+      if (setting == 0) set_way_lock(2'b00);
+      else set_control(CONTROL_DEFAULT);
+    end
+    traffic.fill_latency = 1;
+    traffic.beats_in_order = 1'b0;
+    check_cover("kept_store", points);
   endtask
 
 

@@ -26,6 +26,8 @@ package dcu_traffic_pkg;
     int     fill_beat_percent;
     int     evict_ready_percent;
     int     poison_percent;
+    int     fill_latency;          // cycles from a request transfer to its first beat
+    bit     beats_in_order;        // beat 0 before beat 1
     logic [1:0] poison_lines [line_t];
     logic [1:0] held_beats [line_t];    // beats the bus interface unit keeps back
 
@@ -48,6 +50,8 @@ package dcu_traffic_pkg;
       fill_beat_percent = 100;
       evict_ready_percent = 100;
       poison_percent = 0;
+      fill_latency = 1;
+      beats_in_order = 1'b0;
       ring_noise_percent = 20;
     endfunction
 
