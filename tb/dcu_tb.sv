@@ -3269,14 +3269,16 @@ module dcu_tb;
     settle(20);
   endtask
 
-  // A dirty line holds a poisoned word 0, and a store to one byte of word 1 hits it. A load of word 0 accepted 3
-  // to 5 cycles after the store takes the line from the pending store write, and one accepted 2 or 7 cycles after
-  // reads the array. Each must flag the error and count it as an array read does. The store lookup counts once
-  // as well, since it leaves the word poisoned.
+  // A dirty line holds a poisoned word 0, and a store that leaves that word poisoned hits it: one byte of word 1,
+  // or two bytes of word 0. A load of word 0 accepted 3 to 5 cycles after the store takes the line from the
+  // pending store write, and one accepted 7 cycles after, or 2 after the store to word 1, reads the array.
+  // Each must flag the error and count it as an array read does. The store lookup counts once as well.
   task automatic poison_store_write();
-    string points [$];
-    int    distances [5];
+    string       points [$];
+    int          distances [5];
+    logic [15:0] enables [2];
     distances = '{2, 3, 4, 5, 7};
+    enables = '{16'h0100, 16'h0003};
     for (int bank = 0; bank < 2; bank++) begin
       line_t poisoned;
       poisoned = fresh_line(bank[0]);
@@ -3284,34 +3286,40 @@ module dcu_tb;
       load_miss(bank, poisoned, "poison_store_write: poisoned fill");
       traffic.poison_lines.delete(poisoned);
       expect_flags(bank, poisoned, 0, 1'b0, 1'b1, "poison_store_write: poisoned word read from the array");
-      foreach (distances[i]) begin
-        load_result_t result;
-        longint       store_cycle;
-        int           port;
-        string        bin;
-        string        what;
-        port = (bank + i) % 2;
-        bin = $sformatf("load%0d %0d cycles after the store, %s bank", port, distances[i], bank ? "odd" : "even");
-        points.push_back(bin);
-        send_command(COMMAND_CLEAR);
-        cycles(1);
-        fork
-          u_store.store_timed(poisoned, 16'h0100, random_line(), store_cycle);
-          begin
-            cycles(distances[i]);
-            load(port, {poisoned, 4'h0}, 4'h7, result);
-          end
-        join
-        what = $sformatf("poison_store_write: load%0d of poisoned word 0 of line %h %0d cycles after a store to byte 8",
-                         port, poisoned, result.accept_cycle - store_cycle);
-        if (result.status != STATUS_HIT || result.replay || !result.error)
-          model.report($sformatf("%s gave %s replay %b error %b, expected hit replay 0 error 1", what,
-                                 status_name(result.status), result.replay, result.error));
-        settle_logs();
-        check_register(REG_UNCORRECTABLE, 16'h0002, {what, ", uncorrectable count of the store lookup and the load"});
-        check_register(REG_FIRST_LOW, poisoned[15:0], {what, ", first uncorrectable address"});
-        check_register(REG_FIRST_HIGH, {1'b1, 3'b000, poisoned[27:16]}, {what, ", first uncorrectable address"});
-        if (result.accept_cycle - store_cycle == distances[i]) cover_bin("poison_store_write", bin);
+      foreach (enables[kind]) begin
+        foreach (distances[i]) begin
+          load_result_t result;
+          longint       store_cycle;
+          int           port;
+          string        bin;
+          string        what;
+
+          // A load sharing a byte with the store 2 cycles after it retries.
+          if (kind == 1 && distances[i] == 2) continue;
+          port = (bank + kind + i) % 2;
+          bin = $sformatf("load%0d %0d cycles after a store of be %h, %s bank", port, distances[i], enables[kind],
+                          bank ? "odd" : "even");
+          points.push_back(bin);
+          send_command(COMMAND_CLEAR);
+          cycles(1);
+          fork
+            u_store.store_timed(poisoned, enables[kind], random_line(), store_cycle);
+            begin
+              cycles(distances[i]);
+              load(port, {poisoned, 4'h0}, 4'h7, result);
+            end
+          join
+          what = $sformatf("poison_store_write: load%0d of poisoned word 0 of line %h %0d cycles after a store of be %h",
+                           port, poisoned, result.accept_cycle - store_cycle, enables[kind]);
+          if (result.status != STATUS_HIT || result.replay || !result.error)
+            model.report($sformatf("%s gave %s replay %b error %b, expected hit replay 0 error 1", what,
+                                   status_name(result.status), result.replay, result.error));
+          settle_logs();
+          check_register(REG_UNCORRECTABLE, 16'h0002, {what, ", uncorrectable count of the store lookup and the load"});
+          check_register(REG_FIRST_LOW, poisoned[15:0], {what, ", first uncorrectable address"});
+          check_register(REG_FIRST_HIGH, {1'b1, 3'b000, poisoned[27:16]}, {what, ", first uncorrectable address"});
+          if (result.accept_cycle - store_cycle == distances[i]) cover_bin("poison_store_write", bin);
+        end
       end
     end
     check_cover("poison_store_write", points);
@@ -3512,7 +3520,7 @@ module dcu_tb;
     end
     set_control(CONTROL_DEFAULT);
 
-    step("poison_store_write: a poisoned word loaded 2 to 7 cycles after a store to the other word of its line");
+    step("poison_store_write: a poisoned word loaded 2 to 7 cycles after a store that leaves it poisoned");
     poison_store_write();
 
     step("loads that hit line-fill buffers holding a poisoned beat, on each port, word and bank, and crossing");
