@@ -50,6 +50,9 @@ package dcu_ref_model_pkg;
     int          ecc_fault [word_key_t];     // injected error in the cached copy: 1 single, 2 double
     logic [63:0] ecc_flip [word_key_t];      // bits flipped by that error
     bit          parity_fault [set_key_t];   // injected tag parity error in the set
+    longint      beat_cycle [word_key_t];    // last fill beat of the word
+    longint      left_cycle [line_t];        // last eviction of the line
+    longint      tags_cleared_cycle;         // last reset or memory test that emptied the tags
 
     // CACHE CONTENT SEEN FROM THE PORTS
     bit          requested [line_t];         // fetched or stored since the tags were last cleared
@@ -94,6 +97,7 @@ package dcu_ref_model_pkg;
       kept_possible = 1'b0;
       store_seq = 0;
       tail_cycle = -1;
+      tags_cleared_cycle = -1;
       activity_forgotten = 0;
       stores_forgotten = -1;
       loads_accepted = 0;
@@ -353,6 +357,7 @@ package dcu_ref_model_pkg;
       word_key_t key;
       logic [15:0] stored;
       key = word_key(line, word);
+      beat_cycle[key] = cycle;
       if (!poison) return;
       stored = stores_since(line, requested_in - 64);
       if (stored[8*word +: 8] == 8'hFF) begin
@@ -366,6 +371,7 @@ package dcu_ref_model_pkg;
 
     // Tags are empty after a reset or a memory test without retain.
     function void clear_tags();
+      tags_cleared_cycle = cycle;
       errors_injected = 1'b0;
       requested.delete();
       forget_residents();
@@ -403,6 +409,7 @@ package dcu_ref_model_pkg;
       int match;
       logic [1:0] raw;
       evictions++;
+      left_cycle[line] = cycle;
       trace_note($sformatf("eviction line %h data %h poison %b", line, data, poison));
       start_history(line);
 
@@ -513,10 +520,25 @@ package dcu_ref_model_pkg;
       return flips;
     endfunction
 
+    // From the time a line leaves the cache until the poisoned beat of a word arrives, a store can put bytes of
+    // that word in a line-fill buffer, where a load of only those bytes finds no poison.
+    function bit stored_ahead_of_beat(line_t line, logic word, logic [15:0] bytes, longint accept_cycle);
+      longint    left;
+      word_key_t key;
+      left = tags_cleared_cycle;
+      if (left_cycle.exists(line) && left_cycle[line] > left) left = left_cycle[line];
+      if (left < 0) return 1'b0;
+      key = word_key(line, word);
+      if (beat_cycle.exists(key) && beat_cycle[key] >= left && beat_cycle[key] < accept_cycle) return 1'b0;
+      bytes &= word ? 16'hFF00 : 16'h00FF;
+      return (bytes & ~stores_since(line, left - 32)) == 16'h0000;
+    endfunction
+
     // LOAD EXPECTATION
     function void expect_load(ref load_record_t record);
-      logic [3:0] offset;
-      int last;
+      logic [3:0]  offset;
+      int          last;
+      logic [15:0] bytes [2];                  // bytes read in each line
       offset = record.addr[3:0];
       last = int'(offset) + int'(record.size);
       record.line0 = record.addr[31:4];
@@ -526,6 +548,7 @@ package dcu_ref_model_pkg;
       record.words0 = 2'b00;
       record.words1 = 2'b00;
       record.data = '0;
+      bytes = '{16'h0000, 16'h0000};
       for (int i = 0; i <= int'(record.size); i++) begin
         int position;
         line_t line;
@@ -535,6 +558,7 @@ package dcu_ref_model_pkg;
         line_data = core_line(line);
         if (!ecc_enable) line_data = line_data ^ raw_flips(line);
         record.data[8*i +: 8] = line_data[8*(position % 16) +: 8];
+        bytes[position / 16][position % 16] = 1'b1;
         if (position > 15) record.words1[(position - 16) / 8] = 1'b1;
         else record.words0[position / 8] = 1'b1;
       end
@@ -561,7 +585,9 @@ package dcu_ref_model_pkg;
             record.error_allowed = 1'b1;
             record.replay_allowed = 1'b1;
           end else if (poison_cycle.exists(key)) begin
-            if (poison_cycle[key] <= record.accept_cycle) record.poison_required = 1'b1;
+            if (poison_cycle[key] <= record.accept_cycle
+                && !stored_ahead_of_beat(line, word[0], bytes[part], record.accept_cycle))
+              record.poison_required = 1'b1;
             if (poison_cycle[key] <= record.accept_cycle + LOAD_LATENCY + 1) record.error_allowed = 1'b1;
           end
           if (poison_maybe.exists(key)) record.error_allowed = 1'b1;
