@@ -153,6 +153,26 @@ package dcu_ref_model_pkg;
       history[line].push_back(version);
     endfunction
 
+    // The last time the line left the cache, by an eviction or by emptied tags, or -1.
+    function longint left_of(line_t line);
+      if (left_cycle.exists(line) && left_cycle[line] > tags_cleared_cycle) return left_cycle[line];
+      return tags_cleared_cycle;
+    endfunction
+
+    // Since the line left the cache, a beat of it is still due or came in the last 16 cycles, so a store can
+    // still merge into its line-fill buffer.
+    function bit buffer_open(line_t line, longint accept_cycle);
+      longint left;
+      left = left_of(line);
+      if (left < 0) return 1'b0;
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (!beat_cycle.exists(key) || beat_cycle[key] < left || beat_cycle[key] >= accept_cycle - 16) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // A store rewrites its whole line, which repairs or poisons a faulty word it does not cover.
     function void apply_store(line_t line, logic [15:0] enables, line_data_t data, longint accept_cycle);
       version_t version;
@@ -192,6 +212,17 @@ package dcu_ref_model_pkg;
         if (tail_enables[8*word +: 8] == 8'hFF && enables[8*word +: 8] != 8'hFF && poison_cycle.exists(key)) begin
           poison_cycle.delete(key);
           poison_maybe[key] = 1'b1;
+        end
+
+        // Stores merged into a line-fill buffer that write every byte of a word clear its poison bit there,
+        // also when the beat came first.
+        if (poison_cycle.exists(key) && enables[8*word +: 8] != 8'hFF && buffer_open(line, accept_cycle)) begin
+          logic [15:0] stored;
+          stored = stores_since(line, left_of(line) - 32);
+          if (stored[8*word +: 8] == 8'hFF) begin
+            poison_cycle.delete(key);
+            poison_maybe[key] = 1'b1;
+          end
         end
         if (enables[8*word +: 8] == 8'hFF) begin
           // A whole-word store gives fresh check bits and clears the poison.
@@ -525,8 +556,7 @@ package dcu_ref_model_pkg;
     function bit stored_ahead_of_beat(line_t line, logic word, logic [15:0] bytes, longint accept_cycle);
       longint    left;
       word_key_t key;
-      left = tags_cleared_cycle;
-      if (left_cycle.exists(line) && left_cycle[line] > left) left = left_cycle[line];
+      left = left_of(line);
       if (left < 0) return 1'b0;
       key = word_key(line, word);
       if (beat_cycle.exists(key) && beat_cycle[key] >= left && beat_cycle[key] < accept_cycle) return 1'b0;
