@@ -46,11 +46,13 @@ package dcu_ref_model_pkg;
     longint      poison_cycle [word_key_t];  // loads accepted from this cycle on must see error
     bit          poison_maybe [word_key_t];  // loads may see error
     bit          poison_clean [word_key_t];  // poisoned word in a line the walk made clean
-    longint      poison_store [word_key_t];  // last partial store into a poisoned word
     bit          poison_dropped [word_key_t]; // evicted as read with the ECC check off, so memory holds it clean
     int          ecc_fault [word_key_t];     // injected error in the cached copy: 1 single, 2 double
     logic [63:0] ecc_flip [word_key_t];      // bits flipped by that error
     bit          parity_fault [set_key_t];   // injected tag parity error in the set
+    longint      beat_cycle [word_key_t];    // last fill beat of the word
+    longint      left_cycle [line_t];        // last eviction of the line
+    longint      tags_cleared_cycle;         // last reset or memory test that emptied the tags
 
     // CACHE CONTENT SEEN FROM THE PORTS
     bit          requested [line_t];         // fetched or stored since the tags were last cleared
@@ -95,6 +97,7 @@ package dcu_ref_model_pkg;
       kept_possible = 1'b0;
       store_seq = 0;
       tail_cycle = -1;
+      tags_cleared_cycle = -1;
       activity_forgotten = 0;
       stores_forgotten = -1;
       loads_accepted = 0;
@@ -150,6 +153,26 @@ package dcu_ref_model_pkg;
       history[line].push_back(version);
     endfunction
 
+    // The last time the line left the cache, by an eviction or by emptied tags, or -1.
+    function longint left_of(line_t line);
+      if (left_cycle.exists(line) && left_cycle[line] > tags_cleared_cycle) return left_cycle[line];
+      return tags_cleared_cycle;
+    endfunction
+
+    // Since the line left the cache, a beat of it is still due or came in the last 16 cycles, so a store can
+    // still merge into its line-fill buffer.
+    function bit buffer_open(line_t line, longint accept_cycle);
+      longint left;
+      left = left_of(line);
+      if (left < 0) return 1'b0;
+      for (int word = 0; word < 2; word++) begin
+        word_key_t key;
+        key = word_key(line, word[0]);
+        if (!beat_cycle.exists(key) || beat_cycle[key] < left || beat_cycle[key] >= accept_cycle - 16) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // A store rewrites its whole line, which repairs or poisons a faulty word it does not cover.
     function void apply_store(line_t line, logic [15:0] enables, line_data_t data, longint accept_cycle);
       version_t version;
@@ -190,7 +213,17 @@ package dcu_ref_model_pkg;
           poison_cycle.delete(key);
           poison_maybe[key] = 1'b1;
         end
-        if (poison_cycle.exists(key) && enables[8*word +: 8] != 8'hFF) poison_store[key] = accept_cycle;
+
+        // Stores merged into a line-fill buffer that write every byte of a word clear its poison bit there,
+        // also when the beat came first.
+        if (poison_cycle.exists(key) && enables[8*word +: 8] != 8'hFF && buffer_open(line, accept_cycle)) begin
+          logic [15:0] stored;
+          stored = stores_since(line, left_of(line) - 32);
+          if (stored[8*word +: 8] == 8'hFF) begin
+            poison_cycle.delete(key);
+            poison_maybe[key] = 1'b1;
+          end
+        end
         if (enables[8*word +: 8] == 8'hFF) begin
           // A whole-word store gives fresh check bits and clears the poison.
           if (poison_cycle.exists(key)) poison_cycle.delete(key);
@@ -268,14 +301,6 @@ package dcu_ref_model_pkg;
       return stores_forgotten;
     endfunction
 
-    // Every store accepted before a load has left the pending store write by the load's RAM when no store
-    // came in the 32 cycles before it and nothing has delayed stores in the 48 before it. This allows 16
-    // cycles per store and the two queue entries ahead of it.
-    function bit stores_written_by(longint accept_cycle);
-      if (last_store_by(accept_cycle - 1) >= accept_cycle - 32) return 1'b0;
-      return !busy_between(accept_cycle - 48, accept_cycle - 1);
-    endfunction
-
     // A load must not retry when no store came in its cycle or the 15 before, and the fill path has had
     // nothing to do since the last store, up to the load's ALN. A store accepted up to 3 cycles after the
     // load reserves its buffer before the load allocates, so a miss can then find too few buffers.
@@ -342,7 +367,6 @@ package dcu_ref_model_pkg;
           poison_dropped.delete(key);
           if (poison_cycle.exists(key)) poison_cycle.delete(key);
           if (poison_maybe.exists(key)) poison_maybe.delete(key);
-          if (poison_store.exists(key)) poison_store.delete(key);
         end
       end
     endfunction
@@ -364,6 +388,7 @@ package dcu_ref_model_pkg;
       word_key_t key;
       logic [15:0] stored;
       key = word_key(line, word);
+      beat_cycle[key] = cycle;
       if (!poison) return;
       stored = stores_since(line, requested_in - 64);
       if (stored[8*word +: 8] == 8'hFF) begin
@@ -377,6 +402,7 @@ package dcu_ref_model_pkg;
 
     // Tags are empty after a reset or a memory test without retain.
     function void clear_tags();
+      tags_cleared_cycle = cycle;
       errors_injected = 1'b0;
       requested.delete();
       forget_residents();
@@ -414,6 +440,7 @@ package dcu_ref_model_pkg;
       int match;
       logic [1:0] raw;
       evictions++;
+      left_cycle[line] = cycle;
       trace_note($sformatf("eviction line %h data %h poison %b", line, data, poison));
       start_history(line);
 
@@ -524,10 +551,24 @@ package dcu_ref_model_pkg;
       return flips;
     endfunction
 
+    // From the time a line leaves the cache until the poisoned beat of a word arrives, a store can put bytes of
+    // that word in a line-fill buffer, where a load of only those bytes finds no poison.
+    function bit stored_ahead_of_beat(line_t line, logic word, logic [15:0] bytes, longint accept_cycle);
+      longint    left;
+      word_key_t key;
+      left = left_of(line);
+      if (left < 0) return 1'b0;
+      key = word_key(line, word);
+      if (beat_cycle.exists(key) && beat_cycle[key] >= left && beat_cycle[key] < accept_cycle) return 1'b0;
+      bytes &= word ? 16'hFF00 : 16'h00FF;
+      return (bytes & ~stores_since(line, left - 32)) == 16'h0000;
+    endfunction
+
     // LOAD EXPECTATION
     function void expect_load(ref load_record_t record);
-      logic [3:0] offset;
-      int last;
+      logic [3:0]  offset;
+      int          last;
+      logic [15:0] bytes [2];                  // bytes read in each line
       offset = record.addr[3:0];
       last = int'(offset) + int'(record.size);
       record.line0 = record.addr[31:4];
@@ -537,6 +578,7 @@ package dcu_ref_model_pkg;
       record.words0 = 2'b00;
       record.words1 = 2'b00;
       record.data = '0;
+      bytes = '{16'h0000, 16'h0000};
       for (int i = 0; i <= int'(record.size); i++) begin
         int position;
         line_t line;
@@ -546,6 +588,7 @@ package dcu_ref_model_pkg;
         line_data = core_line(line);
         if (!ecc_enable) line_data = line_data ^ raw_flips(line);
         record.data[8*i +: 8] = line_data[8*(position % 16) +: 8];
+        bytes[position / 16][position % 16] = 1'b1;
         if (position > 15) record.words1[(position - 16) / 8] = 1'b1;
         else record.words0[position / 8] = 1'b1;
       end
@@ -556,7 +599,6 @@ package dcu_ref_model_pkg;
       record.error_allowed = 1'b0;
       record.replay_allowed = 1'b0;
       record.parity_allowed = 1'b0;
-      record.data_unknown = 1'b0;
       for (int part = 0; part < 2; part++) begin
         line_t line;
         logic [1:0] words;
@@ -568,22 +610,17 @@ package dcu_ref_model_pkg;
           word_key_t key;
           if (!words[word]) continue;
           key = word_key(line, word[0]);
+          // A poisoned word is flagged wherever the load takes it from, the pending store write included.
           if (poison_cycle.exists(key) && poison_clean.exists(key)) begin
             record.error_allowed = 1'b1;
             record.replay_allowed = 1'b1;
-          end else if (poison_cycle.exists(key) && poison_store.exists(key)
-                       && !stores_written_by(record.accept_cycle)) begin
-            // Words from the pending store write are not checked, so a poisoned word read there may go unflagged.
-            record.error_allowed = 1'b1;
-            record.data_unknown = 1'b1;
           end else if (poison_cycle.exists(key)) begin
-            if (poison_cycle[key] <= record.accept_cycle) record.poison_required = 1'b1;
+            if (poison_cycle[key] <= record.accept_cycle
+                && !stored_ahead_of_beat(line, word[0], bytes[part], record.accept_cycle))
+              record.poison_required = 1'b1;
             if (poison_cycle[key] <= record.accept_cycle + LOAD_LATENCY + 1) record.error_allowed = 1'b1;
           end
-          if (poison_maybe.exists(key)) begin
-            record.error_allowed = 1'b1;
-            if (!stores_written_by(record.accept_cycle)) record.data_unknown = 1'b1;
-          end
+          if (poison_maybe.exists(key)) record.error_allowed = 1'b1;
           if (ecc_fault.exists(key) && (ecc_enable || !settings_settled)) begin
             record.error_allowed = 1'b1;
             record.replay_allowed = 1'b1;
