@@ -1386,3 +1386,41 @@ working of cases that showed a fault is a row below.
        The detour check keeps an east column region, which is now the 0.32 um strip. The README's
        picture is still release 1.0's routed layout, with the column.
      - text
+
+Data faults in legal traffic
+----------------------------
+
+Two faults of the frozen RTL of 7029918 gave the core wrong data in legal traffic, and neither was
+reached by the bench. Both are mended in the RTL (specification, *RTL freeze*, seventh change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Store merged in the keep cycle
+     - Both ways locked or allocation off, a load miss of line L, and a store to L whose MRG cycle is
+       the cycle in which the fill path keeps the full buffer (accepted lat+3 cycles after the load
+       for a bus latency lat). The write-back flag read the stored-bytes and kept flags from before
+       that cycle, so it stayed 0. A load hit released the buffer, no eviction of L came, and the
+       store was lost.
+     - serious
+     - The flag is set from this cycle's merge and keep, and no kept buffer is released in a merge
+       cycle (f9e9b18).
+     - bench ``miss_backpressure``, case ``kept_store`` (failed 20 of 20 keep-cycle spacings before
+       the mend)
+   * - Poison on the pending store write
+     - ECC check on, line P dirty with word 0 poisoned, a store to byte 8 of P, and a load of word 0
+       accepted 3 to 5 cycles later. The load took its line from the pending store write, whose
+       poison lived only in its check bits, which no load decodes, and returned hit with error 0 and
+       no count.
+     - serious
+     - The pending store write carries a poison bit per word into the bypass register, the way 0 line
+       register at SEL and the merge-stage line at ALN, and those bits join the uncorrectable class
+       (0d0df8f).
+     - bench ``ecc_errors``, case ``poison_store_write`` (failed 12 of 12 such loads before the
+       mend)

@@ -1035,8 +1035,16 @@ or its enable, because synthesis would merge two flops with the same input and c
 * Each lookup's upper-half capture selects ``capture_select_high``, with an asynchronous reset,
   against ``capture_select`` (8 flops).
 
-The flat netlist has 39,716 cells and 606,091 um² of cells (``make synth``, run rtl6b_final). The RTL
-of commit 7029918 is the frozen RTL from then on, and the ECO revision must stay equivalent to it.
+The flat netlist has 39,716 cells and 606,091 um² of cells (``make synth``, run rtl6b_final).
+
+A seventh change mends two faults that gave the core wrong data in legal traffic (design review,
+*Data faults in legal traffic*). A store that merges into a line-fill buffer in the cycle in which
+the fill path keeps it now starts the buffer's write-back, and no kept buffer is released in a merge
+cycle (f9e9b18). The pending store write carries a poison bit for each word that its merge wrote
+with the poison pattern, into every path by which a load takes its line, so that such a load is
+flagged, counted and logged as from the array (0d0df8f, ten flops). The flat netlist has 39,876
+cells and 606,403 um² of cells (``make synth``). The RTL of commit 0d0df8f is the frozen RTL from
+then on, and the ECO revision must stay equivalent to it.
 
 
 Verification
