@@ -25,6 +25,43 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.1
 
+# SPINE CENTRE AT CHANNEL T
+# Channel T's east-west lines cross the spine's north-south traffic in its centre. With the
+# layer reserves alone the global routes filled Metal3 there, and the detailed router left 382 of
+# its last 523 markers in two 50 um tiles of that box, nearly all on Metal2 (run band_flow). A
+# larger reserve on Metal2 and Metal3 over the spine's centre, 150 um clear of each bank, sends
+# lines round it.
+proc spine_centre_reserve {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set spine_x0 0
+    set spine_x1 inf
+    set mouth_y0 0
+    set mouth_y1 inf
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[string match "u_bank0.*" [$inst getName]]} {
+            set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+        } else {
+            set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+        }
+        if {[string match "*u_ecc_*" [$inst getName]]} {
+            set mouth_y0 [expr {max($mouth_y0, [$box yMax])}]
+        } elseif {[string match "*u_tag.*" [$inst getName]]} {
+            set mouth_y1 [expr {min($mouth_y1, [$box yMin])}]
+        }
+    }
+    set x0 [expr {$spine_x0 / double($dbu) + 150.0}]
+    set x1 [expr {$spine_x1 / double($dbu) - 150.0}]
+    set y0 [expr {$mouth_y0 / double($dbu) - 20.0}]
+    set y1 [expr {$mouth_y1 / double($dbu) + 20.0}]
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer Metal3 -adjustment 0.45
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer Metal5 -adjustment 0.35
+    puts [format "route: spine centre reserve x %.2f-%.2f um, y %.2f-%.2f um" $x0 $x1 $y0 $y1]
+}
+spine_centre_reserve
+
 # CLOCK NETS FIRST
 # The router gives clock nets no precedence. Channel T's branch crossed bank 0's mouth, where
 # Metal5, its only east-west layer, was full, so a rip-up moved it round the tag row instead

@@ -43,9 +43,10 @@ check_placement
 
 # DETAILED ROUTE
 # Fourteen iterations at most, so that the stage ends with a database to judge. The last run
-# still lost 60% of its markers an iteration when it stopped at ten.
+# still lost 60% of its markers an iteration when it stopped at ten. A marker report after each
+# iteration shows where a slow route stalls (make route-markers).
 puts "route: detailed routing on $threads threads"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1 -drc_report_iter_step 1
 
 # ANTENNAS ON THE DETAILED WIRES
 # Diodes placed on the global routes missed 104 nets whose detailed wires climb otherwise. Each
