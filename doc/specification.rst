@@ -659,6 +659,12 @@ at a cost of about 0.3 ns of placed setup slack. It is removed before legalizing
 detailed placer would read it as full and empty the band. Its height is that run's measurement
 rather than a figure derived from the rows, so the placement stops if it no longer spans channel T.
 
+The east-west lines of both channel T mouths still fill Metal3 and Metal5 in the spine's centre. The
+global route therefore reserves 45% of Metal3 and 35% of Metal5 over the spine from 150 um off each
+bank, and from 20 um below to 20 um above channel T's mouth, so that lines go round that box. On the
+same tree database the detailed route's markers after its seventh iteration fell from 2,767 to 1,103
+with it (runs record *The spine takes the east column*, section Reserve over the spine's centre).
+
 Bands and routing
 ~~~~~~~~~~~~~~~~~
 

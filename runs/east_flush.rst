@@ -265,6 +265,63 @@ running when the work had to land, so the route stage did not end, and the repai
 extraction and sign-off of band_flow were not reached. With the hot spot left as it is, each of
 the antenna round's iterations would again wait on one worker.
 
+Reserve over the spine's centre
+-------------------------------
+
+band_flow's last markers sat where the east-west lines of both channel T mouths cross the spine's
+centre. We counted the global route guides of that run's database in 50 um tiles (a scratch
+openroad script; a guide is a gcell wide, so the figures read high and only compare tiles). At
+channel T's height Metal3 read 101 to 114% of its track length and Metal5 84 to 95% across the
+spine's centre, against 40 to 90% on Metal3 in the rest of the spine, while Metal2 read 110 to 150%
+everywhere in the spine. The horizontal layers were full there, so the router's wrong-way jogs and
+pin access on Metal2 met the north-south traffic.
+
+``flow/route_common.tcl`` now reserves more of the horizontal layers over the spine's centre, 150 um
+clear of each bank and from 20 um below to 20 um above channel T's mouth (x 1,064.56 to 1,379.28 um,
+y 703.46 to 853.46 um die), so that the global router sends lines round the box. A first form that
+reserved half of Metal2 and Metal3 there failed the route stage's detour check::
+
+    route_detours: FAIL 6 nets route over 5.0 times their half-perimeter and longer than 1500.0 um
+    route_detours: FAIL the detoured nets driven from spine middle run 48999 um beyond their
+    half-perimeters, more than 40000
+
+With 0.45 on Metal3 and 0.35 on Metal5, and Metal2 left at its layer reserve, the check passed with
+104 nets over three times their half-perimeter and 8,900 um beyond them, against 106 nets and
+12,594 um without the reserve. In the box Metal3 then read 66 to 80% and Metal5 58 to 64%, and the
+rows just below and above it rose (Metal3 117% at y 650 um). After the stage's repair the global
+routes read +0.101 ns at slow and +0.054 ns fast hold, against +0.189 and +0.054 ns.
+
+Run centre_reserve is band_flow's tree database (the frozen RTL of 7029918, flow of 7098599) taken
+through ``flow/route.tcl`` with the reserve on 4 threads and ``flow/route_detail.tcl`` on 8 threads,
+with a report after each iteration. Markers after each iteration, with band_flow's for the same
+tree database:
+
+=========  ==============  ==============
+iteration  band_flow       centre_reserve
+=========  ==============  ==============
+0          62,759          62,579
+1          43,059          42,693
+2          42,777          41,817
+3          11,286          8,264
+4          5,665           3,724
+5          4,027           2,054
+6          3,111           1,289
+7          2,767           1,103
+=========  ==============  ==============
+
+centre_reserve reached after iteration 5 what band_flow reached after iteration 8, and iteration 7
+took 15 minutes. Of its 1,103 markers after iteration 7, 1,078 lie in the spine at channel T's
+height and beside the tag and ECC rows just below it, 938 of them on Metal2. The densest tiles are
+now at the spine's ends of channel T (x 1,400 and 950 um, y 750 um die, 162 and 106 markers) and
+under the box (x 1,150 to 1,250 um, y 600 to 700 um, 108 and 82). The old hot spot at x 1,150 to
+1,250 um, y 750 to 800 um holds no tile among the ten densest. The route was stopped after
+iteration 7 to free the cores for the flow of the mended RTL, since it was a measurement on the old
+netlist.
+
+.. figure:: ../doc/images/markers_centre_reserve_iter7.png
+
+   Markers of centre_reserve after iteration 7, on a 10 um grid, darker where more, macro rows grey.
+
 Not kept
 --------
 
