@@ -181,6 +181,16 @@ at 7029918. Nothing newer than release 1.0 has been signed off. On the frozen RT
   391 for release 1.0's ECO revision, and 284 pins over 0.6 ns at slow against 544, with the
   base's own address-overlap path now the worst (run eco_own_routes, `ECO revision dcu_eco on
   route_new_core <eco.rst>`__).
+- Two data faults in legal traffic were mended in the RTL, which is frozen again at 0d0df8f: a store
+  that merged in the cycle in which its line-fill buffer was kept was never written back, and a
+  poisoned word taken from the pending store write came back without the error flag. Each has a
+  bench case that failed before the mend (`Data faults in legal traffic <data_faults.rst>`__).
+- The global route reserves horizontal tracks over the spine's centre at channel T (1586e70). On
+  band_flow's tree database the detailed route then left 1,103 markers after iteration 7 against
+  2,767 (run centre_reserve, `The spine takes the east column <east_flush.rst>`__).
+- The specification now gives the block 1% of the 3% static drop. The sign-off command refuses to
+  tighten the locked bar, so ``scripts/signoff/ir_budget.py`` holds the ir check's figure to 1% in
+  ``make signoff`` (``signoff/pending``, row ir_budget).
 
 Records
 -------
@@ -224,3 +234,4 @@ the work:
 - `The even bank's channel T mouth <channel_t_mouth.rst>`__
 - `Where the detailed route crowds <route_crowding.rst>`__
 - `The spine takes the east column <east_flush.rst>`__
+- `Data faults in legal traffic <data_faults.rst>`__

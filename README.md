@@ -8,18 +8,25 @@ up to 16 bytes that crosses a line reads both banks in one access. The block is 
 IHP SG13G2 at 140 MHz, with line-fill buffers, a victim line, a register ring on its own clock and
 a memory-test bus.
 
-![Routed layout: even bank west, odd bank east, spine between them, wiring column at the east edge](doc/images/dcu_routed.png)
+![Placed layout: even bank west, odd bank east, spine between them, north and south bands](doc/images/dcu_placed_mend_flow.png)
 
-Routed database of run `repair_hold_firm_tree` (`flow/layout_image.py`): macros grey, scan flops dark blue, other cells and fill light blue, blockages and the spine's 45% strips red.
+Placed database of run `mend_flow` (`flow/layout_image.py`): macros grey, scan flops dark blue, other cells light blue, blockages and the spine's keep-outs red.
 
 Status
 ------
 
 The block is **not signed off**. Release 1.0 is commit c7ea18e, and the tables below are its
 release runs. Both revisions fail setup at slow and transition and pass every other class
-([Release 1.0](runs/release.rst)). Since then the RTL has been re-timed and frozen again at
-7029918, the spine has taken the east column (0dadd27), and placement thins the cells at channel
-T's height (7098599). On that line the detailed route came down to 523 markers after its last iteration (14), against 7,327 after iteration 8 without the thinning (a route stopped there), most of them in one hot spot at the spine's centre (run band_flow, [The spine takes the east column](runs/east_flush.rst)). It has not been routed to the end, so nothing newer than release 1.0 is extracted or signed off. The ECO revision has not been rebuilt on the new line.
+([Release 1.0](runs/release.rst)). Since then the RTL has been re-timed, the spine has taken the
+east column and placement thins the cells at channel T's height. Two data faults in legal traffic
+were then mended, and the RTL is frozen again at 0d0df8f ([Data faults in legal traffic](runs/data_faults.rst)).
+The global route now reserves horizontal tracks over the spine's centre, which took the detailed
+route of the old netlist to 1,103 markers after iteration 7 against 2,767 (run centre_reserve,
+[The spine takes the east column](runs/east_flush.rst)). The mended RTL's flow (run mend_flow, at
+1586e70) was still in its detailed route when this was written, so nothing newer than release 1.0
+is extracted or signed off, and the ECO revision has not been rebuilt. The sign-off command holds
+the static IR drop to the locked 3%, so `make signoff` holds it to the block's 1% share with an own
+script, and no layout of the present RTL has a figure against it yet.
 Open items stand in `signoff/pending`, and every attempt with its run is in
 [Closure history](runs/history.rst).
 
@@ -36,6 +43,7 @@ Run `repair_hold_firm_tree` is the flow of dffb1de and `route_firm_tree` that of
 | clock-net transition at most 0.6 ns, insertion delay at most 3.0 ns (slow) | 0.546 ns worst at slow, clk mean 2.282 ns and worst 2.717 ns, ring_clk worst 0.635 ns (own scripts) | repair_hold_firm_tree |
 | macro clock about 0.8 ns early, at most 0.2 ns slew | macros' mean 1.510 ns against the flops' 2.249 ns (views, slow) | repair_hold_firm_tree |
 | hold buffers at most 10% of cell area | 1,301 buffers, 2.28% | repair_hold_firm_tree |
+| static IR drop at most 3% per rail, 1% of it in the block | 0.21% on VDD, 0.15% on VSS (sign-off, ideal supplies on the pins) | route_grt_repair |
 | 3:2 outline at 53% utilization | die 2,324.16 x 1,561.14 um (1.489, 3.63 mm2), 54.4% after the repairs | repair_hold_firm_tree |
 | two loads per cycle in different banks | 2.000 loads per cycle (bench workload) | repair_hold_firm_tree |
 | about 30,000 cells | 37,117 in the synthesized netlist, from which the specification plans | route_firm_tree |
@@ -62,7 +70,8 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
-bad case and the bad case of the marker script, and fails at the end if any step failed. It took 9 min 19 s on a clean clone of a2c994b with an empty HOME, beside a detailed route on one busy thread.
+bad case and the bad cases of the marker script and of the IR budget script, and fails at the end
+if any step failed. It took 19 min 16 s on a clean clone of 1586e70 with an empty HOME, beside a detailed route on 8 threads.
 
 | command | what it does |
 |---|---|
