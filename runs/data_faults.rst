@@ -76,6 +76,13 @@ mutants                    not run (bench fails)           30 of 30 and 20 of 20
 ``make synth`` cells       39,716 (606,091 um²)            39,876 (606,403 um²)
 =========================  ==============================  ==============================
 
+The cone audit of the mended RTL (``make audit`` on the global placement that CI built on 8 threads
+from 1586e70) lists 751 endpoints in 100 cones under its 1.5 ns margin, worst +0.141 ns
+(``u_arbiter.taken_before_load0``), and the load error flags that the poison bits join read 1.274 to
+1.385 ns. Run audit21_base, on the RTL before the mend and a placement on 2 threads, listed 725 in
+108 cones, worst -0.153 ns. The two placements differ, so only the error flags' margin is read from
+this comparison.
+
 The bench runs only with ``LFB_COUNT`` 2, since it may not override parameters. With 3, the mended
 RTL synthesizes to 41,726 cells (``make lfb-count``) and was simulated only in a scratch copy of the
 bench outside the repository, at one bus latency. The first-address check of the poison case cannot

@@ -209,3 +209,4 @@ audit21_base,ff1e0f5,"global placement with the cone audit of the frozen RTL on 
 audit21_aligner,ff1e0f5*,"trial, RTL not kept: the load pipes register one-hot rotation selects and per-byte bank selects with the size mask at SEL, so the aligner decodes no offset at ALN; bench 16 of 16, coverage 7 of 7, mutants 30 of 30 and 20 of 20, aligner proved equal by a yosys miter on a scratch copy; 2 threads: 760 endpoints in 90 cones under 1.5 ns, worst +0.351 ns, ld0 / ld1_rsp_data +0.380 / +0.491 ns, 128 / 127 of their bits still listed; 38,408 cells",0.351,0.0,,,,605137
 audit21_aligner_lines,ff1e0f5*,"trial, RTL not kept: audit21_aligner with the line-fill buffer line and the merge stage's line registered at SEL in place of way 1 and way 0; bench 16 of 16 (coverage and mutants not run); 2 threads: 1,457 endpoints in 133 cones under 1.5 ns, worst +0.054 ns, a new SEL path through the buffer data's store-merge select; 39,280 cells",0.054,0.0,,,,611076
 centre_reserve,1586e70*,"band_flow's tree database (frozen RTL of 7029918) through flow/route.tcl with the reserve of Metal3 0.45 and Metal5 0.35 over the spine's centre at channel T (4 threads): detour check PASS (104 nets, 8,900 um beyond), first-pass overflow 2,248, +0.101 ns / fast hold +0.054 ns after the stage's repair; route_detail.tcl with a report after each iteration on 8 threads: buffered +0.034 / +0.054 ns, markers 62,579, 42,693, 41,817, 8,264, 3,724, 2,054, 1,289, 1,103 after iterations 0 to 7, stopped there to free the cores (a first form reserving Metal2 and Metal3 at 0.5 failed the detour check: 6 nets over 5 times, 48,999 um beyond in the spine middle)",0.034,0.000,0.054,,1103,1944505
+audit22_mend,1586e70,"global placement with the cone audit of the mended RTL (0d0df8f), CI's clone on 8 threads: 751 endpoints in 100 cones under 1.5 ns, worst +0.141 ns (u_arbiter.taken_before_load0 from u_lookup0.aln_way), load error flags +1.274 to +1.385 ns",0.141,0.0,,,,606403
