@@ -311,7 +311,7 @@ iteration  band_flow       centre_reserve
 
 centre_reserve reached after iteration 5 what band_flow reached after iteration 8, and iteration 7
 took 15 minutes. Of its 1,103 markers after iteration 7, 1,078 lie in the spine at channel T's
-height and beside the tag and ECC rows just below it, 938 of them on Metal2. The densest tiles are
+height and beside the macro rows just below it, 938 of them on Metal2. The densest tiles are
 now at the spine's ends of channel T (x 1,400 and 950 um, y 750 um die, 162 and 106 markers) and
 under the box (x 1,150 to 1,250 um, y 600 to 700 um, 108 and 82). The old hot spot at x 1,150 to
 1,250 um, y 750 to 800 um holds no tile among the ten densest. The route was stopped after
@@ -321,6 +321,53 @@ netlist.
 .. figure:: ../doc/images/markers_centre_reserve_iter7.png
 
    Markers of centre_reserve after iteration 7, on a 10 um grid, darker where more, macro rows grey.
+
+The mended RTL's route
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run mend_flow is ``make cts`` of the mended RTL (0d0df8f) with the flow of 1586e70 on 4 threads,
+``flow/route.tcl`` on 4 threads and ``flow/route_detail.tcl`` on 8 threads. The detour check passed
+with 91 nets over three times their half-perimeter, and after the stage's repair the global routes
+read +0.231 ns at slow and +0.042 ns fast hold, and after buffering +0.164 and +0.049 ns. Its markers
+after each iteration, beside the two runs above:
+
+=========  =========  ==============  =========  =========
+iteration  band_flow  centre_reserve  mend_flow  minutes
+=========  =========  ==============  =========  =========
+0          62,759     62,579          61,130     20.4
+1          43,059     42,693          42,425     19.0
+2          42,777     41,817          41,392     19.3
+3          11,286     8,264           7,629      12.8
+4          5,665      3,724           2,831      6.3
+5          4,027      2,054           1,657      4.7
+6          3,111      1,289           1,218      5.5
+7          2,767      1,103           731        11.5
+8          2,330                      532        7.0
+9          1,700                      502        10.3
+10         964                        202        6.2
+11         885                        96         11.1
+12         637                        48         0.7
+13         553                        33         0.7
+14         523                        27         0.6
+=========  =========  ==============  =========  =========
+
+The minutes are the router's own for each iteration of mend_flow. Its first route ended after
+iteration 14 with 27 markers, against band_flow's 523, 17 of them in one tile of the spine beside
+the macro rows below channel T (x 1,100 um, y 550 um die) and 8 at the even bank's channel T mouth, all but two on
+Metal2. The old hot spot holds none. From iteration 8 on the markers moved below the reserved box,
+to the spine beside the macro rows below channel T at x 1,100 to 1,150 um, where the lines sent
+round the box now run. The antenna check then found 168 nets (182 pins) over the ratio, and round 1 placed 255
+diodes and routed again.
+
+Round 1's route left 10,128, 3,141, 2,664, 1,655, 1,481, 1,352 markers after its iterations 0 to 5, at about ten minutes an
+iteration from the third on, and was still running when the work had to land. The flow writes no
+marker report after each iteration of an antenna round's route, so where those markers lie was not
+read. The stage therefore did not end, and the repair round, the extraction and sign-off of the
+mended RTL were not reached.
+
+.. figure:: ../doc/images/markers_mend_flow_iter14.png
+
+   Markers of mend_flow after iteration 14 of its first route, on a 10 um grid, darker where more, macro rows grey.
 
 Not kept
 --------

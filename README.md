@@ -22,9 +22,10 @@ east column and placement thins the cells at channel T's height. Two data faults
 were then mended, and the RTL is frozen again at 0d0df8f ([Data faults in legal traffic](runs/data_faults.rst)).
 The global route now reserves horizontal tracks over the spine's centre, which took the detailed
 route of the old netlist to 1,103 markers after iteration 7 against 2,767 (run centre_reserve,
-[The spine takes the east column](runs/east_flush.rst)). The mended RTL's flow (run mend_flow, at
-1586e70) was still in its detailed route when this was written, so nothing newer than release 1.0
-is extracted or signed off, and the ECO revision has not been rebuilt. The sign-off command holds
+[The spine takes the east column](runs/east_flush.rst)). On the mended RTL (run mend_flow, at 1586e70) the
+first detailed route ended with 27 markers after iteration 14, against 523 for band_flow, and
+its first antenna round (168 nets, 255 diodes) was still routing at landing, with 1,352 markers after its iteration 5, so the route stage did not end. Nothing newer than release 1.0 is extracted or signed off, and the ECO revision has
+not been rebuilt. The sign-off command holds
 the static IR drop to the locked 3%, so `make signoff` holds it to the block's 1% share with an own
 script, and no layout of the present RTL has a figure against it yet.
 Open items stand in `signoff/pending`, and every attempt with its run is in
