@@ -47,6 +47,8 @@ check_placement
 # iteration shows where a slow route stalls (make route-markers).
 puts "route: detailed routing on $threads threads"
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1 -drc_report_iter_step 1
+# The first route's result is saved, so that the antenna rounds can be run again from it.
+write_db $build/route_first.odb
 
 # ANTENNAS ON THE DETAILED WIRES
 # Diodes placed on the global routes missed 104 nets whose detailed wires climb otherwise. Each
@@ -66,7 +68,8 @@ for {set round 1} {$round <= 3} {incr round} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
-    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1
+    detailed_route -output_drc $build/route_drc_antenna_$round.rpt -droute_end_iter 14 -verbose 1 \
+        -drc_report_iter_step 1
     set left [detailed_route_num_drvs]
     puts "route: antenna round $round left $left markers, the route before it $markers"
     if {$left >= $markers} break
