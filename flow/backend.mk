@@ -31,8 +31,9 @@ views: $(VIEWS)/done
 # INPUT DIGESTS
 # A stage reruns when the content of its scripts or input database changes, not its date.
 $(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
-$(BUILD)/route.digest: flow/route.tcl flow/route_detail.tcl flow/route_common.tcl scripts/route_detours.tcl $(SETTINGS) $(BUILD)/cts.odb
-$(BUILD)/repair.digest: flow/repair.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/route.odb
+$(BUILD)/route_first.digest: flow/route.tcl flow/route_detail.tcl flow/route_common.tcl scripts/route_detours.tcl $(SETTINGS) $(BUILD)/cts.odb
+$(BUILD)/route.digest: flow/route_antenna.tcl flow/route_common.tcl flow/guides.tcl $(SETTINGS) $(BUILD)/route_first.odb
+$(BUILD)/repair.digest: flow/repair.tcl flow/guides.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/route.odb
 $(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/repair.odb
 $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/final.odb
 
@@ -40,9 +41,14 @@ $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/fina
 $(BUILD)/cts.odb: $(BUILD)/cts.digest
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 
-$(BUILD)/route.odb: $(BUILD)/route.digest
+# The route stage's first detailed route is saved in route_first.odb, and the antenna rounds
+# read it in a session of their own, so that they can be run again without the first route.
+$(BUILD)/route_first.odb: $(BUILD)/route_first.digest
 	$(OPENROAD) -log $(BUILD)/route_global.log flow/route.tcl
 	$(OPENROAD) -log $(BUILD)/route.log flow/route_detail.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route.digest
+	$(OPENROAD) -log $(BUILD)/route_antenna.log flow/route_antenna.tcl
 
 # The repair round on the extracted database, between route and final: the base revision
 # repairs hold with every untouched net on its extracted parasitics, routes the changed nets

@@ -18,7 +18,7 @@ $(ECO_BUILD)/%.digest: FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
-$(ECO_BUILD)/eco.digest: flow/eco.tcl flow/repair.tcl flow/extract.tcl $(ECO_SDC) $(SETTINGS) $(BUILD)/final.odb $(VIEWS)/done
+$(ECO_BUILD)/eco.digest: flow/eco.tcl flow/repair.tcl flow/guides.tcl flow/extract.tcl $(ECO_SDC) $(SETTINGS) $(BUILD)/final.odb $(VIEWS)/done
 $(ECO_BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(ECO_BUILD)/eco.odb
 
 # STAGES

@@ -47,34 +47,6 @@ check_placement
 # iteration shows where a slow route stalls (make route-markers).
 puts "route: detailed routing on $threads threads"
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 14 -verbose 1 -drc_report_iter_step 1
-# The first route's result is saved, so that the antenna rounds can be run again from it.
+# The first route's result is the stage's database; the antenna rounds read it in a session
+# of their own (flow/route_antenna.tcl).
 write_db $build/route_first.odb
-
-# ANTENNAS ON THE DETAILED WIRES
-# Diodes placed on the global routes missed 104 nets whose detailed wires climb otherwise. Each
-# round repairs the nets that the routed wires break, places filler again around the new diodes
-# and routes once more. The rounds stop when no net breaks the rule, after three rounds, or once
-# a round's route leaves no fewer markers than the route before it. Those markers sit at the
-# supply via stacks at row ends and outlive every further round, whose routes then spend their
-# time in the last iterations (rounds 2 and 3 of the base run took 29 of its 167 minutes for 8
-# nets). The repair round after this stage gives new routes to the nets at markers and repeats
-# the antenna repair on the nets left.
-set markers [detailed_route_num_drvs]
-for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $build/route_antenna_$round.rpt]} break
-    remove_fillers
-    set diodes [repair_antennas sg13g2_antennanp -ratio_margin 20]
-    puts "route: antenna round $round, repair returned $diodes"
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement
-    detailed_route -output_drc $build/route_drc_antenna_$round.rpt -droute_end_iter 14 -verbose 1 \
-        -drc_report_iter_step 1
-    set left [detailed_route_num_drvs]
-    puts "route: antenna round $round left $left markers, the route before it $markers"
-    if {$left >= $markers} break
-    set markers $left
-}
-
-check_antennas -report_file $build/route_antenna.rpt
-write_db $build/route.odb
