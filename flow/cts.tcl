@@ -1103,7 +1103,8 @@ report_gate_enables "before repair"
 # Setup is repaired by sizing, pin swaps and cloning, without new buffers. With buffering the
 # repair built chains of buf_1 (127 cells in chains of four or more on the tree of
 # rtl_store_miss). Two trials on one placement and tree read -0.813 ns and TNS 42.7 at the slow
-# corner without buffering, and -0.885 ns and TNS 180.4 with it (runs/clock_tree_firm.rst).
+# corner without buffering, and -0.885 ns and TNS 180.4 with it (runs record Tree cells held, wide
+# tree nets and repair without buffer chains, section Trials at the tree).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 
 # DESIGN REPAIR

@@ -16,7 +16,8 @@ report_corners "sized on global routes"
 # and scan flops over a macro row. Those get buffers on the global routes' parasitics, hold is
 # repaired once more on the same parasitics, and the placement is routed again. On a trial
 # tree this took the violators from 143 to 35 and fast hold from -0.016 to 0.007 ns, for
-# 0.04 ns of slow setup (runs/clock_tree_firm.rst).
+# 0.04 ns of slow setup (runs record Tree cells held, wide tree nets and repair without buffer
+# chains, section Trials at the global routes).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
