@@ -24,7 +24,8 @@ proc gcell_box {left bottom right top} {
     return [list $left $bottom $right $top]
 }
 
-proc own_route_guides {net} {
+# The guides of a net's own wire, and the boxes of its segments and vias.
+proc own_wire_guides {net} {
     set tech [[ord::get_db] getTech]
     set paths [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
@@ -62,7 +63,14 @@ proc own_route_guides {net} {
         }
     }
 
-    # Pins off the old wire, such as a new diode
+    return [list $guides $boxes]
+}
+
+# Guides of a net's wire, taken by own_wire_guides, with a strip to each pin that the wire did
+# not reach, such as a new diode.
+proc own_pin_guides {net wire_guides} {
+    set tech [[ord::get_db] getTech]
+    lassign $wire_guides guides boxes
     set pins {}
     foreach iterm [$net getITerms] {
         lappend pins [$iterm getBBox]
@@ -97,6 +105,10 @@ proc own_route_guides {net} {
         dict set guides [list $lower $upper {*}$strip] 0
     }
     return $guides
+}
+
+proc own_route_guides {net} {
+    return [own_pin_guides $net [own_wire_guides $net]]
 }
 
 # The gcell grid and the signal layers that the guides use.

@@ -38,6 +38,21 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set statuses [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
+    # The repair takes the wires of the nets that it gives diodes, so their guides are taken
+    # from the wires of every net in the report first.
+    set handle [open $build/route_antenna_$round.rpt]
+    set wires [dict create]
+    foreach {line name} [regexp -all -line -inline {^Net: (\S+)} [read $handle]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set wires [$net getName] [own_wire_guides $net]
+        }
+    }
+    close $handle
+    puts "route: antenna round $round, guides taken from the wires of [dict size $wires] nets"
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
     set diodes 0
     set nets [dict create]
@@ -57,12 +72,15 @@ for {set round 1} {$round <= 3} {incr round} {
     set own 0
     set global 0
     dict for {name net} $nets {
-        if {[$net getWire] eq "NULL"} {
+        if {[$net getWire] ne "NULL"} {
+            set guides [own_route_guides $net]
+            odb::dbWire_destroy [$net getWire]
+        } elseif {[dict exists $wires $name]} {
+            set guides [own_pin_guides $net [dict get $wires $name]]
+        } else {
             incr global
             continue
         }
-        set guides [own_route_guides $net]
-        odb::dbWire_destroy [$net getWire]
         $net clearGuides
         dict for {guide term} $guides {
             lassign $guide layer via_layer left bottom right top
