@@ -774,11 +774,26 @@ elapsed "detailed route"
 # gained a diode lose their wires and get new guides, and the router runs again. Three rounds
 # left one net over the ratio on route_new_core, so up to five are run. The ratio margin also
 # gave diodes to 36 untouched clock nets, which then lost their wires, so the held wires are
-# held through the repair as well.
+# held through the repair as well. The repair takes the wires of the nets that it gives diodes,
+# so with guides from own wires those of the untouched nets in the report are taken first.
 for {set round 1} {$round <= 5} {incr round} {
-    set violations [check_antennas]
+    set violations [check_antennas -report_file $::repair_parasitics/antenna_$round.rpt]
     puts "repair: antenna round $round, $violations nets in violation"
     if {!$violations} break
+    set wires [dict create]
+    if {$::repair_own_guides} {
+        set handle [open $::repair_parasitics/antenna_$round.rpt]
+        foreach {line name} [regexp -all -line -inline {^Net: (\S+)} [read $handle]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && [$net getWire] ne "NULL" && [dict exists $::kept_nets [$net getName]]} {
+                dict set wires [$net getName] [own_wire_guides $net]
+            }
+        }
+        close $handle
+    }
     set statuses [dict create]
     foreach inst [$block getInsts] {
         dict set statuses [$inst getName] [$inst getPlacementStatus]
@@ -796,8 +811,14 @@ for {set round 1} {$round <= 5} {incr round} {
         }
         incr diodes
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                remove_wires [list [$iterm getNet]] 1
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[$net getWire] ne "NULL"} {
+                remove_wires [list $net] 1
+            } elseif {[dict exists $wires [$net getName]]} {
+                dict set ::own_guides [$net getName] [own_pin_guides $net [dict get $wires [$net getName]]]
+                dict unset wires [$net getName]
+                lappend ::own_routed $net
             }
         }
     }
