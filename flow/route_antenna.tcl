@@ -14,10 +14,13 @@ own_guides_init
 #
 # Every other cell stays locked while the diodes go in, and a net that gains a diode is routed
 # again on guides made from its own wire, with a strip to the diode (flow/guides.tcl). In
-# mend_flow the repair's own global route of the 168 nets, made in a grid that held no other
-# net, sent them across full gcells: its route had 10,128 markers after the first iteration
-# against the 27 that the first route had left, and 1,352 after six, at about ten minutes an
-# iteration.
+# mend_flow, on the repair's own global routes of the 168 nets, the round's route had 10,128
+# markers after its first iteration against the 27 that the first route had left, and 1,352
+# after six, at about ten minutes an iteration. On those guides the round's route left 6,033, 371, 244 and 83 markers after its
+# iterations 0 to 3 (2 to 3 minutes each), and then spent over 40 minutes on one thread in the
+# router's next pass, which it runs on the guides' tiles once few markers are left, so the
+# round's route ends after four iterations. The repair round gives the nets at the markers left
+# new routes.
 proc count_markers {report} {
     set handle [open $report]
     set count [regexp -all -line {^violation type:} [read $handle]]
@@ -95,7 +98,7 @@ for {set round 1} {$round <= 3} {incr round} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
-    detailed_route -output_drc $build/route_drc_antenna_$round.rpt -droute_end_iter 14 -verbose 1 \
+    detailed_route -output_drc $build/route_drc_antenna_$round.rpt -droute_end_iter 4 -verbose 1 \
         -drc_report_iter_step 1
     set left [detailed_route_num_drvs]
     puts "route: antenna round $round left $left markers, the route before it $markers"
