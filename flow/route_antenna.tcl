@@ -19,7 +19,7 @@ own_guides_init
 # after six, at about ten minutes an iteration. On those guides the round's route left 6,033, 371, 244 and 83 markers after its
 # iterations 0 to 3 (2 to 3 minutes each), and then spent over 40 minutes on one thread in the
 # router's next pass, which it runs on the guides' tiles once few markers are left, so the
-# round's route ends after four iterations. The repair round gives the nets at the markers left
+# round's route ends after iteration 3. The repair round gives the nets at the markers left
 # new routes.
 proc count_markers {report} {
     set handle [open $report]
@@ -98,7 +98,7 @@ for {set round 1} {$round <= 3} {incr round} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
-    detailed_route -output_drc $build/route_drc_antenna_$round.rpt -droute_end_iter 4 -verbose 1 \
+    detailed_route -output_drc $build/route_drc_antenna_$round.rpt -droute_end_iter 3 -verbose 1 \
         -drc_report_iter_step 1
     set left [detailed_route_num_drvs]
     puts "route: antenna round $round left $left markers, the route before it $markers"
