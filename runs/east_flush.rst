@@ -369,6 +369,54 @@ mended RTL were not reached.
 
    Markers of mend_flow after iteration 14 of its first route, on a 10 um grid, darker where more, macro rows grey.
 
+Antenna rounds on the nets' own wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run mend_route continues mend_flow's build folder (the same tree database and the same global
+route, ``route_global.odb``). Its ``flow/route_detail.tcl`` (cde59a6, 8 threads) repeated the
+first detailed route exactly: 61,130 markers after iteration 0 and 27 after iteration 14, and
+took 2 h 34 min from its start to the saved database. The stage now ends there, in
+``route_first.odb``, and the antenna rounds run in ``flow/route_antenna.tcl``, a session of their
+own (5008fcb), so that they can be run again without the first route.
+
+The repair of mend_flow's round 1 takes the wires of the nets that it gives diodes and routes them
+again globally; the detailed route on those guides had 10,128 markers after its first iteration.
+The first form of the new stage meant to give each such net guides from its own wire, but found
+no wire left after the repair (``0 routed again on guides from their own wires, 168 without a
+wire``), and was stopped. The stage now takes the guides of every net in the antenna report from
+its wire before the repair, adds a strip to each new diode after it (9e5d1f8,
+``flow/guides.tcl``), and keeps every other cell locked while the diodes go in. All 168 nets were
+routed on their own guides:
+
+=========  ====================  ===================
+iteration  on the repair's       on their own wires
+           global routes
+           (mend_flow)           (mend_route)
+=========  ====================  ===================
+0          10,128                6,033
+1          3,141                 371
+2          2,664                 244
+3          1,655                 83
+4          1,481                 (not run)
+5          1,352                 (not run)
+=========  ====================  ===================
+
+Iterations 0 to 3 took 2 to 3 minutes each. Iteration 4 is the router's pass on the guides'
+tiles, which it runs once few markers are left; it ran on one thread for over 40 minutes and had
+reached 40% when it was stopped. In the first route the same kind of pass (iterations 12 to 14)
+took under a minute each. Why it stalls here was not found. The round's route now ends after
+iteration 3 (a32cc32 and the commit after it), and the repair round, which gives the nets at
+markers new routes, takes the 83 markers that are left. The 83 lie in the spine: 29 beside the
+macro rows (23 in the tile at x 1,100 um, y 550 um, where the first route's last markers were),
+28 in channel B and 21 in channel T, and 5 in the even bank's channel B; three nets
+(``_27086_``, ``net30297``, ``channel_exit_0B_net35806``) hold 47 of them. The antenna check on
+the stage's database found 4 nets still over the ratio. The stage (``flow/route_antenna.tcl`` of
+the commit after a32cc32, 8 threads) took 10 min 46 s.
+
+The ECO round's own antenna rounds had the same fault: a net that gained a diode had lost its wire
+to the repair, so it never got its own guides. They now take them first as well (7f1646a); that
+has not been run.
+
 Not kept
 --------
 
