@@ -211,3 +211,4 @@ audit21_aligner_lines,ff1e0f5*,"trial, RTL not kept: audit21_aligner with the li
 centre_reserve,1586e70*,"band_flow's tree database (frozen RTL of 7029918) through flow/route.tcl with the reserve of Metal3 0.45 and Metal5 0.35 over the spine's centre at channel T (4 threads): detour check PASS (104 nets, 8,900 um beyond), first-pass overflow 2,248, +0.101 ns / fast hold +0.054 ns after the stage's repair; route_detail.tcl with a report after each iteration on 8 threads: buffered +0.034 / +0.054 ns, markers 62,579, 42,693, 41,817, 8,264, 3,724, 2,054, 1,289, 1,103 after iterations 0 to 7, stopped there to free the cores (a first form reserving Metal2 and Metal3 at 0.5 failed the detour check: 6 nets over 5 times, 48,999 um beyond in the spine middle)",0.034,0.000,0.054,,1103,1944505
 audit22_mend,1586e70,"global placement with the cone audit of the mended RTL (0d0df8f), CI's clone on 8 threads: 751 endpoints in 100 cones under 1.5 ns, worst +0.141 ns (u_arbiter.taken_before_load0 from u_lookup0.aln_way), load error flags +1.274 to +1.385 ns",0.141,0.0,,,,606403
 mend_flow,1586e70,"the mended RTL (0d0df8f) with the reserve over the spine's centre: make cts and flow/route.tcl on 4 threads, detour check PASS (91 nets), first-pass overflow 2,119, +0.231 ns / fast hold +0.042 ns after the stage's repair; route_detail.tcl on 8 threads: buffered +0.164 / +0.049 ns, markers 61,130, 42,425, 41,392, 7,629, 2,831, 1,657, 1,218, 731, 532, 502, 202, 96, 48, 33, 27 after iterations 0 to 14; then 168 nets over the antenna ratio and 255 diodes in round 1, whose route left 10,128, 3,141, 2,664, 1,655, 1,481, 1,352 after its iterations 0 to 5 and was still running at landing",0.164,0.000,0.049,,27,1940025
+mend_route,ffe957e,"mend_flow's build folder (tree and global route of the mended RTL 0d0df8f): route_detail.tcl of cde59a6 on 8 threads repeats the first route (61,130 ... 27 markers after iterations 0 to 14) into route_first.odb; flow/route_antenna.tcl (ffe957e, 8 threads): 168 nets over the antenna ratio, 255 diodes, all 168 nets routed again on guides from their own wires, markers 6,033, 371, 244, 83 after iterations 0 to 3, 4 nets left over the ratio; the repair round's extraction of the routed database (flow extraction) reads slow setup +0.109 ns, fast hold -0.047 ns, 20 slew and 16 fanout violations",0.109,0.000,-0.047,,83,

@@ -22,10 +22,15 @@ east column and placement thins the cells at channel T's height. Two data faults
 were then mended, and the RTL is frozen again at 0d0df8f ([Data faults in legal traffic](runs/data_faults.rst)).
 The global route now reserves horizontal tracks over the spine's centre, which took the detailed
 route of the old netlist to 1,103 markers after iteration 7 against 2,767 (run centre_reserve,
-[The spine takes the east column](runs/east_flush.rst)). On the mended RTL (run mend_flow, at 1586e70) the
-first detailed route ended with 27 markers after iteration 14, against 523 for band_flow, and
-its first antenna round (168 nets, 255 diodes) was still routing at landing, with 1,352 markers after its iteration 5, so the route stage did not end. Nothing newer than release 1.0 is extracted or signed off, and the ECO revision has
-not been rebuilt. The sign-off command holds
+[The spine takes the east column](runs/east_flush.rst)). On the mended RTL the first detailed
+route ends with 27 markers after iteration 14 (runs mend_flow and mend_route), and the antenna
+rounds, now an openroad run of their own on the saved first route, give the 168 nets over the
+antenna ratio their diodes and route them again on guides from their own wires: 83 markers after
+iteration 3 and 4 nets left over the ratio, against 1,352 markers after iteration 5 on new global
+routes (run mend_route). Its routed database, extracted by the flow, reads +0.109 ns of setup at
+slow and -0.047 ns of hold at fast before the repair round, which repairs hold and gives the
+nets at markers new routes. The sign-off command on the route stage's database (a partial run of slack, electrical, power and ir) reads setup +0.326 ns, hold -0.015 ns at fast (5 endpoints, before the repair round), 20 pins over the 0.9 ns slew limit at slow, and a static drop of 0.25% on VDD at 95.9 mW. The repair round then ended with no marker and no antenna net, and reads +0.111 ns at slow and -0.010 ns fast hold in the flow's extraction; its final database was not signed off.
+The ECO revision has not been rebuilt on the mended RTL. The sign-off command holds
 the static IR drop to the locked 3%, so `make signoff` holds it to the block's 1% share with an own
 script, and no layout of the present RTL has a figure against it yet.
 Open items stand in `signoff/pending`, and every attempt with its run is in
