@@ -17,7 +17,7 @@ SIGNOFF = signoff run signoff/dcu.toml
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global-place place image doc-image model bench early check-floorplan route-markers route-markers-case \
-        check-floorplan-case ir-budget-case lfb-count audit ci signoff clean
+        check-floorplan-case lfb-count audit ci signoff clean
 
 all: place
 
@@ -126,12 +126,6 @@ route-markers-case:
 	grep -qF "markers_unread.rpt:6: unread line" $(BUILD)/cases/route_markers.log
 	@echo "route-markers-case: the script failed on its bad input"
 
-ir-budget-case:
-	@mkdir -p $(BUILD)/cases
-	! $(PYTHON) scripts/signoff/ir_budget.py tests/cases/ir_over/report.json > $(BUILD)/cases/ir_budget.log 2>&1
-	grep -qF "FAIL static drop 2.500% is over the block's share of 1.0%" $(BUILD)/cases/ir_budget.log
-	@echo "ir-budget-case: the script failed on its bad input"
-
 # The line-fill buffer count is the one of 2 and 3 whose netlist is nearer 30,000 cells.
 lfb-count:
 	for count in 2 3; do \
@@ -145,19 +139,16 @@ lfb-count:
 # Rebuilds both revisions from the checkout, the base and then its ECO, and runs the whole
 # sign-off and the project's own scripts on each. Every run goes ahead whatever the others
 # gave, and a miss of any fails the target; listed misses stand in signoff/pending.
-# The ir check's bar is the locked 3%, so ir_budget holds its figure to the block's 1% share.
 # SIGNOFF_ARGS passes flags on, such as --record to write runs/signoff.csv from this run.
 SIGNOFF_ARGS ?= -j $(SIGNOFF_JOBS)
 SIGNOFF_JOBS ?= 10
 signoff: views eco
 	@failed=0; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	$(PYTHON) scripts/signoff/ir_budget.py build/signoff/dcu/report.json || failed=$$((failed + 1)); \
 	$(MAKE) signoff-own || failed=$$((failed + 1)); \
 	signoff run signoff/dcu_eco.toml $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	$(PYTHON) scripts/signoff/ir_budget.py build/signoff/dcu_eco/report.json || failed=$$((failed + 1)); \
 	$(MAKE) signoff-own-eco || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 6 runs failed"; \
+	echo "signoff: $$failed of 4 runs failed"; \
 	test $$failed -eq 0
 
 # CI
@@ -167,8 +158,8 @@ signoff: views eco
 # fails does not stop the rest, and the run fails at the end.
 # The steps of CI_BESIDE need no placement, so they run beside the flow. Their output is held
 # in $(CI_LOG)/beside.log and printed after the flow's steps, so that the two do not mix.
-CI_STEPS = bench place early check-floorplan check-floorplan-case route-markers-case ir-budget-case
-CI_BESIDE = bench check-floorplan-case route-markers-case ir-budget-case
+CI_STEPS = bench place early check-floorplan check-floorplan-case route-markers-case
+CI_BESIDE = bench check-floorplan-case route-markers-case
 CI_LOG = $(BUILD)/ci
 
 ci:

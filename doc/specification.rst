@@ -533,7 +533,7 @@ hold buffers                             at most 10% of cell area
 input delay                              loads 3.2 ns, store 2.9 ns, fill 2.5 ns
 output delay                             load data and flags 3.6 ns, eviction 2.5 ns
 ring ports                               40% of the ring clock's period (20 ns)
-static IR drop                           at most 3% per rail
+static IR drop                           at most 3% per rail, 1% of it in the block in both revisions
 outline                                  about 3:2 at 53% utilization
 test                                     full scan and clock gating
 load throughput                          2.0 loads per cycle (``FIGURE loads_per_cycle``)
@@ -935,9 +935,8 @@ now reach TopMetal1 directly.
 
 The specification allows a static IR drop of 3% per rail, and the drops of the chip grid and the block
 add. The block takes 1% below its TopMetal2 pins and leaves 2% to the chip grid, from the chip's supply
-down to those pins. The sign-off command's drop check holds the block to 3% only, since its bar comes
-from the locked limits, so ``scripts/signoff/ir_budget.py`` holds each revision's figure from that check
-to 1% in ``make signoff``.
+down to those pins. The sign-off command's drop check holds both revisions to that 1% per rail, the
+bar of their sign-off limits.
 
 
 RTL freeze

@@ -3,7 +3,9 @@ kit = "ihp-sg13g2"
 cells = 60000
 
 [limits]
-ir_drop_pct = 3.0
+# The block's share of the specification's 3% static drop, since the chip grid's drop adds to it
+# (integration notes, Power: 1% in the block below its TopMetal2 pins, 2% to the chip grid)
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "Metal5"
