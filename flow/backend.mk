@@ -21,11 +21,10 @@ CORNERS = slow typ fast
 MODES = func shift
 SETTINGS = flow/settings.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: cts route repair slew final views signoff-own signoff-own-cases
+.PHONY: cts route repair final views signoff-own signoff-own-cases
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 repair: $(BUILD)/repair.odb
-slew: $(BUILD)/slew.odb
 final: $(BUILD)/final.odb
 views: $(VIEWS)/done
 
@@ -35,8 +34,7 @@ $(BUILD)/cts.digest: flow/cts.tcl $(SETTINGS) $(BUILD)/place.odb
 $(BUILD)/route_first.digest: flow/route.tcl flow/route_detail.tcl flow/route_common.tcl scripts/route_detours.tcl $(SETTINGS) $(BUILD)/cts.odb
 $(BUILD)/route.digest: flow/route_antenna.tcl flow/route_common.tcl flow/guides.tcl $(SETTINGS) $(BUILD)/route_first.odb
 $(BUILD)/repair.digest: flow/repair.tcl flow/guides.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/route.odb
-$(BUILD)/slew.digest: flow/slew.tcl flow/repair.tcl flow/guides.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/repair.odb
-$(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/slew.odb
+$(BUILD)/final.digest: flow/finish.tcl $(SETTINGS) $(BUILD)/repair.odb
 $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/final.odb
 
 # STAGES
@@ -72,19 +70,6 @@ $(BUILD)/repair.odb: $(BUILD)/repair.digest
 	    STEP=report CORNER=$$corner $(OPENROAD) -log $(BUILD)/repair_report_$$corner.log flow/repair.tcl || exit 1; \
 	done
 	@grep -h "^repair\(ed\)*:" $(foreach step,$(REPAIR_STEPS),$(BUILD)/repair_$(step).log) $(BUILD)/repair_report_*.log
-
-# The slew round (flow/slew.tcl) starts from the repaired database and the repair round's
-# extraction of it, and repairs the pins over the transition limit in the same way, with the
-# changed nets' guides saved in a session of its own as in the ECO round.
-SLEW_STEPS = repair guide route
-$(BUILD)/slew.odb: $(BUILD)/slew.digest
-	for step in $(SLEW_STEPS); do \
-	    STEP=$$step $(OPENROAD) -log $(BUILD)/slew_$$step.log flow/slew.tcl || exit 1; \
-	done
-	for corner in slow fast; do \
-	    STEP=report CORNER=$$corner $(OPENROAD) -log $(BUILD)/slew_report_$$corner.log flow/slew.tcl || exit 1; \
-	done
-	@grep -h "^repair\(ed\)*:" $(foreach step,$(SLEW_STEPS),$(BUILD)/slew_$(step).log) $(BUILD)/slew_report_*.log
 
 $(BUILD)/final.odb: $(BUILD)/final.digest
 	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl

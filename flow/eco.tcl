@@ -4,22 +4,10 @@
 # only adds and resizes cells, so the setup repair neither removes buffers nor swaps pins,
 # and it may move at most 2% of the instances. The clock tree is frozen, so the wires of the
 # clock nets are held through every detailed route.
-# ECO_ROUND names the round. The first starts from the base revision's final database and the
-# parasitics of its views. The slew round starts from the first round's database and its
-# extraction, for the pins that the first left over the transition limit on its changed nets'
-# new routes, and ends its first route attempts after iteration 4 (see flow/slew.tcl).
-if {$::env(ECO_ROUND) eq "first"} {
-    set ::repair_input $::env(ECO_START)
-    set ::repair_output $::env(BUILD)/eco.odb
-    set ::repair_parasitics $::env(BUILD)/eco
-    set ::repair_start_spef $::env(ECO_VIEWS)/dcu_%s.spef
-} else {
-    set ::repair_input $::env(BUILD)/eco.odb
-    set ::repair_output $::env(BUILD)/slew.odb
-    set ::repair_parasitics $::env(BUILD)/slew
-    set ::repair_start_spef $::env(BUILD)/eco/dcu_%s.spef
-    set ::repair_first_iterations 4
-}
+set ::repair_input $::env(ECO_START)
+set ::repair_output $::env(BUILD)/eco.odb
+set ::repair_parasitics $::env(BUILD)/eco
+set ::repair_start_spef $::env(ECO_VIEWS)/dcu_%s.spef
 set ::repair_sdc {eco/dcu_eco.sdc}
 set ::repair_slew_margin 10
 set ::repair_setup_options {-skip_buffer_removal -skip_pin_swap}

@@ -1,6 +1,6 @@
 source flow/settings.tcl
-# FINISH_FROM names the ECO's database, and the base revision finishes its slew round's.
-read_db [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$build/slew.odb"}]
+# FINISH_FROM names the ECO's database, and the base revision finishes its repaired one.
+read_db [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$build/repair.odb"}]
 set block [ord::get_db_block]
 
 # FINAL DATABASE

@@ -163,90 +163,6 @@ proc place_on_old_routes {} {
         [dict size $::route_targets] [expr {double($shift) / $dbu}] $distant $unrouted]
 }
 
-# NETS LEFT OVER THE TRANSITION LIMIT
-# repair_design times a net by its Steiner estimate, so it leaves a net whose extracted wire
-# reads over the limit while the estimate does not: on the repaired database of run mend_route
-# four nets of two loads each, driven by buffers of size 4 and 8, read 0.92 to 0.96 ns at slow
-# against 0.9 after it. Each net still over the limit gets a buffer half-way between its driver
-# and the centre of its loads, which drives every load; the new buffer then goes on the net's
-# old wire as the repair's own do.
-proc split_slow_nets {} {
-    set block [ord::get_db_block]
-    set report $::repair_parasitics/slew_left.rpt
-    report_check_types -max_slew -violators > $report
-    set nets [dict create]
-    set kind ""
-    foreach line [split [read [set handle [open $report]]] \n][close $handle] {
-        if {[regexp {^max (\S+)} $line -> kind]} continue
-        if {$kind ne "slew" || ![string match "*VIOLATED*" $line]} continue
-        set name [string map {\\ {}} [lindex $line 0]]
-        set split [string last / $name]
-        if {$split < 0} {
-            set term [$block findBTerm $name]
-        } elseif {[set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]] ne "NULL"} {
-            set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
-        } else {
-            set term NULL
-        }
-        if {$term eq "NULL" || [set net [$term getNet]] eq "NULL"} {
-            utl::error FLW 915 "no net on the pin $name of $report"
-        }
-        if {[$net getSigType] ni {SIGNAL} || [$net isSpecial]} continue
-        dict set nets [$net getName] $net
-    }
-    set split_count 0
-    dict for {name net} $nets {
-        set driver {}
-        set loads {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {[$iterm isOutputSignal]} {
-                set driver [list $x $y]
-            } else {
-                lappend loads [list $x $y]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            if {[$bterm getIoType] eq "INPUT"} {
-                set driver $point
-            } else {
-                lappend loads $point
-            }
-        }
-        if {![llength $driver] || ![llength $loads]} continue
-        set sx 0
-        set sy 0
-        foreach load $loads {
-            incr sx [lindex $load 0]
-            incr sy [lindex $load 1]
-        }
-        set dbu [$block getDbUnitsPerMicron]
-        set x [expr {([lindex $driver 0] + double($sx) / [llength $loads]) / 2.0 / $dbu}]
-        set y [expr {([lindex $driver 1] + double($sy) / [llength $loads]) / 2.0 / $dbu}]
-        set sta_net [sta::find_net $name]
-        if {$sta_net eq "NULL" || $sta_net eq ""} {
-            set sta_net [sta::find_net [string map {[ \\[ ] \\]} $name]]
-        }
-        if {$sta_net eq "NULL" || $sta_net eq ""} {
-            utl::error FLW 916 "no timing net for $name"
-        }
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list $x $y] -buffer_name slew_split
-        incr split_count
-    }
-    foreach inst [$block getInsts] {
-        if {[string match slew_split* [$inst getName]]} {
-            lassign [$inst getLocation] x y
-            puts [format "repair: %s at (%.1f, %.1f) um" [$inst getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-                [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-        }
-    }
-    puts "repair: $split_count nets still over the transition limit split by a buffer"
-}
-
 # CONSTRAINTS
 set legal $::repair_parasitics/legal.odb
 set design [dict get [dict create extract $::repair_input repair $::repair_input guide $legal route $legal report $::repair_output] $step]
@@ -319,7 +235,6 @@ if {$step eq "repair"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     if {"slew" in $::repair_kinds} {
         repair_design -slew_margin $::repair_slew_margin -cap_margin 15
-        split_slow_nets
     }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     report_round "after slew repair, changed nets estimated"
@@ -806,16 +721,12 @@ proc reroute_marker_nets {} {
 # output is kept to find those pins, their nets' wires are removed as well, and the route
 # runs again. Markers left at held wires stall the router, so the first attempts stop after
 # eight iterations, and the held nets at their markers are left free for the next attempt,
-# with their wires, so that the router changes them only around the markers. A round may end
-# its first attempts sooner (::repair_first_iterations, the last iteration counted from 0).
-if {![info exists ::repair_first_iterations]} {
-    set ::repair_first_iterations 8
-}
+# with their wires, so that the router changes them only around the markers.
 proc route_changed {} {
     set block [ord::get_db_block]
     set report $::repair_parasitics/route_drc.rpt
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set iterations [expr {$attempt < 3 ? $::repair_first_iterations : 20}]
+        set iterations [expr {$attempt < 3 ? 8 : 20}]
         set failed [catch {tee -variable ::route_output [list pin_access]} message]
         if {!$failed} {
             hold_wires
