@@ -16,7 +16,7 @@ CHECK = BUILD=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no
 SIGNOFF = signoff run signoff/dcu.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn global-place place image doc-image model bench early check-floorplan route-markers route-markers-case \
+.PHONY: all synth floorplan scan pdn global-place place image doc-image routed-image model bench early check-floorplan route-markers route-markers-case \
         check-floorplan-case lfb-count audit ci signoff clean
 
 all: place
@@ -74,6 +74,10 @@ $(BUILD)/place.png: $(BUILD)/place.odb
 # The small picture at the top of the README
 doc-image: $(BUILD)/place.odb
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def doc/images/dcu_placed.png 750 500 > $(BUILD)/image_doc.log
+
+# The README's picture of the routed base revision, from its final GDS.
+routed-image: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/routed_image.py $(BUILD)/final.gds doc/images/dcu_routed_mend_route.png 1200 806
 
 # CHECKS
 # Endpoints of the placed netlist under the margin, by cone, with ideal clocks and the placement
