@@ -153,8 +153,9 @@ hand-off views              built from both revisions in the clean checkout of c
 Since release 1.0
 -----------------
 
-The RTL was re-timed three times at the causes that release 1.0's runs name and is frozen again
-at 7029918. Nothing newer than release 1.0 has been signed off. On the frozen RTL:
+The RTL was re-timed three times at the causes that release 1.0's runs name and frozen at
+7029918, then mended for two data faults and frozen again at 0d0df8f. No release followed 1.0.
+On the frozen RTL:
 
 - The cone audit leaves 1,036 endpoints under its 1.5 ns margin, worst -0.097 ns (run
   rtl6b_final, `The sixth RTL change <sixth_change.rst>`__).
@@ -188,9 +189,16 @@ at 7029918. Nothing newer than release 1.0 has been signed off. On the frozen RT
 - The global route reserves horizontal tracks over the spine's centre at channel T (1586e70). On
   band_flow's tree database the detailed route then left 1,103 markers after iteration 7 against
   2,767 (run centre_reserve, `The spine takes the east column <east_flush.rst>`__).
-- The specification now gives the block 1% of the 3% static drop. The sign-off command refuses to
-  tighten the locked bar, so ``scripts/signoff/ir_budget.py`` holds the ir check's figure to 1% in
-  ``make signoff`` (``signoff/pending``, row ir_budget).
+- The specification gives the block 1% of the 3% static drop, and the locked limits now set that
+  bar for both revisions, so the sign-off command's own ir check holds it.
+- Run mend_route took the mended RTL through the route stage, whose antenna rounds route their
+  nets again on guides from their own wires, the repair round, the ECO round and the whole
+  sign-off of both revisions (`Sign-off of the mended RTL <mend_signoff.rst>`__). Each revision
+  passes every class but transition: setup +0.325 ns and hold +0.040 ns with 19 pins over 0.9 ns
+  at slow in the base, setup +0.011 ns and hold +0.027 ns with 72 pins over 0.6 ns in the ECO
+  revision, and a static drop of 0.248% and 0.235% on VDD.
+- A slew round after the repair round was tried and taken out, since the nets that it routed
+  again detoured in the spine and slow setup fell to -1.702 ns (run mend_slew).
 
 Records
 -------
@@ -235,3 +243,4 @@ the work:
 - `Where the detailed route crowds <route_crowding.rst>`__
 - `The spine takes the east column <east_flush.rst>`__
 - `Data faults in legal traffic <data_faults.rst>`__
+- `Sign-off of the mended RTL <mend_signoff.rst>`__

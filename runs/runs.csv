@@ -212,3 +212,10 @@ centre_reserve,1586e70*,"band_flow's tree database (frozen RTL of 7029918) throu
 audit22_mend,1586e70,"global placement with the cone audit of the mended RTL (0d0df8f), CI's clone on 8 threads: 751 endpoints in 100 cones under 1.5 ns, worst +0.141 ns (u_arbiter.taken_before_load0 from u_lookup0.aln_way), load error flags +1.274 to +1.385 ns",0.141,0.0,,,,606403
 mend_flow,1586e70,"the mended RTL (0d0df8f) with the reserve over the spine's centre: make cts and flow/route.tcl on 4 threads, detour check PASS (91 nets), first-pass overflow 2,119, +0.231 ns / fast hold +0.042 ns after the stage's repair; route_detail.tcl on 8 threads: buffered +0.164 / +0.049 ns, markers 61,130, 42,425, 41,392, 7,629, 2,831, 1,657, 1,218, 731, 532, 502, 202, 96, 48, 33, 27 after iterations 0 to 14; then 168 nets over the antenna ratio and 255 diodes in round 1, whose route left 10,128, 3,141, 2,664, 1,655, 1,481, 1,352 after its iterations 0 to 5 and was still running at landing",0.164,0.000,0.049,,27,1940025
 mend_route,ffe957e,"mend_flow's build folder (tree and global route of the mended RTL 0d0df8f): route_detail.tcl of cde59a6 on 8 threads repeats the first route (61,130 ... 27 markers after iterations 0 to 14) into route_first.odb; flow/route_antenna.tcl (ffe957e, 8 threads): 168 nets over the antenna ratio, 255 diodes, all 168 nets routed again on guides from their own wires, markers 6,033, 371, 244, 83 after iterations 0 to 3, 4 nets left over the ratio; the repair round's extraction of the routed database (flow extraction) reads slow setup +0.109 ns, fast hold -0.047 ns, 20 slew and 16 fanout violations",0.109,0.000,-0.047,,83,
+mend_route_repair,b7eec60,"mend_route's repair round (flow/repair.tcl, hold only, 8 threads, 84 min): 120 cells added, 226 nets routed again, 41 then 0 markers, one antenna round of 6 diodes; flow extraction slow setup +0.111 ns, fast hold -0.010 ns (TNS -0.030 ns), 25 slew and 16 fan-out violations at slow; then final and views",0.111,0.000,-0.010,,0,
+mend_route_signoff23,b7eec60,"whole sign-off of mend_route's final database (signoff run signoff/dcu.toml -j 6 --record, the locked ir bar then 3%): SIGNOFF FAIL on slack only for the pending row dcu:slack with nothing under it, electrical OPEN with 19 pins over 0.9 ns at slow (worst _51536_/A1 1.464 ns) and 6 at typical, every other class passes; setup +0.325 ns, hold +0.040 ns, IR 0.248% VDD and 0.166% VSS, 95.863 mW; its runs/signoff.csv rows were lost with the working tree",0.325,,0.040,,0,958220
+mend_route_eco,b7eec60,"ECO round (flow/eco.tcl, 8 threads, 113 min) on mend_route's final database: 441 cells added, 188 resized, 91 moved (0.14%), 1,303 nets routed again, 251, 117, 0 markers, antenna rounds of 41 and 1 diodes; flow extraction slow setup -0.089 ns, fast hold -0.026 ns (TNS -0.307 ns), 75 / 18 / 7 slew violations at slow / typ / fast; whole sign-off (-j 10 --record): SIGNOFF FAIL on slack only for the pending row dcu_eco:slack, electrical OPEN with 72 / 17 / 7 pins over 0.6 ns (worst place28447/A 1.101 ns), every other class passes including equiv, rtl and frozen; setup +0.011 ns, hold +0.027 ns, IR 0.235% VDD, 96.048 mW",0.011,,0.027,,0,965550
+eco_slew_try,bc6445c*,"trial second ECO round (flow/eco.tcl with ECO_ROUND=slew, before split_slow_nets, 6 threads, 65 min) on a copy of mend_route_eco's database and extraction: 48 cells added, 14 resized, 128 nets routed again, 10 markers then 0; flow extraction slow setup +0.087 ns, fast hold -0.023 ns (TNS -0.194 ns), slew violations 42 / 16 / 5 at slow / typ / fast against 75 / 18 / 7; not kept",0.087,0.000,-0.023,,0,
+mend_slew,bc6445c,"slew round of the base revision (flow/slew.tcl, 8 threads, 77 min) on mend_route's repaired database: 48 cells added (3 nets split), 116 nets routed again on saved guides, 240, 86, 0 markers, three antenna rounds of 32 diodes; flow extraction slow setup -1.702 ns (TNS -15.161 ns), fast hold -0.010 ns, 28 slew violations at slow up to 2.47 ns from detoured routes in the spine; taken out (502ff3e)",-1.702,-15.161,-0.010,,0,
+mend_route_signoff,502ff3e,"whole sign-off of mend_route's final database (made again from its repair round's database) and of its ECO revision, side by side (-j 6 and -j 7, --record), with the locked 1% IR bar: dcu SIGNOFF OPEN, 28 passed, electrical open (19 / 6 pins over 0.9 ns at slow / typ), setup +0.325 ns, hold +0.040 ns, IR 0.248% VDD; dcu_eco SIGNOFF OPEN, 29 passed, electrical open (72 / 17 / 7 pins over 0.6 ns), setup +0.011 ns, hold +0.027 ns, IR 0.235% VDD, 0.14% of cells moved; own scripts: clock-net slew fails at slow in both (5 pins, worst 0.691 / 0.693 ns), the rest pass",0.325,,0.040,,0,958220
+handoff_mend_route,502ff3e,"make handoff (2 threads) on mend_route's final databases: every view of dcu and dcu_eco written, 1,011 of 1,011 ports where the pin order file puts them; views at slow: clk flops mean 1.992 ns, macros mean 1.379 ns",,,,,,
