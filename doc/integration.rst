@@ -27,15 +27,12 @@ chip takes the ``dcu`` views until the new limits are adopted, and the ``dcu_eco
 Their LEF and pin order are the same, so the chip floorplan does not change between them, but their GDS,
 netlist, parasitics and timing models differ and must never be mixed.
 
-The views described here are those of run ``repair_hold_firm_tree``: the routed database of
-``route_firm_tree`` (commit d8fe71d, built from an empty build folder), followed by the repair
-round of dffb1de, which added 18 hold cells and routed again the nets at the last markers. The die
-is 2,324.16 x 1,561.14 um, and every pin is where the pin order file puts it. Its netlist holds
-the RTL of a21c9e3. ``make handoff`` built every view of both revisions from that run and from its
-ECO round (run ``handoff_repair_hold_firm_tree``), and found all pins where the pin order file
-puts them. The figures quoted below from
-``handoff_route_grt_repair`` are those of an older database (51c21f6, die 2,256.00 x 1,515.78 um).
-
+The views described here are those of run ``mend_route``: the mended RTL of 0d0df8f, placed,
+routed and repaired by the flow of b7eec60, and its ECO round on that final database. The die is
+2,324.16 x 1,561.14 um, and every pin is where the pin order file puts it. ``make handoff`` built
+every view of both revisions from that run (run ``handoff_mend_route``). Figures quoted below from
+``handoff_route_grt_repair`` and ``repair_hold_firm_tree`` are those of older databases of the
+same outline (51c21f6 and dffb1de).
 
 Hand-off views
 --------------
@@ -286,28 +283,27 @@ TopMetal2.
 
 The specification allows a static IR drop of 3% per rail, and the drops of the chip grid and the block
 add. We give the block 1% below its TopMetal2 pins and leave 2% to the chip grid, from the chip's supply
-down to these pins. The sign-off run of ``route_grt_repair`` read the block's own drop with ideal
-supplies on its pins as 0.21% on VDD (2.55 mV) and 0.15% on VSS (1.76 mV). The drop of ``dcu_eco`` is
-to come from its sign-off run.
-
+down to these pins, and sign-off holds both revisions to that 1% per rail. The sign-off runs of
+``mend_route`` read the block's own drop with ideal supplies on its pins as 0.248% on VDD (2.97 mV)
+and 0.166% on VSS (1.99 mV) for ``dcu``, and 0.235% on VDD (2.81 mV) and 0.166% on VSS for
+``dcu_eco``.
 
 What is not signed off
 ----------------------
 
-The whole sign-off run of ``repair_hold_firm_tree`` ended SIGNOFF OPEN. Hold, routing, DRC,
-antennas, LVS, clocks, IR drop, equivalence, the bench and gate-level runs, and every own script
-pass. These misses stand for ``dcu``.
+The whole sign-off runs of ``mend_route`` end SIGNOFF OPEN for both revisions. Setup, hold, routing,
+DRC, antennas, LVS, clocks, IR drop, equivalence, the bench and gate-level runs pass in each, and
+the ECO revision's frozen tree, pins and outline pass. These misses stand:
 
 =====================  ==============================================================================
 item                   figure
 =====================  ==============================================================================
-setup                  func at slow WNS -1.437 ns, 128 of 13,704 endpoints, TNS 19.3 ns
-slew                   57 pins over 0.9 ns at slow (worst 1.414 ns), 6 macro pins at typ and at fast
+``dcu`` slew           19 pins over 0.9 ns at slow (worst 1.464 ns), 6 at typical (worst 1.065 ns)
+``dcu_eco`` slew       72 pins over 0.6 ns at slow (worst 1.101 ns), 17 at typical, 7 at fast
+clock-net slew         5 clock pins over 0.6 ns at slow in both revisions (worst 0.691 ns in ``dcu``,
+                       0.693 ns in ``dcu_eco``, at ``clk_shared_pad41061/A``); typical and fast pass
 =====================  ==============================================================================
 
-The sign-off run of ``dcu_eco`` on that database ended SIGNOFF OPEN. Hold at 60 ps, the frozen
-tree, pins and outline, routing, antennas, DRC, LVS and clocks pass. Setup misses by 2.159 ns at
-slow (391 endpoints), which is worse than ``dcu``. 544 pins at slow are over the 0.6 ns transition
-limit (runs record *ECO revision dcu_eco on route_new_core*). The chip must not take the ``dcu_eco`` timing models as closed.
-
-
+Setup passes with +0.325 ns in ``dcu`` and +0.011 ns in ``dcu_eco`` at slow, so the ``dcu_eco``
+timing models leave almost no margin. The chip must not take either revision's timing models as
+closed while the slew misses stand.
