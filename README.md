@@ -86,7 +86,7 @@ CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8`
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
 bad case and the bad case of the marker script, and fails at the end if any step failed. It took
-16 min 24 s on a clean clone of 8932022 with an empty HOME, beside a detailed route on 8 threads.
+12 min 23 s on a clean clone of 44f234c with an empty HOME.
 
 | command | what it does |
 |---|---|
