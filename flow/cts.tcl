@@ -343,17 +343,48 @@ foreach iterm $gate_sinks {
 }
 
 # Clock gates hang one level higher, on trunk buffers of their own in groups of up to 8 by
-# location, since a gate and the buffer after it take the place of a branch and a tap.
+# location, since a gate and the buffer after it take the place of a branch and a tap. The gates
+# above the spine's middle are grouped apart from those below it. A group above sits at its
+# gates' centre, close to the root at the north edge, and a group below sits at the spine's
+# middle, where the root's wire ends. With every group on the spine's middle, the group that
+# held u_load1's gate in the north-east corner drove 1.4 mm of wire, and its far end read
+# 0.69 ns at slow against the 0.6 ns clock limit (run mend_route).
+proc clear_of_macros {x y} {
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        if {$x > [um [$box xMin]] && $x < [um [$box xMax]] && $y > [um [$box yMin]] && $y < [um [$box yMax]]} {
+            return [list $x [um [dict get $::regions [nearest_region $y]]]]
+        }
+    }
+    return [list $x $y]
+}
+
 set gate_groups {}
-if {[llength $gate_sinks]} {
-    set gate_groups [partition [lmap iterm $gate_sinks {concat [list $iterm] [pin_location $iterm]}] 1e9]
+foreach half {north south} {
+    set items {}
+    foreach iterm $gate_sinks {
+        set location [pin_location $iterm]
+        if {([lindex $location 1] > $spine_middle) == ($half eq "north")} {
+            lappend items [concat [list $iterm] $location]
+        }
+    }
+    if {[llength $items]} {
+        foreach group [partition $items 800.0] {
+            lappend gate_groups [list $half $group]
+        }
+    }
 }
 set index 0
-foreach group $gate_groups {
+foreach half_group $gate_groups {
+    lassign $half_group half group
     set pins [lmap item $group {lindex $item 0}]
-    set location [list [expr {$spine_x - 10}] [expr {$spine_middle - 20 - 10 * $index}]]
+    lassign [centre $pins] x y
+    if {$half eq "south"} {
+        set y [expr {$spine_middle - 20 - 10 * $index}]
+    }
+    set location [clear_of_macros $x $y]
     lappend register_trunks [add_buffer $trunk_buffer clk $pins $location clk_trunk_gates_$index]
-    puts "cts: [llength $pins] clock gates on clk_trunk_gates_$index"
+    puts [format "cts: %d clock gates on clk_trunk_gates_%d at %.0f, %.0f um" [llength $pins] $index {*}$location]
     incr index
 }
 
@@ -1198,5 +1229,26 @@ report_clock_skew
 report_slew_pins "stage ends"
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_drv.rpt
+
+# The routed tree of run mend_route read up to 0.07 ns more at its far ends than this estimate,
+# so the stage stops where a clock pin reads over 0.5 ns here, against the 0.6 ns clock limit.
+set clock_slew_bar 0.5
+set clock_slews {}
+foreach pin [get_pins -of_objects [get_cells *]] {
+    if {[llength [get_property $pin clocks]]} {
+        lappend clock_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+puts [format "cts: %d clock pins, slew at most %.3f ns at %s" [llength $clock_slews] {*}[lindex $clock_slews 0]]
+set clock_over 0
+foreach item $clock_slews {
+    if {[lindex $item 0] <= $clock_slew_bar} break
+    puts [format "cts:   %s %.3f ns" [lindex $item 1] [lindex $item 0]]
+    incr clock_over
+}
+if {$clock_over} {
+    utl::error CTS 914 "$clock_over clock pins over $clock_slew_bar ns at the slow corner"
+}
 
 write_db $build/cts.odb
