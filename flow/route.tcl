@@ -47,18 +47,6 @@ report_corners "repaired on global routes"
 # run much longer than their placement estimate. Their drivers are sized up here on the global
 # routes' parasitics, one size a round, without new cells, so that every net keeps its route;
 # the sized cells are then legalized and the placement routed again.
-proc slew_violators {report} {
-    report_check_types -max_slew -max_capacitance -violators > $report
-    set pins {}
-    set in_file [open $report]
-    while {[gets $in_file line] >= 0} {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $in_file
-    return [lsort -unique $pins]
-}
 proc larger_master {master} {
     if {![regexp {^(sg13g2_[a-z0-9_]+?)_([0-9]+)$} [$master getName] -> family size]} {
         return ""

@@ -158,3 +158,17 @@ proc global_route_clocks_first {report} {
     }
     global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $report -verbose
 }
+
+# Pins over the slew or capacitance limit, from the check report.
+proc slew_violators {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set pins {}
+    set in_file [open $report]
+    while {[gets $in_file line] >= 0} {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $in_file
+    return [lsort -unique $pins]
+}

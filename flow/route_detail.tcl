@@ -27,6 +27,192 @@ check_placement
 global_route_clocks_first $build/route_congestion_buffered.rpt
 estimate_parasitics -global_routing
 report_corners "buffered on global routes"
+
+# LONG ROUTES
+# The last global route sends some nets round the crowded channels, and their guides then read
+# over the slew limit, while the Steiner trees by which repair_design places its buffers are
+# short enough. In run mend_route the 22 pins over a limit here held every net that sign-off
+# found over 0.9 ns (u_lookup0.way_check[29] read 0.58 ns on the sized global routes, 1.57 ns
+# here and 1.46 ns at sign-off, on 2.0 mm of wire for 0.6 mm between its pins). Each such net gets
+# a buffer half-way along its guides from its driver to its farthest load, outside the macros, and
+# only the changed nets are routed again, for up to three rounds. Routed again from scratch, the
+# placement sent as many other nets round the channels as had been split, and a buffer half-way
+# between the pins left both halves to detour again.
+proc inside_macro {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Distance from a point to a guide box {x0 y0 x1 y1 level}.
+proc box_distance {box x y} {
+    lassign $box x0 y0 x1 y1
+    return [expr {max(0.0, $x0 - $x, $x - $x1) + max(0.0, $y0 - $y, $y - $y1)}]
+}
+
+# Point half-way along the net's guides from one point to another, at the centre of the first
+# guide from there on that lies outside the macros, or "" if the guides do not join the two.
+proc route_midpoint {net from_x from_y to_x to_y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [[$guide getLayer] getRoutingLevel]]
+    }
+    if {![llength $boxes]} {
+        return ""
+    }
+    set ends {}
+    foreach {x y} [list $from_x $from_y $to_x $to_y] {
+        set best 0
+        for {set i 1} {$i < [llength $boxes]} {incr i} {
+            if {[box_distance [lindex $boxes $i] $x $y] < [box_distance [lindex $boxes $best] $x $y]} {
+                set best $i
+            }
+        }
+        lappend ends $best
+    }
+    lassign $ends start goal
+
+    # Guides join where they touch on the same or the next layer.
+    set parent [dict create $start -1]
+    set queue [list $start]
+    while {[llength $queue] && ![dict exists $parent $goal]} {
+        set queue [lassign $queue current]
+        lassign [lindex $boxes $current] a0 b0 a1 b1 level
+        for {set i 0} {$i < [llength $boxes]} {incr i} {
+            if {[dict exists $parent $i]} continue
+            lassign [lindex $boxes $i] c0 d0 c1 d1 other
+            if {abs($level - $other) <= 1 && $c0 <= $a1 && $a0 <= $c1 && $d0 <= $b1 && $b0 <= $d1} {
+                dict set parent $i $current
+                lappend queue $i
+            }
+        }
+    }
+    if {![dict exists $parent $goal]} {
+        return ""
+    }
+    set path {}
+    for {set i $goal} {$i >= 0} {set i [dict get $parent $i]} {
+        set path [linsert $path 0 $i]
+    }
+    set lengths [lmap i $path {lassign [lindex $boxes $i] x0 y0 x1 y1; expr {max($x1 - $x0, $y1 - $y0)}}]
+    set half [expr {[tcl::mathop::+ 0.0 {*}$lengths] / 2}]
+    set walked 0.0
+    set middle 0
+    foreach length $lengths {
+        set walked [expr {$walked + $length}]
+        if {$walked >= $half} break
+        incr middle
+    }
+    set order [concat [lrange $path $middle end] [lreverse [lrange $path 0 [expr {$middle - 1}]]]]
+    foreach i $order {
+        lassign [lindex $boxes $i] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {![inside_macro $x $y]} {
+            return [list $x $y]
+        }
+    }
+    return ""
+}
+
+proc pin_point {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc long_route_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [slew_violators $report] {
+        # The report gives names without the database's escapes.
+        set slash [string last / $pin]
+        set name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+        set inst [$block findInst $name]
+        if {$slash < 0 || $inst eq "NULL"} {
+            utl::error FLW 2 "no instance for $pin in the slew report"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc split_net {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+        puts "route: [$net getName] has no cell driver and keeps its route"
+        return 0
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    set distances {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [pin_point $iterm] x y
+        lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set distances [lsort -real -decreasing -index 0 $distances]
+    lassign [lindex $distances 0] farthest far_iterm far_x far_y
+    set location [route_midpoint $net $driver_x $driver_y $far_x $far_y]
+    if {$location eq ""} {
+        puts "route: [$net getName] has no guides from its driver to [[$far_iterm getInst] getName] and keeps its route"
+        return 0
+    }
+
+    # The buffer takes the farthest load and every load nearer to it than to the driver.
+    lassign $location buffer_x buffer_y
+    set far {}
+    foreach item $distances {
+        lassign $item distance iterm x y
+        if {$iterm eq $far_iterm || abs($x - $buffer_x) + abs($y - $buffer_y) < $distance} {
+            lappend far [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $far -location $location \
+        -buffer_name long_route -net_name long_route_net
+    return 1
+}
+
+# Buffers cannot go in on the global routes' parasitics (EST-0104), so the placement estimate
+# stands in while they are inserted.
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [long_route_nets $build/route_drv_long_$round.rpt]
+    if {![llength $nets]} break
+    global_route -start_incremental
+    estimate_parasitics -placement
+    set split 0
+    foreach net $nets {
+        incr split [split_net $net]
+    }
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+    puts "route: long-route round $round, [llength $nets] nets over a limit, $split split"
+    report_corners "long routes split, round $round"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_drv.rpt
 
 # ANTENNAS
