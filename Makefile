@@ -1,6 +1,7 @@
 BUILD ?= build/dcu
 LFB_COUNT ?= 2
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 12
 CHECK_THREADS ?= 4
 PYTHON ?= python3
 
@@ -13,6 +14,9 @@ SDC := $(wildcard constraints/*.sdc)
 YOSYS = BUILD=$(BUILD) DESIGN_JSON=design.json LFB_COUNT=$(LFB_COUNT) yosys -q -c
 OPENROAD = BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 CHECK = BUILD=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+# The tree, route, repair and ECO stages run on ROUTE_THREADS, since detailed routing takes most
+# of the build's time. A stage repeats exactly only at the thread count that made it.
+BACKEND = BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 SIGNOFF = signoff run signoff/dcu.toml
 
 .DELETE_ON_ERROR:

@@ -2,10 +2,12 @@
 ifeq ($(origin OPENROAD),undefined)
 BUILD ?= build/dcu
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 12
 CHECK_THREADS ?= 4
 PYTHON ?= python3
 OPENROAD = BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 CHECK = BUILD=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+BACKEND = BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(BUILD)
@@ -39,16 +41,16 @@ $(BUILD)/views.digest: flow/views.tcl flow/extract.tcl $(SETTINGS) $(BUILD)/fina
 
 # STAGES
 $(BUILD)/cts.odb: $(BUILD)/cts.digest
-	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+	$(BACKEND) -log $(BUILD)/cts.log flow/cts.tcl
 
 # The route stage's first detailed route is saved in route_first.odb, and the antenna rounds
 # read it in a session of their own, so that they can be run again without the first route.
 $(BUILD)/route_first.odb: $(BUILD)/route_first.digest
-	$(OPENROAD) -log $(BUILD)/route_global.log flow/route.tcl
-	$(OPENROAD) -log $(BUILD)/route.log flow/route_detail.tcl
+	$(BACKEND) -log $(BUILD)/route_global.log flow/route.tcl
+	$(BACKEND) -log $(BUILD)/route.log flow/route_detail.tcl
 
 $(BUILD)/route.odb: $(BUILD)/route.digest
-	$(OPENROAD) -log $(BUILD)/route_antenna.log flow/route_antenna.tcl
+	$(BACKEND) -log $(BUILD)/route_antenna.log flow/route_antenna.tcl
 
 # The repair round on the extracted database, between route and final: the base revision
 # repairs hold with every untouched net on its extracted parasitics, routes the changed nets
@@ -61,24 +63,24 @@ $(BUILD)/route.odb: $(BUILD)/route.digest
 REPAIR_STEPS = repair route
 $(BUILD)/repair.odb: $(BUILD)/repair.digest
 	for corner in slow fast; do \
-	    STEP=extract CORNER=$$corner $(OPENROAD) -log $(BUILD)/repair_extract_$$corner.log flow/repair.tcl || exit 1; \
+	    STEP=extract CORNER=$$corner $(BACKEND) -log $(BUILD)/repair_extract_$$corner.log flow/repair.tcl || exit 1; \
 	done
 	for step in $(REPAIR_STEPS); do \
-	    STEP=$$step $(OPENROAD) -log $(BUILD)/repair_$$step.log flow/repair.tcl || exit 1; \
+	    STEP=$$step $(BACKEND) -log $(BUILD)/repair_$$step.log flow/repair.tcl || exit 1; \
 	done
 	for corner in slow fast; do \
-	    STEP=report CORNER=$$corner $(OPENROAD) -log $(BUILD)/repair_report_$$corner.log flow/repair.tcl || exit 1; \
+	    STEP=report CORNER=$$corner $(BACKEND) -log $(BUILD)/repair_report_$$corner.log flow/repair.tcl || exit 1; \
 	done
 	@grep -h "^repair\(ed\)*:" $(foreach step,$(REPAIR_STEPS),$(BUILD)/repair_$(step).log) $(BUILD)/repair_report_*.log
 
 $(BUILD)/final.odb: $(BUILD)/final.digest
-	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
+	$(BACKEND) -log $(BUILD)/finish.log flow/finish.tcl
 
 # Each corner's Liberty and SPEF and each mode's SDC come from an openroad run of their own.
 $(VIEWS)/done: $(BUILD)/views.digest
 	@mkdir -p $(VIEWS)
 	for view in $(CORNERS) $(MODES); do \
-	    VIEW=$$view $(OPENROAD) -log $(VIEWS)/$$view.log flow/views.tcl || exit 1; \
+	    VIEW=$$view $(BACKEND) -log $(VIEWS)/$$view.log flow/views.tcl || exit 1; \
 	done
 	touch $@
 

@@ -4,7 +4,7 @@
 # ECO's own constraints in eco/ are read after each mode's.
 ECO_BUILD = $(dir $(BUILD))dcu_eco
 ECO_SDC = eco/dcu_eco.sdc
-ECO_OPENROAD = BUILD=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+ECO_OPENROAD = BUILD=$(ECO_BUILD) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 ECO_CHECK = BUILD=$(ECO_BUILD) FLOW_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 ECO_FROM = ECO_START=$(BUILD)/final.odb ECO_VIEWS=$(VIEWS)
 
