@@ -166,38 +166,34 @@ shift         50 ns      both clocks in the scan shift mode
 The address-generation and bus-interface neighbours balance their clock with this block's registers.
 The port budgets count from the mean clock arrival at the block's registers, so the chip must make
 that mean arrive with the neighbours' registers. The figures below are in ns from the ``clk`` pin with
-an ideal edge, late arrival with the 5% derate. The project's insertion-delay script, which keeps the
-SDC's ``sg13g2_buf_4`` driver on the pin, read the latest flop 0.041 ns later (2.833 ns at slow).
+an ideal edge, late arrival with the 5% derate. The flop and macro figures come from the ``views:``
+lines of each corner's log in the hand-off run ``handoff_mend_route``, and the port registers' from
+the clocks check of the sign-off runs of ``mend_route`` (1,175 port registers). The ECO keeps the
+clock tree, so the two revisions differ by a few picoseconds only.
 
-=======  ==========================================  =============  ===========================
-corner   flops (5,496): earliest, mean, latest        macros (14)    port registers: mean, skew
-=======  ==========================================  =============  ===========================
-slow     2.192, 2.494, 2.792                          1.710          2.396, 0.287
-typ      1.388, 1.560, 1.756                          1.065          1.495, 0.180
-fast     0.935, 1.044, 1.204                          0.711          0.997, 0.141
-=======  ==========================================  =============  ===========================
+===========  ======  ============================  ===========  ===============
+revision     corner  flops (6,081): earliest,      macros (14)  port registers:
+                     mean, latest                               mean, skew
+===========  ======  ============================  ===========  ===============
+``dcu``      slow    1.684, 1.992, 2.384           1.379        1.917, 0.279
+``dcu``      typ     1.057, 1.259, 1.570           0.857        1.209, 0.183
+``dcu``      fast    0.713, 0.848, 1.091           0.574        0.811, 0.130
+``dcu_eco``  slow    1.686, 1.990, 2.374           1.377        1.915, 0.275
+``dcu_eco``  typ     1.058, 1.258, 1.565           0.856        1.208, 0.181
+``dcu_eco``  fast    0.713, 0.847, 1.087           0.573        0.809, 0.131
+===========  ======  ============================  ===========  ===============
 
-In runs ``route_firm_tree`` and ``repair_hold_firm_tree`` (the same clock tree; the views of both
-read the same figures) the views read, at slow, flops 1.982, 2.249 and 2.674 ns and macros 1.510 ns;
-at typ 1.247, 1.417, 1.810 and 0.942 ns; at fast 0.841, 0.953, 1.299 and 0.627 ns.
-In run ``route_new_core`` the views read, at slow, flops 2.142, 2.392 and 2.847 ns and macros 1.622 ns;
-at typ 1.345, 1.497, 1.822 and 1.011 ns; at fast 0.900, 0.997, 1.235 and 0.673 ns. Its clocks check put
-the port registers' skew at 0.169 ns at slow, 0.103 ns at typ and 0.083 ns at fast (mean 2.298 ns at
-slow), over 1,155 port registers. The table above is the older run's.
+The macros are clocked about 0.6 ns before the flops on purpose, which is a matter of the block
+alone. The Liberty models give the ``clk`` pin a clock tree path of 1.228 to 2.270 ns at slow, 0.759
+to 1.496 ns at typ and 0.511 to 1.039 ns at fast in ``dcu``, and 1.229 to 2.261, 0.759 to 1.490 and
+0.510 to 1.035 ns in ``dcu_eco``. The project's insertion-delay script, which keeps the SDC's
+``sg13g2_buf_4`` driver on the pin, reads the latest flop at 2.423 ns in ``dcu`` and 2.413 ns in
+``dcu_eco`` at slow.
 
-The flop and macro figures of the table come from run ``handoff_route_grt_repair`` (the ``views:`` lines of each
-corner's log). The port-register figures come from the clocks check of the
-sign-off run of ``route_grt_repair``, over 1,154 port registers. The macros are clocked about 0.8 ns
-before the flops on purpose, which is a matter of the block alone. The Liberty models give the ``clk``
-pin a clock tree path of 1.578 to 2.659 ns at slow, 0.979 to 1.672 ns at typ and 0.651 to 1.147 ns at
-fast.
-
-``ring_clk`` reaches its 136 flops at a mean of 0.622 ns at slow (0.548 to 0.697 ns), 0.394 ns at typ
-and 0.268 ns at fast. It needs no phase relation to ``clk``. The block's only clock crossings are the
-settings and error-log handshakes inside the ring node.
-
-The ECO keeps the clock tree, so ``dcu_eco`` should give the same figures. They are to come from its
-first hand-off run.
+``ring_clk`` reaches its 136 flops at a mean of 0.482 ns at slow (0.465 to 0.498 ns), 0.304 ns at typ
+and 0.206 ns at fast in ``dcu``, and within 0.001 ns of that in ``dcu_eco``. It needs no phase
+relation to ``clk``. The block's only clock crossings are the settings and error-log handshakes
+inside the ring node.
 
 
 Port budgets
