@@ -136,16 +136,27 @@ proc pin_point {iterm} {
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# A net is split where a pin reads over 0.6 ns on the guides, not only over the limit. With the
+# 0.9 ns limit as the bar, the extraction of run long_route's first route still read up to 1.53 ns
+# on nets that the guides had put under it (u_lookup0.entry[34], 2.1 mm of wire for 0.55 mm
+# between its pins), as the coupling in the crowded channels comes on top of the estimate.
+set long_route_slew 0.6
 proc long_route_nets {report} {
     set block [ord::get_db_block]
+    set pins [slew_violators $report]
+    foreach pin [get_pins -of_objects [get_cells *]] {
+        if {[get_property $pin slew_max] > $::long_route_slew && ![llength [get_property $pin clocks]]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
     set nets {}
-    foreach pin [slew_violators $report] {
+    foreach pin [lsort -unique $pins] {
         # The report gives names without the database's escapes.
         set slash [string last / $pin]
         set name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
         set inst [$block findInst $name]
         if {$slash < 0 || $inst eq "NULL"} {
-            utl::error FLW 2 "no instance for $pin in the slew report"
+            utl::error FLW 2 "no instance for $pin among the pins over the bar"
         }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && $net ni $nets} {
@@ -210,7 +221,7 @@ for {set round 1} {$round <= 3} {incr round} {
     check_placement
     global_route -end_incremental -congestion_iterations 30 -allow_congestion
     estimate_parasitics -global_routing
-    puts "route: long-route round $round, [llength $nets] nets over a limit, $split split"
+    puts "route: long-route round $round, [llength $nets] nets over a limit or $long_route_slew ns, $split split"
     report_corners "long routes split, round $round"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_drv.rpt
