@@ -145,18 +145,27 @@ lfb-count:
 
 # SIGN-OFF
 # Rebuilds both revisions from the checkout, the base and then its ECO, and runs the whole
-# sign-off and the project's own scripts on each. Every run goes ahead whatever the others
-# gave, and a miss of any fails the target; listed misses stand in signoff/pending.
+# sign-off and the project's own scripts on each. The base revision's sign-off runs beside the
+# ECO round on SIGNOFF_BESIDE_JOBS, and the ECO revision's beside the own scripts, each with its
+# output held in $(SIGNOFF_LOG) until it ends. Every run goes ahead whatever the others gave,
+# and a miss of any fails the target; listed misses stand in signoff/pending.
 # SIGNOFF_ARGS passes flags on, such as --record to write runs/signoff.csv from this run.
-SIGNOFF_ARGS ?= -j $(SIGNOFF_JOBS)
+SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
-signoff: views eco
-	@failed=0; \
-	$(SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+SIGNOFF_BESIDE_JOBS ?= 3
+SIGNOFF_LOG = $(dir $(BUILD))signoff_logs
+signoff: views
+	@failed=0; rm -rf $(SIGNOFF_LOG); mkdir -p $(SIGNOFF_LOG); \
+	$(SIGNOFF) -j $(SIGNOFF_BESIDE_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG)/dcu.log 2>&1 & base=$$!; \
+	$(MAKE) eco || failed=$$((failed + 1)); \
+	wait $$base || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOG)/dcu.log; \
+	signoff run signoff/dcu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG)/dcu_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) signoff-own || failed=$$((failed + 1)); \
-	signoff run signoff/dcu_eco.toml $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	$(MAKE) signoff-own-eco || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 4 runs failed"; \
+	wait $$eco || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOG)/dcu_eco.log; \
+	echo "signoff: $$failed of 5 steps failed"; \
 	test $$failed -eq 0
 
 # CI
