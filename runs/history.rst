@@ -199,6 +199,11 @@ On the frozen RTL:
   revision, and a static drop of 0.248% and 0.235% on VDD.
 - A slew round after the repair round was tried and taken out, since the nets that it routed
   again detoured in the spine and slow setup fell to -1.702 ns (run mend_slew).
+- The tree stage groups the clock gates above and below the spine's middle, and the route stage
+  splits every net over 0.6 ns on the last global route half-way along its guides (`Clock-net
+  slew and long routes <long_route.rst>`__). On run long_route_06's first route a partial
+  sign-off read 1 pin over 0.9 ns at slow (0.933 ns) and the own check 0.414 ns on the clock
+  pins. That layout had not reached its final database or a whole sign-off run.
 
 Records
 -------
@@ -244,3 +249,4 @@ the work:
 - `The spine takes the east column <east_flush.rst>`__
 - `Data faults in legal traffic <data_faults.rst>`__
 - `Sign-off of the mended RTL <mend_signoff.rst>`__
+- `Clock-net slew and long routes <long_route.rst>`__

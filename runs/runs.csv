@@ -219,3 +219,7 @@ eco_slew_try,bc6445c*,"trial second ECO round (flow/eco.tcl with ECO_ROUND=slew,
 mend_slew,bc6445c,"slew round of the base revision (flow/slew.tcl, 8 threads, 77 min) on mend_route's repaired database: 48 cells added (3 nets split), 116 nets routed again on saved guides, 240, 86, 0 markers, three antenna rounds of 32 diodes; flow extraction slow setup -1.702 ns (TNS -15.161 ns), fast hold -0.010 ns, 28 slew violations at slow up to 2.47 ns from detoured routes in the spine; taken out (502ff3e)",-1.702,-15.161,-0.010,,0,
 mend_route_signoff,502ff3e,"whole sign-off of mend_route's final database (made again from its repair round's database) and of its ECO revision, side by side (-j 6 and -j 7, --record), with the locked 1% IR bar: dcu SIGNOFF OPEN, 28 passed, electrical open (19 / 6 pins over 0.9 ns at slow / typ), setup +0.325 ns, hold +0.040 ns, IR 0.248% VDD; dcu_eco SIGNOFF OPEN, 29 passed, electrical open (72 / 17 / 7 pins over 0.6 ns), setup +0.011 ns, hold +0.027 ns, IR 0.235% VDD, 0.14% of cells moved; own scripts: clock-net slew fails at slow in both (5 pins, worst 0.691 / 0.693 ns), the rest pass",0.325,,0.040,,0,958220
 handoff_mend_route,502ff3e,"make handoff (2 threads) on mend_route's final databases: every view of dcu and dcu_eco written, 1,011 of 1,011 ports where the pin order file puts them; views at slow: clk flops mean 1.992 ns, macros mean 1.379 ns",,,,,,
+tree_gates,c99587d,"tree stage of the mended RTL (0d0df8f) on mend_route's placement with the clock gates grouped above and below the spine's middle (8 threads, then again on 12): worst clock pin 0.433 ns at slow on the estimate against 0.617 ns, register arrivals 2.224 to 2.433 ns, slow setup +0.060 ns, fast hold +0.031 ns",0.060,0.000,0.031,,,1935170
+long_trial,464d301*,"trial: long-route rounds on mend_route's sized database (route_global.odb, 3 and 4 threads, global routes only): buffer half-way between the pins and a route from scratch 18 then 16 other nets over the limit; only the changed nets routed again 18 then 17; buffer half-way along the guides 18, 1, 1, none after the third round, slow setup +0.164 ns",0.164,0.000,0.049,,,
+long_route,464d301,"tree_gates' tree, route stage with the long-route rounds at the 0.9 ns limit (12 threads): 21 nets split, then 1, no pin over a limit on the last global route; first route left 3 markers; partial sign-off of route_first.odb: 13 pins over 0.9 ns at slow (worst ANTENNA_32/A 1.534 ns on u_lookup0.entry[34]), 2 at typical, setup +0.140 ns, hold +0.075 ns; antenna round 190 nets, 87 markers; stopped in its repair round",0.140,,0.075,,87,
+long_route_06,2d0a688,"as long_route with the long-route bar at 0.6 ns (12 threads): 130 nets split, then 3 and 2; first route 76 min, 35 markers after iteration 14; partial sign-off of route_first.odb: 1 pin over 0.9 ns at slow (place31213/A 0.933 ns), none at typical, setup +0.239 ns, hold +0.078 ns; own clock-net check worst 0.414 ns at slow, 0.276 ns at typical; antenna round 173 nets, 261 diodes, 88 markers; repair round's extraction slow setup +0.081 ns, fast hold +0.065 ns, 1 slew violation, no cell added; its route of the marker nets was running at landing",0.239,,0.078,,88,

@@ -35,6 +35,15 @@ Release 1.0 is commit c7ea18e ([Release 1.0](runs/release.rst)), and there is no
 - A slew round after the repair round was tried and taken out: the nets that it routed again
   detoured in the spine, and slow setup fell to -1.702 ns (run mend_slew).
 
+A new layout of the same RTL is being built to mend the clock-net slew and the long routes behind
+the transition misses ([Clock-net slew and long routes](runs/long_route.rst)). On its first route
+(run `long_route_06`, flow of 2d0a688, reused build folder) a partial sign-off read 1 pin over
+0.9 ns at slow (0.933 ns), none at typical, setup +0.239 ns and hold +0.078 ns, and the own check
+read 0.414 ns at most on the clock pins at slow. Its repair round was still routing, and its final
+database, ECO revision and whole sign-off, and one `make signoff` from a clean checkout, have not
+been run. Until they are, the figures below, the hand-off views and `signoff/pending` are those of
+mend_route.
+
 Since release 1.0 the RTL has been re-timed, the spine has taken the east column, placement thins
 the cells at channel T's height, two data faults in legal traffic were mended
 ([Data faults in legal traffic](runs/data_faults.rst)), and the antenna rounds route their nets on
@@ -82,6 +91,9 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 Verilator, KLayout's Python module (`$PYTHON_EXE`), make, python3, the IHP SG13G2 kit under
 `$PDK_ROOT` (`/opt/pdk` by default) and the Debian package `rumur` for the protocol models.
 
+Synthesis to placement runs on `FLOW_THREADS` (8) and the tree and every later stage on
+`ROUTE_THREADS` (12); a stage repeats exactly only at the same count.
+
 CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8` in a clean
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
@@ -93,7 +105,7 @@ bad case and the bad case of the marker script, and fails at the end if any step
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/dcu/` |
 | `make cts`, `route`, `repair`, `final`, `views` | the later stages, each redone only when its inputs change |
 | `make eco` | `dcu_eco` from the final database of dcu into `build/dcu_eco/` |
-| `make signoff` | both revisions to GDS, then the whole sign-off and own scripts of each, failing at the end if any failed (`SIGNOFF_ARGS="-j 10 --record"` writes `runs/signoff.csv`) |
+| `make signoff` | both revisions to GDS, then the whole sign-off and own scripts of each, the base revision's sign-off beside the ECO round, failing at the end if any failed (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make signoff-own`, `signoff-own-eco` | the own scripts of one revision |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each revision |
 | `make routed-image` | the picture above, from the base revision's final GDS |
