@@ -98,7 +98,7 @@ CI runs `.ci/run`, which checks for the tools and calls `make ci FLOW_THREADS=8`
 build folder. That target runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through placement, `signoff --early` on the placed database, the floorplan check with its
 bad case and the bad case of the marker script, and fails at the end if any step failed. It took
-12 min 23 s on a clean clone of 44f234c with an empty HOME.
+12 min 44 s on a clean clone of c17837f with an empty HOME, with 6 steps passed.
 
 | command | what it does |
 |---|---|
